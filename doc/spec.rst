@@ -1,0 +1,485 @@
+Malchin-CDR receive core specification
+======================================
+
+The receive core recovers four 1.6 Gb/s 8b/10b lanes from the analog front
+end's 4x oversampled data, removes the skew between the lanes and hands eight
+symbols per core clock cycle to the link layer. It is built on IHP SG13G2 as
+two levels. The lane partition ``cdr_lane`` is hardened once and placed four
+times. The top ``cdr_rx`` holds the eight deskew SRAMs, the alignment control,
+the lane-order mux, the output register and the root of the register ring.
+
+Ports, registers, the ring protocol and the outcome of requests that meet on
+one resource are given in :doc:`interface`. The reference model is described
+in :doc:`model`.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``core_clk``
+     - 7.5 ns (133.33 MHz)
+     - the front end's divided sampling clock, enters on the south edge
+   * - ``ring_clk``
+     - 40 ns (25 MHz)
+     - register ring, asynchronous to ``core_clk``
+
+The block has two modes. In ``func`` both clocks run at their own rates. In
+``shift`` both clock ports carry the 25 MHz scan shift clock, ``scan_en`` is 1
+and ``test_mode`` is 1. ``scan_en``, ``test_mode`` and ``lane_id`` are static
+in each mode.
+
+Line format
+-----------
+
+Every lane carries 8b/10b symbols at 160 Msymbol/s, 1.2 symbols per
+``core_clk`` cycle at the nominal rate. Bit ``a`` of each 10-bit code is sent
+first. The transmitter sends the same structure on all four lanes at once:
+every 512 symbols (3.2 us) an alignment block of six symbols, followed by 506
+payload symbols.
+
+.. list-table:: Alignment block
+   :header-rows: 1
+
+   * - Position
+     - Symbol
+     - Meaning
+   * - 0
+     - K28.5
+     - comma, start of the skip ordered set
+   * - 1 to 3
+     - K28.0
+     - skip symbols, which the elastic buffer may repeat or drop
+   * - 4
+     - K28.3
+     - lane marker
+   * - 5
+     - data symbol
+     - marker sequence number, incremented by 1 (modulo 256) each interval
+
+Payload symbols are data symbols, or the control symbols K23.7, K27.7, K29.7
+and K30.7. K28.0, K28.3 and K28.5 are never sent outside the alignment block.
+The running disparity follows the usual 8b/10b rules.
+
+The front end delivers 48 samples per lane per cycle, oldest first at bit 0,
+sampled at 6.4 GHz (four samples per nominal bit). The receiver accepts:
+
+.. list-table:: Accepted line conditions
+   :header-rows: 1
+
+   * - Condition
+     - Accepted range
+   * - Frequency against 12 bit periods per ``core_clk`` cycle
+     - 0.5% triangular down-spread at 30 to 33 kHz, plus a static offset of
+       -300 to +300 ppm (line between 0.53% slow and 300 ppm fast)
+   * - Edge jitter at the sampler
+     - 0.30 UI peak to peak, each edge displaced independently and uniformly
+   * - Lane-to-lane skew at the receiver's pins
+     - 464 symbols (2.9 us) between the earliest and the latest lane
+
+The skew limit leaves 36 of the 512 deskew slots for the elastic buffers'
+fill difference, skip differences and the alignment's reaction time, so that
+a deskew read and write never meet on one SRAM word (see Deskew).
+
+Lane partition
+--------------
+
+Data flows from the sample pins on the south edge to the symbol pins on the
+north edge. The loop runs beside stages 1 to 5.
+
+.. list-table:: Lane pipeline
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Registered result
+   * - 1
+     - input register
+     - 48 samples and the previous word
+   * - 2
+     - ``cdr_pick_shifter``
+     - 11, 12 or 13 picked bits and their count
+   * - 3
+     - ``cdr_gearbox``
+     - bit accumulator of at least 23 bits
+   * - 4
+     - ``cdr_comma_align``
+     - two 10-bit codes, their valids and the comma lock
+   * - 5
+     - ``cdr_decode_8b10b`` (two)
+     - two symbols with K, code error and disparity error
+   * - 5
+     - ``cdr_marker_track``
+     - marker flag of each decoded symbol
+   * - EB
+     - ``cdr_elastic_buffer``
+     - ``EB_DEPTH`` entries, up to 2 written and 2 read a cycle
+   * - 6
+     - lane output register
+     - ``sym_*`` at the north edge
+
+Transition vote
+~~~~~~~~~~~~~~~
+
+Transitions are counted between neighbouring samples of the current word and
+between the last sample of the previous word and the first of the current one.
+A transition between sample ``i-1`` and sample ``i`` is counted in class
+``i mod 4`` (``i`` from 0 to 47, where sample ``-1`` is the previous word's
+sample 47). The four 6-bit class counts are registered in stage 2.
+
+In stage 3 the counts are taken relative to the sample offset ``s`` of the
+phase select that picked the word: class ``(s+1) mod 4`` holds edges just
+after the picked sample (the pick is late) and class ``(s+3) mod 4`` edges
+just before the next pick (the pick is early). The registered phase error is
+
+  ``e = count[(s+3) mod 4] - count[(s+1) mod 4]``
+
+a signed 7-bit number. Edges in class ``(s+2) mod 4`` lie half way between
+two picks and carry no error. Edges in class ``s`` lie on the pick and are
+ignored.
+
+Loop filter
+~~~~~~~~~~~
+
+``cdr_loop_filter`` is a third-order loop: a proportional path and phase,
+frequency and frequency-ramp integrators. All three integrators update in the
+same cycle from the registered error ``e`` (stage 4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Unit of its LSB
+     - Update
+   * - ramp ``r``
+     - 24 bits signed
+     - 2^-24 sample per cycle per cycle
+     - ``r += e * 2^(24 - RAMP_SHIFT)``
+   * - frequency ``f``
+     - 24 bits signed
+     - 2^-16 sample per cycle
+     - ``f += e * 2^(16 - FREQ_SHIFT) + (r >> 8)``
+   * - phase ``p``
+     - 18 bits, wrapping
+     - 2^-16 sample
+     - ``p += f + e * 2^(16 - PROP_SHIFT)``
+
+Each product is a shift, so the gains are powers of two held in ring
+registers. Shifts below the LSB truncate toward minus infinity. The ramp and
+frequency integrators saturate at their ranges. The two integer bits of ``p``
+are the sample offset ``s`` (0 to 3) of the bits that the shifter picks. A
+wrap of ``p`` upward (a slow line) makes the shifter emit 11 bits in that
+cycle and a wrap downward 13, else it emits 12.
+
+While the loop is frozen (``LOOP_CONTROL.freeze``, and always from a core
+reset until the register reload is done) ``r`` and ``f`` hold, the
+proportional path is off, and ``p`` advances by ``f`` alone.
+
+.. list-table:: Default gains
+   :header-rows: 1
+
+   * - Register
+     - Default
+   * - ``PROP_SHIFT``
+     - 4
+   * - ``FREQ_SHIFT``
+     - 10
+   * - ``RAMP_SHIFT``
+     - 18
+
+The reference model chooses and checks these defaults (:doc:`model`).
+
+The updated phase is registered again in stage 5 as the phase select, in four
+replicas, each driving a quarter of the shifter's selects. The phase select of
+stage 5 steers the shifter in stage 2. The loop latency from the sample pin to
+the updated phase select is therefore 5 cycles, against the bound of 6.
+
+Pick shifter, gearbox and comma alignment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pick shifter takes every fourth sample of the 96-sample window (previous
+and current word), starting at the sample offset ``s``, and emits 11, 12 or 13
+bits, oldest first, with their count. The gearbox appends them to its
+accumulator and hands the comma aligner a window wide enough for every 10-bit
+alignment of two codes.
+
+The comma aligner searches every one of the 10 bit offsets for the comma
+patterns ``0011111`` and ``1100000`` (bits ``abcdeif``). It locks on the first
+comma. While locked, a comma at another offset is counted, and the aligner
+moves to that offset after two consecutive commas there with no comma at the
+locked offset between them. 16 consecutive code errors also drop the lock. In
+both cases the lane's ``lock_lost`` status is set. The aligner emits up to two
+codes a cycle, so the stream is decoded without gaps.
+
+8b/10b decoding
+~~~~~~~~~~~~~~~
+
+Two decoders work on the two codes of a cycle. The running disparity is
+chained from the first decoder to the second in the same cycle, and from the
+second to the first of the next cycle. A code that is not a valid 8b/10b code
+gives a code error, and a valid code of the wrong disparity a disparity error.
+Either sets the symbol's error flag, and a symbol with an error keeps the
+decoded data as far as the code allows.
+
+Marker tracking
+~~~~~~~~~~~~~~~
+
+The transmitter sends exactly 512 symbols between markers, and the decoders
+see every symbol once, so the marker position is known by count. The marker
+tracker locks on the first error-free K28.3 that directly follows an
+error-free K28.0. From then on it flags every 512th decoded symbol as a marker
+slot, whatever the symbol is. The K28.3 only confirms it: a flagged slot that
+does not hold an error-free K28.3 counts a marker miss. Two consecutive misses,
+or a move or loss of the comma lock, unlock the tracker, which then searches
+again. A bit error in a marker therefore costs that one symbol, and a data
+symbol corrupted into K28.3 does not move a marker.
+
+The flag travels with the symbol through the elastic buffer and leaves on
+``sym_marker``. The lane's ``sym_lock`` is 1 while the comma aligner and the
+marker tracker are locked and the elastic buffer is reading.
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+``cdr_elastic_buffer`` is a flop FIFO of ``EB_DEPTH`` entries (32 to 64,
+default 48). An entry holds the symbol, K, error, marker and skip flags. It is
+written with the decoded symbols as they come and read at a fixed local
+cadence of 6 symbols every 5 cycles: 2, 1, 1, 1, 1. The cadence counter is
+free-running from the core reset, and the cadence counters of all four lanes
+leave reset in the same cycle.
+
+A K28.0 that follows a K28.5, or another such K28.0, without an error between
+them is a skip symbol. The buffer changes the number of skip symbols to
+follow the line rate:
+
+- When its fill is above ``EB_HIGH`` as a skip symbol arrives, that symbol is
+  not written (a removal).
+- When its fill is below ``EB_LOW`` while a skip symbol is the next to be
+  read, that symbol is read again without advancing (an addition).
+- At most 2 removals or 4 additions are made in one skip ordered set, and a
+  set always keeps at least one skip symbol.
+
+The limits cover 0.53% of 512 symbols (2.7 additions) with margin. Reading
+starts when the fill first reaches ``EB_DEPTH/2`` after the comma lock. When
+the buffer runs empty while reading, it stops, sets ``eb_underflow`` and waits
+for the centre again. A write into a full buffer is dropped and sets
+``eb_overflow``. Each addition and removal counts in the lane's skip counters.
+The depth only sets the tolerance to jitter and skip intervals, so the
+throughput does not depend on it.
+
+Lane output
+~~~~~~~~~~~
+
+Each cycle the lane gives up to two symbols on ``sym_*``, slot 0 first. In the
+cadence's 2-symbol cycle both ``sym_valid`` bits are 1, and in the other four
+only ``sym_valid[0]``.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Where
+     - Function
+   * - ``cdr_deskew_lane`` (four)
+     - interface strip of each lane's SRAM pair
+     - write pointer, writes of up to 2 symbols a cycle, marker records, read
+       pointer, fill, read data registers
+   * - ``cdr_deskew_ram`` (eight)
+     - SRAM band
+     - wrapper of the two-port SRAM: port A writes, port B reads
+   * - ``cdr_align_ctrl``
+     - east quarter
+     - alignment state, sequence check, per-lane read and hold commands
+   * - ``cdr_lane_order``
+     - east quarter
+     - lane-order mux and the output register at the south-east pins
+   * - ``cdr_ring_root``
+     - east quarter
+     - ring root node and the top's registers
+   * - ``cdr_reset_sync``, ``cdr_sync``, ``cdr_clock_gate``
+     - where used
+     - reset synchronizer, two-flop synchronizer, test-enabled clock gate
+
+Deskew buffer
+~~~~~~~~~~~~~
+
+Each lane has 512 symbol slots in two ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+SRAMs. Slot ``n`` is word ``n >> 1`` of the SRAM selected by ``n[0]``. A word
+holds the symbol (bits 7:0), K (8), error (9) and marker flag (10). Bits 15:11
+are written as 0. ``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST inputs are
+inactive.
+
+Every valid symbol from the lane is written to the next slot. The write side
+records the slot and the sequence number of the last two markers. The read
+side has its own pointer in slots. The two SRAMs of a lane are read at their
+own addresses, so a lane can resume at either slot. The read data of every
+SRAM is registered beside its pins with no logic in between, because the
+SRAM's clock to output is 5.14 ns at the slow corner.
+
+A lane's fill is the number of symbols written and not yet read. While the
+block is aligned, a fill that reaches 500 drops the alignment at once and
+sets the lane's ``deskew_overflow``. Reads and writes therefore never address
+the same SRAM word in the same cycle, which the macro does not allow.
+
+Alignment
+~~~~~~~~~
+
+The alignment control has three states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Action
+     - Leaves when
+   * - ``IDLE``
+     - no reads, ``link_valid`` is 0, marker records are discarded
+     - ``ALIGN_CONTROL.enable`` is 1 and every lane's ``sym_lock`` is 1
+   * - ``SEARCH``
+     - no reads, markers are recorded as they are written
+     - all four lanes have written a marker with the same sequence number
+   * - ``ALIGNED``
+     - data-paced reads, per-slot marker alignment
+     - a drop condition (below)
+
+On entering ``ALIGNED`` each lane's read pointer is set to the slot of that
+marker, and the lane map is taken from ``LANE_MAP``.
+
+Reads are paced by data. In every cycle the output has two slots. For each
+slot in turn, every lane is in one of three conditions: at its marker (the
+next slot to read is a marker slot), ready (it has a written symbol that is
+not a marker), or empty. Then:
+
+- If every lane is at its marker, all lanes give their marker in this slot.
+- Otherwise, if some lane is empty, no lane gives a symbol in this slot or the
+  rest of the cycle.
+- Otherwise the ready lanes give a symbol, and the lanes at their marker are
+  held, with their output slot not valid. Each slot in which a lane is held
+  counts toward the hold limit of 6 slots.
+
+So the least-filled lane sets the pace, a hold is repaid at once, and every
+lane presents its marker in the same slot of the same cycle. A hold is bounded
+by the largest skip difference, 6 slots (4 additions against 2 removals).
+
+At every aligned marker the sequence numbers in the slot after the marker are
+compared. The interval is bad when they differ between lanes or are not one
+more than at the previous marker. ``ALIGN_CONTROL.miss_limit`` consecutive bad
+intervals drop the alignment. Each lane's fill at the marker is captured for
+the skew readback, and a fill above ``FILL_LIMIT`` sets that lane's
+``fill_over`` status.
+
+The alignment is dropped at once, ``link_valid`` goes to 0 in the next cycle,
+and the state returns to ``IDLE`` when:
+
+- any lane's ``sym_lock`` falls,
+- any lane's fill reaches 500 slots,
+- a hold reaches its limit of 6 slots (the lanes that had not presented their
+  marker count a missing marker),
+- the bad-interval count reaches ``ALIGN_CONTROL.miss_limit``,
+- ``ALIGN_CONTROL.restart`` is written, or ``enable`` is cleared.
+
+All read pointers and marker records are then discarded, and the alignment
+restarts from markers written after the drop. A lane that stops delivering
+symbols therefore stops the output at once instead of letting the other lanes
+overwrite unread slots.
+
+Output to the link layer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Output lane ``i`` carries deskew lane ``LANE_MAP.lane_i``. Its slot ``j``
+symbol is ``link_sym[9*(2*i+j) +: 9]`` (K in the top bit, data below), valid
+when ``link_valid[2*i+j]`` is 1. ``link_err[i]`` is 1 in a cycle in which a
+valid symbol of output lane ``i`` carries a code or disparity error. Skip and
+marker symbols are passed on as valid symbols. The output averages 4.8 symbols
+per cycle while aligned.
+
+Latency
+-------
+
+Residence in a buffer counts from the clock edge that writes a symbol into
+the buffer's storage to the edge that reads it out. The pipeline latency is
+the time from the sample pin to the link pin less the residence in the
+elastic buffer and in the deskew SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Latency
+     - Stages
+     - Cycles
+     - Bound
+   * - loop
+     - input register, counts, error, integrators, select replicas
+     - 5
+     - 6
+   * - pipeline
+     - lane stages 1 to 5 and its output register (6), strip write register,
+       SRAM write edge, SRAM read register, band station, output register (5)
+     - 11
+     - 16
+
+The remaining 5 cycles are kept for stations that placed timing proves
+necessary.
+
+Resets
+------
+
+Both resets enter the top asynchronously, pass ``cdr_reset_sync`` in their own
+domain, and reach every lane through the same number of register stages, so a
+lane's reset ports are synchronous and every lane leaves reset in the same
+cycle. Every register has a synchronous reset. In ``test_mode`` the
+synchronizers are bypassed.
+
+A ``core_rst_n`` alone clears the datapath, the buffers, the alignment and the
+core-side copies of the ring registers, which reset to the ring side's
+defaults. The core then asks the ring side for a reload by handshake. The loop
+stays frozen and the lane outputs not valid until the reload is done. Ring
+registers and their values are kept.
+
+A ``ring_rst_n`` alone returns the ring registers to their defaults and drops
+any packet on the ring. The running core takes the defaults: the ring side
+sends them to the core copies by the same handshake as a write. Status and
+counters on the core side are kept.
+
+Every clock gate is held open while its domain's reset is asserted, so that
+gated registers see the synchronous reset. The ring root leaves reset one
+cycle after the lanes' ring nodes, so the first packet after a reset reaches
+every node.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Accesses accepted from
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles
+     - samples are used from the 8th ``core_clk`` cycle after the rising edge
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles
+     - a packet whose first word is presented in the 8th ``ring_clk`` cycle
+       after the rising edge, or later
+
+The lengths cover two synchronizer stages, two distribution stages, the
+lane's boundary register and, for the ring, the root's extra stage, with a
+margin of two cycles for the synchronizer's uncertainty. Both resets may be
+asserted together or alone, in any order, at any time.
+
+Test
+----
+
+The design has full scan with mux-D flops swapped in after the floorplan.
+Chains 0 to 3 are on ``core_clk`` and chain 4 on ``ring_clk``. At the top each
+chain runs through the top's segment and then lanes 0 to 3. No chain ends on a
+synchronizer's first stage. Scan ports are declared in the RTL at both levels,
+with the outputs tied low until stitching. Clock gates are instantiated
+through ``cdr_clock_gate`` (``sg13g2_slgcp_1``) with ``scan_en`` on the test
+enable.
