@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across the
+boundary and the corners, the clock and power plans, and the design's own
+hazards. Each finding below was shown with a failing case and fixed in the
+plan. No target was eased. A second reading of the plan added findings 9 to
+11. The last column names the test or run that covers each finding, and its
+state in this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - Reads at the fixed write cadence never repay a hold. A lane held 2
+       slots at a marker keeps those slots in its fill for good. Over the SSC
+       sweep a lane gains 0.24 to 0.70 slots an interval, so a deskew buffer
+       overflows after 2 to 7 ms, far beyond a 13,500-cycle run.
+     - high
+     - Reads are paced by data. Each lane that is not held gives up to 2
+       symbols a cycle, as many as every such lane has written, so the
+       least-filled lane sets the pace and a hold is repaid at once.
+     - ``FILL_LIMIT`` and ``FILL_OVER`` check every aligned marker in every
+       bench run; the workload run checks each lane's skew readback. The long
+       run of 2,000 marker intervals (``make long-fill``).
+   * - 2
+     - Whole-cycle holds misalign lanes by one symbol. With a 3 against 2
+       skip difference both markers can fall in one 2-symbol read, so
+       neither lane is held and one trails by a symbol for 512 symbols.
+     - high
+     - Alignment is per slot. Every lane presents its marker in the same slot
+       of the same cycle, the two SRAMs of a lane are read at their own
+       addresses, and the slots of a held lane are not valid.
+     - Bench run ``test=skip_diff``: skip differences of 3 against 2 at every
+       slot and cadence phase, markers and the following symbols checked
+       across lanes.
+   * - 3
+     - One damaged marker stalls the other lanes for a whole interval. Lanes
+       held until every lane presents its marker fill 510 slots and
+       overflow.
+     - high
+     - Markers are found by count in the lane (finding 9), so a damaged
+       K28.3 still yields a marker slot. A hold is bounded by 6 slots, and
+       reaching the bound drops the alignment at once.
+     - Bench run ``test=corrupt``: K28.3, the sequence symbol and the K28.5
+       of one lane corrupted, no overflow, no lost or misaligned symbol, the
+       counters read over the ring.
+   * - 4
+     - Clock-gated registers never see the synchronous reset, because every
+       gate enable is 0 during reset. Gain copies and counters stay unknown
+       and the integrators update with unknown shifts.
+     - high
+     - Every clock gate is held open while its domain's reset is asserted.
+       Core-side copies reset to the ring side's defaults, and the loop stays
+       frozen and the outputs not valid until the reload is done.
+     - Four-state run in the simulator from an unknown state with both resets
+       at their minimum length (``make xcheck``). Bench runs of each reset
+       read every counter as the first access after the reset.
+   * - 5
+     - The 60 um strip cannot carry the east-west buses. At pair 3 about 176
+       wires meet about 191 usable tracks, beside 380 SRAM pins, 120 flops
+       and hold-delay cells.
+     - high
+     - The long east-west buses run on Metal5 over the SRAM rows, which the
+       macros leave free. The strips keep only each pair's own interface.
+     - Global route of the top with the lane abstract, overflow read in the
+       strip and band tiles (``runs/cdr_rx_groute_trial.rst``).
+   * - 6
+     - The lane outline missed its own utilization: 15,000 cells at 17 um2
+       in 600 x 960 um is 44%, not 52%.
+     - medium
+     - The outline is derived from the synthesized area with 15% for scan,
+       the tree and repair, and trial synthesis replaces the estimate.
+     - The floorplan check in CI on the placed lane (utilization, aspect,
+       pin sides).
+   * - 7
+     - One clock gate per elastic buffer entry drives 10 or 11 flops, over
+       IHP's fanout limit of 8, and a gated net of 10 registers or fewer may
+       get no tree.
+     - medium
+     - Every gated clock net meets the fanout limit, with at most 8 registers
+       a gate.
+     - Sign-off timing (electrical, clocks) on the lane after the clock tree.
+       Not run yet, because the lane is placed but has no tree.
+   * - 8
+     - The pipeline count left out the SRAM write edge. The path is 11
+       cycles, not 10.
+     - low
+     - The budget counts 11 cycles, with 5 spare.
+     - The project's latency test, which records each symbol's buffer write
+       and read edges (``make latency``).
+   * - 9
+     - One damaged marker shifts a lane for a whole interval. If lane 2's
+       K28.3 is destroyed, a hold bounded at 6 slots that then releases the
+       lanes "in step" leaves lane 2 six symbols ahead, and about 510
+       misaligned symbols leave as valid. A data symbol corrupted into K28.3
+       does the same.
+     - high
+     - The lane finds its markers by count: the transmitter sends exactly
+       512 symbols an interval and the decoders see each once, so after the
+       first marker every 512th decoded symbol is flagged, and K28.3 only
+       confirms it. The flag travels through the elastic buffer on
+       ``sym_marker``. A hold that reaches its bound drops the alignment
+       instead of releasing misaligned lanes.
+     - Bench run ``test=corrupt`` (a destroyed K28.3 and a data symbol
+       corrupted into K28.3 on one lane, all following symbols aligned, only
+       the damaged symbol flagged on ``link_err``).
+   * - 10
+     - A lane that stops delivering symbols freezes all reads, while the
+       other lanes' writes wrap over unread slots without dropping the
+       alignment. Wrong symbols then leave as valid, and the read and write
+       pointers can meet on one SRAM word.
+     - high
+     - The lane reports ``sym_lock``. Any lane's lock falling, or any fill
+       reaching 500 slots, drops the alignment at once and clears
+       ``link_valid``. Pointers and marker records are discarded, and the
+       alignment restarts from markers written after the drop.
+     - Bench run ``test=lane_loss`` (one lane without transitions for 600
+       cycles, no wrong symbol valid, alignment restored afterwards).
+   * - 11
+     - Port timing from the mean clock arrival moves the front end's launch
+       to the input registers' arrival. The front end launches from the
+       ``core_clk`` pin, and the top and lane trees add 1 to 2.5 ns before
+       the input registers capture, inside the samples' changing window.
+     - high
+     - The interface states the clock reference. Sample and link ports are
+       also timed against the ``core_clk`` pin with the propagated insertion
+       delay at both corners, with input hold delay added where needed.
+     - Open: the pin-referenced timing needs the clock tree, which is built
+       in the next flow stage. Listed in ``signoff/pending``.
