@@ -483,3 +483,73 @@ synchronizer's first stage. Scan ports are declared in the RTL at both levels,
 with the outputs tied low until stitching. Clock gates are instantiated
 through ``cdr_clock_gate`` (``sg13g2_slgcp_1``) with ``scan_en`` on the test
 enable.
+
+Clock plan
+----------
+
+``core_clk`` enters on the south edge between the sample buses and the link
+outputs. The top's tree reaches the four lane clock pins early by each lane's
+own insertion delay, taken from the lane's timing views, so that registers on
+both sides of the lane boundary see the clock at about the same time. The
+SRAM clock pins hang on the top's register tree, not on a separate macro
+tree. ``ring_clk`` has a small tree of its own at each level. Every tree, and
+every gated clock net, meets IHP's fanout limit of 8, either by a buffer tree
+below the gate or by at most 8 registers a gate.
+
+Clock gates sit on the elastic buffer entries, the counters and the
+ring-register copies. Each is a ``cdr_clock_gate`` with ``scan_en`` on its
+test enable, held open during its domain's reset.
+
+Bus plan
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Width
+     - Length
+     - Route and layer
+     - Stations
+     - Cycles
+   * - samples, each lane
+     - 48
+     - about 40 um
+     - straight up from the pins, Metal2 and Metal4
+     - 0
+     - 1 (lane input register)
+   * - lane symbols to strip
+     - 25
+     - about 200 um
+     - north through the gap beside the lower SRAM, Metal2 and Metal4
+     - 0
+     - 1 (strip write register)
+   * - deskew read data to east quarter
+     - 4 x 22
+     - up to 2,500 um
+     - Metal5 over the SRAM rows, down to the strips at each pair
+     - 1, at the band's east end
+     - 2
+   * - lane-order mux to output pins
+     - 84
+     - about 1,300 um
+     - east quarter, channel, Metal3 and Metal4
+     - 0
+     - 1 (output register at the pins)
+   * - alignment commands and marker status
+     - about 30 a lane
+     - up to 2,500 um
+     - Metal5 over the SRAM rows
+     - 1 each way
+     - not in the symbol path
+   * - register ring
+     - 9
+     - about 8 mm in all
+     - north edge, gaps between SRAM pairs, lane north edges
+     - 0
+     - 1 a node on ``ring_clk``
+
+The lane symbol bus carries 16 data, 2 K, 2 error, 2 valid and 2 marker bits
+and the lock. The read data of a lane is two slots of 11 bits (symbol, K,
+error, marker). The measured lengths and layers from the routed top replace
+these planned figures in the hand-off.
