@@ -226,17 +226,17 @@ Lane registers (nodes 1 to 4)
    * - 0x02
      - ``PROP_SHIFT``
      - RW
-     - 4
+     - 6
      - 4:0 proportional gain shift
    * - 0x03
      - ``FREQ_SHIFT``
      - RW
-     - 10
+     - 12
      - 4:0 frequency integrator gain shift
    * - 0x04
      - ``RAMP_SHIFT``
      - RW
-     - 18
+     - 20
      - 4:0 ramp integrator gain shift
    * - 0x05
      - ``EB_LOW``

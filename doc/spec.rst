@@ -186,11 +186,11 @@ proportional path is off, and ``p`` advances by ``f`` alone.
    * - Register
      - Default
    * - ``PROP_SHIFT``
-     - 4
+     - 6
    * - ``FREQ_SHIFT``
-     - 10
+     - 12
    * - ``RAMP_SHIFT``
-     - 18
+     - 20
 
 The reference model chooses and checks these defaults (:doc:`model`).
 
