@@ -391,8 +391,9 @@ Requests that meet
      - Takes effect in one core cycle for all the copied registers together,
        after the handshake.
    * - Ring packet during ``ring_rst_n``
-     - Dropped. ``ring_data_out`` and ``ring_frame_out`` are 0 during the
-       reset.
+     - Dropped. ``ring_data_out`` and ``ring_frame_out`` are 0 from the 4th
+       ``ring_clk`` cycle of the reset, once it has passed the synchronizer
+       and the distribution stages.
    * - Ring packet during ``core_rst_n`` alone
      - Served. Writes land in the ring registers and reach the core with the
        reload. Core-side readbacks show their reset values once the snapshot

@@ -132,15 +132,18 @@ A transition between sample ``i-1`` and sample ``i`` is counted in class
 sample 47). The four 6-bit class counts are registered in stage 2.
 
 In stage 3 the counts are taken relative to the sample offset ``s`` of the
-phase select that picked the word: class ``(s+1) mod 4`` holds edges just
-after the picked sample (the pick is late) and class ``(s+3) mod 4`` edges
-just before the next pick (the pick is early). The registered phase error is
+phase select that picked the word. The ideal edge lies half way between two
+picks, at sample ``s+2``. Classes
+``(s+3) mod 4`` and ``s`` hold edges later than that, so the pick is early,
+and classes ``(s+1) mod 4`` and ``(s+2) mod 4`` hold edges earlier than that,
+so the pick is late. The registered phase error is
 
-  ``e = count[(s+3) mod 4] - count[(s+1) mod 4]``
+  ``e = count[(s+3) mod 4] + count[s] - count[(s+1) mod 4] - count[(s+2) mod 4]``
 
-a signed 7-bit number. Edges in class ``(s+2) mod 4`` lie half way between
-two picks and carry no error. Edges in class ``s`` lie on the pick and are
-ignored.
+a signed 7-bit number. Every edge votes, so the loop locks with the edges
+centred between the picks. A vote of only the two classes next to the pick
+leaves the pick half a sample off centre, which cost about 0.1 UI of
+jitter tolerance in the lane's loop test.
 
 Loop filter
 ~~~~~~~~~~~
@@ -435,8 +438,10 @@ Resets
 Both resets enter the top asynchronously, pass ``cdr_reset_sync`` in their own
 domain, and reach every lane through the same number of register stages, so a
 lane's reset ports are synchronous and every lane leaves reset in the same
-cycle. Every register has a synchronous reset. In ``test_mode`` the
-synchronizers are bypassed.
+cycle. Every register has a synchronous reset, except the deskew read-data
+registers, which must sit on the SRAM outputs with no logic between. Their
+valid flags are reset, so no unknown data is ever marked valid. In
+``test_mode`` the synchronizers are bypassed.
 
 A ``core_rst_n`` alone clears the datapath, the buffers, the alignment and the
 core-side copies of the ring registers, which reset to the ring side's
@@ -525,7 +530,7 @@ Bus plan
      - 0
      - 1 (strip write register)
    * - deskew read data to east quarter
-     - 4 x 22
+     - 4 x 20
      - up to 2,500 um
      - Metal5 over the SRAM rows, down to the strips at each pair
      - 1, at the band's east end
@@ -536,11 +541,17 @@ Bus plan
      - east quarter, channel, Metal3 and Metal4
      - 0
      - 1 (output register at the pins)
-   * - alignment commands and marker status
-     - about 30 a lane
+   * - marker status, write count and fill, strip to east quarter
+     - 51 a lane
      - up to 2,500 um
      - Metal5 over the SRAM rows
-     - 1 each way
+     - 1
+     - not in the symbol path
+   * - read and hold commands, east quarter to strips
+     - 11 a lane and 3 shared
+     - up to 2,500 um
+     - Metal5 over the SRAM rows
+     - 1
      - not in the symbol path
    * - register ring
      - 9
@@ -550,6 +561,6 @@ Bus plan
      - 1 a node on ``ring_clk``
 
 The lane symbol bus carries 16 data, 2 K, 2 error, 2 valid and 2 marker bits
-and the lock. The read data of a lane is two slots of 11 bits (symbol, K,
-error, marker). The measured lengths and layers from the routed top replace
+and the lock. The read data of a lane is two slots of 10 bits (symbol, K and
+error). The measured lengths and layers from the routed top replace
 these planned figures in the hand-off.
