@@ -1,0 +1,67 @@
+// Gearbox
+
+module cdr_gearbox (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [12:0] picked_bits,
+  input  logic [3:0]  picked_count,
+  output logic [29:0] window,
+  output logic [1:0]  chunk_count
+);
+
+  // Bits above the held count are always 0, so new bits are joined by an OR.
+  logic [8:0]  hold_q;
+  logic [3:0]  hold_count_q;
+  logic [21:0] joined;
+  logic [4:0]  total;
+  logic [1:0]  chunks;
+  logic [8:0]  hold_next;
+  logic [3:0]  hold_count_next;
+  logic [9:0]  last_chunk;
+
+  // Append the picked bits
+  assign joined = {13'b0, hold_q} | ({9'b0, picked_bits} << hold_count_q);
+  assign total = 5'(hold_count_q) + 5'(picked_count);
+
+  // Cut 10-bit chunks
+  always_comb begin
+    if (total >= 5'd20) begin
+      chunks = 2'd2;
+      hold_next = {7'b0, joined[21:20]};
+      hold_count_next = 4'(total - 5'd20);
+    end else if (total >= 5'd10) begin
+      chunks = 2'd1;
+      hold_next = joined[18:10];
+      hold_count_next = 4'(total - 5'd10);
+    end else begin
+      chunks = 2'd0;
+      hold_next = joined[8:0];
+      hold_count_next = total[3:0];
+    end
+  end
+
+  // Keep the newest chunk below the next ones
+  always_comb begin
+    case (chunk_count)
+      2'd2: last_chunk = window[29:20];
+      2'd1: last_chunk = window[19:10];
+      default: last_chunk = window[9:0];
+    endcase
+  end
+
+  // Stage 3 accumulator
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_q <= '0;
+      hold_count_q <= '0;
+      window <= '0;
+      chunk_count <= '0;
+    end else begin
+      hold_q <= hold_next;
+      hold_count_q <= hold_count_next;
+      window <= {joined[19:0], last_chunk};
+      chunk_count <= chunks;
+    end
+  end
+
+endmodule
