@@ -256,8 +256,8 @@ cadence of 6 symbols every 5 cycles: 2, 1, 1, 1, 1. The cadence counter is
 free-running from the core reset, and the cadence counters of all four lanes
 leave reset in the same cycle.
 
-A K28.0 that follows a K28.5, or another such K28.0, without an error between
-them is a skip symbol. The buffer changes the number of skip symbols to
+An error-free K28.0 that follows an error-free K28.5, or another such K28.0,
+is a skip symbol. The buffer changes the number of skip symbols to
 follow the line rate:
 
 - When its fill is above ``EB_HIGH`` as a skip symbol arrives, that symbol is
@@ -267,7 +267,9 @@ follow the line rate:
 - At most 2 removals or 4 additions are made in one skip ordered set, and a
   set always keeps at least one skip symbol.
 
-The limits cover 0.53% of 512 symbols (2.7 additions) with margin. Reading
+The first skip symbol of a set is never removed, and at most one removal
+and one addition are made in a cycle. The limits cover 0.53% of 512 symbols
+(2.7 additions) with margin. Reading
 starts when the fill first reaches ``EB_DEPTH/2`` after the comma lock. When
 the buffer runs empty while reading, it stops, sets ``eb_underflow`` and waits
 for the centre again. A write into a full buffer is dropped and sets
