@@ -1,0 +1,48 @@
+# Lane synthesis
+
+# Read the arguments
+lassign $argv top netlist stages sdc_file
+set sources [lrange $argv 4 end]
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+puts "synth: $top from [llength $sources] files"
+
+# Load the library
+set_thread_count 4
+read_lef -tech $platform/lef/sg13g2_tech.lef
+read_lef -library $platform/lef/sg13g2_stdcell.lef
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# Keep scan candidates and clock gates out of the mapping
+# Flops are swapped for their scan twins after the floorplan, and clock gates come only from the RTL wrapper.
+set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_ebufn* sg13g2_einvn*}
+# The RTL instantiates the test-enabled clock gate, which the library itself bars.
+unset_dont_use sg13g2_slgcp_1
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
+
+# Keep every register of the source
+# Sign-off pairs registers with the RTL by name, so none may be joined, dropped as constant or stored inverted.
+set_reset_inputs {core_rst_n ring_rst_n}
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Read the design and constraints
+read_rtl -top $top {*}$sources
+link_design $top
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# Build the netlist
+synthesize -stages $stages
+
+# Report
+report_results
+report_cell_usage -flat
+report_design_area
+report_wns
+report_tns
+report_checks -path_count 5 -format end
+report_checks -path_count 1
+
+# Write the netlist
+write_netlist $netlist
+puts "synth: wrote $netlist"

@@ -1,0 +1,22 @@
+# Tool commands
+
+# Synthesis
+SYNTHESIZE = gatesyn $(CURDIR)/tools/synth.tcl
+
+# Layout
+LAYOUT = laypnr -exit
+LAYOUT_HOOKS = $(CURDIR)/tools/hooks
+
+# Equivalence
+PROVE_LANE = $(CURDIR)/tools/eqcheck_lane.sh
+
+# Simulation
+SIMULATE = poppy sim
+
+# Print the versions
+.PHONY: tool-versions
+tool-versions:
+	@gatesyn --version | head -1
+	@laypnr -version | head -1
+	@poppy --version | head -1
+	@eqcheck --version | head -1
