@@ -250,7 +250,7 @@ Elastic buffer
 ~~~~~~~~~~~~~~
 
 ``cdr_elastic_buffer`` is a flop FIFO of ``EB_DEPTH`` entries (32 to 64,
-default 48). An entry holds the symbol, K, error, marker and skip flags. It is
+default 64, see Size below). An entry holds the symbol, K, error, marker and skip flags. It is
 written with the decoded symbols as they come and read at a fixed local
 cadence of 6 symbols every 5 cycles: 2, 1, 1, 1, 1. The cadence counter is
 free-running from the core reset, and the cadence counters of all four lanes
@@ -490,6 +490,41 @@ synchronizer's first stage. Scan ports are declared in the RTL at both levels,
 with the outputs tied low until stitching. Clock gates are instantiated
 through ``cdr_clock_gate`` (``sg13g2_slgcp_1``) with ``scan_en`` on the test
 enable.
+
+Size
+----
+
+The plan estimated the lane at 15,000 cells and the top's own logic at
+10,500. ``EB_DEPTH`` moves the lane most, so it is set to bring the lane
+nearest its estimate. The first synthesis (slow corner, before scan) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``EB_DEPTH``
+     - Cells
+     - Registers
+     - Cell area (um2)
+   * - ``cdr_lane``
+     - 48
+     - 8,843
+     - 1,452
+     - 139,423
+   * - ``cdr_lane``
+     - 64
+     - 9,943
+     - 1,644
+     - 157,889
+   * - ``cdr_rx`` own logic
+     - 64
+     - 6,616
+     - 1,534
+     -
+
+``EB_DEPTH`` is therefore 64, the largest that the plan allows. The lane
+stays about 5,000 cells below its estimate and the top about 3,900 below,
+because the function needs no more. No logic is added to reach a size.
 
 Clock plan
 ----------

@@ -1,7 +1,7 @@
 // Lane partition
 
 module cdr_lane #(
-  parameter int EB_DEPTH = 48
+  parameter int EB_DEPTH = 64
 ) (
   input  logic        core_clk,
   input  logic        ring_clk,

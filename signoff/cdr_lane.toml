@@ -2,7 +2,7 @@ include = "signoff/cdr_lane.limits.toml"
 design = "designs/cdr_lane.json"
 
 [files]
-synth = "build/cdr_lane/synth/cdr_lane.v"
+synth = "build/cdr_lane/1_synth.v"
 def = "build/cdr_lane/final.def"
 gds = "build/cdr_lane/final.gds"
 

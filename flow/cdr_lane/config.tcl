@@ -1,0 +1,55 @@
+# Lane layout settings
+
+set design cdr_lane
+set sdc_file $::env(SDC_FILE)
+
+# Floorplan
+set utilization 0.52
+set growth 1.22
+set placement_allowance 0.06
+set height_per_width 1.6
+set core_margin_x 4.8
+set core_margin_y 3.78
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+
+# Routing layers
+set min_routing_layer Metal1
+set max_routing_layer Metal4
+set pin_layer Metal2
+
+# Pins
+# The sample pins span the core under the input registers, the north pins are grouped by distance from
+# the edges in microns, and the clocks sit at the middle of the north edge.
+set sample_span 0.9
+set north_pitch 2.88
+set ring_in_from_west 9.6
+set controls_from_west 60.0
+set symbols_from_east 180.0
+set ring_out_from_east 9.6
+
+# Power grid
+set rail_width 0.44
+set stripe_width 2.2
+set stripe_pitch 50.4
+set stripe_offset 12.0
+
+# Scan
+set scan_flops {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_chains {
+  0 core_clk
+  1 core_clk
+  2 core_clk
+  3 core_clk
+  4 ring_clk
+}
+set scan_band 20.0
+
+# Placement
+set place_density 0.62

@@ -1,0 +1,42 @@
+# Lane floorplan
+
+source $::env(FLOW_DIR)/common/flow.tcl
+source $::env(FLOW_DIR)/cdr_lane/config.tcl
+
+# Read the netlist
+read_libraries
+read_verilog $::build_dir/1_synth.v
+link_design $design
+read_constraints $sdc_file
+check_constraints
+
+# Size the core from the synthesized area
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set cell_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set core_area [expr {$cell_area * $growth / $utilization}]
+set core_width [expr {$site_width * ceil(sqrt($core_area / $height_per_width) / $site_width)}]
+set core_height [expr {$row_height * ceil($core_width * $height_per_width / $row_height)}]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+puts [format "floorplan: cells %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" $cell_area $core_width $core_height $die_width $die_height]
+
+# Make the rows
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+
+# Make the routing tracks
+make_tracks Metal1 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal2 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal3 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal4 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# No tap cells are placed, because the kit's cells carry their own well ties.
+
+report_design_area
+save_stage 2_1_floorplan
