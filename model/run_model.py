@@ -1,0 +1,389 @@
+#!/usr/bin/env python3
+# Receive core model studies
+
+import argparse
+import os
+import sys
+import time
+
+import numpy as np
+
+import line
+import loop
+import top
+import tracking
+
+DEFAULT_GAINS = loop.Gains(6, 12, 20)
+SPEC_JITTER = 0.30
+LINE_CASES = [(30, -300), (30, 0), (30, 300), (33, -300), (33, 0), (33, 300)]
+LOOP_CYCLES = 16000
+TRACK_CYCLES = 18000
+SETTLE_CYCLES = 2000
+ACQUIRE_JITTER = 0.20
+QUIET_JITTER = 0.20
+
+
+class Report:
+    def __init__(self, path):
+        self.path = path
+        self.lines = []
+        self.failures = []
+
+    def say(self, text=""):
+        print(text, flush=True)
+        self.lines.append(text)
+
+    def table(self, header, rows):
+        widths = [max(len(str(item)) for item in column) for column in zip(header, *rows)]
+        rule = "  ".join("-" * width for width in widths)
+        self.say(rule)
+        self.say("  ".join(str(item).rjust(width) for item, width in zip(header, widths)))
+        self.say(rule)
+        for row in rows:
+            self.say("  ".join(str(item).rjust(width) for item, width in zip(row, widths)))
+        self.say(rule)
+
+    def check(self, name, passed, detail=""):
+        self.say(f"CHECK {name}: {'pass' if passed else 'FAIL'} {detail}".rstrip())
+        if not passed:
+            self.failures.append(name)
+
+    def write(self):
+        with open(self.path, "w") as handle:
+            handle.write("\n".join(self.lines) + "\n")
+
+
+def make_lane(ssc_khz, ppm, jitter, seed, cycles=LOOP_CYCLES, ssc_depth=line.SSC_DEPTH,
+              ssc_phase=None):
+    config = line.LineConfig(ssc_khz, ppm, jitter, ssc_depth, seed)
+    rng = np.random.default_rng(seed + 7919)
+    transmitter = line.Transmitter(config, cycles, 1, [0], rng, ssc_phase)
+    return line.Lane(transmitter, 0, cycles, rng)
+
+
+def frequency_word(ppm):
+    """Frequency register value of a line offset."""
+    return int(round(-ppm * 1e-6 / (1 + ppm * 1e-6) * 48 * 65536))
+
+
+def frequency_ppm(word):
+    """Line offset that a frequency register value stands for."""
+    return -np.asarray(word) / 65536.0 / 48.0 * 1e6
+
+
+def ssc_period_cycles(ssc_khz):
+    return int(round(1e6 / ssc_khz / line.CORE_PERIOD_NS))
+
+
+def last_acquisition(lane, result):
+    """Cycle of the last pick that left its bit, counted from the start of the run."""
+    positions, _ = loop.pick_positions(result[0], result[1])
+    owner = lane.bit_at(positions)
+    steps = np.nonzero(np.diff(owner) != 1)[0]
+    return int(positions[steps[-1]] // 48) if len(steps) else 0
+
+
+# gain choice
+
+def study_gains(report, quick):
+    report.say("== Loop gains: candidates over the six line cases ==")
+    candidates = [(4, 10, 18), (5, 12, 20), (6, 12, 20), (7, 12, 20), (8, 12, 20),
+                  (6, 11, 20), (6, 13, 20), (6, 12, 16), (6, 12, 18), (6, 12, 22)]
+    prop = [c[0] for c in candidates]
+    freq = [c[1] for c in candidates]
+    ramp = [c[2] for c in candidates]
+    jitters = [0.26, 0.30] if quick else [0.24, 0.26, 0.28, 0.30, 0.32]
+    jitters = sorted(set(jitters + [SPEC_JITTER]))
+    seeds = [1] if quick else [1, 2]
+
+    errors = {c: {} for c in candidates}
+    late = {c: 0.0 for c in candidates}
+    rms = {c: 0.0 for c in candidates}
+    acquire = {c: 0 for c in candidates}
+    for jitter in jitters:
+        for seed in seeds:
+            for index, (ssc_khz, ppm) in enumerate(LINE_CASES):
+                lane = make_lane(ssc_khz, ppm, jitter, 100 * seed + index)
+                counts = loop.class_counts(lane.samples, lane.cycles)
+                select, wrap = loop.run_loop_batch(counts, prop, freq, ramp)
+                for row, candidate in enumerate(candidates):
+                    result = tracking.evaluate(lane, select[row], wrap[row], SETTLE_CYCLES)
+                    errors[candidate][jitter] = errors[candidate].get(jitter, 0) + result.bit_errors
+                    if jitter == jitters[0]:
+                        late[candidate] = max(late[candidate], result.late())
+                        rms[candidate] = max(rms[candidate], result.rms())
+                        acquire[candidate] = max(acquire[candidate],
+                                                 last_acquisition(lane, (select[row], wrap[row])))
+        report.say(f"  jitter {jitter:.2f} UI done")
+
+    header = ["PROP", "FREQ", "RAMP"] + [f"err@{j:.2f}" for j in jitters] + \
+             ["late UI", "rms UI", "acquired"]
+    rows = []
+    for candidate in candidates:
+        late_text = f"{late[candidate]:.3f}" if late[candidate] < 1.0 else "lost"
+        rms_text = f"{rms[candidate]:.3f}" if rms[candidate] < 1.0 else "lost"
+        rows.append(list(candidate) + [errors[candidate][j] for j in jitters] +
+                    [late_text, rms_text, acquire[candidate]])
+    report.table(header, rows)
+    report.say(f"Bit errors summed over {len(seeds) * len(LINE_CASES)} runs of {LOOP_CYCLES} cycles "
+               f"per jitter, counted from cycle {SETTLE_CYCLES}. Phase and 'acquired' (the last "
+               f"cycle in which a pick left its bit) are the worst run at {jitters[0]:.2f} UI.")
+    chosen = (DEFAULT_GAINS.prop_shift, DEFAULT_GAINS.freq_shift, DEFAULT_GAINS.ramp_shift)
+    report.check(f"default gains error-free at {SPEC_JITTER:.2f} UI", errors[chosen][SPEC_JITTER] == 0)
+
+
+def check_batch(report):
+    """Run the scalar and the batch loop on one lane and compare every select."""
+    lane = make_lane(30, -300, SPEC_JITTER, 5, cycles=4000)
+    counts = loop.class_counts(lane.samples, lane.cycles)
+    single = loop.run_loop(counts, DEFAULT_GAINS)
+    select, wrap = loop.run_loop_batch(counts, [DEFAULT_GAINS.prop_shift],
+                                       [DEFAULT_GAINS.freq_shift], [DEFAULT_GAINS.ramp_shift])
+    same = np.array_equal(single.select, select[0]) and np.array_equal(single.wrap, wrap[0])
+    report.check("batch loop equals the cycle loop", same)
+
+
+# tracking with the default gains
+
+def study_tracking(report, quick):
+    report.say(f"== Loop tracking with {DEFAULT_GAINS}, jitter {SPEC_JITTER:.2f} UI pp ==")
+    cycles = TRACK_CYCLES
+    rows = []
+    all_clean = True
+    for index, (ssc_khz, ppm) in enumerate(LINE_CASES):
+        lane = make_lane(ssc_khz, ppm, SPEC_JITTER, 300 + index, cycles)
+        model = top.LaneModel(lane, DEFAULT_GAINS)
+        model.run()
+        locked = model.first_marker()
+        if locked is None:
+            locked = cycles
+        symbol_errors, checked = model.symbol_errors(locked)
+        picks = tracking.evaluate(lane, model.loop.select, model.loop.wrap, locked)
+        period = ssc_period_cycles(ssc_khz)
+        last = tracking.evaluate(lane, model.loop.select, model.loop.wrap, cycles - period)
+        periods = (cycles - locked) / period
+        frequency = frequency_ppm(model.loop.frequency[locked:])
+        ramp_peak = np.abs(model.loop.ramp[locked:]).max() if locked < cycles else 0
+        rows.append([f"{ssc_khz} kHz", f"{ppm:+d}", locked, f"{periods:.2f}", checked, symbol_errors,
+                     picks.bit_errors, f"{last.phase_ui.mean():+.3f}", f"{last.rms():.3f}",
+                     f"{last.late():+.3f}", f"{last.early():+.3f}",
+                     f"{frequency.min():.0f}..{frequency.max():.0f}", ramp_peak])
+        all_clean = all_clean and symbol_errors == 0 and picks.bit_errors == 0 and periods >= 3.0
+        report.say(f"  {ssc_khz} kHz {ppm:+d} ppm done")
+    header = ["SSC", "ppm", "from", "periods", "symbols", "sym err", "bit err", "mean UI",
+              "rms UI", "late UI", "early UI", "line ppm", "|r| max"]
+    report.table(header, rows)
+    report.say("Errors are counted from the first marker read after sym_lock ('from'). Phase error is the pick time "
+               "less the centre of the unjittered bit, over the last SSC period. 'line ppm' is the "
+               "offset that the frequency register stands for.")
+    report.check("zero errors over three SSC periods in all six cases", all_clean)
+
+
+def study_jitter(report, quick):
+    report.say(f"== Jitter tolerance with {DEFAULT_GAINS} ==")
+    jitters = [0.22, 0.26, 0.30] if quick else [0.20, 0.22, 0.24, 0.26, 0.28, 0.30, 0.32, 0.34]
+    seeds = 2 if quick else 4
+    rows = []
+    largest = 0.0
+    clean_so_far = True
+    for jitter in jitters:
+        failed = 0
+        errors = 0
+        for seed in range(seeds):
+            for index, (ssc_khz, ppm) in enumerate(LINE_CASES):
+                lane = make_lane(ssc_khz, ppm, jitter, 1000 + 50 * seed + index)
+                counts = loop.class_counts(lane.samples, lane.cycles)
+                result = loop.run_loop(counts, DEFAULT_GAINS)
+                picks = tracking.evaluate(lane, result.select, result.wrap, SETTLE_CYCLES)
+                errors += picks.bit_errors
+                failed += picks.bit_errors > 0
+        runs = seeds * len(LINE_CASES)
+        bits = seeds * len(LINE_CASES) * (LOOP_CYCLES - SETTLE_CYCLES) * 12
+        rows.append([f"{jitter:.2f}", runs, failed, errors, f"{errors / bits:.1e}"])
+        if failed == 0 and clean_so_far:
+            largest = jitter
+        else:
+            clean_so_far = False
+        report.say(f"  jitter {jitter:.2f} UI: {failed} of {runs} runs with bit errors")
+    report.table(["jitter UI pp", "runs", "runs with errors", "bit errors", "error ratio"], rows)
+    report.say(f"Runs of {LOOP_CYCLES} cycles over the six line cases, counted from cycle "
+               f"{SETTLE_CYCLES}. Largest jitter with zero bit errors in every run: {largest:.2f} UI pp")
+    report.check(f"{SPEC_JITTER:.2f} UI pp tolerated", largest >= SPEC_JITTER, f"(largest {largest:.2f} UI)")
+
+
+# acquisition from reset
+
+def acquisition_cycle(lane, result, offset_ppm=None):
+    """Last cycle in which a pick left its bit or the frequency was 1000 ppm off a static line."""
+    last = last_acquisition(lane, (result.select, result.wrap))
+    if offset_ppm is not None:
+        away = np.nonzero(np.abs(frequency_ppm(result.frequency) - offset_ppm) > 1000)[0]
+        if len(away):
+            last = max(last, int(away[-1]))
+    return last
+
+
+def study_acquisition(report, quick):
+    report.say(f"== Acquisition from reset with {DEFAULT_GAINS} ==")
+    cycles = 6000
+    seeds = 4 if quick else 8
+    limit = cycles - 1000
+    rows = []
+
+    # static offsets, no SSC
+    for ppm in (300, -2500, -4000, -4500, -5300):
+        times = []
+        for seed in range(seeds):
+            lane = make_lane(30, ppm, ACQUIRE_JITTER, 1500 + seed, cycles, 0.0)
+            result = loop.run_loop(loop.class_counts(lane.samples, cycles), DEFAULT_GAINS)
+            times.append(acquisition_cycle(lane, result, ppm))
+        done = [value for value in times if value < limit]
+        rows.append([f"static {ppm:+d} ppm", f"{len(done)} of {seeds}", max(done) if done else "-"])
+        report.say(f"  static {ppm:+d} ppm done")
+
+    # SSC from every start phase
+    ssc_clean = True
+    period = ssc_period_cycles(30)
+    for phase in np.arange(0.0, 1.0, 0.125):
+        times = []
+        for seed in range(seeds // 2):
+            lane = make_lane(30, -300, ACQUIRE_JITTER, 1600 + seed, cycles, line.SSC_DEPTH, phase)
+            result = loop.run_loop(loop.class_counts(lane.samples, cycles), DEFAULT_GAINS)
+            times.append(acquisition_cycle(lane, result))
+        done = [value for value in times if value < limit]
+        rows.append([f"30 kHz -300 ppm, SSC phase {phase:.3f}", f"{len(done)} of {len(times)}",
+                     max(done) if done else "-"])
+        ssc_clean = ssc_clean and len(done) == len(times) and max(done) < period
+    report.say("  SSC start phases done")
+    report.table(["line", "acquired", "worst cycle"], rows)
+    report.say(f"The loop starts from f = 0 at {ACQUIRE_JITTER:.2f} UI pp. A run counts as acquired "
+               f"when no pick leaves its bit (and a static line's frequency is within 1000 ppm) "
+               f"after the given cycle, within {limit} cycles. SSC phase 0.5 is the deepest point.")
+    report.check("acquired within one SSC period from every SSC start phase", ssc_clean)
+
+
+# elastic buffer thresholds
+
+def study_buffer(report, quick):
+    report.say("== Elastic buffer thresholds ==")
+    cases = [("0.53% slow, no SSC", 30, -5300, 0.0), ("30 kHz SSC -300 ppm", 30, -300, line.SSC_DEPTH),
+             ("33 kHz SSC +300 ppm", 33, 300, line.SSC_DEPTH), ("+300 ppm, no SSC", 30, 300, 0.0)]
+    cycles = 8000 if quick else LOOP_CYCLES
+    rows = []
+    clean = True
+    for depth in (32, 48, 64):
+        low = depth // 2 - 4
+        high = depth // 2 + 4
+        for index, (name, ssc_khz, ppm, ssc_depth) in enumerate(cases):
+            lane = make_lane(ssc_khz, ppm, QUIET_JITTER, 500 + index, cycles, ssc_depth)
+            preset = frequency_word(ppm) if ssc_depth == 0.0 else 0
+            model = top.LaneModel(lane, DEFAULT_GAINS, depth, low, high, preset)
+            model.run()
+            buffer = model.back.buffer
+            locked = model.first_marker()
+            fills = [fill for fill in model.back.fill[SETTLE_CYCLES:] if fill >= 0]
+            read = sum(len(out) for out in model.outputs)
+            intervals = read / 512.0
+            symbol_errors = model.symbol_errors(locked)[0] if locked is not None else -1
+            rows.append([depth, low, high, name, f"{min(fills)}..{max(fills)}",
+                         f"{buffer.added / intervals:.2f}", buffer.most_added,
+                         f"{buffer.removed / intervals:.2f}", buffer.most_removed,
+                         buffer.overflows, buffer.underflows, buffer.starts, symbol_errors])
+            clean = (clean and buffer.overflows == 0 and buffer.underflows == 0
+                     and buffer.starts == 1 and symbol_errors == 0)
+        report.say(f"  EB_DEPTH {depth} done")
+    header = ["depth", "EB_LOW", "EB_HIGH", "line", "fill", "add/int", "add/set max",
+              "rem/int", "rem/set max", "overflow", "underflow", "starts", "sym err"]
+    report.table(header, rows)
+    report.say(f"Jitter {QUIET_JITTER:.2f} UI pp. Fill is the entry count at the start of each cycle "
+               f"while reading, from cycle "
+               f"{SETTLE_CYCLES}. Additions and removals are per 512 symbols read. On a static "
+               f"line the frequency register starts at the line offset, because the loop does not "
+               f"pull in from 0 at 0.53% slow.")
+    report.check("no elastic buffer overflow, underflow or restart", clean)
+
+
+# deskew and throughput
+
+def study_deskew(report, quick):
+    report.say("== Deskew fill at the markers and throughput ==")
+    cycles = 7000 if quick else 12000
+    cases = [("no skew", 30, -300, [0, 0, 0, 0]),
+             ("spread", 33, 300, [0, 155, 310, 464]),
+             ("one late lane", 30, -300, [0, 0, 0, 464]),
+             ("one early lane", 33, -300, [464, 0, 0, 0]),
+             ("mixed", 30, 300, [232, 464, 0, 77])]
+    rows = []
+    clean = True
+    for index, (name, ssc_khz, ppm, skews) in enumerate(cases):
+        config = line.LineConfig(ssc_khz, ppm, QUIET_JITTER, line.SSC_DEPTH, 900 + index)
+        lanes, deskew = top.run_top(config, DEFAULT_GAINS, cycles, skews, seed=900 + index)
+        fills = np.array(deskew.marker_fills)
+        if deskew.first_output is None or len(fills) == 0:
+            rows.append([name, " ".join(str(s) for s in skews)] + ["-"] * 11)
+            clean = False
+            report.say(f"  {name}: never aligned")
+            continue
+        lead = np.array([max(skews) - skew for skew in skews])
+        excess = fills - lead[None, :]
+        worst = int(fills.max())
+        aligned_cycles = cycles - deskew.first_output
+        throughput = deskew.valid_symbols / aligned_cycles
+        lane_errors = sum(lane.symbol_errors(deskew.first_output)[0] for lane in lanes)
+        rows.append([name, " ".join(str(s) for s in skews), deskew.first_output, len(fills),
+                     " ".join(str(int(v)) for v in fills.max(axis=0)),
+                     f"{int(excess.min())}..{int(excess.max())}", worst, 500 - worst,
+                     int(max(deskew.max_fill)), len(deskew.drops), deskew.misaligned,
+                     lane_errors, f"{throughput:.4f}"])
+        clean = (clean and len(fills) >= 3 and not deskew.drops and deskew.misaligned == 0
+                 and int(excess.max()) <= 32 and not any(deskew.fill_over) and lane_errors == 0
+                 and abs(throughput - 4.8) < 0.01)
+        report.say(f"  {name} done")
+    header = ["case", "skew (symbols)", "aligned", "markers", "fill at marker, max per lane",
+              "fill - lead", "max", "to 500", "max fill", "drops", "misaligned", "sym err",
+              "symbols/cycle"]
+    report.table(header, rows)
+    report.say(f"Jitter {QUIET_JITTER:.2f} UI pp. A lane's lead is the largest skew less its own skew. Fills are counted in slots "
+               "when the lanes present the marker. 'max fill' is the largest fill in any aligned "
+               "cycle. Symbols per cycle count every valid output symbol from the first aligned "
+               "output to the end of the run.")
+    report.check("deskew fill within lead + 32, no drop or misaligned slot, 4.8 symbols a cycle",
+                 clean)
+
+
+def main():
+    global SPEC_JITTER
+    parser = argparse.ArgumentParser(description="Receive core model studies")
+    parser.add_argument("--study", default="all",
+                        choices=["all", "gains", "tracking", "jitter", "acquisition", "buffer",
+                                 "deskew"])
+    parser.add_argument("--quick", action="store_true", help="fewer runs and cycles")
+    parser.add_argument("--jitter", type=float, default=SPEC_JITTER,
+                        help="edge jitter in UI pp for the tracking, buffer and deskew runs")
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    parser.add_argument("--out", default=os.path.join(root, "build", "model"))
+    args = parser.parse_args()
+    SPEC_JITTER = args.jitter
+
+    os.makedirs(args.out, exist_ok=True)
+    name = "results_quick.txt" if args.quick else f"results_{args.study}.txt"
+    report = Report(os.path.join(args.out, name))
+    studies = {"gains": study_gains, "tracking": study_tracking, "jitter": study_jitter,
+               "acquisition": study_acquisition, "buffer": study_buffer, "deskew": study_deskew}
+    selected = list(studies) if args.study == "all" else [args.study]
+
+    start = time.time()
+    check_batch(report)
+    for study in selected:
+        begin = time.time()
+        studies[study](report, args.quick)
+        report.say(f"({study}: {time.time() - begin:.0f} s)")
+        report.say()
+    report.say(f"{len(report.failures)} checks failed, total {time.time() - start:.0f} s")
+    report.write()
+    print(f"results in {report.path}")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
