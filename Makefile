@@ -21,3 +21,27 @@ bench-lane:
 
 # Continuous integration
 ci: bench-rx bench-lane lane-ci lane-early
+
+# Four-state reset check
+KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+KIT_MODELS := -v $(KIT_CELLS)/sg13g2_udp.v -v $(KIT_CELLS)/sg13g2_stdcell.v -nospecify -DFUNCTIONAL \
+  $(KIT_SRAM)/RM_IHPSG13_2P_256x16_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+.PHONY: xcheck
+xcheck:
+	@mkdir -p build/xcheck
+	$(SIMULATE) -f tests/xcheck/xcheck.f $(KIT_MODELS) --top cdr_rx_xcheck_tb --seed 1 > build/xcheck/xcheck.log 2>&1; \
+	  status=$$?; grep -E '^XCHECK' build/xcheck/xcheck.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' build/xcheck/xcheck.log; then tail -5 build/xcheck/xcheck.log; exit 1; fi
+
+# Show that the four-state check fails when clock gates stay shut in reset
+.PHONY: xcheck-bad
+xcheck-bad:
+	@rm -rf build/xcheck/bad && mkdir -p build/xcheck/bad
+	@cp -r rtl tests build/xcheck/bad/
+	@patch -s -d build/xcheck/bad -p1 < tests/faults/gate_closed_in_reset.patch
+	@cd build/xcheck/bad && $(SIMULATE) -f tests/xcheck/xcheck.f $(KIT_MODELS) --top cdr_rx_xcheck_tb --seed 1 > xcheck.log 2>&1; \
+	  status=$$?; grep -E '^XCHECK (PASS|FAIL)' xcheck.log | head -3; \
+	  if [ $$status -eq 0 ]; then echo "xcheck: the check passed a design with shut gates"; exit 1; fi; \
+	  echo "xcheck: the check refused the design with shut gates, as it must"
