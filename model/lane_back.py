@@ -183,7 +183,7 @@ class SkipMarker:
 
 
 class ElasticBuffer:
-    def __init__(self, depth=48, low=None, high=None):
+    def __init__(self, depth=64, low=None, high=None):
         self.depth = depth
         self.low = depth // 2 - 4 if low is None else low
         self.high = depth // 2 + 4 if high is None else high
@@ -263,7 +263,7 @@ class ElasticBuffer:
 class LaneBack:
     """Everything after the pick shifter, one call per core cycle."""
 
-    def __init__(self, bits, owner_bits, bits_per_cycle, depth=48, low=None, high=None):
+    def __init__(self, bits, owner_bits, bits_per_cycle, depth=64, low=None, high=None):
         self.aligner = CommaAligner(bits, owner_bits)
         self.events = self.aligner.events
         self.marker = MarkerTracker(self.events)

@@ -181,7 +181,7 @@ def study_tracking(report, quick):
 
 def study_jitter(report, quick):
     report.say(f"== Jitter tolerance with {DEFAULT_GAINS} ==")
-    jitters = [0.22, 0.26, 0.30] if quick else [0.20, 0.22, 0.24, 0.26, 0.28, 0.30, 0.32, 0.34]
+    jitters = [0.22, 0.26, 0.30] if quick else [0.20, 0.22, 0.24, 0.26, 0.28, 0.30, 0.32, 0.34, 0.36, 0.38, 0.40]
     seeds = 2 if quick else 4
     rows = []
     largest = 0.0
@@ -359,7 +359,7 @@ def main():
                                  "deskew"])
     parser.add_argument("--quick", action="store_true", help="fewer runs and cycles")
     parser.add_argument("--jitter", type=float, default=SPEC_JITTER,
-                        help="edge jitter in UI pp for the tracking, buffer and deskew runs")
+                        help="edge jitter in UI pp for the tracking and gain runs (the buffer and deskew runs use 0.20)")
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser.add_argument("--out", default=os.path.join(root, "build", "model"))
     args = parser.parse_args()

@@ -18,7 +18,7 @@ IDLE, SEARCH, ALIGNED = 0, 1, 2
 class LaneModel:
     """One lane from the samples to the lane output register."""
 
-    def __init__(self, samples_lane, gains, depth=48, low=None, high=None, frequency=0):
+    def __init__(self, samples_lane, gains, depth=64, low=None, high=None, frequency=0):
         self.lane = samples_lane
         cycles = samples_lane.cycles
         self.counts = loop.class_counts(samples_lane.samples, cycles)
@@ -251,7 +251,7 @@ class Deskew:
         self.valid_symbols += valid
 
 
-def run_top(config, gains, cycles, skews, depth=48, seed=1):
+def run_top(config, gains, cycles, skews, depth=64, seed=1):
     """Four lanes with their own skew, through the deskew. Return lanes and deskew."""
     rng = np.random.default_rng(seed)
     transmitter = line.Transmitter(config, cycles, len(skews), skews, rng)

@@ -1,0 +1,554 @@
+Reference model
+===============
+
+The reference model describes one lane and the deskew top in Python, from
+:doc:`spec`. The loop is modelled exactly in its number formats and its cycle
+timing, and the symbol path after the pick shifter is modelled cycle by cycle
+in symbols. The model sets the default loop gains and the elastic buffer
+thresholds, and it gives the tracking, jitter, fill and throughput figures
+that the testbench checks against.
+
+Running the model
+-----------------
+
+``make model`` runs every study, which is the same as::
+
+    python3 model/run_model.py
+
+The run needs Python 3 and NumPy, uses one core and takes about 80 s. It
+prints its progress, a table per study and a ``CHECK`` line per check. The
+same text goes to ``build/model/results_all.txt`` (``results_NAME.txt`` for
+one study), and the run exits with 1 when a check fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Effect
+   * - ``--study NAME``
+     - runs one study: ``gains``, ``tracking``, ``jitter``, ``acquisition``,
+       ``buffer`` or ``deskew``
+   * - ``--quick``
+     - fewer seeds and cycles, about 16 s in all
+   * - ``--jitter UI``
+     - edge jitter of the tracking study and of the gain check (default 0.30)
+   * - ``--out DIR``
+     - folder of the result files (default ``build/model``)
+
+Every run first checks that the batch loop used by the gain study gives the
+same selects as the cycle loop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``model/line8b10b.py``
+     - 8b/10b encoder, decoder and code tables
+   * - ``model/line.py``
+     - line generator, SSC and offset timing, edge jitter, sampler
+   * - ``model/loop.py``
+     - transition vote, loop filter and pick shifter
+   * - ``model/lane_back.py``
+     - comma aligner, decoders, marker tracker, skip marking, elastic buffer
+   * - ``model/top.py``
+     - lane model and deskew with the alignment control
+   * - ``model/tracking.py``
+     - bit errors and phase error of the picks against the line
+   * - ``model/run_model.py``
+     - the studies
+
+What the model covers
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - How it is modelled
+   * - Line
+     - One transmitter for all lanes. Alignment block every 512 symbols,
+       random payload with 2% control symbols (K23.7, K27.7, K29.7, K30.7),
+       running disparity. Bit times follow the triangular SSC (0.5%
+       down-spread, random start phase) and the static offset. Each edge is
+       displaced on its own, uniformly over the jitter.
+   * - Sampler
+     - Sample ``m`` is the bit whose jittered interval holds time ``m``, in
+       sample periods of the local clock. A lane is delayed by its skew in
+       nominal symbol times.
+   * - Transition vote
+     - Class counts of every 48-sample word and the error
+       ``e = count[(s+3) mod 4] + count[s] - count[(s+1) mod 4] - count[(s+2) mod 4]``,
+       as specified. Every edge votes, so the loop settles with the edges
+       half way between two picks.
+   * - Loop filter
+     - Integer registers of the specified widths, shifts with truncation
+       toward minus infinity, saturation of ``r`` and ``f``, wrap of ``p``.
+       All three updates use the registered values of the previous cycle.
+       The loop is frozen for the first 8 cycles.
+   * - Pick shifter
+     - Word ``w`` is picked from the window of words ``w-1`` and ``w`` at
+       window index ``24 + s + 4k`` for ``k`` from 0 to 11. An upward wrap
+       drops ``k = 0`` (11 bits), a downward wrap adds ``k = -1`` (13 bits).
+   * - Gearbox and comma aligner
+     - Works on the bit stream. Lock on the first comma, move after two
+       commas at one other offset, drop after 16 code errors in a row. Up to
+       two codes a cycle once 10 bits are present.
+   * - Decoders and marker tracker
+     - Table decoding with the disparity chained from code to code. Marker
+       lock on an error-free K28.0 then K28.3, every 512th symbol flagged,
+       unlock after two misses or an aligner move.
+   * - Elastic buffer
+     - ``EB_DEPTH`` entries, 64 unless a study sets it. Cadence 2, 1, 1, 1, 1
+       from reset, reads before writes, decisions on the fill at the start of
+       the cycle. Removal of the second or third skip of a set, at most 2 a
+       set. Addition while the head is a skip, at most 4 a set. Start at
+       ``EB_DEPTH/2``, stop on empty, flush on loss of comma lock.
+   * - Deskew and alignment
+     - 512 slots a lane, a symbol readable 2 cycles after its write, the
+       three states, marker records with their sequence numbers, data-paced
+       reads with the per-slot rules, the hold limit, the sequence check, the
+       drop at a fill of 500 and the fill capture at every marker.
+
+Loop timing
+~~~~~~~~~~~
+
+The error of word ``w`` is formed with the select that picked word ``w``. The
+integrators take it at the third clock edge after the word entered the input
+register, the select replicas at the fourth, and the new select picks word
+``w + 4``. Counted from the sample pin, that is the specified loop latency of
+5 cycles.
+
+The shifter's window offset of 24 samples is a choice of the model. A
+different offset in the RTL moves the picked bits by whole samples against
+the voted word and changes only the data path latency.
+
+Results
+-------
+
+The figures below come from ``python3 model/run_model.py`` with the default
+gains of 6, 12 and 20 and an ``EB_DEPTH`` of 64, unless a table names another
+command. Loop runs are 16,000 cycles long and are counted from cycle 2,000.
+
+Loop gains
+~~~~~~~~~~
+
+Every candidate runs on the six line cases (30 and 33 kHz SSC, offsets of
+-300, 0 and +300 ppm) with two seeds. The 0.38 UI column is added by the
+``--jitter`` option. The peak phase error and the acquisition cycle are the
+worst run at 0.24 UI. The acquisition cycle is the last cycle in which a pick
+left its bit, so a value near 16,000 means that the loop never settled.
+
+.. list-table:: Bit errors in 12 runs per jitter (``python3 model/run_model.py --study gains --jitter 0.38``)
+   :header-rows: 1
+
+   * - PROP, FREQ, RAMP
+     - 0.24 UI
+     - 0.30 UI
+     - 0.32 UI
+     - 0.38 UI
+     - Late peak (UI)
+     - Acquired (cycle)
+   * - 4, 10, 18
+     - 250,344
+     - 236,401
+     - 259,471
+     - 252,770
+     - 0.716
+     - 15,996
+   * - 5, 12, 20
+     - 7
+     - 17
+     - 23
+     - 53
+     - 0.419
+     - 43
+   * - **6, 12, 20**
+     - **0**
+     - **0**
+     - **0**
+     - **1**
+     - **0.322**
+     - **137**
+   * - 7, 12, 20
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0.252
+     - 367
+   * - 8, 12, 20
+     - 79,550
+     - 0
+     - 0
+     - 79,537
+     - lost
+     - 15,998
+   * - 6, 11, 20
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0.290
+     - 84
+   * - 6, 13, 20
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0.276
+     - 107
+   * - 6, 12, 16
+     - 0
+     - 0
+     - 0
+     - 77,291
+     - 0.277
+     - 96
+   * - 6, 12, 18
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0.274
+     - 132
+   * - 6, 12, 22
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0.283
+     - 100
+
+The defaults are ``PROP_SHIFT`` 6, ``FREQ_SHIFT`` 12 and ``RAMP_SHIFT`` 20.
+With a proportional shift of 4 or 5 the step per count is too large for a
+loop with four words of delay, and the phase swings by more than the eye
+allows. A shift of 8 leaves the loop underdamped, and it loses lock in some
+runs at 0.24 and 0.38 UI. A shift of 7 tracks slightly better than 6 but
+acquires in almost three times as many cycles. A ramp shift of 16 loses lock
+at 0.38 UI, so 20 keeps two steps of margin. Frequency shifts of 11 to 13 and
+ramp shifts of 18 to 22 give the same result within the scatter of the runs.
+
+Note that ``r >> 8`` drops the eight low bits of ``r`` every cycle, so the
+ramp path works in steps of 2^-16 sample per cycle per cycle. The SSC slope
+is 7 to 8 such steps (``r`` of 1,800 to 2,000), and the frequency path takes
+up the remainder. In the tracking runs ``|r|`` peaks at 2,352 to 3,120.
+
+Keep ``PROP_SHIFT`` and ``FREQ_SHIFT`` at 16 or below and ``RAMP_SHIFT`` at 24
+or below. Above that the shift truncates every negative error to -1, and the
+integrators drift.
+
+Phase error over an SSC period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each case is one run of 18,000 cycles at 0.30 UI pp through the whole lane
+model. Errors are counted from the first marker read after ``sym_lock``,
+which comes 460 to 887 cycles after reset. The phase error is the pick time
+less the centre of the unjittered bit, taken over the last SSC period.
+
+.. list-table:: Tracking at 0.30 UI pp (``python3 model/run_model.py --study tracking``)
+   :header-rows: 1
+
+   * - SSC
+     - Offset (ppm)
+     - SSC periods
+     - Mean (UI)
+     - RMS (UI)
+     - Late peak (UI)
+     - Early peak (UI)
+     - Frequency register (ppm)
+   * - 30 kHz
+     - -300
+     - 3.85
+     - +0.017
+     - 0.083
+     - +0.244
+     - -0.288
+     - -5,449 to -93
+   * - 30 kHz
+     - 0
+     - 3.95
+     - +0.014
+     - 0.084
+     - +0.269
+     - -0.267
+     - -5,136 to +200
+   * - 30 kHz
+     - +300
+     - 3.85
+     - +0.012
+     - 0.086
+     - +0.266
+     - -0.264
+     - -4,846 to +504
+   * - 33 kHz
+     - -300
+     - 4.34
+     - +0.016
+     - 0.085
+     - +0.244
+     - -0.291
+     - -5,451 to -97
+   * - 33 kHz
+     - 0
+     - 4.24
+     - +0.014
+     - 0.085
+     - +0.252
+     - -0.312
+     - -5,137 to +207
+   * - 33 kHz
+     - +300
+     - 4.34
+     - +0.012
+     - 0.086
+     - +0.226
+     - -0.243
+     - -4,850 to +528
+
+All six runs are free of symbol and bit errors over more than three SSC
+periods. The mean phase error is below 0.02 UI, so the picks sit at the bit
+centre. The frequency register follows the 0.5% sweep with up to 230 ppm of
+overshoot at the turning points. The largest excursion, 0.31 UI early, leaves
+0.19 UI to the edge of the bit, which is the displacement of an edge at
+0.38 UI pp. With ``--jitter 0.38`` the six runs are still free of errors and
+every peak stays within 0.27 UI.
+
+Jitter tolerance
+~~~~~~~~~~~~~~~~
+
+Every jitter step runs the loop on the six line cases with four seeds, about
+4 Mbit in all.
+
+.. list-table:: 24 runs per jitter (``python3 model/run_model.py --study jitter``)
+   :header-rows: 1
+
+   * - Jitter (UI pp)
+     - Runs with errors
+     - Bit errors
+     - Error ratio
+   * - 0.20 to 0.28, each step of 0.02
+     - 0
+     - 0
+     - 0
+   * - 0.30
+     - 0
+     - 0
+     - 0
+   * - 0.32 to 0.38, each step of 0.02
+     - 0
+     - 0
+     - 0
+   * - 0.40
+     - 1
+     - 1
+     - 2.5e-7
+
+The largest jitter with no error in any run is 0.38 UI pp. The gain study
+finds one bit error at 0.38 UI in 12 other runs, so the model supports a
+tolerance of about 0.36 UI pp. The specified 0.30 UI pp is met with a margin
+of 0.06 UI, and the ``gains``, ``tracking`` and ``jitter`` checks pass at
+0.30 UI.
+
+Acquisition
+~~~~~~~~~~~
+
+The loop starts from ``f = 0`` at 0.20 UI pp. A run counts as acquired at the
+last cycle in which a pick leaves its bit (for a static line, also the last
+cycle with the frequency more than 1,000 ppm off), within 5,000 cycles.
+
+.. list-table:: Acquisition from reset (``python3 model/run_model.py --study acquisition``)
+   :header-rows: 1
+
+   * - Line
+     - Runs acquired
+     - Worst cycle
+   * - static +300 ppm
+     - 8 of 8
+     - 40
+   * - static -2,500 ppm
+     - 8 of 8
+     - 83
+   * - static -4,000 ppm
+     - 8 of 8
+     - 377
+   * - static -4,500 ppm
+     - 7 of 8
+     - 630
+   * - static -5,300 ppm
+     - 3 of 8
+     - 637
+   * - 30 kHz SSC, -300 ppm, eight start phases
+     - 32 of 32
+     - 1,199
+
+The loop pulls in from reset up to about 0.40% slow. A slower static line
+can hold the loop in a false lock at a lower frequency. With SSC the line
+passes through the pull-in range in every period, so the loop acquires from
+any start phase. The worst case starts at the deepest point of the sweep and
+takes about a quarter of the 4,444-cycle SSC period.
+
+Elastic buffer fill
+~~~~~~~~~~~~~~~~~~~
+
+The runs use 0.20 UI pp, so that no bit error disturbs the buffer. On a
+static line the frequency register starts at the line's offset, because the
+loop does not pull in from 0 at 0.53% slow.
+
+.. list-table:: Thresholds ``EB_DEPTH/2 - 4`` and ``EB_DEPTH/2 + 4``, 16,000 cycles (``python3 model/run_model.py --study buffer``)
+   :header-rows: 1
+
+   * - Depth
+     - Line
+     - Fill
+     - Additions per interval (most in a set)
+     - Removals per interval (most in a set)
+   * - 32
+     - 0.53% slow, no SSC
+     - 8 to 13
+     - 2.58 (3)
+     - 0
+   * - 32
+     - 30 kHz SSC, -300 ppm
+     - 9 to 13
+     - 1.42 (3)
+     - 0
+   * - 32
+     - 33 kHz SSC, +300 ppm
+     - 9 to 13
+     - 1.04 (3)
+     - 0
+   * - 32
+     - +300 ppm, no SSC
+     - 17 to 21
+     - 0
+     - 0.05 (1)
+   * - 48
+     - 0.53% slow, no SSC
+     - 16 to 21
+     - 2.58 (3)
+     - 0
+   * - 48
+     - 30 kHz SSC, -300 ppm
+     - 17 to 21
+     - 1.36 (3)
+     - 0
+   * - 48
+     - 33 kHz SSC, +300 ppm
+     - 17 to 21
+     - 1.02 (3)
+     - 0
+   * - 48
+     - +300 ppm, no SSC
+     - 25 to 29
+     - 0
+     - 0.05 (1)
+   * - 64
+     - 0.53% slow, no SSC
+     - 24 to 29
+     - 2.61 (3)
+     - 0
+   * - 64
+     - 30 kHz SSC, -300 ppm
+     - 25 to 29
+     - 1.39 (3)
+     - 0
+   * - 64
+     - 33 kHz SSC, +300 ppm
+     - 25 to 29
+     - 1.02 (3)
+     - 0
+   * - 64
+     - +300 ppm, no SSC
+     - 32 to 37
+     - 0
+     - 0.03 (1)
+
+No run overflows, underflows or restarts the buffer, and no symbol error
+appears after the first marker. The thresholds ``EB_DEPTH/2 - 4`` and
+``EB_DEPTH/2 + 4`` serve all three depths. Because the SSC is a down-spread,
+the line is slower than the local cadence for most of the time, and the fill
+stays at ``EB_LOW`` and just below it. At most 3 additions and 1 removal are
+made in a set, against the limits of 4 and 2. At the default depth of 64 the
+fill keeps 24 entries from empty and 27 from full. At 32 it keeps 8 and 11.
+
+Deskew fill and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs have four lanes of 12,000 cycles at 0.20 UI pp. A lane's lead is
+the largest skew less its own. The fill is counted in slots when the lanes
+present the marker.
+
+.. list-table:: Deskew at ``EB_DEPTH`` 64 (``python3 model/run_model.py --study deskew``)
+   :header-rows: 1
+
+   * - Skew (symbols)
+     - Line
+     - Markers
+     - Fill less lead
+     - Largest fill
+     - Symbols per cycle
+   * - 0, 0, 0, 0
+     - 30 kHz, -300 ppm
+     - 27
+     - 3 to 5
+     - 5
+     - 4.7998
+   * - 0, 155, 310, 464
+     - 33 kHz, +300 ppm
+     - 25
+     - 2 to 5
+     - 469
+     - 4.7999
+   * - 0, 0, 0, 464
+     - 30 kHz, -300 ppm
+     - 25
+     - 2 to 5
+     - 469
+     - 4.7998
+   * - 464, 0, 0, 0
+     - 33 kHz, -300 ppm
+     - 26
+     - 2 to 5
+     - 469
+     - 4.8000
+   * - 232, 464, 0, 77
+     - 30 kHz, +300 ppm
+     - 25
+     - 2 to 5
+     - 469
+     - 4.7995
+
+No run drops the alignment or gives a misaligned slot or a symbol error. At
+the largest skew of 464 symbols the fill at a marker is at most 469, which is
+27 below ``FILL_LIMIT`` (496) and 31 below the drop at 500. No lane's fill at
+a marker is more than 5 above its lead, so the specified margin of 32 over
+the skew leaves room for the larger skip differences that the model does not
+provoke. Throughput counts every valid output symbol from the first aligned
+output to the end of the run and is 4.80 symbols per cycle in every case.
+
+What the model leaves out
+-------------------------
+
+- The register ring, its crossings, the reload, the resets, scan and clock
+  gating. The loop is frozen for 8 cycles at the start and never again.
+- Cycle-exact timing of the symbol path. The aligner, decoder and deskew
+  delays are constants, so fills can differ from the RTL by a symbol or two.
+- The lane map, ``link_err``, the output register and the latencies.
+- Corrupted symbols, lane loss and different lines on different lanes. The
+  hold limit, the sequence check and the drop paths are modelled but no study
+  provokes them.
+- Jitter other than independent uniform edge jitter, such as sinusoidal
+  jitter, intersymbol interference or duty-cycle distortion.
+- Error ratios below about 2.5e-7, which the 4 Mbit per jitter of the jitter
+  study cannot resolve.
+
+Open points
+-----------
+
+- A static line slower than about 0.40% is not acquired reliably from reset.
+  Lines within the specification always carry the SSC and are acquired.
+- The model's elastic buffer is not flushed when the comma aligner moves
+  while locked. Up to ``EB_DEPTH/2`` symbols read after ``sym_lock`` rises
+  can therefore come from the old alignment. The deskew is not affected,
+  because it starts reading at a marker.
