@@ -40,19 +40,21 @@ $(LANE_BUILD)/1_synth.v: $(LANE_BUILD)/1_synth.inputs
 	  || { tail -20 $(LANE_LOGS)/1_synth.log; rm -f $@; exit 1; }
 	@grep -E '^(synth:|cells|registers|area)' $(LANE_LOGS)/1_synth.log
 
-# Floorplan, scan swap, pins and power grid
+# Floorplan, scan swap, power grid and pins
+# Pins follow the grid so that Metal4 pins can keep clear of the stripes.
 $(eval $(call lane_stage,2_1_floorplan,$(LANE_BUILD)/1_synth.v $(LANE_SDC),floorplan))
 $(eval $(call lane_stage,2_2_scan_swap,$(LANE_BUILD)/2_1_floorplan.odb,scan_swap))
-$(eval $(call lane_stage,2_3_pins,$(LANE_BUILD)/2_2_scan_swap.odb,pins))
-$(eval $(call lane_stage,2_4_pdn,$(LANE_BUILD)/2_3_pins.odb,pdn))
+$(eval $(call lane_stage,2_3_pdn,$(LANE_BUILD)/2_2_scan_swap.odb,pdn))
+$(eval $(call lane_stage,2_4_pins,$(LANE_BUILD)/2_3_pdn.odb,pins))
 
 # Placement and scan stitching
-$(eval $(call lane_stage,3_1_place_global,$(LANE_BUILD)/2_4_pdn.odb $(LANE_SDC),place_global))
+$(eval $(call lane_stage,3_1_place_global,$(LANE_BUILD)/2_4_pins.odb $(LANE_SDC),place_global))
 $(eval $(call lane_stage,3_2_scan_stitch,$(LANE_BUILD)/3_1_place_global.odb,scan_stitch))
 $(eval $(call lane_stage,3_3_place_detail,$(LANE_BUILD)/3_2_scan_stitch.odb $(LANE_SDC),place_detail))
 $(LANE_BUILD)/3_place.def $(LANE_BUILD)/3_place.v: $(LANE_BUILD)/3_3_place_detail.odb
 
-.PHONY: lane-synth lane-place lane-check-floorplan lane-check-floorplan-bad lane-eqcheck lane-early lane-picture lane-ci FORCE
+.PHONY: lane-synth lane-place lane-check-floorplan lane-check-floorplan-bad lane-equivalence lane-early lane-picture lane-ci FORCE
+.PHONY: lane-views lane-check-views-bad
 lane-synth: $(LANE_BUILD)/1_synth.v
 lane-place: $(LANE_BUILD)/3_3_place_detail.odb
 
@@ -61,23 +63,78 @@ lane-check-floorplan: $(LANE_BUILD)/3_place.def
 	@FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/$(LANE_SDC) CHECK_DEF=$< openroad -no_init -exit scripts/check_floorplan.tcl \
 	  > $(LANE_LOGS)/check_floorplan.log 2>&1; status=$$?; grep '^check:' $(LANE_LOGS)/check_floorplan.log; exit $$status
 
-# Show that the check fails on a bad layout
-lane-check-floorplan-bad:
+# Show that the check fails on bad layouts
+# The second case is the placed lane with ring_frame_out moved out of the east group.
+define lane_refuse
+	@FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/$(LANE_SDC) CHECK_DEF=$(1) \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(LANE_LOGS)/$(2).log 2>&1; \
+	  status=$$?; grep -m 5 '^check: FAIL' $(LANE_LOGS)/$(2).log; \
+	  if [ $$status -eq 0 ] || ! grep -q 'FAIL: $(3)' $(LANE_LOGS)/$(2).log; then \
+	    echo "lane: the floorplan check passed $(1)"; exit 1; fi; \
+	  echo "lane: the floorplan check refused $(1), as it must"
+endef
+
+lane-check-floorplan-bad: $(LANE_BUILD)/3_place.def
 	@mkdir -p $(LANE_LOGS)
-	@FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/$(LANE_SDC) CHECK_DEF=tests/cases/check_floorplan/square_plain_flop.def \
-	  openroad -no_init -exit scripts/check_floorplan.tcl > $(LANE_LOGS)/check_floorplan_bad.log 2>&1; \
-	  status=$$?; grep '^check: FAIL' $(LANE_LOGS)/check_floorplan_bad.log; \
-	  if [ $$status -eq 0 ] || ! grep -q 'FAIL: outline' $(LANE_LOGS)/check_floorplan_bad.log; then \
-	    echo "lane: the floorplan check passed a bad layout"; exit 1; fi; \
-	  echo "lane: the floorplan check refused the bad layout, as it must"
+	$(call lane_refuse,tests/cases/check_floorplan/square_plain_flop.def,check_floorplan_bad,outline)
+	@sed '/^    - ring_frame_out /,/FIXED/ s/FIXED ( [0-9]* /FIXED ( 100320 /' $< > $(LANE_BUILD)/moved_pin.def
+	$(call lane_refuse,$(LANE_BUILD)/moved_pin.def,check_floorplan_moved_pin,38 east group pins in order)
 
 # Equivalence of the placed netlist
-lane-eqcheck: $(LANE_BUILD)/3_place.v $(LANE_BUILD)/1_synth.v
-	@$(PROVE_LANE) cdr_lane $(LANE_BUILD)/3_place.v $(LANE_BUILD)/1_synth_stages $(LANE_BUILD)/eqcheck $(LANE_RTL)
+lane-equivalence: $(LANE_BUILD)/3_place.v $(LANE_BUILD)/1_synth.v
+	@$(PROVE_LANE) cdr_lane $(LANE_BUILD)/3_place.v $(LANE_BUILD)/1_synth_stages $(LANE_BUILD)/equivalence $(LANE_RTL)
+
+# Views for the top
+# Each view is written in a session of its own from the placed database, which it leaves unchanged.
+LANE_VIEWS := $(LANE_BUILD)/views
+LANE_CORNERS := slow typ fast
+LANE_VIEW_FILES := $(LANE_VIEWS)/cdr_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/cdr_lane_$(corner).lib)
+
+# Write one view in a session of its own
+define lane_view
+$(call lane_inputs,$(1),$(LANE_BUILD)/3_3_place_detail.odb flow/cdr_lane/$(3).tcl $(LANE_COMMON) $(5))
+$(2): $(LANE_BUILD)/$(1).inputs
+	@echo "lane: $(1)"
+	@$(4) $(LANE_ENV) $(LAYOUT) flow/cdr_lane/$(3).tcl > $(LANE_LOGS)/$(1).log 2>&1; \
+	  status=$$$$?; grep -E '^[a-z]+: ' $(LANE_LOGS)/$(1).log; \
+	  if [ $$$$status -ne 0 ]; then tail -20 $(LANE_LOGS)/$(1).log; rm -f $$@; exit 1; fi
+endef
+
+$(eval $(call lane_view,4_1_abstract,$(LANE_VIEWS)/cdr_lane.lef,views_lef))
+$(foreach corner,$(LANE_CORNERS),$(eval $(call lane_view,4_2_timing_$(corner),$(LANE_VIEWS)/cdr_lane_$(corner).lib,views_lib,VIEW_CORNER=$(corner),$(LANE_SDC))))
+
+# List the RTL ports
+$(eval $(call lane_inputs,4_3_ports,$(LANE_RTL)))
+$(LANE_VIEWS)/cdr_lane.ports: $(LANE_BUILD)/4_3_ports.inputs
+	@mkdir -p $(LANE_VIEWS)
+	@yosys -q -p "read_liberty -lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
+	  read_slang $(LANE_RTL) --top cdr_lane; tee -q -o $@ portlist cdr_lane" > $(LANE_LOGS)/4_3_ports.log 2>&1 \
+	  || { tail -20 $(LANE_LOGS)/4_3_ports.log; rm -f $@; exit 1; }
+
+# Check that the top can read the views
+define lane_check_views
+	@FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/$(LANE_SDC) VIEWS_DIR=$(1) PORTS_FILE=$(LANE_VIEWS)/cdr_lane.ports \
+	  openroad -no_init -exit flow/cdr_lane/check_views.tcl > $(LANE_LOGS)/$(2).log 2>&1
+endef
+
+lane-views: $(LANE_VIEW_FILES) $(LANE_VIEWS)/cdr_lane.ports
+	$(call lane_check_views,$(LANE_VIEWS),check_views); status=$$?; grep '^check:' $(LANE_LOGS)/check_views.log; exit $$status
+
+# Show that the view check fails on a bad abstract
+# The copy has sym_lock turned into an input.
+lane-check-views-bad: $(LANE_VIEW_FILES) $(LANE_VIEWS)/cdr_lane.ports
+	@rm -rf $(LANE_BUILD)/views_bad
+	@cp -r $(LANE_VIEWS) $(LANE_BUILD)/views_bad
+	@sed -i '/^  PIN sym_lock$$/,/^  END sym_lock$$/ s/DIRECTION OUTPUT/DIRECTION INPUT/' $(LANE_BUILD)/views_bad/cdr_lane.lef
+	$(call lane_check_views,$(LANE_BUILD)/views_bad,check_views_bad); status=$$?; \
+	  grep '^check: FAIL' $(LANE_LOGS)/check_views_bad.log; \
+	  if [ $$status -eq 0 ] || ! grep -q 'FAIL: cdr_lane.lef: .* 1 turned, .*sym_lock (input)' $(LANE_LOGS)/check_views_bad.log; then \
+	    echo "lane: the view check passed a bad abstract"; exit 1; fi; \
+	  echo "lane: the view check refused the bad abstract, as it must"
 
 # Constraint checks before routing
 lane-early: $(LANE_BUILD)/3_place.def
-	signoff run signoff/cdr_lane.toml --early $<
+	signoff run signoff/cdr_lane.toml --early $< --out build/signoff/cdr_lane.early
 
 # Picture of the placement
 lane-picture: $(LANE_BUILD)/3_place.def
@@ -85,4 +142,4 @@ lane-picture: $(LANE_BUILD)/3_place.def
 	  openroad -no_init -exit flow/common/picture.tcl > $(LANE_LOGS)/picture.log 2>&1
 	@echo "lane: wrote $(LANE_BUILD)/3_place.png"
 
-lane-ci: lane-place lane-check-floorplan lane-check-floorplan-bad lane-eqcheck
+lane-ci: lane-place lane-check-floorplan lane-check-floorplan-bad lane-equivalence lane-views lane-check-views-bad

@@ -84,19 +84,63 @@ foreach bterm [$block getBTerms] {
     lappend south_order [list [scan $name {sample_in[%d]}] $x]
   } else {
     if {$edge ne "north"} { result 0 "$name is on the $edge edge" }
-    dict set north $name $x
+    dict set north $name [list $x $layer]
   }
 }
 set xs [lmap item [lsort -integer -index 0 $south_order] { lindex $item 1 }]
 result [expr {[llength $xs] == 48 && $xs eq [lsort -real $xs]}] "48 sample pins on the south edge, bit 0 at the west end"
-set north_xs [dict values $north]
-set ring_in [lmap {name x} $north { if {[string match ring_*_in* $name]} { set x } else continue }]
-set ring_out [lmap {name x} $north { if {[string match ring_*_out* $name]} { set x } else continue }]
-set symbols [lmap {name x} $north { if {[string match sym_* $name]} { set x } else continue }]
-set others [lmap {name x} $north { if {![string match ring_* $name]} { set x } else continue }]
-result [expr {[llength $ring_in] == 9 && [tcl::mathfunc::max {*}$ring_in] < [tcl::mathfunc::min {*}$others]}] "ring inputs at the west end of the north edge"
-result [expr {[llength $ring_out] == 9 && [tcl::mathfunc::min {*}$ring_out] > [tcl::mathfunc::max {*}$others]}] "ring outputs at the east end of the north edge"
-result [expr {[llength $symbols] == 25 && [tcl::mathfunc::min {*}$symbols] > [$die dx] / 2.0 / $dbu}] "symbol pins in the east half of the north edge"
+
+# List the east group west to east
+set east_group {core_clk core_rst_n}
+foreach slot {0 1} {
+  for {set bit [expr {8 * $slot}]} {$bit < 8 * $slot + 8} {incr bit} { lappend east_group "sym_data\[$bit\]" }
+  foreach flag {sym_k sym_err sym_valid sym_marker} { lappend east_group "$flag\[$slot\]" }
+}
+lappend east_group sym_lock ring_clk ring_rst_n
+for {set bit 0} {$bit < 8} {incr bit} { lappend east_group "ring_data_out\[$bit\]" }
+lappend east_group ring_frame_out
+
+# East group order, span and layers
+set die_width [expr {double([$die dx]) / $dbu}]
+set east_xs {}
+set east_layers_used {}
+foreach name $east_group {
+  if {![dict exists $north $name]} {
+    result 0 "$name is not on the north edge"
+    continue
+  }
+  lassign [dict get $north $name] x layer
+  lappend east_xs $x
+  dict set east_layers_used $layer 1
+}
+set ordered [expr {[llength $east_xs] == [llength $east_group]}]
+for {set i 1} {$ordered && $i < [llength $east_xs]} {incr i} {
+  if {[lindex $east_xs $i] - [lindex $east_xs [expr {$i - 1}]] < $east_pitch - 0.001} { set ordered 0 }
+}
+result $ordered "[llength $east_group] east group pins in order, each at least $east_pitch um east of the last"
+set east_west [expr {[llength $east_xs] ? [tcl::mathfunc::min {*}$east_xs] : 0.0}]
+result [expr {[llength $east_xs] && $east_west >= $die_width - $east_span}] \
+  [format "east group from %.2f um, within %.1f um of the east edge at %.2f um" $east_west $east_span $die_width]
+set wrong [lmap layer [dict keys $east_layers_used] { if {$layer ni $east_layers} { set layer } else continue }]
+result [expr {![llength $wrong] && [dict size $east_layers_used] == [llength $east_layers]}] \
+  "east group on [lsort [dict keys $east_layers_used]] (allowed $east_layers)"
+
+# Ring inputs and the rest of the north edge
+set ring_in [lmap {name place} $north { if {[string match ring_*_in* $name]} { lindex $place 0 } else continue }]
+set rest [lmap {name place} $north { if {![string match ring_*_in* $name] && $name ni $east_group} { lindex $place 0 } else continue }]
+result [expr {[llength $ring_in] == 9 && [tcl::mathfunc::max {*}$ring_in] < [tcl::mathfunc::min {*}$rest $east_west]}] \
+  "ring inputs at the west end of the north edge"
+result [expr {[llength $rest] && [tcl::mathfunc::max {*}$rest] < $east_west}] "[llength $rest] static and scan pins west of the east group"
+
+# Spacing on each layer
+set crowded {}
+foreach layer [lsort -unique [lmap {name place} $north { lindex $place 1 }]] {
+  set row [lsort -real -index 0 [lmap {name place} $north { if {[lindex $place 1] eq $layer} { list [lindex $place 0] $name } else continue }]]
+  for {set i 1} {$i < [llength $row]} {incr i} {
+    if {[lindex $row $i 0] - [lindex $row [expr {$i - 1}] 0] < $east_pitch - 0.001} { lappend crowded [lindex $row $i 1] }
+  }
+}
+result [expr {![llength $crowded]}] "north pins at least $east_pitch um apart on each layer $crowded"
 
 # Routing layers
 set top_level [[[$block getTech] findLayer $max_routing_layer] getRoutingLevel]

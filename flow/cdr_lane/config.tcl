@@ -20,14 +20,16 @@ set max_routing_layer Metal4
 set pin_layer Metal2
 
 # Pins
-# The sample pins span the core under the input registers, the north pins are grouped by distance from
-# the edges in microns, and the clocks sit at the middle of the north edge.
+# The east group faces the gap between the top's SRAM pairs, so it must stay within east_span of the east edge.
 set sample_span 0.9
 set north_pitch 2.88
 set ring_in_from_west 9.6
-set controls_from_west 60.0
-set symbols_from_east 180.0
-set ring_out_from_east 9.6
+set statics_from_west 40.0
+set east_pitch 0.96
+set east_layers {Metal2 Metal4}
+set east_end_from_east 2.4
+set east_span 42.0
+set stripe_clearance 0.48
 
 # Power grid
 set rail_width 0.44
@@ -53,3 +55,10 @@ set scan_band 20.0
 
 # Placement
 set place_density 0.62
+
+# Views
+set view_libraries {
+  slow sg13g2_stdcell_slow_1p08V_125C.lib
+  typ sg13g2_stdcell_typ_1p20V_25C.lib
+  fast sg13g2_stdcell_fast_1p32V_m40C.lib
+}

@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/common/flow.tcl
 source $::env(FLOW_DIR)/cdr_lane/config.tcl
 
-load_stage 2_3_pins
+load_stage 2_2_scan_swap
 
 # Connect the cells' supply pins
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -20,4 +20,4 @@ add_pdn_connect -grid lane -layers {Metal1 Metal4}
 pdngen
 
 check_supplies
-save_stage 2_4_pdn
+save_stage 2_3_pdn

@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/common/flow.tcl
 source $::env(FLOW_DIR)/cdr_lane/config.tcl
 
-load_stage 2_4_pdn
+load_stage 2_4_pins
 read_constraints $sdc_file
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 

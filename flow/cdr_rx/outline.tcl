@@ -2,16 +2,16 @@
 
 # Read the partition and SRAM sizes from their LEF views
 proc lef_size {file macro} {
-    set text [read [set channel [open $file]]]
-    close $channel
-    if {![regexp "MACRO $macro\\s.*?SIZE\\s+(\[0-9.\]+)\\s+BY\\s+(\[0-9.\]+)\\s*;" $text -> width height]} {
-        error "outline: no SIZE of $macro in $file"
-    }
-    return [list $width $height]
+  set text [read [set channel [open $file]]]
+  close $channel
+  if {![regexp "MACRO $macro\\s.*?SIZE\\s+(\[0-9.\]+)\\s+BY\\s+(\[0-9.\]+)\\s*;" $text -> width height]} {
+    error "outline: no SIZE of $macro in $file"
+  }
+  return [list $width $height]
 }
 
-lassign [lef_size $::env(LANE_LEF) cdr_lane] lane_width lane_height
-lassign [lef_size $::env(SRAM_LEF) $::env(SRAM_MASTER)] sram_width sram_height
+lassign [lef_size $lane_lef $lane_master] lane_width lane_height
+lassign [lef_size $sram_lef $sram_master] sram_width sram_height
 
 # Spacing between the blocks
 # The 40 um south band carries the sample wires from the pins to the lanes and leaves rows for any input
@@ -44,15 +44,10 @@ set die_width [expr {$aspect * $die_height}]
 set lane_pitch [expr {[snap_up $lane_width $site_x] + $channel}]
 set lane_x {}
 for {set lane 0} {$lane < 4} {incr lane} {
-    lappend lane_x [expr {$margin + $lane * $lane_pitch}]
+  lappend lane_x [expr {$margin + $lane * $lane_pitch}]
 }
 set east_x [expr {[lindex $lane_x 3] + $lane_width}]
 
 set die_area [list 0 0 $die_width $die_height]
 set core_area [list $margin $margin_y [expr {$die_width - $margin}] [expr {$die_height - $margin_y}]]
 
-# Print one figure when run on its own
-if {[info exists argv0] && [file tail $argv0] eq "outline.tcl"} {
-    foreach name $argv { puts -nonewline "[set $name] " }
-    puts ""
-}

@@ -1,0 +1,331 @@
+Lane partition
+--------------
+
+The lane ``cdr_lane`` is a rectangle of 1:1.6 (width:height) whose data flow
+runs from the sample pins on the south edge to the symbol pins on the north
+edge. Its size follows from the synthesized cell area, so that the routed
+partition holds its standard cells at 52% of the core area. Unless a row says
+otherwise, the figures below come from ``make lane-place`` on the current RTL
+with ``EB_DEPTH`` at 64 (logs in ``build/cdr_lane/logs``).
+
+Outline
+~~~~~~~
+
+Synthesis gives the cell area. Scan, the clock tree and repair then add to it
+before the design is routed, and the core is sized for the area after them.
+
+.. list-table:: Cell area from synthesis to routing
+   :header-rows: 1
+
+   * - Step
+     - Added (um2)
+     - Share of synthesis
+     - Source
+   * - Synthesis, 9,943 cells with 1,644 registers
+     - 157,974
+     - 100%
+     - ``1_synth.log``, ``2_1_floorplan.log``
+   * - Scan flop swap, 1,644 flops at 14.52 um2 each
+     - 23,863
+     - 15.1%
+     - library areas
+   * - Repair at placement
+     - 5,351
+     - 3.4%
+     - ``3_3_place_detail.log`` (187,188 um2 placed)
+   * - Clock tree and hold repair
+     - about 4,800
+     - about 3.0%
+     - estimate: about 260 buffers for 1,644 flops and 149 clock gates at a
+       fanout of 8, and some hold buffers
+
+The growth is therefore about 1.22, which is the value the flow uses. The lane
+is register-heavy and each scan flop is 30% larger than the flop it replaces,
+so most of the growth comes from the swap. The flow computes the core as
+
+  core area = synthesized area x 1.22 / 0.52 = 370,600 um2
+
+with the width rounded up to the 0.48 um site and the height to the 3.78 um
+row. The die adds 4.8 um on the west and east sides and one row (3.78 um) on
+the south and north sides, which keeps the rows on the Metal1 tracks.
+
+.. list-table:: Lane outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Core
+     - 481.44 x 771.12 um (204 rows)
+   * - Die
+     - 491.04 x 778.68 um, height over width 1.586
+   * - Placed utilization
+     - 50.4%
+   * - Expected after tree and hold repair
+     - about 52%
+
+Note that ``EB_DEPTH`` 64 made the lane 29 um wider and 45 um taller than the
+462.24 x 733.32 um of the ``EB_DEPTH`` 48 build. The SRAM pair above it
+(419.95 um wide, flush with the lane's west edge) therefore leaves 71.09 um of
+the lane's north edge facing the gap between pairs, not 42 um. The top's
+outline script reads the lane's LEF and follows it.
+
+Pins
+~~~~
+
+Every signal pin is at the die edge on the 0.48 um track grid. The pins stage
+runs after the power grid, so that it can keep Metal4 pins clear of the
+stripes.
+
+.. list-table:: Pin placement (x from the west edge of the lane)
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Position and order
+     - Layer
+   * - ``sample_in[47:0]``
+     - south
+     - spread over the middle 90% of the core from 33.60 to 457.44 um (a
+       pitch of about 9.03 um), bit 0 at the west end
+     - Metal2
+   * - ``ring_frame_in``, ``ring_data_in[7:0]``
+     - north
+     - from 9.60 to 32.64 um at 2.88 um, frame first, then bits 7 to 0
+     - Metal2
+   * - ``lane_id[1:0]``, ``test_mode``, ``scan_en``, ``scan_in[4]``,
+       ``scan_out[4]``
+     - north
+     - from 39.84 to 54.24 um at 2.88 um, in that order
+     - Metal2
+   * - ``scan_in[k]``, ``scan_out[k]`` for chains 0 to 3
+     - north
+     - a pair above the middle of each quarter of the core, ``scan_in[k]`` at
+       63.36, 183.84, 304.32 and 424.80 um, ``scan_out[k]`` 2.88 um east of it
+     - Metal2
+   * - East group (below)
+     - north
+     - from 453.12 to 488.64 um at 0.96 um
+     - Metal2 and Metal4
+
+The ring input bits mirror the output bits, so the top's ring wires between
+neighbouring lanes nest without crossing. The static, test and scan pins lie
+below the lower SRAM and are reached along the 20 um slot between the lane
+and the SRAM.
+
+The east group holds every pin that the top reaches straight through the gap
+beside the lower SRAM. From west to east it contains:
+
+#. ``core_clk``, ``core_rst_n``
+#. slot 0: ``sym_data[0]`` to ``sym_data[7]``, ``sym_k[0]``, ``sym_err[0]``,
+   ``sym_valid[0]``, ``sym_marker[0]``
+#. slot 1: ``sym_data[8]`` to ``sym_data[15]``, ``sym_k[1]``, ``sym_err[1]``,
+   ``sym_valid[1]``, ``sym_marker[1]``
+#. ``sym_lock``
+#. ``ring_clk``, ``ring_rst_n``
+#. ``ring_data_out[0]`` to ``ring_data_out[7]``, then ``ring_frame_out`` at the
+   east end
+
+Neighbours are two tracks (0.96 um) apart and alternate between Metal2 and
+Metal4, starting with Metal2 at ``core_clk``. A Metal4 place within one track of a Metal4 stripe takes Metal2
+instead, because the stripe would block the wire's way south. The VSS stripe
+at 469.3 to 471.5 um moved ``sym_data[11]`` and ``sym_data[13]`` to Metal2
+(``2_4_pins.log``). The 38 pins span 35.52 um, and ``ring_frame_out`` is
+2.4 um from the east edge, so the group starts 37.92 um from the east edge.
+The floorplan check holds it within 42 um of that edge. This is the part that
+faced the gap on the 462 um lane, so the group stays beside the gap if the
+lane shrinks to that width again.
+
+The clocks enter near the north-east corner, so the clock trees of both
+domains start there.
+
+The floorplan check (``make lane-check-floorplan``) reads the placed DEF and
+fails unless every rule below holds:
+
+- the east group is on the north edge in the order above, each pin at least
+  0.96 um east of the one before, within 42 um of the east edge, and on
+  Metal2 and Metal4 only
+- the ring inputs are at the west end of the north edge, and every other
+  north pin lies west of the east group
+- north pins on the same layer are at least 0.96 um apart
+- the samples are on the south edge in ascending order from bit 0
+
+``make lane-check-floorplan-bad`` shows that the check refuses
+``tests/cases/check_floorplan/square_plain_flop.def`` and a copy of the placed
+lane with ``ring_frame_out`` moved to 100.32 um.
+
+Power grid
+~~~~~~~~~~
+
+The cells are fed by Metal1 rails (0.44 um) along every row. Metal4 stripes of
+2.2 um at a pitch of 50.4 um for each net (offset 12.0 um) cross the rails and
+carry the block's ``VDD`` and ``VSS`` pins, so a VDD and a VSS stripe alternate
+every 25.2 um. The stripes take 8.7% of the Metal4 tracks. The top joins them
+with Metal5 straps, so no layer above Metal4 is used inside the lane. Signals
+route on Metal1 to Metal4.
+
+Placement
+~~~~~~~~~
+
+No region or guide is used. In the placed lane the sample registers lie along
+the south edge under the sample pins, the pick shifter and the transition vote
+sit just north of them, and the loop filter lies south-west, centred at about
+(140, 120) um. The gearbox and the comma aligner follow on the east side, at a
+height of 90 to 300 um. The elastic buffer fills the north half, from 320 um
+to the north edge, with its output registers on its east side between 480 um
+and the north edge. The ring node and its register copies sit in the middle of the west
+side, centred at about (120, 290) um.
+
+.. list-table:: Placed timing, slow corner, 5% derates, 0.22 ns setup uncertainty, ideal clocks (``3_3_place_detail.timing.rpt``)
+   :header-rows: 1
+
+   * - Check
+     - Worst slack (ns)
+     - Total negative slack (ns)
+   * - Setup
+     - +1.41
+     - 0
+   * - Hold
+     - +0.19
+     - 0
+
+The worst setup path runs from the core copy of the gain registers
+(``u_ring.u_core_config``) into the phase integrator of the loop filter
+(``u_filter.phase[17]``). You should add a guide for the loop filter only if
+the clock tree takes that margin.
+
+Scan
+~~~~
+
+Every flop is swapped for its scan twin (``sg13g2_sdfrbpq_1`` for
+``sg13g2_dfrbpq_1``) after the floorplan, with its scan enable on ``scan_en``.
+After the first global placement the flops are stitched by location. The
+1,403 ``core_clk`` flops are cut into four strips by x (chains 0 to 3), and the
+241 ``ring_clk`` flops form chain 4. Each strip is walked south on its west
+half and back north on its east half, so both ends of a chain lie near the
+chain's pins on the north edge. A flop whose data come from the other clock
+receives a crossing, and no chain ends on one.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0 to 2
+     - ``core_clk``
+     - 351 each
+   * - 3
+     - ``core_clk``
+     - 350
+   * - 4
+     - ``ring_clk``
+     - 241
+
+Views for the top
+~~~~~~~~~~~~~~~~~
+
+``make lane-views`` writes the views that the top reads in place of the lane,
+from the placed database (``3_3_place_detail.odb``), to
+``build/cdr_lane/views``.
+
+.. list-table:: Lane views
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``cdr_lane.lef``
+     - abstract with the 109 signal pins, ``VDD`` and ``VSS`` pins on the
+       Metal4 stripes, and Metal1 to Metal4 closed over the whole die
+   * - ``cdr_lane_slow.lib``
+     - timing at ``slow_1p08V_125C``
+   * - ``cdr_lane_typ.lib``
+     - timing at ``typ_1p20V_25C``
+   * - ``cdr_lane_fast.lib``
+     - timing at ``fast_1p32V_m40C``
+
+Each timing view is written in a session of its own with one corner loaded.
+With several corners loaded, every view would take the slow corner's
+clock-to-output delays and hide hold misses at the top. The views are timed
+with a copy of the functional SDC that leaves out the ``set_driving_cell``
+line (``cdr_lane_CORNER.sdc`` beside the views), because a driving cell on the
+clock ports would be counted into every arc.
+
+The views are estimates until the lane is routed, and each file begins with a
+comment that says so. They have ideal clocks, so their clock-tree paths are 0
+and the top must allow for the lane's own tree later. The clock pins carry the
+unbuffered clock nets (2.0 pF on ``core_clk`` at the slow corner), and the
+parasitics are placement estimates. The arcs already include the lane SDC's 5%
+derates. The minimum ``core_clk`` period of the views is 6.09 ns at the slow
+corner, 3.94 ns at the typical and 2.68 ns at the fast one.
+
+``make lane-views`` then reads the technology LEF, the abstract and the three
+Liberty files in OpenROAD, as the top does, and fails unless every pin and its
+direction match the ports of ``rtl/cdr_lane.sv`` (listed by Yosys), the supply
+pins are on Metal4, Metal1 to Metal4 are closed, and every view carries the
+estimate comment. ``make lane-check-views-bad`` shows that the check refuses a
+copy of the abstract in which ``sym_lock`` is an input.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port delay counts from the mean clock arrival at the lane's registers
+(``at_mean_arrival`` of the sign-off helper). The budgets follow from the top
+floorplan.
+
+.. list-table:: Lane port budgets, functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+     - Derivation
+   * - ``sample_in``
+     - ``core_clk``
+     - 3.2
+     -
+     - the top's 2.7 ns, plus about 0.5 ns of top wire and buffers on the 40 um
+       from the top's pin to the lane's pin
+   * - ``sym_*``
+     - ``core_clk``
+     -
+     - 5.0
+     - the strip write register is about 200 um north, so the top keeps 5.0 ns
+       for that wire and the lane 2.5 ns for its output register
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 3.0
+     -
+     - from the top's distribution register
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 20
+     -
+     - from the top's distribution register
+   * - ``ring_*``, ``lane_id``
+     - ``ring_clk``
+     - 20
+     - 20
+     - half of the 40 ns period on each side. ``lane_id`` is a strap that only
+       the ring node reads, and it takes the same bound
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``core_clk``
+     - 3.0
+     - 3.0
+     - leaves 1.5 ns for the wire to the next lane
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - ``ring_clk``
+     - 20
+     - 20
+     - as the ring ports
+
+Every minimum delay is 0. ``scan_en`` and ``test_mode`` are held at 0 by case
+analysis. Paths between ``core_clk`` and ``ring_clk`` are bounded to 7.5 ns,
+without clock latency, and have no hold check.
+
+In shift mode both clock ports carry a 40 ns clock, ``scan_en`` and
+``test_mode`` are 1, and ``scan_in`` and ``scan_out`` have 10 ns of input and
+output delay on the clock of their chain. The functional ports keep their
+functional budgets. Every input is driven by ``sg13g2_buf_4`` and every output
+drives 10 fF in both modes. The sign-off configuration takes the same budgets,
+and ``make lane-early`` holds the SDC to them on the placed DEF.

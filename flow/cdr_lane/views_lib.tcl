@@ -1,0 +1,53 @@
+# Lane timing view
+
+source $::env(FLOW_DIR)/common/flow.tcl
+source $::env(FLOW_DIR)/cdr_lane/config.tcl
+
+set corner $::env(VIEW_CORNER)
+set views $::build_dir/views
+file mkdir $views
+
+# Load one corner
+# Each corner gets a session of its own, because with several loaded every view takes the slow corner's
+# clock-to-output delays.
+read_lef $::platform/lef/sg13g2_tech.lef
+read_lef $::platform/lef/sg13g2_stdcell.lef
+read_liberty $::platform/lib/[dict get $view_libraries $corner]
+read_db $::build_dir/3_3_place_detail.odb
+puts "flow: loaded 3_3_place_detail at the $corner corner"
+
+# Copy the constraints without the port drivers
+# A driving cell on the clock ports would be counted into every arc of the view.
+set sdc_in [open $sdc_file]
+set sdc_copy $views/cdr_lane_$corner.sdc
+set sdc_out [open $sdc_copy w]
+set dropped 0
+foreach line [split [read $sdc_in] "\n"] {
+  if {[regexp {^\s*set_driving_cell\M} $line]} {
+    incr dropped
+    continue
+  }
+  puts $sdc_out $line
+}
+close $sdc_in
+close $sdc_out
+if {!$dropped} { error "$sdc_file has no set_driving_cell line to drop" }
+puts "views: dropped $dropped set_driving_cell lines in $sdc_copy"
+read_constraints $sdc_copy
+
+# Write the timing view
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+set lib $views/cdr_lane_$corner.lib
+write_timing_model -library_name cdr_lane_$corner $lib
+
+# Mark the view as an estimate
+set channel [open $lib]
+set text [read $channel]
+close $channel
+set channel [open $lib w]
+puts $channel "/* Estimate: timing of the placed lane at the $corner corner, with ideal clocks and placement parasitics */"
+puts -nonewline $channel $text
+close $channel
+puts "views: wrote $lib"

@@ -1,0 +1,53 @@
+# Top global placement
+
+source $::env(FLOW_DIR)/common/flow.tcl
+source $::env(FLOW_DIR)/cdr_rx/config.tcl
+source $::env(FLOW_DIR)/cdr_rx/outline.tcl
+
+load_stage 2_3_pdn
+read_macro_libraries
+read_constraints $sdc_file
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# Put instances whose names start with a prefix into a region, unless they have one
+proc fill_region {region prefixes} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getRegion] ne "NULL"} continue
+    foreach prefix $prefixes {
+      if {[string match "$prefix*" [$inst getName]]} {
+        $region addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  puts "place: [$region getName] holds $count cells"
+  if {!$count} { error "region [$region getName] is empty" }
+}
+
+# Keep the link output register beside its pins
+set link_first [[lindex [[$block findBTerm "link_sym\[0\]"] getBPins] 0] getBBox]
+set link_last [[lindex [[$block findBTerm "link_err\[3\]"] getBPins] 0] getBBox]
+set output [odb::dbRegion_create $block output]
+odb::dbBox_create $output [expr {[$link_first xMin] - round($output_margin * $dbu)}] [$core yMin] \
+  [expr {[$link_last xMax] + round($output_margin * $dbu)}] [expr {[$core yMin] + round($output_height * $dbu)}]
+fill_region $output {u_order.link_}
+
+# Keep the alignment control, lane order and ring root in the east part at the height of the band
+# Left free, the placer spreads the alignment control's per-lane registers along the strips, whose Metal2
+# and Metal3 then overflow. Their buses reach the east part over the SRAM rows on Metal5 instead.
+set east [odb::dbRegion_create $block east]
+odb::dbBox_create $east [expr {round($east_x * $dbu)}] [expr {round($sram_low_y * $dbu)}] [$core xMax] [$core yMax]
+fill_region $east {u_align. u_order. u_ring_root. u_core_reset_sync. u_ring_reset_sync. core_reset_stage ring_reset_stage}
+
+# Place
+run_hook optimization
+global_placement -timing_driven -routability_driven -density $place_density
+
+estimate_parasitics -placement
+report_timing_summary 3_1_place_global
+save_stage 3_1_place_global
