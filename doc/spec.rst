@@ -468,7 +468,8 @@ every node.
      - Minimum low time
      - Accesses accepted from
    * - ``core_rst_n``
-     - 8 ``core_clk`` cycles
+     - 8 ``core_clk`` cycles alone, 8 ``ring_clk`` cycles together with
+       ``ring_rst_n``
      - samples are used from the 8th ``core_clk`` cycle after the rising edge
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles
@@ -477,8 +478,17 @@ every node.
 
 The lengths cover two synchronizer stages, two distribution stages, the
 lane's boundary register and, for the ring, the root's extra stage, with a
-margin of two cycles for the synchronizer's uncertainty. Both resets may be
-asserted together or alone, in any order, at any time.
+margin of two cycles for the synchronizer's uncertainty. Either reset may be
+asserted alone at any time.
+
+When both resets are asserted together, as at power-up, ``core_rst_n`` must
+stay low until ``ring_rst_n`` has been low for its own minimum length (8
+``ring_clk`` cycles, 320 ns). The ring side's registers are cleared only when
+the ring reset reaches them, about 5 ``ring_clk`` cycles after the pin, and a
+core side that left reset earlier could take a register set from a ring side
+that has not been cleared yet. A core side that leaves reset while a copy
+request is already high acknowledges it without taking it, and waits for a
+fresh copy.
 
 Test
 ----

@@ -310,28 +310,35 @@ module cdr_lane_ring #(
   );
 
   // Land a copy of the register set
-  // The copy held on the ring side is stable while its request is high. A
-  // request still seen high just after a core reset also finds it stable,
-  // because the ring side loads a new copy only after it has seen the
-  // acknowledge fall, which takes longer than two core cycles.
+  // A request already high when the core side leaves reset may come from a
+  // ring side whose own reset has not acted yet, so its set is not trusted.
+  // It is acknowledged without landing, reload_ask stays high, and the ring
+  // side sends a fresh set once the acknowledge has fallen.
   logic                    config_land;
+  logic                    config_discard;
+  logic                    request_seen_low;
   logic [CONFIG_WIDTH-1:0] core_config;
 
-  assign config_land = config_request_core & ~config_ack;
+  assign config_land = config_request_core & ~config_ack & request_seen_low;
+  assign config_discard = config_request_core & ~config_ack & ~request_seen_low;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       config_ack <= 1'b0;
       reload_ask <= 1'b1;
       reload_done <= 1'b0;
+      request_seen_low <= 1'b0;
     end else begin
       if (config_land) begin
         config_ack <= 1'b1;
         reload_ask <= 1'b0;
         reload_done <= 1'b1;
+      end else if (config_discard) begin
+        config_ack <= 1'b1;
       end else if (!config_request_core) begin
         config_ack <= 1'b0;
       end
+      request_seen_low <= request_seen_low | ~config_request_core;
     end
   end
 

@@ -189,8 +189,13 @@ module cdr_ring_root (
 
   // Take the copy on the core side. The set has no synchronizer of its own,
   // because it is held from the request until the acknowledge comes back and
-  // is taken only on the synchronized request.
+  // is taken only on the synchronized request. A request already high when
+  // the core side leaves reset may come from a ring side whose reset has not
+  // acted yet, so it is acknowledged without capture, and the ring side sends
+  // the set again because nothing was loaded.
   logic        copy_capture;
+  logic        copy_discard;
+  logic        copy_req_seen_low;
   logic [21:0] core_settings;
   logic        core_enable;
 
@@ -201,7 +206,8 @@ module cdr_ring_root (
     .q     (copy_req_sync)
   );
 
-  assign copy_capture = copy_req_sync & ~copy_ack;
+  assign copy_capture = copy_req_sync & ~copy_ack & copy_req_seen_low;
+  assign copy_discard = copy_req_sync & ~copy_ack & ~copy_req_seen_low;
 
   cdr_gated_register #(.WIDTH(22), .RESET_VALUE({FILL_RESET, LANE_MAP_RESET, CONTROL_RESET})) u_core_settings (
     .clk     (core_clk),
@@ -217,12 +223,14 @@ module cdr_ring_root (
       copy_ack      <= 1'b0;
       loaded        <= 1'b0;
       align_restart <= 1'b0;
+      copy_req_seen_low <= 1'b0;
     end else begin
-      if (copy_capture) begin
+      if (copy_capture | copy_discard) begin
         copy_ack <= 1'b1;
       end else if (!copy_req_sync) begin
         copy_ack <= 1'b0;
       end
+      copy_req_seen_low <= copy_req_seen_low | ~copy_req_sync;
       loaded        <= loaded | copy_capture;
       align_restart <= copy_capture & copy_hold[22];
     end
