@@ -60,16 +60,29 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=skew_max",
+      "+test=rate_slow",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=skip_diff",
+      "+test=corrupt",
+      "+test=lane_loss",
+      "+test=lane_map"
     ],
-    "instance": "dut.u_lane0"
+    "instance": "dut.u_lane0",
+    "defines": [
+      "FUNCTIONAL"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/run_model.py",
   "macros": [],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/cdr_lane/config.mk",
+    "config": "flow/cdr_lane/config.tcl",
     "sdc": [
       "constraints/cdr_lane_func.sdc"
     ]

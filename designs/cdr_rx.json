@@ -60,7 +60,20 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=skew_max",
+      "+test=rate_slow",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=skip_diff",
+      "+test=corrupt",
+      "+test=lane_loss",
+      "+test=lane_map"
+    ],
+    "defines": [
+      "FUNCTIONAL"
     ]
   },
   "spec": "doc/spec.rst",
@@ -71,7 +84,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/cdr_rx/config.mk",
+    "config": "flow/cdr_rx/config.tcl",
     "sdc": [
       "constraints/cdr_rx_func.sdc"
     ]

@@ -1,0 +1,1337 @@
+// Receive core testbench
+`timescale 1ns/1ps
+module cdr_rx_tb;
+  import cdr_tb_pkg::*;
+
+  // clocks and resets
+  real period_ns = 7.5;
+  real ring_half_ns = 20.0;
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  // design ports
+  logic [47:0] sample_l0;
+  logic [47:0] sample_l1;
+  logic [47:0] sample_l2;
+  logic [47:0] sample_l3;
+  logic [71:0] link_sym;
+  logic [7:0] link_valid;
+  logic [3:0] link_err;
+  logic [7:0] ring_data_in = 8'h00;
+  logic ring_frame_in = 1'b0;
+  logic [7:0] ring_data_out;
+  logic ring_frame_out;
+  logic [4:0] scan_out;
+
+  cdr_rx dut (
+    .core_clk(core_clk),
+    .ring_clk(ring_clk),
+    .core_rst_n(core_rst_n),
+    .ring_rst_n(ring_rst_n),
+    .sample_l0(sample_l0),
+    .sample_l1(sample_l1),
+    .sample_l2(sample_l2),
+    .sample_l3(sample_l3),
+    .link_sym(link_sym),
+    .link_valid(link_valid),
+    .link_err(link_err),
+    .ring_data_in(ring_data_in),
+    .ring_frame_in(ring_frame_in),
+    .ring_data_out(ring_data_out),
+    .ring_frame_out(ring_frame_out),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(5'b00000),
+    .scan_out(scan_out)
+  );
+
+  cdr_tb_line u_line (
+    .core_clk(core_clk),
+    .sample_l0(sample_l0),
+    .sample_l1(sample_l1),
+    .sample_l2(sample_l2),
+    .sample_l3(sample_l3)
+  );
+
+  cdr_tb_scoreboard u_board (
+    .core_clk(core_clk),
+    .link_sym(link_sym),
+    .link_valid(link_valid),
+    .link_err(link_err)
+  );
+
+  // run state
+  string test_name = "workload";
+  logic [31:0] seed = 32'd1;
+  logic [31:0] bench_random = 32'h9E37_79B9;
+  int bench_errors = 0;
+  int eb_depth = 48;
+  int lead [4];
+  int lead_max = 0;
+  longint watchdog_cycles = 60000;
+  int base_errors [4];
+  int base_misses [4];
+  int base_missing [4];
+  int base_bad = 0;
+  int expected_starts = 1;
+
+  task automatic note_error(input string text);
+    bench_errors++;
+    if (bench_errors <= 40) begin
+      $display("ERROR cycle %0d: %s", u_board.cycle, text);
+    end
+  endtask
+
+  function automatic int random_below(input int limit);
+    bench_random = next_random(bench_random);
+    return int'(bench_random % 32'(limit));
+  endfunction
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  // Register ring driver and monitor
+
+  logic [31:0] ring_queue [$];
+  logic [31:0] ring_request [1024];
+  logic [31:0] ring_reply [1024];
+  longint ring_sent_tick [1024];
+  int ring_issued = 0;
+  int ring_sent = 0;
+  int ring_replied = 0;
+  int ring_word = 0;
+  logic [31:0] ring_current;
+  longint ring_tick = 0;
+  int receive_word = 0;
+  logic [31:0] receive_packet;
+  bit ring_quiet = 1'b0;
+  realtime ring_word0_time = 0;
+
+  always @(posedge ring_clk) begin
+    ring_tick++;
+  end
+
+  // Drive one word a cycle, packets back to back
+  always @(negedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_word = 0;
+      ring_data_in <= 8'h00;
+      ring_frame_in <= 1'b0;
+    end else if (ring_word == 0 && ring_queue.size() > 0) begin
+      ring_current = ring_queue.pop_front();
+      ring_sent_tick[ring_sent % 1024] = ring_tick;
+      ring_sent++;
+      ring_word0_time = $realtime;
+      ring_data_in <= ring_current[31:24];
+      ring_frame_in <= 1'b1;
+      ring_word = 1;
+    end else if (ring_word > 0) begin
+      ring_data_in <= ring_current[31 - 8 * ring_word -: 8];
+      ring_frame_in <= 1'b0;
+      ring_word = (ring_word == 3) ? 0 : ring_word + 1;
+    end else begin
+      ring_data_in <= 8'h00;
+      ring_frame_in <= 1'b0;
+    end
+  end
+
+  // Collect returning packets and check their delay
+  always @(negedge ring_clk) begin
+    if (ring_quiet && (ring_data_out != 8'h00 || ring_frame_out)) begin
+      note_error($sformatf("ring output %h, frame %0d during ring reset", ring_data_out, ring_frame_out));
+    end
+    if (ring_frame_out && ring_rst_n) begin
+      if (receive_word != 0) begin
+        note_error("ring frame bit inside a packet");
+      end
+      receive_packet[31:24] = ring_data_out;
+      receive_word = 1;
+      if (ring_replied < ring_sent && ring_tick - ring_sent_tick[ring_replied % 1024] != 6) begin
+        note_error($sformatf("ring packet returned after %0d cycles, 6 expected", ring_tick - ring_sent_tick[ring_replied % 1024]));
+      end
+    end else if (receive_word > 0) begin
+      receive_packet[31 - 8 * receive_word -: 8] = ring_data_out;
+      receive_word = (receive_word == 3) ? 0 : receive_word + 1;
+      if (receive_word == 0) begin
+        if (ring_replied >= ring_issued) begin
+          note_error($sformatf("ring packet %h returned, none outstanding", receive_packet));
+        end else begin
+          ring_reply[ring_replied % 1024] = receive_packet;
+          ring_replied++;
+        end
+      end
+    end
+  end
+
+  function automatic logic [31:0] make_packet(input bit write, input int node, input int address, input int data);
+    return {write, 4'b0000, 3'(node), 8'(address), 8'(data), 8'h00};
+  endfunction
+
+  task automatic ring_issue(input logic [31:0] packet, output int ticket);
+    ticket = ring_issued;
+    ring_request[ticket % 1024] = packet;
+    ring_issued++;
+    ring_queue.push_back(packet);
+  endtask
+
+  // Wait for a packet to return and check its header
+  task automatic ring_result(input int ticket, input bit whole, output logic [7:0] value);
+    int idle;
+    logic [31:0] request;
+    logic [31:0] reply;
+    idle = 0;
+    value = 8'h00;
+    while (ring_replied <= ticket) begin
+      @(negedge ring_clk);
+      idle++;
+      if (idle > 24 + 4 * (ticket - ring_replied)) begin
+        note_error($sformatf("ring packet %h did not return", ring_request[ticket % 1024]));
+        ring_queue.delete();
+        ring_replied = ring_issued;
+        ring_sent = ring_issued;
+        return;
+      end
+    end
+    request = ring_request[ticket % 1024];
+    reply = ring_reply[ticket % 1024];
+    if (whole ? (reply != request) : (reply[31:8] != request[31:8])) begin
+      note_error($sformatf("ring packet %h came back as %h", request, reply));
+    end
+    value = reply[7:0];
+  endtask
+
+  task automatic ring_read(input int node, input int address, output logic [7:0] value);
+    int ticket;
+    ring_issue(make_packet(1'b0, node, address, 0), ticket);
+    ring_result(ticket, 1'b0, value);
+  endtask
+
+  task automatic ring_write(input int node, input int address, input int data, output logic [7:0] value);
+    int ticket;
+    ring_issue(make_packet(1'b1, node, address, data), ticket);
+    ring_result(ticket, 1'b0, value);
+  endtask
+
+  task automatic ring_set(input int node, input int address, input int data);
+    logic [7:0] value;
+    ring_write(node, address, data, value);
+  endtask
+
+  task automatic expect_read(input int node, input int address, input int expected, input string name);
+    logic [7:0] value;
+    ring_read(node, address, value);
+    if (value != 8'(expected)) begin
+      note_error($sformatf("node %0d %s reads %h, expected %h", node, name, value, 8'(expected)));
+    end
+  endtask
+
+  // Read a register of several bytes, lowest first
+  task automatic read_wide(input int node, input int address, input int bytes, output longint value);
+    logic [7:0] part;
+    value = 0;
+    for (int k = 0; k < bytes; k++) begin
+      ring_read(node, address + k, part);
+      value = value | (longint'(part) << (8 * k));
+    end
+  endtask
+
+  // Lists of reads sent back to back
+  int list_node [128];
+  int list_address [128];
+  logic [7:0] list_value [128];
+  int list_size = 0;
+
+  task automatic list_add(input int node, input int address);
+    list_node[list_size] = node;
+    list_address[list_size] = address;
+    list_size++;
+  endtask
+
+  task automatic list_run();
+    int first;
+    int ticket;
+    first = ring_issued;
+    for (int k = 0; k < list_size; k++) begin
+      ring_issue(make_packet(1'b0, list_node[k], list_address[k], 0), ticket);
+    end
+    for (int k = 0; k < list_size; k++) begin
+      ring_result(first + k, 1'b0, list_value[k]);
+    end
+  endtask
+
+  function automatic logic [7:0] list_find(input int node, input int address);
+    for (int k = 0; k < list_size; k++) begin
+      if (list_node[k] == node && list_address[k] == address) begin
+        return list_value[k];
+      end
+    end
+    return 8'hxx;
+  endfunction
+
+  // Forget packets that a ring reset dropped
+  task automatic ring_flush();
+    ring_queue.delete();
+    ring_replied = ring_issued;
+    ring_sent = ring_issued;
+    receive_word = 0;
+  endtask
+
+  // Resets
+
+  task automatic core_reset(input int cycles);
+    #(period_ns * real'(random_below(97)) / 100.0 + 0.11);
+    core_rst_n = 1'b0;
+    u_board.resync_allowed = 1'b1;
+    #(period_ns * real'(cycles));
+    core_rst_n = 1'b1;
+    u_board.reset_cycle = u_board.cycle;
+    $display("core reset of %0d cycles released at cycle %0d", cycles, u_board.cycle);
+  endtask
+
+  task automatic ring_reset(input int cycles);
+    #(2.0 * ring_half_ns * real'(random_below(97)) / 100.0 + 0.13);
+    ring_rst_n = 1'b0;
+    fork
+      begin
+        repeat (4) @(posedge ring_clk);
+        ring_quiet = ring_rst_n ? 1'b0 : 1'b1;
+      end
+    join_none
+    #(2.0 * ring_half_ns * real'(cycles));
+    ring_quiet = 1'b0;
+    ring_rst_n = 1'b1;
+    ring_flush();
+    $display("ring reset of %0d cycles released at cycle %0d", cycles, u_board.cycle);
+  endtask
+
+  // Both resets fall together, each held for its own minimum
+  task automatic both_resets(input int core_cycles, input int ring_cycles);
+    #(period_ns * real'(random_below(97)) / 100.0 + 0.17);
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    u_board.resync_allowed = 1'b1;
+    fork
+      begin
+        #(period_ns * real'(core_cycles));
+        core_rst_n = 1'b1;
+        u_board.reset_cycle = u_board.cycle;
+      end
+      begin
+        repeat (4) @(posedge ring_clk);
+        ring_quiet = 1'b1;
+      end
+      begin
+        #(2.0 * ring_half_ns * real'(ring_cycles));
+        ring_quiet = 1'b0;
+        ring_rst_n = 1'b1;
+        ring_flush();
+      end
+    join
+    $display("both resets released, core %0d and ring %0d cycles, at cycle %0d", core_cycles, ring_cycles, u_board.cycle);
+  endtask
+
+  // Present the next packet's first word in the 8th ring cycle after release
+  task automatic first_ring_cycle();
+    repeat (7) @(posedge ring_clk);
+  endtask
+
+  // Common steps
+
+  task automatic set_skew(input int s0, input int s1, input int s2, input int s3);
+    u_line.skew = '{s0, s1, s2, s3};
+    lead_max = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lead_max = (u_line.skew[lane] > lead_max) ? u_line.skew[lane] : lead_max;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      lead[lane] = lead_max - u_line.skew[lane];
+    end
+    lead_max = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lead_max = (lead[lane] > lead_max) ? lead[lane] : lead_max;
+    end
+  endtask
+
+  task automatic set_line(input real offset_ppm, input real ssc_khz, input bit spread, input real start_phase = -1.0);
+    u_line.offset_ppm = offset_ppm;
+    u_line.ssc_khz = ssc_khz;
+    u_line.ssc_depth = spread ? 0.005 : 0.0;
+    u_line.ssc_phase = (start_phase < 0.0) ? real'(random_below(1000)) / 1000.0 : start_phase;
+    $display("line: offset %0.0f ppm, spread %0.1f%% at %0.0f kHz, skew %0d %0d %0d %0d symbols, jitter %0d", offset_ppm, spread ? 0.5 : 0.0, ssc_khz, u_line.skew[0], u_line.skew[1], u_line.skew[2], u_line.skew[3], u_line.jitter_on);
+  endtask
+
+  task automatic write_fill_limit(input int limit);
+    ring_set(0, FILL_LIMIT, limit & 8'hFF);
+    ring_set(0, FILL_LIMIT + 1, (limit >> 8) & 1);
+  endtask
+
+  // Release both resets from power-up and program the fill bound
+  task automatic bring_up(input int core_cycles, input int ring_cycles, input bit set_limit = 1'b1);
+    logic [7:0] value;
+    u_line.seed = seed;
+    u_line.start(64'd8192 + longint'(random_below(FRAME)));
+    fork
+      begin
+        #(period_ns * real'(core_cycles));
+        core_rst_n = 1'b1;
+        u_board.reset_cycle = u_board.cycle;
+        u_board.enabled = 1'b1;
+      end
+      begin
+        #(2.0 * ring_half_ns * real'(ring_cycles));
+        ring_rst_n = 1'b1;
+      end
+    join
+    first_ring_cycle();
+    ring_read(4, EB_LOW, value);
+    eb_depth = 2 * (int'(value) + 4);
+    $display("resets released, elastic buffer depth %0d from EB_LOW", eb_depth);
+    if (eb_depth < 32 || eb_depth > 64) begin
+      note_error($sformatf("EB_LOW reset value %0d gives no depth from 32 to 64", value));
+    end
+    if (set_limit) begin
+      write_fill_limit(lead_max + 32);
+      $display("FILL_LIMIT set to %0d", lead_max + 32);
+    end
+
+  endtask
+
+  task automatic wait_alignment(input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (u_board.realignments < count && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (u_board.realignments < count) begin
+      note_error($sformatf("no alignment %0d within %0d cycles", count, limit));
+    end
+  endtask
+
+  task automatic wait_markers(input int count);
+    int target;
+    int waited;
+    target = u_board.markers + count;
+    waited = 0;
+    while (u_board.markers < target && waited < count * 600 + 600) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (u_board.markers < target) begin
+      note_error($sformatf("%0d markers expected at the output, %0d seen", count, u_board.markers - target + count));
+    end
+  endtask
+
+  task automatic clear_status();
+    ring_set(0, TOP_STICKY, 8'hFF);
+    ring_set(0, FILL_OVER, 8'h0F);
+    for (int lane = 0; lane < 4; lane++) begin
+      ring_set(lane + 1, LANE_STICKY, 8'h07);
+    end
+  endtask
+
+  // Read status after alignment, then clear it and take counter baselines
+  task automatic settle_status(input bit strict);
+    list_size = 0;
+    list_add(0, TOP_STICKY);
+    for (int lane = 0; lane < 4; lane++) begin
+      list_add(lane + 1, LANE_STICKY);
+    end
+    list_run();
+    $display("status at alignment: top sticky %h, lane sticky %h %h %h %h", list_value[0], list_value[1], list_value[2], list_value[3], list_value[4]);
+    if (strict && list_value[0][3:0] != 4'h0) begin
+      note_error($sformatf("deskew overflow %h before the first aligned output", list_value[0][3:0]));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (strict && list_value[lane + 1][0]) begin
+        note_error($sformatf("lane %0d elastic buffer overflow during acquisition", lane));
+      end
+    end
+    clear_status();
+    take_baseline();
+  endtask
+
+  task automatic take_baseline();
+    list_size = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      list_add(lane + 1, SYMBOL_ERRORS);
+      list_add(lane + 1, SYMBOL_ERRORS + 1);
+      list_add(lane + 1, MARKER_MISSES);
+      list_add(0, MISSING_MARKERS_L0 + lane);
+    end
+    list_add(0, BAD_INTERVALS);
+    list_run();
+    for (int lane = 0; lane < 4; lane++) begin
+      base_errors[lane] = int'({list_value[4 * lane + 1], list_value[4 * lane]});
+      base_misses[lane] = int'(list_value[4 * lane + 2]);
+      base_missing[lane] = int'(list_value[4 * lane + 3]);
+    end
+    base_bad = int'(list_value[16]);
+  endtask
+
+  // Check that traffic left every status clean and the skew readback right
+  task automatic check_clean(input bit check_skew);
+    int value;
+    list_size = 0;
+    list_add(0, TOP_STICKY);
+    list_add(0, FILL_OVER);
+    list_add(0, ALIGN_STARTS);
+    list_add(0, ALIGN_STATUS);
+    list_add(0, BAD_INTERVALS);
+    for (int lane = 0; lane < 4; lane++) begin
+      list_add(lane + 1, LANE_STICKY);
+      list_add(lane + 1, LANE_STATUS);
+      list_add(lane + 1, SYMBOL_ERRORS);
+      list_add(lane + 1, SYMBOL_ERRORS + 1);
+      list_add(lane + 1, MARKER_MISSES);
+      list_add(lane + 1, SKIP_ADDED);
+      list_add(lane + 1, SKIP_REMOVED);
+      list_add(0, MISSING_MARKERS_L0 + lane);
+      list_add(0, SKEW_L0 + 2 * lane);
+      list_add(0, SKEW_L0 + 2 * lane + 1);
+    end
+    list_run();
+    $display("final status: top sticky %h, fill over %h, alignment starts %0d, align status %h, bad intervals %0d", list_value[0], list_value[1], list_value[2], list_value[3], list_value[4]);
+    if (list_value[0] != 8'h00) begin
+      note_error($sformatf("TOP_STICKY is %h", list_value[0]));
+    end
+    if (list_value[1] != 8'h00) begin
+      note_error($sformatf("FILL_OVER is %h, fill above %0d at a marker", list_value[1], lead_max + 32));
+    end
+    if (int'(list_value[2]) != expected_starts) begin
+      note_error($sformatf("ALIGN_STARTS is %0d, expected %0d", list_value[2], expected_starts));
+    end
+    if (list_value[3] != 8'hF2) begin
+      note_error($sformatf("ALIGN_STATUS is %h, expected f2", list_value[3]));
+    end
+    if (int'(list_value[4]) != base_bad) begin
+      note_error($sformatf("BAD_INTERVALS went from %0d to %0d", base_bad, list_value[4]));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      int at;
+      at = 5 + 10 * lane;
+      value = int'({list_value[at + 3], list_value[at + 2]});
+      $display("lane %0d: sticky %h, status %h, symbol errors %0d, marker misses %0d, skips added %0d removed %0d, missing markers %0d, skew %0d (lead %0d)", lane, list_value[at], list_value[at + 1], value, list_value[at + 4], list_value[at + 5], list_value[at + 6], list_value[at + 7], int'({list_value[at + 9][0], list_value[at + 8]}), lead[lane]);
+      if (list_value[at] != 8'h00) begin
+        note_error($sformatf("lane %0d LANE_STICKY is %h", lane, list_value[at]));
+      end
+      if (list_value[at + 1] != 8'h0F) begin
+        note_error($sformatf("lane %0d LANE_STATUS is %h, expected 0f", lane, list_value[at + 1]));
+      end
+      if (value != base_errors[lane]) begin
+        note_error($sformatf("lane %0d SYMBOL_ERRORS went from %0d to %0d", lane, base_errors[lane], value));
+      end
+      if (int'(list_value[at + 4]) != base_misses[lane]) begin
+        note_error($sformatf("lane %0d MARKER_MISSES went from %0d to %0d", lane, base_misses[lane], list_value[at + 4]));
+      end
+      if (int'(list_value[at + 7]) != base_missing[lane]) begin
+        note_error($sformatf("lane %0d MISSING_MARKERS went from %0d to %0d", lane, base_missing[lane], list_value[at + 7]));
+      end
+      value = int'({list_value[at + 9][0], list_value[at + 8]});
+      if (check_skew && (value < lead[lane] - 32 || value > lead[lane] + 32)) begin
+        note_error($sformatf("lane %0d SKEW reads %0d, injected lead %0d", lane, value, lead[lane]));
+      end
+    end
+  endtask
+
+  task automatic run_for(input int cycles);
+    int done;
+    done = 0;
+    while (done < cycles) begin
+      wait_cycles(cycles - done > 2000 ? 2000 : cycles - done);
+      done += (cycles - done > 2000) ? 2000 : cycles - done;
+      $display("cycle %0d: %0d symbols, %0d markers, %0d errors", u_board.cycle, u_board.symbols, u_board.markers, u_board.errors + bench_errors);
+    end
+  endtask
+
+  // Runs
+
+  // Long traffic with spread, offset, jitter and skew
+  task automatic run_workload();
+    longint start;
+    real figure;
+    set_skew(37, 250, 0, 131);
+    set_line(-200.0, 30.0, 1'b1);
+    bring_up(16, 16);
+    wait_alignment(1, 6000);
+    start = u_board.first_cycle;
+    settle_status(1'b1);
+    run_for(int'(start + 13600 - u_board.cycle));
+    check_clean(1'b1);
+    figure = real'(u_board.symbols) / real'(u_board.cycle - start + 1);
+    $display("%0d symbols in %0d cycles from the first aligned output", u_board.symbols, u_board.cycle - start + 1);
+    $display("FIGURE symbols_per_cycle %0.3f", figure);
+    $display("FIGURE cycles %0d", u_board.cycle - start + 1);
+    if (u_board.cycle - start < 13500) begin
+      note_error("workload shorter than 13,500 cycles");
+    end
+  endtask
+
+  // The largest skew, starting at the fast end of the range
+  task automatic run_skew_max();
+    set_skew(464, 0, 233, 97);
+    set_line(300.0, 30.0, 1'b1, 0.0);
+    bring_up(16, 16);
+    wait_alignment(1, 6000);
+    settle_status(1'b1);
+    run_for(3000);
+    check_clean(1'b1);
+  endtask
+
+  // Start at the slow end of the range, the bottom of the spread
+  task automatic run_rate_slow();
+    set_skew(12, 300, 5, 77);
+    set_line(-300.0, 33.0, 1'b1, 0.5);
+    bring_up(16, 16);
+    wait_alignment(1, 6000);
+    settle_status(1'b1);
+    run_for(3000);
+    check_clean(1'b1);
+  endtask
+
+  // Register access
+
+  function automatic int lane_default(input int address);
+    case (address)
+      LOOP_CONTROL: return 0;
+      PROP_SHIFT: return 6;
+      FREQ_SHIFT: return 12;
+      RAMP_SHIFT: return 20;
+      EB_LOW: return eb_depth / 2 - 4;
+      EB_HIGH: return eb_depth / 2 + 4;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic int lane_mask(input int address);
+    case (address)
+      LOOP_CONTROL: return 8'h01;
+      PROP_SHIFT, FREQ_SHIFT, RAMP_SHIFT: return 8'h1F;
+      EB_LOW, EB_HIGH: return 8'h3F;
+      default: return 0;
+    endcase
+  endfunction
+
+  // Check the ring registers against their reset values
+  task automatic check_defaults(input logic [7:0] align_control);
+    list_size = 0;
+    list_add(0, TOP_ID);
+    list_add(0, ALIGN_CONTROL);
+    list_add(0, LANE_MAP);
+    list_add(0, FILL_LIMIT);
+    list_add(0, FILL_LIMIT + 1);
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int address = 0; address <= EB_HIGH; address++) begin
+        list_add(lane + 1, address);
+      end
+    end
+    list_run();
+    if (list_value[0] != 8'h00 || list_value[1] != align_control || list_value[2] != 8'hE4 || list_value[3] != 8'hF0 || list_value[4] != 8'h01) begin
+      note_error($sformatf("top registers read %h %h %h %h %h, expected 00 %h e4 f0 01", list_value[0], list_value[1], list_value[2], list_value[3], list_value[4], align_control));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int address = 0; address <= EB_HIGH; address++) begin
+        int expected;
+        expected = (address == 0) ? lane + 1 : lane_default(address);
+        if (list_value[5 + 7 * lane + address] != 8'(expected)) begin
+          note_error($sformatf("lane %0d register %h reads %h, reset value %h", lane, address, list_value[5 + 7 * lane + address], 8'(expected)));
+        end
+      end
+    end
+  endtask
+
+  task automatic write_check(input int node, input int address, input int data, input int mask, input int expected);
+    logic [7:0] value;
+    ring_write(node, address, data, value);
+    if ((value & 8'(mask)) != 8'(expected & mask)) begin
+      note_error($sformatf("write %h to node %0d register %h returned %h, expected %h", 8'(data), node, address, value, 8'(expected)));
+    end
+    ring_read(node, address, value);
+    if ((value & 8'(mask)) != 8'(expected & mask)) begin
+      note_error($sformatf("node %0d register %h reads %h after writing %h, expected %h", node, address, value, 8'(data), 8'(expected)));
+    end
+  endtask
+
+  // Pass a packet that no node may change
+  task automatic pass_through(input logic [31:0] packet);
+    int ticket;
+    logic [7:0] value;
+    ring_issue(packet, ticket);
+    ring_result(ticket, 1'b1, value);
+  endtask
+
+  task automatic run_registers();
+    logic [7:0] value;
+    longint wide;
+    longint again;
+    longint frequency;
+    real expected;
+    real average;
+    set_skew(0, 40, 80, 120);
+    set_line(300.0, 30.0, 1'b0);
+    bring_up(16, 16, 1'b0);
+
+    // Hold the alignment off while registers are disturbed
+    u_board.resync_allowed = 1'b1;
+    write_check(0, ALIGN_CONTROL, 8'h30, 8'hF3, 8'h30);
+    check_defaults(8'h30);
+    $display("reset values checked");
+
+    // Unused addresses, foreign nodes and reserved commands
+    for (int node = 0; node < 5; node++) begin
+      expect_read(node, 8'h16, 0, "unused 16");
+      expect_read(node, 8'hFF, 0, "unused ff");
+      write_check(node, 8'h80, 8'hA5, 8'hFF, 8'h00);
+    end
+    expect_read(1, 8'h0F, 0, "unused 0f");
+    for (int node = 5; node < 8; node++) begin
+      pass_through({1'b0, 4'b0000, 3'(node), 8'h01, 8'h00, 8'h5A});
+      pass_through({1'b1, 4'b0000, 3'(node), 8'h05, 8'h3C, 8'hC3});
+    end
+    pass_through({1'b1, 4'b0100, 3'd1, 8'(EB_LOW), 8'h11, 8'h77});
+    pass_through({1'b1, 4'b0001, 3'd0, 8'(LANE_MAP), 8'h00, 8'h66});
+    expect_read(1, EB_LOW, eb_depth / 2 - 4, "EB_LOW after a reserved command");
+    expect_read(0, LANE_MAP, 8'hE4, "LANE_MAP after a reserved command");
+    $display("unused addresses and pass-through packets checked");
+
+    // Write and read back every writable register, with the loop frozen for the gains
+    for (int lane = 0; lane < 4; lane++) begin
+      write_check(lane + 1, LOOP_CONTROL, 8'hFE, 8'h01, 8'h00);
+      write_check(lane + 1, LOOP_CONTROL, 8'h01, 8'h01, 8'h01);
+      for (int address = PROP_SHIFT; address <= EB_HIGH; address++) begin
+        write_check(lane + 1, address, 8'hFF, lane_mask(address), 8'hFF);
+        write_check(lane + 1, address, 8'h00, lane_mask(address), 8'h00);
+        write_check(lane + 1, address, 8'h5A ^ (address * 8'h11), lane_mask(address), 8'h5A ^ (address * 8'h11));
+        write_check(lane + 1, address, lane_default(address), 8'hFF, lane_default(address));
+      end
+      write_check(lane + 1, LOOP_CONTROL, 8'h00, 8'hFF, 8'h00);
+      for (int address = LANE_ID; address <= FREQUENCY + 2; address++) begin
+        if (address < LOOP_CONTROL || address > EB_HIGH && address != LANE_STICKY && address != 8'h0F) begin
+          ring_write(lane + 1, address, 8'hFF, value);
+          if (address == LANE_ID && value != 8'(lane + 1)) begin
+            note_error($sformatf("LANE_ID of node %0d returned %h after a write", lane + 1, value));
+          end
+        end
+      end
+    end
+    write_check(0, ALIGN_CONTROL, 8'hF1, 8'hF3, 8'hF1);
+    write_check(0, ALIGN_CONTROL, 8'h32, 8'hF3, 8'h30);
+    write_check(0, LANE_MAP, 8'h1B, 8'hFF, 8'h1B);
+    write_check(0, LANE_MAP, 8'hE4, 8'hFF, 8'hE4);
+    write_check(0, FILL_LIMIT, 8'h5A, 8'hFF, 8'h5A);
+    write_check(0, FILL_LIMIT + 1, 8'hFF, 8'h01, 8'h01);
+    write_check(0, FILL_LIMIT + 1, 8'h00, 8'h01, 8'h00);
+    write_check(0, TOP_ID, 8'hFF, 8'hFF, 8'h00);
+    write_check(0, ALIGN_STARTS, 8'hFF, 8'hFF, 8'h00);
+    write_check(0, BAD_INTERVALS, 8'hFF, 8'hFF, 8'h00);
+    write_fill_limit(lead_max + 32);
+    $display("writable registers checked");
+
+    // Enable the alignment and check the running status
+    ring_set(0, ALIGN_CONTROL, 8'h31);
+    wait_alignment(u_board.realignments + 1, 6000);
+    u_board.resync_allowed = 1'b0;
+    settle_status(1'b0);
+    expected_starts = u_board.realignments;
+    wait_markers(2);
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_read(lane + 1, LANE_STATUS, 8'h0F, "LANE_STATUS");
+      expect_read(lane + 1, LANE_ID, lane + 1, "LANE_ID");
+    end
+    expect_read(0, ALIGN_STATUS, 8'hF2, "ALIGN_STATUS");
+
+    // Frequency readback against the line offset
+    expected = -300.0e-6 / (1.0 + 300.0e-6) * 48.0 * 65536.0;
+    for (int lane = 0; lane < 4; lane++) begin
+      average = 0.0;
+      for (int k = 0; k < 4; k++) begin
+        read_wide(lane + 1, FREQUENCY, 3, frequency);
+        frequency = (frequency ^ 64'h80_0000) - 64'h80_0000;
+        average += real'(frequency) / 4.0;
+      end
+      $display("lane %0d FREQUENCY %0.0f on average, %0.0f expected for the line offset", lane, average, expected);
+      if (average > expected * 0.6 || average < expected * 1.4) begin
+        note_error($sformatf("lane %0d FREQUENCY %0.0f on average, expected about %0.0f", lane, average, expected));
+      end
+    end
+
+    // Higher bytes return the snapshot of the lowest byte's read
+    read_wide(2, PHASE, 3, wide);
+    wait_cycles(300);
+    read_wide(2, PHASE + 1, 2, again);
+    if (again != (wide >> 8)) begin
+      note_error($sformatf("PHASE high bytes changed from %h to %h without a read of the low byte", wide >> 8, again));
+    end
+    read_wide(2, PHASE, 3, again);
+    $display("PHASE snapshot %h, later %h", wide, again);
+    if (again == wide) begin
+      note_error("PHASE did not move, so the snapshot check proves nothing");
+    end
+
+    // Fill bound and its sticky flag
+    write_fill_limit(0);
+    wait_markers(2);
+    ring_read(0, FILL_OVER, value);
+    $display("FILL_OVER with a limit of 0: %h", value);
+    if (value[2:0] != 3'b111) begin
+      note_error($sformatf("FILL_OVER is %h with a limit of 0, lanes 0 to 2 lead by 40 or more", value));
+    end
+    write_fill_limit(lead_max + 32);
+    wait_cycles(20);
+    ring_set(0, FILL_OVER, 8'h0F);
+    wait_markers(2);
+    expect_read(0, FILL_OVER, 8'h00, "FILL_OVER after clearing");
+    check_clean(1'b1);
+  endtask
+
+  // Resets in traffic
+
+  // Read the counters that a core reset clears
+  task automatic list_counters();
+    list_size = 0;
+    list_add(0, ALIGN_STARTS);
+    list_add(0, BAD_INTERVALS);
+    for (int lane = 0; lane < 4; lane++) begin
+      list_add(0, SKEW_L0 + 2 * lane);
+      list_add(0, MISSING_MARKERS_L0 + lane);
+      list_add(lane + 1, SKIP_ADDED);
+      list_add(lane + 1, SKIP_REMOVED);
+      list_add(lane + 1, MARKER_MISSES);
+    end
+  endtask
+
+  task automatic phase_of(input int node, output longint value);
+    read_wide(node, PHASE, 3, value);
+  endtask
+
+  task automatic run_reset_core();
+    logic [7:0] earlier [128];
+    logic [7:0] value;
+    longint first;
+    longint second;
+    int node;
+    int moved;
+    int ticket;
+    bit pulse_done;
+    set_skew(20, 0, 110, 55);
+    set_line(-100.0, 33.0, 1'b1);
+    bring_up(8, 8);
+    wait_alignment(1, 6000);
+    settle_status(1'b1);
+    run_for(1500);
+
+    // Counters before the reset, and a new lane map for the reload
+    list_counters();
+    list_run();
+    for (int k = 0; k < list_size; k++) begin
+      earlier[k] = list_value[k];
+    end
+    $display("before the core reset: alignment starts %0d, lane 0 skips added %0d removed %0d", earlier[0], earlier[4], earlier[5]);
+    ring_set(0, LANE_MAP, 8'h4E);
+    u_board.next_map = '{2, 3, 0, 1};
+    wait_cycles(200);
+
+    // Core reset alone in mid-traffic
+    core_reset(8);
+    first_ring_cycle();
+    list_counters();
+    list_run();
+    for (int k = 0; k < list_size; k++) begin
+      if (list_value[k] != earlier[k] && list_value[k] != 8'h00 && !(list_node[k] == 0 && list_address[k] >= SKEW_L0 && list_address[k] < MISSING_MARKERS_L0)) begin
+        note_error($sformatf("first read after core reset: node %0d register %h reads %h, neither %h nor 0", list_node[k], list_address[k], list_value[k], earlier[k]));
+      end
+    end
+    list_counters();
+    list_run();
+    for (int k = 0; k < list_size; k++) begin
+      if (list_value[k] != 8'h00) begin
+        note_error($sformatf("after core reset: node %0d register %h reads %h, reset value 0", list_node[k], list_address[k], list_value[k]));
+      end
+    end
+    $display("counters read back as cleared after the core reset");
+    wait_alignment(2, 6000);
+    u_board.resync_allowed = 1'b0;
+    run_for(800);
+
+    // Core reset in each cycle of a register write's crossing
+    u_board.resync_allowed = 1'b1;
+    moved = 0;
+    for (int step = 0; step < 34; step++) begin
+      node = 1 + step % 4;
+      ring_set(node, LOOP_CONTROL, 0);
+      if (step == 0) begin
+        phase_of(node, first);
+        wait_cycles(40);
+        phase_of(node, second);
+        moved = (first != second) ? 1 : 0;
+        if (!moved) begin
+          note_error("PHASE does not move with the loop running");
+        end
+      end
+      @(posedge ring_clk);
+      ring_issue(make_packet(1'b1, node, LOOP_CONTROL, 1), ticket);
+      @(negedge ring_clk);
+      pulse_done = 1'b0;
+      fork
+        begin
+          #(2.0 * ring_half_ns * real'(node + 2) + period_ns * real'(step) - 1.0);
+          core_rst_n = 1'b0;
+          #(period_ns * 8.0);
+          core_rst_n = 1'b1;
+          pulse_done = 1'b1;
+        end
+      join_none
+      ring_result(ticket, 1'b0, value);
+      wait (pulse_done);
+
+      // Wait for the reload, then the loop must be frozen
+      value = 8'h00;
+      for (int poll = 0; poll < 20 && !value[3]; poll++) begin
+        ring_read(node, LANE_STATUS, value);
+      end
+      if (!value[3]) begin
+        note_error($sformatf("lane %0d reload not done after core reset", node - 1));
+      end
+      phase_of(node, first);
+      wait_cycles(40);
+      phase_of(node, second);
+      if (first != second) begin
+        note_error($sformatf("core reset %0d cycles into the crossing: lane %0d loop not frozen after the reload (PHASE %h then %h)", step, node - 1, first, second));
+      end
+    end
+    $display("core reset swept over 34 cycles of a LOOP_CONTROL crossing");
+    for (int lane = 0; lane < 4; lane++) begin
+      ring_set(lane + 1, LOOP_CONTROL, 0);
+    end
+    u_board.reset_cycle = u_board.cycle;
+    expected_starts = 1;
+    wait_alignment(u_board.realignments + 1, 6000);
+    u_board.resync_allowed = 1'b0;
+    clear_status();
+    take_baseline();
+    run_for(1000);
+    check_clean(1'b1);
+  endtask
+
+  task automatic run_reset_ring();
+    logic [7:0] earlier [128];
+    logic [7:0] value;
+    int ticket;
+    set_skew(0, 60, 15, 140);
+    set_line(-250.0, 30.0, 1'b1);
+    bring_up(8, 8);
+    wait_alignment(1, 6000);
+    settle_status(1'b1);
+    run_for(1500);
+
+    // Registers the reset must return to their defaults
+    list_counters();
+    list_run();
+    for (int k = 0; k < list_size; k++) begin
+      earlier[k] = list_value[k];
+    end
+    write_fill_limit(0);
+    ring_set(0, LANE_MAP, 8'h93);
+    ring_set(3, EB_LOW, eb_depth / 2 - 5);
+    wait_markers(1);
+
+    // Ring reset alone with a packet on the ring
+    ring_issue(make_packet(1'b0, 4, EB_HIGH, 0), ticket);
+    repeat (3) @(posedge ring_clk);
+    ring_reset(8);
+    first_ring_cycle();
+    ring_read(4, EB_HIGH, value);
+    if (value != 8'(eb_depth / 2 + 4)) begin
+      note_error($sformatf("first read after ring reset: lane 3 EB_HIGH %h, reset value %h", value, 8'(eb_depth / 2 + 4)));
+    end
+    check_defaults(8'h31);
+    list_counters();
+    list_run();
+    for (int k = 0; k < list_size; k++) begin
+      if (list_value[k] < earlier[k] && !(list_node[k] == 0 && list_address[k] >= SKEW_L0 && list_address[k] < MISSING_MARKERS_L0)) begin
+        note_error($sformatf("after ring reset: node %0d register %h reads %h, was %h before", list_node[k], list_address[k], list_value[k], earlier[k]));
+      end
+    end
+    $display("defaults and kept counters checked after the ring reset");
+
+    // The core took the default fill bound
+    wait_cycles(20);
+    ring_set(0, FILL_OVER, 8'h0F);
+    wait_markers(2);
+    expect_read(0, FILL_OVER, 8'h00, "FILL_OVER with the default bound");
+    write_fill_limit(lead_max + 32);
+
+    // Restart to take the default lane map
+    u_board.resync_allowed = 1'b1;
+    ring_set(0, ALIGN_CONTROL, 8'h33);
+    wait_alignment(2, 6000);
+    u_board.resync_allowed = 1'b0;
+    clear_status();
+    take_baseline();
+    expected_starts = 2;
+    run_for(1000);
+    check_clean(1'b1);
+  endtask
+
+  task automatic run_reset_both();
+    set_skew(90, 0, 45, 10);
+    set_line(150.0, 33.0, 1'b1);
+    bring_up(8, 8);
+    wait_alignment(1, 6000);
+    settle_status(1'b1);
+    ring_set(0, LANE_MAP, 8'hB1);
+    run_for(1000);
+
+    // Both resets right after a marker, so no new alignment can come early
+    wait_markers(1);
+    both_resets(8, 8);
+    first_ring_cycle();
+    list_counters();
+    list_add(0, TOP_STICKY);
+    list_add(0, FILL_OVER);
+    list_run();
+    for (int k = 0; k < list_size; k++) begin
+      if (list_value[k] != 8'h00) begin
+        note_error($sformatf("first read after both resets: node %0d register %h reads %h, reset value 0", list_node[k], list_address[k], list_value[k]));
+      end
+    end
+    check_defaults(8'h31);
+    $display("registers and counters at reset values after both resets");
+    write_fill_limit(lead_max + 32);
+    wait_alignment(2, 6000);
+    u_board.resync_allowed = 1'b0;
+    clear_status();
+    take_baseline();
+    run_for(1200);
+    check_clean(1'b1);
+  endtask
+
+  // Skip differences at every slot and cadence phase
+
+  // Set thresholds next to the present fills to force skip changes, other lanes left alone
+  task automatic nudge(input bit [3:0] lanes, input bit remove);
+    int first;
+    int ticket;
+    logic [7:0] fill [4];
+    first = ring_issued;
+    for (int lane = 0; lane < 4; lane++) begin
+      ring_issue(make_packet(1'b1, lane + 1, EB_LOW, 0), ticket);
+      ring_issue(make_packet(1'b1, lane + 1, EB_HIGH, 63), ticket);
+      ring_issue(make_packet(1'b0, lane + 1, EB_FILL, 0), ticket);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      ring_result(first + 3 * lane, 1'b0, fill[lane]);
+      ring_result(first + 3 * lane + 1, 1'b0, fill[lane]);
+      ring_result(first + 3 * lane + 2, 1'b0, fill[lane]);
+    end
+    first = ring_issued;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lanes[lane]) begin
+        ring_issue(remove ? make_packet(1'b1, lane + 1, EB_HIGH, int'(fill[lane]) - 1) : make_packet(1'b1, lane + 1, EB_LOW, int'(fill[lane])), ticket);
+      end
+    end
+    for (int k = first; k < ring_issued; k++) begin
+      ring_result(k, 1'b0, fill[0]);
+    end
+  endtask
+
+  task automatic run_skip_diff();
+    int lane;
+    int step;
+    int phases;
+    int slots;
+    int count;
+    set_skew(2, 0, 3, 1);
+    set_line(0.0, 30.0, 1'b0);
+    bring_up(16, 16);
+    wait_alignment(1, 6000);
+    settle_status(1'b1);
+    u_board.verbose = 1'b1;
+    nudge(4'b0000, 1'b0);
+
+    // One lane removes a skip, then adds one back, then every lane adds one to move the cadence
+    step = 0;
+    phases = 0;
+    slots = 0;
+    while (step < 30 && (phases < 5 || slots < 2)) begin
+      wait_markers(1);
+      lane = (step / 3) % 4;
+      case (step % 3)
+        0: nudge(4'b0001 << lane, 1'b1);
+        1: nudge(4'b0001 << lane, 1'b0);
+        default: nudge(4'b1111, 1'b0);
+      endcase
+      step++;
+      phases = 0;
+      slots = 0;
+      for (int phase = 0; phase < 5; phase++) begin
+        phases += (u_board.cover_one[phase][0] + u_board.cover_one[phase][1] > 0) ? 1 : 0;
+      end
+      for (int slot = 0; slot < 2; slot++) begin
+        count = 0;
+        for (int phase = 0; phase < 5; phase++) begin
+          count += u_board.cover_one[phase][slot];
+        end
+        slots += (count > 0) ? 1 : 0;
+      end
+    end
+    wait_markers(1);
+    nudge(4'b0000, 1'b0);
+    wait_markers(1);
+
+    // Report where the one-slot holds fell
+    for (int phase = 0; phase < 5; phase++) begin
+      $display("cadence phase %0d: one-slot holds in slot 0 %0d and slot 1 %0d times, of which 3 against 2 %0d and %0d", phase, u_board.cover_one[phase][0], u_board.cover_one[phase][1], u_board.cover_32[phase][0], u_board.cover_32[phase][1]);
+    end
+    for (int difference = 0; difference < 8; difference++) begin
+      if (u_board.difference_count[difference] > 0) begin
+        $display("markers with a skip difference of %0d: %0d", difference, u_board.difference_count[difference]);
+      end
+    end
+    $display("largest hold %0d slots, %0d intervals of skip changes", u_board.hold_max, step);
+    if (phases < 5 || slots < 2) begin
+      note_error($sformatf("one-slot holds reached %0d of 5 cadence phases and %0d of 2 slots", phases, slots));
+    end
+    for (int k = 0; k < 4; k++) begin
+      ring_set(k + 1, EB_LOW, eb_depth / 2 - 4);
+      ring_set(k + 1, EB_HIGH, eb_depth / 2 + 4);
+    end
+    wait_markers(4);
+    check_clean(1'b1);
+  endtask
+
+  // Damaged symbols on one lane
+
+  task automatic damage_next(input int lane, input int kind, input int position, input string name);
+    u_line.damage_index[lane] = -1;
+    u_line.damage_position[lane] = position;
+    u_line.damage_kind[lane] = kind;
+    while (u_line.damage_index[lane] < 0) begin
+      wait_cycles(1);
+    end
+    $display("%s on lane %0d, symbol %0d", name, lane, u_line.damage_index[lane]);
+    wait_markers(2);
+  endtask
+
+  task automatic run_corrupt();
+    logic [7:0] value;
+    int bad_expected;
+    set_skew(10, 60, 0, 200);
+    set_line(-100.0, 33.0, 1'b1);
+    bring_up(16, 16);
+    wait_alignment(1, 6000);
+    settle_status(1'b1);
+    wait_markers(1);
+
+    damage_next(1, 1, 4, "damaged K28.3");
+    damage_next(2, 1, 5, "damaged sequence number");
+    bad_expected = (u_board.damaged_output[2] != u_line.expected_symbol(2, u_line.damage_index[2])) ? 1 : 0;
+    damage_next(3, 1, 0, "damaged K28.5");
+    damage_next(0, 2, 200, "data symbol replaced by K28.3");
+    damage_next(0, 1, 300, "damaged data symbol");
+    damage_next(1, 2, 511, "data symbol before K28.5 replaced by K28.3");
+    if (u_board.flagged != 4) begin
+      note_error($sformatf("%0d damaged symbols reached the output, 4 sent", u_board.flagged));
+    end
+
+    // Counters of the damage
+    list_size = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      list_add(lane + 1, SYMBOL_ERRORS);
+      list_add(lane + 1, SYMBOL_ERRORS + 1);
+      list_add(lane + 1, MARKER_MISSES);
+      list_add(lane + 1, LANE_STICKY);
+    end
+    list_add(0, BAD_INTERVALS);
+    list_add(0, TOP_STICKY);
+    list_run();
+    for (int lane = 0; lane < 4; lane++) begin
+      int errors;
+      int misses;
+      errors = int'({list_value[4 * lane + 1], list_value[4 * lane]}) - base_errors[lane];
+      misses = int'(list_value[4 * lane + 2]) - base_misses[lane];
+      $display("lane %0d: symbol errors %0d, marker misses %0d, sticky %h", lane, errors, misses, list_value[4 * lane + 3]);
+      if (errors != 1) begin
+        note_error($sformatf("lane %0d counted %0d symbol errors, 1 damaged", lane, errors));
+      end
+      if (misses != (lane == 1 ? 1 : 0)) begin
+        note_error($sformatf("lane %0d counted %0d marker misses", lane, misses));
+      end
+      if (list_value[4 * lane + 3] != 8'h00) begin
+        note_error($sformatf("lane %0d LANE_STICKY %h after damaged symbols", lane, list_value[4 * lane + 3]));
+      end
+    end
+    $display("bad intervals %0d, top sticky %h, damaged sequence number %s", int'(list_value[16]) - base_bad, list_value[17], bad_expected ? "decoded wrong" : "decoded right");
+    if (bad_expected && (int'(list_value[16]) - base_bad < 1 || int'(list_value[16]) - base_bad > 2)) begin
+      note_error($sformatf("%0d bad intervals counted for one wrong sequence number", int'(list_value[16]) - base_bad));
+    end
+    if (!bad_expected && int'(list_value[16]) != base_bad) begin
+      note_error($sformatf("%0d bad intervals counted, the damaged sequence number still decoded right", int'(list_value[16]) - base_bad));
+    end
+    if (list_value[17] != (bad_expected ? 8'h40 : 8'h00)) begin
+      note_error($sformatf("TOP_STICKY %h, expected %h", list_value[17], bad_expected ? 8'h40 : 8'h00));
+    end
+    clear_status();
+    take_baseline();
+    run_for(500);
+    check_clean(1'b1);
+  endtask
+
+  // A lane without transitions
+
+  task automatic run_lane_loss();
+    logic [7:0] value;
+    longint stall_cycle;
+    set_skew(0, 100, 50, 20);
+    set_line(50.0, 30.0, 1'b1);
+    bring_up(16, 16);
+    wait_alignment(1, 6000);
+    settle_status(1'b1);
+    run_for(600);
+
+    u_board.tolerate_lane = 2;
+    u_board.resync_allowed = 1'b1;
+    u_line.stall_request[2] = 600;
+    while (!u_line.stalled[2]) begin
+      wait_cycles(1);
+    end
+    stall_cycle = u_board.cycle;
+    $display("lane 2 stops at cycle %0d for 600 cycles", stall_cycle);
+    wait_cycles(200);
+    $display("last valid output %0d cycles after the stall, %0d flagged symbols passed", u_board.last_valid_cycle - stall_cycle, u_board.tolerated);
+    if (u_board.tolerated > 32) begin
+      note_error($sformatf("%0d flagged symbols of the stopped lane left as valid", u_board.tolerated));
+    end
+    wait_alignment(2, 6000);
+    u_board.tolerate_lane = -1;
+    u_board.resync_allowed = 1'b0;
+    run_for(400);
+
+    // The loss leaves its sticky flags
+    ring_read(3, LANE_STICKY, value);
+    $display("lane 2 sticky after the loss: %h", value);
+    if (!value[2] || value[0]) begin
+      note_error($sformatf("lane 2 LANE_STICKY %h, lock_lost set and no overflow expected", value));
+    end
+    ring_write(3, LANE_STICKY, 8'h04, value);
+    ring_read(0, TOP_STICKY, value);
+    $display("top sticky after the loss: %h", value);
+    if (!value[4] || value[3:0] != 4'h0) begin
+      note_error($sformatf("TOP_STICKY %h, alignment dropped without deskew overflow expected", value));
+    end
+    clear_status();
+    take_baseline();
+    expected_starts = 2;
+    run_for(800);
+    check_clean(1'b1);
+  endtask
+
+  // Lane map, restart and enable
+
+  task automatic run_lane_map();
+    logic [7:0] value;
+    longint quiet;
+    set_skew(80, 0, 30, 160);
+    set_line(100.0, 33.0, 1'b1);
+    bring_up(16, 16);
+    wait_alignment(1, 6000);
+    settle_status(1'b1);
+
+    // A new map waits for the next alignment
+    ring_set(0, LANE_MAP, 8'h39);
+    run_for(900);
+    u_board.next_map = '{1, 2, 3, 0};
+    u_board.resync_allowed = 1'b1;
+    ring_write(0, ALIGN_CONTROL, 8'h33, value);
+    if (value != 8'h31) begin
+      note_error($sformatf("ALIGN_CONTROL returned %h after a restart, 31 expected", value));
+    end
+    wait_alignment(2, 6000);
+    u_board.resync_allowed = 1'b0;
+    run_for(1200);
+    ring_read(0, TOP_STICKY, value);
+    if (value != 8'h10) begin
+      note_error($sformatf("TOP_STICKY %h after a restart, 10 expected", value));
+    end
+    ring_write(0, TOP_STICKY, 8'h10, value);
+    expect_read(0, TOP_STICKY, 8'h00, "TOP_STICKY after clearing");
+
+    // Disable, check the output stays quiet, then enable again
+    u_board.resync_allowed = 1'b1;
+    ring_set(0, ALIGN_CONTROL, 8'h30);
+    wait_cycles(30);
+    quiet = u_board.last_valid_cycle;
+    wait_cycles(1200);
+    if (u_board.last_valid_cycle != quiet) begin
+      note_error($sformatf("output valid at cycle %0d with the alignment disabled", u_board.last_valid_cycle));
+    end
+    expect_read(0, ALIGN_STATUS, 8'hF0, "ALIGN_STATUS while disabled");
+    ring_set(0, ALIGN_CONTROL, 8'h31);
+    wait_alignment(3, 6000);
+    u_board.resync_allowed = 1'b0;
+    clear_status();
+    take_baseline();
+    expected_starts = 3;
+    run_for(1000);
+    check_clean(1'b1);
+  endtask
+
+  // Start, watchdog and verdict
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    bench_random = next_random(seed * 32'd2654435761 + 32'd12345);
+    ring_half_ns = 20.0 + real'(random_below(16)) * 0.001;
+    $display("test %s, seed %0d, core_clk %0.3f ns, ring_clk %0.3f ns", test_name, seed, period_ns, 2.0 * ring_half_ns);
+
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        core_clk = ~core_clk;
+      end
+      begin
+        #(11.1);
+        forever begin
+          ring_clk = ~ring_clk;
+          #(ring_half_ns);
+        end
+      end
+      begin
+        #(period_ns * real'(watchdog_cycles));
+        $display("ERROR watchdog: the run passed %0d cycles", watchdog_cycles);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    case (test_name)
+      "workload": run_workload();
+      "skew_max": run_skew_max();
+      "rate_slow": run_rate_slow();
+      "registers": run_registers();
+      "reset_core": run_reset_core();
+      "reset_ring": run_reset_ring();
+      "reset_both": run_reset_both();
+      "skip_diff": run_skip_diff();
+      "corrupt": run_corrupt();
+      "lane_loss": run_lane_loss();
+      "lane_map": run_lane_map();
+      default: note_error($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("%s: %0d cycles, %0d alignments, %0d markers, %0d output symbols, largest hold %0d slots", test_name, u_board.cycle, u_board.realignments, u_board.markers, u_board.symbols, u_board.hold_max);
+    if (u_board.errors + bench_errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d scoreboard errors, %0d bench errors", u_board.errors, bench_errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule

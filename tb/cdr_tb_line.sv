@@ -1,0 +1,229 @@
+// Line generator and front-end sampler
+`timescale 1ns/1ps
+module cdr_tb_line
+  import cdr_tb_pkg::*;
+(
+  input  logic        core_clk,
+  output logic [47:0] sample_l0,
+  output logic [47:0] sample_l1,
+  output logic [47:0] sample_l2,
+  output logic [47:0] sample_l3
+);
+
+  // Time is counted in 2^-20 of a sample period.
+  localparam int UNIT_BITS = 20;
+  localparam longint SAMPLE = 64'd1 << UNIT_BITS;
+
+  // line settings
+  real offset_ppm = 0.0;
+  real ssc_depth = 0.0;
+  real ssc_khz = 30.0;
+  real ssc_phase = 0.0;
+  bit jitter_on = 1'b1;
+  int skew [4] = '{0, 0, 0, 0};
+  int control_rate = 32;
+  logic [31:0] seed = 32'h1234_5678;
+  bit running = 1'b0;
+
+  // stalls and damaged symbols
+  int stall_request [4] = '{0, 0, 0, 0};
+  int stall_left [4] = '{0, 0, 0, 0};
+  bit stalled [4] = '{0, 0, 0, 0};
+  int damage_kind [4] = '{0, 0, 0, 0};
+  int damage_position [4] = '{0, 0, 0, 0};
+  longint damage_index [4] = '{-1, -1, -1, -1};
+
+  // Every transmitted symbol is kept as {lost, damaged, K, data}.
+  logic [10:0] history [4][HISTORY];
+  longint last_index [4];
+
+  // lane state
+  longint cycle = 0;
+  longint ideal_edge [4];
+  longint next_edge [4];
+  longint symbol_index [4];
+  logic [9:0] code [4];
+  int bit_count [4];
+  logic level [4];
+  logic disparity [4];
+  logic [31:0] lane_random [4];
+  longint period_units;
+  longint jitter_span;
+  logic [47:0] word [4];
+  longint start_index;
+
+  function automatic logic [7:0] sequence_of(input longint index);
+    return 8'((index / FRAME) % 256);
+  endfunction
+
+  function automatic logic [8:0] expected_symbol(input int lane, input longint index);
+    return history[lane][int'(index % HISTORY)][8:0];
+  endfunction
+
+  function automatic logic [10:0] record_of(input int lane, input longint index);
+    return history[lane][int'(index % HISTORY)];
+  endfunction
+
+  // Pick the next symbol of a lane's stream
+  function automatic logic [8:0] choose_symbol(input int lane, input longint index);
+    int position;
+    logic [31:0] value;
+    position = int'(index % FRAME);
+    case (position)
+      0: return SYM_K28_5;
+      1, 2, 3: return SYM_K28_0;
+      4: return SYM_K28_3;
+      5: return {1'b0, sequence_of(index)};
+      default: begin
+        lane_random[lane] = next_random(lane_random[lane]);
+        value = lane_random[lane];
+        if (control_rate > 0 && value[31:24] < 8'(256 / control_rate)) begin
+          case (value[1:0])
+            2'd0: return SYM_K23_7;
+            2'd1: return SYM_K27_7;
+            2'd2: return SYM_K29_7;
+            default: return SYM_K30_7;
+          endcase
+        end
+        return {1'b0, value[7:0]};
+      end
+    endcase
+  endfunction
+
+  // Encode the next symbol of a lane and record it
+  task automatic load_symbol(input int lane);
+    logic [8:0] symbol;
+    logic rd_next;
+    bit lost;
+    bit damaged;
+    longint index;
+    int position;
+    logic [9:0] damaged_code;
+
+    index = symbol_index[lane];
+    position = int'(index % FRAME);
+    symbol = choose_symbol(lane, index);
+    damaged = 1'b0;
+
+    // Start or end a stall on a symbol boundary
+    if (!stalled[lane] && stall_request[lane] > 0) begin
+      stalled[lane] = 1'b1;
+      stall_left[lane] = stall_request[lane];
+      stall_request[lane] = 0;
+    end else if (stalled[lane] && stall_left[lane] <= 0) begin
+      stalled[lane] = 1'b0;
+    end
+    lost = stalled[lane];
+
+    // Replace a data symbol by K28.3, which the encoder sends correctly
+    if (damage_kind[lane] == 2 && position == damage_position[lane]) begin
+      symbol = SYM_K28_3;
+      damage_kind[lane] = 0;
+      damage_index[lane] = index;
+    end
+
+    code[lane] = encode(symbol, disparity[lane], rd_next);
+
+    // Damage the code on the line without changing its disparity
+    if (damage_kind[lane] == 1 && position == damage_position[lane]) begin
+      damaged_code = damage(code[lane], disparity[lane]);
+      $display("line: lane %0d symbol %0d code %b sent as %b", lane, index, code[lane], damaged_code);
+      code[lane] = damaged_code;
+      damaged = 1'b1;
+      damage_kind[lane] = 0;
+      damage_index[lane] = index;
+    end
+
+    disparity[lane] = rd_next;
+    if (lost) begin
+      code[lane] = 10'b0;
+    end
+    history[lane][int'(index % HISTORY)] = {lost, damaged, symbol};
+    last_index[lane] = index;
+    symbol_index[lane] = index + 1;
+    bit_count[lane] = 0;
+  endtask
+
+  // Move a lane to its next bit and place the following edge
+  task automatic advance_bit(input int lane);
+    longint shift;
+    if (bit_count[lane] == 10) begin
+      load_symbol(lane);
+    end
+    level[lane] = code[lane][9 - bit_count[lane]];
+    bit_count[lane] = bit_count[lane] + 1;
+    ideal_edge[lane] = ideal_edge[lane] + period_units;
+    shift = 0;
+    if (jitter_on) begin
+      lane_random[lane] = next_random(lane_random[lane]);
+      shift = longint'(lane_random[lane] % 32'(jitter_span + 1)) - jitter_span / 2;
+    end
+    next_edge[lane] = ideal_edge[lane] + shift;
+  endtask
+
+  // Start every lane at its skew from one transmitter position
+  task automatic start(input longint first_index);
+    logic [31:0] value;
+    start_index = first_index;
+    value = seed;
+    period_units = 4 * SAMPLE;
+    jitter_span = (period_units * 3) / 10;
+    for (int lane = 0; lane < 4; lane++) begin
+      value = next_random(value ^ 32'(lane * 7919 + 1));
+      lane_random[lane] = value | 32'h1;
+      symbol_index[lane] = first_index - longint'(skew[lane]);
+      disparity[lane] = 1'b0;
+      bit_count[lane] = 10;
+      level[lane] = 1'b0;
+      ideal_edge[lane] = cycle * 48 * SAMPLE + longint'(value % 32'(period_units));
+      next_edge[lane] = ideal_edge[lane];
+      last_index[lane] = symbol_index[lane] - 1;
+    end
+    running = 1'b1;
+  endtask
+
+  // Set the bit period of this cycle from the offset and the spread
+  function automatic longint bit_period();
+    real position;
+    real triangle;
+    real ratio;
+    position = real'(cycle) * 7.5e-9 * ssc_khz * 1.0e3 + ssc_phase;
+    position = position - $floor(position);
+    triangle = (position < 0.5) ? 2.0 * position : 2.0 - 2.0 * position;
+    ratio = (1.0 - ssc_depth * triangle) * (1.0 + offset_ppm * 1.0e-6);
+    return longint'(4.0 * real'(SAMPLE) / ratio);
+  endfunction
+
+  // Sample every lane once a cycle
+  always @(negedge core_clk) begin
+    longint base;
+    longint instant;
+    if (running) begin
+      period_units = bit_period();
+      jitter_span = (period_units * 3) / 10;
+      base = cycle * 48 * SAMPLE;
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int k = 0; k < 48; k++) begin
+          instant = base + longint'(k) * SAMPLE;
+          while (next_edge[lane] <= instant) begin
+            advance_bit(lane);
+          end
+          word[lane][k] = level[lane];
+        end
+        if (stall_left[lane] > 0) begin
+          stall_left[lane] = stall_left[lane] - 1;
+        end
+      end
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        word[lane] = '0;
+      end
+    end
+    sample_l0 <= word[0];
+    sample_l1 <= word[1];
+    sample_l2 <= word[2];
+    sample_l3 <= word[3];
+    cycle <= cycle + 1;
+  end
+
+endmodule
