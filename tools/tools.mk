@@ -2,6 +2,7 @@
 
 # Synthesis
 SYNTHESIZE = gatesyn $(CURDIR)/tools/synth.tcl
+SYNTHESIZE_TOP = gatesyn $(CURDIR)/tools/synth_top.tcl
 
 # Layout
 LAYOUT = laypnr -exit
