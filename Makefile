@@ -5,6 +5,7 @@ export FLOW_HOME
 
 include tools/tools.mk
 include flow/cdr_lane.mk
+include flow/cdr_rx.mk
 
 .PHONY: model ci bench-rx bench-lane early-rx
 
@@ -20,7 +21,7 @@ bench-lane:
 	signoff run signoff/cdr_lane.toml --only lock,design,bench --out build/signoff/cdr_lane.bench
 
 # Continuous integration
-ci: bench-rx bench-lane lane-ci lane-early
+ci: bench-rx bench-lane lane-ci lane-early rx-groute rx-early xcheck xcheck-bad
 
 # Four-state reset check
 KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog

@@ -9,7 +9,8 @@ RX_RTL := $(addprefix rtl/, \
   cdr_deskew_lane.sv cdr_align_ctrl.sv cdr_lane_order.sv cdr_ring_root.sv cdr_lane.sv cdr_rx.sv)
 
 # Lane views
-# Point RX_LANE_VIEWS at another folder to run the top before the placed lane has written its views.
+# The views are read as they stand, never built from here, because the lane's own flow owns them. Point
+# RX_LANE_VIEWS at another folder to run the top against other views. A missing view stops the stage.
 RX_LANE_VIEWS ?= build/cdr_lane/views
 RX_VIEWS := $(RX_LANE_VIEWS)/cdr_lane.lef $(RX_LANE_VIEWS)/cdr_lane_slow.lib
 
@@ -18,17 +19,18 @@ RX_ENV := FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(CURDIR)/$(RX_BUILD) SDC_FILE=$(CUR
   NETLIST=$(CURDIR)/$(RX_NETLIST) LANE_VIEWS=$(abspath $(RX_LANE_VIEWS)) FLOW_HOOKS=$(LAYOUT_HOOKS)
 
 # Stamp each stage's inputs by content
-# A stage runs again only when the content of one of its inputs changes, not on a newer time stamp.
+# A stage runs again only when the content of one of its inputs changes, not on a newer time stamp. The
+# files of the third argument are stamped without being made.
 define rx_inputs
 $(RX_BUILD)/$(1).inputs: $(2) FORCE
 	@mkdir -p $(RX_LOGS)
-	@md5sum $(2) > $$@.new
+	@md5sum $(2) $(3) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
 # Run one layout stage
 define rx_stage
-$(call rx_inputs,$(1),$(2) flow/cdr_rx/$(3).tcl $(RX_COMMON))
+$(call rx_inputs,$(1),$(2) flow/cdr_rx/$(3).tcl $(RX_COMMON),$(4))
 $(RX_BUILD)/$(1).odb: $(RX_BUILD)/$(1).inputs
 	@echo "top: $(1)"
 	@start=$$$$(date +%s); $(RX_ENV) $(LAYOUT) flow/cdr_rx/$(3).tcl > $(RX_LOGS)/$(1).log 2>&1; \
@@ -48,18 +50,18 @@ $(RX_NETLIST): $(RX_BUILD)/1_synth.inputs
 	@grep -E '^(synth:|cells|registers|area)' $(RX_LOGS)/1_synth.log
 
 # Floorplan, scan swap and power grid
-$(eval $(call rx_stage,2_1_floorplan,$(RX_NETLIST) $(RX_SDC) $(RX_VIEWS) flow/cdr_rx/outline.tcl,floorplan))
+$(eval $(call rx_stage,2_1_floorplan,$(RX_NETLIST) $(RX_SDC) flow/cdr_rx/outline.tcl,floorplan,$(RX_VIEWS)))
 $(eval $(call rx_stage,2_2_scan_swap,$(RX_BUILD)/2_1_floorplan.odb,scan_swap))
 $(eval $(call rx_stage,2_3_pdn,$(RX_BUILD)/2_2_scan_swap.odb,pdn))
 
 # Placement and scan stitching
-$(eval $(call rx_stage,3_1_place_global,$(RX_BUILD)/2_3_pdn.odb $(RX_SDC) $(RX_VIEWS),place_global))
-$(eval $(call rx_stage,3_2_scan_stitch,$(RX_BUILD)/3_1_place_global.odb $(RX_SDC) $(RX_VIEWS),scan_stitch))
-$(eval $(call rx_stage,3_3_place_detail,$(RX_BUILD)/3_2_scan_stitch.odb $(RX_SDC) $(RX_VIEWS),place_detail))
+$(eval $(call rx_stage,3_1_place_global,$(RX_BUILD)/2_3_pdn.odb $(RX_SDC),place_global,$(RX_VIEWS)))
+$(eval $(call rx_stage,3_2_scan_stitch,$(RX_BUILD)/3_1_place_global.odb $(RX_SDC),scan_stitch,$(RX_VIEWS)))
+$(eval $(call rx_stage,3_3_place_detail,$(RX_BUILD)/3_2_scan_stitch.odb $(RX_SDC),place_detail,$(RX_VIEWS)))
 $(RX_BUILD)/3_place.def $(RX_BUILD)/3_place.v: $(RX_BUILD)/3_3_place_detail.odb
 
 # One global route
-$(eval $(call rx_stage,5_1_global_route,$(RX_BUILD)/3_3_place_detail.odb $(RX_SDC) $(RX_VIEWS),global_route))
+$(eval $(call rx_stage,5_1_global_route,$(RX_BUILD)/3_3_place_detail.odb $(RX_SDC),global_route,$(RX_VIEWS)))
 
 .PHONY: rx-synth rx-place rx-groute rx-early rx-picture FORCE
 rx-synth: $(RX_NETLIST)
@@ -67,13 +69,16 @@ rx-place: $(RX_BUILD)/3_3_place_detail.odb
 rx-groute: $(RX_BUILD)/5_1_global_route.odb
 
 # Constraint and tap checks before routing
+# Other lane views reach the sign-off through its lane_views variable.
+RX_SIGNOFF_VIEWS := $(if $(filter-out build/cdr_lane/views,$(RX_LANE_VIEWS)),-D lane_views=$(RX_LANE_VIEWS))
 rx-early: $(RX_BUILD)/3_place.def
-	signoff run signoff/cdr_rx.toml --early $< --out build/signoff/cdr_rx.early $(RX_SIGNOFF_VARS)
+	signoff run signoff/cdr_rx.toml --early $< --out build/signoff/cdr_rx.early $(RX_SIGNOFF_VIEWS)
 
-# Pictures of the placement and the global route
+# Pictures of the placement and of the overflow left by the global route
 rx-picture: $(RX_BUILD)/3_place.def $(RX_BUILD)/5_1_global_route.odb
-	@PICTURE_DEF=$(CURDIR)/$(RX_BUILD)/3_place.def PICTURE_GUIDES=$(CURDIR)/$(RX_BUILD)/5_1_global_route.guide \
-	  PICTURE_DIR=$(CURDIR)/$(RX_BUILD) LANE_VIEWS=$(abspath $(RX_LANE_VIEWS)) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/cdr_rx/picture.tcl > $(RX_LOGS)/picture.log 2>&1 \
+	@PICTURE_DEF=$(CURDIR)/$(RX_BUILD)/3_place.def PICTURE_DIR=$(CURDIR)/$(RX_BUILD) \
+	  PICTURE_CONGESTION=$(CURDIR)/$(RX_BUILD)/reports/5_1_global_route.congestion.rpt \
+	  LANE_VIEWS=$(abspath $(RX_LANE_VIEWS)) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init flow/cdr_rx/picture.tcl > $(RX_LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(RX_LOGS)/picture.log; exit 1; }
 	@grep '^picture:' $(RX_LOGS)/picture.log

@@ -1,22 +1,20 @@
-Top global route trial with the lane abstract
-=============================================
+Top global route with the lane abstract
+=======================================
 
-This run routed the placed top once, before any clock tree, to find out
-whether the interface strips and the SRAM band can carry their wiring. It
-used the floorplan described in Top floorplan and stopped after global
-routing.
+This run placed the synthesized top and routed it once, before any clock
+tree, to find out whether the floorplan in ``doc/floorplan_top.rst`` holds
+its timing at placement and whether the interface strips and the SRAM band can carry their
+wiring. It used ``make rx-place`` and ``make rx-groute`` on 4 threads.
 
 Inputs
 ------
 
-Every figure here is an estimate, for two reasons. The lane was read as a
-stand-in abstract of 600 x 960 um with the partition's ports, Metal4 supply
-stripes and scalar timing (1.7 ns clock to output, 0.35 ns setup), because no
-placed lane had written its views yet. The top's own logic was a stub netlist
-of 3,751 cells (976 registers). It contains the project's deskew lane and SRAM
-wrapper, while the alignment control, lane-order mux and ring root are
-simplified stand-ins with the same buses. The top's estimate is about 10,500
-cells, so the east quarter carried under half of its expected logic.
+The top's own logic was synthesized from the current RTL with ``cdr_lane`` as
+a black box and the SRAM's slow Liberty: 6,724 cells with 1,535 registers,
+8 SRAMs and 4 lanes, and 122,810 um2 of logic. The lanes were read as the
+abstract and slow timing view of the placed lane in ``build/cdr_lane/views``
+(491.52 x 778.68 um). Figures that depend on the lane's timing or its pins are
+estimates until the routed lane writes its views.
 
 .. list-table::
    :header-rows: 1
@@ -24,39 +22,114 @@ cells, so the east quarter carried under half of its expected logic.
    * - Stage
      - Result
      - Run time
-   * - Floorplan, macros, pins, grid
-     - die 3465.60 x 1386.24 um, 12 macros placed and locked, 310 pins
-     - under 1 s
-   * - Placement
-     - 5,713 instances, 60% of the core with the macros
+   * - Synthesis
+     - 6,724 cells, 1,535 registers
+     - 1 s
+   * - Floorplan, scan swap, power grid
+     - die 3012.00 x 1204.80 um, 12 macros placed and locked, 9,273 cells
+       with 2,744 tie cells, 1,535 flops swapped
+     - 1 s
+   * - Global placement
+     - 11,867 cells after the placer's repair (2,914 buffers), WNS +0.84 ns
      - 2 s
+   * - Scan stitching
+     - 5 chains through the top's segments and lanes 0 to 3
+     - under 1 s
+   * - Detailed placement
+     - 12,688 cells (3,760 buffers, 2,719 tie cells), 203,665 um2, WNS
+       +0.10 ns
+     - 3 s
    * - Global route
-     - no overflow, 695,533 um of wire
+     - 22 tracks of overflow on 21 gcell edges, 1,370,322 um of wire
      - 1 s
 
-The run used 4 threads. Each stage saved its database under
-``build/cdr_rx/results``.
+The whole flow ran in 8 s. Each stage saved its database under
+``build/cdr_rx``.
+
+What went wrong and what was changed
+------------------------------------
+
+The first placement with the real abstract missed by 0.78 ns. The worst paths
+ran from ``core_reset_stage[1]``, the last register of the core reset
+distribution, to the synchronous reset logic of the strips. The placer's own
+repair, in its timing-driven mode, had buffered that net into a chain::
+
+  core_reset_stage[1]$_DFF_P_/Q -> _625_ -> _626_ -> rebuffer4744 -> rebuffer4862
+    -> ... (26 buffers) ... -> g_deskew[0].u_deskew._0926_ -> data_q[6]/D   -0.78 slack
+
+The core reset net, ``scan_en`` and the tie nets are now held while the placer
+repairs, and ``repair_design`` builds their trees after it. Paths from
+``core_reset_stage[1]`` now have 0.76 ns to spare at placement.
+
+Synthesis leaves one tie cell for each constant, so a single net held every
+flop's ``RESET_B`` high across the die, and constants entering the kept units
+passed chains of buffers. The floorplan now removes those 176 buffers and
+gives each tied pin its own tie cell.
+
+In earlier runs on a stand-in abstract, the placer spread the alignment
+control's per-lane status registers along the strips of lanes 1 to 3, and
+put the strip write registers of lane 3 into the slot. A region now keeps the alignment control, lane order and
+ring root in the east part at the height of the band, and a blockage keeps the
+slot free of cells. These regions need the units' names on every cell, so
+synthesis keeps the four units as modules and writes the netlist flat with
+their paths.
+
+A region for each lane's deskew unit, which keeps each unit in its own
+strip, was tried and not kept. The status buses from the strips to the east part are 2 mm long and
+get repeaters. Over the SRAMs there are no rows, so the repeaters were moved
+into the slot, the north band or even the south band, and the buses followed
+them.
+
+.. list-table:: Placed timing and global route overflow, each with the real abstract
+   :header-rows: 1
+
+   * - Flow
+     - Placed WNS / TNS (ns)
+     - Overflow (tracks)
+     - Tightest gcell area, share of what detailed routing can fill
+   * - East region, slot blocked, timing-driven placement
+     - -0.78 / -11.59
+     - 251
+     - 100%
+   * - The same, placement not timing-driven
+     - -0.24 / -0.29
+     - 1,854
+     - 123%
+   * - Regions for the strips, placement not timing-driven, with the slot or
+       the north band blocked
+     - -0.48 to -2.22
+     - 5,480 to 28,815
+     - 246% to 761%
+   * - Regions for the strips, timing-driven placement, nets held
+     - -2.14 / -29.71
+     - 2,866
+     - 99%
+   * - Final: no strip regions, timing-driven placement, nets held
+     - +0.10 / 0.00
+     - 22
+     - 96%
 
 Routing
 -------
 
-The global router's own summary of the last pass was::
+The global router's summary of its last pass was::
 
   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-  ---------------------------------------------------------------------------------------
-  Metal2          176168          9407            5.34%             0 /  0 /  0
-  Metal3          311934         15198            4.87%             0 /  0 /  0
-  Metal4          425649         16966            3.99%             0 /  0 /  0
-  Metal5         1130911         41363            3.66%             0 /  0 /  0
-  ---------------------------------------------------------------------------------------
-  Total          2044662         82934            4.06%             0 /  0 /  0
+  Metal2          140216         21019           14.99%             0 /  0 /  0
+  Metal3          249560         38383           15.38%             2 /  0 / 20
+  Metal4          340995         30972            9.08%             0 /  0 /  0
+  Metal5          852672         66504            7.80%             1 /  0 /  2
+  Total          1583443        156878            9.91%             3 /  0 / 22
+  [INFO GRT-9010] 21 gcell edges exceed the adjusted capacity by 22 tracks; all have free tracks.
+  [INFO GRT-9011] Tightest area (1555.2, 878.4) (1584.0, 907.2) um: 96% of what detailed routing can fill
 
-The strip and band tiles therefore end with no overflow. The layer use in
-those tiles, from ``global_route_trial_regions.rpt``, is below. Demand is the
-route guides' length along each layer's direction, and capacity is the
-region's tracks less the router's layer adjustment (0.65 on Metal2, 0.5 on
-Metal3, 0.15 above) and less the SRAMs on Metal2 to Metal4. Because every
-single-tile guide counts as a full tile length, the demand is an upper bound.
+The overflow is against the adjusted capacity only, and every overflowing edge
+still has free tracks. The layer use in the strip and band tiles, from
+``reports/5_1_global_route.regions.rpt``, is below. Demand counts the tracks
+that cross gcell edges in the region, as the router does. Capacity is the
+region's tracks less the router's layer adjustment, and on Metal2 to Metal4
+less the SRAMs. Power straps are not taken off, so the use on Metal5 is a
+little low.
 
 .. list-table:: Layer use in the strip and band tiles (estimate)
    :header-rows: 1
@@ -66,92 +139,93 @@ single-tile guide counts as a full tile length, the demand is an upper bound.
      - Metal3
      - Metal4
      - Metal5
+     - Overflow
    * - strip (60 um row between the SRAM rows, gaps included)
-     - 93.6%
-     - 92.3%
-     - 17.9%
-     - 49.0%
+     - 27.8%
+     - 64.3%
+     - 7.8%
+     - 51.4%
+     - 21 tracks on 18 edges
    * - band (the two SRAM rows, gaps included)
-     - 46.3%
-     - 31.6%
-     - 14.0%
-     - 7.6%
+     - 30.2%
+     - 16.5%
+     - 20.1%
+     - 11.3%
+     - 1 track on 1 edge
 
-The strip is the busiest part of the die. Its Metal2 and Metal3 use comes
-from the pin access of the eight SRAM pin rows and the local write and read
-wiring. Against the raw track count that is about 33% of Metal2 and 46% of
-Metal3, so detailed routing has room, but the strip has little left for new
-long wires. Metal5 over the SRAM rows is used at 7.6%, so the long east-west
-buses have several times the tracks they need there.
-
-The first pass of the router left 579 tracks of overflow on 373 tile edges,
-and the repair passes cleared it by the seventh. A second run that wrote the
-congestion report after every pass showed that 57 of the 63 overflowing tiles after the first repair lay on one
-net, ``core_clk``, on a column straight above lane 0's clock pin. The lane's
-clock pin sits on its north edge under the lower SRAM, where no vertical layer
-is free, and the unbuffered clock net first tried to climb through the SRAM to
-the strip. It was rerouted along the 20 um slot. The same holds for the lane's
-other control pins in the stand-in abstract (resets, scan and ``lane_id``),
-which lie under the lower SRAM. They can only be reached along the slot on
-Metal3 and Metal5.
+The strip is the busiest part of the die. The overflow lies in the strips of
+lanes 2 and 3 near the east ends of their pairs, and most of the nets there
+are repeater nets of repair. Metal5 over the SRAM rows is used at 11%, so the
+band still has most of its tracks for the long buses.
 
 Timing
 ------
 
-The functional constraints (``constraints/cdr_rx_func.sdc``) were read at both
-corners with ideal clocks. The shift constraints were also read on the placed
-top, with no setup miss.
+The functional constraints (``constraints/cdr_rx_func.sdc``) were read at the
+slow corner, with 5% derates, 0.22 ns of setup uncertainty and ideal clocks.
 
 .. list-table:: Functional mode, slow corner, ideal clocks (estimate)
    :header-rows: 1
 
-   * - Figure
-     - Placement
-     - Global route
-   * - Setup WNS / TNS (ns)
-     - 0.00 / 0.00
-     - 0.00 / 0.00
-   * - Worst setup slack (ns)
-     - 1.33
-     - 1.28
-   * - Worst hold slack (ns)
-     - -0.50
-     - -0.50
+   * - Stage
+     - Setup WNS / TNS (ns)
+     - Worst hold slack (ns)
+   * - Global placement
+     - +0.84 / 0.00
+     - -0.02
+   * - Detailed placement
+     - +0.10 / 0.00
+     - -0.23
+   * - Global route
+     - +0.77 / 0.00
+     - -0.31
 
-The worst setup path lies in the stand-in alignment control and says nothing
-about the design. The interface paths at global route were:
+The worst placed path is inside the alignment control: from
+``u_align.at_marker_0[2]`` through the slot rules of ``cdr_align_ctrl.sv`` to
+``u_align.at_marker_0[1]``, 29 cells of which 10 are repair buffers,
++0.10 ns. When
+placement was not timing-driven, the worst path was the fill update of
+``cdr_deskew_lane.sv`` (``valid_q`` through ``write_count``, ``next_fill`` and
+``stop`` to ``fill``), -0.24 ns with unsized cells. Both are logic depth, and
+both are within the -0.375 ns allowed at placement.
 
-.. list-table::
+.. list-table:: Worst path of each interface at global route
    :header-rows: 1
 
    * - Path
      - Slack (ns)
-   * - SRAM read data to its strip register
-     - 1.64
-   * - write pointer to SRAM input
-     - 4.67
-   * - lane symbol output to the strip write register
-     - 4.86
-   * - ``sample_l3[38]`` to the lane input
-     - 4.11
-   * - output register to ``link_sym[50]``
-     - 2.69
-   * - lane 0 strip read register to the band station in the east quarter (placement)
-     - 4.95
+   * - SRAM read data to its strip register (lane 3)
+     - 0.77
+   * - strip command register to SRAM input
+     - 3.64
+   * - lane output to ``scan_out[3]``
+     - 1.86
+   * - ``core_reset_stage[1]`` to ``u_lane0/core_rst_n``
+     - 2.00
+   * - output register to ``link_sym[63]``
+     - 3.21
 
-The hold misses are on the SRAM address inputs, which need about 0.77 ns of
-hold. They are left for hold repair after the clock tree.
+The hold misses are on SRAM address inputs, whose hold time is about 0.7 ns at
+the slow corner. They are left for hold repair after the clock tree.
+
+The early sign-off run on ``3_place.def`` fails its sdc check with the
+current ``signoff/cdr_rx.toml``, because no ``[[timing.port]]`` entry covers
+the scan ports in functional mode or any port in shift mode. With those
+entries added to the configuration, it ended SIGNOFF PARTIAL in 9 s, with
+lock, sdc, constrained and exceptions passing.
 
 Not checked
 -----------
 
-- The lane's real abstract, pin positions and timing views. The run must be
-  repeated once the placed lane writes them.
-- The top's real netlist. The stub underfills the east quarter.
 - Clock trees, hold repair, detailed routing, antennas and the static drop of
   the top's grid.
-- The lane's scan outputs had no timing in the stand-in views, so
-  ``scan_out`` showed as unconstrained. This is a fault of the stand-in, not
-  of the constraints.
-- Pin-referenced timing of the sample and link ports, which needs the clock
-  tree.
+- The fast and typical corners, and the shift mode at placement.
+- Equivalence of the placed netlist with the RTL.
+- The deskew units sit only half in their own strips (lane 3's unit mostly in
+  the east part), against the plan. The strip regions tried so far made the
+  route worse.
+- The placer's repair added 27,058 um2 of buffers and sizing, 49% of the
+  placed logic area at that point.
+- ``scan_en`` has no buffer tree yet.
+- The lane's fast and typical views in ``build/cdr_lane/views`` are older than
+  its abstract and slow view, and the abstract has no antenna values.

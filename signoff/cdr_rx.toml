@@ -1,6 +1,38 @@
 include = "signoff/cdr_rx.limits.toml"
 design = "designs/cdr_rx.json"
 
+[vars]
+lane_views = "build/cdr_lane/views"
+
+# Functional budgets of the scan ports, and the shift-mode budgets
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["sample_l*"]
+modes = ["shift"]
+input_ns = [0.0, 2.7]
+
+[[timing.port]]
+name = ["link_*"]
+modes = ["shift"]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = ["ring_data_*", "ring_frame_*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
 [files]
 synth = "build/cdr_rx/synth/cdr_rx.v"
 def = "build/cdr_rx/final.def"
@@ -19,9 +51,9 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 [[macro]]
 name = "cdr_lane"
-lef = "build/cdr_lane/views/cdr_lane.lef"
-gds = "build/cdr_lane/views/cdr_lane.gds"
-lib = { slow = "build/cdr_lane/views/cdr_lane_slow.lib", typical = "build/cdr_lane/views/cdr_lane_typ.lib", fast = "build/cdr_lane/views/cdr_lane_fast.lib" }
+lef = "$lane_views/cdr_lane.lef"
+gds = "$lane_views/cdr_lane.gds"
+lib = { slow = "$lane_views/cdr_lane_slow.lib", typical = "$lane_views/cdr_lane_typ.lib", fast = "$lane_views/cdr_lane_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

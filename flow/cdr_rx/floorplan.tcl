@@ -103,8 +103,30 @@ check_macros
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Give every tied pin a tie cell of its own
-# Synthesis leaves one tie cell a constant, so the net that holds every flop's RESET_B high spans the die.
-# The new cells beside the lanes' pins land off the rows, so all of them are left to the placer.
+# Synthesis leaves one tie cell for each constant, with chains of buffers behind it where the constant
+# enters a kept unit, so the net that holds every flop's RESET_B high spans the die. Those buffers go
+# first. The new tie cells are left to the placer, because those beside the lanes' pins land off the rows.
+set tie_buffers {}
+set nets {}
+foreach inst [$block getInsts] {
+  if {[string match {sg13g2_tie*} [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { lappend nets [$iterm getNet] } }
+  }
+}
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![string match {sg13g2_buf_*} [[$load getMaster] getName]] || [$iterm isOutputSignal]} continue
+      lappend tie_buffers [get_cells [$load getName]]
+      lappend next [[$load findITerm X] getNet]
+    }
+  }
+  set nets $next
+}
+puts "floorplan: [llength $tie_buffers] buffers behind tie cells"
+if {[llength $tie_buffers]} { remove_buffers $tie_buffers }
 foreach tie {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO} {
   repair_tie_fanout -separation 1.0 [get_lib_pins */$tie]
 }

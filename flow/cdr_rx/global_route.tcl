@@ -102,17 +102,23 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-# Count the overflow markers in each region
+# Sum the overflow left in each region
+# Each marker of the congestion report is one gcell edge, with the tracks that it lacks.
 set overflow {}
 if {[file exists $congestion_file]} {
   set channel [open $congestion_file]
   set text [read $channel]
   close $channel
-  foreach {- x y} [regexp -all -inline {\(\s*([0-9.]+)\s*,\s*([0-9.]+)\s*\)} $text] {
+  set pattern {congestion:([0-9]+)\s*bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)}
+  foreach {- tracks x0 y0 x1 y1} [regexp -all -inline $pattern $text] {
+    set x [expr {($x0 + $x1) / 2.0}]
+    set y [expr {($y0 + $y1) / 2.0}]
     foreach {name boxes} $regions {
       foreach box $boxes {
         lassign $box rx0 ry0 rx1 ry1
-        if {$x >= $rx0 && $x <= $rx1 && $y >= $ry0 && $y <= $ry1} { dict incr overflow $name }
+        if {$x < $rx0 || $x > $rx1 || $y < $ry0 || $y > $ry1} continue
+        dict incr overflow "$name edges"
+        dict incr overflow "$name tracks" $tracks
       }
     }
   }
@@ -135,8 +141,9 @@ foreach {name boxes} $regions {
     set used [expr {[dict exists $demand "$name $layer"] ? [dict get $demand "$name $layer"] : 0.0}]
     puts $channel [format "%-6s %-7s %12.0f %12.0f %6.1f%%" $name $layer $used $capacity [expr {100.0 * $used / $capacity}]]
   }
-  set markers [expr {[dict exists $overflow $name] ? [dict get $overflow $name] : 0}]
-  puts $channel [format "%-6s overflow markers %d" $name $markers]
+  set edges [expr {[dict exists $overflow "$name edges"] ? [dict get $overflow "$name edges"] : 0}]
+  set tracks [expr {[dict exists $overflow "$name tracks"] ? [dict get $overflow "$name tracks"] : 0}]
+  puts $channel [format "%-6s overflow of %d tracks on %d gcell edges" $name $tracks $edges]
 }
 close $channel
 puts "route: layer use by region in $use_file"

@@ -13,13 +13,68 @@ run_hook optimization
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
 # Repair slew, load and fanout
+# Hold scan_en and the tie nets. scan_en gets a tree of its own later, and repair chains buffers through
+# it. The tie nets have one pin each since the floorplan, yet repair replaced 325 of the SRAMs' tie cells
+# by new ones that it put in the slot.
 estimate_parasitics -placement
+set held [concat [get_nets scan_en] [get_nets -of_objects [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_tie*" *] -filter "direction == output"]]]
+set_dont_touch $held
 repair_design
+unset_dont_touch $held
 
 # Legalize
 detailed_placement
 optimize_mirroring
 global_connect
+
+# Follow a chain from a net to its next scan input through any repair buffers
+proc next_scan_pin {net chain} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in [list SCD "scan_in\[$chain\]"]} { return $iterm }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match {sg13g2_buf_*} [[$inst getMaster] getName]]} continue
+    set found [next_scan_pin [[$inst findITerm X] getNet] $chain]
+    if {$found ne ""} { return $found }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq "scan_out\[$chain\]"} { return $bterm }
+  }
+  return ""
+}
+
+# Check that repair left every chain whole, through lanes 0 to 3 in front-end order
+set block [ord::get_db_block]
+set lane_order {}
+for {set lane 0} {$lane < 4} {incr lane} {
+  set net [[$block findBTerm "sample_l$lane\[0\]"] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend lane_order [[$iterm getInst] getName]
+    }
+  }
+}
+dict for {chain root} $scan_chains {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops 0
+  set lanes {}
+  while 1 {
+    set pin [next_scan_pin $net $chain]
+    if {$pin eq ""} { error "scan chain $chain breaks after $flops flops and [llength $lanes] lanes" }
+    if {[string match *dbBTerm* $pin]} break
+    set inst [$pin getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend lanes [$inst getName]
+      set net [[$inst findITerm "scan_out\[$chain\]"] getNet]
+    } else {
+      incr flops
+      set net [[$inst findITerm Q] getNet]
+    }
+  }
+  if {$lanes ne $lane_order} { error "scan chain $chain passes the lanes as $lanes, not $lane_order" }
+  puts "scan: chain $chain reaches scan_out\[$chain\] through $flops flops, then [join $lanes {, }]"
+}
 
 # Check the placed design
 check_placement -verbose

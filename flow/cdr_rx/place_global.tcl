@@ -11,14 +11,17 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
+proc um {value} { expr {round($value * $::dbu)} }
 
-# Put instances whose names start with a prefix into a region, unless they have one
+# Put the cells whose names start with a prefix into a region, unless they have one
+# Names are compared without their escapes, as written in the netlist.
 proc fill_region {region prefixes} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getRegion] ne "NULL"} continue
+    if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    set name [string map {\\ ""} [$inst getName]]
     foreach prefix $prefixes {
-      if {[string match "$prefix*" [$inst getName]]} {
+      if {[string equal -length [string length $prefix] $prefix $name]} {
         $region addInst $inst
         incr count
         break
@@ -33,20 +36,26 @@ proc fill_region {region prefixes} {
 set link_first [[lindex [[$block findBTerm "link_sym\[0\]"] getBPins] 0] getBBox]
 set link_last [[lindex [[$block findBTerm "link_err\[3\]"] getBPins] 0] getBBox]
 set output [odb::dbRegion_create $block output]
-odb::dbBox_create $output [expr {[$link_first xMin] - round($output_margin * $dbu)}] [$core yMin] \
-  [expr {[$link_last xMax] + round($output_margin * $dbu)}] [expr {[$core yMin] + round($output_height * $dbu)}]
+odb::dbBox_create $output [expr {[$link_first xMin] - [um $output_margin]}] [$core yMin] \
+  [expr {[$link_last xMax] + [um $output_margin]}] [expr {[$core yMin] + [um $output_height]}]
 fill_region $output {u_order.link_}
 
 # Keep the alignment control, lane order and ring root in the east part at the height of the band
 # Left free, the placer spreads the alignment control's per-lane registers along the strips, whose Metal2
 # and Metal3 then overflow. Their buses reach the east part over the SRAM rows on Metal5 instead.
 set east [odb::dbRegion_create $block east]
-odb::dbBox_create $east [expr {round($east_x * $dbu)}] [expr {round($sram_low_y * $dbu)}] [$core xMax] [$core yMax]
+odb::dbBox_create $east [um $east_x] [um $sram_low_y] [$core xMax] [$core yMax]
 fill_region $east {u_align. u_order. u_ring_root. u_core_reset_sync. u_ring_reset_sync. core_reset_stage ring_reset_stage}
 
 # Place
+# Hold the core reset, scan_en and the tie nets while the placer repairs. Its repair chained 26 buffers
+# along the core reset, which then set the worst path, and the tie cells and scan_en are dealt with apart.
 run_hook optimization
+set held [concat [get_nets scan_en] [get_nets -of_objects [get_pins core_reset_stage*/Q]] \
+  [get_nets -of_objects [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_tie*" *] -filter "direction == output"]]]
+set_dont_touch $held
 global_placement -timing_driven -routability_driven -density $place_density
+unset_dont_touch $held
 
 estimate_parasitics -placement
 report_timing_summary 3_1_place_global
