@@ -46,3 +46,10 @@ xcheck-bad:
 	  status=$$?; grep -E '^XCHECK (PASS|FAIL)' xcheck.log | head -3; \
 	  if [ $$status -eq 0 ]; then echo "xcheck: the check passed a design with shut gates"; exit 1; fi; \
 	  echo "xcheck: the check refused the design with shut gates, as it must"
+
+# Layout pictures for the documents
+.PHONY: figures
+figures: lane-picture rx-picture
+	@mkdir -p doc/figures
+	convert build/cdr_rx/5_1_global_route.png -resize 1200x -colors 64 -strip doc/figures/cdr_rx_placed.png
+	convert build/cdr_lane/3_place.png -resize 360x -colors 32 -strip doc/figures/cdr_lane_placed.png

@@ -2,7 +2,7 @@ Top global route with the lane abstract
 =======================================
 
 This run placed the synthesized top and routed it once, before any clock
-tree, to find out whether the floorplan in ``doc/floorplan_top.rst`` holds
+tree, to find out whether the floorplan in ``doc/floorplan.rst`` holds
 its timing at placement and whether the interface strips and the SRAM band can carry their
 wiring. It used ``make rx-place`` and ``make rx-groute`` on 4 threads.
 

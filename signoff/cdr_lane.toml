@@ -14,6 +14,10 @@ sdc = ["constraints/cdr_lane_func.sdc"]
 name = "shift"
 sdc = ["constraints/cdr_lane_shift.sdc"]
 
+# The SRAM of the top's deskew buffer, which the bench of the lane simulates
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
