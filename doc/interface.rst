@@ -101,7 +101,13 @@ The front end launches the samples from ``core_clk`` at its own pin, and the
 top's and the lane's clock trees then delay the clock to the input registers.
 That insertion delay is not allowed for by the mean-arrival budget, so the
 sample and link ports are also timed against the ``core_clk`` pin with the
-propagated insertion delay at both corners (see :doc:`design_review`).
+propagated insertion delay at both corners (see :doc:`design_review`). The
+clock reference of the sample and link ports is the ``core_clk`` pin of
+``cdr_rx``. The insertion delay from that pin to the lane input registers is
+planned at about 1.0 ns at the fast corner and 2.5 ns at the slow one. The
+built trees replace these figures, and the front end must hold its samples
+for the fast-corner insertion delay plus the hold margin after its clock
+edge, or the top adds input hold delay to cover it.
 
 Lane partition ports (``cdr_lane``)
 -----------------------------------
