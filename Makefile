@@ -21,7 +21,7 @@ bench-lane:
 	signoff run signoff/cdr_lane.toml --only lock,design,bench --out build/signoff/cdr_lane.bench
 
 # Continuous integration
-ci: bench-rx bench-lane lane-ci lane-early rx-groute rx-early xcheck xcheck-bad
+ci: bench-rx bench-lane lane-ci lane-early rx-groute rx-check-floorplan rx-check-floorplan-bad rx-early xcheck xcheck-bad
 
 # Four-state reset check
 KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog

@@ -641,3 +641,13 @@ stage. The lane views are read from ``RX_LANE_VIEWS`` (default
 the stage that reads it. To run the top against other views, give
 ``RX_LANE_VIEWS=FOLDER`` on the make command line. ``rx-early`` then passes
 the folder to the sign-off as its ``lane_views`` variable.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+The floorplan check (``make rx-check-floorplan``) reads the placed DEF and
+fails unless the outline, lanes, channels, SRAM pairs, keep-outs, pin edges
+and orders, layers and scan chains meet the specification's targets.
+``make rx-check-floorplan-bad`` shows that it refuses copies of the placed top
+with lane 0's lower SRAM turned R0, two sample pins exchanged, and chain 4
+taken out of lane order.

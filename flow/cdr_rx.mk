@@ -63,10 +63,40 @@ $(RX_BUILD)/3_place.def $(RX_BUILD)/3_place.v: $(RX_BUILD)/3_3_place_detail.odb
 # One global route
 $(eval $(call rx_stage,5_1_global_route,$(RX_BUILD)/3_3_place_detail.odb $(RX_SDC),global_route,$(RX_VIEWS)))
 
-.PHONY: rx-synth rx-place rx-groute rx-early rx-picture FORCE
+.PHONY: rx-synth rx-place rx-groute rx-check-floorplan rx-check-floorplan-bad rx-early rx-picture FORCE
 rx-synth: $(RX_NETLIST)
 rx-place: $(RX_BUILD)/3_3_place_detail.odb
 rx-groute: $(RX_BUILD)/5_1_global_route.odb
+
+# Floorplan and scan targets
+RX_CHECK := scripts/check_floorplan_top.tcl
+RX_CASES := tests/cases/check_floorplan_top
+
+rx-check-floorplan: $(RX_BUILD)/3_place.def
+	@mkdir -p $(RX_LOGS)
+	@$(RX_ENV) CHECK_DEF=$(CURDIR)/$< openroad -no_init -exit $(RX_CHECK) > $(RX_LOGS)/check_floorplan.log 2>&1; \
+	  status=$$?; grep '^check:' $(RX_LOGS)/check_floorplan.log; exit $$status
+
+# Show that the check fails on a bad copy of the placed top
+# Each case is a sed script that writes one fault into the copy. A script that no longer changes the
+# DEF stops the target, because the copy would then test nothing.
+define rx_refuse
+	@echo "top: floorplan check on $(1)"
+	@sed -f $(RX_CASES)/$(1).sed $< > $(RX_BUILD)/check_$(1).def
+	@if cmp -s $< $(RX_BUILD)/check_$(1).def; then echo "top: $(1).sed changed nothing"; exit 1; fi
+	@$(RX_ENV) CHECK_DEF=$(CURDIR)/$(RX_BUILD)/check_$(1).def openroad -no_init -exit $(RX_CHECK) \
+	  > $(RX_LOGS)/check_floorplan_$(1).log 2>&1; \
+	  status=$$?; grep '^check: FAIL' $(RX_LOGS)/check_floorplan_$(1).log; \
+	  if [ $$status -eq 0 ] || ! grep -q 'FAIL: $(2)' $(RX_LOGS)/check_floorplan_$(1).log; then \
+	    echo "top: the floorplan check passed $(1)"; exit 1; fi; \
+	  echo "top: the floorplan check refused $(1), as it must"
+endef
+
+rx-check-floorplan-bad: $(RX_BUILD)/3_place.def
+	@mkdir -p $(RX_LOGS)
+	$(call rx_refuse,lower_sram_r0,lane 0 SRAM pair over the lane. lower R0)
+	$(call rx_refuse,sample_out_of_order,192 sample pins on the south edge)
+	$(call rx_refuse,chain_lanes_swapped,chain 4: .*then u_lane0. u_lane2. u_lane3$$)
 
 # Constraint and tap checks before routing
 # Other lane views reach the sign-off through its lane_views variable.
