@@ -7,7 +7,7 @@ include tools/tools.mk
 include flow/cdr_lane.mk
 include flow/cdr_rx.mk
 
-.PHONY: model ci bench-rx bench-lane early-rx
+.PHONY: model ci bench-rx bench-lane mutants-rx mutants-lane
 
 # Reference model
 model:
@@ -20,8 +20,15 @@ bench-rx:
 bench-lane:
 	signoff run signoff/cdr_lane.toml --only lock,design,bench --out build/signoff/cdr_lane.bench
 
+# Mutation check of the benches
+mutants-rx:
+	signoff run signoff/cdr_rx.toml --only mutants -j 8 --out build/signoff/cdr_rx.mutants
+
+mutants-lane:
+	signoff run signoff/cdr_lane.toml --only mutants -j 8 --out build/signoff/cdr_lane.mutants
+
 # Continuous integration
-ci: bench-rx bench-lane lane-ci lane-early rx-groute rx-check-floorplan rx-check-floorplan-bad rx-early xcheck xcheck-bad
+ci: bench-rx bench-lane mutants-rx mutants-lane lane-ci lane-early rx-groute rx-check-floorplan rx-check-floorplan-bad rx-early xcheck xcheck-bad
 
 # Four-state reset check
 KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog

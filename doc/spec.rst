@@ -506,7 +506,8 @@ Size
 
 The plan estimated the lane at 15,000 cells and the top's own logic at
 10,500. ``EB_DEPTH`` moves the lane most, so it is set to bring the lane
-nearest its estimate. The first synthesis (slow corner, before scan) gave:
+nearest its estimate. Synthesis at the slow corner, before scan (``make
+lane-synth rx-synth``), gave:
 
 .. list-table::
    :header-rows: 1
@@ -528,12 +529,12 @@ nearest its estimate. The first synthesis (slow corner, before scan) gave:
      - 157,889
    * - ``cdr_rx`` own logic
      - 64
-     - 6,616
-     - 1,534
-     -
+     - 6,724
+     - 1,535
+     - 122,810
 
 ``EB_DEPTH`` is therefore 64, the largest that the plan allows. The lane
-stays about 5,000 cells below its estimate and the top about 3,900 below,
+stays about 5,000 cells below its estimate and the top about 3,800 below,
 because the function needs no more. No logic is added to reach a size.
 
 Clock plan
