@@ -13,6 +13,7 @@ PROVE_LANE = $(CURDIR)/tools/eqcheck_lane.sh
 
 # Simulation
 SIMULATE = poppy sim
+RANDOM_START = --two-state=random:$(1) --two-state-module cdr_rx
 
 # Print the versions
 .PHONY: tool-versions
