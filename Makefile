@@ -54,6 +54,33 @@ xcheck-bad:
 	  if [ $$status -eq 0 ]; then echo "xcheck: the check passed a design with shut gates"; exit 1; fi; \
 	  echo "xcheck: the check refused the design with shut gates, as it must"
 
+# Loop and pipeline latency
+.PHONY: latency
+latency:
+	@mkdir -p build/latency
+	$(SIMULATE) -f tests/latency/latency.f $(KIT_MODELS) --top cdr_rx_latency_tb --seed 1 > build/latency/latency.log 2>&1; \
+	  status=$$?; grep -E '^(lane [0-3]: word|LATENCY|pin to pin)' build/latency/latency.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^LATENCY PASS' build/latency/latency.log; then tail -5 build/latency/latency.log; exit 1; fi
+
+# Deskew fill bound over 2,000 marker intervals
+.PHONY: long-fill
+long-fill:
+	tests/long_fill/run.sh build/long_fill 2000
+
+# Power-up order from random start states
+RANDOM_START_RUNS ?= reset_core reset_ring reset_both workload
+RANDOM_START_SEEDS ?= 1 2 3 4 5 6 7 8
+.PHONY: random-start
+random-start:
+	@mkdir -p build/random_start
+	@status=0; for test in $(RANDOM_START_RUNS); do for seed in $(RANDOM_START_SEEDS); do \
+	  $(SIMULATE) -f tb/cdr_rx_tb.f $(KIT_MODELS) --top cdr_rx_tb --seed $$seed $(call RANDOM_START,$$seed) \
+	    +test=$$test +period_ns=7.5 > build/random_start/$$test.$$seed.log 2>&1; \
+	  result=$$(grep -E '^BENCH (PASS|FAIL)' build/random_start/$$test.$$seed.log | tail -1); \
+	  echo "$$test, seed $$seed: $${result:-no verdict}"; \
+	  [ "$$result" = "BENCH PASS" ] || status=1; \
+	done; done; exit $$status
+
 # Layout pictures for the documents
 .PHONY: figures
 figures: lane-picture rx-picture

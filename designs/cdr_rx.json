@@ -70,7 +70,8 @@
       "+test=skip_diff",
       "+test=corrupt",
       "+test=lane_loss",
-      "+test=lane_map"
+      "+test=lane_map",
+      "+test=drops"
     ],
     "defines": [
       "FUNCTIONAL"

@@ -431,8 +431,11 @@ elastic buffer and in the deskew SRAMs.
      - 11
      - 16
 
-The remaining 5 cycles are kept for stations that placed timing proves
-necessary.
+The 11 cycles are the shortest path. A symbol whose last bit arrives early
+in a sample word waits in the gearbox for the rest of its code, so the lane
+part takes 6 to 8 cycles, and the latency test measures 11 to 13 cycles
+(``make latency``). The remaining 3 cycles are kept for stations that placed
+timing proves necessary.
 
 Resets
 ------

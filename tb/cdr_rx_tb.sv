@@ -77,6 +77,9 @@ module cdr_rx_tb;
   int base_bad = 0;
   int expected_starts = 1;
 
+  // Both resets together last the ring reset's minimum
+  localparam int RING_RESET_CYCLES = 8;
+
   task automatic note_error(input string text);
     bench_errors++;
     if (bench_errors <= 40) begin
@@ -92,6 +95,15 @@ module cdr_rx_tb;
   task automatic wait_cycles(input int count);
     repeat (count) @(negedge core_clk);
   endtask
+
+  // Last cycle with a valid output symbol, followed without the scoreboard
+  longint last_output_cycle = 0;
+
+  always @(negedge core_clk) begin
+    if (link_valid != 8'h00) begin
+      last_output_cycle = u_board.cycle;
+    end
+  end
 
   // Register ring driver and monitor
 
@@ -307,30 +319,25 @@ module cdr_rx_tb;
     $display("ring reset of %0d cycles released at cycle %0d", cycles, u_board.cycle);
   endtask
 
-  // Both resets fall together, each held for its own minimum
-  task automatic both_resets(input int core_cycles, input int ring_cycles);
+  // Both resets fall together and rise together once the ring reset has lasted its minimum
+  task automatic both_resets();
     #(period_ns * real'(random_below(97)) / 100.0 + 0.17);
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     u_board.resync_allowed = 1'b1;
     fork
       begin
-        #(period_ns * real'(core_cycles));
-        core_rst_n = 1'b1;
-        u_board.reset_cycle = u_board.cycle;
-      end
-      begin
         repeat (4) @(posedge ring_clk);
         ring_quiet = 1'b1;
       end
-      begin
-        #(2.0 * ring_half_ns * real'(ring_cycles));
-        ring_quiet = 1'b0;
-        ring_rst_n = 1'b1;
-        ring_flush();
-      end
-    join
-    $display("both resets released, core %0d and ring %0d cycles, at cycle %0d", core_cycles, ring_cycles, u_board.cycle);
+    join_none
+    #(2.0 * ring_half_ns * real'(RING_RESET_CYCLES));
+    ring_quiet = 1'b0;
+    ring_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    u_board.reset_cycle = u_board.cycle;
+    ring_flush();
+    $display("both resets released after %0d ring cycles at cycle %0d", RING_RESET_CYCLES, u_board.cycle);
   endtask
 
   // Present the next packet's first word in the 8th ring cycle after release
@@ -369,22 +376,20 @@ module cdr_rx_tb;
   endtask
 
   // Release both resets from power-up and program the fill bound
-  task automatic bring_up(input int core_cycles, input int ring_cycles, input bit set_limit = 1'b1);
+  task automatic bring_up(input bit set_limit = 1'b1);
     logic [7:0] value;
     u_line.seed = seed;
     u_line.start(64'd8192 + longint'(random_below(FRAME)));
-    fork
-      begin
-        #(period_ns * real'(core_cycles));
-        core_rst_n = 1'b1;
-        u_board.reset_cycle = u_board.cycle;
-        u_board.enabled = 1'b1;
-      end
-      begin
-        #(2.0 * ring_half_ns * real'(ring_cycles));
-        ring_rst_n = 1'b1;
-      end
-    join
+
+    // Hold the core reset until the ring reset has lasted its minimum
+    #(2.0 * ring_half_ns * real'(RING_RESET_CYCLES));
+    ring_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    u_board.reset_cycle = u_board.cycle;
+    u_board.enabled = 1'b1;
+    $display("power-up: both resets released after %0d ring cycles at cycle %0d", RING_RESET_CYCLES, u_board.cycle);
+
+    // Take the buffer depth from a reset value, then set the fill bound
     first_ring_cycle();
     ring_read(4, EB_LOW, value);
     eb_depth = 2 * (int'(value) + 4);
@@ -396,7 +401,6 @@ module cdr_rx_tb;
       write_fill_limit(lead_max + 32);
       $display("FILL_LIMIT set to %0d", lead_max + 32);
     end
-
   endtask
 
   task automatic wait_alignment(input int count, input int limit);
@@ -555,7 +559,7 @@ module cdr_rx_tb;
     real figure;
     set_skew(37, 250, 0, 131);
     set_line(-200.0, 30.0, 1'b1);
-    bring_up(16, 16);
+    bring_up();
     wait_alignment(1, 6000);
     start = u_board.first_cycle;
     settle_status(1'b1);
@@ -574,7 +578,7 @@ module cdr_rx_tb;
   task automatic run_skew_max();
     set_skew(464, 0, 233, 97);
     set_line(300.0, 30.0, 1'b1, 0.0);
-    bring_up(16, 16);
+    bring_up();
     wait_alignment(1, 6000);
     settle_status(1'b1);
     run_for(3000);
@@ -585,7 +589,7 @@ module cdr_rx_tb;
   task automatic run_rate_slow();
     set_skew(12, 300, 5, 77);
     set_line(-300.0, 33.0, 1'b1, 0.5);
-    bring_up(16, 16);
+    bring_up();
     wait_alignment(1, 6000);
     settle_status(1'b1);
     run_for(3000);
@@ -672,7 +676,7 @@ module cdr_rx_tb;
     real average;
     set_skew(0, 40, 80, 120);
     set_line(300.0, 30.0, 1'b0);
-    bring_up(16, 16, 1'b0);
+    bring_up(1'b0);
 
     // Hold the alignment off while registers are disturbed
     u_board.resync_allowed = 1'b1;
@@ -818,7 +822,7 @@ module cdr_rx_tb;
     bit pulse_done;
     set_skew(20, 0, 110, 55);
     set_line(-100.0, 33.0, 1'b1);
-    bring_up(8, 8);
+    bring_up();
     wait_alignment(1, 6000);
     settle_status(1'b1);
     run_for(1500);
@@ -922,7 +926,7 @@ module cdr_rx_tb;
     int ticket;
     set_skew(0, 60, 15, 140);
     set_line(-250.0, 30.0, 1'b1);
-    bring_up(8, 8);
+    bring_up();
     wait_alignment(1, 6000);
     settle_status(1'b1);
     run_for(1500);
@@ -979,7 +983,7 @@ module cdr_rx_tb;
   task automatic run_reset_both();
     set_skew(90, 0, 45, 10);
     set_line(150.0, 33.0, 1'b1);
-    bring_up(8, 8);
+    bring_up();
     wait_alignment(1, 6000);
     settle_status(1'b1);
     ring_set(0, LANE_MAP, 8'hB1);
@@ -987,7 +991,7 @@ module cdr_rx_tb;
 
     // Both resets right after a marker, so no new alignment can come early
     wait_markers(1);
-    both_resets(8, 8);
+    both_resets();
     first_ring_cycle();
     list_counters();
     list_add(0, TOP_STICKY);
@@ -1011,80 +1015,188 @@ module cdr_rx_tb;
 
   // Skip differences at every slot and cadence phase
 
-  // Set thresholds next to the present fills to force skip changes, other lanes left alone
-  task automatic nudge(input bit [3:0] lanes, input bit remove);
+  // Thresholds of each lane as last written
+  int low_set [4];
+  int high_set [4];
+
+  // Lowest fill read back from each lane, less its own skip changes so far
+  int fill_floor [4] = '{64, 64, 64, 64};
+  int net [4] = '{0, 0, 0, 0};
+
+  // Write both thresholds of the chosen lanes, packets back to back
+  task automatic set_thresholds(input bit [3:0] lanes, input int low, input int high);
     int first;
     int ticket;
-    logic [7:0] fill [4];
-    first = ring_issued;
-    for (int lane = 0; lane < 4; lane++) begin
-      ring_issue(make_packet(1'b1, lane + 1, EB_LOW, 0), ticket);
-      ring_issue(make_packet(1'b1, lane + 1, EB_HIGH, 63), ticket);
-      ring_issue(make_packet(1'b0, lane + 1, EB_FILL, 0), ticket);
-    end
-    for (int lane = 0; lane < 4; lane++) begin
-      ring_result(first + 3 * lane, 1'b0, fill[lane]);
-      ring_result(first + 3 * lane + 1, 1'b0, fill[lane]);
-      ring_result(first + 3 * lane + 2, 1'b0, fill[lane]);
-    end
+    logic [7:0] value;
     first = ring_issued;
     for (int lane = 0; lane < 4; lane++) begin
       if (lanes[lane]) begin
-        ring_issue(remove ? make_packet(1'b1, lane + 1, EB_HIGH, int'(fill[lane]) - 1) : make_packet(1'b1, lane + 1, EB_LOW, int'(fill[lane])), ticket);
+        ring_issue(make_packet(1'b1, lane + 1, EB_LOW, low), ticket);
+        ring_issue(make_packet(1'b1, lane + 1, EB_HIGH, high), ticket);
+        low_set[lane] = low;
+        high_set[lane] = high;
       end
     end
     for (int k = first; k < ring_issued; k++) begin
-      ring_result(k, 1'b0, fill[0]);
+      ring_result(k, 1'b0, value);
     end
   endtask
 
-  task automatic run_skip_diff();
-    int lane;
-    int step;
-    int phases;
-    int slots;
+  // Read the fills, turn off the last forced lanes, and force one removal or four additions in the chosen lanes
+  task automatic nudge(input bit [3:0] lanes, input bit remove, input bit [3:0] deeper, output int lowest);
+    int first;
+    int ticket;
+    int fill [4];
+    logic [7:0] value;
+    first = ring_issued;
+    for (int lane = 0; lane < 4; lane++) begin
+      ring_issue(make_packet(1'b0, lane + 1, EB_FILL, 0), ticket);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (low_set[lane] != 0) begin
+        ring_issue(make_packet(1'b1, lane + 1, EB_LOW, 0), ticket);
+        low_set[lane] = 0;
+      end
+      if (high_set[lane] != 63) begin
+        ring_issue(make_packet(1'b1, lane + 1, EB_HIGH, 63), ticket);
+        high_set[lane] = 63;
+      end
+    end
+    lowest = 64;
+    for (int k = first; k < ring_issued; k++) begin
+      ring_result(k, 1'b0, value);
+      if (k < first + 4) begin
+        fill[k - first] = int'(value);
+        lowest = (fill[k - first] < lowest) ? fill[k - first] : lowest;
+        if (fill[k - first] - net[k - first] < fill_floor[k - first]) begin
+          fill_floor[k - first] = fill[k - first] - net[k - first];
+        end
+      end
+    end
+
+    // Remove a skip only if it arrives while the fill is above its floor, so that at most one is removed. Where
+    // that removed none before, remove whenever the fill is at its floor or above, which may remove two.
+    first = ring_issued;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lanes[lane] && remove) begin
+        high_set[lane] = fill_floor[lane] + net[lane] - int'(deeper[lane]);
+        ring_issue(make_packet(1'b1, lane + 1, EB_HIGH, high_set[lane]), ticket);
+      end else if (lanes[lane]) begin
+        ring_issue(make_packet(1'b1, lane + 1, EB_LOW, 63), ticket);
+        low_set[lane] = 63;
+      end
+    end
+    for (int k = first; k < ring_issued; k++) begin
+      ring_result(k, 1'b0, value);
+    end
+  endtask
+
+  function automatic int covered_32();
     int count;
-    set_skew(2, 0, 3, 1);
+    count = 0;
+    for (int phase = 0; phase < 5; phase++) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        count += (u_board.cover_32[phase][slot] > 0) ? 1 : 0;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic run_skip_diff();
+    int step;
+    int lowest;
+    int position;
+    int spare;
+    int group;
+    int last_group;
+    int removed;
+    int choice [4][3];
+    bit [3:0] deeper;
+    bit [3:0] forced;
+    bit [3:0] added;
+    bit [11:0] tried;
+
+    // Without jitter a lane's fill follows the same pattern every third interval, so one removal can be aimed for
+    set_skew(20, 0, 36, 16);
+    u_line.jitter_on = 1'b0;
     set_line(0.0, 30.0, 1'b0);
-    bring_up(16, 16);
+    bring_up();
     wait_alignment(1, 6000);
     settle_status(1'b1);
     u_board.verbose = 1'b1;
-    nudge(4'b0000, 1'b0);
+    set_thresholds(4'b1111, 0, 63);
 
-    // One lane removes a skip, then adds one back, then every lane adds one to move the cadence
+    // Lane 2 is the latest and paces the reads. A removal in lane 2 alone holds it at the marker, and a removal in
+    // one other lane holds that lane instead. Each interval moves lane 2 by 2 symbols against the 6-symbol cadence,
+    // and each skip that it gains or loses by one more, so both kinds are tried at every position.
     step = 0;
-    phases = 0;
-    slots = 0;
-    while (step < 30 && (phases < 5 || slots < 2)) begin
+    position = 0;
+    last_group = 0;
+    forced = 4'b0000;
+    added = 4'b0000;
+    lowest = eb_depth / 2;
+    tried = '0;
+    foreach (choice[lane, k]) begin
+      choice[lane][k] = 0;
+    end
+    while (step < 48 && covered_32() < 10) begin
       wait_markers(1);
-      lane = (step / 3) % 4;
-      case (step % 3)
-        0: nudge(4'b0001 << lane, 1'b1);
-        1: nudge(4'b0001 << lane, 1'b0);
-        default: nudge(4'b1111, 1'b0);
-      endcase
-      step++;
-      phases = 0;
-      slots = 0;
-      for (int phase = 0; phase < 5; phase++) begin
-        phases += (u_board.cover_one[phase][0] + u_board.cover_one[phase][1] > 0) ? 1 : 0;
-      end
-      for (int slot = 0; slot < 2; slot++) begin
-        count = 0;
-        for (int phase = 0; phase < 5; phase++) begin
-          count += u_board.cover_one[phase][slot];
+      if (step > 0) begin
+        if (u_board.last_high == 3 && u_board.last_low == 2 && forced != 4'b0000) begin
+          tried[2 * position + (forced[2] ? 0 : 1)] = 1'b1;
         end
-        slots += (count > 0) ? 1 : 0;
+        position = (position + 2 + u_board.skip_final[2] - 3 + 12) % 6;
+
+        // Learn which EB_HIGH gives one removal in each lane, for each of the three positions of its skip set
+        for (int lane = 0; lane < 4; lane++) begin
+          removed = 3 - u_board.skip_final[lane];
+          if (forced[lane] && removed != 1) begin
+            choice[lane][last_group] = (removed == 0 && choice[lane][last_group] == 0) ? 1 : 2;
+          end
+          net[lane] += u_board.skip_final[lane] - 3;
+        end
       end
+      if (tried == 12'hFFF) begin
+        tried = '0;
+      end
+
+      // Pick the other lane that has lost the fewest skips and can remove one here
+      group = u_board.markers % 3;
+      spare = -1;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lane != 2 && choice[lane][group] < 2 && (spare < 0 || net[lane] > net[spare])) begin
+          spare = lane;
+        end
+      end
+
+      // Refill every lane when one runs low, and delay lane 2 when it has lost too many skips against the others
+      forced = 4'b0000;
+      added = 4'b0000;
+      if (lowest < eb_depth / 2 - 12) begin
+        added = 4'b1111;
+      end else if (net[2] < net[0] - 8 || net[2] < net[1] - 8 || net[2] < net[3] - 8) begin
+        added = 4'b0100;
+      end else if (!tried[2 * position] && choice[2][group] < 2) begin
+        forced = 4'b0100;
+      end else if (!tried[2 * position + 1] && spare >= 0) begin
+        forced = 4'b0001 << spare;
+      end else if (choice[2][group] < 2) begin
+        forced = 4'b0100;
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        deeper[lane] = choice[lane][group] == 1;
+      end
+      last_group = group;
+      nudge(forced | added, added == 4'b0000, deeper, lowest);
+      step++;
     end
     wait_markers(1);
-    nudge(4'b0000, 1'b0);
+    nudge(4'b0000, 1'b0, 4'b0000, lowest);
     wait_markers(1);
 
-    // Report where the one-slot holds fell
+    // Report where the 3 against 2 holds fell
     for (int phase = 0; phase < 5; phase++) begin
-      $display("cadence phase %0d: one-slot holds in slot 0 %0d and slot 1 %0d times, of which 3 against 2 %0d and %0d", phase, u_board.cover_one[phase][0], u_board.cover_one[phase][1], u_board.cover_32[phase][0], u_board.cover_32[phase][1]);
+      $display("cadence phase %0d: 3 against 2 at the marker in slot 0 %0d and slot 1 %0d times", phase, u_board.cover_32[phase][0], u_board.cover_32[phase][1]);
     end
     for (int difference = 0; difference < 8; difference++) begin
       if (u_board.difference_count[difference] > 0) begin
@@ -1092,13 +1204,14 @@ module cdr_rx_tb;
       end
     end
     $display("largest hold %0d slots, %0d intervals of skip changes", u_board.hold_max, step);
-    if (phases < 5 || slots < 2) begin
-      note_error($sformatf("one-slot holds reached %0d of 5 cadence phases and %0d of 2 slots", phases, slots));
+    for (int phase = 0; phase < 5; phase++) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (u_board.cover_32[phase][slot] == 0) begin
+          note_error($sformatf("no marker with skips of 3 against 2 in cadence phase %0d slot %0d", phase, slot));
+        end
+      end
     end
-    for (int k = 0; k < 4; k++) begin
-      ring_set(k + 1, EB_LOW, eb_depth / 2 - 4);
-      ring_set(k + 1, EB_HIGH, eb_depth / 2 + 4);
-    end
+    set_thresholds(4'b1111, eb_depth / 2 - 4, eb_depth / 2 + 4);
     wait_markers(4);
     check_clean(1'b1);
   endtask
@@ -1116,25 +1229,42 @@ module cdr_rx_tb;
     wait_markers(2);
   endtask
 
+  // Check the value that a damaged symbol left with
+  task automatic expect_damaged(input int lane, input logic [8:0] expected, input string name);
+    $display("%s left lane %0d as %h, %h expected", name, lane, u_board.damaged_output[lane], expected);
+    if (u_board.damaged_output[lane] != expected) begin
+      note_error($sformatf("%s left lane %0d as %h, %h expected", name, lane, u_board.damaged_output[lane], expected));
+    end
+  endtask
+
   task automatic run_corrupt();
-    logic [7:0] value;
+    int errors_expected [4];
     int bad_expected;
+    int errors;
+    int misses;
     set_skew(10, 60, 0, 200);
     set_line(-100.0, 33.0, 1'b1);
-    bring_up(16, 16);
+    bring_up();
     wait_alignment(1, 6000);
     settle_status(1'b1);
     wait_markers(1);
 
+    // Damage one symbol an interval
     damage_next(1, 1, 4, "damaged K28.3");
     damage_next(2, 1, 5, "damaged sequence number");
     bad_expected = (u_board.damaged_output[2] != u_line.expected_symbol(2, u_line.damage_index[2])) ? 1 : 0;
+    damage_next(2, 4, 5, "sequence number sent as another value at the wrong disparity");
+    expect_damaged(2, u_line.damage_value[2], "sequence number at the wrong disparity");
+    bad_expected++;
     damage_next(3, 1, 0, "damaged K28.5");
     damage_next(0, 2, 200, "data symbol replaced by K28.3");
     damage_next(0, 1, 300, "damaged data symbol");
+    damage_next(3, 3, 100, "data symbol corrupted into K28.3");
+    expect_damaged(3, SYM_K28_3, "data symbol corrupted into K28.3");
     damage_next(1, 2, 511, "data symbol before K28.5 replaced by K28.3");
-    if (u_board.flagged != 4) begin
-      note_error($sformatf("%0d damaged symbols reached the output, 4 sent", u_board.flagged));
+    errors_expected = '{1, 1, 2, 2};
+    if (u_board.flagged != 6) begin
+      note_error($sformatf("%0d damaged symbols reached the output, 6 sent", u_board.flagged));
     end
 
     // Counters of the damage
@@ -1149,13 +1279,11 @@ module cdr_rx_tb;
     list_add(0, TOP_STICKY);
     list_run();
     for (int lane = 0; lane < 4; lane++) begin
-      int errors;
-      int misses;
       errors = int'({list_value[4 * lane + 1], list_value[4 * lane]}) - base_errors[lane];
       misses = int'(list_value[4 * lane + 2]) - base_misses[lane];
       $display("lane %0d: symbol errors %0d, marker misses %0d, sticky %h", lane, errors, misses, list_value[4 * lane + 3]);
-      if (errors != 1) begin
-        note_error($sformatf("lane %0d counted %0d symbol errors, 1 damaged", lane, errors));
+      if (errors != errors_expected[lane]) begin
+        note_error($sformatf("lane %0d counted %0d symbol errors, %0d damaged", lane, errors, errors_expected[lane]));
       end
       if (misses != (lane == 1 ? 1 : 0)) begin
         note_error($sformatf("lane %0d counted %0d marker misses", lane, misses));
@@ -1164,15 +1292,12 @@ module cdr_rx_tb;
         note_error($sformatf("lane %0d LANE_STICKY %h after damaged symbols", lane, list_value[4 * lane + 3]));
       end
     end
-    $display("bad intervals %0d, top sticky %h, damaged sequence number %s", int'(list_value[16]) - base_bad, list_value[17], bad_expected ? "decoded wrong" : "decoded right");
-    if (bad_expected && (int'(list_value[16]) - base_bad < 1 || int'(list_value[16]) - base_bad > 2)) begin
-      note_error($sformatf("%0d bad intervals counted for one wrong sequence number", int'(list_value[16]) - base_bad));
+    $display("bad intervals %0d of %0d expected, top sticky %h", int'(list_value[16]) - base_bad, bad_expected, list_value[17]);
+    if (int'(list_value[16]) - base_bad != bad_expected) begin
+      note_error($sformatf("%0d bad intervals counted, %0d wrong sequence numbers sent", int'(list_value[16]) - base_bad, bad_expected));
     end
-    if (!bad_expected && int'(list_value[16]) != base_bad) begin
-      note_error($sformatf("%0d bad intervals counted, the damaged sequence number still decoded right", int'(list_value[16]) - base_bad));
-    end
-    if (list_value[17] != (bad_expected ? 8'h40 : 8'h00)) begin
-      note_error($sformatf("TOP_STICKY %h, expected %h", list_value[17], bad_expected ? 8'h40 : 8'h00));
+    if (list_value[17] != 8'h40) begin
+      note_error($sformatf("TOP_STICKY %h, a bad interval and no drop expected (40)", list_value[17]));
     end
     clear_status();
     take_baseline();
@@ -1187,7 +1312,7 @@ module cdr_rx_tb;
     longint stall_cycle;
     set_skew(0, 100, 50, 20);
     set_line(50.0, 30.0, 1'b1);
-    bring_up(16, 16);
+    bring_up();
     wait_alignment(1, 6000);
     settle_status(1'b1);
     run_for(600);
@@ -1236,7 +1361,7 @@ module cdr_rx_tb;
     longint quiet;
     set_skew(80, 0, 30, 160);
     set_line(100.0, 33.0, 1'b1);
-    bring_up(16, 16);
+    bring_up();
     wait_alignment(1, 6000);
     settle_status(1'b1);
 
@@ -1279,6 +1404,176 @@ module cdr_rx_tb;
     check_clean(1'b1);
   endtask
 
+  // Consecutive bad intervals and the hold limit
+
+  // Wait until output lane 0 has passed a stream position
+  task automatic wait_position(input longint index);
+    int waited;
+    waited = 0;
+    while (u_board.pointer[0] <= index && waited < 4000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (u_board.pointer[0] <= index) begin
+      note_error($sformatf("output did not reach symbol %0d", index));
+    end
+  endtask
+
+  // Read the counters of the alignment and compare them with their baselines
+  task automatic expect_alignment(input int bad, input logic [7:0] sticky, input int starts, input int missing [4]);
+    list_size = 0;
+    list_add(0, BAD_INTERVALS);
+    list_add(0, TOP_STICKY);
+    list_add(0, ALIGN_STARTS);
+    for (int lane = 0; lane < 4; lane++) begin
+      list_add(0, MISSING_MARKERS_L0 + lane);
+    end
+    list_run();
+    $display("bad intervals %0d, top sticky %h, alignment starts %0d, missing markers %0d %0d %0d %0d", int'(list_value[0]) - base_bad, list_value[1], list_value[2], int'(list_value[3]) - base_missing[0], int'(list_value[4]) - base_missing[1], int'(list_value[5]) - base_missing[2], int'(list_value[6]) - base_missing[3]);
+    if (int'(list_value[0]) - base_bad != bad) begin
+      note_error($sformatf("%0d bad intervals counted, %0d expected", int'(list_value[0]) - base_bad, bad));
+    end
+    if (list_value[1] != sticky) begin
+      note_error($sformatf("TOP_STICKY %h, %h expected", list_value[1], sticky));
+    end
+    if (int'(list_value[2]) != starts) begin
+      note_error($sformatf("ALIGN_STARTS %0d, %0d expected", list_value[2], starts));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (int'(list_value[3 + lane]) - base_missing[lane] != missing[lane]) begin
+        note_error($sformatf("lane %0d MISSING_MARKERS went up by %0d, %0d expected", lane, int'(list_value[3 + lane]) - base_missing[lane], missing[lane]));
+      end
+    end
+  endtask
+
+  task automatic run_drops();
+    longint first;
+    longint marker;
+    longint reached;
+    longint stopped;
+    set_skew(30, 0, 12, 50);
+    set_line(120.0, 30.0, 1'b1);
+    bring_up();
+    wait_alignment(1, 6000);
+    settle_status(1'b1);
+
+    // Two bad intervals in a row stay below the default miss_limit of 3
+    first = u_line.next_frame() + 1;
+    u_line.add_jump(first, 2);
+    $display("sequence numbers step by 2 at the markers of frames %0d and %0d", first, first + 1);
+    wait_position((first + 2) * FRAME + 16);
+    wait_markers(1);
+    expect_alignment(2, 8'h40, 1, '{0, 0, 0, 0});
+    clear_status();
+    take_baseline();
+
+    // Three in a row drop the alignment at the third
+    u_board.resync_allowed = 1'b1;
+    first = u_line.next_frame() + 1;
+    u_line.add_jump(first, 3);
+    marker = (first + 2) * FRAME + 4;
+    $display("sequence numbers step by 2 at the markers of frames %0d to %0d", first, first + 2);
+    wait_alignment(2, 6000);
+    stopped = u_board.old_pointer;
+    $display("output stopped before symbol %0d, the third bad marker is symbol %0d", stopped, marker);
+    if (stopped > marker + 2 || stopped < marker - FRAME + 8) begin
+      note_error($sformatf("output stopped before symbol %0d, the third bad marker is symbol %0d", stopped, marker));
+    end
+    u_board.resync_allowed = 1'b0;
+    wait_markers(1);
+    expect_alignment(3, 8'h50, 2, '{0, 0, 0, 0});
+    clear_status();
+    take_baseline();
+
+    // A hold of 6 slots is served: lane 1 adds 4 skips and the others remove 2
+    wait_markers(1);
+    set_thresholds(4'b0010, 63, 63);
+    set_thresholds(4'b1101, 0, 0);
+    wait_markers(1);
+    set_thresholds(4'b1111, eb_depth / 2 - 4, eb_depth / 2 + 4);
+    $display("largest hold %0d slots", u_board.hold_max);
+    if (u_board.hold_max != 6) begin
+      note_error($sformatf("largest hold %0d slots, lane 1 had 6 more skips than the others", u_board.hold_max));
+    end
+    wait_markers(1);
+    expect_alignment(0, 8'h00, 2, '{0, 0, 0, 0});
+
+    // Lane 1 sends an extra skip set before the block and adds 4 skips to each set, so that the others wait 10 slots
+    first = u_line.next_frame();
+    u_line.extra_frame[1] = first;
+    set_thresholds(4'b0010, 63, 63);
+    set_thresholds(4'b1101, 0, 0);
+    $display("lane 1 sends an extra skip set in frame %0d", first);
+    wait_position(first * FRAME + FRAME - 40);
+    u_board.enabled = 1'b0;
+    reached = u_board.cycle;
+    wait_cycles(240);
+    stopped = last_output_cycle;
+    $display("output stopped %0d cycles after it reached symbol %0d of frame %0d", stopped - reached, FRAME - 40, first);
+    if (stopped - reached < 20 || stopped - reached > 80) begin
+      note_error($sformatf("output stopped %0d cycles after symbol %0d of frame %0d, the held marker is about 40 later", stopped - reached, FRAME - 40, first));
+    end
+    u_board.forget();
+    u_board.enabled = 1'b1;
+    set_thresholds(4'b1111, eb_depth / 2 - 4, eb_depth / 2 + 4);
+    wait_alignment(3, 6000);
+    u_board.resync_allowed = 1'b0;
+    wait_markers(1);
+    expect_alignment(0, 8'h30, 3, '{0, 1, 0, 0});
+    clear_status();
+    take_baseline();
+    expected_starts = 3;
+    run_for(1000);
+    check_clean(1'b1);
+  endtask
+
+  // Fill bound over a long run
+
+  // Read the skew readbacks and the fill flags, and check them against the injected leads
+  task automatic check_skew(input int interval);
+    int value [4];
+    list_size = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      list_add(0, SKEW_L0 + 2 * lane);
+      list_add(0, SKEW_L0 + 2 * lane + 1);
+    end
+    list_add(0, FILL_OVER);
+    list_add(0, TOP_STICKY);
+    list_run();
+    for (int lane = 0; lane < 4; lane++) begin
+      value[lane] = int'({list_value[2 * lane + 1][0], list_value[2 * lane]});
+      if (value[lane] < lead[lane] - 32 || value[lane] > lead[lane] + 32) begin
+        note_error($sformatf("interval %0d: lane %0d SKEW reads %0d, injected lead %0d", interval, lane, value[lane], lead[lane]));
+      end
+    end
+    $display("interval %0d: skew %0d %0d %0d %0d (leads %0d %0d %0d %0d), fill over %h, top sticky %h, %0d symbols, %0d errors", interval, value[0], value[1], value[2], value[3], lead[0], lead[1], lead[2], lead[3], list_value[8], list_value[9], u_board.symbols, u_board.errors + bench_errors);
+    if (list_value[8] != 8'h00) begin
+      note_error($sformatf("interval %0d: FILL_OVER is %h, a fill above %0d at a marker", interval, list_value[8], lead_max + 32));
+    end
+    $fflush();
+  endtask
+
+  task automatic run_long_fill();
+    int intervals;
+    int done;
+    int step;
+    intervals = 2000;
+    void'($value$plusargs("intervals=%d", intervals));
+    set_skew(464, 0, 233, 97);
+    set_line(-300.0, 33.0, 1'b1);
+    bring_up();
+    wait_alignment(1, 6000);
+    settle_status(1'b1);
+    done = 0;
+    while (done < intervals) begin
+      step = (intervals - done > 243) ? 243 : intervals - done;
+      wait_markers(step);
+      done += step;
+      check_skew(done);
+    end
+    check_clean(1'b1);
+  endtask
+
   // Start, watchdog and verdict
 
   initial begin
@@ -1288,6 +1583,11 @@ module cdr_rx_tb;
     bench_random = next_random(seed * 32'd2654435761 + 32'd12345);
     ring_half_ns = 20.0 + real'(random_below(16)) * 0.001;
     $display("test %s, seed %0d, core_clk %0.3f ns, ring_clk %0.3f ns", test_name, seed, period_ns, 2.0 * ring_half_ns);
+    if (test_name == "long_fill") begin
+      watchdog_cycles = 2000;
+      void'($value$plusargs("intervals=%d", watchdog_cycles));
+      watchdog_cycles = watchdog_cycles * 450 + 20000;
+    end
 
     fork
       forever begin
@@ -1321,6 +1621,8 @@ module cdr_rx_tb;
       "corrupt": run_corrupt();
       "lane_loss": run_lane_loss();
       "lane_map": run_lane_map();
+      "drops": run_drops();
+      "long_fill": run_long_fill();
       default: note_error($sformatf("unknown test %s", test_name));
     endcase
 

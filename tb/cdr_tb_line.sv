@@ -32,10 +32,20 @@ module cdr_tb_line
   int damage_kind [4] = '{0, 0, 0, 0};
   int damage_position [4] = '{0, 0, 0, 0};
   longint damage_index [4] = '{-1, -1, -1, -1};
+  logic [8:0] damage_value [4];
+
+  // sequence numbers stepping by 2, and an extra skip set in the payload
+  longint jump_first [4];
+  int jump_count [4];
+  int jumps = 0;
+  longint extra_frame [4] = '{-1, -1, -1, -1};
 
   // Every transmitted symbol is kept as {lost, damaged, K, data}.
   logic [10:0] history [4][HISTORY];
   longint last_index [4];
+
+  // Word that holds the centre of each symbol's last bit
+  longint pin_word [4][HISTORY];
 
   // lane state
   longint cycle = 0;
@@ -53,7 +63,33 @@ module cdr_tb_line
   longint start_index;
 
   function automatic logic [7:0] sequence_of(input longint index);
-    return 8'((index / FRAME) % 256);
+    longint frame;
+    longint value;
+    frame = index / FRAME;
+    value = frame;
+    for (int k = 0; k < jumps; k++) begin
+      if (frame >= jump_first[k]) begin
+        value += (frame - jump_first[k] + 1 < jump_count[k]) ? frame - jump_first[k] + 1 : jump_count[k];
+      end
+    end
+    return 8'(value % 256);
+  endfunction
+
+  // Step the sequence number by 2 at the markers of frames first to first + count - 1
+  function automatic void add_jump(input longint first, input int count);
+    jump_first[jumps] = first;
+    jump_count[jumps] = count;
+    jumps++;
+  endfunction
+
+  // First frame that no lane has started to send
+  function automatic longint next_frame();
+    longint newest;
+    newest = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      newest = (symbol_index[lane] > newest) ? symbol_index[lane] : newest;
+    end
+    return newest / FRAME + 1;
   endfunction
 
   function automatic logic [8:0] expected_symbol(input int lane, input longint index);
@@ -99,6 +135,7 @@ module cdr_tb_line
     longint index;
     int position;
     logic [9:0] damaged_code;
+    logic unused_rd;
 
     index = symbol_index[lane];
     position = int'(index % FRAME);
@@ -115,6 +152,11 @@ module cdr_tb_line
     end
     lost = stalled[lane];
 
+    // Send an extra skip set in place of the last four payload symbols
+    if (index / FRAME == extra_frame[lane] && position >= FRAME - 4) begin
+      symbol = (position == FRAME - 4) ? SYM_K28_5 : SYM_K28_0;
+    end
+
     // Replace a data symbol by K28.3, which the encoder sends correctly
     if (damage_kind[lane] == 2 && position == damage_position[lane]) begin
       symbol = SYM_K28_3;
@@ -123,6 +165,31 @@ module cdr_tb_line
     end
 
     code[lane] = encode(symbol, disparity[lane], rd_next);
+
+    // Send the sequence number as a valid code of another value at the wrong disparity
+    if (damage_kind[lane] == 4 && position == 5) begin
+      damaged_code = misread(code[lane], disparity[lane], symbol, damage_value[lane]);
+      if (damaged_code != code[lane]) begin
+        $display("line: lane %0d symbol %0d code %b sent as %b, read as %h", lane, index, code[lane], damaged_code, damage_value[lane]);
+        code[lane] = damaged_code;
+        damaged = 1'b1;
+        damage_kind[lane] = 0;
+        damage_index[lane] = index;
+      end
+    end
+
+    // Corrupt a data symbol into K28.3 of the other disparity where the disparity stays as sent
+    if (damage_kind[lane] == 3 && position >= damage_position[lane] && position < FRAME - 4 && !symbol[8]) begin
+      damaged_code = encode(SYM_K28_3, !disparity[lane], unused_rd);
+      if (same_disparity(code[lane], damaged_code, disparity[lane])) begin
+        $display("line: lane %0d symbol %0d code %b sent as K28.3 %b", lane, index, code[lane], damaged_code);
+        code[lane] = damaged_code;
+        damage_value[lane] = SYM_K28_3;
+        damaged = 1'b1;
+        damage_kind[lane] = 0;
+        damage_index[lane] = index;
+      end
+    end
 
     // Damage the code on the line without changing its disparity
     if (damage_kind[lane] == 1 && position == damage_position[lane]) begin
@@ -147,11 +214,13 @@ module cdr_tb_line
   // Move a lane to its next bit and place the following edge
   task automatic advance_bit(input int lane);
     longint shift;
+    longint bit_start;
     if (bit_count[lane] == 10) begin
       load_symbol(lane);
     end
     level[lane] = code[lane][9 - bit_count[lane]];
     bit_count[lane] = bit_count[lane] + 1;
+    bit_start = next_edge[lane];
     ideal_edge[lane] = ideal_edge[lane] + period_units;
     shift = 0;
     if (jitter_on) begin
@@ -159,6 +228,9 @@ module cdr_tb_line
       shift = longint'(lane_random[lane] % 32'(jitter_span + 1)) - jitter_span / 2;
     end
     next_edge[lane] = ideal_edge[lane] + shift;
+    if (bit_count[lane] == 10) begin
+      pin_word[lane][int'(last_index[lane] % HISTORY)] = (bit_start + next_edge[lane]) / (2 * 48 * SAMPLE);
+    end
   endtask
 
   // Start every lane at its skew from one transmitter position

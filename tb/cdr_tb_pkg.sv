@@ -249,4 +249,38 @@ package cdr_tb_pkg;
     return code;
   endfunction
 
+  // Tell whether two codes leave the same disparity after each sub-block
+  function automatic bit same_disparity(input logic [9:0] code, input logic [9:0] other, input logic rd);
+    logic mid;
+    mid = block_disparity(code[9:4], 6, rd);
+    return block_disparity(other[9:4], 6, rd) == mid && block_disparity({2'b00, other[3:0]}, 4, mid) == block_disparity({2'b00, code[3:0]}, 4, mid);
+  endfunction
+
+  // Find the nearest valid code of another data symbol that is only valid at the other disparity
+  function automatic logic [9:0] misread(input logic [9:0] code, input logic rd, input logic [8:0] symbol, output logic [8:0] value);
+    logic [9:0] candidate;
+    logic [8:0] decoded;
+    bit valid;
+    bit wrong_rd;
+    logic rd_out;
+    value = symbol;
+    for (int distance = 1; distance <= 4; distance++) begin
+      for (int word = 0; word < 1024; word++) begin
+        candidate = 10'(word);
+        if (ones(candidate ^ code) != distance || candidate[9:3] == 7'b0011111 || candidate[9:3] == 7'b1100000) begin
+          continue;
+        end
+        if (!same_disparity(code, candidate, rd)) begin
+          continue;
+        end
+        decoded = decode(candidate, rd, valid, wrong_rd, rd_out);
+        if (valid && wrong_rd && !decoded[8] && decoded != symbol) begin
+          value = decoded;
+          return candidate;
+        end
+      end
+    end
+    return code;
+  endfunction
+
 endpackage

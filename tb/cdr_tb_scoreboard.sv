@@ -35,7 +35,6 @@ module cdr_tb_scoreboard
   longint last_valid_cycle = 0;
   longint last_marker_cycle = 0;
   int cover_32 [5][2];
-  int cover_one [5][2];
   int last_low = 0;
   int last_high = 0;
   logic [8:0] damaged_output [4];
@@ -104,6 +103,17 @@ module cdr_tb_scoreboard
       broken[lane] = 1'b0;
     end
     $display("scoreboard: alignment %0d at cycle %0d slot %0d, lane map %0d %0d %0d %0d", realignments, cycle, slot, map[0], map[1], map[2], map[3]);
+  endtask
+
+  // Drop the lane state while the output is not followed, and wait for a new alignment
+  task automatic forget();
+    for (int lane = 0; lane < 4; lane++) begin
+      state[lane] = IDLE;
+      in_skip[lane] = 1'b0;
+      hold_slots[lane] = 0;
+      broken[lane] = 1'b0;
+    end
+    empty_cycles = 0;
   endtask
 
   // Take the sequence number after a restart marker
@@ -303,9 +313,6 @@ module cdr_tb_scoreboard
         phase = int'((cycle - reset_cycle) % 5);
         if (high == 3 && low == 2) begin
           cover_32[phase][slot]++;
-        end
-        if (high == low + 1) begin
-          cover_one[phase][slot]++;
         end
         if (verbose && high != low) begin
           $display("scoreboard: marker at cycle %0d slot %0d phase %0d, skips %0d %0d %0d %0d", cycle, slot, phase, skip_final[0], skip_final[1], skip_final[2], skip_final[3]);
