@@ -7,7 +7,7 @@ boundary and the corners, the clock and power plans, and the design's own
 hazards. Each finding below was shown with a failing case and fixed in the
 plan. No target was eased. A second reading of the plan added findings 9 to
 11. The last column names the test or run that covers each finding, and its
-state in this release.
+result on the current design.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,8 @@ state in this release.
        least-filled lane sets the pace and a hold is repaid at once.
      - ``FILL_LIMIT`` and ``FILL_OVER`` check every aligned marker in every
        bench run; the workload run checks each lane's skew readback. The long
-       run of 2,000 marker intervals (``make long-fill``).
+       run of 2,000 marker intervals (``make long-fill``). Both pass: the
+       fill stays within the lead plus 9 slots.
    * - 2
      - Whole-cycle holds misalign lanes by one symbol. With a 3 against 2
        skip difference both markers can fall in one 2-symbol read, so
@@ -40,7 +41,7 @@ state in this release.
        addresses, and the slots of a held lane are not valid.
      - Bench run ``test=skip_diff``: skip differences of 3 against 2 at every
        slot and cadence phase, markers and the following symbols checked
-       across lanes.
+       across lanes. Passes, all ten slot and phase cases reached.
    * - 3
      - One damaged marker stalls the other lanes for a whole interval. Lanes
        held until every lane presents its marker fill 510 slots and
@@ -51,7 +52,8 @@ state in this release.
        reaching the bound drops the alignment at once.
      - Bench run ``test=corrupt``: K28.3, the sequence symbol and the K28.5
        of one lane corrupted, no overflow, no lost or misaligned symbol, the
-       counters read over the ring.
+       counters read over the ring. Run ``test=drops`` reaches the hold
+       bound. Both pass.
    * - 4
      - Clock-gated registers never see the synchronous reset, because every
        gate enable is 0 during reset. Gain copies and counters stay unknown
@@ -61,8 +63,10 @@ state in this release.
        Core-side copies reset to the ring side's defaults, and the loop stays
        frozen and the outputs not valid until the reload is done.
      - Four-state run in the simulator from an unknown state with both resets
-       at their minimum length (``make xcheck``). Bench runs of each reset
-       read every counter as the first access after the reset.
+       at their minimum length (``make xcheck``, passes, and ``make
+       xcheck-bad``, which refuses a design whose gates stay shut). Bench
+       runs of each reset read every counter as the first access after the
+       reset.
    * - 5
      - The 60 um strip cannot carry the east-west buses. At pair 3 about 176
        wires meet about 191 usable tracks, beside 380 SRAM pins, 120 flops
@@ -71,7 +75,8 @@ state in this release.
      - The long east-west buses run on Metal5 over the SRAM rows, which the
        macros leave free. The strips keep only each pair's own interface.
      - Global route of the top with the lane abstract, overflow read in the
-       strip and band tiles (``runs/cdr_rx_groute_trial.rst``).
+       strip and band tiles (``runs/cdr_rx_groute_trial.rst``): 21 tracks
+       over in the strips and 1 in the band, Metal5 at 51% in the strips.
    * - 6
      - The lane outline missed its own utilization: 15,000 cells at 17 um2
        in 600 x 960 um is 44%, not 52%.
@@ -95,7 +100,7 @@ state in this release.
      - low
      - The budget counts 11 cycles, with 5 spare.
      - The project's latency test, which records each symbol's buffer write
-       and read edges (``make latency``).
+       and read edges (``make latency``): 11 to 13 cycles.
    * - 9
      - One damaged marker shifts a lane for a whole interval. If lane 2's
        K28.3 is destroyed, a hold bounded at 6 slots that then releases the
@@ -111,7 +116,7 @@ state in this release.
        instead of releasing misaligned lanes.
      - Bench run ``test=corrupt`` (a destroyed K28.3 and a data symbol
        corrupted into K28.3 on one lane, all following symbols aligned, only
-       the damaged symbol flagged on ``link_err``).
+       the damaged symbol flagged on ``link_err``). Passes.
    * - 10
      - A lane that stops delivering symbols freezes all reads, while the
        other lanes' writes wrap over unread slots without dropping the
@@ -124,6 +129,7 @@ state in this release.
        alignment restarts from markers written after the drop.
      - Bench run ``test=lane_loss`` (one lane without transitions for 600
        cycles, no wrong symbol valid, alignment restored afterwards).
+       Passes.
    * - 11
      - Port timing from the mean clock arrival moves the front end's launch
        to the input registers' arrival. The front end launches from the
