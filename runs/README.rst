@@ -17,7 +17,7 @@ file named in the last column.
      - Hold (ns)
      - Overflow (tracks)
      - DRC
-     - Area (um2)
+     - Cell area (um2), die (um)
      - Record
    * - ``cdr_lane``, ``EB_DEPTH`` 48
      - synthesis
@@ -26,7 +26,7 @@ file named in the last column.
      - 
      - 
      - 
-     - 139,423 cells
+     - 139,423
      - ``lane_synth_eb_depth.rst``
    * - ``cdr_lane``, ``EB_DEPTH`` 64
      - synthesis
@@ -35,7 +35,7 @@ file named in the last column.
      - 
      - 
      - 
-     - 157,889 cells
+     - 157,889
      - ``lane_synth_eb_depth.rst``
    * - ``cdr_lane``, ``EB_DEPTH`` 48
      - detailed placement
@@ -44,7 +44,7 @@ file named in the last column.
      - +0.195
      - 
      - 
-     - 165,820 cells, 462.24 x 733.32 die
+     - 165,820, 462.24 x 733.32
      - 
    * - ``cdr_lane``, ``EB_DEPTH`` 64, commit ``7c3cc45``
      - detailed placement
@@ -53,7 +53,7 @@ file named in the last column.
      - +0.194
      - 
      - 
-     - 187,125 cells, 491.52 x 778.68 die
+     - 187,125, 491.52 x 778.68
      - 
    * - ``cdr_rx``, first abstract, timing-driven placement
      - detailed placement
@@ -71,7 +71,7 @@ file named in the last column.
      - -0.31
      - 22
      - 
-     - 203,665 cells, 3012.00 x 1204.80 die
+     - 203,665, 3012.00 x 1204.80
      - ``cdr_rx_groute_trial.rst``
 
 Other records: ``lane_loop_vote.rst`` (the phase error vote and the jitter
