@@ -75,7 +75,17 @@ module cdr_rx_tb;
   int base_misses [4];
   int base_missing [4];
   int base_bad = 0;
+  int base_added [4];
+  int base_removed [4];
+  int base_marker = 0;
+  longint base_frame [4];
   int expected_starts = 1;
+
+  // Lanes of the bit slips in lane_loss
+  int slip_order [14] = '{2, 0, 2, 1, 2, 3, 2, 0, 2, 1, 2, 3, 2, 2};
+
+  // Read-only and unused lane addresses, written with sticky bits set
+  int ignored_addresses [6] = '{LANE_ID, LANE_STATUS, SYMBOL_ERRORS, EB_FILL, 8'h0F, 8'h16};
 
   // Both resets together last the ring reset's minimum
   localparam int RING_RESET_CYCLES = 8;
@@ -458,7 +468,51 @@ module cdr_rx_tb;
     take_baseline();
   endtask
 
+  // Read a lane's skip counters while its elastic buffer is between skip sets, and give the
+  // last frame whose set they hold. The window allows for the buffer's fill and the snapshot's age.
+  task automatic read_skips(input int lane, output int added, output int removed, output longint frame);
+    int output_lane;
+    int position;
+    int tries;
+    bit done;
+    done = 1'b0;
+    tries = 0;
+    while (!done && tries < 8) begin
+      tries++;
+      output_lane = 0;
+      for (int k = 0; k < 4; k++) begin
+        if (u_board.map[k] == lane) begin
+          output_lane = k;
+        end
+      end
+      position = int'((u_board.pointer[output_lane] + lead[lane]) % FRAME);
+      while (position < 100 || position > 300) begin
+        wait_cycles(4);
+        position = int'((u_board.pointer[output_lane] + lead[lane]) % FRAME);
+      end
+      frame = (u_board.pointer[output_lane] + lead[lane]) / FRAME;
+      list_size = 0;
+      list_add(lane + 1, SKIP_ADDED);
+      list_add(lane + 1, SKIP_REMOVED);
+      list_run();
+      added = int'(list_value[0]);
+      removed = int'(list_value[1]);
+      done = (u_board.pointer[output_lane] + lead[lane]) / FRAME == frame && (u_board.pointer[output_lane] + lead[lane]) % FRAME <= 390;
+    end
+    if (!done) begin
+      note_error($sformatf("lane %0d skip counters not read between skip sets", lane));
+    end
+  endtask
+
+  // Start the window a marker after the scoreboard began to follow every skip set
   task automatic take_baseline();
+    if (u_board.markers - 1 < u_board.followed_from) begin
+      wait_markers(u_board.followed_from + 1 - u_board.markers);
+    end
+    base_marker = u_board.markers;
+    for (int lane = 0; lane < 4; lane++) begin
+      read_skips(lane, base_added[lane], base_removed[lane], base_frame[lane]);
+    end
     list_size = 0;
     for (int lane = 0; lane < 4; lane++) begin
       list_add(lane + 1, SYMBOL_ERRORS);
@@ -474,6 +528,39 @@ module cdr_rx_tb;
       base_missing[lane] = int'(list_value[4 * lane + 3]);
     end
     base_bad = int'(list_value[16]);
+  endtask
+
+  // Compare the skip counters with the changes seen at the output
+  task automatic check_skips();
+    int added;
+    int removed;
+    longint frame;
+    int index;
+    int base_index;
+    int seen_added;
+    int seen_removed;
+    if (u_board.followed_from > base_marker - 1) begin
+      note_error("the output was not followed over the whole skip count window");
+      return;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      read_skips(lane, added, removed, frame);
+      while (u_board.frame_of[lane][int'(frame % u_board.RECORDS)] != frame && u_board.errors + bench_errors == 0) begin
+        wait_cycles(8);
+      end
+      index = int'(frame % u_board.RECORDS);
+      base_index = int'(base_frame[lane] % u_board.RECORDS);
+      seen_added = u_board.added_after[lane][index] - u_board.added_after[lane][base_index];
+      seen_removed = u_board.removed_after[lane][index] - u_board.removed_after[lane][base_index];
+      added = (added - base_added[lane] + 256) % 256;
+      removed = (removed - base_removed[lane] + 256) % 256;
+      $display("lane %0d, frames %0d to %0d: SKIP_ADDED up by %0d and SKIP_REMOVED by %0d, %0d and %0d seen at the output", lane, base_frame[lane], frame, added, removed, seen_added, seen_removed);
+      if (u_board.frame_of[lane][base_index] != base_frame[lane]) begin
+        note_error($sformatf("lane %0d skip set of frame %0d not seen at the output", lane, base_frame[lane]));
+      end else if (added != seen_added || removed != seen_removed) begin
+        note_error($sformatf("lane %0d SKIP_ADDED up by %0d and SKIP_REMOVED by %0d, the output showed %0d and %0d", lane, added, removed, seen_added, seen_removed));
+      end
+    end
   endtask
 
   // Check that traffic left every status clean and the skew readback right
@@ -539,6 +626,8 @@ module cdr_rx_tb;
         note_error($sformatf("lane %0d SKEW reads %0d, injected lead %0d", lane, value, lead[lane]));
       end
     end
+
+    check_skips();
   endtask
 
   task automatic run_for(input int cycles);
@@ -581,6 +670,11 @@ module cdr_rx_tb;
     bring_up();
     wait_alignment(1, 6000);
     settle_status(1'b1);
+
+    // A high byte read before its low byte returns the snapshot of the ring reset
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_read(0, SKEW_L0 + 2 * lane + 1, 0, $sformatf("SKEW_L%0d high byte before its low byte", lane));
+    end
     run_for(3000);
     check_clean(1'b1);
   endtask
@@ -762,6 +856,21 @@ module cdr_rx_tb;
       end
     end
 
+    // The phase runs through its whole range at this offset
+    for (int lane = 0; lane < 4; lane++) begin
+      int seen;
+      seen = 0;
+      for (int k = 0; k < 6; k++) begin
+        read_wide(lane + 1, PHASE, 3, wide);
+        seen |= 1 << int'(wide[17:16]);
+        wait_cycles(23);
+      end
+      $display("lane %0d PHASE sample offsets seen: %b", lane, 4'(seen));
+      if (seen == (1 << 0) || seen == (1 << 1) || seen == (1 << 2) || seen == (1 << 3)) begin
+        note_error($sformatf("lane %0d PHASE stayed at sample offset %b while the line is 300 ppm fast", lane, 4'(seen)));
+      end
+    end
+
     // Higher bytes return the snapshot of the lowest byte's read
     read_wide(2, PHASE, 3, wide);
     wait_cycles(300);
@@ -848,10 +957,12 @@ module cdr_rx_tb;
         note_error($sformatf("first read after core reset: node %0d register %h reads %h, neither %h nor 0", list_node[k], list_address[k], list_value[k], earlier[k]));
       end
     end
+    // The loop stays frozen until the reload, so the reacquisition can slip bits and count a
+    // marker miss or skip change of its own before these reads return.
     list_counters();
     list_run();
     for (int k = 0; k < list_size; k++) begin
-      if (list_value[k] != 8'h00) begin
+      if (list_value[k] > (list_node[k] == 0 ? 8'h00 : 8'h02)) begin
         note_error($sformatf("after core reset: node %0d register %h reads %h, reset value 0", list_node[k], list_address[k], list_value[k]));
       end
     end
@@ -859,6 +970,31 @@ module cdr_rx_tb;
     wait_alignment(2, 6000);
     u_board.resync_allowed = 1'b0;
     run_for(800);
+
+    // A long core reset leaves each lane's last snapshot whole until the next one arrives
+    for (int k = 0; k < 2; k++) begin
+      fork
+        core_reset(400);
+      join_none
+      wait (!core_rst_n);
+      repeat (12) @(posedge ring_clk);
+      list_size = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        list_add(lane + 1, LANE_STATUS);
+        list_add(lane + 1, EB_FILL);
+      end
+      list_run();
+      for (int lane = 0; lane < 4; lane++) begin
+        $display("lane %0d during a core reset: LANE_STATUS %h, EB_FILL %0d", lane, list_value[2 * lane], list_value[2 * lane + 1]);
+        if ((list_value[2 * lane] == 8'h00) != (list_value[2 * lane + 1] == 8'h00)) begin
+          note_error($sformatf("lane %0d reads LANE_STATUS %h and EB_FILL %0d during a core reset, not from one snapshot", lane, list_value[2 * lane], list_value[2 * lane + 1]));
+        end
+      end
+      wait (core_rst_n);
+      wait_alignment(u_board.realignments + 1, 6000);
+    end
+    u_board.resync_allowed = 1'b0;
+    run_for(400);
 
     // Core reset in each cycle of a register write's crossing
     u_board.resync_allowed = 1'b1;
@@ -1238,6 +1374,7 @@ module cdr_rx_tb;
   endtask
 
   task automatic run_corrupt();
+    longint first;
     int errors_expected [4];
     int bad_expected;
     int errors;
@@ -1302,10 +1439,111 @@ module cdr_rx_tb;
     clear_status();
     take_baseline();
     run_for(500);
+
+    // Two markers missed in a row unlock lane 0's tracker and drop the alignment
+    u_board.resync_allowed = 1'b1;
+    for (int k = 0; k < 2; k++) begin
+      u_line.damage_index[0] = -1;
+      u_line.damage_position[0] = 4;
+      u_line.damage_kind[0] = 1;
+      while (u_line.damage_index[0] < 0) begin
+        wait_cycles(1);
+      end
+      $display("damaged K28.3 on lane 0, symbol %0d", u_line.damage_index[0]);
+    end
+    wait_alignment(2, 6000);
+    u_board.resync_allowed = 1'b0;
+    wait_markers(1);
+    list_size = 0;
+    list_add(1, MARKER_MISSES);
+    list_add(1, LANE_STICKY);
+    list_add(0, TOP_STICKY);
+    list_run();
+    misses = int'(list_value[0]) - base_misses[0];
+    $display("after two missed markers: lane 0 marker misses %0d, sticky %h, top sticky %h", misses, list_value[1], list_value[2]);
+    if (misses != 2) begin
+      note_error($sformatf("lane 0 counted %0d marker misses, 2 damaged markers in a row", misses));
+    end
+    if (list_value[1] != 8'h00 || list_value[2] != 8'h10) begin
+      note_error($sformatf("LANE_STICKY %h and TOP_STICKY %h after two missed markers, 00 and 10 expected", list_value[1], list_value[2]));
+    end
+    clear_status();
+    take_baseline();
+
+    // Send every fifth data symbol of one frame at the wrong disparity on all lanes
+    first = u_line.next_frame() + 1;
+    for (int lane = 0; lane < 4; lane++) begin
+      u_line.flipped[lane] = 0;
+      u_line.flip_first[lane] = first * FRAME;
+      u_line.flip_last[lane] = first * FRAME + FRAME - 1;
+      u_line.flip_every[lane] = 5;
+    end
+    $display("data symbols of frame %0d sent at the wrong disparity", first);
+    wait_position((first + 1) * FRAME + 8);
+    list_size = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      list_add(lane + 1, SYMBOL_ERRORS);
+      list_add(lane + 1, SYMBOL_ERRORS + 1);
+    end
+    list_run();
+    for (int lane = 0; lane < 4; lane++) begin
+      u_line.flip_every[lane] = 0;
+      errors = int'({list_value[2 * lane + 1], list_value[2 * lane]}) - base_errors[lane];
+      $display("lane %0d: %0d codes at the wrong disparity, %0d symbol errors", lane, u_line.flipped[lane], errors);
+      if (errors != u_line.flipped[lane]) begin
+        note_error($sformatf("lane %0d counted %0d symbol errors, %0d codes sent at the wrong disparity", lane, errors, u_line.flipped[lane]));
+      end
+    end
+    take_baseline();
+    expected_starts = 2;
+    run_for(500);
     check_clean(1'b1);
   endtask
 
   // A lane without transitions
+
+  // Shift one lane's line by a bit before a comma and follow the aligner to the new offset
+  task automatic slip_lane(input int lane, input int starts);
+    logic [7:0] value;
+    longint frame;
+    int misses;
+    u_board.tolerate_lane = lane;
+    u_board.tolerate_any = 1'b1;
+    u_board.resync_allowed = 1'b1;
+    frame = u_line.symbol_index[lane] / FRAME + 1;
+    u_line.slip_at[lane] = frame * FRAME;
+    $display("lane %0d slips by one bit before the comma of frame %0d", lane, frame);
+    wait_alignment(starts, 6000);
+    wait (u_board.restart_found);
+    u_board.tolerate_lane = -1;
+    u_board.tolerate_any = 1'b0;
+    u_board.resync_allowed = 1'b0;
+
+    // The move takes the second comma at the new offset, and the markers after it start the alignment
+    $display("alignment %0d restarted at symbol %0d, %0d frames after the slip", starts, u_board.restart_index, u_board.restart_index / FRAME - frame);
+    if (u_board.restart_index > (frame + 3) * FRAME) begin
+      note_error($sformatf("lane %0d slipped before frame %0d, the alignment restarted only at symbol %0d", lane, frame, u_board.restart_index));
+    end
+    wait_markers(1);
+    list_size = 0;
+    list_add(lane + 1, LANE_STICKY);
+    list_add(lane + 1, MARKER_MISSES);
+    list_add(0, TOP_STICKY);
+    list_run();
+    misses = int'(list_value[1]) - base_misses[lane];
+    $display("after the slip: lane %0d sticky %h, marker misses %0d, top sticky %h", lane, list_value[0], misses, list_value[2]);
+    if (list_value[0] != 8'h04) begin
+      note_error($sformatf("lane %0d LANE_STICKY %h after a bit slip, lock_lost alone expected", lane, list_value[0]));
+    end
+    if (misses != 1) begin
+      note_error($sformatf("lane %0d counted %0d marker misses over a bit slip, 1 expected", lane, misses));
+    end
+    if (!list_value[2][4] || list_value[2][3:0] != 4'h0) begin
+      note_error($sformatf("TOP_STICKY %h after a bit slip, a drop without deskew overflow expected", list_value[2]));
+    end
+    clear_status();
+    take_baseline();
+  endtask
 
   task automatic run_lane_loss();
     logic [7:0] value;
@@ -1317,14 +1555,14 @@ module cdr_rx_tb;
     settle_status(1'b1);
     run_for(600);
 
-    u_board.tolerate_lane = 2;
+    u_board.tolerate_lane = 3;
     u_board.resync_allowed = 1'b1;
-    u_line.stall_request[2] = 600;
-    while (!u_line.stalled[2]) begin
+    u_line.stall_request[3] = 600;
+    while (!u_line.stalled[3]) begin
       wait_cycles(1);
     end
     stall_cycle = u_board.cycle;
-    $display("lane 2 stops at cycle %0d for 600 cycles", stall_cycle);
+    $display("lane 3 stops at cycle %0d for 600 cycles", stall_cycle);
     wait_cycles(200);
     $display("last valid output %0d cycles after the stall, %0d flagged symbols passed", u_board.last_valid_cycle - stall_cycle, u_board.tolerated);
     if (u_board.tolerated > 32) begin
@@ -1335,13 +1573,17 @@ module cdr_rx_tb;
     u_board.resync_allowed = 1'b0;
     run_for(400);
 
-    // The loss leaves its sticky flags
-    ring_read(3, LANE_STICKY, value);
-    $display("lane 2 sticky after the loss: %h", value);
+    // The loss leaves its sticky flags, which writes to other addresses keep
+    ring_read(4, LANE_STICKY, value);
+    $display("lane 3 sticky after the loss: %h", value);
     if (!value[2] || value[0]) begin
-      note_error($sformatf("lane 2 LANE_STICKY %h, lock_lost set and no overflow expected", value));
+      note_error($sformatf("lane 3 LANE_STICKY %h, lock_lost set and no overflow expected", value));
     end
-    ring_write(3, LANE_STICKY, 8'h04, value);
+    foreach (ignored_addresses[k]) begin
+      ring_set(4, ignored_addresses[k], 8'h07);
+    end
+    expect_read(4, LANE_STICKY, value & 8'h07, "LANE_STICKY after writes to other addresses");
+    ring_write(4, LANE_STICKY, 8'h04, value);
     ring_read(0, TOP_STICKY, value);
     $display("top sticky after the loss: %h", value);
     if (!value[4] || value[3:0] != 4'h0) begin
@@ -1349,7 +1591,13 @@ module cdr_rx_tb;
     end
     clear_status();
     take_baseline();
-    expected_starts = 2;
+
+    // Bit slips. A comma is the second code of its cycle about one time in six, so there are
+    // enough slips for the commas to meet both code slots on lane 2 and on the lanes together.
+    foreach (slip_order[k]) begin
+      slip_lane(slip_order[k], k + 3);
+    end
+    expected_starts = $size(slip_order) + 2;
     run_for(800);
     check_clean(1'b1);
   endtask
@@ -1583,6 +1831,9 @@ module cdr_rx_tb;
     bench_random = next_random(seed * 32'd2654435761 + 32'd12345);
     ring_half_ns = 20.0 + real'(random_below(16)) * 0.001;
     $display("test %s, seed %0d, core_clk %0.3f ns, ring_clk %0.3f ns", test_name, seed, period_ns, 2.0 * ring_half_ns);
+    if (test_name == "lane_loss") begin
+      watchdog_cycles = 100000;
+    end
     if (test_name == "long_fill") begin
       watchdog_cycles = 2000;
       void'($value$plusargs("intervals=%d", watchdog_cycles));

@@ -34,6 +34,14 @@ module cdr_tb_line
   longint damage_index [4] = '{-1, -1, -1, -1};
   logic [8:0] damage_value [4];
 
+  // bit slips, and payload codes sent at the wrong disparity
+  longint slip_at [4] = '{-1, -1, -1, -1};
+  int flip_every [4] = '{0, 0, 0, 0};
+  longint flip_first [4] = '{0, 0, 0, 0};
+  longint flip_last [4] = '{-1, -1, -1, -1};
+  int flipped [4] = '{0, 0, 0, 0};
+  logic [9:0] last_code [4];
+
   // sequence numbers stepping by 2, and an extra skip set in the payload
   longint jump_first [4];
   int jump_count [4];
@@ -136,6 +144,7 @@ module cdr_tb_line
     int position;
     logic [9:0] damaged_code;
     logic unused_rd;
+    logic flip_rd;
 
     index = symbol_index[lane];
     position = int'(index % FRAME);
@@ -191,6 +200,17 @@ module cdr_tb_line
       end
     end
 
+    // Send a data symbol as its code of the other disparity, where no false comma can form
+    if (flip_every[lane] > 0 && index >= flip_first[lane] && index <= flip_last[lane] && position >= 6 && position < FRAME - 4 && !symbol[8] && index % flip_every[lane] == 0) begin
+      damaged_code = encode(symbol, !disparity[lane], flip_rd);
+      if (damaged_code != code[lane] && comma_free(last_code[lane], damaged_code) && safe_tail(damaged_code)) begin
+        code[lane] = damaged_code;
+        rd_next = flip_rd;
+        damaged = 1'b1;
+        flipped[lane]++;
+      end
+    end
+
     // Damage the code on the line without changing its disparity
     if (damage_kind[lane] == 1 && position == damage_position[lane]) begin
       damaged_code = damage(code[lane], disparity[lane]);
@@ -205,21 +225,52 @@ module cdr_tb_line
     if (lost) begin
       code[lane] = 10'b0;
     end
+    last_code[lane] = code[lane];
     history[lane][int'(index % HISTORY)] = {lost, damaged, symbol};
     last_index[lane] = index;
     symbol_index[lane] = index + 1;
     bit_count[lane] = 0;
   endtask
 
+  // Tell whether two codes in a row hold a comma anywhere but at the start of a code
+  function automatic bit comma_free(input logic [9:0] first, input logic [9:0] second);
+    logic [19:0] bits;
+    bits = {first, second};
+    for (int offset = 1; offset < 10; offset++) begin
+      if (bits[19 - offset -: 7] == 7'b0011111 || bits[19 - offset -: 7] == 7'b1100000) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // A tail of 4 to 6 bits that starts a comma could finish one with the next legal code
+  function automatic bit safe_tail(input logic [9:0] code);
+    for (int length = 4; length <= 6; length++) begin
+      if ((code & 10'((1 << length) - 1)) == 10'(7'b0011111 >> (7 - length)) || (code & 10'((1 << length) - 1)) == 10'(7'b1100000 >> (7 - length))) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   // Move a lane to its next bit and place the following edge
   task automatic advance_bit(input int lane);
     longint shift;
     longint bit_start;
-    if (bit_count[lane] == 10) begin
-      load_symbol(lane);
+    bit inserted;
+    inserted = bit_count[lane] == 10 && symbol_index[lane] == slip_at[lane];
+    if (inserted) begin
+      // Insert one bit of the other level, which cannot complete a comma with the legal code after it
+      slip_at[lane] = -1;
+      level[lane] = !level[lane];
+    end else begin
+      if (bit_count[lane] == 10) begin
+        load_symbol(lane);
+      end
+      level[lane] = code[lane][9 - bit_count[lane]];
+      bit_count[lane] = bit_count[lane] + 1;
     end
-    level[lane] = code[lane][9 - bit_count[lane]];
-    bit_count[lane] = bit_count[lane] + 1;
     bit_start = next_edge[lane];
     ideal_edge[lane] = ideal_edge[lane] + period_units;
     shift = 0;
@@ -228,7 +279,7 @@ module cdr_tb_line
       shift = longint'(lane_random[lane] % 32'(jitter_span + 1)) - jitter_span / 2;
     end
     next_edge[lane] = ideal_edge[lane] + shift;
-    if (bit_count[lane] == 10) begin
+    if (bit_count[lane] == 10 && !inserted) begin
       pin_word[lane][int'(last_index[lane] % HISTORY)] = (bit_start + next_edge[lane]) / (2 * 48 * SAMPLE);
     end
   endtask

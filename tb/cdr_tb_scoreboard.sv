@@ -19,6 +19,7 @@ module cdr_tb_scoreboard
   bit resync_allowed = 1'b0;
   int next_map [4] = '{0, 1, 2, 3};
   int tolerate_lane = -1;
+  bit tolerate_any = 1'b0;
   longint reset_cycle = 0;
   bit verbose = 1'b0;
 
@@ -39,6 +40,18 @@ module cdr_tb_scoreboard
   int last_high = 0;
   logic [8:0] damaged_output [4];
   int difference_count [8];
+
+  // Skip changes seen at the output, per deskew lane, and the first marker after which every set was seen
+  localparam int RECORDS = 1024;
+  localparam int NEVER = 1 << 30;
+  int added [4] = '{0, 0, 0, 0};
+  int removed [4] = '{0, 0, 0, 0};
+  int followed_from = 0;
+
+  // Sums after the skip set of each transmitted frame, per deskew lane
+  int added_after [4][RECORDS];
+  int removed_after [4][RECORDS];
+  longint frame_of [4][RECORDS];
 
   // lane state, indexed by output lane
   int map [4] = '{0, 1, 2, 3};
@@ -90,6 +103,11 @@ module cdr_tb_scoreboard
   // Begin a new alignment at a marker slot
   task automatic restart(input int slot);
     realignments++;
+    followed_from = markers + 1;
+    if (tolerate_any) begin
+      tolerate_any = 1'b0;
+      tolerate_lane = -1;
+    end
     if (first_cycle < 0) begin
       first_cycle = cycle;
     end
@@ -107,6 +125,7 @@ module cdr_tb_scoreboard
 
   // Drop the lane state while the output is not followed, and wait for a new alignment
   task automatic forget();
+    followed_from = NEVER;
     for (int lane = 0; lane < 4; lane++) begin
       state[lane] = IDLE;
       in_skip[lane] = 1'b0;
@@ -156,6 +175,17 @@ module cdr_tb_scoreboard
     int position;
     physical = map[lane];
 
+    // Pass a lane whose line is not followed until the next alignment
+    if (tolerate_any && tolerate_lane == physical) begin
+      if (!broken[lane]) begin
+        $display("scoreboard: output lane %0d not followed from symbol %0d", lane, pointer[lane]);
+        followed_from = NEVER;
+      end
+      broken[lane] = 1'b1;
+      tolerated++;
+      return;
+    end
+
     // Count skip symbols, then leave the set at its marker
     if (in_skip[lane]) begin
       if (symbol[lane] == SYM_K28_0 && skip_count[lane] < 8) begin
@@ -169,6 +199,13 @@ module cdr_tb_scoreboard
       if (!eligible[lane] && skip_count[lane] != 3) begin
         fail($sformatf("output lane %0d: %0d K28.0 after a damaged K28.5, 3 sent", lane, skip_count[lane]));
       end
+      if (eligible[lane]) begin
+        added[physical] += (skip_count[lane] > 3) ? skip_count[lane] - 3 : 0;
+        removed[physical] += (skip_count[lane] < 3) ? 3 - skip_count[lane] : 0;
+      end
+      frame_of[physical][int'(((pointer[lane] - 1) / FRAME) % RECORDS)] = (pointer[lane] - 1) / FRAME;
+      added_after[physical][int'(((pointer[lane] - 1) / FRAME) % RECORDS)] = added[physical];
+      removed_after[physical][int'(((pointer[lane] - 1) / FRAME) % RECORDS)] = removed[physical];
       skip_final[lane] = skip_count[lane];
       in_skip[lane] = 1'b0;
       pointer[lane] = pointer[lane] + 3;
@@ -195,6 +232,7 @@ module cdr_tb_scoreboard
       if (tolerate_lane == physical && error_flag) begin
         if (!broken[lane]) begin
           $display("scoreboard: output lane %0d lost at symbol %0d", lane, pointer[lane]);
+          followed_from = NEVER;
         end
         broken[lane] = 1'b1;
         tolerated++;
