@@ -53,6 +53,20 @@ Project checks
    * - Equivalence of the placed lane
      - ``make lane-equivalence``
      - the placed netlist against the RTL with scan held off
+   * - Latency
+     - ``make latency``
+     - loop latency of 5 cycles on every lane and pipeline latency without
+       residence of 11 to 13 cycles, against bounds of 6 and 16
+   * - Deskew fill over 2,000 marker intervals
+     - ``make long-fill``
+     - every lane's fill at every marker within its lead plus 32 (measured
+       at most lead plus 9), ``FILL_OVER`` never set
+   * - Power-up from random start states
+     - ``make random-start``
+     - the reset runs and the workload from eight random start states each
+   * - Mutation check
+     - ``make mutants-rx mutants-lane``
+     - the sign-off command's mutants, caught by the bench runs
 
 Planned checks
 --------------
@@ -66,5 +80,3 @@ the next flow stage. Each is listed in ``signoff/pending`` until it runs.
 - Flat timing across both levels on extracted parasitics in both modes,
   which proves the lane's port budgets in all four placements.
 - A scan shift simulation through every chain on the final netlists.
-- The measured loop and pipeline latencies (``make latency``) and the run of
-  2,000 marker intervals (``make long-fill``).
