@@ -381,8 +381,10 @@ intervals drop the alignment. Each lane's fill at the marker is captured for
 the skew readback, and a fill above ``FILL_LIMIT`` sets that lane's
 ``fill_over`` status.
 
-The alignment is dropped at once, ``link_valid`` goes to 0 in the next cycle,
-and the state returns to ``IDLE`` when:
+The alignment is dropped at once when one of the conditions below is seen:
+no read is issued in that cycle, the state is ``IDLE`` in the next one,
+``link_valid`` is 0 from the cycle after that, and symbols still in the read
+pipeline are discarded. The conditions are:
 
 - any lane's ``sym_lock`` falls,
 - any lane's fill reaches 500 slots,
