@@ -115,6 +115,64 @@ module cdr_rx_tb;
     end
   end
 
+  // Runs of K28.0 on output lane 0
+  bit skip_run_watch = 1'b0;
+  int skip_run = 0;
+  int skip_run_sets = 0;
+  int skip_runs [8];
+
+  always @(negedge core_clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (skip_run_watch && link_valid[slot]) begin
+        if (link_sym[9 * slot +: 9] == SYM_K28_0) begin
+          skip_run_sets += (skip_run == 0 && skip_run_sets < 8) ? 1 : 0;
+          skip_run++;
+          skip_runs[skip_run_sets - 1] = skip_run;
+        end else begin
+          skip_run = 0;
+        end
+      end
+    end
+  end
+
+  // Follow each output lane as the line with symbols left out, while the scoreboard is paused
+  bit follow_watch = 1'b0;
+  longint follow_pointer [4];
+  int follow_dropped [4];
+
+  always @(negedge core_clk) begin
+    logic [8:0] given;
+    logic [10:0] record;
+    int physical;
+    int distance;
+    for (int lane = 0; lane < 4; lane++) begin
+      physical = u_board.map[lane];
+      for (int slot = 0; slot < 2; slot++) begin
+        given = link_sym[9 * (2 * lane + slot) +: 9];
+        if (follow_watch && link_valid[2 * lane + slot] && given != SYM_K28_0) begin
+          distance = -1;
+          for (int step = 0; step < 16; step++) begin
+            record = u_line.record_of(physical, follow_pointer[lane] + step);
+            if (record[8:0] == given) begin
+              distance = step;
+              break;
+            end
+          end
+          if (distance < 0) begin
+            note_error($sformatf("output lane %0d gave %h, not among symbols %0d to %0d of its line", lane, given, follow_pointer[lane], follow_pointer[lane] + 15));
+            follow_watch = 1'b0;
+          end else begin
+            for (int step = 0; step < distance; step++) begin
+              record = u_line.record_of(physical, follow_pointer[lane] + step);
+              follow_dropped[lane] += (record[8:0] != SYM_K28_0) ? 1 : 0;
+            end
+            follow_pointer[lane] += distance + 1;
+          end
+        end
+      end
+    end
+  end
+
   // Register ring driver and monitor
 
   logic [31:0] ring_queue [$];
@@ -1650,6 +1708,30 @@ module cdr_rx_tb;
     expected_starts = 3;
     run_for(1000);
     check_clean(1'b1);
+
+    // Fill every elastic buffer with additions until writes into it are dropped
+    @(posedge core_clk);
+    u_board.enabled = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      follow_pointer[lane] = u_board.pointer[lane];
+      follow_dropped[lane] = 0;
+    end
+    follow_watch = 1'b1;
+    set_thresholds(4'b1111, 63, 63);
+    $display("every lane adds 4 skips a set");
+    run_for(80 * FRAME * 5 / 6);
+    follow_watch = 1'b0;
+    $display("symbols left out on output lanes 0 to 3: %0d %0d %0d %0d", follow_dropped[0], follow_dropped[1], follow_dropped[2], follow_dropped[3]);
+    for (int lane = 0; lane < 4; lane++) begin
+      ring_read(lane + 1, LANE_STICKY, value);
+      $display("lane %0d LANE_STICKY %h", lane, value);
+      if (value[0] != 1'b1) begin
+        note_error($sformatf("lane %0d LANE_STICKY %h without eb_overflow after the buffer filled", lane, value));
+      end
+      if (follow_dropped[lane] == 0) begin
+        note_error($sformatf("output lane %0d left out no symbol with a full buffer", lane));
+      end
+    end
   endtask
 
   // Consecutive bad intervals and the hold limit
@@ -1699,6 +1781,13 @@ module cdr_rx_tb;
     longint marker;
     longint reached;
     longint stopped;
+    int added_before;
+    int removed_before;
+    int added_after;
+    int removed_after;
+    longint frame_before;
+    longint frame_after;
+    logic [7:0] value;
     set_skew(30, 0, 12, 50);
     set_line(120.0, 30.0, 1'b1);
     bring_up();
@@ -1771,6 +1860,52 @@ module cdr_rx_tb;
     clear_status();
     take_baseline();
     expected_starts = 3;
+
+    // Lane 0 removes skips from every set, and from an extra set of 5 K28.0 just before the block
+    // The extra set always loses 2 skips, and the set after it must still lose at least one at the output, because
+    // its second K28.0 is removable. The scoreboard is paused over the extra set, so the runs are counted here.
+    set_thresholds(4'b0001, 0, 0);
+    wait_markers(1);
+    read_skips(0, added_before, removed_before, frame_before);
+    first = frame_before + 1;
+    u_line.extra_length[0] = 6;
+    u_line.extra_frame[0] = first;
+    $display("lane 0 removes skips and sends an extra skip set in frame %0d", first);
+    wait_position(first * FRAME - 100);
+    skip_run_sets = 0;
+    skip_run_watch = 1'b1;
+    wait_position(first * FRAME + FRAME - 40);
+    u_board.enabled = 1'b0;
+    wait_cycles(160);
+    skip_run_watch = 1'b0;
+    u_board.forget();
+    u_board.rejoin = 1'b1;
+    u_board.enabled = 1'b1;
+    wait_alignment(u_board.realignments + 1, 6000);
+    wait_markers(1);
+    read_skips(0, added_after, removed_after, frame_after);
+    set_thresholds(4'b0001, eb_depth / 2 - 4, eb_depth / 2 + 4);
+    removed_after = (removed_after - removed_before + 256) % 256;
+    $display("lane 0, frames %0d to %0d with an extra set: SKIP_REMOVED up by %0d, K28.0 runs %0d %0d %0d of 3 5 3 sent", frame_before, frame_after, removed_after, skip_runs[0], skip_runs[1], skip_runs[2]);
+    if (skip_run_sets != 3) begin
+      note_error($sformatf("%0d skip sets seen on output lane 0 around the extra set, 3 sent", skip_run_sets));
+    end else if (skip_runs[0] > 2 || skip_runs[1] != 3 || skip_runs[2] > 2) begin
+      note_error($sformatf("output lane 0 gave K28.0 runs of %0d %0d %0d with EB_HIGH at 0, sets of 3 5 3 sent", skip_runs[0], skip_runs[1], skip_runs[2]));
+    end
+    if (removed_after < int'(frame_after - frame_before) + 2 || removed_after > 2 * int'(frame_after - frame_before) + 2) begin
+      note_error($sformatf("lane 0 SKIP_REMOVED up by %0d over frames %0d to %0d and an extra set, 1 or 2 a set and 2 in the extra set expected", removed_after, frame_before, frame_after));
+    end
+    if ((added_after - added_before + 256) % 256 != 0) begin
+      note_error("lane 0 added skips with EB_LOW at 0");
+    end
+
+    // Take the alignment as it stands, because an extra skip set is outside the line format
+    wait_markers(2);
+    ring_read(0, ALIGN_STARTS, value);
+    expected_starts = int'(value);
+    $display("alignment starts %0d after the extra set", expected_starts);
+    clear_status();
+    take_baseline();
     run_for(1000);
     check_clean(1'b1);
   endtask

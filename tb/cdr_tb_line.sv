@@ -47,6 +47,7 @@ module cdr_tb_line
   int jump_count [4];
   int jumps = 0;
   longint extra_frame [4] = '{-1, -1, -1, -1};
+  int extra_length [4] = '{4, 4, 4, 4};
 
   // Every transmitted symbol is kept as {lost, damaged, K, data}.
   logic [10:0] history [4][HISTORY];
@@ -161,9 +162,9 @@ module cdr_tb_line
     end
     lost = stalled[lane];
 
-    // Send an extra skip set in place of the last four payload symbols
-    if (index / FRAME == extra_frame[lane] && position >= FRAME - 4) begin
-      symbol = (position == FRAME - 4) ? SYM_K28_5 : SYM_K28_0;
+    // Send an extra skip set in place of the last payload symbols
+    if (index / FRAME == extra_frame[lane] && position >= FRAME - extra_length[lane]) begin
+      symbol = (position == FRAME - extra_length[lane]) ? SYM_K28_5 : SYM_K28_0;
     end
 
     // Replace a data symbol by K28.3, which the encoder sends correctly

@@ -17,6 +17,7 @@ module cdr_tb_scoreboard
   // settings from the test
   bit enabled = 1'b0;
   bit resync_allowed = 1'b0;
+  bit rejoin = 1'b0;
   int next_map [4] = '{0, 1, 2, 3};
   int tolerate_lane = -1;
   bit tolerate_any = 1'b0;
@@ -103,6 +104,7 @@ module cdr_tb_scoreboard
   // Begin a new alignment at a marker slot
   task automatic restart(input int slot);
     realignments++;
+    rejoin = 1'b0;
     followed_from = markers + 1;
     if (tolerate_any) begin
       tolerate_any = 1'b0;
@@ -412,7 +414,9 @@ module cdr_tb_scoreboard
       end
 
       if (state[0] == IDLE) begin
-        fail($sformatf("slot %0d: valid output before any alignment", slot));
+        if (!rejoin) begin
+          fail($sformatf("slot %0d: valid output before any alignment", slot));
+        end
         continue;
       end
 
