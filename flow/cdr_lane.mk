@@ -53,10 +53,35 @@ $(eval $(call lane_stage,3_2_scan_stitch,$(LANE_BUILD)/3_1_place_global.odb,scan
 $(eval $(call lane_stage,3_3_place_detail,$(LANE_BUILD)/3_2_scan_stitch.odb $(LANE_SDC),place_detail))
 $(LANE_BUILD)/3_place.def $(LANE_BUILD)/3_place.v: $(LANE_BUILD)/3_3_place_detail.odb
 
+# Clock trees and repair at both corners
+LANE_LATE := flow/common/late.tcl
+$(eval $(call lane_stage,4_1_cts,$(LANE_BUILD)/3_3_place_detail.odb $(LANE_SDC) $(LANE_LATE),cts))
+
+# Routing and fill
+$(eval $(call lane_stage,5_1_global_route,$(LANE_BUILD)/4_1_cts.odb $(LANE_SDC) $(LANE_LATE),global_route))
+$(eval $(call lane_stage,5_2_detail_route,$(LANE_BUILD)/5_1_global_route.odb $(LANE_SDC) $(LANE_LATE),detail_route))
+$(eval $(call lane_stage,5_3_fill,$(LANE_BUILD)/5_2_detail_route.odb $(LANE_SDC) $(LANE_LATE),fill))
+$(LANE_BUILD)/final.def $(LANE_BUILD)/final.v $(LANE_BUILD)/final.spef: $(LANE_BUILD)/5_3_fill.odb
+
+# Stream the layout
+KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+KIT_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds
+KIT_LYT := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
+$(eval $(call lane_inputs,6_gds,$(LANE_BUILD)/final.def scripts/stream_gds.py))
+$(LANE_BUILD)/final.gds: $(LANE_BUILD)/6_gds.inputs
+	@echo "lane: 6_gds"
+	@klayout -zz -r scripts/stream_gds.py -rd def=$(LANE_BUILD)/final.def -rd lyt=$(KIT_LYT) -rd out=$@ \
+	  -rd lefs="$(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef" -rd gds="$(KIT_GDS)/sg13g2_stdcell.gds" \
+	  > $(LANE_LOGS)/6_gds.log 2>&1; status=$$?; grep '^gds:' $(LANE_LOGS)/6_gds.log; \
+	  if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
+
 .PHONY: lane-synth lane-place lane-check-floorplan lane-check-floorplan-bad lane-equivalence lane-early lane-picture lane-ci FORCE
-.PHONY: lane-views lane-check-views-bad
+.PHONY: lane-views lane-check-views-bad lane-cts lane-route lane-final
 lane-synth: $(LANE_BUILD)/1_synth.v
 lane-place: $(LANE_BUILD)/3_3_place_detail.odb
+lane-cts: $(LANE_BUILD)/4_1_cts.odb
+lane-route: $(LANE_BUILD)/5_2_detail_route.odb
+lane-final: $(LANE_BUILD)/5_3_fill.odb $(LANE_BUILD)/final.gds
 
 # Floorplan and scan targets
 lane-check-floorplan: $(LANE_BUILD)/3_place.def
@@ -85,14 +110,14 @@ lane-equivalence: $(LANE_BUILD)/3_place.v $(LANE_BUILD)/1_synth.v
 	@$(PROVE_LANE) cdr_lane $(LANE_BUILD)/3_place.v $(LANE_BUILD)/1_synth_stages $(LANE_BUILD)/equivalence $(LANE_RTL)
 
 # Views for the top
-# Each view is written in a session of its own from the placed database, which it leaves unchanged.
+# Each view is written in a session of its own from the filled database, which it leaves unchanged.
 LANE_VIEWS := $(LANE_BUILD)/views
 LANE_CORNERS := slow typ fast
-LANE_VIEW_FILES := $(LANE_VIEWS)/cdr_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/cdr_lane_$(corner).lib)
+LANE_VIEW_FILES := $(LANE_VIEWS)/cdr_lane.lef $(LANE_VIEWS)/cdr_lane.gds $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/cdr_lane_$(corner).lib)
 
 # Write one view in a session of its own
 define lane_view
-$(call lane_inputs,$(1),$(LANE_BUILD)/3_3_place_detail.odb flow/cdr_lane/$(3).tcl $(LANE_COMMON) $(5))
+$(call lane_inputs,$(1),$(LANE_BUILD)/5_3_fill.odb $(LANE_BUILD)/final.spef flow/cdr_lane/$(3).tcl $(LANE_COMMON) $(LANE_LATE) $(5))
 $(2): $(LANE_BUILD)/$(1).inputs
 	@echo "lane: $(1)"
 	@$(4) $(LANE_ENV) $(LAYOUT) flow/cdr_lane/$(3).tcl > $(LANE_LOGS)/$(1).log 2>&1; \
@@ -102,6 +127,11 @@ endef
 
 $(eval $(call lane_view,4_1_abstract,$(LANE_VIEWS)/cdr_lane.lef,views_lef))
 $(foreach corner,$(LANE_CORNERS),$(eval $(call lane_view,4_2_timing_$(corner),$(LANE_VIEWS)/cdr_lane_$(corner).lib,views_lib,VIEW_CORNER=$(corner),$(LANE_SDC))))
+
+# Copy the layout
+$(LANE_VIEWS)/cdr_lane.gds: $(LANE_BUILD)/final.gds
+	@mkdir -p $(LANE_VIEWS)
+	@cp $< $@
 
 # List the RTL ports
 $(eval $(call lane_inputs,4_3_ports,$(LANE_RTL)))

@@ -86,7 +86,7 @@ if {$master ne "NULL"} {
   }
   set closed [lsort -unique $closed]
   result [expr {$closed eq {Metal1 Metal2 Metal3 Metal4}}] "$design.lef: layers closed over the block {$closed}"
-  result [marked $views/$design.lef] "$design.lef is marked as an estimate"
+  result [expr {![marked $views/$design.lef]}] "$design.lef is the routed lane's"
 }
 
 # Timing views
@@ -108,7 +108,18 @@ foreach corner [dict keys $view_libraries] {
     dict set ports [get_name $pin] [get_property $pin direction]
   }
   compare_ports ${design}_$corner.lib $ports
-  result [marked $file] "${design}_$corner.lib is marked as an estimate"
+  result [expr {![marked $file]}] "${design}_$corner.lib is the routed lane's"
+
+  # Check the insertion delay of each clock
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  foreach clock {core_clk ring_clk} {
+    set start [string first "pin(\"$clock\")" $text]
+    set end [string first "pin(" $text [expr {$start + 4}]]
+    set found [expr {$start >= 0 && [string first max_clock_tree_path [string range $text $start $end]] >= 0}]
+    result $found "${design}_$corner.lib: $clock carries its insertion delay"
+  }
 }
 
 if {$failures} {

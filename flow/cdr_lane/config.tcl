@@ -62,3 +62,17 @@ set view_libraries {
   typ sg13g2_stdcell_typ_1p20V_25C.lib
   fast sg13g2_stdcell_fast_1p32V_m40C.lib
 }
+
+# Clock trees and repair
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set max_fanout 8
+set setup_margin 0.05
+set hold_margin 0.08
+
+# Routing
+set route_min_layer Metal2
+set layer_adjustment {Metal2 0.65 Metal3 0.15 Metal4 0.15}
+set antenna_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set antenna_margin 10

@@ -1,6 +1,7 @@
 # Lane timing view
 
 source $::env(FLOW_DIR)/common/flow.tcl
+source $::env(FLOW_DIR)/common/late.tcl
 source $::env(FLOW_DIR)/cdr_lane/config.tcl
 
 set corner $::env(VIEW_CORNER)
@@ -13,8 +14,8 @@ file mkdir $views
 read_lef $::platform/lef/sg13g2_tech.lef
 read_lef $::platform/lef/sg13g2_stdcell.lef
 read_liberty $::platform/lib/[dict get $view_libraries $corner]
-read_db $::build_dir/3_3_place_detail.odb
-puts "flow: loaded 3_3_place_detail at the $corner corner"
+read_db $::build_dir/5_3_fill.odb
+puts "flow: loaded 5_3_fill at the $corner corner"
 
 # Copy the constraints without the port drivers
 # A driving cell on the clock ports would be counted into every arc of the view.
@@ -33,21 +34,13 @@ close $sdc_in
 close $sdc_out
 if {!$dropped} { error "$sdc_file has no set_driving_cell line to drop" }
 puts "views: dropped $dropped set_driving_cell lines in $sdc_copy"
-read_constraints $sdc_copy
+read_tree_constraints $sdc_copy
 
 # Write the timing view
-estimate_parasitics -placement
+# The clocks are propagated, so the view carries the tree's insertion delay for the top's tree builder.
+read_spef $::build_dir/final.spef
 report_worst_slack -max
 report_worst_slack -min
 set lib $views/cdr_lane_$corner.lib
 write_timing_model -library_name cdr_lane_$corner $lib
-
-# Mark the view as an estimate
-set channel [open $lib]
-set text [read $channel]
-close $channel
-set channel [open $lib w]
-puts $channel "/* Estimate: timing of the placed lane at the $corner corner, with ideal clocks and placement parasitics */"
-puts -nonewline $channel $text
-close $channel
 puts "views: wrote $lib"
