@@ -167,9 +167,9 @@ lane-early: $(LANE_BUILD)/3_place.def
 	signoff run signoff/cdr_lane.toml --early $< --out build/signoff/cdr_lane.early
 
 # Picture of the placement
-lane-picture: $(LANE_BUILD)/3_place.def
-	@PICTURE_DEF=$< PICTURE_FILE=$(LANE_BUILD)/3_place.png QT_QPA_PLATFORM=offscreen \
+lane-picture: $(LANE_BUILD)/final.def
+	@PICTURE_DEF=$< PICTURE_FILE=$(LANE_BUILD)/final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/common/picture.tcl > $(LANE_LOGS)/picture.log 2>&1
-	@echo "lane: wrote $(LANE_BUILD)/3_place.png"
+	@echo "lane: wrote $(LANE_BUILD)/final.png"
 
 lane-ci: lane-place lane-check-floorplan lane-check-floorplan-bad lane-equivalence lane-views lane-check-views-bad

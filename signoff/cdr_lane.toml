@@ -24,6 +24,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane takes its resets already synchronized from the top and has no test mux, so test_mode stays unconnected; the port keeps the lane's test controls equal to the top's"
+
 # Port budgets derived from the top's floorplan
 [[timing.port]]
 name = ["*"]

@@ -11,6 +11,11 @@ run_hook optimization
 # Settle the scan wires
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
+# Buffer the ports
+# Each switching port gets a buffer of its own, so that the top sees one small load or one known driver at
+# the lane's edge.
+buffer_ports -inputs -outputs
+
 # Repair slew, load and fanout
 estimate_parasitics -placement
 repair_design
