@@ -7,7 +7,7 @@ include tools/tools.mk
 include flow/cdr_lane.mk
 include flow/cdr_rx.mk
 
-.PHONY: model ci bench-rx bench-lane mutants-rx mutants-lane
+.PHONY: model ci bench-rx bench-lane mutants-rx mutants-lane coverage-rx coverage-lane
 
 # Reference model
 model:
@@ -27,8 +27,15 @@ mutants-rx:
 mutants-lane:
 	signoff run signoff/cdr_lane.toml --only mutants -j 8 --out build/signoff/cdr_lane.mutants
 
+# Coverage of the RTL by the benches
+coverage-rx:
+	signoff run signoff/cdr_rx.toml --only coverage -j 4 --out build/signoff/cdr_rx.coverage
+
+coverage-lane:
+	signoff run signoff/cdr_lane.toml --only coverage -j 4 --out build/signoff/cdr_lane.coverage
+
 # Continuous integration
-ci: bench-rx bench-lane mutants-rx mutants-lane lane-ci lane-early rx-groute rx-check-floorplan rx-check-floorplan-bad rx-early xcheck xcheck-bad
+ci: bench-rx bench-lane coverage-rx coverage-lane mutants-rx mutants-lane lane-ci lane-early rx-groute rx-check-floorplan rx-check-floorplan-bad rx-early xcheck xcheck-bad
 
 # Four-state reset check
 KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
