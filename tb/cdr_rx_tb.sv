@@ -451,6 +451,7 @@ module cdr_rx_tb;
 
     // Hold the core reset until the ring reset has lasted its minimum
     #(2.0 * ring_half_ns * real'(RING_RESET_CYCLES));
+    $asserton(0, dut);
     ring_rst_n = 1'b1;
     core_rst_n = 1'b1;
     u_board.reset_cycle = u_board.cycle;
@@ -1964,6 +1965,11 @@ module cdr_rx_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     bench_random = next_random(seed * 32'd2654435761 + 32'd12345);
+
+    // Hold off the design's assertions until the power-up reset has acted
+    // A start state of all ones shows the deskew checks stale pointers and fills before the reset
+    // synchronizer passes the reset on.
+    $assertoff(0, dut);
     ring_half_ns = 20.0 + real'(random_below(16)) * 0.001;
     $display("test %s, seed %0d, core_clk %0.3f ns, ring_clk %0.3f ns", test_name, seed, period_ns, 2.0 * ring_half_ns);
     if (test_name == "lane_loss") begin
