@@ -12,7 +12,7 @@ LAYOUT_HOOKS = $(CURDIR)/tools/hooks
 PROVE_LANE = $(CURDIR)/tools/eqcheck_lane.sh
 
 # Simulation
-SIMULATE = poppy sim
+SIMULATE = poppy sim --threads 4 --build-threads 4
 RANDOM_START = --two-state=random:$(1) --two-state-module cdr_rx
 
 # Print the versions
