@@ -6,6 +6,8 @@ export FLOW_HOME
 include tools/tools.mk
 include flow/cdr_lane.mk
 include flow/cdr_rx.mk
+include tests/scan_shift/scan_shift.mk
+include scripts/checks.mk
 
 .PHONY: model ci bench-rx bench-lane mutants-rx mutants-lane coverage-rx coverage-lane
 

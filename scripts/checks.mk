@@ -1,0 +1,145 @@
+# Project target checks
+
+CHECKS_BUILD := build/checks
+CHECKS_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECKS_LEFS := --lef $(CHECKS_PLATFORM)/lef/sg13g2_tech.lef --lef $(CHECKS_PLATFORM)/lef/sg13g2_stdcell.lef
+CHECKS_LANE_VIEWS ?= $(or $(RX_LANE_VIEWS),build/cdr_lane/views)
+
+# Layouts to check
+# CHECKS_STAGE=3_place runs the outline check on the placed layouts, and the flat timing on the placed
+# netlists with estimated parasitics, while the routed layouts are missing.
+CHECKS_STAGE ?= final
+
+.PHONY: check-targets check-targets-bad check-ir-share check-ir-share-bad flat-timing flat-timing-bad target-checks
+
+# Outline, utilization and channels
+TARGETS_LANE_DEF ?= build/cdr_lane/$(CHECKS_STAGE).def
+TARGETS_TOP_DEF ?= build/cdr_rx/$(CHECKS_STAGE).def
+TARGETS_CHECK := python3 scripts/check_targets.py $(CHECKS_LEFS)
+
+check-targets:
+	@$(TARGETS_CHECK) --lane-def $(TARGETS_LANE_DEF) --top-def $(TARGETS_TOP_DEF)
+
+# Show that the outline check fails on bad copies
+# Each case edits one DEF with awk. A copy equal to its source stops the target, because it would test nothing.
+define targets_refuse
+	@echo "targets: case $(1)"
+	@awk '$(3)' $(2) > $(CHECKS_BUILD)/targets/$(1).def
+	@if cmp -s $(2) $(CHECKS_BUILD)/targets/$(1).def; then echo "targets: $(1) changed nothing"; exit 1; fi
+	@$(TARGETS_CHECK) $(4) > $(CHECKS_BUILD)/targets/$(1).log 2>&1; \
+	  status=$$?; grep 'FAIL' $(CHECKS_BUILD)/targets/$(1).log; \
+	  if [ $$status -eq 0 ] || ! grep -q 'FAIL: $(5)' $(CHECKS_BUILD)/targets/$(1).log; then \
+	    echo "targets: the check passed $(1)"; exit 1; fi; \
+	  echo "targets: the check refused $(1), as it must"
+endef
+
+check-targets-bad:
+	@mkdir -p $(CHECKS_BUILD)/targets
+	$(call targets_refuse,lane_tall,$(TARGETS_LANE_DEF),/^DIEAREA/ { $$8 = int($$8 * 1.2) } 1,\
+	  --lane-def $(CHECKS_BUILD)/targets/lane_tall.def --top-def $(TARGETS_TOP_DEF),lane outline)
+	$(call targets_refuse,lane_wide_rows,$(TARGETS_LANE_DEF),/^ROW/ { $$8 = int($$8 * 1.1) } 1,\
+	  --lane-def $(CHECKS_BUILD)/targets/lane_wide_rows.def --top-def $(TARGETS_TOP_DEF),lane utilization)
+	$(call targets_refuse,top_square,$(TARGETS_TOP_DEF),/^DIEAREA/ { $$8 = $$7 } 1,\
+	  --lane-def $(TARGETS_LANE_DEF) --top-def $(CHECKS_BUILD)/targets/top_square.def,top outline)
+	$(call targets_refuse,top_wide_channel,$(TARGETS_TOP_DEF),$$2 == "u_lane3" && $$3 == "cdr_lane" { $$7 += 30000 } 1,\
+	  --lane-def $(TARGETS_LANE_DEF) --top-def $(CHECKS_BUILD)/targets/top_wide_channel.def,channel between u_lane2 and u_lane3)
+
+# Static drop of both levels against the chip's budget
+IR_LANE_REPORT ?= build/signoff/cdr_lane/report.json
+IR_TOP_REPORT ?= build/signoff/cdr_rx/report.json
+IR_CHECK := python3 scripts/check_ir_share.py
+
+check-ir-share:
+	@$(IR_CHECK) --lane-report $(IR_LANE_REPORT) --top-report $(IR_TOP_REPORT)
+
+# Show that the drop check reads the sign-off's figures and refuses a drop over the share
+# The reports are written here in the sign-off's form, each with its VDD and VSS drops and a stand-in
+# layout file among its inputs.
+define ir_report
+	@printf '{"name": "%s", "checks": {"ir": {"status": "%s", "items": [%s, %s]}}, "inputs": {"%s": "%s"}}\n' $(1) $(2) \
+	  '{"name": "drop/VDD", "status": "$(2)", "text": "$(3) % (at most 1.5), 1 mV at cell (1, 1)"}' \
+	  '{"name": "drop/VSS", "status": "pass", "text": "$(4) % (at most 1.5), 1 mV at cell (1, 1)"}' \
+	  $(CHECKS_BUILD)/ir_share/final.def $$(sha256sum $(CHECKS_BUILD)/ir_share/final.def | cut -d ' ' -f 1) \
+	  > $(CHECKS_BUILD)/ir_share/$(5).json
+endef
+
+check-ir-share-bad:
+	@mkdir -p $(CHECKS_BUILD)/ir_share
+	@echo "DESIGN stand_in ;" > $(CHECKS_BUILD)/ir_share/final.def
+	$(call ir_report,cdr_lane,pass,1.2,0.9,lane_good)
+	$(call ir_report,cdr_lane,fail,1.6,0.9,lane_over)
+	$(call ir_report,cdr_rx,pass,1.3,1.1,top_good)
+	@echo "ir_share: case within the shares"
+	@$(IR_CHECK) --lane-report $(CHECKS_BUILD)/ir_share/lane_good.json --top-report $(CHECKS_BUILD)/ir_share/top_good.json \
+	  > $(CHECKS_BUILD)/ir_share/good.log 2>&1 || { cat $(CHECKS_BUILD)/ir_share/good.log; exit 1; }
+	@grep -E 'VDD: lane 1.2% \+ top 1.3% = 2.5%' $(CHECKS_BUILD)/ir_share/good.log
+	@echo "ir_share: case lane VDD over its share"
+	@$(IR_CHECK) --lane-report $(CHECKS_BUILD)/ir_share/lane_over.json --top-report $(CHECKS_BUILD)/ir_share/top_good.json \
+	  > $(CHECKS_BUILD)/ir_share/over.log 2>&1; \
+	  status=$$?; grep 'FAIL' $(CHECKS_BUILD)/ir_share/over.log; \
+	  if [ $$status -eq 0 ] || ! grep -q 'FAIL: VDD: lane drop 1.6% (share 1.5%)' $(CHECKS_BUILD)/ir_share/over.log; then \
+	    echo "ir_share: the check passed a lane drop over its share"; exit 1; fi
+	@echo "ir_share: case top report missing"
+	@$(IR_CHECK) --lane-report $(CHECKS_BUILD)/ir_share/lane_good.json --top-report $(CHECKS_BUILD)/ir_share/none.json \
+	  > $(CHECKS_BUILD)/ir_share/missing.log 2>&1; \
+	  status=$$?; grep 'FAIL' $(CHECKS_BUILD)/ir_share/missing.log; \
+	  if [ $$status -eq 0 ] || ! grep -q 'FAIL: top: cannot read' $(CHECKS_BUILD)/ir_share/missing.log; then \
+	    echo "ir_share: the check passed without the top's report"; exit 1; fi
+	@echo "ir_share: the check refused both cases, as it must"
+
+# Flat timing of the top with its four lanes
+# With CHECKS_STAGE=3_place each level's placed netlist and estimated parasitics are written to
+# build/checks/flat_place first, and the run then ends in a failure whatever its slack.
+FLAT_CHECK := python3 scripts/flat_timing.py
+FLAT_ESTIMATES := $(CHECKS_BUILD)/flat_place
+ifeq ($(CHECKS_STAGE),final)
+FLAT_LANE_DIR ?= build/signoff/cdr_lane
+FLAT_TOP_DIR ?= build/signoff/cdr_rx
+FLAT_OPTIONS ?=
+else
+FLAT_LANE_DIR ?= $(FLAT_ESTIMATES)/cdr_lane
+FLAT_TOP_DIR ?= $(FLAT_ESTIMATES)/cdr_rx
+FLAT_OPTIONS ?= --estimated
+endif
+
+# Write the placement estimates
+define flat_estimate
+	@if [ "$(CHECKS_STAGE)" != final ]; then \
+	  $(FLAT_CHECK) estimate --def build/cdr_lane/$(CHECKS_STAGE).def --netlist build/cdr_lane/$(CHECKS_STAGE).v \
+	    --out $(FLAT_ESTIMATES)/cdr_lane && \
+	  $(FLAT_CHECK) estimate --def build/cdr_rx/$(CHECKS_STAGE).def --netlist build/cdr_rx/$(CHECKS_STAGE).v \
+	    --out $(FLAT_ESTIMATES)/cdr_rx --lef $(CHECKS_LANE_VIEWS)/cdr_lane.lef --lib $(CHECKS_LANE_VIEWS)/cdr_lane_slow.lib; \
+	fi
+endef
+
+flat-timing:
+	$(flat_estimate)
+	@$(FLAT_CHECK) run --lane-dir $(FLAT_LANE_DIR) --top-dir $(FLAT_TOP_DIR) --out $(CHECKS_BUILD)/flat --jobs 4 $(FLAT_OPTIONS)
+
+# Show that the flat run fails without parasitics and on negative slack
+# The first case is a copy of the levels' folders without their parasitics. The second cuts the
+# core_clk period to 1 ns and times one session.
+flat-timing-bad:
+	$(flat_estimate)
+	@rm -rf $(CHECKS_BUILD)/flat_bad && mkdir -p $(CHECKS_BUILD)/flat_bad/lane $(CHECKS_BUILD)/flat_bad/top
+	@ln -s $(abspath $(FLAT_LANE_DIR))/layout $(CHECKS_BUILD)/flat_bad/lane/layout
+	@ln -s $(abspath $(FLAT_TOP_DIR))/layout $(CHECKS_BUILD)/flat_bad/top/layout
+	@echo "flat: case without parasitics"
+	@$(FLAT_CHECK) run --lane-dir $(CHECKS_BUILD)/flat_bad/lane --top-dir $(CHECKS_BUILD)/flat_bad/top \
+	  --out $(CHECKS_BUILD)/flat_bad/no_spef > $(CHECKS_BUILD)/flat_bad/no_spef.log 2>&1; \
+	  status=$$?; grep 'FAIL' $(CHECKS_BUILD)/flat_bad/no_spef.log; \
+	  if [ $$status -eq 0 ] || ! grep -q 'FAIL: no lane .*/parasitics/slow_1p08V_125C.spef' $(CHECKS_BUILD)/flat_bad/no_spef.log; then \
+	    echo "flat: the check passed without parasitics"; exit 1; fi
+	@echo "flat: case with a 1 ns core_clk"
+	@sed 's/-name core_clk -period 7.5/-name core_clk -period 1.0/' constraints/cdr_rx_func.sdc > $(CHECKS_BUILD)/flat_bad/fast_clock.sdc
+	@if cmp -s constraints/cdr_rx_func.sdc $(CHECKS_BUILD)/flat_bad/fast_clock.sdc; then echo "flat: the period edit changed nothing"; exit 1; fi
+	@$(FLAT_CHECK) run --lane-dir $(FLAT_LANE_DIR) --top-dir $(FLAT_TOP_DIR) --out $(CHECKS_BUILD)/flat_bad/fast_clock \
+	  --sdc func=$(CHECKS_BUILD)/flat_bad/fast_clock.sdc --modes func --corners slow --variants mean \
+	  > $(CHECKS_BUILD)/flat_bad/fast_clock.log 2>&1; \
+	  status=$$?; grep -E 'FAIL: .*setup WNS|FAIL: no' $(CHECKS_BUILD)/flat_bad/fast_clock.log; \
+	  if [ $$status -eq 0 ] || ! grep -q 'FAIL: func slow mean: setup WNS -' $(CHECKS_BUILD)/flat_bad/fast_clock.log; then \
+	    echo "flat: the check did not time the case with a 1 ns core_clk, or passed it"; exit 1; fi
+	@echo "flat: the check refused both cases, as it must"
+
+# All project checks that the sign-off command does not make
+target-checks: check-targets check-targets-bad check-ir-share check-ir-share-bad flat-timing flat-timing-bad latency

@@ -1,0 +1,2 @@
+tests/scan_shift/scan_shift_check.sv
+tests/scan_shift/cdr_lane_scan_tb.sv
