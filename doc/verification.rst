@@ -67,16 +67,52 @@ Project checks
    * - Mutation check
      - ``make mutants-rx mutants-lane``
      - the sign-off command's mutants, caught by the bench runs
+   * - Coverage
+     - ``make coverage-rx coverage-lane``
+     - the sign-off command's line and branch coverage of the bench runs
+   * - Scan shift
+     - ``make scan-shift-lane scan-shift-rx``, ``make scan-shift-bad``
+     - every chain of the final netlists, traced and then shifted in the
+       simulator with a random pattern, gives the pattern back after exactly
+       its length, also after one capture cycle; refuses a lane netlist with
+       one flop left off chain 2
+   * - Outline, utilization and channels
+     - ``make check-targets``, ``make check-targets-bad``
+     - the lane's height over width within 5% of 1.6 and its utilization
+       (cells without fill over the core) within 2 points of 52%, the top's
+       width over height within 5% of 2.5, and every channel between
+       neighbouring lanes at most 40 um; refuses a taller lane, a lane with
+       wider rows, a square top and a top with ``u_lane3`` moved 30 um east
+   * - Static drop across the levels
+     - ``make check-ir-share``, ``make check-ir-share-bad``
+     - the sign-off's drop on VDD and VSS at each level within its 1.5% share,
+       and lane plus top at most 3% on each rail; refuses a lane drop over its
+       share and a missing top report
+   * - Flat timing
+     - ``make flat-timing``, ``make flat-timing-bad``
+     - setup and hold across both levels in both modes at the slow and fast
+       corners on extracted parasitics, with the worst paths through each
+       lane's sample, symbol and ring pins; refuses a run without parasitics
+       and one with a 1 ns ``core_clk``
 
-Planned checks
---------------
+Flat timing
+-----------
 
-The following need the clock trees and the routed layout, and are part of
-the next flow stage. Each is listed in ``signoff/pending`` until it runs.
+The flat run links the top's routed netlist with the lane's, reads the top's
+SPEF and the lane's SPEF under each of ``u_lane0`` to ``u_lane3``, and times
+the top's SDC with propagated clocks. Netlists and parasitics come from each
+level's sign-off run. Every mode and corner is run twice. The first run takes
+the port budgets from the mean clock arrival, as the sign-off does, and fails
+on any negative slack. The second counts the sample and link delays from the
+``core_clk`` pin itself, which gives the figures of :doc:`interface`. It fails
+only on setup. Its hold slack on each sample bus is the front end's figure:
+where it is negative, the front end must hold its samples that long after its
+clock edge.
 
-- Sample and link ports timed against the ``core_clk`` pin with the
-  propagated insertion delay at the slow and fast corners, in addition to the
-  mean-arrival budgets (design review finding 11).
-- Flat timing across both levels on extracted parasitics in both modes,
-  which proves the lane's port budgets in all four placements.
-- A scan shift simulation through every chain on the final netlists.
+No SDC limits the slew of the clock paths, so no clock slew check applies. The
+run fails if such a limit is added, until the check judges it.
+
+To try the checks before the top is routed, give ``CHECKS_STAGE=3_place``. The
+outline check then reads the placed DEFs, and the flat run uses the placed
+netlists with estimated parasitics and always ends in a failure.
+
