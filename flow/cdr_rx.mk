@@ -15,8 +15,10 @@ RX_LANE_VIEWS ?= build/cdr_lane/views
 RX_VIEWS := $(RX_LANE_VIEWS)/cdr_lane.lef $(RX_LANE_VIEWS)/cdr_lane_slow.lib
 
 RX_COMMON := flow/common/flow.tcl flow/cdr_rx/config.tcl $(LAYOUT_HOOKS)/optimization.tcl
+RX_SHIFT_SDC := constraints/cdr_rx_shift.sdc
 RX_ENV := FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(CURDIR)/$(RX_BUILD) SDC_FILE=$(CURDIR)/$(RX_SDC) \
-  NETLIST=$(CURDIR)/$(RX_NETLIST) LANE_VIEWS=$(abspath $(RX_LANE_VIEWS)) FLOW_HOOKS=$(LAYOUT_HOOKS)
+  SHIFT_SDC_FILE=$(CURDIR)/$(RX_SHIFT_SDC) NETLIST=$(CURDIR)/$(RX_NETLIST) LANE_VIEWS=$(abspath $(RX_LANE_VIEWS)) \
+  FLOW_HOOKS=$(LAYOUT_HOOKS)
 
 # Stamp each stage's inputs by content
 # A stage runs again only when the content of one of its inputs changes, not on a newer time stamp. The
@@ -60,13 +62,49 @@ $(eval $(call rx_stage,3_2_scan_stitch,$(RX_BUILD)/3_1_place_global.odb $(RX_SDC
 $(eval $(call rx_stage,3_3_place_detail,$(RX_BUILD)/3_2_scan_stitch.odb $(RX_SDC),place_detail,$(RX_VIEWS)))
 $(RX_BUILD)/3_place.def $(RX_BUILD)/3_place.v: $(RX_BUILD)/3_3_place_detail.odb
 
-# One global route
-$(eval $(call rx_stage,5_1_global_route,$(RX_BUILD)/3_3_place_detail.odb $(RX_SDC),global_route,$(RX_VIEWS)))
+# Clock trees and routing
+# These stages time the slow and the fast corner of both modes together, so they read the lane's fast
+# view and the shift constraints too.
+RX_CORNER_VIEWS := $(RX_VIEWS) $(RX_LANE_VIEWS)/cdr_lane_fast.lib
+RX_MODES := $(RX_SDC) $(RX_SHIFT_SDC)
+$(eval $(call rx_stage,4_1_cts,$(RX_BUILD)/3_3_place_detail.odb $(RX_MODES),cts,$(RX_CORNER_VIEWS)))
+$(eval $(call rx_stage,5_1_global_route,$(RX_BUILD)/4_1_cts.odb $(RX_MODES) flow/cdr_rx/outline.tcl,global_route,$(RX_CORNER_VIEWS)))
+$(eval $(call rx_stage,5_2_detail_route,$(RX_BUILD)/5_1_global_route.odb $(RX_MODES),detail_route,$(RX_CORNER_VIEWS)))
+$(eval $(call rx_stage,5_3_fill,$(RX_BUILD)/5_2_detail_route.odb,fill))
+$(eval $(call rx_stage,6_final,$(RX_BUILD)/5_3_fill.odb $(RX_MODES),final,$(RX_CORNER_VIEWS)))
+$(RX_BUILD)/final.def $(RX_BUILD)/final.v $(RX_BUILD)/final.spef: $(RX_BUILD)/6_final.odb
+
+# Picture of the routed top
+$(RX_BUILD)/final.png: $(RX_BUILD)/final.def flow/cdr_rx/final_picture.tcl
+	@PICTURE_DEF=$(CURDIR)/$< PICTURE_FILE=$(CURDIR)/$@ LANE_VIEWS=$(abspath $(RX_LANE_VIEWS)) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init flow/cdr_rx/final_picture.tcl > $(RX_LOGS)/final_picture.log 2>&1 \
+	  || { tail -20 $(RX_LOGS)/final_picture.log; exit 1; }
+	@grep '^picture:' $(RX_LOGS)/final_picture.log
+
+# Flat GDS with the lanes' and the SRAMs' layouts
+RX_KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
+RX_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+RX_GDS_LEFS := $(RX_KIT)/lef/sg13g2_tech.lef $(RX_KIT)/lef/sg13g2_stdcell.lef \
+  $(RX_SRAM)/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef $(RX_LANE_VIEWS)/cdr_lane.lef
+RX_GDS_CELLS := $(RX_KIT)/gds/sg13g2_stdcell.gds $(RX_SRAM)/gds/RM_IHPSG13_2P_256x16_c2_bm_bist.gds \
+  $(RX_LANE_VIEWS)/cdr_lane.gds
+$(eval $(call rx_inputs,7_gds,$(RX_BUILD)/final.def scripts/stream_gds.py,$(RX_GDS_LEFS) $(RX_GDS_CELLS)))
+$(RX_BUILD)/final.gds: $(RX_BUILD)/7_gds.inputs
+	@echo "top: 7_gds"
+	@klayout -zz -r scripts/stream_gds.py -rd def=$(RX_BUILD)/final.def -rd lefs="$(RX_GDS_LEFS)" \
+	  -rd gds="$(RX_GDS_CELLS)" -rd lyt=$(RX_KIT)/sg13g2.lyt -rd out=$@ > $(RX_LOGS)/7_gds.log 2>&1 \
+	  || { tail -20 $(RX_LOGS)/7_gds.log; rm -f $@; exit 1; }
+	@grep '^gds:' $(RX_LOGS)/7_gds.log
 
 .PHONY: rx-synth rx-place rx-groute rx-check-floorplan rx-check-floorplan-bad rx-early rx-picture FORCE
+.PHONY: rx-cts rx-route rx-final rx-gds
 rx-synth: $(RX_NETLIST)
 rx-place: $(RX_BUILD)/3_3_place_detail.odb
+rx-cts: $(RX_BUILD)/4_1_cts.odb
 rx-groute: $(RX_BUILD)/5_1_global_route.odb
+rx-route: $(RX_BUILD)/5_2_detail_route.odb
+rx-final: $(RX_BUILD)/6_final.odb $(RX_BUILD)/final.png
+rx-gds: $(RX_BUILD)/final.gds
 
 # Floorplan and scan targets
 RX_CHECK := scripts/check_floorplan_top.tcl

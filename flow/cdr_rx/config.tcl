@@ -2,6 +2,7 @@
 
 set design cdr_rx
 set sdc_file $::env(SDC_FILE)
+set shift_sdc_file $::env(SHIFT_SDC_FILE)
 set netlist $::env(NETLIST)
 
 # Macro views
@@ -29,7 +30,8 @@ set macro_halo 2.0
 # Metal1 is left to the rails and the cells' pins.
 set min_routing_layer Metal2
 set max_routing_layer Metal5
-set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set layer_adjustment {Metal2 0.65 Metal3 0.2 Metal4 0.15 Metal5 0.15}
+set congestion_rounds 100
 
 # Pins
 set pin_length 1.0
@@ -69,3 +71,180 @@ set async_resets {core_rst_n ring_rst_n}
 set place_density 0.55
 set output_margin 20.0
 set output_height 50.0
+
+# Timing corners
+# The slow corner sets setup and the fast one hold. The SRAM has no fast view at -40 C, so its -55 C view
+# stands in.
+set corner_libraries [dict create \
+  slow [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib $::env(LANE_VIEWS)/cdr_lane_slow.lib] \
+  fast [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib $::env(LANE_VIEWS)/cdr_lane_fast.lib]]
+
+# Clock tree and repair
+set clock_fanout 8
+set cluster_diameter 60
+set hold_margin 0.1
+
+# Antennas
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# Fill
+set filler_pattern sg13g2_fill_*
+
+# Open a stage with the libraries of both corners
+proc load_stage_corners {name} {
+  define_corners {*}[dict keys $::corner_libraries]
+  dict for {corner files} $::corner_libraries {
+    foreach file $files {
+      if {![file exists $file]} { error "no timing view $file" }
+      read_liberty -corner $corner $file
+    }
+  }
+  read_db $::build_dir/$name.odb
+  puts "flow: loaded $name at the corners [dict keys $::corner_libraries]"
+}
+
+# Read the constraints of both modes against the built tree
+# The functional constraints time the corners of the session and the shift constraints a copy of each,
+# so that repair also sees the scan paths and the crossings that shift mode times. The port budgets count
+# from the register nearest the mean clock arrival, so the wires are estimated, or their SPEF file read
+# with -spef, before the constraints, and again after them for the port loads that they set.
+proc read_tree_constraints {args} {
+  if {[lindex $args 0] eq "-spef"} {
+    set parasitics [list read_spef [lindex $args 1]]
+  } else {
+    set parasitics [list estimate_parasitics {*}$args]
+  }
+  set_mode func
+  set_mode shift
+  dict for {corner files} $::corner_libraries {
+    if {"shift_$corner" ni [lmap scene [get_scenes] { get_name $scene }]} {
+      define_scene shift_$corner -mode shift -liberty $files
+    }
+  }
+  set_mode func
+  source $::platform/setRC.tcl
+  {*}$parasitics
+  set ::clock_tree_built 1
+  read_constraints $::sdc_file
+  set_mode shift
+  read_constraints $::shift_sdc_file
+  set_mode func
+  {*}$parasitics
+}
+
+# Report timing at each corner of both modes
+# The worst paths of every scene go to the stage's report, and one line a scene to the log.
+proc report_corners {name} {
+  set file $::build_dir/reports/$name.timing.rpt
+  file mkdir [file dirname $file]
+  set channel [open $file w]
+  close $channel
+  foreach scene [lmap scene [get_scenes] { get_name $scene }] {
+    set channel [open $file a]
+    puts $channel "\n== $scene"
+    close $channel
+    report_checks -scenes $scene -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} >> $file
+    report_checks -scenes $scene -path_delay min -group_path_count 3 -format full_clock_expanded >> $file
+    puts [format "flow: %s %s wns %.3f ns, tns %.3f ns, hold %.3f ns, hold tns %.3f ns" $name $scene \
+      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}
+
+# Return the mean of early and late rising clock arrival at a pin, for each corner
+proc clock_arrival {pin} {
+  set found {}
+  foreach corner [dict keys $::corner_libraries] {
+    with_output_to_variable text { report_arrival -scene $corner $pin }
+    if {[regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+      dict set found $corner [expr {($early + $late) / 2.0}]
+    }
+  }
+  return $found
+}
+
+# Report the clock arrival at registers, SRAMs and lane pins
+# Arrival is the mean of early and late, as the port budgets count it. A lane pin is reached early by the
+# lane's own insertion delay, which the skew report with internal latency adds back.
+proc report_clock_arrivals {name} {
+  set file $::build_dir/reports/$name.clocks.rpt
+  set channel [open $file w]
+  puts $channel [format "%-9s %-5s %-22s %6s %8s %8s %8s" clock corner sinks count min_ns mean_ns max_ns]
+  foreach clock {core_clk ring_clk} {
+    set groups {}
+    set slews {}
+    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {$master eq $::sram_master} {
+        set group "SRAM [get_name $pin]"
+      } elseif {$master eq $::lane_master || [string match *gcp* $master]} {
+        continue
+      } else {
+        set group registers
+        lappend slews [get_property $pin slew_max]
+      }
+      dict for {corner time} [clock_arrival $pin] { dict lappend groups "$corner,$group" $time }
+    }
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::lane_master"] -filter "name == $clock"] {
+      dict for {corner time} [clock_arrival $pin] { dict lappend groups "$corner,lane pin" $time }
+    }
+    set line [format "%-9s slowest edge at a register %.0f ps" $clock [expr {1000 * [tcl::mathfunc::max {*}$slews]}]]
+    puts $channel $line
+    puts "clock: $line"
+    foreach corner [dict keys $::corner_libraries] {
+      foreach group {registers "SRAM A_CLK" "SRAM B_CLK" "lane pin"} {
+        if {![dict exists $groups "$corner,$group"]} continue
+        set times [dict get $groups "$corner,$group"]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set line [format "%-9s %-5s %-22s %6d %8.3f %8.3f %8.3f" $clock $corner $group [llength $times] \
+          [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+        puts $channel $line
+        puts "clock: $line"
+      }
+    }
+  }
+  close $channel
+  foreach corner [dict keys $::corner_libraries] {
+    report_clock_skew -scenes $corner >> $file
+    report_clock_skew -scenes $corner -include_internal_latency >> $file
+    report_clock_latency -scenes $corner -include_internal_latency >> $file
+  }
+}
+
+# Stop at any net of a tree from a port with more loads than the fanout limit
+# The walk passes buffers, inverters and clock gates, and tells how many of them it passed.
+proc check_tree_fanout {port limit} {
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set cells 0
+  set worst 0
+  set over 0
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        incr loads
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]]} {
+          incr cells
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+          }
+        }
+      }
+      if {$loads > $worst} { set worst $loads }
+      if {$loads > $limit} {
+        incr over
+        puts "flow: [$net getName] of $port drives $loads pins"
+      }
+    }
+    set nets $next
+  }
+  if {$over} { error "$over nets of $port drive more than $limit pins" }
+  puts "flow: $port reaches its loads through $cells cells, at most $worst loads a net"
+}

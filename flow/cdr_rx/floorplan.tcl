@@ -24,8 +24,11 @@ puts [format "floorplan: die %.2f x %.2f um, lanes at y %.2f, SRAM rows at %.2f 
 
 # Put the signal layers on the cell grid
 # The platform's own tracks miss the cells' 0.48 um site and 0.42 um pin pitch, which slows the router.
+# Metal5 runs half a pitch off the rails. The 0.62 um Metal5 pad of the rails' via stack under each
+# TopMetal1 stripe then blocks two of its tracks, not three, and the strips overflowed at those stripes.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+  set y_offset [expr {$layer eq "Metal5" ? 0.21 : 0.0}]
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset $y_offset -y_pitch 0.42
 }
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
@@ -145,6 +148,11 @@ for {set lane 0} {$lane < 3} {incr lane} {
 # The slot carries the ring and the wires from the lanes' north pins. Cells placed there pull the strips'
 # east-west buses into it, which then overflow its 20 um.
 odb::dbBlockage_create $block [um [lindex $lane_x 0]] [um [expr {$lane_y + $lane_height}]] [um $east_x] [um $sram_low_y]
+
+# Keep the band above the SRAM rows free of cells
+# A cell there reaches the strips only around the SRAMs, which block Metal2 to Metal4, so repair buffers
+# placed there drew their wires down the 4.8 um gap at the die's west edge, which overflowed.
+odb::dbBlockage_create $block [um [lindex $lane_x 0]] [um $band_top] [um $east_x] [um $die_height]
 
 # Read the lane's pin geometry
 set lane_cell [[dict get $lanes 0] getMaster]

@@ -4,12 +4,75 @@ source $::env(FLOW_DIR)/common/flow.tcl
 source $::env(FLOW_DIR)/cdr_rx/config.tcl
 source $::env(FLOW_DIR)/cdr_rx/outline.tcl
 
-load_stage 3_3_place_detail
-read_macro_libraries
-read_constraints $sdc_file
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+load_stage_corners 4_1_cts
+read_tree_constraints -placement
+run_hook optimization
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set report_dir $::build_dir/reports
 file mkdir $report_dir
+
+# Put a diode beside each lane input and beside each gate that a lane output drives
+# The router judges the lane's pins by the antenna values of its abstract alone, which the placed lane's
+# abstract lacked (and test_mode still lacks), and a lane output reaches the gates that it drives only
+# through the top metal. An input's diode starts just outside the lane edge, or beside the net's driver
+# where the pin faces the slot under an SRAM. A diode legalized from there landed in the strip and drew
+# its net down the die edge beside lane 0, whose Metal2 then overflowed.
+set diode [[ord::get_db] findMaster $antenna_cell]
+set diodes 0
+set sram_spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} { lappend sram_spans [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]] }
+}
+proc add_diode {net x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] $::diode "lane_antenna_$::diodes"]
+  [$inst findITerm A] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr ::diodes
+}
+proc driver_place {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} { return [lrange [$iterm getAvgXY] 1 2] }
+    return [[$iterm getInst] getLocation]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+  return {}
+}
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] getName] ne $lane_master} continue
+  set box [$lane getBBox]
+  foreach iterm [$lane getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] - x y
+      set under_sram 0
+      foreach span $sram_spans { if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} { set under_sram 1 } }
+      if {$y < ([$box yMin] + [$box yMax]) / 2} {
+        add_diode $net $x [expr {[$box yMin] - round(($row_y + $macro_halo) * $dbu)}]
+      } elseif {$under_sram && [llength [driver_place $net]]} {
+        add_diode $net {*}[driver_place $net]
+      } else {
+        add_diode $net $x [expr {[$box yMax] + round($macro_halo * $dbu)}]
+      }
+    } else {
+      foreach load [$net getITerms] {
+        if {$load eq $iterm || ![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+        lassign [[$load getInst] getLocation] x y
+        add_diode $net $x $y
+      }
+    }
+  }
+}
+puts "antenna: $diodes diodes beside the lanes' pins"
+global_connect
+detailed_placement
+check_placement -verbose
 
 # Set the layers and their adjustments
 # Metal2 holds the cells' pin access and is derated most. Metal5 carries the long buses over the SRAM rows
@@ -17,18 +80,34 @@ file mkdir $report_dir
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 dict for {layer adjustment} $layer_adjustment { set_global_routing_layer_adjustment $layer $adjustment }
 
-# Route the placed top
-# The route follows placement directly, without a clock tree, to judge the floorplan. The router writes the
-# congestion file only where overflow is left at the end.
+# Route the top
+# The router writes the congestion file only where overflow is left at the end.
 set congestion_file $report_dir/5_1_global_route.congestion.rpt
 file delete $congestion_file
 global_route -congestion_report_file $congestion_file -allow_congestion -verbose
-save_stage 5_1_global_route
-write_guides $::build_dir/5_1_global_route.guide
-
-# Time the routed top
 estimate_parasitics -global_routing
-report_timing_summary 5_1_global_route
+report_corners 5_1_global_route_unrepaired
+
+# Repair timing on the routed wires at both corners of both modes
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+file delete $congestion_file
+utl::teeStringBegin
+global_route -end_incremental -congestion_report_file $congestion_file
+set route_log [utl::teeStringEnd]
+
+# Repair antennas on the global routes
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+set antennas [check_antennas -report_file $report_dir/5_1_global_route.antenna.rpt]
+puts "antenna: $antennas violations left on the global routes"
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_corners 5_1_global_route
+write_guides $::build_dir/5_1_global_route.guide
 
 # Report the worst path of each macro interface
 set timing_file $report_dir/5_1_global_route.interfaces.rpt
@@ -147,3 +226,13 @@ foreach {name boxes} $regions {
 }
 close $channel
 puts "route: layer use by region in $use_file"
+
+# Report overflow left for the detailed router
+# Overflow here is against the adjusted capacity, so the detailed router may still find tracks. It is
+# reported and left to the route check of the next stage.
+if {[regexp {GRT-9010\] ([^\n]*)} $route_log -> overflow]} {
+  puts "route: FAIL: $overflow"
+} else {
+  puts "route: no overflow"
+}
+save_stage 5_1_global_route

@@ -47,6 +47,28 @@ set east [odb::dbRegion_create $block east]
 odb::dbBox_create $east [um $east_x] [um $sram_low_y] [$core xMax] [$core yMax]
 fill_region $east {u_align. u_order. u_ring_root. u_core_reset_sync. u_ring_reset_sync. core_reset_stage ring_reset_stage}
 
+# Keep each deskew unit in the strip of its own SRAM pair
+# Left free, the placer pulled the pointer, fill and sequence logic of lanes 0 and 1 into the strips of
+# lanes 2 and 3, 1 to 1.5 mm from their SRAMs, and their nets then made up half of the wires that cross
+# those strips. The unit is found from the SRAMs over each lane. The gaps between pairs stay outside
+# the fence, because the buses to the east part turn there.
+set strip_low [expr {$sram_low_y + $sram_height}]
+for {set lane 0} {$lane < 4} {incr lane} {
+  set west [lindex $lane_x $lane]
+  set units {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master || [[$inst getBBox] xMin] != [um $west]} continue
+    set name [string map {\\ ""} [$inst getName]]
+    if {![regexp {^(.*\.)[^.]+\.[^.]+$} $name -> unit]} { error "no unit above the SRAM $name" }
+    lappend units $unit
+  }
+  set units [lsort -unique $units]
+  if {[llength $units] != 1} { error "the SRAMs over lane $lane belong to [llength $units] units" }
+  set fence [odb::dbRegion_create $block strip$lane]
+  odb::dbBox_create $fence [um $west] [um $strip_low] [um [expr {$west + $sram_width}]] [um $sram_high_y]
+  fill_region $fence $units
+}
+
 # Place
 # Hold the core reset, scan_en and the tie nets while the placer repairs. Its repair chained 26 buffers
 # along the core reset, which then set the worst path, and the tie cells and scan_en are dealt with apart.
