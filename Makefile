@@ -8,6 +8,7 @@ include flow/cdr_lane.mk
 include flow/cdr_rx.mk
 include tests/scan_shift/scan_shift.mk
 include scripts/checks.mk
+include scripts/bus_plan.mk
 
 .PHONY: model ci bench-rx bench-lane mutants-rx mutants-lane coverage-rx coverage-lane
 
@@ -96,3 +97,45 @@ figures: lane-picture rx-picture
 	@mkdir -p doc/figures
 	convert build/cdr_rx/5_1_global_route.png -resize 1200x -colors 64 -strip doc/figures/cdr_rx_placed.png
 	convert build/cdr_lane/3_place.png -resize 360x -colors 32 -strip doc/figures/cdr_lane_placed.png
+
+# Hand-off views
+# The lane's abstract, timing views and GDS, both levels' netlists and parasitics, and the SDC of each mode.
+HANDOFF := build/handoff
+HANDOFF_LANE := $(LANE_VIEW_FILES) $(LANE_BUILD)/final.v $(LANE_BUILD)/final.spef
+HANDOFF_TOP := $(RX_BUILD)/final.v $(RX_BUILD)/final.spef $(RX_BUILD)/final.gds
+
+.PHONY: handoff
+handoff: $(HANDOFF_LANE) $(HANDOFF_TOP)
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/cdr_lane $(HANDOFF)/cdr_rx
+	@cp $(LANE_VIEW_FILES) $(HANDOFF)/cdr_lane/
+	@cp $(LANE_BUILD)/final.v $(HANDOFF)/cdr_lane/cdr_lane.v
+	@cp $(LANE_BUILD)/final.spef $(HANDOFF)/cdr_lane/cdr_lane.spef
+	@cp constraints/cdr_lane_func.sdc constraints/cdr_lane_shift.sdc $(HANDOFF)/cdr_lane/
+	@cp $(RX_BUILD)/final.v $(HANDOFF)/cdr_rx/cdr_rx.v
+	@cp $(RX_BUILD)/final.spef $(HANDOFF)/cdr_rx/cdr_rx.spef
+	@cp $(RX_BUILD)/final.gds $(HANDOFF)/cdr_rx/cdr_rx.gds
+	@cp constraints/cdr_rx_func.sdc constraints/cdr_rx_shift.sdc $(HANDOFF)/cdr_rx/
+	@ls -l $(HANDOFF)/cdr_lane $(HANDOFF)/cdr_rx
+
+# Whole sign-off of both levels
+# Every level is built to GDS first. Each step then runs even where an earlier one failed, and the target
+# fails at the end if any did, so that one run lists every miss. A sign-off verdict of OPEN counts as a
+# pass here, because its misses are the listed ones.
+SIGNOFF_STEPS := \
+  "signoff run signoff/cdr_lane.toml" \
+  "signoff run signoff/cdr_rx.toml" \
+  "$(MAKE) --no-print-directory scan-shift-lane" \
+  "$(MAKE) --no-print-directory scan-shift-rx" \
+  "$(MAKE) --no-print-directory scan-shift-bad" \
+  "$(MAKE) --no-print-directory xcheck" \
+  "$(MAKE) --no-print-directory xcheck-bad" \
+  "$(MAKE) --no-print-directory target-checks"
+
+.PHONY: signoff
+signoff: lane-views rx-gds
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $$step || failed="$$failed\n  $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then printf "signoff: failed:$$failed\n"; exit 1; fi; \
+	echo "signoff: every level and project check passed"
