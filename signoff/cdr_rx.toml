@@ -60,3 +60,41 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
+
+# Crossings between core_clk and ring_clk
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous core reset port, taken only by the first stage of its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous ring reset port, taken only by the first stage of its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_root.copy_ack", "u_ring_root.copy_req", "u_ring_root.loaded", "u_ring_root.snap_ack", "u_ring_root.snap_req"]
+reason = "request, acknowledge and loaded flags of the register copy and snapshot handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_root.u_copy_hold.g_group[*].stored"]
+to = ["u_ring_root.align_restart", "u_ring_root.u_core_settings.g_group[*].stored"]
+reason = "register set held on the ring side from request to acknowledge, loaded on the core side by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_root.u_core_snapshot.g_group[*].stored"]
+to = ["u_ring_root.u_ring_status.g_group[*].stored"]
+reason = "status snapshot held on the core side from capture to the next request, loaded on the ring side by the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_root.u_sticky_snapshot.g_group[*].stored"]
+to = ["u_ring_root.fill_over", "u_ring_root.reg_rdata", "u_ring_root.top_sticky"]
+reason = "sticky event snapshot held on the core side from capture to the next request, taken on the ring side by the synchronized acknowledge"
