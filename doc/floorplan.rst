@@ -585,23 +585,28 @@ Scan
 ~~~~
 
 Every flop of the top is swapped for its scan twin after the floorplan, under
-the same name. After global placement each chain is stitched through the top's
-own segment and then through lanes 0 to 3:
+the same name. The RTL already chains each scan path through lanes 0 to 3,
+and after global placement the top's own segment is stitched in between lane 3
+and the port:
 
-  ``scan_in[k]`` -> top segment -> ``u_lane0.scan_in[k]`` ->
-  ``u_lane0.scan_out[k]`` -> ``u_lane1.scan_in[k]`` -> ... ->
-  ``u_lane3.scan_out[k]`` -> ``scan_out[k]``
+  ``scan_in[k]`` -> ``u_lane0.scan_in[k]`` -> ``u_lane0.scan_out[k]`` ->
+  ``u_lane1.scan_in[k]`` -> ... -> ``u_lane3.scan_out[k]`` -> top segment ->
+  ``scan_out[k]``
 
-Chains 0 to 3 hold the ``core_clk`` flops, split by x from the east, and
-chain 4 holds the ``ring_clk`` flops. Each segment is ordered by nearest
-neighbour from its ``scan_in`` pin. A flop whose data cone starts at a flop of
-the other clock, or at ``core_rst_n`` or ``ring_rst_n``, is a synchronizer's
-first stage and is moved off the end of its segment (7 such flops). After
+The top's segment comes last so that every lane input keeps the connection
+that the RTL gives it. Equivalence of the layout with the RTL then compares
+the lanes' scan inputs as they are, and only the top's scan ports are
+rewired. Chains 0 to 3 hold the ``core_clk`` flops, split by x from the east,
+and chain 4 holds the ``ring_clk`` flops. Each segment is ordered by nearest
+neighbour from lane 3's scan output of its chain. A flop whose data cone
+starts at a flop of the other clock, or at ``core_rst_n`` or ``ring_rst_n``, is
+a synchronizer's first stage and is moved off the end of its segment. After
 repair the detailed placement stage follows every chain through any buffers
-and stops if one is broken or passes the lanes out of order.
+and stops if one is broken, passes the lanes out of order or meets a top flop
+before its last lane.
 
-``scan_en`` is left whole at placement, because it gets a buffer tree of its
-own later.
+``scan_en`` is left whole at placement and gets its buffer tree in the clock
+tree stage.
 
 Running the flow
 ~~~~~~~~~~~~~~~~

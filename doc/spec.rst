@@ -500,9 +500,10 @@ Test
 
 The design has full scan with mux-D flops swapped in after the floorplan.
 Chains 0 to 3 are on ``core_clk`` and chain 4 on ``ring_clk``. At the top each
-chain runs through the top's segment and then lanes 0 to 3. No chain ends on a
-synchronizer's first stage. Scan ports are declared in the RTL at both levels,
-with the outputs tied low until stitching. Clock gates are instantiated
+chain runs through lanes 0 to 3 and then the top's own segment. No chain ends
+on a synchronizer's first stage. Scan ports are declared in the RTL at both
+levels. The lane's outputs are tied low until stitching, and the top's RTL
+chains the lanes from ``scan_in`` to ``scan_out``. Clock gates are instantiated
 through ``cdr_clock_gate`` (``sg13g2_slgcp_1``) with ``scan_en`` on the test
 enable.
 

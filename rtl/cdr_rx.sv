@@ -47,6 +47,7 @@ module cdr_rx (
   logic [3:0] ring_reset_stage;
   logic       core_reset_n;
   logic       lane_ring_reset_n;
+  logic [4:0] lane_scan [4];
   logic       root_ring_reset_n;
 
   always_ff @(posedge core_clk) begin
@@ -100,8 +101,8 @@ module cdr_rx (
     .ring_frame_out (ring_frame[1]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (5'd0),
-    .scan_out       (),
+    .scan_in        (scan_in),
+    .scan_out       (lane_scan[0]),
     .lane_id        (2'd0)
   );
 
@@ -123,8 +124,8 @@ module cdr_rx (
     .ring_frame_out (ring_frame[2]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (5'd0),
-    .scan_out       (),
+    .scan_in        (lane_scan[0]),
+    .scan_out       (lane_scan[1]),
     .lane_id        (2'd1)
   );
 
@@ -146,8 +147,8 @@ module cdr_rx (
     .ring_frame_out (ring_frame[3]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (5'd0),
-    .scan_out       (),
+    .scan_in        (lane_scan[1]),
+    .scan_out       (lane_scan[2]),
     .lane_id        (2'd2)
   );
 
@@ -169,8 +170,8 @@ module cdr_rx (
     .ring_frame_out (ring_frame[4]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (5'd0),
-    .scan_out       (),
+    .scan_in        (lane_scan[2]),
+    .scan_out       (lane_scan[3]),
     .lane_id        (2'd3)
   );
 
@@ -337,7 +338,9 @@ module cdr_rx (
     .ev_align_start     (ev_align_start)
   );
 
-  // scan chains are stitched after the floorplan
-  assign scan_out = 5'd0;
+  // Chain the lanes' scan paths
+  // Each chain runs through lanes 0 to 3 here, and the layout adds the top's own scan flops between lane 3
+  // and scan_out.
+  assign scan_out = lane_scan[3];
 
 endmodule

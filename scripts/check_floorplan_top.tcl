@@ -352,7 +352,7 @@ proc clock_root {net} {
 }
 
 # Scan chains
-# Each chain must pass its top flops first and then u_lane0 to u_lane3, entering and leaving every
+# Each chain must pass u_lane0 to u_lane3 first and then its top flops, entering and leaving every
 # lane on its own chain's pins.
 set lane_names [lmap {lane inst} $lanes { $inst getName }]
 set visited {}
@@ -362,7 +362,7 @@ dict for {chain clock} $chain_clocks {
   set top_flops 0
   set passed {}
   set clocks {}
-  set late 0
+  set early 0
   set ended 0
   set broken ""
   while {$net ne "NULL"} {
@@ -392,12 +392,12 @@ dict for {chain clock} $chain_clocks {
     }
     dict set visited [$object getName] 1
     dict set clocks [clock_root [[$object findITerm CLK] getNet]] 1
-    if {[llength $passed]} { incr late } else { incr top_flops }
+    if {[llength $passed] == [llength $lane_names]} { incr top_flops } else { incr early }
     set net [[$object findITerm Q] getNet]
   }
   if {$net eq "NULL" && $broken eq ""} { set broken ", open net" }
-  result [expr {$ended && $top_flops > 0 && !$late && $passed eq $lane_names && [dict keys $clocks] eq $clock}] \
-    "chain $chain: scan_in\[$chain\], $top_flops top flops on [dict keys $clocks] (target $clock), $late flops after a lane, then [join $passed {, }]$broken"
+  result [expr {$ended && $top_flops > 0 && !$early && $passed eq $lane_names && [dict keys $clocks] eq $clock}] \
+    "chain $chain: scan_in\[$chain\], $early top flops before the last lane, then [join $passed {, }], then $top_flops top flops on [dict keys $clocks] (target $clock)$broken"
 }
 result [expr {[dict size $visited] == [llength $scan_flops]}] "chains hold [dict size $visited] of [llength $scan_flops] scan flops"
 

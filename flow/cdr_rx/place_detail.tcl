@@ -44,7 +44,7 @@ proc next_scan_pin {net chain} {
   return ""
 }
 
-# Check that repair left every chain whole, through lanes 0 to 3 in front-end order
+# Check that repair left every chain whole, through lanes 0 to 3 in front-end order and then the top's flops
 set block [ord::get_db_block]
 set lane_order {}
 for {set lane 0} {$lane < 4} {incr lane} {
@@ -58,6 +58,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
 dict for {chain root} $scan_chains {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set flops 0
+  set early 0
   set lanes {}
   while 1 {
     set pin [next_scan_pin $net $chain]
@@ -68,12 +69,14 @@ dict for {chain root} $scan_chains {
       lappend lanes [$inst getName]
       set net [[$inst findITerm "scan_out\[$chain\]"] getNet]
     } else {
+      if {[llength $lanes] < 4} { incr early }
       incr flops
       set net [[$inst findITerm Q] getNet]
     }
   }
   if {$lanes ne $lane_order} { error "scan chain $chain passes the lanes as $lanes, not $lane_order" }
-  puts "scan: chain $chain reaches scan_out\[$chain\] through $flops flops, then [join $lanes {, }]"
+  if {$early} { error "scan chain $chain passes $early top flops before its last lane" }
+  puts "scan: chain $chain runs through [join $lanes {, }], then reaches scan_out\[$chain\] through $flops flops"
 }
 
 # Check the placed design

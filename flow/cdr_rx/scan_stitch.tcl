@@ -93,26 +93,6 @@ proc safe_end {order} {
   error "every flop of a segment is a first synchronizer stage"
 }
 
-# Split each clock's flops into segments by x, east first
-set segments {}
-dict for {chain root} $scan_chains { dict lappend chains_of_root $root $chain }
-dict for {root chain_ids} $chains_of_root {
-  if {![dict exists $flops $root]} { error "no scan flops on $root" }
-  set members [lsort -real -decreasing -index 0 [lmap inst [dict get $flops $root] { list [lindex [$inst getLocation] 0] $inst }]]
-  set members [lmap item $members { lindex $item 1 }]
-  set size [expr {([llength $members] + [llength $chain_ids] - 1) / [llength $chain_ids]}]
-  set first 0
-  foreach chain $chain_ids {
-    set part [lrange $members $first [expr {$first + $size - 1}]]
-    set start [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
-    dict set segments $chain [safe_end [order_nearest $part [$start xMin] [$start yMin]]]
-    incr first $size
-  }
-}
-set listed [tcl::mathop::+ {*}[lmap {chain order} $segments { llength $order }]]
-set total [tcl::mathop::+ {*}[lmap {root members} $flops { llength $members }]]
-if {$listed != $total} { error "$total scan flops, but segments hold $listed" }
-
 # Find the lanes in front-end order
 set lanes {}
 foreach inst [$block getInsts] {
@@ -125,6 +105,27 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $lanes] != 4} { error "found [dict size $lanes] lanes, expected 4" }
 
+# Split each clock's flops into segments by x, east first
+# Each segment starts at lane 3's scan output of its chain, which the netlist already routes to scan_out.
+set segments {}
+dict for {chain root} $scan_chains { dict lappend chains_of_root $root $chain }
+dict for {root chain_ids} $chains_of_root {
+  if {![dict exists $flops $root]} { error "no scan flops on $root" }
+  set members [lsort -real -decreasing -index 0 [lmap inst [dict get $flops $root] { list [lindex [$inst getLocation] 0] $inst }]]
+  set members [lmap item $members { lindex $item 1 }]
+  set size [expr {([llength $members] + [llength $chain_ids] - 1) / [llength $chain_ids]}]
+  set first 0
+  foreach chain $chain_ids {
+    set part [lrange $members $first [expr {$first + $size - 1}]]
+    lassign [[[dict get $lanes 3] findITerm "scan_out\[$chain\]"] getAvgXY] - x y
+    dict set segments $chain [safe_end [order_nearest $part $x $y]]
+    incr first $size
+  }
+}
+set listed [tcl::mathop::+ {*}[lmap {chain order} $segments { llength $order }]]
+set total [tcl::mathop::+ {*}[lmap {root members} $flops { llength $members }]]
+if {$listed != $total} { error "$total scan flops, but segments hold $listed" }
+
 # Return the net on a flop's output, making one if it has none
 proc output_net {inst} {
   set q [$inst findITerm Q]
@@ -135,47 +136,24 @@ proc output_net {inst} {
   return [$q getNet]
 }
 
-# Take a pin or port off its tie cell
-proc untie {term} {
-  set tied [$term getNet]
-  if {$tied eq "NULL"} return
-  $term disconnect
-  set loads [expr {[llength [$tied getITerms]] + [llength [$tied getBTerms]]}]
-  foreach iterm [$tied getITerms] {
-    set inst [$iterm getInst]
-    if {[string match {sg13g2_tie*} [[$inst getMaster] getName]] && $loads == 1} { odb::dbInst_destroy $inst }
-  }
-  if {![llength [$tied getITerms]] && ![llength [$tied getBTerms]]} { odb::dbNet_destroy $tied }
-}
-
-# Stitch each chain through the top's segment and then lanes 0 to 3
+# Insert the top's segment between lane 3 and scan_out
+# The netlist chains scan_in through lanes 0 to 3 to scan_out. The net that reaches scan_out now feeds the
+# segment's first flop, and the segment's last flop drives scan_out. A net that keeps the port's name is
+# renamed, because a netlist writer would take it for the port.
 dict for {chain order} $segments {
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set net [$scan_in getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $scan_in connect $net
+  set net [$scan_out getNet]
+  if {$net eq "NULL"} { error "scan_out\[$chain\] is not connected in the netlist" }
+  $scan_out disconnect
+  if {[$net getName] eq [$scan_out getName]} {
+    $net rename "[[dict get $lanes 3] getName]_scan_out\[$chain\]"
   }
   foreach inst $order {
     [$inst findITerm SCD] connect $net
     set net [output_net $inst]
   }
-  for {set lane 0} {$lane < 4} {incr lane} {
-    set lane_inst [dict get $lanes $lane]
-    set lane_in [$lane_inst findITerm "scan_in\[$chain\]"]
-    untie $lane_in
-    $lane_in connect $net
-    set lane_out [$lane_inst findITerm "scan_out\[$chain\]"]
-    set net [$lane_out getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "[$lane_inst getName]_scan_out\[$chain\]"]
-      $lane_out connect $net
-    }
-  }
-  untie $scan_out
   $scan_out connect $net
-  puts "scan: chain $chain has [llength $order] top flops, [[lindex $order 0] getName] to [[lindex $order end] getName], then lanes 0 to 3"
+  puts "scan: chain $chain runs through lanes 0 to 3, then [llength $order] top flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
 
 # Stop at lane scan pins left open or tied

@@ -32,7 +32,7 @@ case $level in
     [ $# -ge 4 ] || fail "the top run needs the top netlist"
     top=cdr_rx
     netlists="$4 $lane_netlist"
-    order="own u_lane0 u_lane1 u_lane2 u_lane3"
+    order="u_lane0 u_lane1 u_lane2 u_lane3 own"
     ;;
   *)
     fail "unknown level $level"
