@@ -93,10 +93,10 @@ random-start:
 
 # Layout pictures for the documents
 .PHONY: figures
-figures: lane-picture rx-picture
+figures: lane-picture rx-final
 	@mkdir -p doc/figures
-	convert build/cdr_rx/5_1_global_route.png -resize 1200x -colors 64 -strip doc/figures/cdr_rx_placed.png
-	convert build/cdr_lane/3_place.png -resize 360x -colors 32 -strip doc/figures/cdr_lane_placed.png
+	convert build/cdr_rx/final.png -resize 1200x -colors 64 -strip doc/figures/cdr_rx_routed.png
+	convert build/cdr_lane/final.png -resize 360x -colors 32 -strip doc/figures/cdr_lane_routed.png
 
 # Hand-off views
 # The lane's abstract, timing views and GDS, both levels' netlists and parasitics, and the SDC of each mode.

@@ -3,12 +3,14 @@
 LANE_BUILD := build/cdr_lane
 LANE_LOGS := $(LANE_BUILD)/logs
 LANE_SDC := constraints/cdr_lane_func.sdc
+LANE_SHIFT_SDC := constraints/cdr_lane_shift.sdc
 LANE_RTL := $(addprefix rtl/, \
   cdr_lane.sv cdr_transition_vote.sv cdr_loop_filter.sv cdr_pick_shifter.sv cdr_gearbox.sv \
   cdr_comma_align.sv cdr_decode_8b10b.sv cdr_marker_track.sv cdr_elastic_buffer.sv cdr_lane_ring.sv \
   cdr_ring_node.sv cdr_sync.sv cdr_clock_gate.sv cdr_gated_register.sv)
 LANE_COMMON := flow/common/flow.tcl flow/cdr_lane/config.tcl $(LAYOUT_HOOKS)/optimization.tcl
 LANE_ENV := FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(CURDIR)/$(LANE_BUILD) SDC_FILE=$(CURDIR)/$(LANE_SDC) \
+  SHIFT_SDC_FILE=$(CURDIR)/$(LANE_SHIFT_SDC) \
   FLOW_HOOKS=$(LAYOUT_HOOKS)
 
 # Stamp each stage's inputs by content
@@ -54,7 +56,7 @@ $(eval $(call lane_stage,3_3_place_detail,$(LANE_BUILD)/3_2_scan_stitch.odb $(LA
 $(LANE_BUILD)/3_place.def $(LANE_BUILD)/3_place.v: $(LANE_BUILD)/3_3_place_detail.odb
 
 # Clock trees and repair at both corners
-LANE_LATE := flow/common/late.tcl
+LANE_LATE := flow/common/late.tcl $(LANE_SHIFT_SDC)
 $(eval $(call lane_stage,4_1_cts,$(LANE_BUILD)/3_3_place_detail.odb $(LANE_SDC) $(LANE_LATE),cts))
 
 # Routing and fill
@@ -85,13 +87,13 @@ lane-final: $(LANE_BUILD)/5_3_fill.odb $(LANE_BUILD)/final.gds
 
 # Floorplan and scan targets
 lane-check-floorplan: $(LANE_BUILD)/3_place.def
-	@FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/$(LANE_SDC) CHECK_DEF=$< openroad -no_init -exit scripts/check_floorplan.tcl \
+	@FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/$(LANE_SDC) SHIFT_SDC_FILE=$(CURDIR)/$(LANE_SHIFT_SDC) CHECK_DEF=$< openroad -no_init -exit scripts/check_floorplan.tcl \
 	  > $(LANE_LOGS)/check_floorplan.log 2>&1; status=$$?; grep '^check:' $(LANE_LOGS)/check_floorplan.log; exit $$status
 
 # Show that the check fails on bad layouts
 # The second case is the placed lane with ring_frame_out moved out of the east group.
 define lane_refuse
-	@FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/$(LANE_SDC) CHECK_DEF=$(1) \
+	@FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/$(LANE_SDC) SHIFT_SDC_FILE=$(CURDIR)/$(LANE_SHIFT_SDC) CHECK_DEF=$(1) \
 	  openroad -no_init -exit scripts/check_floorplan.tcl > $(LANE_LOGS)/$(2).log 2>&1; \
 	  status=$$?; grep -m 5 '^check: FAIL' $(LANE_LOGS)/$(2).log; \
 	  if [ $$status -eq 0 ] || ! grep -q 'FAIL: $(3)' $(LANE_LOGS)/$(2).log; then \
@@ -143,7 +145,7 @@ $(LANE_VIEWS)/cdr_lane.ports: $(LANE_BUILD)/4_3_ports.inputs
 
 # Check that the top can read the views
 define lane_check_views
-	@FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/$(LANE_SDC) VIEWS_DIR=$(1) PORTS_FILE=$(LANE_VIEWS)/cdr_lane.ports \
+	@FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/$(LANE_SDC) SHIFT_SDC_FILE=$(CURDIR)/$(LANE_SHIFT_SDC) VIEWS_DIR=$(1) PORTS_FILE=$(LANE_VIEWS)/cdr_lane.ports \
 	  openroad -no_init -exit flow/cdr_lane/check_views.tcl > $(LANE_LOGS)/$(2).log 2>&1
 endef
 

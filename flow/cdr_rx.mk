@@ -14,7 +14,7 @@ RX_RTL := $(addprefix rtl/, \
 RX_LANE_VIEWS ?= build/cdr_lane/views
 RX_VIEWS := $(RX_LANE_VIEWS)/cdr_lane.lef $(RX_LANE_VIEWS)/cdr_lane_slow.lib
 
-RX_COMMON := flow/common/flow.tcl flow/cdr_rx/config.tcl $(LAYOUT_HOOKS)/optimization.tcl
+RX_COMMON := flow/common/flow.tcl flow/common/late.tcl flow/cdr_rx/config.tcl $(LAYOUT_HOOKS)/optimization.tcl
 RX_SHIFT_SDC := constraints/cdr_rx_shift.sdc
 RX_ENV := FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(CURDIR)/$(RX_BUILD) SDC_FILE=$(CURDIR)/$(RX_SDC) \
   SHIFT_SDC_FILE=$(CURDIR)/$(RX_SHIFT_SDC) NETLIST=$(CURDIR)/$(RX_NETLIST) LANE_VIEWS=$(abspath $(RX_LANE_VIEWS)) \

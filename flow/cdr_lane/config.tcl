@@ -2,6 +2,7 @@
 
 set design cdr_lane
 set sdc_file $::env(SDC_FILE)
+set shift_sdc_file $::env(SHIFT_SDC_FILE)
 
 # Floorplan
 set utilization 0.52
@@ -63,12 +64,21 @@ set view_libraries {
   fast sg13g2_stdcell_fast_1p32V_m40C.lib
 }
 
+# Timing corners
+# The slow corner sets setup and the fast one hold.
+set corner_libraries [dict create \
+  slow [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib] \
+  fast [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]]
+
 # Clock trees and repair
+# In shift mode both clocks are one tester clock, so the crossings between them are timed for hold. The
+# core_clk tree is deeper than the ring_clk tree, and the top's trees add to that difference, so the
+# hold margin covers a flat run as well as the lane alone.
 set cts_cluster_size 8
 set cts_max_skew 0.15
 set max_fanout 8
 set setup_margin 0.05
-set hold_margin 0.08
+set hold_margin 0.15
 
 # Routing
 set route_min_layer Metal2

@@ -22,10 +22,9 @@ estimate_parasitics -placement
 report_clock_skew > $::build_dir/reports/4_1_cts.skew.rpt
 report_clock_latency > $::build_dir/reports/4_1_cts.latency.rpt
 
-# Repair both corners on the built tree
+# Repair both modes at both corners on the built tree
 # The SDC is read again so that the port budgets take the mean arrival of the tree.
-read_tree_constraints $sdc_file
-estimate_parasitics -placement
+read_tree_constraints -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -33,6 +32,8 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-report_corner_summary 4_1_cts
-check_fanout_tree scan_en $max_fanout
+report_corners 4_1_cts
+check_tree_fanout core_clk $max_fanout
+check_tree_fanout ring_clk $max_fanout
+check_tree_fanout scan_en $max_fanout
 save_stage 4_1_cts

@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/common/late.tcl
 source $::env(FLOW_DIR)/cdr_lane/config.tcl
 
 load_stage_corners 5_1_global_route
-read_tree_constraints $sdc_file
+read_tree_constraints -global_routing
 set report_dir $::build_dir/reports
 
 # Route

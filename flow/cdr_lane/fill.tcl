@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/common/late.tcl
 source $::env(FLOW_DIR)/cdr_lane/config.tcl
 
 load_stage_corners 5_2_detail_route
-read_tree_constraints $sdc_file
+read_tree_constraints -global_routing
 set report_dir $::build_dir/reports
 
 # Fill the rows
@@ -19,7 +19,8 @@ save_stage 5_3_fill
 # Time the extracted layout
 extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
 write_spef $::build_dir/final.spef
-report_corner_summary 6_final
+read_tree_constraints -spef $::build_dir/final.spef
+report_corners 6_final
 report_clock_skew > $report_dir/6_final.skew.rpt
 report_clock_latency > $report_dir/6_final.latency.rpt
 report_design_area

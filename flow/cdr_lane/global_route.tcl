@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/common/late.tcl
 source $::env(FLOW_DIR)/cdr_lane/config.tcl
 
 load_stage_corners 4_1_cts
-read_tree_constraints $sdc_file
+read_tree_constraints -placement
 run_hook optimization
 set report_dir $::build_dir/reports
 
@@ -20,7 +20,7 @@ global_route -congestion_report_file $report_dir/5_1_global_route.congestion.rpt
 
 # Repair on the routed parasitics
 estimate_parasitics -global_routing
-report_corner_summary 5_1_global_route.before_repair
+report_corners 5_1_global_route.before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -34,5 +34,5 @@ check_antennas -report_file $report_dir/5_1_global_route.antenna.rpt
 check_placement -verbose
 
 estimate_parasitics -global_routing
-report_corner_summary 5_1_global_route
+report_corners 5_1_global_route
 save_stage 5_1_global_route

@@ -1,7 +1,6 @@
 # Lane timing view
 
 source $::env(FLOW_DIR)/common/flow.tcl
-source $::env(FLOW_DIR)/common/late.tcl
 source $::env(FLOW_DIR)/cdr_lane/config.tcl
 
 set corner $::env(VIEW_CORNER)
@@ -34,7 +33,9 @@ close $sdc_in
 close $sdc_out
 if {!$dropped} { error "$sdc_file has no set_driving_cell line to drop" }
 puts "views: dropped $dropped set_driving_cell lines in $sdc_copy"
-read_tree_constraints $sdc_copy
+set ::clock_tree_built 1
+read_constraints $sdc_copy
+set_propagated_clock [all_clocks]
 
 # Write the timing view
 # The clocks are propagated, so the view carries the tree's insertion delay for the top's tree builder.

@@ -93,68 +93,6 @@ set antenna_margin 10
 # Fill
 set filler_pattern sg13g2_fill_*
 
-# Open a stage with the libraries of both corners
-proc load_stage_corners {name} {
-  define_corners {*}[dict keys $::corner_libraries]
-  dict for {corner files} $::corner_libraries {
-    foreach file $files {
-      if {![file exists $file]} { error "no timing view $file" }
-      read_liberty -corner $corner $file
-    }
-  }
-  read_db $::build_dir/$name.odb
-  puts "flow: loaded $name at the corners [dict keys $::corner_libraries]"
-}
-
-# Read the constraints of both modes against the built tree
-# The functional constraints time the corners of the session and the shift constraints a copy of each,
-# so that repair also sees the scan paths and the crossings that shift mode times. The port budgets count
-# from the register nearest the mean clock arrival, so the wires are estimated, or their SPEF file read
-# with -spef, before the constraints, and again after them for the port loads that they set.
-proc read_tree_constraints {args} {
-  if {[lindex $args 0] eq "-spef"} {
-    set parasitics [list read_spef [lindex $args 1]]
-  } else {
-    set parasitics [list estimate_parasitics {*}$args]
-  }
-  set_mode func
-  set_mode shift
-  dict for {corner files} $::corner_libraries {
-    if {"shift_$corner" ni [lmap scene [get_scenes] { get_name $scene }]} {
-      define_scene shift_$corner -mode shift -liberty $files
-    }
-  }
-  set_mode func
-  source $::platform/setRC.tcl
-  {*}$parasitics
-  set ::clock_tree_built 1
-  read_constraints $::sdc_file
-  set_mode shift
-  read_constraints $::shift_sdc_file
-  set_mode func
-  {*}$parasitics
-}
-
-# Report timing at each corner of both modes
-# The worst paths of every scene go to the stage's report, and one line a scene to the log.
-proc report_corners {name} {
-  set file $::build_dir/reports/$name.timing.rpt
-  file mkdir [file dirname $file]
-  set channel [open $file w]
-  close $channel
-  foreach scene [lmap scene [get_scenes] { get_name $scene }] {
-    set channel [open $file a]
-    puts $channel "\n== $scene"
-    close $channel
-    report_checks -scenes $scene -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} >> $file
-    report_checks -scenes $scene -path_delay min -group_path_count 3 -format full_clock_expanded >> $file
-    puts [format "flow: %s %s wns %.3f ns, tns %.3f ns, hold %.3f ns, hold tns %.3f ns" $name $scene \
-      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
-      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
-  }
-  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
-}
-
 # Return the mean of early and late rising clock arrival at a pin, for each corner
 proc clock_arrival {pin} {
   set found {}
@@ -213,38 +151,4 @@ proc report_clock_arrivals {name} {
     report_clock_skew -scenes $corner -include_internal_latency >> $file
     report_clock_latency -scenes $corner -include_internal_latency >> $file
   }
-}
-
-# Stop at any net of a tree from a port with more loads than the fanout limit
-# The walk passes buffers, inverters and clock gates, and tells how many of them it passed.
-proc check_tree_fanout {port limit} {
-  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
-  set cells 0
-  set worst 0
-  set over 0
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      set loads 0
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-        incr loads
-        set inst [$iterm getInst]
-        if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]]} {
-          incr cells
-          foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
-          }
-        }
-      }
-      if {$loads > $worst} { set worst $loads }
-      if {$loads > $limit} {
-        incr over
-        puts "flow: [$net getName] of $port drives $loads pins"
-      }
-    }
-    set nets $next
-  }
-  if {$over} { error "$over nets of $port drive more than $limit pins" }
-  puts "flow: $port reaches its loads through $cells cells, at most $worst loads a net"
 }

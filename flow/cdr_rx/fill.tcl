@@ -1,6 +1,7 @@
 # Top filler cells
 
 source $::env(FLOW_DIR)/common/flow.tcl
+source $::env(FLOW_DIR)/common/late.tcl
 source $::env(FLOW_DIR)/cdr_rx/config.tcl
 
 load_stage 5_2_detail_route

@@ -1,6 +1,7 @@
 # Top final reports
 
 source $::env(FLOW_DIR)/common/flow.tcl
+source $::env(FLOW_DIR)/common/late.tcl
 source $::env(FLOW_DIR)/cdr_rx/config.tcl
 
 load_stage_corners 5_3_fill

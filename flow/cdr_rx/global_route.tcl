@@ -1,6 +1,7 @@
 # Top global route
 
 source $::env(FLOW_DIR)/common/flow.tcl
+source $::env(FLOW_DIR)/common/late.tcl
 source $::env(FLOW_DIR)/cdr_rx/config.tcl
 source $::env(FLOW_DIR)/cdr_rx/outline.tcl
 

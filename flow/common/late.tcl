@@ -1,85 +1,102 @@
 # Shared steps from the clock tree on
 
-# Load the kit at both corners
-# Hold is repaired at the fast corner and setup at the slow one, so every stage from the clock tree on reads
-# both. Macro views come as a dict of corner and Liberty file.
-proc read_corner_libraries {{macro_libraries {}}} {
-  define_corners slow fast
-  read_lef $::platform/lef/sg13g2_tech.lef
-  read_lef $::platform/lef/sg13g2_stdcell.lef
-  read_liberty -corner slow $::platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  read_liberty -corner fast $::platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-  dict for {corner files} $macro_libraries {
+# These steps time both modes at the slow and fast corners. Each level's settings give corner_libraries
+# (corner and Liberty files), sdc_file and shift_sdc_file.
+
+# Open a stage with the libraries of both corners
+proc load_stage_corners {name} {
+  define_corners {*}[dict keys $::corner_libraries]
+  dict for {corner files} $::corner_libraries {
     foreach file $files {
       if {![file exists $file]} { error "no timing view $file" }
       read_liberty -corner $corner $file
     }
   }
-}
-
-# Open a stage at both corners
-proc load_stage_corners {name {macro_libraries {}}} {
-  read_corner_libraries $macro_libraries
   read_db $::build_dir/$name.odb
-  puts "flow: loaded $name at the slow and fast corners"
+  puts "flow: loaded $name at the corners [dict keys $::corner_libraries]"
 }
 
-# Read the constraints of the built tree
-# The port budgets follow the mean clock arrival of the tree, which the SDC finds only once the tree is
-# marked as built.
-proc read_tree_constraints {sdc_file} {
+# Read the constraints of both modes against the built tree
+# The functional constraints time the corners of the session and the shift constraints a copy of each,
+# so that repair also sees the scan paths and the crossings that shift mode times. The port budgets count
+# from the register nearest the mean clock arrival, so the wires are estimated, or their SPEF file read
+# with -spef, before the constraints, and again after them for the port loads that they set.
+proc read_tree_constraints {args} {
+  if {[lindex $args 0] eq "-spef"} {
+    set parasitics [list read_spef [lindex $args 1]]
+  } else {
+    set parasitics [list estimate_parasitics {*}$args]
+  }
+  set_mode func
+  set_mode shift
+  dict for {corner files} $::corner_libraries {
+    if {"shift_$corner" ni [lmap scene [get_scenes] { get_name $scene }]} {
+      define_scene shift_$corner -mode shift -liberty $files
+    }
+  }
+  set_mode func
+  source $::platform/setRC.tcl
+  {*}$parasitics
   set ::clock_tree_built 1
-  read_constraints $sdc_file
-  set_propagated_clock [all_clocks]
+  read_constraints $::sdc_file
+  set_mode shift
+  read_constraints $::shift_sdc_file
+  set_mode func
+  {*}$parasitics
 }
 
-# Report timing at both corners
-proc report_corner_summary {name} {
+# Report timing at each corner of both modes
+# The worst paths of every scene go to the stage's report, and one line a scene to the log.
+proc report_corners {name} {
   set file $::build_dir/reports/$name.timing.rpt
   file mkdir [file dirname $file]
-  report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $file
-  report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} >> $file
-  report_checks -path_delay min -corner slow -group_path_count 2 -format full_clock_expanded >> $file
-  report_tns >> $file
+  set channel [open $file w]
+  close $channel
+  foreach scene [lmap scene [get_scenes] { get_name $scene }] {
+    set channel [open $file a]
+    puts $channel "\n== $scene"
+    close $channel
+    report_checks -scenes $scene -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} >> $file
+    report_checks -scenes $scene -path_delay min -group_path_count 3 -format full_clock_expanded >> $file
+    puts [format "flow: %s %s wns %.3f ns, tns %.3f ns, hold %.3f ns, hold tns %.3f ns" $name $scene \
+      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+  }
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
-  set summary [list \
-    setup [worst_slack -max -corner slow] \
-    hold_fast [worst_slack -min -corner fast] \
-    hold_slow [worst_slack -min -corner slow]]
-  puts [format "flow: %s setup %.3f ns (slow), tns %.3f ns, hold %.3f ns (fast), %.3f ns (slow)" $name \
-    [dict get $summary setup] [total_negative_slack -max] [dict get $summary hold_fast] [dict get $summary hold_slow]]
-  return $summary
 }
 
-# Check the buffer tree of a high-fanout input
-# Walks from the port through buffers and inverters and stops at any net over the fanout limit.
-proc check_fanout_tree {port limit} {
-  set block [ord::get_db_block]
-  set nets [list [[$block findBTerm $port] getNet]]
+# Stop at any net of a tree from a port with more loads than the fanout limit
+# The walk passes buffers, inverters and clock gates, and tells how many of them it passed.
+proc check_tree_fanout {port limit} {
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set cells 0
   set worst 0
-  set sinks 0
-  set stages 0
+  set over 0
   while {[llength $nets]} {
     set next {}
     foreach net $nets {
-      set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : ""} }] ""]
-      set worst [expr {max($worst, [llength $loads])}]
-      if {[llength $loads] > $limit} { error "$port: net [$net getName] drives [llength $loads] inputs, over $limit" }
-      foreach iterm $loads {
-        set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] || ![regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
-          incr sinks
-          continue
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        incr loads
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]]} {
+          incr cells
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+          }
         }
-        incr stages
-        foreach out [[$iterm getInst] getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
-        }
+      }
+      if {$loads > $worst} { set worst $loads }
+      if {$loads > $limit} {
+        incr over
+        puts "flow: [$net getName] of $port drives $loads pins"
       }
     }
     set nets $next
   }
-  puts "flow: $port reaches $sinks pins through $stages buffers, at most $worst loads a net"
+  if {$over} { error "$over nets of $port drive more than $limit pins" }
+  puts "flow: $port reaches its loads through $cells cells, at most $worst loads a net"
 }
 
 # Count the violations of a router report
