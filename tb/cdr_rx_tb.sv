@@ -1604,6 +1604,71 @@ module cdr_rx_tb;
     take_baseline();
   endtask
 
+  // Wait until every lane has sent a stream position
+  task automatic wait_sent(input longint index);
+    for (int lane = 0; lane < 4; lane++) begin
+      while (u_line.symbol_index[lane] <= index) begin
+        wait_cycles(1);
+      end
+    end
+  endtask
+
+  // Slip all lanes together every second frame, so that each lane's comma offset passes through
+  // all ten values, and check that each lane has moved and relocked by the second comma
+  task automatic sweep_offsets(input int rounds);
+    longint frame;
+    int late;
+    int ticket;
+    logic [7:0] value;
+    u_board.resync_allowed = 1'b1;
+    ring_set(0, ALIGN_CONTROL, 8'h30);
+    u_line.comma_positive = 1'b1;
+    for (int lane = 0; lane < 4; lane++) begin
+      ring_set(lane + 1, LANE_STICKY, 8'h07);
+    end
+    late = 0;
+    frame = u_line.next_frame();
+    for (int lane = 0; lane < 4; lane++) begin
+      u_line.slip_at[lane] = frame * FRAME;
+    end
+    for (int round = 0; round < rounds; round++) begin
+      wait_sent((frame + 1) * FRAME + 150);
+
+      // Set the next slips now, because no lane has reached that frame yet
+      if (round + 1 < rounds) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          u_line.slip_at[lane] = (frame + 2) * FRAME;
+        end
+      end
+
+      list_size = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        list_add(lane + 1, LANE_STATUS);
+        list_add(lane + 1, LANE_STICKY);
+      end
+      list_run();
+      $display("offset round %0d, slip before frame %0d: status %h %h %h %h, sticky %h %h %h %h", round, frame, list_value[0], list_value[2], list_value[4], list_value[6], list_value[1], list_value[3], list_value[5], list_value[7]);
+      for (int lane = 0; lane < 4; lane++) begin
+        if (list_value[2 * lane] != 8'h0F || list_value[2 * lane + 1] != 8'h04) begin
+          late++;
+          note_error($sformatf("lane %0d slipped before frame %0d and reads LANE_STATUS %h and LANE_STICKY %h 150 symbols after the next comma, 0f and 04 expected", lane, frame, list_value[2 * lane], list_value[2 * lane + 1]));
+        end
+      end
+
+      // Clear lock_lost before the next move, which comes with the comma after the next slip
+      for (int lane = 0; lane < 4; lane++) begin
+        ring_issue(make_packet(1'b1, lane + 1, LANE_STICKY, 8'h07), ticket);
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        ring_result(ticket - 3 + lane, 1'b0, value);
+      end
+      frame += 2;
+    end
+    u_line.comma_positive = 1'b0;
+    $display("%0d slips of all lanes, %0d lanes late", rounds, late);
+    ring_set(0, ALIGN_CONTROL, 8'h31);
+  endtask
+
   task automatic run_lane_loss();
     logic [7:0] value;
     longint stall_cycle;
@@ -1659,6 +1724,13 @@ module cdr_rx_tb;
     expected_starts = $size(slip_order) + 2;
     run_for(800);
     check_clean(1'b1);
+
+    // Comma offsets with the alignment disabled, then one more alignment. The skip counters
+    // saturate over the sweep, so they are not compared again.
+    sweep_offsets(40);
+    wait_alignment($size(slip_order) + 3, 6000);
+    u_board.resync_allowed = 1'b0;
+    run_for(800);
   endtask
 
   // Lane map, restart and enable
@@ -1973,7 +2045,7 @@ module cdr_rx_tb;
     ring_half_ns = 20.0 + real'(random_below(16)) * 0.001;
     $display("test %s, seed %0d, core_clk %0.3f ns, ring_clk %0.3f ns", test_name, seed, period_ns, 2.0 * ring_half_ns);
     if (test_name == "lane_loss") begin
-      watchdog_cycles = 100000;
+      watchdog_cycles = 120000;
     end
     if (test_name == "long_fill") begin
       watchdog_cycles = 2000;

@@ -36,6 +36,7 @@ module cdr_tb_line
 
   // bit slips, and payload codes sent at the wrong disparity
   longint slip_at [4] = '{-1, -1, -1, -1};
+  bit comma_positive = 1'b0;
   int flip_every [4] = '{0, 0, 0, 0};
   longint flip_first [4] = '{0, 0, 0, 0};
   longint flip_last [4] = '{-1, -1, -1, -1};
@@ -151,6 +152,18 @@ module cdr_tb_line
     position = int'(index % FRAME);
     symbol = choose_symbol(lane, index);
     damaged = 1'b0;
+
+    // Pick the last payload symbol so that the comma after it is sent at positive disparity
+    if (comma_positive && position == FRAME - 1) begin
+      symbol[8] = 1'b0;
+      for (int step = 0; step < 256; step++) begin
+        void'(encode(symbol, disparity[lane], rd_next));
+        if (rd_next) begin
+          break;
+        end
+        symbol[7:0] = symbol[7:0] + 8'd1;
+      end
+    end
 
     // Start or end a stall on a symbol boundary
     if (!stalled[lane] && stall_request[lane] > 0) begin
