@@ -562,6 +562,9 @@ test enable, held open during its domain's reset.
 Bus plan
 --------
 
+The figures below were measured by ``make bus-plan`` (``scripts/bus_plan.tcl``)
+on the routed layout of commit ``85db89d``.
+
 .. list-table::
    :header-rows: 1
 
@@ -572,49 +575,68 @@ Bus plan
      - Stations
      - Cycles
    * - samples, each lane
-     - 48
-     - about 40 um
-     - straight up from the pins, Metal2 and Metal4
+     - 4 x 48
+     - 41 to 46 um, mean 42
+     - South band 99%. Metal2 100%.
      - 0
      - 1 (lane input register)
    * - lane symbols to strip
-     - 25
-     - about 200 um
-     - north through the gap beside the lower SRAM, Metal2 and Metal4
+     - 4 x 25
+     - 224 to 692 um, mean 396
+     - Strips 52%, gaps between pairs 40%, slot 6%, over the SRAMs 2%.
+       Metal4 32%, Metal5 32%, Metal3 22%, Metal2 14%.
      - 0
      - 1 (strip write register)
    * - deskew read data to east quarter
      - 4 x 20
-     - up to 2,500 um
-     - Metal5 over the SRAM rows, down to the strips at each pair
-     - 1, at the band's east end
+     - 738 to 3,134 um, mean 1,877
+     - Strips 37%, east part 29%, over the SRAMs 20%, gaps 10%, slot 2%.
+       Metal5 67%, Metal3 22%, Metal4 9%, Metal2 2%.
+     - 1, the band station in the east part
      - 2
    * - lane-order mux to output pins
      - 84
-     - about 1,300 um
-     - east quarter, channel, Metal3 and Metal4
+     - 1,161 to 1,634 um, mean 1,388
+     - East part 100%. Metal4 38%, Metal2 29%, Metal3 19%, Metal5 13%.
      - 0
      - 1 (output register at the pins)
    * - marker status, write count and fill, strip to east quarter
      - 51 a lane
-     - up to 2,500 um
-     - Metal5 over the SRAM rows
-     - 1
+     - 335 to 2,689 um, mean 1,345
+     - Strips 49%, over the SRAMs 23%, east part 12%, gaps 11%.
+       Metal5 61%, Metal3 27%, Metal4 8%, Metal2 3%.
+     - 1, the alignment control's input register
      - not in the symbol path
    * - read and hold commands, east quarter to strips
      - 11 a lane and 3 shared
-     - up to 2,500 um
-     - Metal5 over the SRAM rows
-     - 1
+     - 130 to 2,927 um, mean 1,330
+     - Strips 48%, over the SRAMs 17%, east part 16%, gaps 11%, slot 4%.
+       Metal5 60%, Metal3 28%, Metal4 10%, Metal2 2%.
+     - 1, the command register in each strip
      - not in the symbol path
    * - register ring
      - 9
-     - about 8 mm in all
-     - north edge, gaps between SRAM pairs, lane north edges
+     - 4,449 to 6,661 um a bit in all, mean 4,901
+     - East part 57%, strips 11%, over the SRAMs 9%, slot 9%, lanes 5%,
+       south band 4%, gaps 3%. Metal5 50%, Metal3 27%, Metal4 14%, Metal2 10%.
      - 0
      - 1 a node on ``ring_clk``
 
 The lane symbol bus carries 16 data, 2 K, 2 error, 2 valid and 2 marker bits
 and the lock. The read data of a lane is two slots of 10 bits (symbol, K and
-error). The measured lengths and layers from the routed top replace
-these planned figures in the hand-off.
+error). The status of a lane is the lock, the write pointer, the fill, the
+overflow flag, the marker count and the two marker records, and its commands
+are the read pointer and the read count, with record, load and read shared
+by all lanes.
+
+A length follows the routed wire from the register or pin that drives a bit
+to the register or pin where it lands, through repeaters and logic, the
+longest way. A ring bit adds up its seven hops from the root through the four
+lanes and back. The shares count all wire on the bus's nets, side branches
+included, such as the branches to the antenna diodes beside the lanes' pins
+(``runs/bus_plan.rst``).
+Stations are counted in the netlist between a bus's source and the
+destination named in the table, and the symbol path crosses five clocked
+stages on the top, which keeps it at the pipeline latency given above. You
+can repeat the measurement on the current layout with ``make bus-plan``,
+which writes ``build/cdr_rx/reports/bus_plan.rpt``.
