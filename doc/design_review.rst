@@ -92,8 +92,10 @@ result on the current design.
      - medium
      - Every gated clock net meets the fanout limit, with at most 8 registers
        a gate.
-     - Sign-off timing (electrical, clocks) on the lane after the clock tree.
-       Not run yet, because the lane is placed but has no tree.
+     - Sign-off timing (electrical, clocks) on the routed lane: electrical
+       passes with the kit's fanout limit of 8 on clock nets too, and clocks
+       finds a built tree on every register. The lane's clock tree stage
+       also stops at any net of either tree over 8 loads. Passes.
    * - 8
      - The pipeline count left out the SRAM write edge. The path is 11
        cycles, not 10.
@@ -139,5 +141,9 @@ result on the current design.
      - The interface states the clock reference. Sample and link ports are
        also timed against the ``core_clk`` pin with the propagated insertion
        delay at both corners, with input hold delay added where needed.
-     - Open: the pin-referenced timing needs the clock tree, which is built
-       in the next flow stage. Listed in ``signoff/pending``.
+     - The flat run's pin-referenced variant (``make flat-timing``) on the
+       routed design: setup passes by 4.75 ns on the samples and 1.50 ns on
+       the link outputs, and the front end must hold its samples 0.50 ns after
+       its clock edge at the fast corner. Open until that hold time is agreed
+       with the front end or input hold delay is added. Listed in
+       ``signoff/pending``.

@@ -103,11 +103,13 @@ That insertion delay is not allowed for by the mean-arrival budget, so the
 sample and link ports are also timed against the ``core_clk`` pin with the
 propagated insertion delay at both corners (see :doc:`design_review`). The
 clock reference of the sample and link ports is the ``core_clk`` pin of
-``cdr_rx``. The insertion delay from that pin to the lane input registers is
-planned at about 1.0 ns at the fast corner and 2.5 ns at the slow one. The
-built trees replace these figures, and the front end must hold its samples
-for the fast-corner insertion delay plus the hold margin after its clock
-edge, or the top adds input hold delay to cover it.
+``cdr_rx``. The mean insertion delay from that pin to the registers is 0.68 ns at the
+fast corner and 1.49 ns at the slow one on the routed design (flat timing of
+commit ``de64c1d``, ``make flat-timing``). Timed from the pin, the sample
+inputs meet setup by 4.75 ns, and the front end must hold its samples 0.50 ns
+after its clock edge at the fast corner (0.91 ns at the slow one), or the top
+adds input hold delay to cover it. The link outputs meet setup by 1.50 ns
+from the pin.
 
 Lane partition ports (``cdr_lane``)
 -----------------------------------

@@ -2,9 +2,11 @@ Runs
 ====
 
 Each row is a run that reached a stage. Timing is at the slow corner with 5%
-derates and 0.22 ns setup uncertainty, with ideal clocks before the tree.
-Figures of the top rest on the lane's views from the placed, unrouted lane
-and are estimates. A record of each run that decided something is in the
+derates and 0.22 ns setup uncertainty, with ideal clocks before the tree and
+propagated clocks after it; hold is at the fast corner. Figures of the top
+before commit ``b33f936`` rest on the lane's views from the placed, unrouted
+lane and are estimates. Overflow is the global route's, against the adjusted
+capacity, before detailed routing. A record of each run that decided something is in the
 file named in the last column.
 
 .. list-table::
@@ -73,7 +75,44 @@ file named in the last column.
      - 
      - 203,665, 3012.00 x 1204.80
      - ``cdr_rx_groute_trial.rst``
-
-Other records: ``lane_loop_vote.rst`` (the phase error vote and the jitter
+   * - ``cdr_lane``, functional mode repaired, commit ``044c51b``
+     - GDS, whole sign-off OPEN (mutants)
+     - +1.182 (sign-off)
+     - 0
+     - +0.025 (fast, sign-off)
+     - 0
+     - 0
+     - 194,099, 491.52 x 778.68
+     - ``cdr_lane_route.rst``
+   * - ``cdr_lane``, both modes repaired, commit ``de64c1d``
+     - GDS, whole sign-off PASS
+     - +1.269 (sign-off)
+     - 0
+     - +0.139 (fast, sign-off)
+     - 0
+     - 0
+     - 194,970, 491.52 x 778.68
+     - ``cdr_lane_route.rst``
+   * - ``cdr_rx``, lanes chained in the RTL, commit ``85db89d``
+     - GDS, whole sign-off FAIL (levels, as the lane's run was older than the
+       RTL), mutants open
+     - +1.463 (sign-off)
+     - 0
+     - +0.093 (fast, sign-off)
+     - 6
+     - 0
+     - 190,097, 3012.00 x 1204.80
+     - ``cdr_rx_route.rst``
+   * - ``cdr_rx``, on the lane of ``de64c1d``, commit ``de64c1d``
+     - GDS, whole sign-off PASS at both levels
+     - +1.418 (sign-off)
+     - 0
+     - +0.086 (fast, sign-off)
+     - 30
+     - 0
+     - 190,070, 3012.00 x 1204.80
+     - ``cdr_rx_route.rst``
+Other records: ``rtl_freeze.rst`` (the freeze, its RTL change and the
+outlines), ``bus_plan.rst`` (the measured buses), ``lane_loop_vote.rst`` (the phase error vote and the jitter
 tolerance), ``reset_copy_request.rst`` (a register copy taken before the ring
 reset had acted).

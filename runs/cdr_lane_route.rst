@@ -82,3 +82,41 @@ The repeated run ends ``SIGNOFF OPEN``: 26 checks pass, and the mutation bar
 The static drop is 0.039% on VDD and 0.033% on VSS, with the supplies taken
 as ideal at the lane's Metal4 pins. The top's drop to those pins adds to it
 (``make check-ir-share``).
+
+Both modes repaired
+-------------------
+
+Flat timing of the top with four copies of this lane then failed shift-mode
+hold at the fast corner by 34 ps, on the lane's ``ring_clk`` to ``core_clk``
+register copy (``u_ring.config_hold`` to ``u_ring.u_core_config``). Shift mode
+times that crossing as synchronous, the lane had repaired hold in functional
+mode only, and the top's trees widen the skew between the two clocks. The
+lane now repairs both modes at both corners with a hold margin of 0.15 ns
+(commit ``b31a79d``). The whole sign-off of commit ``de64c1d`` then passed::
+
+  PASS  slack        30 of 30 items passed
+  PASS  mutants      2 of 2 items passed
+  figures: ... power_mw=10.685 period_ns=7.5 setup_slack_ns=1.2694 hold_slack_ns=0.13939
+  SIGNOFF PASS cdr_lane: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Commit ``044c51b``
+     - Commit ``de64c1d``
+   * - Setup slack, slow corner (ns)
+     - +1.182
+     - +1.269
+   * - Hold slack, fast corner (ns)
+     - +0.025
+     - +0.139
+   * - Cell area (um2)
+     - 194,099
+     - 194,970
+   * - Utilization without fill
+     - 52.23%
+     - 52.46%
+   * - Flat hold, fast corner, shift mode (ns)
+     - -0.034
+     - +0.074

@@ -3,9 +3,11 @@ Top clock trees, routing and GDS
 
 This run took the placed top from ``make rx-place`` through the clock trees,
 global and detailed routing and fill to ``build/cdr_rx/final.def`` and the
-merged GDS, against the routed lane's views in ``build/cdr_lane/views`` (the
-set written at 02:43, with the lane's clock insertion delay in its Liberty and
-antenna values in its abstract). Every stage ran on 4 threads.
+merged GDS, against the routed lane's views in ``build/cdr_lane/views``, with
+the lane's clock insertion delay in its Liberty and antenna values in its
+abstract. Every stage ran on 4 threads. The figures below are those of the
+layout of commit ``de64c1d``, on which the whole sign-off passed; the
+overflow section tells how the flow got there.
 
 Stages
 ------
@@ -62,32 +64,31 @@ Results
      - Slow hold (ns)
      - Fast WNS (ns)
      - Fast hold (ns)
-   * - Detailed placement, ideal clocks
-     - -0.664 / -5.05
-     - -0.399
-     -
-     -
    * - Clock trees and repair
-     - +1.158 / 0
-     - +0.253
-     - +3.222
-     - +0.101
+     - +1.445 / 0
+     - +0.229
+     - +2.965
+     - +0.100
    * - Global route and repair
-     - +1.030 / 0
-     - +0.250
-     - +3.285
-     - +0.101
-   * - Final, extracted
-     - +1.163 / 0
-     - +0.247
-     - +3.252
-     - +0.087
+     - +1.399 / 0
+     - +0.218
+     - +3.351
+     - +0.081
+   * - Final, extracted by the router
+     - +1.452 / 0
+     - +0.217
+     - +3.305
+     - +0.067
+   * - Sign-off, extracted at maximum and minimum RC
+     - +1.418
+     -
+     -
+     - +0.086
 
-Shift mode meets setup by more than 16 ns, and its hold slack equals the
-functional one at each corner (0.247 and 0.087 ns at the end). The worst
-placed path ran from ``core_reset_stage[1]`` to the lane 0 strip, which the
-reset's hold during placement leaves unbuffered, and the tree stage's repair
-closes it.
+Shift mode meets setup by more than 16 ns and hold by the functional figure
+at each corner. The worst setup path at sign-off runs from an SRAM's read
+data to its read register; the worst hold path ends at an SRAM address pin
+at the fast corner.
 
 .. list-table:: Clock arrival at the end, mean of early and late (ns)
    :header-rows: 1
@@ -96,28 +97,24 @@ closes it.
      - Slow: min, mean, max
      - Fast: min, mean, max
    * - ``core_clk`` registers (1,330)
-     - 1.455, 1.540, 1.620
-     - 0.660, 0.702, 0.740
+     - 1.240, 1.379, 1.485
+     - 0.575, 0.626, 0.675
    * - ``core_clk`` SRAM clock pins (16)
-     - 1.570, 1.595, 1.620
-     - 0.715, 0.728, 0.740
+     - 1.455, 1.476, 1.485
+     - 0.660, 0.666, 0.675
    * - ``core_clk`` lane pins (4)
-     - 0.695, 0.716, 0.740
-     - 0.325, 0.339, 0.350
+     - 0.550, 0.569, 0.580
+     - 0.260, 0.271, 0.280
    * - ``ring_clk`` registers (205)
-     - 1.055, 1.095, 1.135
-     - 0.460, 0.479, 0.495
+     - 0.960, 0.989, 1.020
+     - 0.435, 0.450, 0.465
    * - ``ring_clk`` lane pins (4)
-     - 0.685, 0.690, 0.695
-     - 0.295, 0.320, 0.330
+     - 0.535, 0.546, 0.555
+     - 0.240, 0.255, 0.270
 
-The SRAMs are clocked 55 ps after the mean of the top's registers at the slow
-corner and 26 ps after it at the fast one. The lane's view puts its
-``core_clk`` insertion delay at about 0.87 ns (slow) and 0.39 ns (fast) for
-the 50 to 75 ps edge at its pin, so the lane's registers sit about 40 ps
-(slow) and 30 ps (fast) after the top's mean. The slowest clock edge at a top register is 95 ps at the slow
-corner. ``report_clock_skew`` gives larger figures because it counts the
-clock gates' own clock pins as sinks (``reports/6_final.clocks.rpt``).
+The lane pins are reached early by the lane's own insertion delay, so the
+lanes' registers sit near the top's mean. The slowest clock edge at a top
+register is 96 ps at the slow corner (``reports/6_final.clocks.rpt``).
 
 .. list-table:: Cells at the end
    :header-rows: 1
@@ -125,41 +122,52 @@ clock gates' own clock pins as sinks (``reports/6_final.clocks.rpt``).
    * - Kind
      - Count
    * - Logic
-     - 5,640
-   * - Buffers and inverters outside the trees (301 port buffers,
-       ``scan_en`` tree, repair)
-     - 5,229
-   * - Clock tree buffers and inverters
-     - 565
+     - 5,616
+   * - Buffers outside the trees (port buffers, ``scan_en`` tree, repair)
+     - 2,847
+   * - Clock tree cells
+     - 531
    * - Hold buffers
-     - 238
+     - 242
    * - Tie cells
      - 2,727
-   * - Antenna diodes (401 beside the lanes, 3 from antenna repair)
-     - 404
+   * - Antenna diodes
+     - 393
    * - Fill cells
-     - 95,600
+     - 92,600
 
-Every net of both trees and of the ``scan_en`` tree drives 8 pins at most
-(``scan_en`` passes 499 cells). The router left 0 violations, the check of
-the final layout found 0, and the antenna checks after global routing,
+Every net of both trees and of the ``scan_en`` tree drives 8 pins at most.
+The router left 0 violations, and the antenna checks after global routing,
 detailed routing and at the end found 0.
 
 Sign-off
 --------
 
-``signoff run signoff/cdr_rx.toml --only slack,electrical,clocks,routing,antenna``
-passed all five groups on this layout::
+The whole ``signoff run signoff/cdr_rx.toml`` on this layout, after the
+lane's own whole run had passed, ended::
 
-  figures: wire_length_um=1.2159e+06 period_ns=7.5 setup_slack_ns=1.1525 hold_slack_ns=0.075596
-  clock_skew_ns 0.177, port_skew_ns 0.074, clock_slew_ps 61.8 (typical)
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  drc          3 of 3 items passed, 802 s
+  PASS  lvs          11 of 11 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  levels       1 of 1 items passed
+  figures: ... power_mw=68.261 period_ns=7.5 setup_slack_ns=1.4184 hold_slack_ns=0.086081
+  SIGNOFF PASS cdr_rx: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-The first run on an earlier layout failed three groups. Shift-mode hold missed
-by 1 ps on two ``ring_clk`` to ``core_clk`` paths, which the functional
-constraints leave out of hold repair. 231 ports met logic without a buffer.
-36 register clock pins had edges of up to 176 ps at the typical corner. The
-tree stage now repairs both modes, buffers the ports, and releases the
-placement regions before the tree (below).
+Earlier runs on this flow failed, in turn: shift-mode hold by 1 ps (repair
+now covers both modes), 231 ports without a buffer, 36 register clock pins
+with edges up to 176 ps, the crossings without entries, equiv and rtl on the
+lanes' scan inputs (``rtl_freeze.rst``), a net that kept the name of
+``scan_out[3]``, and levels while the lane's run was older than the RTL.
+
+Flat timing of this top with its four routed lanes, on both levels' sign-off
+parasitics, passes in both modes at both corners (``make flat-timing``): setup
++1.269 ns at the slow corner and hold +0.074 ns at the fast one. Its first run,
+on the lanes of commit ``85db89d``, failed shift-mode hold at the fast corner
+by 34 ps on the lanes' ``ring_clk`` to ``core_clk`` register copy, which the
+lane had repaired in functional mode only; the lane now repairs both modes
+(commit ``b31a79d``).
 
 Global route overflow
 ---------------------
@@ -260,17 +268,12 @@ only the large steps above are meaningful. Strip use is 63% on Metal3 and
 Open items
 ----------
 
-- The global route still ends with 1 track of overflow against the adjusted
-  capacity, in strip 2 at a TopMetal1 stripe column (x = 1332 um). The
-  detailed router closes it with no violation. ``route: FAIL`` in the stage's
-  log reports it, and the stage does not stop.
-- Fast-corner hold into SRAM address pins is 0.087 ns after extraction here
-  and 0.076 ns at sign-off, below the 0.1 ns aimed at on estimated wires. A
-  margin of 0.13 ns gave 0.084 ns, so only a repair on extracted wires will
-  raise it.
+- The global route ends with 30 tracks of overflow against the adjusted
+  capacity, in strips 2 and 3 at the TopMetal1 stripe columns. The detailed
+  router closes them with no violation. ``route: FAIL`` in the stage's log
+  reports it, the stage does not stop, and ``signoff/pending`` lists it.
+- Fast-corner hold into SRAM address pins is 0.086 ns at sign-off, below
+  the 0.1 ns aimed at on estimated wires. A margin of 0.13 ns gave 0.084 ns,
+  so only a repair on extracted wires will raise it.
 - The extraction rules have one corner, so ``final.spef`` serves both corners.
-- The antenna diodes go in whatever the lane abstract states. The kit's
-  stricter antenna deck, the static drop, DRC and LVS of the GDS were not
-  run.
-- The lane's views are timing models. Flat timing across the lane boundary
-  was not run here.
+- The kit's stricter antenna deck was not run.
