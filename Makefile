@@ -129,7 +129,8 @@ SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory scan-shift-bad" \
   "$(MAKE) --no-print-directory xcheck" \
   "$(MAKE) --no-print-directory xcheck-bad" \
-  "$(MAKE) --no-print-directory target-checks"
+  "$(MAKE) --no-print-directory target-checks" \
+  "$(MAKE) --no-print-directory bus-plan"
 
 .PHONY: signoff
 signoff: lane-views rx-gds
