@@ -82,6 +82,9 @@ set corner_libraries [dict create \
     $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib $::env(LANE_VIEWS)/cdr_lane_fast.lib]]
 
 # Clock tree and repair
+# The pin mode times the ports from the core_clk port as well, so that repair adds the sample inputs' hold
+# delay that the trees' insertion delay calls for.
+set pin_mode 1
 set clock_fanout 8
 set cluster_diameter 60
 set hold_margin 0.1

@@ -41,8 +41,26 @@ proc read_tree_constraints {args} {
   read_constraints $::sdc_file
   set_mode shift
   read_constraints $::shift_sdc_file
+  if {[info exists ::pin_mode] && $::pin_mode} { read_pin_constraints }
   set_mode func
   {*}$parasitics
+}
+
+# Time the functional constraints from the clock ports themselves
+# With the tree taken as not built, the port budgets count from the clock port, where the front end
+# launches its samples. This mode adds the hold delay that such inputs need after the tree's insertion
+# delay, while the other modes keep the budgets at the mean arrival that the sign-off judges.
+proc read_pin_constraints {} {
+  set_mode pin
+  dict for {corner files} $::corner_libraries {
+    if {"pin_$corner" ni [lmap scene [get_scenes] { get_name $scene }]} {
+      define_scene pin_$corner -mode pin -liberty $files
+    }
+  }
+  set ::clock_tree_built 0
+  read_constraints $::sdc_file
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
 }
 
 # Report timing at each corner of both modes
