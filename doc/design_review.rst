@@ -142,8 +142,8 @@ result on the current design.
        also timed against the ``core_clk`` pin with the propagated insertion
        delay at both corners, with input hold delay added where needed.
      - The flat run's pin-referenced variant (``make flat-timing``) on the
-       routed design: setup passes by 4.75 ns on the samples and 1.50 ns on
-       the link outputs, and the front end must hold its samples 0.50 ns after
-       its clock edge at the fast corner. Open until that hold time is agreed
-       with the front end or input hold delay is added. Listed in
-       ``signoff/pending``.
+       routed design. Without hold delay the samples missed hold by 0.50 ns
+       at the fast corner; the top's repair now times a pin mode and adds the
+       delay. Setup passes by 3.09 ns on the samples and 1.41 ns on the link
+       outputs, and hold by 0.20 ns on the samples, with no hold time asked
+       of the front end. Passes.

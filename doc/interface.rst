@@ -104,12 +104,13 @@ sample and link ports are also timed against the ``core_clk`` pin with the
 propagated insertion delay at both corners (see :doc:`design_review`). The
 clock reference of the sample and link ports is the ``core_clk`` pin of
 ``cdr_rx``. The mean insertion delay from that pin to the registers is 0.68 ns at the
-fast corner and 1.49 ns at the slow one on the routed design (flat timing of
-commit ``de64c1d``, ``make flat-timing``). Timed from the pin, the sample
-inputs meet setup by 4.75 ns, and the front end must hold its samples 0.50 ns
-after its clock edge at the fast corner (0.91 ns at the slow one), or the top
-adds input hold delay to cover it. The link outputs meet setup by 1.50 ns
-from the pin.
+fast corner and 1.49 ns at the slow one on the routed design. Without more,
+the front end would have to hold its samples 0.50 ns after its clock edge at
+the fast corner. The top therefore adds hold delay on each sample input, in
+the south band, so that the samples meet hold from the pin with no hold time
+asked of the front end. Timed from the pin on the layout of commit
+``f0b928e`` (``make flat-timing``), the sample inputs meet setup by 3.09 ns
+and hold by 0.20 ns, and the link outputs meet setup by 1.41 ns.
 
 Lane partition ports (``cdr_lane``)
 -----------------------------------

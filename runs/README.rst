@@ -112,6 +112,15 @@ file named in the last column.
      - 0
      - 190,070, 3012.00 x 1204.80
      - ``cdr_rx_route.rst``
+   * - ``cdr_rx``, sample hold delay from the pin mode, commit ``f0b928e``
+     - GDS, whole sign-off PASS at both levels
+     - +0.530 (sign-off)
+     - 0
+     - +0.083 (fast, sign-off)
+     - 8
+     - 0
+     - 200,540, 3012.00 x 1204.80
+     - ``cdr_rx_route.rst``
 Other records: ``rtl_freeze.rst`` (the freeze, its RTL change and the
 outlines), ``bus_plan.rst`` (the measured buses), ``lane_loop_vote.rst`` (the phase error vote and the jitter
 tolerance), ``reset_copy_request.rst`` (a register copy taken before the ring

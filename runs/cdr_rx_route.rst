@@ -6,8 +6,9 @@ global and detailed routing and fill to ``build/cdr_rx/final.def`` and the
 merged GDS, against the routed lane's views in ``build/cdr_lane/views``, with
 the lane's clock insertion delay in its Liberty and antenna values in its
 abstract. Every stage ran on 4 threads. The figures below are those of the
-layout of commit ``de64c1d``, on which the whole sign-off passed; the
-overflow section tells how the flow got there.
+layout of commit ``f0b928e``, which adds the sample inputs' hold delay (last
+section) to the layout of ``de64c1d``; the overflow section tells how the
+flow got there.
 
 Stages
 ------
@@ -65,30 +66,30 @@ Results
      - Fast WNS (ns)
      - Fast hold (ns)
    * - Clock trees and repair
-     - +1.445 / 0
+     - +0.586 / 0
      - +0.229
-     - +2.965
+     - +2.677
      - +0.100
    * - Global route and repair
-     - +1.399 / 0
-     - +0.218
-     - +3.351
-     - +0.081
+     - +1.092 / 0
+     - +0.252
+     - +2.983
+     - +0.100
    * - Final, extracted by the router
-     - +1.452 / 0
-     - +0.217
-     - +3.305
-     - +0.067
+     - +0.779 / 0
+     - +0.221
+     - +2.861
+     - +0.085
    * - Sign-off, extracted at maximum and minimum RC
-     - +1.418
+     - +0.530
      -
      -
-     - +0.086
+     - +0.083
 
-Shift mode meets setup by more than 16 ns and hold by the functional figure
-at each corner. The worst setup path at sign-off runs from an SRAM's read
-data to its read register; the worst hold path ends at an SRAM address pin
-at the fast corner.
+Shift mode meets setup by more than 14 ns and hold by the functional figure
+at each corner. The worst functional setup path runs from ``scan_in[0]``
+into lane 0, through the hold delay that the pin mode added on it; the worst
+hold path ends at an SRAM address pin at the fast corner.
 
 .. list-table:: Clock arrival at the end, mean of early and late (ns)
    :header-rows: 1
@@ -97,24 +98,24 @@ at the fast corner.
      - Slow: min, mean, max
      - Fast: min, mean, max
    * - ``core_clk`` registers (1,330)
-     - 1.240, 1.379, 1.485
-     - 0.575, 0.626, 0.675
+     - 1.255, 1.382, 1.485
+     - 0.580, 0.628, 0.675
    * - ``core_clk`` SRAM clock pins (16)
-     - 1.455, 1.476, 1.485
-     - 0.660, 0.666, 0.675
+     - 1.475, 1.481, 1.485
+     - 0.660, 0.667, 0.675
    * - ``core_clk`` lane pins (4)
-     - 0.550, 0.569, 0.580
-     - 0.260, 0.271, 0.280
+     - 0.550, 0.571, 0.580
+     - 0.260, 0.275, 0.285
    * - ``ring_clk`` registers (205)
-     - 0.960, 0.989, 1.020
-     - 0.435, 0.450, 0.465
+     - 0.965, 0.995, 1.025
+     - 0.440, 0.453, 0.465
    * - ``ring_clk`` lane pins (4)
-     - 0.535, 0.546, 0.555
-     - 0.240, 0.255, 0.270
+     - 0.540, 0.554, 0.570
+     - 0.250, 0.260, 0.270
 
 The lane pins are reached early by the lane's own insertion delay, so the
 lanes' registers sit near the top's mean. The slowest clock edge at a top
-register is 96 ps at the slow corner (``reports/6_final.clocks.rpt``).
+register is 93 ps at the slow corner (``reports/6_final.clocks.rpt``).
 
 .. list-table:: Cells at the end
    :header-rows: 1
@@ -122,19 +123,19 @@ register is 96 ps at the slow corner (``reports/6_final.clocks.rpt``).
    * - Kind
      - Count
    * - Logic
-     - 5,616
+     - 5,659
    * - Buffers outside the trees (port buffers, ``scan_en`` tree, repair)
-     - 2,847
+     - 2,785
    * - Clock tree cells
      - 531
-   * - Hold buffers
-     - 242
+   * - Hold buffers (650 of them on the sample, scan and ring inputs)
+     - 892
    * - Tie cells
      - 2,727
    * - Antenna diodes
-     - 393
+     - 392
    * - Fill cells
-     - 92,600
+     - 92,115
 
 Every net of both trees and of the ``scan_en`` tree drives 8 pins at most.
 The router left 0 violations, and the antenna checks after global routing,
@@ -148,12 +149,15 @@ lane's own whole run had passed, ended::
 
   PASS  slack        36 of 36 items passed
   PASS  clocks       16 of 16 items passed
-  PASS  drc          3 of 3 items passed, 802 s
+  PASS  drc          3 of 3 items passed
   PASS  lvs          11 of 11 items passed
   PASS  ir           2 of 2 items passed
   PASS  levels       1 of 1 items passed
-  figures: ... power_mw=68.261 period_ns=7.5 setup_slack_ns=1.4184 hold_slack_ns=0.086081
+  figures: ... power_mw=69.138 period_ns=7.5 setup_slack_ns=0.52976 hold_slack_ns=0.083056
   SIGNOFF PASS cdr_rx: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The same run on the layout of ``de64c1d``, before the hold delay, had also
+passed, with setup +1.418 ns and hold +0.086 ns.
 
 Earlier runs on this flow failed, in turn: shift-mode hold by 1 ps (repair
 now covers both modes), 231 ports without a buffer, 36 register clock pins
@@ -163,11 +167,29 @@ lanes' scan inputs (``rtl_freeze.rst``), a net that kept the name of
 
 Flat timing of this top with its four routed lanes, on both levels' sign-off
 parasitics, passes in both modes at both corners (``make flat-timing``): setup
-+1.269 ns at the slow corner and hold +0.074 ns at the fast one. Its first run,
++0.568 ns at the slow corner and hold +0.080 ns at the fast one. Its first run,
 on the lanes of commit ``85db89d``, failed shift-mode hold at the fast corner
 by 34 ps on the lanes' ``ring_clk`` to ``core_clk`` register copy, which the
 lane had repaired in functional mode only; the lane now repairs both modes
 (commit ``b31a79d``).
+
+Sample hold delay
+-----------------
+
+Timed from the ``core_clk`` port, where the front end launches its samples,
+the sample inputs of the layout of ``de64c1d`` missed hold by 0.50 ns at the
+fast corner (0.91 ns at the slow one), because the top's and the lane's trees
+delay the capturing clock by 0.68 ns (1.49 ns): the pin-referenced variant of
+``make flat-timing``. The mean-arrival budgets that the sign-off judges do not
+see it (review finding 11). The sample paths had 3.25 ns of setup slack at
+the mean arrival, so the delay fits on the top between the pins and the
+lanes. The repair of every stage from the tree on now also times a pin mode,
+the functional SDC read with the port budgets counted from the clock ports
+(``read_pin_constraints`` in ``flow/common/late.tcl``), and adds the delay in
+the south band that the floorplan kept for it. It added 650 hold buffers on
+the sample, scan and ring inputs. The functional setup slack after
+extraction fell from +1.45 ns to +0.78 ns, on ``scan_in[0]``, and the pin
+mode meets hold by +0.085 ns at the fast corner.
 
 Global route overflow
 ---------------------
@@ -268,11 +290,12 @@ only the large steps above are meaningful. Strip use is 63% on Metal3 and
 Open items
 ----------
 
-- The global route ends with 30 tracks of overflow against the adjusted
-  capacity, in strips 2 and 3 at the TopMetal1 stripe columns. The detailed
+- The global route ends with 8 tracks of overflow against the adjusted
+  capacity (30 on the layout of ``de64c1d``), in the strips at the TopMetal1
+  stripe columns. The detailed
   router closes them with no violation. ``route: FAIL`` in the stage's log
   reports it, the stage does not stop, and ``signoff/pending`` lists it.
-- Fast-corner hold into SRAM address pins is 0.086 ns at sign-off, below
+- Fast-corner hold into SRAM address pins is 0.083 ns at sign-off, below
   the 0.1 ns aimed at on estimated wires. A margin of 0.13 ns gave 0.084 ns,
   so only a repair on extracted wires will raise it.
 - The extraction rules have one corner, so ``final.spef`` serves both corners.

@@ -16,16 +16,16 @@ cdr_lane,timed_endpoints,6940
 cdr_lane,wire_length_um,530329
 cdr_rx,bench_cycles,15055
 cdr_rx,bench_symbols_per_cycle,4.801
-cdr_rx,cell_area_um2,190067
+cdr_rx,cell_area_um2,200542
 cdr_rx,core_area_um2,3.56361e+06
 cdr_rx,die_area_um2,3.62886e+06
 cdr_rx,excepted_endpoints,280
 cdr_rx,exceptions,12
-cdr_rx,hold_slack_ns,0.086081
+cdr_rx,hold_slack_ns,0.083056
 cdr_rx,max_delays_ns,47.5
 cdr_rx,period_ns,7.5
-cdr_rx,power_mw,68.2611
-cdr_rx,setup_slack_ns,1.41837
+cdr_rx,power_mw,69.1375
+cdr_rx,setup_slack_ns,0.529759
 cdr_rx,synth_cells,6736
 cdr_rx,timed_endpoints,7438
-cdr_rx,wire_length_um,1.11099e+06
+cdr_rx,wire_length_um,1.1132e+06
