@@ -13,8 +13,9 @@ The lane ``cdr_lane`` is a rectangle of 1:1.6 (width:height) whose data flow
 runs from the sample pins on the south edge to the symbol pins on the north
 edge. Its size follows from the synthesized cell area, so that the routed
 partition holds its standard cells at 52% of the core area. Unless a row says
-otherwise, the figures below come from ``make lane-place`` on the current RTL
-with ``EB_DEPTH`` at 64 (logs in ``build/cdr_lane/logs``).
+otherwise, the figures below come from the lane's flow on the frozen RTL with
+``EB_DEPTH`` at 64 (logs in ``build/cdr_lane/logs``). The sign-off figures are
+those of commit ``de64c1d`` in ``runs/cdr_lane_route.rst``.
 
 Outline
 ~~~~~~~
@@ -29,29 +30,30 @@ before the design is routed, and the core is sized for the area after them.
      - Added (um2)
      - Share of synthesis
      - Source
-   * - Synthesis, 9,943 cells with 1,644 registers
-     - 157,974
+   * - Synthesis, 9,965 cells with 1,645 registers
+     - 158,145
      - 100%
      - ``1_synth.log``, ``2_1_floorplan.log``
-   * - Scan flop swap, 1,644 flops at 14.52 um2 each
-     - 23,863
+   * - Scan flop swap, 1,645 flops at 14.52 um2 each
+     - 23,885
      - 15.1%
      - library areas
-   * - Repair at placement
-     - 5,351
-     - 3.4%
-     - ``3_3_place_detail.log`` (187,188 um2 placed)
-   * - Clock tree and hold repair
-     - about 4,800
-     - about 3.0%
-     - estimate: about 260 buffers for 1,644 flops and 149 clock gates at a
-       fanout of 8, and some hold buffers
+   * - Port buffers and repair at placement
+     - 5,871
+     - 3.7%
+     - ``3_3_place_detail.log`` (187,901 um2 placed)
+   * - Clock trees, repair and hold buffers up to routing
+     - 7,067
+     - 4.5%
+     - ``5_3_fill.log`` (194,968 um2 routed)
 
-The growth is therefore about 1.22, which is the value the flow uses. The lane
-is register-heavy and each scan flop is 30% larger than the flop it replaces,
-so most of the growth comes from the swap. The flow computes the core as
+The growth is therefore 1.23, a little above the 1.22 that the flow uses, so
+the routed lane holds its cells at 52.46% of the core rather than 52%. The
+lane is register-heavy and each scan flop is 30% larger than the flop it
+replaces, so most of the growth comes from the swap. The flow computes the
+core as
 
-  core area = synthesized area x 1.22 / 0.52 = 370,600 um2
+  core area = synthesized area x 1.22 / 0.52 = 371,000 um2
 
 with the width rounded up to the 0.48 um site and the height to the 3.78 um
 row. The die adds 4.8 um on the west and east sides and one row (3.78 um) on
@@ -63,17 +65,17 @@ the south and north sides, which keeps the rows on the Metal1 tracks.
    * - Item
      - Value
    * - Core
-     - 481.44 x 771.12 um (204 rows)
+     - 481.92 x 771.12 um (204 rows)
    * - Die
-     - 491.04 x 778.68 um, height over width 1.586
+     - 491.52 x 778.68 um, height over width 1.584
    * - Placed utilization
-     - 50.4%
-   * - Expected after tree and hold repair
-     - about 52%
+     - 50.6%
+   * - Routed utilization, without fill
+     - 52.46% (``runs/cdr_lane_route.rst``)
 
 Note that ``EB_DEPTH`` 64 made the lane 29 um wider and 45 um taller than the
 462.24 x 733.32 um of the ``EB_DEPTH`` 48 build. The SRAM pair above it
-(419.95 um wide, flush with the lane's west edge) therefore leaves 71.09 um of
+(419.95 um wide, flush with the lane's west edge) therefore leaves 71.57 um of
 the lane's north edge facing the gap between pairs, not 42 um. The top's
 outline script reads the lane's LEF and follows it.
 
@@ -93,7 +95,7 @@ stripes.
      - Layer
    * - ``sample_in[47:0]``
      - south
-     - spread over the middle 90% of the core from 33.60 to 457.44 um (a
+     - spread over the middle 90% of the core from 33.60 to 457.92 um (a
        pitch of about 9.03 um), bit 0 at the west end
      - Metal2
    * - ``ring_frame_in``, ``ring_data_in[7:0]``
@@ -108,11 +110,11 @@ stripes.
    * - ``scan_in[k]``, ``scan_out[k]`` for chains 0 to 3
      - north
      - a pair above the middle of each quarter of the core, ``scan_in[k]`` at
-       63.36, 183.84, 304.32 and 424.80 um, ``scan_out[k]`` 2.88 um east of it
+       63.84, 184.32, 304.80 and 425.28 um, ``scan_out[k]`` 2.88 um east of it
      - Metal2
    * - East group (below)
      - north
-     - from 453.12 to 488.64 um at 0.96 um
+     - from 453.60 to 489.12 um at 0.96 um
      - Metal2 and Metal4
 
 The ring input bits mirror the output bits, so the top's ring wires between
@@ -169,7 +171,8 @@ The cells are fed by Metal1 rails (0.44 um) along every row. Metal4 stripes of
 carry the block's ``VDD`` and ``VSS`` pins, so a VDD and a VSS stripe alternate
 every 25.2 um. The stripes take 8.7% of the Metal4 tracks. The top joins them
 with Metal5 straps, so no layer above Metal4 is used inside the lane. Signals
-route on Metal1 to Metal4.
+route on Metal2 to Metal4, and Metal1 is left to the rails and the cells' own
+pins.
 
 Placement
 ~~~~~~~~~
@@ -183,23 +186,24 @@ to the north edge, with its output registers on its east side between 480 um
 and the north edge. The ring node and its register copies sit in the middle of the west
 side, centred at about (120, 290) um.
 
-.. list-table:: Placed timing, slow corner, 5% derates, 0.22 ns setup uncertainty, ideal clocks (``3_3_place_detail.timing.rpt``)
+.. list-table:: Placed timing, slow corner, 5% derates, 0.22 ns setup uncertainty, ideal clocks (``3_3_place_detail.log``)
    :header-rows: 1
 
    * - Check
      - Worst slack (ns)
      - Total negative slack (ns)
    * - Setup
-     - +1.41
+     - +1.16
      - 0
    * - Hold
-     - +0.19
+     - +0.28
      - 0
 
 The worst setup path runs from the core copy of the gain registers
 (``u_ring.u_core_config``) into the phase integrator of the loop filter
-(``u_filter.phase[17]``). You should add a guide for the loop filter only if
-the clock tree takes that margin.
+(``u_filter.phase[17]``, ``3_3_place_detail.timing.rpt``). After the clock
+trees and routing the lane still meets setup by 1.27 ns, so the loop filter
+needs no guide.
 
 Scan
 ~~~~
@@ -207,11 +211,11 @@ Scan
 Every flop is swapped for its scan twin (``sg13g2_sdfrbpq_1`` for
 ``sg13g2_dfrbpq_1``) after the floorplan, with its scan enable on ``scan_en``.
 After the first global placement the flops are stitched by location. The
-1,403 ``core_clk`` flops are cut into four strips by x (chains 0 to 3), and the
-241 ``ring_clk`` flops form chain 4. Each strip is walked south on its west
-half and back north on its east half, so both ends of a chain lie near the
-chain's pins on the north edge. A flop whose data come from the other clock
-receives a crossing, and no chain ends on one.
+1,404 ``core_clk`` flops are cut into four strips by x (chains 0 to 3), and
+the 241 ``ring_clk`` flops form chain 4 (``3_2_scan_stitch.log``). Each strip
+is walked south on its west half and back north on its east half, so both
+ends of a chain lie near the chain's pins on the north edge. A flop whose
+data come from the other clock receives a crossing, and no chain ends on one.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -219,22 +223,130 @@ receives a crossing, and no chain ends on one.
    * - Chain
      - Clock
      - Flops
-   * - 0 to 2
+   * - 0 to 3
      - ``core_clk``
      - 351 each
-   * - 3
-     - ``core_clk``
-     - 350
    * - 4
      - ``ring_clk``
      - 241
 
+Clock trees
+~~~~~~~~~~~
+
+``make lane-cts`` builds both clock trees on the placed lane and repairs the
+result. The kit's fanout limit of 8 binds the clock nets too, the gated ones
+included, so every leaf cluster holds at most 8 sinks. A skew bound of 0.15 ns
+keeps the tree builder from trading skew for slack. ``scan_en`` gets its
+buffer tree from repair under the same limit. The stage stops if any net of
+the two clock trees or of the ``scan_en`` tree drives more than 8 pins.
+
+.. list-table:: Lane clock trees, slow corner (``4_1_cts.log``)
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Tree cells
+     - Latency (ns)
+     - Skew (ps)
+     - Largest slew at a register (ps)
+   * - ``core_clk``
+     - 1,404
+     - 437 buffers and 149 clock gates
+     - 0.93 to 0.98
+     - 49
+     - 101
+   * - ``ring_clk``
+     - 241
+     - 44 buffers
+     - 0.58 to 0.60
+     - 17
+     - 77
+
+``scan_en`` reaches its loads through 751 cells with at most 8 loads a net.
+
+After the trees the stage reads the constraints again, so that the port
+budgets count from the mean arrival of the built tree. Repair then covers
+both modes at the slow and fast corners, with a setup margin of 0.05 ns and
+a hold margin of 0.15 ns. The steps that load both corners and read both
+modes are shared with the top in ``flow/common/late.tcl``.
+
+The hold margin is large on purpose. In shift mode both clocks are one tester
+clock, so the crossings between ``core_clk`` and ``ring_clk`` are timed for
+hold, and the ``core_clk`` tree is deeper than the ``ring_clk`` tree. The
+top's trees widen that difference. With hold repaired in functional mode
+alone, flat timing of the top failed shift-mode hold by 34 ps on the lane's
+``ring_clk`` to ``core_clk`` register copy (``runs/cdr_lane_route.rst``).
+
+.. list-table:: Lane timing after each stage, 5% derates, propagated clocks
+   :header-rows: 1
+
+   * - Stage
+     - Setup, slow corner (ns)
+     - Hold, fast corner (ns)
+     - Source
+   * - Clock trees and repair
+     - +1.36
+     - +0.15
+     - ``4_1_cts.log``
+   * - Global route and repair
+     - +1.15
+     - +0.15
+     - ``5_1_global_route.log``
+   * - Filled, extracted by the router
+     - +1.27
+     - +0.13
+     - ``5_3_fill.log``
+   * - Sign-off, extracted at maximum and minimum RC
+     - +1.269
+     - +0.139
+     - ``runs/cdr_lane_route.rst``
+
+Shift mode meets setup by more than 17 ns, and its hold slack equals the
+functional one at every stage.
+
+Routing
+~~~~~~~
+
+``make lane-route`` routes the lane on Metal2 to Metal4. The global router
+derates Metal2 by 0.65, because Metal2 holds most of the pin access, and
+Metal3 and Metal4 by 0.15. The global route must end without overflow, or
+the stage stops, because the detailed route must start from a clean global
+route. Repair then runs again on the routed wires in both modes, and antenna
+repair adds ``sg13g2_antennanp`` diodes with a 10% margin on the antenna
+ratio.
+
+.. list-table:: Lane routing (``5_1_global_route.log``, ``5_2_detail_route.log``)
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - Global route overflow
+     - 695 tracks after the first routes, 0 at the end
+   * - Antenna violations
+     - 0 after the global route and 0 after the detailed route
+   * - Detailed route violations
+     - 0
+   * - Wire
+     - 530,329 um, of which 152,500 um on Metal2, 249,694 um on Metal3 and
+       128,134 um on Metal4
+
+Fill and GDS
+~~~~~~~~~~~~
+
+The fill stage places filler cells only (``sg13g2_fill_8``, ``_4``, ``_2``
+and ``_1``), 17,964 of them (``5_3_fill.log``). Decap cells are left out,
+because they break the Metal1 spacing rule next to some cells. The stage then
+extracts the layout with the kit's rules, times both modes at both corners and
+writes ``final.def``, ``final.v`` and ``final.spef``. ``make lane-final`` also
+streams ``final.gds`` in KLayout with ``scripts/stream_gds.py``, which merges
+in the kit's cells (65 cells in all, ``6_gds.log``).
+
 Views for the top
 ~~~~~~~~~~~~~~~~~
 
-``make lane-views`` writes the views that the top reads in place of the lane,
-from the placed database (``3_3_place_detail.odb``), to
-``build/cdr_lane/views``.
+``make lane-views`` writes the views that the top reads in place of the lane
+to ``build/cdr_lane/views``. They come from the filled layout
+(``5_3_fill.odb``) and its extracted parasitics (``final.spef``).
 
 .. list-table:: Lane views
    :header-rows: 1
@@ -244,6 +356,8 @@ from the placed database (``3_3_place_detail.odb``), to
    * - ``cdr_lane.lef``
      - abstract with the 109 signal pins, ``VDD`` and ``VSS`` pins on the
        Metal4 stripes, and Metal1 to Metal4 closed over the whole die
+   * - ``cdr_lane.gds``
+     - copy of ``final.gds``, which the top merges into its own GDS
    * - ``cdr_lane_slow.lib``
      - timing at ``slow_1p08V_125C``
    * - ``cdr_lane_typ.lib``
@@ -258,20 +372,36 @@ with a copy of the functional SDC that leaves out the ``set_driving_cell``
 line (``cdr_lane_CORNER.sdc`` beside the views), because a driving cell on the
 clock ports would be counted into every arc.
 
-The views are estimates until the lane is routed, and each file begins with a
-comment that says so. They have ideal clocks, so their clock-tree paths are 0
-and the top must allow for the lane's own tree later. The clock pins carry the
-unbuffered clock nets (2.0 pF on ``core_clk`` at the slow corner), and the
-parasitics are placement estimates. The arcs already include the lane SDC's 5%
-derates. The minimum ``core_clk`` period of the views is 6.09 ns at the slow
-corner, 3.94 ns at the typical and 2.68 ns at the fast one.
+The views are timed with propagated clocks on the extracted wires, so each
+one carries the lane's clock insertion delay on its clock pins. The top's
+tree builder uses it to reach the lane's clock pins early, so that the lane's
+registers are clocked near the top's own. The arcs include the lane SDC's 5%
+derates.
+
+.. list-table:: Worst slack of each timing view (``4_2_timing_CORNER.log``)
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ns)
+     - Hold (ns)
+   * - slow
+     - +1.27
+     - +0.41
+   * - typ
+     - +1.76
+     - +0.23
+   * - fast
+     - +1.94
+     - +0.13
 
 ``make lane-views`` then reads the technology LEF, the abstract and the three
 Liberty files in OpenROAD, as the top does, and fails unless every pin and its
 direction match the ports of ``rtl/cdr_lane.sv`` (listed by Yosys), the supply
-pins are on Metal4, Metal1 to Metal4 are closed, and every view carries the
-estimate comment. ``make lane-check-views-bad`` shows that the check refuses a
-copy of the abstract in which ``sym_lock`` is an input.
+pins are on Metal4, Metal1 to Metal4 are closed, no view begins with the
+estimate mark that the placed lane's views carried, and each Liberty file
+gives ``core_clk`` and ``ring_clk`` their insertion delay.
+``make lane-check-views-bad`` shows that the check refuses a copy of the
+abstract in which ``sym_lock`` is an input.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -351,11 +481,11 @@ edge.
 
 The outline is computed from the lane's LEF and the SRAM's LEF by
 ``flow/cdr_rx/outline.tcl``, so it follows the lane whenever its abstract
-changes. The figures below come from ``make rx-place`` and ``make rx-groute``
-with the lane abstract of 491.52 x 778.68 um and the slow timing view that the
-placed lane wrote to ``build/cdr_lane/views``. Sizes that follow from the
-lane's LEF move with it. Timing that crosses a lane pin rests on that view and
-is an estimate until the routed lane writes its own.
+changes. The figures below are those of the layout of commit ``f0b928e``,
+built against the routed lane's views in ``build/cdr_lane/views`` (lane
+abstract of 491.52 x 778.68 um), with the logs in ``build/cdr_rx/logs`` and
+the run record in ``runs/cdr_rx_route.rst``. Sizes that follow from the
+lane's LEF move with it.
 
 Outline
 ~~~~~~~
@@ -453,9 +583,9 @@ The rows are cut 2 um clear of every macro, so no cell abuts an SRAM pin edge.
 Regions and blockages
 ~~~~~~~~~~~~~~~~~~~~~
 
-The placement is guided by two regions and two kinds of blockage. Cells are
+Placement is guided by six regions and three kinds of blockage. Cells are
 assigned to a region by their unit's instance path, which synthesis keeps in
-every cell name.
+every cell name. The cell counts come from ``3_1_place_global.log``.
 
 .. list-table::
    :header-rows: 1
@@ -467,28 +597,45 @@ every cell name.
        lower SRAM row to the core's north edge
      - region
      - ``u_align``, ``u_order``, ``u_ring_root``, both reset synchronizers and
-       the reset distribution registers
+       the reset distribution registers (5,274 cells)
    * - Link pins, 20 um beyond each end of the pin row and 50 um high
      - region
-     - ``u_order.link_*``, the output register
+     - ``u_order.link_*``, the output register (168 cells)
+   * - Strip of each pair, the pair's width between the two SRAM rows
+     - region, one for each lane
+     - the deskew unit of that lane's SRAMs (950 or 953 cells)
    * - Slot above the lanes, lane 0 to lane 3
      - blockage
      - all cells
    * - Channels between lanes
      - blockage
      - all cells
+   * - Band above the upper SRAM row, lane 0 to lane 3, up to the die's
+       north edge
+     - blockage
+     - all cells
 
 Without the east region the placer pulls the alignment control's per-lane
 status registers into the strips, whose Metal2 and Metal3 then overflow.
 Without the slot blockage the strips' write registers and the repeaters of the
-east-west buses settle in the slot and take the buses into its 20 um.
+east-west buses settle in the slot and take the buses into its 20 um. A cell
+in the band above the SRAM rows reaches the strips only around the SRAMs,
+which block Metal2 to Metal4. Repair buffers placed there drew their wires
+down the 4.8 um gap at the die's west edge, which overflowed.
 
-The deskew units have no region. The placer keeps each unit's SRAM-facing
-logic in its own strip and pulls the rest east, toward the alignment control.
-In the global route run, lanes 0 to 2 have about half of their unit's cells
-in their own strip, and lane 3's unit has 566 of its 931 cells in the east
-part. A region for each strip gave a far worse route, as
-``runs/cdr_rx_groute_trial.rst`` shows.
+Each deskew unit is fenced to the strip of its own pair. The floorplan finds
+the unit from the SRAMs over each lane, not by name. The gaps between pairs
+stay outside the fences, because the buses to the east part turn there. Left
+free, the placer pulled the pointer, fill and sequence logic of lanes 0 and 1
+into the strips of lanes 2 and 3. At x = 1400 um, 70 of the 157 strip routes
+came from lane 0's unit and 33 from lane 1's, and with the fences 5 and 18
+(``runs/cdr_rx_route.rst``).
+
+The regions bind placement only. The clock tree stage releases them before it
+builds the trees, because clock, hold and repair buffers join no region and
+the legalizer would keep them out of the east part and the strips. With the
+regions kept, the leaf buffers of the east part's registers stood 300 um away
+below the band.
 
 Layers
 ~~~~~~
@@ -498,10 +645,20 @@ cells' own pins. The lanes and the SRAMs block Metal1 to Metal4, so over them
 the top routes on Metal5 alone, which runs east-west. TopMetal1 and TopMetal2
 carry power only.
 
-The global router derates Metal2 by 0.65, Metal3 by 0.5 and Metal4 and Metal5
-by 0.15. Metal2 holds the cells' pin access. Metal5 carries the long buses
-over the SRAM rows and the lanes, so it keeps almost all of its tracks. Over
-one SRAM row Metal5 offers 326 tracks at the 0.42 um pitch.
+The floorplan lays the tracks of Metal1 to Metal5 on the cells' 0.48 um site
+and 0.42 um pin pitch, in place of the platform's own. Metal5 runs half a
+pitch (0.21 um) off the rails. The rails' via stack under each TopMetal1
+stripe has a 0.62 um Metal5 pad, which then blocks two Metal5 tracks instead
+of three. With the tracks on the rails, the strips overflowed at those
+stripes.
+
+The global router derates Metal2 by 0.65, Metal3 by 0.2 and Metal4 and Metal5
+by 0.15. Metal2 holds the cells' pin access. The via stacks under the stripes
+block Metal3 at every row, which the router already counts, so the 0.5 that
+Metal3 had before came on top of them. With 0.2 the overflow fell from 49
+tracks to 1 (``runs/cdr_rx_route.rst``). Metal5 carries the long buses over
+the SRAM rows and the lanes, so it keeps almost all of its tracks. Over one
+SRAM row Metal5 offers 326 tracks at the 0.42 um pitch.
 
 Pins
 ~~~~
@@ -569,7 +726,9 @@ the pin layer for the chip's grid.
        to TopMetal1
 
 ``VDD!`` and ``VDDARRAY!`` both join VDD and ``VSS!`` joins VSS. The static
-drop budget of the top's grid is 1.5%. The drop has not been analysed yet.
+drop budget is 1.5% for each level and 3% for each rail. The lane's and the
+top's drops add up to 0.19% on VDD and 0.18% on VSS (``make check-ir-share``,
+``README.rst``).
 
 Tie cells
 ~~~~~~~~~
@@ -578,8 +737,9 @@ Synthesis leaves one tie cell for each constant, with chains of buffers behind
 it where the constant enters a kept unit. The floorplan removes those buffers
 (176 in the current netlist) and gives every tied pin a tie cell of its own,
 because the single net that holds each flop's ``RESET_B`` high would otherwise
-span the die. This makes 2,744 tie cells. The tie nets are then held while
-placement repairs, so that they keep their cells inside the regions.
+span the die. This makes 2,719 tie cells (``2_1_floorplan.log``). The tie
+nets are then held while placement repairs, so that they keep their cells
+inside the regions.
 
 Scan
 ~~~~
@@ -608,11 +768,167 @@ before its last lane.
 ``scan_en`` is left whole at placement and gets its buffer tree in the clock
 tree stage.
 
+Clock trees
+~~~~~~~~~~~
+
+``make rx-cts`` loads the slow and fast corners and builds the clock trees on
+the placed top. It first releases the placement regions and buffers every
+switching port, the lane pins included, because the sign-off asks for a
+buffer between each port and the logic. The sample buffers stand in the south
+band under their lanes.
+
+Both trees are built with leaf clusters of at most 8 sinks and 60 um across.
+Wider clusters left slow leaf edges and late SRAM clocks. No clock net gets a
+non-default rule. Because the lanes carry their own insertion delay, the tree
+builder would put the rule on every level but the leaves (217 nets), and
+those trunks crossed the strips, where the global route then overflowed by
+about 100 tracks.
+
+The lane's timing views carry its insertion delay, so the tree builder
+reaches each lane clock pin early by that much, and the lanes' registers are
+clocked near the top's mean. The SRAMs' clock pins are taken off the clock
+before the tree is built, because the builder would give them leaf buffers of
+their own. Each SRAM is then hung on the nearest leaf of the register tree of
+its clock that has room for its two clock pins, so that it is clocked with
+the strip registers beside it. A leaf driver of size 1 or 2 is sized up to 4
+for it.
+
+.. list-table:: Clock arrival, mean of early and late (``6_final.log``)
+   :header-rows: 1
+
+   * - Sinks
+     - Slow corner (ns)
+     - Fast corner (ns)
+   * - ``core_clk`` registers (1,330)
+     - 1.382
+     - 0.628
+   * - ``core_clk`` SRAM clock pins (16)
+     - 1.481
+     - 0.667
+   * - ``core_clk`` lane pins (4)
+     - 0.571
+     - 0.275
+   * - ``ring_clk`` registers (205)
+     - 0.995
+     - 0.453
+   * - ``ring_clk`` lane pins (4)
+     - 0.554
+     - 0.260
+
+The slowest clock edge at a top register is 93 ps at the slow corner.
+``runs/cdr_rx_route.rst`` gives the spread of each group.
+
+The functional constraints hold ``scan_en`` and ``test_mode`` by case
+analysis, which keeps repair off their nets. The stage therefore lifts the
+case while repair builds the ``scan_en`` buffer tree, with the tie nets held,
+and reads the constraints again afterwards. It stops if any net of the two
+clock trees or of the ``scan_en`` tree drives more than 8 pins.
+
+Repair then times the functional, shift and pin modes (below) at both
+corners against the built tree (``flow/common/late.tcl``) and repairs setup
+and hold with a hold margin of 0.1 ns. Repair moves the clock arrivals a
+little, and with them the registers that the port budgets count from, so hold
+is repaired once more after the constraints are read again.
+
+The port budgets count from the mean clock arrival, as the sign-off judges
+them, but the front end launches its samples from the ``core_clk`` pin. The
+top's and the lane's trees delay the capturing clock by 0.68 ns at the fast
+corner (``doc/interface.rst``). Every stage from the tree on therefore also
+times a pin mode, the functional constraints with the port budgets counted
+from the clock ports. In that mode repair adds the hold delay that the sample
+inputs need, in the south band between the sample pins and the lanes. It
+added 650 hold buffers on the sample, scan and ring inputs
+(``runs/cdr_rx_route.rst``).
+
+.. list-table:: Top timing after extraction by the router (``6_final.log``)
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow corner (ns)
+     - Hold, fast corner (ns)
+   * - Functional
+     - +0.779
+     - +0.085
+   * - Shift
+     - +14.422
+     - +0.085
+   * - Pin
+     - +1.061
+     - +0.085
+   * - Sign-off, extracted at maximum and minimum RC
+       (``runs/cdr_rx_route.rst``)
+     - +0.530
+     - +0.083
+
+Routing
+~~~~~~~
+
+``make rx-groute`` runs after the clock tree. It first places an
+``sg13g2_antennanp`` diode beside each lane input and beside each gate that a
+lane output drives, 392 in all (``5_1_global_route.log``). The router judges
+a lane pin by the antenna values of the abstract alone, and a lane output
+reaches its gates only through the top's metal. The diode of an input on the
+lane's south edge stands a row and the 2 um halo below the lane, and that of
+a north input 2 um above the lane's north edge. Where the north pin faces the
+slot under an SRAM, the diode stands at the net's driver instead, and where
+that driver is a lane, at the driving pin. Placed above the lane, such a
+diode was legalized into the strip and drew its net down the die edge beside
+lane 0. Placed at the driving lane's origin, it drew the ring nets through
+the channels (``runs/bus_plan.rst``).
+
+The global route is then run with the layer adjustments above. It may end
+with overflow against the adjusted capacity, which the stage reports as
+``route: FAIL`` in its log and leaves to the detailed router. Repair runs again
+on the routed wires in all three modes, and antenna repair adds diodes with a
+10% margin on the antenna ratio. The stage also writes the route guides, the
+worst path through each macro interface and the layer use in the strips and
+the band (``reports/5_1_global_route.*``).
+
+``make rx-route`` runs the detailed route on Metal2 to Metal5 and checks the
+antennas on the routed wires.
+
+.. list-table:: Top routing (``5_1_global_route.log``, ``5_2_detail_route.log``)
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - Global route overflow
+     - 8 tracks on 8 gcell edges, in the strips at the TopMetal1 stripe
+       columns (open in ``signoff/pending``)
+   * - Antenna violations
+     - 0 after the global route and 0 after the detailed route
+   * - Detailed route violations
+     - 0
+   * - Wire
+     - 1,113,195 um, of which 454,371 um on Metal5
+
+``runs/cdr_rx_route.rst`` traces the overflow to its causes and lists the
+tries that did not close it.
+
+Fill and GDS
+~~~~~~~~~~~~
+
+``make rx-final`` places filler cells only (``sg13g2_fill_1``, ``_2``, ``_4``
+and ``_8``), because the kit's decap cells break rule M1.b beside the rails.
+The routed top holds 92,115 of them (``5_3_fill.log``). The stage then
+extracts the routed wires with the kit's one set of rules, which serves both
+corners, times all three modes at both corners, and checks the routing and
+the antennas again (0 and 0 in ``6_final.log``). It writes ``final.def``,
+``final.v`` without the filler cells and ``final.spef``, and draws
+``final.png``.
+
+``make rx-gds`` streams ``final.gds`` in KLayout with
+``scripts/stream_gds.py``. It merges in the kit's cells, the SRAM's layout and
+the lane's GDS from the views folder, so the file holds the whole receive core
+(246 cells, ``7_gds.log``).
+
 Running the flow
 ~~~~~~~~~~~~~~~~
 
 The stages are Tcl scripts in ``flow/cdr_rx`` run by the router, with their
-settings in ``flow/cdr_rx/config.tcl``. ``flow/cdr_rx.mk`` holds the targets,
+settings in ``flow/cdr_rx/config.tcl``. The stages from the clock tree on
+share the steps of ``flow/common/late.tcl`` with the lane, and read the lane's
+fast view and the shift constraints too. ``flow/cdr_rx.mk`` holds the targets,
 and the tools behind ``SYNTHESIZE_TOP`` and ``LAYOUT`` are named in ``tools/``.
 
 .. list-table::
@@ -629,15 +945,53 @@ and the tools behind ``SYNTHESIZE_TOP`` and ``LAYOUT`` are named in ``tools/``.
        detailed placement
      - ``build/cdr_rx/2_1_floorplan.odb`` to ``3_3_place_detail.odb``,
        ``3_place.def``, ``3_place.v``
+   * - ``rx-cts``
+     - port buffers, both clock trees, SRAM clocks, ``scan_en`` tree, repair
+     - ``4_1_cts.odb``, ``reports/4_1_cts.*``
    * - ``rx-groute``
-     - one global route, timing and the strip and band report
+     - after ``rx-cts``, the lane diodes, one global route, repair, antenna
+       repair, timing and the strip and band report
      - ``5_1_global_route.odb``, ``.guide``, ``reports/5_1_global_route.*``
+   * - ``rx-route``
+     - detailed route and antenna check
+     - ``5_2_detail_route.odb``
+   * - ``rx-final``
+     - fill, extraction, timing, routing and antenna checks, picture of the
+       routed top
+     - ``5_3_fill.odb``, ``6_final.odb``, ``final.def``, ``final.v``,
+       ``final.spef``, ``final.png``
+   * - ``rx-gds``
+     - the GDS with the lanes' and the SRAMs' layouts merged in
+     - ``final.gds``
    * - ``rx-early``
      - the sign-off's early checks on ``3_place.def``
      - ``build/signoff/cdr_rx.early``
    * - ``rx-picture``
      - pictures of the placement and of the overflow left by the global route
      - ``3_place.png``, ``5_1_global_route.png``
+
+The targets that span both levels are in the top ``Makefile`` and
+``scripts/bus_plan.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Does
+     - Writes
+   * - ``signoff``
+     - builds the lane's views and the top's GDS, then runs the sign-off of
+       both levels and the project's own checks, and fails at the end if any
+       step failed
+     - each step's own reports
+   * - ``handoff``
+     - collects the lane's LEF, Liberty views and GDS, both levels'
+       netlists and SPEF, the SDC of each mode and the top's GDS
+     - ``build/handoff``
+   * - ``bus-plan``
+     - measures the long buses on ``final.def`` as it stands, without
+       building it
+     - ``build/cdr_rx/reports/bus_plan.rpt``
 
 Each stage saves its database and runs again only when the content of one of
 its inputs changes, so you can change a stage's script and rerun from that

@@ -37,3 +37,30 @@ Resets
 The resets are asynchronous at the pins and synchronized inside. Hold each
 low for at least 8 cycles of its own clock. The minimum lengths and what each
 reset clears are given in :doc:`spec`.
+
+Hand-off views
+--------------
+
+``make handoff`` builds both levels and collects their views in
+``build/handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Files
+   * - ``cdr_lane``
+     - ``cdr_lane.lef`` (abstract, Metal1 to Metal4 closed), ``cdr_lane_slow.lib``,
+       ``cdr_lane_typ.lib`` and ``cdr_lane_fast.lib`` (each written with one
+       corner loaded, with the clock insertion delay), ``cdr_lane.gds``,
+       ``cdr_lane.v``, ``cdr_lane.spef``, ``cdr_lane_func.sdc``,
+       ``cdr_lane_shift.sdc``
+   * - ``cdr_rx``
+     - ``cdr_rx.gds`` (flat, with the four lanes' and eight SRAMs' layouts),
+       ``cdr_rx.v`` (lanes and SRAMs as instances), ``cdr_rx.spef``,
+       ``cdr_rx_func.sdc``, ``cdr_rx_shift.sdc``
+
+The SPEF files come from the router's extraction with the kit's nominal rules,
+so one file serves both corners. The SDC files source the sign-off command's
+``sdc.tcl``, which sets the port budgets from the mean clock arrival once the
+clock tree is built.

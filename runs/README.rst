@@ -121,7 +121,9 @@ file named in the last column.
      - 0
      - 200,540, 3012.00 x 1204.80
      - ``cdr_rx_route.rst``
+
 Other records: ``rtl_freeze.rst`` (the freeze, its RTL change and the
-outlines), ``bus_plan.rst`` (the measured buses), ``lane_loop_vote.rst`` (the phase error vote and the jitter
-tolerance), ``reset_copy_request.rst`` (a register copy taken before the ring
-reset had acted).
+outlines), ``bus_plan.rst`` (the measured buses), ``lane_loop_vote.rst`` (the
+phase error vote and the jitter tolerance), ``reset_copy_request.rst`` (a
+register copy taken before the ring reset had acted), ``mutants.rst`` (the
+mutation check and its survivors).
