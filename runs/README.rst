@@ -126,4 +126,5 @@ Other records: ``rtl_freeze.rst`` (the freeze, its RTL change and the
 outlines), ``bus_plan.rst`` (the measured buses), ``lane_loop_vote.rst`` (the
 phase error vote and the jitter tolerance), ``reset_copy_request.rst`` (a
 register copy taken before the ring reset had acted), ``mutants.rst`` (the
-mutation check and its survivors).
+mutation check and its survivors), ``make_signoff.rst`` (the whole sign-off
+from a clean clone).
