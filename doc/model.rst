@@ -410,9 +410,11 @@ the sweep (phase 0.5) and takes about a quarter of the 4,444-cycle SSC period
 at 30 kHz.
 
 For a loss of transitions, one lane's samples stay at 0 for a number of
-cycles, starting at eight points of the sweep after the loop has settled. A
-run counts as reacquired when no pick leaves its bit in the last part of the
-4,000 cycles after the transitions return.
+cycles after the loop has settled, and the loss ends at 16 points of one SSC
+period. A word without transitions holds the ramp and frequency integrators,
+as the RTL does, so the loop restarts from the frequency and ramp that it had
+when the loss began. A run counts as reacquired when no pick leaves its bit in
+the last part of the 4,000 cycles after the transitions return.
 
 .. list-table:: Reacquisition after a loss of transitions (same command)
    :header-rows: 1
@@ -423,40 +425,38 @@ run counts as reacquired when no pick leaves its bit in the last part of the
      - 33 kHz, +300 ppm
      - 33 kHz, -300 ppm
    * - 600
-     - 8 of 8, 0
-     - 8 of 8, 2
-     - 8 of 8, 84
-     - 8 of 8, 25
-   * - 800
-     - 8 of 8, 48
-     - 8 of 8, 106
-     - 8 of 8, 195
-     - 8 of 8, 232
+     - 16 of 16, 11
+     - 16 of 16, 16
+     - 16 of 16, 10
+     - 16 of 16, 14
    * - 1,000
-     - 8 of 8, 59
-     - 8 of 8, 127
-     - 7 of 8
-     - 7 of 8, 2,106
-   * - 2,000
-     - 7 of 8
-     - 8 of 8, 3,997
-     - 7 of 8
-     - 7 of 8
+     - 16 of 16, 15
+     - 16 of 16, 10
+     - 16 of 16, 10
+     - 16 of 16, 49
+   * - 10,000
+     - 16 of 16, 11
+     - 16 of 16, 35
+     - 16 of 16, 1,060
+     - 16 of 16, 442
+   * - 100,000
+     - 16 of 16, 856
+     - 16 of 16, 327
+     - 16 of 16, 31
+     - 16 of 16, 27
 
 Each cell gives the runs reacquired and the worst number of cycles after the
-return. The frequency integrator goes on adding the ramp while there are no
-transitions, so the loop restarts further from the line rate the longer the
-loss lasts. Up to 800 cycles every run reacquires within 232 cycles. From
-1,000 cycles on, some runs have not reacquired after 4,000 cycles, and a
-figure near 4,000 means the last slip came at the end of the run.
+return. The worst run, 1,060 cycles, returns at SSC phase 0.44 on the 33 kHz,
++300 ppm line after a loss of 10,000 cycles. Every run reacquires, whatever
+the loss's length.
 
 The acquisition bound of the specification adds the steps after the loop to
-the worst loop figures (1,199 from reset and 232 after a loss of up to 800
-cycles), each rounded up to the next hundred plus 100. The study prints the
-sum as 3,200 cycles from reset and 2,200 after a loss, and checks it against
-the whole model of four lanes and the deskew. Those runs start at the worst
-start phase of each line, with skews of 464, 0, 233 and 97 symbols, and stop
-lane 1 for 600 cycles from cycle 3,000.
+the worst loop figures (1,199 from reset and 1,060 after a loss), each rounded
+up to the next hundred plus 100. The study prints the sum as 3,200 cycles from
+reset and 3,000 after a loss, and checks it against the whole model of four
+lanes and the deskew. Those runs start at the worst start phase of each line,
+with skews of 464, 0, 233 and 97 symbols, and stop lane 1 for 10,000 cycles
+from cycle 3,000.
 
 .. list-table:: First aligned output in the whole model (same command)
    :header-rows: 1
@@ -465,17 +465,22 @@ lane 1 for 600 cycles from cycle 3,000.
      - From reset, seeds 0 and 1
      - After the loss, seeds 0 and 1
    * - 30 kHz SSC, +300 ppm
-     - 1,747 and 1,744
-     - 708 and 708
+     - 1,744 and 1,744
+     - 1,145 and 717
    * - 30 kHz SSC, -300 ppm
-     - 1,745 and 2,172
-     - 711 and 711
+     - 1,745 and 1,745
+     - 725 and 725
    * - 33 kHz SSC, +300 ppm
-     - 1,743 and 1,317
-     - 708 and 1,137
+     - 1,743 and 1,743
+     - 717 and 717
    * - 33 kHz SSC, -300 ppm
-     - 2,172 and 1,745
-     - 1,141 and 712
+     - 2,174 and 1,745
+     - 725 and 725
+
+The hold changes nothing while the line has transitions, because every
+12-bit word of an 8b/10b line holds some. ``make model`` with and without the
+hold (release 1.0's model) printed the same figures in the gain, tracking,
+jitter, buffer and deskew studies. Only the acquisition study differs.
 
 The model has no reset synchronizers or register reload, which the bound
 allows 100 cycles for, and its deskew reads a symbol 2 cycles after its
@@ -641,9 +646,8 @@ Open points
 
 - A static line slower than about 0.40% is not acquired reliably from reset.
   Lines within the specification always carry the SSC and are acquired.
-- A loss of transitions longer than 800 cycles is not always reacquired,
-  because the frequency integrator follows the ramp during the loss. The
-  specification asks for a core reset after such a loss.
+- A loss is modelled as samples held at 0. Noise from an idle front end
+  would keep the integrators moving, so the front end must squelch it.
 - The model's elastic buffer is not flushed when the comma aligner moves
   while locked. Up to ``EB_DEPTH/2`` symbols read after ``sym_lock`` rises
   can therefore come from the old alignment. The deskew is not affected,

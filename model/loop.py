@@ -68,7 +68,8 @@ def run_loop(counts, gains, freeze_cycles=8, phase=0, frequency=0, ramp=0):
         error = int(count[(s + 3) & 3] + count[s & 3] - count[(s + 1) & 3] - count[(s + 2) & 3])
 
         # update the integrators from registered values
-        if word < freeze_cycles:
+        # A word without transitions holds the integrators, so an idle line leaves the frequency as it was.
+        if word < freeze_cycles or not count.any():
             total = phase + frequency
         else:
             total = phase + frequency + shift_left(error, prop_amount)
@@ -125,7 +126,7 @@ def run_loop_batch(counts, prop_shift, freq_shift, ramp_shift, freeze_cycles=8):
         count = counts[word]
         error = (count[early_class[s]] + count[early_class_far[s]]
                  - count[late_class[s]] - count[late_class_far[s]])
-        if word < freeze_cycles:
+        if word < freeze_cycles or not count.any():
             total = phase + frequency
         else:
             total = phase + frequency + ((error * prop_mul) >> prop_rsh)

@@ -225,8 +225,8 @@ def acquisition_cycle(lane, result, offset_ppm=None):
 
 ACQUIRE_LINES = [(30, 300), (30, -300), (33, 300), (33, -300)]
 ACQUIRE_SKEWS = [464, 0, 233, 97]
-LOSS_CYCLES = [600, 800, 1000, 2000]
-LOSS_LIMIT = 800
+LOSS_CYCLES = [600, 1000, 10000, 100000]
+TOP_LOSS = 10000
 LOSS_WATCH = 4000
 
 # terms of the acquisition bound, from the specification
@@ -301,34 +301,38 @@ def study_acquisition(report, quick):
                f"after the given cycle, within {limit} cycles. SSC phase 0.5 is the deepest point.")
     report.check("acquired within one SSC period from every SSC start phase", ssc_clean)
 
-    # a loss of transitions, starting at eight points of the spread
+    # a loss of transitions, ending at eight points of the spread
     rows = []
     worst_loss = 0
     loss_clean = True
+    end_phases = np.arange(0.0, 1.0, 1.0 / (4 if quick else 16))
     for ssc_khz, ppm in ACQUIRE_LINES:
         period = ssc_period_cycles(ssc_khz)
         for length in LOSS_CYCLES:
             times = []
-            for step in range(4 if quick else 8):
-                first = SETTLE_CYCLES + step * period // 8
+            for step, phase in enumerate(end_phases):
+                first = SETTLE_CYCLES
                 returned = first + length
+                start_phase = (phase - returned / period) % 1.0
                 lane = make_lane(ssc_khz, ppm, ACQUIRE_JITTER, 1700 + step, returned + LOSS_WATCH,
-                                 line.SSC_DEPTH, 0.0)
+                                 line.SSC_DEPTH, start_phase)
                 lane.samples[first * line.SAMPLES_PER_CYCLE:returned * line.SAMPLES_PER_CYCLE] = 0
                 result = loop.run_loop(loop.class_counts(lane.samples, lane.cycles), DEFAULT_GAINS)
-                times.append(reacquisition(lane, result, returned))
-            done = [value for value in times if value is not None]
+                times.append((reacquisition(lane, result, returned), phase))
+            done = [value for value in times if value[0] is not None]
+            worst = max(done) if done else (None, 0.0)
             rows.append([f"{ssc_khz} kHz SSC {ppm:+d} ppm", length, f"{len(done)} of {len(times)}",
-                         max(done) if done else "-"])
-            if length <= LOSS_LIMIT:
-                worst_loss = max([worst_loss] + done)
-                loss_clean = loss_clean and len(done) == len(times)
+                         worst[0] if done else "-", f"{worst[1]:.3f}" if done else "-"])
+            worst_loss = max([worst_loss] + [value[0] for value in done])
+            loss_clean = loss_clean and len(done) == len(times)
         report.say(f"  losses on {ssc_khz} kHz {ppm:+d} ppm done")
-    report.table(["line", "loss (cycles)", "reacquired", "worst cycles after the return"], rows)
-    report.say(f"The samples of one lane stay at 0 for the given number of cycles, from {SETTLE_CYCLES} "
-               f"cycles on at eight points of one SSC period. A run counts as reacquired when no pick "
-               f"leaves its bit in the last cycles of {LOSS_WATCH} after the transitions return.")
-    report.check(f"reacquired after every loss of up to {LOSS_LIMIT} cycles", loss_clean)
+    report.table(["line", "loss (cycles)", "reacquired", "worst cycles after the return", "SSC phase at the return"],
+                 rows)
+    report.say(f"The samples of one lane stay at 0 for the given number of cycles from cycle {SETTLE_CYCLES}, and "
+               f"the SSC phase at the return takes {len(end_phases)} points of one period. A run counts as "
+               f"reacquired when no pick leaves its bit in the last cycles of {LOSS_WATCH} after the "
+               f"transitions return.")
+    report.check("reacquired after every loss", loss_clean)
 
     # the bound: loop, comma, marker and buffer start, deskew and pipeline
     frame = cycles_of(512)
@@ -349,8 +353,7 @@ def study_acquisition(report, quick):
             ["bound", bound_reset, bound_loss]]
     report.table(["term", "from reset", "after a loss"], rows)
     report.say(f"A frame is {frame} cycles at {SLOWEST_SYMBOLS_PER_CYCLE:.4f} symbols a cycle. The loop terms "
-               f"are the worst runs above ({worst_reset} and {worst_loss}) rounded up, plus 100. The loss "
-               f"term holds for losses of up to {LOSS_LIMIT} cycles.")
+               f"are the worst runs above ({worst_reset} and {worst_loss}) rounded up, plus 100.")
 
     # the whole top from reset and after a lane's loss, at the worst start phases
     rows = []
@@ -359,10 +362,11 @@ def study_acquisition(report, quick):
         for seed in range(1 if quick else 2):
             config = line.LineConfig(ssc_khz, ppm, ACQUIRE_JITTER, line.SSC_DEPTH, 1800 + seed)
             first = 3000
-            lanes, deskew_model = top.run_top(config, DEFAULT_GAINS, 7000, ACQUIRE_SKEWS, seed=1800 + 10 * index + seed,
-                                              ssc_phase=worst_phase[(ssc_khz, ppm)], stall=(1, first, 600))
+            lanes, deskew_model = top.run_top(config, DEFAULT_GAINS, first + TOP_LOSS + 4000, ACQUIRE_SKEWS,
+                                              seed=1800 + 10 * index + seed, ssc_phase=worst_phase[(ssc_khz, ppm)],
+                                              stall=(1, first, TOP_LOSS))
             starts = deskew_model.output_starts
-            after = [cycle - first - 600 for cycle in starts if cycle > first + 600]
+            after = [cycle - first - TOP_LOSS for cycle in starts if cycle > first + TOP_LOSS]
             from_reset = starts[0] if starts else None
             from_loss = after[0] if after else None
             rows.append([f"{ssc_khz} kHz SSC {ppm:+d} ppm", seed, from_reset if from_reset is not None else "-",
@@ -372,7 +376,7 @@ def study_acquisition(report, quick):
         report.say(f"  top on {ssc_khz} kHz {ppm:+d} ppm done")
     report.table(["line", "seed", "first output from reset", "after the loss"], rows)
     report.say(f"Skew {' '.join(str(s) for s in ACQUIRE_SKEWS)} symbols, the worst SSC start phase of each "
-               f"line, lane 1 without transitions for 600 cycles from cycle 3000. The model has no reset "
+               f"line, lane 1 without transitions for {TOP_LOSS} cycles from cycle 3000. The model has no reset "
                f"synchronizers and no register reload.")
     report.check(f"first aligned output within {bound_reset} cycles of reset and {bound_loss} of a "
                  f"lane's return", top_clean)
