@@ -339,8 +339,10 @@ Top registers (node 0)
      - ``TOP_STICKY``
      - W1C
      - 0
-     - 3:0 ``deskew_overflow`` per lane, 4 alignment dropped, 5 hold limit
-       reached, 6 bad interval
+     - 3:0 ``deskew_overflow`` per lane (a fill of 500 while aligned, or a
+       lead above 468 symbols as written that kept the alignment from
+       starting), 4
+       alignment dropped, 5 hold limit reached, 6 bad interval
    * - 0x05
      - ``FILL_OVER``
      - W1C
@@ -392,9 +394,9 @@ Requests that meet
        A later write starts another copy, so the core ends with the latest
        value.
    * - Deskew read and write on one SRAM word
-     - Never happens within the accepted skew: a fill of 500 drops the
-       alignment before the pointers can meet. A lead of 500 to 511 symbols
-       is not caught (see the deskew section of :doc:`spec`).
+     - Never happens. The alignment is entered only with every lead within
+       468 symbols as written, and a fill of 500 drops it before the
+       pointers can meet.
    * - Lane map change in mid-traffic
      - Held in the register, used at the next entry to ``ALIGNED``.
    * - Gain or threshold change in mid-traffic

@@ -27,7 +27,7 @@ one study), and the run exits with 1 when a check fails.
      - Effect
    * - ``--study NAME``
      - runs one study: ``gains``, ``tracking``, ``jitter``, ``acquisition``,
-       ``buffer`` or ``deskew``
+       ``buffer``, ``deskew`` or ``lead``
    * - ``--quick``
      - fewer seeds and cycles, about 27 s in all
    * - ``--jitter UI``
@@ -624,6 +624,47 @@ a marker is more than 5 above its lead, so the specified margin of 32 over
 the skew leaves room for the larger skip differences that the model does not
 provoke. Throughput counts every valid output symbol from the first aligned
 output to the end of the run and is 4.80 symbols per cycle in every case.
+
+Lead beyond the accepted skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lanes 0, 2 and 3 have no skew and lane 1 lags by the given lead, on the two
+line extremes. The deskew counts the lead after the elastic buffers at every
+try and refuses a count above 468 once for each marker, as the specification
+says.
+
+.. list-table:: Lead at the inputs and its outcome, 8,000 cycles (``python3 model/run_model.py --study lead``)
+   :header-rows: 1
+
+   * - Lead at the inputs
+     - Counted, 30 kHz -300 ppm
+     - Counted, 33 kHz +300 ppm
+     - Outcome on both lines
+   * - 0
+     - 1
+     - 1
+     - aligned
+   * - 464
+     - 463
+     - 464
+     - aligned
+   * - 465
+     - 464
+     - 465
+     - aligned
+   * - 472
+     - 471 to 473
+     - 471 to 473
+     - refused at every marker, lanes 0, 2 and 3 flagged
+   * - 480 to 600
+     - the lead -2 to +4
+     - the lead -2 to +1
+     - refused at every marker, lanes 0, 2 and 3 flagged
+
+No run gives a valid symbol after a refusal, a misaligned slot or a drop.
+A count differs from the lead at the inputs by up to 4 symbols, because the
+lanes' elastic buffers fill differently, so leads of 465 to 472 at the inputs
+can go either way.
 
 What the model leaves out
 -------------------------

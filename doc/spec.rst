@@ -183,6 +183,17 @@ While the loop is frozen (``LOOP_CONTROL.freeze``, and always from a core
 reset until the register reload is done) ``r`` and ``f`` hold, the
 proportional path is off, and ``p`` advances by ``f`` alone.
 
+``r`` and ``f`` also hold for every word without a transition in its 48
+samples. The vote registers this beside ``e`` in stage 3, so the hold takes
+effect in the same update as that word's error, which is 0. A lane whose
+line goes idle (electrical idle, a cable event or a squelched front end)
+therefore keeps the frequency and ramp that it tracked when the transitions
+stopped, for as long as the loss lasts, and reacquires from there when they
+return. The 8b/10b code never runs longer than 5 bits, so every word of a
+live line holds transitions, and the loop's behaviour with transitions
+present is unchanged. The front end must hold its samples at one level while
+the line is idle, because noise would keep the integrators moving.
+
 .. list-table:: Default gains
    :header-rows: 1
 
@@ -334,13 +345,8 @@ block is aligned, a fill that reaches 500 drops the alignment at once and
 sets the lane's ``deskew_overflow``. Reads and writes therefore never address
 the same SRAM word in the same cycle, which the macro does not allow.
 
-This holds for skews up to the accepted 464 symbols. A lane that leads by 500
-to 511 symbols has already written the next marker into the slot of the
-marker that the alignment matches, and the entry check compares slots only,
-so the alignment starts one marker interval off, reads and writes can meet,
-and no ``deskew_overflow`` is set (the latency test's line with
-``+skew1=505``, ``runs/latency.rst``). A lead of 465 to 499 symbols is
-caught as an overflow.
+The alignment is entered only when no lane leads by more than 468 symbols as
+written (see `Alignment`_), so a lane's fill stays below 500 while aligned.
 
 Alignment
 ~~~~~~~~~
@@ -358,13 +364,49 @@ The alignment control has three states.
      - ``ALIGN_CONTROL.enable`` is 1 and every lane's ``sym_lock`` is 1
    * - ``SEARCH``
      - no reads, markers are recorded as they are written
-     - all four lanes have written a marker with the same sequence number
+     - all four lanes have written a marker with the same sequence number,
+       and no lane leads by more than 468 symbols as counted (below)
    * - ``ALIGNED``
      - data-paced reads, per-slot marker alignment
      - a drop condition (below)
 
 On entering ``ALIGNED`` each lane's read pointer is set to the slot of that
 marker, and the lane map is taken from ``LANE_MAP``.
+
+A lane's lead is counted in ``SEARCH`` from the marker records. In every cycle
+the control looks for the sequence number of lane 0's newest marker, and of
+its older one, in the two records of every lane. When every lane holds one of
+them, each lane that holds it as its newest record counts the symbols that it
+has written after that marker, and a lane leads by the difference between its
+count and the smallest count. A lane that holds the marker only in its older
+record has already written the next marker, so it leads by a whole interval.
+The lanes write in the same cycles (the elastic buffers' common cadence), so
+the count is exact for the symbols as written. It differs from the lead at
+the lanes' inputs by the difference of the lanes' elastic buffer fills, and
+the model counts a lead of 464 at the inputs as 463 to 467.
+
+If any lane leads by more than 468 symbols as counted, the alignment is not
+entered, the ``deskew_overflow`` status of each such lane is set once for that
+marker, and the control stays in ``SEARCH`` and tries again at the next
+marker. No slot is read, so nothing is given as valid on ``link_valid``, and
+reads and writes never meet. The outcome at the inputs is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lead at the inputs (symbols)
+     - Outcome
+   * - up to 464
+     - aligned
+   * - 465 to 472
+     - aligned or refused, by the lanes' elastic buffer fills
+   * - 473 to 1,023
+     - refused, with ``deskew_overflow`` set for the leading lanes
+   * - 1,024 and more
+     - never aligned, no status (neither record holds the sequence number)
+
+An aligned lead of up to 468 as counted keeps the fill below 500, so the drop
+at a fill of 500 stays a guard that the accepted skew never reaches.
 
 Reads are paced by data. In every cycle the output has two slots. For each
 slot in turn, every lane is in one of three conditions: at its marker (the
@@ -453,10 +495,10 @@ Acquisition time
 The first aligned output (``link_valid`` with every lane at the same marker)
 follows the release of ``core_rst_n``, alone or together with
 ``ring_rst_n``, within 3,200 cycles (24 us). After a lane has lost its lock,
-it follows within 2,200 cycles (16.5 us) of the first cycle in which the
-lane's transitions are back. Where the transitions never stopped, as after a
-bit slip or two missed markers, the 2,200 cycles count from the event that
-unlocked the lane.
+it follows within 3,000 cycles (22.5 us) of the first cycle in which the
+lane's transitions are back, however long they were gone. Where the
+transitions never stopped, as after a bit slip or two missed markers, the
+3,000 cycles count from the event that unlocked the lane.
 
 Each bound is the sum of the worst case of every step at the slowest accepted
 line, 0.53% slow, where a frame of 512 symbols takes 429 cycles:
@@ -474,9 +516,10 @@ line, 0.53% slow, where a frame of 512 symbols takes 429 cycles:
      - the loop stays frozen until the reload is done
    * - loop acquisition
      - 1,300
-     - 400
+     - 1,200
      - the reference model's worst run rounded up, plus 100 (1,199 cycles
-       from reset, 232 after a loss, see :doc:`model`)
+       from reset, 1,060 after a loss of 600 to 100,000 cycles, see
+       :doc:`model`)
    * - comma lock
      - 858
      - 858
@@ -498,14 +541,16 @@ line, 0.53% slow, where a frame of 512 symbols takes 429 cycles:
      - the pipeline latency bound
    * - sum, rounded up
      - 3,200
-     - 2,200
+     - 3,000
      -
 
-The bound after a loss holds for a loss of transitions of up to 800 cycles
-(6 us). While a lane has no transitions, its frequency integrator goes on
-adding the ramp, so after a longer loss the loop can start far from the line
-rate. The model finds losses of 1,000 cycles and more from which the loop
-does not reacquire, so you must apply a core reset after a longer loss.
+The bound after a loss holds for a loss of any length, because the loop
+holds its integrators while the lane has no transitions (see `Loop filter`_).
+The model's runs end the loss at 16 points of the SSC period on both line
+extremes, for losses of 600, 1,000, 10,000 and 100,000 cycles. No core reset
+is needed, and the other lanes keep their lock throughout. While the lane is
+without transitions its ``sym_lock`` falls, so the alignment is dropped and
+the output stops until every lane is back.
 
 Resets
 ------

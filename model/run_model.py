@@ -471,12 +471,47 @@ def study_deskew(report, quick):
                  clean)
 
 
+def study_lead(report, quick):
+    report.say("== Lead beyond the accepted skew ==")
+    cycles = 5000 if quick else 8000
+    rows = []
+    clean = True
+    for index, lead in enumerate([0, 464, 465, 472, 480, 490, 500, 505, 511, 600]):
+        for ssc_khz, ppm in ((30, -300), (33, 300)):
+            skews = [0, lead, 0, 0]
+            config = line.LineConfig(ssc_khz, ppm, QUIET_JITTER, line.SSC_DEPTH, 1900 + index)
+            lanes, deskew = top.run_top(config, DEFAULT_GAINS, cycles, skews, seed=1900 + index)
+            aligned = deskew.align_starts > 0
+            flagged = [lane for lane, flag in enumerate(deskew.deskew_overflow) if flag]
+            counted = f"{min(deskew.leads)}..{max(deskew.leads)}" if deskew.leads else "-"
+            safe = deskew.misaligned == 0 and not deskew.drops
+            if lead <= top.SKEW_LIMIT:
+                passed = safe and aligned and not flagged
+            elif lead > top.LEAD_LIMIT + 2 * top.EB_SPREAD:
+                passed = safe and not aligned and deskew.valid_symbols == 0 and bool(flagged)
+            else:
+                passed = safe and (aligned or (deskew.valid_symbols == 0 and bool(flagged)))
+            clean = clean and passed
+            rows.append([f"{ssc_khz} kHz SSC {ppm:+d} ppm", lead, counted, "yes" if aligned else "no",
+                         len(deskew.refusals), " ".join(str(lane) for lane in flagged) or "-", deskew.valid_symbols,
+                         deskew.misaligned, len(deskew.drops), "pass" if passed else "FAIL"])
+        report.say(f"  lead {lead} done")
+    report.table(["line", "lead at the inputs", "lead counted", "aligned", "refusals", "deskew_overflow",
+                  "valid symbols", "misaligned", "drops", "result"], rows)
+    report.say(f"Lanes 0, 2 and 3 have no skew and lane 1 the given one, so lanes 0, 2 and 3 lead. The lead is counted "
+               f"after the elastic buffers at every try, and a count above {top.LEAD_LIMIT} is refused once for each "
+               f"marker. A lead up to {top.SKEW_LIMIT} must align, one above {top.LEAD_LIMIT + 2 * top.EB_SPREAD} must "
+               f"never align, and every run must be free of misaligned slots and drops. {cycles} cycles per run.")
+    report.check(f"every lead up to {top.SKEW_LIMIT} aligns, every lead above {top.LEAD_LIMIT + 2 * top.EB_SPREAD} is "
+                 f"refused with the status and no output", clean)
+
+
 def main():
     global SPEC_JITTER
     parser = argparse.ArgumentParser(description="Receive core model studies")
     parser.add_argument("--study", default="all",
                         choices=["all", "gains", "tracking", "jitter", "acquisition", "buffer",
-                                 "deskew"])
+                                 "deskew", "lead"])
     parser.add_argument("--quick", action="store_true", help="fewer runs and cycles")
     parser.add_argument("--jitter", type=float, default=SPEC_JITTER,
                         help="edge jitter in UI pp for the tracking and gain runs (the buffer and deskew runs use 0.20)")
@@ -489,7 +524,8 @@ def main():
     name = "results_quick.txt" if args.quick else f"results_{args.study}.txt"
     report = Report(os.path.join(args.out, name))
     studies = {"gains": study_gains, "tracking": study_tracking, "jitter": study_jitter,
-               "acquisition": study_acquisition, "buffer": study_buffer, "deskew": study_deskew}
+               "acquisition": study_acquisition, "buffer": study_buffer, "deskew": study_deskew,
+               "lead": study_lead}
     selected = list(studies) if args.study == "all" else [args.study]
 
     start = time.time()

@@ -11,6 +11,9 @@ import lane_back
 SLOTS = 512
 FILL_DROP = 500
 HOLD_LIMIT = 6
+SKEW_LIMIT = 464
+EB_SPREAD = 4
+LEAD_LIMIT = SKEW_LIMIT + EB_SPREAD
 READ_DELAY = 2
 IDLE, SEARCH, ALIGNED = 0, 1, 2
 
@@ -122,6 +125,10 @@ class Deskew:
         self.awaiting_output = False
         self.bad_intervals = 0
         self.max_fill = [0] * lanes
+        self.refusals = []
+        self.leads = []
+        self.refused_sequence = None
+        self.deskew_overflow = [False] * lanes
 
     def _drop(self, cycle, reason):
         self.drops.append((cycle, reason))
@@ -148,8 +155,21 @@ class Deskew:
         # take the oldest sequence number that every lane holds
         first = self.lanes[0]
         sequence = next(record[1] for record in first.markers if record[1] in common)
-        for lane in self.lanes:
-            lane.read = next(record[0] for record in lane.markers if record[1] == sequence)
+        starts = [next(record[0] for record in lane.markers if record[1] == sequence) for lane in self.lanes]
+
+        # refuse a lead beyond the accepted skew and the buffers' fill spread, once for each marker
+        after = [lane.written - start - 1 for lane, start in zip(self.lanes, starts)]
+        self.leads.append(max(after) - min(after))
+        beyond = [count - min(after) > LEAD_LIMIT for count in after]
+        if any(beyond):
+            if sequence != self.refused_sequence:
+                self.refused_sequence = sequence
+                self.refusals.append((sequence, beyond))
+                for index, flag in enumerate(beyond):
+                    self.deskew_overflow[index] = self.deskew_overflow[index] or flag
+            return False
+        for lane, start in zip(self.lanes, starts):
+            lane.read = start
         self.state = ALIGNED
         self.align_starts += 1
         self.awaiting_output = True
