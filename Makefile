@@ -10,6 +10,7 @@ include tests/scan_shift/scan_shift.mk
 include scripts/checks.mk
 include scripts/bus_plan.mk
 include scripts/handoff.mk
+include scripts/views.mk
 
 .PHONY: model ci bench-rx bench-lane mutants-rx mutants-lane coverage-rx coverage-lane
 

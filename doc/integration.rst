@@ -112,22 +112,28 @@ when it times the block with them. The table gives these paths for an ideal
 edge at the pin. A slower edge adds to them, for example 0.08 ns at the slow
 corner for an edge of 0.17 ns.
 
-.. list-table:: Insertion delay in the timing models, estimates on the
-   router's nominal extraction (``make handoff`` on commit ``058c30b``)
+.. list-table:: Insertion delay in the timing models written from each
+   corner's extraction (``make handoff-corner-views`` on the release layouts,
+   working tree on top of commit ``f653549``)
    :header-rows: 1
 
    * - Corner
      - ``core_clk`` (ns)
      - ``ring_clk`` (ns)
    * - slow, 1.08 V, 125 C
-     - 1.21 to 1.47
-     - 0.96 to 1.07
+     - 1.32 to 1.58
+     - 1.05 to 1.22
    * - typ, 1.20 V, 25 C
-     - 0.79 to 0.95
-     - 0.64 to 0.71
+     - 0.86 to 1.04
+     - 0.70 to 0.80
    * - fast, 1.32 V, -40 C
-     - 0.55 to 0.66
-     - 0.46 to 0.50
+     - 0.61 to 0.74
+     - 0.50 to 0.57
+
+Models written by ``make handoff`` rest on the router's nominal extraction and
+give 0.04 to 0.14 ns less (1.21 to 1.47 ns and 0.96 to 1.07 ns at the slow
+corner), because that extraction has under a third of the sign-off's wire
+resistance, its via resistance being a tenth of the kit's.
 
 The models are written without the top's own 5% derates, so that your own
 derates apply to the top's part of each path once. The parts inside the lanes

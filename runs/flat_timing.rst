@@ -257,3 +257,51 @@ budget 5.2), 2.655 ns on ``core_rst_n`` (lane 0, 4.8), 5.281 ns on
 was +0.660 ns at the slow corner and hold WNS +0.139 ns at the fast one. The
 table in ``doc/floorplan.rst`` ("Budgets in the placed lanes") holds every
 group.
+
+Drivers without parasitics
+--------------------------
+
+Every flat session reported 176 drivers without parasitics. They are the
+read data outputs of the eight deskew SRAMs
+(``g_deskew[0..3].u_deskew.u_ram{0,1}.u_macro``,
+``RM_IHPSG13_2P_256x16_c2_bm_bist``), 22 on each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Why no load
+   * - ``A_DOUT[15:0]``
+     - 128
+     - Port A only writes. ``rtl/cdr_deskew_ram.sv`` leaves ``A_DOUT`` open.
+   * - ``B_DOUT[15:10]``
+     - 48
+     - Each word holds a 10-bit symbol, and ``rtl/cdr_deskew_lane.sv`` registers
+       ``ram_even_data[9:0]`` and ``ram_odd_data[9:0]`` only.
+
+Each of these nets holds the SRAM pin alone, with no wire in the DEF
+(``g_deskew\[0\].u_deskew._0049_`` on ``A_DOUT[15]``, for example), so the
+extraction writes no entry for it. Nothing is timed through them, so they need
+no parasitics. No tie cell and no loaded net is among them.
+
+The count was only a note, so a loaded net that lost its parasitics would have
+passed unnoticed. ``scripts/flat_timing.tcl`` now lists the unannotated
+drivers by cell and pin and fails the session on any whose net has a load.
+``make flat-timing`` (``CHECKS_BUILD=build/hv_checks``, on the working tree on
+top of commit ``f653549`` and the release sign-off folders) passed, and every
+session printed::
+
+  flat: note: func slow mean: 176 drivers without parasitics, 176 of them without loads (RM_IHPSG13_2P_256x16_c2_bm_bist/A_DOUT 128, RM_IHPSG13_2P_256x16_c2_bm_bist/B_DOUT 48)
+  flat: pass: func slow mean: 0 loaded drivers without parasitics
+
+The slacks and budgets are as in the record above: setup WNS +0.660 ns at the
+slow corner, hold WNS +0.139 ns at the fast corner in functional mode and
++0.131 ns in shift mode, and every group within its budget. ``make flat-timing-bad`` gained a case that gives the lane's slow SPEF
+without its largest net. It passed, refusing all five cases in 4 min 39 s::
+
+  flat: case with a loaded lane net cut from the parasitics
+  flat: FAIL: func slow mean: 4 loaded drivers without parasitics: u_lane0/_12751_/X, u_lane1/_12751_/X, u_lane2/_12751_/X, u_lane3/_12751_/X
+
+The hierarchical sessions of ``make hier-flat`` read the top's SPEF only and
+still do not count its unannotated drivers.

@@ -448,3 +448,346 @@ outputs at the slow corner, all on paths with more than 5 ns of slack; the
 sign-off of the top, which times the lanes by their views, is backed by the
 flat run, which passes. Writing the slow view from a maximum-RC extraction
 of the lane would remove most of it; it was not done.
+
+Views from corner parasitics
+----------------------------
+
+The views above are timed on the router's own extraction, one file for every
+corner, while the flat run reads the sign-off's extraction of each corner.
+``scripts/views.mk`` now writes each level's parasitics and timing views per
+corner:
+
+- ``flow/common/corner_spef.tcl`` extracts one corner in OpenROAD from the
+  level's ``final.def``, with the kit's ``rcx_patterns.rules`` and the cut
+  resistances of the technology LEF, and scales every capacitance by 1.12 at
+  the slow corner and by 0.88 at the fast one, as the sign-off does.
+- ``flow/common/corner_view.tcl`` writes one corner's view in a session of its
+  own, from the level's filled database and that corner's SPEF, in the same
+  steps as ``flow/cdr_lane/views_lib.tcl``.
+
+``make corner-lane-views``, ``make handoff-corner-views`` and ``make
+corner-hier-flat`` run them. ``CORNER_OUT`` names the output folder, and
+``CORNER_LANE_BUILD``, ``CORNER_LANE_DB``, ``CORNER_RX_BUILD`` and
+``CORNER_RX_DB`` name the layouts, so that the same targets serve the ECO
+layouts. The runs below were made on the working tree on top of commit
+``f653549`` with ``CORNER_OUT=build/hv_views``, on the release layouts that
+``build/signoff/cdr_lane`` and ``build/signoff/cdr_rx`` signed off
+(``final.def`` md5 ``d0aff6e4`` and ``4746c025``).
+
+Extraction
+~~~~~~~~~~
+
+The router's extraction cannot stand in for the sign-off's. Its database
+keeps the platform's via resistances (2 ohms on Via1 to Via4, against the
+LEF's 20), and its own extractor gives other capacitances even with the LEF's
+values restored. OpenROAD's extraction, read from the DEF, matches the
+sign-off's. ``scripts/compare_spef.py`` compares two SPEF files in total, net
+by net and in the wire delays to every load of the five largest nets, timed in
+OpenSTA.
+
+.. list-table:: Lane, typical corner, against the sign-off's SPEF
+   :header-rows: 1
+
+   * - Extraction
+     - Total capacitance
+     - Total resistance
+     - Largest net difference
+     - Wire delays
+   * - Router, as in ``final.spef``
+     - +3.3%
+     - -80.2%
+     - +36.5%
+     - up to 88%
+   * - Router, with the LEF's via resistances
+     - +3.3%
+     - -0.4%
+     - +36.5%
+     - up to 7.2%
+   * - ``corner_spef.tcl``
+     - 0.000%
+     - 0.000%
+     - 0.001%
+     - 0.000%
+
+The router's wire delays are about half the sign-off's (16.9 against 39.5 ps
+to the farthest load of ``_04574_``). ``make corner-spef-check`` passed at all
+three corners of both levels, each within 0.1%. The slow corner of the lane
+reads::
+
+  spef: total capacitance 90.243 pF against 90.243 pF, +0.000%
+  spef: total resistance 2014.711 kohm against 2014.711 kohm, +0.000%
+  spef: 10016 nets of 1 fF or more, largest capacitance difference +0.001% on _07406_, 0 over 0.1%
+  spef: largest wire delay difference over those loads 0.000%
+
+The totals are 90.243, 80.574 and 70.905 pF for the lane at the slow,
+typical and fast corners, and 179.757, 160.498 and 141.238 pF for the top.
+The netlists written beside them are equal to the sign-off's ``final.v``.
+
+Derates in the views' delay arcs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the corner parasitics alone, the outputs at the slow corner were still
+80 to 100 ps optimistic in setup, and 50 to 120 ps optimistic in hold on the
+outputs and on the inputs fed by another lane. The router's timing model takes the
+SDC's derates into its setup, hold and pulse width checks but not into its
+clock-to-output arcs and clock tree paths. A slow view written once with the
+derates and once without them differs only in the checks. The tables of the
+arc from ``core_clk`` to ``sym_data[12]`` are the same in both, and their early
+and late groups differ by 1 ps, where the lane's own session times that path
+0.16 ns apart (1.62 ns late, 1.46 ns early). Each lane view's
+clock-to-output arcs therefore carried no derate at all, in the release views
+too, while the top times the lane cells at 1.0.
+
+``corner_view.tcl`` now scales those tables after writing the view, by the
+late derate (1.05) in the late groups and the early one (0.95) in the early
+groups that the model marks with an ``sdf_cond``, and likewise the maximum and
+minimum clock tree paths. It stops if the SDC derates cells and nets apart,
+because one table cannot carry both. The top's models keep the router's
+tables, because their SDC copy drops the derates.
+
+Hierarchical against flat
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make corner-hier-flat`` times the top with the corner views and fails any
+group more than 50 ps from flat (``--within 0.05``). It passed in 1 min 25 s.
+Differences are hierarchical less flat, worst over the four lanes, functional
+mode. Before is the release views (``make hier-flat`` on the same layouts),
+then the corner views without and with derated arcs.
+
+.. list-table:: Slow corner (ns)
+   :header-rows: 1
+
+   * - Group
+     - Setup before
+     - Parasitics only
+     - After
+     - Hold before
+     - Parasitics only
+     - After
+   * - ``sample_in``
+     - -0.035
+     - +0.022
+     - +0.022
+     - +0.042
+     - -0.021
+     - -0.021
+   * - ``sym_*``
+     - +0.150
+     - +0.079
+     - -0.005
+     - -0.006
+     - +0.084
+     - +0.001
+   * - ``core_rst_n``
+     - -0.059
+     - +0.002
+     - +0.002
+     - +0.067
+     - -0.003
+     - -0.003
+   * - ``ring_rst_n``
+     - +0.001
+     - +0.001
+     - +0.001
+     - +0.015
+     - -0.001
+     - -0.001
+   * - ``ring_data_in``
+     - +0.057
+     - +0.001
+     - +0.001
+     - -0.010
+     - +0.073
+     - -0.001
+   * - ``ring_frame_in``
+     - +0.026
+     - +0.001
+     - +0.001
+     - -0.014
+     - +0.050
+     - -0.030
+   * - ``ring_data_out``
+     - +0.301
+     - +0.090
+     - +0.000
+     - -0.010
+     - +0.073
+     - -0.001
+   * - ``ring_frame_out``
+     - +0.202
+     - +0.085
+     - +0.000
+     - -0.014
+     - +0.050
+     - -0.030
+   * - ``scan_in[3:0]``
+     - -0.027
+     - +0.022
+     - +0.022
+     - +0.077
+     - +0.086
+     - -0.003
+   * - ``scan_out[3:0]``
+     - +0.092
+     - +0.080
+     - -0.000
+     - +0.027
+     - +0.085
+     - +0.000
+   * - ``scan_in[4]``
+     - +0.063
+     - +0.047
+     - +0.047
+     - -0.008
+     - +0.117
+     - -0.000
+   * - ``scan_out[4]``
+     - +0.252
+     - +0.099
+     - +0.000
+     - -0.034
+     - +0.092
+     - -0.001
+
+.. list-table:: Fast corner (ns)
+   :header-rows: 1
+
+   * - Group
+     - Setup before
+     - Parasitics only
+     - After
+     - Hold before
+     - Parasitics only
+     - After
+   * - ``sample_in``
+     - +0.001
+     - +0.029
+     - +0.029
+     - +0.004
+     - -0.026
+     - -0.026
+   * - ``sym_*``
+     - +0.059
+     - +0.032
+     - -0.003
+     - +0.005
+     - +0.035
+     - +0.001
+   * - ``core_rst_n``
+     - -0.040
+     - +0.002
+     - +0.002
+     - +0.042
+     - -0.003
+     - -0.003
+   * - ``ring_rst_n``
+     - -0.034
+     - +0.001
+     - +0.001
+     - +0.030
+     - -0.001
+     - -0.001
+   * - ``ring_data_in``
+     - -0.050
+     - +0.001
+     - +0.001
+     - +0.052
+     - +0.028
+     - -0.001
+   * - ``ring_frame_in``
+     - -0.041
+     - +0.000
+     - +0.000
+     - +0.043
+     - +0.024
+     - -0.007
+   * - ``ring_data_out``
+     - -0.019
+     - +0.035
+     - +0.000
+     - +0.052
+     - +0.028
+     - -0.001
+   * - ``ring_frame_out``
+     - -0.009
+     - +0.032
+     - -0.001
+     - +0.043
+     - +0.024
+     - -0.007
+   * - ``scan_in[3:0]``
+     - +0.003
+     - +0.028
+     - +0.028
+     - +0.036
+     - +0.035
+     - -0.001
+   * - ``scan_out[3:0]``
+     - +0.022
+     - +0.033
+     - -0.001
+     - +0.018
+     - +0.036
+     - +0.001
+   * - ``scan_in[4]``
+     - -0.014
+     - +0.016
+     - +0.016
+     - +0.071
+     - +0.042
+     - -0.001
+   * - ``scan_out[4]``
+     - +0.005
+     - +0.038
+     - +0.000
+     - +0.036
+     - +0.036
+     - +0.000
+
+Shift mode gives the same figures in the groups it shares, and 47 ps at most
+on its own scan groups. The "parasitics only" columns come from the first
+``make corner-hier-flat`` run, before the tables were derated, which failed
+on 21 checks of both modes.
+
+Every group is within 50 ps. What remains is not in the views:
+
+- ``sample_in``, ``scan_in[3:0]`` and ``scan_in[4]`` setup (22 to 47 ps). The
+  lane's arcs agree within 5 ps. The top's port delays count from the register
+  nearest the mean clock arrival, and the hierarchical run sees only the top's
+  registers: 1.505 against 1.522 ns for ``core_clk`` at the slow corner and
+  0.674 against 0.699 ns at the fast one. For ``ring_clk`` the step is 47 ps,
+  as in the first run above. The same offset makes ``sample_in`` hold 21 ps
+  (26 ps) pessimistic.
+- ``ring_frame_in`` and ``ring_frame_out`` hold at the slow corner (-30 ps,
+  pessimistic). The view's hold arc of ``ring_frame_in`` is -0.083 ns against
+  -0.026 ns in the flat lane.
+
+Checks of the checks
+~~~~~~~~~~~~~~~~~~~~
+
+Each of these passed, refusing its bad input:
+
+- ``make corner-hier-flat-bad`` times the release views with the same bound
+  in functional mode at the slow corner, and fails on 10 checks, from
+  ``ring_data_out`` setup (+0.301 ns) to ``core_rst_n`` setup (-0.059 ns).
+- ``make corner-spef-check-bad`` compares the router's ``final.spef`` of the
+  lane with the sign-off's slow SPEF: total capacitance -7.8%, resistance
+  -80.2%.
+- ``make corner-lane-views-bad`` writes the slow view from a copy of the SPEF
+  without its largest net, and the script stops on the one loaded driver
+  without parasitics (``_12751_/X``).
+- ``make corner-lane-views`` passes ``flow/cdr_lane/check_views.tcl`` on the
+  corner views, and ``make handoff-corner-views`` passes the top's abstract and
+  the three corner models through the check of ``flow/cdr_rx/abstract.tcl``.
+
+Not checked
+~~~~~~~~~~~
+
+- The typical views. ``make hier-flat`` times the slow and fast corners only.
+- The top rebuilt or signed off with the corner views. Their clock tree paths
+  now carry the lane's derates, which the top's tree builder balances against.
+- The ECO layouts, which were not built when these runs were made.
+- The release views' clock-to-output arcs carry no derate, as shown above.
+  The top's sign-off, which times the lanes by those views at a cell derate of
+  1.0, therefore counts no derate on them. The flat run, which passes with
+  +0.660 ns of setup and +0.131 ns of hold slack, does.

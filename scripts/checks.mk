@@ -122,10 +122,13 @@ flat-timing:
 	  --budgets $(FLAT_BUDGETS) $(FLAT_OPTIONS)
 
 # Show that the flat run fails without parasitics, on negative slack and on the lane's budgets
-# The first case is a copy of the levels' folders without their parasitics. The second cuts the
-# core_clk period to 1 ns and times one session. The last two time one session against a copy of the
-# lane's budgets, once with the sym_* output budget cut to 0.5 ns, below the top's share of about
+# The first case is a copy of the levels' folders without their parasitics. The second gives the lane's
+# slow SPEF without its largest net, so that a loaded driver in every lane has no parasitics. The third
+# cuts the core_clk period to 1 ns and times one session. The last two time one session against a copy
+# of the lane's budgets, once with the sym_* output budget cut to 0.5 ns, below the top's share of about
 # 1.3 ns, and once with a budget on test_mode, which the lane leaves unconnected.
+FLAT_LANE_SLOW_SPEF = $(FLAT_LANE_DIR)/parasitics/slow_1p08V_125C.spef
+
 flat-timing-bad:
 	$(flat_estimate)
 	@rm -rf $(CHECKS_BUILD)/flat_bad && mkdir -p $(CHECKS_BUILD)/flat_bad/lane $(CHECKS_BUILD)/flat_bad/top
@@ -137,6 +140,19 @@ flat-timing-bad:
 	  status=$$?; grep 'FAIL' $(CHECKS_BUILD)/flat_bad/no_spef.log; \
 	  if [ $$status -eq 0 ] || ! grep -q 'FAIL: no lane .*/parasitics/slow_1p08V_125C.spef' $(CHECKS_BUILD)/flat_bad/no_spef.log; then \
 	    echo "flat: the check passed without parasitics"; exit 1; fi
+	@echo "flat: case with a loaded lane net cut from the parasitics"
+	@mkdir -p $(CHECKS_BUILD)/flat_bad/cut/parasitics
+	@ln -s $(abspath $(FLAT_LANE_DIR))/layout $(CHECKS_BUILD)/flat_bad/cut/layout
+	@awk -v net="$$(awk '$$1 == "*D_NET" && $$3 + 0 > most { most = $$3 + 0; name = $$2 } END { print name }' $(FLAT_LANE_SLOW_SPEF))" \
+	  '$$1 == "*D_NET" && $$2 == net { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0 }' \
+	  $(FLAT_LANE_SLOW_SPEF) > $(CHECKS_BUILD)/flat_bad/cut/parasitics/slow_1p08V_125C.spef
+	@if cmp -s $(FLAT_LANE_SLOW_SPEF) $(CHECKS_BUILD)/flat_bad/cut/parasitics/slow_1p08V_125C.spef; then \
+	  echo "flat: the SPEF edit changed nothing"; exit 1; fi
+	@$(FLAT_CHECK) run --lane-dir $(CHECKS_BUILD)/flat_bad/cut --top-dir $(FLAT_TOP_DIR) --out $(CHECKS_BUILD)/flat_bad/cut_run \
+	  --modes func --corners slow --variants mean > $(CHECKS_BUILD)/flat_bad/cut.log 2>&1; \
+	  status=$$?; grep 'FAIL: .*loaded drivers' $(CHECKS_BUILD)/flat_bad/cut.log; \
+	  if [ $$status -eq 0 ] || ! grep -q 'FAIL: func slow mean: 4 loaded drivers without parasitics' $(CHECKS_BUILD)/flat_bad/cut.log; then \
+	    echo "flat: the check passed a loaded net without parasitics"; exit 1; fi
 	@echo "flat: case with a 1 ns core_clk"
 	@sed 's/-name core_clk -period 7.5/-name core_clk -period 1.0/' constraints/cdr_rx_func.sdc > $(CHECKS_BUILD)/flat_bad/fast_clock.sdc
 	@if cmp -s constraints/cdr_rx_func.sdc $(CHECKS_BUILD)/flat_bad/fast_clock.sdc; then echo "flat: the period edit changed nothing"; exit 1; fi
@@ -154,7 +170,7 @@ flat-timing-bad:
 	@cp $(FLAT_BUDGETS) $(CHECKS_BUILD)/flat_bad/unconnected.toml
 	@printf '\n[[timing.port]]\nname = ["test_mode"]\ninput_ns = [0.0, 3.0]\n' >> $(CHECKS_BUILD)/flat_bad/unconnected.toml
 	$(call flat_refuse_budgets,unconnected,FAIL: budget func slow: u_lane0 test_mode: no timed path through test_mode)
-	@echo "flat: the check refused all four cases, as it must"
+	@echo "flat: the check refused all five cases, as it must"
 
 # Time one session against a copy of the lane's budgets and expect one failure line
 define flat_refuse_budgets
@@ -168,14 +184,17 @@ endef
 
 # Hierarchical against flat timing of the lane boundary
 # The top is timed once with the lane's timing views as cells and once flat, on the same netlists and
-# parasitics, and the worst slack of each lane port group is compared in $(CHECKS_BUILD)/hier_flat.
+# parasitics, and the worst slack of each lane port group is compared in $(HIER_OUT). HIER_OPTIONS can
+# bound the difference of every group (--within NS) or narrow the run to some modes and corners.
 .PHONY: hier-flat hier-flat-bad
 HIER_VIEWS ?= $(CHECKS_LANE_VIEWS)
+HIER_OUT ?= $(CHECKS_BUILD)/hier_flat
+HIER_OPTIONS ?=
 HIER_CHECK := python3 scripts/hier_flat.py
 
 hier-flat:
 	@$(HIER_CHECK) --lane-dir $(FLAT_LANE_DIR) --top-dir $(FLAT_TOP_DIR) --views $(HIER_VIEWS) \
-	  --out $(CHECKS_BUILD)/hier_flat --jobs 4 --budgets $(FLAT_BUDGETS)
+	  --out $(HIER_OUT) --jobs 4 --budgets $(FLAT_BUDGETS) $(HIER_OPTIONS)
 
 # Show that the comparison stops without the lane's views and with a view of another cell
 hier-flat-bad:

@@ -34,6 +34,42 @@ proc path_text {path} {
 
 source [file join [file dirname [info script]] lane_paths.tcl]
 
+# Check that every loaded net has parasitics
+# Extraction writes no net without wires, so an output that drives nothing, such as an unread SRAM data
+# bit, has none and needs none. A driver whose net has a load and no parasitics fails the run.
+proc check_annotation {} {
+  with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  set names [lmap line [lrange [split $text "\n"] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set name
+  }]
+  set loaded {}
+  set unloaded {}
+  foreach name $names {
+    set driver [get_pins -quiet $name]
+    if {![llength $driver]} { set driver [get_ports -quiet $name] }
+    if {[llength $driver] != 1} {
+      lappend loaded "$name (not found)"
+      continue
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    set loads [expr {[llength $net] ? [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+      [get_ports -quiet -of_objects $net -filter "direction == output"]] : {}}]
+    if {[llength $loads]} {
+      lappend loaded $name
+    } elseif {[$driver is_top_level_port]} {
+      dict incr unloaded "port [get_full_name $driver]"
+    } else {
+      dict incr unloaded "[get_property [$driver instance] ref_name]/[regsub {\[\d+\]$} [get_property $driver lib_pin_name] {}]"
+    }
+  }
+  set kinds [join [lmap {kind count} $unloaded { format "%s %d" $kind $count }] ", "]
+  puts "flat: note: $::mode $::corner $::variant: [llength $names] drivers without parasitics,\
+    [expr {[llength $names] - [llength $loaded]}] of them without loads[expr {$kinds eq "" ? "" : " ($kinds)"}]"
+  result [expr {![llength $loaded]}] "[llength $loaded] loaded drivers without parasitics[expr {[llength $loaded] ? ": [join [lrange $loaded 0 4] {, }]" : ""}]"
+}
+
 # Mean clock arrival at each lane's registers
 # The register latencies that at_mean_arrival measures are split by lane, so that each mean is the one
 # that the lane's own run counts from, here with the top's clock tree in front of it.
@@ -154,12 +190,7 @@ if {[catch {
   # The lane's extraction names the lane's own nets, so it is read once under each instance.
   read_spef $::env(FLAT_TOP_SPEF)
   foreach lane $found { read_spef -path $lane $::env(FLAT_LANE_SPEF) }
-  with_output_to_variable annotation_text { report_parasitic_annotation }
-  set unannotated ?
-  set partial ?
-  regexp {Found (\d+) unannotated drivers} $annotation_text -> unannotated
-  regexp {Found (\d+) partially unannotated drivers} $annotation_text -> partial
-  puts "flat: note: $mode $corner $variant: $unannotated drivers without parasitics, $partial partially annotated"
+  check_annotation
 
   # Read the constraints
   # The mean-arrival run takes the SDC as the sign-off reads it after the tree. The pin-referenced run

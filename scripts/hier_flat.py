@@ -181,13 +181,16 @@ def run(arguments):
                 report.append(f"{text} tied at the top, no path")
                 continue
             slack_text, arc_text, pins = "", "", []
-            for cell in cells:
+            for check, cell in zip(("setup", "hold"), cells):
                 if cell is None:
                     slack_text += f" {'-':>10} {'-':>8} {'-':>8}"
                     arc_text += f" {'-':>9} {'-':>8} {'-':>8}"
                     continue
                 hier_slack, flat_slack, _, flat_row, hier_part, flat_part = cell
                 slack_text += f" {hier_slack:10.3f} {flat_slack:8.3f} {hier_slack - flat_slack:8.3f}"
+                if arguments.within is not None and round(abs(hier_slack - flat_slack), 3) > arguments.within:
+                    failures.append(f"{mode} {corner}: {group['name']} {check} differs by {hier_slack - flat_slack:+.3f} ns, "
+                                    f"more than {arguments.within:.3f} ns")
                 difference = float(hier_part) - float(flat_part) if hier_part and flat_part else None
                 arc_text += f" {number(hier_part):>9} {number(flat_part)} {number(difference)}"
                 pins.append(f"{flat_row['lane']}/{flat_row['bit']}")
@@ -212,4 +215,5 @@ if __name__ == "__main__":
     parser.add_argument("--corners", nargs="*", default=list(CORNERS), choices=list(CORNERS))
     parser.add_argument("--budgets", default="signoff/cdr_lane.toml", help="the lane's sign-off configuration")
     parser.add_argument("--sdc", action="append", default=[], help="MODE=FILE")
+    parser.add_argument("--within", type=float, help="largest difference of a group's worst slack, in ns")
     sys.exit(run(parser.parse_args()))
