@@ -1,6 +1,38 @@
 --- a/rtl/cdr_align_ctrl.sv
 +++ b/rtl/cdr_align_ctrl.sv
-@@ -250,13 +250,75 @@
+@@ -20,6 +20,7 @@
+   input  logic [3:0][1:0] marker_count,
+   input  logic [3:0]      new_valid,
+   input  logic [3:0][8:0] new_slot,
++  input  logic [3:0][9:0] after_marker,
+   input  logic [3:0]      new_seq_valid,
+   input  logic [3:0][7:0] new_seq,
+   input  logic [3:0]      old_valid,
+@@ -67,6 +68,7 @@
+   logic [3:0][1:0] marker_count_q;
+   logic [3:0]      new_valid_q;
+   logic [3:0][8:0] new_slot_q;
++  logic [3:0][9:0] after_marker_q;
+   logic [3:0]      new_seq_valid_q;
+   logic [3:0][7:0] new_seq_q;
+   logic [3:0]      old_valid_q;
+@@ -82,6 +84,7 @@
+       marker_count_q  <= '0;
+       new_valid_q     <= '0;
+       new_slot_q      <= '0;
++      after_marker_q  <= '0;
+       new_seq_valid_q <= '0;
+       new_seq_q       <= '0;
+       old_valid_q     <= '0;
+@@ -95,6 +98,7 @@
+       marker_count_q  <= marker_count;
+       new_valid_q     <= new_valid;
+       new_slot_q      <= new_slot;
++      after_marker_q  <= after_marker;
+       new_seq_valid_q <= new_seq_valid;
+       new_seq_q       <= new_seq;
+       old_valid_q     <= old_valid;
+@@ -250,13 +254,90 @@
      end
    end
  
@@ -28,41 +60,56 @@
 +  // A lane that holds the marker only in its older record leads by a whole interval.
 +  // The limit stands 4 above the accepted skew of 464, because the lanes' elastic buffers
 +  // fill differently, so a lead of 464 at the inputs reaches the deskew buffer as 463 to 467.
-+  localparam logic [9:0] LEAD_LIMIT = 10'd468;
++  localparam logic [10:0] LEAD_LIMIT = 11'd468;
 +
-+  logic [3:0][8:0] after_marker;
-+  logic [3:0]      counted;
-+  logic [3:0]      beyond;
++  logic [3:0] counted;
++  logic [3:0] beyond;
 +
 +  always_comb begin
 +    for (int lane = 0; lane < 4; lane++) begin
-+      after_marker[lane] = write_pointer_q[lane] - new_slot_q[lane] - 9'd1;
-+      counted[lane]      = match_newest ? newest_on_newest[lane] : newest_on_older[lane];
++      counted[lane] = match_newest ? newest_on_newest[lane] : newest_on_older[lane];
 +    end
 +    for (int lane = 0; lane < 4; lane++) begin
 +      beyond[lane] = ~counted[lane];
 +      for (int other = 0; other < 4; other++) begin
-+        if (counted[other] && ({1'b0, after_marker[lane]} > {1'b0, after_marker[other]} + LEAD_LIMIT)) begin
++        if (counted[other] && ({1'b0, after_marker_q[lane]} > {1'b0, after_marker_q[other]} + LEAD_LIMIT)) begin
 +          beyond[lane] = 1'b1;
 +        end
 +      end
 +    end
 +  end
 +
-+  // Refuse an alignment with a lead beyond the accepted skew
++  // Decide once for each marker
++  // The decision is taken in the first cycle in which every lane holds the marker, and kept
++  // until lane 0's marker changes, because a lead only grows while the match lasts.
++  logic       matched;
++  logic [7:0] match_seq;
++  logic       decided;
++  logic [7:0] decided_seq;
++  logic       first_look;
 +  logic       refuse;
-+  logic       refused;
 +  logic [3:0] refused_lanes;
 +
-+  assign refuse = (state == SEARCH) & (match_newest | match_older) & (|beyond);
++  assign matched    = match_newest | match_older;
++  assign match_seq  = match_newest ? new_seq_q[0] : old_seq_q[0];
++  assign first_look = (state == SEARCH) & matched & ~(decided & (decided_seq == match_seq));
++  assign refuse     = first_look & (|beyond);
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      refused       <= 1'b0;
++      decided       <= 1'b0;
++      decided_seq   <= '0;
 +      refused_lanes <= '0;
 +    end else begin
-+      refused       <= refuse;
-+      refused_lanes <= (refuse & ~refused) ? beyond : 4'd0;
++      if (state != SEARCH) begin
++        decided <= 1'b0;
++      end else if (first_look) begin
++        decided <= 1'b1;
++      end
++      if (first_look) begin
++        decided_seq <= match_seq;
++      end
++      refused_lanes <= refuse ? beyond : 4'd0;
 +    end
 +  end
 +
@@ -73,11 +120,11 @@
        entry_marker <= '0;
      end else begin
 -      found        <= (state == SEARCH) & (&hit);
-+      found        <= (state == SEARCH) & (&hit) & ~(|beyond);
++      found        <= first_look & match_newest & (&hit) & ~(|beyond);
        entry_slot   <= new_slot_q;
        entry_marker <= marker_count_q;
      end
-@@ -473,7 +535,7 @@
+@@ -473,7 +554,7 @@
        ev_bad_interval    <= 1'b0;
        ev_align_start     <= 1'b0;
      end else begin
@@ -86,3 +133,63 @@
        for (int lane = 0; lane < 4; lane++) begin
          ev_fill_over[lane] <= presented & (fill_q[lane] > fill_limit);
        end
+--- a/rtl/cdr_deskew_lane.sv
++++ b/rtl/cdr_deskew_lane.sv
+@@ -27,6 +27,7 @@
+   output logic [1:0]  marker_count,
+   output logic        new_valid,
+   output logic [8:0]  new_slot,
++  output logic [9:0]  after_marker,
+   output logic        new_seq_valid,
+   output logic [7:0]  new_seq,
+   output logic        old_valid,
+@@ -171,6 +172,23 @@
+     end
+   end
+ 
++  // Count the symbols written after the newest marker
++  // The count saturates, because a lane that adds skip symbols can write more than 512 symbols
++  // between two markers, which the slot pointers cannot tell from a few.
++  logic [10:0] after_sum;
++
++  assign after_sum = {1'b0, after_marker} + {9'd0, write_count};
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      after_marker <= '0;
++    end else if (marker_here) begin
++      after_marker <= {9'd0, first_marker & second_valid};
++    end else begin
++      after_marker <= after_sum[10] ? 10'h3ff : after_sum[9:0];
++    end
++  end
++
+   // honor reads only while this lane is reading
+   logic       reading;
+   logic [1:0] read_count;
+--- a/rtl/cdr_rx.sv
++++ b/rtl/cdr_rx.sv
+@@ -188,6 +188,7 @@
+   logic [3:0][1:0] marker_count;
+   logic [3:0]      new_valid;
+   logic [3:0][8:0] new_slot;
++  logic [3:0][9:0] after_marker;
+   logic [3:0]      new_seq_valid;
+   logic [3:0][7:0] new_seq;
+   logic [3:0]      old_valid;
+@@ -218,6 +219,7 @@
+       .marker_count  (marker_count[lane]),
+       .new_valid     (new_valid[lane]),
+       .new_slot      (new_slot[lane]),
++      .after_marker  (after_marker[lane]),
+       .new_seq_valid (new_seq_valid[lane]),
+       .new_seq       (new_seq[lane]),
+       .old_valid     (old_valid[lane]),
+@@ -265,6 +267,7 @@
+     .marker_count       (marker_count),
+     .new_valid          (new_valid),
+     .new_slot           (new_slot),
++    .after_marker       (after_marker),
+     .new_seq_valid      (new_seq_valid),
+     .new_seq            (new_seq),
+     .old_valid          (old_valid),
