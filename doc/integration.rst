@@ -33,6 +33,13 @@ bit stands directly below the ``sample_in`` pin of the same bit on its lane.
 The block never permutes these pins, so the front end must deliver them in
 this order.
 
+While a lane's line is idle (electrical idle or an unplugged cable), the
+front end must squelch that lane and hold its samples at one level. The loop
+holds its frequency in words without transitions and restarts from the
+centre of the accepted rates after 256 of them (:doc:`spec`). Noise or
+glitches on an idle lane look like transitions, so they move the loop and can
+keep the lane from reacquiring when the line returns.
+
 Link layer
 ~~~~~~~~~~
 

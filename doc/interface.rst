@@ -39,7 +39,8 @@ Top ports (``cdr_rx``)
      - in
      - 48 each
      - ``core_clk``
-     - front-end samples of lanes 0 to 3, oldest at bit 0
+     - front-end samples of lanes 0 to 3, oldest at bit 0; held at one
+       level while the lane's line is idle
    * - ``link_sym``
      - out
      - 72
@@ -340,7 +341,7 @@ Top registers (node 0)
      - W1C
      - 0
      - 3:0 ``deskew_overflow`` per lane (a fill of 500 while aligned, or a
-       lead above 468 symbols as written that kept the alignment from
+       lead above 480 symbols as written that kept the alignment from
        starting), 4
        alignment dropped, 5 hold limit reached, 6 bad interval
    * - 0x05
@@ -395,7 +396,7 @@ Requests that meet
        value.
    * - Deskew read and write on one SRAM word
      - Never happens. The alignment is entered only with every lead within
-       468 symbols as written, and a fill of 500 drops it before the
+       480 symbols as written, and a fill of 500 drops it before the
        pointers can meet.
    * - Lane map change in mid-traffic
      - Held in the register, used at the next entry to ``ALIGNED``.

@@ -411,10 +411,11 @@ at 30 kHz.
 
 For a loss of transitions, one lane's samples stay at 0 for a number of
 cycles after the loop has settled, and the loss ends at 16 points of one SSC
-period. A word without transitions holds the ramp and frequency integrators,
-as the RTL does, so the loop restarts from the frequency and ramp that it had
-when the loss began. A run counts as reacquired when no pick leaves its bit in
-the last part of the 4,000 cycles after the transitions return.
+period. As in the RTL, a word without transitions holds the ramp and
+frequency integrators, and after 256 such words the loop restarts from the
+centre of the accepted rates (``f`` = 7,884, -2,500 ppm) with no ramp. A run
+counts as reacquired when no pick leaves its bit in the last part of the
+4,000 cycles after the transitions return.
 
 .. list-table:: Reacquisition after a loss of transitions (same command)
    :header-rows: 1
@@ -424,36 +425,52 @@ the last part of the 4,000 cycles after the transitions return.
      - 30 kHz, -300 ppm
      - 33 kHz, +300 ppm
      - 33 kHz, -300 ppm
+   * - 100
+     - 16 of 16, 0
+     - 16 of 16, 34
+     - 16 of 16, 4
+     - 16 of 16, 2
+   * - 255
+     - 16 of 16, 4
+     - 16 of 16, 0
+     - 16 of 16, 0
+     - 16 of 16, 4
    * - 600
-     - 16 of 16, 11
+     - 16 of 16, 33
+     - 16 of 16, 7
+     - 16 of 16, 12
      - 16 of 16, 16
-     - 16 of 16, 10
-     - 16 of 16, 14
    * - 1,000
-     - 16 of 16, 15
-     - 16 of 16, 10
-     - 16 of 16, 10
-     - 16 of 16, 49
+     - 16 of 16, 7
+     - 16 of 16, 0
+     - 16 of 16, 12
+     - 16 of 16, 37
    * - 10,000
-     - 16 of 16, 11
-     - 16 of 16, 35
-     - 16 of 16, 1,060
-     - 16 of 16, 442
+     - 16 of 16, 3
+     - 16 of 16, 48
+     - 16 of 16, 42
+     - 16 of 16, 8
    * - 100,000
-     - 16 of 16, 856
-     - 16 of 16, 327
-     - 16 of 16, 31
-     - 16 of 16, 27
+     - 16 of 16, 2
+     - 16 of 16, 21
+     - 16 of 16, 17
+     - 16 of 16, 7
 
 Each cell gives the runs reacquired and the worst number of cycles after the
-return. The worst run, 1,060 cycles, returns at SSC phase 0.44 on the 33 kHz,
-+300 ppm line after a loss of 10,000 cycles. Every run reacquires, whatever
-the loss's length.
+return. Two more sets of runs look for the worst case. In the first, the loss
+runs from each of 8 SSC phases to each of 8 and lasts one SSC period more
+than the distance between them: all 64 runs of each line reacquire, within
+56 cycles at worst. In the second, the loss starts 300, 458 or 700 cycles
+after reset, while the loop is still pulling in, and lasts 2,222 or 5,000
+cycles: all 24 runs of each line reacquire, within 13 cycles. A hold alone,
+without the restart, left some of these runs slipping thousands of cycles
+after the return, because the held frequency and ramp could be far from the
+line's when the loss ended far along the sweep or inside the pull-in.
 
 The acquisition bound of the specification adds the steps after the loop to
-the worst loop figures (1,199 from reset and 1,060 after a loss), each rounded
+the worst loop figures (1,199 from reset and 56 after a loss), each rounded
 up to the next hundred plus 100. The study prints the sum as 3,200 cycles from
-reset and 3,000 after a loss, and checks it against the whole model of four
+reset and 2,000 after a loss, and checks it against the whole model of four
 lanes and the deskew. Those runs start at the worst start phase of each line,
 with skews of 464, 0, 233 and 97 symbols, and stop lane 1 for 10,000 cycles
 from cycle 3,000.
@@ -466,21 +483,22 @@ from cycle 3,000.
      - After the loss, seeds 0 and 1
    * - 30 kHz SSC, +300 ppm
      - 1,744 and 1,744
-     - 1,145 and 717
+     - 717 and 717
    * - 30 kHz SSC, -300 ppm
      - 1,745 and 1,745
-     - 725 and 725
+     - 1,153 and 1,153
    * - 33 kHz SSC, +300 ppm
      - 1,743 and 1,743
-     - 717 and 717
+     - 1,144 and 717
    * - 33 kHz SSC, -300 ppm
      - 2,174 and 1,745
      - 725 and 725
 
-The hold changes nothing while the line has transitions, because every
-12-bit word of an 8b/10b line holds some. ``make model`` with and without the
-hold (release 1.0's model) printed the same figures in the gain, tracking,
-jitter, buffer and deskew studies. Only the acquisition study differs.
+The hold and the restart change nothing while the line has transitions,
+because every 12-bit word of an 8b/10b line holds some. ``make model`` with
+and without them (release 1.0's model) printed the same figures in the gain,
+tracking, jitter, buffer and deskew studies. Only the acquisition study
+differs.
 
 The model has no reset synchronizers or register reload, which the bound
 allows 100 cycles for, and its deskew reads a symbol 2 cycles after its
@@ -630,7 +648,7 @@ Lead beyond the accepted skew
 
 Lanes 0, 2 and 3 have no skew and lane 1 lags by the given lead, on the two
 line extremes. The deskew counts the lead after the elastic buffers at every
-try and refuses a count above 468 once for each marker, as the specification
+try and refuses a count above 480 once for each marker, as the specification
 says.
 
 .. list-table:: Lead at the inputs and its outcome, 8,000 cycles (``python3 model/run_model.py --study lead``)
@@ -653,18 +671,23 @@ says.
      - 465
      - aligned
    * - 472
-     - 471 to 473
-     - 471 to 473
-     - refused at every marker, lanes 0, 2 and 3 flagged
-   * - 480 to 600
+     - 472
+     - 473
+     - aligned
+   * - 480
+     - 479
+     - 478
+     - aligned
+   * - 490 to 600
      - the lead -2 to +4
      - the lead -2 to +1
      - refused at every marker, lanes 0, 2 and 3 flagged
 
 No run gives a valid symbol after a refusal, a misaligned slot or a drop.
-A count differs from the lead at the inputs by up to 4 symbols, because the
-lanes' elastic buffers fill differently, so leads of 465 to 472 at the inputs
-can go either way.
+A count differs from the lead at the inputs by a few symbols, because the
+lanes' elastic buffers fill differently. The model starts every buffer alike
+and never writes the thresholds, so the spread of 16 that the limit allows
+is not reached here.
 
 What the model leaves out
 -------------------------

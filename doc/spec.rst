@@ -185,14 +185,20 @@ proportional path is off, and ``p`` advances by ``f`` alone.
 
 ``r`` and ``f`` also hold for every word without a transition in its 48
 samples. The vote registers this beside ``e`` in stage 3, so the hold takes
-effect in the same update as that word's error, which is 0. A lane whose
-line goes idle (electrical idle, a cable event or a squelched front end)
-therefore keeps the frequency and ramp that it tracked when the transitions
-stopped, for as long as the loss lasts, and reacquires from there when they
-return. The 8b/10b code never runs longer than 5 bits, so every word of a
-live line holds transitions, and the loop's behaviour with transitions
-present is unchanged. The front end must hold its samples at one level while
-the line is idle, because noise would keep the integrators moving.
+effect in the same update as that word's error, which is 0. After 256 such
+words in a row the loop restarts: ``f`` is loaded with 7,884, the centre of
+the accepted line rates (-2,500 ppm), and ``r`` with 0, and both stay there
+until the transitions return. A lane whose line goes idle (electrical idle
+or a cable event) therefore resumes from the frequency and ramp that it
+tracked after a short loss, and pulls in from the centre of the range after
+a longer one, or after a loss during acquisition, when the held values may
+be far from the line's. The 8b/10b code never runs longer than 5 bits, so
+every word of a live line holds transitions, and the loop's behaviour with
+transitions present is unchanged.
+
+The front end must hold its samples at one level while the line is idle
+(:doc:`interface`). Noise or glitches on an idle line look like transitions,
+so the integrators move and the loop can leave its pull-in range.
 
 .. list-table:: Default gains
    :header-rows: 1
@@ -345,7 +351,7 @@ block is aligned, a fill that reaches 500 drops the alignment at once and
 sets the lane's ``deskew_overflow``. Reads and writes therefore never address
 the same SRAM word in the same cycle, which the macro does not allow.
 
-The alignment is entered only when no lane leads by more than 468 symbols as
+The alignment is entered only when no lane leads by more than 480 symbols as
 written (see `Alignment`_), so a lane's fill stays below 500 while aligned.
 
 Alignment
@@ -365,7 +371,7 @@ The alignment control has three states.
    * - ``SEARCH``
      - no reads, markers are recorded as they are written
      - all four lanes have written a marker with the same sequence number,
-       and no lane leads by more than 468 symbols as counted (below)
+       and no lane leads by more than 480 symbols as counted (below)
    * - ``ALIGNED``
      - data-paced reads, per-slot marker alignment
      - a drop condition (below)
@@ -381,15 +387,20 @@ has written after that marker, and a lane leads by the difference between its
 count and the smallest count. A lane that holds the marker only in its older
 record has already written the next marker, so it leads by a whole interval.
 The lanes write in the same cycles (the elastic buffers' common cadence), so
-the count is exact for the symbols as written. It differs from the lead at
-the lanes' inputs by the difference of the lanes' elastic buffer fills, and
-the model counts a lead of 464 at the inputs as 463 to 467.
+the count is exact for the symbols as written. Each strip counts up to 1,023
+symbols after its newest marker, so that an interval lengthened by skip
+additions does not wrap the count. The count differs from the lead at the
+lanes' inputs by the difference of the lanes' elastic buffer fills. A buffer
+restarts at its centre after a loss and its thresholds are set per lane, so
+the limit allows 16 symbols for this.
 
-If any lane leads by more than 468 symbols as counted, the alignment is not
-entered, the ``deskew_overflow`` status of each such lane is set once for that
-marker, and the control stays in ``SEARCH`` and tries again at the next
-marker. No slot is read, so nothing is given as valid on ``link_valid``, and
-reads and writes never meet. The outcome at the inputs is:
+The match and the counts are registered, and the control decides in the next
+cycle, once for each marker, in the first cycle in which every lane holds
+it. If any lane leads by more than 480 symbols as counted, the alignment is
+not entered, the ``deskew_overflow`` status of each such lane is set, and the
+control stays in ``SEARCH`` and decides again at the next marker. No slot is
+read, so nothing is given as valid on ``link_valid``, and reads and writes
+never meet. The outcome at the inputs is:
 
 .. list-table::
    :header-rows: 1
@@ -398,15 +409,23 @@ reads and writes never meet. The outcome at the inputs is:
      - Outcome
    * - up to 464
      - aligned
-   * - 465 to 472
+   * - 465 to 496
      - aligned or refused, by the lanes' elastic buffer fills
-   * - 473 to 1,023
-     - refused, with ``deskew_overflow`` set for the leading lanes
-   * - 1,024 and more
+   * - 497 to about 1,020
+     - refused at every marker, with ``deskew_overflow`` set for the leading
+       lanes
+   * - about 1,024 and more
      - never aligned, no status (neither record holds the sequence number)
 
-An aligned lead of up to 468 as counted keeps the fill below 500, so the drop
+An aligned lead of up to 480 as counted keeps the fill below 500, so the drop
 at a fill of 500 stays a guard that the accepted skew never reaches.
+
+A corrupted sequence number can make a lane look a whole interval ahead or
+behind while the control searches. It can then set ``deskew_overflow`` for a
+lane within the accepted skew, or align a lane one interval off. The
+sequence check at the next marker counts a bad interval, and the alignment
+is dropped after ``ALIGN_CONTROL.miss_limit`` of them, so symbols of a wrong
+frame can be given as valid until then.
 
 Reads are paced by data. In every cycle the output has two slots. For each
 slot in turn, every lane is in one of three conditions: at its marker (the
@@ -495,10 +514,10 @@ Acquisition time
 The first aligned output (``link_valid`` with every lane at the same marker)
 follows the release of ``core_rst_n``, alone or together with
 ``ring_rst_n``, within 3,200 cycles (24 us). After a lane has lost its lock,
-it follows within 3,000 cycles (22.5 us) of the first cycle in which the
+it follows within 2,000 cycles (15 us) of the first cycle in which the
 lane's transitions are back, however long they were gone. Where the
 transitions never stopped, as after a bit slip or two missed markers, the
-3,000 cycles count from the event that unlocked the lane.
+2,000 cycles count from the event that unlocked the lane.
 
 Each bound is the sum of the worst case of every step at the slowest accepted
 line, 0.53% slow, where a frame of 512 symbols takes 429 cycles:
@@ -516,10 +535,9 @@ line, 0.53% slow, where a frame of 512 symbols takes 429 cycles:
      - the loop stays frozen until the reload is done
    * - loop acquisition
      - 1,300
-     - 1,200
+     - 200
      - the reference model's worst run rounded up, plus 100 (1,199 cycles
-       from reset, 1,060 after a loss of 600 to 100,000 cycles, see
-       :doc:`model`)
+       from reset, 56 after a loss, see :doc:`model`)
    * - comma lock
      - 858
      - 858
@@ -541,16 +559,17 @@ line, 0.53% slow, where a frame of 512 symbols takes 429 cycles:
      - the pipeline latency bound
    * - sum, rounded up
      - 3,200
-     - 3,000
+     - 2,000
      -
 
-The bound after a loss holds for a loss of any length, because the loop
-holds its integrators while the lane has no transitions (see `Loop filter`_).
-The model's runs end the loss at 16 points of the SSC period on both line
-extremes, for losses of 600, 1,000, 10,000 and 100,000 cycles. No core reset
-is needed, and the other lanes keep their lock throughout. While the lane is
-without transitions its ``sym_lock`` falls, so the alignment is dropped and
-the output stops until every lane is back.
+The bound after a loss holds for a loss of any length, including one during
+acquisition, because the loop holds its integrators while the lane has no
+transitions and restarts from the centre of the range after 256 words
+(see `Loop filter`_). No core reset is needed, and the other lanes keep their
+lock throughout. A loss of 16 cycles or more unlocks the comma aligner, so
+``sym_lock`` falls, the alignment is dropped and the output stops until
+every lane is back. A shorter loss can keep the lock, and the symbols lost
+in it leave with their error flags set.
 
 Resets
 ------

@@ -8,6 +8,8 @@ WIDE_MAX = (1 << 23) - 1
 WIDE_MIN = -(1 << 23)
 PICK_BASE = 24
 UPDATE_DELAY = 4
+IDLE_RESTART = 256
+FREQUENCY_CENTRE = 7884
 
 
 class Gains:
@@ -62,19 +64,23 @@ def run_loop(counts, gains, freeze_cycles=8, phase=0, frequency=0, ramp=0):
     freq_amount = 16 - gains.freq_shift
     ramp_amount = 24 - gains.ramp_shift
 
+    idle = 0
     for word in range(cycles):
         s = select[word]
         count = counts[word]
         error = int(count[(s + 3) & 3] + count[s & 3] - count[(s + 1) & 3] - count[(s + 2) & 3])
 
         # update the integrators from registered values
-        # A word without transitions holds the integrators, so an idle line leaves the frequency as it was.
-        if word < freeze_cycles or not count.any():
-            total = phase + frequency
-        else:
-            total = phase + frequency + shift_left(error, prop_amount)
+        # A word without transitions holds the integrators, and after 256 such words in a row the loop
+        # restarts from the centre of the accepted line rates with no ramp.
+        frozen = word < freeze_cycles
+        total = phase + frequency + (0 if frozen else shift_left(error, prop_amount))
+        if idle == IDLE_RESTART:
+            frequency, ramp = FREQUENCY_CENTRE, 0
+        elif not frozen and count.any():
             frequency, ramp = (saturate(frequency + shift_left(error, freq_amount) + (ramp >> 8)),
                                saturate(ramp + shift_left(error, ramp_amount)))
+        idle = 0 if count.any() else min(idle + 1, IDLE_RESTART)
         phase = total % PHASE_WRAP
         direction = total // PHASE_WRAP
         if abs(direction) > 1:
@@ -121,18 +127,21 @@ def run_loop_batch(counts, prop_shift, freq_shift, ramp_shift, freeze_cycles=8):
     early_class = np.array([(s + 3) & 3 for s in range(4)])
     early_class_far = np.array([s & 3 for s in range(4)])
 
+    idle = 0
     for word in range(cycles):
         s = select[word]
         count = counts[word]
         error = (count[early_class[s]] + count[early_class_far[s]]
                  - count[late_class[s]] - count[late_class_far[s]])
-        if word < freeze_cycles or not count.any():
-            total = phase + frequency
-        else:
-            total = phase + frequency + ((error * prop_mul) >> prop_rsh)
+        frozen = word < freeze_cycles
+        total = phase + frequency + (0 if frozen else ((error * prop_mul) >> prop_rsh))
+        if idle == IDLE_RESTART:
+            frequency, ramp = np.full(sets, FREQUENCY_CENTRE, dtype=np.int64), np.zeros(sets, dtype=np.int64)
+        elif not frozen and count.any():
             frequency, ramp = (
                 np.clip(frequency + ((error * freq_mul) >> freq_rsh) + (ramp >> 8), WIDE_MIN, WIDE_MAX),
                 np.clip(ramp + ((error * ramp_mul) >> ramp_rsh), WIDE_MIN, WIDE_MAX))
+        idle = 0 if count.any() else min(idle + 1, IDLE_RESTART)
         phase = total % PHASE_WRAP
         select[word + UPDATE_DELAY] = phase >> 16
         wrap[word + UPDATE_DELAY] = np.clip(total // PHASE_WRAP, -1, 1)

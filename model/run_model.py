@@ -225,7 +225,7 @@ def acquisition_cycle(lane, result, offset_ppm=None):
 
 ACQUIRE_LINES = [(30, 300), (30, -300), (33, 300), (33, -300)]
 ACQUIRE_SKEWS = [464, 0, 233, 97]
-LOSS_CYCLES = [600, 1000, 10000, 100000]
+LOSS_CYCLES = [100, 255, 600, 1000, 10000, 100000]
 TOP_LOSS = 10000
 LOSS_WATCH = 4000
 
@@ -333,6 +333,56 @@ def study_acquisition(report, quick):
                f"reacquired when no pick leaves its bit in the last cycles of {LOSS_WATCH} after the "
                f"transitions return.")
     report.check("reacquired after every loss", loss_clean)
+
+    # a loss from each of 8 points of the spread to each of 8, within two SSC periods
+    rows = []
+    grid = np.arange(0.0, 1.0, 1.0 / (4 if quick else 8))
+    for ssc_khz, ppm in ACQUIRE_LINES:
+        period = ssc_period_cycles(ssc_khz)
+        times = []
+        for start_index, start in enumerate(grid):
+            for end in grid:
+                length = int(round(((end - start) % 1.0) * period)) + period
+                first = SETTLE_CYCLES
+                returned = first + length
+                lane = make_lane(ssc_khz, ppm, ACQUIRE_JITTER, 2100 + start_index, returned + LOSS_WATCH,
+                                 line.SSC_DEPTH, (start - first / period) % 1.0)
+                lane.samples[first * line.SAMPLES_PER_CYCLE:returned * line.SAMPLES_PER_CYCLE] = 0
+                result = loop.run_loop(loop.class_counts(lane.samples, lane.cycles), DEFAULT_GAINS)
+                times.append((reacquisition(lane, result, returned), start, end))
+        done = [value for value in times if value[0] is not None]
+        worst = max(done) if done else (None, 0.0, 0.0)
+        rows.append([f"{ssc_khz} kHz SSC {ppm:+d} ppm", f"{len(done)} of {len(times)}",
+                     worst[0] if done else "-", f"{worst[1]:.3f} to {worst[2]:.3f}" if done else "-"])
+        worst_loss = max([worst_loss] + [value[0] for value in done])
+        loss_clean = loss_clean and len(done) == len(times)
+        report.say(f"  loss grid on {ssc_khz} kHz {ppm:+d} ppm done")
+    report.table(["line", "reacquired", "worst cycles after the return", "SSC phases of the worst"], rows)
+    report.say(f"The loss runs from each of {len(grid)} SSC phases to each of {len(grid)}, and lasts one SSC period "
+               f"more than the distance between them.")
+
+    # a loss during acquisition, soon after reset
+    rows = []
+    for ssc_khz, ppm in ACQUIRE_LINES:
+        period = ssc_period_cycles(ssc_khz)
+        times = []
+        for first in (300, 458, 700):
+            for length in (2222, 5000):
+                for step, phase in enumerate(np.arange(0.0, 1.0, 1.0 / (2 if quick else 4))):
+                    returned = first + length
+                    lane = make_lane(ssc_khz, ppm, ACQUIRE_JITTER, 2200 + step, returned + LOSS_WATCH,
+                                     line.SSC_DEPTH, phase)
+                    lane.samples[first * line.SAMPLES_PER_CYCLE:returned * line.SAMPLES_PER_CYCLE] = 0
+                    result = loop.run_loop(loop.class_counts(lane.samples, lane.cycles), DEFAULT_GAINS)
+                    times.append(reacquisition(lane, result, returned))
+        done = [value for value in times if value is not None]
+        rows.append([f"{ssc_khz} kHz SSC {ppm:+d} ppm", f"{len(done)} of {len(times)}", max(done) if done else "-"])
+        worst_loss = max([worst_loss] + done)
+        loss_clean = loss_clean and len(done) == len(times)
+    report.table(["line", "reacquired", "worst cycles after the return"], rows)
+    report.say("The loss starts 300, 458 or 700 cycles after reset, inside the pull-in, and lasts 2,222 or 5,000 "
+               "cycles, from several SSC start phases.")
+    report.check("reacquired after every loss in the grid and during acquisition", loss_clean)
 
     # the bound: loop, comma, marker and buffer start, deskew and pipeline
     frame = cycles_of(512)
