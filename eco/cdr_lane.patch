@@ -36,12 +36,41 @@
    input  logic [4:0]        prop_shift,
    input  logic [4:0]        freq_shift,
    input  logic [4:0]        ramp_shift,
-@@ -74,7 +75,7 @@
+@@ -65,6 +66,25 @@
+   assign step = frequency_q[17:0] + (loop_freeze ? 18'd0 : prop_term);
+   assign phase_sum = {1'b0, phase} + {1'b0, step};
+ 
++  // Count the words without transitions
++  // After 256 of them the loop restarts from the centre of the accepted line rates (-2,500 ppm) with
++  // no ramp, so that a long loss, or a loss during acquisition, is never followed by a pull-in from a
++  // frequency or ramp that the line has left.
++  localparam logic [8:0] IDLE_RESTART = 9'd256;
++  localparam logic signed [23:0] FREQUENCY_CENTRE = 24'sd7884;
++
++  logic [8:0] idle_words;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      idle_words <= '0;
++    end else if (transitions) begin
++      idle_words <= '0;
++    end else if (idle_words != IDLE_RESTART) begin
++      idle_words <= idle_words + 9'd1;
++    end
++  end
++
+   // Stage 4 integrators
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+@@ -74,7 +94,10 @@
        wrap_up <= 1'b0;
        wrap_down <= 1'b0;
      end else begin
 -      if (!loop_freeze) begin
-+      if (!loop_freeze && transitions) begin
++      if (idle_words == IDLE_RESTART) begin
++        ramp_q <= '0;
++        frequency_q <= FREQUENCY_CENTRE;
++      end else if (!loop_freeze && transitions) begin
          ramp_q <= ramp_next;
          frequency_q <= frequency_next;
        end

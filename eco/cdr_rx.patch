@@ -32,7 +32,7 @@
        new_seq_valid_q <= new_seq_valid;
        new_seq_q       <= new_seq;
        old_valid_q     <= old_valid;
-@@ -250,13 +254,90 @@
+@@ -250,13 +254,113 @@
      end
    end
  
@@ -58,9 +58,10 @@
 +
 +  // Measure each lane's lead over the others in symbols written after the marker.
 +  // A lane that holds the marker only in its older record leads by a whole interval.
-+  // The limit stands 4 above the accepted skew of 464, because the lanes' elastic buffers
-+  // fill differently, so a lead of 464 at the inputs reaches the deskew buffer as 463 to 467.
-+  localparam logic [10:0] LEAD_LIMIT = 11'd468;
++  // The limit stands 16 above the accepted skew of 464, because the lanes' elastic buffers fill
++  // differently (a buffer restarts at its centre after a loss, and its thresholds are written per
++  // lane), so a lead of 464 at the inputs reaches the deskew buffer as up to 480.
++  localparam logic [10:0] LEAD_LIMIT = 11'd480;
 +
 +  logic [3:0] counted;
 +  logic [3:0] beyond;
@@ -79,21 +80,43 @@
 +    end
 +  end
 +
++  // Register the match and the leads
++  // The comparisons take most of a cycle, so the decision follows one cycle later. The entry slots
++  // are taken then too, which is safe because an accepted lead leaves every lane at least 20 symbols
++  // before its next marker.
++  logic       look_q;
++  logic       newest_q;
++  logic       all_hit_q;
++  logic [3:0] beyond_q;
++  logic [7:0] look_seq_q;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      look_q     <= 1'b0;
++      newest_q   <= 1'b0;
++      all_hit_q  <= 1'b0;
++      beyond_q   <= '0;
++      look_seq_q <= '0;
++    end else begin
++      look_q     <= match_newest | match_older;
++      newest_q   <= match_newest;
++      all_hit_q  <= &hit;
++      beyond_q   <= beyond;
++      look_seq_q <= match_newest ? new_seq_q[0] : old_seq_q[0];
++    end
++  end
++
 +  // Decide once for each marker
 +  // The decision is taken in the first cycle in which every lane holds the marker, and kept
 +  // until lane 0's marker changes, because a lead only grows while the match lasts.
-+  logic       matched;
-+  logic [7:0] match_seq;
 +  logic       decided;
 +  logic [7:0] decided_seq;
 +  logic       first_look;
 +  logic       refuse;
 +  logic [3:0] refused_lanes;
 +
-+  assign matched    = match_newest | match_older;
-+  assign match_seq  = match_newest ? new_seq_q[0] : old_seq_q[0];
-+  assign first_look = (state == SEARCH) & matched & ~(decided & (decided_seq == match_seq));
-+  assign refuse     = first_look & (|beyond);
++  assign first_look = (state == SEARCH) & look_q & ~(decided & (decided_seq == look_seq_q));
++  assign refuse     = first_look & (|beyond_q);
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
@@ -107,9 +130,9 @@
 +        decided <= 1'b1;
 +      end
 +      if (first_look) begin
-+        decided_seq <= match_seq;
++        decided_seq <= look_seq_q;
 +      end
-+      refused_lanes <= refuse ? beyond : 4'd0;
++      refused_lanes <= refuse ? beyond_q : 4'd0;
 +    end
 +  end
 +
@@ -120,11 +143,11 @@
        entry_marker <= '0;
      end else begin
 -      found        <= (state == SEARCH) & (&hit);
-+      found        <= first_look & match_newest & (&hit) & ~(|beyond);
++      found        <= first_look & newest_q & all_hit_q & ~(|beyond_q);
        entry_slot   <= new_slot_q;
        entry_marker <= marker_count_q;
      end
-@@ -473,7 +554,7 @@
+@@ -473,7 +577,7 @@
        ev_bad_interval    <= 1'b0;
        ev_align_start     <= 1'b0;
      end else begin
