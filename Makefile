@@ -6,6 +6,9 @@ export FLOW_HOME
 include tools/tools.mk
 include flow/cdr_lane.mk
 include flow/cdr_rx.mk
+include flow/eco.mk
+include flow/cdr_lane_eco.mk
+include flow/cdr_rx_eco.mk
 include tests/scan_shift/scan_shift.mk
 include scripts/checks.mk
 include scripts/bus_plan.mk
