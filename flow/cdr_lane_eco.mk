@@ -109,7 +109,8 @@ define lane_eco_compare_lef
 endef
 
 .PHONY: lane-eco lane-eco-views lane-eco-lef lane-eco-lef-bad lane-eco-equivalence lane-eco-equivalence-bad
-.PHONY: lane-eco-registers-bad lane-eco-scan-shift lane-eco-picture
+.PHONY: lane-eco-registers-bad lane-eco-scan-shift lane-eco-picture lane-eco-synth-equivalence
+.PHONY: lane-eco-synth-equivalence-bad
 lane-eco: $(LANE_ECO_BUILD)/3_3_fill.odb $(LANE_ECO_BUILD)/final.gds
 
 lane-eco-views: $(LANE_ECO_VIEW_FILES) $(LANE_ECO_VIEWS)/cdr_lane.ports lane-eco-lef
@@ -135,10 +136,26 @@ lane-eco-lef-case:
 # Equivalence of the ECO netlist with the patched RTL
 # The proof runs in two steps: the ECO netlist against the patched synthesis register by register, and
 # that netlist against the patched RTL. A direct proof of the mixed netlist ran out of time.
+LANE_ECO_PROVE_RTL = $(PROVE_LANE) cdr_lane $(1) $(ECO_BUILD)/cdr_lane/1_synth_stages $(2) $(ECO_LANE_RTL)
 lane-eco-equivalence: $(LANE_ECO_BUILD)/final.v $(ECO_LANE_NETLIST)
 	@$(PROVE_NETLISTS) cdr_lane $(ECO_LANE_NETLIST) $(LANE_ECO_BUILD)/final.v $(LANE_ECO_BUILD)/equivalence/netlist
-	@$(PROVE_LANE) cdr_lane $(ECO_LANE_NETLIST) $(ECO_BUILD)/cdr_lane/1_synth_stages \
-	  $(LANE_ECO_BUILD)/equivalence/rtl $(ECO_LANE_RTL)
+	@$(call LANE_ECO_PROVE_RTL,$(ECO_LANE_NETLIST),$(LANE_ECO_BUILD)/equivalence/rtl)
+
+# Second step alone, which needs no layout
+lane-eco-synth-equivalence: $(ECO_LANE_NETLIST)
+	@$(call LANE_ECO_PROVE_RTL,$(ECO_LANE_NETLIST),$(LANE_ECO_BUILD)/equivalence/rtl)
+
+# Show that the second step fails on a patched synthesis with its first NAND gate turned into a NOR
+lane-eco-synth-equivalence-bad: $(ECO_LANE_NETLIST)
+	@mkdir -p $(LANE_ECO_BUILD)/equivalence
+	@sed '0,/sg13g2_nand2_1 / s/sg13g2_nand2_1 /sg13g2_nor2_1 /' $< > $(LANE_ECO_BUILD)/equivalence/synth_nor.v
+	@changed=$$(diff $< $(LANE_ECO_BUILD)/equivalence/synth_nor.v | grep -c '^>'); \
+	  if [ "$$changed" != 1 ]; then echo "lane eco: the edit changed $$changed lines, not one"; exit 1; fi
+	@echo "lane eco: $$(diff $< $(LANE_ECO_BUILD)/equivalence/synth_nor.v | grep '^>' | cut -c3- | tr -s ' ')"
+	@$(call LANE_ECO_PROVE_RTL,$(LANE_ECO_BUILD)/equivalence/synth_nor.v,$(LANE_ECO_BUILD)/equivalence/synth_bad); \
+	  status=$$?; if [ $$status -ne 1 ]; then \
+	    echo "lane eco: the proof ended with $$status on the synthesis with a NOR gate, not as not equivalent"; exit 1; fi
+	@echo "lane eco: the proof refused the synthesis with a NOR gate, as it must"
 
 # Show that the first step fails on an ECO netlist with one new gate turned from NAND to NOR
 lane-eco-equivalence-bad: $(LANE_ECO_BUILD)/final.v $(ECO_LANE_NETLIST)
@@ -173,3 +190,26 @@ lane-eco-picture: $(LANE_ECO_BUILD)/final.def
 	@PICTURE_DEF=$< PICTURE_FILE=$(LANE_ECO_BUILD)/final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/common/picture.tcl > $(LANE_ECO_LOGS)/picture.log 2>&1
 	@echo "lane eco: wrote $(LANE_ECO_BUILD)/final.png"
+
+# Frozen exceptions and change bounds, written from the patch reports
+LANE_ECO_FROZEN := signoff/cdr_lane_eco.frozen.toml
+LANE_ECO_FROZEN_WRITE := python3 scripts/eco_frozen.py --target lane-eco-frozen $(LANE_ECO_BUILD)
+
+.PHONY: lane-eco-frozen lane-eco-frozen-check lane-eco-frozen-bad
+lane-eco-frozen: $(LANE_ECO_BUILD)/3_2_repair.odb
+	@$(LANE_ECO_FROZEN_WRITE) $(LANE_ECO_FROZEN)
+
+lane-eco-frozen-check: $(LANE_ECO_BUILD)/3_2_repair.odb
+	@$(LANE_ECO_FROZEN_WRITE) $(LANE_ECO_BUILD)/frozen.toml --check $(LANE_ECO_FROZEN)
+
+# Show that the check fails on a committed file that lacks one swept gate
+lane-eco-frozen-bad: $(LANE_ECO_BUILD)/3_2_repair.odb
+	@sed '0,/^  "_[0-9]*_", / s/^  "_[0-9]*_", /  /' $(LANE_ECO_FROZEN) > $(LANE_ECO_BUILD)/frozen_stale.toml
+	@! cmp -s $(LANE_ECO_FROZEN) $(LANE_ECO_BUILD)/frozen_stale.toml || { echo "lane eco: the edit changed nothing"; exit 1; }
+	@if $(LANE_ECO_FROZEN_WRITE) $(LANE_ECO_BUILD)/frozen_bad.toml --check $(LANE_ECO_BUILD)/frozen_stale.toml \
+	    > $(LANE_ECO_BUILD)/frozen_bad.log 2>&1; then \
+	  echo "lane eco: the check passed a file without one swept gate"; exit 1; fi
+	@grep -E '^frozen: FAIL|^[-+] ' $(LANE_ECO_BUILD)/frozen_bad.log
+	@grep -q 'is stale' $(LANE_ECO_BUILD)/frozen_bad.log || \
+	  { echo "lane eco: the check failed for another reason"; tail -5 $(LANE_ECO_BUILD)/frozen_bad.log; exit 1; }
+	@echo "lane eco: the check refused the file without one swept gate, as it must"

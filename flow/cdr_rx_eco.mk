@@ -61,21 +61,54 @@ $(RX_ECO_BUILD)/final.gds: $(RX_ECO_BUILD)/4_gds.inputs
 	@grep '^gds:' $(RX_ECO_LOGS)/4_gds.log
 
 .PHONY: rx-eco-layout rx-eco-equivalence rx-eco-equivalence-bad rx-eco-registers-bad rx-eco-scan-shift
+.PHONY: rx-eco-synth-equivalence rx-eco-synth-equivalence-bad
 rx-eco-layout: $(RX_ECO_BUILD)/3_3_fill.odb $(RX_ECO_BUILD)/final.gds
 
-# Equivalence of the ECO netlist with the patched synthesis, register by register
-# The lanes and SRAMs are compared at their pins.
+# Equivalence of the ECO netlist with the patched RTL
+# The proof runs in two steps, as on the lane: the ECO netlist against the patched synthesis register by
+# register, with the lanes and SRAMs compared at their pins, and that netlist against the patched RTL with
+# the lane as a black box.
 RX_ECO_MACRO_LIBS := $(RX_SRAM)/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib $(RX_ECO_VIEWS)/cdr_lane_slow.lib
+RX_ECO_PROVE_RTL = $(PROVE_TOP) cdr_rx $(1) $(ECO_BUILD)/cdr_rx/1_synth_stages $(2) cdr_lane $(ECO_RX_RTL)
 rx-eco-equivalence: $(RX_ECO_BUILD)/final.v $(ECO_RX_NETLIST)
 	@$(PROVE_NETLISTS) cdr_rx $(ECO_RX_NETLIST) $(RX_ECO_BUILD)/final.v $(RX_ECO_BUILD)/equivalence/netlist \
 	  $(RX_ECO_MACRO_LIBS)
+	@$(call RX_ECO_PROVE_RTL,$(ECO_RX_NETLIST),$(RX_ECO_BUILD)/equivalence/rtl)
 
-# Show that the proof fails on the released top netlist
-rx-eco-equivalence-bad: $(ECO_RX_NETLIST)
-	@$(PROVE_NETLISTS) cdr_rx $(ECO_RX_NETLIST) $(RX_BUILD)/final.v $(RX_ECO_BUILD)/equivalence/bad $(RX_ECO_MACRO_LIBS); \
-	  status=$$?; if [ $$status -eq 0 ]; then \
-	    echo "top eco: the proof passed the released netlist against the patched synthesis"; exit 1; fi
-	@echo "top eco: the proof refused the released netlist, as it must"
+# Second step alone, which needs no layout
+rx-eco-synth-equivalence: $(ECO_RX_NETLIST)
+	@$(call RX_ECO_PROVE_RTL,$(ECO_RX_NETLIST),$(RX_ECO_BUILD)/equivalence/rtl)
+
+# Check that an edit changed exactly one line, and print it
+define rx_eco_one_edit
+changed=$$(diff $(1) $(2) | grep -c '^>'); \
+	  if [ "$$changed" != 1 ]; then echo "top eco: the edit changed $$changed lines, not one"; exit 1; fi; \
+	  echo "top eco: $$(diff $(1) $(2) | grep '^>' | cut -c3- | tr -s ' ')"
+endef
+
+# Show that the first step fails on an ECO netlist with one new gate turned from NAND to NOR
+RX_ECO_NOR_EDIT := 0,/sg13g2_nand2_1 [^ ]*eco_/ s/sg13g2_nand2_1 \([^ ]*eco_\)/sg13g2_nor2_1 \1/
+rx-eco-equivalence-bad: $(RX_ECO_BUILD)/final.v $(ECO_RX_NETLIST)
+	@mkdir -p $(RX_ECO_BUILD)/equivalence
+	@sed '$(RX_ECO_NOR_EDIT)' $< > $(RX_ECO_BUILD)/equivalence/nor.v
+	@$(call rx_eco_one_edit,$<,$(RX_ECO_BUILD)/equivalence/nor.v)
+	@$(PROVE_NETLISTS) cdr_rx $(ECO_RX_NETLIST) $(RX_ECO_BUILD)/equivalence/nor.v $(RX_ECO_BUILD)/equivalence/bad \
+	  $(RX_ECO_MACRO_LIBS); \
+	  status=$$?; if [ $$status -ne 1 ]; then \
+	    echo "top eco: the proof ended with $$status on the netlist with a NOR gate, not as not equivalent"; exit 1; fi
+	@echo "top eco: the proof refused the netlist with a NOR gate, as it must"
+
+# Show that the second step fails on a patched synthesis with one gate of the alignment control turned from
+# NAND to NOR
+RX_ECO_SYNTH_NOR_EDIT := 0,/sg13g2_nand2_1 \\u_align\./ s/sg13g2_nand2_1 \(\\u_align\.\)/sg13g2_nor2_1 \1/
+rx-eco-synth-equivalence-bad: $(ECO_RX_NETLIST)
+	@mkdir -p $(RX_ECO_BUILD)/equivalence
+	@sed '$(RX_ECO_SYNTH_NOR_EDIT)' $< > $(RX_ECO_BUILD)/equivalence/synth_nor.v
+	@$(call rx_eco_one_edit,$<,$(RX_ECO_BUILD)/equivalence/synth_nor.v)
+	@$(call RX_ECO_PROVE_RTL,$(RX_ECO_BUILD)/equivalence/synth_nor.v,$(RX_ECO_BUILD)/equivalence/synth_bad); \
+	  status=$$?; if [ $$status -ne 1 ]; then \
+	    echo "top eco: the proof ended with $$status on the synthesis with a NOR gate, not as not equivalent"; exit 1; fi
+	@echo "top eco: the proof refused the synthesis with a NOR gate, as it must"
 
 # Show that the patch stops at a register that changes but is not listed
 RX_ECO_BAD := $(RX_ECO_BUILD)/registers_bad
@@ -94,3 +127,14 @@ rx-eco-registers-bad: $(RX_ECO_BUILD)/1_netlist.tcl
 # Scan shift through every chain of the ECO netlists
 rx-eco-scan-shift: $(RX_ECO_BUILD)/final.v $(LANE_ECO_BUILD)/final.v
 	@$(SCAN_SHIFT_RUN) rx $(RX_ECO_BUILD)/scan_shift $(LANE_ECO_BUILD)/final.v $(RX_ECO_BUILD)/final.v
+
+# Frozen exceptions and change bounds, written from the patch reports
+RX_ECO_FROZEN := signoff/cdr_rx_eco.frozen.toml
+RX_ECO_FROZEN_WRITE := python3 scripts/eco_frozen.py --target rx-eco-frozen $(RX_ECO_BUILD)
+
+.PHONY: rx-eco-frozen rx-eco-frozen-check
+rx-eco-frozen: $(RX_ECO_BUILD)/3_2_repair.odb
+	@$(RX_ECO_FROZEN_WRITE) $(RX_ECO_FROZEN)
+
+rx-eco-frozen-check: $(RX_ECO_BUILD)/3_2_repair.odb
+	@$(RX_ECO_FROZEN_WRITE) $(RX_ECO_BUILD)/frozen.toml --check $(RX_ECO_FROZEN)

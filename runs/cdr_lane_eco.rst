@@ -120,7 +120,10 @@ Checks
   patched synthesis register by register, and that netlist to the patched RTL
   (both exit 0). A direct proof of the ECO netlist against the RTL ran out of
   its 480 s. ``make lane-eco-equivalence-bad`` turns one new NAND gate into a
-  NOR, which the first step refuses.
+  NOR, which the first step refuses. ``make lane-eco-synth-equivalence`` runs
+  the second step alone, which needs no layout, and ``make
+  lane-eco-synth-equivalence-bad`` turns the first NAND gate of the patched
+  synthesis (``_08412_``) into a NOR, which it refuses (exit 1).
 - ``make lane-eco-scan-shift``: all five chains shift (chain 1 is 361 flops
   long, ten more than in 1.0).
 - ``make lane-eco-views``: the abstract is the same as the released one, line
@@ -128,6 +131,14 @@ Checks
   pin and is refused.
 - ``make lane-eco-registers-bad``: without ``u_vote.transitions`` in the list
   the patch stops.
+- ``make lane-eco-frozen-check``: the sign-off's exceptions to the frozen
+  layout and its bounds on the changes (``signoff/cdr_lane_eco.frozen.toml``,
+  written by ``make lane-eco-frozen`` from the patch stage's cell report and
+  logs) equal the ones written anew from this layout. ``make
+  lane-eco-frozen-bad`` drops one swept gate from a copy, which the check
+  refuses as stale. With that file included, ``signoff run
+  signoff/cdr_lane_eco.toml --only frozen,goals`` passed ``frozen`` and the
+  three bounds on the changes.
 
 The whole ``signoff run signoff/cdr_lane_eco.toml`` on this layout took 14
 minutes and passed 29 checks, bench, mutants, gate simulation, DRC and LVS

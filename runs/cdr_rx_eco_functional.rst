@@ -95,14 +95,23 @@ Checks
 
 - ``make rx-eco-equivalence``: the ECO netlist is proved equal to the patched
   synthesis register by register, with the lanes and SRAMs compared at their
-  pins (exit 0). The released netlist is refused
-  (``make rx-eco-equivalence-bad``).
+  pins, and that netlist to the patched RTL with the lane as a black box
+  (both exit 0, each within 2 s). ``make rx-eco-synth-equivalence`` runs the
+  second step alone, which needs no layout.
+- ``make rx-eco-equivalence-bad`` turns one new NAND gate of the ECO netlist
+  (``g_deskew[0].u_deskew.eco_1155``) into a NOR, and ``make
+  rx-eco-synth-equivalence-bad`` does the same to one gate of the alignment
+  control in the patched synthesis (``u_align._2192_``). Both proofs end as
+  not equivalent (exit 1).
 - ``make rx-eco-scan-shift``: all five chains shift through the ECO lanes and
   the top.
 - ``make rx-eco-registers-bad``: without ``u_align.ev_deskew_overflow`` in the
   list the patch stops.
+- ``make rx-eco-frozen-check``: ``signoff/cdr_rx_eco.frozen.toml``, written by
+  ``make rx-eco-frozen`` from the patch stage's cell report and logs, equals
+  the file written anew from this layout. With it included, ``signoff run
+  signoff/cdr_rx_eco.toml --only frozen,goals`` passed ``frozen`` and the three
+  bounds on the changes.
 
 Not run: the whole sign-off of the top, and with it ``goals`` (the bench's
-symbol rate), ``levels``, DRC and LVS. The top's patched synthesis is not
-proved against the RTL by the project's own target (there is none at the top);
-the sign-off's ``rtl`` check passed on the ECO netlist.
+symbol rate), ``levels``, DRC and LVS.

@@ -1,4 +1,4 @@
-include = "signoff/cdr_rx.limits.toml"
+include = ["signoff/cdr_rx.limits.toml", "signoff/cdr_rx_eco.frozen.toml"]
 design = "designs/cdr_rx_eco.json"
 
 [vars]
@@ -106,44 +106,11 @@ reason = "sticky event snapshot held on the core side from capture to the next r
 
 # The released layout, which the ECO keeps but for the patched cones
 # The exceptions are the new registers and the spare flops, which add clock tree sinks, and the released
-# gates of the found and ev_deskew_overflow inputs that the patch left without loads and swept. The patch
-# stage lists the swept gates in build/cdr_rx_eco/reports/2_1_patch.cells.rpt.
+# gates of the found and ev_deskew_overflow inputs that the patch left without loads and swept. The
+# exception list and the bounds on the ECO's changes are written from the patch stage's reports into
+# signoff/cdr_rx_eco.frozen.toml by make rx-eco-frozen, and make rx-eco-frozen-check fails where that file
+# is stale.
 [frozen]
 start = "build/cdr_rx/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.1 ECO: new registers of the lead check (after_marker in each deskew lane, after_marker_q, look_q, newest_q, all_hit_q, beyond_q, look_seq_q, decided, decided_seq, refused_lanes), their clock buffers eco_clkbuf*, spare cells spare_*, and the swept gates of the released found and ev_deskew_overflow cones"
-except = [
-  "g_deskew*.u_deskew.after_marker*",
-  "u_align.after_marker_q*",
-  "u_align.decided*",
-  "u_align.refused_lanes*",
-  "u_align.look_q*",
-  "u_align.newest_q*",
-  "u_align.all_hit_q*",
-  "u_align.beyond_q*",
-  "u_align.look_seq_q*",
-  "spare_*",
-  "eco_clkbuf*",
-  "u_align._3072_", "u_align._3073_", "u_align._3074_", "u_align._3075_", "u_align._3334_", "u_align._1979_",
-  "u_align._3323_", "u_align._3328_", "u_align._3333_", "u_align._1808_", "u_align._1969_", "u_align._1973_",
-  "u_align._1978_", "u_align._3319_", "u_align._3321_", "u_align._3322_", "u_align._3324_", "u_align._3325_",
-  "u_align._3326_", "u_align._3327_", "u_align._3329_", "u_align._3330_", "u_align._3331_", "u_align._3332_",
-  "u_align._1965_", "u_align._1967_", "u_align._1968_", "u_align._1975_", "u_align._2072_", "u_align._3315_",
-  "u_align._3320_",
-]
-
-# Bounds on the ECO's changes
-# Added: the 810 gates of the changed cones in the patched synthesis, the 108 new registers and their 18
-# clock buffers, the 219 cells of the new logic's repair and 96 spares (12 groups of 5 gates, a flop and 2
-# tie cells). Removed: the 62 gates of the same cones in the released layout. No start cell may move.
-[[goal]]
-figure = "cells_added"
-max = 1251
-
-[[goal]]
-figure = "cells_removed"
-max = 62
-
-[[goal]]
-figure = "cells_moved"
-max = 0
