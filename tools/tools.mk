@@ -11,6 +11,7 @@ LAYOUT_HOOKS = $(CURDIR)/tools/hooks
 # Equivalence
 PROVE_LANE = $(CURDIR)/tools/eqcheck_lane.sh
 PROVE_NETLISTS = $(CURDIR)/tools/eqcheck_netlists.sh
+PROVE_TOP = $(CURDIR)/tools/eqcheck_top.sh
 
 # Simulation
 SIMULATE = poppy sim --threads 4 --build-threads 4
