@@ -9,6 +9,46 @@ include flow/cdr_rx.mk
 include flow/eco.mk
 include flow/cdr_lane_eco.mk
 include flow/cdr_rx_eco.mk
+
+# Release under check
+# The project checks, the hand-off and the generated tables read release 1.1, the ECO layouts and the
+# patched sources in build/eco/source. RELEASE=1.0 on the command line points them at the released
+# layouts and sources. Each release writes its check results to folders of its own.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+RELEASE_SUFFIX :=
+RELEASE_SOURCE := .
+RELEASE_SOURCE_STAMP :=
+RELEASE_LANE_BUILD := $(LANE_BUILD)
+RELEASE_LANE_DB := $(LANE_BUILD)/5_3_fill.odb
+RELEASE_LANE_VIEWS := $(LANE_VIEWS)
+RELEASE_RX_BUILD := $(RX_BUILD)
+RELEASE_RX_DB := $(RX_BUILD)/6_final.odb
+RELEASE_RX_NETLIST := $(RX_NETLIST)
+RELEASE_RX_LANE_VIEWS := $(or $(RX_LANE_VIEWS),$(LANE_VIEWS))
+RELEASE_LANE_CONFIG := signoff/cdr_lane.toml
+RELEASE_RX_CONFIG := signoff/cdr_rx.toml
+else ifeq ($(RELEASE),1.1)
+RELEASE_SUFFIX := _eco
+RELEASE_SOURCE := $(ECO_SOURCE)
+RELEASE_SOURCE_STAMP := $(ECO_SOURCE)/applied
+RELEASE_LANE_BUILD := $(LANE_ECO_BUILD)
+RELEASE_LANE_DB := $(LANE_ECO_BUILD)/3_3_fill.odb
+RELEASE_LANE_VIEWS := $(LANE_ECO_VIEWS)
+RELEASE_RX_BUILD := $(RX_ECO_BUILD)
+RELEASE_RX_DB := $(RX_ECO_BUILD)/3_3_fill.odb
+RELEASE_RX_NETLIST := $(ECO_RX_NETLIST)
+RELEASE_RX_LANE_VIEWS := $(LANE_ECO_CORNER_VIEWS)
+RELEASE_LANE_CONFIG := signoff/cdr_lane_eco.toml
+RELEASE_RX_CONFIG := signoff/cdr_rx_eco.toml
+else
+$(error RELEASE must be 1.0 or 1.1, not $(RELEASE))
+endif
+
+# Sign-off folders, by default the --out of each configuration's own run
+RELEASE_LANE_SIGNOFF ?= build/signoff/$(basename $(notdir $(RELEASE_LANE_CONFIG)))
+RELEASE_RX_SIGNOFF ?= build/signoff/$(basename $(notdir $(RELEASE_RX_CONFIG)))
+
 include tests/scan_shift/scan_shift.mk
 include scripts/checks.mk
 include scripts/bus_plan.mk
@@ -68,50 +108,58 @@ KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 KIT_MODELS := -v $(KIT_CELLS)/sg13g2_udp.v -v $(KIT_CELLS)/sg13g2_stdcell.v -nospecify -DFUNCTIONAL \
   $(KIT_SRAM)/RM_IHPSG13_2P_256x16_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
+# The simulations of the sources run in RELEASE_SOURCE, where the file lists' rtl/ paths lead.
+XCHECK_BUILD := $(CURDIR)/build/xcheck$(RELEASE_SUFFIX)
+
 .PHONY: xcheck
-xcheck:
-	@mkdir -p build/xcheck
-	$(SIMULATE) -f tests/xcheck/xcheck.f $(KIT_MODELS) --top cdr_rx_xcheck_tb --seed 1 > build/xcheck/xcheck.log 2>&1; \
-	  status=$$?; grep -E '^XCHECK' build/xcheck/xcheck.log; \
-	  if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' build/xcheck/xcheck.log; then tail -5 build/xcheck/xcheck.log; exit 1; fi
+xcheck: $(RELEASE_SOURCE_STAMP)
+	@mkdir -p $(XCHECK_BUILD)
+	@echo "xcheck: sources in $(RELEASE_SOURCE)"
+	cd $(RELEASE_SOURCE) && $(SIMULATE) -f tests/xcheck/xcheck.f $(KIT_MODELS) --top cdr_rx_xcheck_tb --seed 1 > $(XCHECK_BUILD)/xcheck.log 2>&1; \
+	  status=$$?; grep -E '^XCHECK' $(XCHECK_BUILD)/xcheck.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' $(XCHECK_BUILD)/xcheck.log; then tail -5 $(XCHECK_BUILD)/xcheck.log; exit 1; fi
 
 # Show that the four-state check fails when clock gates stay shut in reset
 .PHONY: xcheck-bad
-xcheck-bad:
-	@rm -rf build/xcheck/bad && mkdir -p build/xcheck/bad
-	@cp -r rtl tests build/xcheck/bad/
-	@patch -s -d build/xcheck/bad -p1 < tests/faults/gate_closed_in_reset.patch
-	@cd build/xcheck/bad && $(SIMULATE) -f tests/xcheck/xcheck.f $(KIT_MODELS) --top cdr_rx_xcheck_tb --seed 1 > xcheck.log 2>&1; \
+xcheck-bad: $(RELEASE_SOURCE_STAMP)
+	@rm -rf $(XCHECK_BUILD)/bad && mkdir -p $(XCHECK_BUILD)/bad
+	@cp -r $(RELEASE_SOURCE)/rtl $(RELEASE_SOURCE)/tests $(XCHECK_BUILD)/bad/
+	@patch -s -d $(XCHECK_BUILD)/bad -p1 < tests/faults/gate_closed_in_reset.patch
+	@cd $(XCHECK_BUILD)/bad && $(SIMULATE) -f tests/xcheck/xcheck.f $(KIT_MODELS) --top cdr_rx_xcheck_tb --seed 1 > xcheck.log 2>&1; \
 	  status=$$?; grep -E '^XCHECK (PASS|FAIL)' xcheck.log | head -3; \
 	  if [ $$status -eq 0 ]; then echo "xcheck: the check passed a design with shut gates"; exit 1; fi; \
 	  echo "xcheck: the check refused the design with shut gates, as it must"
 
 # Show that the acquisition check fails when the first frames carry no marker
 # The simulator ends with status 0 on BENCH FAIL, so the target reads the log.
+ACQUISITION_BUILD := $(CURDIR)/build/acquisition$(RELEASE_SUFFIX)
+
 .PHONY: acquisition-bad
-acquisition-bad:
-	@mkdir -p build/acquisition
-	@$(SIMULATE) -f tb/cdr_rx_tb.f $(KIT_MODELS) --top cdr_rx_tb --seed 1 +test=rate_slow +withhold_markers=7 \
-	  +period_ns=7.5 > build/acquisition/bad.log 2>&1; \
-	  grep -E '^acquisition|above the bound|^BENCH' build/acquisition/bad.log; \
-	  if ! grep -q 'above the bound' build/acquisition/bad.log || ! grep -q '^BENCH FAIL' build/acquisition/bad.log; then \
+acquisition-bad: $(RELEASE_SOURCE_STAMP)
+	@mkdir -p $(ACQUISITION_BUILD)
+	@cd $(RELEASE_SOURCE) && $(SIMULATE) -f tb/cdr_rx_tb.f $(KIT_MODELS) --top cdr_rx_tb --seed 1 +test=rate_slow +withhold_markers=7 \
+	  +period_ns=7.5 > $(ACQUISITION_BUILD)/bad.log 2>&1; \
+	  grep -E '^acquisition|above the bound|^BENCH' $(ACQUISITION_BUILD)/bad.log; \
+	  if ! grep -q 'above the bound' $(ACQUISITION_BUILD)/bad.log || ! grep -q '^BENCH FAIL' $(ACQUISITION_BUILD)/bad.log; then \
 	    echo "acquisition: the check passed a late alignment"; exit 1; fi; \
 	  echo "acquisition: the check refused the late alignment, as it must"
 
 # Loop and pipeline latency
-LATENCY_BUILD ?= build/latency
-LATENCY_RUN = $(SIMULATE) -f tests/latency/latency.f $(KIT_MODELS) --top cdr_rx_latency_tb --seed 1
+LATENCY_BUILD ?= build/latency$(RELEASE_SUFFIX)
+LATENCY_LOGS = $(abspath $(LATENCY_BUILD))
+LATENCY_RUN = cd $(RELEASE_SOURCE) && $(SIMULATE) -f tests/latency/latency.f $(KIT_MODELS) --top cdr_rx_latency_tb --seed 1
 
 .PHONY: latency latency-bad
-latency:
+latency: $(RELEASE_SOURCE_STAMP)
 	@mkdir -p $(LATENCY_BUILD)
+	@echo "latency: sources in $(RELEASE_SOURCE)"
 	@status=0; for line in slow fast; do \
 	  case $$line in \
 	    slow) args="+offset_ppm=-300 +ssc_khz=30";; \
 	    fast) args="+offset_ppm=300 +ssc_khz=33";; \
 	  esac; \
 	  echo "latency: $$line line, $$args"; \
-	  $(LATENCY_RUN) $$args > $(LATENCY_BUILD)/$$line.log 2>&1; code=$$?; \
+	  ($(LATENCY_RUN) $$args) > $(LATENCY_LOGS)/$$line.log 2>&1; code=$$?; \
 	  grep -E '^(lane [0-3]: word|latency:|edge [0-9]+:|LATENCY|pin to pin)' $(LATENCY_BUILD)/$$line.log; \
 	  if [ $$code -ne 0 ] || ! grep -q '^LATENCY PASS' $(LATENCY_BUILD)/$$line.log; then \
 	    grep -m 10 '^ERROR' $(LATENCY_BUILD)/$$line.log; echo "latency: $$line line failed, exit $$code"; status=1; \
@@ -119,7 +167,7 @@ latency:
 	done; exit $$status
 
 # Lines the latency test must refuse, each with the count that must show the fault
-latency-bad:
+latency-bad: $(RELEASE_SOURCE_STAMP)
 	@mkdir -p $(LATENCY_BUILD)/bad
 	@status=0; for run in symbol buffer deskew; do \
 	  case $$run in \
@@ -128,7 +176,7 @@ latency-bad:
 	    deskew) args="+skew1=495"; count="deskew overflows";; \
 	  esac; \
 	  echo "latency-bad: $$run, $$args"; \
-	  $(LATENCY_RUN) $$args > $(LATENCY_BUILD)/bad/$$run.log 2>&1; code=$$?; \
+	  ($(LATENCY_RUN) $$args) > $(LATENCY_LOGS)/bad/$$run.log 2>&1; code=$$?; \
 	  grep -E "^latency: lane [0-3] samples|^LATENCY .*$$count [0-9]|^LATENCY (PASS|FAIL)" $(LATENCY_BUILD)/bad/$$run.log; \
 	  if [ $$code -ne 0 ] && grep -qE "^LATENCY .*$$count [1-9]" $(LATENCY_BUILD)/bad/$$run.log && grep -q '^LATENCY FAIL' $(LATENCY_BUILD)/bad/$$run.log; then \
 	    echo "latency-bad: $$run refused with its count above 0, as it must"; \
@@ -170,14 +218,28 @@ figures: lane-picture rx-final
 SIGNOFF_STEPS := \
   "signoff run signoff/cdr_lane.toml" \
   "signoff run signoff/cdr_rx.toml" \
-  "$(MAKE) --no-print-directory scan-shift-lane" \
-  "$(MAKE) --no-print-directory scan-shift-rx" \
-  "$(MAKE) --no-print-directory scan-shift-bad" \
-  "$(MAKE) --no-print-directory xcheck" \
-  "$(MAKE) --no-print-directory xcheck-bad" \
-  "$(MAKE) --no-print-directory acquisition-bad" \
-  "$(MAKE) --no-print-directory target-checks" \
-  "$(MAKE) --no-print-directory bus-plan"
+  "$(MAKE) --no-print-directory scan-shift-lane RELEASE=1.0" \
+  "$(MAKE) --no-print-directory scan-shift-rx RELEASE=1.0" \
+  "$(MAKE) --no-print-directory scan-shift-bad RELEASE=1.0" \
+  "$(MAKE) --no-print-directory xcheck RELEASE=1.0" \
+  "$(MAKE) --no-print-directory xcheck-bad RELEASE=1.0" \
+  "$(MAKE) --no-print-directory acquisition-bad RELEASE=1.0" \
+  "$(MAKE) --no-print-directory target-checks RELEASE=1.0" \
+  "$(MAKE) --no-print-directory bus-plan RELEASE=1.0"
+
+# Release 1.1 on the ECO layouts
+# The lane is signed off first, because the top's configuration reads the lane's report.
+SIGNOFF_ECO_STEPS := \
+  "signoff run signoff/cdr_lane_eco.toml" \
+  "signoff run signoff/cdr_rx_eco.toml" \
+  "$(MAKE) --no-print-directory scan-shift-lane RELEASE=1.1" \
+  "$(MAKE) --no-print-directory scan-shift-rx RELEASE=1.1" \
+  "$(MAKE) --no-print-directory scan-shift-bad RELEASE=1.1" \
+  "$(MAKE) --no-print-directory xcheck RELEASE=1.1" \
+  "$(MAKE) --no-print-directory xcheck-bad RELEASE=1.1" \
+  "$(MAKE) --no-print-directory acquisition-bad RELEASE=1.1" \
+  "$(MAKE) --no-print-directory target-checks RELEASE=1.1" \
+  "$(MAKE) --no-print-directory bus-plan RELEASE=1.1"
 
 .PHONY: signoff
 signoff: lane-views rx-gds

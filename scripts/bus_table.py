@@ -41,6 +41,11 @@ STATIONS = {
     "commands": "the command register in each strip",
 }
 
+# Second stations, where a bus's bits pass one or two
+SECOND_STATIONS = {
+    "status": "and, for the lead counts, the register of the lead comparison",
+}
+
 
 def fail(message):
     print(f"bus_table: FAIL: {message}")
@@ -86,9 +91,11 @@ def read_report(path):
         if not line:
             break
         fields = line.split()
-        if len(fields) != 9:
+        count = " ".join(fields[8:])
+        if len(fields) < 9 or not re.fullmatch(r"\d+( to \d+)?", count):
             fail(f"cannot read the bus row '{line}'")
-        buses[fields[0]] = {"bits": int(fields[1]), "min": int(fields[3]), "mean": int(fields[4]), "max": int(fields[5])}
+        buses[fields[0]] = {"bits": int(fields[1]), "min": int(fields[3]), "mean": int(fields[4]), "max": int(fields[5]),
+                            "count": count}
     if set(buses) != set(PLAN):
         fail(f"the report has the buses {sorted(buses)}, the plan {sorted(PLAN)}")
 
@@ -155,9 +162,11 @@ def main():
         measured_length = f"{thousands(bus['min'])} to {thousands(bus['max'])}, mean {thousands(bus['mean'])}"
         if name == "ring":
             measured_length += " a bit in all"
-        routed_stations = "0"
+        routed_stations = bus["count"]
         if bus["stations"]:
-            routed_stations = f"1, {STATIONS.get(name, bus['stations'])}"
+            routed_stations += f", {STATIONS.get(name, bus['stations'])}"
+            if " to " in bus["count"] and name in SECOND_STATIONS:
+                routed_stations += f" {SECOND_STATIONS[name]}"
         cells = [
             (f"plan: {width}", f"routed: {bus['bits']}"),
             (f"plan: {length}", f"routed: {measured_length}"),

@@ -1,20 +1,23 @@
 # Project target checks
 
-CHECKS_BUILD := build/checks
+CHECKS_BUILD := build/checks$(RELEASE_SUFFIX)
 CHECKS_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECKS_LEFS := --lef $(CHECKS_PLATFORM)/lef/sg13g2_tech.lef --lef $(CHECKS_PLATFORM)/lef/sg13g2_stdcell.lef
-CHECKS_LANE_VIEWS ?= $(or $(RX_LANE_VIEWS),build/cdr_lane/views)
+CHECKS_LANE_VIEWS ?= $(RELEASE_RX_LANE_VIEWS)
 
 # Layouts to check
-# CHECKS_STAGE=3_place runs the outline check on the placed layouts, and the flat timing on the placed
-# netlists with estimated parasitics, while the routed layouts are missing.
+# The layouts and sign-off folders are those of RELEASE. CHECKS_STAGE=3_place runs the outline check on
+# the placed layouts of release 1.0, and the flat timing on its placed netlists with estimated
+# parasitics, while the routed layouts are missing. The ECO layouts of release 1.1 have no placed stage.
 CHECKS_STAGE ?= final
+CHECKS_LANE_BUILD ?= $(RELEASE_LANE_BUILD)
+CHECKS_RX_BUILD ?= $(RELEASE_RX_BUILD)
 
 .PHONY: check-targets check-targets-bad check-ir-share check-ir-share-bad flat-timing flat-timing-bad target-checks
 
 # Outline, utilization and channels
-TARGETS_LANE_DEF ?= build/cdr_lane/$(CHECKS_STAGE).def
-TARGETS_TOP_DEF ?= build/cdr_rx/$(CHECKS_STAGE).def
+TARGETS_LANE_DEF ?= $(CHECKS_LANE_BUILD)/$(CHECKS_STAGE).def
+TARGETS_TOP_DEF ?= $(CHECKS_RX_BUILD)/$(CHECKS_STAGE).def
 TARGETS_CHECK := python3 scripts/check_targets.py $(CHECKS_LEFS)
 
 check-targets:
@@ -45,8 +48,8 @@ check-targets-bad:
 	  --lane-def $(TARGETS_LANE_DEF) --top-def $(CHECKS_BUILD)/targets/top_wide_channel.def,channel between u_lane2 and u_lane3)
 
 # Static drop of both levels against the chip's budget
-IR_LANE_REPORT ?= build/signoff/cdr_lane/report.json
-IR_TOP_REPORT ?= build/signoff/cdr_rx/report.json
+IR_LANE_REPORT ?= $(RELEASE_LANE_SIGNOFF)/report.json
+IR_TOP_REPORT ?= $(RELEASE_RX_SIGNOFF)/report.json
 IR_CHECK := python3 scripts/check_ir_share.py
 
 check-ir-share:
@@ -93,8 +96,8 @@ check-ir-share-bad:
 FLAT_CHECK := python3 scripts/flat_timing.py
 FLAT_ESTIMATES := $(CHECKS_BUILD)/flat_place
 ifeq ($(CHECKS_STAGE),final)
-FLAT_LANE_DIR ?= build/signoff/cdr_lane
-FLAT_TOP_DIR ?= build/signoff/cdr_rx
+FLAT_LANE_DIR ?= $(RELEASE_LANE_SIGNOFF)
+FLAT_TOP_DIR ?= $(RELEASE_RX_SIGNOFF)
 FLAT_OPTIONS ?=
 else
 FLAT_LANE_DIR ?= $(FLAT_ESTIMATES)/cdr_lane
@@ -105,16 +108,16 @@ endif
 # Write the placement estimates
 define flat_estimate
 	@if [ "$(CHECKS_STAGE)" != final ]; then \
-	  $(FLAT_CHECK) estimate --def build/cdr_lane/$(CHECKS_STAGE).def --netlist build/cdr_lane/$(CHECKS_STAGE).v \
+	  $(FLAT_CHECK) estimate --def $(CHECKS_LANE_BUILD)/$(CHECKS_STAGE).def --netlist $(CHECKS_LANE_BUILD)/$(CHECKS_STAGE).v \
 	    --out $(FLAT_ESTIMATES)/cdr_lane && \
-	  $(FLAT_CHECK) estimate --def build/cdr_rx/$(CHECKS_STAGE).def --netlist build/cdr_rx/$(CHECKS_STAGE).v \
+	  $(FLAT_CHECK) estimate --def $(CHECKS_RX_BUILD)/$(CHECKS_STAGE).def --netlist $(CHECKS_RX_BUILD)/$(CHECKS_STAGE).v \
 	    --out $(FLAT_ESTIMATES)/cdr_rx --lef $(CHECKS_LANE_VIEWS)/cdr_lane.lef --lib $(CHECKS_LANE_VIEWS)/cdr_lane_slow.lib; \
 	fi
 endef
 
 # The lane's port budgets come from its sign-off configuration. The report of each lane's port groups
 # against them is $(CHECKS_BUILD)/flat/budgets.rpt, and the worst of each group is in budgets_worst.rpt.
-FLAT_BUDGETS ?= signoff/cdr_lane.toml
+FLAT_BUDGETS ?= $(RELEASE_LANE_CONFIG)
 
 flat-timing:
 	$(flat_estimate)
@@ -185,11 +188,13 @@ endef
 # Hierarchical against flat timing of the lane boundary
 # The top is timed once with the lane's timing views as cells and once flat, on the same netlists and
 # parasitics, and the worst slack of each lane port group is compared in $(HIER_OUT). HIER_OPTIONS can
-# bound the difference of every group (--within NS) or narrow the run to some modes and corners.
+# bound the difference of every group (--within NS) or narrow the run to some modes and corners. The top
+# of release 1.1 is built and signed off with the lane's corner views, so its groups are held to
+# CORNER_HIER_WITHIN.
 .PHONY: hier-flat hier-flat-bad
 HIER_VIEWS ?= $(CHECKS_LANE_VIEWS)
 HIER_OUT ?= $(CHECKS_BUILD)/hier_flat
-HIER_OPTIONS ?=
+HIER_OPTIONS ?= $(if $(filter 1.1,$(RELEASE)),--within $(CORNER_HIER_WITHIN))
 HIER_CHECK := python3 scripts/hier_flat.py
 
 hier-flat:
@@ -217,4 +222,6 @@ hier-flat-bad:
 	@echo "hier: the comparison refused both cases, as it must"
 
 # All project checks that the sign-off command does not make
-target-checks: check-targets check-targets-bad check-ir-share check-ir-share-bad flat-timing flat-timing-bad hier-flat hier-flat-bad latency latency-bad
+# Release 1.1 also shows that its bound on the hierarchical comparison refuses the lane's nominal views.
+target-checks: check-targets check-targets-bad check-ir-share check-ir-share-bad flat-timing flat-timing-bad hier-flat hier-flat-bad \
+  $(if $(filter 1.1,$(RELEASE)),corner-hier-flat-bad) latency latency-bad

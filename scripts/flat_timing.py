@@ -59,11 +59,11 @@ def lane_ports(path):
 
 
 def budget_entries(path):
-    """The [[timing.port]] entries with a delay budget, from a sign-off configuration and its include."""
+    """The [[timing.port]] entries with a delay budget, from a sign-off configuration and its includes."""
     files = [Path(path)]
     first = tomllib.loads(files[0].read_text())
-    if "include" in first:
-        files.append(Path(first["include"]))
+    included = first.get("include", [])
+    files += [Path(name) for name in ([included] if isinstance(included, str) else included)]
     entries = []
     for file in files:
         entries += [entry for entry in tomllib.loads(file.read_text()).get("timing", {}).get("port", [])

@@ -2,18 +2,28 @@
 
 # Layouts and reports to collect
 # The target never builds a layout or reruns the sign-off or the project's checks. It takes both levels
-# as they stand and stops when a file is missing or belongs to another layout than the one it hands off.
+# of RELEASE as they stand and stops when a file is missing or belongs to another layout than the one it
+# hands off.
 HANDOFF ?= build/handoff
-HANDOFF_VIEWS ?= $(HANDOFF).views
-HANDOFF_LANE_BUILD ?= $(LANE_BUILD)
-HANDOFF_LANE_VIEWS ?= $(RX_LANE_VIEWS)
-HANDOFF_RX_BUILD ?= $(RX_BUILD)
-HANDOFF_LANE_SIGNOFF ?= build/signoff/cdr_lane
-HANDOFF_RX_SIGNOFF ?= build/signoff/cdr_rx
+HANDOFF_LANE_BUILD ?= $(RELEASE_LANE_BUILD)
+HANDOFF_LANE_VIEWS ?= $(RELEASE_RX_LANE_VIEWS)
+HANDOFF_RX_BUILD ?= $(RELEASE_RX_BUILD)
+HANDOFF_RX_DB ?= $(RELEASE_RX_DB)
+HANDOFF_RX_NETLIST ?= $(RELEASE_RX_NETLIST)
+HANDOFF_LANE_SIGNOFF ?= $(RELEASE_LANE_SIGNOFF)
+HANDOFF_RX_SIGNOFF ?= $(RELEASE_RX_SIGNOFF)
 HANDOFF_FLAT ?= $(CHECKS_BUILD)/flat
 HANDOFF_BUS_PLAN ?= $(HANDOFF_RX_BUILD)/reports/bus_plan.rpt
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+# Top's views
+# Release 1.0 was handed off with timing models from the router's nominal extraction, which
+# handoff-views writes into HANDOFF_NOMINAL_VIEWS. Release 1.1 takes each model from its corner's
+# extraction of the top and the lane's corner view, which handoff-corner-views writes.
+HANDOFF_NOMINAL_VIEWS ?= $(HANDOFF).views
+HANDOFF_VIEWS_TARGET ?= $(if $(filter 1.0,$(RELEASE)),handoff-views,handoff-corner-views)
+HANDOFF_VIEWS ?= $(if $(filter handoff-views,$(HANDOFF_VIEWS_TARGET)),$(HANDOFF_NOMINAL_VIEWS),$(CORNER_RX)/views)
 
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -26,7 +36,7 @@ HANDOFF_LANE_INPUTS = $(HANDOFF_LANE_BUILD)/final.v $(HANDOFF_LANE_BUILD)/final.
   $(HANDOFF_LANE_VIEWS)/cdr_lane.lef $(HANDOFF_LANE_VIEWS)/cdr_lane.gds \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE_VIEWS)/cdr_lane_$(corner).lib) $(LANE_SDC) $(LANE_SHIFT_SDC)
 HANDOFF_RX_INPUTS = $(HANDOFF_RX_BUILD)/final.v $(HANDOFF_RX_BUILD)/final.spef $(HANDOFF_RX_BUILD)/final.def \
-  $(HANDOFF_RX_BUILD)/final.gds $(HANDOFF_RX_BUILD)/6_final.odb $(RX_SDC) $(RX_SHIFT_SDC)
+  $(HANDOFF_RX_BUILD)/final.gds $(HANDOFF_RX_DB) $(RX_SDC) $(RX_SHIFT_SDC)
 HANDOFF_REPORTS = $(HANDOFF_LANE_SIGNOFF)/report.json $(HANDOFF_RX_SIGNOFF)/report.json $(HANDOFF_BUS_PLAN) \
   $(foreach run,$(HANDOFF_FLAT_RUNS),$(HANDOFF_FLAT)/$(run).setup.rpt $(HANDOFF_FLAT)/$(run).hold.rpt $(HANDOFF_FLAT)/$(run).log)
 
@@ -44,7 +54,7 @@ handoff-inputs:
 	for file in $(HANDOFF_BUDGETS); do \
 	  if [ ! -s $$file ]; then \
 	    echo "handoff: FAIL: the port budgets are the SDC that each level's sign-off writes and reads, so they exist"; \
-	    echo "handoff: only after signoff run signoff/cdr_lane.toml and signoff run signoff/cdr_rx.toml (make signoff)"; \
+	    echo "handoff: only after signoff run $(RELEASE_LANE_CONFIG) and signoff run $(RELEASE_RX_CONFIG) (make signoff)"; \
 	    break; \
 	  fi; \
 	done; \
@@ -78,35 +88,38 @@ handoff-inputs:
 # The abstract and each corner's timing model come from the routed top in sessions of their own, and
 # the check reads them back against the routed layout. The flat GDS is the streamed GDS with every level
 # of its hierarchy flattened into the top cell.
-HANDOFF_VIEW_ENV = FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(abspath $(HANDOFF_RX_BUILD)) SDC_FILE=$(CURDIR)/$(RX_SDC) \
-  SHIFT_SDC_FILE=$(CURDIR)/$(RX_SHIFT_SDC) NETLIST=$(CURDIR)/$(RX_NETLIST) LANE_VIEWS=$(abspath $(HANDOFF_LANE_VIEWS)) \
-  FLOW_HOOKS=$(LAYOUT_HOOKS) ABSTRACT_DIR=$(abspath $(HANDOFF_VIEWS))
+HANDOFF_VIEW_ENV = FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(abspath $(dir $(HANDOFF_RX_DB))) \
+  ABSTRACT_STAGE=$(basename $(notdir $(HANDOFF_RX_DB))) SDC_FILE=$(CURDIR)/$(RX_SDC) SHIFT_SDC_FILE=$(CURDIR)/$(RX_SHIFT_SDC) \
+  NETLIST=$(CURDIR)/$(HANDOFF_RX_NETLIST) LANE_VIEWS=$(abspath $(HANDOFF_LANE_VIEWS)) FLOW_HOOKS=$(LAYOUT_HOOKS) \
+  ABSTRACT_DIR=$(abspath $(HANDOFF_NOMINAL_VIEWS))
 HANDOFF_FLATTEN := import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.top_cell(); \
   top.flatten(True); options = db.SaveLayoutOptions(); options.select_cell(top.cell_index()); layout.write(sys.argv[2], options); \
   print(f"handoff: flattened {top.name} of {sys.argv[1]} into {sys.argv[2]}")
 
 define handoff_view
-	@$(HANDOFF_VIEW_ENV) ABSTRACT_VIEW=$(1) $(LAYOUT) flow/cdr_rx/abstract.tcl > $(HANDOFF_VIEWS)/abstract_$(1).log 2>&1; \
-	  status=$$?; grep -E '^(abstract|check): ' $(HANDOFF_VIEWS)/abstract_$(1).log; \
-	  if [ $$status -ne 0 ]; then tail -20 $(HANDOFF_VIEWS)/abstract_$(1).log; echo "handoff: FAIL: view $(1)"; exit 1; fi
+	@$(HANDOFF_VIEW_ENV) ABSTRACT_VIEW=$(1) $(LAYOUT) flow/cdr_rx/abstract.tcl > $(HANDOFF_NOMINAL_VIEWS)/abstract_$(1).log 2>&1; \
+	  status=$$?; grep -E '^(abstract|check): ' $(HANDOFF_NOMINAL_VIEWS)/abstract_$(1).log; \
+	  if [ $$status -ne 0 ]; then tail -20 $(HANDOFF_NOMINAL_VIEWS)/abstract_$(1).log; echo "handoff: FAIL: view $(1)"; exit 1; fi
 endef
 
 handoff-views:
-	@rm -rf $(HANDOFF_VIEWS) && mkdir -p $(HANDOFF_VIEWS)
+	@rm -rf $(HANDOFF_NOMINAL_VIEWS) && mkdir -p $(HANDOFF_NOMINAL_VIEWS)
 	$(call handoff_view,lef)
 	$(call handoff_view,slow)
 	$(call handoff_view,typ)
 	$(call handoff_view,fast)
 	$(call handoff_view,check)
-	@$(HANDOFF_PYTHON) -c '$(HANDOFF_FLATTEN)' $(HANDOFF_RX_BUILD)/final.gds $(HANDOFF_VIEWS)/cdr_rx_flat.gds \
-	  > $(HANDOFF_VIEWS)/flatten.log 2>&1; status=$$?; cat $(HANDOFF_VIEWS)/flatten.log; \
-	  if [ $$status -ne 0 ] || [ ! -s $(HANDOFF_VIEWS)/cdr_rx_flat.gds ]; then echo "handoff: FAIL: no flat GDS"; exit 1; fi
+	@$(HANDOFF_PYTHON) -c '$(HANDOFF_FLATTEN)' $(HANDOFF_RX_BUILD)/final.gds $(HANDOFF_NOMINAL_VIEWS)/cdr_rx_flat.gds \
+	  > $(HANDOFF_NOMINAL_VIEWS)/flatten.log 2>&1; status=$$?; cat $(HANDOFF_NOMINAL_VIEWS)/flatten.log; \
+	  if [ $$status -ne 0 ] || [ ! -s $(HANDOFF_NOMINAL_VIEWS)/cdr_rx_flat.gds ]; then echo "handoff: FAIL: no flat GDS"; exit 1; fi
 
 # Collect the set
-# The set is put together beside the old one and replaces it only when complete.
+# The set is put together beside the old one and replaces it only when complete. The corner views are
+# written from the layouts and lane views that the set hands off.
 handoff:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory handoff-inputs
-	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory handoff-views
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(HANDOFF_VIEWS_TARGET) CORNER_RX_BUILD=$(HANDOFF_RX_BUILD) \
+	  CORNER_RX_DB=$(HANDOFF_RX_DB) CORNER_RX_LANE_VIEWS=$(HANDOFF_LANE_VIEWS)
 	@rm -rf $(HANDOFF).partial && mkdir -p $(HANDOFF).partial/cdr_lane $(HANDOFF).partial/cdr_rx $(HANDOFF).partial/reports/flat
 	@set -e; lane=$(HANDOFF).partial/cdr_lane; top=$(HANDOFF).partial/cdr_rx; \
 	cp $(HANDOFF_LANE_BUILD)/final.v $$lane/cdr_lane.v; \
@@ -170,7 +183,7 @@ handoff-bad:
 # Pin table of the integration notes
 # LAYOUT_NAME names the layout in the text where the DEF read is a copy.
 LAYOUT_NAME ?=
-PIN_TABLE_DEF ?= $(RX_BUILD)/final.def
+PIN_TABLE_DEF ?= $(RELEASE_RX_BUILD)/final.def
 PIN_TABLE ?= doc/generated/pins.rst
 
 pin-table:

@@ -2,19 +2,20 @@
 
 # Layouts and outputs
 # Each level is extracted at each corner from its final DEF, as the sign-off does, and each timing view is
-# written from its layout database and that corner's parasitics. Point CORNER_LANE_BUILD or CORNER_RX_BUILD
-# at another layout folder, CORNER_LANE_DB or CORNER_RX_DB at its filled database or DEF, and CORNER_OUT at a
-# folder of your own, to write the views of another layout (for the lane ECO, CORNER_LANE_BUILD=
-# build/cdr_lane_eco and CORNER_LANE_DB=build/cdr_lane_eco/3_2_fill.odb). The top's models take the lane's
-# views from CORNER_RX_LANE_VIEWS, by default the corner views written here.
-CORNER_OUT ?= build/corner_views
-CORNER_LANE_BUILD ?= $(LANE_BUILD)
-CORNER_LANE_DB ?= $(CORNER_LANE_BUILD)/5_3_fill.odb
+# written from its layout database and that corner's parasitics. The layouts are those of RELEASE. Point
+# CORNER_LANE_BUILD and CORNER_LANE_DB, or CORNER_RX_BUILD and CORNER_RX_DB, at another layout folder and its
+# filled database or DEF, and CORNER_OUT at a folder of your own, to write the views of another layout.
+# The top's models take the lane's views from CORNER_RX_LANE_VIEWS. For release 1.0 these are the corner
+# views written here. For release 1.1 they are the lane ECO's, which its flow writes with this file's
+# targets into build/cdr_lane_eco/corner_views, and with which the top ECO is built and signed off.
+CORNER_OUT ?= build/corner_views$(RELEASE_SUFFIX)
+CORNER_LANE_BUILD ?= $(RELEASE_LANE_BUILD)
+CORNER_LANE_DB ?= $(RELEASE_LANE_DB)
 CORNER_LANE_LEF ?= $(CORNER_LANE_BUILD)/views/cdr_lane.lef
 CORNER_LANE_PORTS ?= $(CORNER_LANE_BUILD)/views/cdr_lane.ports
-CORNER_RX_BUILD ?= $(RX_BUILD)
-CORNER_RX_DB ?= $(CORNER_RX_BUILD)/6_final.odb
-CORNER_RX_LANE_VIEWS ?= $(CORNER_OUT)/cdr_lane/views
+CORNER_RX_BUILD ?= $(RELEASE_RX_BUILD)
+CORNER_RX_DB ?= $(RELEASE_RX_DB)
+CORNER_RX_LANE_VIEWS ?= $(if $(filter 1.0,$(RELEASE)),$(CORNER_OUT)/cdr_lane/views,$(RELEASE_RX_LANE_VIEWS))
 
 CORNER_LANE := $(CORNER_OUT)/cdr_lane
 CORNER_RX := $(CORNER_OUT)/cdr_rx
@@ -137,8 +138,8 @@ corner-lane-views-bad: $(call corner_spef,slow,$(CORNER_LANE))
 # Each corner's SPEF must match the sign-off's of the same layout within CORNER_WITHIN per cent, in total and
 # net by net, and in the wire delays of the largest nets. The sign-off folders must hold the same layouts.
 CORNER_WITHIN ?= 0.1
-CORNER_LANE_SIGNOFF ?= build/signoff/cdr_lane
-CORNER_RX_SIGNOFF ?= build/signoff/cdr_rx
+CORNER_LANE_SIGNOFF ?= $(RELEASE_LANE_SIGNOFF)
+CORNER_RX_SIGNOFF ?= $(RELEASE_RX_SIGNOFF)
 CORNER_COMPARE := python3 scripts/compare_spef.py --within $(CORNER_WITHIN)
 
 define corner_compare
@@ -169,19 +170,19 @@ corner-spef-check-bad:
 
 # Hierarchical against flat timing with the corner views
 # The lane's views replace the router's nominal ones, and every group must then agree with the flat run
-# within CORNER_HIER_WITHIN ns. Both runs read the sign-off folders (FLAT_LANE_DIR, FLAT_TOP_DIR); for a
-# layout not yet signed off, point these at $(CORNER_OUT)/cdr_lane and $(CORNER_OUT)/cdr_rx, which hold
-# the same files.
+# within CORNER_HIER_WITHIN ns. The views are those that the top's models take. Both runs read the
+# sign-off folders (FLAT_LANE_DIR, FLAT_TOP_DIR); for a layout not yet signed off, point these at
+# $(CORNER_OUT)/cdr_lane and $(CORNER_OUT)/cdr_rx, which hold the same files.
 CORNER_HIER_WITHIN ?= 0.05
 
-corner-hier-flat: $(CORNER_LANE_VIEWS)
-	@$(MAKE) --no-print-directory hier-flat HIER_VIEWS=$(CORNER_LANE)/views HIER_OUT=$(CORNER_OUT)/hier_flat \
+corner-hier-flat: $(CORNER_RX_LANE_FILES)
+	@$(MAKE) --no-print-directory hier-flat HIER_VIEWS=$(CORNER_RX_LANE_VIEWS) HIER_OUT=$(CORNER_OUT)/hier_flat \
 	  HIER_OPTIONS="--within $(CORNER_HIER_WITHIN)"
 
 # Show that the comparison refuses the router's nominal views, whose outputs are optimistic at the slow corner
 corner-hier-flat-bad:
 	@mkdir -p $(CORNER_BAD)
-	@$(MAKE) --no-print-directory hier-flat HIER_VIEWS=$(LANE_VIEWS) HIER_OUT=$(CORNER_BAD)/hier_flat \
+	@$(MAKE) --no-print-directory hier-flat HIER_VIEWS=$(RELEASE_LANE_VIEWS) HIER_OUT=$(CORNER_BAD)/hier_flat \
 	  HIER_OPTIONS="--within $(CORNER_HIER_WITHIN) --modes func --corners slow" > $(CORNER_BAD)/hier_flat.log 2>&1; \
 	  status=$$?; grep -m 5 'FAIL' $(CORNER_BAD)/hier_flat.log; \
 	  if [ $$status -eq 0 ] || ! grep -q 'hier: FAIL: func slow: .* setup differs by' $(CORNER_BAD)/hier_flat.log; then \
@@ -189,12 +190,13 @@ corner-hier-flat-bad:
 	  echo "corner: the comparison refused the nominal views, as it must"
 
 # Top's hand-off views from each corner's parasitics
-# The abstract, the check and the flat GDS are those of make handoff-views, and read 6_final.odb and
+# The abstract, the check and the flat GDS are those of make handoff-views, and read CORNER_RX_DB and
 # final.gds of CORNER_RX_BUILD. Only the timing models differ, each written from its corner's extraction
 # of the top and the lane's view of the same corner.
-HANDOFF_CORNER_ENV = FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(abspath $(CORNER_RX_BUILD)) SDC_FILE=$(CURDIR)/$(RX_SDC) \
-  SHIFT_SDC_FILE=$(CURDIR)/$(RX_SHIFT_SDC) NETLIST=$(CURDIR)/$(RX_NETLIST) LANE_VIEWS=$(abspath $(CORNER_RX_LANE_VIEWS)) \
-  FLOW_HOOKS=$(LAYOUT_HOOKS) ABSTRACT_DIR=$(abspath $(CORNER_RX)/views)
+HANDOFF_CORNER_ENV = FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(abspath $(dir $(CORNER_RX_DB))) \
+  ABSTRACT_STAGE=$(basename $(notdir $(CORNER_RX_DB))) SDC_FILE=$(CURDIR)/$(RX_SDC) SHIFT_SDC_FILE=$(CURDIR)/$(RX_SHIFT_SDC) \
+  NETLIST=$(CURDIR)/$(RELEASE_RX_NETLIST) LANE_VIEWS=$(abspath $(CORNER_RX_LANE_VIEWS)) FLOW_HOOKS=$(LAYOUT_HOOKS) \
+  ABSTRACT_DIR=$(abspath $(CORNER_RX)/views)
 
 define handoff_corner_step
 	@$(HANDOFF_CORNER_ENV) ABSTRACT_VIEW=$(1) $(LAYOUT) flow/cdr_rx/abstract.tcl > $(CORNER_RX)/logs/abstract_$(1).log 2>&1; \

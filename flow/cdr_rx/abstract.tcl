@@ -5,11 +5,12 @@ source $::env(FLOW_DIR)/cdr_rx/config.tcl
 
 set view $::env(ABSTRACT_VIEW)
 set out_dir $::env(ABSTRACT_DIR)
+set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "6_final"}]
 file mkdir $out_dir
 
 # Write the abstract
 if {$view eq "lef"} {
-  load_stage 6_final
+  load_stage $stage
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set raw $out_dir/cdr_rx.raw.lef
@@ -88,7 +89,7 @@ if {$view eq "check"} {
     puts "check: [expr {$ok ? "pass" : "FAIL"}]: $text"
     if {!$ok} { incr ::failures }
   }
-  read_db $::build_dir/6_final.odb
+  read_db $::build_dir/$stage.odb
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set ports {}
@@ -224,8 +225,8 @@ foreach file [list $::platform/lib/$cell_lib $sram_dir/lib/$sram_corner_lib $::e
   if {![file exists $file]} { error "no timing view $file" }
   read_liberty $file
 }
-read_db $::build_dir/6_final.odb
-puts "flow: loaded 6_final at the $view corner"
+read_db $::build_dir/$stage.odb
+puts "flow: loaded $stage at the $view corner"
 
 # Copy the constraints without the port drivers and derates
 # A driving cell on the clock ports would be counted into every arc of the model, and the chip applies

@@ -1,10 +1,10 @@
 # Scan shift through every chain of the layout netlists
 
-# The final netlists are the default. Point these at other stages on the command line, for example
-# LANE_SCAN_NETLIST=build/cdr_lane/3_place.v.
-LANE_SCAN_NETLIST ?= build/cdr_lane/final.v
-RX_SCAN_NETLIST ?= build/cdr_rx/final.v
-SCAN_SHIFT_BUILD := build/scan_shift
+# The final netlists of the release under check are the default. Point these at other stages on the
+# command line, for example LANE_SCAN_NETLIST=build/cdr_lane/3_place.v.
+LANE_SCAN_NETLIST ?= $(RELEASE_LANE_BUILD)/final.v
+RX_SCAN_NETLIST ?= $(RELEASE_RX_BUILD)/final.v
+SCAN_SHIFT_BUILD := build/scan_shift$(RELEASE_SUFFIX)
 
 # Kit models
 SCAN_SHIFT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
