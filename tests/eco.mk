@@ -1,0 +1,62 @@
+# Release 1.1 tests
+
+# ECO_BUILD and ECO_SOURCE come from flow/eco.mk, so this file must be included after it.
+ECO_TEST_PATCHES = $(sort $(wildcard eco/tests_*.patch))
+ECO_MUTANTS = $(filter-out tests/faults/eco_test_%,$(sort $(wildcard tests/faults/eco_*.patch)))
+ECO_BEFORE = $(ECO_BUILD)/release_1.0
+ECO_RUN = SIMULATE="$(SIMULATE)" KIT_MODELS="$(KIT_MODELS)" tests/eco/run.sh
+
+ECO_LOSS_RUNS := loss_slow loss_fast
+ECO_LEAD_RUNS := lead464 lead465 lead473 lead477_lane0 lead480_fast lead480_pair lead500 lead505 lead511 lead505_fast lead505_lane0 lead505_pair lead511_pair lead1000
+ECO_LEAD_REFUSED := lead480_pair lead500 lead505 lead511 lead505_fast lead505_lane0 lead505_pair lead511_pair lead1000
+
+.PHONY: eco-loss eco-lead eco-loss-bad eco-lead-bad eco-tests-bad eco-mutants
+
+# Long losses of transitions on the patched sources
+eco-loss: $(ECO_SOURCE)/applied
+	@$(ECO_RUN) $(ECO_SOURCE) $(ECO_BUILD)/loss pass $(ECO_LOSS_RUNS)
+
+# Leads at and beyond the accepted skew on the patched sources
+eco-lead: $(ECO_SOURCE)/applied
+	@$(ECO_RUN) $(ECO_SOURCE) $(ECO_BUILD)/lead pass $(ECO_LEAD_RUNS)
+
+# Release 1.0's RTL with the new tests, which have both faults
+$(ECO_BEFORE)/applied: $(ECO_BUILD)/source.inputs
+	@echo "eco: copying rtl tb tests and applying $(notdir $(ECO_TEST_PATCHES))"
+	@rm -rf $(ECO_BEFORE) && mkdir -p $(ECO_BEFORE)
+	@cp -r rtl tb tests $(ECO_BEFORE)/
+	@for patch in $(ECO_TEST_PATCHES); do \
+	  patch -s -d $(ECO_BEFORE) -p1 --no-backup-if-mismatch < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	@printf '%s\n' $(ECO_TEST_PATCHES) > $@
+
+# Plant a deliberate test bug in a copy of the patched sources
+# Its paths name build/eco/source, so their first four parts are stripped.
+$(ECO_BUILD)/test_bugs/%/applied: tests/faults/%.patch $(ECO_SOURCE)/applied
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/tests $(@D)/
+	@patch -s -d $(@D) -p4 < $< || { echo "eco: $< does not apply"; exit 1; }
+	@touch $@
+
+# The loss runs must refuse release 1.0, and the bench that stops the wrong lane
+eco-loss-bad: $(ECO_BEFORE)/applied $(ECO_BUILD)/test_bugs/eco_test_wrong_lane/applied
+	@status=0; \
+	$(ECO_RUN) $(ECO_BEFORE) $(ECO_BEFORE)/logs refuse $(ECO_LOSS_RUNS) || status=1; \
+	REFUSED_BY='after its loss|over the loss of lane' \
+	  $(ECO_RUN) $(ECO_BUILD)/test_bugs/eco_test_wrong_lane $(ECO_BUILD)/test_bugs/eco_test_wrong_lane/logs refuse loss_slow || status=1; \
+	if [ $$status -eq 0 ]; then echo "eco-loss-bad: PASS, every run refused"; else echo "eco-loss-bad: FAIL"; fi; exit $$status
+
+# The lead runs beyond the accepted skew must refuse release 1.0, and the test with a quiet lane
+eco-lead-bad: $(ECO_BEFORE)/applied $(ECO_BUILD)/test_bugs/eco_test_quiet_lane/applied
+	@status=0; \
+	$(ECO_RUN) $(ECO_BEFORE) $(ECO_BEFORE)/logs refuse $(ECO_LEAD_REFUSED) || status=1; \
+	REFUSED_BY='the alignment never searched|lane 3 LANE_STATUS' \
+	  $(ECO_RUN) $(ECO_BUILD)/test_bugs/eco_test_quiet_lane $(ECO_BUILD)/test_bugs/eco_test_quiet_lane/logs refuse lead1000 || status=1; \
+	if [ $$status -eq 0 ]; then echo "eco-lead-bad: PASS, every run refused"; else echo "eco-lead-bad: FAIL"; fi; exit $$status
+
+eco-tests-bad: eco-loss-bad eco-lead-bad
+
+# Faults in the new RTL, each of which some run must catch
+eco-mutants: $(ECO_SOURCE)/applied
+	@SIMULATE="$(SIMULATE)" KIT_MODELS="$(KIT_MODELS)" RUNS="$(ECO_LEAD_RUNS) $(ECO_LOSS_RUNS)" \
+	  tests/eco/mutants.sh $(ECO_SOURCE) $(ECO_BUILD)/mutants $(ECO_MUTANTS)
