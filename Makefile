@@ -54,6 +54,7 @@ include scripts/checks.mk
 include scripts/bus_plan.mk
 include scripts/handoff.mk
 include scripts/views.mk
+include tests/eco.mk
 
 .PHONY: model ci bench-rx bench-lane mutants-rx mutants-lane coverage-rx coverage-lane
 
@@ -62,38 +63,46 @@ model:
 	python3 model/run_model.py
 
 # Sign-off checks of the sources
-bench-rx:
-	signoff run signoff/cdr_rx.toml --only lock,design,bench --out build/signoff/cdr_rx.bench
+# They judge the release under check, so at 1.1 the patched copy is made first.
+RELEASE_RX_NAME := $(basename $(notdir $(RELEASE_RX_CONFIG)))
+RELEASE_LANE_NAME := $(basename $(notdir $(RELEASE_LANE_CONFIG)))
 
-bench-lane:
-	signoff run signoff/cdr_lane.toml --only lock,design,bench --out build/signoff/cdr_lane.bench
+bench-rx: $(RELEASE_SOURCE_STAMP)
+	signoff run $(RELEASE_RX_CONFIG) --only lock,design,bench --out build/signoff/$(RELEASE_RX_NAME).bench
+
+bench-lane: $(RELEASE_SOURCE_STAMP)
+	signoff run $(RELEASE_LANE_CONFIG) --only lock,design,bench --out build/signoff/$(RELEASE_LANE_NAME).bench
 
 # Mutation check of the benches
 MUTANT_JOBS ?= 8
 
-mutants-rx:
-	signoff run signoff/cdr_rx.toml --only mutants -j $(MUTANT_JOBS) --out build/signoff/cdr_rx.mutants
+mutants-rx: $(RELEASE_SOURCE_STAMP)
+	signoff run $(RELEASE_RX_CONFIG) --only mutants -j $(MUTANT_JOBS) --out build/signoff/$(RELEASE_RX_NAME).mutants
 
-mutants-lane:
-	signoff run signoff/cdr_lane.toml --only mutants -j $(MUTANT_JOBS) --out build/signoff/cdr_lane.mutants
+mutants-lane: $(RELEASE_SOURCE_STAMP)
+	signoff run $(RELEASE_LANE_CONFIG) --only mutants -j $(MUTANT_JOBS) --out build/signoff/$(RELEASE_LANE_NAME).mutants
 
 # Coverage of the RTL by the benches
-coverage-rx:
-	signoff run signoff/cdr_rx.toml --only coverage -j 4 --out build/signoff/cdr_rx.coverage
+coverage-rx: $(RELEASE_SOURCE_STAMP)
+	signoff run $(RELEASE_RX_CONFIG) --only coverage -j 4 --out build/signoff/$(RELEASE_RX_NAME).coverage
 
-coverage-lane:
-	signoff run signoff/cdr_lane.toml --only coverage -j 4 --out build/signoff/cdr_lane.coverage
+coverage-lane: $(RELEASE_SOURCE_STAMP)
+	signoff run $(RELEASE_LANE_CONFIG) --only coverage -j 4 --out build/signoff/$(RELEASE_LANE_NAME).coverage
 
 # Continuous integration
 # The checks of each level's sources and the layout flow share no file, so the three lists run side by
 # side, each in its own order and stopping at its first failure, and the mutation runs take six threads
-# each. Each line of output is marked with its list.
-CI_LIST_top := bench-rx coverage-rx mutants-rx xcheck xcheck-bad acquisition-bad latency latency-bad
-CI_LIST_lane := bench-lane coverage-lane mutants-lane
-CI_LIST_layout := lane-ci lane-early rx-groute rx-check-floorplan rx-check-floorplan-bad rx-early
+# each. Each line of output is marked with its list. The patched copy is made once before them, because
+# the lists would otherwise make it side by side.
+CI_LIST_top := bench-rx coverage-rx mutants-rx xcheck xcheck-bad acquisition-bad latency latency-bad \
+  eco-lead eco-tests-bad
+CI_LIST_lane := bench-lane coverage-lane mutants-lane eco-mutants
+CI_LIST_layout := lane-ci lane-early rx-groute rx-check-floorplan rx-check-floorplan-bad rx-early \
+  lane-eco-synth-equivalence lane-eco-synth-equivalence-bad rx-eco-synth-equivalence rx-eco-synth-equivalence-bad
 
 .PHONY: ci ci-top ci-lane ci-layout
 ci:
+	@$(MAKE) --no-print-directory eco-source
 	@$(MAKE) --no-print-directory -j 3 ci-top ci-lane ci-layout MUTANT_JOBS=6
 
 ci-top ci-lane ci-layout: SHELL := /bin/bash

@@ -68,10 +68,10 @@
       "+test=reset_ring",
       "+test=reset_both",
       "+test=skip_diff,comma_offsets",
-      "+test=corrupt",
+      "+test=corrupt,loss_slow",
       "+test=lane_loss",
       "+test=lane_map",
-      "+test=drops"
+      "+test=drops,loss_fast"
     ],
     "defines": [
       "FUNCTIONAL"

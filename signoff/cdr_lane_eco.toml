@@ -113,3 +113,28 @@ reason = "status held from capture to the next request, loaded on the ring side 
 start = "build/cdr_lane/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.1 ECO: new flops u_vote.transitions and u_filter.idle_words, their clock buffers eco_clkbuf*, spare cells spare_*, and the swept gates of the released ramp_q and frequency_q cones"
+
+# Faults in the release 1.1 logic, each of which the project's own runs must refuse
+# The patched copy is made afresh before the fault is planted in it, because a copy made before the
+# fault's patch would be rebuilt over it.
+
+# No hold in words without transitions
+[[fault]]
+patch = "tests/faults/eco_hold_removed.patch"
+build = "rm -f build/eco/source/applied && make eco-source && patch -p1 --batch --forward -i tests/faults/eco_hold_removed.patch"
+command = "make eco-loss"
+says = "FREQUENCY moved from"
+
+# No restart after 256 idle words
+[[fault]]
+patch = "tests/faults/eco_restart_removed.patch"
+build = "rm -f build/eco/source/applied && make eco-source && patch -p1 --batch --forward -i tests/faults/eco_restart_removed.patch"
+command = "make eco-loss"
+says = "the centre 7884 expected"
+
+# The transition flag stuck at 1
+[[fault]]
+patch = "tests/faults/eco_transitions_stuck.patch"
+build = "rm -f build/eco/source/applied && make eco-source && patch -p1 --batch --forward -i tests/faults/eco_transitions_stuck.patch"
+command = "make eco-loss"
+says = "FREQUENCY moved from"

@@ -114,3 +114,77 @@ reason = "sticky event snapshot held on the core side from capture to the next r
 start = "build/cdr_rx/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.1 ECO: new registers of the lead check (after_marker in each deskew lane, after_marker_q, look_q, newest_q, all_hit_q, beyond_q, look_seq_q, decided, decided_seq, refused_lanes), their clock buffers eco_clkbuf*, spare cells spare_*, and the swept gates of the released found and ev_deskew_overflow cones"
+
+# Faults in the release 1.1 logic, each of which the project's own runs must refuse
+# The patched copy is made afresh before the fault is planted in it, because a copy made before the
+# fault's patch would be rebuilt over it.
+
+# The lead limit lowered to 464
+[[fault]]
+patch = "tests/faults/eco_lead_limit_464.patch"
+build = "rm -f build/eco/source/applied && make eco-source && patch -p1 --batch --forward -i tests/faults/eco_lead_limit_464.patch"
+command = "make eco-lead"
+says = "an alignment start expected"
+
+# A lead of exactly 480 refused
+[[fault]]
+patch = "tests/faults/eco_lead_limit_reached.patch"
+build = "rm -f build/eco/source/applied && make eco-source && patch -p1 --batch --forward -i tests/faults/eco_lead_limit_reached.patch"
+command = "make eco-lead"
+says = "an alignment start expected"
+
+# No match on lane 0's older record
+[[fault]]
+patch = "tests/faults/eco_older_match_removed.patch"
+build = "rm -f build/eco/source/applied && make eco-source && patch -p1 --batch --forward -i tests/faults/eco_older_match_removed.patch"
+command = "make eco-lead"
+says = "answered with deskew_overflow"
+
+# Lanes matched on their older record counted like the others
+[[fault]]
+patch = "tests/faults/eco_older_counted.patch"
+build = "rm -f build/eco/source/applied && make eco-source && patch -p1 --batch --forward -i tests/faults/eco_older_counted.patch"
+command = "make eco-lead"
+says = "answered with deskew_overflow"
+
+# Lanes matched on their older record not refused
+[[fault]]
+patch = "tests/faults/eco_older_count_removed.patch"
+build = "rm -f build/eco/source/applied && make eco-source && patch -p1 --batch --forward -i tests/faults/eco_older_count_removed.patch"
+command = "make eco-lead"
+says = "answered with deskew_overflow"
+
+# A decision in every cycle instead of once per marker
+[[fault]]
+patch = "tests/faults/eco_decide_every_cycle.patch"
+build = "rm -f build/eco/source/applied && make eco-source && patch -p1 --batch --forward -i tests/faults/eco_decide_every_cycle.patch"
+command = "make eco-lead"
+says = "alignment starts with no decision due"
+
+# The alignment entered whatever the leads
+[[fault]]
+patch = "tests/faults/eco_entry_unchecked.patch"
+build = "rm -f build/eco/source/applied && make eco-source && patch -p1 --batch --forward -i tests/faults/eco_entry_unchecked.patch"
+command = "make eco-lead"
+says = "alignment starts, none expected"
+
+# No status on a refusal
+[[fault]]
+patch = "tests/faults/eco_status_not_raised.patch"
+build = "rm -f build/eco/source/applied && make eco-source && patch -p1 --batch --forward -i tests/faults/eco_status_not_raised.patch"
+command = "make eco-lead"
+says = "answered with deskew_overflow on lanes 0000 and 0 alignment starts"
+
+# The strip count wrapping at 512
+[[fault]]
+patch = "tests/faults/eco_count_wrap_512.patch"
+build = "rm -f build/eco/source/applied && make eco-source && patch -p1 --batch --forward -i tests/faults/eco_count_wrap_512.patch"
+command = "make eco-lead"
+says = "answered with deskew_overflow"
+
+# The strip count starting at 0 after a marker in the first slot
+[[fault]]
+patch = "tests/faults/eco_count_start_zero.patch"
+build = "rm -f build/eco/source/applied && make eco-source && patch -p1 --batch --forward -i tests/faults/eco_count_start_zero.patch"
+command = "make eco-lead"
+says = "answered with deskew_overflow"
