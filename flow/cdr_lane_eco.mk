@@ -81,10 +81,13 @@ $(LANE_ECO_VIEWS)/cdr_lane.gds: $(LANE_ECO_BUILD)/final.gds
 LANE_ECO_CORNER_VIEWS := $(LANE_ECO_BUILD)/corner_views/cdr_lane/views
 LANE_ECO_CORNER_FILES := $(LANE_ECO_CORNER_VIEWS)/cdr_lane.lef \
   $(foreach corner,$(LANE_CORNERS),$(LANE_ECO_CORNER_VIEWS)/cdr_lane_$(corner).lib)
+# The inner make writes the same files by the rules of scripts/views.mk, so this rule stands aside there.
+ifneq ($(CORNER_OUT),$(LANE_ECO_BUILD)/corner_views)
 $(LANE_ECO_CORNER_FILES) &: $(LANE_ECO_BUILD)/3_3_fill.odb $(LANE_ECO_BUILD)/final.def $(LANE_ECO_VIEWS)/cdr_lane.lef \
     $(LANE_ECO_VIEWS)/cdr_lane.ports
 	@$(MAKE) --no-print-directory corner-lane-views CORNER_LANE_BUILD=$(LANE_ECO_BUILD) \
 	  CORNER_LANE_DB=$(LANE_ECO_BUILD)/3_3_fill.odb CORNER_OUT=$(LANE_ECO_BUILD)/corner_views
+endif
 
 $(LANE_ECO_CORNER_VIEWS)/cdr_lane.gds: $(LANE_ECO_BUILD)/final.gds
 	@mkdir -p $(LANE_ECO_CORNER_VIEWS)
