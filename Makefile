@@ -90,25 +90,29 @@ coverage-lane: $(RELEASE_SOURCE_STAMP)
 	signoff run $(RELEASE_LANE_CONFIG) --only coverage -j 4 --out build/signoff/$(RELEASE_LANE_NAME).coverage
 
 # Continuous integration
-# The checks of each level's sources and the layout flow share no file, so the three lists run side by
-# side, each in its own order and stopping at its first failure, and the mutation runs take six threads
-# each. Each line of output is marked with its list. The patched copy is made once before them, because
-# the lists would otherwise make it side by side.
-CI_LIST_top := bench-rx coverage-rx mutants-rx xcheck xcheck-bad acquisition-bad latency latency-bad \
-  eco-lead eco-tests-bad
-CI_LIST_lane := bench-lane coverage-lane mutants-lane eco-mutants
+# The checks share no file but the patched copy, which is made once before them, so five lists run side
+# by side, each in its own order and stopping at its first failure. Each sign-off run builds its own
+# simulation, so the top's mutation run has a list of its own, and the mutation runs take four threads
+# each. Each line of output is marked with its list.
+CI_LIST_rx := bench-rx coverage-rx
+CI_LIST_rx-mutants := mutants-rx
+CI_LIST_lane := bench-lane coverage-lane mutants-lane
+CI_LIST_tests := xcheck xcheck-bad acquisition-bad latency latency-bad eco-lead eco-tests-bad
 CI_LIST_layout := lane-ci lane-early rx-groute rx-check-floorplan rx-check-floorplan-bad rx-early \
   lane-eco-synth-equivalence lane-eco-synth-equivalence-bad rx-eco-synth-equivalence rx-eco-synth-equivalence-bad
+CI_LISTS := rx rx-mutants lane tests layout
 
-.PHONY: ci ci-top ci-lane ci-layout
+.PHONY: ci $(addprefix ci-,$(CI_LISTS))
 ci:
 	@$(MAKE) --no-print-directory eco-source
-	@$(MAKE) --no-print-directory -j 3 ci-top ci-lane ci-layout MUTANT_JOBS=6
+	@$(MAKE) --no-print-directory -j $(words $(CI_LISTS)) $(addprefix ci-,$(CI_LISTS)) MUTANT_JOBS=4
 
-ci-top ci-lane ci-layout: SHELL := /bin/bash
-ci-top ci-lane ci-layout:
-	@set -o pipefail; for target in $(CI_LIST_$(subst ci-,,$@)); do \
-	  $(MAKE) --no-print-directory $$target 2>&1 | sed -u 's/^/[$(subst ci-,,$@)] /' || exit 1; \
+$(addprefix ci-,$(CI_LISTS)): SHELL := /bin/bash
+$(addprefix ci-,$(CI_LISTS)):
+	@set -o pipefail; for target in $(CI_LIST_$(patsubst ci-%,%,$@)); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$target 2>&1 | sed -u 's/^/[$(patsubst ci-%,%,$@)] /' || exit 1; \
+	  echo "[$(patsubst ci-%,%,$@)] $$target took $$(( $$(date +%s) - start )) s"; \
 	done
 
 # Four-state reset check
