@@ -14,6 +14,21 @@ cdr_lane,setup_slack_ns,0.422006
 cdr_lane,synth_cells,9976
 cdr_lane,timed_endpoints,6940
 cdr_lane,wire_length_um,506830
+cdr_lane_eco,bench_cycles,15054
+cdr_lane_eco,bench_symbols_per_cycle,4.801
+cdr_lane_eco,cell_area_um2,198435
+cdr_lane_eco,core_area_um2,371618
+cdr_lane_eco,die_area_um2,382737
+cdr_lane_eco,excepted_endpoints,258
+cdr_lane_eco,exceptions,8
+cdr_lane_eco,hold_slack_ns,0.14406
+cdr_lane_eco,max_delays_ns,7.5
+cdr_lane_eco,period_ns,7.5
+cdr_lane_eco,power_mw,10.9099
+cdr_lane_eco,setup_slack_ns,0.335395
+cdr_lane_eco,synth_cells,10053
+cdr_lane_eco,timed_endpoints,6980
+cdr_lane_eco,wire_length_um,529212
 cdr_rx,bench_cycles,15055
 cdr_rx,bench_symbols_per_cycle,4.801
 cdr_rx,cell_area_um2,202534
@@ -29,3 +44,18 @@ cdr_rx,setup_slack_ns,0.95504
 cdr_rx,synth_cells,6736
 cdr_rx,timed_endpoints,7439
 cdr_rx,wire_length_um,1.09979e+06
+cdr_rx_eco,bench_cycles,15054
+cdr_rx_eco,bench_symbols_per_cycle,4.801
+cdr_rx_eco,cell_area_um2,219633
+cdr_rx_eco,core_area_um2,3.56361e+06
+cdr_rx_eco,die_area_um2,3.62886e+06
+cdr_rx_eco,excepted_endpoints,282
+cdr_rx_eco,exceptions,12
+cdr_rx_eco,hold_slack_ns,0.138719
+cdr_rx_eco,max_delays_ns,47.5
+cdr_rx_eco,period_ns,7.5
+cdr_rx_eco,power_mw,71.8433
+cdr_rx_eco,setup_slack_ns,0.395117
+cdr_rx_eco,synth_cells,7498
+cdr_rx_eco,timed_endpoints,7871
+cdr_rx_eco,wire_length_um,1.24092e+06
