@@ -225,10 +225,27 @@ figures: lane-picture rx-final
 	convert build/cdr_lane/final.png -resize 360x -colors 32 -strip doc/figures/cdr_lane_routed.png
 
 # Whole sign-off of both levels
-# Every level is built to GDS first. Each step then runs even where an earlier one failed, and the target
-# fails at the end if any did, so that one run lists every miss. A sign-off verdict of OPEN counts as a
-# pass here, because its misses are the listed ones.
+# Release 1.0 is built to GDS first, then the ECO of release 1.1 on its databases, and the sign-off judges
+# release 1.1. Each step then runs even where an earlier one failed, and the target fails at the end if
+# any did, so that one run lists every miss. A sign-off verdict of OPEN counts as a pass here, because its
+# misses are the listed ones. The lane is signed off first, because the top's configuration reads the
+# lane's report. make signoff-1.0 judges release 1.0 on its own layouts.
 SIGNOFF_STEPS := \
+  "$(MAKE) --no-print-directory lane-eco-frozen-check rx-eco-frozen-check" \
+  "signoff run signoff/cdr_lane_eco.toml" \
+  "signoff run signoff/cdr_rx_eco.toml" \
+  "$(MAKE) --no-print-directory lane-eco-equivalence lane-eco-equivalence-bad rx-eco-equivalence rx-eco-equivalence-bad" \
+  "$(MAKE) --no-print-directory scan-shift-lane RELEASE=1.1" \
+  "$(MAKE) --no-print-directory scan-shift-rx RELEASE=1.1" \
+  "$(MAKE) --no-print-directory scan-shift-bad RELEASE=1.1" \
+  "$(MAKE) --no-print-directory xcheck RELEASE=1.1" \
+  "$(MAKE) --no-print-directory xcheck-bad RELEASE=1.1" \
+  "$(MAKE) --no-print-directory acquisition-bad RELEASE=1.1" \
+  "$(MAKE) --no-print-directory eco-loss eco-lead eco-tests-bad" \
+  "$(MAKE) --no-print-directory target-checks RELEASE=1.1" \
+  "$(MAKE) --no-print-directory bus-plan RELEASE=1.1"
+
+SIGNOFF_1.0_STEPS := \
   "signoff run signoff/cdr_lane.toml" \
   "signoff run signoff/cdr_rx.toml" \
   "$(MAKE) --no-print-directory scan-shift-lane RELEASE=1.0" \
@@ -240,23 +257,19 @@ SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory target-checks RELEASE=1.0" \
   "$(MAKE) --no-print-directory bus-plan RELEASE=1.0"
 
-# Release 1.1 on the ECO layouts
-# The lane is signed off first, because the top's configuration reads the lane's report.
-SIGNOFF_ECO_STEPS := \
-  "signoff run signoff/cdr_lane_eco.toml" \
-  "signoff run signoff/cdr_rx_eco.toml" \
-  "$(MAKE) --no-print-directory scan-shift-lane RELEASE=1.1" \
-  "$(MAKE) --no-print-directory scan-shift-rx RELEASE=1.1" \
-  "$(MAKE) --no-print-directory scan-shift-bad RELEASE=1.1" \
-  "$(MAKE) --no-print-directory xcheck RELEASE=1.1" \
-  "$(MAKE) --no-print-directory xcheck-bad RELEASE=1.1" \
-  "$(MAKE) --no-print-directory acquisition-bad RELEASE=1.1" \
-  "$(MAKE) --no-print-directory target-checks RELEASE=1.1" \
-  "$(MAKE) --no-print-directory bus-plan RELEASE=1.1"
+.PHONY: signoff signoff-1.0
+signoff: STEPS = $(SIGNOFF_STEPS)
+signoff: lane-views rx-gds lane-eco-views rx-eco-layout
+	@failed=""; for step in $(STEPS); do \
+	  echo "signoff: $$step"; \
+	  $$step || failed="$$failed\n  $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then printf "signoff: failed:$$failed\n"; exit 1; fi; \
+	echo "signoff: every level and project check passed"
 
-.PHONY: signoff
-signoff: lane-views rx-gds
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
+signoff-1.0: STEPS = $(SIGNOFF_1.0_STEPS)
+signoff-1.0: lane-views rx-gds
+	@failed=""; for step in $(STEPS); do \
 	  echo "signoff: $$step"; \
 	  $$step || failed="$$failed\n  $$step"; \
 	done; \
