@@ -60,17 +60,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=skew_max",
-      "+test=rate_slow",
-      "+test=registers",
+      "+test=workload,loss_acquire",
+      "+test=skew_max,loss_lagging",
+      "+test=rate_slow,thresholds_lagging",
+      "+test=registers,loss_short",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
       "+test=skip_diff,comma_offsets",
       "+test=corrupt,loss_slow",
       "+test=lane_loss",
-      "+test=lane_map",
+      "+test=lane_map,loss_spread",
       "+test=drops,loss_fast"
     ],
     "defines": [

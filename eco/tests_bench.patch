@@ -1,21 +1,23 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -90,9 +90,11 @@
+@@ -90,9 +90,13 @@
  ``skip_diff`` in one entry, ``+test=skip_diff,comma_offsets``. A chained run
  starts after the first one has ended: the bench puts both resets on, starts
  the line again past the stream positions already sent and brings the design
 -up as at power-up. Only ``comma_offsets`` can follow another run. Sign-off
 -runs the first thirteen runs below in its twelve entries, which take about
 -17 s together in Verilator.
-+up as at power-up, with the default lane map. Only ``comma_offsets``,
-+``loss_slow`` and ``loss_fast`` can follow another run. Sign-off runs the
++up as at power-up, with the default lane map. Only ``comma_offsets`` and
++the release 1.1 runs can follow another run. Sign-off runs the
 +first thirteen runs below in its twelve entries, which take about 17 s
 +together in Verilator. The release 1.1 sign-off chains ``loss_slow`` and
-+``loss_fast`` after ``corrupt`` and ``drops``, which adds about 10 s.
++``loss_fast`` after ``corrupt`` and ``drops``, which adds about 10 s, and
++the five runs of Review cases after ``workload``, ``skew_max``,
++``rate_slow``, ``registers`` and ``lane_map``.
  
  .. list-table::
     :header-rows: 1
-@@ -177,6 +179,13 @@
+@@ -177,6 +181,31 @@
       - -300 ppm, spread at 33 kHz, skew 464, 0, 233, 97
       - not run by sign-off: ``+intervals=N`` marker intervals (default
         2,000), ``SKEW_Ln`` and ``FILL_OVER`` read every 243 intervals
@@ -26,10 +28,28 @@
 +   * - ``loss_fast``
 +     - +300 ppm, spread at 33 kHz, skew 0, 97, 464, 233
 +     - the same losses on lane 0, which leads by 464
++   * - ``loss_spread``
++     - +300 ppm, spread at 33 kHz, skew 0, 97, 464, 233
++     - lane 0 without transitions for 9,898 cycles, from spread position
++       0.5 to 0.949 (see Review cases)
++   * - ``loss_acquire``
++     - +300 ppm, spread at 30 kHz from phase 0, skew 0, 100, 50, 20
++     - lane 2 without transitions for 2,222 cycles from 458 cycles after
++       the resets, before the first alignment
++   * - ``loss_lagging``
++     - -300 ppm, spread at 30 kHz, skew 233, 0, 464, 97
++     - lane 2, which lags by 464, without transitions for 1,500 cycles
++   * - ``thresholds_lagging``
++     - -300 ppm, spread at 30 kHz, skew 233, 0, 464, 97
++     - ``EB_LOW`` 40 and ``EB_HIGH`` 48 on lane 2, which lags by 464, then
++       ``ALIGN_CONTROL.restart``
++   * - ``loss_short``
++     - +50 ppm, spread at 30 kHz, skew 0, 100, 50, 20
++     - lane 3 without transitions for 2 to 13 cycles in turn
  
  Acquisition time
  ~~~~~~~~~~~~~~~~
-@@ -190,16 +199,42 @@
+@@ -190,16 +219,73 @@
  
  The same 3,200 cycles are checked after every core reset in traffic and after
  the loop of ``reset_core`` is released from its freeze, and in ``registers``
@@ -38,10 +58,10 @@
 -back, from each bit slip, from the second missed marker of ``corrupt`` and
 -from the enable after the slips of all lanes.
 +from the write that enables the alignment. The 2,000 cycles after a loss are
-+checked from the cycle in which the stopped lane of ``lane_loss``,
-+``loss_slow`` and ``loss_fast`` gets its transitions back, from each bit
++checked from the cycle in which the stopped lane of ``lane_loss`` and of
++the release 1.1 runs gets its transitions back, from each bit
 +slip, from the second missed marker of ``corrupt`` and from the enable after
-+the slips of all lanes.
++the slips of all lanes, and in ``thresholds_lagging`` from the restart.
  
  ``+withhold_markers=N`` makes the transmitter send a data symbol in place of
  the K28.3 of the frames up to ``N`` frames after the line starts, which is
@@ -75,10 +95,41 @@
 +traffic and makes the checks of every run. A lane that does not realign ends
 +the run, so the longer losses are not tried. Each run takes about 140,000
 +cycles.
++
++Review cases
++~~~~~~~~~~~~
++
++Five runs repeat the failing cases of the release 1.1 design review, each
++in about 20,000 cycles:
++
++- ``loss_spread`` makes the loss of ``loss_fast`` run from the slowest point
++  of the spread to just before the fastest, so that a loop that only held
++  its frequency and ramp would return far from the line. It makes every
++  check of Long losses.
++- ``loss_acquire`` stops lane 2 while the loop still pulls in after the
++  power-up. It requires the ``FREQUENCY`` reads of Long losses, no
++  alignment before the loss, the first aligned output within 2,000 cycles
++  of the return, and then the checks of every run.
++- ``loss_lagging`` stops the lane that lags by 464, whose elastic buffer
++  restarts at its centre, and makes every check of Long losses, among them
++  ``TOP_STICKY`` without ``deskew_overflow``.
++- ``thresholds_lagging`` writes ``EB_LOW`` 40 and ``EB_HIGH`` 48 on the lane
++  that lags by 464, reads them back, waits 6 markers for its fill to move up
++  and restarts the alignment. It requires the first aligned output within
++  2,000 cycles of the restart, ``TOP_STICKY`` without ``deskew_overflow``,
++  and then the checks of every run.
++- ``loss_short`` stops lane 3 for 2 to 13 cycles in turn, each loss
++  starting inside the payload. The scoreboard requires every symbol sent in
++  the loss and given as valid to be flagged on ``link_err``, and every other
++  symbol to be exact. The lane may keep the lock or lose it. A kept lock
++  must give at least one flagged symbol, a lost one must realign within
++  2,000 cycles of the return, and at least one loss must keep the lock. The
++  run prints the outcome of every loss and then makes the checks of every
++  run.
  
  Skip differences
  ~~~~~~~~~~~~~~~~
-@@ -348,7 +383,8 @@
+@@ -348,7 +434,8 @@
  bring the next set closer. The readback then holds the sets up to that frame
  exactly, and the bench waits until the output has shown that frame's set
  before it compares. The window starts one marker after an alignment, so
@@ -88,7 +139,7 @@
  
  Drops
  ~~~~~
-@@ -453,6 +489,124 @@
+@@ -453,6 +540,132 @@
  before and the gearbox cuts 10-bit codes from 11 to 13 bits a cycle. The
  specification's 11 cycles is therefore the shortest pipeline latency.
  
@@ -161,6 +212,14 @@
 +   * - ``eco-lead-bad``
 +     - the lead runs above 496 on release 1.0's RTL, and ``lead1000`` with
 +       ``tests/faults/eco_test_quiet_lane.patch``
++   * - ``eco-review``
++     - the five runs of Review cases
++   * - ``eco-review-bad``
++     - ``loss_spread`` and ``loss_acquire`` on release 1.0's RTL,
++       ``loss_lagging`` and ``thresholds_lagging`` with the lead limit at
++       468 (``tests/faults/eco_lead_limit_468.patch``), and ``loss_short``
++       with ``tests/faults/eco_test_lost_sent.patch``, which keeps sending
++       the codes of the lost symbols
 +   * - ``eco-mutants``
 +     - every run above on each fault ``tests/faults/eco_*.patch`` of the
 +       new RTL other than the test bugs, each of which some run must fail,
@@ -213,15 +272,17 @@
  Limits
  ------
  
-@@ -493,7 +647,11 @@
+@@ -493,7 +706,13 @@
    ``rate_slow``, with every skip set losing one or two skips.
  - The acquisition bound is checked on the lines of the runs, which start
    the spread at chosen or random phases and leave most of the margin unused.
 -  The bound after a loss holds for losses of up to 800 cycles, and only the
 -  600 cycles of ``lane_loss`` are run.
 +  Long losses are run on the leading lane of two lines only, each ending at
-+  the deepest point of the spread, with one seed. No loss starts during
-+  acquisition. The ramp ``r`` has no register, so its hold and restart are
++  the deepest point of the spread, with one seed. The review cases run one
++  line and one seed each, and only one loss starts during acquisition.
++  Release 1.0's RTL also realigns in time in ``loss_acquire``, and is
++  refused there by the ``FREQUENCY`` reads alone. The ramp ``r`` has no register, so its hold and restart are
 +  seen only through the reacquisition.
  - The latency test runs one line and one seed. Its loop measurement starts
    from a phase of 0 with the loop at rest.
@@ -245,7 +306,7 @@
        if (u_board.frame_of[lane][base_index] != base_frame[lane]) begin
          note_error($sformatf("lane %0d skip set of frame %0d not seen at the output", lane, base_frame[lane]));
        end else if (added != seen_added || removed != seen_removed) begin
-@@ -1896,6 +1900,176 @@
+@@ -1896,6 +1900,347 @@
      run_for(800);
    endtask
  
@@ -309,15 +370,15 @@
 +
 +  // Stop one lane's transitions so that they return at the deepest point of the spread, bound the
 +  // realignment from their return and check that no other lane noticed the loss
-+  task automatic lose_lane(input int lane, input int length, output bit realigned);
++  task automatic lose_lane(input int lane, input int length, output bit realigned, input real returns_at = 0.5);
 +    longint stopped;
 +    longint returned;
 +    int starts;
 +    int errors;
 +    logic [7:0] sticky;
 +
-+    // Wait for the start that ends the loss at the deepest point
-+    while (u_line.spread_position(u_line.cycle + longint'(length) + 1) < 0.5 || u_line.spread_position(u_line.cycle + longint'(length) + 1) > 0.502) begin
++    // Wait for the start that ends the loss at the chosen spread position
++    while (u_line.spread_position(u_line.cycle + longint'(length) + 1) < returns_at || u_line.spread_position(u_line.cycle + longint'(length) + 1) > returns_at + 0.002) begin
 +      wait_cycles(1);
 +    end
 +    starts = u_board.realignments;
@@ -419,10 +480,181 @@
 +    end
 +  endtask
 +
++  // A loss from the slowest point of the spread to just before the fastest, on the fast line
++  task automatic run_loss_spread();
++    bit realigned;
++    set_skew(0, 97, 464, 233);
++    set_line(300.0, 33.0, 1'b1);
++    bring_up();
++    wait_first_alignment();
++    settle_status(1'b1);
++    run_for(600);
++    lose_lane(0, 9898, realigned, 0.949);
++  endtask
++
++  // A loss that starts while the loop still pulls in after the power-up
++  task automatic run_loss_acquire();
++    longint stopped;
++    longint returned;
++    int lane = 2;
++    set_skew(0, 100, 50, 20);
++    set_line(300.0, 30.0, 1'b1, 0.0);
++    bring_up();
++    while (u_board.cycle < u_board.reset_cycle + 458) begin
++      wait_cycles(1);
++    end
++    u_line.stall_request[lane] = 2222;
++    while (!u_line.stalled[lane]) begin
++      wait_cycles(1);
++    end
++    stopped = u_board.cycle;
++    $display("lane %0d stops %0d cycles after the resets for 2222 cycles", lane, stopped - u_board.reset_cycle);
++    if (u_board.realignments != run_alignments) begin
++      note_error("the alignment started before the loss, so the loss is not during acquisition");
++    end
++    check_idle_frequency(lane, stopped);
++    while (u_line.stalled[lane]) begin
++      wait_cycles(1);
++    end
++    returned = u_board.cycle;
++    $display("lane %0d transitions back at cycle %0d, %0d after the resets", lane, returned, returned - u_board.reset_cycle);
++
++    // Align within the bound after a loss, counted from the return
++    wait_alignment(run_alignments + 1, ACQUIRE_AFTER_LOSS + 1000);
++    check_acquisition($sformatf("the return of lane %0d after its loss during acquisition", lane), returned, ACQUIRE_AFTER_LOSS);
++    settle_status(1'b1);
++    run_for(1000);
++    check_clean(1'b1);
++  endtask
++
++  // A loss of the lane that lags by 464, whose elastic buffer restarts at its centre
++  task automatic run_loss_lagging();
++    bit realigned;
++    set_skew(233, 0, 464, 97);
++    set_line(-300.0, 30.0, 1'b1);
++    bring_up();
++    wait_first_alignment();
++    settle_status(1'b1);
++    run_for(600);
++    lose_lane(2, 1500, realigned);
++  endtask
++
++  // Raised thresholds on the lane that lags by 464, then a new search
++  task automatic run_thresholds_lagging();
++    longint restarted;
++    int starts;
++    set_skew(233, 0, 464, 97);
++    set_line(-300.0, 30.0, 1'b1);
++    bring_up();
++    wait_first_alignment();
++    settle_status(1'b1);
++    set_thresholds(4'b0100, 40, 48);
++    $display("lane 2 EB_LOW 40 and EB_HIGH 48 written at cycle %0d", u_board.cycle);
++    expect_read(3, EB_LOW, 40, "EB_LOW of lane 2");
++    expect_read(3, EB_HIGH, 48, "EB_HIGH of lane 2");
++
++    // Let the fill settle between the new thresholds, at most 4 additions a skip set
++    wait_markers(6);
++    starts = u_board.realignments;
++    u_board.resync_allowed = 1'b1;
++    restarted = u_board.cycle;
++    ring_set(0, ALIGN_CONTROL, 8'h33);
++    $display("alignment restarted at cycle %0d", restarted);
++    wait_alignment(starts + 1, ACQUIRE_AFTER_LOSS + 1000);
++    check_acquisition("the restart with raised thresholds on lane 2", restarted, ACQUIRE_AFTER_LOSS);
++    u_board.resync_allowed = 1'b0;
++
++    // No refusal, and clean traffic after the new alignment
++    wait_markers(1);
++    list_size = 0;
++    list_add(0, TOP_STICKY);
++    list_add(0, SKEW_L0 + 4);
++    list_add(0, SKEW_L0 + 5);
++    list_run();
++    $display("after the restart: top sticky %h, lane 2 skew %0d", list_value[0], int'({list_value[2][0], list_value[1]}));
++    if (list_value[0][3:0] != 4'h0) begin
++      note_error($sformatf("TOP_STICKY %h after the restart, deskew_overflow at a lead of 464", list_value[0]));
++    end
++    clear_status();
++    take_baseline();
++    expected_starts = u_board.realignments - run_alignments;
++    run_for(1000);
++    check_clean(1'b1);
++  endtask
++
++  // Losses of 2 to 13 cycles, which can keep the lock and must flag every lost symbol given as valid
++  task automatic run_loss_short();
++    int lane = 3;
++    int kept = 0;
++    int flagged;
++    int starts;
++    longint stopped;
++    longint returned;
++    logic [7:0] sticky;
++    set_skew(0, 100, 50, 20);
++    set_line(50.0, 30.0, 1'b1);
++    bring_up();
++    wait_first_alignment();
++    settle_status(1'b1);
++    run_for(600);
++    for (int length = 2; length <= 13; length++) begin
++
++      // Start inside the payload, clear of the skip set and the marker
++      while (u_line.last_index[lane] % FRAME < 40 || u_line.last_index[lane] % FRAME > 440) begin
++        wait_cycles(1);
++      end
++      starts = u_board.realignments;
++      flagged = u_board.lost_flagged;
++      u_board.tolerate_lane = lane;
++      u_board.short_loss = 1'b1;
++      u_board.resync_allowed = 1'b1;
++      u_line.stall_request[lane] = length;
++      while (!u_line.stalled[lane]) begin
++        wait_cycles(1);
++      end
++      stopped = u_board.cycle;
++      while (u_line.stalled[lane]) begin
++        wait_cycles(1);
++      end
++      returned = u_board.cycle;
++      wait_cycles(300);
++      ring_read(lane + 1, LANE_STICKY, sticky);
++
++      // A lost lock must realign within the bound after a loss
++      if (u_board.realignments == starts && !sticky[2]) begin
++        kept++;
++        $display("loss of %0d cycles at cycle %0d: lock kept, %0d flagged symbols given", returned - stopped, stopped, u_board.lost_flagged - flagged);
++        if (u_board.lost_flagged == flagged) begin
++          note_error($sformatf("no flagged symbol given over a loss of %0d cycles that kept the lock", length));
++        end
++      end else begin
++        $display("loss of %0d cycles at cycle %0d: lock lost, sticky %h", returned - stopped, stopped, sticky);
++        wait_alignment(starts + 1, ACQUIRE_AFTER_LOSS + 1000);
++        check_acquisition($sformatf("the return of lane %0d after %0d cycles", lane, length), returned, ACQUIRE_AFTER_LOSS);
++      end
++      u_board.tolerate_lane = -1;
++      u_board.short_loss = 1'b0;
++      u_board.resync_allowed = 1'b0;
++      ring_set(lane + 1, LANE_STICKY, 8'h07);
++      run_for(200);
++    end
++    $display("%0d of 12 short losses kept the lock", kept);
++    if (kept == 0) begin
++      note_error("no loss of 2 to 13 cycles kept the lock, so no flag was checked");
++    end
++
++    // Traffic on every lane after the losses
++    clear_status();
++    take_baseline();
++    expected_starts = u_board.realignments - run_alignments;
++    run_for(1000);
++    check_clean(1'b1);
++  endtask
++
    // Comma offsets on a nominal line without jitter
  
    // Read each lane's pick offset a few times. A pick that moves between offsets 3 and 0 makes the
-@@ -2286,12 +2460,17 @@
+@@ -2286,12 +2631,17 @@
      wait_cycles(2);
      ring_flush();
      expected_starts = 1;
@@ -437,16 +669,21 @@
    // Run one named run
    task automatic run_named(input string name, input bit chained);
 -    if (chained && name != "comma_offsets") begin
-+    if (chained && name != "comma_offsets" && name != "loss_slow" && name != "loss_fast") begin
++    if (chained && !(name inside {"comma_offsets", "loss_slow", "loss_fast", "loss_spread", "loss_acquire", "loss_lagging", "thresholds_lagging", "loss_short"})) begin
        note_error($sformatf("run %s cannot follow another run", name));
        return;
      end
-@@ -2310,12 +2489,23 @@
+@@ -2310,12 +2660,28 @@
        "drops": run_drops();
        "long_fill": run_long_fill();
        "comma_offsets": run_comma_offsets();
 +      "loss_slow": run_losses(1'b0);
 +      "loss_fast": run_losses(1'b1);
++      "loss_spread": run_loss_spread();
++      "loss_acquire": run_loss_acquire();
++      "loss_lagging": run_loss_lagging();
++      "thresholds_lagging": run_thresholds_lagging();
++      "loss_short": run_loss_short();
        default: note_error($sformatf("unknown test %s", name));
      endcase
    endtask
@@ -465,7 +702,7 @@
    string run_names [$];
  
    initial begin
-@@ -2342,12 +2532,9 @@
+@@ -2342,12 +2708,9 @@
      $assertoff(0, dut);
      ring_half_ns = 20.0 + real'(random_below(16)) * 0.001;
      $display("test %s, seed %0d, core_clk %0.3f ns, ring_clk %0.3f ns", test_name, seed, period_ns, 2.0 * ring_half_ns);
@@ -516,3 +753,29 @@
  
    // symbols as {K, data}
    localparam logic [8:0] SYM_K28_0 = 9'h11C;
+--- a/tb/cdr_tb_scoreboard.sv
++++ b/tb/cdr_tb_scoreboard.sv
+@@ -21,6 +21,8 @@
+   int next_map [4] = '{0, 1, 2, 3};
+   int tolerate_lane = -1;
+   bit tolerate_any = 1'b0;
++  bit short_loss = 1'b0;
++  int lost_flagged = 0;
+   longint reset_cycle = 0;
+   bit verbose = 1'b0;
+ 
+@@ -237,6 +239,14 @@
+       flagged++;
+       damaged_output[physical] = symbol[lane];
+       $display("scoreboard: damaged symbol %0d left on output lane %0d at cycle %0d as %h, sent %h", pointer[lane], lane, cycle, symbol[lane], record[8:0]);
++    end else if (short_loss && tolerate_lane == physical && !broken[lane] && (record[10] || error_flag)) begin
++
++      // A short loss that keeps the lock leaves its lost symbols flagged, in place
++      if (!error_flag) begin
++        fail($sformatf("output lane %0d gives lost symbol %0d unflagged as %h", lane, pointer[lane], symbol[lane]));
++      end else begin
++        lost_flagged++;
++      end
+     end else if (broken[lane] || symbol[lane] != record[8:0]) begin
+       if (tolerate_lane == physical && error_flag) begin
+         if (!broken[lane]) begin

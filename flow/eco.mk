@@ -11,11 +11,11 @@ ECO_LANE_NETLIST := $(ECO_BUILD)/cdr_lane/1_synth.v
 ECO_RX_NETLIST := $(ECO_BUILD)/cdr_rx/1_synth.v
 
 # Stamp a step's inputs by content
+# Each make writes its own temporary file, because the CI lists stamp the patched copy side by side.
 define eco_inputs
 $(ECO_BUILD)/$(1).inputs: $(2) FORCE
 	@mkdir -p $(ECO_LOGS) $$(dir $$@)
-	@md5sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; md5sum $(2) > $$$$new; if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # Copy the sources and apply every patch in name order

@@ -188,3 +188,10 @@ patch = "tests/faults/eco_count_start_zero.patch"
 build = "rm -f build/eco/source/applied && make eco-source && patch -p1 --batch --forward -i tests/faults/eco_count_start_zero.patch"
 command = "make eco-lead"
 says = "answered with deskew_overflow"
+
+# The lead limit of 468 from before the review, which refused the accepted skew after a lagging lane's loss
+[[fault]]
+patch = "tests/faults/eco_lead_limit_468.patch"
+build = "rm -f build/eco/source/applied && make eco-source && patch -p1 --batch --forward -i tests/faults/eco_lead_limit_468.patch"
+command = "make eco-review"
+says = "deskew_overflow at a lead of 464"

@@ -8,9 +8,10 @@ ECO_RUN = SIMULATE="$(SIMULATE)" KIT_MODELS="$(KIT_MODELS)" tests/eco/run.sh
 
 ECO_LOSS_RUNS := loss_slow loss_fast
 ECO_LEAD_RUNS := lead464 lead465 lead473 lead477_lane0 lead480_fast lead480_pair lead500 lead505 lead511 lead505_fast lead505_lane0 lead505_pair lead511_pair lead1000
+ECO_REVIEW_RUNS := loss_spread loss_acquire loss_lagging thresholds_lagging loss_short
 ECO_LEAD_REFUSED := lead480_pair lead500 lead505 lead511 lead505_fast lead505_lane0 lead505_pair lead511_pair lead1000
 
-.PHONY: eco-loss eco-lead eco-loss-bad eco-lead-bad eco-tests-bad eco-mutants
+.PHONY: eco-loss eco-lead eco-review eco-loss-bad eco-lead-bad eco-review-bad eco-tests-bad eco-mutants
 
 # Long losses of transitions on the patched sources
 eco-loss: $(ECO_SOURCE)/applied
@@ -19,6 +20,10 @@ eco-loss: $(ECO_SOURCE)/applied
 # Leads at and beyond the accepted skew on the patched sources
 eco-lead: $(ECO_SOURCE)/applied
 	@$(ECO_RUN) $(ECO_SOURCE) $(ECO_BUILD)/lead pass $(ECO_LEAD_RUNS)
+
+# The design review's cases on the patched sources
+eco-review: $(ECO_SOURCE)/applied
+	@$(ECO_RUN) $(ECO_SOURCE) $(ECO_BUILD)/review pass $(ECO_REVIEW_RUNS)
 
 # Release 1.0's RTL with the new tests, which have both faults
 $(ECO_BEFORE)/applied: $(ECO_BUILD)/source.inputs
@@ -54,9 +59,19 @@ eco-lead-bad: $(ECO_BEFORE)/applied $(ECO_BUILD)/test_bugs/eco_test_quiet_lane/a
 	  $(ECO_RUN) $(ECO_BUILD)/test_bugs/eco_test_quiet_lane $(ECO_BUILD)/test_bugs/eco_test_quiet_lane/logs refuse lead1000 || status=1; \
 	if [ $$status -eq 0 ]; then echo "eco-lead-bad: PASS, every run refused"; else echo "eco-lead-bad: FAIL"; fi; exit $$status
 
-eco-tests-bad: eco-loss-bad eco-lead-bad
+# The review cases must refuse release 1.0, the limit of 468 and a line that sends the lost codes
+eco-review-bad: $(ECO_BEFORE)/applied $(ECO_BUILD)/test_bugs/eco_lead_limit_468/applied $(ECO_BUILD)/test_bugs/eco_test_lost_sent/applied
+	@status=0; \
+	$(ECO_RUN) $(ECO_BEFORE) $(ECO_BEFORE)/review_logs refuse loss_spread loss_acquire || status=1; \
+	REFUSED_BY='TOP_STICKY [0-9a-f]+ after the (loss|restart)' \
+	  $(ECO_RUN) $(ECO_BUILD)/test_bugs/eco_lead_limit_468 $(ECO_BUILD)/test_bugs/eco_lead_limit_468/logs refuse loss_lagging thresholds_lagging || status=1; \
+	REFUSED_BY='unflagged as|no flagged symbol given' \
+	  $(ECO_RUN) $(ECO_BUILD)/test_bugs/eco_test_lost_sent $(ECO_BUILD)/test_bugs/eco_test_lost_sent/logs refuse loss_short || status=1; \
+	if [ $$status -eq 0 ]; then echo "eco-review-bad: PASS, every run refused"; else echo "eco-review-bad: FAIL"; fi; exit $$status
+
+eco-tests-bad: eco-loss-bad eco-lead-bad eco-review-bad
 
 # Faults in the new RTL, each of which some run must catch
 eco-mutants: $(ECO_SOURCE)/applied
-	@SIMULATE="$(SIMULATE)" KIT_MODELS="$(KIT_MODELS)" RUNS="$(ECO_LEAD_RUNS) $(ECO_LOSS_RUNS)" \
+	@SIMULATE="$(SIMULATE)" KIT_MODELS="$(KIT_MODELS)" RUNS="$(ECO_LEAD_RUNS) $(ECO_LOSS_RUNS) $(ECO_REVIEW_RUNS)" \
 	  tests/eco/mutants.sh $(ECO_SOURCE) $(ECO_BUILD)/mutants $(ECO_MUTANTS)
