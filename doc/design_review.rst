@@ -6,7 +6,9 @@ it: area and pin counts against the floorplan, timing budgets across the
 boundary and the corners, the clock and power plans, and the design's own
 hazards. Each finding below was shown with a failing case and fixed in the
 plan. No target was eased. A second reading of the plan added findings 9 to
-11. The last column names the test or run that covers each finding, and its
+11. The architecture change of release 1.1 (rows 18 and 19) was reviewed in
+the same way against the requirements and the changed specification, which
+gave findings 20 to 28. The last column names the test or run that covers each finding, and its
 result on the current design.
 
 .. list-table::
@@ -214,18 +216,98 @@ result on the current design.
        aligns one marker interval off without ``deskew_overflow``, and reads
        and writes can meet on one SRAM word.
      - low
-     - None in 1.0, because the RTL is frozen and the skew is outside the
-       specification. The limit is stated in :doc:`spec` and
-       :doc:`interface`.
-     - Latency test with ``+skew1=505`` (``runs/latency.rst``): refused by
-       the test, 14,361 wrong symbols. Open.
+     - Closed in 1.1. The alignment counts each lane's lead from its marker
+       records and refuses a lead above 480 as written, with
+       ``deskew_overflow`` for the leading lanes and no read.
+     - ``make eco-lead``: leads of 464 (aligned, no symbol error) and of
+       500, 505, 511 and 1,000 (never aligned, status at every marker, no
+       valid symbol, no read and write on one word). Passes.
    * - 19
      - A lane without transitions for 1,000 cycles or more may not
        reacquire, because its frequency integrator goes on adding the ramp
        (model, one run in eight on each 33 kHz line).
      - medium
-     - None in 1.0. The specification bounds reacquisition for losses of up
-       to 800 cycles and asks for a core reset after a longer loss.
-     - ``python3 model/run_model.py --study acquisition``; one RTL run with a
-       5,000-cycle loss at +50 ppm recovered (``runs/acquisition.rst``).
-       Open.
+     - Closed in 1.1. A word without transitions holds the integrators, and
+       after 256 such words the loop restarts from the centre of the range.
+     - ``make eco-loss``: losses of 1,000, 10,000 and 100,000 cycles on one
+       lane in mid-traffic at both line extremes, within the 2,000-cycle
+       bound, no symbol error on the other lanes; model acquisition study.
+       Passes.
+   * - 20
+     - A loss from the slowest point of the spread to just before the
+       fastest (33 kHz, +300 ppm, 9,898 cycles from SSC phase 0.5 to 0.95)
+       with the integrators only held: 6 of 60 seeds never realign, because
+       the held frequency and ramp are far from the line's at the return.
+     - high
+     - After 256 words without transitions the loop restarts from the
+       centre of the accepted rates (-2,500 ppm) with no ramp.
+     - Model acquisition study, loss grid of 8 start by 8 end phases: every
+       run reacquires within 56 cycles. Bench run ``loss_spread`` (``make eco-review``): FREQUENCY held, then
+       restarted at 7,884, realigned 647 cycles after the return; refused
+       on release 1.0. Passes.
+   * - 21
+     - A loss during acquisition (458 cycles after reset, 2,222 cycles
+       long) holds the pull-in transient: 4 of 4 seeds at 30 kHz, +300 ppm
+       never realign.
+     - high
+     - The restart of row 20.
+     - Model acquisition study, losses 300 to 700 cycles after reset: every
+       run reacquires within 13 cycles. Bench run ``loss_acquire``: aligned 1,044 cycles after the return.
+       Passes.
+   * - 22
+     - Noise or glitches on an idle lane (1% of samples) move the
+       integrators: 2 of 6 runs with a 10,000-cycle loss never realign.
+     - medium
+     - The front end must squelch an idle lane, stated in :doc:`interface`
+       and :doc:`integration`. The loop cannot tell noise from data, so no
+       RTL change is made.
+     - None: the requirement is on the front end. Open as a stated
+       condition.
+   * - 23
+     - The accepted skew of 464 is refused after a loss of the lagging
+       lane, whose elastic buffer restarts at its centre: the counted lead
+       reaches 469 with a limit of 468.
+     - medium
+     - The limit is 480 as counted, 16 above the accepted skew, which keeps
+       an aligned fill below 500.
+     - Bench run ``loss_lagging`` (skew 464, 1,500-cycle loss of the lagging
+       lane): realigned in 628 cycles with no ``deskew_overflow``; refused
+       with the limit of 468 (fault ``eco_lead_limit_468``). Passes.
+   * - 24
+     - A legal threshold write (``EB_LOW`` 40, ``EB_HIGH`` 48) on the lagging
+       lane at a skew of 464 keeps the alignment refused for good.
+     - medium
+     - The limit of row 23.
+     - Bench run ``thresholds_lagging``: realigned in 861 cycles with no
+       ``deskew_overflow``; refused with the limit of 468. Passes.
+   * - 25
+     - A wrong sequence number on one lane during ``SEARCH`` (skews 0, 100,
+       50 and 20) aligns that lane one interval off: 2,896 wrong symbols are
+       given as valid until the bad-interval limit drops the alignment. The
+       same happens in release 1.0.
+     - medium
+     - Not fixed in 1.1. Checking that each lane's two records are one
+       sequence number apart would cost an interval of acquisition when the
+       search starts, against the 3,200-cycle bound. The outcome is stated in
+       :doc:`spec`.
+     - Open.
+   * - 26
+     - Sequence errors during ``SEARCH`` set ``deskew_overflow`` for lanes
+       within the accepted skew (5 of 7 patterns).
+     - low
+     - Not fixed in 1.1, stated in :doc:`spec` with row 25.
+     - Open.
+   * - 27
+     - The lead comparison reached ``found`` through 16 logic levels and
+       missed setup by 0.02 ns in a trial top ECO at the slow corner.
+     - medium
+     - The match and the leads are registered, and the decision follows one
+       cycle later.
+     - Top ECO sign-off: setup +0.395 ns. Passes.
+   * - 28
+     - The specification said that ``sym_lock`` falls in any loss, but a
+       loss of 2 to 13 cycles keeps the lock and flags the lost symbols.
+     - low
+     - The specification now says so.
+     - Bench run ``loss_short``: losses of 2 to 13 cycles, 12 of 12 keep the
+       lock, every lost symbol flagged. Passes.

@@ -1199,3 +1199,46 @@ and orders, layers and scan chains meet the specification's targets.
 ``make rx-check-floorplan-bad`` shows that it refuses copies of the placed top
 with lane 0's lower SRAM turned R0, two sample pins exchanged, and chain 4
 taken out of lane order.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 changes both levels by a functional ECO on their routed 1.0
+databases (``runs/cdr_lane_eco.rst``, ``runs/cdr_rx_eco_functional.rst``).
+The outline, pins, placement of every 1.0 cell and the clock trees stay as
+they are. The new logic is placed in free sites near its cone, with every
+1.0 cell locked, and routed incrementally. Its new flops are scan flops in
+the nearest chain of their clock: the lane's chain 1 grows from 351 to 361
+flops, and the top's chains take the 108 new registers of the lead check.
+
+Spare cells
+~~~~~~~~~~~
+
+The ECO adds spare cells for later metal-only changes. They stand in groups
+on a grid over the core, each group at the 1.0 cell nearest its grid point so
+that it lies among the logic and off the SRAMs and lanes. A group holds one
+each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``,
+``sg13g2_a21oi_1`` and ``sg13g2_mux2_1``, one ``sg13g2_dfrbpq_1`` and two
+``sg13g2_tielo`` cells that hold every input low. The gates and the tie nets
+are ``dont_touch``, so that repair leaves them alone. The flop is left free,
+because a ``dont_touch`` flop stops the clock tree builder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Groups
+     - Cells
+   * - Lane
+     - 3 columns by 3 rows
+     - 9
+     - 72
+   * - Top
+     - 6 columns by 2 rows
+     - 12
+     - 96
+
+Spare cells are named ``spare_ROW_COLUMN_*``. They are not part of the
+function: the sign-off's frozen check lists them among the ECO's exceptions,
+and the cell counts of the function in ``README.rst`` leave them out.

@@ -20,6 +20,20 @@ sign-off command::
   make bench-rx
   make bench-lane
 
+Release 1.1 runs the same testbench with the patches of ``eco/`` applied in
+``build/eco/source``: ``make bench-rx`` and ``make bench-lane`` judge the
+release under check (``RELEASE=1.0`` on the command line judges 1.0). Its
+runs ``loss_slow`` and ``loss_fast``, chained after ``corrupt`` and
+``drops``, stop one lane for 1,000, 10,000 and 100,000 cycles in mid-traffic
+at both line extremes and check the reacquisition bound, the held and
+restarted frequency and the other lanes' symbols. ``make eco-lead`` runs the
+latency test with leads of 464 to 1,000 symbols and judges every alignment
+decision against the lead as written; ``make eco-loss`` runs the loss runs
+alone; ``make eco-tests-bad`` shows that both refuse release 1.0 and two
+deliberate test bugs; ``make eco-mutants`` shows that 13 mutants of the new
+logic are caught. The sign-off configurations of the ECO list the same
+mutants as faults.
+
 Project checks
 --------------
 
@@ -37,7 +51,8 @@ Project checks
    * - Acquisition time
      - ``make bench-rx``, ``make acquisition-bad``
      - every bench run fails when its first aligned output comes later than
-       3,200 cycles after a reset or 2,200 after a lane's loss; refuses a
+       3,200 cycles after a reset or 2,000 after a lane's loss (2,200 in
+       release 1.0's bench); refuses a
        ``rate_slow`` line whose first 7 frames carry no marker
    * - Four-state reset check
      - ``make xcheck``, ``make xcheck-bad``

@@ -151,6 +151,26 @@ file named in the last column.
      - 0
      - 202,534, 3012.00 x 1204.80
      - ``hier_flat.rst``, ``make_signoff.rst``
+   * - ``cdr_lane``, release 1.1 functional ECO on the 1.0 database,
+       commit ``f3ca6d2`` patches
+     - GDS, whole sign-off
+     - +0.335 (sign-off)
+     - 0
+     - +0.144 (fast, sign-off)
+     - 0
+     - 0
+     - 198,435, 491.52 x 778.68
+     - ``cdr_lane_eco.rst``
+   * - ``cdr_rx``, release 1.1 functional ECO on the 1.0 database, with the
+       ECO lane's corner views
+     - GDS, whole sign-off
+     - +0.395 (sign-off)
+     - 0
+     - +0.139 (fast, sign-off)
+     - 0
+     - 0
+     - 219,630, 3012.00 x 1204.80
+     - ``cdr_rx_eco_functional.rst``
 
 Other records: ``rtl_freeze.rst`` (the freeze, its RTL change and the
 outlines), ``bus_plan.rst`` (the measured buses), ``lane_loop_vote.rst`` (the

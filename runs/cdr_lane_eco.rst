@@ -151,3 +151,12 @@ The top takes the lane's corner views from ``make corner-lane-views`` on this
 layout (``build/cdr_lane_eco/corner_views``). The views of
 ``build/cdr_lane_eco/views`` are written the 1.0 way, from the router's
 extraction, and serve the view check.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/cdr_lane_eco.toml --record`` on a clean clone of
+``30ce63d`` (with the corner-view rule fixed) ended SIGNOFF PASS in 19
+minutes: setup +0.335 ns, hold +0.144 ns, power 10.91 mW, drop 0.037%,
+mutants 27 of 30 and 19 of 20, and the three faults of the new logic
+refused.

@@ -115,3 +115,13 @@ Checks
 
 Not run: the whole sign-off of the top, and with it ``goals`` (the bench's
 symbol rate), ``levels``, DRC and LVS.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/cdr_rx_eco.toml --record`` on a clean clone of
+``30ce63d`` (with the corner-view rule fixed) took 19 minutes. Every check
+passed but the mutation check: DRC, LVS, drop, power and the levels check
+on the lane's report among them. Setup +0.395 ns, hold +0.139 ns, power
+71.84 mW, drop 0.64%. The mutation check caught 25 of 30 against the bar of
+85% (``runs/mutants.rst``), which stands in ``signoff/pending``.

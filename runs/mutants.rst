@@ -180,3 +180,46 @@ The bench found no design fault while these tests were added. Its
 check after a minimum-length core reset accepts up to two acquisition
 events (an aligner move and a marker miss), which the specification does
 not exclude.
+
+Release 1.1
+-----------
+
+The mutation check of the ECO configurations draws from the patched RTL
+(``build/eco/source``), so its mutants differ from 1.0's. The lane caught 27
+of 30 and 19 of 20 (``signoff run signoff/cdr_lane_eco.toml`` on a clean clone
+of ``30ce63d``) and passes. The top caught 25 of 30 (83.3%, bar 85%) and 16
+of 20. The same five survivors came back in a second run after the review's
+bench runs were added, so the figure stands in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Mutation
+     - Why no test catches it
+   * - 9
+     - lane 2's vote counts not cleared by the core reset
+     - the counts are reloaded from the samples in every cycle, in reset too,
+       and the loop stays frozen until the reload is done
+   * - 11
+     - one elastic buffer entry's gated clock inverted
+     - the entry takes the same data half a cycle later, which a zero-delay
+       simulation cannot tell apart
+   * - 12
+     - the ``2'd0`` arm of ``next_at_marker_1`` never taken
+     - needs a cycle without a read while aligned with a marker one slot
+       ahead, that is a lane that stops writing one symbol before its
+       marker; the lanes write at a common cadence, so no run reached it
+   * - 20
+     - the ring reset synchronizer's first stage reset to 1
+     - the lanes' ring side leaves reset one ``ring_clk`` cycle early; the
+       specification accepts packets from the 8th cycle with a margin of 2
+       and says nothing of earlier ones
+   * - 28
+     - a lane's held status group not reset by the core reset
+     - the ring side loads the snapshot only after a capture that follows
+       the reset's acknowledge, so the stale value is not readable
+
+The 13 mutants of the new logic (``tests/faults/eco_*.patch``) are each
+caught by the loss, lead or review runs (``make eco-mutants``) and are
+listed as faults of the ECO configurations.
