@@ -8,10 +8,16 @@ quarters of the south edge and to the link layer at the east end of the same
 edge. The register ring, the resets, ``ring_clk`` and the test pins enter on
 the north edge above the east part.
 
-Unless a row says otherwise, the figures on this page come from the routed
-top that ``make rx-final`` built on a clean clone of commit ``058c30b``
-(``build/cdr_rx/final.def``, md5 ``4746c02592134049d4b5b1077f0a4c1d``), which
-the sign-off command passed. Release 1.0 carries the same layout.
+Release 1.1 is delivered as the ECO layout of both levels
+(``build/cdr_lane_eco``, ``build/cdr_rx_eco``), which ``make signoff`` builds
+on the routed layouts of release 1.0. The ECO keeps the outline, every pin,
+every 1.0 cell's place and the clock trees, so the pin table, the supplies
+and the layers below hold for both releases. The pin and bus tables are
+generated from the top's ECO layout (``build/cdr_rx_eco/final.def``, md5
+``982fbed68286ca8a3fb978487f6a45b4``). Figures that name commit ``058c30b``
+come from release 1.0's layout, on which they were measured. The ECO changes
+only the loop filter's integrators and the alignment control's entry, so the
+sample, link and ring paths that they describe keep their cells and wires.
 
 Pins
 ----
@@ -290,14 +296,12 @@ refuses a DEF with a pin it cannot read and a bus out of order.
 What was not run
 ----------------
 
-- The router's extraction has one set of rules, so ``cdr_rx.spef`` and
-  ``cdr_lane.spef`` are nominal and serve every corner, and the timing models
-  rest on them. The sign-off extracted each corner at its own RC and found the
-  top's setup slack 0.16 ns smaller at the slow corner, +0.955 ns
-  (``signoff run signoff/cdr_rx.toml``) against the router's +1.118 ns
-  (``make rx-final``), both on commit ``058c30b``, and hold 12 ps smaller.
-  Treat the slow model's internal margins as up to about 0.25 ns optimistic,
-  and extract the block yourself if your flow needs corner parasitics.
+- The timing models of release 1.1 (``make handoff``) are written from each
+  corner's own extraction, as the sign-off extracts it, and the lanes' views
+  in them carry the lanes' derates in every arc (``runs/hier_flat.rst``). The
+  SPEF files of the set are still the router's nominal extraction, which has
+  under a third of the sign-off's wire resistance. Extract the block yourself
+  if your flow needs corner parasitics.
 - The stricter variant of the kit's antenna deck was not run on either level.
   The kit's own deck counts a driver that a net reaches only through a higher
   metal, which can hide an antenna fault on a net that crosses a lane's edge,
