@@ -16,8 +16,10 @@ and the layers below hold for both releases. The pin and bus tables are
 generated from the top's ECO layout (``build/cdr_rx_eco/final.def``, md5
 ``982fbed68286ca8a3fb978487f6a45b4``). Figures that name commit ``058c30b``
 come from release 1.0's layout, on which they were measured. The ECO changes
-only the loop filter's integrators and the alignment control's entry, so the
-sample, link and ring paths that they describe keep their cells and wires.
+the logic of the loop filter's integrators and the alignment control's entry
+only, but its incremental route can have moved wires elsewhere, so those
+figures were not measured again on 1.1. The flat timing of 1.1 (``make
+flat-timing``) holds every lane budget in all four placements.
 
 Pins
 ----
