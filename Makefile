@@ -90,22 +90,25 @@ coverage-lane: $(RELEASE_SOURCE_STAMP)
 	signoff run $(RELEASE_LANE_CONFIG) --only coverage -j 4 --out build/signoff/$(RELEASE_LANE_NAME).coverage
 
 # Continuous integration
-# The checks share no file but the patched copy, which is made once before them, so five lists run side
-# by side, each in its own order and stopping at its first failure. Each sign-off run builds its own
-# simulation, so the top's mutation run has a list of its own, and the mutation runs take four threads
-# each. Each line of output is marked with its list.
-CI_LIST_rx := bench-rx coverage-rx
+# The checks share no file but the patched copy, which is made once before them. Each sign-off run builds
+# its own simulation, which takes most of its time, so every sign-off run has a list of its own and the
+# lists run side by side, each in its own order and stopping at its first failure. The mutation runs take
+# three threads each. Each line of output is marked with its list.
+CI_LIST_rx-bench := bench-rx
+CI_LIST_rx-coverage := coverage-rx
 CI_LIST_rx-mutants := mutants-rx
-CI_LIST_lane := bench-lane coverage-lane mutants-lane
+CI_LIST_lane-bench := bench-lane
+CI_LIST_lane-coverage := coverage-lane
+CI_LIST_lane-mutants := mutants-lane
 CI_LIST_tests := xcheck xcheck-bad acquisition-bad latency latency-bad eco-lead eco-tests-bad
 CI_LIST_layout := lane-ci lane-early rx-groute rx-check-floorplan rx-check-floorplan-bad rx-early \
   lane-eco-synth-equivalence lane-eco-synth-equivalence-bad rx-eco-synth-equivalence rx-eco-synth-equivalence-bad
-CI_LISTS := rx rx-mutants lane tests layout
+CI_LISTS := rx-bench rx-coverage rx-mutants lane-bench lane-coverage lane-mutants tests layout
 
 .PHONY: ci $(addprefix ci-,$(CI_LISTS))
 ci:
 	@$(MAKE) --no-print-directory eco-source
-	@$(MAKE) --no-print-directory -j $(words $(CI_LISTS)) $(addprefix ci-,$(CI_LISTS)) MUTANT_JOBS=4
+	@$(MAKE) --no-print-directory -j $(words $(CI_LISTS)) $(addprefix ci-,$(CI_LISTS)) MUTANT_JOBS=3
 
 $(addprefix ci-,$(CI_LISTS)): SHELL := /bin/bash
 $(addprefix ci-,$(CI_LISTS)):
