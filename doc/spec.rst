@@ -618,6 +618,13 @@ lane's boundary register and, for the ring, the root's extra stage, with a
 margin of two cycles for the synchronizer's uncertainty. Either reset may be
 asserted alone at any time.
 
+Cycles after a reset are counted from its rising edge, and the 1st cycle
+ends at the first rising clock edge after it. A ring packet whose first word
+is presented in the 6th ``ring_clk`` cycle or earlier is dropped: its frame
+bit never returns and its write has no effect. The first packet taken is the
+one presented in the 7th cycle, in every release phase simulated, so the 8th
+cycle of the table keeps one cycle of margin.
+
 When both resets are asserted together, as at power-up, ``core_rst_n`` must
 stay low until ``ring_rst_n`` has been low for its own minimum length (8
 ``ring_clk`` cycles, 320 ns). The ring side's registers are cleared only when

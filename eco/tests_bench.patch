@@ -17,7 +17,18 @@
  
  .. list-table::
     :header-rows: 1
-@@ -177,6 +181,31 @@
+@@ -134,7 +138,9 @@
+      - -250 ppm, spread at 30 kHz
+      - a ring reset of 8 cycles with a packet on the ring, outputs 0 from its
+        4th cycle, the first packet in the 8th cycle after it reaching lane 3,
+-       defaults back, counters kept, traffic undisturbed, the core using the
++       defaults back, counters kept, two more ring resets with a write to
++       lane 3 in the 6th cycle after each, which must be dropped, and in the
++       7th, which must be taken, traffic undisturbed, the core using the
+        default ``FILL_LIMIT`` and ``LANE_MAP``
+    * - ``reset_both``
+      - +150 ppm, spread at 33 kHz
+@@ -177,6 +183,31 @@
       - -300 ppm, spread at 33 kHz, skew 464, 0, 233, 97
       - not run by sign-off: ``+intervals=N`` marker intervals (default
         2,000), ``SKEW_Ln`` and ``FILL_OVER`` read every 243 intervals
@@ -49,7 +60,7 @@
  
  Acquisition time
  ~~~~~~~~~~~~~~~~
-@@ -190,16 +219,73 @@
+@@ -190,16 +221,73 @@
  
  The same 3,200 cycles are checked after every core reset in traffic and after
  the loop of ``reset_core`` is released from its freeze, and in ``registers``
@@ -129,7 +140,7 @@
  
  Skip differences
  ~~~~~~~~~~~~~~~~
-@@ -348,7 +434,8 @@
+@@ -348,7 +436,8 @@
  bring the next set closer. The readback then holds the sets up to that frame
  exactly, and the bench waits until the output has shown that frame's set
  before it compares. The window starts one marker after an alignment, so
@@ -139,7 +150,7 @@
  
  Drops
  ~~~~~
-@@ -453,6 +540,132 @@
+@@ -453,6 +542,132 @@
  before and the gearbox cuts 10-bit codes from 11 to 13 bits a cycle. The
  specification's 11 cycles is therefore the shortest pipeline latency.
  
@@ -272,7 +283,7 @@
  Limits
  ------
  
-@@ -493,7 +706,13 @@
+@@ -493,7 +708,13 @@
    ``rate_slow``, with every skip set losing one or two skips.
  - The acquisition bound is checked on the lines of the runs, which start
    the spread at chosen or random phases and leave most of the margin unused.
@@ -290,7 +301,56 @@
 +  the SRAMs at their wrapper's ports. A lead of 1,024 or more is not run.
 --- a/tb/cdr_rx_tb.sv
 +++ b/tb/cdr_rx_tb.sv
-@@ -653,9 +653,13 @@
+@@ -414,6 +414,48 @@
+     repeat (7) @(posedge ring_clk);
+   endtask
+ 
++  // The root drops a packet presented before the 7th ring cycle after a ring reset and takes one from it
++  localparam int RING_FIRST_TAKEN = 7;
++
++  // Write lane 3's EB_HIGH in a packet presented in the given ring cycle after a ring reset
++  task automatic ring_reset_edge(input int cycle, input bit taken);
++    logic [7:0] value;
++    longint released;
++    int ticket;
++    int written;
++    int kept;
++    bit returned;
++    string outcome;
++    written = eb_depth / 2 + 3;
++    kept = eb_depth / 2 + 4;
++    ring_reset(8);
++    released = ring_tick;
++    repeat (cycle - 1) @(posedge ring_clk);
++    ring_issue(make_packet(1'b1, 4, EB_HIGH, written), ticket);
++    repeat (2) @(negedge ring_clk);
++    if (ring_sent_tick[ticket % 1024] + 1 - released != longint'(cycle)) begin
++      note_error($sformatf("packet presented in ring cycle %0d after the ring reset, %0d intended", ring_sent_tick[ticket % 1024] + 1 - released, cycle));
++    end
++
++    // Taken packets return, dropped ones never show their frame bit
++    repeat (24) @(negedge ring_clk);
++    returned = ring_replied > ticket;
++    if (returned && !taken) begin
++      note_error($sformatf("packet presented in ring cycle %0d after the ring reset returned, dropped expected", cycle));
++    end
++    if (!returned && taken) begin
++      note_error($sformatf("packet presented in ring cycle %0d after the ring reset did not return, taken expected", cycle));
++    end
++    ring_flush();
++    ring_read(4, EB_HIGH, value);
++    if (value != 8'(taken ? written : kept)) begin
++      note_error($sformatf("lane 3 EB_HIGH %h after a write in ring cycle %0d after the ring reset, %h expected", value, cycle, 8'(taken ? written : kept)));
++    end
++    outcome = returned ? "returned" : "dropped";
++    $display("write in ring cycle %0d after the ring reset %s, lane 3 EB_HIGH %h", cycle, outcome, value);
++    ring_set(4, EB_HIGH, kept);
++  endtask
++
+   // Common steps
+ 
+   task automatic set_skew(input int s0, input int s1, input int s2, input int s3);
+@@ -653,9 +695,13 @@
        base_index = int'(base_frame[lane] % u_board.RECORDS);
        seen_added = u_board.added_after[lane][index] - u_board.added_after[lane][base_index];
        seen_removed = u_board.removed_after[lane][index] - u_board.removed_after[lane][base_index];
@@ -306,7 +366,18 @@
        if (u_board.frame_of[lane][base_index] != base_frame[lane]) begin
          note_error($sformatf("lane %0d skip set of frame %0d not seen at the output", lane, base_frame[lane]));
        end else if (added != seen_added || removed != seen_removed) begin
-@@ -1896,6 +1900,347 @@
+@@ -1253,6 +1299,10 @@
+     end
+     $display("defaults and kept counters checked after the ring reset");
+ 
++    // Packets at the end of a ring reset
++    ring_reset_edge(RING_FIRST_TAKEN - 1, 1'b0);
++    ring_reset_edge(RING_FIRST_TAKEN, 1'b1);
++
+     // The core took the default fill bound
+     wait_cycles(20);
+     ring_set(0, FILL_OVER, 8'h0F);
+@@ -1896,6 +1946,347 @@
      run_for(800);
    endtask
  
@@ -654,7 +725,7 @@
    // Comma offsets on a nominal line without jitter
  
    // Read each lane's pick offset a few times. A pick that moves between offsets 3 and 0 makes the
-@@ -2286,12 +2631,17 @@
+@@ -2286,12 +2677,17 @@
      wait_cycles(2);
      ring_flush();
      expected_starts = 1;
@@ -673,7 +744,7 @@
        note_error($sformatf("run %s cannot follow another run", name));
        return;
      end
-@@ -2310,12 +2660,28 @@
+@@ -2310,12 +2706,28 @@
        "drops": run_drops();
        "long_fill": run_long_fill();
        "comma_offsets": run_comma_offsets();
@@ -702,7 +773,7 @@
    string run_names [$];
  
    initial begin
-@@ -2342,12 +2708,9 @@
+@@ -2342,12 +2754,9 @@
      $assertoff(0, dut);
      ring_half_ns = 20.0 + real'(random_below(16)) * 0.001;
      $display("test %s, seed %0d, core_clk %0.3f ns, ring_clk %0.3f ns", test_name, seed, period_ns, 2.0 * ring_half_ns);

@@ -10,8 +10,9 @@ ECO_LOSS_RUNS := loss_slow loss_fast
 ECO_LEAD_RUNS := lead464 lead465 lead473 lead477_lane0 lead480_fast lead480_pair lead500 lead505 lead511 lead505_fast lead505_lane0 lead505_pair lead511_pair lead1000
 ECO_REVIEW_RUNS := loss_spread loss_acquire loss_lagging thresholds_lagging loss_short
 ECO_LEAD_REFUSED := lead480_pair lead500 lead505 lead511 lead505_fast lead505_lane0 lead505_pair lead511_pair lead1000
+ECO_RESET_RUNS := reset_ring
 
-.PHONY: eco-loss eco-lead eco-review eco-loss-bad eco-lead-bad eco-review-bad eco-tests-bad eco-mutants
+.PHONY: eco-loss eco-lead eco-review eco-reset eco-loss-bad eco-lead-bad eco-review-bad eco-reset-bad eco-tests-bad eco-mutants
 
 # Long losses of transitions on the patched sources
 eco-loss: $(ECO_SOURCE)/applied
@@ -24,6 +25,10 @@ eco-lead: $(ECO_SOURCE)/applied
 # The design review's cases on the patched sources
 eco-review: $(ECO_SOURCE)/applied
 	@$(ECO_RUN) $(ECO_SOURCE) $(ECO_BUILD)/review pass $(ECO_REVIEW_RUNS)
+
+# Packets at the end of a ring reset on the patched sources
+eco-reset: $(ECO_SOURCE)/applied
+	@$(ECO_RUN) $(ECO_SOURCE) $(ECO_BUILD)/reset pass $(ECO_RESET_RUNS)
 
 # Release 1.0's RTL with the new tests, which have both faults
 $(ECO_BEFORE)/applied: $(ECO_BUILD)/source.inputs
@@ -69,9 +74,34 @@ eco-review-bad: $(ECO_BEFORE)/applied $(ECO_BUILD)/test_bugs/eco_lead_limit_468/
 	  $(ECO_RUN) $(ECO_BUILD)/test_bugs/eco_test_lost_sent $(ECO_BUILD)/test_bugs/eco_test_lost_sent/logs refuse loss_short || status=1; \
 	if [ $$status -eq 0 ]; then echo "eco-review-bad: PASS, every run refused"; else echo "eco-review-bad: FAIL"; fi; exit $$status
 
-eco-tests-bad: eco-loss-bad eco-lead-bad eco-review-bad
+# Plant a ring reset that ends a cycle early, and a test that expects the 6th cycle's packet
+# Both are edits of one line, so they are made here and checked, not kept as patches.
+$(ECO_BUILD)/test_bugs/early_ring/applied: $(ECO_SOURCE)/applied
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/tests $(@D)/
+	@sed -i "s/ring_reset_stage <= '0;/ring_reset_stage <= 4'b0001;/" $(@D)/rtl/cdr_rx.sv
+	@grep -q "ring_reset_stage <= 4'b0001;" $(@D)/rtl/cdr_rx.sv || { echo "eco: early ring reset not planted"; exit 1; }
+	@touch $@
+
+$(ECO_BUILD)/test_bugs/early_packet/applied: $(ECO_SOURCE)/applied
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/tests $(@D)/
+	@sed -i "s/ring_reset_edge(RING_FIRST_TAKEN, 1'b1);/ring_reset_edge(RING_FIRST_TAKEN - 1, 1'b1);/" $(@D)/tb/cdr_rx_tb.sv
+	@grep -q "ring_reset_edge(RING_FIRST_TAKEN - 1, 1'b1);" $(@D)/tb/cdr_rx_tb.sv || { echo "eco: early packet not planted"; exit 1; }
+	@touch $@
+
+# The ring reset run must refuse both
+eco-reset-bad: $(ECO_BUILD)/test_bugs/early_ring/applied $(ECO_BUILD)/test_bugs/early_packet/applied
+	@status=0; \
+	REFUSED_BY='after the ring reset returned, dropped expected' \
+	  $(ECO_RUN) $(ECO_BUILD)/test_bugs/early_ring $(ECO_BUILD)/test_bugs/early_ring/logs refuse $(ECO_RESET_RUNS) || status=1; \
+	REFUSED_BY='after the ring reset did not return, taken expected' \
+	  $(ECO_RUN) $(ECO_BUILD)/test_bugs/early_packet $(ECO_BUILD)/test_bugs/early_packet/logs refuse $(ECO_RESET_RUNS) || status=1; \
+	if [ $$status -eq 0 ]; then echo "eco-reset-bad: PASS, every run refused"; else echo "eco-reset-bad: FAIL"; fi; exit $$status
+
+eco-tests-bad: eco-loss-bad eco-lead-bad eco-review-bad eco-reset-bad
 
 # Faults in the new RTL, each of which some run must catch
 eco-mutants: $(ECO_SOURCE)/applied
-	@SIMULATE="$(SIMULATE)" KIT_MODELS="$(KIT_MODELS)" RUNS="$(ECO_LEAD_RUNS) $(ECO_LOSS_RUNS) $(ECO_REVIEW_RUNS)" \
+	@SIMULATE="$(SIMULATE)" KIT_MODELS="$(KIT_MODELS)" RUNS="$(ECO_LEAD_RUNS) $(ECO_LOSS_RUNS) $(ECO_REVIEW_RUNS) $(ECO_RESET_RUNS)" \
 	  tests/eco/mutants.sh $(ECO_SOURCE) $(ECO_BUILD)/mutants $(ECO_MUTANTS)

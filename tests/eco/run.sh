@@ -18,7 +18,7 @@ mkdir -p "$logs"
 logs=$(cd "$logs" && pwd)
 
 # Messages of the checks that a refused run must print, unless REFUSED_BY names others
-bench_refused='above the bound|no aligned output after the return|no alignment [0-9]+ within|after its loss|over the loss of lane|after the loss, alignment dropped|flagged symbols of the stopped lane|FREQUENCY moved|without transitions, the centre|too late to see the hold|unflagged as|no flagged symbol given|kept the lock, so|deskew_overflow at a lead of 464|not during acquisition'
+bench_refused='above the bound|no aligned output after the return|no alignment [0-9]+ within|after its loss|over the loss of lane|after the loss, alignment dropped|flagged symbols of the stopped lane|FREQUENCY moved|without transitions, the centre|too late to see the hold|unflagged as|no flagged symbol given|kept the lock, so|deskew_overflow at a lead of 464|not during acquisition|after the ring reset (returned|did not return), (dropped|taken) expected'
 lead_refused='^ERROR edge [0-9]+: (lead of|lane [0-3] leads by|lane [0-3] LANE_STATUS|lane [0-3] refused|the alignment never searched|[0-9]+ deskew SRAM words|marker [0-9a-f]+ answered|deskew_overflow on lanes [01]+ and [0-9]+ alignment starts with no decision|[0-9]+ decisions answered wrongly|no decision of the alignment)'
 if [ -n "${REFUSED_BY:-}" ]; then
   bench_refused=$REFUSED_BY
@@ -32,7 +32,7 @@ for run in "$@"; do
 
   # Bench runs, and lead runs by the skew of each lane
   case $run in
-    loss_slow | loss_fast | loss_spread | loss_acquire | loss_lagging | thresholds_lagging | loss_short) kind=bench; args="+test=$run";;
+    loss_slow | loss_fast | loss_spread | loss_acquire | loss_lagging | thresholds_lagging | loss_short | reset_ring) kind=bench; args="+test=$run";;
     lead464) kind=lead; args="+skew1=464";;
     lead465 | lead473 | lead500 | lead505 | lead511)
       lead=${run#lead}
@@ -56,7 +56,7 @@ for run in "$@"; do
   if [ $kind = bench ]; then
     (cd "$tree" && $SIMULATE -f tb/cdr_rx_tb.f $KIT_MODELS --top cdr_rx_tb --seed 1 $args +period_ns=7.5) > "$log" 2>&1
     code=$?
-    grep -E '^(acquisition: .*(return|release|restart)|lane [0-3] (stops|transitions back|FREQUENCY)|after the (loss|restart)|loss of [0-9]+ cycles|[0-9]+ of 12 short|BENCH)' "$log"
+    grep -E '^(acquisition: .*(return|release|restart)|lane [0-3] (stops|transitions back|FREQUENCY)|after the (loss|restart)|loss of [0-9]+ cycles|[0-9]+ of 12 short|write in ring cycle|BENCH)' "$log"
     grep -E "$bench_refused" "$log" | head -10
     passed=0
     if [ $code -eq 0 ] && grep -q '^BENCH PASS' "$log" && ! grep -q '^BENCH FAIL' "$log"; then passed=1; fi
