@@ -187,9 +187,14 @@ Release 1.1
 The mutation check of the ECO configurations draws from the patched RTL
 (``build/eco/source``), so its mutants differ from 1.0's. The lane caught 27
 of 30 and 19 of 20 (``signoff run signoff/cdr_lane_eco.toml`` on a clean clone
-of ``30ce63d``) and passes. The top caught 25 of 30 (83.3%, bar 85%) and 16
-of 20. The same five survivors came back in a second run after the review's
-bench runs were added, so the figure stands in ``signoff/pending``.
+of ``30ce63d``) and passes. The top first caught 25 of 30 (83.3%, bar 85%)
+and 16 of 20, and the same five survivors came back after the review's bench
+runs were added. The specification now says in which ``ring_clk`` cycle after
+the ring reset a packet is first taken and up to which one it is dropped, and
+the ``reset_ring`` run checks both, which kills survivor 20: CI on a clean
+clone of ``59aa756`` caught 26 of 30 and 16 of 20 at the top, and 27 of 30 and
+19 of 20 at the lane, and both pass. The other four survivors are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -212,9 +217,8 @@ bench runs were added, so the figure stands in ``signoff/pending``.
        marker; the lanes write at a common cadence, so no run reached it
    * - 20
      - the ring reset synchronizer's first stage reset to 1
-     - the lanes' ring side leaves reset one ``ring_clk`` cycle early; the
-       specification accepts packets from the 8th cycle with a margin of 2
-       and says nothing of earlier ones
+     - caught since ``59aa756``: a packet in the 6th ``ring_clk`` cycle after
+       the ring reset is taken, which the specification now forbids
    * - 28
      - a lane's held status group not reset by the core reset
      - the ring side loads the snapshot only after a capture that follows
