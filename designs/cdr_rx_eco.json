@@ -60,7 +60,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload,loss_acquire",
+      "+test=workload",
       "+test=skew_max,loss_lagging",
       "+test=rate_slow,thresholds_lagging",
       "+test=registers,loss_short",
@@ -69,7 +69,7 @@
       "+test=reset_both",
       "+test=skip_diff,comma_offsets",
       "+test=corrupt,loss_slow",
-      "+test=lane_loss",
+      "+test=lane_loss,loss_acquire",
       "+test=lane_map,loss_spread",
       "+test=drops,loss_fast"
     ],
