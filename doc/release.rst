@@ -1,5 +1,116 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 fixes two functional faults of release 1.0 by an ECO on the
+released layouts, as a block owner does after hand-off. The 1.0 RTL,
+constraints and scripts are unchanged, so ``make`` still builds the 1.0
+databases. The RTL and test changes are patches in ``eco/`` that ``make``
+applies to a copy in ``build/eco/source``, and the ECO is a scripted stage on
+each level's routed 1.0 database (:doc:`floorplan`, section Release 1.1 ECO).
+``make signoff`` on a clean clone of commit ``59aa756`` ended SIGNOFF PASS at the lane and passed every project check; the top failed only its record check, because the review's runs had been chained onto the workload run that gives the power. With the workload run alone again in ``1c02459``, the top's whole sign-off on the same clone ended SIGNOFF PASS (``runs/make_signoff.rst``). The release commit adds documents only.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- A lane without transitions for 1,000 cycles or more might not reacquire
+  without a core reset, because its frequency integrator went on adding the
+  ramp. A word without transitions now holds the loop's integrators, and
+  after 256 such words the loop restarts from the centre of the accepted
+  rates with no ramp. A lane reacquires after a loss of any length, within
+  2,000 cycles of the return (3,200 from reset is unchanged). The loop is
+  unchanged while the line has transitions.
+- A lane that led by 500 to 511 symbols aligned one marker interval off with
+  no ``deskew_overflow``, and reads and writes could meet on one SRAM word.
+  Each deskew strip now counts the symbols written after its newest marker,
+  and the alignment control refuses a lead above 480 symbols as written,
+  once for each marker, with ``deskew_overflow`` set for the leading lanes
+  and no slot read.
+- The architecture change was reviewed against the requirements and the
+  changed specification, which gave findings 20 to 28 of
+  :doc:`design_review`. The restart, the limit of 480 and the registered
+  decision come from that review.
+- The lane's timing views and the top's hand-off models are written from
+  each corner's own parasitics, extracted as the sign-off does, with derated
+  clock-to-output arcs. Every hierarchical group lies within 50 ps of flat
+  timing (``runs/hier_flat.rst``). Release 1.0's views carried no derate in
+  those arcs, so its top sign-off timed the lanes' outputs without one;
+  1.0's flat timing, which derates every cell, passed on them.
+- Spare cells are added at both levels for later metal-only changes.
+
+The ECO's figures
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lane ``cdr_lane``
+     - Top ``cdr_rx``
+   * - Cells added (cone gates and new flops, clock buffers, repair, spares)
+     - 979 (729, 2, 176, 72)
+     - 1,169 (836 and 108 registers, 18, 219, 96)
+   * - Cells removed (swept dead gates)
+     - 639
+     - 31
+   * - Cells resized, moved
+     - 0, 0
+     - 0, 0
+   * - Nets rerouted
+     - 1,840
+     - 1,711
+   * - Setup, slow corner, 1.0 and 1.1
+     - +0.422 and +0.335 ns
+     - +0.955 and +0.395 ns
+   * - Hold, fast corner, 1.0 and 1.1
+     - +0.144 and +0.144 ns
+     - +0.139 and +0.139 ns
+   * - Sign-off command
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+
+The setup, hold and verdicts are from those runs; the change counts are the frozen check's (``runs/cdr_lane_eco.rst``, ``runs/cdr_rx_eco_functional.rst``).
+
+Open in 1.1
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Lead of 465 to 496 symbols at the inputs
+     - aligned or refused, by the lanes' elastic buffer fills
+     - the lead is counted after the elastic buffers, whose fills can differ
+       by up to 16 symbols, so the issue's "465 never aligns" is not met; a
+       stricter limit refused the accepted 464 (review rows 23 and 24)
+   * - Wrong sequence number during the search
+     - can align one lane an interval off until the bad-interval limit drops
+       it, and can set ``deskew_overflow`` for a lane within the skew
+     - as in 1.0; a fix costs an interval of acquisition (review rows 25 and
+       26)
+   * - Idle line with noise
+     - the loop can leave its pull-in range
+     - the front end must squelch an idle lane (review row 22)
+   * - CI time
+     - 1,504 s (25.1 minutes) on a clean clone of ``59aa756``, with a whole
+       ``make signoff`` running beside it
+     - each sign-off run builds its own simulation; the eight lists took 16
+       to 25 minutes under that load, and a run alone was not measured, so
+       the 20-minute aim is not shown met
+   * - Stricter antenna deck
+     - not run
+     - the kit's deck passes; see :doc:`integration`
+   * - Mutation survivors
+     - 4 of 30 at the top, 3 of 30 at the lane
+     - listed with their reasons in ``runs/mutants.rst``
+
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is the first hand-off of the receive core to chip integration.
 It holds the RTL frozen at commit ``85db89d``, the constraints of both modes,
@@ -11,7 +122,7 @@ release commit adds documents only. You build the hand-off set with
 :doc:`integration` describes.
 
 Signed off
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +159,7 @@ and the bus plan (symbol path 11 to 13 cycles against 16). Each has a bad
 case that it refuses.
 
 Closed since the first full pass
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The top's global route ends with no overflow. The strips hold no rail via
   stacks and are 80 um high (``runs/cdr_rx_overflow.rst``).
@@ -62,10 +173,11 @@ Closed since the first full pass
   (``runs/acquisition.rst``).
 - The comma-catch mutant and four survivors have directed tests
   (``runs/mutants.rst``).
-- CI runs its three lists side by side in about 12 minutes.
+- CI runs its three lists side by side: 1,145 s (19.1 minutes) on a clean
+  clone of ``fa11731`` with an empty home folder.
 
 Open
-----
+~~~~
 
 .. list-table::
    :header-rows: 1

@@ -69,3 +69,47 @@ checks were refused as they must be. The rebuilt layouts gave the same
 figures as the runs recorded in ``cdr_lane_route.rst`` and
 ``cdr_rx_route.rst``, and the record check compared them with
 ``runs/signoff.csv``.
+
+Release 1.1, commit ``59aa756``
+-------------------------------
+
+``make signoff`` ran on a fresh clone of commit ``59aa756`` with an empty
+build folder. It built release 1.0 to GDS, then the ECO of both levels on its
+databases with the lane's corner views, ran the sign-off command on both ECO
+configurations and then the project's checks on the ECO layouts and patched
+sources. It took 78 minutes (4,691 s), partly beside a CI run, and ended::
+
+  SIGNOFF PASS cdr_lane_eco: 30 passed; not applicable: lock, macros, rebuilt, levels
+  SIGNOFF FAIL cdr_rx_eco (not signed off): 31 passed; failed: record; not applicable: lock, rebuilt
+  SCANSHIFT PASS: 5 chains, 3630 bits checked
+  SCANSHIFT PASS: 5 chains, 16846 bits checked
+  XCHECK PASS: 2000 output checks, no unknown value
+  bus_plan: pass: 7 buses, 756 bits, longest bit 6180 um (ring), symbol path 11 to 13 cycles (bound 16)
+  signoff: failed:
+    signoff run signoff/cdr_rx_eco.toml
+
+Every project check passed: the frozen lists, the ECO proofs and their bad
+cases, scan shift at both levels, the four-state reset check, the acquisition
+bad case, the loss, lead and review runs with the tests' bad cases, the
+outline, drop share, flat timing and hierarchical comparison, the latency
+test and the bus plan. The top failed only its record check::
+
+  fail power_mw: 69.734, recorded as 71.843 (within 1.44)
+
+The review's bench runs had chained a loss during acquisition onto the
+workload run, from which the sign-off takes its activity, so a lane stood
+still for part of it. Commit ``1c02459`` runs the workload alone again and
+chains that loss after ``lane_loss``. The figures recorded on ``30ce63d`` came
+from the workload alone.
+
+The top's whole sign-off then ran again in the same clone, updated to
+``1c02459``, on the same layouts (``signoff run signoff/cdr_rx_eco.toml``, 30
+minutes) and ended::
+
+  SIGNOFF PASS cdr_rx_eco: 32 passed; not applicable: lock, rebuilt
+
+with power 71.79 mW, mutants 26 of 30 and 16 of 20, the 11 faults of the new
+logic refused, setup +0.395 ns and hold +0.139 ns. The lane's run of
+``59aa756`` stands, because ``1c02459`` changes only the top's bench list. So both
+ECO levels end SIGNOFF PASS and every project check passes on this clone.
+
