@@ -9,6 +9,7 @@ include flow/cdr_rx.mk
 include flow/eco.mk
 include flow/cdr_lane_eco.mk
 include flow/cdr_rx_eco.mk
+include flow/mo.mk
 
 # Release under check
 # The project checks, the hand-off and the generated tables read release 1.1, the ECO layouts and the
