@@ -10,12 +10,15 @@ include flow/eco.mk
 include flow/cdr_lane_eco.mk
 include flow/cdr_rx_eco.mk
 include flow/mo.mk
+include flow/cdr_lane_mo.mk
+include flow/cdr_rx_mo.mk
 
 # Release under check
-# The project checks, the hand-off and the generated tables read release 1.1, the ECO layouts and the
-# patched sources in build/eco/source. RELEASE=1.0 on the command line points them at the released
-# layouts and sources. Each release writes its check results to folders of its own.
-RELEASE ?= 1.1
+# The project checks, the hand-off and the generated tables read release 1.2, the metal-only ECO lane, the
+# top's release 1.1 layout around it and the patched sources in build/mo/source. RELEASE=1.1 or RELEASE=1.0
+# on the command line points them at an earlier release's layouts and sources. Each release writes its
+# check results to folders of its own.
+RELEASE ?= 1.2
 ifeq ($(RELEASE),1.0)
 RELEASE_SUFFIX :=
 RELEASE_SOURCE := .
@@ -42,8 +45,21 @@ RELEASE_RX_NETLIST := $(ECO_RX_NETLIST)
 RELEASE_RX_LANE_VIEWS := $(LANE_ECO_CORNER_VIEWS)
 RELEASE_LANE_CONFIG := signoff/cdr_lane_eco.toml
 RELEASE_RX_CONFIG := signoff/cdr_rx_eco.toml
+else ifeq ($(RELEASE),1.2)
+RELEASE_SUFFIX := _mo
+RELEASE_SOURCE := $(MO_SOURCE)
+RELEASE_SOURCE_STAMP := $(MO_SOURCE)/applied
+RELEASE_LANE_BUILD := $(LANE_MO_BUILD)
+RELEASE_LANE_DB := $(LANE_MO_BUILD)/1_route.odb
+RELEASE_LANE_VIEWS := $(LANE_MO_VIEWS)
+RELEASE_RX_BUILD := $(RX_MO_BUILD)
+RELEASE_RX_DB := $(RX_MO_BUILD)/3_3_fill.odb
+RELEASE_RX_NETLIST := $(ECO_RX_NETLIST)
+RELEASE_RX_LANE_VIEWS := $(LANE_MO_CORNER_VIEWS)
+RELEASE_LANE_CONFIG := signoff/cdr_lane_mo.toml
+RELEASE_RX_CONFIG := signoff/cdr_rx_mo.toml
 else
-$(error RELEASE must be 1.0 or 1.1, not $(RELEASE))
+$(error RELEASE must be 1.0, 1.1 or 1.2, not $(RELEASE))
 endif
 
 # Sign-off folders, by default the --out of each configuration's own run

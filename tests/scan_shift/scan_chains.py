@@ -273,6 +273,10 @@ class Design:
         outputs = {pin for pin, direction in master.directions.items() if direction == "output"}
         if {"SCD", "SCE", "D", "CLK"} <= inputs and "Q" in outputs:
             return "flop"
+        if {"D", "CLK"} <= inputs and "SCD" not in inputs and "Q" in outputs:
+            return "plain flop"
+        if inputs == {"A0", "A1", "S"} and outputs == {"X"}:
+            return "mux"
         if inputs == {"A"} and outputs == {"X"}:
             return "buffer"
         if inputs == {"A"} and outputs == {"Y"}:
@@ -328,7 +332,25 @@ class Design:
                     drivers[root] = ("pin", (instance, pin, index))
         view = {"find": find, "drivers": drivers, "flops": flops, "module": module}
         self.views[name] = view
+
+        # A plain flop behind a multiplexer that the scan enable selects is a scan flop too
+        for instance in module.instances:
+            if self.kind(self.master(instance.master)) == "plain flop" and self.scan_mux(view, instance):
+                flops.append(instance)
         return view
+
+    def scan_mux(self, view, instance):
+        """Return the multiplexer ahead of a plain flop's D input if the scan enable selects it, else None"""
+        source, invert = self.through_buffers(view, self.pin_bit(instance, "D", None))
+        if source[0] != "pin" or invert:
+            return None
+        mux, pin, index = source[1]
+        if self.kind(self.master(mux.master)) != "mux" or pin != "X":
+            return None
+        select, select_invert = self.through_buffers(view, self.pin_bit(mux, "S", None))
+        if select[0] != "port" or select[1] != (self.enable, None) or select_invert:
+            return None
+        return mux
 
     def pin_bit(self, instance, pin, index):
         master = self.master(instance.master)
@@ -405,6 +427,17 @@ class Design:
                 else:
                     parts.append(["own", index, 1])
                 bit = self.pin_bit(instance, "SCD", None)
+            elif kind == "plain flop" and pin == "Q":
+                mux = self.scan_mux(view, instance)
+                if mux is None:
+                    raise ChainError(f"{name}: chain from {bit_name((port, index))} passes through {master.name} "
+                                     f"{instance.name}, whose D input has no multiplexer selected by {self.enable}")
+                flops.append(((instance.name,), self.x_source_on_data(view, mux, "A0")))
+                if parts and parts[-1][0] == "own":
+                    parts[-1][2] += 1
+                else:
+                    parts.append(["own", index, 1])
+                bit = self.pin_bit(mux, "A1", None)
             elif kind == "buffer":
                 bit = self.pin_bit(instance, "A", None)
             elif kind == "inverter":
@@ -421,8 +454,8 @@ class Design:
                 raise ChainError(f"{name}: chain from {bit_name((port, index))} passes through "
                                  f"{master.name} {instance.name}.{pin} after {len(flops)} flops")
 
-    def x_source_on_data(self, view, instance):
-        source, invert = self.through_buffers(view, self.pin_bit(instance, "D", None))
+    def x_source_on_data(self, view, instance, pin="D"):
+        source, invert = self.through_buffers(view, self.pin_bit(instance, pin, None))
         return source[0] == "pin" and source[1][0].master in self.x_sources
 
     def flop_count(self, name):
