@@ -25,6 +25,23 @@ HANDOFF_NOMINAL_VIEWS ?= $(HANDOFF).views
 HANDOFF_VIEWS_TARGET ?= $(if $(filter 1.0,$(RELEASE)),handoff-views,handoff-corner-views)
 HANDOFF_VIEWS ?= $(if $(filter handoff-views,$(HANDOFF_VIEWS_TARGET)),$(HANDOFF_NOMINAL_VIEWS),$(CORNER_RX)/views)
 
+# Parasitics of each level
+# With the corner models the set carries each level's SPEF of each corner from the extraction that
+# wrote that corner's Liberty, in place of the router's nominal SPEF. The lane's come from the folder
+# of its corner views (parasitics beside views), the top's from the extraction of handoff-corner-views.
+# HANDOFF_LANE_FLOW and HANDOFF_RX_FLOW name the targets that build each level's layout and views.
+HANDOFF_SPEF ?= $(if $(filter handoff-views,$(HANDOFF_VIEWS_TARGET)),nominal,corner)
+HANDOFF_LANE_CORNER ?= $(patsubst %/,%,$(dir $(HANDOFF_LANE_VIEWS)))
+HANDOFF_RX_CORNER ?= $(CORNER_RX)
+HANDOFF_LANE_FLOW_1.0 := lane-views
+HANDOFF_LANE_FLOW_1.1 := lane-eco-views
+HANDOFF_LANE_FLOW_1.2 := lane-mo-views
+HANDOFF_RX_FLOW_1.0 := rx-gds
+HANDOFF_RX_FLOW_1.1 := rx-eco-layout
+HANDOFF_RX_FLOW_1.2 := rx-mo-layout
+HANDOFF_LANE_FLOW ?= $(HANDOFF_LANE_FLOW_$(RELEASE))
+HANDOFF_RX_FLOW ?= $(HANDOFF_RX_FLOW_$(RELEASE))
+
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift
@@ -32,15 +49,17 @@ HANDOFF_FLAT_RUNS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,
 
 HANDOFF_BUDGETS = $(foreach level,$(HANDOFF_LANE_SIGNOFF) $(HANDOFF_RX_SIGNOFF),$(foreach mode,$(HANDOFF_MODES),\
   $(foreach corner,$(HANDOFF_SIGNOFF_CORNERS),$(level)/timing/$(mode)/$(corner)/effective.sdc)))
-HANDOFF_LANE_INPUTS = $(HANDOFF_LANE_BUILD)/final.v $(HANDOFF_LANE_BUILD)/final.spef $(HANDOFF_LANE_BUILD)/final.def \
+HANDOFF_LANE_INPUTS = $(HANDOFF_LANE_BUILD)/final.v $(HANDOFF_LANE_BUILD)/final.def \
+  $(if $(filter nominal,$(HANDOFF_SPEF)),$(HANDOFF_LANE_BUILD)/final.spef,$(HANDOFF_LANE_CORNER)/layout.md5) \
   $(HANDOFF_LANE_VIEWS)/cdr_lane.lef $(HANDOFF_LANE_VIEWS)/cdr_lane.gds \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE_VIEWS)/cdr_lane_$(corner).lib) $(LANE_SDC) $(LANE_SHIFT_SDC)
-HANDOFF_RX_INPUTS = $(HANDOFF_RX_BUILD)/final.v $(HANDOFF_RX_BUILD)/final.spef $(HANDOFF_RX_BUILD)/final.def \
+HANDOFF_RX_INPUTS = $(HANDOFF_RX_BUILD)/final.v $(HANDOFF_RX_BUILD)/final.def \
+  $(if $(filter nominal,$(HANDOFF_SPEF)),$(HANDOFF_RX_BUILD)/final.spef) \
   $(HANDOFF_RX_BUILD)/final.gds $(HANDOFF_RX_DB) $(RX_SDC) $(RX_SHIFT_SDC)
 HANDOFF_REPORTS = $(HANDOFF_LANE_SIGNOFF)/report.json $(HANDOFF_RX_SIGNOFF)/report.json $(HANDOFF_BUS_PLAN) \
   $(foreach run,$(HANDOFF_FLAT_RUNS),$(HANDOFF_FLAT)/$(run).setup.rpt $(HANDOFF_FLAT)/$(run).hold.rpt $(HANDOFF_FLAT)/$(run).log)
 
-.PHONY: handoff handoff-inputs handoff-views handoff-bad pin-table pin-table-bad bus-table bus-table-bad
+.PHONY: handoff handoff-inputs handoff-spef handoff-views handoff-bad pin-table pin-table-bad bus-table bus-table-bad
 
 # Check the inputs
 # Each sign-off report names the files that it judged with their SHA-256, so the layouts, the top's GDS
@@ -84,6 +103,28 @@ handoff-inputs:
 	if [ $$stale -ne 0 ]; then echo "handoff: FAIL: $$stale inputs belong to another layout"; exit 1; fi; \
 	echo "handoff: every input is present and belongs to the layouts handed off"
 
+# Check the corner parasitics
+# Each level's corner folder names the md5 of the layout that it extracted, and each SPEF must be
+# newer than that stamp and name its level, so that it cannot come from an earlier layout in the same
+# folder. The top's parasitics exist only after handoff-corner-views.
+handoff-spef: SHELL := /bin/bash
+handoff-spef:
+	@stale=0; \
+	extracted() { \
+	  local layout=$$(md5sum $$3 | cut -d ' ' -f 1); \
+	  if [ ! -s $$2/layout.md5 ] || ! grep -q "^$$layout " $$2/layout.md5; then \
+	    echo "handoff: FAIL: $$2 was extracted from another layout than $$3 (md5 $$layout)"; stale=$$((stale + 1)); return; fi; \
+	  for spef in $(foreach corner,$(HANDOFF_CORNERS),$$2/parasitics/$(CORNER_NAME_$(corner)).spef); do \
+	    if [ ! -s $$spef ]; then echo "handoff: FAIL: missing $$spef"; stale=$$((stale + 1)); \
+	    elif [ ! $$spef -nt $$2/layout.md5 ]; then echo "handoff: FAIL: $$spef is older than $$2/layout.md5"; stale=$$((stale + 1)); \
+	    elif ! head -5 $$spef | grep -q "^\*DESIGN \"$$1\""; then echo "handoff: FAIL: $$spef is not an extraction of $$1"; stale=$$((stale + 1)); \
+	    else echo "handoff: $$spef extracted from $$3"; fi; \
+	  done; \
+	}; \
+	extracted cdr_lane $(HANDOFF_LANE_CORNER) $(HANDOFF_LANE_BUILD)/final.def; \
+	extracted cdr_rx $(HANDOFF_RX_CORNER) $(HANDOFF_RX_BUILD)/final.def; \
+	if [ $$stale -ne 0 ]; then echo "handoff: FAIL: $$stale corner parasitics missing or of another layout"; exit 1; fi
+
 # Write the top's views
 # The abstract and each corner's timing model come from the routed top in sessions of their own, and
 # the check reads them back against the routed layout. The flat GDS is the streamed GDS with every level
@@ -115,34 +156,69 @@ handoff-views:
 
 # Collect the set
 # The set is put together beside the old one and replaces it only when complete. The corner views are
-# written from the layouts and lane views that the set hands off.
+# written from the layouts and lane views that the set hands off. Each file is copied with take, which
+# adds its line to README: the file, the target that wrote it, the layout it belongs to and its source.
+HANDOFF_LAYOUT_lane = cdr_lane $(shell md5sum $(HANDOFF_LANE_BUILD)/final.def 2>/dev/null | cut -c 1-8)
+HANDOFF_LAYOUT_top = cdr_rx $(shell md5sum $(HANDOFF_RX_BUILD)/final.def 2>/dev/null | cut -c 1-8)
+
 handoff:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory handoff-inputs
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(HANDOFF_VIEWS_TARGET) CORNER_RX_BUILD=$(HANDOFF_RX_BUILD) \
 	  CORNER_RX_DB=$(HANDOFF_RX_DB) CORNER_RX_LANE_VIEWS=$(HANDOFF_LANE_VIEWS)
+	$(if $(filter corner,$(HANDOFF_SPEF)),@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory handoff-spef)
 	@rm -rf $(HANDOFF).partial && mkdir -p $(HANDOFF).partial/cdr_lane $(HANDOFF).partial/cdr_rx $(HANDOFF).partial/reports/flat
-	@set -e; lane=$(HANDOFF).partial/cdr_lane; top=$(HANDOFF).partial/cdr_rx; \
-	cp $(HANDOFF_LANE_BUILD)/final.v $$lane/cdr_lane.v; \
-	cp $(HANDOFF_LANE_BUILD)/final.spef $$lane/cdr_lane.spef; \
-	cp $(HANDOFF_LANE_VIEWS)/cdr_lane.lef $(HANDOFF_LANE_VIEWS)/cdr_lane.gds $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE_VIEWS)/cdr_lane_$(corner).lib) $$lane/; \
-	cp $(LANE_SDC) $(LANE_SHIFT_SDC) $$lane/; \
-	cp $(HANDOFF_RX_BUILD)/final.v $$top/cdr_rx.v; \
-	cp $(HANDOFF_RX_BUILD)/final.spef $$top/cdr_rx.spef; \
-	cp $(HANDOFF_RX_BUILD)/final.gds $$top/cdr_rx.gds; \
-	cp -l $(HANDOFF_VIEWS)/cdr_rx_flat.gds $$top/ 2>/dev/null || cp $(HANDOFF_VIEWS)/cdr_rx_flat.gds $$top/; \
-	cp $(HANDOFF_VIEWS)/cdr_rx.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/cdr_rx_$(corner).lib) $$top/; \
-	cp $(RX_SDC) $(RX_SHIFT_SDC) $$top/; \
+	@set -e; set=$(HANDOFF).partial; lane=$$set/cdr_lane; top=$$set/cdr_rx; \
+	take() { \
+	  if [ "$$1" = link ]; then shift; cp -l $$3 $$4 2>/dev/null || cp $$3 $$4; else cp $$3 $$4; fi; \
+	  printf '%-40s  %-38s  %-18s  %s\n' "$${4#$$set/}" "$$1" "$$2" "$$3" >> $$set/README.files; \
+	}; \
+	take "make $(HANDOFF_LANE_FLOW)" "$(HANDOFF_LAYOUT_lane)" $(HANDOFF_LANE_BUILD)/final.v $$lane/cdr_lane.v; \
+	for file in cdr_lane.lef cdr_lane.gds $(foreach corner,$(HANDOFF_CORNERS),cdr_lane_$(corner).lib); do \
+	  take "make $(HANDOFF_LANE_FLOW)" "$(HANDOFF_LAYOUT_lane)" $(HANDOFF_LANE_VIEWS)/$$file $$lane/$$file; \
+	done; \
+	take "make $(HANDOFF_RX_FLOW)" "$(HANDOFF_LAYOUT_top)" $(HANDOFF_RX_BUILD)/final.v $$top/cdr_rx.v; \
+	take "make $(HANDOFF_RX_FLOW)" "$(HANDOFF_LAYOUT_top)" $(HANDOFF_RX_BUILD)/final.gds $$top/cdr_rx.gds; \
+	take link "make $(HANDOFF_VIEWS_TARGET)" "$(HANDOFF_LAYOUT_top)" $(HANDOFF_VIEWS)/cdr_rx_flat.gds $$top/cdr_rx_flat.gds; \
+	for file in cdr_rx.lef $(foreach corner,$(HANDOFF_CORNERS),cdr_rx_$(corner).lib); do \
+	  take "make $(HANDOFF_VIEWS_TARGET)" "$(HANDOFF_LAYOUT_top)" $(HANDOFF_VIEWS)/$$file $$top/$$file; \
+	done; \
+	for corner in $(HANDOFF_SIGNOFF_CORNERS); do \
+	  if [ "$(HANDOFF_SPEF)" = corner ]; then \
+	    take "make $(HANDOFF_LANE_FLOW)" "$(HANDOFF_LAYOUT_lane)" $(HANDOFF_LANE_CORNER)/parasitics/$$corner.spef \
+	      $$lane/cdr_lane_$${corner%%_*}.spef; \
+	    take "make $(HANDOFF_VIEWS_TARGET)" "$(HANDOFF_LAYOUT_top)" $(HANDOFF_RX_CORNER)/parasitics/$$corner.spef \
+	      $$top/cdr_rx_$${corner%%_*}.spef; \
+	  fi; \
+	done; \
+	if [ "$(HANDOFF_SPEF)" = nominal ]; then \
+	  take "make $(HANDOFF_LANE_FLOW)" "$(HANDOFF_LAYOUT_lane)" $(HANDOFF_LANE_BUILD)/final.spef $$lane/cdr_lane.spef; \
+	  take "make $(HANDOFF_RX_FLOW)" "$(HANDOFF_LAYOUT_top)" $(HANDOFF_RX_BUILD)/final.spef $$top/cdr_rx.spef; \
+	fi; \
+	for file in $(LANE_SDC) $(LANE_SHIFT_SDC); do take committed - $$file $$lane/$$(basename $$file); done; \
+	for file in $(RX_SDC) $(RX_SHIFT_SDC); do take committed - $$file $$top/$$(basename $$file); done; \
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_SIGNOFF_CORNERS); do \
-	  cp $(HANDOFF_LANE_SIGNOFF)/timing/$$mode/$$corner/effective.sdc $$lane/cdr_lane_$${mode}_$${corner%%_*}.budgets.sdc; \
-	  cp $(HANDOFF_RX_SIGNOFF)/timing/$$mode/$$corner/effective.sdc $$top/cdr_rx_$${mode}_$${corner%%_*}.budgets.sdc; \
+	  take "signoff run $(RELEASE_LANE_CONFIG)" "$(HANDOFF_LAYOUT_lane)" $(HANDOFF_LANE_SIGNOFF)/timing/$$mode/$$corner/effective.sdc \
+	    $$lane/cdr_lane_$${mode}_$${corner%%_*}.budgets.sdc; \
+	  take "signoff run $(RELEASE_RX_CONFIG)" "$(HANDOFF_LAYOUT_top)" $(HANDOFF_RX_SIGNOFF)/timing/$$mode/$$corner/effective.sdc \
+	    $$top/cdr_rx_$${mode}_$${corner%%_*}.budgets.sdc; \
 	done; done; \
-	cp $(foreach run,$(HANDOFF_FLAT_RUNS),$(HANDOFF_FLAT)/$(run).setup.rpt $(HANDOFF_FLAT)/$(run).hold.rpt $(HANDOFF_FLAT)/$(run).log) \
-	  $(HANDOFF).partial/reports/flat/; \
-	cp $(HANDOFF_BUS_PLAN) $(HANDOFF).partial/reports/; \
+	for file in $(foreach run,$(HANDOFF_FLAT_RUNS),$(run).setup.rpt $(run).hold.rpt $(run).log); do \
+	  take "make flat-timing" "both levels" $(HANDOFF_FLAT)/$$file $$set/reports/flat/$$file; \
+	done; \
+	take "make bus-plan" "$(HANDOFF_LAYOUT_top)" $(HANDOFF_BUS_PLAN) $$set/reports/bus_plan.rpt; \
+	{ echo "Hand-off set of cdr_rx, release $(RELEASE), commit $(LAYOUT_COMMIT)"; \
+	  echo; \
+	  echo "cdr_lane final.def md5 $$(md5sum $(HANDOFF_LANE_BUILD)/final.def | cut -d ' ' -f 1), $(HANDOFF_LANE_BUILD)"; \
+	  echo "cdr_rx final.def md5 $$(md5sum $(HANDOFF_RX_BUILD)/final.def | cut -d ' ' -f 1), $(HANDOFF_RX_BUILD)"; \
+	  echo "SPEF and Liberty files: $(if $(filter corner,$(HANDOFF_SPEF)),each corner's own extraction,the router's nominal extraction)"; \
+	  echo; \
+	  printf '%-40s  %-38s  %-18s  %s\n' File "Written by" Layout Source; \
+	  sort $$set/README.files; } > $$set/README; \
+	rm $$set/README.files; \
 	{ echo "commit $(LAYOUT_COMMIT)"; \
 	  echo "cdr_lane final.def md5 $$(md5sum $(HANDOFF_LANE_BUILD)/final.def | cut -d ' ' -f 1)"; \
 	  echo "cdr_rx final.def md5 $$(md5sum $(HANDOFF_RX_BUILD)/final.def | cut -d ' ' -f 1)"; \
-	  cd $(HANDOFF).partial && find cdr_lane cdr_rx reports -type f | sort | xargs md5sum; } > $(HANDOFF).partial/manifest
+	  cd $$set && find cdr_lane cdr_rx reports -type f | sort | xargs md5sum; } > $$set/manifest
 	@rm -rf $(HANDOFF) && mv $(HANDOFF).partial $(HANDOFF)
 	@cd $(HANDOFF) && find . -type f -printf '%12s  %P\n' | sort -k 2
 	@echo "handoff: collected $$(find $(HANDOFF) -type f | wc -l) files, $$(du -sh $(HANDOFF) | cut -f 1), in $(HANDOFF)"
@@ -150,9 +226,11 @@ handoff:
 # Show that the hand-off refuses missing, stale and bad inputs
 # The first two cases run the target on a missing flat timing folder and on a copy of the top's sign-off
 # report that names another layout. The other two run the view check on the router's own abstract and on
-# the abstract without core_rst_n, from the views that the last hand-off wrote.
+# the abstract without core_rst_n, from the views that the last hand-off wrote. With corner parasitics a
+# fifth case gives the lane's corner folder a stamp that names another layout, with its SPEF files unchanged.
 HANDOFF_BAD ?= $(HANDOFF).bad
 HANDOFF_COMMA := ,
+HANDOFF_BAD_CASES := $(if $(filter corner,$(HANDOFF_SPEF)),five,four)
 
 define handoff_refuse
 	@echo "handoff: case $(1)"
@@ -178,7 +256,18 @@ handoff-bad:
 	@if cmp -s $(HANDOFF_VIEWS)/cdr_rx.lef $(HANDOFF_BAD)/no_reset/cdr_rx.lef; then echo "handoff: the pin edit changed nothing"; exit 1; fi
 	$(call handoff_refuse,router_abstract,$(HANDOFF_VIEW_ENV) ABSTRACT_DIR=$(abspath $(HANDOFF_BAD))/router ABSTRACT_VIEW=check $(LAYOUT) flow/cdr_rx/abstract.tcl,cdr_rx.lef: Metal2 not closed)
 	$(call handoff_refuse,no_reset_pin,$(HANDOFF_VIEW_ENV) ABSTRACT_DIR=$(abspath $(HANDOFF_BAD))/no_reset ABSTRACT_VIEW=check $(LAYOUT) flow/cdr_rx/abstract.tcl,cdr_rx.lef: 309 signal pins$(HANDOFF_COMMA) 1 missing)
-	@echo "handoff: the hand-off refused all four cases, as it must"
+	$(if $(filter corner,$(HANDOFF_SPEF)),$(handoff_bad_spef))
+	@echo "handoff: the hand-off refused all $(HANDOFF_BAD_CASES) cases, as it must"
+
+# Refuse corner parasitics of another layout
+define handoff_bad_spef
+	@mkdir -p $(HANDOFF_BAD)/lane_corner
+	@ln -sfn $(abspath $(HANDOFF_LANE_CORNER))/parasitics $(HANDOFF_BAD)/lane_corner/parasitics
+	@sed -E '1 s/^[0-9a-f]{8}/00000000/' $(HANDOFF_LANE_CORNER)/layout.md5 > $(HANDOFF_BAD)/lane_corner/layout.md5
+	@if cmp -s $(HANDOFF_LANE_CORNER)/layout.md5 $(HANDOFF_BAD)/lane_corner/layout.md5; then echo "handoff: the stamp edit changed nothing"; exit 1; fi
+	@touch -r $(HANDOFF_LANE_CORNER)/layout.md5 $(HANDOFF_BAD)/lane_corner/layout.md5
+	$(call handoff_refuse,stale_spef,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory handoff-spef HANDOFF_LANE_CORNER=$(HANDOFF_BAD)/lane_corner,$(HANDOFF_BAD)/lane_corner was extracted from another layout)
+endef
 
 # Pin table of the integration notes
 # LAYOUT_NAME names the layout in the text where the DEF read is a copy.
@@ -210,6 +299,51 @@ pin-table-bad:
 	$(call pin_table_refuse,no_place,.*cannot read the pin entry .core_clk)
 	@sed '/^    - link_sym\[5\] + NET/,/;$$/ s/FIXED ( [0-9]* /FIXED ( 2900000 /' $(PIN_TABLE_DEF) > $(PIN_TABLE_BAD)/out_of_order.def
 	$(call pin_table_refuse,out_of_order,link_sym is not in order along the south edge)
+
+# Timing figures of the integration notes
+# The flat timing is run again on the sign-off folders of RELEASE, and the top's models are written from
+# its corner extraction where they are older than the layout. LANE_LAYOUT_NAME and LAYOUT_NAME name the
+# DEF files in the text where those read are copies.
+LANE_LAYOUT_NAME ?=
+INTEGRATION_FLAT ?= $(CHECKS_BUILD)/flat
+INTEGRATION_CORNER ?= $(CORNER_RX)
+INTEGRATION_CLOCKS ?= doc/generated/insertion_delay.rst
+INTEGRATION_PINS ?= doc/generated/pin_timing.rst
+INTEGRATION_CHECK = python3 scripts/integration_timing.py --lane-def $(RELEASE_LANE_BUILD)/final.def \
+  --top-def $(RELEASE_RX_BUILD)/final.def --lane-report $(RELEASE_LANE_SIGNOFF)/report.json \
+  --top-report $(RELEASE_RX_SIGNOFF)/report.json --commit $(LAYOUT_COMMIT)
+
+.PHONY: integration-timing integration-timing-bad
+
+integration-timing: $(CORNER_RX_MODELS)
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flat-timing
+	@$(INTEGRATION_CHECK) --flat $(INTEGRATION_FLAT) --corner $(INTEGRATION_CORNER) \
+	  --clocks-out $(INTEGRATION_CLOCKS) --pins-out $(INTEGRATION_PINS) \
+	  $(if $(LANE_LAYOUT_NAME),--lane-name $(LANE_LAYOUT_NAME)) $(if $(LAYOUT_NAME),--top-name $(LAYOUT_NAME))
+
+# Show that the figures are refused from a log without its link line and from logs older than the layout
+INTEGRATION_BAD ?= build/integration_timing_bad
+
+define integration_refuse
+	@echo "integration: case $(1)"
+	@$(INTEGRATION_CHECK) --flat $(INTEGRATION_BAD)/$(1) --corner $(INTEGRATION_CORNER) --clocks-out $(INTEGRATION_BAD)/$(1).clocks.rst \
+	  --pins-out $(INTEGRATION_BAD)/$(1).pins.rst > $(INTEGRATION_BAD)/$(1).log 2>&1; status=$$?; grep FAIL $(INTEGRATION_BAD)/$(1).log; \
+	  if [ $$status -eq 0 ] || ! grep -q 'FAIL: $(2)' $(INTEGRATION_BAD)/$(1).log; then \
+	    echo "integration: the script passed the case $(1)"; exit 1; fi; \
+	  echo "integration: the script refused the case $(1), as it must"
+endef
+
+integration-timing-bad:
+	@rm -rf $(INTEGRATION_BAD) && mkdir -p $(INTEGRATION_BAD)/no_link $(INTEGRATION_BAD)/old
+	@cp -p $(INTEGRATION_FLAT)/func_*.log $(INTEGRATION_BAD)/no_link/ && cp -p $(INTEGRATION_FLAT)/func_*.log $(INTEGRATION_BAD)/old/
+	@sed -i '/^flat: pass: func slow pin: link setup/d' $(INTEGRATION_BAD)/no_link/func_slow_pin.log
+	@if cmp -s $(INTEGRATION_FLAT)/func_slow_pin.log $(INTEGRATION_BAD)/no_link/func_slow_pin.log; then \
+	  echo "integration: the log edit changed nothing"; exit 1; fi
+	@touch -r $(INTEGRATION_FLAT)/func_slow_pin.log $(INTEGRATION_BAD)/no_link/func_slow_pin.log
+	$(call integration_refuse,no_link,.*func_slow_pin.log: 0 link setup lines)
+	@touch -r $(RELEASE_RX_SIGNOFF)/report.json $(INTEGRATION_BAD)/old/func_slow_pin.log
+	$(call integration_refuse,old,.*func_slow_pin.log is older than .*report.json)
+	@echo "integration: the script refused both cases, as it must"
 
 # Bus plan table of the specification
 BUS_TABLE ?= doc/generated/bus_plan.rst
