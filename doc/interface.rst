@@ -267,7 +267,9 @@ Lane registers (nodes 1 to 4)
      - ``LANE_STICKY``
      - W1C
      - 0
-     - 0 ``eb_overflow``, 1 ``eb_underflow``, 2 ``lock_lost``
+     - 0 ``eb_overflow``, 1 ``eb_underflow``, 2 ``lock_lost``, 3
+       ``idle_restart`` (the loop restarted after 256 words without
+       transitions, from release 1.2)
    * - 0x09, 0x0A
      - ``SYMBOL_ERRORS``
      - RO
@@ -415,4 +417,33 @@ Requests that meet
      - Per slot, as in :doc:`spec`: the lanes present the marker together in
        the first slot in which all are at their marker.
    * - W1C write and a new event in the same cycle
-     - The event wins, the bit stays set.
+     - The event wins, the bit stays set. For ``LANE_STICKY`` the event
+       arrives with a snapshot, so a snapshot that carries it and a clear
+       in the same ``ring_clk`` cycle leave the bit set, ``idle_restart``
+       included.
+   * - W1C write of ``idle_restart`` while the loss goes on
+     - The bit clears and is set again by the next snapshot, a few
+       ``ring_clk`` cycles later, because the loop restarts in every word
+       without transitions. A bit that is set again after a clear
+       therefore shows that the loss still goes on.
+   * - ``core_rst_n`` alone during a loss
+     - The count of words without transitions starts again at 0, so
+       ``idle_restart`` is collected again only after 256 more words without
+       transitions after the reset. A bit already set in ``LANE_STICKY``
+       stays set, because the ring side is not reset. Events that the core
+       side has collected and that no snapshot has yet brought to the ring
+       side are lost with the reset, for every bit of ``LANE_STICKY``.
+   * - ``ring_rst_n`` alone during a loss
+     - ``LANE_STICKY`` is cleared by the reset, ``idle_restart`` included.
+       The first snapshot after the ring side leaves reset sets every bit
+       whose event the core side collected during the reset, so
+       ``idle_restart`` is set again if the loss still goes on.
+   * - ``LANE_STICKY`` read just after a reset
+     - After ``ring_rst_n``, a read presented in the 6th ``ring_clk`` cycle
+       or earlier is dropped (:doc:`spec`, Resets). The register holds 0
+       from the reset until the first snapshot after it, which can arrive
+       before the first read that is taken reaches the lane. That read
+       therefore returns 0 when no event was collected, and can return
+       ``idle_restart`` set while a loss goes on. After ``core_rst_n``
+       alone, reads are served throughout and return the bits as they were
+       before the reset until a clear or a new snapshot changes them.

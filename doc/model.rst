@@ -27,7 +27,7 @@ one study), and the run exits with 1 when a check fails.
      - Effect
    * - ``--study NAME``
      - runs one study: ``gains``, ``tracking``, ``jitter``, ``acquisition``,
-       ``buffer``, ``deskew`` or ``lead``
+       ``buffer``, ``deskew``, ``lead`` or ``restart``
    * - ``--quick``
      - fewer seeds and cycles, about 27 s in all
    * - ``--jitter UI``
@@ -85,7 +85,9 @@ What the model covers
      - Integer registers of the specified widths, shifts with truncation
        toward minus infinity, saturation of ``r`` and ``f``, wrap of ``p``.
        All three updates use the registered values of the previous cycle.
-       The loop is frozen for the first 8 cycles.
+       The loop is frozen for the first 8 cycles. Every update that
+       restarts the loop after 256 words without transitions is flagged as
+       ``idle_restart``.
    * - Pick shifter
      - Word ``w`` is picked from the window of words ``w-1`` and ``w`` at
        window index ``24 + s + 4k`` for ``k`` from 0 to 11. An upward wrap
@@ -689,11 +691,64 @@ lanes' elastic buffers fill differently. The model starts every buffer alike
 and never writes the thresholds, so the spread of 16 that the limit allows
 is not reached here.
 
+Idle restart status
+~~~~~~~~~~~~~~~~~~~
+
+One lane on the 30 kHz, -300 ppm line at 0.20 UI pp has its samples at 0 for
+a number of cycles from cycle 2,000. The study takes the run of words
+without transitions from the vote's counts and the words that the loop
+flags as ``idle_restart``, and checks that the flag is set from the 257th
+word of the loss up to the first word with transitions again, and never
+after a shorter loss. A 200-cycle loss sets it in no word, and the losses of
+300 and 10,000 cycles set it from the 257th word on.
+
+.. list-table:: Idle restart after a loss (``python3 model/run_model.py --study restart``)
+   :header-rows: 1
+
+   * - Loss (cycles)
+     - Words without transitions
+     - ``idle_restart``
+     - First word set
+     - Words set
+   * - 200
+     - 199
+     - never
+     -
+     - 0
+   * - 255
+     - 255
+     - never
+     -
+     - 0
+   * - 256
+     - 256
+     - set
+     - 257
+     - 1
+   * - 300
+     - 300
+     - set
+     - 257
+     - 45
+   * - 10,000
+     - 9,999
+     - set
+     - 257
+     - 9,744
+
+The last word set is the first word with transitions in every run. The
+first word of a loss can still hold a transition against the last sample
+before it, so the 200- and 10,000-cycle losses have one word without
+transitions less than their length. The same figures are printed by
+``make model``.
+
 What the model leaves out
 -------------------------
 
 - The register ring, its crossings, the reload, the resets, scan and clock
   gating. The loop is frozen for 8 cycles at the start and never again.
+  ``idle_restart`` is given for each word as the core side collects it, not
+  as ``LANE_STICKY`` reads it after a snapshot.
 - Cycle-exact timing of the symbol path. The aligner, decoder and deskew
   delays are constants, so fills can differ from the RTL by a symbol or two.
 - The lane map, ``link_err``, the output register and the latencies.

@@ -1,6 +1,19 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is a metal-only ECO of the lane on release 1.1. It adds one
+status bit, ``idle_restart`` in bit 3 of ``LANE_STICKY``, which is set when
+the loop restarts after 256 words without transitions (:doc:`spec`, Loop
+filter, and :doc:`interface`). Bits 2:0, every other register and the
+behaviour with transitions present are unchanged. The RTL change is the
+patch ``eco/mo/cdr_lane.patch``, which ``make mo-source`` applies after the
+patches of 1.1 to a copy in ``build/mo/source``. The reference model reports
+the status in its ``restart`` study (:doc:`model`). The ECO layout and the
+sign-off of 1.2 are not recorded here yet.
+
 Release 1.1
 -----------
 
@@ -82,11 +95,12 @@ Open in 1.1
    * - Item
      - Figure
      - Cause
-   * - Lead of 465 to 496 symbols at the inputs
+   * - Lead between the two lead bounds of :doc:`spec` (Alignment)
      - aligned or refused, by the lanes' elastic buffer fills
      - the lead is counted after the elastic buffers, whose fills can differ
-       by up to 16 symbols, so the issue's "465 never aligns" is not met; a
-       stricter limit refused the accepted 464 (review rows 23 and 24)
+       by up to 16 symbols, so a lead just above the accepted skew is not
+       always refused; a stricter limit refused the accepted skew after a
+       lagging lane's loss (review rows 23 and 24)
    * - Wrong sequence number during the search
      - can align one lane an interval off until the bad-interval limit drops
        it, and can set ``deskew_overflow`` for a lane within the skew

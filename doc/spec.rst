@@ -196,6 +196,18 @@ be far from the line's. The 8b/10b code never runs longer than 5 bits, so
 every word of a live line holds transitions, and the loop's behaviour with
 transitions present is unchanged.
 
+Every update that restarts the loop sets the lane's ``idle_restart`` status
+(``LANE_STICKY`` bit 3, added in release 1.2). The restart is repeated in
+every further word without transitions and in the first word in which they
+return, so a loss of 256 words or more sets the status and a shorter one
+never does. A lane whose line is idle from a core reset sets it 256 words
+after the reset, because the count of words without transitions starts at 0
+with the reset. Any loss of 16 cycles or more also unlocks the comma aligner
+and sets ``lock_lost`` (see `Acquisition time`_), so ``lock_lost`` without
+``idle_restart`` marks a shorter loss or another unlock. The status reaches
+``LANE_STICKY`` with the next status snapshot, like the lane's other sticky
+bits (:doc:`interface`).
+
 The front end must hold its samples at one level while the line is idle
 (:doc:`interface`). Noise or glitches on an idle line look like transitions,
 so the integrators move and the loop can leave its pull-in range.
@@ -392,7 +404,7 @@ symbols after its newest marker, so that an interval lengthened by skip
 additions does not wrap the count. The count differs from the lead at the
 lanes' inputs by the difference of the lanes' elastic buffer fills. A buffer
 restarts at its centre after a loss and its thresholds are set per lane, so
-the limit allows 16 symbols for this.
+the fills can differ by up to 16 symbols.
 
 The match and the counts are registered, and the control decides in the next
 cycle, once for each marker, in the first cycle in which every lane holds
@@ -400,22 +412,21 @@ it. If any lane leads by more than 480 symbols as counted, the alignment is
 not entered, the ``deskew_overflow`` status of each such lane is set, and the
 control stays in ``SEARCH`` and decides again at the next marker. No slot is
 read, so nothing is given as valid on ``link_valid``, and reads and writes
-never meet. The outcome at the inputs is:
+never meet.
 
-.. list-table::
-   :header-rows: 1
+The count lies within 16 symbols of the lead at the lane inputs, so the
+limit of 480 as counted sets the two lead bounds of the specification:
 
-   * - Lead at the inputs (symbols)
-     - Outcome
-   * - up to 464
-     - aligned
-   * - 465 to 496
-     - aligned or refused, by the lanes' elastic buffer fills
-   * - 497 to about 1,020
-     - refused at every marker, with ``deskew_overflow`` set for the leading
-       lanes
-   * - about 1,024 and more
-     - never aligned, no status (neither record holds the sequence number)
+- Alignment is guaranteed for every lead up to 464 symbols (480 - 16), the
+  accepted skew.
+- Refusal, with ``deskew_overflow`` set for the leading lanes at every
+  marker, is guaranteed for every lead above 496 symbols (480 + 16) up to
+  about 1,020 symbols.
+- A lead of 465 to 496 symbols can be aligned or refused, by the lanes'
+  elastic buffer fills.
+
+A lead of about 1,024 symbols or more is never aligned and sets no status,
+because neither record of the leading lane holds the sequence number.
 
 An aligned lead of up to 480 as counted keeps the fill below 500, so the drop
 at a fill of 500 stays a guard that the accepted skew never reaches.

@@ -48,6 +48,7 @@ class LoopResult:
         self.phase = np.zeros(cycles, dtype=np.int64)
         self.frequency = np.zeros(cycles, dtype=np.int64)
         self.ramp = np.zeros(cycles, dtype=np.int64)
+        self.idle_restart = np.zeros(cycles, dtype=bool)
 
 
 def run_loop(counts, gains, freeze_cycles=8, phase=0, frequency=0, ramp=0):
@@ -75,7 +76,8 @@ def run_loop(counts, gains, freeze_cycles=8, phase=0, frequency=0, ramp=0):
         # restarts from the centre of the accepted line rates with no ramp.
         frozen = word < freeze_cycles
         total = phase + frequency + (0 if frozen else shift_left(error, prop_amount))
-        if idle == IDLE_RESTART:
+        restart = idle == IDLE_RESTART
+        if restart:
             frequency, ramp = FREQUENCY_CENTRE, 0
         elif not frozen and count.any():
             frequency, ramp = (saturate(frequency + shift_left(error, freq_amount) + (ramp >> 8)),
@@ -94,6 +96,7 @@ def run_loop(counts, gains, freeze_cycles=8, phase=0, frequency=0, ramp=0):
         result.phase[word] = phase
         result.frequency[word] = frequency
         result.ramp[word] = ramp
+        result.idle_restart[word] = restart
 
     result.select[:] = select[:cycles]
     result.wrap[:] = wrap[:cycles]

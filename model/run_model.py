@@ -556,12 +556,53 @@ def study_lead(report, quick):
                  f"refused with the status and no output", clean)
 
 
+RESTART_LOSSES = [200, 255, 256, 300, 10000]
+
+
+def study_restart(report, quick):
+    report.say(f"== Idle restart status with {DEFAULT_GAINS} ==")
+    ssc_khz, ppm = ACQUIRE_LINES[1]
+    first = SETTLE_CYCLES
+    rows = []
+    clean = True
+    for index, length in enumerate(RESTART_LOSSES):
+        returned = first + length
+        lane = make_lane(ssc_khz, ppm, ACQUIRE_JITTER, 2300 + index, returned + LOSS_WATCH)
+        lane.samples[first * line.SAMPLES_PER_CYCLE:returned * line.SAMPLES_PER_CYCLE] = 0
+        model = top.LaneModel(lane, DEFAULT_GAINS)
+
+        # find the run of words without transitions and the words that restart the loop
+        quiet = ~model.counts.any(axis=1)
+        idle_first = first if quiet[first] else first + 1
+        back = idle_first + int(np.argmin(quiet[idle_first:]))
+        idle_words = back - idle_first
+        restarts = np.nonzero(model.loop.idle_restart)[0]
+        status = model.idle_restart()
+        if idle_words >= loop.IDLE_RESTART:
+            expected = list(range(idle_first + loop.IDLE_RESTART, back + 1))
+        else:
+            expected = []
+        passed = status == bool(expected) and list(restarts) == expected
+        clean = clean and passed
+        rows.append([length, idle_words, "yes" if status else "no",
+                     restarts[0] - idle_first + 1 if status else "-",
+                     restarts[0] if status else "-", len(restarts),
+                     restarts[-1] - back if status else "-", "pass" if passed else "FAIL"])
+    report.table(["loss (cycles)", "words without transitions", "idle_restart", "first set, word of the loss",
+                  "first set, cycle", "words set", "last set, from the return", "result"], rows)
+    report.say(f"{ssc_khz} kHz SSC {ppm:+d} ppm at {ACQUIRE_JITTER:.2f} UI pp, the samples at 0 from cycle {first}. "
+               f"Words of the loss count from the first word without transitions, and the return is the first "
+               f"word with transitions again.")
+    report.check(f"idle_restart set only after {loop.IDLE_RESTART} words without transitions, in every further "
+                 f"word up to the return", clean)
+
+
 def main():
     global SPEC_JITTER
     parser = argparse.ArgumentParser(description="Receive core model studies")
     parser.add_argument("--study", default="all",
                         choices=["all", "gains", "tracking", "jitter", "acquisition", "buffer",
-                                 "deskew", "lead"])
+                                 "deskew", "lead", "restart"])
     parser.add_argument("--quick", action="store_true", help="fewer runs and cycles")
     parser.add_argument("--jitter", type=float, default=SPEC_JITTER,
                         help="edge jitter in UI pp for the tracking and gain runs (the buffer and deskew runs use 0.20)")
@@ -575,7 +616,7 @@ def main():
     report = Report(os.path.join(args.out, name))
     studies = {"gains": study_gains, "tracking": study_tracking, "jitter": study_jitter,
                "acquisition": study_acquisition, "buffer": study_buffer, "deskew": study_deskew,
-               "lead": study_lead}
+               "lead": study_lead, "restart": study_restart}
     selected = list(studies) if args.study == "all" else [args.study]
 
     start = time.time()

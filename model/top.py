@@ -54,6 +54,10 @@ class LaneModel:
                 return cycle
         return None
 
+    def idle_restart(self, first=0, last=None):
+        """LANE_STICKY.idle_restart as collected from cycle first up to last, without the snapshot's age."""
+        return bool(self.loop.idle_restart[first:last].any())
+
     def symbol_errors(self, from_cycle=0):
         """Count lane output symbols that differ from what was sent, from a cycle on."""
         data, kflag = self.lane.data, self.lane.kflag
