@@ -10,6 +10,7 @@ include flow/eco.mk
 include flow/cdr_lane_eco.mk
 include flow/cdr_rx_eco.mk
 include flow/mo.mk
+include tests/mo.mk
 include flow/cdr_lane_mo.mk
 include flow/cdr_rx_mo.mk
 
@@ -245,12 +246,27 @@ figures: lane-picture rx-final
 	convert build/cdr_lane/final.png -resize 360x -colors 32 -strip doc/figures/cdr_lane_routed.png
 
 # Whole sign-off of both levels
-# Release 1.0 is built to GDS first, then the ECO of release 1.1 on its databases, and the sign-off judges
-# release 1.1. Each step then runs even where an earlier one failed, and the target fails at the end if
-# any did, so that one run lists every miss. A sign-off verdict of OPEN counts as a pass here, because its
-# misses are the listed ones. The lane is signed off first, because the top's configuration reads the
-# lane's report. make signoff-1.0 judges release 1.0 on its own layouts.
+# Release 1.0 is built to GDS first, then the ECO of release 1.1 on its databases, then the metal-only ECO
+# of release 1.2 on the 1.1 lane, and the sign-off judges release 1.2. Each step then runs even where an
+# earlier one failed, and the target fails at the end if any did, so that one run lists every miss. A
+# sign-off verdict of OPEN counts as a pass here, because its misses are the listed ones. The lane is
+# signed off first, because the top's configuration reads the lane's report. make signoff-1.1 and
+# make signoff-1.0 judge the earlier releases on their own layouts.
 SIGNOFF_STEPS := \
+  "signoff run signoff/cdr_lane_mo.toml" \
+  "signoff run signoff/cdr_rx_mo.toml" \
+  "$(MAKE) --no-print-directory lane-mo-equivalence lane-mo-equivalence-bad rx-eco-equivalence rx-eco-equivalence-bad" \
+  "$(MAKE) --no-print-directory scan-shift-lane RELEASE=1.2" \
+  "$(MAKE) --no-print-directory scan-shift-rx RELEASE=1.2" \
+  "$(MAKE) --no-print-directory scan-shift-bad scan-shift-mux-bad RELEASE=1.2" \
+  "$(MAKE) --no-print-directory xcheck RELEASE=1.2" \
+  "$(MAKE) --no-print-directory xcheck-bad RELEASE=1.2" \
+  "$(MAKE) --no-print-directory acquisition-bad RELEASE=1.2" \
+  "$(MAKE) --no-print-directory mo-eco-runs mo-idle mo-lead mo-tests-bad" \
+  "$(MAKE) --no-print-directory target-checks RELEASE=1.2" \
+  "$(MAKE) --no-print-directory bus-plan RELEASE=1.2"
+
+SIGNOFF_1.1_STEPS := \
   "$(MAKE) --no-print-directory lane-eco-frozen-check rx-eco-frozen-check" \
   "signoff run signoff/cdr_lane_eco.toml" \
   "signoff run signoff/cdr_rx_eco.toml" \
@@ -277,21 +293,21 @@ SIGNOFF_1.0_STEPS := \
   "$(MAKE) --no-print-directory target-checks RELEASE=1.0" \
   "$(MAKE) --no-print-directory bus-plan RELEASE=1.0"
 
-.PHONY: signoff signoff-1.0
-signoff: STEPS = $(SIGNOFF_STEPS)
-signoff: lane-views rx-gds lane-eco-views rx-eco-layout
-	@failed=""; for step in $(STEPS); do \
+define signoff_steps
+	@failed=""; for step in $(1); do \
 	  echo "signoff: $$step"; \
 	  $$step || failed="$$failed\n  $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then printf "signoff: failed:$$failed\n"; exit 1; fi; \
 	echo "signoff: every level and project check passed"
+endef
 
-signoff-1.0: STEPS = $(SIGNOFF_1.0_STEPS)
+.PHONY: signoff signoff-1.1 signoff-1.0
+signoff: lane-views rx-gds lane-eco-views rx-eco-layout mo-synth lane-mo-views rx-mo-layout
+	$(call signoff_steps,$(SIGNOFF_STEPS))
+
+signoff-1.1: lane-views rx-gds lane-eco-views rx-eco-layout
+	$(call signoff_steps,$(SIGNOFF_1.1_STEPS))
+
 signoff-1.0: lane-views rx-gds
-	@failed=""; for step in $(STEPS); do \
-	  echo "signoff: $$step"; \
-	  $$step || failed="$$failed\n  $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then printf "signoff: failed:$$failed\n"; exit 1; fi; \
-	echo "signoff: every level and project check passed"
+	$(call signoff_steps,$(SIGNOFF_1.0_STEPS))

@@ -107,17 +107,17 @@ lane-mo-equivalence: $(LANE_MO_BUILD)/final.v $(MO_LANE_NETLIST)
 lane-mo-synth-equivalence: $(MO_LANE_NETLIST)
 	@$(call LANE_MO_PROVE_RTL,$(MO_LANE_NETLIST),$(LANE_MO_BUILD)/equivalence/rtl)
 
-# Show that the first step fails on the ECO netlist with one rewired pin left on its old net
-# The read of LANE_STICKY bit 3 then never reaches the ring.
+# Show that the first step fails on the ECO netlist with one rewired pin on a wrong net
+# The gate that keeps LANE_STICKY bit 3 then takes the clear in place of its inverse.
 lane-mo-equivalence-bad: $(LANE_MO_BUILD)/final.v $(MO_LANE_NETLIST)
 	@mkdir -p $(LANE_MO_BUILD)/equivalence
-	@sed '/^ *sg13g2_o21ai_1 _09438_ (/,/;/ s/\.A1(mo_read3)/.A1(_01253_)/' $< > $(LANE_MO_BUILD)/equivalence/old_pin.v
-	@changed=$$(diff $< $(LANE_MO_BUILD)/equivalence/old_pin.v | grep -c '^>'); \
+	@sed '/^ *sg13g2_nand2_1 spare_1_0_1_nand2_1 (/,/;/ s/(mo_sticky_clear_n)/(mo_sticky_clear)/' $< > $(LANE_MO_BUILD)/equivalence/wrong_pin.v
+	@changed=$$(diff $< $(LANE_MO_BUILD)/equivalence/wrong_pin.v | grep -c '^>'); \
 	  if [ "$$changed" != 1 ]; then echo "lane mo: the edit changed $$changed lines, not one"; exit 1; fi
-	@$(PROVE_NETLISTS) cdr_lane $(MO_LANE_NETLIST) $(LANE_MO_BUILD)/equivalence/old_pin.v $(LANE_MO_BUILD)/equivalence/bad; \
+	@$(PROVE_NETLISTS) cdr_lane $(MO_LANE_NETLIST) $(LANE_MO_BUILD)/equivalence/wrong_pin.v $(LANE_MO_BUILD)/equivalence/bad; \
 	  status=$$?; if [ $$status -ne 1 ]; then \
-	    echo "lane mo: the proof ended with $$status on the netlist with _09438_/A1 on _01253_, not as not equivalent"; exit 1; fi
-	@echo "lane mo: the proof refused the netlist with _09438_/A1 on its old net, as it must"
+	    echo "lane mo: the proof ended with $$status on the netlist with spare_1_0_1_nand2_1/B on mo_sticky_clear, not as not equivalent"; exit 1; fi
+	@echo "lane mo: the proof refused the netlist with spare_1_0_1_nand2_1/B on mo_sticky_clear, as it must"
 
 # Scan shift through every chain of the ECO netlist
 lane-mo-scan-shift: $(LANE_MO_BUILD)/final.v
