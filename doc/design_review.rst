@@ -311,3 +311,72 @@ result on the current design.
      - The specification now says so.
      - Bench run ``loss_short``: losses of 2 to 13 cycles, 12 of 12 keep the
        lock, every lost symbol flagged. Passes.
+   * - 29
+     - A loss of exactly 256 words can leave ``idle_restart`` clear,
+       although the specification says that a loss of 256 words or more
+       sets it. The first word held at 0 after a word whose last sample is
+       1 holds a transition against that sample, so only 255 words are
+       without transitions and the loop never restarts. A lane simulation
+       of the release 1.2 sources gave 255 such words and bit 3 clear for
+       256 words held at 0 after a last sample of 1, and 256 words with bit
+       3 set after a last sample of 0. A loss of 257 words set it from
+       either level.
+     - low
+     - The specification gives the bound in words without transitions,
+       counting the transition against the last sample before the loss. A
+       loss of 257 words or more always sets the status, one of 255 words
+       or less never does, and one of 256 words sets it only when the held
+       level equals the last sample before it. No RTL change.
+     - To be added to ``make mo-idle``: losses of 256 words entered from
+       each level and of 257 words. The bench runs ``idle_200``,
+       ``idle_264`` and ``idle_300`` do not reach the boundary.
+   * - 30
+     - A clear of ``idle_restart`` can be followed by a set although the
+       loss has ended, so a bit set again after a clear does not show that
+       the loss still goes on, as :doc:`interface` says. In a lane
+       simulation of the release 1.2 sources, a 400-word loss ended and a
+       clear landed 168 ns (22 ``core_clk`` cycles) after the last
+       restarting word, with transitions back. The next snapshot set the
+       bit again 120 ns later. Clears that landed 205 ns or more after that
+       word left it clear. Snapshots arrived every 6 ``ring_clk`` cycles.
+     - low
+     - :doc:`interface` says that a bit set again after a clear shows a
+       loss that went on until at most about one snapshot period before
+       the clear landed. A loss that still goes on sets the bit again after
+       every clear. No RTL change.
+     - To be added to ``make mo-idle``: ``idle_clear`` with a further clear
+       aimed just after the return, which must read the bit set again
+       without a loss.
+   * - 31
+     - A ring reset can leave ``idle_restart`` set from a loss that ended
+       before it, although :doc:`interface` says that the reset clears
+       ``LANE_STICKY`` and that the first snapshot after it sets the bits
+       of events collected during the reset. The first snapshot carries
+       every event collected since the last snapshot taken before the reset
+       reached the lane. In a lane simulation of the release 1.2 sources,
+       ``ring_rst_n`` fell at the lane in the first ``ring_clk`` cycle after
+       the last restarting word of a 400-word loss, and ``LANE_STICKY`` read
+       ``idle_restart`` set after the reset with no loss going on. Resets 1
+       to 7 cycles later left it clear. Bits 2:0 take the same path.
+     - low
+     - :doc:`interface` says that the first snapshot after a ring reset
+       also carries the events of up to one snapshot period before the
+       reset reaches the lane (about 5 ``ring_clk`` cycles after the pin),
+       and that events loaded before that are cleared with the register.
+       No RTL change.
+     - To be added to ``make mo-idle``: a ring reset at each cycle of the
+       snapshot period around the end of a loss, reading ``LANE_STICKY``
+       after it.
+   * - 32
+     - A frozen loop still restarts. With ``LOOP_CONTROL.freeze`` set, a
+       300-word loss in a lane simulation of the release 1.2 sources loaded
+       ``f`` with 7,884 (``FREQUENCY`` -1,462 before the loss) and set
+       ``idle_restart``, while :doc:`spec` and ``LOOP_CONTROL`` say that
+       ``r`` and ``f`` hold while the loop is frozen. The restart has taken
+       priority over the freeze since release 1.1, and bit 3 now reports it.
+     - low
+     - :doc:`spec` and ``LOOP_CONTROL`` say that the restart after 256 words
+       without transitions also acts on a frozen loop and sets
+       ``idle_restart``. No RTL change.
+     - To be added to ``make mo-idle``: a loss of 300 words with the loop
+       frozen, reading ``FREQUENCY`` and ``LANE_STICKY`` after it.

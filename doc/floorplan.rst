@@ -1242,3 +1242,57 @@ because a ``dont_touch`` flop stops the clock tree builder.
 Spare cells are named ``spare_ROW_COLUMN_*``. They are not part of the
 function: the sign-off's frozen check lists them among the ECO's exceptions,
 and the cell counts of the function in ``README.rst`` leave them out.
+
+Release 1.2 spares
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2 builds ``LANE_STICKY`` bit 3 in the lane from these spares alone,
+by rewiring their pins on the routed 1.1 lane (``flow/cdr_lane_mo/gates.tcl``).
+No cell is added, removed, moved or resized, and only Metal1 to Metal4 and
+their vias change. The three new registers each take the flop of one group,
+with that group's ``sg13g2_mux2_1`` ahead of its D input as the scan
+multiplexer, so each forms a scan flop and joins the chain of the nearest scan
+flop on its clock. Each flop's ``RESET_B`` goes to the nearest high net of the
+design's own flops, and the reset is built in the gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells used
+     - Function
+   * - 0_1
+     - flop, mux2, nor2, a21oi, nand2
+     - ``events_collected[3]`` and its next state, and the write decode of
+       address 0x08
+   * - 1_1
+     - flop, mux2, nor2, nand2, a21oi, inv
+     - ``held_idle_restart``, the snapshot set of bit 3 and the read of bit 3
+   * - 1_2
+     - mux2
+     - the load enable of ``held_idle_restart``
+   * - 1_0
+     - flop, mux2, nor2, inv, nand2, a21oi
+     - ``sticky[3]`` with its clear and ring reset
+
+The lane used 18 of its 54 spare gates and flops. Groups 0_0, 0_2, 2_0, 2_1 and
+2_2 are untouched, group 0_1 keeps its inverter and group 1_2 keeps all but its
+multiplexer: 6 flops, 5 multiplexers, 6 each of ``nand2``, ``nor2`` and
+``a21oi`` and 7 inverters remain. The top's 96 spares are all free.
+
+The ECO showed two shortages that the next change of the base layers should
+mend:
+
+- Every flop in a group needs its group's multiplexer for scan, so a group
+  that holds a new register has no multiplexer left for logic, and the enable
+  of ``held_idle_restart`` had to come from group 1_2, 150 um away. Each group
+  should hold a scan flop (``sg13g2_sdfrbpq_1``) in place of the plain flop,
+  and keep its multiplexer for logic.
+- The gated clocks of the held status have the fanout limit of 8 loads on
+  every leaf, so the held copy could not join them and runs on the free clock
+  with a multiplexer that holds it. A gated register of the status should
+  leave room for one more load, or a group should hold a spare clock gate
+  (``sg13g2_slgcp_1``).
+- The reset pins had to be tied high from the design's own tie nets. Each
+  group should hold a ``sg13g2_tiehi`` beside its ``sg13g2_tielo``.
+

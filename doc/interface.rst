@@ -232,7 +232,8 @@ Lane registers (nodes 1 to 4)
      - ``LOOP_CONTROL``
      - RW
      - 0x00
-     - 0 freeze: integrators hold and the proportional path is off
+     - 0 freeze: integrators hold and the proportional path is off, but a
+       restart after 256 words without transitions still acts
    * - 0x02
      - ``PROP_SHIFT``
      - RW
@@ -424,8 +425,10 @@ Requests that meet
    * - W1C write of ``idle_restart`` while the loss goes on
      - The bit clears and is set again by the next snapshot, a few
        ``ring_clk`` cycles later, because the loop restarts in every word
-       without transitions. A bit that is set again after a clear
-       therefore shows that the loss still goes on.
+       without transitions. A bit that is set again after a clear shows
+       that the loss went on within one snapshot interval before that
+       snapshot: the line can have returned up to one interval (about 6
+       ``ring_clk`` cycles) before the bit is read as set again.
    * - ``core_rst_n`` alone during a loss
      - The count of words without transitions starts again at 0, so
        ``idle_restart`` is collected again only after 256 more words without
@@ -436,8 +439,10 @@ Requests that meet
    * - ``ring_rst_n`` alone during a loss
      - ``LANE_STICKY`` is cleared by the reset, ``idle_restart`` included.
        The first snapshot after the ring side leaves reset sets every bit
-       whose event the core side collected during the reset, so
-       ``idle_restart`` is set again if the loss still goes on.
+       whose event the core side collected since the last snapshot that
+       reached the ring side before the reset, so ``idle_restart`` is set
+       again if the loss still goes on, and also when the loss ended within
+       that last snapshot interval before the reset.
    * - ``LANE_STICKY`` read just after a reset
      - After ``ring_rst_n``, a read presented in the 6th ``ring_clk`` cycle
        or earlier is dropped (:doc:`spec`, Resets). The register holds 0

@@ -181,7 +181,10 @@ cycle and a wrap downward 13, else it emits 12.
 
 While the loop is frozen (``LOOP_CONTROL.freeze``, and always from a core
 reset until the register reload is done) ``r`` and ``f`` hold, the
-proportional path is off, and ``p`` advances by ``f`` alone.
+proportional path is off, and ``p`` advances by ``f`` alone. The restart
+after a loss of transitions, described below, overrides the freeze: a frozen
+loop that sees 256 words without transitions is loaded with the centre of
+the range all the same, and sets ``idle_restart``.
 
 ``r`` and ``f`` also hold for every word without a transition in its 48
 samples. The vote registers this beside ``e`` in stage 3, so the hold takes
@@ -199,8 +202,14 @@ transitions present is unchanged.
 Every update that restarts the loop sets the lane's ``idle_restart`` status
 (``LANE_STICKY`` bit 3, added in release 1.2). The restart is repeated in
 every further word without transitions and in the first word in which they
-return, so a loss of 256 words or more sets the status and a shorter one
-never does. A lane whose line is idle from a core reset sets it 256 words
+return, so 256 words without transitions in a row set the status and 255
+never do. A word counts as one without transitions when its 48 samples and
+the last sample of the word before it all have one level. A loss in which
+the line holds one level for N words therefore gives N words without
+transitions when the line held that level before, and N - 1 when it did
+not: a loss of 257 words always sets the status, one of 255 never does, and
+one of exactly 256 sets it only when the held level equals the last sample
+before the loss. A lane whose line is idle from a core reset sets it 256 words
 after the reset, because the count of words without transitions starts at 0
 with the reset. Any loss of 16 cycles or more also unlocks the comma aligner
 and sets ``lock_lost`` (see `Acquisition time`_), so ``lock_lost`` without
