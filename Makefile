@@ -253,6 +253,7 @@ figures: lane-picture rx-final
 # signed off first, because the top's configuration reads the lane's report. make signoff-1.1 and
 # make signoff-1.0 judge the earlier releases on their own layouts.
 SIGNOFF_STEPS := \
+  "$(MAKE) --no-print-directory rx-mo-frozen-check rx-mo-frozen-bad" \
   "signoff run signoff/cdr_lane_mo.toml" \
   "signoff run signoff/cdr_rx_mo.toml" \
   "$(MAKE) --no-print-directory lane-mo-equivalence lane-mo-equivalence-bad rx-eco-equivalence rx-eco-equivalence-bad" \

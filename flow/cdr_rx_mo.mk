@@ -30,3 +30,25 @@ $(RX_MO_BUILD)/final.gds: $(RX_MO_BUILD)/gds.inputs
 
 .PHONY: rx-mo-layout
 rx-mo-layout: $(addprefix $(RX_MO_BUILD)/,$(RX_MO_KEPT)) $(RX_MO_BUILD)/final.gds
+
+# Hold the top's layout to release 1.1
+# The DEF, database and netlist must be release 1.1's byte for byte, and the GDS must equal release 1.1's in
+# every cell but the lane's. The sign-off's frozen check refuses a start that is the final layout itself,
+# so these comparisons stand in for its placement, base layers, pins, pin order and outline.
+.PHONY: rx-mo-frozen-check rx-mo-frozen-bad
+rx-mo-frozen-check: rx-mo-layout
+	@for file in $(RX_MO_KEPT); do \
+	  cmp $(RX_ECO_BUILD)/$$file $(RX_MO_BUILD)/$$file || { echo "top mo: FAIL: $$file differs from release 1.1"; exit 1; }; \
+	done; echo "top mo: $(RX_MO_KEPT) equal release 1.1's byte for byte"
+	@klayout -zz -r scripts/compare_gds.py -rd old=$(RX_ECO_BUILD)/final.gds -rd new=$(RX_MO_BUILD)/final.gds \
+	  -rd changed=cdr_lane
+
+# Show that the GDS comparison refuses the top of release 1.0, whose own cell the 1.1 ECO changed
+rx-mo-frozen-bad: rx-mo-layout $(RX_BUILD)/final.gds
+	@if klayout -zz -r scripts/compare_gds.py -rd old=$(RX_BUILD)/final.gds -rd new=$(RX_MO_BUILD)/final.gds \
+	    -rd changed=cdr_lane > $(RX_MO_LOGS)/frozen_bad.log 2>&1; then \
+	  cat $(RX_MO_LOGS)/frozen_bad.log; echo "top mo: the comparison passed the top of release 1.0"; exit 1; fi
+	@grep 'gds: FAIL' $(RX_MO_LOGS)/frozen_bad.log | cut -c1-200
+	@grep -q 'changed, only cdr_lane may\|is in only one of the files' $(RX_MO_LOGS)/frozen_bad.log || \
+	  { tail -3 $(RX_MO_LOGS)/frozen_bad.log; echo "top mo: the comparison failed for another reason"; exit 1; }
+	@echo "top mo: the comparison refused the top of release 1.0, as it must"
