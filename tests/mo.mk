@@ -8,8 +8,9 @@ MO_BEFORE = $(MO_TESTS)/release_1.1
 MO_RUN = SIMULATE="$(SIMULATE)" KIT_MODELS="$(KIT_MODELS)" tests/mo/run.sh
 ECO_ON_MO = SIMULATE="$(SIMULATE)" KIT_MODELS="$(KIT_MODELS)" tests/eco/run.sh $(MO_SOURCE)
 
-MO_IDLE_RUNS := idle_300 idle_10000 idle_200 idle_264 idle_clear idle_clear_same_cycle
-MO_IDLE_REFUSED := idle_300 idle_10000 idle_264 idle_clear idle_clear_same_cycle
+MO_IDLE_RUNS := idle_300 idle_10000 idle_200 idle_264 idle_clear idle_clear_same_cycle idle_exact idle_clear_return \
+  idle_ring_reset idle_frozen idle_core_reset
+MO_IDLE_REFUSED := $(filter-out idle_200,$(MO_IDLE_RUNS))
 MO_LEAD_RUNS := lead470 lead480 lead490 lead496
 
 .PHONY: mo-idle mo-lead mo-idle-bad mo-lead-bad mo-tests-bad mo-mutants mo-eco-runs
@@ -41,8 +42,10 @@ $(MO_TESTS)/test_bugs/%/applied: tests/faults/%.patch $(MO_SOURCE)/applied
 	@touch $@
 
 # Deliberate test bugs, each with the run that must refuse it with the message of its says line
-MO_IDLE_BUGS := mo_test_stall_longer:idle_200 mo_test_clear_late:idle_clear_same_cycle mo_test_lock_watch:idle_300 \
-  mo_test_two_lanes:idle_300 mo_test_clear_loss_short:idle_clear
+MO_IDLE_BUGS := mo_test_stall_longer:idle_200 mo_test_clear_one_phase:idle_clear_same_cycle mo_test_lock_watch:idle_300 \
+  mo_test_two_lanes:idle_300 mo_test_clear_loss_short:idle_clear mo_test_hold_level:idle_exact \
+  mo_test_clear_return_late:idle_clear_return mo_test_reset_late:idle_ring_reset mo_test_frozen_short:idle_frozen \
+  mo_test_core_reset_missing:idle_core_reset
 MO_LEAD_BUGS := mo_test_valid_counted:lead480
 mo_bug_trees = $(foreach bug,$(1),$(MO_TESTS)/test_bugs/$(firstword $(subst :, ,$(bug)))/applied)
 
@@ -57,7 +60,7 @@ endef
 # The runs that need bit 3 must refuse release 1.1, and each run its test bugs
 mo-idle-bad: $(MO_BEFORE)/applied $(call mo_bug_trees,$(MO_IDLE_BUGS))
 	@status=0; \
-	REFUSED_BY='never read idle_restart' \
+	REFUSED_BY='never read idle_restart|idle_restart expected|after a ring reset during the loss, 08 expected' \
 	  $(MO_RUN) $(MO_BEFORE) $(MO_BEFORE)/logs refuse $(MO_IDLE_REFUSED) || status=1; \
 	$(call mo_refuse_bugs,$(MO_IDLE_BUGS)); \
 	if [ $$status -eq 0 ]; then echo "mo-idle-bad: PASS, every run refused"; else echo "mo-idle-bad: FAIL"; fi; exit $$status

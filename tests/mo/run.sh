@@ -20,7 +20,7 @@ mkdir -p "$logs"
 logs=$(cd "$logs" && pwd)
 
 # Messages of the new checks
-bench_refused='idle_restart|LANE_STICKY [0-9a-f]+ (from a clear|after a clear|400 cycles after a clear|after its loss)|clears landed in the ring cycle|lock_lost [01] expected|over the idle loss of lane'
+bench_refused='idle_restart|LANE_STICKY [0-9a-f]+ (from a clear|after a clear|400 cycles after a clear|after its loss|after a ring reset)|snapshot phases returned|phases of the snapshot period|lock_lost [01] expected|over the idle loss of lane|the centre [0-9]+ expected'
 lead_refused='^ERROR edge [0-9]+: lead of [0-9]+ (aligned with|refused with|neither aligned nor refused)'
 if [ -n "${REFUSED_BY:-}" ]; then
   bench_refused=$REFUSED_BY
@@ -34,7 +34,8 @@ for run in "$@"; do
 
   # Pick the bench or the latency test, lead runs by the lead of lane 2
   case $run in
-    idle_300 | idle_10000 | idle_200 | idle_264 | idle_clear | idle_clear_same_cycle) kind=bench; args="+test=$run";;
+    idle_300 | idle_10000 | idle_200 | idle_264 | idle_clear | idle_clear_same_cycle | idle_exact | idle_clear_return | \
+      idle_ring_reset | idle_frozen | idle_core_reset) kind=bench; args="+test=$run";;
     lead470 | lead480 | lead490 | lead496)
       lead=${run#lead}
       kind=lead; args="+skew0=$lead +skew1=$lead +skew2=0 +skew3=$lead";;
@@ -50,7 +51,7 @@ for run in "$@"; do
   if [ $kind = bench ]; then
     (cd "$tree" && $SIMULATE -f tb/cdr_rx_tb.f $KIT_MODELS --top cdr_rx_tb --seed 1 $args +period_ns=7.5) > "$log" 2>&1
     code=$?
-    grep -E '^(lane [0-3] (stops|LANE_STICKY|transitions back|bit 3|clears? land)|after the loss|acquisition: .*return|[0-9]+ clears|BENCH)' "$log"
+    grep -E '^(lane [0-3]:? (stops|held|hold of|LANE_STICKY|transitions back|bit 3|clears?|ring reset|frozen|FREQUENCY|[0-9]+ of)|after the loss|acquisition: .*return|BENCH)' "$log"
     grep -E "$bench_refused" "$log" | grep '^ERROR' | head -10
     if [ $code -eq 0 ] && grep -q '^BENCH PASS' "$log" && ! grep -q '^BENCH FAIL' "$log"; then passed=1; fi
     pattern=$bench_refused
