@@ -108,25 +108,27 @@ coverage-lane: $(RELEASE_SOURCE_STAMP)
 	signoff run $(RELEASE_LANE_CONFIG) --only coverage -j 4 --out build/signoff/$(RELEASE_LANE_NAME).coverage
 
 # Continuous integration
-# The checks share no file but the patched copy, which is made once before them. Each sign-off run builds
-# its own simulation, which takes most of its time, so every sign-off run has a list of its own and the
-# lists run side by side, each in its own order and stopping at its first failure. The mutation runs take
-# three threads each. Each line of output is marked with its list.
+# The checks share no file but the patched copies, which are made once before them. Each sign-off run
+# builds its own simulation, which takes most of its time, so every sign-off run has a list of its own and
+# the lists run side by side, each in its own order and stopping at its first failure. The mutation runs
+# take seven threads each, because their mutants run after the other lists have ended. Each line of output
+# is marked with its list.
 CI_LIST_rx-bench := bench-rx
 CI_LIST_rx-coverage := coverage-rx
 CI_LIST_rx-mutants := mutants-rx
 CI_LIST_lane-bench := bench-lane
 CI_LIST_lane-coverage := coverage-lane
 CI_LIST_lane-mutants := mutants-lane
-CI_LIST_tests := xcheck xcheck-bad acquisition-bad latency latency-bad eco-lead eco-tests-bad
+CI_LIST_tests := xcheck xcheck-bad acquisition-bad latency latency-bad eco-lead eco-tests-bad mo-idle mo-lead mo-tests-bad
 CI_LIST_layout := lane-ci lane-early rx-groute rx-check-floorplan rx-check-floorplan-bad rx-early \
-  lane-eco-synth-equivalence lane-eco-synth-equivalence-bad rx-eco-synth-equivalence rx-eco-synth-equivalence-bad
+  lane-eco-synth-equivalence lane-eco-synth-equivalence-bad rx-eco-synth-equivalence rx-eco-synth-equivalence-bad \
+  lane-mo-synth-equivalence
 CI_LISTS := rx-bench rx-coverage rx-mutants lane-bench lane-coverage lane-mutants tests layout
 
 .PHONY: ci $(addprefix ci-,$(CI_LISTS))
 ci:
-	@$(MAKE) --no-print-directory eco-source
-	@$(MAKE) --no-print-directory -j $(words $(CI_LISTS)) $(addprefix ci-,$(CI_LISTS)) MUTANT_JOBS=3
+	@$(MAKE) --no-print-directory eco-source $(RELEASE_SOURCE_STAMP)
+	@$(MAKE) --no-print-directory -j $(words $(CI_LISTS)) $(addprefix ci-,$(CI_LISTS)) MUTANT_JOBS=7
 
 $(addprefix ci-,$(CI_LISTS)): SHELL := /bin/bash
 $(addprefix ci-,$(CI_LISTS)):
@@ -251,11 +253,13 @@ figures: lane-picture rx-final
 # earlier one failed, and the target fails at the end if any did, so that one run lists every miss. A
 # sign-off verdict of OPEN counts as a pass here, because its misses are the listed ones. The lane is
 # signed off first, because the top's configuration reads the lane's report. make signoff-1.1 and
-# make signoff-1.0 judge the earlier releases on their own layouts.
+# make signoff-1.0 judge the earlier releases on their own layouts. SIGNOFF_FLAGS passes options to the
+# sign-off runs of release 1.2, for example "--release --record" for the release run.
+SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory rx-mo-frozen-check rx-mo-frozen-bad" \
-  "signoff run signoff/cdr_lane_mo.toml" \
-  "signoff run signoff/cdr_rx_mo.toml" \
+  "signoff run $(SIGNOFF_FLAGS) signoff/cdr_lane_mo.toml" \
+  "signoff run $(SIGNOFF_FLAGS) signoff/cdr_rx_mo.toml" \
   "$(MAKE) --no-print-directory lane-mo-equivalence lane-mo-equivalence-bad rx-eco-equivalence rx-eco-equivalence-bad" \
   "$(MAKE) --no-print-directory scan-shift-lane RELEASE=1.2" \
   "$(MAKE) --no-print-directory scan-shift-rx RELEASE=1.2" \

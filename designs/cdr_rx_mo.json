@@ -71,7 +71,9 @@
       "+test=corrupt,loss_slow",
       "+test=lane_loss,loss_acquire",
       "+test=lane_map,loss_spread",
-      "+test=drops,loss_fast"
+      "+test=drops,loss_fast",
+      "+test=idle_clear_same_cycle,idle_clear_return,idle_exact",
+      "+test=idle_ring_reset,idle_frozen,idle_core_reset"
     ],
     "defines": [
       "FUNCTIONAL"

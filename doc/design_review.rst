@@ -327,9 +327,11 @@ result on the current design.
        loss of 257 words or more always sets the status, one of 255 words
        or less never does, and one of 256 words sets it only when the held
        level equals the last sample before it. No RTL change.
-     - To be added to ``make mo-idle``: losses of 256 words entered from
-       each level and of 257 words. The bench runs ``idle_200``,
-       ``idle_264`` and ``idle_300`` do not reach the boundary.
+     - Bench run ``idle_exact`` (``make mo-idle``): lane 1 held at 0 for
+       255, 256 and 257 words after a last sample of 0 and of 1. Bit 3 set
+       after 257 words either way and after 256 following a 0, never
+       otherwise. Passes; refused on release 1.1 and on the test bug
+       ``mo_test_hold_level``.
    * - 30
      - A clear of ``idle_restart`` can be followed by a set although the
        loss has ended, so a bit set again after a clear does not show that
@@ -344,9 +346,11 @@ result on the current design.
        loss that went on until at most about one snapshot period before
        the clear landed. A loss that still goes on sets the bit again after
        every clear. No RTL change.
-     - To be added to ``make mo-idle``: ``idle_clear`` with a further clear
-       aimed just after the return, which must read the bit set again
-       without a loss.
+     - Bench run ``idle_clear_return``: clears landing at each snapshot
+       phase just after the return of 400-word losses read bit 3 set again
+       (5 of 6, the sixth landed with a load), and a clear two periods later
+       leaves it clear. Passes; refused on release 1.1 and on the test bug
+       ``mo_test_clear_return_late``.
    * - 31
      - A ring reset can leave ``idle_restart`` set from a loss that ended
        before it, although :doc:`interface` says that the reset clears
@@ -364,9 +368,11 @@ result on the current design.
        reset reaches the lane (about 5 ``ring_clk`` cycles after the pin),
        and that events loaded before that are cleared with the register.
        No RTL change.
-     - To be added to ``make mo-idle``: a ring reset at each cycle of the
-       snapshot period around the end of a loss, reading ``LANE_STICKY``
-       after it.
+     - Bench run ``idle_ring_reset``: ring resets from 3 cycles before to 2
+       after the return of 1,000-word losses, and 100 before (bit 3 set
+       again) and 16 after (bit 3 clear). Passes; refused on release 1.1, on
+       the test bug ``mo_test_reset_late`` and on the mutant
+       ``mo_ring_reset_kept``.
    * - 32
      - A frozen loop still restarts. With ``LOOP_CONTROL.freeze`` set, a
        300-word loss in a lane simulation of the release 1.2 sources loaded
@@ -378,5 +384,7 @@ result on the current design.
      - :doc:`spec` and ``LOOP_CONTROL`` say that the restart after 256 words
        without transitions also acts on a frozen loop and sets
        ``idle_restart``. No RTL change.
-     - To be added to ``make mo-idle``: a loss of 300 words with the loop
-       frozen, reading ``FREQUENCY`` and ``LANE_STICKY`` after it.
+     - Bench run ``idle_frozen``: a 300-cycle loss with ``LOOP_CONTROL`` 01;
+       ``FREQUENCY`` holds -19 for 180 cycles, reads 7,884 after the restart
+       and bit 3 is set. Passes; refused on release 1.1 and on the test bug
+       ``mo_test_frozen_short``.

@@ -130,3 +130,56 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Faults in the release 1.2 logic, each of which make mo-idle must refuse
+# The patched copy is made afresh before the fault is planted in it, because a copy made before the
+# fault's patch would be rebuilt over it.
+
+# A clear of bit 3 that never acts
+[[fault]]
+patch = "tests/faults/mo_clear_not_applied.patch"
+build = "rm -f build/mo/source/applied && make mo-source && patch -p1 --batch --forward -i tests/faults/mo_clear_not_applied.patch"
+command = "make mo-idle"
+says = "after a clear of bit 3 that followed the loss, bit 3 clear expected"
+
+# The clear winning over a set in the same ring cycle
+[[fault]]
+patch = "tests/faults/mo_clear_wins.patch"
+build = "rm -f build/mo/source/applied && make mo-source && patch -p1 --batch --forward -i tests/faults/mo_clear_wins.patch"
+command = "make mo-idle"
+says = "clears at 0 of 6 snapshot phases returned bit 3 set"
+
+# The collected restart not cleared at a status capture
+[[fault]]
+patch = "tests/faults/mo_collected_kept.patch"
+build = "rm -f build/mo/source/applied && make mo-source && patch -p1 --batch --forward -i tests/faults/mo_collected_kept.patch"
+command = "make mo-idle"
+says = "400 cycles after a clear that followed the loss, bit 3 set again"
+
+# The held restart loaded in every cycle instead of at a capture
+[[fault]]
+patch = "tests/faults/mo_held_every_cycle.patch"
+build = "rm -f build/mo/source/applied && make mo-source && patch -p1 --batch --forward -i tests/faults/mo_held_every_cycle.patch"
+command = "make mo-idle"
+says = "never read idle_restart over loss"
+
+# Bit 3 read back as bit 4
+[[fault]]
+patch = "tests/faults/mo_read_bit4.patch"
+build = "rm -f build/mo/source/applied && make mo-source && patch -p1 --batch --forward -i tests/faults/mo_read_bit4.patch"
+command = "make mo-idle"
+says = "never read idle_restart over a loss of 300 cycles"
+
+# The restart flagged from word 128
+[[fault]]
+patch = "tests/faults/mo_restart_word128.patch"
+build = "rm -f build/mo/source/applied && make mo-source && patch -p1 --batch --forward -i tests/faults/mo_restart_word128.patch"
+command = "make mo-idle"
+says = "cycles after the stop of a loss of 200 cycles, shorter than 256"
+
+# Bit 3 kept through a ring reset
+[[fault]]
+patch = "tests/faults/mo_ring_reset_kept.patch"
+build = "rm -f build/mo/source/applied && make mo-source && patch -p1 --batch --forward -i tests/faults/mo_ring_reset_kept.patch"
+command = "make mo-idle"
+says = "LANE_STICKY after a ring reset with idle_restart set reads 08, expected 00"
