@@ -64,16 +64,14 @@
       "+test=skew_max,loss_lagging",
       "+test=rate_slow,thresholds_lagging",
       "+test=registers,loss_short",
-      "+test=reset_core",
+      "+test=reset_core,idle_clear_same_cycle,idle_clear_return,idle_exact",
       "+test=reset_ring",
       "+test=reset_both",
       "+test=skip_diff,comma_offsets",
       "+test=corrupt,loss_slow",
-      "+test=lane_loss",
+      "+test=lane_loss,idle_ring_reset,idle_frozen,idle_core_reset",
       "+test=lane_map,loss_spread",
-      "+test=drops,loss_fast",
-      "+test=idle_clear_same_cycle,idle_clear_return,idle_exact",
-      "+test=idle_ring_reset,idle_frozen,idle_core_reset"
+      "+test=drops,loss_fast"
     ],
     "instance": "dut.u_lane0",
     "defines": [

@@ -64,16 +64,14 @@
       "+test=skew_max,loss_lagging",
       "+test=rate_slow,thresholds_lagging",
       "+test=registers,loss_short",
-      "+test=reset_core",
-      "+test=reset_ring",
+      "+test=reset_core,idle_clear_same_cycle,idle_clear_return,idle_exact",
+      "+test=reset_ring,idle_ring_reset,idle_frozen,idle_core_reset",
       "+test=reset_both",
       "+test=skip_diff,comma_offsets",
       "+test=corrupt,loss_slow",
       "+test=lane_loss,loss_acquire",
       "+test=lane_map,loss_spread",
-      "+test=drops,loss_fast",
-      "+test=idle_clear_same_cycle,idle_clear_return,idle_exact",
-      "+test=idle_ring_reset,idle_frozen,idle_core_reset"
+      "+test=drops,loss_fast"
     ],
     "defines": [
       "FUNCTIONAL"
