@@ -34,6 +34,49 @@ deliberate test bugs; ``make eco-mutants`` shows that 13 mutants of the new
 logic are caught. The sign-off configurations of the ECO list the same
 mutants as faults.
 
+Release 1.2 adds ``eco/mo/*.patch`` in ``build/mo/source`` and is the release
+that ``make bench-rx`` and ``make bench-lane`` judge by default
+(``RELEASE=1.1`` judges 1.1). Every bench run starts in a process of its
+own (``eco/mo/tests_split.patch``), because with all runs called from one
+process the simulator's build took 40 minutes and now takes under one. The
+runs that read ``LANE_STICKY`` bit 3 reach the design through its ports
+only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``idle_300``, ``idle_10000``
+     - a loss on one lane in mid-traffic sets bit 3 on that lane only,
+       ``lock_lost`` as specified, no symbol error on the other lanes
+   * - ``idle_200``
+     - a loss shorter than 256 words never sets bit 3
+   * - ``idle_264``
+     - four losses of 264 cycles each set bit 3
+   * - ``idle_exact``
+     - holds of 255, 256 and 257 words from each line level (review row 29)
+   * - ``idle_clear``, ``idle_clear_return``
+     - a clear during the loss is followed by a new set, a clear after it is
+       not, and one just after the return can be (review row 30)
+   * - ``idle_clear_same_cycle``
+     - clears at every ring phase of two snapshot periods: those that land
+       with a snapshot leave bit 3 set
+   * - ``idle_ring_reset``, ``idle_core_reset``
+     - a ring reset around the end of a loss (review row 31) and during it, a
+       core reset alone during a loss
+   * - ``idle_frozen``
+     - a frozen loop still restarts and sets bit 3 (review row 32)
+
+``make mo-idle`` runs them, ``make mo-lead`` runs the latency test at leads
+of 470, 480, 490 and 496 symbols, which passes on an alignment with no symbol
+error and no read meeting a write or on a refusal with ``deskew_overflow``
+and nothing valid, ``make mo-tests-bad`` shows that the idle runs refuse
+release 1.1 and that ten deliberate test bugs and two bad lead cases are
+refused, ``make mo-mutants`` shows that seven mutants of the new logic are
+caught, and ``make mo-eco-runs`` runs release 1.1's own runs on the 1.2
+sources. The lane's 1.2 configuration lists the seven mutants as faults.
+
 Project checks
 --------------
 
