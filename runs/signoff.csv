@@ -29,6 +29,21 @@ cdr_lane_eco,setup_slack_ns,0.335395
 cdr_lane_eco,synth_cells,10053
 cdr_lane_eco,timed_endpoints,6980
 cdr_lane_eco,wire_length_um,529212
+cdr_lane_mo,bench_cycles,15054
+cdr_lane_mo,bench_symbols_per_cycle,4.801
+cdr_lane_mo,cell_area_um2,198435
+cdr_lane_mo,core_area_um2,371618
+cdr_lane_mo,die_area_um2,382737
+cdr_lane_mo,excepted_endpoints,260
+cdr_lane_mo,exceptions,8
+cdr_lane_mo,hold_slack_ns,0.142981
+cdr_lane_mo,max_delays_ns,7.5
+cdr_lane_mo,period_ns,7.5
+cdr_lane_mo,power_mw,10.9156
+cdr_lane_mo,setup_slack_ns,0.335173
+cdr_lane_mo,synth_cells,10054
+cdr_lane_mo,timed_endpoints,6986
+cdr_lane_mo,wire_length_um,532758
 cdr_rx,bench_cycles,15055
 cdr_rx,bench_symbols_per_cycle,4.801
 cdr_rx,cell_area_um2,202534
@@ -59,3 +74,18 @@ cdr_rx_eco,setup_slack_ns,0.395117
 cdr_rx_eco,synth_cells,7498
 cdr_rx_eco,timed_endpoints,7871
 cdr_rx_eco,wire_length_um,1.24092e+06
+cdr_rx_mo,bench_cycles,15054
+cdr_rx_mo,bench_symbols_per_cycle,4.801
+cdr_rx_mo,cell_area_um2,219633
+cdr_rx_mo,core_area_um2,3.56361e+06
+cdr_rx_mo,die_area_um2,3.62886e+06
+cdr_rx_mo,excepted_endpoints,282
+cdr_rx_mo,exceptions,12
+cdr_rx_mo,hold_slack_ns,0.138719
+cdr_rx_mo,max_delays_ns,47.5
+cdr_rx_mo,period_ns,7.5
+cdr_rx_mo,power_mw,71.8661
+cdr_rx_mo,setup_slack_ns,0.395117
+cdr_rx_mo,synth_cells,7498
+cdr_rx_mo,timed_endpoints,7871
+cdr_rx_mo,wire_length_um,1.24092e+06
