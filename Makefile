@@ -254,7 +254,8 @@ figures: lane-picture rx-final
 # sign-off verdict of OPEN counts as a pass here, because its misses are the listed ones. The lane is
 # signed off first, because the top's configuration reads the lane's report. make signoff-1.1 and
 # make signoff-1.0 judge the earlier releases on their own layouts. SIGNOFF_FLAGS passes options to the
-# sign-off runs of release 1.2, for example "--release --record" for the release run.
+# sign-off runs of release 1.2, for example --release for the release run. The sign-off refuses --record
+# with --release, so the figures are recorded in a run of their own before it.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory rx-mo-frozen-check rx-mo-frozen-bad" \
