@@ -194,7 +194,7 @@ endef
 .PHONY: hier-flat hier-flat-bad
 HIER_VIEWS ?= $(CHECKS_LANE_VIEWS)
 HIER_OUT ?= $(CHECKS_BUILD)/hier_flat
-HIER_OPTIONS ?= $(if $(filter 1.1,$(RELEASE)),--within $(CORNER_HIER_WITHIN))
+HIER_OPTIONS ?= $(if $(filter 1.1 1.2,$(RELEASE)),--within $(CORNER_HIER_WITHIN))
 HIER_CHECK := python3 scripts/hier_flat.py
 
 hier-flat:
@@ -224,4 +224,4 @@ hier-flat-bad:
 # All project checks that the sign-off command does not make
 # Release 1.1 also shows that its bound on the hierarchical comparison refuses the lane's nominal views.
 target-checks: check-targets check-targets-bad check-ir-share check-ir-share-bad flat-timing flat-timing-bad hier-flat hier-flat-bad \
-  $(if $(filter 1.1,$(RELEASE)),corner-hier-flat-bad) latency latency-bad
+  $(if $(filter 1.1 1.2,$(RELEASE)),corner-hier-flat-bad) latency latency-bad

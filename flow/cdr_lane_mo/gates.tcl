@@ -34,18 +34,21 @@ mo_spare spare_1_1_3_nor2_1 {A mo_collect_idle_n B net2334 Y mo_held_load}
 mo_spare spare_1_2_6_mux2_1 {A0 u_ring.held_idle_restart A1 mo_held_load S net767 X mo_held_next}
 
 # Set, clear and reset LANE_STICKY bit 3, groups 0_1, 1_0 and 1_1
-# _01172_ decodes address 0x08, net750 qualifies a write, _01244_ is write data bit 3 inverted, _01460_
+# The write decode takes the near group 1_1 and the write qualifier ahead of its buffer (_01532_, which
+# rebuffer750 drives onto net750), because a ring port's path through it was the worst of its port group.
+# The snapshot set, which no port reaches, takes the far group 0_1.
+# _01172_ decodes address 0x08, _01532_ qualifies a write, _01244_ is write data bit 3 inverted, _01460_
 # loads a status snapshot and net564 is high in a ring reset.
 mo_spare spare_1_0_8_dfrbpq_1 {Q u_ring.sticky[3]}
 # mo_sticky_write_n = !(address 0x08 & write)
-mo_spare spare_0_1_1_nand2_1 {A _01172_ B net750 Y mo_sticky_write_n}
+mo_spare spare_1_1_1_nand2_1 {A _01172_ B _01532_ Y mo_sticky_write_n}
 # mo_sticky_clear = write & address 0x08 & data bit 3
 mo_spare spare_1_0_3_nor2_1 {A _01244_ B mo_sticky_write_n Y mo_sticky_clear}
 mo_spare spare_1_0_4_inv_1 {A mo_sticky_clear Y mo_sticky_clear_n}
 # mo_sticky_keep_n = !(sticky[3] & !clear)
 mo_spare spare_1_0_1_nand2_1 {A u_ring.sticky[3] B mo_sticky_clear_n Y mo_sticky_keep_n}
 # mo_sticky_set_n = !(snapshot load & held_idle_restart)
-mo_spare spare_1_1_1_nand2_1 {A _01460_ B u_ring.held_idle_restart Y mo_sticky_set_n}
+mo_spare spare_0_1_1_nand2_1 {A _01460_ B u_ring.held_idle_restart Y mo_sticky_set_n}
 # mo_sticky_next = !((mo_sticky_keep_n & mo_sticky_set_n) | ring reset)
 mo_spare spare_1_0_5_a21oi_1 {A1 mo_sticky_keep_n A2 mo_sticky_set_n B1 net564 Y mo_sticky_next}
 
