@@ -36,14 +36,14 @@ cdr_lane_mo,core_area_um2,371618
 cdr_lane_mo,die_area_um2,382737
 cdr_lane_mo,excepted_endpoints,260
 cdr_lane_mo,exceptions,8
-cdr_lane_mo,hold_slack_ns,0.142981
+cdr_lane_mo,hold_slack_ns,0.142887
 cdr_lane_mo,max_delays_ns,7.5
 cdr_lane_mo,period_ns,7.5
-cdr_lane_mo,power_mw,10.9156
-cdr_lane_mo,setup_slack_ns,0.335173
+cdr_lane_mo,power_mw,10.9152
+cdr_lane_mo,setup_slack_ns,0.335556
 cdr_lane_mo,synth_cells,10054
 cdr_lane_mo,timed_endpoints,6986
-cdr_lane_mo,wire_length_um,532758
+cdr_lane_mo,wire_length_um,532775
 cdr_rx,bench_cycles,15055
 cdr_rx,bench_symbols_per_cycle,4.801
 cdr_rx,cell_area_um2,202534
@@ -84,7 +84,7 @@ cdr_rx_mo,exceptions,12
 cdr_rx_mo,hold_slack_ns,0.138719
 cdr_rx_mo,max_delays_ns,47.5
 cdr_rx_mo,period_ns,7.5
-cdr_rx_mo,power_mw,71.8661
+cdr_rx_mo,power_mw,71.8646
 cdr_rx_mo,setup_slack_ns,0.395117
 cdr_rx_mo,synth_cells,7498
 cdr_rx_mo,timed_endpoints,7871

@@ -302,7 +302,8 @@ pin-table-bad:
 
 # Timing figures of the integration notes
 # The flat timing is run again on the sign-off folders of RELEASE, and the top's models are written from
-# its corner extraction where they are older than the layout. LANE_LAYOUT_NAME and LAYOUT_NAME name the
+# its corner extraction where they are older than the layout. The models are made in the recipe, because
+# scripts/views.mk, which names them, is read after this file. LANE_LAYOUT_NAME and LAYOUT_NAME name the
 # DEF files in the text where those read are copies.
 LANE_LAYOUT_NAME ?=
 INTEGRATION_FLAT ?= $(CHECKS_BUILD)/flat
@@ -315,7 +316,8 @@ INTEGRATION_CHECK = python3 scripts/integration_timing.py --lane-def $(RELEASE_L
 
 .PHONY: integration-timing integration-timing-bad
 
-integration-timing: $(CORNER_RX_MODELS)
+integration-timing:
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(CORNER_RX_MODELS)
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flat-timing
 	@$(INTEGRATION_CHECK) --flat $(INTEGRATION_FLAT) --corner $(INTEGRATION_CORNER) \
 	  --clocks-out $(INTEGRATION_CLOCKS) --pins-out $(INTEGRATION_PINS) \
