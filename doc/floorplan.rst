@@ -1263,11 +1263,12 @@ design's own flops, and the reset is built in the gates.
      - Function
    * - 0_1
      - flop, mux2, nor2, a21oi, nand2
-     - ``events_collected[3]`` and its next state, and the write decode of
-       address 0x08
+     - ``events_collected[3]`` and its next state, and the snapshot set of
+       bit 3
    * - 1_1
      - flop, mux2, nor2, nand2, a21oi, inv
-     - ``held_idle_restart``, the snapshot set of bit 3 and the read of bit 3
+     - ``held_idle_restart``, the write decode of address 0x08 and the read
+       of bit 3
    * - 1_2
      - mux2
      - the load enable of ``held_idle_restart``

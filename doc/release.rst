@@ -11,8 +11,93 @@ filter, and :doc:`interface`). Bits 2:0, every other register and the
 behaviour with transitions present are unchanged. The RTL change is the
 patch ``eco/mo/cdr_lane.patch``, which ``make mo-source`` applies after the
 patches of 1.1 to a copy in ``build/mo/source``. The reference model reports
-the status in its ``restart`` study (:doc:`model`). The ECO layout and the
-sign-off of 1.2 are not recorded here yet.
+the status in its ``restart`` study (:doc:`model`). ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of commit ``4969589`` built
+releases 1.0, 1.1 and 1.2, ended SIGNOFF PASS at both 1.2 levels and passed
+every project check (``runs/make_signoff.rst``). The commits after it change
+documents, the recorded figures and the target that writes the integration
+notes' timing.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- The link layer's firmware could not tell a line that went idle, after which
+  it retrains the link, from a lane that lost lock under noise, because
+  ``lock_lost`` shows both. ``idle_restart`` marks the first. A loss of 257
+  words or more always sets it, one of 255 or fewer never does, and a set
+  after a clear shows a loss that lasted to within one snapshot interval of
+  the set.
+- The base layers of the lane were frozen, so the bit is built from the
+  spare cells of release 1.1 by rewiring alone (``flow/cdr_lane_mo/``,
+  :doc:`floorplan`, Release 1.2 spares). Three spare flops with their
+  groups' multiplexers form scan flops in their clocks' chains, their
+  asynchronous reset pins are held high, and the synchronous resets are built
+  in the gates. 18 of the 54 spare gates and flops were used, in groups 0_1,
+  1_0, 1_1 and 1_2.
+- The top's layout is that of release 1.1. It is signed off with the 1.2
+  lane's views and GDS; its worst setup (+0.395 ns) and hold (+0.139 ns) at
+  sign-off are those of release 1.1 to the picosecond, so the new views moved
+  no worst path of the top.
+- The design review worked the changed specification and found four faults
+  in its text (:doc:`design_review`, rows 29 to 32), each corrected and
+  covered by a bench run.
+- The lead limit is now stated once as bounds at the inputs: alignment up to
+  464 symbols, refusal with ``deskew_overflow`` above 496, either outcome
+  between (:doc:`spec`, Alignment). Latency-test runs at 470, 480, 490 and
+  496 pass on either outcome and fail on anything else.
+- The hand-off set carries each level's SPEF of each corner from the
+  extraction that writes that corner's Liberty, and a README naming the run
+  and layout of every file. The integration notes' pin timing and insertion
+  delays are measured on the release layouts by ``make integration-timing``.
+- Every bench run starts in a process of its own, which cut the sign-off's
+  simulation build from 40 minutes to under one, and with it CI
+  (493 s on a clean clone of ``de82e7c`` with nothing else running, against 1,269 s for release 1.1's CI).
+
+Figures of the ECO
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Top
+   * - Cells added, removed, moved, resized
+     - 0, 0, 0, 0
+     - 0 (layout of 1.1)
+   * - Nets rerouted
+     - 51
+     - 0
+   * - Setup, hold at sign-off (ns)
+     - +0.335, +0.143
+     - +0.395, +0.139
+   * - Power (mW)
+     - 10.92
+     - 71.87
+   * - Static drop
+     - 0.04%
+     - 0.64%
+   * - Mutants caught (30, 20)
+     - 27, 19
+     - 26, 16
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- A wrong sequence number during the search can align a lane one interval
+  off until the bad-interval limit drops it, as in 1.0 (review rows 25 and
+  26). An idle lane must be squelched by the front end (row 22).
+- The top's [frozen] table keeps ports, netlist and clock tree from the 1.1
+  netlist only: the sign-off refuses a start that is the final layout itself,
+  and the top's DEF is the 1.1 DEF byte for byte. ``make rx-mo-frozen-check``
+  holds the DEF, database, netlist and SPEF byte for byte and the GDS cell by
+  cell.
+- The spare set lacks scan flops, tie-high cells and room on the gated clocks
+  (:doc:`floorplan`, Release 1.2 spares).
+- The idle runs use one seed. The snapshot cadence of about 6 ``ring_clk``
+  cycles is measured in simulation, not specified as a bound.
+- The kit's stricter antenna deck was not run.
+- The top's mutation survivors are those of 1.1 (:doc:`verification`).
 
 Release 1.1
 -----------

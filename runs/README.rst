@@ -171,6 +171,26 @@ file named in the last column.
      - 0
      - 219,630, 3012.00 x 1204.80
      - ``cdr_rx_eco_functional.rst``
+   * - ``cdr_lane``, release 1.2 metal-only ECO on the 1.1 database, commit
+       ``4969589``
+     - GDS, whole sign-off
+     - +0.335 (sign-off)
+     - 0
+     - +0.143 (fast, sign-off)
+     - 0
+     - 0
+     - 198,435, 491.52 x 778.68
+     - ``cdr_lane_mo.rst``
+   * - ``cdr_rx``, release 1.1 layout with the 1.2 lane's corner views,
+       commit ``4969589``
+     - GDS, whole sign-off
+     - +0.395 (sign-off)
+     - 0
+     - +0.139 (fast, sign-off)
+     - 0
+     - 0
+     - 219,633, 3012.00 x 1204.80
+     - ``make_signoff.rst``
 
 Other records: ``rtl_freeze.rst`` (the freeze, its RTL change and the
 outlines), ``bus_plan.rst`` (the measured buses), ``lane_loop_vote.rst`` (the

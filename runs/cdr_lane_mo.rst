@@ -53,6 +53,23 @@ Two choices of the first version did not hold:
   runs on the free ``core_clk``, and a multiplexer from group 1_2 holds it
   between captures.
 
+- The first gate list decoded the write of address 0x08 in group 0_1, 250
+  um from the ring logic. The path from ``ring_frame_in`` through it to
+  ``sticky[3]`` became the worst of that port group (2.486 ns at the slow
+  corner), and in shift mode the scan multiplexer's select blocks it in flat
+  timing while the lane's view, written in the functional mode, keeps it. The
+  hierarchical comparison then differed from flat timing by 0.371 ns on
+  ``ring_frame_in`` and 0.323 ns on ``ring_frame_out`` in shift mode, against
+  its bound of 0.05 ns (``make hier-flat``). Moving the decode to the nand2 of the
+  near group 1_1, and the snapshot set, which no port reaches, to that of
+  group 0_1, left 0.120 ns on ``ring_frame_in``. The decode now also takes the
+  write qualifier ahead of its buffer (``_01532_`` in place of ``net750``),
+  which takes 0.36 ns off the path, so it is no longer the port group's worst
+  (17.55 ns of slack on the worst path against 17.38 ns through the decode,
+  router's extraction). This was found only because the comparison's bound, applied at 1.1, was
+  not yet applied at 1.2; a clean-clone ``make signoff`` of ``52ce1bf`` passed
+  without it.
+
 Result
 ------
 
@@ -70,19 +87,19 @@ touched by the gate list, 28 of which had wires before). 18 spares were used
      - 1.2 setup / hold (ns)
    * - func slow
      - +0.423 / +0.416
-     - +0.423 / +0.416
+     - +0.423 / +0.415
    * - func fast
      - +1.046 / +0.144
      - +1.046 / +0.144
    * - shift slow
      - +17.626 / +0.416
-     - +17.345 / +0.416
+     - +17.552 / +0.415
    * - shift fast
      - +18.887 / +0.144
-     - +18.770 / +0.144
+     - +18.853 / +0.144
 
-The worst paths are those of release 1.1. The new registers' worst paths are
-the capture of the idle restart into ``events_collected[3]`` (setup +5.09 ns)
-and the hold of their scan inputs (+0.18 ns at the fast corner), from
+The worst paths are those of release 1.1. The new registers' worst setup is
+the core reset into ``held_idle_restart`` (+2.66 ns), and their worst hold
+that of a scan input (+0.18 ns at the fast corner), from
 ``reports/6_final.new.rpt``. The shift-mode setup moved by the new chain
-links.
+links and the moved loads of the write qualifier.

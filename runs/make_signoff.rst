@@ -1,6 +1,61 @@
 Whole sign-off from a clean clone
 =================================
 
+Release 1.2, commit ``4969589``
+-------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a fresh clone of commit
+``4969589`` with an empty build folder and home folder. It built release 1.0
+to GDS, the ECO of release 1.1 on its databases and the metal-only ECO of
+release 1.2 on the 1.1 lane, ran the sign-off command with the release bars
+on both 1.2 configurations and then the project's checks on the 1.2 layouts
+and sources. It took 32 minutes (1,924 s), beside a sign-off run of the same
+layouts in the project's checkout, and ended::
+
+  SIGNOFF PASS cdr_lane_mo: 30 passed; not applicable: lock, macros, rebuilt, levels
+  SIGNOFF PASS cdr_rx_mo: 31 passed; not applicable: lock, rebuilt, faults
+  SCANSHIFT PASS: 5 chains, 3636 bits checked
+  SCANSHIFT PASS: 5 chains, 16870 bits checked
+  XCHECK PASS: 2000 output checks, no unknown value
+  LATENCY loop 5 (min 5, max 5 over 4 lanes, bound 6)
+  LATENCY pipeline 13 (min 11, max 13 over 64252 symbols, bound 16)
+  bus_plan: pass: 7 buses, 756 bits, longest bit 6180 um (ring), symbol path 11 to 13 cycles (bound 16)
+  signoff: every level and project check passed
+
+Every project check passed with its bad cases: the top's frozen comparison
+(DEF, database, netlist and SPEF equal to 1.1's, GDS equal in every cell but
+``cdr_lane``), the ECO proofs, scan shift at both levels with the spare scan
+flops in chains 1 and 4, the four-state reset check, the acquisition bad
+case, the 1.1 runs on the 1.2 sources, the idle and lead runs with the
+tests' bad cases, the outline, the drop share (lane 0.037% and top 0.644% on
+VDD), flat timing (setup +0.336 ns, hold +0.139 ns functional and +0.129 ns
+in shift mode, every lane budget met in all four placements) and the
+hierarchical comparison within 50 ps (worst 0.049 ns, ``scan_in[4]`` setup),
+the latency test and the bus plan. The sign-off compared both levels'
+figures with ``runs/signoff.csv``; the lock check is not applicable in a
+clone that stands alone. ``signoff run --release`` of both 1.2
+configurations also passed in the project's own checkout, on the same
+layouts with the lock compared (lane 31 passed, top 32 passed; the lane's run
+was on the layout of ``52ce1bf``, before the last change of the gate list,
+and the whole sign-off of the final lane and top in the checkout then passed
+again with ``--record``).
+
+A first clean-clone run of ``2af39b5`` stopped at ``--release --record``,
+which the sign-off refuses together (``SIGNOFF ERROR: CI and releases compare
+figures with the record; write it in a run of your own``). A second, of
+``52ce1bf`` with ``--release`` alone, passed every step, but at 1.2 the
+hierarchical comparison ran without its 50 ps bound. With the bound, the
+lane's view differed from flat timing by 0.371 ns on ``ring_frame_in`` in
+shift mode; ``runs/cdr_lane_mo.rst`` gives the cause and the change of the
+gate list that ``4969589`` carries.
+
+After the run, ``make integration-timing LAYOUT_COMMIT=4969589`` in the same
+clone wrote ``doc/generated/pin_timing.rst`` and
+``doc/generated/insertion_delay.rst`` (samples +2.980 ns setup, links +1.256
+ns), once its target made the top's corner models itself, and ``make
+handoff`` collected 62 files (1.6 GB); ``make handoff-bad`` and ``make
+integration-timing-bad`` refused all their cases.
+
 Release 1.0
 -----------
 
