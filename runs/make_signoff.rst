@@ -33,12 +33,13 @@ in shift mode, every lane budget met in all four placements) and the
 hierarchical comparison within 50 ps (worst 0.049 ns, ``scan_in[4]`` setup),
 the latency test and the bus plan. The sign-off compared both levels'
 figures with ``runs/signoff.csv``; the lock check is not applicable in a
-clone that stands alone. ``signoff run --release`` of both 1.2
-configurations also passed in the project's own checkout, on the same
-layouts with the lock compared (lane 31 passed, top 32 passed; the lane's run
-was on the layout of ``52ce1bf``, before the last change of the gate list,
-and the whole sign-off of the final lane and top in the checkout then passed
-again with ``--record``).
+clone that stands alone. After the run, ``signoff run --release`` of both
+1.2 configurations passed in the project's own checkout at ``33e3802``, on
+layouts equal to the clone's (lane DEF md5 ``7106eb8a``), with the lock
+compared::
+
+  SIGNOFF PASS cdr_lane_mo: 31 passed; not applicable: macros, rebuilt, levels
+  SIGNOFF PASS cdr_rx_mo: 32 passed; not applicable: rebuilt, faults
 
 A first clean-clone run of ``2af39b5`` stopped at ``--release --record``,
 which the sign-off refuses together (``SIGNOFF ERROR: CI and releases compare
