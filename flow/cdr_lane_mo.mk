@@ -3,10 +3,12 @@
 LANE_MO_BUILD := build/cdr_lane_mo
 LANE_MO_LOGS := $(LANE_MO_BUILD)/logs
 LANE_MO_START := $(LANE_ECO_BUILD)/3_3_fill.odb
+LANE_MO_START_DEF := $(LANE_ECO_BUILD)/final.def
 LANE_MO_COMMON := flow/common/flow.tcl flow/common/late.tcl flow/common/eco.tcl flow/common/mo.tcl \
   flow/cdr_lane/config.tcl flow/cdr_lane_mo/config.tcl
 LANE_MO_ENV := FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(CURDIR)/$(LANE_MO_BUILD) SDC_FILE=$(CURDIR)/$(LANE_SDC) \
-  SHIFT_SDC_FILE=$(CURDIR)/$(LANE_SHIFT_SDC) START_DB=$(CURDIR)/$(LANE_MO_START) FLOW_HOOKS=$(LAYOUT_HOOKS)
+  SHIFT_SDC_FILE=$(CURDIR)/$(LANE_SHIFT_SDC) START_DB=$(CURDIR)/$(LANE_MO_START) \
+  START_DEF=$(CURDIR)/$(LANE_MO_START_DEF) FLOW_HOOKS=$(LAYOUT_HOOKS)
 
 # Stamp each stage's inputs by content
 # The files of the third argument are stamped without being made, so that no rule here rebuilds the
@@ -30,7 +32,8 @@ $(4): $(LANE_MO_BUILD)/$(1).inputs
 endef
 
 # Rewire the spares and route the touched nets
-$(eval $(call lane_mo_stage,1_route,flow/cdr_lane_mo/gates.tcl,route,$(LANE_MO_BUILD)/1_route.odb,$(LANE_MO_START)))
+$(eval $(call lane_mo_stage,1_route,flow/cdr_lane_mo/gates.tcl,route,$(LANE_MO_BUILD)/1_route.odb,$(LANE_MO_START) \
+  $(LANE_MO_START_DEF)))
 
 # Extraction, timing and final netlist
 $(eval $(call lane_mo_stage,2_final,$(LANE_MO_BUILD)/1_route.odb $(LANE_SDC) $(LANE_SHIFT_SDC),final,$(LANE_MO_BUILD)/final.def))

@@ -17,6 +17,9 @@ read_tree_constraints -spef $::build_dir/final.spef
 report_corners 6_final
 report_clock_skew > $report_dir/6_final.skew.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_final.limits.rpt
+
+# Report the paths of the new registers afresh on every run
+file delete $report_dir/6_final.new.rpt
 foreach flop {spare_0_1_8_dfrbpq_1 spare_1_1_8_dfrbpq_1 spare_1_0_8_dfrbpq_1} {
   foreach mode {func shift} {
     set_mode $mode

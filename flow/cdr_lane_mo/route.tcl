@@ -38,9 +38,32 @@ puts "route: [expr {$violations ? "FAIL: " : ""}]$violations violations left by 
 set antennas [check_antennas -report_file $report_dir/1_route.antenna.rpt]
 puts "route: [expr {$antennas ? "FAIL: " : ""}]$antennas antenna violations"
 mo_check_cells
-puts "mo: [llength [lsort -unique $::mo_touched]] nets rerouted"
+
+# Count the nets whose wiring differs from the start DEF
+# The router also rips up a few neighbours of the touched nets, so the touched list alone undercounts.
+set result_def $::build_dir/1_route.wires.def
+write_def $result_def
+set start_wires [mo_def_wires $::env(START_DEF)]
+set wires [mo_def_wires $result_def]
+file delete $result_def
+set touched [lsort -unique $::mo_touched]
+set rerouted {}
+set untouched 0
+foreach name [lsort -unique [concat [dict keys $start_wires] [dict keys $wires]]] {
+  set before [expr {[dict exists $start_wires $name] ? [dict get $start_wires $name] : {}}]
+  set after [expr {[dict exists $wires $name] ? [dict get $wires $name] : {}}]
+  if {$before eq $after} continue
+  lappend rerouted $name
+  if {$name ni $touched} { incr untouched }
+}
+puts "mo: [llength $touched] nets touched by the gate list"
+puts "mo: [llength $rerouted] nets rerouted, $untouched of them not touched by the gate list"
+
+# List the rerouted nets
 set channel [open $report_dir/1_route.nets.rpt w]
-puts $channel [join [lsort -unique $::mo_touched] "\n"]
+foreach name $rerouted {
+  puts $channel "$name [expr {$name in $touched ? "touched" : "untouched"}]"
+}
 close $channel
 if {$violations || $antennas} { error "the route leaves $violations violations and $antennas antenna violations" }
 save_stage 1_route

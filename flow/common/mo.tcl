@@ -253,3 +253,30 @@ proc mo_report_spares {file} {
   close $channel
   puts "mo: [llength $::mo_used] spare cells used, free: $free"
 }
+
+# Read the wiring of every signal net in a DEF
+# A net's wiring is its ROUTED, FIXED and COVER statements with their NEW parts, in the order written.
+proc mo_def_wires {file} {
+  set wires {}
+  set channel [open $file r]
+  set in_nets 0
+  set name {}
+  while {[gets $channel line] >= 0} {
+    set line [string trim $line]
+    if {!$in_nets} {
+      set in_nets [string match "NETS *" $line]
+      continue
+    }
+    if {[string match "END NETS*" $line]} break
+    if {[string match "- *" $line]} {
+      set name [lindex [split $line " "] 1]
+      dict set wires $name {}
+    }
+    if {[regexp {\+ (?:ROUTED|FIXED|COVER) (.*)$} $line -> wire] || [regexp {^NEW (.*)$} $line -> wire]} {
+      dict lappend wires $name [string trimright $wire " ;"]
+    }
+  }
+  close $channel
+  if {!$in_nets} { error "mo: $file has no NETS section" }
+  return $wires
+}
