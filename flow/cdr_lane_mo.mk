@@ -126,8 +126,11 @@ lane-mo-equivalence-bad: $(LANE_MO_BUILD)/final.v $(MO_LANE_NETLIST)
 lane-mo-scan-shift: $(LANE_MO_BUILD)/final.v
 	@$(SCAN_SHIFT_RUN) lane $(LANE_MO_BUILD)/scan_shift $<
 
-# Picture of the ECO layout
+# Picture of the ECO layout, and its small copy for the documents
 lane-mo-picture: $(LANE_MO_BUILD)/final.def
 	@PICTURE_DEF=$< PICTURE_FILE=$(LANE_MO_BUILD)/final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/common/picture.tcl > $(LANE_MO_LOGS)/picture.log 2>&1
 	@echo "lane mo: wrote $(LANE_MO_BUILD)/final.png"
+	@mkdir -p doc/figures
+	@convert $(LANE_MO_BUILD)/final.png -resize 360x -colors 32 -strip doc/figures/cdr_lane_mo_routed.png
+	@echo "lane mo: wrote doc/figures/cdr_lane_mo_routed.png"
