@@ -14,6 +14,7 @@ include tests/mo.mk
 include flow/cdr_lane_mo.mk
 include flow/cdr_rx_mo.mk
 include flow/seq.mk
+include flow/cdr_rx_seq.mk
 
 # Release under check
 # The project checks, the hand-off and the generated tables read release 1.2, the metal-only ECO lane, the

@@ -14,6 +14,7 @@ parser.add_argument("build", help="the ECO's build folder")
 parser.add_argument("out", help="the TOML file to write")
 parser.add_argument("--target", required=True, help="the make target that writes the committed file")
 parser.add_argument("--check", metavar="COMMITTED", help="fail where this file differs from the one written")
+parser.add_argument("--repair", default="the new logic's repair", help="what the repair stage worked on")
 args = parser.parse_args()
 
 build = Path(args.build)
@@ -113,7 +114,7 @@ lines = [
     "# Bounds on the ECO's changes",
 ]
 lines += wrap(f"Added: the {cone} gates of the changed cones in the patched synthesis, the {flops} new registers "
-              f"and their {clock_buffers} clock buffers, the {repaired} cells of the new logic's repair and {spares} "
+              f"and their {clock_buffers} clock buffers, the {repaired} cells of {args.repair} and {spares} "
               f"spares in {groups} groups. Removed: the {old_cone} gates of the same cones in the released layout. "
               "No start cell may move.".split(), "# ")
 for name, bound in (("cells_added", added), ("cells_removed", old_cone), ("cells_moved", 0)):

@@ -1,0 +1,19 @@
+# Top ECO settings of release 1.3
+
+source $::env(FLOW_DIR)/cdr_rx_eco/config.tcl
+
+# Changed registers
+set register_list $::env(FLOW_DIR)/cdr_rx_seq/registers.txt
+if {[info exists ::env(REGISTER_LIST)]} { set register_list $::env(REGISTER_LIST) }
+
+# Cells that each spare group gains
+set spare_additions {sg13g2_sdfrbpq_1 sg13g2_tiehi}
+
+# Spare gates that new logic may take
+# A new gate takes a spare of its own kind within this distance of its planned place.
+set spare_reach 60.0
+
+# Repair on the extracted wires
+# The setup target stands above the sign-off's worst slack of release 1.2 (+0.395 ns), so that the
+# comparison chain of the lead count and the new decision logic are buffered where their wires are long.
+set eco_route_setup_margin 0.8
