@@ -65,7 +65,7 @@
       "+test=rate_slow,thresholds_lagging",
       "+test=registers,loss_short",
       "+test=reset_core,idle_clear_same_cycle,idle_clear_return,idle_exact",
-      "+test=reset_ring",
+      "+test=reset_ring,idle_clear_same_cycle,idle_clear_return,idle_exact,idle_ring_reset,idle_frozen,idle_core_reset +seed=2",
       "+test=reset_both",
       "+test=skip_diff,comma_offsets",
       "+test=corrupt,loss_slow",

@@ -11,13 +11,14 @@ ECO_ON_MO = SIMULATE="$(SIMULATE)" KIT_MODELS="$(KIT_MODELS)" tests/eco/run.sh $
 MO_IDLE_RUNS := idle_300 idle_10000 idle_200 idle_264 idle_clear idle_clear_same_cycle idle_exact idle_clear_return \
   idle_ring_reset idle_frozen idle_core_reset
 MO_IDLE_REFUSED := $(filter-out idle_200,$(MO_IDLE_RUNS))
+MO_IDLE_SEEDS := 1 2
 MO_LEAD_RUNS := lead470 lead480 lead490 lead496
 
 .PHONY: mo-idle mo-lead mo-idle-bad mo-lead-bad mo-tests-bad mo-mutants mo-eco-runs
 
-# LANE_STICKY idle_restart on the release 1.2 sources
+# LANE_STICKY idle_restart on the release 1.2 sources, each run with every seed
 mo-idle: $(MO_SOURCE)/applied
-	@$(MO_RUN) $(MO_SOURCE) $(MO_TESTS)/idle pass $(MO_IDLE_RUNS)
+	@SEEDS="$(MO_IDLE_SEEDS)" $(MO_RUN) $(MO_SOURCE) $(MO_TESTS)/idle pass $(MO_IDLE_RUNS)
 
 # Leads from 470 to 496, each aligned and clean or refused with nothing valid
 mo-lead: $(MO_SOURCE)/applied
