@@ -51,11 +51,50 @@ proc open_worst_nets {slack_limit} {
   return [dict keys $opened]
 }
 
+# Buffer the slow stages of the worst setup paths
+# A weak gate of a released cone that drives a long wire takes most of its path's time, and repair
+# does not split such wires where the driver itself may not change. A buffer beside the driver takes the
+# wire over.
+proc buffer_slow_stages {slack_limit delay_limit buffer} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $slack_limit] {
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "output"} {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property [get_lib_cells -of_objects $cell] name]
+        set net [get_nets -quiet -of_objects $pin]
+        if {$arrival - $previous > $delay_limit && [regexp {_1$} $master] && $net ne ""} {
+          dict set nets [get_full_name $net] [list [get_full_name $cell] [expr {$arrival - $previous}]]
+        }
+      }
+      set previous $arrival
+    }
+  }
+  set units [$block getDbUnitsPerMicron]
+  dict for {name entry} $nets {
+    lassign $entry cell delay
+    lassign [[$block findInst $cell] getLocation] x y
+    set driver [$block findInst $cell]
+    [$block findNet $name] setDoNotTouch 0
+    $driver setDoNotTouch 0
+    insert_buffer -buffer_cell $buffer -net [get_nets $name] -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name eco_wire_buffer -net_name eco_wire_net
+    $driver setDoNotTouch 1
+    puts [format "eco: buffered %s after %s, whose stage took %.2f ns" $name $cell $delay]
+  }
+  puts "eco: [dict size $nets] slow stages buffered"
+}
+
 # Repair the new logic and the worst paths
 set before [eco_new_masters]
 global_route -start_incremental
 eco_hold_start 1
 open_worst_nets $eco_route_setup_margin
+buffer_slow_stages $eco_route_setup_margin $slow_stage_delay $wire_buffer
 repair_design -cap_margin $eco_limit_margin -slew_margin $eco_limit_margin
 repair_timing -setup -setup_margin $eco_route_setup_margin -skip_cell_moves -skip_last_gasp
 repair_timing -hold -hold_margin $eco_route_hold_margin -skip_cell_moves -skip_last_gasp
