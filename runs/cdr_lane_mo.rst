@@ -75,9 +75,13 @@ Result
 
 The route left no violation and no antenna violation in one pass, so no
 repair or antenna round was needed. The sign-off's frozen check on the 1.1
-DEF found 0 cells added, removed, moved or resized and 51 nets rerouted (46
-touched by the gate list, 28 of which had wires before). 18 spares were used
-(``doc/floorplan.rst``).
+DEF found 0 cells added, removed, moved or resized and 50 nets rerouted in
+the release run of ``33e3802`` in the project's checkout
+(``runs/make_signoff.rst``). These are the 46 nets touched by the gate list,
+28 of which had wires before, and 4 neighbours that the router routed again.
+The route stage of ``make lane-mo`` counts them the same way (``mo: 50 nets
+rerouted, 4 of them not touched by the gate list``) and lists them in
+``reports/1_route.nets.rpt``. 18 spares were used (``doc/floorplan.rst``).
 
 .. list-table:: Timing on the router's extraction (``flow: 6_final`` lines)
    :header-rows: 1
