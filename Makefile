@@ -17,11 +17,11 @@ include flow/seq.mk
 include flow/cdr_rx_seq.mk
 
 # Release under check
-# The project checks, the hand-off and the generated tables read release 1.2, the metal-only ECO lane, the
-# top's release 1.1 layout around it and the patched sources in build/mo/source. RELEASE=1.1 or RELEASE=1.0
-# on the command line points them at an earlier release's layouts and sources. Each release writes its
-# check results to folders of its own.
-RELEASE ?= 1.2
+# The project checks, the hand-off and the generated tables read release 1.3, the release 1.2 lane, the
+# top's functional ECO around it and the patched sources in build/seq/source. RELEASE=1.2, 1.1 or 1.0 on
+# the command line points them at an earlier release's layouts and sources. Each release writes its check
+# results to folders of its own.
+RELEASE ?= 1.3
 ifeq ($(RELEASE),1.0)
 RELEASE_SUFFIX :=
 RELEASE_SOURCE := .
@@ -61,8 +61,21 @@ RELEASE_RX_NETLIST := $(ECO_RX_NETLIST)
 RELEASE_RX_LANE_VIEWS := $(LANE_MO_CORNER_VIEWS)
 RELEASE_LANE_CONFIG := signoff/cdr_lane_mo.toml
 RELEASE_RX_CONFIG := signoff/cdr_rx_mo.toml
+else ifeq ($(RELEASE),1.3)
+RELEASE_SUFFIX := _seq
+RELEASE_SOURCE := $(SEQ_SOURCE)
+RELEASE_SOURCE_STAMP := $(SEQ_SOURCE)/applied
+RELEASE_LANE_BUILD := $(LANE_MO_BUILD)
+RELEASE_LANE_DB := $(LANE_MO_BUILD)/1_route.odb
+RELEASE_LANE_VIEWS := $(LANE_MO_VIEWS)
+RELEASE_RX_BUILD := $(RX_SEQ_BUILD)
+RELEASE_RX_DB := $(RX_SEQ_BUILD)/3_3_fill.odb
+RELEASE_RX_NETLIST := $(SEQ_RX_NETLIST)
+RELEASE_RX_LANE_VIEWS := $(LANE_MO_CORNER_VIEWS)
+RELEASE_LANE_CONFIG := signoff/cdr_lane_mo.toml
+RELEASE_RX_CONFIG := signoff/cdr_rx_seq.toml
 else
-$(error RELEASE must be 1.0, 1.1 or 1.2, not $(RELEASE))
+$(error RELEASE must be 1.0, 1.1, 1.2 or 1.3, not $(RELEASE))
 endif
 
 # Sign-off folders, by default the --out of each configuration's own run

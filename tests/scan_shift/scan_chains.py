@@ -330,8 +330,14 @@ class Design:
                     if root in drivers:
                         raise ChainError(f"{name}: net {bit_name(bit)} has two drivers")
                     drivers[root] = ("pin", (instance, pin, index))
-        view = {"find": find, "drivers": drivers, "flops": flops, "module": module}
+        view = {"find": find, "drivers": drivers, "flops": flops, "module": module, "spares": []}
         self.views[name] = view
+
+        # A spare scan flop has its scan enable and scan data on tie cells and belongs to no chain
+        for instance in list(flops):
+            if all(self.tied(view, instance, pin) for pin in ("SCE", "SCD")):
+                flops.remove(instance)
+                view["spares"].append(instance)
 
         # A plain flop behind a multiplexer that the scan enable selects is a scan flop too
         for instance in module.instances:
@@ -351,6 +357,13 @@ class Design:
         if select[0] != "port" or select[1] != (self.enable, None) or select_invert:
             return None
         return mux
+
+    def tied(self, view, instance, pin):
+        """Tell whether a pin is driven by a tie cell"""
+        driver = view["drivers"].get(view["find"](self.pin_bit(instance, pin, None)))
+        if driver is None or driver[0] != "pin":
+            return False
+        return "tie" in driver[1][0].master.lower()
 
     def pin_bit(self, instance, pin, index):
         master = self.master(instance.master)
@@ -531,6 +544,10 @@ def command_trace(arguments):
     print(f"scan chains: tracing {arguments.top} in {' '.join(arguments.netlist)}")
     results = trace_all(design, arguments.top, arguments.chains, arguments.order)
     check_coverage(design)
+    spares = [instance.name for view in design.views.values() for instance in view["spares"]]
+    if spares:
+        print(f"scan chains: {len(spares)} spare scan flops with tied scan enable and data left out, "
+              f"first {spares[0]}")
     total = design.flop_count(arguments.top)
     listed = sum(len(flops) for flops, invert, parts in results.values())
     if listed != total:

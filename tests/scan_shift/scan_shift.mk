@@ -65,3 +65,24 @@ scan-shift-mux-bad:
 	@grep -E 'no multiplexer selected|on no chain' $(SCAN_SHIFT_BAD)_mux/trace.log || \
 	  { tail -3 $(SCAN_SHIFT_BAD)_mux/trace.log; echo "scan-shift-mux-bad: the tracer failed for another reason"; exit 1; }
 	@echo "scan-shift-mux-bad: the tracer refused the flop without a scan multiplexer, as it must"
+
+# Show that the tracer counts a spare scan flop whose scan enable is not tied as a flop on no chain
+# The top's first spare scan flop gets the scan enable of its group's neighbour on the chain.
+.PHONY: scan-shift-spare-bad
+scan-shift-spare-bad:
+	@rm -rf $(SCAN_SHIFT_BAD)_spare && mkdir -p $(SCAN_SHIFT_BAD)_spare
+	@python3 -c 'import re, sys; \
+	  text = open(sys.argv[1]).read(); \
+	  spare = re.search(r"sg13g2_sdfrbpq_1 (spare_\S+) \([^;]*\.SCE\(([^()]*)\)[^;]*\);", text); \
+	  enable = re.search(r"sg13g2_sdfrbpq_1 (?!spare_)\S+ +\([^;]*\.SCE\(([^()]*)\)[^;]*\);", text); \
+	  sys.exit("scan-shift-spare-bad: no spare scan flop") if not spare or not enable else None; \
+	  body = spare.group(0).replace(".SCE(" + spare.group(2) + ")", ".SCE(" + enable.group(1) + ")"); \
+	  open(sys.argv[2], "w").write(text.replace(spare.group(0), body)); \
+	  print(f"scan-shift-spare-bad: {spare.group(1)}.SCE now on {enable.group(1)}")' \
+	  $(RX_SCAN_NETLIST) $(SCAN_SHIFT_BAD)_spare/cdr_rx_enabled.v
+	@if $(SCAN_SHIFT_RUN) rx $(SCAN_SHIFT_BAD)_spare/trace $(LANE_SCAN_NETLIST) $(SCAN_SHIFT_BAD)_spare/cdr_rx_enabled.v \
+	    > $(SCAN_SHIFT_BAD)_spare/trace.log 2>&1; then \
+	  cat $(SCAN_SHIFT_BAD)_spare/trace.log; echo "scan-shift-spare-bad: the tracer passed a spare flop on the scan enable"; exit 1; fi
+	@grep -E 'on no chain' $(SCAN_SHIFT_BAD)_spare/trace.log || \
+	  { tail -3 $(SCAN_SHIFT_BAD)_spare/trace.log; echo "scan-shift-spare-bad: the tracer failed for another reason"; exit 1; }
+	@echo "scan-shift-spare-bad: the tracer refused the spare flop on the scan enable, as it must"
