@@ -10,7 +10,9 @@ if {[info exists ::env(REGISTER_LIST)]} { set register_list $::env(REGISTER_LIST
 set spare_additions {sg13g2_sdfrbpq_1 sg13g2_tiehi}
 
 # Spare gates that new logic may take
-# A new gate takes a spare of its own kind within this distance of its planned place.
+# A new gate takes a spare of its own kind within this distance of its planned place. The nearest group
+# lies 134 um and more from the new gates, and a trial that took four of its gates at a reach of 150 um
+# left the sign-off's setup slack at +0.357 ns against +0.625 ns, so no spare is taken.
 set spare_reach 60.0
 
 # Repair on the extracted wires

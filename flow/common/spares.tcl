@@ -107,8 +107,13 @@ proc spare_take {insts reach} {
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
       set net [$iterm getNet]
       set spare_pin [$best findITerm [[$iterm getMTerm] getName]]
-      if {[$spare_pin getNet] ne "NULL"} { lappend ::eco_orphans [[$spare_pin getNet] getName] }
+      set tie [$spare_pin getNet]
+      if {$tie ne "NULL"} {
+        lappend ::eco_orphans [$tie getName]
+        $tie setDoNotTouch 0
+      }
       $spare_pin disconnect
+      if {$tie ne "NULL" && [string match spare_* [$tie getName]]} { $tie setDoNotTouch 1 }
       $iterm disconnect
       if {$net ne "NULL"} {
         $spare_pin connect $net
