@@ -187,21 +187,30 @@ endef
 
 # Hierarchical against flat timing of the lane boundary
 # The top is timed once with the lane's timing views as cells and once flat, on the same netlists and
-# parasitics, and the worst slack of each lane port group is compared in $(HIER_OUT). HIER_OPTIONS can
-# bound the difference of every group (--within NS) or narrow the run to some modes and corners. The top
-# of release 1.1 is built and signed off with the lane's corner views, so its groups are held to
-# CORNER_HIER_WITHIN.
+# parasitics, and the worst slack of each lane port group is compared in $(HIER_OUT). Each mode is timed
+# with the lane's views of that mode, which lane-mode-views writes into the folder that the top reads.
+# Releases 1.0 and 1.1 have functional views alone, so HIER_VIEW_OPTIONS times their shift mode with
+# those, as they were built and signed off. HIER_OPTIONS can bound the difference of every group
+# (--within NS) or narrow the run to some modes and corners. From release 1.1 on, the top is built and
+# signed off with the lane's corner views, so its groups are held to CORNER_HIER_WITHIN.
 .PHONY: hier-flat hier-flat-bad
 HIER_VIEWS ?= $(CHECKS_LANE_VIEWS)
 HIER_OUT ?= $(CHECKS_BUILD)/hier_flat
-HIER_OPTIONS ?= $(if $(filter 1.1 1.2,$(RELEASE)),--within $(CORNER_HIER_WITHIN))
+HIER_OPTIONS ?= $(if $(filter-out 1.0,$(RELEASE)),--within $(CORNER_HIER_WITHIN))
+HIER_VIEW_OPTIONS ?= $(if $(CORNER_MODES),,--view shift=cdr_lane)
+HIER_JOBS ?= 4
 HIER_CHECK := python3 scripts/hier_flat.py
 
-hier-flat:
+hier-flat: $(if $(filter $(CHECKS_LANE_VIEWS),$(HIER_VIEWS)),lane-mode-views)
 	@$(HIER_CHECK) --lane-dir $(FLAT_LANE_DIR) --top-dir $(FLAT_TOP_DIR) --views $(HIER_VIEWS) \
-	  --out $(HIER_OUT) --jobs 4 --budgets $(FLAT_BUDGETS) $(HIER_OPTIONS)
+	  --out $(HIER_OUT) --jobs $(HIER_JOBS) --budgets $(FLAT_BUDGETS) $(HIER_VIEW_OPTIONS) $(HIER_OPTIONS)
 
 # Show that the comparison stops without the lane's views and with a view of another cell
+# Where the shift mode has views of its own, a third case gives it a slow view written from the shift
+# constraints and the router's nominal extraction, and the functional mode its own view. Only the
+# shift mode may then break CORNER_HIER_WITHIN, which shows that each mode is timed with its own view.
+HIER_NOMINAL_SHIFT = $(CHECKS_BUILD)/hier_flat_bad/nominal_shift
+
 hier-flat-bad:
 	@rm -rf $(CHECKS_BUILD)/hier_flat_bad && mkdir -p $(CHECKS_BUILD)/hier_flat_bad/none $(CHECKS_BUILD)/hier_flat_bad/renamed
 	@echo "hier: case without views"
@@ -219,7 +228,31 @@ hier-flat-bad:
 	  status=$$?; grep 'FAIL' $(CHECKS_BUILD)/hier_flat_bad/renamed.log; \
 	  if [ $$status -eq 0 ] || ! grep -q 'hier: FAIL: func slow: ' $(CHECKS_BUILD)/hier_flat_bad/renamed.log; then \
 	    echo "hier: the comparison ran with a view of another cell"; exit 1; fi
-	@echo "hier: the comparison refused both cases, as it must"
+	$(if $(CORNER_MODES),$(hier_nominal_shift))
+	@echo "hier: the comparison refused $(if $(CORNER_MODES),all three,both) cases, as it must"
+
+# Refuse a shift-mode view from the router's nominal extraction
+define hier_nominal_shift
+	@echo "hier: case with the shift view from the nominal extraction"
+	@mkdir -p $(HIER_NOMINAL_SHIFT)
+	@ln -sfn $(abspath $(HIER_VIEWS))/cdr_lane_slow.lib $(HIER_NOMINAL_SHIFT)/cdr_lane_slow.lib
+	@FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(abspath $(RELEASE_LANE_BUILD)) FLOW_HOOKS=$(LAYOUT_HOOKS) VIEW_DESIGN=cdr_lane \
+	  VIEW_NAME=cdr_lane_shift VIEW_CORNER=slow VIEW_LAYOUT=$(abspath $(RELEASE_LANE_DB)) \
+	  VIEW_SPEF=$(abspath $(RELEASE_LANE_BUILD))/final.spef VIEW_DIR=$(abspath $(HIER_NOMINAL_SHIFT)) \
+	  VIEW_LIBS="$(call corner_cells,slow)" VIEW_SDC=$(CURDIR)/$(LANE_SHIFT_SDC) VIEW_DROP=set_driving_cell \
+	  $(LAYOUT) flow/common/corner_view.tcl > $(HIER_NOMINAL_SHIFT)/view.log 2>&1 \
+	  || { tail -20 $(HIER_NOMINAL_SHIFT)/view.log; echo "hier: FAIL: no nominal shift view"; exit 1; }
+	@grep '^views: wrote' $(HIER_NOMINAL_SHIFT)/view.log
+	@$(HIER_CHECK) --lane-dir $(FLAT_LANE_DIR) --top-dir $(FLAT_TOP_DIR) --views $(HIER_NOMINAL_SHIFT) \
+	  --out $(HIER_NOMINAL_SHIFT)/run --jobs $(HIER_JOBS) --budgets $(FLAT_BUDGETS) --modes func shift --corners slow \
+	  --within $(CORNER_HIER_WITHIN) > $(HIER_NOMINAL_SHIFT)/run.log 2>&1; \
+	  status=$$?; grep -E 'timed with|largest:|FAIL: (func|shift) ' $(HIER_NOMINAL_SHIFT)/run.log | head -8; \
+	  if [ $$status -eq 0 ] || ! grep -q 'hier: FAIL: shift slow: .* differs by' $(HIER_NOMINAL_SHIFT)/run.log; then \
+	    echo "hier: the comparison passed the shift view from the nominal extraction"; exit 1; fi; \
+	  if grep -q 'hier: FAIL: func ' $(HIER_NOMINAL_SHIFT)/run.log; then \
+	    echo "hier: the functional mode failed too, so the case does not show which view each mode takes"; exit 1; fi; \
+	  echo "hier: $$(grep -c 'hier: FAIL: shift slow: .* differs by' $(HIER_NOMINAL_SHIFT)/run.log) shift groups broke the bound and no functional one"
+endef
 
 # All project checks that the sign-off command does not make
 # Release 1.1 also shows that its bound on the hierarchical comparison refuses the lane's nominal views.

@@ -52,14 +52,21 @@ HANDOFF_BUDGETS = $(foreach level,$(HANDOFF_LANE_SIGNOFF) $(HANDOFF_RX_SIGNOFF),
 HANDOFF_LANE_INPUTS = $(HANDOFF_LANE_BUILD)/final.v $(HANDOFF_LANE_BUILD)/final.def \
   $(if $(filter nominal,$(HANDOFF_SPEF)),$(HANDOFF_LANE_BUILD)/final.spef,$(HANDOFF_LANE_CORNER)/layout.md5) \
   $(HANDOFF_LANE_VIEWS)/cdr_lane.lef $(HANDOFF_LANE_VIEWS)/cdr_lane.gds \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE_VIEWS)/cdr_lane_$(corner).lib) $(LANE_SDC) $(LANE_SHIFT_SDC)
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE_VIEWS)/cdr_lane_$(corner).lib) $(HANDOFF_MODE_LIBS) \
+  $(LANE_SDC) $(LANE_SHIFT_SDC)
 HANDOFF_RX_INPUTS = $(HANDOFF_RX_BUILD)/final.v $(HANDOFF_RX_BUILD)/final.def \
   $(if $(filter nominal,$(HANDOFF_SPEF)),$(HANDOFF_RX_BUILD)/final.spef) \
   $(HANDOFF_RX_BUILD)/final.gds $(HANDOFF_RX_DB) $(RX_SDC) $(RX_SHIFT_SDC)
 HANDOFF_REPORTS = $(HANDOFF_LANE_SIGNOFF)/report.json $(HANDOFF_RX_SIGNOFF)/report.json $(HANDOFF_BUS_PLAN) \
   $(foreach run,$(HANDOFF_FLAT_RUNS),$(HANDOFF_FLAT)/$(run).setup.rpt $(HANDOFF_FLAT)/$(run).hold.rpt $(HANDOFF_FLAT)/$(run).log)
 
-.PHONY: handoff handoff-inputs handoff-spef handoff-views handoff-bad pin-table pin-table-bad bus-table bus-table-bad
+# Lane views of the other modes
+# From release 1.2 on, the lane's shift-mode views are handed off beside the functional ones. The
+# sign-off reads one Liberty a corner for the lane, the functional one, so these carry no sign-off hash.
+HANDOFF_MODE_LIBS = $(call corner_mode_libs,$(HANDOFF_LANE_VIEWS))
+
+.PHONY: handoff handoff-inputs handoff-spef handoff-mode-views handoff-views handoff-bad pin-table pin-table-bad
+.PHONY: bus-table bus-table-bad
 
 # Check the inputs
 # Each sign-off report names the files that it judged with their SHA-256, so the layouts, the top's GDS
@@ -125,6 +132,30 @@ handoff-spef:
 	extracted cdr_rx $(HANDOFF_RX_CORNER) $(HANDOFF_RX_BUILD)/final.def; \
 	if [ $$stale -ne 0 ]; then echo "handoff: FAIL: $$stale corner parasitics missing or of another layout"; exit 1; fi
 
+# Check the lane views of the other modes
+# Each must carry its own library name, and the constraints that its run copied beside it must be the
+# committed ones of its mode without the driving cells. It must also be newer than the lane's layout
+# stamp and its corner's SPEF, which handoff-spef ties to the layout handed off.
+handoff-mode-views: SHELL := /bin/bash
+handoff-mode-views:
+	@stale=0; \
+	for mode in $(CORNER_MODES); do for entry in $(foreach corner,$(HANDOFF_CORNERS),$(corner):$(CORNER_NAME_$(corner))); do \
+	  lib=$(HANDOFF_LANE_VIEWS)/cdr_lane_$${mode}_$${entry%%:*}.lib; sdc=$${lib%.lib}.sdc; \
+	  spef=$(HANDOFF_LANE_CORNER)/parasitics/$${entry#*:}.spef; committed=constraints/cdr_lane_$$mode.sdc; faults=0; \
+	  if [ ! -s $$lib ]; then echo "handoff: FAIL: missing $$lib"; stale=$$((stale + 1)); continue; fi; \
+	  name=$$(sed -n 's/^library *( *\([A-Za-z0-9_]*\) *) *{.*/\1/p' $$lib | head -1); \
+	  if [ "$$name" != cdr_lane_$${mode}_$${entry%%:*} ]; then \
+	    echo "handoff: FAIL: $$lib is the library $${name:-(none)}, not cdr_lane_$${mode}_$${entry%%:*}"; faults=$$((faults + 1)); fi; \
+	  if ! { grep -Ev '^[[:space:]]*set_driving_cell([[:space:]]|$$)' $$committed; echo; } | cmp -s - $$sdc; then \
+	    echo "handoff: FAIL: $$lib was not written from $$committed"; faults=$$((faults + 1)); fi; \
+	  for older in $(HANDOFF_LANE_CORNER)/layout.md5 $$spef; do \
+	    if [ ! $$lib -nt $$older ]; then echo "handoff: FAIL: $$lib is older than $$older"; faults=$$((faults + 1)); fi; \
+	  done; \
+	  if [ $$faults -eq 0 ]; then echo "handoff: $$lib written from $$committed and $$spef"; fi; \
+	  stale=$$((stale + faults)); \
+	done; done; \
+	if [ $$stale -ne 0 ]; then echo "handoff: FAIL: $$stale faults in the lane views of other modes"; exit 1; fi
+
 # Write the top's views
 # The abstract and each corner's timing model come from the routed top in sessions of their own, and
 # the check reads them back against the routed layout. The flat GDS is the streamed GDS with every level
@@ -166,6 +197,7 @@ handoff:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(HANDOFF_VIEWS_TARGET) CORNER_RX_BUILD=$(HANDOFF_RX_BUILD) \
 	  CORNER_RX_DB=$(HANDOFF_RX_DB) CORNER_RX_LANE_VIEWS=$(HANDOFF_LANE_VIEWS)
 	$(if $(filter corner,$(HANDOFF_SPEF)),@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory handoff-spef)
+	$(if $(CORNER_MODES),@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory handoff-mode-views)
 	@rm -rf $(HANDOFF).partial && mkdir -p $(HANDOFF).partial/cdr_lane $(HANDOFF).partial/cdr_rx $(HANDOFF).partial/reports/flat
 	@set -e; set=$(HANDOFF).partial; lane=$$set/cdr_lane; top=$$set/cdr_rx; \
 	take() { \
@@ -175,6 +207,9 @@ handoff:
 	take "make $(HANDOFF_LANE_FLOW)" "$(HANDOFF_LAYOUT_lane)" $(HANDOFF_LANE_BUILD)/final.v $$lane/cdr_lane.v; \
 	for file in cdr_lane.lef cdr_lane.gds $(foreach corner,$(HANDOFF_CORNERS),cdr_lane_$(corner).lib); do \
 	  take "make $(HANDOFF_LANE_FLOW)" "$(HANDOFF_LAYOUT_lane)" $(HANDOFF_LANE_VIEWS)/$$file $$lane/$$file; \
+	done; \
+	for file in $(notdir $(HANDOFF_MODE_LIBS)); do \
+	  take "make lane-mode-views" "$(HANDOFF_LAYOUT_lane)" $(HANDOFF_LANE_VIEWS)/$$file $$lane/$$file; \
 	done; \
 	take "make $(HANDOFF_RX_FLOW)" "$(HANDOFF_LAYOUT_top)" $(HANDOFF_RX_BUILD)/final.v $$top/cdr_rx.v; \
 	take "make $(HANDOFF_RX_FLOW)" "$(HANDOFF_LAYOUT_top)" $(HANDOFF_RX_BUILD)/final.gds $$top/cdr_rx.gds; \
@@ -211,6 +246,10 @@ handoff:
 	  echo "cdr_lane final.def md5 $$(md5sum $(HANDOFF_LANE_BUILD)/final.def | cut -d ' ' -f 1), $(HANDOFF_LANE_BUILD)"; \
 	  echo "cdr_rx final.def md5 $$(md5sum $(HANDOFF_RX_BUILD)/final.def | cut -d ' ' -f 1), $(HANDOFF_RX_BUILD)"; \
 	  echo "SPEF and Liberty files: $(if $(filter corner,$(HANDOFF_SPEF)),each corner's own extraction,the router's nominal extraction)"; \
+	  $(if $(CORNER_MODES),echo "Lane timing views of the func mode: cdr_lane_CORNER.lib from $(LANE_SDC)"; \
+	  $(foreach mode,$(CORNER_MODES),echo "Lane timing views of the $(mode) mode: cdr_lane_$(mode)_CORNER.lib from constraints/cdr_lane_$(mode).sdc";) \
+	  echo "Each lane view was written alone from its corner's extraction. The sign-off reads the func views in"; \
+	  echo "every mode$(HANDOFF_COMMA) and make hier-flat holds each mode's own views to flat timing in that mode."; ) \
 	  echo; \
 	  printf '%-40s  %-38s  %-18s  %s\n' File "Written by" Layout Source; \
 	  sort $$set/README.files; } > $$set/README; \
@@ -228,9 +267,10 @@ handoff:
 # report that names another layout. The other two run the view check on the router's own abstract and on
 # the abstract without core_rst_n, from the views that the last hand-off wrote. With corner parasitics a
 # fifth case gives the lane's corner folder a stamp that names another layout, with its SPEF files unchanged.
+# Where the lane has views of other modes, the last case hands off the functional slow view as the shift one.
 HANDOFF_BAD ?= $(HANDOFF).bad
 HANDOFF_COMMA := ,
-HANDOFF_BAD_CASES := $(if $(filter corner,$(HANDOFF_SPEF)),five,four)
+HANDOFF_BAD_CASES = $(word $(words 1 2 3 4 $(filter corner,$(HANDOFF_SPEF)) $(if $(CORNER_MODES),modes)),one two three four five six)
 
 define handoff_refuse
 	@echo "handoff: case $(1)"
@@ -257,6 +297,7 @@ handoff-bad:
 	$(call handoff_refuse,router_abstract,$(HANDOFF_VIEW_ENV) ABSTRACT_DIR=$(abspath $(HANDOFF_BAD))/router ABSTRACT_VIEW=check $(LAYOUT) flow/cdr_rx/abstract.tcl,cdr_rx.lef: Metal2 not closed)
 	$(call handoff_refuse,no_reset_pin,$(HANDOFF_VIEW_ENV) ABSTRACT_DIR=$(abspath $(HANDOFF_BAD))/no_reset ABSTRACT_VIEW=check $(LAYOUT) flow/cdr_rx/abstract.tcl,cdr_rx.lef: 309 signal pins$(HANDOFF_COMMA) 1 missing)
 	$(if $(filter corner,$(HANDOFF_SPEF)),$(handoff_bad_spef))
+	$(if $(CORNER_MODES),$(handoff_bad_mode))
 	@echo "handoff: the hand-off refused all $(HANDOFF_BAD_CASES) cases, as it must"
 
 # Refuse corner parasitics of another layout
@@ -267,6 +308,17 @@ define handoff_bad_spef
 	@if cmp -s $(HANDOFF_LANE_CORNER)/layout.md5 $(HANDOFF_BAD)/lane_corner/layout.md5; then echo "handoff: the stamp edit changed nothing"; exit 1; fi
 	@touch -r $(HANDOFF_LANE_CORNER)/layout.md5 $(HANDOFF_BAD)/lane_corner/layout.md5
 	$(call handoff_refuse,stale_spef,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory handoff-spef HANDOFF_LANE_CORNER=$(HANDOFF_BAD)/lane_corner,$(HANDOFF_BAD)/lane_corner was extracted from another layout)
+endef
+
+# Refuse a functional view handed off under a shift-mode name
+# The copy of the lane views holds the functional slow view and its constraints as the shift-mode ones.
+define handoff_bad_mode
+	@rm -rf $(HANDOFF_BAD)/mode_views && mkdir -p $(HANDOFF_BAD)/mode_views
+	@for file in $(HANDOFF_LANE_VIEWS)/cdr_lane_*; do ln -s $(abspath $(HANDOFF_LANE_VIEWS))/$$(basename $$file) $(HANDOFF_BAD)/mode_views/; done
+	@rm $(HANDOFF_BAD)/mode_views/cdr_lane_shift_slow.lib $(HANDOFF_BAD)/mode_views/cdr_lane_shift_slow.sdc
+	@cp $(HANDOFF_LANE_VIEWS)/cdr_lane_slow.lib $(HANDOFF_BAD)/mode_views/cdr_lane_shift_slow.lib
+	@cp $(HANDOFF_LANE_VIEWS)/cdr_lane_slow.sdc $(HANDOFF_BAD)/mode_views/cdr_lane_shift_slow.sdc
+	$(call handoff_refuse,functional_as_shift,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory handoff-mode-views HANDOFF_LANE_VIEWS=$(HANDOFF_BAD)/mode_views HANDOFF_LANE_CORNER=$(HANDOFF_LANE_CORNER),.*cdr_lane_shift_slow.lib is the library cdr_lane_slow)
 endef
 
 # Pin table of the integration notes

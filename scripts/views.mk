@@ -38,6 +38,14 @@ corner_cells = $(CORNER_KIT)/lib/sg13g2_stdcell_$(CORNER_NAME_$(1)).lib
 corner_sram = $(CORNER_SRAM)/lib/$(CORNER_SRAM_MASTER)_$(CORNER_SRAM_NAME_$(1)).lib
 corner_spef = $(2)/parasitics/$(CORNER_NAME_$(1)).spef
 
+# Lane modes with views of their own
+# From release 1.2 on, the lane's shift-mode views (cdr_lane_shift_CORNER.lib) are written from
+# constraints/cdr_lane_shift.sdc beside the functional ones (cdr_lane_CORNER.lib), from the same
+# extraction. Releases 1.0 and 1.1 were built and signed off with the functional views in every mode,
+# and their folders hold no others.
+CORNER_MODES := $(if $(filter 1.0 1.1,$(RELEASE)),,shift)
+corner_mode_libs = $(foreach mode,$(CORNER_MODES),$(foreach corner,$(CORNERS_ALL),$(1)/cdr_lane_$(mode)_$(corner).lib))
+
 # Stamp a level's layout files by content
 # The layouts are read as they stand and never built from here, because each level's own flow owns them.
 # A missing file stops the target, and the extraction and views run again only when the content changes.
@@ -67,29 +75,35 @@ $(if $(filter typ,$(2)),$(3)/layout/final.v ,)$(call corner_spef,$(2),$(3)) &: $
 endef
 
 # Write one level's timing view at one corner in a session of its own
-# The layout is the router's database or a DEF, which takes the macros' LEFs of the last argument.
+# The layout is the router's database or a DEF, which takes the macros' LEFs of the eighth argument. A
+# mode named in the ninth writes DESIGN_MODE_CORNER.lib from that mode's SDC, the functional mode
+# DESIGN_CORNER.lib.
 define corner_view
-$(3)/views/$(1)_$(2).lib: $(3)/layout.md5 $(call corner_spef,$(2),$(3)) $(5) flow/common/corner_view.tcl flow/common/flow.tcl
-	@echo "corner: $(1) $(2) timing view"
+$(3)/views/$(1)$(if $(9),_$(9))_$(2).lib: $(3)/layout.md5 $(call corner_spef,$(2),$(3)) $(5) flow/common/corner_view.tcl \
+    flow/common/flow.tcl
+	@echo "corner: $(1) $(2)$(if $(9), $(9)) timing view"
 	@mkdir -p $(3)/logs $(3)/views
 	@FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(abspath $(dir $(4))) FLOW_HOOKS=$(LAYOUT_HOOKS) VIEW_DESIGN=$(1) VIEW_CORNER=$(2) \
-	  VIEW_LAYOUT=$(abspath $(4)) VIEW_SPEF=$(abspath $(call corner_spef,$(2),$(3))) VIEW_DIR=$(abspath $(3))/views \
-	  VIEW_LIBS="$(abspath $(6))" VIEW_SDC=$(abspath $(5)) VIEW_DROP="$(7)" VIEW_LEFS="$(8)" \
-	  $(LAYOUT) flow/common/corner_view.tcl > $(3)/logs/view_$(2).log 2>&1; \
-	  status=$$$$?; grep '^views: ' $(3)/logs/view_$(2).log; \
-	  if [ $$$$status -ne 0 ] || [ ! -s $$@ ]; then tail -20 $(3)/logs/view_$(2).log; rm -f $$@; exit 1; fi
+	  VIEW_NAME=$(1)$(if $(9),_$(9)) VIEW_LAYOUT=$(abspath $(4)) VIEW_SPEF=$(abspath $(call corner_spef,$(2),$(3))) \
+	  VIEW_DIR=$(abspath $(3))/views VIEW_LIBS="$(abspath $(6))" VIEW_SDC=$(abspath $(5)) VIEW_DROP="$(7)" VIEW_LEFS="$(8)" \
+	  $(LAYOUT) flow/common/corner_view.tcl > $(3)/logs/view$(if $(9),_$(9))_$(2).log 2>&1; \
+	  status=$$$$?; grep '^views: ' $(3)/logs/view$(if $(9),_$(9))_$(2).log; \
+	  if [ $$$$status -ne 0 ] || [ ! -s $$@ ]; then tail -20 $(3)/logs/view$(if $(9),_$(9))_$(2).log; rm -f $$@; exit 1; fi
 endef
 
 # Lane
 $(eval $(call corner_stamp,$(CORNER_LANE)/layout.md5,$(CORNER_LANE_BUILD)/final.def $(CORNER_LANE_DB) $(CORNER_LANE_LEF)))
 $(foreach corner,$(CORNERS_ALL),$(eval $(call corner_extract,cdr_lane,$(corner),$(CORNER_LANE),$(CORNER_LANE_BUILD)/final.def,$(CORNER_KIT_LEFS))))
 $(foreach corner,$(CORNERS_ALL),$(eval $(call corner_view,cdr_lane,$(corner),$(CORNER_LANE),$(CORNER_LANE_DB),$(LANE_SDC),$(call corner_cells,$(corner)),set_driving_cell)))
+$(foreach corner,$(CORNERS_ALL),$(if $(CORNER_MODES),$(eval $(call corner_view,cdr_lane,$(corner),$(CORNER_LANE),$(CORNER_LANE_DB),\
+  $(LANE_SHIFT_SDC),$(call corner_cells,$(corner)),set_driving_cell,,shift))))
 
 $(CORNER_LANE)/views/cdr_lane.lef: $(CORNER_LANE)/layout.md5
 	@mkdir -p $(dir $@)
 	@cp $(CORNER_LANE_LEF) $@
 
-CORNER_LANE_VIEWS := $(CORNER_LANE)/views/cdr_lane.lef $(foreach corner,$(CORNERS_ALL),$(CORNER_LANE)/views/cdr_lane_$(corner).lib)
+CORNER_LANE_VIEWS := $(CORNER_LANE)/views/cdr_lane.lef $(foreach corner,$(CORNERS_ALL),$(CORNER_LANE)/views/cdr_lane_$(corner).lib) \
+  $(call corner_mode_libs,$(CORNER_LANE)/views)
 CORNER_LANE_SPEFS := $(foreach corner,$(CORNERS_ALL),$(call corner_spef,$(corner),$(CORNER_LANE)))
 
 # Top
@@ -104,6 +118,22 @@ $(foreach corner,$(CORNERS_ALL),$(eval $(call corner_view,cdr_rx,$(corner),$(COR
 
 CORNER_RX_SPEFS := $(foreach corner,$(CORNERS_ALL),$(call corner_spef,$(corner),$(CORNER_RX)))
 CORNER_RX_MODELS := $(foreach corner,$(CORNERS_ALL),$(CORNER_RX)/views/cdr_rx_$(corner).lib)
+
+# Lane views of every mode in the folder that the top reads
+# The functional views and the abstract come first from the lane's own flow. The lane's corner folder
+# is then brought up to date by corner-lane-views, which writes the views of the other modes beside them
+# from the same extraction and checks the folder, and leaves every file whose inputs are unchanged.
+# Releases without such views have nothing to write.
+CORNER_RX_LANE_CORNER := $(patsubst %/cdr_lane/views,%,$(CORNER_RX_LANE_VIEWS))
+
+.PHONY: lane-mode-views
+lane-mode-views: $(if $(CORNER_MODES),$(CORNER_RX_LANE_FILES))
+ifneq ($(CORNER_MODES),)
+	@case $(CORNER_RX_LANE_VIEWS) in */cdr_lane/views) ;; \
+	  *) echo "corner: FAIL: $(CORNER_RX_LANE_VIEWS) is no corner folder's cdr_lane/views"; exit 1;; esac
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory corner-lane-views CORNER_LANE_BUILD=$(RELEASE_LANE_BUILD) \
+	  CORNER_LANE_DB=$(RELEASE_LANE_DB) CORNER_OUT=$(CORNER_RX_LANE_CORNER)
+endif
 
 .PHONY: corner-spef corner-lane-views corner-lane-views-bad corner-spef-check corner-spef-check-bad
 .PHONY: corner-hier-flat corner-hier-flat-bad handoff-corner-views
@@ -175,9 +205,9 @@ corner-spef-check-bad:
 # $(CORNER_OUT)/cdr_lane and $(CORNER_OUT)/cdr_rx, which hold the same files.
 CORNER_HIER_WITHIN ?= 0.05
 
-corner-hier-flat: $(CORNER_RX_LANE_FILES)
-	@$(MAKE) --no-print-directory hier-flat HIER_VIEWS=$(CORNER_RX_LANE_VIEWS) HIER_OUT=$(CORNER_OUT)/hier_flat \
-	  HIER_OPTIONS="--within $(CORNER_HIER_WITHIN)"
+corner-hier-flat: $(CORNER_RX_LANE_FILES) lane-mode-views
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory hier-flat HIER_VIEWS=$(CORNER_RX_LANE_VIEWS) \
+	  HIER_OUT=$(CORNER_OUT)/hier_flat HIER_OPTIONS="--within $(CORNER_HIER_WITHIN)"
 
 # Show that the comparison refuses the router's nominal views, whose outputs are optimistic at the slow corner
 corner-hier-flat-bad:

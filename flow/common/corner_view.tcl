@@ -7,6 +7,7 @@ set corner $::env(VIEW_CORNER)
 set layout $::env(VIEW_LAYOUT)
 set spef $::env(VIEW_SPEF)
 set out_dir $::env(VIEW_DIR)
+set view_name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : $design}]
 file mkdir $out_dir
 
 # Load one corner
@@ -32,7 +33,7 @@ puts "views: loaded $design from $layout at the $corner corner"
 set dropped [dict create {*}[concat {*}[lmap command $::env(VIEW_DROP) { list $command 0 }]]]
 set derates {}
 set sdc_in [open $::env(VIEW_SDC)]
-set sdc_copy $out_dir/${design}_$corner.sdc
+set sdc_copy $out_dir/${view_name}_$corner.sdc
 set sdc_out [open $sdc_copy w]
 foreach line [split [read $sdc_in] "\n"] {
   if {[regexp {^\s*(\w+)} $line -> command] && [dict exists $dropped $command]} {
@@ -89,12 +90,15 @@ puts "views: read $spef, [llength $unannotated] drivers without parasitics, none
 
 # Write the timing view
 # The clocks are propagated, so the view carries the insertion delay of every tree for the level above.
+# The view is written and derated under a name of this run's own and renamed at the end, so that a run
+# reading the folder meanwhile never takes a partial or underated view.
 report_worst_slack -max
 report_worst_slack -min
 report_clock_latency -include_internal_latency
-set lib $out_dir/${design}_$corner.lib
-write_timing_model -library_name ${design}_$corner $lib
-puts "views: wrote $lib from $corner parasitics"
+set view $out_dir/${view_name}_$corner.lib
+set lib $view.[pid].partial
+write_timing_model -library_name ${view_name}_$corner $lib
+puts "views: wrote $view from $corner parasitics"
 
 # Scale the delay tables of one timing group
 # Returns the group's lines and whether it is a delay arc.
@@ -156,6 +160,10 @@ if {[dict size $derates]} {
   set channel [open $lib w]
   puts -nonewline $channel [join $out "\n"]
   close $channel
-  if {!$scaled} { error "$lib has no delay arc to derate" }
-  puts "views: derated $scaled delay arcs in $lib, early $early and late $late"
+  if {!$scaled} { error "$view has no delay arc to derate" }
+  puts "views: derated $scaled delay arcs in $view, early $early and late $late"
 }
+
+# Put the view in place
+file rename -force $lib $view
+puts "views: $view in place"
