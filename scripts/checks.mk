@@ -255,6 +255,6 @@ define hier_nominal_shift
 endef
 
 # All project checks that the sign-off command does not make
-# Release 1.1 also shows that its bound on the hierarchical comparison refuses the lane's nominal views.
+# Release 1.1 and later also show that their bound on the hierarchical comparison refuses the lane's nominal views.
 target-checks: check-targets check-targets-bad check-ir-share check-ir-share-bad flat-timing flat-timing-bad hier-flat hier-flat-bad \
-  $(if $(filter 1.1 1.2,$(RELEASE)),corner-hier-flat-bad) latency latency-bad
+  $(if $(filter-out 1.0,$(RELEASE)),corner-hier-flat-bad) latency latency-bad
