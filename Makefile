@@ -14,6 +14,7 @@ include tests/mo.mk
 include flow/cdr_lane_mo.mk
 include flow/cdr_rx_mo.mk
 include flow/seq.mk
+include tests/seq.mk
 include flow/cdr_rx_seq.mk
 
 # Release under check
@@ -137,12 +138,12 @@ CI_LIST_lane-mutants := mutants-lane
 CI_LIST_tests := xcheck xcheck-bad acquisition-bad latency latency-bad eco-lead eco-tests-bad mo-idle mo-lead mo-tests-bad
 CI_LIST_layout := lane-ci lane-early rx-groute rx-check-floorplan rx-check-floorplan-bad rx-early \
   lane-eco-synth-equivalence lane-eco-synth-equivalence-bad rx-eco-synth-equivalence rx-eco-synth-equivalence-bad \
-  lane-mo-synth-equivalence
+  lane-mo-synth-equivalence rx-seq-synth-equivalence
 CI_LISTS := rx-bench rx-coverage rx-mutants lane-bench lane-coverage lane-mutants tests layout
 
 .PHONY: ci $(addprefix ci-,$(CI_LISTS))
 ci:
-	@$(MAKE) --no-print-directory eco-source $(RELEASE_SOURCE_STAMP)
+	@$(MAKE) --no-print-directory eco-source mo-source $(RELEASE_SOURCE_STAMP)
 	@$(MAKE) --no-print-directory -j $(words $(CI_LISTS)) $(addprefix ci-,$(CI_LISTS)) MUTANT_JOBS=7
 
 $(addprefix ci-,$(CI_LISTS)): SHELL := /bin/bash
@@ -263,19 +264,35 @@ figures: lane-picture rx-final
 	convert build/cdr_lane/final.png -resize 360x -colors 32 -strip doc/figures/cdr_lane_routed.png
 
 # Whole sign-off of both levels
-# Release 1.0 is built to GDS first, then the ECO of release 1.1 on its databases, then the metal-only ECO
-# of release 1.2 on the 1.1 lane, and the sign-off judges release 1.2. Each step then runs even where an
-# earlier one failed, and the target fails at the end if any did, so that one run lists every miss. A
-# sign-off verdict of OPEN counts as a pass here, because its misses are the listed ones. The lane is
-# signed off first, because the top's configuration reads the lane's report. make signoff-1.1 and
-# make signoff-1.0 judge the earlier releases on their own layouts. SIGNOFF_FLAGS passes options to the
-# sign-off runs of release 1.2, for example --release for the release run. The sign-off refuses --record
-# with --release, so the figures are recorded in a run of their own before it.
+# Release 1.0 is built to GDS first, then the ECO of release 1.1 on its databases, the metal-only ECO of
+# release 1.2 on the 1.1 lane and the functional ECO of release 1.3 on the 1.2 top, and the sign-off judges
+# release 1.3, whose lane is release 1.2's. Each step then runs even where an earlier one failed, and the
+# target fails at the end if any did, so that one run lists every miss. A sign-off verdict of OPEN counts as
+# a pass here, because its misses are the listed ones. The lane is signed off first, because the top's
+# configuration reads the lane's report. make signoff-1.2, signoff-1.1 and signoff-1.0 judge the earlier
+# releases on their own layouts. SIGNOFF_FLAGS passes options to the sign-off runs of release 1.3, for
+# example --release for the release run. The sign-off refuses --record with --release, so the figures are
+# recorded in a run of their own before it.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := \
-  "$(MAKE) --no-print-directory rx-mo-frozen-check rx-mo-frozen-bad" \
+  "$(MAKE) --no-print-directory rx-seq-frozen-check" \
   "signoff run $(SIGNOFF_FLAGS) signoff/cdr_lane_mo.toml" \
-  "signoff run $(SIGNOFF_FLAGS) signoff/cdr_rx_mo.toml" \
+  "signoff run $(SIGNOFF_FLAGS) signoff/cdr_rx_seq.toml" \
+  "$(MAKE) --no-print-directory lane-mo-equivalence lane-mo-equivalence-bad rx-seq-equivalence rx-seq-equivalence-bad" \
+  "$(MAKE) --no-print-directory scan-shift-lane RELEASE=1.3" \
+  "$(MAKE) --no-print-directory scan-shift-rx RELEASE=1.3" \
+  "$(MAKE) --no-print-directory scan-shift-bad scan-shift-mux-bad scan-shift-spare-bad RELEASE=1.3" \
+  "$(MAKE) --no-print-directory xcheck RELEASE=1.3" \
+  "$(MAKE) --no-print-directory xcheck-bad RELEASE=1.3" \
+  "$(MAKE) --no-print-directory acquisition-bad RELEASE=1.3" \
+  "$(MAKE) --no-print-directory seq-runs seq-earlier-runs seq-tests-bad model-seq model-seq-bad" \
+  "$(MAKE) --no-print-directory target-checks RELEASE=1.3" \
+  "$(MAKE) --no-print-directory bus-plan RELEASE=1.3"
+
+SIGNOFF_1.2_STEPS := \
+  "$(MAKE) --no-print-directory rx-mo-frozen-check rx-mo-frozen-bad" \
+  "signoff run signoff/cdr_lane_mo.toml" \
+  "signoff run signoff/cdr_rx_mo.toml" \
   "$(MAKE) --no-print-directory lane-mo-equivalence lane-mo-equivalence-bad rx-eco-equivalence rx-eco-equivalence-bad" \
   "$(MAKE) --no-print-directory scan-shift-lane RELEASE=1.2" \
   "$(MAKE) --no-print-directory scan-shift-rx RELEASE=1.2" \
@@ -323,9 +340,12 @@ define signoff_steps
 	echo "signoff: every level and project check passed"
 endef
 
-.PHONY: signoff signoff-1.1 signoff-1.0
-signoff: lane-views rx-gds lane-eco-views rx-eco-layout mo-synth lane-mo-views rx-mo-layout
+.PHONY: signoff signoff-1.2 signoff-1.1 signoff-1.0
+signoff: lane-views rx-gds lane-eco-views rx-eco-layout mo-synth lane-mo-views rx-mo-layout seq-synth rx-seq-layout
 	$(call signoff_steps,$(SIGNOFF_STEPS))
+
+signoff-1.2: lane-views rx-gds lane-eco-views rx-eco-layout mo-synth lane-mo-views rx-mo-layout
+	$(call signoff_steps,$(SIGNOFF_1.2_STEPS))
 
 signoff-1.1: lane-views rx-gds lane-eco-views rx-eco-layout
 	$(call signoff_steps,$(SIGNOFF_1.1_STEPS))

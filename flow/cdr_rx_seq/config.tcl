@@ -18,7 +18,7 @@ set spare_reach 60.0
 # Repair on the extracted wires
 # The setup target stands above the sign-off's worst slack of release 1.2 (+0.395 ns), so that the
 # comparison chain of the lead count and the new decision logic are buffered where their wires are long.
-set eco_route_setup_margin 0.8
+set eco_route_setup_margin 1.0
 
 # A stage of a worst path that takes longer than this behind a weak gate gets a buffer
 set slow_stage_delay 0.5
