@@ -11,7 +11,8 @@ that the testbench checks against.
 Running the model
 -----------------
 
-``make model`` runs every study, which is the same as::
+``make model`` runs every study except the sequence study, which is the same
+as::
 
     python3 model/run_model.py
 
@@ -27,7 +28,10 @@ one study), and the run exits with 1 when a check fails.
      - Effect
    * - ``--study NAME``
      - runs one study: ``gains``, ``tracking``, ``jitter``, ``acquisition``,
-       ``buffer``, ``deskew``, ``lead`` or ``restart``
+       ``buffer``, ``deskew``, ``lead``, ``restart`` or ``sequence`` (which
+       ``make model`` leaves out, see `Sequence-number pairing`_)
+   * - ``--release 1.2``
+     - decides the alignment by release 1.2's rule instead of release 1.3's
    * - ``--quick``
      - fewer seeds and cycles, about 27 s in all
    * - ``--jitter UI``
@@ -110,7 +114,10 @@ What the model covers
      - 512 slots a lane, a symbol readable 2 cycles after its write, the
        three states, marker records with their sequence numbers, data-paced
        reads with the per-slot rules, the hold limit, the sequence check, the
-       drop at a fill of 500 and the fill capture at every marker.
+       drop at a fill of 500 and the fill capture at every marker. The search
+       decides once for each of lane 0's markers as the specification
+       states, with the pairing and the wait for a sequence number of
+       release 1.3. With ``--release 1.2`` it decides as release 1.2 did.
 
 Loop timing
 ~~~~~~~~~~~
@@ -471,11 +478,12 @@ line's when the loss ended far along the sweep or inside the pull-in.
 
 The acquisition bound of the specification adds the steps after the loop to
 the worst loop figures (1,199 from reset and 56 after a loss), each rounded
-up to the next hundred plus 100. The study prints the sum as 3,200 cycles from
-reset and 2,000 after a loss, and checks it against the whole model of four
-lanes and the deskew. Those runs start at the worst start phase of each line,
-with skews of 464, 0, 233 and 97 symbols, and stop lane 1 for 10,000 cycles
-from cycle 3,000.
+up to the next hundred plus 100. With release 1.3's pairing the markers on
+all lanes take two frames and 464 symbols (1,247 cycles), and the study
+prints the bounds as 3,600 cycles from reset and 2,400 after a loss. It
+checks them against the whole model of four lanes and the deskew. Those runs
+start at the worst start phase of each line, with skews of 464, 0, 233 and
+97 symbols, and stop lane 1 for 10,000 cycles from cycle 3,000.
 
 .. list-table:: First aligned output in the whole model (same command)
    :header-rows: 1
@@ -484,17 +492,23 @@ from cycle 3,000.
      - From reset, seeds 0 and 1
      - After the loss, seeds 0 and 1
    * - 30 kHz SSC, +300 ppm
-     - 1,744 and 1,744
-     - 717 and 717
+     - 2,172 and 2,172
+     - 1,145 and 1,145
    * - 30 kHz SSC, -300 ppm
-     - 1,745 and 1,745
-     - 1,153 and 1,153
+     - 2,172 and 2,172
+     - 1,582 and 1,582
    * - 33 kHz SSC, +300 ppm
-     - 1,743 and 1,743
-     - 1,144 and 717
+     - 2,171 and 2,171
+     - 1,571 and 1,144
    * - 33 kHz SSC, -300 ppm
-     - 2,174 and 1,745
-     - 725 and 725
+     - 2,601 and 2,172
+     - 1,152 and 1,152
+
+Every run aligns one frame (427 to 429 cycles) later than with release 1.2's
+rule, because the first marker that every lane records is passed over while
+no lane is paired yet. With ``--release 1.2`` the study prints release 1.2's
+bounds of 3,200 and 2,000 cycles and the figures of release 1.2 (1,743 to
+2,174 from reset, 717 to 1,153 after the loss).
 
 The hold and the restart change nothing while the line has transitions,
 because every 12-bit word of an 8b/10b line holds some. ``make model`` with
@@ -608,34 +622,34 @@ present the marker.
      - Symbols per cycle
    * - 0, 0, 0, 0
      - 30 kHz, -300 ppm
-     - 27
+     - 26
      - 3 to 5
      - 5
-     - 4.7998
+     - 4.7999
    * - 0, 155, 310, 464
      - 33 kHz, +300 ppm
-     - 25
+     - 24
      - 2 to 5
      - 469
-     - 4.7999
+     - 4.7996
    * - 0, 0, 0, 464
      - 30 kHz, -300 ppm
-     - 25
+     - 24
      - 2 to 5
      - 469
-     - 4.7998
+     - 4.8001
    * - 464, 0, 0, 0
      - 33 kHz, -300 ppm
-     - 26
+     - 25
      - 2 to 5
      - 469
      - 4.8000
    * - 232, 464, 0, 77
      - 30 kHz, +300 ppm
-     - 25
+     - 24
      - 2 to 5
      - 469
-     - 4.7995
+     - 4.8001
 
 No run drops the alignment or gives a misaligned slot or a symbol error. At
 the largest skew of 464 symbols the fill at a marker is at most 469, which is
@@ -650,8 +664,8 @@ Lead beyond the accepted skew
 
 Lanes 0, 2 and 3 have no skew and lane 1 lags by the given lead, on the two
 line extremes. The deskew counts the lead after the elastic buffers at every
-try and refuses a count above 480 once for each marker, as the specification
-says.
+decision and refuses a count above 480 once for each marker decided while
+every lane is paired, as the specification says.
 
 .. list-table:: Lead at the inputs and its outcome, 8,000 cycles (``python3 model/run_model.py --study lead``)
    :header-rows: 1
@@ -661,7 +675,7 @@ says.
      - Counted, 33 kHz +300 ppm
      - Outcome on both lines
    * - 0
-     - 1
+     - 0 to 1
      - 1
      - aligned
    * - 464
@@ -669,12 +683,12 @@ says.
      - 464
      - aligned
    * - 465
-     - 464
-     - 465
+     - 464 to 465
+     - 464 to 465
      - aligned
    * - 472
      - 472
-     - 473
+     - 472 to 473
      - aligned
    * - 480
      - 479
@@ -682,8 +696,9 @@ says.
      - aligned
    * - 490 to 600
      - the lead -2 to +4
-     - the lead -2 to +1
-     - refused at every marker, lanes 0, 2 and 3 flagged
+     - the lead -1 to +1
+     - refused at every marker decided while every lane is paired (13 to
+       15 in each run), lanes 0, 2 and 3 flagged
 
 No run gives a valid symbol after a refusal, a misaligned slot or a drop.
 A count differs from the lead at the inputs by a few symbols, because the
@@ -742,6 +757,214 @@ before it, so the 200- and 10,000-cycle losses have one word without
 transitions less than their length. The same figures are printed by
 ``make model``.
 
+Sequence-number pairing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The model decides the search by release 1.3's rule unless ``--release 1.2``
+is given. With that option ``python3 model/run_model.py`` printed every
+figure of the earlier model's ``make model`` run unchanged, so the option
+keeps release 1.2's behaviour.
+
+The study corrupts one sequence number on one lane and runs the deskew with
+release 1.3's rule, and with release 1.2's beside it. Run it with ``make
+model-seq``, which is::
+
+    python3 model/run_model.py --study sequence --out build/model_seq
+
+It takes about 70 s, writes ``results_sequence.txt`` and every sweep case in
+``sequence_sweep.csv``, and is left out of ``make model``. ``make
+model-seq-bad`` runs it with ``--release 1.2`` and passes only when the study
+refuses that rule for symbols of a wrong interval and for ``deskew_overflow``,
+which it finds in all seven patterns and in 24 of the 432 sweep cases.
+
+The lanes run on the 30 kHz SSC, -300 ppm line at 0.20 UI pp for 7,000
+cycles, once for each skew set, and the deskew runs again for each
+corruption. The number is changed where the lane writes it into its strip,
+as a line error that decodes to another data byte would do. The value is
+one below, one above, or 128 away from the true number. The corrupted marker
+is the first, second or third that the lane records in ``SEARCH``.
+
+In these runs every lane locks before the same marker, so every lane would
+first record that marker. The study therefore also sets
+``ALIGN_CONTROL.enable`` just before lane 0 writes its first marker after the
+locks, or just after the first, second or third lane writes that marker, as
+when that lane is the last to lock. In the model, release 1.2's
+``deskew_overflow`` needs such a start, because it comes only from lane 0
+missing a marker that the other lanes record.
+
+.. list-table:: The seven patterns at skews 0, 100, 50 and 20 symbols (``make model-seq``)
+   :header-rows: 1
+
+   * - #
+     - Lane, marker, value
+     - Search starts
+     - 1.2 wrong symbols
+     - 1.2 ``deskew_overflow``
+     - 1.2 aligned (delay)
+     - 1.3 wrong symbols
+     - 1.3 ``deskew_overflow``
+     - 1.3 aligned (delay)
+   * - 1
+     - 1, first, one above
+     - before lane 0
+     - 1,528
+     - none
+     - 3,028 (2,139)
+     - 0
+     - none
+     - 1,742 (426)
+   * - 2
+     - 1, second, one above
+     - after lane 0
+     - 1,528
+     - none
+     - 3,457 (2,141)
+     - 0
+     - none
+     - 2,172 (430)
+   * - 3
+     - 1, first, one above
+     - after lane 3
+     - 1,528
+     - none
+     - 3,028 (1,712)
+     - 0
+     - none
+     - 1,742 (0)
+   * - 4
+     - 1, second, one above
+     - after lane 3
+     - 1,528
+     - none
+     - 3,457 (2,141)
+     - 0
+     - none
+     - 2,172 (430)
+   * - 5
+     - 1, second, one above
+     - after lane 2
+     - 1,528
+     - none
+     - 3,457 (2,141)
+     - 0
+     - none
+     - 2,172 (430)
+   * - 6
+     - 0, first, one below
+     - after lane 0
+     - 0
+     - lane 3
+     - 1,742 (426)
+     - 0
+     - none
+     - 2,172 (430)
+   * - 7
+     - 0, first, one below
+     - before lane 3
+     - 0
+     - lane 3
+     - 1,742 (426)
+     - 0
+     - none
+     - 2,172 (430)
+
+'Aligned' is the first output of an alignment with every lane at the same
+marker, in cycles from reset, and the delay compares it with the same run
+without the corruption.
+
+In patterns 1 to 5 release 1.2 aligns lane 1, the most delayed lane, one
+interval off. It gives 1,528 symbols of the wrong interval, three intervals
+less their skip symbols, until the third bad interval drops the alignment,
+and aligns correctly 1,712 to 2,141 cycles later than without the
+corruption. In patterns 6 and 7 lane 0 has missed the marker that the other
+lanes record first, and its own first number reads as that marker's. Lane 3,
+20 symbols behind lane 0, then counts 492 symbols after the marker and is
+refused. The two patterns are the two ends of the 16 cycles between lane 0's
+and lane 3's markers, and no other case of the sweep at these skews sets
+``deskew_overflow``. In every pattern release 1.3 passes the markers over
+while the corrupted lane is not paired, and then aligns correctly.
+
+The sweep takes every lane as the corrupted lane, its first, second and third
+marker of the search, the three values, and the four search starts, at three
+skew sets. The leading lane case keeps lane 0 at 0 and moves the other lanes
+364 symbols later (0, 464, 414 and 384), and the lagging lane case moves lane
+1 to 464 (0, 464, 50 and 20). Each set has 144 cases, and in 114 of them the
+corrupted marker is written in ``SEARCH``. In the other 30 it is the marker
+after the one aligned on, in the first aligned interval.
+
+.. list-table:: The sweep, 144 cases a skew set (same command)
+   :header-rows: 1
+
+   * - Skews
+     - 1.2 runs one interval off
+     - 1.2 runs with ``deskew_overflow``
+     - 1.3 runs with wrong symbols or ``deskew_overflow``
+     - 1.3 largest delay (cycles)
+     - 1.3 latest first output (cycles)
+   * - 0, 100, 50, 20
+     - 7
+     - 1
+     - 0
+     - 859
+     - 2,601
+   * - 0, 464, 414, 384
+     - 8
+     - 0
+     - 0
+     - 859
+     - 3,028
+   * - 0, 464, 50, 20
+     - 7
+     - 1
+     - 0
+     - 859
+     - 2,601
+
+Every release 1.3 case gives no symbol of a wrong interval, sets no
+``deskew_overflow``, never drops, aligns at most two markers later than
+without the corruption, and gives its first aligned output within the
+specification's 4,458 cycles. The delay is 0 in 144 cases, one marker (426
+to 430 cycles) in 144 and two markers (856 to 859 cycles) in 144. Release
+1.2 gives a wrong interval in 22 cases and ``deskew_overflow`` in 2.
+
+The largest delay is 859 cycles, one more than the two frames (858 cycles)
+of the specification, so the study's check of the largest delay fails and is
+kept as a listed miss (see `Open points`_). The alignment itself moves by
+exactly two markers. The extra cycle comes from the elastic buffer. In the
+first case of the sweep with 859 cycles (skews 0, 100, 50 and 20, lane 0's
+second marker one below, the search after lane 0) lane 1 writes the two
+markers 430 and 429 cycles apart, while the line delivers the two frames in
+857.5 cycles, because lane 1's buffer holds 27 symbols at the earlier marker
+and 29 at the later one.
+
+The last part corrupts the marker after the one aligned on, so that the
+sequence check meets it in the first aligned interval. It runs at skews 0,
+100, 50 and 20 with the four search starts, 48 runs for each release.
+
+.. list-table:: Corruption in the first aligned interval (same command)
+   :header-rows: 1
+
+   * - Corrupted lane
+     - Runs
+     - Alignment kept, at the cycle of the run without it
+     - Bad intervals
+     - Wrong symbols, ``deskew_overflow``, drops
+   * - 0
+     - 12
+     - 12
+     - 2
+     - none
+   * - 1, 2 or 3
+     - 36
+     - 36
+     - 1
+     - none
+
+Release 1.2 gives the same, since nothing changes in ``ALIGNED``. A
+corrupted number on lane 0 makes two intervals bad, because the next marker
+is compared with it, so with ``miss_limit`` at 1 or 2 it drops the
+alignment.
+
 What the model leaves out
 -------------------------
 
@@ -752,9 +975,9 @@ What the model leaves out
 - Cycle-exact timing of the symbol path. The aligner, decoder and deskew
   delays are constants, so fills can differ from the RTL by a symbol or two.
 - The lane map, ``link_err``, the output register and the latencies.
-- Corrupted symbols and different lines on different lanes. A lane loss is
-  modelled only as samples held at 0. The hold limit and the sequence check
-  are modelled but no study provokes them.
+- Corrupted symbols other than a sequence number, and different lines on
+  different lanes. A lane loss is modelled only as samples held at 0. The
+  hold limit is modelled but no study provokes it.
 - Jitter other than independent uniform edge jitter, such as sinusoidal
   jitter, intersymbol interference or duty-cycle distortion.
 - Error ratios below about 2.5e-7, which the 4 Mbit per jitter of the jitter
@@ -771,3 +994,8 @@ Open points
   while locked. Up to ``EB_DEPTH/2`` symbols read after ``sym_lock`` rises
   can therefore come from the old alignment. The deskew is not affected,
   because it starts reading at a marker.
+- ``make model-seq`` fails its check of the largest delay after a corrupted
+  sequence number. It measures 859 cycles against the specification's two
+  frames of 858, because a marker can wait a few cycles longer in the
+  elastic buffer than the marker two frames before it. Every other check of
+  the study passes, and so does the bound of 4,458 cycles from reset.

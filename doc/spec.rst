@@ -391,8 +391,8 @@ The alignment control has three states.
      - ``ALIGN_CONTROL.enable`` is 1 and every lane's ``sym_lock`` is 1
    * - ``SEARCH``
      - no reads, markers are recorded as they are written
-     - all four lanes have written a marker with the same sequence number,
-       and no lane leads by more than 480 symbols as counted (below)
+     - every lane is paired and holds a marker as its newest record, and no
+       lane leads by more than 480 symbols as counted (below)
    * - ``ALIGNED``
      - data-paced reads, per-slot marker alignment
      - a drop condition (below)
@@ -415,13 +415,41 @@ lanes' inputs by the difference of the lanes' elastic buffer fills. A buffer
 restarts at its centre after a loss and its thresholds are set per lane, so
 the fills can differ by up to 16 symbols.
 
+A decision also needs every lane to be paired. A lane is paired when both of
+its records hold a marker whose sequence number has arrived, and the newest
+number is the older number plus 1 (modulo 256). The sequence number is the
+symbol after the K28.3. It is written with the marker, or in the next cycle
+when the marker is written in a cycle's second slot. The records are cleared
+in ``IDLE``, so a lane is paired from the second marker that it writes in
+``SEARCH``.
+
 The match and the counts are registered, and the control decides in the next
-cycle, once for each marker, in the first cycle in which every lane holds
-it. If any lane leads by more than 480 symbols as counted, the alignment is
-not entered, the ``deskew_overflow`` status of each such lane is set, and the
-control stays in ``SEARCH`` and decides again at the next marker. No slot is
-read, so nothing is given as valid on ``link_valid``, and reads and writes
-never meet.
+cycle, once for each of lane 0's markers, in the first cycle in which every
+lane holds it. While any lane's newest record still waits for its sequence
+number, the control takes no decision and looks again in the next cycle.
+When the number arrives, this wait lasts one cycle. A lane whose number was
+lost keeps the control waiting until that lane writes its next marker. The
+decision depends on the lanes as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes in the cycle of the decision
+     - Decision
+   * - some lane is not paired
+     - The marker is passed over. Nothing is aligned, no
+       ``deskew_overflow`` is set, and lane 0's next marker is decided.
+   * - every lane is paired, and some lane leads by more than 480 symbols as
+       counted or holds the marker only in its older record
+     - The marker is refused. The ``deskew_overflow`` status of each such
+       lane is set, and the control decides again at lane 0's next marker.
+   * - every lane is paired and holds the marker as its newest record, and
+       no lane leads by more than 480 symbols as counted
+     - The control enters ``ALIGNED`` at that marker.
+
+A marker that is passed over or refused leaves the control in ``SEARCH``. No
+slot is read there, so nothing is given as valid on ``link_valid``, and reads
+and writes never meet.
 
 The count lies within 16 symbols of the lead at the lane inputs, so the
 limit of 480 as counted sets the two lead bounds of the specification:
@@ -429,8 +457,8 @@ limit of 480 as counted sets the two lead bounds of the specification:
 - Alignment is guaranteed for every lead up to 464 symbols (480 - 16), the
   accepted skew.
 - Refusal, with ``deskew_overflow`` set for the leading lanes at every
-  marker, is guaranteed for every lead above 496 symbols (480 + 16) up to
-  about 1,020 symbols.
+  marker decided while every lane is paired, is guaranteed for every lead
+  above 496 symbols (480 + 16) up to about 1,020 symbols.
 - A lead of 465 to 496 symbols can be aligned or refused, by the lanes'
   elastic buffer fills.
 
@@ -440,12 +468,20 @@ because neither record of the leading lane holds the sequence number.
 An aligned lead of up to 480 as counted keeps the fill below 500, so the drop
 at a fill of 500 stays a guard that the accepted skew never reaches.
 
-A corrupted sequence number can make a lane look a whole interval ahead or
-behind while the control searches. It can then set ``deskew_overflow`` for a
-lane within the accepted skew, or align a lane one interval off. The
-sequence check at the next marker counts a bad interval, and the alignment
-is dropped after ``ALIGN_CONTROL.miss_limit`` of them, so symbols of a wrong
-frame can be given as valid until then.
+The pairing protects the search from a corrupted sequence number. A single
+corrupted number breaks both pairs that hold it, the pair with the marker
+before it and the pair with the marker after it. So while every lane is
+paired, every record holds its true number, and every decision rests on true
+sequence numbers only. After any single corrupted sequence number, in a
+marker written during ``SEARCH`` or in the first aligned interval, no symbol
+of a wrong interval is ever given as valid, and ``deskew_overflow`` is never
+set for a lane whose lead is within 464 symbols. In ``SEARCH`` a corrupted
+number only makes the control pass markers over, which delays the alignment
+(see `Acquisition time`_). In the first aligned interval the sequence check below
+counts a bad interval, and the alignment is kept while fewer than
+``ALIGN_CONTROL.miss_limit`` intervals in a row are bad. Note that a
+corrupted number on lane 0 makes two intervals bad, because the next
+marker's number is compared with it.
 
 Reads are paced by data. In every cycle the output has two slots. For each
 slot in turn, every lane is in one of three conditions: at its marker (the
@@ -533,11 +569,11 @@ Acquisition time
 
 The first aligned output (``link_valid`` with every lane at the same marker)
 follows the release of ``core_rst_n``, alone or together with
-``ring_rst_n``, within 3,200 cycles (24 us). After a lane has lost its lock,
-it follows within 2,000 cycles (15 us) of the first cycle in which the
+``ring_rst_n``, within 3,600 cycles (27 us). After a lane has lost its lock,
+it follows within 2,400 cycles (18 us) of the first cycle in which the
 lane's transitions are back, however long they were gone. Where the
-transitions never stopped, as after a bit slip or two missed markers, the
-2,000 cycles count from the event that unlocked the lane.
+transitions never stopped, as after a bit slip or two missed markers, this
+bound counts from the event that unlocked the lane.
 
 Each bound is the sum of the worst case of every step at the slowest accepted
 line, 0.53% slow, where a frame of 512 symbols takes 429 cycles:
@@ -569,18 +605,28 @@ line, 0.53% slow, where a frame of 512 symbols takes 429 cycles:
      - the K28.3 follows the comma by 4 symbols, and reading starts 32
        symbols later
    * - markers on all lanes
-     - 818
-     - 818
-     - the next marker of the lane that locked last, one frame, reaches the
-       most delayed lane up to 464 symbols later
+     - 1,247
+     - 1,247
+     - every lane must be paired, and the records are cleared until the
+       search starts, so the lane that locked last writes two more markers
+       (two frames, 858 cycles), and the most delayed lane writes the second
+       of them up to 464 symbols (389 cycles) later
    * - pipeline
      - 16
      - 16
      - the pipeline latency bound
-   * - sum, rounded up
-     - 3,200
-     - 2,000
-     -
+   * - sum
+     - 3,552
+     - 2,352
+     - rounded up to the bounds above
+
+If your line can corrupt a sequence number, allow for a later first aligned
+output. A single corrupted number (see `Alignment`_) stays in its lane's
+records while that lane writes its next two markers, so at most two of lane
+0's markers are passed over, and the lanes align at most two frames (858
+cycles) later than without the corruption. You then get the first aligned
+output within 4,458 cycles (33.4 us) of the reset, or within 3,258 cycles
+(24.4 us) of a lane's return.
 
 The bound after a loss holds for a loss of any length, including one during
 acquisition, because the loop holds its integrators while the lane has no

@@ -21,6 +21,7 @@ TRACK_CYCLES = 18000
 SETTLE_CYCLES = 2000
 ACQUIRE_JITTER = 0.20
 QUIET_JITTER = 0.20
+RELEASE = top.RELEASE
 
 
 class Report:
@@ -238,6 +239,11 @@ EB_START = 32
 MARKER_AFTER_COMMA = 5
 
 
+def search_frames(release):
+    """Frames for the next marker of the lane that locked last, two where the lanes must be paired."""
+    return 1 if release == "1.2" else 2
+
+
 def cycles_of(symbols):
     """Cycles that a number of symbols takes at the slowest accepted line."""
     return int(np.ceil(symbols / SLOWEST_SYMBOLS_PER_CYCLE))
@@ -388,7 +394,7 @@ def study_acquisition(report, quick):
     frame = cycles_of(512)
     comma = cycles_of(2 * 512)
     start_up = cycles_of(MARKER_AFTER_COMMA + EB_START)
-    deskew = cycles_of(512 + SKEW_LIMIT)
+    deskew = cycles_of(search_frames(RELEASE) * 512 + SKEW_LIMIT)
     loop_reset = allowance(worst_reset)
     loop_loss = allowance(worst_loss)
     rest = comma + start_up + deskew + PIPELINE_BOUND
@@ -403,7 +409,8 @@ def study_acquisition(report, quick):
             ["bound", bound_reset, bound_loss]]
     report.table(["term", "from reset", "after a loss"], rows)
     report.say(f"A frame is {frame} cycles at {SLOWEST_SYMBOLS_PER_CYCLE:.4f} symbols a cycle. The loop terms "
-               f"are the worst runs above ({worst_reset} and {worst_loss}) rounded up, plus 100.")
+               f"are the worst runs above ({worst_reset} and {worst_loss}) rounded up, plus 100. The markers on all "
+               f"lanes take {search_frames(RELEASE)} frame(s) and {SKEW_LIMIT} symbols at release {RELEASE}.")
 
     # the whole top from reset and after a lane's loss, at the worst start phases
     rows = []
@@ -414,7 +421,7 @@ def study_acquisition(report, quick):
             first = 3000
             lanes, deskew_model = top.run_top(config, DEFAULT_GAINS, first + TOP_LOSS + 4000, ACQUIRE_SKEWS,
                                               seed=1800 + 10 * index + seed, ssc_phase=worst_phase[(ssc_khz, ppm)],
-                                              stall=(1, first, TOP_LOSS))
+                                              stall=(1, first, TOP_LOSS), release=RELEASE)
             starts = deskew_model.output_starts
             after = [cycle - first - TOP_LOSS for cycle in starts if cycle > first + TOP_LOSS]
             from_reset = starts[0] if starts else None
@@ -487,7 +494,7 @@ def study_deskew(report, quick):
     clean = True
     for index, (name, ssc_khz, ppm, skews) in enumerate(cases):
         config = line.LineConfig(ssc_khz, ppm, QUIET_JITTER, line.SSC_DEPTH, 900 + index)
-        lanes, deskew = top.run_top(config, DEFAULT_GAINS, cycles, skews, seed=900 + index)
+        lanes, deskew = top.run_top(config, DEFAULT_GAINS, cycles, skews, seed=900 + index, release=RELEASE)
         fills = np.array(deskew.marker_fills)
         if deskew.first_output is None or len(fills) == 0:
             rows.append([name, " ".join(str(s) for s in skews)] + ["-"] * 11)
@@ -530,7 +537,7 @@ def study_lead(report, quick):
         for ssc_khz, ppm in ((30, -300), (33, 300)):
             skews = [0, lead, 0, 0]
             config = line.LineConfig(ssc_khz, ppm, QUIET_JITTER, line.SSC_DEPTH, 1900 + index)
-            lanes, deskew = top.run_top(config, DEFAULT_GAINS, cycles, skews, seed=1900 + index)
+            lanes, deskew = top.run_top(config, DEFAULT_GAINS, cycles, skews, seed=1900 + index, release=RELEASE)
             aligned = deskew.align_starts > 0
             flagged = [lane for lane, flag in enumerate(deskew.deskew_overflow) if flag]
             counted = f"{min(deskew.leads)}..{max(deskew.leads)}" if deskew.leads else "-"
@@ -548,10 +555,11 @@ def study_lead(report, quick):
         report.say(f"  lead {lead} done")
     report.table(["line", "lead at the inputs", "lead counted", "aligned", "refusals", "deskew_overflow",
                   "valid symbols", "misaligned", "drops", "result"], rows)
+    paired = " decided while every lane is paired" if RELEASE != "1.2" else ""
     report.say(f"Lanes 0, 2 and 3 have no skew and lane 1 the given one, so lanes 0, 2 and 3 lead. The lead is counted "
                f"after the elastic buffers at every try, and a count above {top.LEAD_LIMIT} is refused once for each "
-               f"marker. A lead up to {top.SKEW_LIMIT} must align, one above {top.LEAD_LIMIT + 2 * top.EB_SPREAD} must "
-               f"never align, and every run must be free of misaligned slots and drops. {cycles} cycles per run.")
+               f"marker{paired}. A lead up to {top.SKEW_LIMIT} must align, one above "
+               f"{top.LEAD_LIMIT + 2 * top.EB_SPREAD} must never align, and every run must be free of misaligned slots and drops. {cycles} cycles per run.")
     report.check(f"every lead up to {top.SKEW_LIMIT} aligns, every lead above {top.LEAD_LIMIT + 2 * top.EB_SPREAD} is "
                  f"refused with the status and no output", clean)
 
@@ -597,12 +605,296 @@ def study_restart(report, quick):
                  f"word up to the return", clean)
 
 
+# sequence-number pairing in the alignment search
+
+SEQUENCE_LINE = (30, -300)
+SEQUENCE_SEED = 900
+SEQUENCE_CYCLES = 7000
+SEQUENCE_SKEWS = [("0 100 50 20", [0, 100, 50, 20]),
+                  ("leading lane 464 ahead", [0, 464, 414, 384]),
+                  ("lagging lane 464 behind", [0, 464, 50, 20])]
+SEQUENCE_VALUES = [("one below", -1), ("one above", 1), ("far", 128)]
+SEQUENCE_MARKERS = [1, 2, 3]
+REFERENCE_RELEASE = "1.2"
+
+# the specification's bound from reset, and two frames more after a corrupted marker
+ACQUISITION_BOUND = 3600
+CORRUPTED_BOUND = ACQUISITION_BOUND + 2 * cycles_of(512)
+
+# the seven patterns of review rows 25 and 26: lane, marker of the search, value, search start
+SEQUENCE_PATTERNS = [(1, 1, "one above", ("before", 0)),
+                     (1, 2, "one above", ("after", 0)),
+                     (1, 1, "one above", ("after", 3)),
+                     (1, 2, "one above", ("after", 3)),
+                     (1, 2, "one above", ("after", 2)),
+                     (0, 1, "one below", ("after", 0)),
+                     (0, 1, "one below", ("before", 3))]
+
+
+def search_starts(lanes, cycles):
+    """The marker writes of the first marker of lane 0 after every lane has locked, by lane."""
+    locked = next(cycle for cycle in range(cycles) if all(lane.locks[cycle] for lane in lanes))
+    writes = [[cycle for cycle in range(cycles) if any(symbol.marker for symbol in lane.outputs[cycle])]
+              for lane in lanes]
+    first = next(cycle for cycle in writes[0] if cycle > locked)
+    return [next(cycle for cycle in lane_writes if cycle >= first) for lane_writes in writes]
+
+
+def enable_cycle(group, start):
+    """Cycle of ALIGN_CONTROL.enable that starts the search just before or after a lane's marker."""
+    side, lane = start
+    return group[lane] - 1 if side == "before" else group[lane]
+
+
+def start_name(start):
+    return f"{start[0]} lane {start[1]}"
+
+
+def sequence_run(lanes, release, enable, corruption=None):
+    """One deskew run and the figures that the study reports."""
+    deskew = top.run_deskew(lanes, SEQUENCE_CYCLES, release, corruption, enable)
+    correct = next((entry for entry in deskew.entries if entry["correct"] and entry["output"] is not None), None)
+    return {"deskew": deskew,
+            "wrong": deskew.wrong_symbols,
+            "overflow": [index for index, flag in enumerate(deskew.deskew_overflow) if flag],
+            "aligned": correct["output"] if correct else None,
+            "sequence": correct["sequence"] if correct else None,
+            "markers": correct["markers"] if correct else None,
+            "where": {None: "-", top.SEARCH: "SEARCH", top.ALIGNED: "ALIGNED", top.IDLE: "IDLE"}[deskew.corrupted_state],
+            "bad": deskew.bad_intervals,
+            "drops": len(deskew.drops),
+            "passed": len(deskew.passed_over)}
+
+
+def compare(run, base):
+    """Delay in cycles and in markers against the run without the corruption."""
+    if run["aligned"] is None or base["aligned"] is None:
+        return None, None
+    return run["aligned"] - base["aligned"], (run["sequence"] - base["sequence"]) % 256
+
+
+def judge(run, base, skews):
+    """Failures of one run of the release under check against the release 1.3 guarantee."""
+    faults = []
+    delay, markers = compare(run, base)
+    lead = max(skews) - min(skews)
+    if run["wrong"]:
+        faults.append(f"{run['wrong']} symbols of a wrong interval")
+    if run["overflow"] and lead <= top.SKEW_LIMIT:
+        faults.append(f"deskew_overflow on lanes {run['overflow']} within {top.SKEW_LIMIT}")
+    if run["drops"]:
+        faults.append(f"{run['drops']} drops")
+    if delay is None:
+        faults.append("never aligned")
+    else:
+        if markers > 2:
+            faults.append(f"aligned {markers} markers later")
+        if run["aligned"] > CORRUPTED_BOUND:
+            faults.append(f"aligned at {run['aligned']}, beyond {CORRUPTED_BOUND}")
+    return faults
+
+
+def fault_text(run, skews):
+    """What the reference release does wrong in one run, for the tables."""
+    lead = max(skews) - min(skews)
+    parts = []
+    if run["wrong"]:
+        parts.append("one interval off")
+    if run["overflow"] and lead <= top.SKEW_LIMIT:
+        parts.append("overflow within skew")
+    return ", ".join(parts) or "none"
+
+
+def lanes_text(lanes):
+    return " ".join(str(lane) for lane in lanes) or "-"
+
+
+def study_sequence(report, quick):
+    report.say(f"== Sequence-number pairing: release {RELEASE} against release {REFERENCE_RELEASE} ==")
+    ssc_khz, ppm = SEQUENCE_LINE
+    config = line.LineConfig(ssc_khz, ppm, QUIET_JITTER, line.SSC_DEPTH, SEQUENCE_SEED)
+    releases = [REFERENCE_RELEASE] + ([RELEASE] if RELEASE != REFERENCE_RELEASE else [])
+    values = dict(SEQUENCE_VALUES)
+    two_frames = 2 * cycles_of(512)
+
+    # compute the lanes once for each skew set, since a corruption only changes what the deskew is given
+    built = {}
+    for name, skews in SEQUENCE_SKEWS:
+        lanes = top.build_lanes(config, DEFAULT_GAINS, SEQUENCE_CYCLES, skews, seed=SEQUENCE_SEED)
+        built[name] = (skews, lanes, search_starts(lanes, SEQUENCE_CYCLES))
+        report.say(f"  lanes at skews {' '.join(str(s) for s in skews)} built, first marker group at "
+                   f"cycles {' '.join(str(c) for c in built[name][2])}")
+
+    # run the seven patterns at skews 0 100 50 20
+    skews, lanes, group = built[SEQUENCE_SKEWS[0][0]]
+    rows = []
+    reference_faults = True
+    patterns_clean = True
+    for number, (lane, marker, value, start) in enumerate(SEQUENCE_PATTERNS, 1):
+        enable = enable_cycle(group, start)
+        row = [number, lane, marker, value, start_name(start)]
+        for release in releases:
+            base = sequence_run(lanes, release, enable)
+            run = sequence_run(lanes, release, enable, (lane, marker, values[value]))
+            delay, _ = compare(run, base)
+            row += [run["where"], run["wrong"], lanes_text(run["overflow"]), run["aligned"] or "-",
+                    delay if delay is not None else "-"]
+            if release == REFERENCE_RELEASE:
+                reference_faults = reference_faults and fault_text(run, skews) != "none"
+                row.append(fault_text(run, skews))
+            if release == RELEASE:
+                faults = judge(run, base, skews)
+                patterns_clean = patterns_clean and not faults
+                row.append("; ".join(faults) or "pass")
+        rows.append(row)
+    report.say("  seven patterns done")
+    header = ["#", "lane", "marker", "value", "search starts"]
+    for release in releases:
+        header += [f"{release} state", f"{release} wrong", f"{release} overflow", f"{release} aligned",
+                   f"{release} delay"]
+        if release == REFERENCE_RELEASE:
+            header.append(f"{release} fault")
+        if release == RELEASE:
+            header.append(f"{release} check")
+    report.table(header, rows)
+    report.say(f"Skews {' '.join(str(s) for s in skews)} symbols on lanes 0 to 3, {ssc_khz} kHz SSC {ppm:+d} ppm at "
+               f"{QUIET_JITTER:.2f} UI pp. 'marker' counts the corrupted lane's markers recorded in the search, "
+               f"'state' is where that marker was written. The search starts when ALIGN_CONTROL.enable is set just "
+               f"before or after the given lane writes lane 0's first marker after every lane has locked. 'wrong' "
+               f"counts valid symbols of a wrong interval, 'aligned' is the first output of an alignment with every "
+               f"lane at the same marker, and 'delay' compares it with the same run without the corruption.")
+    report.check(f"release {REFERENCE_RELEASE} shows the fault in each of the seven patterns", reference_faults)
+    report.check(f"release {RELEASE} gives no wrong symbol and no deskew_overflow in the seven patterns",
+                 patterns_clean)
+
+    # sweep every lane, marker, value, skew set and search start
+    summary = {}
+    worst = {"delay": None, "markers": 0, "case": "-"}
+    failures = []
+    records = []
+    for name, (skews, lanes, group) in built.items():
+        order = sorted(range(len(lanes)), key=lambda index: group[index])
+        starts = [("before", order[0])] + [("after", lane) for lane in order[:3]]
+        for start in starts:
+            enable = enable_cycle(group, start)
+            bases = {release: sequence_run(lanes, release, enable) for release in releases}
+            for lane in range(len(lanes)):
+                for marker in SEQUENCE_MARKERS:
+                    for value, offset in SEQUENCE_VALUES:
+                        runs = {release: sequence_run(lanes, release, enable, (lane, marker, offset))
+                                for release in releases}
+                        entry = summary.setdefault((name, value), {
+                            "cases": 0, "search": 0, "off": {r: 0 for r in releases},
+                            "wrong": {r: 0 for r in releases}, "overflow": {r: 0 for r in releases},
+                            "delay": None})
+                        entry["cases"] += 1
+                        entry["search"] += runs[RELEASE]["where"] == "SEARCH"
+                        for release in releases:
+                            run = runs[release]
+                            entry["off"][release] += run["wrong"] > 0
+                            entry["wrong"][release] = max(entry["wrong"][release], run["wrong"])
+                            entry["overflow"][release] += bool(run["overflow"])
+                        delay, markers = compare(runs[RELEASE], bases[RELEASE])
+                        if delay is not None:
+                            entry["delay"] = delay if entry["delay"] is None else max(entry["delay"], delay)
+                            if worst["delay"] is None or delay > worst["delay"]:
+                                worst = {"delay": delay, "markers": markers,
+                                         "case": f"{name}, lane {lane}, marker {marker}, {value}, "
+                                                 f"{start_name(start)}"}
+                        faults = judge(runs[RELEASE], bases[RELEASE], skews)
+                        if faults:
+                            failures.append(f"{name}, lane {lane}, marker {marker}, {value}, "
+                                            f"{start_name(start)}: {'; '.join(faults)}")
+                        records.append([name, start_name(start), lane, marker, value, runs[RELEASE]["where"]] +
+                                       [item for release in releases for item in
+                                        (runs[release]["wrong"], lanes_text(runs[release]["overflow"]),
+                                         runs[release]["aligned"], compare(runs[release], bases[release])[0])])
+        report.say(f"  sweep at {name} done")
+    rows = []
+    for (name, value), entry in summary.items():
+        rows.append([name, value, entry["cases"], entry["search"]] +
+                    [item for release in releases for item in
+                     (entry["off"][release], entry["wrong"][release], entry["overflow"][release])] +
+                    [entry["delay"] if entry["delay"] is not None else "-"])
+    header = ["skews", "value", "cases", "in SEARCH"]
+    for release in releases:
+        header += [f"{release} off", f"{release} most wrong", f"{release} overflow"]
+    header += [f"{RELEASE} largest delay"]
+    report.table(header, rows)
+    report.say(f"Each row is every lane as the corrupted lane, its first, second and third marker of the search, and "
+               f"four search starts (before the first lane writes lane 0's marker, and after each of the first "
+               f"three). 'in SEARCH' counts the cases whose corrupted marker was written before release {RELEASE} "
+               f"aligned, the others fell in the first aligned interval. 'off' counts runs that gave symbols of a "
+               f"wrong interval and 'overflow' runs that set deskew_overflow, with every lead within "
+               f"{top.SKEW_LIMIT} symbols.")
+    with open(os.path.join(os.path.dirname(report.path), "sequence_sweep.csv"), "w") as handle:
+        header = ["skews", "search starts", "lane", "marker", "value", "state"]
+        for release in releases:
+            header += [f"{release} wrong", f"{release} overflow", f"{release} aligned", f"{release} delay"]
+        handle.write(",".join(header) + "\n")
+        for record in records:
+            handle.write(",".join("-" if item is None else str(item) for item in record) + "\n")
+    for failure in failures[:10]:
+        report.say(f"  {failure}")
+    if len(failures) > 10:
+        report.say(f"  and {len(failures) - 10} more")
+    report.check(f"release {RELEASE}: no wrong symbol, no deskew_overflow within {top.SKEW_LIMIT}, aligned at most "
+                 f"two markers later and within {CORRUPTED_BOUND} cycles, in all {len(records)} sweep cases",
+                 not failures, f"({len(failures)} failed)")
+    report.say(f"Largest delay {worst['delay']} cycles ({worst['markers']} markers later), at {worst['case']}.")
+    report.check(f"largest delay within two frames ({two_frames} cycles)",
+                 worst["delay"] is not None and worst["delay"] <= two_frames, f"({worst['delay']} cycles)")
+
+    # corrupt the marker after the one aligned on
+    rows = []
+    first_clean = True
+    skews, lanes, group = built[SEQUENCE_SKEWS[0][0]]
+    order = sorted(range(len(lanes)), key=lambda index: group[index])
+    starts = [("before", order[0])] + [("after", lane) for lane in order[:3]]
+    for lane in range(len(lanes)):
+        for value, offset in SEQUENCE_VALUES:
+            row = [lane, value]
+            for release in releases:
+                states, wrong, overflow, drops, bad, same = set(), 0, 0, 0, [], True
+                for start in starts:
+                    enable = enable_cycle(group, start)
+                    base = sequence_run(lanes, release, enable)
+                    marker = base["markers"][lane] + 1
+                    run = sequence_run(lanes, release, enable, (lane, marker, offset))
+                    states.add(run["where"])
+                    wrong += run["wrong"]
+                    overflow += bool(run["overflow"])
+                    drops += run["drops"]
+                    bad.append(run["bad"])
+                    same = same and run["aligned"] == base["aligned"] and len(run["deskew"].entries) == 1
+                    if release == RELEASE:
+                        first_clean = (first_clean and run["where"] == "ALIGNED" and run["wrong"] == 0
+                                       and not run["overflow"] and run["drops"] == 0 and run["bad"] >= 1
+                                       and run["aligned"] == base["aligned"])
+                row += [" ".join(sorted(states)), wrong, overflow, drops, f"{min(bad)}..{max(bad)}",
+                        "yes" if same else "no"]
+            rows.append(row)
+    report.say("  first aligned interval done")
+    header = ["lane", "value"]
+    for release in releases:
+        header += [f"{release} state", f"{release} wrong", f"{release} overflow", f"{release} drops",
+                   f"{release} bad intervals", f"{release} same alignment"]
+    report.table(header, rows)
+    report.say(f"Skews {' '.join(str(s) for s in skews)}, the four search starts of the sweep. The corrupted marker is "
+               f"the one after the marker aligned on, so it is checked in the first aligned interval. "
+               f"'same alignment' is yes when the run aligns once, at the cycle of the run without the corruption.")
+    report.check(f"release {RELEASE}: a corruption in the first aligned interval keeps the alignment and counts a "
+                 f"bad interval", first_clean)
+
+
 def main():
-    global SPEC_JITTER
+    global SPEC_JITTER, RELEASE
     parser = argparse.ArgumentParser(description="Receive core model studies")
     parser.add_argument("--study", default="all",
                         choices=["all", "gains", "tracking", "jitter", "acquisition", "buffer",
-                                 "deskew", "lead", "restart"])
+                                 "deskew", "lead", "restart", "sequence"])
+    parser.add_argument("--release", default=top.RELEASE, choices=top.RELEASES,
+                        help="alignment rule of the deskew under check")
     parser.add_argument("--quick", action="store_true", help="fewer runs and cycles")
     parser.add_argument("--jitter", type=float, default=SPEC_JITTER,
                         help="edge jitter in UI pp for the tracking and gain runs (the buffer and deskew runs use 0.20)")
@@ -610,16 +902,20 @@ def main():
     parser.add_argument("--out", default=os.path.join(root, "build", "model"))
     args = parser.parse_args()
     SPEC_JITTER = args.jitter
+    RELEASE = args.release
 
     os.makedirs(args.out, exist_ok=True)
     name = "results_quick.txt" if args.quick else f"results_{args.study}.txt"
     report = Report(os.path.join(args.out, name))
     studies = {"gains": study_gains, "tracking": study_tracking, "jitter": study_jitter,
                "acquisition": study_acquisition, "buffer": study_buffer, "deskew": study_deskew,
-               "lead": study_lead, "restart": study_restart}
-    selected = list(studies) if args.study == "all" else [args.study]
+               "lead": study_lead, "restart": study_restart, "sequence": study_sequence}
+
+    # keep the sequence study out of all, since it has a make target of its own
+    selected = [name for name in studies if name != "sequence"] if args.study == "all" else [args.study]
 
     start = time.time()
+    report.say(f"Deskew alignment rule of release {RELEASE}")
     check_batch(report)
     for study in selected:
         begin = time.time()

@@ -1,6 +1,6 @@
 # Lane model and deskew top
 
-from collections import deque
+from collections import Counter, deque
 
 import numpy as np
 
@@ -16,6 +16,8 @@ EB_SPREAD = 16
 LEAD_LIMIT = SKEW_LIMIT + EB_SPREAD
 READ_DELAY = 2
 IDLE, SEARCH, ALIGNED = 0, 1, 2
+RELEASES = ("1.2", "1.3")
+RELEASE = "1.3"
 
 
 class LaneModel:
@@ -81,18 +83,63 @@ class DeskewLane:
         self.readable = 0
         self.markers = deque(maxlen=2)
         self.sequence_due = False
+        self.recorded = 0
+        self.corrupt_marker = None
+        self.corrupt_offset = 0
+        self.corrupted_cycle = None
 
     def write(self, cycle, symbols, keep_markers):
         for symbol in symbols:
             if self.sequence_due and self.markers:
+                symbol = self._sequence_symbol(cycle, symbol)
                 self.markers[-1][1] = symbol.data
             self.sequence_due = False
             self.slots[self.written % SLOTS] = symbol
             if symbol.marker and keep_markers:
                 self.markers.append([self.written, None])
                 self.sequence_due = True
+                self.recorded += 1
             self.written += 1
             self.write_cycles.append(cycle)
+
+    def _sequence_symbol(self, cycle, symbol):
+        """The symbol after a recorded marker, with its number changed at the chosen marker."""
+        if self.recorded != self.corrupt_marker or self.corrupted_cycle is not None:
+            return symbol
+        self.corrupted_cycle = cycle
+
+        # copy the symbol, because the lane outputs are shared between runs
+        changed = lane_back.Symbol((symbol.data + self.corrupt_offset) % 256, symbol.k, symbol.error, symbol.tag)
+        changed.marker = symbol.marker
+        changed.skip = symbol.skip
+        return changed
+
+    def newest(self):
+        """Sequence number of the newest record, or None."""
+        return self.markers[-1][1] if self.markers else None
+
+    def older(self):
+        """Sequence number of the older record, or None."""
+        return self.markers[0][1] if len(self.markers) == 2 else None
+
+    def holds(self, sequence):
+        """Which record holds a sequence number, the newest first."""
+        if sequence is None:
+            return None
+        if self.newest() == sequence:
+            return "newest"
+        if self.older() == sequence:
+            return "older"
+        return None
+
+    def paired(self):
+        """Both records hold a number and the newest is the older plus 1."""
+        newest, older = self.newest(), self.older()
+        return newest is not None and older is not None and newest == (older + 1) % 256
+
+    def sequence_pending(self):
+        """The newest record still waits for its sequence number."""
+        return bool(self.markers) and self.markers[-1][1] is None
 
     def update_readable(self, cycle):
         while self.write_cycles and self.write_cycles[0] + READ_DELAY <= cycle:
@@ -109,7 +156,19 @@ class DeskewLane:
 
 
 class Deskew:
-    def __init__(self, lanes=4, miss_limit=3, fill_limit=496):
+    """Deskew buffers and alignment control.
+
+    release "1.3" decides a marker only while every lane is paired, "1.2" decides as release 1.2 did.
+    corruption is (lane, marker, offset): the sequence number of that lane's marker-th marker
+    recorded since the search started is written with offset added. enable is the cycle in which
+    ALIGN_CONTROL.enable is set, so that the search starts after the markers of that cycle.
+    """
+
+    def __init__(self, lanes=4, miss_limit=3, fill_limit=496, release=RELEASE, corruption=None, enable=0):
+        if release not in RELEASES:
+            raise ValueError(f"release must be one of {RELEASES}, not {release}")
+        self.release = release
+        self.enable = enable
         self.lanes = [DeskewLane() for _ in range(lanes)]
         self.state = IDLE
         self.miss_limit = miss_limit
@@ -123,6 +182,7 @@ class Deskew:
         self.drops = []
         self.align_starts = 0
         self.misaligned = 0
+        self.wrong_symbols = 0
         self.valid_symbols = 0
         self.first_output = None
         self.output_starts = []
@@ -130,9 +190,16 @@ class Deskew:
         self.bad_intervals = 0
         self.max_fill = [0] * lanes
         self.refusals = []
+        self.passed_over = []
         self.leads = []
-        self.refused_sequence = None
+        self.decided_sequence = None
         self.deskew_overflow = [False] * lanes
+        self.entries = []
+        self.corrupted_state = None
+        if corruption is not None:
+            lane, marker, offset = corruption
+            self.lanes[lane].corrupt_marker = marker
+            self.lanes[lane].corrupt_offset = offset
 
     def _drop(self, cycle, reason):
         self.drops.append((cycle, reason))
@@ -143,42 +210,77 @@ class Deskew:
             lane.write_cycles.clear()
             lane.markers.clear()
             lane.sequence_due = False
+            lane.recorded = 0
         self.holds = [0] * len(self.lanes)
         self.previous_sequence = None
         self.sequence_check = False
         self.bad_run = 0
 
-    def _enter_aligned(self):
-        common = None
-        for lane in self.lanes:
-            numbers = {record[1] for record in lane.markers if record[1] is not None}
-            common = numbers if common is None else common & numbers
-        if not common:
-            return False
-
-        # take the oldest sequence number that every lane holds
+    def _search(self, cycle):
+        """Decide once for each marker of lane 0, in the first cycle in which every lane holds it."""
         first = self.lanes[0]
-        sequence = next(record[1] for record in first.markers if record[1] in common)
-        starts = [next(record[0] for record in lane.markers if record[1] == sequence) for lane in self.lanes]
-
-        # refuse a lead beyond the accepted skew and the buffers' fill spread, once for each marker
-        after = [lane.written - start - 1 for lane, start in zip(self.lanes, starts)]
-        self.leads.append(max(after) - min(after))
-        beyond = [count - min(after) > LEAD_LIMIT for count in after]
-        if any(beyond):
-            if sequence != self.refused_sequence:
-                self.refused_sequence = sequence
-                self.refusals.append((sequence, beyond))
-                for index, flag in enumerate(beyond):
-                    self.deskew_overflow[index] = self.deskew_overflow[index] or flag
+        newest, older = first.newest(), first.older()
+        match_newest = newest is not None and all(lane.holds(newest) for lane in self.lanes)
+        match_older = older is not None and all(lane.holds(older) for lane in self.lanes)
+        if not (match_newest or match_older):
             return False
-        for lane, start in zip(self.lanes, starts):
-            lane.read = start
+        sequence = newest if match_newest else older
+
+        # wait for a number still due on a newest record
+        if self.release != "1.2" and any(lane.sequence_pending() for lane in self.lanes):
+            return False
+
+        # decide each marker once
+        if sequence == self.decided_sequence:
+            return False
+        self.decided_sequence = sequence
+
+        # count the symbols after the marker on the lanes that hold it as their newest record
+        held = [lane.holds(sequence) for lane in self.lanes]
+        counted = [where == "newest" for where in held]
+        after = [lane.written - lane.markers[-1][0] - 1 for lane in self.lanes]
+        beyond = []
+        for index in range(len(self.lanes)):
+            over = any(counted[other] and after[index] > after[other] + LEAD_LIMIT
+                       for other in range(len(self.lanes)))
+            beyond.append(not counted[index] or over)
+
+        # note the lead at the matched records for the reports
+        slots = [lane.markers[-1][0] if where == "newest" else lane.markers[0][0]
+                 for lane, where in zip(self.lanes, held)]
+        written = [lane.written - slot - 1 for lane, slot in zip(self.lanes, slots)]
+        self.leads.append(max(written) - min(written))
+
+        # pass the marker over while some lane is not paired
+        if self.release != "1.2" and not all(lane.paired() for lane in self.lanes):
+            self.passed_over.append((cycle, sequence))
+            return False
+
+        # refuse a lead beyond the accepted skew and the buffers' fill spread
+        if any(beyond):
+            self.refusals.append((sequence, beyond))
+            for index, flag in enumerate(beyond):
+                self.deskew_overflow[index] = self.deskew_overflow[index] or flag
+            return False
+        if not match_newest:
+            return False
+
+        # enter at the newest marker of every lane
+        tags = {lane.slots[slot % SLOTS].tag for lane, slot in zip(self.lanes, slots)}
+        self.entries.append({"cycle": cycle, "sequence": sequence, "correct": len(tags) == 1,
+                             "markers": [lane.recorded for lane in self.lanes], "output": None})
+        for lane, slot in zip(self.lanes, slots):
+            lane.read = slot
         self.state = ALIGNED
         self.align_starts += 1
         self.awaiting_output = True
         self.previous_sequence = None
         return True
+
+    def first_correct_output(self):
+        """First output cycle of an alignment with every lane at the same marker, or None."""
+        return next((entry["output"] for entry in self.entries if entry["correct"] and entry["output"] is not None),
+                    None)
 
     def cycle(self, cycle, lane_outputs, lane_locks):
         """One core cycle. Return the output slots as a list per lane of two symbols or None."""
@@ -188,6 +290,8 @@ class Deskew:
         for lane, symbols in zip(self.lanes, lane_outputs):
             lane.write(cycle, symbols, self.state != IDLE)
             lane.update_readable(cycle)
+            if lane.corrupted_cycle == cycle and self.corrupted_state is None:
+                self.corrupted_state = self.state
 
         # check the drop conditions
         if self.state != IDLE and not all(lane_locks):
@@ -202,11 +306,12 @@ class Deskew:
 
         # move between states
         if self.state == IDLE:
-            if all(lane_locks):
+            if all(lane_locks) and cycle >= self.enable:
                 self.state = SEARCH
+                self.decided_sequence = None
             return out
         if self.state == SEARCH:
-            self._enter_aligned()
+            self._search(cycle)
             return out
 
         # read two slots, paced by data
@@ -263,26 +368,32 @@ class Deskew:
     def _account(self, cycle, out):
         valid = 0
         for slot in range(2):
-            tags = set()
+            tags = []
             for lane_slots in out:
                 symbol = lane_slots[slot]
                 if symbol is None:
                     continue
                 valid += 1
                 if not symbol.skip:
-                    tags.add(symbol.tag)
-            if len(tags) > 1:
+                    tags.append(symbol.tag)
+            if len(set(tags)) > 1:
                 self.misaligned += 1
+
+                # count the symbols that are not from the slot's most common interval
+                common = Counter(tags).most_common(1)[0][0]
+                self.wrong_symbols += sum(tag != common for tag in tags)
         if valid and self.first_output is None:
             self.first_output = cycle
         if valid and self.awaiting_output:
             self.output_starts.append(cycle)
             self.awaiting_output = False
+            if self.entries:
+                self.entries[-1]["output"] = cycle
         self.valid_symbols += valid
 
 
-def run_top(config, gains, cycles, skews, depth=64, seed=1, ssc_phase=None, stall=None):
-    """Four lanes with their own skew, through the deskew. Return lanes and deskew.
+def build_lanes(config, gains, cycles, skews, depth=64, seed=1, ssc_phase=None, stall=None):
+    """Four lanes with their own skew, each run up to its output register.
 
     stall is (lane, first cycle, cycles) of a lane whose samples stay at 0.
     """
@@ -296,7 +407,18 @@ def run_top(config, gains, cycles, skews, depth=64, seed=1, ssc_phase=None, stal
         model = LaneModel(samples, gains, depth)
         model.run()
         lanes.append(model)
-    deskew = Deskew(len(skews))
+    return lanes
+
+
+def run_deskew(lanes, cycles, release=RELEASE, corruption=None, enable=0):
+    """The deskew over lane outputs already computed. Return the deskew."""
+    deskew = Deskew(len(lanes), release=release, corruption=corruption, enable=enable)
     for cycle in range(cycles):
         deskew.cycle(cycle, [lane.outputs[cycle] for lane in lanes], [lane.locks[cycle] for lane in lanes])
-    return lanes, deskew
+    return deskew
+
+
+def run_top(config, gains, cycles, skews, depth=64, seed=1, ssc_phase=None, stall=None, release=RELEASE):
+    """Four lanes with their own skew, through the deskew. Return lanes and deskew."""
+    lanes = build_lanes(config, gains, cycles, skews, depth, seed, ssc_phase, stall)
+    return lanes, run_deskew(lanes, cycles, release)
