@@ -16,8 +16,10 @@ set spare_additions {sg13g2_sdfrbpq_1 sg13g2_tiehi}
 set spare_reach 60.0
 
 # Repair on the extracted wires
-# The setup target stands above the sign-off's worst slack of release 1.2 (+0.395 ns), so that the
-# comparison chain of the lead count and the new decision logic are buffered where their wires are long.
+# The setup target stands 1 ns above zero because the sign-off, which extracts at maximum RC, reads the
+# worst paths about 0.25 ns worse than the router does. Paths under it are the lead comparison, the
+# deskew lanes' counts after a marker and the new decision logic, which are buffered where their wires
+# are long.
 set eco_route_setup_margin 1.0
 
 # A stage of a worst path that takes longer than this behind a weak gate gets a buffer
