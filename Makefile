@@ -15,6 +15,7 @@ include flow/cdr_lane_mo.mk
 include flow/cdr_rx_mo.mk
 include flow/seq.mk
 include tests/seq.mk
+include tests/seq_model.mk
 include flow/cdr_rx_seq.mk
 
 # Release under check

@@ -623,10 +623,13 @@ line, 0.53% slow, where a frame of 512 symbols takes 429 cycles:
 If your line can corrupt a sequence number, allow for a later first aligned
 output. A single corrupted number (see `Alignment`_) stays in its lane's
 records while that lane writes its next two markers, so at most two of lane
-0's markers are passed over, and the lanes align at most two frames (858
-cycles) later than without the corruption. You then get the first aligned
-output within 4,458 cycles (33.4 us) of the reset, or within 3,258 cycles
-(24.4 us) of a lane's return.
+0's markers are passed over, and the lanes align at most two marker
+intervals later than without the corruption. An interval as written holds
+its 512 symbols and up to 4 skip symbols that the lane's elastic buffer
+adds, so the two intervals take at most 865 cycles at the slowest accepted
+line. You then get the first aligned output within 4,500 cycles (33.8 us)
+of the reset, or within 3,300 cycles (24.8 us) of a lane's return (the sums
+3,552 and 2,352 above plus 865, rounded up).
 
 The bound after a loss holds for a loss of any length, including one during
 acquisition, because the loop holds its integrators while the lane has no

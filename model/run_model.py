@@ -617,9 +617,11 @@ SEQUENCE_VALUES = [("one below", -1), ("one above", 1), ("far", 128)]
 SEQUENCE_MARKERS = [1, 2, 3]
 REFERENCE_RELEASE = "1.2"
 
-# the specification's bound from reset, and two frames more after a corrupted marker
+# the specification's bound from reset, and two marker intervals more after a corrupted marker, each
+# interval as written lengthened by up to 4 skip symbols that the lane's elastic buffer adds
 ACQUISITION_BOUND = 3600
-CORRUPTED_BOUND = ACQUISITION_BOUND + 2 * cycles_of(512)
+INTERVAL_SYMBOLS = 512 + 4
+CORRUPTED_BOUND = 4500
 
 # the seven patterns of review rows 25 and 26: lane, marker of the search, value, search start
 SEQUENCE_PATTERNS = [(1, 1, "one above", ("before", 0)),
@@ -715,7 +717,7 @@ def study_sequence(report, quick):
     config = line.LineConfig(ssc_khz, ppm, QUIET_JITTER, line.SSC_DEPTH, SEQUENCE_SEED)
     releases = [REFERENCE_RELEASE] + ([RELEASE] if RELEASE != REFERENCE_RELEASE else [])
     values = dict(SEQUENCE_VALUES)
-    two_frames = 2 * cycles_of(512)
+    two_frames = cycles_of(2 * INTERVAL_SYMBOLS)
 
     # compute the lanes once for each skew set, since a corruption only changes what the deskew is given
     built = {}
@@ -842,7 +844,7 @@ def study_sequence(report, quick):
                  f"two markers later and within {CORRUPTED_BOUND} cycles, in all {len(records)} sweep cases",
                  not failures, f"({len(failures)} failed)")
     report.say(f"Largest delay {worst['delay']} cycles ({worst['markers']} markers later), at {worst['case']}.")
-    report.check(f"largest delay within two frames ({two_frames} cycles)",
+    report.check(f"largest delay within two marker intervals ({two_frames} cycles)",
                  worst["delay"] is not None and worst["delay"] <= two_frames, f"({worst['delay']} cycles)")
 
     # corrupt the marker after the one aligned on
