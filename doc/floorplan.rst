@@ -1297,3 +1297,45 @@ mend:
 - The reset pins had to be tied high from the design's own tie nets. Each
   group should hold a ``sg13g2_tiehi`` beside its ``sg13g2_tielo``.
 
+
+Release 1.3 spares
+~~~~~~~~~~~~~~~~~~
+
+The functional ECO of release 1.3 changes the top's base layers, so each of
+the top's 12 groups gains the two cells that the list above asks for, a
+``sg13g2_sdfrbpq_1`` and a ``sg13g2_tiehi`` (``flow/common/spares.tcl``).
+They stand in free sites beside the group's first cell, placed with every
+start cell locked, so no cell moved. The group's two tie-low nets already
+carry 8 loads each, so the tie-high holds every input of the new flop: its
+reset is inactive, its clock is still, and its scan enable and scan data
+are high. The scan tracer takes a scan flop whose scan enable and data both
+come from a tie cell as a spare, so the 12 new flops join no chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells in each group
+     - Cells
+   * - Lane (release 1.2 layout)
+     - 9
+     - 8, as in release 1.1
+     - 72, 18 of them used
+   * - Top
+     - 12
+     - ``nand2``, ``nor2``, ``inv``, ``a21oi``, ``mux2``, ``dfrbpq``,
+       ``sdfrbpq``, two ``tielo`` and ``tiehi``
+     - 120, all free
+
+The 1.3 ECO takes no spare gate. A new gate may take a spare of its own kind
+within 60 um of its planned place, and the nearest group (1_4) lies 134 to
+139 um from the new gates beside the alignment control. In a trial at a
+reach of 150 um, four gates of group 1_4 took over an inverter, a ``nor2``,
+a ``nand2`` and an ``a21oi`` of the new logic, and the sign-off's worst
+setup slack fell from +0.625 ns to +0.357 ns on the decision's reset path,
+which then ran to the group and back (both runs with the repair's setup
+target at 0.8 ns, see ``runs/cdr_rx_seq.rst``).
+
+The lane's groups are unchanged, so the first two shortages above still
+hold in the lane, and the gated clocks have no room at either level.
