@@ -111,3 +111,129 @@ reason = "sticky event snapshot held on the core side from capture to the next r
 start = "build/cdr_rx_mo/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.3 ECO: new registers of the sequence pairing (paired_q, seq_due_q) in the core_clk scan chain, their clock buffer eco_clkbuf*, a scan flop and a tie-high added to every spare group spare_*, and the swept gates of the released decision cones"
+
+# Faults of release 1.1, planted in the release 1.3 sources
+# The patched copy is made afresh before the fault is planted in it, because a copy made before the
+# fault's patch would be rebuilt over it. The patches that apply unchanged are rewritten from the 1.1
+# copy to the 1.3 copy as they are planted. Two whose lines the 1.3 patch changed are rebased.
+
+# The lead limit lowered to 464
+[[fault]]
+patch = "tests/faults/eco_lead_limit_464.patch"
+build = "rm -f build/seq/source/applied && make seq-source && sed 's#build/eco/source#build/seq/source#' tests/faults/eco_lead_limit_464.patch | patch -p1 --batch --forward"
+command = "make seq-eco-lead"
+says = "an alignment start expected"
+
+# A lead of exactly 480 refused
+[[fault]]
+patch = "tests/faults/eco_lead_limit_reached.patch"
+build = "rm -f build/seq/source/applied && make seq-source && sed 's#build/eco/source#build/seq/source#' tests/faults/eco_lead_limit_reached.patch | patch -p1 --batch --forward"
+command = "make seq-eco-lead"
+says = "an alignment start expected"
+
+# No match on lane 0's older record
+[[fault]]
+patch = "tests/faults/eco_older_match_removed.patch"
+build = "rm -f build/seq/source/applied && make seq-source && sed 's#build/eco/source#build/seq/source#' tests/faults/eco_older_match_removed.patch | patch -p1 --batch --forward"
+command = "make seq-eco-lead"
+says = "answered with deskew_overflow"
+
+# Lanes matched on their older record counted like the others
+[[fault]]
+patch = "tests/faults/eco_older_counted.patch"
+build = "rm -f build/seq/source/applied && make seq-source && sed 's#build/eco/source#build/seq/source#' tests/faults/eco_older_counted.patch | patch -p1 --batch --forward"
+command = "make seq-eco-lead"
+says = "answered with deskew_overflow"
+
+# Lanes matched on their older record not refused
+[[fault]]
+patch = "tests/faults/eco_older_count_removed.patch"
+build = "rm -f build/seq/source/applied && make seq-source && sed 's#build/eco/source#build/seq/source#' tests/faults/eco_older_count_removed.patch | patch -p1 --batch --forward"
+command = "make seq-eco-lead"
+says = "answered with deskew_overflow"
+
+# A decision in every cycle instead of once per marker
+[[fault]]
+patch = "tests/faults/seq_eco_decide_every_cycle.patch"
+build = "rm -f build/seq/source/applied && make seq-source && patch -p1 --batch --forward -i tests/faults/seq_eco_decide_every_cycle.patch"
+command = "make seq-eco-lead"
+says = "alignment starts with no decision due"
+
+# The alignment entered whatever the leads
+[[fault]]
+patch = "tests/faults/seq_eco_entry_unchecked.patch"
+build = "rm -f build/seq/source/applied && make seq-source && patch -p1 --batch --forward -i tests/faults/seq_eco_entry_unchecked.patch"
+command = "make seq-eco-lead"
+says = "alignment starts, none expected"
+
+# No status on a refusal
+[[fault]]
+patch = "tests/faults/eco_status_not_raised.patch"
+build = "rm -f build/seq/source/applied && make seq-source && sed 's#build/eco/source#build/seq/source#' tests/faults/eco_status_not_raised.patch | patch -p1 --batch --forward"
+command = "make seq-eco-lead"
+says = "answered with deskew_overflow on lanes 0000 and 0 alignment starts"
+
+# The strip count wrapping at 512
+[[fault]]
+patch = "tests/faults/eco_count_wrap_512.patch"
+build = "rm -f build/seq/source/applied && make seq-source && sed 's#build/eco/source#build/seq/source#' tests/faults/eco_count_wrap_512.patch | patch -p1 --batch --forward"
+command = "make seq-eco-lead"
+says = "answered with deskew_overflow"
+
+# The strip count starting at 0 after a marker in the first slot
+[[fault]]
+patch = "tests/faults/eco_count_start_zero.patch"
+build = "rm -f build/seq/source/applied && make seq-source && sed 's#build/eco/source#build/seq/source#' tests/faults/eco_count_start_zero.patch | patch -p1 --batch --forward"
+command = "make seq-eco-lead"
+says = "answered with deskew_overflow"
+
+# The lead limit of 468 from before the review, which refused the accepted skew after a lagging lane's loss
+[[fault]]
+patch = "tests/faults/eco_lead_limit_468.patch"
+build = "rm -f build/seq/source/applied && make seq-source && sed 's#build/eco/source#build/seq/source#' tests/faults/eco_lead_limit_468.patch | patch -p1 --batch --forward"
+command = "make seq-eco-review"
+says = "deskew_overflow at a lead of 464"
+
+# Faults of the release 1.3 pairing
+
+# A lane taken as paired when its two numbers differ at all
+[[fault]]
+patch = "tests/faults/seq_pair_any_difference.patch"
+build = "rm -f build/seq/source/applied && make seq-source && patch -p1 --batch --forward -i tests/faults/seq_pair_any_difference.patch"
+command = "make seq-runs"
+says = "symbols given as valid that are not the sent symbols of their lane and position"
+
+# Only lane 0's pair checked
+[[fault]]
+patch = "tests/faults/seq_pair_lane0_only.patch"
+build = "rm -f build/seq/source/applied && make seq-source && patch -p1 --batch --forward -i tests/faults/seq_pair_lane0_only.patch"
+command = "make seq-runs"
+says = "symbols given as valid that are not the sent symbols of their lane and position"
+
+# One paired lane enough for a decision
+[[fault]]
+patch = "tests/faults/seq_pair_any_lane.patch"
+build = "rm -f build/seq/source/applied && make seq-source && patch -p1 --batch --forward -i tests/faults/seq_pair_any_lane.patch"
+command = "make seq-runs"
+says = "symbols given as valid that are not the sent symbols of their lane and position"
+
+# An alignment entered while some lane is not paired
+[[fault]]
+patch = "tests/faults/seq_found_unpaired.patch"
+build = "rm -f build/seq/source/applied && make seq-source && patch -p1 --batch --forward -i tests/faults/seq_found_unpaired.patch"
+command = "make seq-runs"
+says = "symbols given as valid that are not the sent symbols of their lane and position"
+
+# A refusal while some lane is not paired
+[[fault]]
+patch = "tests/faults/seq_refuse_unpaired.patch"
+build = "rm -f build/seq/source/applied && make seq-source && patch -p1 --batch --forward -i tests/faults/seq_refuse_unpaired.patch"
+command = "make seq-runs"
+says = "on lanes within the accepted skew"
+
+# A look that does not wait for a pending sequence number
+[[fault]]
+patch = "tests/faults/seq_due_ignored.patch"
+build = "rm -f build/seq/source/applied && make seq-source && patch -p1 --batch --forward -i tests/faults/seq_due_ignored.patch"
+command = "make seq-runs"
+says = "marker intervals without deskew_overflow on lane 1 alone"

@@ -18,11 +18,18 @@ SEQ_ENTRIES := reset_both,seq_row25 rate_slow,thresholds_lagging,seq_lead464 ske
 SEQ_EARLIER_BENCH := workload skew_max,loss_lagging rate_slow,thresholds_lagging registers,loss_short reset_core reset_ring \
   reset_both skip_diff,comma_offsets corrupt,loss_slow lane_loss,loss_acquire lane_map,loss_spread drops,loss_fast
 
-.PHONY: seq-runs seq-tests-bad seq-mutants seq-earlier-runs
+.PHONY: seq-runs seq-tests-bad seq-mutants seq-earlier-runs seq-eco-lead seq-eco-review
 
 # One changed sequence number in the search on the release 1.3 sources
 seq-runs: $(SEQ_SOURCE)/applied
 	@$(SEQ_RUN) $(SEQ_SOURCE) $(SEQ_TESTS)/runs pass $(SEQ_EVERY) $(SEQ_ENTRIES)
+
+# Release 1.1's lead and review runs on the release 1.3 sources, for the 1.1 faults planted there
+seq-eco-lead: $(SEQ_SOURCE)/applied
+	@$(ECO_RUN) $(SEQ_SOURCE) $(SEQ_TESTS)/eco_lead pass $(ECO_LEAD_RUNS)
+
+seq-eco-review: $(SEQ_SOURCE)/applied
+	@$(ECO_RUN) $(SEQ_SOURCE) $(SEQ_TESTS)/eco_review pass $(ECO_REVIEW_RUNS)
 
 # Release 1.2's sources with the new tests
 $(SEQ_BEFORE)/applied: $(SEQ_BUILD)/source.inputs
