@@ -136,7 +136,8 @@ CI_LIST_rx-mutants := mutants-rx
 CI_LIST_lane-bench := bench-lane
 CI_LIST_lane-coverage := coverage-lane
 CI_LIST_lane-mutants := mutants-lane
-CI_LIST_tests := xcheck xcheck-bad acquisition-bad latency latency-bad eco-lead eco-tests-bad mo-idle mo-lead mo-tests-bad
+CI_LIST_tests := xcheck xcheck-bad acquisition-bad latency latency-bad eco-lead eco-tests-bad mo-idle mo-lead mo-tests-bad \
+  seq-runs seq-tests-bad
 CI_LIST_layout := lane-ci lane-early rx-groute rx-check-floorplan rx-check-floorplan-bad rx-early \
   lane-eco-synth-equivalence lane-eco-synth-equivalence-bad rx-eco-synth-equivalence rx-eco-synth-equivalence-bad \
   lane-mo-synth-equivalence rx-seq-synth-equivalence

@@ -66,7 +66,7 @@ Figures of the ECO
      - 0, 0, 0, 0
      - 0 (layout of 1.1)
    * - Nets rerouted
-     - 51
+     - 50
      - 0
    * - Setup, hold at sign-off (ns)
      - +0.335, +0.143
