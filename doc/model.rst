@@ -479,7 +479,8 @@ line's when the loss ended far along the sweep or inside the pull-in.
 The acquisition bound of the specification adds the steps after the loop to
 the worst loop figures (1,199 from reset and 56 after a loss), each rounded
 up to the next hundred plus 100. With release 1.3's pairing the markers on
-all lanes take two frames and 464 symbols (1,247 cycles), and the study
+all lanes take two marker intervals and 480 symbols as written (1,268
+cycles), and the study
 prints the bounds as 3,600 cycles from reset and 2,400 after a loss. It
 checks them against the whole model of four lanes and the deskew. Those runs
 start at the worst start phase of each line, with skews of 464, 0, 233 and
@@ -771,17 +772,17 @@ model-seq``, which is::
 
     python3 model/run_model.py --study sequence --out build/model_seq
 
-It takes about 70 s, writes ``results_sequence.txt`` and every sweep case in
+It takes about 2 minutes, writes ``results_sequence.txt`` and every sweep case in
 ``sequence_sweep.csv``, and is left out of ``make model``. ``make
 model-seq-bad`` runs it with ``--release 1.2`` and passes only when the study
 refuses that rule for symbols of a wrong interval and for ``deskew_overflow``,
-which it finds in all seven patterns and in 24 of the 432 sweep cases.
+which it finds in all seven patterns and in 24 of the 576 sweep cases.
 
 The lanes run on the 30 kHz SSC, -300 ppm line at 0.20 UI pp for 7,000
 cycles, once for each skew set, and the deskew runs again for each
 corruption. The number is changed where the lane writes it into its strip,
 as a line error that decodes to another data byte would do. The value is
-one below, one above, or 128 away from the true number. The corrupted marker
+one below, one above, two above, or 128 away from the true number. The corrupted marker
 is the first, second or third that the lane records in ``SEARCH``.
 
 In these runs every lane locks before the same marker, so every lane would
@@ -885,50 +886,60 @@ and lane 3's markers, and no other case of the sweep at these skews sets
 while the corrupted lane is not paired, and then aligns correctly.
 
 The sweep takes every lane as the corrupted lane, its first, second and third
-marker of the search, the three values, and the four search starts, at three
+marker of the search, the four values, and the four search starts, at three
 skew sets. The leading lane case keeps lane 0 at 0 and moves the other lanes
 364 symbols later (0, 464, 414 and 384), and the lagging lane case moves lane
-1 to 464 (0, 464, 50 and 20). Each set has 144 cases, and in 114 of them the
-corrupted marker is written in ``SEARCH``. In the other 30 it is the marker
+1 to 464 (0, 464, 50 and 20). Each set has 192 cases, and in 152 of them the
+corrupted marker is written in ``SEARCH``. In the other 40 it is the marker
 after the one aligned on, in the first aligned interval.
 
-.. list-table:: The sweep, 144 cases a skew set (same command)
+.. list-table:: The sweep, 192 cases a skew set (same command)
    :header-rows: 1
 
    * - Skews
      - 1.2 runs one interval off
      - 1.2 runs with ``deskew_overflow``
      - 1.3 runs with wrong symbols or ``deskew_overflow``
-     - 1.3 largest delay (cycles)
+     - 1.3 largest delay (cycles), two above apart
      - 1.3 latest first output (cycles)
    * - 0, 100, 50, 20
      - 7
      - 1
      - 0
-     - 859
-     - 2,601
+     - 859, 1,286
+     - 3,028
    * - 0, 464, 414, 384
      - 8
      - 0
      - 0
-     - 859
-     - 3,028
+     - 859, 1,286
+     - 3,457
    * - 0, 464, 50, 20
      - 7
      - 1
      - 0
-     - 859
-     - 2,601
+     - 859, 1,286
+     - 3,028
 
 Every release 1.3 case gives no symbol of a wrong interval, sets no
 ``deskew_overflow``, never drops, aligns at most two markers later than
-without the corruption, and gives its first aligned output within the
-specification's 4,500 cycles. The delay is 0 in 144 cases, one marker (426
-to 430 cycles) in 144 and two markers (856 to 859 cycles) in 144. Release
-1.2 gives a wrong interval in 22 cases and ``deskew_overflow`` in 2.
+without the corruption, three for a number two above, and gives its first
+aligned output within the specification's 4,900 cycles. The delay is 0 in
+183 cases, one marker in 189, two markers in 192 and three markers in 12.
+Release 1.2 gives a wrong interval in 22 cases and ``deskew_overflow`` in
+2.
 
-The largest delay is 859 cycles, within the specification's two marker
-intervals of 865 cycles. A first version of the specification bounded the
+A number two above on a lane that writes its markers after lane 0 costs a
+third marker in those 12 cases (1,286 cycles at most, within the
+specification's three intervals of 1,297). When the other lanes write the
+number that the corrupted record already holds, the look finds every lane
+holding it and passes it over, because the corrupted lane is not paired,
+and the marker before it was never looked at. The first version of the
+study tried no such value; the value was added after the design review
+found the case (:doc:`design_review`).
+
+For every other value the largest delay is 859 cycles, within the
+specification's two marker intervals of 865 cycles. A first version of the specification bounded the
 delay by two frames of the line (858 cycles), and the study refused it by
 one cycle, so the specification now counts the skip symbols that an
 elastic buffer adds to an interval as written. The alignment itself moves by

@@ -391,8 +391,8 @@ The alignment control has three states.
      - ``ALIGN_CONTROL.enable`` is 1 and every lane's ``sym_lock`` is 1
    * - ``SEARCH``
      - no reads, markers are recorded as they are written
-     - every lane is paired and holds a marker as its newest record, and no
-       lane leads by more than 480 symbols as counted (below)
+     - every lane is paired and holds lane 0's newest marker as its newest
+       record, and no lane leads by more than 480 symbols as counted (below)
    * - ``ALIGNED``
      - data-paced reads, per-slot marker alignment
      - a drop condition (below)
@@ -418,8 +418,9 @@ the fills can differ by up to 16 symbols.
 A decision also needs every lane to be paired. A lane is paired when both of
 its records hold a marker whose sequence number has arrived, and the newest
 number is the older number plus 1 (modulo 256). The sequence number is the
-symbol after the K28.3. It is written with the marker, or in the next cycle
-when the marker is written in a cycle's second slot. The records are cleared
+symbol after the K28.3. It arrives with the marker only when the marker is
+the first of two symbols written in one cycle, and in the next cycle
+otherwise, which is the case for most markers. The records are cleared
 in ``IDLE``, so a lane is paired from the second marker that it writes in
 ``SEARCH``.
 
@@ -605,31 +606,35 @@ line, 0.53% slow, where a frame of 512 symbols takes 429 cycles:
      - the K28.3 follows the comma by 4 symbols, and reading starts 32
        symbols later
    * - markers on all lanes
-     - 1,247
-     - 1,247
+     - 1,268
+     - 1,268
      - every lane must be paired, and the records are cleared until the
-       search starts, so the lane that locked last writes two more markers
-       (two frames, 858 cycles), and the most delayed lane writes the second
-       of them up to 464 symbols (389 cycles) later
+       search starts, so the lane that locked last writes two more markers,
+       and the most delayed lane writes the second of them up to 480
+       symbols as written later; an interval as written holds 512 symbols
+       and up to 4 skip symbols that the elastic buffer adds, so the two
+       intervals take 865 cycles and the lead 403
    * - pipeline
      - 16
      - 16
      - the pipeline latency bound
    * - sum
-     - 3,552
-     - 2,352
+     - 3,573
+     - 2,373
      - rounded up to the bounds above
 
 If your line can corrupt a sequence number, allow for a later first aligned
 output. A single corrupted number (see `Alignment`_) stays in its lane's
 records while that lane writes its next two markers, so at most two of lane
-0's markers are passed over, and the lanes align at most two marker
-intervals later than without the corruption. An interval as written holds
-its 512 symbols and up to 4 skip symbols that the lane's elastic buffer
-adds, so the two intervals take at most 865 cycles at the slowest accepted
-line. You then get the first aligned output within 4,500 cycles (33.8 us)
-of the reset, or within 3,300 cycles (24.8 us) of a lane's return (the sums
-3,552 and 2,352 above plus 865, rounded up).
+0's markers are passed over. A number corrupted to that of the marker two
+later, on a lane that writes its markers after lane 0, also hides the marker
+before it: that lane holds neither it nor the one before by number, so it is
+never looked at. The lanes therefore align at most three marker intervals
+later than without the corruption, and at most two for any other value. The
+three intervals take at most 1,297 cycles at the slowest accepted line. You
+then get the first aligned output within 4,900 cycles (36.8 us) of the
+reset, or within 3,700 cycles (27.8 us) of a lane's return (the sums 3,573
+and 2,373 above plus 1,297, rounded up).
 
 The bound after a loss holds for a loss of any length, including one during
 acquisition, because the loop holds its integrators while the lane has no

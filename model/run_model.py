@@ -613,15 +613,17 @@ SEQUENCE_CYCLES = 7000
 SEQUENCE_SKEWS = [("0 100 50 20", [0, 100, 50, 20]),
                   ("leading lane 464 ahead", [0, 464, 414, 384]),
                   ("lagging lane 464 behind", [0, 464, 50, 20])]
-SEQUENCE_VALUES = [("one below", -1), ("one above", 1), ("far", 128)]
+SEQUENCE_VALUES = [("one below", -1), ("one above", 1), ("two above", 2), ("far", 128)]
 SEQUENCE_MARKERS = [1, 2, 3]
 REFERENCE_RELEASE = "1.2"
 
-# the specification's bound from reset, and two marker intervals more after a corrupted marker, each
-# interval as written lengthened by up to 4 skip symbols that the lane's elastic buffer adds
+# the specification's bound from reset, and up to three marker intervals more after a corrupted marker
+# (two for any value but the number of the marker two later), each interval as written lengthened by up
+# to 4 skip symbols that the lane's elastic buffer adds
 ACQUISITION_BOUND = 3600
 INTERVAL_SYMBOLS = 512 + 4
-CORRUPTED_BOUND = 4500
+CORRUPTED_BOUND = 4900
+TWO_LATER = 2
 
 # the seven patterns of review rows 25 and 26: lane, marker of the search, value, search start
 SEQUENCE_PATTERNS = [(1, 1, "one above", ("before", 0)),
@@ -675,9 +677,10 @@ def compare(run, base):
     return run["aligned"] - base["aligned"], (run["sequence"] - base["sequence"]) % 256
 
 
-def judge(run, base, skews):
+def judge(run, base, skews, offset):
     """Failures of one run of the release under check against the release 1.3 guarantee."""
     faults = []
+    allowed = 3 if offset == TWO_LATER else 2
     delay, markers = compare(run, base)
     lead = max(skews) - min(skews)
     if run["wrong"]:
@@ -689,7 +692,7 @@ def judge(run, base, skews):
     if delay is None:
         faults.append("never aligned")
     else:
-        if markers > 2:
+        if markers > allowed:
             faults.append(f"aligned {markers} markers later")
         if run["aligned"] > CORRUPTED_BOUND:
             faults.append(f"aligned at {run['aligned']}, beyond {CORRUPTED_BOUND}")
@@ -718,6 +721,7 @@ def study_sequence(report, quick):
     releases = [REFERENCE_RELEASE] + ([RELEASE] if RELEASE != REFERENCE_RELEASE else [])
     values = dict(SEQUENCE_VALUES)
     two_frames = cycles_of(2 * INTERVAL_SYMBOLS)
+    three_frames = cycles_of(3 * INTERVAL_SYMBOLS)
 
     # compute the lanes once for each skew set, since a corruption only changes what the deskew is given
     built = {}
@@ -745,7 +749,7 @@ def study_sequence(report, quick):
                 reference_faults = reference_faults and fault_text(run, skews) != "none"
                 row.append(fault_text(run, skews))
             if release == RELEASE:
-                faults = judge(run, base, skews)
+                faults = judge(run, base, skews, values[value])
                 patterns_clean = patterns_clean and not faults
                 row.append("; ".join(faults) or "pass")
         rows.append(row)
@@ -772,6 +776,7 @@ def study_sequence(report, quick):
     # sweep every lane, marker, value, skew set and search start
     summary = {}
     worst = {"delay": None, "markers": 0, "case": "-"}
+    worst_two_later = {"delay": None, "markers": 0, "case": "-"}
     failures = []
     records = []
     for name, (skews, lanes, group) in built.items():
@@ -799,11 +804,16 @@ def study_sequence(report, quick):
                         delay, markers = compare(runs[RELEASE], bases[RELEASE])
                         if delay is not None:
                             entry["delay"] = delay if entry["delay"] is None else max(entry["delay"], delay)
-                            if worst["delay"] is None or delay > worst["delay"]:
+                            if offset == TWO_LATER:
+                                if worst_two_later["delay"] is None or delay > worst_two_later["delay"]:
+                                    worst_two_later = {"delay": delay, "markers": markers,
+                                                       "case": f"{name}, lane {lane}, marker {marker}, {value}, "
+                                                               f"{start_name(start)}"}
+                            elif worst["delay"] is None or delay > worst["delay"]:
                                 worst = {"delay": delay, "markers": markers,
                                          "case": f"{name}, lane {lane}, marker {marker}, {value}, "
                                                  f"{start_name(start)}"}
-                        faults = judge(runs[RELEASE], bases[RELEASE], skews)
+                        faults = judge(runs[RELEASE], bases[RELEASE], skews, offset)
                         if faults:
                             failures.append(f"{name}, lane {lane}, marker {marker}, {value}, "
                                             f"{start_name(start)}: {'; '.join(faults)}")
@@ -841,11 +851,17 @@ def study_sequence(report, quick):
     if len(failures) > 10:
         report.say(f"  and {len(failures) - 10} more")
     report.check(f"release {RELEASE}: no wrong symbol, no deskew_overflow within {top.SKEW_LIMIT}, aligned at most "
-                 f"two markers later and within {CORRUPTED_BOUND} cycles, in all {len(records)} sweep cases",
+                 f"two markers later (three for two above) and within {CORRUPTED_BOUND} cycles, in all "
+                 f"{len(records)} sweep cases",
                  not failures, f"({len(failures)} failed)")
     report.say(f"Largest delay {worst['delay']} cycles ({worst['markers']} markers later), at {worst['case']}.")
-    report.check(f"largest delay within two marker intervals ({two_frames} cycles)",
+    report.check(f"largest delay within two marker intervals ({two_frames} cycles) for every value but two above",
                  worst["delay"] is not None and worst["delay"] <= two_frames, f"({worst['delay']} cycles)")
+    report.say(f"Largest delay for two above {worst_two_later['delay']} cycles ({worst_two_later['markers']} markers "
+               f"later), at {worst_two_later['case']}.")
+    report.check(f"largest delay within three marker intervals ({three_frames} cycles) for two above",
+                 worst_two_later["delay"] is not None and worst_two_later["delay"] <= three_frames,
+                 f"({worst_two_later['delay']} cycles)")
 
     # corrupt the marker after the one aligned on
     rows = []
