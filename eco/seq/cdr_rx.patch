@@ -50,10 +50,10 @@
    // The decision is taken in the first cycle in which every lane holds the marker, and kept
 -  // until lane 0's marker changes, because a lead only grows while the match lasts.
 +  // until lane 0's marker changes, because a lead only grows while the match lasts. A look
-+  // waits while a lane's newest marker still lacks its sequence number, which comes in the
-+  // next cycle when the marker is written in the second slot, so that a lane that leads by
-+  // just over a whole interval is still refused. A look taken while some lane is not paired
-+  // neither aligns nor refuses, and the next marker is decided.
++  // waits while a lane's newest marker still lacks its sequence number, which comes a cycle
++  // after most markers, so that a lane that leads by just over a whole interval is still
++  // refused. A look taken while some lane is not paired neither aligns nor refuses, and the
++  // next marker is decided.
    logic       decided;
    logic [7:0] decided_seq;
    logic       first_look;
