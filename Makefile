@@ -239,10 +239,12 @@ latency-bad: $(RELEASE_SOURCE_STAMP)
 	  fi; \
 	done; exit $$status
 
-# Deskew fill bound over 2,000 marker intervals
+# Deskew fill bound over 2,000 marker intervals, on the sources of the release under check
+# The benches of releases 1.0 to 1.2 keep 1,024 frames of records, so their skip-counter check loses the
+# first frame's record in this run and fails; the release 1.3 bench keeps it apart.
 .PHONY: long-fill
-long-fill:
-	tests/long_fill/run.sh build/long_fill 2000
+long-fill: $(RELEASE_SOURCE_STAMP)
+	cd $(RELEASE_SOURCE) && tests/long_fill/run.sh $(CURDIR)/build/long_fill$(RELEASE_SUFFIX) 2000
 
 # Power-up order from random start states
 RANDOM_START_RUNS ?= reset_core reset_ring reset_both workload

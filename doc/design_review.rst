@@ -8,7 +8,10 @@ hazards. Each finding below was shown with a failing case and fixed in the
 plan. No target was eased. A second reading of the plan added findings 9 to
 11. The architecture change of release 1.1 (rows 18 and 19) was reviewed in
 the same way against the requirements and the changed specification, which
-gave findings 20 to 28. The last column names the test or run that covers each finding, and its
+gave findings 20 to 28. Release 1.2's changed specification gave findings
+29 to 32, and release 1.3's, worked with a corrupted number at each marker of
+the search together with losses, resets and register writes, gave findings
+33 to 37. The last column names the test or run that covers each finding, and its
 result on the current design.
 
 .. list-table::
@@ -31,8 +34,13 @@ result on the current design.
        least-filled lane sets the pace and a hold is repaid at once.
      - ``FILL_LIMIT`` and ``FILL_OVER`` check every aligned marker in every
        bench run; the workload run checks each lane's skew readback. The long
-       run of 2,000 marker intervals (``make long-fill``). Both pass: the
-       fill stays within the lead plus 9 slots.
+       run of 2,000 marker intervals (``make long-fill``): the fill stays
+       within the lead plus 9 slots. On the benches of releases 1.0 to 1.2
+       the long run fails its skip-counter check, because the scoreboard
+       keeps 1,024 frames of records and loses the first frame's after about
+       1,045. The release 1.3 bench keeps it apart
+       (``eco/seq/tests_long_fill.patch``), and the run passes on the 1.3
+       sources.
    * - 2
      - Whole-cycle holds misalign lanes by one symbol. With a 3 against 2
        skip difference both markers can fall in one 2-symbol read, so
@@ -286,17 +294,27 @@ result on the current design.
        given as valid until the bad-interval limit drops the alignment. The
        same happens in release 1.0.
      - medium
-     - Not fixed in 1.1. Checking that each lane's two records are one
-       sequence number apart would cost an interval of acquisition when the
-       search starts, against the 3,200-cycle bound. The outcome is stated in
-       :doc:`spec`.
-     - Open.
+     - Fixed in release 1.3. A decision needs every lane paired, its two
+       records one sequence number apart, and a single corrupted number
+       breaks both pairs that hold it. The pairing costs an interval of
+       acquisition, so the bounds are 3,600 cycles from reset and 2,400 after
+       a loss (:doc:`spec`, Acquisition time).
+     - ``make seq-runs``: ``seq_row25``, ``seq_lead464`` and ``seq_lag464``
+       change one number of each lane at its first, second and third marker
+       of the search and at the marker after the one aligned on, one below,
+       one above and 128 away, 0 wrong symbols. ``make model-seq``: the
+       seven patterns and 576 sweep cases. Pass; release 1.2 is refused with
+       wrong symbols in all three runs (``make seq-tests-bad``).
    * - 26
      - Sequence errors during ``SEARCH`` set ``deskew_overflow`` for lanes
        within the accepted skew (5 of 7 patterns).
      - low
-     - Not fixed in 1.1, stated in :doc:`spec` with row 25.
-     - Open.
+     - Fixed in release 1.3 with row 25. A refusal needs every lane paired,
+       so every lead that it counts is true.
+     - ``make seq-runs``: no ``deskew_overflow`` in any of the three runs;
+       release 1.2 sets it on lanes within the skew in ``seq_lead464``.
+       ``make model-seq``: no ``deskew_overflow`` in the 576 sweep cases.
+       Pass.
    * - 27
      - The lead comparison reached ``found`` through 16 logic levels and
        missed setup by 0.02 ns in a trial top ECO at the slow corner.
@@ -388,3 +406,59 @@ result on the current design.
        ``FREQUENCY`` holds -19 for 180 cycles, reads 7,884 after the restart
        and bit 3 is set. Passes; refused on release 1.1 and on the test bug
        ``mo_test_frozen_short``.
+   * - 33
+     - A sequence number corrupted to that of the marker two later, on a lane
+       that writes its markers after lane 0, costs three markers, not two.
+       With skews 0, 100, 50 and 20 and lane 1's second marker sent two above,
+       the other lanes' next-but-one marker finds lane 1 holding its number
+       in the corrupted record, unpaired, and is passed over; the marker
+       before it was never looked at. Three intervals take 1,297 cycles, so
+       the first output can come at 4,849 cycles from reset, beyond the
+       stated 4,500. No wrong symbol is given.
+     - medium
+     - :doc:`spec` bounds the delay at three marker intervals, 1,297 cycles,
+       and the first output after a corrupted number at 4,900 cycles from
+       reset and 3,700 after a loss. No RTL change.
+     - ``make model-seq`` with the value two above: three markers in 12 of
+       576 cases, at most 1,286 cycles. Bench runs with the value two above
+       (``make seq-runs``).
+   * - 34
+     - The step "markers on all lanes" counted two frames of the line and
+       the lead at the pins (1,247 cycles), but an interval as written holds
+       up to 516 symbols and a lead as written up to 480. With skews 0, 464,
+       232 and 100 and thresholds of 24/32 and 40/48 on lanes 0 and 1, the
+       search took 1,256 cycles.
+     - low
+     - The step counts two intervals and 480 symbols as written, 1,268
+       cycles. The sums are 3,573 and 2,373, so the bounds of 3,600 and
+       2,400 stand.
+     - Arithmetic. The bench runs ``rate_slow,thresholds_lagging`` and
+       ``skew_max,loss_lagging`` align within the bounds (``make
+       seq-runs``).
+   * - 35
+     - :doc:`spec` said that a marker's sequence number comes in the next
+       cycle only when the marker is written in a cycle's second slot. Of 64
+       markers counted, 54 got it a cycle later, in one-symbol cycles too.
+     - low
+     - The text and the RTL comment say that most markers get the number a
+       cycle later. The wait of one cycle is unchanged.
+     - ``seq_interval`` (leads of 506 to 516 refused at every marker) and
+       the mutant ``seq_due_ignored``, refused by it.
+   * - 36
+     - Documents were not carried along: the bench allowed 900 cycles for a
+       corrupted number against the 865 of :doc:`spec` at the time, rows 25
+       and 26 still read open, and :doc:`verification` gave 3,200 and 2,000
+       cycles.
+     - low
+     - The bench allows 1,300 cycles after a corrupted number, as row 33
+       gives, rows 25 and 26 are closed, and every document gives the
+       release 1.3 bounds.
+     - ``make seq-runs``.
+   * - 37
+     - The state table let ``SEARCH`` end when every lane is paired and
+       holds "a marker" as its newest record, which lanes holding different
+       markers meet.
+     - low
+     - The table says lane 0's newest marker.
+     - Text only; the decision table below it is covered by ``make
+       seq-runs``.
