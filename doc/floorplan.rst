@@ -1246,6 +1246,12 @@ and the cell counts of the function in ``README.rst`` leave them out.
 Release 1.2 spares
 ~~~~~~~~~~~~~~~~~~
 
+.. image:: figures/cdr_lane_mo_routed.png
+   :width: 240
+
+The picture shows the routed lane of release 1.2 (``make lane-mo-picture``),
+which release 1.3 keeps.
+
 Release 1.2 builds ``LANE_STICKY`` bit 3 in the lane from these spares alone,
 by rewiring their pins on the routed 1.1 lane (``flow/cdr_lane_mo/gates.tcl``).
 No cell is added, removed, moved or resized, and only Metal1 to Metal4 and

@@ -106,3 +106,15 @@ rx-seq-frozen: $(RX_SEQ_BUILD)/3_2_repair.odb
 
 rx-seq-frozen-check: $(RX_SEQ_BUILD)/3_2_repair.odb
 	@$(RX_SEQ_FROZEN_WRITE) $(RX_SEQ_BUILD)/frozen.toml --check $(RX_SEQ_FROZEN)
+
+# Pictures of the routed 1.3 top for the documents
+.PHONY: rx-seq-picture
+$(RX_SEQ_BUILD)/final.png: $(RX_SEQ_BUILD)/final.def flow/cdr_rx/final_picture.tcl
+	@PICTURE_DEF=$(CURDIR)/$< PICTURE_FILE=$(CURDIR)/$@ LANE_VIEWS=$(abspath $(RX_SEQ_VIEWS)) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init flow/cdr_rx/final_picture.tcl > $(RX_SEQ_LOGS)/final_picture.log 2>&1 \
+	  || { tail -20 $(RX_SEQ_LOGS)/final_picture.log; exit 1; }
+	@grep '^picture:' $(RX_SEQ_LOGS)/final_picture.log
+
+rx-seq-picture: $(RX_SEQ_BUILD)/final.png
+	@convert $< -resize 1200x -colors 64 -strip doc/figures/cdr_rx_routed.png
+	@echo "top seq: wrote doc/figures/cdr_rx_routed.png"
