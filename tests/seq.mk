@@ -51,7 +51,8 @@ $(SEQ_TESTS)/test_bugs/%/applied: tests/faults/%.patch $(SEQ_SOURCE)/applied
 
 # Deliberate test bugs, each with the run that must refuse it with the message of its says line
 SEQ_TEST_BUGS := seq_test_history_true:seq_lag464 seq_test_lead_beyond:seq_lead464 seq_test_frame_late:seq_row25 \
-  seq_test_numbers_run:seq_lag464 seq_test_far_unchanged:seq_row25 seq_test_number_kept:seq_lead464 seq_test_starts_twice:seq_row25
+  seq_test_numbers_run:seq_lag464 seq_test_far_unchanged:seq_row25 seq_test_number_kept:seq_lead464 seq_test_starts_twice:seq_row25 \
+  seq_test_two_above_two_markers:seq_row25
 seq_bug_trees = $(foreach bug,$(1),$(SEQ_TESTS)/test_bugs/$(firstword $(subst :, ,$(bug)))/applied)
 
 # The new runs and the lead runs' decisions must refuse release 1.2, and each run its test bugs
