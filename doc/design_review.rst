@@ -407,8 +407,8 @@ result on the current design.
        and bit 3 is set. Passes; refused on release 1.1 and on the test bug
        ``mo_test_frozen_short``.
    * - 33
-     - A sequence number corrupted to that of the marker two later, on a lane
-       that writes its markers after lane 0, costs three markers, not two.
+     - A sequence number corrupted to that of the marker two later, on the
+       lane that writes its markers last, costs three markers, not two.
        With skews 0, 100, 50 and 20 and lane 1's second marker sent two above,
        the other lanes' next-but-one marker finds lane 1 holding its number
        in the corrupted record, unpaired, and is passed over; the marker
@@ -420,8 +420,11 @@ result on the current design.
        and the first output after a corrupted number at 4,900 cycles from
        reset and 3,700 after a loss. No RTL change.
      - ``make model-seq`` with the value two above: three markers in 12 of
-       576 cases, at most 1,286 cycles. Bench runs with the value two above
-       (``make seq-runs``).
+       576 cases, all on the lane that writes last, at most 1,286 cycles.
+       ``make seq-runs``: every lane, marker and value with two above added;
+       the review's case aligns three markers later (1,285 cycles) with no
+       wrong symbol or ``deskew_overflow``. Passes; refused on release 1.2
+       and on the test bug ``seq_test_two_above_two_markers``.
    * - 34
      - The step "markers on all lanes" counted two frames of the line and
        the lead at the pins (1,247 cycles), but an interval as written holds

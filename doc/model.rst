@@ -929,7 +929,7 @@ aligned output within the specification's 4,900 cycles. The delay is 0 in
 Release 1.2 gives a wrong interval in 22 cases and ``deskew_overflow`` in
 2.
 
-A number two above on a lane that writes its markers after lane 0 costs a
+A number two above on the lane that writes its markers last costs a
 third marker in those 12 cases (1,286 cycles at most, within the
 specification's three intervals of 1,297). When the other lanes write the
 number that the corrupted record already holds, the look finds every lane

@@ -627,11 +627,13 @@ If your line can corrupt a sequence number, allow for a later first aligned
 output. A single corrupted number (see `Alignment`_) stays in its lane's
 records while that lane writes its next two markers, so at most two of lane
 0's markers are passed over. A number corrupted to that of the marker two
-later, on a lane that writes its markers after lane 0, also hides the marker
+later, on the lane that writes its markers last, also hides the marker
 before it: that lane holds neither it nor the one before by number, so it is
-never looked at. The lanes therefore align at most three marker intervals
-later than without the corruption, and at most two for any other value. The
-three intervals take at most 1,297 cycles at the slowest accepted line. You
+never looked at. Any other lane writes the true number again before the
+last lane writes that marker, so it is paired when the marker is decided.
+The lanes therefore align at most three marker intervals later than without
+the corruption, and at most two for any other value or lane. The three
+intervals take at most 1,297 cycles at the slowest accepted line. You
 then get the first aligned output within 4,900 cycles (36.8 us) of the
 reset, or within 3,700 cycles (27.8 us) of a lane's return (the sums 3,573
 and 2,373 above plus 1,297, rounded up).
