@@ -77,6 +77,50 @@ refused, ``make mo-mutants`` shows that seven mutants of the new logic are
 caught, and ``make mo-eco-runs`` runs release 1.1's own runs on the 1.2
 sources. The lane's 1.2 configuration lists the seven mutants as faults.
 
+Release 1.3 adds ``eco/seq/*.patch`` in ``build/seq/source`` and is the
+release that ``make bench-rx`` and ``make bench-lane`` judge by default
+(``RELEASE=1.2`` judges 1.2). The bench changes one lane's sequence number
+where the line sends it, to one below, one above, two above or 128 away,
+and its scoreboard checks every valid symbol against the symbols as sent
+for that lane and position. Each run changes a number in the search after
+power-up and then restarts the alignment, with and without a changed
+number at each lane's first, second and third marker of the search and at
+the marker after the one aligned on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``seq_row25``
+     - skews of 0, 100, 50 and 20 symbols (design review row 25), including
+       lane 1's second marker two above (row 33)
+   * - ``seq_lead464``
+     - lane 2 leading by 464 symbols, the others 4 symbols apart so that
+       the last writer is fixed (row 26)
+   * - ``seq_lag464``
+     - lane 1 lagging by 464 symbols
+   * - ``seq_interval``
+     - lane 1 leading by 506 to 516 symbols is refused at every marker
+
+Every case must give no symbol of a wrong lane or position as valid, no
+``deskew_overflow``, exactly one alignment start, alignment on the frame
+that the specification's decision table gives, at most two markers later
+than the clean restart (three for a number two above), and the first output
+within 4,900 cycles of the reset or 3,700 of the restart. ``make seq-runs``
+runs them with every change (``+every_change``) and as the sign-off bench
+chains them, ``make seq-tests-bad`` shows that they refuse release 1.2 and
+eight deliberate test bugs, ``make seq-mutants`` shows that six mutants of
+the pairing are caught, and ``make seq-earlier-runs`` runs the runs of
+releases 1.0 to 1.2, the latency and lead runs, the unit test, 32 runs from
+random start states and the long fill run on the 1.3 sources. The 1.3 top
+configuration lists the six mutants and the eleven faults of release 1.1 as
+faults. Three earlier checks follow the specification's new bounds: the
+acquisition bound (3,600 and 2,400 cycles), the slips of ``lane_loss``,
+which realign one frame later, and the latency test's mirror of the lead
+decision, which waits for a pending number and expects no answer while a
+lane is not paired (``eco/seq/tests_latency.patch``).
+
 Project checks
 --------------
 
@@ -91,11 +135,17 @@ Project checks
      - loop tracking of SSC and offset with zero bit errors at the
        specified jitter, elastic buffer and deskew fill, throughput, the
        acquisition bound from reset and after a lane's loss
+   * - Sequence-number pairing in the model
+     - ``make model-seq``, ``make model-seq-bad``
+     - the seven patterns of design review rows 25 and 26 and 576 single
+       corruptions: no symbol of a wrong interval, no ``deskew_overflow``
+       within 464 symbols, the delay within two or three marker intervals;
+       refuses release 1.2's rule
    * - Acquisition time
      - ``make bench-rx``, ``make acquisition-bad``
      - every bench run fails when its first aligned output comes later than
-       3,200 cycles after a reset or 2,000 after a lane's loss (2,200 in
-       release 1.0's bench); refuses a
+       3,600 cycles after a reset or 2,400 after a lane's loss (3,200 and
+       2,000 up to release 1.2, 2,200 in release 1.0's bench); refuses a
        ``rate_slow`` line whose first 7 frames carry no marker
    * - Four-state reset check
      - ``make xcheck``, ``make xcheck-bad``
@@ -127,7 +177,10 @@ Project checks
    * - Deskew fill over 2,000 marker intervals
      - ``make long-fill``
      - every lane's fill at every marker within its lead plus 32 (measured
-       at most lead plus 9), ``FILL_OVER`` never set
+       at most lead plus 9), ``FILL_OVER`` never set, and each lane's skip
+       counters against the skips seen at the output; passes on the 1.3
+       sources, fails its skip check on the benches of 1.0 to 1.2 (design
+       review row 1)
    * - Power-up from random start states
      - ``make random-start``
      - the reset runs and the workload from eight random start states each
@@ -141,8 +194,10 @@ Project checks
      - ``make scan-shift-lane scan-shift-rx``, ``make scan-shift-bad``
      - every chain of the final netlists, traced and then shifted in the
        simulator with a random pattern, gives the pattern back after exactly
-       its length, also after one capture cycle; refuses a lane netlist with
-       one flop left off chain 2
+       its length, also after one capture cycle; spare scan flops with their
+       scan enable and data on tie cells are left out and counted; refuses a
+       lane netlist with one flop left off chain 2 and a top whose spare scan
+       flop has its scan enable on a live net (``make scan-shift-spare-bad``)
    * - Outline, utilization and channels
      - ``make check-targets``, ``make check-targets-bad``
      - the lane's height over width within 5% of 1.6 and its utilization
@@ -166,8 +221,10 @@ Project checks
    * - Hierarchical against flat timing
      - ``make hier-flat``, ``make hier-flat-bad``
      - each lane port group timed with the lane's views and flat, both modes
-       and corners, written as a table (``runs/hier_flat.rst``); stops without
-       the views and with a view of another cell
+       and corners, each mode with its own views from release 1.2 on, within
+       50 ps, written as a table (``runs/hier_flat.rst``); stops without the
+       views and with a view of another cell, and refuses a shift view written
+       from the router's nominal extraction
 
 Flat timing
 -----------
