@@ -89,3 +89,18 @@ cdr_rx_mo,setup_slack_ns,0.395117
 cdr_rx_mo,synth_cells,7498
 cdr_rx_mo,timed_endpoints,7871
 cdr_rx_mo,wire_length_um,1.24092e+06
+cdr_rx_seq,bench_cycles,15051
+cdr_rx_seq,bench_symbols_per_cycle,4.801
+cdr_rx_seq,cell_area_um2,222425
+cdr_rx_seq,core_area_um2,3.56361e+06
+cdr_rx_seq,die_area_um2,3.62886e+06
+cdr_rx_seq,excepted_endpoints,282
+cdr_rx_seq,exceptions,12
+cdr_rx_seq,hold_slack_ns,0.13877
+cdr_rx_seq,max_delays_ns,47.5
+cdr_rx_seq,period_ns,7.5
+cdr_rx_seq,power_mw,71.6154
+cdr_rx_seq,setup_slack_ns,0.727813
+cdr_rx_seq,synth_cells,7668
+cdr_rx_seq,timed_endpoints,7879
+cdr_rx_seq,wire_length_um,1.25688e+06
