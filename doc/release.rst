@@ -1,6 +1,96 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is a functional ECO of the top on the released 1.2 layouts, with
+the 1.2 lane unchanged. The alignment search now decides a marker only while
+every lane's two marker records are one sequence number apart, so that a
+single corrupted sequence number can no longer align a lane one interval off
+or set ``deskew_overflow`` for a lane within the accepted skew (design review
+rows 25 and 26). The RTL change is the patch ``eco/seq/cdr_rx.patch``, which
+``make seq-source`` applies after the patches of 1.1 and 1.2 to a copy in
+``build/seq/source``. RELEASE_RUN_SENTENCE
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- A wrong sequence number on one lane during the search could align that
+  lane one interval off, and the link layer took up to 2,896 symbols of a
+  wrong frame as valid before ``miss_limit`` bad intervals dropped the
+  alignment. For the bridge this is silent data corruption. The search now
+  needs every lane paired, and a single corrupted number breaks both pairs
+  that hold it, so every decision rests on true numbers (:doc:`spec`,
+  Alignment). The reference model shows the fault on release 1.2 and its
+  absence on 1.3 in the seven patterns of rows 25 and 26 and in 576 single
+  corruptions (``make model-seq``).
+- The pairing costs one marker interval of acquisition. The first aligned
+  output follows within 3,600 cycles (27 us) of reset and 2,400 cycles
+  (18 us) of a lane's return, against 3,200 and 2,000 in release 1.2. A
+  corrupted number delays it by at most two intervals, or three for a number
+  two above on the lane that writes last: within 4,900 cycles of reset and
+  3,700 of a return (:doc:`spec`, Acquisition time; :doc:`integration`).
+- The changed specification was worked through by a reviewer who had no part
+  in it, which gave rows 33 to 37 of :doc:`design_review`, among them the
+  third marker lost to a number two above; each is corrected and covered.
+- The ECO copies the changed decision cones into the routed 1.2 top, adds
+  two scan flops in the ``core_clk`` chain and a scan flop and a tie-high to
+  each of the top's 12 spare groups, and moves no cell
+  (``runs/cdr_rx_seq.rst``, :doc:`floorplan`, Release 1.3 spares). Its
+  repair buffers the slow stages of the worst setup paths, so the top's
+  worst setup slack rises from +0.395 ns to +0.728 ns.
+- The lane's timing views are written for each mode, and the hierarchical
+  comparison times each mode of the top with that mode's views
+  (``runs/hier_flat.rst``). The sign-off command takes one Liberty per corner
+  for a block, so its own shift-mode timing of the top still reads the
+  functional views.
+- The bench checks every valid symbol against the sent stream by lane and
+  position, and its registers run averages 16 frequency reads, which catches
+  a loop-filter mutant that the later acquisition let pass. The long fill run
+  passes on the 1.3 bench, whose scoreboard keeps the first frame's skip
+  record (it failed on every earlier bench).
+- The lane's metal-only ECO counts its rerouted nets as the sign-off does
+  (50), and the idle runs go with two seeds.
+
+Figures of the ECO
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top
+   * - Cells added, removed, moved, resized
+     - 222, 30, 0, 0
+   * - Spares added, used
+     - 24, 0
+   * - Setup, hold at sign-off (ns)
+     - +0.728, +0.139
+   * - Power (mW)
+     - POWER_FIGURE
+   * - Static drop
+     - DROP_FIGURE
+   * - Mutants caught (30, 20)
+     - MUTANT_FIGURE
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The sign-off command's shift-mode timing of the top uses the lane's
+  functional views, since a block's Liberty is given per corner and not per
+  mode; ``make hier-flat`` holds each mode to flat timing within 50 ps with
+  its own views.
+- The lane's spare groups still lack scan flops and tie-high cells, and the
+  gated clocks at both levels have no room for a new load.
+- ``make long-fill`` fails its skip-counter check on the benches of 1.0 to
+  1.2, a fault of those benches' record buffer.
+- The bench changes a sequence number at one point of the frame after each
+  restart; other points of the frame are met only in the search after
+  power-up.
+- The kit's stricter antenna deck was not run.
+- The top's mutation survivors are those of 1.1 (:doc:`verification`).
+
 Release 1.2
 -----------
 
