@@ -191,6 +191,33 @@ file named in the last column.
      - 0
      - 219,633, 3012.00 x 1204.80
      - ``make_signoff.rst``
+   * - ``cdr_rx``, release 1.3 ECO, repair to 0.3 ns as in 1.1
+     - GDS, sign-off timing
+     - +0.244 (sign-off)
+     - 0
+     - +0.139 (fast, sign-off)
+     - 0
+     - 0
+     - 
+     - ``cdr_rx_seq.rst``
+   * - ``cdr_rx``, release 1.3 ECO, spares taken within 150 um
+     - GDS, sign-off timing
+     - +0.357 (sign-off)
+     - 0
+     - +0.139 (fast, sign-off)
+     - 0
+     - 0
+     - 
+     - ``cdr_rx_seq.rst``
+   * - ``cdr_rx``, release 1.3 ECO on the 1.2 top, commit ``49b5dad``
+     - GDS, whole sign-off
+     - +0.728 (sign-off)
+     - 0
+     - +0.139 (fast, sign-off)
+     - 0
+     - 0
+     - 222,430, 3012.00 x 1204.80
+     - ``cdr_rx_seq.rst``
 
 Other records: ``rtl_freeze.rst`` (the freeze, its RTL change and the
 outlines), ``bus_plan.rst`` (the measured buses), ``lane_loop_vote.rst`` (the

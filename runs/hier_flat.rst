@@ -762,10 +762,61 @@ Every group is within 50 ps. What remains is not in the views:
   pessimistic). The view's hold arc of ``ring_frame_in`` is -0.083 ns against
   -0.026 ns in the flat lane.
 
+Views for each mode
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 writes the 1.2 lane's views for each mode, from
+``constraints/cdr_lane_func.sdc`` and ``constraints/cdr_lane_shift.sdc``,
+each corner and mode in a session of its own from the same corner
+extraction (``make lane-mode-views``). The functional views are byte for
+byte those of the 1.2 sign-off, and the lane's layout is unchanged. ``make
+hier-flat`` times each mode of the top with that mode's views from release
+1.2 on. ``make target-checks RELEASE=1.3`` on the 1.3 top's sign-off
+folders:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Largest difference (ns)
+     - Where
+   * - func
+     - slow
+     - +0.049
+     - ``scan_in[4]`` setup, ``u_lane0/scan_in[4]``
+   * - func
+     - fast
+     - +0.016
+     - the same pin
+   * - shift
+     - slow
+     - +0.049
+     - ``scan_in`` setup, ``u_lane0/scan_in[4]``
+   * - shift
+     - fast
+     - +0.016
+     - the same pin
+
+The shift views bring ``ring_data_in[3]`` setup in shift mode at the slow
+corner from 25 to 29 ps under flat timing with the functional views to
+within 3 ps. The ``scan_in[4]`` difference, 1 ps under the bound in both
+modes, comes from outside the lane's part of the path and the shift views do
+not change it. Timed with the functional views in shift mode, the 1.2 top
+passed too (+0.049 ns), because the two view sets differ by 45 ps at most on
+one arc and no group's worst slack moves. The sign-off command takes a
+block's Liberty per corner and not per mode, so its own shift-mode timing of
+the top reads the functional views.
+
 Checks of the checks
 ~~~~~~~~~~~~~~~~~~~~
 
 Each of these passed, refusing its bad input:
+
+- ``make hier-flat-bad`` from release 1.2 on also times shift mode with a
+  shift view written from the router's nominal extraction: 16 shift groups
+  break the bound, up to +0.219 ns on ``ring_data_out`` setup, and no
+  functional group does, so each mode reads its own file.
 
 - ``make corner-hier-flat-bad`` times the release views with the same bound
   in functional mode at the slow corner, and fails on 10 checks, from
