@@ -138,3 +138,28 @@ Checks
 - ``make rx-seq-frozen-check``: ``signoff/cdr_rx_seq.frozen.toml``, written
   by ``make rx-seq-frozen`` from the patch stage's report and logs, equals
   the file written anew from this layout.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/cdr_rx_seq.toml --record`` on the layout of commit
+``49b5dad`` in the working tree, with the 1.2 lane's report of ``signoff run
+signoff/cdr_lane_mo.toml`` from the same tree: SIGNOFF PASS, 32 checks
+passed.
+
+::
+
+  PASS  frozen       7 of 7 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  faults       17 of 17 items passed
+  figures: bench_symbols_per_cycle=4.801 bench_cycles=15051 synth_cells=7668 ... power_mw=71.615
+    period_ns=7.5 setup_slack_ns=0.72781 hold_slack_ns=0.13877 timed_endpoints=7879
+  SIGNOFF PASS cdr_rx_seq: 32 passed; not applicable: rebuilt, record
+
+The frozen check counted 222 cells added, 30 removed, 0 resized, 0 moved and
+952 nets rerouted. Mutants: 26 of 30 and 16 of 20, the survivors of release
+1.2. A first whole run failed its mutation check at 25 of 30: the loop-filter
+mutant 7 passed, because with the later acquisition the registers run read
+the frequency of lane 1 at another point of its dither (-1,262 against -943
+expected, inside the 40% window). The bench now averages 16 reads against
+25% (``eco/seq/tests_registers.patch``), and the mutant is caught.
