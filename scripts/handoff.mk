@@ -36,9 +36,11 @@ HANDOFF_RX_CORNER ?= $(CORNER_RX)
 HANDOFF_LANE_FLOW_1.0 := lane-views
 HANDOFF_LANE_FLOW_1.1 := lane-eco-views
 HANDOFF_LANE_FLOW_1.2 := lane-mo-views
+HANDOFF_LANE_FLOW_1.3 := lane-mo-views
 HANDOFF_RX_FLOW_1.0 := rx-gds
 HANDOFF_RX_FLOW_1.1 := rx-eco-layout
 HANDOFF_RX_FLOW_1.2 := rx-mo-layout
+HANDOFF_RX_FLOW_1.3 := rx-seq-layout
 HANDOFF_LANE_FLOW ?= $(HANDOFF_LANE_FLOW_$(RELEASE))
 HANDOFF_RX_FLOW ?= $(HANDOFF_RX_FLOW_$(RELEASE))
 
