@@ -11,7 +11,12 @@ single corrupted sequence number can no longer align a lane one interval off
 or set ``deskew_overflow`` for a lane within the accepted skew (design review
 rows 25 and 26). The RTL change is the patch ``eco/seq/cdr_rx.patch``, which
 ``make seq-source`` applies after the patches of 1.1 and 1.2 to a copy in
-``build/seq/source``. RELEASE_RUN_SENTENCE
+``build/seq/source``. ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+clone of commit ``a57979a`` built releases 1.0 to 1.3, ended SIGNOFF PASS at
+both 1.3 levels and passed every project check (``runs/make_signoff.rst``).
+``signoff run --release`` passed on both 1.3 configurations in the project's
+checkout with the lock compared. The commits after ``a57979a`` change
+documents, the recorded figures and the hand-off target.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -68,11 +73,11 @@ Figures of the ECO
    * - Setup, hold at sign-off (ns)
      - +0.728, +0.139
    * - Power (mW)
-     - POWER_FIGURE
+     - 71.62
    * - Static drop
-     - DROP_FIGURE
+     - 0.64%
    * - Mutants caught (30, 20)
-     - MUTANT_FIGURE
+     - 26, 16
 
 What stays open
 ~~~~~~~~~~~~~~~

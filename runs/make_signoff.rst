@@ -1,6 +1,53 @@
 Whole sign-off from a clean clone
 =================================
 
+Release 1.3, commit ``a57979a``
+-------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a fresh clone of commit
+``a57979a`` with an empty build folder. It built release 1.0 to GDS, the ECO
+of release 1.1, the metal-only ECO of release 1.2 and the functional ECO of
+release 1.3 on the 1.2 top, ran the sign-off command with the release bars
+on the lane's 1.2 configuration and the top's 1.3 configuration, and then
+the project's checks on the 1.3 layouts and sources. It took 52 minutes
+(3,115 s), beside ``signoff run --release`` of both configurations in the
+project's checkout for most of that time, and ended::
+
+  SIGNOFF PASS cdr_lane_mo: 30 passed; not applicable: lock, macros, rebuilt, levels
+  SIGNOFF PASS cdr_rx_seq: 32 passed; not applicable: lock, rebuilt
+  SCANSHIFT PASS: 5 chains, 3636 bits checked
+  SCANSHIFT PASS: 5 chains, 16874 bits checked
+  XCHECK PASS: 2000 output checks, no unknown value
+  seq-earlier-runs: PASS
+  seq-tests-bad: PASS, every run refused
+  bus_plan: pass: 7 buses, 756 bits, longest bit 6180 um (ring), symbol path 11 to 13 cycles (bound 16)
+  signoff: every level and project check passed
+
+Its layouts equal those of the checkout (lane DEF md5 ``7106eb8a``, top
+``14399d3b``). Every project check passed with its bad cases (33 refusals
+printed "as it must"): the top's frozen-table check, the proofs of both ECO
+netlists with their refused edits, scan shift at both levels with the spare
+scan flops left out, the four-state reset check, the acquisition bad case at
+the 3,600-cycle bound, the sequence runs and their bad cases, the runs of
+releases 1.0 to 1.2 on the 1.3 sources (the long fill run included), the
+model's sequence study and its refusal of release 1.2's rule, the outline,
+the drop share (lane 0.037% and top 0.640% on VDD), flat timing (setup
++0.336 ns, hold +0.139 ns functional and +0.129 ns in shift mode, every lane
+budget met in all four placements), the hierarchical comparison with each
+mode's views within 50 ps (worst 0.049 ns, ``scan_in[4]`` setup, in both
+modes), the latency test and the bus plan. In the checkout, ``signoff run
+--release`` passed on both configurations with the lock compared::
+
+  SIGNOFF PASS cdr_lane_mo: 31 passed; not applicable: macros, rebuilt, levels
+  SIGNOFF PASS cdr_rx_seq: 33 passed; not applicable: rebuilt
+
+After them, ``make integration-timing RELEASE=1.3 LAYOUT_COMMIT=a57979a``
+wrote ``doc/generated/pin_timing.rst`` and
+``doc/generated/insertion_delay.rst`` (samples +2.981 ns setup and +0.172 ns
+hold, links +1.249 ns setup), and ``make handoff RELEASE=1.3`` collected 65
+files (1.6 GB) with the lane's shift-mode views, once the target knew the
+1.3 layouts.
+
 Release 1.2, commit ``4969589``
 -------------------------------
 
