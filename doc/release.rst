@@ -55,6 +55,10 @@ What changed and why
   a loop-filter mutant that the later acquisition let pass. The long fill run
   passes on the 1.3 bench, whose scoreboard keeps the first frame's skip
   record (it failed on every earlier bench).
+- The latency test's lead runs judge a refusal from the ports, the
+  ``deskew_overflow`` status read and cleared over the ring at every marker
+  interval and ``link_valid``, where release 1.2 counted a signal inside the
+  design.
 - The lane's metal-only ECO counts its rerouted nets as the sign-off does
   (50), and the idle runs go with two seeds.
 

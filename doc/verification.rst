@@ -119,7 +119,16 @@ faults. Three earlier checks follow the specification's new bounds: the
 acquisition bound (3,600 and 2,400 cycles), the slips of ``lane_loss``,
 which realign one frame later, and the latency test's mirror of the lead
 decision, which waits for a pending number and expects no answer while a
-lane is not paired (``eco/seq/tests_latency.patch``).
+lane is not paired (``eco/seq/tests_latency.patch``). The lead runs judge a
+refusal from the ports (``eco/seq/tests_latency_ports.patch``): the bench
+reads ``TOP_STICKY`` over the ring about every 200 cycles, clears a set
+``deskew_overflow`` bit by writing 1 and reads it again, and judges every
+marker interval. A lane within 464 symbols must never show the bit, a lane
+leading by 497 or more must show it at every marker, and a refused lead
+must give nothing valid on ``link_valid`` and no alignment start in
+``ALIGN_STARTS``. The test's check of each decision against the lead as
+written, which reads the strips inside the design, stays beside it, because
+only it tells the two outcomes allowed between 465 and 496 symbols apart.
 
 Project checks
 --------------
