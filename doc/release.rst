@@ -12,11 +12,11 @@ or set ``deskew_overflow`` for a lane within the accepted skew (design review
 rows 25 and 26). The RTL change is the patch ``eco/seq/cdr_rx.patch``, which
 ``make seq-source`` applies after the patches of 1.1 and 1.2 to a copy in
 ``build/seq/source``. ``make signoff SIGNOFF_FLAGS=--release`` on a clean
-clone of commit ``a57979a`` built releases 1.0 to 1.3, ended SIGNOFF PASS at
+clone of commit ``2a93a15`` built releases 1.0 to 1.3, ended SIGNOFF PASS at
 both 1.3 levels and passed every project check (``runs/make_signoff.rst``).
 ``signoff run --release`` passed on both 1.3 configurations in the project's
-checkout with the lock compared. The commits after ``a57979a`` change
-documents, the recorded figures and the hand-off target.
+checkout with the lock compared. The commits after ``2a93a15`` change
+documents only.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~

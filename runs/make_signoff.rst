@@ -1,8 +1,32 @@
 Whole sign-off from a clean clone
 =================================
 
-Release 1.3, commit ``a57979a``
+Release 1.3, commit ``2a93a15``
 -------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a fresh clone of commit
+``2a93a15`` with an empty build folder, beside ``signoff run --release
+signoff/cdr_rx_seq.toml`` in the project's checkout for its first 20
+minutes. It took 49 minutes (2,922 s) and ended as the run of ``a57979a``
+below, with the same layouts (top DEF md5 ``14399d3b``) and every project
+check passing with its bad cases (33 refusals printed "as it must")::
+
+  SIGNOFF PASS cdr_lane_mo: 30 passed; not applicable: lock, macros, rebuilt, levels
+  SIGNOFF PASS cdr_rx_seq: 32 passed; not applicable: lock, rebuilt
+  seq-earlier-runs: PASS
+  seq-tests-bad: PASS, every run refused
+  model-seq-bad: PASS, the study refused release 1.2
+  signoff: every level and project check passed
+
+Since ``a57979a`` the latency test judges the lead runs' refusals from the
+ports (``eco/seq/tests_latency_ports.patch``); the sign-off's 17 faults, the
+lead runs and their bad cases passed with it. In the checkout, ``signoff run
+--release signoff/cdr_rx_seq.toml`` at ``2a93a15`` ended ``SIGNOFF PASS
+cdr_rx_seq: 33 passed; not applicable: rebuilt``, and the lane's passed at
+``a57979a`` with its configuration and layout unchanged since.
+
+Release 1.3, first run, commit ``a57979a``
+------------------------------------------
 
 ``make signoff SIGNOFF_FLAGS=--release`` ran on a fresh clone of commit
 ``a57979a`` with an empty build folder. It built release 1.0 to GDS, the ECO
