@@ -59,6 +59,9 @@ What changed and why
   ``deskew_overflow`` status read and cleared over the ring at every marker
   interval and ``link_valid``, where release 1.2 counted a signal inside the
   design.
+- CI judges release 1.3 and runs the sequence runs and their bad cases:
+  463 s on a clean clone of ``6d3fb42`` with an empty home folder and
+  nothing else running.
 - The lane's metal-only ECO counts its rerouted nets as the sign-off does
   (50), and the idle runs go with two seeds.
 
