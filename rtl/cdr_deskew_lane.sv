@@ -27,6 +27,7 @@ module cdr_deskew_lane (
   output logic [1:0]  marker_count,
   output logic        new_valid,
   output logic [8:0]  new_slot,
+  output logic [9:0]  after_marker,
   output logic        new_seq_valid,
   output logic [7:0]  new_seq,
   output logic        old_valid,
@@ -168,6 +169,23 @@ module cdr_deskew_lane (
       seq_wait      <= seq_wait & ~first_valid;
       new_seq_valid <= merged_seq_valid;
       new_seq       <= merged_seq;
+    end
+  end
+
+  // Count the symbols written after the newest marker
+  // The count saturates, because a lane that adds skip symbols can write more than 512 symbols
+  // between two markers, which the slot pointers cannot tell from a few.
+  logic [10:0] after_sum;
+
+  assign after_sum = {1'b0, after_marker} + {9'd0, write_count};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      after_marker <= '0;
+    end else if (marker_here) begin
+      after_marker <= {9'd0, first_marker & second_valid};
+    end else begin
+      after_marker <= after_sum[10] ? 10'h3ff : after_sum[9:0];
     end
   end
 

@@ -37,6 +37,8 @@ module cdr_lane #(
   logic [3:0]         picked_count;
   logic [1:0]         picked_offset;
   logic signed [6:0]  phase_error;
+  logic               transitions;
+  logic               idle_restart;
   logic [17:0]        phase;
   logic [23:0]        frequency;
   logic               wrap_up;
@@ -108,13 +110,15 @@ module cdr_lane #(
     .samples      (sample_q),
     .previous_last(previous_q[47]),
     .pick_offset  (picked_offset),
-    .phase_error  (phase_error)
+    .phase_error  (phase_error),
+    .transitions  (transitions)
   );
 
   cdr_loop_filter u_filter (
     .clk        (core_clk),
     .rst_n      (core_rst_q),
     .phase_error(phase_error),
+    .transitions(transitions),
     .prop_shift (prop_shift),
     .freq_shift (freq_shift),
     .ramp_shift (ramp_shift),
@@ -122,7 +126,8 @@ module cdr_lane #(
     .phase      (phase),
     .frequency  (frequency),
     .wrap_up    (wrap_up),
-    .wrap_down  (wrap_down)
+    .wrap_down  (wrap_down),
+    .idle_restart(idle_restart)
   );
 
   cdr_pick_shifter u_shifter (
@@ -288,6 +293,7 @@ module cdr_lane #(
     .ev_skip_added   (ev_skip_added),
     .ev_skip_removed (ev_skip_removed),
     .ev_marker_miss  (marker_miss),
+    .ev_idle_restart (idle_restart),
     .eb_fill         (eb_fill),
     .phase           (phase),
     .frequency       (frequency)

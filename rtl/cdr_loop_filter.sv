@@ -4,6 +4,7 @@ module cdr_loop_filter (
   input  logic              clk,
   input  logic              rst_n,
   input  logic signed [6:0] phase_error,
+  input  logic              transitions,
   input  logic [4:0]        prop_shift,
   input  logic [4:0]        freq_shift,
   input  logic [4:0]        ramp_shift,
@@ -11,7 +12,8 @@ module cdr_loop_filter (
   output logic [17:0]       phase,
   output logic [23:0]       frequency,
   output logic              wrap_up,
-  output logic              wrap_down
+  output logic              wrap_down,
+  output logic              idle_restart
 );
 
   localparam logic signed [23:0] LARGEST = 24'sh7fffff;
@@ -65,6 +67,29 @@ module cdr_loop_filter (
   assign step = frequency_q[17:0] + (loop_freeze ? 18'd0 : prop_term);
   assign phase_sum = {1'b0, phase} + {1'b0, step};
 
+  // Count the words without transitions
+  // After 256 of them the loop restarts from the centre of the accepted line rates (-2,500 ppm) with
+  // no ramp, so that a long loss, or a loss during acquisition, is never followed by a pull-in from a
+  // frequency or ramp that the line has left.
+  localparam logic [8:0] IDLE_RESTART = 9'd256;
+  localparam logic signed [23:0] FREQUENCY_CENTRE = 24'sd7884;
+
+  logic [8:0] idle_words;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_words <= '0;
+    end else if (transitions) begin
+      idle_words <= '0;
+    end else if (idle_words != IDLE_RESTART) begin
+      idle_words <= idle_words + 9'd1;
+    end
+  end
+
+  // Report the restart in every word that restarts the loop
+  // The count stops at 256, so its top bit alone marks those words.
+  assign idle_restart = idle_words[8];
+
   // Stage 4 integrators
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -74,7 +99,10 @@ module cdr_loop_filter (
       wrap_up <= 1'b0;
       wrap_down <= 1'b0;
     end else begin
-      if (!loop_freeze) begin
+      if (idle_words == IDLE_RESTART) begin
+        ramp_q <= '0;
+        frequency_q <= FREQUENCY_CENTRE;
+      end else if (!loop_freeze && transitions) begin
         ramp_q <= ramp_next;
         frequency_q <= frequency_next;
       end

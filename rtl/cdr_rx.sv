@@ -188,6 +188,7 @@ module cdr_rx (
   logic [3:0][1:0] marker_count;
   logic [3:0]      new_valid;
   logic [3:0][8:0] new_slot;
+  logic [3:0][9:0] after_marker;
   logic [3:0]      new_seq_valid;
   logic [3:0][7:0] new_seq;
   logic [3:0]      old_valid;
@@ -218,6 +219,7 @@ module cdr_rx (
       .marker_count  (marker_count[lane]),
       .new_valid     (new_valid[lane]),
       .new_slot      (new_slot[lane]),
+      .after_marker  (after_marker[lane]),
       .new_seq_valid (new_seq_valid[lane]),
       .new_seq       (new_seq[lane]),
       .old_valid     (old_valid[lane]),
@@ -265,6 +267,7 @@ module cdr_rx (
     .marker_count       (marker_count),
     .new_valid          (new_valid),
     .new_slot           (new_slot),
+    .after_marker       (after_marker),
     .new_seq_valid      (new_seq_valid),
     .new_seq            (new_seq),
     .old_valid          (old_valid),

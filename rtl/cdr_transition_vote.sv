@@ -6,7 +6,8 @@ module cdr_transition_vote (
   input  logic [47:0]       samples,
   input  logic              previous_last,
   input  logic [1:0]        pick_offset,
-  output logic signed [6:0] phase_error
+  output logic signed [6:0] phase_error,
+  output logic              transitions
 );
 
   logic [47:0] edges;
@@ -46,11 +47,15 @@ module cdr_transition_vote (
   assign late_count = count_q[pick_offset + 2'd1] + count_q[pick_offset + 2'd2];
 
   // Stage 3 error
+  // A word without transitions is flagged beside its error, so that the loop filter holds its
+  // integrators while the line is idle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase_error <= '0;
+      transitions <= 1'b0;
     end else begin
       phase_error <= $signed({1'b0, early_count}) - $signed({1'b0, late_count});
+      transitions <= (count_q[0] != '0) || (count_q[1] != '0) || (count_q[2] != '0) || (count_q[3] != '0);
     end
   end
 

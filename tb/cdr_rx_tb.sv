@@ -414,6 +414,48 @@ module cdr_rx_tb;
     repeat (7) @(posedge ring_clk);
   endtask
 
+  // The root drops a packet presented before the 7th ring cycle after a ring reset and takes one from it
+  localparam int RING_FIRST_TAKEN = 7;
+
+  // Write lane 3's EB_HIGH in a packet presented in the given ring cycle after a ring reset
+  task automatic ring_reset_edge(input int cycle, input bit taken);
+    logic [7:0] value;
+    longint released;
+    int ticket;
+    int written;
+    int kept;
+    bit returned;
+    string outcome;
+    written = eb_depth / 2 + 3;
+    kept = eb_depth / 2 + 4;
+    ring_reset(8);
+    released = ring_tick;
+    repeat (cycle - 1) @(posedge ring_clk);
+    ring_issue(make_packet(1'b1, 4, EB_HIGH, written), ticket);
+    repeat (2) @(negedge ring_clk);
+    if (ring_sent_tick[ticket % 1024] + 1 - released != longint'(cycle)) begin
+      note_error($sformatf("packet presented in ring cycle %0d after the ring reset, %0d intended", ring_sent_tick[ticket % 1024] + 1 - released, cycle));
+    end
+
+    // Taken packets return, dropped ones never show their frame bit
+    repeat (24) @(negedge ring_clk);
+    returned = ring_replied > ticket;
+    if (returned && !taken) begin
+      note_error($sformatf("packet presented in ring cycle %0d after the ring reset returned, dropped expected", cycle));
+    end
+    if (!returned && taken) begin
+      note_error($sformatf("packet presented in ring cycle %0d after the ring reset did not return, taken expected", cycle));
+    end
+    ring_flush();
+    ring_read(4, EB_HIGH, value);
+    if (value != 8'(taken ? written : kept)) begin
+      note_error($sformatf("lane 3 EB_HIGH %h after a write in ring cycle %0d after the ring reset, %h expected", value, cycle, 8'(taken ? written : kept)));
+    end
+    outcome = returned ? "returned" : "dropped";
+    $display("write in ring cycle %0d after the ring reset %s, lane 3 EB_HIGH %h", cycle, outcome, value);
+    ring_set(4, EB_HIGH, kept);
+  endtask
+
   // Common steps
 
   task automatic set_skew(input int s0, input int s1, input int s2, input int s3);
@@ -537,7 +579,7 @@ module cdr_rx_tb;
     ring_set(0, TOP_STICKY, 8'hFF);
     ring_set(0, FILL_OVER, 8'h0F);
     for (int lane = 0; lane < 4; lane++) begin
-      ring_set(lane + 1, LANE_STICKY, 8'h07);
+      ring_set(lane + 1, LANE_STICKY, 8'h0F);
     end
   endtask
 
@@ -606,6 +648,7 @@ module cdr_rx_tb;
     base_marker = u_board.markers;
     for (int lane = 0; lane < 4; lane++) begin
       read_skips(lane, base_added[lane], base_removed[lane], base_frame[lane]);
+      u_board.keep_start(lane, base_frame[lane]);
     end
     list_size = 0;
     for (int lane = 0; lane < 4; lane++) begin
@@ -630,7 +673,6 @@ module cdr_rx_tb;
     int removed;
     longint frame;
     int index;
-    int base_index;
     int seen_added;
     int seen_removed;
     int waited;
@@ -650,13 +692,16 @@ module cdr_rx_tb;
         continue;
       end
       index = int'(frame % u_board.RECORDS);
-      base_index = int'(base_frame[lane] % u_board.RECORDS);
-      seen_added = u_board.added_after[lane][index] - u_board.added_after[lane][base_index];
-      seen_removed = u_board.removed_after[lane][index] - u_board.removed_after[lane][base_index];
-      added = (added - base_added[lane] + 256) % 256;
-      removed = (removed - base_removed[lane] + 256) % 256;
+      seen_added = u_board.added_after[lane][index] - u_board.start_added[lane];
+      seen_removed = u_board.removed_after[lane][index] - u_board.start_removed[lane];
+      added = added - base_added[lane];
+      removed = removed - base_removed[lane];
       $display("lane %0d, frames %0d to %0d: SKIP_ADDED up by %0d and SKIP_REMOVED by %0d, %0d and %0d seen at the output", lane, base_frame[lane], frame, added, removed, seen_added, seen_removed);
-      if (u_board.frame_of[lane][base_index] != base_frame[lane]) begin
+
+      // The counters hold at 255
+      seen_added = (base_added[lane] + seen_added > 255) ? 255 - base_added[lane] : seen_added;
+      seen_removed = (base_removed[lane] + seen_removed > 255) ? 255 - base_removed[lane] : seen_removed;
+      if (!u_board.start_seen[lane] || u_board.start_frame[lane] != base_frame[lane]) begin
         note_error($sformatf("lane %0d skip set of frame %0d not seen at the output", lane, base_frame[lane]));
       end else if (added != seen_added || removed != seen_removed) begin
         note_error($sformatf("lane %0d SKIP_ADDED up by %0d and SKIP_REMOVED by %0d, the output showed %0d and %0d", lane, added, removed, seen_added, seen_removed));
@@ -995,16 +1040,18 @@ module cdr_rx_tb;
     expect_read(0, ALIGN_STATUS, 8'hF2, "ALIGN_STATUS");
 
     // Frequency readback against the line offset
+    // Single reads scatter by up to 60% around the offset with the loop's dither, so the average of 16
+    // reads is held to 25%. Four reads within 40% passed a lane whose proportional path was offset.
     expected = -300.0e-6 / (1.0 + 300.0e-6) * 48.0 * 65536.0;
     for (int lane = 0; lane < 4; lane++) begin
       average = 0.0;
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < 16; k++) begin
         read_wide(lane + 1, FREQUENCY, 3, frequency);
         frequency = (frequency ^ 64'h80_0000) - 64'h80_0000;
-        average += real'(frequency) / 4.0;
+        average += real'(frequency) / 16.0;
       end
       $display("lane %0d FREQUENCY %0.0f on average, %0.0f expected for the line offset", lane, average, expected);
-      if (average > expected * 0.6 || average < expected * 1.4) begin
+      if (average > expected * 0.75 || average < expected * 1.25) begin
         note_error($sformatf("lane %0d FREQUENCY %0.0f on average, expected about %0.0f", lane, average, expected));
       end
     end
@@ -1252,6 +1299,10 @@ module cdr_rx_tb;
       end
     end
     $display("defaults and kept counters checked after the ring reset");
+
+    // Packets at the end of a ring reset
+    ring_reset_edge(RING_FIRST_TAKEN - 1, 1'b0);
+    ring_reset_edge(RING_FIRST_TAKEN, 1'b1);
 
     // The core took the default fill bound
     wait_cycles(20);
@@ -1685,9 +1736,9 @@ module cdr_rx_tb;
     u_board.tolerate_any = 1'b0;
     u_board.resync_allowed = 1'b0;
 
-    // The move takes the second comma at the new offset, and the markers after it start the alignment
+    // The move takes the second comma at the new offset, and the two markers after it start the alignment
     $display("alignment %0d restarted at symbol %0d, %0d frames after the slip", starts, u_board.restart_index, u_board.restart_index / FRAME - frame);
-    if (u_board.restart_index > (frame + 3) * FRAME) begin
+    if (u_board.restart_index > (frame + 4) * FRAME) begin
       note_error($sformatf("lane %0d slipped before frame %0d, the alignment restarted only at symbol %0d", lane, frame, u_board.restart_index));
     end
     wait_markers(1);
@@ -1867,7 +1918,7 @@ module cdr_rx_tb;
     foreach (ignored_addresses[k]) begin
       ring_set(4, ignored_addresses[k], 8'h07);
     end
-    expect_read(4, LANE_STICKY, value & 8'h07, "LANE_STICKY after writes to other addresses");
+    expect_read(4, LANE_STICKY, value & 8'h0F, "LANE_STICKY after writes to other addresses");
     ring_write(4, LANE_STICKY, 8'h04, value);
     ring_read(0, TOP_STICKY, value);
     $display("top sticky after the loss: %h", value);
@@ -1894,6 +1945,928 @@ module cdr_rx_tb;
     check_acquisition("the enable after the slips", enabled, ACQUIRE_AFTER_LOSS);
     u_board.resync_allowed = 1'b0;
     run_for(800);
+  endtask
+
+  // Long losses of transitions
+
+  // Read a lane's FREQUENCY with its three bytes sent back to back, and give the cycles in which the
+  // read started and the low byte, which takes the snapshot, came back
+  task automatic read_frequency(input int lane, output longint value, output longint started, output longint ended);
+    int ticket [3];
+    logic [7:0] part [3];
+    started = u_board.cycle;
+    for (int k = 0; k < 3; k++) begin
+      ring_issue(make_packet(1'b0, lane + 1, FREQUENCY + k, 0), ticket[k]);
+    end
+    ring_result(ticket[0], 1'b0, part[0]);
+    ended = u_board.cycle;
+    ring_result(ticket[1], 1'b0, part[1]);
+    ring_result(ticket[2], 1'b0, part[2]);
+    value = longint'({part[2], part[1], part[0]});
+    value = (value ^ 64'h80_0000) - 64'h80_0000;
+  endtask
+
+  // The loop holds its frequency through the first words without transitions, and holds the centre
+  // of the range from the 256th on
+  // A snapshot can be some 60 cycles older than the read that returns it, so the first read starts
+  // 80 cycles into the loss, and the low byte of the second must be back before the 256th word.
+  localparam int RESTART_WORDS = 256;
+  localparam longint FREQUENCY_CENTRE = 7884;
+
+  task automatic check_idle_frequency(input int lane, input longint stopped);
+    longint held [2];
+    longint restarted;
+    longint started;
+    longint ended;
+    longint read_at [2];
+    while (u_board.cycle < stopped + 80) begin
+      wait_cycles(1);
+    end
+    read_frequency(lane, held[0], started, ended);
+    read_at[0] = started - stopped;
+    while (u_board.cycle < stopped + RESTART_WORDS - (ended - started) - 20) begin
+      wait_cycles(1);
+    end
+    read_frequency(lane, held[1], started, ended);
+    read_at[1] = started - stopped;
+    if (ended > stopped + RESTART_WORDS - 8) begin
+      note_error($sformatf("the low byte of the second FREQUENCY read of lane %0d came back %0d cycles into the loss, too late to see the hold", lane, ended - stopped));
+    end
+    while (u_board.cycle < stopped + RESTART_WORDS + 100) begin
+      wait_cycles(1);
+    end
+    read_frequency(lane, restarted, started, ended);
+    $display("lane %0d FREQUENCY %0d and %0d read %0d and %0d cycles into the loss, %0d after %0d cycles", lane, held[0], held[1], read_at[0], read_at[1], restarted, started - stopped);
+    if (held[1] != held[0]) begin
+      note_error($sformatf("lane %0d FREQUENCY moved from %0d to %0d in the first %0d cycles without transitions, held expected", lane, held[0], held[1], RESTART_WORDS));
+    end
+    if (restarted != FREQUENCY_CENTRE) begin
+      note_error($sformatf("lane %0d FREQUENCY %0d after %0d cycles without transitions, the centre %0d expected", lane, restarted, started - stopped, FREQUENCY_CENTRE));
+    end
+  endtask
+
+  // Stop one lane's transitions so that they return at the deepest point of the spread, bound the
+  // realignment from their return and check that no other lane noticed the loss
+  task automatic lose_lane(input int lane, input int length, output bit realigned, input real returns_at = 0.5);
+    longint stopped;
+    longint returned;
+    int starts;
+    int errors;
+    logic [7:0] sticky;
+
+    // Wait for the start that ends the loss at the chosen spread position
+    while (u_line.spread_position(u_line.cycle + longint'(length) + 1) < returns_at || u_line.spread_position(u_line.cycle + longint'(length) + 1) > returns_at + 0.002) begin
+      wait_cycles(1);
+    end
+    starts = u_board.realignments;
+    u_board.tolerated = 0;
+    u_board.tolerate_lane = lane;
+    u_board.resync_allowed = 1'b1;
+    u_line.stall_request[lane] = length;
+    while (!u_line.stalled[lane]) begin
+      wait_cycles(1);
+    end
+    stopped = u_board.cycle;
+    $display("lane %0d stops at cycle %0d for %0d cycles", lane, stopped, length);
+    check_idle_frequency(lane, stopped);
+    while (u_board.cycle < stopped + 200) begin
+      wait_cycles(1);
+    end
+    $display("last valid output %0d cycles after the stop, %0d flagged symbols passed", u_board.last_valid_cycle - stopped, u_board.tolerated);
+    if (u_board.tolerated > 32) begin
+      note_error($sformatf("%0d flagged symbols of the stopped lane left as valid", u_board.tolerated));
+    end
+    while (u_line.stalled[lane]) begin
+      wait_cycles(1);
+      if ((u_board.cycle - stopped) % 20000 == 0) begin
+        $display("cycle %0d: lane %0d without transitions for %0d cycles", u_board.cycle, lane, u_board.cycle - stopped);
+      end
+    end
+    returned = u_board.cycle;
+    $display("lane %0d transitions back at cycle %0d, spread position %0.3f", lane, returned, u_line.spread_position(u_line.cycle));
+
+    // Realign within the bound after a loss
+    wait_alignment(starts + 1, ACQUIRE_AFTER_LOSS + 1000);
+    check_acquisition($sformatf("the return of lane %0d after %0d cycles without transitions", lane, length), returned, ACQUIRE_AFTER_LOSS);
+    u_board.tolerate_lane = -1;
+    u_board.resync_allowed = 1'b0;
+    realigned = u_board.aligned_cycle >= returned;
+    if (!realigned) begin
+      return;
+    end
+
+    // Only the stopped lane and the dropped alignment show the loss
+    wait_markers(1);
+    list_size = 0;
+    list_add(0, TOP_STICKY);
+    for (int other = 0; other < 4; other++) begin
+      list_add(other + 1, LANE_STICKY);
+      list_add(other + 1, SYMBOL_ERRORS);
+      list_add(other + 1, SYMBOL_ERRORS + 1);
+      list_add(other + 1, MARKER_MISSES);
+    end
+    list_run();
+    $display("after the loss: top sticky %h, lane sticky %h %h %h %h", list_value[0], list_value[1], list_value[5], list_value[9], list_value[13]);
+    if (!list_value[0][4] || list_value[0][3:0] != 4'h0) begin
+      note_error($sformatf("TOP_STICKY %h after the loss, alignment dropped without deskew overflow expected", list_value[0]));
+    end
+    for (int other = 0; other < 4; other++) begin
+      sticky = list_value[1 + 4 * other];
+      errors = int'({list_value[3 + 4 * other], list_value[2 + 4 * other]}) - base_errors[other];
+      if (other == lane) begin
+        if (!sticky[2] || sticky[0]) begin
+          note_error($sformatf("lane %0d LANE_STICKY %h after its loss, lock_lost set and no overflow expected", lane, sticky));
+        end
+      end else if (sticky != 8'h00 || errors != 0 || int'(list_value[4 + 4 * other]) != base_misses[other]) begin
+        note_error($sformatf("lane %0d read LANE_STICKY %h, %0d symbol errors and %0d marker misses over the loss of lane %0d", other, sticky, errors, int'(list_value[4 + 4 * other]) - base_misses[other], lane));
+      end
+    end
+
+    // Traffic on every lane after the realignment
+    clear_status();
+    take_baseline();
+    expected_starts = u_board.realignments - run_alignments;
+    run_for(1000);
+    check_clean(1'b1);
+  endtask
+
+  // Losses of 1,000, 10,000 and 100,000 cycles on the leading lane at either end of the line range
+  task automatic run_losses(input bit fast);
+    int lengths [3] = '{1000, 10000, 100000};
+    int lane;
+    bit realigned;
+    if (fast) begin
+      set_skew(0, 97, 464, 233);
+      set_line(300.0, 33.0, 1'b1);
+      lane = 0;
+    end else begin
+      set_skew(233, 0, 464, 97);
+      set_line(-300.0, 30.0, 1'b1);
+      lane = 1;
+    end
+    bring_up();
+    wait_first_alignment();
+    settle_status(1'b1);
+    run_for(600);
+    foreach (lengths[k]) begin
+      lose_lane(lane, lengths[k], realigned);
+      if (!realigned) begin
+        $display("lane %0d did not realign, so the longer losses are not run", lane);
+        break;
+      end
+    end
+  endtask
+
+  // A loss from the slowest point of the spread to just before the fastest, on the fast line
+  task automatic run_loss_spread();
+    bit realigned;
+    set_skew(0, 97, 464, 233);
+    set_line(300.0, 33.0, 1'b1);
+    bring_up();
+    wait_first_alignment();
+    settle_status(1'b1);
+    run_for(600);
+    lose_lane(0, 9898, realigned, 0.949);
+  endtask
+
+  // A loss that starts while the loop still pulls in after the power-up
+  task automatic run_loss_acquire();
+    longint stopped;
+    longint returned;
+    int lane = 2;
+    set_skew(0, 100, 50, 20);
+    set_line(300.0, 30.0, 1'b1, 0.0);
+    bring_up();
+    while (u_board.cycle < u_board.reset_cycle + 458) begin
+      wait_cycles(1);
+    end
+    u_line.stall_request[lane] = 2222;
+    while (!u_line.stalled[lane]) begin
+      wait_cycles(1);
+    end
+    stopped = u_board.cycle;
+    $display("lane %0d stops %0d cycles after the resets for 2222 cycles", lane, stopped - u_board.reset_cycle);
+    if (u_board.realignments != run_alignments) begin
+      note_error("the alignment started before the loss, so the loss is not during acquisition");
+    end
+    check_idle_frequency(lane, stopped);
+    while (u_line.stalled[lane]) begin
+      wait_cycles(1);
+    end
+    returned = u_board.cycle;
+    $display("lane %0d transitions back at cycle %0d, %0d after the resets", lane, returned, returned - u_board.reset_cycle);
+
+    // Align within the bound after a loss, counted from the return
+    wait_alignment(run_alignments + 1, ACQUIRE_AFTER_LOSS + 1000);
+    check_acquisition($sformatf("the return of lane %0d after its loss during acquisition", lane), returned, ACQUIRE_AFTER_LOSS);
+    settle_status(1'b1);
+    run_for(1000);
+    check_clean(1'b1);
+  endtask
+
+  // A loss of the lane that lags by 464, whose elastic buffer restarts at its centre
+  task automatic run_loss_lagging();
+    bit realigned;
+    set_skew(233, 0, 464, 97);
+    set_line(-300.0, 30.0, 1'b1);
+    bring_up();
+    wait_first_alignment();
+    settle_status(1'b1);
+    run_for(600);
+    lose_lane(2, 1500, realigned);
+  endtask
+
+  // Raised thresholds on the lane that lags by 464, then a new search
+  task automatic run_thresholds_lagging();
+    longint restarted;
+    int starts;
+    set_skew(233, 0, 464, 97);
+    set_line(-300.0, 30.0, 1'b1);
+    bring_up();
+    wait_first_alignment();
+    settle_status(1'b1);
+    set_thresholds(4'b0100, 40, 48);
+    $display("lane 2 EB_LOW 40 and EB_HIGH 48 written at cycle %0d", u_board.cycle);
+    expect_read(3, EB_LOW, 40, "EB_LOW of lane 2");
+    expect_read(3, EB_HIGH, 48, "EB_HIGH of lane 2");
+
+    // Let the fill settle between the new thresholds, at most 4 additions a skip set
+    wait_markers(6);
+    starts = u_board.realignments;
+    u_board.resync_allowed = 1'b1;
+    restarted = u_board.cycle;
+    ring_set(0, ALIGN_CONTROL, 8'h33);
+    $display("alignment restarted at cycle %0d", restarted);
+    wait_alignment(starts + 1, ACQUIRE_AFTER_LOSS + 1000);
+    check_acquisition("the restart with raised thresholds on lane 2", restarted, ACQUIRE_AFTER_LOSS);
+    u_board.resync_allowed = 1'b0;
+
+    // No refusal, and clean traffic after the new alignment
+    wait_markers(1);
+    list_size = 0;
+    list_add(0, TOP_STICKY);
+    list_add(0, SKEW_L0 + 4);
+    list_add(0, SKEW_L0 + 5);
+    list_run();
+    $display("after the restart: top sticky %h, lane 2 skew %0d", list_value[0], int'({list_value[2][0], list_value[1]}));
+    if (list_value[0][3:0] != 4'h0) begin
+      note_error($sformatf("TOP_STICKY %h after the restart, deskew_overflow at a lead of 464", list_value[0]));
+    end
+    clear_status();
+    take_baseline();
+    expected_starts = u_board.realignments - run_alignments;
+    run_for(1000);
+    check_clean(1'b1);
+  endtask
+
+  // Losses of 2 to 13 cycles, which can keep the lock and must flag every lost symbol given as valid
+  task automatic run_loss_short();
+    int lane = 3;
+    int kept = 0;
+    int flagged;
+    int starts;
+    longint stopped;
+    longint returned;
+    logic [7:0] sticky;
+    set_skew(0, 100, 50, 20);
+    set_line(50.0, 30.0, 1'b1);
+    bring_up();
+    wait_first_alignment();
+    settle_status(1'b1);
+    run_for(600);
+    for (int length = 2; length <= 13; length++) begin
+
+      // Start inside the payload, clear of the skip set and the marker
+      while (u_line.last_index[lane] % FRAME < 40 || u_line.last_index[lane] % FRAME > 440) begin
+        wait_cycles(1);
+      end
+      starts = u_board.realignments;
+      flagged = u_board.lost_flagged;
+      u_board.tolerate_lane = lane;
+      u_board.short_loss = 1'b1;
+      u_board.resync_allowed = 1'b1;
+      u_line.stall_request[lane] = length;
+      while (!u_line.stalled[lane]) begin
+        wait_cycles(1);
+      end
+      stopped = u_board.cycle;
+      while (u_line.stalled[lane]) begin
+        wait_cycles(1);
+      end
+      returned = u_board.cycle;
+      wait_cycles(300);
+      ring_read(lane + 1, LANE_STICKY, sticky);
+
+      // A lost lock must realign within the bound after a loss
+      if (u_board.realignments == starts && !sticky[2]) begin
+        kept++;
+        $display("loss of %0d cycles at cycle %0d: lock kept, %0d flagged symbols given", returned - stopped, stopped, u_board.lost_flagged - flagged);
+        if (u_board.lost_flagged == flagged) begin
+          note_error($sformatf("no flagged symbol given over a loss of %0d cycles that kept the lock", length));
+        end
+      end else begin
+        $display("loss of %0d cycles at cycle %0d: lock lost, sticky %h", returned - stopped, stopped, sticky);
+        wait_alignment(starts + 1, ACQUIRE_AFTER_LOSS + 1000);
+        check_acquisition($sformatf("the return of lane %0d after %0d cycles", lane, length), returned, ACQUIRE_AFTER_LOSS);
+      end
+      u_board.tolerate_lane = -1;
+      u_board.short_loss = 1'b0;
+      u_board.resync_allowed = 1'b0;
+      ring_set(lane + 1, LANE_STICKY, 8'h07);
+      run_for(200);
+    end
+    $display("%0d of 12 short losses kept the lock", kept);
+    if (kept == 0) begin
+      note_error("no loss of 2 to 13 cycles kept the lock, so no flag was checked");
+    end
+
+    // Traffic on every lane after the losses
+    clear_status();
+    take_baseline();
+    expected_starts = u_board.realignments - run_alignments;
+    run_for(1000);
+    check_clean(1'b1);
+  endtask
+
+  // Losses that restart the loop
+
+  // LANE_STICKY bit 3, idle_restart, and the loss length that restarts the loop
+  localparam logic [7:0] STICKY_IDLE_RESTART = 8'h08;
+  localparam int IDLE_WORDS = 256;
+
+  // A loss of 16 cycles or more unlocks the comma aligner and sets lock_lost
+  localparam int LOCK_LOSS_CYCLES = 16;
+
+  // Bring up the line of the idle runs and leave every status clear
+  task automatic idle_bring_up(input bit spread = 1'b1);
+    set_skew(0, 100, 50, 20);
+    set_line(50.0, 30.0, spread);
+    bring_up();
+    wait_first_alignment();
+    settle_status(1'b1);
+    run_for(600);
+  endtask
+
+  // A lane is quiet from a stall or a hold request until its transitions return
+  function automatic bit line_quiet(input int lane);
+    return u_line.stalled[lane] || u_line.holding[lane];
+  endfunction
+
+  // Note the cycle in which each lane's transitions come back
+  longint returned_at [4] = '{-1, -1, -1, -1};
+  bit stalled_before [4] = '{0, 0, 0, 0};
+
+  always @(negedge core_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (stalled_before[lane] && !line_quiet(lane)) begin
+        returned_at[lane] = u_board.cycle;
+      end
+      stalled_before[lane] = line_quiet(lane);
+    end
+  end
+
+  // Stop one lane's transitions in mid-traffic
+  int idle_starts;
+
+  task automatic idle_tolerate(input int lane);
+    idle_starts = u_board.realignments;
+    u_board.tolerated = 0;
+    u_board.tolerate_lane = lane;
+    u_board.resync_allowed = 1'b1;
+  endtask
+
+  task automatic idle_stop(input int lane, input int length, output longint stopped);
+    idle_tolerate(lane);
+    u_line.stall_request[lane] = length;
+    while (!u_line.stalled[lane]) begin
+      wait_cycles(1);
+    end
+    stopped = u_board.cycle;
+    $display("lane %0d stops at cycle %0d for %0d cycles", lane, stopped, length);
+  endtask
+
+  // Hold one lane at 0 for exactly the given words, after a word that ends at the given level (-1 for either)
+  task automatic idle_hold(input int lane, input int words, input int entry, output longint stopped);
+    idle_tolerate(lane);
+    u_line.hold_entry[lane] = entry;
+    u_line.hold_request[lane] = words;
+    while (u_line.hold_request[lane] > 0) begin
+      wait_cycles(1);
+    end
+    stopped = u_board.cycle;
+    $display("lane %0d held at 0 from line cycle %0d for %0d words after a last sample of %0d", lane, u_line.hold_first[lane], words, entry);
+  endtask
+
+  // Read the lane's LANE_STICKY back to back until the given cycle, and give the first cycle after the
+  // stop that read bit 3 set, or -1
+  task automatic idle_poll(input int lane, input longint stopped, input longint last, inout longint first_set);
+    logic [7:0] value;
+    while (u_board.cycle < last) begin
+      ring_read(lane + 1, LANE_STICKY, value);
+      if (value[3] && first_set < 0) begin
+        first_set = u_board.cycle - stopped;
+        $display("lane %0d LANE_STICKY %h, idle_restart read at cycle %0d, %0d cycles after cycle %0d", lane, value, u_board.cycle, first_set, stopped);
+      end
+    end
+  endtask
+
+  // Clear bit 3 alone and give the value that the write returns, the register after the write's own edge
+  task automatic idle_clear_bit(input int lane, output logic [7:0] value);
+    ring_write(lane + 1, LANE_STICKY, STICKY_IDLE_RESTART, value);
+  endtask
+
+  // Wait for the lane's return and realignment, then check every lane's status and counters
+  task automatic idle_after(input int lane, input int length, input longint stopped, input bit restarted, input bit lock_checked = 1'b1);
+    longint returned;
+    int errors;
+    bit lock_lost;
+    logic [7:0] sticky;
+    while (line_quiet(lane)) begin
+      wait_cycles(1);
+    end
+    wait_cycles(1);
+    returned = returned_at[lane];
+    $display("lane %0d transitions back at cycle %0d after %0d cycles, %0d flagged symbols passed", lane, returned, returned - stopped, u_board.tolerated);
+    if (u_board.tolerated > 32) begin
+      note_error($sformatf("%0d flagged symbols of the stopped lane left as valid", u_board.tolerated));
+    end
+
+    // A lost lock realigns within the bound after a loss
+    wait_cycles(300);
+    if (length >= LOCK_LOSS_CYCLES || u_board.realignments != idle_starts) begin
+      wait_alignment(idle_starts + 1, ACQUIRE_AFTER_LOSS + 1000);
+      check_acquisition($sformatf("the return of lane %0d after %0d cycles without transitions", lane, length), returned, ACQUIRE_AFTER_LOSS);
+    end
+    u_board.tolerate_lane = -1;
+    u_board.resync_allowed = 1'b0;
+    wait_markers(1);
+
+    // Bit 3 and lock_lost on the stopped lane alone
+    list_size = 0;
+    list_add(0, TOP_STICKY);
+    for (int other = 0; other < 4; other++) begin
+      list_add(other + 1, LANE_STICKY);
+      list_add(other + 1, SYMBOL_ERRORS);
+      list_add(other + 1, SYMBOL_ERRORS + 1);
+      list_add(other + 1, MARKER_MISSES);
+    end
+    list_run();
+    $display("after the loss of %0d cycles: top sticky %h, lane sticky %h %h %h %h", length, list_value[0], list_value[1], list_value[5], list_value[9], list_value[13]);
+    for (int other = 0; other < 4; other++) begin
+      sticky = list_value[1 + 4 * other];
+      errors = int'({list_value[3 + 4 * other], list_value[2 + 4 * other]}) - base_errors[other];
+      lock_lost = other == lane && length >= LOCK_LOSS_CYCLES;
+      if (sticky[2] != lock_lost && (lock_checked || other != lane)) begin
+        note_error($sformatf("lane %0d LANE_STICKY %h after a loss of %0d cycles on lane %0d, lock_lost %0d expected", other, sticky, length, lane, lock_lost));
+      end
+      if (other == lane) begin
+        if (sticky[3] != restarted || sticky[0]) begin
+          note_error($sformatf("lane %0d LANE_STICKY %h after its loss of %0d cycles, idle_restart %0d and no overflow expected", lane, sticky, length, restarted));
+        end
+      end else if (sticky != 8'h00 || errors != 0 || int'(list_value[4 + 4 * other]) != base_misses[other]) begin
+        note_error($sformatf("lane %0d LANE_STICKY %h, %0d symbol errors and %0d marker misses over the idle loss of lane %0d", other, sticky, errors, int'(list_value[4 + 4 * other]) - base_misses[other], lane));
+      end
+    end
+  endtask
+
+  // Clear bit 3 after the loss, require it to stay clear, then check clean traffic on every lane
+  task automatic idle_finish(input int lane);
+    logic [7:0] value;
+    idle_clear_bit(lane, value);
+    $display("lane %0d bit 3 cleared after the loss, the write returned %h", lane, value);
+    if (value[3]) begin
+      note_error($sformatf("lane %0d LANE_STICKY %h after a clear of bit 3 that followed the loss, bit 3 clear expected", lane, value));
+    end
+    wait_cycles(400);
+    ring_read(lane + 1, LANE_STICKY, value);
+    if (value[3]) begin
+      note_error($sformatf("lane %0d LANE_STICKY %h 400 cycles after a clear that followed the loss, bit 3 set again", lane, value));
+    end
+    clear_status();
+    take_baseline();
+    expected_starts = u_board.realignments - run_alignments;
+    run_for(1000);
+    check_clean(1'b1);
+  endtask
+
+  // Clear every status between the losses of one run
+  task automatic idle_between(input int lane, input int cycles);
+    logic [7:0] value;
+    idle_clear_bit(lane, value);
+    ring_set(lane + 1, LANE_STICKY, 8'h0F);
+    clear_status();
+    take_baseline();
+    run_for(cycles);
+  endtask
+
+  // A loss of the given length, with bit 3 read back to back over it
+  task automatic run_idle_loss(input int lane, input int length);
+    longint stopped;
+    longint first_set = -1;
+    bit restarted;
+    restarted = length >= IDLE_WORDS;
+    idle_bring_up();
+    idle_stop(lane, length, stopped);
+    idle_poll(lane, stopped, stopped + longint'(length) + 400, first_set);
+    if (restarted && first_set < 0) begin
+      note_error($sformatf("lane %0d never read idle_restart over a loss of %0d cycles and the 400 after it", lane, length));
+    end
+    if (!restarted && first_set >= 0) begin
+      note_error($sformatf("lane %0d read idle_restart %0d cycles after the stop of a loss of %0d cycles, shorter than %0d", lane, first_set, length, IDLE_WORDS));
+    end
+    if (first_set >= 0 && first_set < IDLE_WORDS) begin
+      note_error($sformatf("lane %0d read idle_restart %0d cycles after the stop, before %0d words without transitions", lane, first_set, IDLE_WORDS));
+    end
+    idle_after(lane, length, stopped, restarted);
+
+    // A ring reset clears the bit
+    if (length >= 10000) begin
+      ring_reset(RING_RESET_CYCLES);
+      first_ring_cycle();
+      expect_read(lane + 1, LANE_STICKY, 0, "LANE_STICKY after a ring reset with idle_restart set");
+      write_fill_limit(lead_max + 32);
+      wait_cycles(400);
+    end
+    idle_finish(lane);
+  endtask
+
+  // Losses just past the restart, whose few restarting words must each set the bit
+  // The restart lasts well under a snapshot period here, so each loss meets the snapshots at another phase.
+  task automatic run_idle_short_restarts(input int lane, input int length, input int losses);
+    longint stopped;
+    longint first_set;
+    idle_bring_up();
+    for (int loss = 0; loss < losses; loss++) begin
+      first_set = -1;
+      idle_stop(lane, length, stopped);
+      idle_poll(lane, stopped, stopped + longint'(length) + 400, first_set);
+      if (first_set < 0) begin
+        note_error($sformatf("lane %0d never read idle_restart over loss %0d of %0d cycles and the 400 after it", lane, loss + 1, length));
+      end
+      idle_after(lane, length, stopped, 1'b1);
+      idle_between(lane, 300 + 97 * loss);
+    end
+    idle_finish(lane);
+  endtask
+
+  // Holds of 255, 256 and 257 words, each entered after a last sample of 0 and of 1
+  // The first held word has a transition against a last sample of 1, so 256 words held at 0 restart
+  // the loop only after a 0.
+  task automatic run_idle_exact();
+    int lane = 1;
+    int words [6] = '{255, 255, 256, 256, 257, 257};
+    int entry [6] = '{0, 1, 0, 1, 0, 1};
+    longint stopped;
+    longint first_set;
+    bit restarted;
+    idle_bring_up();
+    for (int loss = 0; loss < 6; loss++) begin
+      first_set = -1;
+      restarted = words[loss] > IDLE_WORDS || (words[loss] == IDLE_WORDS && entry[loss] == 0);
+      idle_hold(lane, words[loss], entry[loss], stopped);
+      idle_poll(lane, stopped, stopped + longint'(words[loss]) + 400, first_set);
+      $display("lane %0d hold of %0d words after a last sample of %0d: idle_restart %s, %s expected", lane, words[loss], entry[loss], first_set >= 0 ? "read" : "never read", restarted ? "read" : "never read");
+      if (restarted && first_set < 0) begin
+        note_error($sformatf("lane %0d never read idle_restart over a hold of %0d words at 0 after a last sample of %0d, set expected", lane, words[loss], entry[loss]));
+      end
+      if (!restarted && first_set >= 0) begin
+        note_error($sformatf("lane %0d read idle_restart over a hold of %0d words at 0 after a last sample of %0d, never expected", lane, words[loss], entry[loss]));
+      end
+      idle_after(lane, words[loss], stopped, restarted);
+      idle_between(lane, 300 + 97 * loss);
+    end
+    idle_finish(lane);
+  endtask
+
+  // Clear bit 3 during a loss, which must set it again, and after the loss, which must leave it clear
+  task automatic run_idle_clear();
+    int lane = 0;
+    int length = 3000;
+    longint stopped;
+    longint first_set = -1;
+    longint cleared;
+    longint set_again = -1;
+    logic [7:0] value;
+    idle_bring_up();
+    idle_stop(lane, length, stopped);
+    idle_poll(lane, stopped, stopped + 1200, first_set);
+    if (first_set < 0) begin
+      note_error($sformatf("lane %0d never read idle_restart in the first 1200 cycles of a loss", lane));
+    end
+
+    // Clear in mid-loss, and read until the next snapshot sets the bit again
+    idle_clear_bit(lane, value);
+    cleared = u_board.cycle;
+    $display("lane %0d bit 3 cleared %0d cycles into the loss, the write returned %h", lane, cleared - stopped, value);
+    idle_poll(lane, cleared, cleared + 400, set_again);
+    if (set_again < 0) begin
+      note_error($sformatf("lane %0d idle_restart not set again within 400 cycles of a clear during the loss", lane));
+    end
+    if (u_board.cycle > stopped + longint'(length)) begin
+      note_error("the loss ended before the clear during it was followed");
+    end
+    idle_after(lane, length, stopped, 1'b1);
+    idle_finish(lane);
+  endtask
+
+  // Ring timing from the port side
+  // The root and every lane before it delay a packet by one ring cycle, and a node acts on a write at
+  // the edge that ends word 2, so a write to lane L lands at ring edge L + 4 counted from the cycle in
+  // which its first word is sent. The node returns the register after that edge, so a clear that lands
+  // with a snapshot load returns the set.
+  localparam int SNAPSHOT_PERIOD = 6;
+
+  function automatic longint write_landing(input int lane, input longint sent);
+    return sent + longint'(lane) + 4;
+  endfunction
+
+  // Send a clear of bit 3 with its first word in the given ring cycle, and give the value it returns
+  task automatic idle_clear_at(input int lane, input longint tick, output logic [7:0] value);
+    int ticket;
+    while (ring_tick < tick) begin
+      @(posedge ring_clk);
+      #(ring_half_ns / 2.0);
+    end
+    ring_issue(make_packet(1'b1, lane + 1, LANE_STICKY, STICKY_IDLE_RESTART), ticket);
+    ring_result(ticket, 1'b0, value);
+    if (ring_sent_tick[ticket % 1024] != tick) begin
+      note_error($sformatf("lane %0d clear sent in ring cycle %0d, %0d intended", lane, ring_sent_tick[ticket % 1024], tick));
+    end
+  endtask
+
+  // Clears sent at every ring phase of two snapshot periods during a loss
+  // Snapshots load every 6 ring cycles, so the clears of one phase must all return bit 3 set, those
+  // that land with a load, or all return it clear. Exactly one phase of the six lands with the loads.
+  localparam int PHASE_SPACING = 2 * SNAPSHOT_PERIOD - 1;
+
+  task automatic run_idle_clear_same_cycle();
+    int lane = 2;
+    int length = 6000;
+    longint stopped;
+    longint first_set = -1;
+    longint base;
+    logic [7:0] value;
+    int phase;
+    int set_count [SNAPSHOT_PERIOD];
+    int sent_count [SNAPSHOT_PERIOD];
+    int set_phases;
+    int covered;
+    idle_bring_up();
+    idle_stop(lane, length, stopped);
+    idle_poll(lane, stopped, stopped + 600, first_set);
+    if (first_set < 0) begin
+      note_error($sformatf("lane %0d never read idle_restart in the first 600 cycles of a loss", lane));
+    end
+
+    // Send clears at ring phases 0 to 11 from the first, in turn
+    set_count = '{default: 0};
+    sent_count = '{default: 0};
+    base = ring_tick + 4;
+    for (int k = 0; k < 2 * SNAPSHOT_PERIOD; k++) begin
+      idle_clear_at(lane, base + longint'(k * PHASE_SPACING), value);
+      phase = int'((longint'(k * PHASE_SPACING)) % SNAPSHOT_PERIOD);
+      sent_count[phase]++;
+      set_count[phase] += int'(value[3]);
+      $display("lane %0d clear at ring phase %0d of the snapshot period, landing in ring cycle %0d, returned %h", lane, phase, write_landing(lane, base + longint'(k * PHASE_SPACING)), value);
+    end
+    if (u_board.cycle > stopped + longint'(length) - 400) begin
+      note_error("the loss ended before the clears during it were followed");
+    end
+
+    // One phase returns the set every time, the others never
+    set_phases = 0;
+    covered = 0;
+    for (int p = 0; p < SNAPSHOT_PERIOD; p++) begin
+      covered += int'(sent_count[p] >= 2);
+      if (set_count[p] != 0 && set_count[p] != sent_count[p]) begin
+        note_error($sformatf("lane %0d clears at ring phase %0d returned bit 3 set %0d times in %0d, alike expected with a snapshot every %0d ring cycles", lane, p, set_count[p], sent_count[p], SNAPSHOT_PERIOD));
+      end
+      set_phases += int'(set_count[p] == sent_count[p] && sent_count[p] > 0);
+    end
+    $display("lane %0d clears at %0d of %0d snapshot phases returned bit 3 set", lane, set_phases, SNAPSHOT_PERIOD);
+    if (covered != SNAPSHOT_PERIOD) begin
+      note_error($sformatf("lane %0d clears covered %0d of %0d phases of the snapshot period twice", lane, covered, SNAPSHOT_PERIOD));
+    end
+    if (set_phases != 1) begin
+      note_error($sformatf("lane %0d clears at %0d of %0d snapshot phases returned bit 3 set, exactly 1 expected, where the set wins over a clear that lands with a load", lane, set_phases, SNAPSHOT_PERIOD));
+    end
+    idle_after(lane, length, stopped, 1'b1);
+    idle_finish(lane);
+  endtask
+
+  // Ring edge times, for aiming writes at a time on the line side
+  realtime ring_edge_time = 0;
+
+  always @(posedge ring_clk) begin
+    ring_edge_time = $realtime;
+  end
+
+  // Give the first ring cycle whose closing edge comes after the given time, read between edges
+  function automatic longint ring_cycle_after(input realtime at);
+    return ring_tick + longint'($ceil((at - ring_edge_time) / (2.0 * ring_half_ns)));
+  endfunction
+
+  // Hold a lane for the given words, with the ring cycle after its return plus the given delay in a
+  // chosen phase of the ring cycle count, and give the time at which the first word with transitions
+  // leaves the line
+  // The line takes the request at its next falling core_clk edge and starts the hold at the one after.
+  task automatic idle_hold_phase(input int lane, input int words, input realtime delay, input int phase, output longint stopped, output realtime returning);
+    @(posedge core_clk);
+    while (ring_cycle_after($realtime + (real'(words) + 1.5) * period_ns + delay) % SNAPSHOT_PERIOD != longint'(phase)) begin
+      @(posedge core_clk);
+    end
+    idle_hold(lane, words, -1, stopped);
+    returning = u_line.hold_time[lane] + real'(words) * period_ns;
+  endtask
+
+  // A clear that lands just after the return can read set again, at some phases of the snapshot period
+  // The loop takes 5 cycles from the sample pin to its update, so a clear that lands 6 cycles after the
+  // return meets no restarting word, but the snapshot that carries the last ones can load after it. A
+  // clear that lands two snapshot periods after the return must leave the bit clear.
+  localparam int LOOP_LATENCY_CYCLES = 5;
+
+  task automatic run_idle_clear_return();
+    int lane = 0;
+    int words = 400;
+    longint stopped;
+    longint first_set;
+    realtime returning;
+    realtime aim;
+    realtime landed;
+    longint landing;
+    logic [7:0] cleared;
+    logic [7:0] value;
+    int set_again = 0;
+    int covered [SNAPSHOT_PERIOD] = '{default: 0};
+    int phases = 0;
+    aim = real'(LOOP_LATENCY_CYCLES + 1) * period_ns;
+    idle_bring_up();
+    for (int loss = 0; loss < SNAPSHOT_PERIOD + 1; loss++) begin
+      first_set = -1;
+      idle_hold_phase(lane, words, aim, loss % SNAPSHOT_PERIOD, stopped, returning);
+      idle_poll(lane, stopped, stopped + longint'(words) - 40, first_set);
+      if (first_set < 0) begin
+        note_error($sformatf("lane %0d never read idle_restart over a hold of %0d words", lane, words));
+      end
+
+      // Land the clear in the first ring cycle after the last restarting word, or two periods later
+      landing = ring_cycle_after(returning + aim);
+      if (loss == SNAPSHOT_PERIOD) begin
+        landing += 2 * SNAPSHOT_PERIOD;
+      end
+      idle_clear_at(lane, landing - longint'(lane) - 4, cleared);
+      repeat (3 * SNAPSHOT_PERIOD) @(posedge ring_clk);
+      ring_read(lane + 1, LANE_STICKY, value);
+      landed = ring_edge_time + 2.0 * ring_half_ns * real'(landing - ring_tick);
+      $display("lane %0d clear landing %0.0f ns after the return, ring phase %0d, returned %h, LANE_STICKY %h %0d ring cycles later", lane,
+        landed - returning, landing % SNAPSHOT_PERIOD, cleared, value, 3 * SNAPSHOT_PERIOD);
+      if (landed < returning + aim) begin
+        note_error($sformatf("lane %0d clear aimed after the return landed %0.0f ns after it, %0.0f ns or more intended", lane, landed - returning, aim));
+      end
+      if (loss < SNAPSHOT_PERIOD) begin
+        phases += int'(covered[landing % SNAPSHOT_PERIOD] == 0);
+        covered[landing % SNAPSHOT_PERIOD]++;
+        set_again += int'(!cleared[3] && value[3]);
+      end else if (value[3]) begin
+        note_error($sformatf("lane %0d LANE_STICKY %h from a clear that landed two snapshot periods after the return, bit 3 clear expected", lane, value));
+      end
+      idle_after(lane, words, stopped, value[3]);
+      idle_between(lane, 300 + 97 * loss);
+    end
+    $display("lane %0d: %0d of %0d clears just after the return read bit 3 set again, %0d phases of the snapshot period", lane, set_again, SNAPSHOT_PERIOD, phases);
+    if (phases != SNAPSHOT_PERIOD) begin
+      note_error($sformatf("lane %0d clears just after the return covered %0d of %0d phases of the snapshot period", lane, phases, SNAPSHOT_PERIOD));
+    end
+    if (set_again == 0) begin
+      note_error($sformatf("lane %0d never read idle_restart set again after a clear just after the return, in %0d phases of the snapshot period", lane, SNAPSHOT_PERIOD));
+    end
+    idle_finish(lane);
+  endtask
+
+  // A ring reset at each ring cycle around the end of a loss, and one well inside it
+  // LANE_STICKY is read 30 ring cycles after the release, after the first snapshot. A reset inside the
+  // loss clears lock_lost, and the snapshots set idle_restart again. Bit 3 stays set from a loss that
+  // ended within the last snapshot period before the reset reached the lane, never from one that ended
+  // earlier. The relock after the return can set lock_lost again, so that bit is not checked.
+  localparam int RESET_OFFSETS = 8;
+
+  task automatic run_idle_ring_reset();
+    int lane = 3;
+    int words = 1000;
+    int offset [RESET_OFFSETS] = '{-100, -3, -2, -1, 0, 1, 2, 16};
+    int kept = 0;
+    longint stopped;
+    realtime returning;
+    longint reset_at;
+    logic [7:0] value;
+    bit cleared_before = 1'b0;
+    idle_bring_up();
+    for (int loss = 0; loss < RESET_OFFSETS; loss++) begin
+      idle_hold_phase(lane, words, 0.0, 0, stopped, returning);
+      reset_at = ring_cycle_after(returning) + longint'(offset[loss]);
+      while (ring_tick < reset_at) begin
+        @(posedge ring_clk);
+        #(ring_half_ns / 2.0);
+      end
+      ring_reset(RING_RESET_CYCLES);
+      first_ring_cycle();
+      write_fill_limit(lead_max + 32);
+      repeat (30 - 7) @(posedge ring_clk);
+      ring_read(lane + 1, LANE_STICKY, value);
+      $display("lane %0d ring reset %0d ring cycles from the return, LANE_STICKY %h after it, %s", lane, offset[loss], value, line_quiet(lane) ? "during the loss" : "after the loss");
+      if (offset[loss] < -2 * SNAPSHOT_PERIOD) begin
+        if (value != STICKY_IDLE_RESTART || !line_quiet(lane)) begin
+          note_error($sformatf("lane %0d LANE_STICKY %h after a ring reset during the loss, 08 expected", lane, value));
+        end
+      end else if (value[3] && (offset[loss] > 2 * SNAPSHOT_PERIOD || cleared_before)) begin
+        note_error($sformatf("lane %0d LANE_STICKY %h after a ring reset %0d ring cycles after the return, bit 3 clear expected", lane, value, offset[loss]));
+      end
+      kept += int'(value[3] && offset[loss] >= -SNAPSHOT_PERIOD && offset[loss] <= SNAPSHOT_PERIOD);
+      cleared_before = cleared_before || (offset[loss] >= 0 && !value[3]);
+      idle_after(lane, words, stopped, value[3], 1'b0);
+      idle_between(lane, 300 + 97 * loss);
+    end
+    $display("lane %0d: %0d ring resets around the return left idle_restart set", lane, kept);
+    if (kept == 0) begin
+      note_error($sformatf("lane %0d LANE_STICKY bit 3 clear after every ring reset around the return, set after one within a snapshot period of it expected", lane));
+    end
+    idle_finish(lane);
+  endtask
+
+  // A 300-cycle loss with the loop frozen, which still restarts
+  task automatic run_idle_frozen();
+    int lane = 2;
+    int length = 300;
+    longint stopped;
+    longint frequency;
+    longint started;
+    longint ended;
+    logic [7:0] value;
+    idle_bring_up(1'b0);
+    ring_set(lane + 1, LOOP_CONTROL, 8'h01);
+    wait_cycles(100);
+    read_frequency(lane, frequency, started, ended);
+    $display("lane %0d frozen, FREQUENCY %0d", lane, frequency);
+    idle_stop(lane, length, stopped);
+    check_idle_frequency(lane, stopped);
+    while (line_quiet(lane)) begin
+      wait_cycles(1);
+    end
+    wait_cycles(20);
+    read_frequency(lane, frequency, started, ended);
+    ring_read(lane + 1, LANE_STICKY, value);
+    $display("lane %0d FREQUENCY %0d and LANE_STICKY %h after the return, still frozen", lane, frequency, value);
+    if (frequency != FREQUENCY_CENTRE || !value[3]) begin
+      note_error($sformatf("lane %0d FREQUENCY %0d and LANE_STICKY %h after a loss of %0d cycles with the loop frozen, the centre %0d and idle_restart expected", lane, frequency, value, length, FREQUENCY_CENTRE));
+    end
+    ring_set(lane + 1, LOOP_CONTROL, 8'h00);
+    idle_after(lane, length, stopped, 1'b1);
+    idle_finish(lane);
+  endtask
+
+  // A core reset alone during a loss keeps bit 3, and the loop restarts 256 words after it
+  task automatic run_idle_core_reset();
+    int lane = 1;
+    int length = 2500;
+    longint stopped;
+    longint first_set = -1;
+    longint set_again = -1;
+    longint returned;
+    logic [7:0] value;
+    idle_bring_up();
+    idle_stop(lane, length, stopped);
+    idle_poll(lane, stopped, stopped + 600, first_set);
+    if (first_set < 0) begin
+      note_error($sformatf("lane %0d never read idle_restart in the first 600 cycles of a loss", lane));
+    end
+    // The core reset clears ALIGN_STARTS, so the run counts its alignments from here
+    run_alignments = u_board.realignments;
+    core_reset(8);
+    ring_read(lane + 1, LANE_STICKY, value);
+    $display("lane %0d LANE_STICKY %h after a core reset during the loss", lane, value);
+    if (!value[3]) begin
+      note_error($sformatf("lane %0d LANE_STICKY %h after a core reset alone during the loss, idle_restart kept expected", lane, value));
+    end
+    idle_clear_bit(lane, value);
+    idle_poll(lane, u_board.reset_cycle, u_board.reset_cycle + IDLE_WORDS + 300, set_again);
+    if (set_again < IDLE_WORDS) begin
+      note_error($sformatf("lane %0d idle_restart read %0d cycles after the core reset, %0d to %0d expected", lane, set_again, IDLE_WORDS, IDLE_WORDS + 300));
+    end
+    if (u_board.cycle > stopped + longint'(length)) begin
+      note_error("the loss ended before the restart after the core reset was followed");
+    end
+
+    // The link realigns once the lane returns
+    while (line_quiet(lane)) begin
+      wait_cycles(1);
+    end
+    returned = u_board.cycle;
+    wait_alignment(idle_starts + 1, ACQUIRE_AFTER_LOSS + 3000);
+    check_acquisition($sformatf("the return of lane %0d after a core reset during its loss", lane), returned, ACQUIRE_AFTER_LOSS);
+    u_board.tolerate_lane = -1;
+    u_board.resync_allowed = 1'b0;
+    wait_markers(1);
+    idle_finish(lane);
   endtask
 
   // Comma offsets on a nominal line without jitter
@@ -2275,6 +3248,472 @@ module cdr_rx_tb;
     check_clean(1'b1);
   endtask
 
+  // Sequence numbers sent as another value in the alignment search
+
+  // A marker reaches its deskew strip about 40 symbols after the line sends it, and a write of
+  // ALIGN_CONTROL acts about 48 symbols after it is issued. Restarts aim at the middle of a window
+  // over 100 symbols wide on either side, so neither figure needs to be exact.
+  localparam int MARKER_WRITE_SYMBOLS = 40;
+  localparam int RESTART_SYMBOLS = 48;
+
+  // Changes of a sequence number
+  localparam int CHANGE_BELOW = 0;
+  localparam int CHANGE_ABOVE = 1;
+  localparam int CHANGE_FAR = 2;
+  localparam int CHANGE_TWO_ABOVE = 3;
+
+  longint restart_phase = 0;
+  int clean_frames = 0;
+  int sequence_cases = 0;
+  bit every_change = 1'b0;
+
+  function automatic string change_name(input int change);
+    case (change)
+      CHANGE_BELOW: return "one below";
+      CHANGE_ABOVE: return "one above";
+      CHANGE_TWO_ABOVE: return "two above";
+      default: return "far";
+    endcase
+  endfunction
+
+  function automatic logic [7:0] changed_number(input logic [7:0] number, input int change);
+    if (change == CHANGE_TWO_ABOVE) begin
+      return number + 8'd2;
+    end
+    case (change)
+      CHANGE_BELOW: return number - 8'd1;
+      CHANGE_ABOVE: return number + 8'd1;
+      default: return number + 8'd128;
+    endcase
+  endfunction
+
+  // Give the lane that writes its markers after every other lane, or -1
+  function automatic int last_writer();
+    int last;
+    last = 0;
+    for (int lane = 1; lane < 4; lane++) begin
+      last = (u_line.skew[lane] > u_line.skew[last]) ? lane : last;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane != last && u_line.skew[lane] == u_line.skew[last]) begin
+        return -1;
+      end
+    end
+    return last;
+  endfunction
+
+  // Tell whether a change also passes over the marker two frames after it
+  // A number two above is also the number of the marker two later. A lane that writes that marker after
+  // every other lane still holds the changed copy when the others have written it, and is not paired.
+  function automatic bit hides_two_later(input int lane, input int change);
+    return change == CHANGE_TWO_ABOVE && lane == last_writer();
+  endfunction
+
+  // Give the specification's bound on the markers that a change passes over
+  function automatic int passed_bound(input int lane, input int change);
+    return (change == CHANGE_TWO_ABOVE && u_line.skew[lane] > u_line.skew[0]) ? 3 : 2;
+  endfunction
+
+  // Stream position that each lane sends at its own skew
+  function automatic longint stream_position();
+    return u_line.symbol_index[0] + longint'(u_line.skew[0]);
+  endfunction
+
+  // Give the stream phase that lands a restart in the middle of the widest gap between marker writes
+  function automatic longint quiet_phase();
+    int written [4];
+    int distance;
+    int width;
+    int widest;
+    int start;
+    for (int lane = 0; lane < 4; lane++) begin
+      written[lane] = (4 + u_line.skew[lane] + MARKER_WRITE_SYMBOLS) % FRAME;
+    end
+    widest = 0;
+    start = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      width = FRAME;
+      for (int other = 0; other < 4; other++) begin
+        distance = (written[other] - written[lane] + FRAME) % FRAME;
+        if (distance > 0 && distance < width) begin
+          width = distance;
+        end
+      end
+      if (width > widest) begin
+        widest = width;
+        start = written[lane];
+      end
+    end
+    $display("marker writes at stream phases %0d %0d %0d %0d, widest gap %0d symbols from %0d", written[0], written[1], written[2], written[3], widest, start);
+    return longint'((start + widest / 2 - RESTART_SYMBOLS + 2 * FRAME) % FRAME);
+  endfunction
+
+  task automatic wait_phase(input longint phase);
+    int waited;
+    waited = 0;
+    while ((stream_position() - phase) % FRAME >= 4 && waited < 2 * FRAME) begin
+      wait_cycles(1);
+      waited++;
+    end
+  endtask
+
+  // Send the sequence number of a lane's frame as another value
+  task automatic change_sequence(input int lane, input longint frame, input int change, output logic [7:0] number, output logic [7:0] sent);
+    number = u_line.sequence_of(frame * FRAME + 5);
+    sent = changed_number(number, change);
+    u_line.sequence_sent[lane] = -1;
+    u_line.sequence_value[lane] = sent;
+    u_line.sequence_frame[lane] = frame;
+  endtask
+
+  // Describe where a changed number fell against the frame that the alignment was entered on
+  function automatic string placed(input longint changed, input longint aligned);
+    if (changed < aligned) begin
+      return "in the search";
+    end else if (changed == aligned) begin
+      return "on the marker aligned on";
+    end else if (changed == aligned + 1) begin
+      return "in the first aligned interval";
+    end
+    return "after the first aligned interval";
+  endfunction
+
+  // Check that the line sent the changed number and that the alignment did not rest on it
+  task automatic check_changed(input int lane, input longint changed, input longint aligned, input logic [7:0] sent);
+    if (u_line.sequence_sent[lane] < 0 || u_line.sequence_sent[lane] / FRAME != changed) begin
+      note_error($sformatf("lane %0d did not send the sequence number of frame %0d as %h", lane, changed, sent));
+    end
+    if (changed == aligned) begin
+      note_error($sformatf("case %0d: the alignment was entered on frame %0d, whose sequence number lane %0d sent as %h", sequence_cases, aligned, lane, sent));
+    end
+  endtask
+
+  // Check the first alignment after both resets with a lane's marker in the search sent with another number
+  task automatic sequence_from_reset(input int lane, input int change);
+    logic [7:0] value;
+    logic [7:0] number;
+    logic [7:0] sent;
+    longint changed;
+    longint aligned;
+    int wrong;
+    bring_up();
+    wrong = u_board.wrong_valid;
+
+    // Read ALIGN_STATUS until it shows the search
+    value = 8'h00;
+    while (value[1:0] == 2'd0 && u_board.cycle - u_board.reset_cycle < ACQUIRE_FROM_RESET) begin
+      ring_read(0, ALIGN_STATUS, value);
+    end
+    if (value[1:0] != 2'd1) begin
+      note_error($sformatf("ALIGN_STATUS %h, the search not seen before the alignment", value));
+    end
+    changed = u_line.symbol_index[lane] / FRAME + 1;
+    change_sequence(lane, changed, change, number, sent);
+    $display("case 0, lane %0d: search read at cycle %0d, frame %0d to be sent as %h for %h (%s)", lane, u_board.cycle, changed, sent, number, change_name(change));
+    wait_alignment(run_alignments + 1, ACQUIRE_FROM_RESET + ACQUIRE_CORRUPTED + 1000);
+    check_acquisition("the release of both resets with a changed sequence number", u_board.reset_cycle, ACQUIRE_FROM_RESET + ACQUIRE_CORRUPTED);
+    if (u_board.realignments > run_alignments) begin
+      wait (u_board.restart_found);
+      aligned = u_board.restart_index / FRAME;
+      $display("case 0: aligned on frame %0d, changed %s", aligned, placed(changed, aligned));
+      check_changed(lane, changed, aligned, sent);
+    end
+
+    // No deskew_overflow within the accepted skew and no elastic buffer overflow
+    list_size = 0;
+    list_add(0, TOP_STICKY);
+    for (int other = 0; other < 4; other++) begin
+      list_add(other + 1, LANE_STICKY);
+    end
+    list_run();
+    $display("case 0: top sticky %h, lane sticky %h %h %h %h", list_value[0], list_value[1], list_value[2], list_value[3], list_value[4]);
+    if (list_value[0][3:0] != 4'h0) begin
+      note_error($sformatf("case 0: deskew_overflow %b on lanes within the accepted skew, leads %0d %0d %0d %0d", list_value[0][3:0], lead[0], lead[1], lead[2], lead[3]));
+    end
+    for (int other = 0; other < 4; other++) begin
+      if (list_value[other + 1][0]) begin
+        note_error($sformatf("lane %0d elastic buffer overflow during acquisition", other));
+      end
+    end
+    if (u_board.wrong_valid != wrong) begin
+      note_error($sformatf("case 0: %0d symbols given as valid that are not the sent symbols of their lane and position", u_board.wrong_valid - wrong));
+    end
+    checked_wrong = u_board.wrong_valid;
+  endtask
+
+  // Count the wrong symbols that an alignment gave after its case was checked, up to the next alignment
+  int checked_wrong = 0;
+
+  task automatic check_wrong_tail(input int wrong);
+    if (wrong > checked_wrong) begin
+      note_error($sformatf("case %0d: %0d symbols given as valid that are not the sent symbols of their lane and position, after its checks", sequence_cases - 1, wrong - checked_wrong));
+    end
+    checked_wrong = wrong;
+  endtask
+
+  // Restart the alignment in the quiet window with one sequence number of a lane sent as another value
+  // A marker of 1 to 3 is the lane's n-th marker written after the restart, 0 changes none for the clean
+  // reference, and -1 is the marker after the one that the alignment is entered on.
+  task automatic sequence_case(input int lane, input int marker, input int change);
+    longint issued;
+    longint position;
+    longint frame;
+    longint first;
+    longint latest;
+    longint expected;
+    longint changed;
+    longint aligned;
+    longint target;
+    logic [7:0] number;
+    logic [7:0] sent;
+    logic [7:0] sticky;
+    int starts;
+    int wrong;
+    int frames;
+    int bad;
+    int waited;
+    int align_starts;
+    int bad_intervals;
+    int passed;
+    string what;
+    string change_text;
+    string firsts;
+
+    // Clear the status and take the count of alignment starts
+    ring_set(0, TOP_STICKY, 8'hFF);
+    ring_read(0, ALIGN_STARTS, sticky);
+    align_starts = int'(sticky);
+    starts = u_board.realignments;
+    sequence_cases++;
+    u_board.resync_allowed = 1'b1;
+
+    // Take every lane's first marker written after the restart from the stream position
+    wait_phase(restart_phase);
+    position = stream_position();
+    frame = position / FRAME;
+    first = 0;
+    latest = 0;
+    firsts = "";
+    for (int other = 0; other < 4; other++) begin
+      target = (position + RESTART_SYMBOLS - MARKER_WRITE_SYMBOLS - 4 - longint'(u_line.skew[other])) / FRAME + 1;
+      first = (other == lane) ? target : first;
+      latest = (target > latest) ? target : latest;
+      firsts = $sformatf("%s %0d", firsts, target);
+    end
+
+    // Every lane holds two records first at the marker after the latest first one. A changed number
+    // breaks the pairs of its own frame and of the next, and those decisions are passed over.
+    expected = latest + 1;
+    changed = -1;
+    if (marker > 0) begin
+      changed = first + marker - 1;
+    end else if (marker < 0) begin
+      changed = expected + 1;
+    end
+    if (changed == expected) begin
+      expected = expected + 2;
+    end else if (changed == expected - 1) begin
+      expected = expected + 1;
+    end
+    if (changed >= 0 && hides_two_later(lane, change) && expected == changed + 2) begin
+      expected = changed + 3;
+    end
+    passed = (changed >= 0) ? passed_bound(lane, change) : 2;
+    number = 8'h00;
+    sent = 8'h00;
+    change_text = "";
+    if (changed >= 0) begin
+      change_sequence(lane, changed, change, number, sent);
+      change_text = $sformatf(" (frame %0d sent as %h for %h, %s)", changed, sent, number, change_name(change));
+    end
+    what = (marker > 0) ? $sformatf("lane %0d marker %0d after the restart", lane, marker) : (marker < 0) ? $sformatf("lane %0d marker after the one aligned on", lane) : "no change";
+    issued = u_board.cycle;
+    ring_set(0, ALIGN_CONTROL, 8'h33);
+
+    // Wait for the alignment, which may pass over three of lane 0's markers
+    wait_alignment(starts + 1, ACQUIRE_AFTER_LOSS + ACQUIRE_CORRUPTED + 1000);
+    check_acquisition("the restart", issued, ACQUIRE_AFTER_LOSS + ACQUIRE_CORRUPTED);
+    if (u_board.realignments == starts) begin
+      ring_read(0, TOP_STICKY, sticky);
+      if (sticky[3:0] != 4'h0) begin
+        note_error($sformatf("case %0d: deskew_overflow %b on lanes within the accepted skew, leads %0d %0d %0d %0d", sequence_cases, sticky[3:0], lead[0], lead[1], lead[2], lead[3]));
+      end
+      u_board.resync_allowed = 1'b0;
+      return;
+    end
+    wait (u_board.restart_found);
+    check_wrong_tail(u_board.restart_wrong);
+    wrong = u_board.restart_wrong;
+    aligned = u_board.restart_index / FRAME;
+    frames = int'(aligned - frame);
+
+    // Refusals in the search show at once, and bad intervals count from here
+    list_size = 0;
+    list_add(0, TOP_STICKY);
+    list_add(0, BAD_INTERVALS);
+    list_run();
+    sticky = list_value[0];
+    bad_intervals = int'(list_value[1]);
+
+    // Follow the output past a number changed after the alignment and the marker after it
+    target = ((changed > aligned) ? changed + 1 : aligned) * FRAME + 100;
+    waited = 0;
+    while (u_board.pointer[0] < target && waited < 6 * FRAME) begin
+      wait_cycles(4);
+      waited += 4;
+    end
+    if (u_board.pointer[0] < target) begin
+      note_error($sformatf("case %0d: output did not reach symbol %0d", sequence_cases, target));
+    end
+    list_size = 0;
+    list_add(0, TOP_STICKY);
+    list_add(0, ALIGN_STARTS);
+    list_add(0, BAD_INTERVALS);
+    list_add(0, ALIGN_STATUS);
+    list_run();
+    sticky = sticky | list_value[0];
+    bad = int'(list_value[2]) - bad_intervals;
+    if (marker == 0) begin
+      clean_frames = frames;
+    end
+    $display("case %0d, %s%s: aligned on frame %0d, %0d frames after the restart (%0d without a change), bad intervals %0d, top sticky %h, %0d wrong symbols",
+      sequence_cases, what, change_text, aligned, frames, clean_frames, bad, sticky, u_board.wrong_valid - wrong);
+    if (changed >= 0) begin
+      $display("case %0d: changed %s", sequence_cases, placed(changed, aligned));
+      check_changed(lane, changed, aligned, sent);
+    end
+
+    // The frame that the rules give, within the bound of the clean one and before the change after it
+    if (aligned != expected) begin
+      note_error($sformatf("case %0d: aligned on frame %0d, frame %0d expected from the first markers after the restart,%s", sequence_cases, aligned, expected, firsts));
+    end
+    if (frames > clean_frames + passed) begin
+      note_error($sformatf("case %0d: aligned %0d frames after the restart, %0d without the change, so more than %s markers passed over", sequence_cases, frames, clean_frames, (passed > 2) ? "three" : "two"));
+    end
+    if (marker < 0 && changed != aligned + 1) begin
+      note_error($sformatf("case %0d: aligned on frame %0d, %0d frames after the restart (%0d without the change), so frame %0d is not in the first aligned interval", sequence_cases, aligned, frames, clean_frames, changed));
+    end
+    if (int'(list_value[1]) - align_starts != 1 || u_board.realignments - starts != 1) begin
+      note_error($sformatf("case %0d: ALIGN_STARTS up by %0d and %0d alignments at the output, one expected", sequence_cases, int'(list_value[1]) - align_starts, u_board.realignments - starts));
+    end
+    if (list_value[3] != 8'hF2) begin
+      note_error($sformatf("case %0d: ALIGN_STATUS %h, expected f2", sequence_cases, list_value[3]));
+    end
+
+    // No deskew_overflow within the accepted skew, and bad intervals from a number changed after the alignment
+    if (sticky[3:0] != 4'h0) begin
+      note_error($sformatf("case %0d: deskew_overflow %b on lanes within the accepted skew, leads %0d %0d %0d %0d", sequence_cases, sticky[3:0], lead[0], lead[1], lead[2], lead[3]));
+    end
+    if (sticky[5]) begin
+      note_error($sformatf("case %0d: TOP_STICKY %h, hold limit reached", sequence_cases, sticky));
+    end
+    if (changed > aligned && (bad < 1 || bad > 2)) begin
+      note_error($sformatf("case %0d: %0d bad intervals for the number changed after the alignment, 1 or 2 expected", sequence_cases, bad));
+    end
+
+    // Every valid symbol as sent
+    if (u_board.wrong_valid != wrong) begin
+      note_error($sformatf("case %0d: %0d symbols given as valid that are not the sent symbols of their lane and position", sequence_cases, u_board.wrong_valid - wrong));
+    end
+    checked_wrong = u_board.wrong_valid;
+    u_board.resync_allowed = 1'b0;
+  endtask
+
+  // Change one number of each lane at its first, second and third marker after a restart, and after the
+  // marker aligned on, one change each and two above on the lane that writes last, or every change with
+  // +every_change
+  task automatic run_sequence(input int s0, input int s1, input int s2, input int s3, input int rotation, input int reset_lane);
+    int first_change;
+    int last_change;
+    set_skew(s0, s1, s2, s3);
+    case (rotation)
+      0: set_line(-300.0, 33.0, 1'b1);
+      1: set_line(300.0, 30.0, 1'b1);
+      default: set_line(50.0, 30.0, 1'b1);
+    endcase
+    every_change = $test$plusargs("every_change");
+    sequence_cases = 0;
+    checked_wrong = u_board.wrong_valid;
+    sequence_from_reset(reset_lane, rotation);
+
+    // Take the clean alignment's frame from a restart without a change
+    restart_phase = quiet_phase();
+    $display("restarts issued at stream phase %0d", restart_phase);
+    sequence_case(0, 0, 0);
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int marker = 1; marker <= 3; marker++) begin
+        first_change = every_change ? 0 : (lane + marker + rotation) % 3;
+        last_change = every_change ? CHANGE_TWO_ABOVE : first_change;
+        for (int change = first_change; change <= last_change; change++) begin
+          sequence_case(lane, marker, change);
+        end
+        if (!every_change && lane == last_writer()) begin
+          sequence_case(lane, marker, CHANGE_TWO_ABOVE);
+        end
+      end
+      first_change = every_change ? 0 : (lane + rotation) % 3;
+      last_change = every_change ? CHANGE_TWO_ABOVE : first_change;
+      for (int change = first_change; change <= last_change; change++) begin
+        sequence_case(lane, -1, change);
+      end
+    end
+    sequence_cases++;
+    check_wrong_tail(u_board.wrong_valid);
+    $display("%0d restarts, %0d symbols given as valid that are not the sent symbols", sequence_cases - 1, u_board.wrong_valid);
+
+    // End with the checks of every run
+    expected_starts = u_board.realignments - run_alignments;
+    settle_status(1'b0);
+    check_clean(1'b1);
+  endtask
+
+  // Leads of 506 to 516 on lane 1, which the alignment must refuse at every marker
+  task automatic run_interval_leads();
+    logic [7:0] value;
+    int quiet;
+    longint searched;
+    for (int step = 0; step < 6; step++) begin
+      if (step > 0) begin
+        chain_reset();
+      end
+      set_skew(506 + 2 * step, 0, 506 + 2 * step, 506 + 2 * step);
+      set_line(50.0, 30.0, 1'b1);
+      bring_up();
+
+      // Watch from the third marker interval of the search, once every lane holds two markers
+      value = 8'h00;
+      while (value[1:0] != 2'd1 && u_board.cycle - u_board.reset_cycle < ACQUIRE_FROM_RESET) begin
+        ring_read(0, ALIGN_STATUS, value);
+      end
+      if (value[1:0] != 2'd1) begin
+        note_error($sformatf("lead of %0d: ALIGN_STATUS %h, the search not seen", lead[1], value));
+      end
+      searched = u_board.cycle;
+      wait_cycles(3 * 429);
+      ring_set(0, TOP_STICKY, 8'hFF);
+
+      // Read and clear TOP_STICKY once an interval at the slowest line
+      quiet = 0;
+      for (int interval = 0; interval < 20; interval++) begin
+        wait_cycles(429);
+        ring_read(0, TOP_STICKY, value);
+        ring_set(0, TOP_STICKY, 8'hFF);
+        quiet += (value[3:0] != 4'b0010) ? 1 : 0;
+      end
+      list_size = 0;
+      list_add(0, ALIGN_STARTS);
+      list_add(0, ALIGN_STATUS);
+      list_run();
+      $display("lead of %0d: %0d of 20 marker intervals without deskew_overflow on lane 1 alone, %0d alignment starts, ALIGN_STATUS %h, search from cycle %0d", lead[1], quiet, list_value[0], list_value[1], searched);
+      if (quiet > 0) begin
+        note_error($sformatf("lead of %0d: %0d of 20 marker intervals without deskew_overflow on lane 1 alone", lead[1], quiet));
+      end
+      if (list_value[0] != 8'h00 || list_value[1][1:0] != 2'd1) begin
+        note_error($sformatf("lead of %0d: ALIGN_STARTS %0d and ALIGN_STATUS %h, no alignment expected", lead[1], list_value[0], list_value[1]));
+      end
+    end
+  endtask
+
   // Put both resets on before the next run of a chained entry
   task automatic chain_reset();
     u_board.enabled = 1'b0;
@@ -2286,35 +3725,344 @@ module cdr_rx_tb;
     wait_cycles(2);
     ring_flush();
     expected_starts = 1;
+
+    // Forget the last run's lane map and tolerated lane
+    u_board.next_map = '{0, 1, 2, 3};
+    u_board.tolerate_lane = -1;
+    u_board.tolerate_any = 1'b0;
     $display("both resets on for the next run");
   endtask
 
+  // Start each run in a process of its own
+  // The simulator compiles a process as one function. With every run called from one process, that
+  // function took most of the bench's build time, so each run waits here for its number instead.
+  localparam int RUNS = 36;
+  string run_table [RUNS] = '{
+    "workload",
+    "skew_max",
+    "rate_slow",
+    "registers",
+    "reset_core",
+    "reset_ring",
+    "reset_both",
+    "skip_diff",
+    "corrupt",
+    "lane_loss",
+    "lane_map",
+    "drops",
+    "long_fill",
+    "comma_offsets",
+    "loss_slow",
+    "loss_fast",
+    "loss_spread",
+    "loss_acquire",
+    "loss_lagging",
+    "thresholds_lagging",
+    "loss_short",
+    "idle_300",
+    "idle_10000",
+    "idle_200",
+    "idle_264",
+    "idle_clear",
+    "idle_clear_same_cycle",
+    "idle_exact",
+    "idle_clear_return",
+    "idle_ring_reset",
+    "idle_frozen",
+    "idle_core_reset",
+    "seq_row25",
+    "seq_lead464",
+    "seq_lag464",
+    "seq_interval"
+  };
+  int current_run = -1;
+  bit run_over = 1'b0;
+
+  initial forever begin
+    wait (current_run == 0);
+    run_workload();
+    run_over = 1'b1;
+    wait (current_run != 0);
+  end
+
+  initial forever begin
+    wait (current_run == 1);
+    run_skew_max();
+    run_over = 1'b1;
+    wait (current_run != 1);
+  end
+
+  initial forever begin
+    wait (current_run == 2);
+    run_rate_slow();
+    run_over = 1'b1;
+    wait (current_run != 2);
+  end
+
+  initial forever begin
+    wait (current_run == 3);
+    run_registers();
+    run_over = 1'b1;
+    wait (current_run != 3);
+  end
+
+  initial forever begin
+    wait (current_run == 4);
+    run_reset_core();
+    run_over = 1'b1;
+    wait (current_run != 4);
+  end
+
+  initial forever begin
+    wait (current_run == 5);
+    run_reset_ring();
+    run_over = 1'b1;
+    wait (current_run != 5);
+  end
+
+  initial forever begin
+    wait (current_run == 6);
+    run_reset_both();
+    run_over = 1'b1;
+    wait (current_run != 6);
+  end
+
+  initial forever begin
+    wait (current_run == 7);
+    run_skip_diff();
+    run_over = 1'b1;
+    wait (current_run != 7);
+  end
+
+  initial forever begin
+    wait (current_run == 8);
+    run_corrupt();
+    run_over = 1'b1;
+    wait (current_run != 8);
+  end
+
+  initial forever begin
+    wait (current_run == 9);
+    run_lane_loss();
+    run_over = 1'b1;
+    wait (current_run != 9);
+  end
+
+  initial forever begin
+    wait (current_run == 10);
+    run_lane_map();
+    run_over = 1'b1;
+    wait (current_run != 10);
+  end
+
+  initial forever begin
+    wait (current_run == 11);
+    run_drops();
+    run_over = 1'b1;
+    wait (current_run != 11);
+  end
+
+  initial forever begin
+    wait (current_run == 12);
+    run_long_fill();
+    run_over = 1'b1;
+    wait (current_run != 12);
+  end
+
+  initial forever begin
+    wait (current_run == 13);
+    run_comma_offsets();
+    run_over = 1'b1;
+    wait (current_run != 13);
+  end
+
+  initial forever begin
+    wait (current_run == 14);
+    run_losses(1'b0);
+    run_over = 1'b1;
+    wait (current_run != 14);
+  end
+
+  initial forever begin
+    wait (current_run == 15);
+    run_losses(1'b1);
+    run_over = 1'b1;
+    wait (current_run != 15);
+  end
+
+  initial forever begin
+    wait (current_run == 16);
+    run_loss_spread();
+    run_over = 1'b1;
+    wait (current_run != 16);
+  end
+
+  initial forever begin
+    wait (current_run == 17);
+    run_loss_acquire();
+    run_over = 1'b1;
+    wait (current_run != 17);
+  end
+
+  initial forever begin
+    wait (current_run == 18);
+    run_loss_lagging();
+    run_over = 1'b1;
+    wait (current_run != 18);
+  end
+
+  initial forever begin
+    wait (current_run == 19);
+    run_thresholds_lagging();
+    run_over = 1'b1;
+    wait (current_run != 19);
+  end
+
+  initial forever begin
+    wait (current_run == 20);
+    run_loss_short();
+    run_over = 1'b1;
+    wait (current_run != 20);
+  end
+
+  initial forever begin
+    wait (current_run == 21);
+    run_idle_loss(1, 300);
+    run_over = 1'b1;
+    wait (current_run != 21);
+  end
+
+  initial forever begin
+    wait (current_run == 22);
+    run_idle_loss(3, 10000);
+    run_over = 1'b1;
+    wait (current_run != 22);
+  end
+
+  initial forever begin
+    wait (current_run == 23);
+    run_idle_loss(2, 200);
+    run_over = 1'b1;
+    wait (current_run != 23);
+  end
+
+  initial forever begin
+    wait (current_run == 24);
+    run_idle_short_restarts(3, 264, 4);
+    run_over = 1'b1;
+    wait (current_run != 24);
+  end
+
+  initial forever begin
+    wait (current_run == 25);
+    run_idle_clear();
+    run_over = 1'b1;
+    wait (current_run != 25);
+  end
+
+  initial forever begin
+    wait (current_run == 26);
+    run_idle_clear_same_cycle();
+    run_over = 1'b1;
+    wait (current_run != 26);
+  end
+
+  initial forever begin
+    wait (current_run == 27);
+    run_idle_exact();
+    run_over = 1'b1;
+    wait (current_run != 27);
+  end
+
+  initial forever begin
+    wait (current_run == 28);
+    run_idle_clear_return();
+    run_over = 1'b1;
+    wait (current_run != 28);
+  end
+
+  initial forever begin
+    wait (current_run == 29);
+    run_idle_ring_reset();
+    run_over = 1'b1;
+    wait (current_run != 29);
+  end
+
+  initial forever begin
+    wait (current_run == 30);
+    run_idle_frozen();
+    run_over = 1'b1;
+    wait (current_run != 30);
+  end
+
+  initial forever begin
+    wait (current_run == 31);
+    run_idle_core_reset();
+    run_over = 1'b1;
+    wait (current_run != 31);
+  end
+
+  initial forever begin
+    wait (current_run == 32);
+    run_sequence(0, 100, 50, 20, 2, 0);
+    run_over = 1'b1;
+    wait (current_run != 32);
+  end
+
+  initial forever begin
+    wait (current_run == 33);
+    run_sequence(456, 460, 0, 464, 0, 2);
+    run_over = 1'b1;
+    wait (current_run != 33);
+  end
+
+  initial forever begin
+    wait (current_run == 34);
+    run_sequence(0, 464, 0, 0, 1, 1);
+    run_over = 1'b1;
+    wait (current_run != 34);
+  end
+
+  initial forever begin
+    wait (current_run == 35);
+    run_interval_leads();
+    run_over = 1'b1;
+    wait (current_run != 35);
+  end
+
   // Run one named run
   task automatic run_named(input string name, input bit chained);
-    if (chained && name != "comma_offsets") begin
+    if (chained && !(name inside {"comma_offsets", "loss_slow", "loss_fast", "loss_spread", "loss_acquire", "loss_lagging", "thresholds_lagging", "loss_short", "idle_300", "idle_10000", "idle_200", "idle_264", "idle_clear", "idle_clear_same_cycle", "idle_exact", "idle_clear_return", "idle_ring_reset", "idle_frozen", "idle_core_reset", "seq_row25", "seq_lead464", "seq_lag464"})) begin
       note_error($sformatf("run %s cannot follow another run", name));
       return;
     end
-    case (name)
-      "workload": run_workload();
-      "skew_max": run_skew_max();
-      "rate_slow": run_rate_slow();
-      "registers": run_registers();
-      "reset_core": run_reset_core();
-      "reset_ring": run_reset_ring();
-      "reset_both": run_reset_both();
-      "skip_diff": run_skip_diff();
-      "corrupt": run_corrupt();
-      "lane_loss": run_lane_loss();
-      "lane_map": run_lane_map();
-      "drops": run_drops();
-      "long_fill": run_long_fill();
-      "comma_offsets": run_comma_offsets();
-      default: note_error($sformatf("unknown test %s", name));
-    endcase
+    current_run = -1;
+    foreach (run_table[k]) begin
+      if (run_table[k] == name) begin
+        current_run = k;
+      end
+    end
+    if (current_run < 0) begin
+      note_error($sformatf("unknown test %s", name));
+      return;
+    end
+    wait (run_over);
+    run_over = 1'b0;
+    current_run = -1;
   endtask
 
   // Start, watchdog and verdict
+
+  // Cycles that a run may take before the watchdog ends it
+  function automatic longint run_budget(input string name);
+    case (name)
+      "lane_loss", "comma_offsets": return 120000;
+      "loss_slow", "loss_fast": return 200000;
+      "seq_row25", "seq_lead464", "seq_lag464": return $test$plusargs("every_change") ? 250000 : 80000;
+      "seq_interval": return 100000;
+      default: return 60000;
+    endcase
+  endfunction
 
   string run_names [$];
 
@@ -2342,12 +4090,9 @@ module cdr_rx_tb;
     $assertoff(0, dut);
     ring_half_ns = 20.0 + real'(random_below(16)) * 0.001;
     $display("test %s, seed %0d, core_clk %0.3f ns, ring_clk %0.3f ns", test_name, seed, period_ns, 2.0 * ring_half_ns);
-    if (run_names[0] == "lane_loss") begin
-      watchdog_cycles = 120000;
-    end
-    watchdog_cycles += 120000 * (run_names.size() - 1);
-    if (run_names[0] == "comma_offsets") begin
-      watchdog_cycles = 120000;
+    watchdog_cycles = 0;
+    foreach (run_names[k]) begin
+      watchdog_cycles += run_budget(run_names[k]);
     end
     if (test_name == "long_fill") begin
       watchdog_cycles = 2000;

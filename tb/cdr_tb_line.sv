@@ -35,6 +35,14 @@ module cdr_tb_line
   int stall_request [4] = '{0, 0, 0, 0};
   int stall_left [4] = '{0, 0, 0, 0};
   bit stalled [4] = '{0, 0, 0, 0};
+
+  // whole words held at level 0, entered after a word whose last sample is hold_entry
+  int hold_request [4] = '{0, 0, 0, 0};
+  int hold_entry [4] = '{0, 0, 0, 0};
+  int hold_left [4] = '{0, 0, 0, 0};
+  bit holding [4] = '{0, 0, 0, 0};
+  longint hold_first [4] = '{-1, -1, -1, -1};
+  realtime hold_time [4];
   int damage_kind [4] = '{0, 0, 0, 0};
   int damage_position [4] = '{0, 0, 0, 0};
   longint damage_index [4] = '{-1, -1, -1, -1};
@@ -58,9 +66,15 @@ module cdr_tb_line
   longint extra_frame [4] = '{-1, -1, -1, -1};
   int extra_length [4] = '{4, 4, 4, 4};
 
+  // one sequence number sent as another value, a valid code at the right disparity
+  longint sequence_frame [4] = '{-1, -1, -1, -1};
+  logic [7:0] sequence_value [4];
+  longint sequence_sent [4] = '{-1, -1, -1, -1};
+
   // Every transmitted symbol is kept as {lost, damaged, K, data}.
   logic [10:0] history [4][HISTORY];
   longint last_index [4];
+  longint first_index [4];
 
   // Word that holds the centre of each symbol's last bit
   longint pin_word [4][HISTORY];
@@ -118,6 +132,11 @@ module cdr_tb_line
     return history[lane][int'(index % HISTORY)];
   endfunction
 
+  // Tell whether a lane has sent a symbol that its history still holds
+  function automatic bit was_sent(input int lane, input longint index);
+    return index >= first_index[lane] && index <= last_index[lane] && index > last_index[lane] - HISTORY;
+  endfunction
+
   // Pick the next symbol of a lane's stream
   function automatic logic [8:0] choose_symbol(input int lane, input longint index);
     int position;
@@ -127,7 +146,7 @@ module cdr_tb_line
       0: return SYM_K28_5;
       1, 2, 3: return SYM_K28_0;
       4: return (index / FRAME < withhold_until) ? 9'h04A : SYM_K28_3;
-      5: return {1'b0, sequence_of(index)};
+      5: return {1'b0, (index / FRAME == sequence_frame[lane]) ? sequence_value[lane] : sequence_of(index)};
       default: begin
         lane_random[lane] = next_random(lane_random[lane]);
         value = lane_random[lane];
@@ -160,6 +179,13 @@ module cdr_tb_line
     position = int'(index % FRAME);
     symbol = choose_symbol(lane, index);
     damaged = 1'b0;
+
+    // Report the sequence number sent as another value
+    if (position == 5 && index / FRAME == sequence_frame[lane]) begin
+      $display("line: lane %0d sends the sequence number of frame %0d as %h, %h in order", lane, index / FRAME, symbol[7:0], sequence_of(index));
+      sequence_frame[lane] = -1;
+      sequence_sent[lane] = index;
+    end
 
     // Pick the last payload symbol so that the comma after it is sent at positive disparity
     if (comma_positive && position == FRAME - 1) begin
@@ -247,6 +273,7 @@ module cdr_tb_line
     if (lost) begin
       code[lane] = 10'b0;
     end
+    lost = lost || holding[lane];
     last_code[lane] = code[lane];
     history[lane][int'(index % HISTORY)] = {lost, damaged, symbol};
     last_index[lane] = index;
@@ -336,17 +363,24 @@ module cdr_tb_line
       end
       next_edge[lane] = ideal_edge[lane];
       last_index[lane] = symbol_index[lane] - 1;
+      first_index[lane] = symbol_index[lane];
     end
     running = 1'b1;
   endtask
+
+  // Place a cycle in the spread period, where 0.5 is the deepest point
+  function automatic real spread_position(input longint at);
+    real position;
+    position = real'(at) * 7.5e-9 * ssc_khz * 1.0e3 + ssc_phase;
+    return position - $floor(position);
+  endfunction
 
   // Set the bit period of this cycle from the offset and the spread
   function automatic longint bit_period();
     real position;
     real triangle;
     real ratio;
-    position = real'(cycle) * 7.5e-9 * ssc_khz * 1.0e3 + ssc_phase;
-    position = position - $floor(position);
+    position = spread_position(cycle);
     triangle = (position < 0.5) ? 2.0 * position : 2.0 - 2.0 * position;
     ratio = (1.0 - ssc_depth * triangle) * (1.0 + offset_ppm * 1.0e-6);
     return longint'(4.0 * real'(SAMPLE) / ratio);
@@ -361,12 +395,25 @@ module cdr_tb_line
       jitter_span = (period_units * 3) / 10;
       base = cycle * 48 * SAMPLE;
       for (int lane = 0; lane < 4; lane++) begin
+        // Start a hold after a word that ends at the requested level, a word after the request
+        // Symbols loaded from the request to the end of the hold are flagged as lost.
+        if (hold_request[lane] > 0 && holding[lane] && (hold_entry[lane] < 0 || int'(word[lane][47]) == hold_entry[lane])) begin
+          hold_left[lane] = hold_request[lane];
+          hold_request[lane] = 0;
+          hold_first[lane] = cycle;
+          hold_time[lane] = $realtime;
+        end
+        holding[lane] = hold_request[lane] > 0 || hold_left[lane] > 0;
         for (int k = 0; k < 48; k++) begin
           instant = base + longint'(k) * SAMPLE;
           while (next_edge[lane] <= instant) begin
             advance_bit(lane);
           end
           word[lane][k] = level[lane];
+        end
+        if (hold_left[lane] > 0) begin
+          word[lane] = '0;
+          hold_left[lane] = hold_left[lane] - 1;
         end
         if (stall_left[lane] > 0) begin
           stall_left[lane] = stall_left[lane] - 1;

@@ -6,8 +6,11 @@ package cdr_tb_pkg;
   localparam longint HISTORY = 4096;
 
   // Acquisition bounds in core cycles, from a reset and from a lane's return after a loss
-  localparam int ACQUIRE_FROM_RESET = 3200;
-  localparam int ACQUIRE_AFTER_LOSS = 2200;
+  localparam int ACQUIRE_FROM_RESET = 3600;
+  localparam int ACQUIRE_AFTER_LOSS = 2400;
+
+  // Three marker intervals that one corrupted sequence number can add, taking the bounds to 4,900 and 3,700
+  localparam int ACQUIRE_CORRUPTED = 1300;
 
   // symbols as {K, data}
   localparam logic [8:0] SYM_K28_0 = 9'h11C;

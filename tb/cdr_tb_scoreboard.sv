@@ -21,11 +21,15 @@ module cdr_tb_scoreboard
   int next_map [4] = '{0, 1, 2, 3};
   int tolerate_lane = -1;
   bit tolerate_any = 1'b0;
+  bit short_loss = 1'b0;
+  int lost_flagged = 0;
   longint reset_cycle = 0;
   bit verbose = 1'b0;
 
   // results
   int errors = 0;
+  int wrong_valid = 0;
+  int restart_wrong = 0;
   int realignments = 0;
   int markers = 0;
   int tolerated = 0;
@@ -58,6 +62,13 @@ module cdr_tb_scoreboard
   int added_after [4][RECORDS];
   int removed_after [4][RECORDS];
   longint frame_of [4][RECORDS];
+
+  // Sums after the skip set of the frame that starts a skip count window, per deskew lane
+  // They are kept apart from the records, which a window longer than RECORDS frames overwrites.
+  longint start_frame [4] = '{-1, -1, -1, -1};
+  bit start_seen [4] = '{0, 0, 0, 0};
+  int start_added [4];
+  int start_removed [4];
 
   // lane state, indexed by output lane
   int map [4] = '{0, 1, 2, 3};
@@ -93,6 +104,12 @@ module cdr_tb_scoreboard
     end
   endtask
 
+  // Fail on a valid symbol that is not the sent symbol of its lane and stream position
+  task automatic fail_symbol(input string text);
+    wrong_valid++;
+    fail(text);
+  endtask
+
   function automatic bool_all_run();
     for (int lane = 0; lane < 4; lane++) begin
       if (state[lane] != RUN) begin
@@ -109,6 +126,7 @@ module cdr_tb_scoreboard
   // Begin a new alignment at a marker slot
   task automatic restart(input int slot);
     realignments++;
+    restart_wrong = wrong_valid;
     rejoin = 1'b0;
     followed_from = markers + 1;
     if (tolerate_any) begin
@@ -131,6 +149,14 @@ module cdr_tb_scoreboard
     $display("scoreboard: alignment %0d at cycle %0d slot %0d, lane map %0d %0d %0d %0d", realignments, cycle, slot, map[0], map[1], map[2], map[3]);
   endtask
 
+  // Keep the sums of a deskew lane's frame once its skip set has been seen
+  task automatic keep_start(input int physical, input longint frame);
+    start_frame[physical] = frame;
+    start_seen[physical] = frame_of[physical][int'(frame % RECORDS)] == frame;
+    start_added[physical] = added_after[physical][int'(frame % RECORDS)];
+    start_removed[physical] = removed_after[physical][int'(frame % RECORDS)];
+  endtask
+
   // Drop the lane state while the output is not followed, and wait for a new alignment
   task automatic forget();
     followed_from = NEVER;
@@ -143,32 +169,93 @@ module cdr_tb_scoreboard
     empty_cycles = 0;
   endtask
 
-  // Take the sequence number after a restart marker
-  task automatic take_sequence(input int lane);
+  // Positions of each lane's sequence number among its recent symbols as sent, newest first
+  // A number sent as another value can equal a neighbour's, so that two positions match.
+  longint positions [4][4];
+  int position_count [4];
+
+  task automatic find_positions(input int lane);
     longint top;
-    longint found;
     int physical;
     physical = map[lane];
     top = cdr_rx_tb.u_line.last_index[physical];
-    found = -1;
-    for (longint k = top; k > top - 2048; k--) begin
-      if (k % FRAME == 5 && cdr_rx_tb.u_line.sequence_of(k) == symbol[lane][7:0]) begin
-        found = k;
-        break;
+    position_count[lane] = 0;
+    for (longint k = top; k > top - 2048 && position_count[lane] < 4; k--) begin
+      if (k % FRAME == 5 && cdr_rx_tb.u_line.was_sent(physical, k) && cdr_rx_tb.u_line.expected_symbol(physical, k) == symbol[lane]) begin
+        positions[lane][position_count[lane]] = k;
+        position_count[lane]++;
       end
+    end
+  endtask
+
+  function automatic bit holds_position(input int lane, input longint position);
+    for (int k = 0; k < position_count[lane]; k++) begin
+      if (positions[lane][k] == position) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic set_restart(input longint position);
+    restart_found = 1'b1;
+    restart_index = position;
+    if (realignments > 1 && position <= old_pointer) begin
+      fail($sformatf("alignment restarted from symbol %0d, already passed %0d", position, old_pointer));
+    end
+  endtask
+
+  // Take the restart position that the numbers of most lanes fit, the newest of equals
+  task automatic choose_restart();
+    int votes;
+    int most;
+    longint chosen;
+    if (restart_found) begin
+      return;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      position_count[lane] = 0;
+      if (valid[lane] && state[lane] == SEQUENCE) begin
+        find_positions(lane);
+      end
+    end
+    most = 0;
+    chosen = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int k = 0; k < position_count[lane]; k++) begin
+        votes = 0;
+        for (int other = 0; other < 4; other++) begin
+          votes += int'(holds_position(other, positions[lane][k]));
+        end
+        if (votes > most || votes == most && positions[lane][k] > chosen) begin
+          most = votes;
+          chosen = positions[lane][k];
+        end
+      end
+    end
+    if (most > 0) begin
+      set_restart(chosen);
+    end
+  endtask
+
+  // Take the sequence number after a restart marker
+  task automatic take_sequence(input int lane);
+    longint found;
+    find_positions(lane);
+    found = -1;
+    if (restart_found && holds_position(lane, restart_index)) begin
+      found = restart_index;
+    end else if (position_count[lane] > 0) begin
+      found = positions[lane][0];
     end
     if (symbol[lane][8] || found < 0) begin
-      fail($sformatf("output lane %0d: %h after the restart marker is no recent sequence number", lane, symbol[lane]));
-      found = top;
+      fail_symbol($sformatf("output lane %0d: %h after the restart marker is no recent sequence number", lane, symbol[lane]));
+      found = cdr_rx_tb.u_line.last_index[map[lane]];
     end
     if (!restart_found) begin
-      restart_found = 1'b1;
-      restart_index = found;
-      if (realignments > 1 && found <= old_pointer) begin
-        fail($sformatf("alignment restarted from symbol %0d, already passed %0d", found, old_pointer));
-      end
+      set_restart(found);
     end else if (found != restart_index) begin
-      fail($sformatf("output lane %0d restarted at symbol %0d, lane 0 at %0d", lane, found, restart_index));
+      fail_symbol($sformatf("output lane %0d restarted at symbol %0d, the other lanes at %0d", lane, found, restart_index));
     end
     index[lane] = found;
     kind[lane] = OTHER;
@@ -215,13 +302,18 @@ module cdr_tb_scoreboard
       frame_of[physical][int'(((pointer[lane] - 1) / FRAME) % RECORDS)] = (pointer[lane] - 1) / FRAME;
       added_after[physical][int'(((pointer[lane] - 1) / FRAME) % RECORDS)] = added[physical];
       removed_after[physical][int'(((pointer[lane] - 1) / FRAME) % RECORDS)] = removed[physical];
+      if ((pointer[lane] - 1) / FRAME == start_frame[physical]) begin
+        start_seen[physical] = 1'b1;
+        start_added[physical] = added[physical];
+        start_removed[physical] = removed[physical];
+      end
       skip_final[lane] = skip_count[lane];
       in_skip[lane] = 1'b0;
       pointer[lane] = pointer[lane] + 3;
     end
 
     if (pointer[lane] > cdr_rx_tb.u_line.last_index[physical]) begin
-      fail($sformatf("output lane %0d gives symbol %0d before it was sent", lane, pointer[lane]));
+      fail_symbol($sformatf("output lane %0d gives symbol %0d before it was sent", lane, pointer[lane]));
     end
     if (pointer[lane] <= cdr_rx_tb.u_line.last_index[physical] - HISTORY + 16) begin
       fail($sformatf("output lane %0d is %0d symbols behind the line", lane, cdr_rx_tb.u_line.last_index[physical] - pointer[lane]));
@@ -237,6 +329,14 @@ module cdr_tb_scoreboard
       flagged++;
       damaged_output[physical] = symbol[lane];
       $display("scoreboard: damaged symbol %0d left on output lane %0d at cycle %0d as %h, sent %h", pointer[lane], lane, cycle, symbol[lane], record[8:0]);
+    end else if (short_loss && tolerate_lane == physical && !broken[lane] && (record[10] || error_flag)) begin
+
+      // A short loss that keeps the lock leaves its lost symbols flagged, in place
+      if (!error_flag) begin
+        fail_symbol($sformatf("output lane %0d gives lost symbol %0d unflagged as %h", lane, pointer[lane], symbol[lane]));
+      end else begin
+        lost_flagged++;
+      end
     end else if (broken[lane] || symbol[lane] != record[8:0]) begin
       if (tolerate_lane == physical && error_flag) begin
         if (!broken[lane]) begin
@@ -246,9 +346,9 @@ module cdr_tb_scoreboard
         broken[lane] = 1'b1;
         tolerated++;
       end else if (broken[lane]) begin
-        fail($sformatf("output lane %0d gives an unflagged symbol %h after losing its line", lane, symbol[lane]));
+        fail_symbol($sformatf("output lane %0d gives an unflagged symbol %h after losing its line", lane, symbol[lane]));
       end else begin
-        fail($sformatf("output lane %0d symbol %0d (position %0d): got %h, sent %h", lane, pointer[lane], position, symbol[lane], record[8:0]));
+        fail_symbol($sformatf("output lane %0d symbol %0d (position %0d): got %h, sent %h", lane, pointer[lane], position, symbol[lane], record[8:0]));
       end
     end
     pointer[lane] = pointer[lane] + 1;
@@ -276,14 +376,33 @@ module cdr_tb_scoreboard
     int high;
     int phase;
     longint reference;
-    bit reference_set;
+    int agree;
+    int most;
 
     any_other = 1'b0;
     any_marker = 1'b0;
     all_marker = 1'b1;
     count_valid = 0;
-    reference_set = 1'b0;
     reference = 0;
+    most = 0;
+
+    // Take the stream position that most lanes give, so that each lane off it counts as wrong
+    for (int lane = 0; lane < 4; lane++) begin
+      if (broken[lane] || !(kind[lane] == OTHER || kind[lane] == MARKER)) begin
+        continue;
+      end
+      agree = 0;
+      for (int other = 0; other < 4; other++) begin
+        if (!broken[other] && (kind[other] == OTHER || kind[other] == MARKER) && index[other] == index[lane]) begin
+          agree++;
+        end
+      end
+      if (agree > most) begin
+        most = agree;
+        reference = index[lane];
+      end
+    end
+
     for (int lane = 0; lane < 4; lane++) begin
       if (valid[lane]) begin
         count_valid++;
@@ -293,11 +412,8 @@ module cdr_tb_scoreboard
       end
       if (kind[lane] == OTHER || kind[lane] == MARKER) begin
         any_other = 1'b1;
-        if (!reference_set) begin
-          reference = index[lane];
-          reference_set = 1'b1;
-        end else if (index[lane] != reference) begin
-          fail($sformatf("slot %0d: output lane %0d gives symbol %0d, another lane %0d", slot, lane, index[lane], reference));
+        if (index[lane] != reference) begin
+          fail_symbol($sformatf("slot %0d: output lane %0d gives symbol %0d, the other lanes %0d", slot, lane, index[lane], reference));
         end
       end
       if (kind[lane] == MARKER) begin
@@ -315,7 +431,7 @@ module cdr_tb_scoreboard
         if (!valid[lane]) begin
           fail($sformatf("slot %0d: output lane %0d not valid beside symbol %0d of the others", slot, lane, reference));
         end else if (kind[lane] == SKIP) begin
-          fail($sformatf("slot %0d: output lane %0d gives a skip beside symbol %0d of the others", slot, lane, reference));
+          fail_symbol($sformatf("slot %0d: output lane %0d gives a skip beside symbol %0d of the others", slot, lane, reference));
         end
       end
     end else if (count_valid > 0) begin
@@ -427,6 +543,7 @@ module cdr_tb_scoreboard
         continue;
       end
 
+      choose_restart();
       for (int lane = 0; lane < 4; lane++) begin
         if (!valid[lane]) begin
           continue;

@@ -20,6 +20,14 @@ module cdr_rx_latency_tb;
   int corrupt_lane = -1;
   int corrupt_at = 7000;
 
+  // Lead runs judge the alignment's answer to the lanes' leads
+  localparam int ACCEPTED_LEAD = 464;
+  localparam int REFUSED_LEAD = 497;
+  bit lead_run = 1'b0;
+  int lead_cycles = 10000;
+  int lead [4];
+  int lead_max;
+
   // clocks and resets
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -187,6 +195,56 @@ module cdr_rx_latency_tb;
   assign strip_read_slot[3] = dut.g_deskew[3].u_deskew.cmd_pointer_q;
   assign align_state = dut.u_align.state;
 
+  // Probes of the deskew SRAM ports
+  logic ram_write [4][2];
+  logic ram_read [4][2];
+  logic [7:0] ram_write_address [4][2];
+  logic [7:0] ram_read_address [4][2];
+
+  assign ram_write[0][0] = dut.g_deskew[0].u_deskew.u_ram0.write;
+  assign ram_write[0][1] = dut.g_deskew[0].u_deskew.u_ram1.write;
+  assign ram_write[1][0] = dut.g_deskew[1].u_deskew.u_ram0.write;
+  assign ram_write[1][1] = dut.g_deskew[1].u_deskew.u_ram1.write;
+  assign ram_write[2][0] = dut.g_deskew[2].u_deskew.u_ram0.write;
+  assign ram_write[2][1] = dut.g_deskew[2].u_deskew.u_ram1.write;
+  assign ram_write[3][0] = dut.g_deskew[3].u_deskew.u_ram0.write;
+  assign ram_write[3][1] = dut.g_deskew[3].u_deskew.u_ram1.write;
+  assign ram_read[0][0] = dut.g_deskew[0].u_deskew.u_ram0.read;
+  assign ram_read[0][1] = dut.g_deskew[0].u_deskew.u_ram1.read;
+  assign ram_read[1][0] = dut.g_deskew[1].u_deskew.u_ram0.read;
+  assign ram_read[1][1] = dut.g_deskew[1].u_deskew.u_ram1.read;
+  assign ram_read[2][0] = dut.g_deskew[2].u_deskew.u_ram0.read;
+  assign ram_read[2][1] = dut.g_deskew[2].u_deskew.u_ram1.read;
+  assign ram_read[3][0] = dut.g_deskew[3].u_deskew.u_ram0.read;
+  assign ram_read[3][1] = dut.g_deskew[3].u_deskew.u_ram1.read;
+  assign ram_write_address[0][0] = dut.g_deskew[0].u_deskew.u_ram0.write_addr;
+  assign ram_write_address[0][1] = dut.g_deskew[0].u_deskew.u_ram1.write_addr;
+  assign ram_write_address[1][0] = dut.g_deskew[1].u_deskew.u_ram0.write_addr;
+  assign ram_write_address[1][1] = dut.g_deskew[1].u_deskew.u_ram1.write_addr;
+  assign ram_write_address[2][0] = dut.g_deskew[2].u_deskew.u_ram0.write_addr;
+  assign ram_write_address[2][1] = dut.g_deskew[2].u_deskew.u_ram1.write_addr;
+  assign ram_write_address[3][0] = dut.g_deskew[3].u_deskew.u_ram0.write_addr;
+  assign ram_write_address[3][1] = dut.g_deskew[3].u_deskew.u_ram1.write_addr;
+  assign ram_read_address[0][0] = dut.g_deskew[0].u_deskew.u_ram0.read_addr;
+  assign ram_read_address[0][1] = dut.g_deskew[0].u_deskew.u_ram1.read_addr;
+  assign ram_read_address[1][0] = dut.g_deskew[1].u_deskew.u_ram0.read_addr;
+  assign ram_read_address[1][1] = dut.g_deskew[1].u_deskew.u_ram1.read_addr;
+  assign ram_read_address[2][0] = dut.g_deskew[2].u_deskew.u_ram0.read_addr;
+  assign ram_read_address[2][1] = dut.g_deskew[2].u_deskew.u_ram1.read_addr;
+  assign ram_read_address[3][0] = dut.g_deskew[3].u_deskew.u_ram0.read_addr;
+  assign ram_read_address[3][1] = dut.g_deskew[3].u_deskew.u_ram1.read_addr;
+
+  logic [15:0] ram_write_data [4][2];
+
+  assign ram_write_data[0][0] = dut.g_deskew[0].u_deskew.u_ram0.write_data;
+  assign ram_write_data[0][1] = dut.g_deskew[0].u_deskew.u_ram1.write_data;
+  assign ram_write_data[1][0] = dut.g_deskew[1].u_deskew.u_ram0.write_data;
+  assign ram_write_data[1][1] = dut.g_deskew[1].u_deskew.u_ram1.write_data;
+  assign ram_write_data[2][0] = dut.g_deskew[2].u_deskew.u_ram0.write_data;
+  assign ram_write_data[2][1] = dut.g_deskew[2].u_deskew.u_ram1.write_data;
+  assign ram_write_data[3][0] = dut.g_deskew[3].u_deskew.u_ram0.write_data;
+  assign ram_write_data[3][1] = dut.g_deskew[3].u_deskew.u_ram1.write_data;
+
   // Probes of the status events
   logic eb_overflow_event [4];
   logic eb_underflow_event [4];
@@ -253,6 +311,12 @@ module cdr_rx_latency_tb;
     if (errors <= 20) begin
       $display("ERROR edge %0d: %s", edge_count, text);
     end
+  endtask
+
+  // Print a final verdict even after many earlier errors
+  task automatic fail_verdict(input string text);
+    errors++;
+    $display("ERROR edge %0d: %s", edge_count, text);
   endtask
 
   always @(posedge core_clk) begin
@@ -423,8 +487,33 @@ module cdr_rx_latency_tb;
   int hold_limits = 0;
   int bad_intervals = 0;
   int align_starts = 0;
+  int collisions = 0;
+  longint search_cycles = 0;
+  longint aligned_any = 0;
+  longint valid_any = 0;
+
+  // A read and a write of one SRAM word in one cycle, which the macro does not allow
+  always @(negedge core_clk) begin
+    if (core_rst_n) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int ram = 0; ram < 2; ram++) begin
+          if (ram_write[lane][ram] && ram_read[lane][ram] && ram_write_address[lane][ram] == ram_read_address[lane][ram]) begin
+            collisions++;
+            if (collisions <= 10) begin
+              $display("ERROR edge %0d: lane %0d SRAM %0d word %0d read and written in one cycle", edge_count + 1, lane, ram, ram_write_address[lane][ram]);
+            end
+          end
+        end
+      end
+    end
+  end
 
   always @(negedge core_clk) begin
+    if (watching) begin
+      search_cycles += longint'(align_state == 2'd1);
+      aligned_any += longint'(align_state == 2'd2);
+      valid_any += longint'($countones(link_valid));
+    end
     if (watching) begin
       for (int lane = 0; lane < 4; lane++) begin
         eb_overflows[lane] += int'(eb_overflow_event[lane]);
@@ -438,6 +527,195 @@ module cdr_rx_latency_tb;
       align_starts += int'(dut.ev_align_start);
     end
   end
+
+  // Judge each decision of the search by the lead as written
+  // This check reads the strips inside the design and judges each decision exactly, beside the verdict on
+  // the refusals that the ring and link_valid give below. The lanes write in the same cycles, so a lane's
+  // lead is the difference of the symbols that the lanes
+  // have written after the marker, counted here from the SRAM writes. The marker records are mirrored with
+  // the strips' timing: the writes of a cycle are recorded when the alignment searched in the cycle before.
+  localparam int LEAD_LIMIT = 480;
+  localparam int ANSWER_CYCLES = 12;
+
+  int written_after [4] = '{0, 0, 0, 0};
+  bit sequence_due [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  bit newest_known [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  bit older_known [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  logic [7:0] newest_sequence [4];
+  logic [7:0] older_sequence [4];
+  logic [1:0] state_before = 2'd0;
+  bit judged_any = 1'b0;
+  logic [7:0] judged_sequence;
+  logic [7:0] answer_sequence;
+  logic [3:0] answer_lanes;
+  bit answer_none;
+  logic [3:0] completed_waiting = 4'd0;
+  logic [3:0] seen_lanes;
+  bit seen_start;
+  int answer_wait = 0;
+  int decisions = 0;
+  int decisions_refused = 0;
+  int wrong_decisions = 0;
+  int unexplained = 0;
+  int nearest_lead = -1;
+
+  always @(negedge core_clk) begin
+    logic [15:0] word;
+    logic [3:0] completed;
+    logic [3:0] beyond;
+    logic [7:0] candidate;
+    bit all_hold;
+    bit paired;
+    bit waiting;
+    int smallest;
+    int largest;
+    int lead_written [4];
+
+    if (lead_run && watching) begin
+      // Compare the answer to the decision due
+      if (answer_wait > 0) begin
+        seen_lanes |= dut.ev_deskew_overflow;
+        seen_start |= dut.ev_align_start;
+        answer_wait--;
+        if (answer_wait == 0 && (seen_lanes != answer_lanes || seen_start != (answer_lanes == 4'd0 && !answer_none))) begin
+          wrong_decisions++;
+          errors++;
+          if (wrong_decisions <= 10) begin
+            $display("ERROR edge %0d: marker %h answered with deskew_overflow on lanes %b and %0d alignment starts, %s expected",
+              edge_count, answer_sequence, seen_lanes, seen_start,
+              answer_none ? "neither" : (answer_lanes == 4'd0) ? "an alignment start" : $sformatf("deskew_overflow on lanes %b alone", answer_lanes));
+          end
+        end
+      end else if (dut.ev_align_start || (dut.ev_deskew_overflow != 4'd0 && align_state == 2'd1)) begin
+        unexplained++;
+        errors++;
+        if (unexplained <= 10) begin
+          $display("ERROR edge %0d: deskew_overflow on lanes %b and %0d alignment starts with no decision due",
+            edge_count, dut.ev_deskew_overflow, dut.ev_align_start);
+        end
+      end
+
+      // Follow each strip's writes and marker records
+      for (int lane = 0; lane < 4; lane++) begin
+        completed[lane] = 1'b0;
+        if (state_before == 2'd0) begin
+          newest_known[lane] = 1'b0;
+          older_known[lane] = 1'b0;
+          sequence_due[lane] = 1'b0;
+        end
+        for (int slot = 0; slot < 2; slot++) begin
+          if (slot == 0 ? !strip_first[lane] : !strip_second[lane]) begin
+            continue;
+          end
+          word = ram_write_data[lane][strip_write_slot[lane][0] ^ slot];
+          if (word[10]) begin
+            written_after[lane] = 0;
+            if (state_before != 2'd0) begin
+              older_known[lane] = newest_known[lane];
+              older_sequence[lane] = newest_sequence[lane];
+              newest_known[lane] = 1'b0;
+              sequence_due[lane] = 1'b1;
+            end
+          end else begin
+            written_after[lane]++;
+            if (sequence_due[lane]) begin
+              newest_sequence[lane] = word[7:0];
+              newest_known[lane] = 1'b1;
+              sequence_due[lane] = 1'b0;
+              completed[lane] = 1'b1;
+            end
+          end
+        end
+      end
+
+      // A marker that every lane holds now is decided once while searching
+      // The look waits while a lane's newest marker still lacks its sequence number.
+      if (align_state != 2'd1) begin
+        judged_any = 1'b0;
+      end
+      waiting = sequence_due[0] | sequence_due[1] | sequence_due[2] | sequence_due[3];
+      completed_waiting = (align_state == 2'd1) ? completed_waiting | completed : 4'd0;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!completed_waiting[lane] || waiting || align_state != 2'd1 || state_before != 2'd1) begin
+          continue;
+        end
+        candidate = newest_sequence[lane];
+        all_hold = 1'b1;
+        for (int other = 0; other < 4; other++) begin
+          if (!((newest_known[other] && newest_sequence[other] == candidate) || (older_known[other] && older_sequence[other] == candidate))) begin
+            all_hold = 1'b0;
+          end
+        end
+        if (!all_hold || (judged_any && judged_sequence == candidate)) begin
+          continue;
+        end
+
+        // Lanes that hold the marker as their newest are counted, the others have written the next one
+        smallest = 1 << 20;
+        for (int other = 0; other < 4; other++) begin
+          if (newest_known[other] && newest_sequence[other] == candidate && written_after[other] < smallest) begin
+            smallest = written_after[other];
+          end
+        end
+        largest = 0;
+        for (int other = 0; other < 4; other++) begin
+          if (newest_known[other] && newest_sequence[other] == candidate) begin
+            lead_written[other] = written_after[other] - smallest;
+            beyond[other] = lead_written[other] > LEAD_LIMIT;
+            largest = (lead_written[other] > largest) ? lead_written[other] : largest;
+          end else begin
+            lead_written[other] = -1;
+            beyond[other] = 1'b1;
+          end
+        end
+        if (answer_wait > 0) begin
+          fail($sformatf("marker %h decided while the answer to marker %h is due", candidate, answer_sequence));
+        end
+
+        // A marker is passed over while some lane's two numbers are not one apart
+        paired = 1'b1;
+        for (int other = 0; other < 4; other++) begin
+          if (!(newest_known[other] && older_known[other] && newest_sequence[other] == older_sequence[other] + 8'd1)) begin
+            paired = 1'b0;
+          end
+        end
+        if (!paired) begin
+          beyond = 4'd0;
+        end
+        if (paired && (nearest_lead < 0 || (largest - LEAD_LIMIT) * (largest - LEAD_LIMIT) < (nearest_lead - LEAD_LIMIT) * (nearest_lead - LEAD_LIMIT)
+            || ((largest - LEAD_LIMIT) * (largest - LEAD_LIMIT) == (nearest_lead - LEAD_LIMIT) * (nearest_lead - LEAD_LIMIT) && largest > nearest_lead))) begin
+          nearest_lead = largest;
+        end
+        judged_any = 1'b1;
+        judged_sequence = candidate;
+        answer_sequence = candidate;
+        answer_lanes = beyond;
+        answer_none = !paired;
+        seen_lanes = 4'd0;
+        seen_start = 1'b0;
+        answer_wait = ANSWER_CYCLES;
+        decisions++;
+        decisions_refused += int'(beyond != 4'd0);
+        $display("latency: marker %h on every lane at edge %0d, leads as written %0d %0d %0d %0d (-1 past the next marker), %s expected",
+          candidate, edge_count, lead_written[0], lead_written[1], lead_written[2], lead_written[3],
+          !paired ? "no answer, a lane not paired" : (beyond == 4'd0) ? "alignment" : $sformatf("refusal of lanes %b", beyond));
+      end
+      completed_waiting = waiting ? completed_waiting : 4'd0;
+      state_before = align_state;
+    end
+  end
+
+  // Report the decisions and fail on any that did not follow the lead as written
+  task automatic report_decisions();
+    $display("LATENCY decisions %0d (%0d refusals), %0d answered wrongly, %0d events with no decision due, lead as written nearest the limit %0d",
+      decisions, decisions_refused, wrong_decisions, unexplained, nearest_lead);
+    if (decisions == 0) begin
+      fail_verdict("no decision of the alignment was judged");
+    end
+    if (wrong_decisions != 0 || unexplained != 0) begin
+      fail_verdict($sformatf("%0d decisions answered wrongly and %0d events with no decision due, each answer by the lead as written expected", wrong_decisions, unexplained));
+    end
+  endtask
 
   // Output check against the sent stream
   localparam int AWAIT_MARKER = 0;
@@ -789,6 +1067,295 @@ module cdr_rx_latency_tb;
     return counts[0] + counts[1] + counts[2] + counts[3];
   endfunction
 
+  // Ring view of the search in lead runs
+  // Every poll clears the deskew_overflow bits that it finds and reads TOP_STICKY again, so each refusal
+  // is counted once. A poll takes at most four ring accesses of about 53 cycles, well inside the marker
+  // interval of at least 420 cycles, so a bit that is set again right after its clear is no marker's refusal.
+  bit polling = 1'b0;
+  bit poll_busy = 1'b0;
+  bit search_seen = 1'b0;
+  int polls = 0;
+  int refusals_read [4] = '{0, 0, 0, 0};
+  int refused_again = 0;
+  logic [7:0] sticky_seen = 8'h00;
+  logic [7:0] starts_polled = 8'd0;
+  logic [3:0] interval_lanes = 4'd0;
+  int interval_found [4] = '{0, 0, 0, 0};
+
+  task automatic poll_ring();
+    logic [7:0] sticky;
+    logic [7:0] again;
+    logic [7:0] value;
+    logic [3:0] found;
+    longint cleared;
+
+    ring_read(0, TOP_STICKY, sticky);
+    sticky_seen |= sticky;
+    found = sticky[3:0];
+
+    // Clear the refusals found and read the status again
+    if (found != 4'd0) begin
+      ring_access(1'b1, 0, TOP_STICKY, {4'd0, found}, value);
+      cleared = edge_count;
+      ring_read(0, TOP_STICKY, again);
+      if ((again[3:0] & found) != 4'd0) begin
+        refused_again++;
+        fail($sformatf("deskew_overflow on lanes %b and 0 alignment starts with no decision due, set again within %0d cycles of its clear",
+          again[3:0] & found, edge_count - cleared));
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (found[lane]) begin
+        refusals_read[lane]++;
+        interval_found[lane]++;
+      end
+    end
+    interval_lanes |= found;
+
+    // Alignment starts, and the state until the search is seen
+    ring_read(0, ALIGN_STARTS, starts_polled);
+    if (!search_seen) begin
+      ring_read(0, ALIGN_STATUS, value);
+      search_seen = (value[1:0] == 2'd1);
+    end
+    polls++;
+  endtask
+
+  // Give the ring 200 cycles after the resets, because a packet sent at once is lost
+  task automatic poll_loop();
+    poll_busy = 1'b1;
+    repeat (200) @(negedge core_clk);
+    while (polling) begin
+      poll_ring();
+    end
+    poll_busy = 1'b0;
+  endtask
+
+  // Stop polling, and judge the last interval if the ring has answered in it
+  task automatic stop_polls();
+    polling = 1'b0;
+    wait (!poll_busy);
+    if (search_frame >= 0 && interval_starts == 8'd0 && (interval_lanes != 4'd0 || starts_polled != interval_starts)) begin
+      judge_interval(interval_frame);
+    end
+  endtask
+
+  // Judge the ring's answer in each marker interval of the search, from the marker that the line has sent
+  // on every lane to the next one. A refusal reaches TOP_STICKY and a poll within about 350 cycles of its
+  // marker. The first markers of the search can be passed over while the lanes pair, so an answer is
+  // required from the first refusal on, and at the latest from 4 markers and the leading lane's lead
+  // after the search is seen.
+  longint interval_frame = -1;
+  longint search_frame = -1;
+  logic [7:0] interval_starts = 8'd0;
+  int intervals_judged = 0;
+  int intervals_wrong = 0;
+  bit refused_before = 1'b0;
+  int intervals_refused [4] = '{0, 0, 0, 0};
+
+  function automatic longint frame_on_every_lane();
+    longint frame;
+    longint newest;
+    frame = -1;
+    for (int lane = 0; lane < 4; lane++) begin
+      newest = (u_line.last_index[lane] >= 5) ? (u_line.last_index[lane] - 5) / FRAME : -1;
+      frame = (lane == 0 || newest < frame) ? newest : frame;
+    end
+    return frame;
+  endfunction
+
+  task automatic judge_interval(input longint frame);
+    logic [3:0] beyond;
+    logic [3:0] refused;
+    logic [3:0] twice;
+    int starts;
+    bit required;
+    bit wrong;
+    string expected;
+
+    for (int lane = 0; lane < 4; lane++) begin
+      beyond[lane] = lead[lane] > ACCEPTED_LEAD;
+      refused[lane] = lead[lane] >= REFUSED_LEAD;
+      twice[lane] = interval_found[lane] > 1;
+    end
+    starts = int'(starts_polled - interval_starts);
+    required = search_frame >= 0 && (refused_before || frame >= search_frame + 4 + (lead_max + FRAME - 1) / FRAME);
+
+    // Forbidden in any interval, and the answer required once the lanes are paired
+    wrong = (interval_lanes & ~beyond) != 4'd0 || starts > 1 || (starts != 0 && refused != 4'd0) || (starts != 0 && interval_lanes != 4'd0);
+    if (required) begin
+      if (refused != 4'd0) begin
+        wrong |= (interval_lanes & refused) != refused;
+      end else begin
+        wrong |= starts == 0 && interval_lanes == 4'd0;
+      end
+    end
+    if (beyond == 4'd0) begin
+      expected = "an alignment start";
+    end else if (refused == beyond) begin
+      expected = $sformatf("deskew_overflow on lanes %b alone", refused);
+    end else if (refused != 4'd0) begin
+      expected = $sformatf("deskew_overflow on lanes %b, or on lanes %b alone,", refused, beyond);
+    end else begin
+      expected = $sformatf("an alignment start or deskew_overflow on lanes %b alone,", beyond);
+    end
+    if (required || interval_lanes != 4'd0 || starts != 0) begin
+      intervals_judged++;
+      for (int lane = 0; lane < 4; lane++) begin
+        intervals_refused[lane] += int'(interval_lanes[lane]);
+      end
+      $display("latency: marker %h on every lane, the ring answered with deskew_overflow on lanes %b and %0d alignment starts%s",
+        u_line.sequence_of(frame * FRAME + 5), interval_lanes, starts, required ? "" : " before the lanes must be paired");
+    end
+    refused_before |= interval_lanes != 4'd0;
+    // Print the first wrong answers even after many symbol errors
+    if (wrong) begin
+      intervals_wrong++;
+      errors++;
+      if (intervals_wrong <= 10) begin
+        $display("ERROR edge %0d: marker %h answered with deskew_overflow on lanes %b and %0d alignment starts, %s expected",
+          edge_count, u_line.sequence_of(frame * FRAME + 5), interval_lanes, starts, expected);
+      end
+    end
+    if (twice != 4'd0) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (twice[lane]) begin
+          fail($sformatf("lane %0d refused %0d times in the interval of marker %h, once a marker expected",
+            lane, interval_found[lane], u_line.sequence_of(frame * FRAME + 5)));
+        end
+      end
+    end
+  endtask
+
+  always @(negedge core_clk) begin
+    longint frame;
+    if (lead_run && polling) begin
+      frame = frame_on_every_lane();
+      if (search_seen && search_frame < 0) begin
+        search_frame = frame;
+        $display("latency: search read from ALIGN_STATUS at edge %0d, marker %h the newest on every lane", edge_count, u_line.sequence_of(frame * FRAME + 5));
+      end
+      if (frame != interval_frame) begin
+        if (interval_frame >= 0 && search_frame >= 0 && interval_starts == 8'd0) begin
+          judge_interval(interval_frame);
+        end
+        interval_frame = frame;
+        interval_lanes = 4'd0;
+        interval_found = '{0, 0, 0, 0};
+        interval_starts = starts_polled;
+      end
+    end
+  end
+
+  // Watch the alignment answer a lead beyond the accepted skew, and judge it by the lead at the inputs:
+  // from 497 symbols every marker is refused, from 465 to 496 either outcome is allowed
+  task automatic judge_lead();
+    logic [7:0] lane_status [4];
+    int done;
+    int step;
+    bit must_refuse;
+    must_refuse = lead_max >= REFUSED_LEAD;
+
+    // Flip a bit of the line after the first aligned output, which an aligned run must count
+    if (corrupt_lane >= 0) begin
+      fork
+        begin
+          wait (valid_any > 0);
+          repeat (200) @(negedge core_clk);
+          flip_one_bit(corrupt_lane);
+          $display("latency: lane %0d corrupted at edge %0d", corrupt_lane, edge_count);
+        end
+      join_none
+    end
+    $display("latency: lead run, leads %0d %0d %0d %0d symbols, %s expected, %0d cycles watched", lead[0], lead[1], lead[2], lead[3],
+      must_refuse ? "refusal" : "alignment or refusal", lead_cycles);
+    in_window = 1'b1;
+    done = 0;
+    while (done < lead_cycles) begin
+      step = (lead_cycles - done > 2000) ? 2000 : lead_cycles - done;
+      step = (done < lead_cycles / 2 && lead_cycles / 2 - done < step) ? lead_cycles / 2 - done : step;
+      repeat (step) @(negedge core_clk);
+      done += step;
+      $display("edge %0d: %0d polls, %0d markers judged, refusals read %0d %0d %0d %0d, ALIGN_STARTS %0d, %0d valid symbols, %0d collisions",
+        edge_count, polls, intervals_judged, refusals_read[0], refusals_read[1], refusals_read[2], refusals_read[3], starts_polled, valid_any, collisions);
+    end
+    in_window = 1'b0;
+    checking = 1'b0;
+
+    // Let the last events reach the snapshots, then read the registers
+    repeat (100) @(negedge core_clk);
+    stop_polls();
+    ring_read(0, TOP_STICKY, top_sticky);
+    ring_read(0, ALIGN_STARTS, starts_read);
+    for (int lane = 0; lane < 4; lane++) begin
+      ring_read(lane + 1, LANE_STATUS, lane_status[lane]);
+    end
+    watching = 1'b0;
+
+    // Report and judge
+    $display("LATENCY lead %0d, %0d cycles watched, valid symbols %0d, symbol errors %0d, inside the design %0d cycles searching and %0d aligned",
+      lead_max, lead_cycles, valid_any, symbol_errors, search_cycles, aligned_any);
+    $display("LATENCY ring %0d polls, %0d markers judged, refusals read lanes 0 to 3: %0d %0d %0d %0d, at the judged markers %0d %0d %0d %0d, %0d set again after a clear",
+      polls, intervals_judged, refusals_read[0], refusals_read[1], refusals_read[2], refusals_read[3],
+      intervals_refused[0], intervals_refused[1], intervals_refused[2], intervals_refused[3], refused_again);
+    $display("LATENCY registers TOP_STICKY %h over the polls and %h at the end, ALIGN_STARTS %0d, LANE_STATUS %h %h %h %h",
+      sticky_seen, top_sticky, starts_read, lane_status[0], lane_status[1], lane_status[2], lane_status[3]);
+    $display("LATENCY inside the design deskew overflows lanes 0 to 3: %0d %0d %0d %0d, alignment starts %0d, drops %0d, deskew collisions %0d",
+      deskew_overflows[0], deskew_overflows[1], deskew_overflows[2], deskew_overflows[3], align_starts, drops, collisions);
+    report_decisions();
+    if (!search_seen) begin
+      fail_verdict("the alignment never searched, so it was never asked to judge the lead");
+    end
+    if (intervals_judged == 0) begin
+      fail_verdict("no decision of the alignment was judged from the ring");
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_status[lane] != 8'h0F) begin
+        fail_verdict($sformatf("lane %0d LANE_STATUS %h at the end, locked and reading expected", lane, lane_status[lane]));
+      end
+      if (lead[lane] >= REFUSED_LEAD && intervals_refused[lane] < intervals_judged) begin
+        fail_verdict($sformatf("lane %0d leads by %0d and shows deskew_overflow at %0d of %0d markers judged, a refusal at every marker expected",
+          lane, lead[lane], intervals_refused[lane], intervals_judged));
+      end
+      if (lead[lane] <= ACCEPTED_LEAD && (refusals_read[lane] != 0 || top_sticky[lane])) begin
+        fail_verdict($sformatf("lane %0d leads by %0d, within the accepted skew, and shows deskew_overflow", lane, lead[lane]));
+      end
+    end
+    if (collisions != 0) begin
+      fail_verdict($sformatf("%0d deskew SRAM words read and written in one cycle", collisions));
+    end
+    if (must_refuse && (valid_any != 0 || starts_read != 8'd0)) begin
+      fail_verdict($sformatf("lead of %0d: %0d valid symbols and %0d alignment starts, none expected", lead_max, valid_any, starts_read));
+    end
+    if (sticky_seen[6:4] != 3'b000 || top_sticky[6:4] != 3'b000 || drops != 0 || symbol_errors != 0) begin
+      fail_verdict($sformatf("lead of %0d: TOP_STICKY %h, %0d drops and %0d symbol errors, no dropped alignment and no error expected", lead_max, sticky_seen | top_sticky, drops, symbol_errors));
+    end
+
+    // A lead from 465 to 496 ends aligned and clean, or refused with nothing valid
+    if (!must_refuse) begin
+      if (starts_read != 8'd0) begin
+        $display("LATENCY outcome aligned, %0d symbol errors, %0d deskew collisions, %0d refusals before the alignment", symbol_errors, collisions, total(refusals_read));
+        if (symbol_errors != 0 || collisions != 0) begin
+          fail_verdict($sformatf("lead of %0d aligned with %0d symbol errors and %0d deskew SRAM words read and written in one cycle, none expected", lead_max, symbol_errors, collisions));
+        end
+      end else if (total(refusals_read) != 0) begin
+        $display("LATENCY outcome refused, %0d refusals, %0d valid symbols", total(refusals_read), valid_any);
+        if (valid_any != 0) begin
+          fail_verdict($sformatf("lead of %0d refused with %0d valid symbols, none expected", lead_max, valid_any));
+        end
+      end else begin
+        $display("LATENCY outcome none");
+        fail_verdict($sformatf("lead of %0d neither aligned nor refused in %0d cycles", lead_max, lead_cycles));
+      end
+    end
+    if (errors == 0) begin
+      $display("LATENCY PASS");
+    end else begin
+      $display("LATENCY FAIL (%0d errors)", errors);
+      $error("latency test failed");
+    end
+  endtask
+
   initial begin
     int waited;
     int done;
@@ -801,7 +1368,22 @@ module cdr_rx_latency_tb;
     void'($value$plusargs("cycles=%d", run_cycles));
     void'($value$plusargs("corrupt_lane=%d", corrupt_lane));
     void'($value$plusargs("corrupt_at=%d", corrupt_at));
+    void'($value$plusargs("skew0=%d", skew[0]));
     void'($value$plusargs("skew1=%d", skew[1]));
+    void'($value$plusargs("skew2=%d", skew[2]));
+    void'($value$plusargs("skew3=%d", skew[3]));
+    void'($value$plusargs("lead_cycles=%d", lead_cycles));
+    lead_run = $test$plusargs("lead_run");
+
+    // Each lane leads the latest one by the difference of their skews
+    lead_max = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lead[lane] = 0;
+      for (int other = 0; other < 4; other++) begin
+        lead[lane] = (skew[other] - skew[lane] > lead[lane]) ? skew[other] - skew[lane] : lead[lane];
+      end
+      lead_max = (lead[lane] > lead_max) ? lead[lane] : lead_max;
+    end
 
     // Loop: quiet lines leave the phase still, then one word of late edges moves it
     $display("latency: loop from quiet lines");
@@ -834,6 +1416,18 @@ module cdr_rx_latency_tb;
     checking = 1'b1;
     u_line.start(64'd8192);
     use_line = 1'b1;
+    if (lead_run) begin
+      polling = 1'b1;
+      fork
+        poll_loop();
+      join_none
+    end
+
+    // A lead beyond the accepted skew is judged by the alignment's answer alone
+    if (lead_run && lead_max > ACCEPTED_LEAD) begin
+      judge_lead();
+      $finish;
+    end
     tracking = 1'b1;
     waited = 0;
     while (first_output < 0 && waited < 8000) begin
@@ -849,7 +1443,16 @@ module cdr_rx_latency_tb;
     // Run the window from the first aligned output, measuring after the first cycles
     in_window = 1'b1;
     fork
-      take_baseline();
+      begin
+        // Let the ring show the alignment start before the polls stop
+        if (lead_run) begin
+          for (int waited = 0; waited < 500 && starts_polled == 8'd0; waited++) begin
+            @(negedge core_clk);
+          end
+          stop_polls();
+        end
+        take_baseline();
+      end
       if (corrupt_lane >= 0) begin
         repeat (corrupt_at - 1) @(negedge core_clk);
         flip_one_bit(corrupt_lane);
@@ -898,6 +1501,12 @@ module cdr_rx_latency_tb;
       lane_errors[0], lane_errors[1], lane_errors[2], lane_errors[3], top_sticky, starts_read);
     $display("LATENCY loop %0d (min %0d, max %0d over 4 lanes, bound %0d)", loop_max, loop_min, loop_max, LOOP_BOUND);
     $display("LATENCY pipeline %0d (min %0d, max %0d over %0d symbols, bound %0d)", pipeline_max, pipeline_min, pipeline_max, measured, PIPELINE_BOUND);
+    $display("LATENCY deskew collisions %0d", collisions);
+    if (lead_run) begin
+      $display("LATENCY ring %0d polls in the search, %0d markers judged, refusals read lanes 0 to 3: %0d %0d %0d %0d",
+        polls, intervals_judged, refusals_read[0], refusals_read[1], refusals_read[2], refusals_read[3]);
+      report_decisions();
+    end
     $display("pin to pin %0d to %0d cycles, elastic buffer residence %0d to %0d, deskew residence %0d to %0d, sample pin to elastic buffer write %0d to %0d", pin_to_pin_min, pin_to_pin_max, eb_min, eb_max, ram_min, ram_max, lane_part_min, lane_part_max);
 
     if (aligned_cycles < MIN_CYCLES || checked < MIN_SYMBOLS) begin
@@ -906,8 +1515,14 @@ module cdr_rx_latency_tb;
     if (symbol_errors != 0) begin
       fail($sformatf("%0d symbol errors", symbol_errors));
     end
-    if (total(eb_overflows) + total(eb_underflows) + total(deskew_overflows) != 0) begin
+    if (total(eb_overflows) + total(eb_underflows) + (lead_run ? total(refusals_read) : total(deskew_overflows)) != 0) begin
       fail("elastic buffer or deskew overflow");
+    end
+    if (lead_run && intervals_judged == 0) begin
+      fail("no decision of the alignment was judged from the ring");
+    end
+    if (collisions != 0) begin
+      fail_verdict($sformatf("%0d deskew SRAM words read and written in one cycle", collisions));
     end
     if (align_starts != 1 || drops != 0 || hold_limits != 0 || bad_intervals != 0 || total(lock_losses) != 0) begin
       fail("alignment not held through the run");
