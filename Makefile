@@ -6,25 +6,20 @@ export FLOW_HOME
 include tools/tools.mk
 include flow/cdr_lane.mk
 include flow/cdr_rx.mk
-include flow/eco.mk
-include flow/cdr_lane_eco.mk
-include flow/cdr_rx_eco.mk
-include flow/mo.mk
+include tests/releases.mk
 include tests/mo.mk
-include flow/cdr_lane_mo.mk
-include flow/cdr_rx_mo.mk
-include flow/seq.mk
 include tests/seq.mk
 include tests/seq_model.mk
-include flow/cdr_rx_seq.mk
+include flow/release_1.3.mk
 
 # Release under check
-# The project checks, the hand-off and the generated tables read release 1.3, the release 1.2 lane, the
-# top's functional ECO around it and the patched sources in build/seq/source. RELEASE=1.2, 1.1 or 1.0 on
-# the command line points them at an earlier release's layouts and sources. Each release writes its check
-# results to folders of its own.
-RELEASE ?= 1.3
-ifeq ($(RELEASE),1.0)
+# The project checks, the hand-off and the generated tables read release 2.0, whose two levels are built
+# from rtl/ through every stage. Release 1.3 and the releases before it are rebuilt and signed off from
+# their release commit by make signoff-1.3.
+RELEASE ?= 2.0
+ifneq ($(RELEASE),2.0)
+$(error RELEASE must be 2.0, not $(RELEASE); make signoff-1.3 rebuilds the earlier releases from their release commit)
+endif
 RELEASE_SUFFIX :=
 RELEASE_SOURCE := .
 RELEASE_SOURCE_STAMP :=
@@ -34,51 +29,9 @@ RELEASE_LANE_VIEWS := $(LANE_VIEWS)
 RELEASE_RX_BUILD := $(RX_BUILD)
 RELEASE_RX_DB := $(RX_BUILD)/6_final.odb
 RELEASE_RX_NETLIST := $(RX_NETLIST)
-RELEASE_RX_LANE_VIEWS := $(or $(RX_LANE_VIEWS),$(LANE_VIEWS))
+RELEASE_RX_LANE_VIEWS := $(RX_LANE_VIEWS)
 RELEASE_LANE_CONFIG := signoff/cdr_lane.toml
 RELEASE_RX_CONFIG := signoff/cdr_rx.toml
-else ifeq ($(RELEASE),1.1)
-RELEASE_SUFFIX := _eco
-RELEASE_SOURCE := $(ECO_SOURCE)
-RELEASE_SOURCE_STAMP := $(ECO_SOURCE)/applied
-RELEASE_LANE_BUILD := $(LANE_ECO_BUILD)
-RELEASE_LANE_DB := $(LANE_ECO_BUILD)/3_3_fill.odb
-RELEASE_LANE_VIEWS := $(LANE_ECO_VIEWS)
-RELEASE_RX_BUILD := $(RX_ECO_BUILD)
-RELEASE_RX_DB := $(RX_ECO_BUILD)/3_3_fill.odb
-RELEASE_RX_NETLIST := $(ECO_RX_NETLIST)
-RELEASE_RX_LANE_VIEWS := $(LANE_ECO_CORNER_VIEWS)
-RELEASE_LANE_CONFIG := signoff/cdr_lane_eco.toml
-RELEASE_RX_CONFIG := signoff/cdr_rx_eco.toml
-else ifeq ($(RELEASE),1.2)
-RELEASE_SUFFIX := _mo
-RELEASE_SOURCE := $(MO_SOURCE)
-RELEASE_SOURCE_STAMP := $(MO_SOURCE)/applied
-RELEASE_LANE_BUILD := $(LANE_MO_BUILD)
-RELEASE_LANE_DB := $(LANE_MO_BUILD)/1_route.odb
-RELEASE_LANE_VIEWS := $(LANE_MO_VIEWS)
-RELEASE_RX_BUILD := $(RX_MO_BUILD)
-RELEASE_RX_DB := $(RX_MO_BUILD)/3_3_fill.odb
-RELEASE_RX_NETLIST := $(ECO_RX_NETLIST)
-RELEASE_RX_LANE_VIEWS := $(LANE_MO_CORNER_VIEWS)
-RELEASE_LANE_CONFIG := signoff/cdr_lane_mo.toml
-RELEASE_RX_CONFIG := signoff/cdr_rx_mo.toml
-else ifeq ($(RELEASE),1.3)
-RELEASE_SUFFIX := _seq
-RELEASE_SOURCE := $(SEQ_SOURCE)
-RELEASE_SOURCE_STAMP := $(SEQ_SOURCE)/applied
-RELEASE_LANE_BUILD := $(LANE_MO_BUILD)
-RELEASE_LANE_DB := $(LANE_MO_BUILD)/1_route.odb
-RELEASE_LANE_VIEWS := $(LANE_MO_VIEWS)
-RELEASE_RX_BUILD := $(RX_SEQ_BUILD)
-RELEASE_RX_DB := $(RX_SEQ_BUILD)/3_3_fill.odb
-RELEASE_RX_NETLIST := $(SEQ_RX_NETLIST)
-RELEASE_RX_LANE_VIEWS := $(LANE_MO_CORNER_VIEWS)
-RELEASE_LANE_CONFIG := signoff/cdr_lane_mo.toml
-RELEASE_RX_CONFIG := signoff/cdr_rx_seq.toml
-else
-$(error RELEASE must be 1.0, 1.1, 1.2 or 1.3, not $(RELEASE))
-endif
 
 # Sign-off folders, by default the --out of each configuration's own run
 RELEASE_LANE_SIGNOFF ?= build/signoff/$(basename $(notdir $(RELEASE_LANE_CONFIG)))
@@ -89,6 +42,7 @@ include scripts/checks.mk
 include scripts/bus_plan.mk
 include scripts/handoff.mk
 include scripts/views.mk
+include scripts/power.mk
 include tests/eco.mk
 
 .PHONY: model ci bench-rx bench-lane mutants-rx mutants-lane coverage-rx coverage-lane
@@ -98,7 +52,6 @@ model:
 	python3 model/run_model.py
 
 # Sign-off checks of the sources
-# They judge the release under check, so at 1.1 the patched copy is made first.
 RELEASE_RX_NAME := $(basename $(notdir $(RELEASE_RX_CONFIG)))
 RELEASE_LANE_NAME := $(basename $(notdir $(RELEASE_LANE_CONFIG)))
 
@@ -125,8 +78,7 @@ coverage-lane: $(RELEASE_SOURCE_STAMP)
 	signoff run $(RELEASE_LANE_CONFIG) --only coverage -j 4 --out build/signoff/$(RELEASE_LANE_NAME).coverage
 
 # Continuous integration
-# The checks share no file but the patched copies, which are made once before them. Each sign-off run
-# builds its own simulation, which takes most of its time, so every sign-off run has a list of its own and
+# The checks share no built file. Each sign-off run builds its own simulation, which takes most of its time, so every sign-off run has a list of its own and
 # the lists run side by side, each in its own order and stopping at its first failure. The mutation runs
 # take seven threads each, because their mutants run after the other lists have ended. Each line of output
 # is marked with its list.
@@ -138,14 +90,11 @@ CI_LIST_lane-coverage := coverage-lane
 CI_LIST_lane-mutants := mutants-lane
 CI_LIST_tests := xcheck xcheck-bad acquisition-bad latency latency-bad eco-lead eco-tests-bad mo-idle mo-lead mo-tests-bad \
   seq-runs seq-tests-bad
-CI_LIST_layout := lane-ci lane-early rx-groute rx-check-floorplan rx-check-floorplan-bad rx-early \
-  lane-eco-synth-equivalence lane-eco-synth-equivalence-bad rx-eco-synth-equivalence rx-eco-synth-equivalence-bad \
-  lane-mo-synth-equivalence rx-seq-synth-equivalence
+CI_LIST_layout := lane-ci lane-mode-views lane-early rx-groute rx-check-floorplan rx-check-floorplan-bad rx-early
 CI_LISTS := rx-bench rx-coverage rx-mutants lane-bench lane-coverage lane-mutants tests layout
 
 .PHONY: ci $(addprefix ci-,$(CI_LISTS))
 ci:
-	@$(MAKE) --no-print-directory eco-source mo-source $(RELEASE_SOURCE_STAMP)
 	@$(MAKE) --no-print-directory -j $(words $(CI_LISTS)) $(addprefix ci-,$(CI_LISTS)) MUTANT_JOBS=7
 
 $(addprefix ci-,$(CI_LISTS)): SHELL := /bin/bash
@@ -239,9 +188,7 @@ latency-bad: $(RELEASE_SOURCE_STAMP)
 	  fi; \
 	done; exit $$status
 
-# Deskew fill bound over 2,000 marker intervals, on the sources of the release under check
-# The benches of releases 1.0 to 1.2 keep 1,024 frames of records, so their skip-counter check loses the
-# first frame's record in this run and fails; the release 1.3 bench keeps it apart.
+# Deskew fill bound over 2,000 marker intervals
 .PHONY: long-fill
 long-fill: $(RELEASE_SOURCE_STAMP)
 	cd $(RELEASE_SOURCE) && tests/long_fill/run.sh $(CURDIR)/build/long_fill$(RELEASE_SUFFIX) 2000
@@ -268,72 +215,25 @@ figures: lane-picture rx-final
 	convert build/cdr_lane/final.png -resize 360x -colors 32 -strip doc/figures/cdr_lane_routed.png
 
 # Whole sign-off of both levels
-# Release 1.0 is built to GDS first, then the ECO of release 1.1 on its databases, the metal-only ECO of
-# release 1.2 on the 1.1 lane and the functional ECO of release 1.3 on the 1.2 top, and the sign-off judges
-# release 1.3, whose lane is release 1.2's. Each step then runs even where an earlier one failed, and the
-# target fails at the end if any did, so that one run lists every miss. A sign-off verdict of OPEN counts as
-# a pass here, because its misses are the listed ones. The lane is signed off first, because the top's
-# configuration reads the lane's report. make signoff-1.2, signoff-1.1 and signoff-1.0 judge the earlier
-# releases on their own layouts. SIGNOFF_FLAGS passes options to the sign-off runs of release 1.3, for
-# example --release for the release run. The sign-off refuses --record with --release, so the figures are
-# recorded in a run of their own before it.
+# Each step runs even where an earlier one failed, and the target fails at the end if any did, so that one
+# run lists every miss. A sign-off verdict of OPEN counts as a pass here, because its misses are the listed
+# ones. The lane is signed off first, because the top's configuration reads the lane's report.
+# SIGNOFF_FLAGS passes options to both sign-off runs, for example --release for the release run. The
+# sign-off refuses --record with --release, so the figures are recorded in a run of their own before it.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := \
-  "$(MAKE) --no-print-directory rx-seq-frozen-check" \
-  "signoff run $(SIGNOFF_FLAGS) signoff/cdr_lane_mo.toml" \
-  "signoff run $(SIGNOFF_FLAGS) signoff/cdr_rx_seq.toml" \
-  "$(MAKE) --no-print-directory lane-mo-equivalence lane-mo-equivalence-bad rx-seq-equivalence rx-seq-equivalence-bad" \
-  "$(MAKE) --no-print-directory scan-shift-lane RELEASE=1.3" \
-  "$(MAKE) --no-print-directory scan-shift-rx RELEASE=1.3" \
-  "$(MAKE) --no-print-directory scan-shift-bad scan-shift-mux-bad scan-shift-spare-bad RELEASE=1.3" \
-  "$(MAKE) --no-print-directory xcheck RELEASE=1.3" \
-  "$(MAKE) --no-print-directory xcheck-bad RELEASE=1.3" \
-  "$(MAKE) --no-print-directory acquisition-bad RELEASE=1.3" \
+  "signoff run $(SIGNOFF_FLAGS) signoff/cdr_lane.toml" \
+  "signoff run $(SIGNOFF_FLAGS) signoff/cdr_rx.toml" \
+  "$(MAKE) --no-print-directory lane-equivalence" \
+  "$(MAKE) --no-print-directory scan-shift-lane" \
+  "$(MAKE) --no-print-directory scan-shift-rx" \
+  "$(MAKE) --no-print-directory scan-shift-bad scan-shift-mux-bad" \
+  "$(MAKE) --no-print-directory xcheck xcheck-bad acquisition-bad" \
+  "$(MAKE) --no-print-directory eco-loss eco-lead eco-review eco-reset eco-tests-bad" \
+  "$(MAKE) --no-print-directory mo-idle mo-lead mo-tests-bad" \
   "$(MAKE) --no-print-directory seq-runs seq-earlier-runs seq-tests-bad model-seq model-seq-bad" \
-  "$(MAKE) --no-print-directory target-checks RELEASE=1.3" \
-  "$(MAKE) --no-print-directory bus-plan RELEASE=1.3"
-
-SIGNOFF_1.2_STEPS := \
-  "$(MAKE) --no-print-directory rx-mo-frozen-check rx-mo-frozen-bad" \
-  "signoff run signoff/cdr_lane_mo.toml" \
-  "signoff run signoff/cdr_rx_mo.toml" \
-  "$(MAKE) --no-print-directory lane-mo-equivalence lane-mo-equivalence-bad rx-eco-equivalence rx-eco-equivalence-bad" \
-  "$(MAKE) --no-print-directory scan-shift-lane RELEASE=1.2" \
-  "$(MAKE) --no-print-directory scan-shift-rx RELEASE=1.2" \
-  "$(MAKE) --no-print-directory scan-shift-bad scan-shift-mux-bad RELEASE=1.2" \
-  "$(MAKE) --no-print-directory xcheck RELEASE=1.2" \
-  "$(MAKE) --no-print-directory xcheck-bad RELEASE=1.2" \
-  "$(MAKE) --no-print-directory acquisition-bad RELEASE=1.2" \
-  "$(MAKE) --no-print-directory mo-eco-runs mo-idle mo-lead mo-tests-bad" \
-  "$(MAKE) --no-print-directory target-checks RELEASE=1.2" \
-  "$(MAKE) --no-print-directory bus-plan RELEASE=1.2"
-
-SIGNOFF_1.1_STEPS := \
-  "$(MAKE) --no-print-directory lane-eco-frozen-check rx-eco-frozen-check" \
-  "signoff run signoff/cdr_lane_eco.toml" \
-  "signoff run signoff/cdr_rx_eco.toml" \
-  "$(MAKE) --no-print-directory lane-eco-equivalence lane-eco-equivalence-bad rx-eco-equivalence rx-eco-equivalence-bad" \
-  "$(MAKE) --no-print-directory scan-shift-lane RELEASE=1.1" \
-  "$(MAKE) --no-print-directory scan-shift-rx RELEASE=1.1" \
-  "$(MAKE) --no-print-directory scan-shift-bad RELEASE=1.1" \
-  "$(MAKE) --no-print-directory xcheck RELEASE=1.1" \
-  "$(MAKE) --no-print-directory xcheck-bad RELEASE=1.1" \
-  "$(MAKE) --no-print-directory acquisition-bad RELEASE=1.1" \
-  "$(MAKE) --no-print-directory eco-loss eco-lead eco-tests-bad" \
-  "$(MAKE) --no-print-directory target-checks RELEASE=1.1" \
-  "$(MAKE) --no-print-directory bus-plan RELEASE=1.1"
-
-SIGNOFF_1.0_STEPS := \
-  "signoff run signoff/cdr_lane.toml" \
-  "signoff run signoff/cdr_rx.toml" \
-  "$(MAKE) --no-print-directory scan-shift-lane RELEASE=1.0" \
-  "$(MAKE) --no-print-directory scan-shift-rx RELEASE=1.0" \
-  "$(MAKE) --no-print-directory scan-shift-bad RELEASE=1.0" \
-  "$(MAKE) --no-print-directory xcheck RELEASE=1.0" \
-  "$(MAKE) --no-print-directory xcheck-bad RELEASE=1.0" \
-  "$(MAKE) --no-print-directory acquisition-bad RELEASE=1.0" \
-  "$(MAKE) --no-print-directory target-checks RELEASE=1.0" \
-  "$(MAKE) --no-print-directory bus-plan RELEASE=1.0"
+  "$(MAKE) --no-print-directory target-checks" \
+  "$(MAKE) --no-print-directory bus-plan"
 
 define signoff_steps
 	@failed=""; for step in $(1); do \
@@ -344,15 +244,6 @@ define signoff_steps
 	echo "signoff: every level and project check passed"
 endef
 
-.PHONY: signoff signoff-1.2 signoff-1.1 signoff-1.0
-signoff: lane-views rx-gds lane-eco-views rx-eco-layout mo-synth lane-mo-views rx-mo-layout seq-synth rx-seq-layout
+.PHONY: signoff
+signoff: lane-views lane-mode-views rx-gds
 	$(call signoff_steps,$(SIGNOFF_STEPS))
-
-signoff-1.2: lane-views rx-gds lane-eco-views rx-eco-layout mo-synth lane-mo-views rx-mo-layout
-	$(call signoff_steps,$(SIGNOFF_1.2_STEPS))
-
-signoff-1.1: lane-views rx-gds lane-eco-views rx-eco-layout
-	$(call signoff_steps,$(SIGNOFF_1.1_STEPS))
-
-signoff-1.0: lane-views rx-gds
-	$(call signoff_steps,$(SIGNOFF_1.0_STEPS))

@@ -23,6 +23,11 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# Transition bound
+# Data edges stay within 1.0 ns, far inside the library's 2.5 ns, because a slow edge costs short-circuit
+# power in every gate that it reaches.
+set_max_transition 1.0 [current_design]
+
 # Derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

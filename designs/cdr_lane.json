@@ -60,18 +60,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=skew_max",
-      "+test=rate_slow",
-      "+test=registers",
-      "+test=reset_core",
-      "+test=reset_ring",
+      "+test=workload,loss_acquire",
+      "+test=skew_max,loss_lagging",
+      "+test=rate_slow,thresholds_lagging",
+      "+test=registers,loss_short",
+      "+test=reset_core,idle_clear_same_cycle,idle_clear_return,idle_exact",
+      "+test=reset_ring,idle_clear_same_cycle,idle_clear_return,idle_exact,idle_ring_reset,idle_frozen,idle_core_reset +seed=2",
       "+test=reset_both",
       "+test=skip_diff,comma_offsets",
-      "+test=corrupt",
-      "+test=lane_loss",
-      "+test=lane_map",
-      "+test=drops"
+      "+test=corrupt,loss_slow",
+      "+test=lane_loss,idle_ring_reset,idle_frozen,idle_core_reset",
+      "+test=lane_map,loss_spread",
+      "+test=drops,loss_fast"
     ],
     "instance": "dut.u_lane0",
     "defines": [

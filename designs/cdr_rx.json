@@ -61,17 +61,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=skew_max",
-      "+test=rate_slow",
-      "+test=registers",
-      "+test=reset_core",
-      "+test=reset_ring",
-      "+test=reset_both",
+      "+test=skew_max,loss_lagging,seq_lag464",
+      "+test=rate_slow,thresholds_lagging,seq_lead464",
+      "+test=registers,loss_short",
+      "+test=reset_core,idle_clear_same_cycle,idle_clear_return,idle_exact",
+      "+test=reset_ring,idle_ring_reset,idle_frozen,idle_core_reset",
+      "+test=reset_both,seq_row25",
       "+test=skip_diff,comma_offsets",
-      "+test=corrupt",
-      "+test=lane_loss",
-      "+test=lane_map",
-      "+test=drops"
+      "+test=corrupt,loss_slow",
+      "+test=lane_loss,loss_acquire",
+      "+test=lane_map,loss_spread",
+      "+test=drops,loss_fast"
     ],
     "defines": [
       "FUNCTIONAL"

@@ -9,9 +9,10 @@ RX_RTL := $(addprefix rtl/, \
   cdr_deskew_lane.sv cdr_align_ctrl.sv cdr_lane_order.sv cdr_ring_root.sv cdr_lane.sv cdr_rx.sv)
 
 # Lane views
-# The views are read as they stand, never built from here, because the lane's own flow owns them. Point
+# The views are read as they stand, never built from here, because the lane's own flow and make
+# lane-mode-views own them. Each is written from its corner's extraction in a session of its own. Point
 # RX_LANE_VIEWS at another folder to run the top against other views. A missing view stops the stage.
-RX_LANE_VIEWS ?= build/cdr_lane/views
+RX_LANE_VIEWS ?= build/corner_views/cdr_lane/views
 RX_VIEWS := $(RX_LANE_VIEWS)/cdr_lane.lef $(RX_LANE_VIEWS)/cdr_lane_slow.lib
 
 RX_COMMON := flow/common/flow.tcl flow/common/late.tcl flow/cdr_rx/config.tcl $(LAYOUT_HOOKS)/optimization.tcl
@@ -140,7 +141,7 @@ rx-check-floorplan-bad: $(RX_BUILD)/3_place.def
 
 # Constraint and tap checks before routing
 # Other lane views reach the sign-off through its lane_views variable.
-RX_SIGNOFF_VIEWS := $(if $(filter-out build/cdr_lane/views,$(RX_LANE_VIEWS)),-D lane_views=$(RX_LANE_VIEWS))
+RX_SIGNOFF_VIEWS := $(if $(filter-out build/corner_views/cdr_lane/views,$(RX_LANE_VIEWS)),-D lane_views=$(RX_LANE_VIEWS))
 rx-early: $(RX_BUILD)/3_place.def
 	signoff run signoff/cdr_rx.toml --early $< --out build/signoff/cdr_rx.early $(RX_SIGNOFF_VIEWS)
 

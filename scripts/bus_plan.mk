@@ -16,7 +16,7 @@ BUS_PLAN_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 .PHONY: bus-plan
 bus-plan: SHELL := /bin/bash
 bus-plan:
-	@test -f $(BUS_PLAN_DEF) || { echo "bus_plan: FAIL: no routed layout $(BUS_PLAN_DEF), run make $(if $(filter 1.0,$(RELEASE)),rx-final,rx-eco-layout)"; exit 1; }
+	@test -f $(BUS_PLAN_DEF) || { echo "bus_plan: FAIL: no routed layout $(BUS_PLAN_DEF), run make rx-final"; exit 1; }
 	@mkdir -p $(dir $(BUS_PLAN_REPORT)) $(dir $(BUS_PLAN_LOG))
 	@set -o pipefail; BUS_DEF=$(BUS_PLAN_DEF) BUS_REPORT=$(BUS_PLAN_REPORT) BUS_LEFS="$(BUS_PLAN_LEFS)" \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/bus_plan.tcl 2>&1 | tee $(BUS_PLAN_LOG) | grep -v '^\[INFO'

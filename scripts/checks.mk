@@ -7,8 +7,8 @@ CHECKS_LANE_VIEWS ?= $(RELEASE_RX_LANE_VIEWS)
 
 # Layouts to check
 # The layouts and sign-off folders are those of RELEASE. CHECKS_STAGE=3_place runs the outline check on
-# the placed layouts of release 1.0, and the flat timing on its placed netlists with estimated
-# parasitics, while the routed layouts are missing. The ECO layouts of release 1.1 have no placed stage.
+# the placed layouts, and the flat timing on the placed netlists with estimated parasitics, while the
+# routed layouts are missing.
 CHECKS_STAGE ?= final
 CHECKS_LANE_BUILD ?= $(RELEASE_LANE_BUILD)
 CHECKS_RX_BUILD ?= $(RELEASE_RX_BUILD)
@@ -189,14 +189,13 @@ endef
 # The top is timed once with the lane's timing views as cells and once flat, on the same netlists and
 # parasitics, and the worst slack of each lane port group is compared in $(HIER_OUT). Each mode is timed
 # with the lane's views of that mode, which lane-mode-views writes into the folder that the top reads.
-# Releases 1.0 and 1.1 have functional views alone, so HIER_VIEW_OPTIONS times their shift mode with
-# those, as they were built and signed off. HIER_OPTIONS can bound the difference of every group
-# (--within NS) or narrow the run to some modes and corners. From release 1.1 on, the top is built and
-# signed off with the lane's corner views, so its groups are held to CORNER_HIER_WITHIN.
+# HIER_OPTIONS can bound the difference of every group (--within NS) or narrow the run to some modes and
+# corners. The top is built and signed off with the lane's corner views, so its groups are held to
+# CORNER_HIER_WITHIN.
 .PHONY: hier-flat hier-flat-bad
 HIER_VIEWS ?= $(CHECKS_LANE_VIEWS)
 HIER_OUT ?= $(CHECKS_BUILD)/hier_flat
-HIER_OPTIONS ?= $(if $(filter-out 1.0,$(RELEASE)),--within $(CORNER_HIER_WITHIN))
+HIER_OPTIONS ?= --within $(CORNER_HIER_WITHIN)
 HIER_VIEW_OPTIONS ?= $(if $(CORNER_MODES),,--view shift=cdr_lane)
 HIER_JOBS ?= 4
 HIER_CHECK := python3 scripts/hier_flat.py
@@ -255,6 +254,6 @@ define hier_nominal_shift
 endef
 
 # All project checks that the sign-off command does not make
-# Release 1.1 and later also show that their bound on the hierarchical comparison refuses the lane's nominal views.
+# They also show that the bound on the hierarchical comparison refuses the lane's nominal views.
 target-checks: check-targets check-targets-bad check-ir-share check-ir-share-bad flat-timing flat-timing-bad hier-flat hier-flat-bad \
-  $(if $(filter-out 1.0,$(RELEASE)),corner-hier-flat-bad) latency latency-bad
+  corner-hier-flat-bad latency latency-bad

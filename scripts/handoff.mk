@@ -18,11 +18,11 @@ HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
 
 # Top's views
-# Release 1.0 was handed off with timing models from the router's nominal extraction, which
-# handoff-views writes into HANDOFF_NOMINAL_VIEWS. Release 1.1 takes each model from its corner's
-# extraction of the top and the lane's corner view, which handoff-corner-views writes.
+# Each timing model comes from its corner's extraction of the top and the lane's corner view, which
+# handoff-corner-views writes. handoff-views writes models from the router's nominal extraction into
+# HANDOFF_NOMINAL_VIEWS, for comparison only.
 HANDOFF_NOMINAL_VIEWS ?= $(HANDOFF).views
-HANDOFF_VIEWS_TARGET ?= $(if $(filter 1.0,$(RELEASE)),handoff-views,handoff-corner-views)
+HANDOFF_VIEWS_TARGET ?= handoff-corner-views
 HANDOFF_VIEWS ?= $(if $(filter handoff-views,$(HANDOFF_VIEWS_TARGET)),$(HANDOFF_NOMINAL_VIEWS),$(CORNER_RX)/views)
 
 # Parasitics of each level
@@ -33,16 +33,8 @@ HANDOFF_VIEWS ?= $(if $(filter handoff-views,$(HANDOFF_VIEWS_TARGET)),$(HANDOFF_
 HANDOFF_SPEF ?= $(if $(filter handoff-views,$(HANDOFF_VIEWS_TARGET)),nominal,corner)
 HANDOFF_LANE_CORNER ?= $(patsubst %/,%,$(dir $(HANDOFF_LANE_VIEWS)))
 HANDOFF_RX_CORNER ?= $(CORNER_RX)
-HANDOFF_LANE_FLOW_1.0 := lane-views
-HANDOFF_LANE_FLOW_1.1 := lane-eco-views
-HANDOFF_LANE_FLOW_1.2 := lane-mo-views
-HANDOFF_LANE_FLOW_1.3 := lane-mo-views
-HANDOFF_RX_FLOW_1.0 := rx-gds
-HANDOFF_RX_FLOW_1.1 := rx-eco-layout
-HANDOFF_RX_FLOW_1.2 := rx-mo-layout
-HANDOFF_RX_FLOW_1.3 := rx-seq-layout
-HANDOFF_LANE_FLOW ?= $(HANDOFF_LANE_FLOW_$(RELEASE))
-HANDOFF_RX_FLOW ?= $(HANDOFF_RX_FLOW_$(RELEASE))
+HANDOFF_LANE_FLOW ?= lane-views lane-mode-views
+HANDOFF_RX_FLOW ?= rx-gds
 
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -63,7 +55,7 @@ HANDOFF_REPORTS = $(HANDOFF_LANE_SIGNOFF)/report.json $(HANDOFF_RX_SIGNOFF)/repo
   $(foreach run,$(HANDOFF_FLAT_RUNS),$(HANDOFF_FLAT)/$(run).setup.rpt $(HANDOFF_FLAT)/$(run).hold.rpt $(HANDOFF_FLAT)/$(run).log)
 
 # Lane views of the other modes
-# From release 1.2 on, the lane's shift-mode views are handed off beside the functional ones. The
+# The lane's shift-mode views are handed off beside the functional ones. The top's main
 # sign-off reads one Liberty a corner for the lane, the functional one, so these carry no sign-off hash.
 HANDOFF_MODE_LIBS = $(call corner_mode_libs,$(HANDOFF_LANE_VIEWS))
 

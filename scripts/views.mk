@@ -5,9 +5,8 @@
 # written from its layout database and that corner's parasitics. The layouts are those of RELEASE. Point
 # CORNER_LANE_BUILD and CORNER_LANE_DB, or CORNER_RX_BUILD and CORNER_RX_DB, at another layout folder and its
 # filled database or DEF, and CORNER_OUT at a folder of your own, to write the views of another layout.
-# The top's models take the lane's views from CORNER_RX_LANE_VIEWS. For release 1.0 these are the corner
-# views written here. For release 1.1 they are the lane ECO's, which its flow writes with this file's
-# targets into build/cdr_lane_eco/corner_views, and with which the top ECO is built and signed off.
+# The top's flow, its models and its sign-off take the lane's views from CORNER_RX_LANE_VIEWS, the corner
+# views written here.
 CORNER_OUT ?= build/corner_views$(RELEASE_SUFFIX)
 CORNER_LANE_BUILD ?= $(RELEASE_LANE_BUILD)
 CORNER_LANE_DB ?= $(RELEASE_LANE_DB)
@@ -15,7 +14,7 @@ CORNER_LANE_LEF ?= $(CORNER_LANE_BUILD)/views/cdr_lane.lef
 CORNER_LANE_PORTS ?= $(CORNER_LANE_BUILD)/views/cdr_lane.ports
 CORNER_RX_BUILD ?= $(RELEASE_RX_BUILD)
 CORNER_RX_DB ?= $(RELEASE_RX_DB)
-CORNER_RX_LANE_VIEWS ?= $(if $(filter 1.0,$(RELEASE)),$(CORNER_OUT)/cdr_lane/views,$(RELEASE_RX_LANE_VIEWS))
+CORNER_RX_LANE_VIEWS ?= $(RELEASE_RX_LANE_VIEWS)
 
 CORNER_LANE := $(CORNER_OUT)/cdr_lane
 CORNER_RX := $(CORNER_OUT)/cdr_rx
@@ -39,11 +38,9 @@ corner_sram = $(CORNER_SRAM)/lib/$(CORNER_SRAM_MASTER)_$(CORNER_SRAM_NAME_$(1)).
 corner_spef = $(2)/parasitics/$(CORNER_NAME_$(1)).spef
 
 # Lane modes with views of their own
-# From release 1.2 on, the lane's shift-mode views (cdr_lane_shift_CORNER.lib) are written from
-# constraints/cdr_lane_shift.sdc beside the functional ones (cdr_lane_CORNER.lib), from the same
-# extraction. Releases 1.0 and 1.1 were built and signed off with the functional views in every mode,
-# and their folders hold no others.
-CORNER_MODES := $(if $(filter 1.0 1.1,$(RELEASE)),,shift)
+# The lane's shift-mode views (cdr_lane_shift_CORNER.lib) are written from constraints/cdr_lane_shift.sdc
+# beside the functional ones (cdr_lane_CORNER.lib), from the same extraction.
+CORNER_MODES := shift
 corner_mode_libs = $(foreach mode,$(CORNER_MODES),$(foreach corner,$(CORNERS_ALL),$(1)/cdr_lane_$(mode)_$(corner).lib))
 
 # Stamp a level's layout files by content
@@ -102,7 +99,11 @@ $(CORNER_LANE)/views/cdr_lane.lef: $(CORNER_LANE)/layout.md5
 	@mkdir -p $(dir $@)
 	@cp $(CORNER_LANE_LEF) $@
 
-CORNER_LANE_VIEWS := $(CORNER_LANE)/views/cdr_lane.lef $(foreach corner,$(CORNERS_ALL),$(CORNER_LANE)/views/cdr_lane_$(corner).lib) \
+$(CORNER_LANE)/views/cdr_lane.gds: $(CORNER_LANE)/layout.md5 $(CORNER_LANE_BUILD)/final.gds
+	@mkdir -p $(dir $@)
+	@cp $(CORNER_LANE_BUILD)/final.gds $@
+
+CORNER_LANE_VIEWS := $(CORNER_LANE)/views/cdr_lane.lef $(CORNER_LANE)/views/cdr_lane.gds $(foreach corner,$(CORNERS_ALL),$(CORNER_LANE)/views/cdr_lane_$(corner).lib) \
   $(call corner_mode_libs,$(CORNER_LANE)/views)
 CORNER_LANE_SPEFS := $(foreach corner,$(CORNERS_ALL),$(call corner_spef,$(corner),$(CORNER_LANE)))
 

@@ -1,12 +1,10 @@
 # Release 1.2 tests
 
-# MO_BUILD and MO_SOURCE come from flow/mo.mk, so this file must be included after it.
+# MO_BUILD and MO_SOURCE come from tests/releases.mk, so this file must be included after it.
 MO_TESTS := $(MO_BUILD)/tests
-MO_TEST_PATCHES = $(sort $(wildcard eco/mo/tests_*.patch))
 MO_MUTANTS = $(filter-out tests/faults/mo_test_%,$(sort $(wildcard tests/faults/mo_*.patch)))
 MO_BEFORE = $(MO_TESTS)/release_1.1
 MO_RUN = SIMULATE="$(SIMULATE)" KIT_MODELS="$(KIT_MODELS)" tests/mo/run.sh
-ECO_ON_MO = SIMULATE="$(SIMULATE)" KIT_MODELS="$(KIT_MODELS)" tests/eco/run.sh $(MO_SOURCE)
 
 MO_IDLE_RUNS := idle_300 idle_10000 idle_200 idle_264 idle_clear idle_clear_same_cycle idle_exact idle_clear_return \
   idle_ring_reset idle_frozen idle_core_reset
@@ -14,33 +12,21 @@ MO_IDLE_REFUSED := $(filter-out idle_200,$(MO_IDLE_RUNS))
 MO_IDLE_SEEDS := 1 2
 MO_LEAD_RUNS := lead470 lead480 lead490 lead496
 
-.PHONY: mo-idle mo-lead mo-idle-bad mo-lead-bad mo-tests-bad mo-mutants mo-eco-runs
+.PHONY: mo-idle mo-lead mo-idle-bad mo-lead-bad mo-tests-bad mo-mutants
 
 # LANE_STICKY idle_restart on the release 1.2 sources, each run with every seed
-mo-idle: $(MO_SOURCE)/applied
+mo-idle:
 	@SEEDS="$(MO_IDLE_SEEDS)" $(MO_RUN) $(MO_SOURCE) $(MO_TESTS)/idle pass $(MO_IDLE_RUNS)
 
 # Leads from 470 to 496, each aligned and clean or refused with nothing valid
-mo-lead: $(MO_SOURCE)/applied
+mo-lead:
 	@$(MO_RUN) $(MO_SOURCE) $(MO_TESTS)/lead pass $(MO_LEAD_RUNS)
 
-# Release 1.1's sources with the new tests, where bit 3 never sets
-$(MO_BEFORE)/applied: $(MO_BUILD)/source.inputs
-	@echo "mo: copying $(ECO_TREES) and applying $(ECO_PATCHES) $(MO_TEST_PATCHES)"
-	@rm -rf $(MO_BEFORE) && mkdir -p $(MO_BEFORE)
-	@cp -r $(ECO_TREES) $(MO_BEFORE)/
-	@for patch in $(ECO_PATCHES) $(MO_TEST_PATCHES); do \
-	  patch -s -d $(MO_BEFORE) -p1 --no-backup-if-mismatch < $$patch || { echo "mo: $$patch does not apply"; exit 1; }; \
-	done
-	@printf '%s\n' $(ECO_PATCHES) $(MO_TEST_PATCHES) > $@
+# Release 1.1's RTL with the tests, where bit 3 never sets
+$(eval $(call earlier_release,1.1,$(MO_BEFORE)))
 
-# Plant a deliberate test bug in a copy of the release 1.2 sources
-# Its paths name build/mo/source, so their first four parts are stripped.
-$(MO_TESTS)/test_bugs/%/applied: tests/faults/%.patch $(MO_SOURCE)/applied
-	@rm -rf $(@D) && mkdir -p $(@D)
-	@cp -r $(MO_SOURCE)/rtl $(MO_SOURCE)/tb $(MO_SOURCE)/tests $(@D)/
-	@patch -s -d $(@D) -p4 < $< || { echo "mo: $< does not apply"; exit 1; }
-	@touch $@
+# Plant a deliberate test bug in a copy of the sources
+$(eval $(call test_bug_tree,$(MO_TESTS)/test_bugs))
 
 # Deliberate test bugs, each with the run that must refuse it with the message of its says line
 MO_IDLE_BUGS := mo_test_stall_longer:idle_200 mo_test_clear_one_phase:idle_clear_same_cycle mo_test_lock_watch:idle_300 \
@@ -68,7 +54,7 @@ mo-idle-bad: $(MO_BEFORE)/applied $(call mo_bug_trees,$(MO_IDLE_BUGS))
 
 # The outcome judge must refuse an aligned lead with a flipped bit, a lead watched too briefly to decide
 # and a refusal with valid symbols
-mo-lead-bad: $(MO_SOURCE)/applied $(call mo_bug_trees,$(MO_LEAD_BUGS))
+mo-lead-bad: $(call mo_bug_trees,$(MO_LEAD_BUGS))
 	@status=0; \
 	EXTRA_ARGS=+corrupt_lane=1 REFUSED_BY='lead of 470 aligned with [1-9][0-9]* symbol errors' \
 	  $(MO_RUN) $(MO_SOURCE) $(MO_TESTS)/lead_bad/corrupt refuse lead470 || status=1; \
@@ -80,15 +66,6 @@ mo-lead-bad: $(MO_SOURCE)/applied $(call mo_bug_trees,$(MO_LEAD_BUGS))
 mo-tests-bad: mo-idle-bad mo-lead-bad
 
 # Faults in the new RTL, each refused with the message of its says line
-mo-mutants: $(MO_SOURCE)/applied
+mo-mutants:
 	@SIMULATE="$(SIMULATE)" KIT_MODELS="$(KIT_MODELS)" RUNS="$(MO_IDLE_RUNS) $(MO_LEAD_RUNS)" \
 	  tests/mo/mutants.sh $(MO_SOURCE) $(MO_TESTS)/mutants $(MO_MUTANTS)
-
-# Release 1.1's runs on the release 1.2 sources
-mo-eco-runs: $(MO_SOURCE)/applied
-	@status=0; \
-	$(ECO_ON_MO) $(MO_TESTS)/eco/loss pass $(ECO_LOSS_RUNS) || status=1; \
-	$(ECO_ON_MO) $(MO_TESTS)/eco/lead pass $(ECO_LEAD_RUNS) || status=1; \
-	$(ECO_ON_MO) $(MO_TESTS)/eco/review pass $(ECO_REVIEW_RUNS) || status=1; \
-	$(ECO_ON_MO) $(MO_TESTS)/eco/reset pass $(ECO_RESET_RUNS) || status=1; \
-	if [ $$status -eq 0 ]; then echo "mo-eco-runs: PASS"; else echo "mo-eco-runs: FAIL"; fi; exit $$status

@@ -1,8 +1,7 @@
 # Release 1.3 tests
 
-# SEQ_BUILD and SEQ_SOURCE come from flow/seq.mk, so this file must be included after it.
+# SEQ_BUILD and SEQ_SOURCE come from tests/releases.mk, so this file must be included after it.
 SEQ_TESTS := build/seq_tests
-SEQ_TEST_PATCHES = $(sort $(wildcard eco/seq/tests_*.patch))
 SEQ_MUTANTS := $(addprefix tests/faults/,$(addsuffix .patch,seq_pair_any_difference seq_pair_lane0_only seq_pair_any_lane \
   seq_refuse_unpaired seq_found_unpaired seq_due_ignored))
 SEQ_BEFORE = $(SEQ_TESTS)/release_1.2
@@ -18,36 +17,17 @@ SEQ_ENTRIES := reset_both,seq_row25 rate_slow,thresholds_lagging,seq_lead464 ske
 SEQ_EARLIER_BENCH := workload skew_max,loss_lagging rate_slow,thresholds_lagging registers,loss_short reset_core reset_ring \
   reset_both skip_diff,comma_offsets corrupt,loss_slow lane_loss,loss_acquire lane_map,loss_spread drops,loss_fast
 
-.PHONY: seq-runs seq-tests-bad seq-mutants seq-earlier-runs seq-eco-lead seq-eco-review
+.PHONY: seq-runs seq-tests-bad seq-mutants seq-earlier-runs
 
 # One changed sequence number in the search on the release 1.3 sources
-seq-runs: $(SEQ_SOURCE)/applied
+seq-runs:
 	@$(SEQ_RUN) $(SEQ_SOURCE) $(SEQ_TESTS)/runs pass $(SEQ_EVERY) $(SEQ_ENTRIES)
 
-# Release 1.1's lead and review runs on the release 1.3 sources, for the 1.1 faults planted there
-seq-eco-lead: $(SEQ_SOURCE)/applied
-	@$(ECO_RUN) $(SEQ_SOURCE) $(SEQ_TESTS)/eco_lead pass $(ECO_LEAD_RUNS)
+# Release 1.2's RTL with the tests
+$(eval $(call earlier_release,1.2,$(SEQ_BEFORE)))
 
-seq-eco-review: $(SEQ_SOURCE)/applied
-	@$(ECO_RUN) $(SEQ_SOURCE) $(SEQ_TESTS)/eco_review pass $(ECO_REVIEW_RUNS)
-
-# Release 1.2's sources with the new tests
-$(SEQ_BEFORE)/applied: $(SEQ_BUILD)/source.inputs
-	@echo "seq: copying $(ECO_TREES) and applying $(MO_PATCHES) $(SEQ_TEST_PATCHES)"
-	@rm -rf $(SEQ_BEFORE) && mkdir -p $(SEQ_BEFORE)
-	@cp -r $(ECO_TREES) $(SEQ_BEFORE)/
-	@for patch in $(MO_PATCHES) $(SEQ_TEST_PATCHES); do \
-	  patch -s -d $(SEQ_BEFORE) -p1 --no-backup-if-mismatch < $$patch || { echo "seq: $$patch does not apply"; exit 1; }; \
-	done
-	@printf '%s\n' $(MO_PATCHES) $(SEQ_TEST_PATCHES) > $@
-
-# Plant a deliberate test bug in a copy of the release 1.3 sources
-# Its paths name build/seq/source, so their first four parts are stripped.
-$(SEQ_TESTS)/test_bugs/%/applied: tests/faults/%.patch $(SEQ_SOURCE)/applied
-	@rm -rf $(@D) && mkdir -p $(@D)
-	@cp -r $(SEQ_SOURCE)/rtl $(SEQ_SOURCE)/tb $(SEQ_SOURCE)/tests $(@D)/
-	@patch -s -d $(@D) -p4 < $< || { echo "seq: $< does not apply"; exit 1; }
-	@touch $@
+# Plant a deliberate test bug in a copy of the sources
+$(eval $(call test_bug_tree,$(SEQ_TESTS)/test_bugs))
 
 # Deliberate test bugs, each with the run that must refuse it with the message of its says line
 SEQ_TEST_BUGS := seq_test_history_true:seq_lag464 seq_test_lead_beyond:seq_lead464 seq_test_frame_late:seq_row25 \
@@ -71,7 +51,7 @@ seq-tests-bad: $(SEQ_BEFORE)/applied $(call seq_bug_trees,$(SEQ_TEST_BUGS))
 	if [ $$status -eq 0 ]; then echo "seq-tests-bad: PASS, every run refused"; else echo "seq-tests-bad: FAIL"; fi; exit $$status
 
 # Faults in the new RTL, each refused with the message of its says line
-seq-mutants: $(SEQ_SOURCE)/applied
+seq-mutants:
 	@SIMULATE="$(SIMULATE)" KIT_MODELS="$(KIT_MODELS)" RUNS="$(SEQ_EVERY)" \
 	  tests/seq/mutants.sh $(SEQ_SOURCE) $(SEQ_TESTS)/mutants $(SEQ_MUTANTS)
 
@@ -81,7 +61,7 @@ seq-mutants: $(SEQ_SOURCE)/applied
 SEQ_EARLIER := $(SEQ_TESTS)/earlier
 SEQ_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-seq-earlier-runs: $(SEQ_SOURCE)/applied
+seq-earlier-runs:
 	@mkdir -p $(SEQ_EARLIER)/random_start
 	@status=0; \
 	$(SEQ_RUN) $(SEQ_SOURCE) $(SEQ_EARLIER)/bench pass $(SEQ_EARLIER_BENCH) || status=1; \

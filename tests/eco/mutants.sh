@@ -1,8 +1,8 @@
 #!/bin/sh
-# Faults planted in the patched sources
+# Faults planted in the sources
 # Usage: tests/eco/mutants.sh SOURCE BUILD_DIR FAULT_PATCH...
-# Each patch names its files under build/eco/source, so it is applied with the first four parts
-# of each path stripped, into a copy of SOURCE. SIMULATE, KIT_MODELS and RUNS come from the make
+# Each patch names its files from the project's root and is applied with -p1 into a copy of
+# SOURCE. SIMULATE, KIT_MODELS and RUNS come from the make
 # environment.
 set -u
 
@@ -37,7 +37,7 @@ for fault in "$@"; do
   tree=$build/$name
   mkdir -p "$tree"
   cp -r "$source/rtl" "$source/tb" "$source/tests" "$tree/"
-  if ! patch -s -p4 -d "$tree" < "$fault"; then
+  if ! patch -s -p1 -d "$tree" < "$fault"; then
     echo "mutants: $name does not apply"
     exit 1
   fi

@@ -1,8 +1,8 @@
 #!/bin/sh
 # Faults planted in the release 1.3 sources
 # Usage: tests/seq/mutants.sh SOURCE BUILD_DIR FAULT_PATCH...
-# Each patch names its files under build/seq/source and is applied with the first four parts of each
-# path stripped, into a fresh copy of SOURCE. Its "says:" line holds the message that must refuse it.
+# Each patch names its files from the project's root and is applied with -p1 into a fresh copy of
+# SOURCE. Its "says:" line holds the message that must refuse it.
 # SIMULATE, KIT_MODELS and RUNS come from the make environment.
 set -u
 
@@ -38,7 +38,7 @@ for fault in "$@"; do
   tree=$build/$name
   mkdir -p "$tree"
   cp -r "$source/rtl" "$source/tb" "$source/tests" "$tree/"
-  if ! patch -s -p4 -d "$tree" < "$fault"; then
+  if ! patch -s -p1 -d "$tree" < "$fault"; then
     echo "mutants: $name does not apply"
     exit 1
   fi
