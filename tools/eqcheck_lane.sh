@@ -39,6 +39,8 @@ open(sys.argv[2], 'w').write(head + ');' + rest)
 PY
 
 # Write the job
+# Clock gates are proved as the library's cells. The hints of a run with clock gating ask for as_enables,
+# which lets a gate stand for an enable and so proves less, and the proof passes without it.
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -54,6 +56,7 @@ reset: {core_rst_n: 0, ring_rst_n: 0}
 reset_cycles: 8
 constants: {scan_en: 0}
 control_rule: off
+clock_gates: as_cells
 hints: ['in/stages']
 threads: 4
 budget_wall_s: 480

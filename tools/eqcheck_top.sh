@@ -31,6 +31,8 @@ gatesyn ref --top "$top" --lib "$lib" --lib "$sram" --blackbox "$partition" --fi
 echo "eqcheck: reference written, findings: $(cut -d' ' -f1 "$work/in/findings.txt" | sort | uniq -c | tr '\n' ' ')"
 
 # Write the job
+# scan_en is held low, because synthesis connects it to the test enable of the clock gates that it infers,
+# which the RTL's registers do not have. Clock gates are proved as the library's cells, as for the lane.
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -44,7 +46,9 @@ coarse_cells: true
 clock: ['core_clk', 'ring_clk']
 reset: {core_rst_n: 0, ring_rst_n: 0}
 reset_cycles: 8
+constants: {scan_en: 0}
 control_rule: off
+clock_gates: as_cells
 hints: ['in/stages']
 threads: 4
 budget_wall_s: 480

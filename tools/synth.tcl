@@ -12,10 +12,10 @@ read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef -library $platform/lef/sg13g2_stdcell.lef
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-# Keep scan candidates and clock gates out of the mapping
-# Flops are swapped for their scan twins after the floorplan, and clock gates come only from the RTL wrapper.
+# Keep scan candidates out of the mapping
+# Flops are swapped for their scan twins after the floorplan. The test-enabled clock gate, which the library
+# itself bars, serves both the RTL's own gates and the inferred ones.
 set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_ebufn* sg13g2_einvn*}
-# The RTL instantiates the test-enabled clock gate, which the library itself bars.
 unset_dont_use sg13g2_slgcp_1
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
@@ -26,13 +26,19 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Gate registers that share an enable
+# A gate drives at most eight flops, the library's fan-out limit, so no buffer is needed behind it.
+# Sets of fewer than four bits keep their multiplexers.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8
+
 # Read the design and constraints
 read_rtl -top $top {*}$sources
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Build the netlist
-synthesize -stages $stages
+synthesize -effort high -stages $stages
+write_hints $stages
 
 # Report
 report_results
@@ -45,4 +51,6 @@ report_checks -path_count 1
 
 # Write the netlist
 write_netlist $netlist
+source [file join [file dirname [info script]] gate_test_enable.tcl]
+connect_gate_test_enables $netlist scan_en
 puts "synth: wrote $netlist"

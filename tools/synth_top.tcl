@@ -17,7 +17,7 @@ read_lef -library $sram_dir/lef/$sram.lef
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $sram_dir/lib/${sram}_slow_1p08V_125C.lib
 
-# Keep scan candidates and clock gates out of the mapping
+# Keep scan candidates out of the mapping
 set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_ebufn* sg13g2_einvn*}
 unset_dont_use sg13g2_slgcp_1
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
@@ -27,6 +27,11 @@ set_reset_inputs {core_rst_n ring_rst_n}
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# Gate registers that share an enable
+# A gate drives at most eight flops, the library's fan-out limit, so no buffer is needed behind it.
+# Sets of fewer than four bits keep their multiplexers.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8
 
 # Keep the units that the floorplan places apart
 # Their cells then carry the unit's name in the flat netlist, which the layout's regions go by.
@@ -39,7 +44,8 @@ link_design $top
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Build the netlist
-synthesize -stages $stages
+synthesize -effort high -stages $stages
+write_hints $stages
 
 # Report
 report_results
@@ -52,4 +58,6 @@ report_checks -path_count 1
 
 # Write the netlist
 write_netlist -flat -paths $netlist
+source [file join [file dirname [info script]] gate_test_enable.tcl]
+connect_gate_test_enables $netlist scan_en
 puts "synth: wrote $netlist"
