@@ -78,6 +78,7 @@ $(LANE_BUILD)/final.gds: $(LANE_BUILD)/6_gds.inputs
 	  if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
 
 .PHONY: lane-synth lane-place lane-check-floorplan lane-check-floorplan-bad lane-equivalence lane-early lane-picture lane-ci FORCE
+.PHONY: lane-synth-equivalence lane-synth-equivalence-bad
 .PHONY: lane-views lane-check-views-bad lane-cts lane-route lane-final
 lane-synth: $(LANE_BUILD)/1_synth.v
 lane-place: $(LANE_BUILD)/3_3_place_detail.odb
@@ -110,6 +111,20 @@ lane-check-floorplan-bad: $(LANE_BUILD)/3_place.def
 # Equivalence of the placed netlist
 lane-equivalence: $(LANE_BUILD)/3_place.v $(LANE_BUILD)/1_synth.v
 	@$(PROVE_LANE) cdr_lane $(LANE_BUILD)/3_place.v $(LANE_BUILD)/1_synth_stages $(LANE_BUILD)/equivalence $(LANE_RTL)
+
+# Equivalence of the synthesized netlist, clock gates included
+lane-synth-equivalence: $(LANE_BUILD)/1_synth.v
+	@$(PROVE_LANE) cdr_lane $< $(LANE_BUILD)/1_synth_stages $(LANE_BUILD)/equivalence_synth $(LANE_RTL)
+
+# Show that the proof refuses a netlist in which two inferred clock gates take each other's enables
+lane-synth-equivalence-bad: $(LANE_BUILD)/1_synth.v
+	@mkdir -p $(LANE_BUILD)/equivalence_bad
+	@pair=$$(python3 scripts/gate_pair.py $<) || { echo "$$pair"; exit 1; }; set -- $$pair; \
+	  python3 scripts/swap_pin_net.py $< $(LANE_BUILD)/equivalence_bad/swapped.v "$$1" GATE "$$2" GATE
+	@$(PROVE_LANE) cdr_lane $(LANE_BUILD)/equivalence_bad/swapped.v $(LANE_BUILD)/1_synth_stages \
+	  $(LANE_BUILD)/equivalence_bad/proof $(LANE_RTL); status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "lane: the proof ended with $$status on swapped gate enables, not as not equivalent"; exit 1; fi; \
+	  echo "lane: the proof refused the swapped gate enables, as it must"
 
 # Views for the top
 # Each view is written in a session of its own from the filled database, which it leaves unchanged.

@@ -99,7 +99,7 @@ $(RX_BUILD)/final.gds: $(RX_BUILD)/7_gds.inputs
 	@grep '^gds:' $(RX_LOGS)/7_gds.log
 
 .PHONY: rx-synth rx-place rx-groute rx-check-floorplan rx-check-floorplan-bad rx-early rx-picture FORCE
-.PHONY: rx-cts rx-route rx-eco rx-final rx-gds
+.PHONY: rx-cts rx-route rx-eco rx-final rx-gds rx-synth-equivalence rx-synth-equivalence-bad
 rx-synth: $(RX_NETLIST)
 rx-place: $(RX_BUILD)/3_3_place_detail.odb
 rx-cts: $(RX_BUILD)/4_1_cts.odb
@@ -108,6 +108,20 @@ rx-route: $(RX_BUILD)/5_2_detail_route.odb
 rx-eco: $(RX_BUILD)/5_3_eco.odb
 rx-final: $(RX_BUILD)/6_final.odb $(RX_BUILD)/final.png
 rx-gds: $(RX_BUILD)/final.gds
+
+# Equivalence of the synthesized netlist, clock gates included, with the lane as a black box
+rx-synth-equivalence: $(RX_NETLIST)
+	@$(PROVE_TOP) cdr_rx $< $(RX_BUILD)/synth/stages $(RX_BUILD)/equivalence_synth cdr_lane $(RX_RTL)
+
+# Show that the proof refuses a netlist in which two inferred clock gates take each other's enables
+rx-synth-equivalence-bad: $(RX_NETLIST)
+	@mkdir -p $(RX_BUILD)/equivalence_bad
+	@pair=$$(python3 scripts/gate_pair.py $<) || { echo "$$pair"; exit 1; }; set -- $$pair; \
+	  python3 scripts/swap_pin_net.py $< $(RX_BUILD)/equivalence_bad/swapped.v "$$1" GATE "$$2" GATE
+	@$(PROVE_TOP) cdr_rx $(RX_BUILD)/equivalence_bad/swapped.v $(RX_BUILD)/synth/stages $(RX_BUILD)/equivalence_bad/proof \
+	  cdr_lane $(RX_RTL); status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "top: the proof ended with $$status on swapped gate enables, not as not equivalent"; exit 1; fi; \
+	  echo "top: the proof refused the swapped gate enables, as it must"
 
 # Floorplan and scan targets
 RX_CHECK := scripts/check_floorplan_top.tcl

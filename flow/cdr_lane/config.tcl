@@ -62,6 +62,12 @@ set scan_band 20.0
 # Placement
 set place_density 0.62
 
+# Shared tie cells
+# A tie cell holds at most eight pins, the library's fanout limit, within 60 um of its first pin.
+set tie_max_loads 8
+set tie_row 20.0
+set tie_span 60.0
+
 # Views
 set view_libraries {
   slow sg13g2_stdcell_slow_1p08V_125C.lib

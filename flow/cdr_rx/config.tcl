@@ -69,6 +69,13 @@ set async_resets {core_rst_n ring_rst_n}
 
 # Placement
 set place_density 0.55
+
+# Shared tie cells
+# A tie cell holds at most eight pins, the library's fanout limit, within 60 um of its first pin.
+set tie_max_loads 8
+set tie_row 20.0
+set tie_span 60.0
+
 set output_margin 20.0
 set output_height 50.0
 

@@ -116,12 +116,10 @@ foreach inst $srams {
 
 # Buffer scan_en
 # The functional constraints hold the test ports by case analysis, which keeps repair off their nets, so
-# the case is lifted here. The constraints are read again below.
-set ties [get_nets -of_objects [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_tie*" *] -filter "direction == output"]]
-set_dont_touch $ties
+# the case is lifted here. The constraints are read again below. The shared tie nets stay held since
+# global placement.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-unset_dont_touch $ties
 
 # Time the ports against the built tree
 read_tree_constraints -placement

@@ -105,7 +105,7 @@ check_macros
 # The SRAMs' pins sit on the edge that faces the strip, so no cell may abut that edge.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Give every tied pin a tie cell of its own
+# Give every tied pin a tie cell of its own until global placement, which then shares them
 # Synthesis leaves one tie cell for each constant, with chains of buffers behind it where the constant
 # enters a kept unit, so the net that holds every flop's RESET_B high spans the die. Those buffers go
 # first. The new tie cells are left to the placer, because those beside the lanes' pins land off the rows.

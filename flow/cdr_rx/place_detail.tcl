@@ -13,14 +13,12 @@ run_hook optimization
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
 # Repair slew, load and fanout
-# Hold scan_en and the tie nets. scan_en gets a tree of its own later, and repair chains buffers through
-# it. The tie nets have one pin each since the floorplan, yet repair replaced 325 of the SRAMs' tie cells
-# by new ones that it put in the slot.
+# Hold scan_en, which gets a tree of its own later, and through which repair chains buffers. The shared
+# tie nets stay held since global placement.
 estimate_parasitics -placement
-set held [concat [get_nets scan_en] [get_nets -of_objects [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_tie*" *] -filter "direction == output"]]]
-set_dont_touch $held
+set_dont_touch [get_nets scan_en]
 repair_design
-unset_dont_touch $held
+unset_dont_touch [get_nets scan_en]
 
 # Legalize
 detailed_placement

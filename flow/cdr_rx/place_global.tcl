@@ -79,6 +79,13 @@ set_dont_touch $held
 global_placement -timing_driven -routability_driven -density $place_density
 unset_dont_touch $held
 
+# Share the tie cells among nearby pins
+# The lanes' tied pins keep a tie cell each, because their nets take antenna diodes before routing.
+source $::env(FLOW_DIR)/common/ties.tcl
+foreach tie {sg13g2_tiehi sg13g2_tielo} {
+  share_tie_cells $tie $tie_max_loads $tie_row $tie_span $lane_master
+}
+
 estimate_parasitics -placement
 report_timing_summary 3_1_place_global
 save_stage 3_1_place_global
