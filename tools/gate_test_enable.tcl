@@ -10,7 +10,9 @@ proc connect_gate_test_enables {netlist port} {
   close $channel
 
   # Split the netlist into statements
-  set statements [split [string map [list ";\n" "\x01"] $text] "\x01"]
+  set total [regexp -all {\msg13g2_slgcp_1\M} $text]
+  regsub -all {;[ \t]*\n} $text "\x01" marked
+  set statements [split $marked "\x01"]
   set ports {}
   foreach statement $statements {
     if {[regexp {^\s*(input|output|inout)\s+(\[[^\]]*\]\s*)?(\S+)\s*$} $statement -> direction range name]} {
@@ -83,6 +85,7 @@ proc connect_gate_test_enables {netlist port} {
     while {[dict exists $buffered $net]} { set net [dict get $buffered $net] }
     if {$net ne $port} { error "gate $name: SCE comes from $net, not from $port" }
   }
+  if {$gates != $total} { error "$gates clock gates read of $total sg13g2_slgcp_1 in $netlist" }
 
   # Write the netlist back
   set kept {}
