@@ -64,3 +64,30 @@ merge-equivalence-bad: $(RELEASE_1.3_LANE_NETLIST) $(RELEASE_1.3_RX_NETLIST) $(M
 	  if [ $$code -ne 1 ]; then echo "merge: the top proof ended with $$code on swapped inputs, not as not equivalent"; status=1; \
 	  else echo "merge: the top proof refused the swapped inputs, as it must"; fi; \
 	exit $$status
+
+# Release 2.0 synthesis against the release 1.3 RTL
+# Release 2.0 changes the RTL only where a register's load becomes an explicit enable, with the same value
+# in every cycle, so each level's netlist must prove equal to the release 1.3 RTL of the release tree.
+RELEASE_1.3_SOURCE := $(RELEASE_1.3_TREE)/build/seq/source
+RELEASE_1.3_LANE_RTL = $(addprefix $(RELEASE_1.3_SOURCE)/,$(LANE_RTL))
+RELEASE_1.3_RX_RTL = $(addprefix $(RELEASE_1.3_SOURCE)/,$(RX_RTL))
+
+.PHONY: release-equivalence release-equivalence-bad
+release-equivalence: $(RELEASE_1.3_RX_NETLIST) $(LANE_BUILD)/1_synth.v $(RX_NETLIST)
+	@$(PROVE_LANE) cdr_lane $(LANE_BUILD)/1_synth.v $(LANE_BUILD)/1_synth_stages $(MERGE_DIR)/release_lane $(RELEASE_1.3_LANE_RTL)
+	@$(PROVE_TOP) cdr_rx $(RX_NETLIST) $(RX_BUILD)/synth/stages $(MERGE_DIR)/release_top cdr_lane $(RELEASE_1.3_RX_RTL)
+
+# Show that the proof refuses a top whose status station ignores the fill
+# The copy of the RTL drops fill from the station's load enable, so a fill step alone is lost.
+RELEASE_BAD := $(MERGE_DIR)/release_bad
+release-equivalence-bad: $(RELEASE_1.3_RX_NETLIST)
+	@rm -rf $(RELEASE_BAD) && mkdir -p $(RELEASE_BAD)/rtl
+	@cp $(RX_RTL) $(RELEASE_BAD)/rtl/
+	@sed -i 's/assign status_change = {lane_lock, fill, /assign status_change = {lane_lock, /; s/!= {lock_q, fill_q, /!= {lock_q, /' \
+	  $(RELEASE_BAD)/rtl/cdr_align_ctrl.sv
+	@if cmp -s rtl/cdr_align_ctrl.sv $(RELEASE_BAD)/rtl/cdr_align_ctrl.sv; then echo "release: the RTL edit changed nothing"; exit 1; fi
+	@$(SYNTHESIZE_TOP) cdr_rx $(RELEASE_BAD)/cdr_rx.v $(RELEASE_BAD)/stages $(RX_SDC) cdr_lane $(addprefix $(RELEASE_BAD)/,$(RX_RTL)) \
+	  > $(RELEASE_BAD)/synth.log 2>&1 || { tail -5 $(RELEASE_BAD)/synth.log; exit 1; }
+	@$(PROVE_TOP) cdr_rx $(RELEASE_BAD)/cdr_rx.v $(RELEASE_BAD)/stages $(RELEASE_BAD)/proof cdr_lane $(RELEASE_1.3_RX_RTL); status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "release: the proof ended with $$status on the station without fill, not as not equivalent"; exit 1; fi; \
+	  echo "release: the proof refused the station without fill, as it must"

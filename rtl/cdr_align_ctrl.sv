@@ -74,6 +74,13 @@ module cdr_align_ctrl (
   logic [3:0]      old_valid_q;
   logic [3:0]      old_seq_valid_q;
   logic [3:0][7:0] old_seq_q;
+  logic            status_change;
+
+  // Load the slow fields only when one of them differs
+  // They move at markers, lock changes and fill steps, so they hold behind clock gates for most of a
+  // marker interval. The write pointers and symbol counts move nearly every cycle and load in every cycle.
+  assign status_change = {lane_lock, fill, overflow, marker_count, new_valid, new_slot, new_seq_valid, new_seq, old_valid, old_seq_valid, old_seq}
+                      != {lock_q, fill_q, overflow_q, marker_count_q, new_valid_q, new_slot_q, new_seq_valid_q, new_seq_q, old_valid_q, old_seq_valid_q, old_seq_q};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -91,19 +98,21 @@ module cdr_align_ctrl (
       old_seq_valid_q <= '0;
       old_seq_q       <= '0;
     end else begin
-      lock_q          <= lane_lock;
       write_pointer_q <= write_pointer;
-      fill_q          <= fill;
-      overflow_q      <= overflow;
-      marker_count_q  <= marker_count;
-      new_valid_q     <= new_valid;
-      new_slot_q      <= new_slot;
       after_marker_q  <= after_marker;
-      new_seq_valid_q <= new_seq_valid;
-      new_seq_q       <= new_seq;
-      old_valid_q     <= old_valid;
-      old_seq_valid_q <= old_seq_valid;
-      old_seq_q       <= old_seq;
+      if (status_change) begin
+        lock_q          <= lane_lock;
+        fill_q          <= fill;
+        overflow_q      <= overflow;
+        marker_count_q  <= marker_count;
+        new_valid_q     <= new_valid;
+        new_slot_q      <= new_slot;
+        new_seq_valid_q <= new_seq_valid;
+        new_seq_q       <= new_seq;
+        old_valid_q     <= old_valid;
+        old_seq_valid_q <= old_seq_valid;
+        old_seq_q       <= old_seq;
+      end
     end
   end
 
@@ -377,15 +386,22 @@ module cdr_align_ctrl (
     end
   end
 
+  // Take the entry fields only when the station's differ
+  logic entry_change;
+
+  assign entry_change = {new_slot_q, marker_count_q} != {entry_slot, entry_marker};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       found        <= 1'b0;
       entry_slot   <= '0;
       entry_marker <= '0;
     end else begin
-      found        <= first_look & paired_q & newest_q & all_hit_q & ~(|beyond_q);
-      entry_slot   <= new_slot_q;
-      entry_marker <= marker_count_q;
+      found <= first_look & paired_q & newest_q & all_hit_q & ~(|beyond_q);
+      if (entry_change) begin
+        entry_slot   <= new_slot_q;
+        entry_marker <= marker_count_q;
+      end
     end
   end
 
