@@ -78,7 +78,7 @@ $(LANE_BUILD)/final.gds: $(LANE_BUILD)/6_gds.inputs
 	  if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
 
 .PHONY: lane-synth lane-place lane-check-floorplan lane-check-floorplan-bad lane-equivalence lane-early lane-picture lane-ci FORCE
-.PHONY: lane-synth-equivalence lane-synth-equivalence-bad
+.PHONY: lane-synth-equivalence lane-synth-equivalence-bad lane-gate-enable-bad lane-gate-enable-layout-bad
 .PHONY: lane-views lane-check-views-bad lane-cts lane-route lane-final
 lane-synth: $(LANE_BUILD)/1_synth.v
 lane-place: $(LANE_BUILD)/3_3_place_detail.odb
@@ -111,6 +111,30 @@ lane-check-floorplan-bad: $(LANE_BUILD)/3_place.def
 # Equivalence of the placed netlist
 lane-equivalence: $(LANE_BUILD)/3_place.v $(LANE_BUILD)/1_synth.v
 	@$(PROVE_LANE) cdr_lane $(LANE_BUILD)/3_place.v $(LANE_BUILD)/1_synth_stages $(LANE_BUILD)/equivalence $(LANE_RTL)
+
+# Show that the clock gates' test enable step refuses a gate whose test enable is not scan_en
+# The copy of the netlist has the first RTL gate's SCE on a constant, which the step must not pass.
+lane-gate-enable-bad: $(LANE_BUILD)/1_synth.v
+	@mkdir -p $(LANE_BUILD)/gate_enable_bad
+	@awk '!done && /sg13g2_slgcp_1 .*u_gate.u_cell/ { gate = 1 } gate && /\.SCE\(scan_en\)/ { sub(/\.SCE\(scan_en\)/, ".SCE(1'"'"'b0)"); gate = 0; done = 1 } 1' \
+	  $< > $(LANE_BUILD)/gate_enable_bad/netlist.v
+	@if cmp -s $< $(LANE_BUILD)/gate_enable_bad/netlist.v; then echo "lane: the gate edit changed nothing"; exit 1; fi
+	@echo 'source tools/gate_test_enable.tcl; connect_gate_test_enables $(LANE_BUILD)/gate_enable_bad/netlist.v scan_en' \
+	  > $(LANE_BUILD)/gate_enable_bad/run.tcl
+	@tclsh $(LANE_BUILD)/gate_enable_bad/run.tcl > $(LANE_BUILD)/gate_enable_bad/run.log 2>&1; status=$$?; \
+	  head -1 $(LANE_BUILD)/gate_enable_bad/run.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "SCE comes from" $(LANE_BUILD)/gate_enable_bad/run.log; then \
+	    echo "lane: the test enable step passed a gate off scan_en"; exit 1; fi; \
+	  echo "lane: the test enable step refused the gate off scan_en, as it must"
+
+# Show that the layout's gate check refuses a routed lane with a gate's test enable on a constant
+lane-gate-enable-layout-bad: $(LANE_BUILD)/5_3_fill.odb
+	@mkdir -p $(LANE_BUILD)/gate_enable_bad
+	@FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(CURDIR)/$(LANE_BUILD)/gate_enable_bad CHECK_DB=$(CURDIR)/$< $(LAYOUT) tests/cases/gate_enable_off_scan_en.tcl \
+	  > $(LANE_BUILD)/gate_enable_bad/layout.log 2>&1; status=$$?; grep -E '^(case|Error)' $(LANE_BUILD)/gate_enable_bad/layout.log; \
+	  if [ $$status -eq 0 ] || ! grep -q 'SCE does not follow scan_en' $(LANE_BUILD)/gate_enable_bad/layout.log; then \
+	    echo "lane: the gate check passed a test enable off scan_en"; exit 1; fi; \
+	  echo "lane: the gate check refused the test enable off scan_en, as it must"
 
 # Equivalence of the synthesized netlist, clock gates included
 lane-synth-equivalence: $(LANE_BUILD)/1_synth.v

@@ -210,8 +210,16 @@ proc clock_root {net} {
 
 # Scan flops and chains
 set plain [lmap inst [$block getInsts] { if {[string match {sg13g2_d[fl]*} [[$inst getMaster] getName]]} { set inst } else continue }]
-set scan_flops [lmap inst [$block getInsts] { if {[$inst findITerm SCD] ne "NULL"} { set inst } else continue }]
+set scan_flops [lmap inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} continue
+  set inst
+}]
+set spare_flops [lmap inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL" || ![string match spare_* [$inst getName]]} continue
+  set inst
+}]
 result [expr {![llength $plain]}] "[llength $scan_flops] scan flops, [llength $plain] flops or latches without scan"
+result [expr {[llength $spare_flops] > 0}] "[llength $spare_flops] spare scan flops, out of the chains"
 set visited {}
 dict for {chain clock} $scan_chains {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]

@@ -304,7 +304,9 @@ result [expr {![llength $high]}] \
 
 # Scan flops
 set plain [lmap inst $cells { if {[string match {sg13g2_d[fl]*} [[$inst getMaster] getName]]} { plain_name $inst } else continue }]
-set scan_flops [lmap inst $cells { if {[$inst findITerm SCD] ne "NULL"} { set inst } else continue }]
+set scan_flops [lmap inst $cells { if {[$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} continue; set inst }]
+set spare_flops [lmap inst $cells { if {[$inst findITerm SCD] eq "NULL" || ![string match spare_* [$inst getName]]} continue; set inst }]
+result [expr {[llength $spare_flops] > 0}] "[llength $spare_flops] spare scan flops, out of the chains"
 result [expr {![llength $plain] && [llength $scan_flops]}] \
   "[llength $scan_flops] scan flops, [llength $plain] flops or latches without scan[listing $plain]"
 

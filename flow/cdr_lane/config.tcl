@@ -62,6 +62,13 @@ set scan_band 20.0
 # Placement
 set place_density 0.62
 
+# Spare groups
+# Nine groups on a 3 x 3 grid, each of five gates and a scan flop with their tie cells, for metal-only ECOs.
+set spare_grid {3 3}
+set spare_gates {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_mux2_1}
+set spare_flop sg13g2_sdfrbpq_1
+set spare_fanout 8
+
 # Shared tie cells
 # A tie cell holds at most eight pins, the library's fanout limit, within 60 um of its first pin.
 set tie_max_loads 8

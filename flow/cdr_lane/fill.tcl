@@ -14,6 +14,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 check_supplies
+check_gate_test_enables scan_en
 save_stage 5_3_fill
 
 # Time the extracted layout

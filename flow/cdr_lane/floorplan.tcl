@@ -45,5 +45,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # No tap cells are placed, because the kit's cells carry their own well ties.
 
+# Place the spare groups
+source $::env(FLOW_DIR)/common/spares.tcl
+spare_place_groups {*}$spare_grid $spare_gates $spare_flop $spare_fanout core_clk
+
 report_design_area
 save_stage 2_1_floorplan

@@ -9,7 +9,16 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 run_hook optimization
 
 # Settle the scan wires
+source $::env(FLOW_DIR)/common/ties.tcl
+hold_tie_nets 1
 global_placement -incremental -timing_driven -routability_driven -density $place_density
+hold_tie_nets 0
+
+# Share the tie cells among nearby pins
+# This follows the last global placement, so that legalization moves the pins of a tie cell by little.
+foreach tie {sg13g2_tiehi sg13g2_tielo} {
+  share_tie_cells $tie $tie_max_loads $tie_row $tie_span
+}
 
 # Buffer the ports
 # Each switching port gets a buffer of its own, so that the top sees one small load or one known driver at

@@ -24,7 +24,7 @@ proc clock_root {net} {
 # Sort the scan flops by clock
 set flops {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] eq "NULL"} continue
+  if {[$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} continue
   set root [clock_root [[$inst findITerm CLK] getNet]]
   dict lappend flops $root $inst
 }

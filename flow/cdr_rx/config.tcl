@@ -30,7 +30,7 @@ set macro_halo 2.0
 # Metal1 is left to the rails and the cells' pins.
 set min_routing_layer Metal2
 set max_routing_layer Metal5
-set layer_adjustment {Metal2 0.65 Metal3 0.2 Metal4 0.15 Metal5 0.15}
+set layer_adjustment {Metal2 0.65 Metal3 0.1 Metal4 0.15 Metal5 0.05}
 
 # Pins
 set pin_length 1.0
@@ -69,6 +69,14 @@ set async_resets {core_rst_n ring_rst_n}
 
 # Placement
 set place_density 0.55
+
+# Spare groups
+# Twelve groups on a 6 x 2 grid, each of five gates and a scan flop with their tie cells. A grid point over
+# a macro or a keep-out takes the nearest free stretch of a row.
+set spare_grid {6 2}
+set spare_gates {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_mux2_1}
+set spare_flop sg13g2_sdfrbpq_1
+set spare_fanout 8
 
 # Shared tie cells
 # A tie cell holds at most eight pins, the library's fanout limit, within 60 um of its first pin.

@@ -65,9 +65,22 @@ proc clock_port {net} {
   return ""
 }
 
+# Tell whether a clock net lies behind a clock gate
+proc clock_gated {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match {sg13g2_*lgcp*} [[$inst getMaster] getName]]} { return 1 }
+    set input [$inst findITerm A]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} { return [clock_gated [$input getNet]] }
+  }
+  return 0
+}
+
 # Hang each SRAM on the nearest register leaf with room for its two clock pins
-# A leaf qualifies if it drives scan flops alone, and only from the clock that the SRAM had. A leaf
-# driver of size 1 or 2 gets size 4, since the two clock pins and their wire slowed its edge to 0.47 ns.
+# A leaf qualifies if it drives scan flops alone, and only from the clock that the SRAM had, and never
+# behind a clock gate, since the SRAM must see every edge. A leaf driver of size 1 or 2 gets size 4, since
+# the two clock pins and their wire slowed its edge to 0.47 ns.
 set free {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
@@ -84,7 +97,9 @@ foreach inst [$block getInsts] {
       set loads $clock_fanout
     }
   }
-  if {$driver ne "" && $loads <= $clock_fanout - 2} { dict set free [$net getName] [list $driver $loads [clock_port $net]] }
+  if {$driver ne "" && $loads <= $clock_fanout - 2 && ![clock_gated $net]} {
+    dict set free [$net getName] [list $driver $loads [clock_port $net]]
+  }
 }
 set srams [lsort -unique [lmap iterm [dict keys $sram_clock_pins] { $iterm getInst }]]
 foreach inst $srams {
@@ -112,6 +127,9 @@ foreach inst $srams {
   incr loads [llength $pins]
   if {$loads > $clock_fanout - 2} { dict unset free $best } else { dict set free $best [list $driver $loads $port] }
   puts [format "clock: %s on %s, %.0f um from its driver" [$inst getName] $best [expr {$best_distance / 1000.0}]]
+}
+foreach iterm [dict keys $sram_clock_pins] {
+  if {[clock_gated [$iterm getNet]]} { error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is behind a clock gate" }
 }
 
 # Buffer scan_en

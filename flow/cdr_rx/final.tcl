@@ -65,6 +65,7 @@ report_cell_usage -verbose > $report_dir/6_final.cells.rpt
 report_design_area
 
 # Write the results
+check_gate_test_enables scan_en
 save_stage 6_final
 write_def $::build_dir/final.def
 write_verilog -remove_cells [get_lib_cells -quiet */$filler_pattern] $::build_dir/final.v

@@ -226,5 +226,9 @@ foreach port [$block getBTerms] {
   if {[$port getFirstPinPlacementStatus] in {NONE UNPLACED}} { error "floorplan: [$port getName] has no place" }
 }
 
+# Place the spare groups
+source $::env(FLOW_DIR)/common/spares.tcl
+spare_place_groups {*}$spare_grid $spare_gates $spare_flop $spare_fanout core_clk
+
 report_design_area
 save_stage 2_1_floorplan

@@ -14,11 +14,12 @@ lassign [lef_size $lane_lef $lane_master] lane_width lane_height
 lassign [lef_size $sram_lef $sram_master] sram_width sram_height
 
 # Spacing between the blocks
-# The 40 um south band carries the sample wires from the pins to the lanes and leaves rows for any input
-# hold cells that pin-referenced timing may ask for.
+# The south band carries the sample wires from the pins to the lanes and the samples' port buffers and
+# hold cells, about 12,000 um2 under the four lanes. Its 20 um give five rows, which hold them at under a
+# third of their area.
 set margin 4.8
 set margin_y 7.56
-set south_band 40.0
+set south_band 20.0
 set channel 20.16
 set slot 20.0
 set strip 80.0

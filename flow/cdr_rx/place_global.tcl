@@ -73,17 +73,44 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # Hold the core reset, scan_en and the tie nets while the placer repairs. Its repair chained 26 buffers
 # along the core reset, which then set the worst path, and the tie cells and scan_en are dealt with apart.
 run_hook optimization
-set held [concat [get_nets scan_en] [get_nets -of_objects [get_pins core_reset_stage*/Q]] \
-  [get_nets -of_objects [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_tie*" *] -filter "direction == output"]]]
+source $::env(FLOW_DIR)/common/ties.tcl
+set held [concat [get_nets scan_en] [get_nets -of_objects [get_pins core_reset_stage*/Q]]]
 set_dont_touch $held
+hold_tie_nets 1
 global_placement -timing_driven -routability_driven -density $place_density
 unset_dont_touch $held
+hold_tie_nets 0
+
+# Put the placer's buffers into the region of the cells that they join
+# Repair during placement joins no region, so a buffer on a strip's net was legalized outside the strip's
+# fence, and its wires detoured out of the strip and back. A buffer whose other cells all lie in one region
+# goes into that region.
+set joined 0
+foreach inst [$block getInsts] {
+  if {[$inst getRegion] ne "NULL" || ![string match {sg13g2_buf_*} [[$inst getMaster] getName]]} continue
+  set regions {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst || [[$cell getMaster] isBlock]} continue
+      lappend regions [$cell getRegion]
+    }
+  }
+  set regions [lsort -unique $regions]
+  if {[llength $regions] == 1 && $regions ne "NULL"} {
+    $regions addInst $inst
+    incr joined
+  }
+}
+puts "place: $joined buffers joined the region of their cells"
 
 # Share the tie cells among nearby pins
-# The lanes' tied pins keep a tie cell each, because their nets take antenna diodes before routing.
-source $::env(FLOW_DIR)/common/ties.tcl
+# The lanes' tied pins keep a tie cell each, because their nets take antenna diodes before routing. So do
+# the SRAMs', whose shared nets ran along the pin edges and overflowed the global route there.
 foreach tie {sg13g2_tiehi sg13g2_tielo} {
-  share_tie_cells $tie $tie_max_loads $tie_row $tie_span $lane_master
+  share_tie_cells $tie $tie_max_loads $tie_row $tie_span [list $lane_master $sram_master]
 }
 
 estimate_parasitics -placement

@@ -117,6 +117,37 @@ proc check_tree_fanout {port limit} {
   puts "flow: $port reaches its loads through $cells cells, at most $worst loads a net"
 }
 
+# Stop at a clock gate whose test enable does not follow the scan enable port
+# Shift mode clocks every register only if each gate's SCE is the port's value, through buffers and an even
+# number of inverters, which repair puts in pairs.
+proc check_gate_test_enables {port} {
+  set gates 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match {sg13g2_*lgcp*} [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SCE]
+    if {$test_enable eq "NULL"} continue
+    incr gates
+    set net [$test_enable getNet]
+    set inversions 0
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_inv_*} $master]} {
+          set next [[[$iterm getInst] findITerm A] getNet]
+          if {[string match {sg13g2_inv_*} $master]} { incr inversions }
+        }
+      }
+      set net $next
+    }
+    if {$net eq "NULL" || [[lindex [$net getBTerms] 0] getName] ne $port || $inversions % 2} {
+      error "[$inst getName]/SCE does not follow $port"
+    }
+  }
+  puts "flow: the test enables of $gates clock gates come from $port"
+}
+
 # Count the violations of a router report
 # A missing report counts as a failure, not as a clean route.
 proc count_route_violations {file} {

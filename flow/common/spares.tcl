@@ -1,134 +1,123 @@
-# Spare groups of the top ECOs
+# Spare cell groups
 
-# Return the spare groups by name, each with its members
-proc spare_groups {} {
-  set groups {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^(spare_[0-9]+_[0-9]+)_[0-9]+_} [$inst getName] -> group]} continue
-    dict lappend groups $group $inst
-  }
-  return $groups
-}
-
-# Return the inputs of a cell, supplies left out
-proc spare_inputs {inst} {
-  lmap iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-    set iterm
-  }
-}
-
-# Tell whether a spare is still unused, every input on a tie net and no output load
-proc spare_unused {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-    if {[$iterm isOutputSignal]} {
-      if {$net ne "NULL" && [llength [$net getITerms]] > 1} { return 0 }
-      continue
-    }
-    if {$net eq "NULL" || ![string match spare_*_low_* [$net getName]] && ![string match spare_*_high* [$net getName]]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# Add a scan flop and a tie-high cell to each spare group
-# The group's tie-low nets are full, so the tie-high holds every input of the flop, its reset inactive and
-# its clock still. The cells are planned at the group's first cell and placed in free sites by the
-# legalizer with every start cell locked.
-proc spare_add_to_groups {masters} {
+# Place groups of spare cells on a grid over the core
+# Each group holds the listed gates, a scan flop and the tie cells that hold their inputs: tie-lows for the
+# gates' inputs and the flop's data, scan data and scan enable pins, and a tie-high for the flop's reset,
+# so that an unused flop stays cleared and out of every scan chain. The flop is clocked from the clock net
+# given, so that it is a timed sink of the tree from the start and an ECO need not change the tree. A group lies in one row, at the free
+# stretch nearest its grid point that keeps clear of every blockage and macro. Its cells are FIRM, so
+# that placement works around them, and they and their tie nets are held against repair.
+proc spare_place_groups {columns rows gates flop max_fanout clock} {
   set block [ord::get_db_block]
   set db [ord::get_db]
-  set added {}
-  dict for {group members} [spare_groups] {
-    set index 0
-    foreach inst $members {
-      regexp {^spare_[0-9]+_[0-9]+_([0-9]+)_} [$inst getName] -> number
-      set index [expr {max($index, $number)}]
-    }
-    set high [odb::dbNet_create $block ${group}_high]
-    set new {}
-    foreach master $masters {
-      set inst [odb::dbInst_create $block [$db findMaster $master] ${group}_[incr index]_[regsub {^sg13g2_} $master {}]]
-      lappend new $inst
-    }
-    foreach inst $new {
-      foreach mterm [[$inst getMaster] getMTerms] {
-        if {[$mterm getSigType] in {POWER GROUND}} continue
-        set output [expr {[$mterm getIoType] eq "OUTPUT"}]
-        set tie [string match *tiehi [[$inst getMaster] getName]]
-        if {$output == $tie} { [$inst findITerm [$mterm getName]] connect $high }
-      }
-      set ::eco_plan($inst) [[lindex $members 0] getLocation]
-      if {[string match *tiehi [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
-    }
-    $high setDoNotTouch 1
-    lappend added {*}$new
-    puts "spares: $group gains [join [lmap inst $new {$inst getName}] {, }]"
-  }
-  puts "eco: [llength $added] spare cells in [dict size [spare_groups]] groups"
-  return $added
-}
+  set core [$block getCoreArea]
+  set low_master [$db findMaster sg13g2_tielo]
+  set high_master [$db findMaster sg13g2_tiehi]
+  set masters [lmap name [concat $gates [list $flop]] { $db findMaster $name }]
 
-# Let new gates take unused spares of their own kind nearby
-# The spare takes over every connection of the new gate, which is then removed, so the spare keeps its
-# place and only its wiring changes.
-proc spare_take {insts reach} {
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set free {}
-  dict for {group members} [spare_groups] {
-    foreach inst $members {
-      if {[[$inst getMaster] getType] ne "CORE" || [llength [spare_inputs $inst]] == 0} continue
-      if {[string match *tie* [[$inst getMaster] getName]] || [eco_is_state $inst]} continue
-      if {[spare_unused $inst]} { dict lappend free [[$inst getMaster] getName] $inst }
+  # Measure a group, tie cells included
+  set width [$high_master getWidth]
+  set inputs 0
+  foreach master $masters {
+    incr width [$master getWidth]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND} && [$mterm getName] ni {RESET_B CLK}} { incr inputs }
     }
   }
-  set taken {}
-  foreach inst $insts {
-    set master [[$inst getMaster] getName]
-    if {![dict exists $free $master]} continue
-    lassign [eco_location $inst] x y
-    set best ""
-    set best_distance Inf
-    foreach spare [dict get $free $master] {
-      lassign [$spare getLocation] sx sy
-      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-      if {$distance < $best_distance} {
-        set best $spare
-        set best_distance $distance
-      }
-    }
-    if {$best eq "" || $best_distance > $reach * $units} continue
-    $best setDoNotTouch 0
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-      set net [$iterm getNet]
-      set spare_pin [$best findITerm [[$iterm getMTerm] getName]]
-      set tie [$spare_pin getNet]
-      if {$tie ne "NULL"} {
-        lappend ::eco_orphans [$tie getName]
-        $tie setDoNotTouch 0
-      }
-      $spare_pin disconnect
-      if {$tie ne "NULL" && [string match spare_* [$tie getName]]} { $tie setDoNotTouch 1 }
-      $iterm disconnect
-      if {$net ne "NULL"} {
-        $spare_pin connect $net
-        lappend ::eco_orphans [$net getName]
-      }
-    }
-    puts [format "spares: %s takes %s (%s), %.1f um from its planned place" [$best getName] [$inst getName] \
-      $master [expr {$best_distance / double($units)}]]
-    lappend taken [list [$inst getName] [$best getName] $master]
-    set ::eco_added [lsearch -all -inline -not -exact $::eco_added $inst]
-    array unset ::eco_plan $inst
-    odb::dbInst_destroy $inst
-    dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
-    lappend ::eco_spares_used $best
+  incr width [expr {[$low_master getWidth] * (($inputs + $max_fanout - 1) / $max_fanout)}]
+
+  # Collect the obstacles
+  set obstacles {}
+  foreach blockage [$block getBlockages] { lappend obstacles [$blockage getBBox] }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend obstacles [$inst getBBox] }
   }
-  puts "spares: [llength $taken] new gates taken by spares"
-  return $taken
+
+  set count 0
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set grid_x [expr {round([$core xMin] + ($column + 0.5) * [$core dx] / $columns)}]
+      set grid_y [expr {round([$core yMin] + ($row + 0.5) * [$core dy] / $rows)}]
+
+      # Find the nearest free stretch of a row
+      set best {}
+      set best_distance Inf
+      foreach site_row [$block getRows] {
+        set box [$site_row getBBox]
+        set site_width [[$site_row getSite] getWidth]
+        set x [expr {max([$box xMin], min($grid_x - $width / 2, [$box xMax] - $width))}]
+        set x [expr {[$box xMin] + (($x - [$box xMin]) / $site_width) * $site_width}]
+        if {$x < [$box xMin] || $x + $width > [$box xMax]} continue
+        set y [$box yMin]
+        set clear 1
+        foreach obstacle $obstacles {
+          if {$x < [$obstacle xMax] && $x + $width > [$obstacle xMin] && $y < [$obstacle yMax] && [$box yMax] > [$obstacle yMin]} {
+            set clear 0
+            break
+          }
+        }
+        if {!$clear} continue
+        set distance [expr {abs($x + $width / 2 - $grid_x) + abs($y - $grid_y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best [list $x $y [$site_row getOrient]]
+        }
+      }
+      if {$best eq ""} { error "spares: no free row for group $row $column" }
+      lassign $best x y orient
+
+      # Create the group's cells and ties
+      set group spare_${row}_$column
+      set index 0
+      set low NULL
+      set loads $max_fanout
+      set high [odb::dbNet_create $block ${group}_high]
+      set members {}
+      set nets [list $high]
+      foreach master $masters {
+        set name [$master getName]
+        set inst [odb::dbInst_create $block $master ${group}_[incr index]_[regsub {^sg13g2_} $name {}]]
+        lappend members $inst
+        foreach mterm [$master getMTerms] {
+          if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
+          if {[$mterm getName] eq "RESET_B"} {
+            [$inst findITerm RESET_B] connect $high
+            continue
+          }
+          if {[$mterm getName] eq "CLK"} {
+            [$inst findITerm CLK] connect [$block findNet $clock]
+            continue
+          }
+          if {$loads >= $max_fanout} {
+            set tie [odb::dbInst_create $block $low_master ${group}_[incr index]_tielo]
+            set low [odb::dbNet_create $block ${group}_low_$index]
+            [$tie findITerm L_LO] connect $low
+            lappend nets $low
+            lappend members $tie
+            set loads 0
+          }
+          [$inst findITerm [$mterm getName]] connect $low
+          incr loads
+        }
+      }
+      set tie [odb::dbInst_create $block $high_master ${group}_[incr index]_tiehi]
+      [$tie findITerm L_HI] connect $high
+      lappend members $tie
+      foreach net $nets { $net setDoNotTouch 1 }
+
+      # Place the group side by side in its row
+      foreach inst $members {
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+        incr x [[$inst getMaster] getWidth]
+        incr count
+      }
+      puts [format "spares: %s of %d cells at %.2f %.2f um" $group [llength $members] \
+        [expr {double([lindex $best 0]) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+    }
+  }
+  puts "spares: $count cells in [expr {$columns * $rows}] groups"
+  return $count
 }

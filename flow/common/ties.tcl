@@ -4,9 +4,10 @@
 # Synthesis leaves one tie cell for each constant, and a tie cell of its own for every pin costs a tenth of
 # the top's cell area. Once the loads are placed, they are taken in a serpentine over rows row_um high, and
 # a group closes at max_loads pins or where the next pin lies more than span_um from the group's first.
-# Each group gets one tie cell at the centre of its pins, which detailed placement then legalizes. A tie
-# cell that drives a port, or a pin of a master in keep_masters, keeps its own net. The new nets are held from
-# then on, because repair would otherwise split them again, one new tie cell for each pin near a block.
+# Each group gets one tie cell at the centre of its pins, in the placement region of its first pin, which
+# detailed placement then legalizes. A tie cell that drives a port or a pin of a master in keep_masters,
+# or whose net is held (the spare groups'), keeps its own net. The new nets are held from then on, because
+# repair would otherwise split them again, one new tie cell for each pin near a block.
 proc share_tie_cells {master_name max_loads row_um span_um {keep_masters {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -21,7 +22,7 @@ proc share_tie_cells {master_name max_loads row_um span_um {keep_masters {}}} {
     if {[[$inst getMaster] getName] ne $master_name} continue
     set net [[$inst findITerm $pin_name] getNet]
     set pins {}
-    set kept [expr {$net ne "NULL" && [llength [$net getBTerms]]}]
+    set kept [expr {$net ne "NULL" && ([llength [$net getBTerms]] || [$net isDoNotTouch])}]
     if {$net ne "NULL"} {
       foreach iterm [$net getITerms] {
         if {[$iterm getInst] eq $inst} continue
@@ -82,6 +83,8 @@ proc share_tie_cells {master_name max_loads row_um span_um {keep_masters {}}} {
       incr sum_y $y
     }
     set count [llength $group]
+    set region [[[lindex $group 0 4] getInst] getRegion]
+    if {$region ne "NULL"} { $region addInst $inst }
     $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
     $inst setPlacementStatus PLACED
     $net setDoNotTouch 1
@@ -89,4 +92,14 @@ proc share_tie_cells {master_name max_loads row_um span_um {keep_masters {}}} {
   }
   puts [format "ties: %d %s cells for %d pins, in place of %d" $index $master_name [llength $loads] $removed]
   return $index
+}
+
+# Hold or free the nets of the tie cells, the spare groups' left held
+proc hold_tie_nets {value} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch $value }
+    }
+  }
 }
