@@ -11,7 +11,11 @@ the same way against the requirements and the changed specification, which
 gave findings 20 to 28. Release 1.2's changed specification gave findings
 29 to 32, and release 1.3's, worked with a corrupted number at each marker of
 the search together with losses, resets and register writes, gave findings
-33 to 37. The last column names the test or run that covers each finding, and its
+33 to 37. The changed clocking, gating and tie cells of release 2.0 were
+worked through on the built netlists and layouts (every inferred gate's
+enable cone and clock root, each gate with the reset asserted, the scan
+shift with each gate's test enable tied low, and each shared tie cell's
+pins), which gave findings 38 to 49. The last column names the test or run that covers each finding, and its
 result on the current design.
 
 .. list-table::
@@ -38,9 +42,8 @@ result on the current design.
        within the lead plus 9 slots. On the benches of releases 1.0 to 1.2
        the long run fails its skip-counter check, because the scoreboard
        keeps 1,024 frames of records and loses the first frame's after about
-       1,045. The release 1.3 bench keeps it apart
-       (``eco/seq/tests_long_fill.patch``), and the run passes on the 1.3
-       sources.
+       1,045. The release 1.3 bench, merged into ``tb/``, keeps it apart,
+       and the run passes.
    * - 2
      - Whole-cycle holds misalign lanes by one symbol. With a 3 against 2
        skip difference both markers can fall in one 2-symbol read, so
@@ -465,3 +468,101 @@ result on the current design.
      - The table says lane 0's newest marker.
      - Text only; the decision table below it is covered by ``make
        seq-runs``.
+   * - 38
+     - The top's clock step hung each SRAM's clock pins on the nearest
+       register leaf with room, and two leaves lay behind inferred clock gates
+       of the deskew units, which open only at markers. Two deskew SRAMs were
+       then clocked about once a marker interval; timing did not show it,
+       the sign-off's equivalence and gate-level runs did.
+     - high
+     - A leaf behind a clock gate no longer qualifies, and the clock step
+       stops if any SRAM clock pin ends behind a gate
+       (``flow/cdr_rx/cts.tcl``).
+     - Top sign-off ``equiv``, ``rtl`` and ``gatesim`` (``signoff run
+       signoff/cdr_rx.toml``).
+   * - 39
+     - Tie cells were shared before the lane's last global placement and
+       outside the top's placement regions, so later moves took 33 of the
+       lane's 256 and 457 of the top's 543 tie cells more than 60 um from
+       some pin.
+     - medium
+     - The lane shares its tie cells after its last global placement, and a
+       new tie cell joins the placement region of its first pin.
+     - The layout logs print the tie cells and pins shared
+       (``ties:`` lines); spans are not measured by a project check.
+   * - 40
+     - The step that moves the inferred gates' test enables to ``scan_en``
+       printed success and changed nothing on a netlist whose statements end
+       in a semicolon and a blank.
+     - medium
+     - The step splits at every statement end and stops unless it read every
+       test-enabled gate of the text.
+     - ``make lane-gate-enable-bad`` (a gate off ``scan_en`` refused).
+   * - 41
+     - No check after synthesis saw a gate's test enable: every proof holds
+       ``scan_en`` low, the chain tracer reads the flops' enables only, and
+       the shift simulation missed one of 193 gates tied low
+       (``clockgate$_42``).
+     - medium
+     - The final stage of each level stops at a clock gate whose test enable
+       does not follow ``scan_en`` through buffers and pairs of inverters.
+     - ``make lane-gate-enable-layout-bad`` (a routed lane with one gate's
+       test enable on a tie-low refused).
+   * - 42
+     - :doc:`spec` said every clock gate is a ``cdr_clock_gate``; synthesis
+       now infers gates from register enables.
+     - low
+     - The clock plan says which gates the RTL instantiates and which
+       synthesis infers, and how each is proved.
+     - Text; ``make lane-synth-equivalence rx-synth-equivalence``.
+   * - 43
+     - The lane die of 360,000 um2 at 52% utilization needs about 181,000
+       um2 of placed cells, and scan alone takes the 155,700 um2 of
+       synthesized cells to 179,800 um2.
+     - medium
+     - Attempted with the elastic buffer at 48 and 56 entries, which the
+       locked bench's ``thresholds_lagging`` run refuses (its thresholds of
+       40 and 48 are absolute). Left open in ``signoff/pending`` with the best
+       figure.
+     - ``runs/cdr_2_0_area.rst``; lane sign-off ``goals``.
+   * - 44
+     - Every way to meet the samples' hold without delay cells needs a new
+       lane clock pin, new RTL or a hold time from the front end, which
+       :doc:`interface` does not ask for.
+     - low
+     - Not done; the samples keep their delay cells, about 1 mW.
+     - ``make integration-timing`` (hold from the ``core_clk`` pin).
+   * - 45
+     - The power target of 64.5 mW has no margin: the release 1.3 tables bound
+       the savings of the planned measures at 5.5 to 6 mW of the 7.1 mW
+       asked.
+     - medium
+     - Measured on the layouts; where missed, left open in
+       ``signoff/pending`` with the best figure.
+     - ``runs/cdr_2_0_power.rst``; top sign-off ``goals``.
+   * - 46
+     - The 1.0 ns transition bound changes little on the lane (35 pins over
+       it before) but repeats the west strips' buses, whose repeaters pulled
+       them through lane 3's strip.
+     - low
+     - The top's Metal3 and Metal5 reserve is lowered; global route ends
+       with no overflow.
+     - ``runs/cdr_rx_2_0_route.rst``.
+   * - 47
+     - The shared tie nets are held to the end, so no repair step shortens a
+       long one.
+     - low
+     - Accepted: the nets are static, and finding 39 keeps them short.
+     - As row 39.
+   * - 48
+     - Hold between gated and free clock branches is met in both layouts
+       but not yet timed flat.
+     - low
+     - Flat timing in both modes.
+     - ``make flat-timing hier-flat``.
+   * - 49
+     - The ring gates' enables read ``ring_frame_in``, so the lane's views
+       carry a gating check on that port.
+     - low
+     - None needed: met with 17.5 ns to spare.
+     - Lane sign-off ``slack``.

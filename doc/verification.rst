@@ -15,32 +15,45 @@ The testbench in ``tb/`` drives ``cdr_rx`` from its own 8b/10b transmitter
 and 4x sampler model, reads and writes the registers over the ring, and
 checks every valid output symbol against the sent stream. Its runs and what
 each checks are listed in ``tb/README.rst``. You run them through the
-sign-off command::
+sign-off command, which judges release 2.0 with the configurations
+``signoff/cdr_rx.toml`` and ``signoff/cdr_lane.toml``::
 
   make bench-rx
   make bench-lane
 
-Release 1.1 runs the same testbench with the patches of ``eco/`` applied in
-``build/eco/source``: ``make bench-rx`` and ``make bench-lane`` judge the
-release under check (``RELEASE=1.0`` on the command line judges 1.0). Its
-runs ``loss_slow`` and ``loss_fast``, chained after ``corrupt`` and
-``drops``, stop one lane for 1,000, 10,000 and 100,000 cycles in mid-traffic
-at both line extremes and check the reacquisition bound, the held and
-restarted frequency and the other lanes' symbols. ``make eco-lead`` runs the
-latency test with leads of 464 to 1,000 symbols and judges every alignment
-decision against the lead as written; ``make eco-loss`` runs the loss runs
-alone; ``make eco-tests-bad`` shows that both refuse release 1.0 and two
-deliberate test bugs; ``make eco-mutants`` shows that 13 mutants of the new
-logic are caught. The sign-off configurations of the ECO list the same
-mutants as faults.
+The bench entries of the two levels are listed in ``designs/cdr_rx.json``
+and ``designs/cdr_lane.json``.
 
-Release 1.2 adds ``eco/mo/*.patch`` in ``build/mo/source`` and is the release
-that ``make bench-rx`` and ``make bench-lane`` judge by default
-(``RELEASE=1.1`` judges 1.1). Every bench run starts in a process of its
-own (``eco/mo/tests_split.patch``), because with all runs called from one
-process the simulator's build took 40 minutes and now takes under one. The
-runs that read ``LANE_STICKY`` bit 3 reach the design through its ports
-only:
+Releases 1.1 to 1.3 added runs of their own, which ``tests/eco.mk``,
+``tests/mo.mk`` and ``tests/seq.mk`` keep. Every one of them takes the
+sources of the checkout in place (``rtl/``, ``tb/`` and ``tests/``). A run
+that must refuse an earlier release needs that release's RTL with the
+current tests. ``tests/releases.mk`` builds it in a copy of the sources by
+taking the later releases' RTL changes back with the patches of
+``tests/releases/``, as ``tb/README.rst`` describes. ``make signoff`` runs every target below except ``eco-mutants``,
+``mo-mutants`` and ``seq-mutants``. ``make ci`` runs ``eco-lead``,
+``eco-tests-bad``, ``mo-idle``, ``mo-lead``, ``mo-tests-bad``, ``seq-runs``
+and ``seq-tests-bad``.
+
+Release 1.1 added the runs ``loss_slow`` and ``loss_fast``, which stop one
+lane for 1,000, 10,000 and 100,000 cycles in mid-traffic at both line
+extremes and check the reacquisition bound, the held and restarted frequency
+and the other lanes' symbols. The sign-off bench chains them after
+``corrupt`` and ``drops``, and ``make eco-loss`` runs them alone. ``make
+eco-lead`` runs the latency test with leads of 464 to 1,000 symbols and
+judges every alignment decision against the lead as written. ``make
+eco-review`` runs the five cases of the release 1.1 design review, and
+``make eco-reset`` the ring reset run. ``make eco-tests-bad`` shows that
+these runs refuse release 1.0, the lead limit of 468, a ring reset that ends
+a cycle early and four deliberate test bugs. ``make eco-mutants`` shows that
+the 12 faults of the new logic (``tests/faults/eco_*.patch`` without the
+test bugs) are caught.
+
+Release 1.2 added ``idle_restart``, bit 3 of ``LANE_STICKY``. Every bench run
+starts in a process of its own, because the simulator compiles a process as
+one function, and with every run called from one process that function took
+most of the bench's build time. The runs that read ``LANE_STICKY`` bit 3
+reach the design through its ports only:
 
 .. list-table::
    :header-rows: 1
@@ -68,24 +81,21 @@ only:
    * - ``idle_frozen``
      - a frozen loop still restarts and sets bit 3 (review row 32)
 
-``make mo-idle`` runs them, ``make mo-lead`` runs the latency test at leads
-of 470, 480, 490 and 496 symbols, which passes on an alignment with no symbol
-error and no read meeting a write or on a refusal with ``deskew_overflow``
-and nothing valid, ``make mo-tests-bad`` shows that the idle runs refuse
-release 1.1 and that ten deliberate test bugs and two bad lead cases are
-refused, ``make mo-mutants`` shows that seven mutants of the new logic are
-caught, and ``make mo-eco-runs`` runs release 1.1's own runs on the 1.2
-sources. The lane's 1.2 configuration lists the seven mutants as faults.
+``make mo-idle`` runs them with seeds 1 and 2. ``make mo-lead`` runs the
+latency test at leads of 470, 480, 490 and 496 symbols, which passes on an
+alignment with no symbol error and no read meeting a write or on a refusal
+with ``deskew_overflow`` and nothing valid. ``make mo-tests-bad`` shows that
+the idle runs that need bit 3 refuse release 1.1 and that eleven deliberate
+test bugs and two bad lead cases are refused. ``make mo-mutants`` shows that
+the seven faults of the new logic are caught.
 
-Release 1.3 adds ``eco/seq/*.patch`` in ``build/seq/source`` and is the
-release that ``make bench-rx`` and ``make bench-lane`` judge by default
-(``RELEASE=1.2`` judges 1.2). The bench changes one lane's sequence number
-where the line sends it, to one below, one above, two above or 128 away,
-and its scoreboard checks every valid symbol against the symbols as sent
-for that lane and position. Each run changes a number in the search after
-power-up and then restarts the alignment, with and without a changed
-number at each lane's first, second and third marker of the search and at
-the marker after the one aligned on:
+Release 1.3 pairs the sequence numbers in the alignment search. The bench
+changes one lane's sequence number where the line sends it, to one below,
+one above, two above or 128 away, and its scoreboard checks every valid
+symbol against the symbols as sent for that lane and position. Each run
+changes a number in the search after power-up and then restarts the
+alignment, with and without a changed number at each lane's first, second
+and third marker of the search and at the marker after the one aligned on:
 
 .. list-table::
    :header-rows: 1
@@ -109,26 +119,80 @@ that the specification's decision table gives, at most two markers later
 than the clean restart (three for a number two above), and the first output
 within 4,900 cycles of the reset or 3,700 of the restart. ``make seq-runs``
 runs them with every change (``+every_change``) and as the sign-off bench
-chains them, ``make seq-tests-bad`` shows that they refuse release 1.2 and
-eight deliberate test bugs, ``make seq-mutants`` shows that six mutants of
-the pairing are caught, and ``make seq-earlier-runs`` runs the runs of
-releases 1.0 to 1.2, the latency and lead runs, the unit test, 32 runs from
-random start states and the long fill run on the 1.3 sources. The 1.3 top
-configuration lists the six mutants and the eleven faults of release 1.1 as
-faults. Three earlier checks follow the specification's new bounds: the
-acquisition bound (3,600 and 2,400 cycles), the slips of ``lane_loss``,
-which realign one frame later, and the latency test's mirror of the lead
-decision, which waits for a pending number and expects no answer while a
-lane is not paired (``eco/seq/tests_latency.patch``). The lead runs judge a
-refusal from the ports (``eco/seq/tests_latency_ports.patch``): the bench
-reads ``TOP_STICKY`` over the ring about every 200 cycles, clears a set
-``deskew_overflow`` bit by writing 1 and reads it again, and judges every
+chains them. ``make seq-tests-bad`` shows that they and the lead decisions
+of ``lead464`` refuse release 1.2 and that eight deliberate test bugs are
+refused. ``make seq-mutants`` shows that six faults of the pairing are
+caught. ``make seq-earlier-runs`` runs the bench runs of releases 1.0 to 1.2
+other than the idle runs, the four-state check, the latency and lead runs,
+the refused acquisition and latency runs, the alignment unit test, 32 runs
+from random start states and the long fill run on the merged sources.
+
+Three earlier checks follow the new bounds of release 1.3: the acquisition
+bound (3,600 and 2,400 cycles), the slips of ``lane_loss``, which realign
+one frame later, and the latency test's mirror of the lead decision, which
+waits for a pending number and expects no answer while a lane is not
+paired. The lead runs judge a refusal from the ports. The bench reads
+``TOP_STICKY`` over the ring about every 200 cycles, clears a set
+``deskew_overflow`` bit by writing 1, reads it again, and judges every
 marker interval. A lane within 464 symbols must never show the bit, a lane
 leading by 497 or more must show it at every marker, and a refused lead
 must give nothing valid on ``link_valid`` and no alignment start in
 ``ALIGN_STARTS``. The test's check of each decision against the lead as
 written, which reads the strips inside the design, stays beside it, because
 only it tells the two outcomes allowed between 465 and 496 symbols apart.
+
+Faults in the sign-off configurations
+-------------------------------------
+
+The sign-off configurations list the faults of releases 1.1 to 1.3 as
+``[[fault]]`` rows. Each row plants a patch of ``tests/faults/`` and names
+the target that must refuse it with a given message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Faults
+     - Target
+   * - ``signoff/cdr_lane.toml``
+     - 3 of the release 1.1 lane (frequency hold, restart, transition flag)
+     - ``make eco-loss``
+   * - ``signoff/cdr_lane.toml``
+     - 7 of the release 1.2 idle restart
+     - ``make mo-idle``
+   * - ``signoff/cdr_rx.toml``
+     - 10 of the release 1.1 alignment
+     - ``make eco-lead``
+   * - ``signoff/cdr_rx.toml``
+     - the lead limit of 468
+     - ``make eco-review``
+   * - ``signoff/cdr_rx.toml``
+     - 6 of the release 1.3 pairing
+     - ``make seq-runs``
+
+Two of the alignment faults, ``seq_eco_decide_every_cycle`` and
+``seq_eco_entry_unchecked``, are written for the release 1.3 RTL. No
+mutation target plants them, so only the top's sign-off shows that they are
+caught.
+
+The lead limit of 468 is now refused by one run where it was refused by two.
+On the release 1.1 sources both ``loss_lagging`` and ``thresholds_lagging``
+refused it. On the merged sources ``loss_lagging`` passes it, because the
+sequence pairing of release 1.3 moves the marker at which the search
+decides, and the lagging lane's lead reaches the deskew buffer below 468
+(``runs/merge_2_0.rst``). ``make eco-review-bad`` therefore holds
+``thresholds_lagging`` alone to it. With the limit planted on commit
+``159129b``, ``loss_lagging`` passed and ``thresholds_lagging`` failed with
+``TOP_STICKY 12 after the restart, deskew_overflow at a lead of 464``.
+
+Release 1.3 from its commit
+---------------------------
+
+``make signoff-1.3`` takes the tree of commit ``00bc7e7`` out of the
+repository's history into ``build/release_1.3/tree``, builds releases 1.0
+to 1.3 there and signs release 1.3 off as that commit's ``make signoff``
+did. ``make merge-equivalence`` and ``make release-equivalence`` use the
+same tree, so a clone without that commit can run none of the three.
 
 Project checks
 --------------
@@ -176,6 +240,17 @@ Project checks
    * - Equivalence of the placed lane
      - ``make lane-equivalence``
      - the placed netlist against the RTL with scan held off
+   * - Merged RTL against release 1.3
+     - ``make merge-equivalence``, ``make merge-equivalence-bad``
+     - each level's synthesis of the merged RTL by the release 1.3 scripts,
+       in a copy of the release tree, proved equal register by register to
+       the release 1.3 synthesis; refuses each level's netlist with the
+       inputs of two registers swapped
+   * - Release 2.0 synthesis against the release 1.3 RTL
+     - ``make release-equivalence``, ``make release-equivalence-bad``
+     - each level's synthesized netlist proved equal to the release 1.3 RTL
+       of the release tree; refuses a top whose status station ignores the
+       fill
    * - Latency
      - ``make latency``, ``make latency-bad``
      - loop latency of 5 cycles on every lane and pipeline latency without
@@ -187,8 +262,8 @@ Project checks
      - ``make long-fill``
      - every lane's fill at every marker within its lead plus 32 (measured
        at most lead plus 9), ``FILL_OVER`` never set, and each lane's skip
-       counters against the skips seen at the output; passes on the 1.3
-       sources, fails its skip check on the benches of 1.0 to 1.2 (design
+       counters against the skips seen at the output; passes on the merged
+       sources, failed its skip check on the benches of 1.0 to 1.2 (design
        review row 1)
    * - Power-up from random start states
      - ``make random-start``
