@@ -61,6 +61,14 @@ bench-rx: $(RELEASE_SOURCE_STAMP)
 bench-lane: $(RELEASE_SOURCE_STAMP)
 	signoff run $(RELEASE_LANE_CONFIG) --only lock,design,bench --out build/signoff/$(RELEASE_LANE_NAME).bench
 
+# Shift-mode timing of the top with the lanes' shift-mode views
+# The main configuration times the top's shift mode with the lanes' functional views, because the sign-off
+# takes one Liberty a corner for a block. signoff/cdr_rx_shift.toml holds the shift mode alone, with the
+# lane's shift views.
+.PHONY: rx-shift-timing
+rx-shift-timing:
+	signoff run signoff/cdr_rx_shift.toml --only parasitics,corners,slack,clocks --out build/signoff/cdr_rx_shift
+
 # Mutation check of the benches
 MUTANT_JOBS ?= 8
 
@@ -224,6 +232,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := \
   "signoff run $(SIGNOFF_FLAGS) signoff/cdr_lane.toml" \
   "signoff run $(SIGNOFF_FLAGS) signoff/cdr_rx.toml" \
+  "$(MAKE) --no-print-directory rx-shift-timing" \
   "$(MAKE) --no-print-directory lane-equivalence" \
   "$(MAKE) --no-print-directory scan-shift-lane" \
   "$(MAKE) --no-print-directory scan-shift-rx" \

@@ -1,47 +1,4 @@
-include = "signoff/cdr_rx.limits.toml"
-design = "designs/cdr_rx.json"
-
-[vars]
-lane_views = "build/corner_views/cdr_lane/views"
-
-# The lanes' timing views carry the lane's 5% derates, so the top times them at 1.0
-[timing]
-max_slew_ns = 1.0
-depth_derates = "the cdr_lane timing views are written with the lane's own 5% early and late derates in every arc, setup and hold checks included, so the top SDC sets the lane cells' cell-delay derate to 1.0 and each derate is applied once"
-
-# Functional budgets of the scan ports, and the shift-mode budgets
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = ["sample_l*"]
-modes = ["shift"]
-input_ns = [0.0, 2.7]
-
-[[timing.port]]
-name = ["link_*"]
-modes = ["shift"]
-output_ns = [0.0, 3.4]
-
-[[timing.port]]
-name = ["ring_data_*", "ring_frame_*"]
-modes = ["shift"]
-input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*", "core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-[files]
-synth = "build/cdr_rx/synth/cdr_rx.v"
-def = "build/cdr_rx/final.def"
-gds = "build/cdr_rx/final.gds"
+include = ["signoff/cdr_rx.limits.toml", "signoff/cdr_rx.common.toml"]
 
 [[mode]]
 name = "func"
@@ -52,58 +9,11 @@ name = "shift"
 sdc = ["constraints/cdr_rx_shift.sdc"]
 
 [[macro]]
-name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
-
-[[macro]]
 name = "cdr_lane"
 lef = "$lane_views/cdr_lane.lef"
 gds = "$lane_views/cdr_lane.gds"
 lib = { slow = "$lane_views/cdr_lane_slow.lib", typical = "$lane_views/cdr_lane_typ.lib", fast = "$lane_views/cdr_lane_fast.lib" }
 report = "build/signoff/cdr_lane/report.json"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and chains stitched after the floorplan"
-
-# Crossings between core_clk and ring_clk
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-to = ["u_core_reset_sync.stage1"]
-modes = ["func"]
-reason = "asynchronous core reset port, taken only by the first stage of its two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["ring_rst_n"]
-to = ["u_ring_reset_sync.stage1"]
-modes = ["func"]
-reason = "asynchronous ring reset port, taken only by the first stage of its two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_root.copy_ack", "u_ring_root.copy_req", "u_ring_root.loaded", "u_ring_root.snap_ack", "u_ring_root.snap_req"]
-reason = "request, acknowledge and loaded flags of the register copy and snapshot handshakes, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_root.u_copy_hold.g_group[*].stored"]
-to = ["u_ring_root.align_restart", "u_ring_root.u_core_settings.g_group[*].stored"]
-reason = "register set held on the ring side from request to acknowledge, loaded on the core side by the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_root.u_core_snapshot.g_group[*].stored"]
-to = ["u_ring_root.u_ring_status.g_group[*].stored"]
-reason = "status snapshot held on the core side from capture to the next request, loaded on the ring side by the synchronized acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_root.u_sticky_snapshot.g_group[*].stored"]
-to = ["u_ring_root.fill_over", "u_ring_root.reg_rdata", "u_ring_root.top_sticky"]
-reason = "sticky event snapshot held on the core side from capture to the next request, taken on the ring side by the synchronized acknowledge"
 
 # Targets of release 2.0, beside the locked ones
 [[goal]]
