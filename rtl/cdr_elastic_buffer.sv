@@ -173,7 +173,11 @@ module cdr_elastic_buffer #(
     assign write_first = (write_pointer == POINTER_WIDTH'(index)) & (write_count != 2'd0);
     assign write_second = (write_pointer_next == POINTER_WIDTH'(index)) & (write_count == 2'd2);
     assign write_enable = write_first | write_second;
-    assign write_value = write_first ? first_write : second_write;
+
+    // Pass a symbol to the entry's data pins only when it writes the entry
+    // The two writes never take one entry in the same cycle. An entry that is not written sees 0, so the
+    // write buses toggle no flop of the other 63 entries.
+    assign write_value = ({ENTRY_WIDTH{write_first}} & first_write) | ({ENTRY_WIDTH{write_second}} & second_write);
 
     // Split the entry over two gates of 6 flops each
     cdr_gated_register #(
