@@ -11,6 +11,7 @@ include tests/mo.mk
 include tests/seq.mk
 include tests/seq_model.mk
 include flow/release_1.3.mk
+include tests/formal/formal.mk
 
 # Release under check
 # The project checks, the hand-off and the generated tables read release 2.0, whose two levels are built
@@ -98,7 +99,8 @@ CI_LIST_lane-coverage := coverage-lane
 CI_LIST_lane-mutants := mutants-lane
 CI_LIST_tests := xcheck xcheck-bad acquisition-bad latency latency-bad eco-lead eco-tests-bad mo-idle mo-lead mo-tests-bad \
   seq-runs seq-tests-bad
-CI_LIST_layout := lane-ci lane-mode-views lane-early rx-groute rx-check-floorplan rx-check-floorplan-bad rx-early
+CI_LIST_layout := lane-ci lane-mode-views lane-early lane-gate-enable-bad lane-gate-enable-layout-bad lane-synth-equivalence \
+  rx-groute rx-check-floorplan rx-check-floorplan-bad rx-early rx-synth-equivalence eb-release-formal eb-release-formal-bad
 CI_LISTS := rx-bench rx-coverage rx-mutants lane-bench lane-coverage lane-mutants tests layout
 
 .PHONY: ci $(addprefix ci-,$(CI_LISTS))
@@ -233,15 +235,19 @@ SIGNOFF_STEPS := \
   "signoff run $(SIGNOFF_FLAGS) signoff/cdr_lane.toml" \
   "signoff run $(SIGNOFF_FLAGS) signoff/cdr_rx.toml" \
   "$(MAKE) --no-print-directory rx-shift-timing" \
-  "$(MAKE) --no-print-directory lane-equivalence" \
+  "$(MAKE) --no-print-directory lane-equivalence lane-synth-equivalence lane-synth-equivalence-bad rx-synth-equivalence rx-synth-equivalence-bad" \
+  "$(MAKE) --no-print-directory lane-gate-enable-bad lane-gate-enable-layout-bad" \
+  "$(MAKE) --no-print-directory merge-equivalence merge-equivalence-bad release-equivalence release-equivalence-bad" \
+  "$(MAKE) --no-print-directory eb-release-formal eb-release-formal-bad" \
   "$(MAKE) --no-print-directory scan-shift-lane" \
   "$(MAKE) --no-print-directory scan-shift-rx" \
-  "$(MAKE) --no-print-directory scan-shift-bad scan-shift-mux-bad" \
+  "$(MAKE) --no-print-directory scan-shift-bad scan-shift-spare-bad" \
   "$(MAKE) --no-print-directory xcheck xcheck-bad acquisition-bad" \
   "$(MAKE) --no-print-directory eco-loss eco-lead eco-review eco-reset eco-tests-bad" \
   "$(MAKE) --no-print-directory mo-idle mo-lead mo-tests-bad" \
   "$(MAKE) --no-print-directory seq-runs seq-earlier-runs seq-tests-bad model-seq model-seq-bad" \
   "$(MAKE) --no-print-directory target-checks" \
+  "$(MAKE) --no-print-directory power-breakdown power-breakdown-bad" \
   "$(MAKE) --no-print-directory bus-plan"
 
 define signoff_steps

@@ -176,7 +176,7 @@ module cdr_elastic_buffer #(
 
     // Pass a symbol to the entry's data pins only when it writes the entry
     // The two writes never take one entry in the same cycle. An entry that is not written sees 0, so the
-    // write buses toggle no flop of the other 63 entries.
+    // write buses toggle no flop of the other entries.
     assign write_value = ({ENTRY_WIDTH{write_first}} & first_write) | ({ENTRY_WIDTH{write_second}} & second_write);
 
     // Split the entry over two gates of 6 flops each

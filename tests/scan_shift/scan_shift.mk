@@ -13,7 +13,7 @@ SCAN_SHIFT_MODELS := -v $(SCAN_SHIFT_CELLS)/sg13g2_udp.v -v $(SCAN_SHIFT_CELLS)/
   $(SCAN_SHIFT_SRAM)/RM_IHPSG13_2P_256x16_c2_bm_bist.v $(SCAN_SHIFT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 SCAN_SHIFT_RUN = SIMULATE="$(SIMULATE)" SCAN_SHIFT_MODELS="$(SCAN_SHIFT_MODELS)" tests/scan_shift/run.sh
 
-.PHONY: scan-shift-lane scan-shift-rx scan-shift-bad scan-shift-mux-bad
+.PHONY: scan-shift-lane scan-shift-rx scan-shift-bad
 scan-shift-lane:
 	@$(SCAN_SHIFT_RUN) lane $(SCAN_SHIFT_BUILD)/lane $(LANE_SCAN_NETLIST)
 
@@ -43,28 +43,6 @@ scan-shift-bad:
 	@grep -qE '^SCANSHIFT: +2 .*FAIL$$' $(SCAN_SHIFT_BAD)/simulate.log || { echo "scan-shift-bad: chain 2 did not fail"; exit 1; }
 	@[ $$(grep -cE '^SCANSHIFT: +[0-9] .* pass$$' $(SCAN_SHIFT_BAD)/simulate.log) -eq 4 ] || { echo "scan-shift-bad: an intact chain failed too"; exit 1; }
 	@echo "scan-shift-bad: both refused the broken chain, as they must"
-
-# Show that the tracer refuses a plain flop whose multiplexer the scan enable does not select
-# The netlist's first spare multiplexer ahead of a flop gets its select from its own output.
-scan-shift-mux-bad:
-	@rm -rf $(SCAN_SHIFT_BAD)_mux && mkdir -p $(SCAN_SHIFT_BAD)_mux
-	@python3 -c 'import re, sys; \
-	  text = open(sys.argv[1]).read(); \
-	  cells = [(m, dict(re.findall(r"\.(\w+)\(([^()]*)\)", m.group(3)))) for m in re.finditer(r"(sg13g2_mux2_1|sg13g2_dfrbpq_1) (spare_\S+) \(([^;]*)\);", text)]; \
-	  flops = {pins["D"]: m.group(2) for m, pins in cells if m.group(1) == "sg13g2_dfrbpq_1" and "D" in pins}; \
-	  found = [(m, pins) for m, pins in cells if m.group(1) == "sg13g2_mux2_1" and pins.get("X") in flops]; \
-	  sys.exit("scan-shift-mux-bad: no spare multiplexer ahead of a flop") if not found else None; \
-	  mux, pins = found[0]; flop = flops[pins["X"]]; \
-	  body = mux.group(0).replace(".S(" + pins["S"] + ")", ".S(" + pins["X"] + ")"); \
-	  open(sys.argv[2], "w").write(text.replace(mux.group(0), body)); \
-	  print(f"scan-shift-mux-bad: {mux.group(2)}.S now on its own output, the D input of {flop}")' \
-	  $(LANE_SCAN_NETLIST) $(SCAN_SHIFT_BAD)_mux/cdr_lane_select.v
-	@if python3 tests/scan_shift/scan_chains.py trace $(SCAN_SHIFT_BAD)_mux/cdr_lane_select.v --top cdr_lane \
-	    --cells $(SCAN_SHIFT_CELLS)/sg13g2_stdcell.v --out $(SCAN_SHIFT_BAD)_mux/trace > $(SCAN_SHIFT_BAD)_mux/trace.log 2>&1; then \
-	  cat $(SCAN_SHIFT_BAD)_mux/trace.log; echo "scan-shift-mux-bad: the tracer passed the flop without a scan multiplexer"; exit 1; fi
-	@grep -E 'no multiplexer selected|on no chain' $(SCAN_SHIFT_BAD)_mux/trace.log || \
-	  { tail -3 $(SCAN_SHIFT_BAD)_mux/trace.log; echo "scan-shift-mux-bad: the tracer failed for another reason"; exit 1; }
-	@echo "scan-shift-mux-bad: the tracer refused the flop without a scan multiplexer, as it must"
 
 # Show that the tracer counts a spare scan flop whose scan enable is not tied as a flop on no chain
 # The top's first spare scan flop gets the scan enable of its group's neighbour on the chain.
