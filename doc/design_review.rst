@@ -15,7 +15,9 @@ the search together with losses, resets and register writes, gave findings
 worked through on the built netlists and layouts (every inferred gate's
 enable cone and clock root, each gate with the reset asserted, the scan
 shift with each gate's test enable tied low, and each shared tie cell's
-pins), which gave findings 38 to 49. The last column names the test or run that covers each finding, and its
+pins), which gave findings 38 to 49. Its two RTL changes were then worked
+through with reset, power-up, unknown inputs, scan and both writes of a
+cycle, which gave findings 50 to 54. The last column names the test or run that covers each finding, and its
 result on the current design.
 
 .. list-table::
@@ -566,3 +568,48 @@ result on the current design.
      - low
      - None needed: met with 17.5 ns to spare.
      - Lane sign-off ``slack``.
+   * - 50
+     - An unknown at one input of the alignment control's status station, with
+       the others steady, makes the load enable unknown, and the RTL then
+       holds the old value where release 1.3 loaded the unknown; the
+       four-state reset check no longer sees it, while the netlist would pass
+       it on.
+     - low
+     - Accepted: every input of the station comes from a register with a
+       reset, so no unknown reaches it in this design. A later change that
+       adds an input without a reset must be checked on the netlist.
+     - ``make xcheck``; a forced unknown on ``overflow[0]`` passes the 2.0
+       RTL and fails the 1.3 RTL (review run, not a project target).
+   * - 51
+     - A stuck-at-1 on the station's compare only makes it load every cycle,
+       so those faults cannot be found by test patterns.
+     - low
+     - Accepted; the project runs no fault coverage.
+     - None.
+   * - 52
+     - The lane's proof against the release 1.3 RTL ends without an answer
+       after 1,500 s, so nothing in the project showed that the elastic
+       buffer change keeps every value.
+     - high
+     - A formal proof of the 2.0 buffer against the 1.3 buffer, every output
+       and register equal from the first reset with ``scan_en`` low, with a
+       refused broken copy; ``release-equivalence-lane`` stays as the listed
+       miss of the equivalence tool.
+     - ``make eb-release-formal eb-release-formal-bad``.
+   * - 53
+     - With ``scan_en`` held high, the buffer's RTL loads every entry in
+       every cycle, and entries not written now take 0 where release 1.3
+       took the write data.
+     - low
+     - None needed: shift takes the scan inputs in the netlist, and no
+       testbench holds ``scan_en`` high on the RTL.
+     - The scan shift simulation runs on the netlists (``make
+       scan-shift-lane scan-shift-rx``).
+   * - 54
+     - The lane's power before the buffer change (10.46 mW) came from a
+       sign-off folder that was written over, and both layouts differ in more
+       than that change.
+     - low
+     - ``runs/cdr_2_0_power.rst`` gives each run's figures with their commit
+       and the report line.
+     - Text.

@@ -6,6 +6,42 @@ the south edge through the lanes and the deskew SRAMs to the link pins at
 the south-east corner. The lane partition is sized first, and the top's
 outline follows from the lane's and the SRAMs' sizes.
 
+Release 2.0
+-----------
+
+Release 2.0 builds both levels again from ``rtl/`` through every stage. The
+sections after this one derive the floorplan as release 1.0 built it, with
+the figures of its runs. These points differ in release 2.0:
+
+- The lane keeps its outline of 491.52 x 778.68 um. Its cell area comes to
+  52.74% of the core (``make check-targets``). The goal of 360,000 um2 is
+  missed (``runs/cdr_2_0_area.rst``).
+- The top's south band is 20 um, five rows, which hold the samples' port
+  buffers and hold cells at under a third of their area. The die is 2964.00
+  x 1185.60 um (3,514,118 um2), with the lanes at y 22.68 um and the SRAM
+  rows at y 821.36 and 1038.33 um (``2_1_floorplan.log``).
+- Tie cells are shared: after the last global placement the pins of each
+  tie cell type are taken in a serpentine over rows 20 um high and grouped,
+  at most 8 pins within 60 um of the group's first pin, each group with one
+  tie cell at its centre in its first pin's placement region
+  (``flow/common/ties.tcl``). The tie nets are then held to the end. The
+  lane's 1,658 reset pins take about 260 tie-highs, in place of one tie-high
+  behind 283 buffers. The top's register resets take about 360, and the
+  SRAMs' tied pins and the lanes' ``lane_id`` pins keep a tie cell each,
+  because shared nets along the SRAMs' pin edges overflowed the global route
+  and the lanes' pins take antenna diodes.
+- Spare groups are placed at the floorplan (``flow/common/spares.tcl``): 9
+  in the lane on a 3 x 3 grid and 12 in the top on a 6 x 2 grid, each of
+  ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_a21oi_1``,
+  ``sg13g2_mux2_1`` and a clocked ``sg13g2_sdfrbpq_1``, with tie-lows on the
+  inputs and a tie-high on the flop's reset. A group stands in the free
+  stretch of a row nearest its grid point, FIRM and held, and no chain takes
+  its flop.
+- The top's global route keeps 0.1 of Metal3's tracks and 0.05 of Metal5's in
+  reserve, against 0.2 and 0.15 before, because the 1.0 ns transition bound
+  repeats the west strips' buses through lane 3's strip
+  (``runs/cdr_rx_2_0_route.rst``).
+
 Lane partition
 --------------
 

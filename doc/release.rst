@@ -1,6 +1,49 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 takes the changes of releases 1.1 to 1.3 into ``rtl/``,
+``tb/`` and ``tests/`` and builds both levels again from the RTL through
+every stage, to recover power and area where the release 1.3 sign-off shows
+them spent. Its testbench is release 1.3's, locked. The top's ports and pin
+orders stay as they were, and every target of the requirements stands.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- The merge: ``rtl/`` is the release 1.3 RTL, proved equal at both levels to
+  the release 1.3 synthesis (``make merge-equivalence``,
+  ``runs/merge_2_0.rst``), and every run of releases 1.1 to 1.3 runs on it.
+  ``make signoff-1.3`` rebuilds and signs off releases 1.0 to 1.3 from the
+  tree of commit ``00bc7e7``. The ECO flows and patches left the branch.
+- Synthesis puts groups of 4 to 8 registers that share a load enable behind
+  a test-enabled clock gate, with its test enable on ``scan_en``, and builds
+  at high effort (lane 1,234 of 1,658 registers behind a gate, top 501
+  before the station change).
+- Two RTL changes leave every register's value as it was: the alignment
+  control's status station and entry fields load only when their inputs
+  differ (212 more gated registers, proved equal to the release 1.3 RTL by
+  ``make release-equivalence``), and an elastic buffer entry sees its write
+  data only when it is written, so the write buses no longer toggle the
+  other entries' flops (the lane's power fell from 10.46 to 8.94 mW).
+- Tie cells are shared, at most 8 pins within 60 um, in place of one tie cell
+  per pin at the top and a buffer tree behind one tie cell in the lane.
+- Spare groups, each with a scan flop and a tie-high, are placed from the
+  floorplan at both levels.
+- Every SDC bounds data transitions at 1.0 ns, and both sign-off
+  configurations hold ``max_slew_ns`` at 1.0.
+- The top's south band is 20 um, which brings the top to 2964.00 x 1185.60
+  um. The lane keeps its outline: its goal of 360,000 um2 needs a smaller
+  elastic buffer, which the locked bench refuses (``runs/cdr_2_0_area.rst``).
+- The top's shift mode is timed in the sign-off with the lanes' shift-mode
+  views (``signoff/cdr_rx_shift.toml``).
+- Two faults found in review were fixed before sign-off: two deskew SRAMs were
+  clocked through inferred gates, and the step that moves the gates' test
+  enables could pass a netlist it had not parsed (:doc:`design_review`,
+  rows 38 to 54).
+
 Release 1.3
 -----------
 

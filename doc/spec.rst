@@ -758,6 +758,99 @@ lane-synth rx-synth``), gave:
 stays about 5,000 cells below its estimate and the top about 3,800 below,
 because the function needs no more. No logic is added to reach a size.
 
+Release 2.0 keeps 64 entries. The testbench's ``thresholds_lagging`` run
+writes a lane's thresholds as 40 and 48, which at 48 or 56 entries leaves
+that lane unable to remove a skip, so the lane's lead passes the bound and
+the run fails (``runs/cdr_2_0_area.rst``). At 60 entries the testbench
+passes, and the lane would still miss its outline goal.
+
+Power and area
+--------------
+
+Release 2.0 recovers power and area where the release 1.3 sign-off shows
+them spent. ``make power-breakdown-1.3`` reads the release 1.3 sign-off's
+power table of each level (the typical corner, on the testbench's workload
+run) with its routed DEF, and sorts every cell by unit and by class:
+registers behind a clock gate and on a free clock, clock gates, clock tree
+cells, repeaters, hold delay cells, tie cells, SRAMs and other logic
+(``doc/generated/power_1_3_cdr_rx.rst``, ``doc/generated/power_1_3_cdr_lane.rst``,
+from the sign-off runs of the release tree). In short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Power (mW)
+     - Cause
+     - Measure in release 2.0
+   * - Top, all (lanes included)
+     - 71.62
+     - 
+     - target at most 64.5 mW
+   * - Top's own cells
+     - 27.95
+     - 
+     - 
+   * - Top SRAMs
+     - 11.67
+     - eight dual-port SRAMs, enabled only on a read or a write
+     - none
+   * - Top registers on free clocks
+     - 8.22 (1,304 registers)
+     - 517 in the alignment control load every cycle, most of them with
+       unchanged values; the lane order and the deskew units' read side load
+       every cycle
+     - synthesis infers clock gates from register enables (160 more
+       registers); the alignment control's status station and entry fields
+       load only when their inputs differ (212 more)
+   * - Top clock tree
+     - 4.16 (550 cells)
+     - the tree of 1,645 registers, 8 SRAMs and 4 lanes across 3 mm
+     - fewer free sinks; smaller buffers raised a lane's tree power from
+       3.41 to 3.97 mW in a trial, so sizes stay
+   * - Top hold delay cells
+     - 1.05 (902 cells)
+     - 576 on the 192 sample inputs: the front end launches the samples at
+       the ``core_clk`` pin, and the lanes' capture registers see the clock
+       0.9 ns later at the fast corner
+     - none; a shorter capture branch needs a lane clock pin or new RTL
+       (:doc:`design_review`, finding 44)
+   * - Top tie cells
+     - about 0 (2,742 cells, 12,000 um2)
+     - one tie cell for each tied pin: 1,645 register resets and 1,176 SRAM
+       pins
+     - register resets share a tie cell, at most 8 pins within 60 um;
+       the SRAMs' pins keep one each
+   * - Each lane
+     - 10.92
+     - 
+     - 
+   * - Lane registers
+     - 5.66 (723 on free clocks take 3.94)
+     - the loop filter's, the ring's and the pick shifter's registers load
+       every cycle; the elastic buffer's 768 entry bits are already gated
+     - synthesis infers clock gates (302 more registers)
+   * - Lane clock tree
+     - 2.15 (519 cells)
+     - 
+     - fewer free sinks
+   * - Lane resets
+     - about 0 (283 buffers, 2,014 um2)
+     - the one tie-high of every register's reset pin, buffered by repair
+     - shared tie cells, at most 8 pins each
+   * - Lane inverters and buffers
+     - 
+     - 2,148 ``inv_1`` and 1,222 ``buf_1``: the elastic buffer's write
+       multiplexers in synthesis, and repair's buffers on ``scan_en``, the
+       reset tie and the logic
+     - high synthesis effort (1,166 ``inv_1`` at synthesis, against 1,799)
+
+Every register of the library has a reset pin, so a register that the RTL
+resets synchronously, or not at all, holds its pin high from a tie cell.
+The 1.0 ns transition bound of every SDC is a target of its own. It costs a
+few hundred repeaters at the top, on the buses from the west strips to the
+east part.
+
 Clock plan
 ----------
 
@@ -770,9 +863,17 @@ tree. ``ring_clk`` has a small tree of its own at each level. Every tree, and
 every gated clock net, meets IHP's fanout limit of 8, either by a buffer tree
 below the gate or by at most 8 registers a gate.
 
-Clock gates sit on the elastic buffer entries, the counters and the
-ring-register copies. Each is a ``cdr_clock_gate`` with ``scan_en`` on its
-test enable, held open during its domain's reset.
+The RTL instantiates clock gates on the elastic buffer entries, the counters
+and the ring-register copies. Each is a ``cdr_clock_gate`` with ``scan_en`` on
+its test enable, held open during its domain's reset. Synthesis puts further
+groups of 4 to 8 registers that share a load enable behind the same
+test-enabled cell (the lane 44 gates, the top 50), and connects their test
+enables to ``scan_en``. Their enables come from their own clock domain and
+none is shut in reset. Each level's synthesis is proved equal to the RTL
+with the gates as cells (``make lane-synth-equivalence
+rx-synth-equivalence``), and the final layout stage stops at any gate whose
+test enable does not follow ``scan_en``. No SRAM clock hangs on a leaf behind
+a clock gate.
 
 Bus plan
 --------

@@ -218,6 +218,62 @@ file named in the last column.
      - 0
      - 222,430, 3012.00 x 1204.80
      - ``cdr_rx_seq.rst``
+   * - ``cdr_lane``, release 2.0 trial: clock gates inferred, 1.0 ns
+       transition bound, commit ``d6f9be0``
+     - GDS, whole sign-off
+     - +0.414 (sign-off)
+     - 0
+     - +0.133 (fast, sign-off)
+     - 0
+     - 0
+     - 195,574, 491.52 x 778.68
+     - ``cdr_2_0_power.rst``
+   * - ``cdr_rx``, release 2.0 trial, Metal3 reserve 0.2, commit ``cc1c645``
+       with spare groups
+     - global route
+     - 
+     - 
+     - 
+     - 2
+     - 
+     - 
+     - ``cdr_rx_2_0_route.rst``
+   * - ``cdr_lane``, release 2.0, commit ``159129b``
+     - GDS, whole sign-off
+     - +0.405 (sign-off)
+     - 0
+     - +0.119 (fast, sign-off)
+     - 0
+     - 0
+     - 195,988, 491.52 x 778.68
+     - ``cdr_2_0_power.rst``
+   * - ``cdr_rx``, release 2.0, commit ``159129b``
+     - GDS, whole sign-off
+     - +0.971 (sign-off)
+     - 0
+     - +0.140 (fast, sign-off)
+     - 0
+     - 0
+     - 227,540, 2964.00 x 1185.60
+     - ``cdr_2_0_power.rst``, ``cdr_rx_2_0_route.rst``
+   * - ``cdr_lane``, release 2.0, commit ``bb346f4``
+     - GDS, whole sign-off
+     - +0.437 (sign-off)
+     - 0
+     - +0.136 (fast, sign-off)
+     - 0
+     - 0
+     - 196,030, 491.52 x 778.68
+     - ``cdr_2_0_power.rst``
+   * - ``cdr_rx``, release 2.0, commit ``bb346f4``
+     - GDS, whole sign-off
+     - +0.652 (sign-off)
+     - 0
+     - +0.141 (fast, sign-off)
+     - 0
+     - 0
+     - 227,890, 2964.00 x 1185.60
+     - ``cdr_2_0_power.rst``
 
 Other records: ``rtl_freeze.rst`` (the freeze, its RTL change and the
 outlines), ``bus_plan.rst`` (the measured buses), ``lane_loop_vote.rst`` (the
@@ -227,4 +283,7 @@ mutation check and its survivors), ``make_signoff.rst`` (the whole sign-off
 from a clean clone), ``latency.rst`` (both latencies over three SSC periods),
 ``acquisition.rst`` (the acquisition bound), ``flat_timing.rst`` and
 ``hier_flat.rst`` (the lane's budgets in its placements, hierarchical against
-flat timing), ``cdr_rx_overflow.rst`` and ``cdr_rx_eco.rst``.
+flat timing), ``cdr_rx_overflow.rst`` and ``cdr_rx_eco.rst``. Release 2.0:
+``merge_2_0.rst`` (the merge and its proof), ``cdr_2_0_area.rst`` (the
+outlines), ``cdr_2_0_power.rst`` (the power) and ``cdr_rx_2_0_route.rst``
+(the top's global route).
