@@ -1,19 +1,19 @@
 name,figure,value
-cdr_lane,bench_cycles,15055
+cdr_lane,bench_cycles,15051
 cdr_lane,bench_symbols_per_cycle,4.801
-cdr_lane,cell_area_um2,194828
+cdr_lane,cell_area_um2,196026
 cdr_lane,core_area_um2,371618
 cdr_lane,die_area_um2,382737
-cdr_lane,excepted_endpoints,258
+cdr_lane,excepted_endpoints,260
 cdr_lane,exceptions,8
-cdr_lane,hold_slack_ns,0.14406
+cdr_lane,hold_slack_ns,0.135636
 cdr_lane,max_delays_ns,7.5
 cdr_lane,period_ns,7.5
-cdr_lane,power_mw,10.6752
-cdr_lane,setup_slack_ns,0.422006
-cdr_lane,synth_cells,9976
-cdr_lane,timed_endpoints,6940
-cdr_lane,wire_length_um,506830
+cdr_lane,power_mw,8.93982
+cdr_lane,setup_slack_ns,0.436819
+cdr_lane,synth_cells,9380
+cdr_lane,timed_endpoints,7080
+cdr_lane,wire_length_um,538188
 cdr_lane_eco,bench_cycles,15054
 cdr_lane_eco,bench_symbols_per_cycle,4.801
 cdr_lane_eco,cell_area_um2,198435
@@ -44,21 +44,21 @@ cdr_lane_mo,setup_slack_ns,0.335556
 cdr_lane_mo,synth_cells,10054
 cdr_lane_mo,timed_endpoints,6986
 cdr_lane_mo,wire_length_um,532775
-cdr_rx,bench_cycles,15055
+cdr_rx,bench_cycles,15051
 cdr_rx,bench_symbols_per_cycle,4.801
-cdr_rx,cell_area_um2,202534
-cdr_rx,core_area_um2,3.56361e+06
-cdr_rx,die_area_um2,3.62886e+06
-cdr_rx,excepted_endpoints,282
+cdr_rx,cell_area_um2,227885
+cdr_rx,core_area_um2,3.4508e+06
+cdr_rx,die_area_um2,3.51412e+06
+cdr_rx,excepted_endpoints,280
 cdr_rx,exceptions,12
-cdr_rx,hold_slack_ns,0.138897
+cdr_rx,hold_slack_ns,0.140593
 cdr_rx,max_delays_ns,47.5
 cdr_rx,period_ns,7.5
-cdr_rx,power_mw,69.2575
-cdr_rx,setup_slack_ns,0.95504
-cdr_rx,synth_cells,6736
-cdr_rx,timed_endpoints,7439
-cdr_rx,wire_length_um,1.09979e+06
+cdr_rx,power_mw,61.8644
+cdr_rx,setup_slack_ns,0.652477
+cdr_rx,synth_cells,7569
+cdr_rx,timed_endpoints,7978
+cdr_rx,wire_length_um,1.22788e+06
 cdr_rx_eco,bench_cycles,15054
 cdr_rx_eco,bench_symbols_per_cycle,4.801
 cdr_rx_eco,cell_area_um2,219633
