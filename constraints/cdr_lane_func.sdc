@@ -40,7 +40,7 @@ set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 
 # Samples
-set_input_delay {*}$core_outside -max 5.2 [get_ports {sample_in[*]}]
+set_input_delay {*}$core_outside -max 5.7 [get_ports {sample_in[*]}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {sample_in[*]}]
 
 # Symbols
@@ -70,7 +70,7 @@ set_input_delay {*}$ring_outside -min 0.0 [get_ports {lane_id[*]}]
 # top's scan port budget and the hold delay behind it, the outputs the wire to the next lane.
 set_input_delay {*}$core_outside -max 5.8 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_output_delay {*}$core_outside -max 3.4 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$core_outside -max 4.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_input_delay {*}$ring_outside -max 24.0 [get_ports {scan_in[4]}]
 set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[4]}]

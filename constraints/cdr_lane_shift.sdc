@@ -45,7 +45,7 @@ set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[4]}]
 
 # Functional ports
 # These keep their functional budgets, which the 40 ns shift period meets with room to spare.
-set_input_delay {*}$core_outside -max 5.2 [get_ports {sample_in[*]}]
+set_input_delay {*}$core_outside -max 5.7 [get_ports {sample_in[*]}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {sample_in[*]}]
 set_output_delay {*}$core_outside -max 5.0 [get_ports {sym_*}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {sym_*}]

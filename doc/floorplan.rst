@@ -37,6 +37,12 @@ the figures of its runs. These points differ in release 2.0:
   inputs and a tie-high on the flop's reset. A group stands in the free
   stretch of a row nearest its grid point, FIRM and held, and no chain takes
   its flop.
+- The lane's budgets for ``sample_in`` and ``scan_out[3:0]`` are 5.7 and 4.0
+  ns, against 5.2 and 3.4 ns. The 2.0 top took 5.403 and 3.569 ns of them
+  (``make flat-timing``), because the samples' hold delay chains and the
+  scan link from lane 0 are longer than in release 1.0, while the flat paths
+  kept 0.97 ns of setup slack. With the new budgets the shares are 5.275 and
+  3.710 ns on the final layouts.
 - The top's global route keeps 0.1 of Metal3's tracks and 0.05 of Metal5's in
   reserve, against 0.2 and 0.15 before, because the 1.0 ns transition bound
   repeats the west strips' buses through lane 3's strip

@@ -37,7 +37,7 @@ load_ff = 10.0
 
 [[timing.port]]
 name = ["sample_in"]
-input_ns = [0.0, 5.2]
+input_ns = [0.0, 5.7]
 
 [[timing.port]]
 name = ["sym_*"]
@@ -63,7 +63,7 @@ input_ns = [0.0, 5.8]
 [[timing.port]]
 name = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
 modes = ["func"]
-output_ns = [0.0, 3.4]
+output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = ["scan_in[4]"]
