@@ -248,9 +248,16 @@ Project checks
        inputs of two registers swapped
    * - Release 2.0 synthesis against the release 1.3 RTL
      - ``make release-equivalence``, ``make release-equivalence-bad``
-     - each level's synthesized netlist proved equal to the release 1.3 RTL
-       of the release tree; refuses a top whose status station ignores the
-       fill
+     - the top's synthesized netlist, the lane a black box, proved equal to
+       the release 1.3 RTL of the release tree; refuses a top whose status
+       station ignores the fill
+   * - Release 2.0 elastic buffer against release 1.3's
+     - ``make eb-release-formal``, ``make eb-release-formal-bad``
+     - every output and register of both buffers equal from the first reset
+       on with ``scan_en`` low, by k-induction on a miter (``tests/formal/``);
+       refuses a copy that drops the second write. It stands in for ``make
+       release-equivalence-lane``, the lane's netlist against the release 1.3
+       RTL, which ends without an answer and is listed as a miss
    * - Latency
      - ``make latency``, ``make latency-bad``
      - loop latency of 5 cycles on every lane and pipeline latency without
