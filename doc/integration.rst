@@ -212,6 +212,20 @@ given as valid in either case. Read ``ALIGN_STATUS`` to see the state, and
 is the lane's lead in symbols plus a few symbols of pipeline.
 Sticky status bits are cleared by writing 1.
 
+Spare cells
+-----------
+
+Both levels carry spare groups for metal-only changes. A group holds one
+each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``,
+``sg13g2_a21oi_1`` and ``sg13g2_mux2_1`` and a ``sg13g2_sdfrbpq_1`` clocked
+from ``core_clk``, with their inputs on tie-lows of their own and the flop's
+reset on a tie-high. Each lane has 9 groups on a 3 x 3 grid and the top 12 on
+a 6 x 2 grid, each at the free stretch of a row nearest its grid point. The
+cells are named ``spare_ROW_COLUMN_*`` and are held against repair. The
+spare flops are in no scan chain, and a flop put to use joins the chain of its
+clock only by a change of the chains. Their locations are in the floorplan
+logs (``spares:`` lines of ``2_1_floorplan.log``).
+
 Hand-off views
 --------------
 

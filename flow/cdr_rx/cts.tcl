@@ -135,9 +135,10 @@ foreach iterm [dict keys $sram_clock_pins] {
 # Buffer scan_en
 # The functional constraints hold the test ports by case analysis, which keeps repair off their nets, so
 # the case is lifted here. The constraints are read again below. The shared tie nets stay held since
-# global placement.
+# global placement. No later repair reaches these nets, and routed, the test_mode net to the four lanes
+# came to 1.09 ns against the 1.0 ns bound, so they are repaired with a fifth in hand.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin 20
 
 # Time the ports against the built tree
 read_tree_constraints -placement
