@@ -23,8 +23,9 @@ signoff-1.3: $(RELEASE_1.3_TREE)/Makefile
 	$(MAKE) -C $(RELEASE_1.3_TREE) --no-print-directory signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 
 # Merged RTL synthesized by the release 1.3 scripts
-# A second copy of the release tree takes this branch's rtl/, so that both netlists come from the same
-# synthesis scripts and constraints and differ only where the RTL does.
+# A second copy of the release tree takes this branch's rtl/ with the release 2.0 changes taken back, which
+# is the RTL of the merge, so that both netlists come from the same synthesis scripts and constraints and
+# differ only where the merge could have changed the RTL. The 2.0 changes have proofs of their own below.
 MERGE_DIR := build/merge_equivalence
 MERGE_TREE := $(MERGE_DIR)/tree
 MERGE_LANE_NETLIST := $(MERGE_TREE)/build/cdr_lane/1_synth.v
@@ -37,10 +38,13 @@ MERGE_LIBS := $(RX_SRAM)/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib
 $(RELEASE_1.3_LANE_NETLIST) $(RELEASE_1.3_RX_NETLIST) &: $(RELEASE_1.3_TREE)/Makefile
 	@$(MAKE) -C $(RELEASE_1.3_TREE) --no-print-directory mo-synth seq-synth
 
-$(MERGE_LANE_NETLIST) $(MERGE_RX_NETLIST) &: $(RELEASE_1.3_TREE)/Makefile $(LANE_RTL) $(RX_RTL)
+$(MERGE_LANE_NETLIST) $(MERGE_RX_NETLIST) &: $(RELEASE_1.3_TREE)/Makefile $(LANE_RTL) $(RX_RTL) $(EARLIER_PATCHES_1.3)
 	@rm -rf $(MERGE_TREE) && mkdir -p $(MERGE_TREE)
 	@git archive $(RELEASE_1.3_COMMIT) | tar -x -C $(MERGE_TREE)
 	@rm -rf $(MERGE_TREE)/rtl && cp -r rtl $(MERGE_TREE)/
+	@for patch in $(EARLIER_PATCHES_1.3); do \
+	  patch -s -d $(MERGE_TREE) -p1 -R --batch --no-backup-if-mismatch < $$patch || { echo "merge: $$patch does not come off"; exit 1; }; \
+	done
 	@$(MAKE) -C $(MERGE_TREE) --no-print-directory lane-synth rx-synth
 
 # Prove the merged synthesis equal to the release 1.3 synthesis at both levels
