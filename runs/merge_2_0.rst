@@ -13,7 +13,8 @@ Proof
 
 ``make merge-equivalence`` synthesizes the merged RTL with the release 1.3
 synthesis scripts and constraints, in a copy of the release tree whose
-``rtl/`` is replaced by this branch's, and proves each level's netlist
+``rtl/`` is replaced by this branch's with the later release 2.0 changes
+taken back (``tests/releases/2.0_*.patch``), and proves each level's netlist
 equal, register by register, to the release 1.3 synthesis of the patched
 sources (the lane of ``build/mo``, the top of ``build/seq`` in the release
 tree). ``make merge-equivalence-bad`` swaps the inputs of two registers in
