@@ -49,7 +49,7 @@ keep the lane from reacquiring when the line returns.
 Link layer
 ~~~~~~~~~~
 
-The link pins run west to east at a pitch of 4.80 um from x = 2553.60 um:
+The link pins run west to east at a pitch of 4.80 um from x = 2505.60 um:
 ``link_sym[0]`` to ``link_sym[71]``, then ``link_valid[0]`` to
 ``link_valid[7]``, then ``link_err[0]`` to ``link_err[3]``. Output lane ``i``
 carries slot ``j`` on ``link_sym[9*(2*i+j) +: 9]`` with K in the top bit, valid

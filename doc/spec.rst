@@ -845,8 +845,12 @@ from the sign-off runs of the release tree). In short:
        reset tie and the logic
      - high synthesis effort (1,166 ``inv_1`` at synthesis, against 1,799)
 
-Every register of the library has a reset pin, so a register that the RTL
-resets synchronously, or not at all, holds its pin high from a tie cell.
+Measured on the release run (``runs/cdr_2_0_power.rst``), the top takes
+62.02 mW and each lane 8.95 mW. The largest single saving is the elastic
+buffer's: an entry that is not written now sees 0 at its data pins, which took
+1.5 mW from each lane. Every register of the library has a reset pin, so a
+register that the RTL resets synchronously, or not at all, holds its pin high
+from a tie cell.
 The 1.0 ns transition bound of every SDC is a target of its own. It costs a
 few hundred repeaters at the top, on the buses from the west strips to the
 east part.

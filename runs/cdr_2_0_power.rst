@@ -79,6 +79,39 @@ clock. In the elastic buffer, whose 790 gated registers took 2.09 mW, the
 write buses reached the data pins of every entry, which the buffer change
 then removed.
 
+The release run of ``make signoff`` on a clean clone of ``ccba085``, after
+the budget and repair changes of ``9e45794`` and ``7a405d5``, gave 8.947 mW for
+the lane and 62.015 mW for the top (``runs/make_signoff.rst``).
+
+.. list-table:: Before and after, from the release runs
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 2.0 (``ccba085``)
+   * - Top power, lanes included
+     - 71.62 mW
+     - 62.02 mW
+   * - Lane power
+     - 10.92 mW
+     - 8.95 mW
+   * - Top die
+     - 3,628,838 um2
+     - 3,514,118 um2
+   * - Lane die, cells placed
+     - 382,738 um2, 198,444 um2 at 53.4%
+     - 382,738 um2, 195,988 um2 at 52.74%
+   * - Placed cells, top and lane
+     - 14,602 and 11,820
+     - 16,852 and 11,305
+   * - Worst data transition, slow corner
+     - 1.85 ns (``after_marker[1]`` at the top)
+     - 0.909 ns at the top, 0.721 ns in the lane, bound 1.0 ns
+
+The top holds more cells than before: its repair adds about 4,600 repeaters
+for the 1.0 ns bound and for the lanes' sample inputs, where release 1.3 had
+about 2,100.
+
 What each step did
 ------------------
 

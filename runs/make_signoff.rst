@@ -1,6 +1,36 @@
 Whole sign-off from a clean clone
 =================================
 
+Release 2.0
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+``ccba085``, with an empty home folder, built both levels from the RTL and ran
+every step in 51 minutes 45 seconds (exit 2). The sign-off ended OPEN at both
+levels, each on its row of ``signoff/pending`` alone, and recorded the figures
+into ``runs/signoff.csv``::
+
+  SIGNOFF OPEN cdr_lane (not signed off): 27 passed; open: goals; not applicable: lock, frozen, macros, rebuilt, levels, record
+  SIGNOFF OPEN cdr_rx (not signed off): 29 passed; open: levels; not applicable: lock, frozen, rebuilt, record
+  SIGNOFF PARTIAL cdr_rx_shift (not signed off): 4 passed; ...
+  signoff: failed:
+    make --no-print-directory target-checks
+
+Every other step passed: the equivalence proofs and their bad cases, the
+gate checks, the merge, release and formal proofs, scan shift, the
+four-state check, the runs of releases 1.1 to 1.3 with their bad cases, the
+model study, the power breakdown and the bus plan. Within
+``target-checks``, the outline, drop share and flat timing passed, and the
+hierarchical comparison failed::
+
+  hier: FAIL: func slow: sample_in setup differs by -0.074 ns, more than 0.050 ns
+  hier: FAIL: func slow: sample_in hold differs by +0.067 ns, more than 0.050 ns
+  hier: FAIL: func slow: scan_in[3:0] setup differs by -0.074 ns, more than 0.050 ns
+
+The same three in shift mode. The fast corner agreed within 0.012 ns. Both
+groups are the lane inputs behind the top's hold delay chains. Not yet
+diagnosed.
+
 Release 1.3, commit ``2a93a15``
 -------------------------------
 
