@@ -44,7 +44,8 @@ the top, those of ``bb346f4`` ``power_mw=8.9398`` and ``power_mw=61.864``.
 The two layouts of each level differ in more than the buffer change, since
 each was built again from synthesis on.
 
-The target of 64.5 mW is met with 2.64 mW to spare, 13.6% below release 1.3.
+At ``bb346f4`` the target of 64.5 mW was met with 2.64 mW to spare, 13.6% below
+release 1.3; the release run below gives 62.02 mW, 13.4% below.
 The tables of ``doc/generated/power_2_0_cdr_rx.rst`` and
 ``doc/generated/power_2_0_cdr_lane.rst`` sort the release run's power by unit
 and class as ``doc/generated/power_1_3_*.rst`` do for release 1.3.
