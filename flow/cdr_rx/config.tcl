@@ -103,6 +103,10 @@ set pin_mode 1
 set clock_fanout 8
 set cluster_diameter 60
 set hold_margin 0.1
+# Balance of the lanes against the top's registers (lane_clock.tcl): the transition bound at a lane's
+# clock pin, and the difference at any corner above which a buffer is tried before the pin
+set lane_clock_slew 0.15
+set lane_clock_within 0.025
 set eco_hold_margin 0.12
 
 # Antennas

@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/common/flow.tcl
 source $::env(FLOW_DIR)/common/late.tcl
 source $::env(FLOW_DIR)/cdr_rx/config.tcl
+source $::env(FLOW_DIR)/cdr_rx/lane_clock.tcl
 
 load_stage_corners 3_3_place_detail
 read_constraints $sdc_file
@@ -141,6 +142,12 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20
 
 # Time the ports against the built tree
+read_tree_constraints -placement
+
+# Balance the lanes against the top's registers at both corners
+# The lanes' core_clk pin drivers are sized in lane_clock.tcl, and the constraints are read again, since the
+# port budgets count from the register nearest the mean.
+balance_lane_clocks core_clk $::env(LANE_VIEWS) $lane_clock_slew $lane_clock_within
 read_tree_constraints -placement
 report_corners 4_1_cts_unrepaired
 
