@@ -10,7 +10,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 run_hook optimization
 
 # Settle the scan wires
-global_placement -incremental -timing_driven -routability_driven -density $place_density
+# As in global placement, the placer keeps none of its repairs: here it bought another 21,500 um2.
+global_placement -incremental -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 
 # Repair slew, load and fanout
 # Hold scan_en, which gets a tree of its own later, and through which repair chains buffers. The shared

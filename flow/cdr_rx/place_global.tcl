@@ -72,12 +72,15 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # Place
 # Hold the core reset, scan_en and the tie nets while the placer repairs. Its repair chained 26 buffers
 # along the core reset, which then set the worst path, and the tie cells and scan_en are dealt with apart.
+# The placer keeps none of its repairs: at an overflow of 0.28, before the cells had spread, it bought
+# 20,700 um2 of buffers, about 2,800 of them, for slews that placement then ends by itself. The repairs
+# after placement (place_detail.tcl) and after the tree fix what is left (runs/cdr_rx_2_0_hier.rst).
 run_hook optimization
 source $::env(FLOW_DIR)/common/ties.tcl
 set held [concat [get_nets scan_en] [get_nets -of_objects [get_pins core_reset_stage*/Q]]]
 set_dont_touch $held
 hold_tie_nets 1
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 unset_dont_touch $held
 hold_tie_nets 0
 
