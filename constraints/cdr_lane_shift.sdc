@@ -7,11 +7,11 @@ create_clock -name core_clk -period 40.0 [get_ports core_clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
-# The top reaches a lane's core_clk pin up to 0.12 ns after its ring_clk pin at the fast corner, since it
-# moves the core_clk pins to balance the lanes' registers against its own (flow/cdr_rx/lane_clock.tcl).
-# Hold from ring_clk to core_clk carries 0.10 ns of that on top of the 0.05 ns; the lane's flow repairs
-# with a margin as well, and the flat run of both levels times the rest.
-set_clock_uncertainty -hold -from ring_clk -to core_clk 0.15
+# The top may reach a lane's core_clk pin up to 0.45 ns after its ring_clk pin, at either corner: its
+# core_clk tree is the deeper, and it moves the core_clk pins to balance the lanes' registers against its
+# own (flow/cdr_rx/lane_clock.tcl, which stops the top's flow past that lag). Hold from ring_clk to
+# core_clk carries the lag on top of 0.05 ns.
+set_clock_uncertainty -hold -from ring_clk -to core_clk 0.50
 
 # Test controls
 # Shift selects the scan data pins and bypasses the reset synchronizers.
