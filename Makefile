@@ -236,7 +236,7 @@ SIGNOFF_STEPS := \
   "signoff run $(SIGNOFF_FLAGS) signoff/cdr_rx.toml" \
   "$(MAKE) --no-print-directory rx-shift-timing" \
   "$(MAKE) --no-print-directory lane-equivalence lane-synth-equivalence lane-synth-equivalence-bad rx-synth-equivalence rx-synth-equivalence-bad" \
-  "$(MAKE) --no-print-directory lane-gate-enable-bad lane-gate-enable-layout-bad" \
+  "$(MAKE) --no-print-directory lane-gate-enable-bad lane-gate-enable-layout-bad rx-lane-clock-bad" \
   "$(MAKE) --no-print-directory merge-equivalence merge-equivalence-bad release-equivalence release-equivalence-bad" \
   "$(MAKE) --no-print-directory eb-release-formal eb-release-formal-bad" \
   "$(MAKE) --no-print-directory scan-shift-lane" \

@@ -71,9 +71,9 @@ RX_MODES := $(RX_SDC) $(RX_SHIFT_SDC)
 $(eval $(call rx_stage,4_1_cts,$(RX_BUILD)/3_3_place_detail.odb $(RX_MODES) flow/cdr_rx/lane_clock.tcl,cts,$(RX_CORNER_VIEWS)))
 $(eval $(call rx_stage,5_1_global_route,$(RX_BUILD)/4_1_cts.odb $(RX_MODES) flow/cdr_rx/outline.tcl,global_route,$(RX_CORNER_VIEWS)))
 $(eval $(call rx_stage,5_2_detail_route,$(RX_BUILD)/5_1_global_route.odb $(RX_MODES),detail_route,$(RX_CORNER_VIEWS)))
-$(eval $(call rx_stage,5_3_eco,$(RX_BUILD)/5_2_detail_route.odb $(RX_MODES),eco,$(RX_CORNER_VIEWS)))
+$(eval $(call rx_stage,5_3_eco,$(RX_BUILD)/5_2_detail_route.odb $(RX_MODES) flow/cdr_rx/lane_clock.tcl,eco,$(RX_CORNER_VIEWS)))
 $(eval $(call rx_stage,5_4_fill,$(RX_BUILD)/5_3_eco.odb,fill))
-$(eval $(call rx_stage,6_final,$(RX_BUILD)/5_4_fill.odb $(RX_MODES),final,$(RX_CORNER_VIEWS)))
+$(eval $(call rx_stage,6_final,$(RX_BUILD)/5_4_fill.odb $(RX_MODES) flow/cdr_rx/lane_clock.tcl,final,$(RX_CORNER_VIEWS)))
 $(RX_BUILD)/final.def $(RX_BUILD)/final.v $(RX_BUILD)/final.spef: $(RX_BUILD)/6_final.odb
 
 # Picture of the routed top
@@ -107,6 +107,19 @@ rx-groute: $(RX_BUILD)/5_1_global_route.odb
 rx-route: $(RX_BUILD)/5_2_detail_route.odb
 rx-eco: $(RX_BUILD)/5_3_eco.odb
 rx-final: $(RX_BUILD)/6_final.odb $(RX_BUILD)/final.png
+
+# Show that the balance of the lanes' clock pins refuses bad views and bounds
+# Three copies of the lane's fast view, each with one fault in the arcs that the balance reads, must stop
+# the reading, and the balance check on the final layout must fail with both of its bounds at zero.
+.PHONY: rx-lane-clock-bad
+rx-lane-clock-bad: $(RX_BUILD)/6_final.odb
+	@rm -rf $(RX_BUILD)/lane_clock_bad && mkdir -p $(RX_BUILD)/lane_clock_bad
+	@$(RX_ENV) CASE_DIR=$(CURDIR)/$(RX_BUILD)/lane_clock_bad $(LAYOUT) tests/cases/lane_clock_bad.tcl \
+	  > $(RX_BUILD)/lane_clock_bad/run.log 2>&1; status=$$?; grep -E '^(case|Error)' $(RX_BUILD)/lane_clock_bad/run.log; \
+	  refused=$$(grep -c '^case: .* refused' $(RX_BUILD)/lane_clock_bad/run.log); \
+	  if [ $$status -ne 0 ] || [ "$$refused" -ne 4 ] || grep -q '^case: .* passed' $(RX_BUILD)/lane_clock_bad/run.log; then \
+	    echo "top: the lane clock balance took a bad view or bound ($$refused of 4 refused, exit $$status)"; exit 1; fi; \
+	  echo "top: the lane clock balance refused all 4 cases, as it must"
 rx-gds: $(RX_BUILD)/final.gds
 
 # Equivalence of the synthesized netlist, clock gates included, with the lane as a black box

@@ -101,12 +101,18 @@ set corner_libraries [dict create \
 # delay that the trees' insertion delay calls for.
 set pin_mode 1
 set clock_fanout 8
+set clock_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4
+  sg13g2_inv_8 sg13g2_inv_16}
 set cluster_diameter 60
 set hold_margin 0.1
 # Balance of the lanes against the top's registers (lane_clock.tcl): the transition bound at a lane's
-# clock pin, and the difference at any corner above which a buffer is tried before the pin
+# clock pin and at a branch head's loads, the lanes' mean difference above which the top's branch heads
+# are sized, the mean difference past which the flow stops, and the lag of a lane's core_clk pin behind
+# its ring_clk pin that the lane's shift constraints allow
 set lane_clock_slew 0.15
 set lane_clock_within 0.025
+set lane_clock_bound 0.05
+set lane_clock_lag 0.45
 set eco_hold_margin 0.12
 
 # Antennas

@@ -48,8 +48,10 @@ puts "clock: [dict size $sram_clock_pins] SRAM clock pins taken off before the t
 # 1.2 ns late at the slow corner. No clock net gets a non-default rule. Because the lanes carry their own
 # insertion delay, the builder would rule every level but the leaves (217 nets), and those trunks cross
 # the strips, where the global route then overflowed by about 100 tracks, against 9 without the rule.
+# The cells are named: left to choose, the builder once kept to buffers alone, and the tree came 0.3 to
+# 0.5 ns later, which lengthened the samples' hold chains past the lane's budget (runs/cdr_rx_2_0_hier.rst).
 clock_tree_synthesis -sink_clustering_size $clock_fanout -sink_clustering_max_diameter $cluster_diameter \
-  -apply_ndr none
+  -apply_ndr none -buf_list $clock_cells
 file mkdir $::build_dir/reports
 report_cts -out_file $::build_dir/reports/4_1_cts.cts.rpt
 
@@ -145,9 +147,10 @@ repair_design -slew_margin 20
 read_tree_constraints -placement
 
 # Balance the lanes against the top's registers at both corners
-# The lanes' core_clk pin drivers are sized in lane_clock.tcl, and the constraints are read again, since the
-# port budgets count from the register nearest the mean.
-balance_lane_clocks core_clk $::env(LANE_VIEWS) $lane_clock_slew $lane_clock_within
+# The drivers of the lanes' clock pins are sized in lane_clock.tcl, and the constraints are read again,
+# since the port budgets count from the register nearest the mean.
+balance_lane_clocks {core_clk ring_clk} $::env(LANE_VIEWS) $lane_clock_slew $lane_clock_within $lane_clock_bound \
+  $lane_clock_lag
 read_tree_constraints -placement
 report_corners 4_1_cts_unrepaired
 

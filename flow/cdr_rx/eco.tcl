@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/common/flow.tcl
 source $::env(FLOW_DIR)/common/late.tcl
 source $::env(FLOW_DIR)/cdr_rx/config.tcl
+source $::env(FLOW_DIR)/cdr_rx/lane_clock.tcl
 
 load_stage_corners 5_2_detail_route
 run_hook optimization
@@ -22,12 +23,23 @@ proc extract_and_time {name} {
 }
 extract_and_time 5_3_eco_before
 
+# Balance the lanes again on the extracted wires
+# The tree was balanced on the placement's estimate of the wires. On one layout the extracted wires put
+# the top's registers 160 ps earlier than the global routes' estimate did, and lane 3 came 90 ps after
+# them at the slow corner. Only the sizes of the lanes' leaves and balance buffers change here, so the
+# extracted wires stand; detailed placement and the incremental routes below take the new sizes in.
+set ::lane_clock_wires extracted
+balance_lane_clocks {core_clk ring_clk} $::env(LANE_VIEWS) $lane_clock_slew $lane_clock_within $lane_clock_bound \
+  $lane_clock_lag
+
 # Repair hold, setup and the electrical limits
 # The margin stands above the flow's 0.1 ns because the sign-off's extraction at minimum RC read the
-# fast corner's hold 2 ps below the router's own extraction on the layout of commit f0b928e.
+# fast corner's hold 2 ps below the router's own extraction on the layout of commit f0b928e. The
+# transitions are repaired with a tenth in hand, because the sign-off's slow corner takes about 11% more
+# RC than this extraction: five data pins that this repair left at 0.95 ns read 1.008 to 1.016 ns there.
 set count_before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup -hold -hold_margin $eco_hold_margin
 detailed_placement
 global_route -end_incremental

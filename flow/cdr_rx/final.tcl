@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/common/flow.tcl
 source $::env(FLOW_DIR)/common/late.tcl
 source $::env(FLOW_DIR)/cdr_rx/config.tcl
+source $::env(FLOW_DIR)/cdr_rx/lane_clock.tcl
 
 load_stage_corners 5_4_fill
 set block [ord::get_db_block]
@@ -20,6 +21,12 @@ write_spef $spef
 read_tree_constraints -spef $spef
 report_corners 6_final
 report_clock_arrivals 6_final
+
+# Check the lanes' balance on the routed wires
+# Routing moves the arrivals that the tree stage balanced on estimated wires.
+if {[report_lane_balance {core_clk ring_clk} $::env(LANE_VIEWS) $lane_clock_bound $lane_clock_lag]} {
+  error "the lanes' clock pins are out of balance on the routed wires"
+}
 report_checks -path_delay max -group_path_count 20 -format end > $report_dir/6_final.ends.rpt
 report_checks -path_delay min -group_path_count 20 -format end >> $report_dir/6_final.ends.rpt
 
