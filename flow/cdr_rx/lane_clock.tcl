@@ -1,14 +1,4 @@
-# Balance the lanes' registers against the top's at both corners
-#
-# The tree builder reaches each lane's clock pin early by the lane's own insertion delay. Its balance held
-# at the fast corner, but the top's registers sit behind small delay buffers and long wires, which slow
-# down more than the lanes' compact trees: at the slow corner release 2.0's top registers came 94 ps after
-# the lanes' on the sign-off's extraction (runs/cdr_rx_2_0_hier.rst). Each lane's pin has a leaf driver of
-# its own, so a lane that comes early is moved later by sizing that driver. The choice splits the
-# difference between the corners, so that the top's register mean and the lanes' agree at both within as
-# little as the sizes allow. Where the lanes come late on the whole, the heads of the top's own branches
-# are sized instead. ring_clk is balanced the same way. The balance is made at the tree on the placement's
-# wire estimate, and again after detailed routing on the extracted wires.
+# Balance of the lanes' clock pins against the top's registers
 
 # Wires of the balance: the placement's estimate at the tree; after routing, the extracted parasitics
 # as read, which a change of cell size leaves standing
@@ -340,6 +330,16 @@ proc balance_top_branches {clock view_dir max_slew within} {
 }
 
 # Balance each lane so that its mean register arrival meets the top's at both corners, for each clock
+# The tree builder reaches each lane's clock pin early by the lane's own insertion delay. Its balance held
+# at the fast corner, but the top's registers sit behind small delay buffers and long wires, which slow
+# down more than the lanes' compact trees: at the slow corner release 2.0's top registers came 94 ps after
+# the lanes' on the sign-off's extraction, which moved the port budgets' reference between timing with the
+# lanes' views and flat timing (runs/cdr_rx_2_0_hier.rst). Each lane's pin has a leaf driver of its own,
+# so a lane that comes early is moved later by sizing that driver; where the lanes come late on the whole,
+# the heads of the top's own branches are sized. Each choice splits the difference between the corners.
+# The balance is made at the tree on the placement's wire estimate, and again after detailed routing on
+# the extracted wires.
+#
 # Each of the lane's clock pins is fitted to the top's registers of that clock. In shift mode the two
 # clocks are one tester clock, and the lane's constraints allow its core_clk pin to lag its ring_clk pin
 # by lag_budget (cdr_lane_shift.sdc). Since the lanes' leaves share branches with the top's registers,
