@@ -17,8 +17,11 @@ enable cone and clock root, each gate with the reset asserted, the scan
 shift with each gate's test enable tied low, and each shared tie cell's
 pins), which gave findings 38 to 49. Its two RTL changes were then worked
 through with reset, power-up, unknown inputs, scan and both writes of a
-cycle, which gave findings 50 to 54. The last column names the test or run that covers each finding, and its
-result on the current design.
+cycle, which gave findings 50 to 54. The balance of the lanes' clock pins
+against the top's registers, added to close the hierarchical comparison, was
+worked through on its layout, its sign-off extraction and edited copies of
+the lane's views, which gave findings 55 to 69. The last column names the
+test or run that covers each finding, and its result on the current design.
 
 .. list-table::
    :header-rows: 1
@@ -612,4 +615,108 @@ result on the current design.
      - low
      - ``runs/cdr_2_0_power.rst`` gives each run's figures with their commit
        and the report line.
+     - Text.
+   * - 55
+     - The lane's shift constraints stated 0.12 ns of lag of its ``core_clk``
+       pin behind ``ring_clk`` and carried 0.10 ns, but on the sign-off's
+       extraction the top took
+       0.13 to 0.15 ns at the fast corner and 0.21 to 0.25 ns at the slow
+       one; the lane's repair margin covered the rest, and nothing checked
+       the lag.
+     - high
+     - The allowance is 0.45 ns (hold uncertainty 0.50 ns from ``ring_clk``
+       to ``core_clk``), and the top's flow stops past that lag at the tree,
+       in the ECO stage and on the final wires.
+     - ``clock:`` lines of ``4_1_cts.log``, ``5_3_eco.log`` and
+       ``6_final.log``; ``make rx-lane-clock-bad`` (zero bounds refused);
+       ``make flat-timing``.
+   * - 56
+     - The fast corner's lane insertion was read at the slow corner's
+       transition, since a property that names no scene takes the first:
+       every fast figure was 8 to 16 ps off.
+     - high
+     - Each corner's transition comes from its own scene
+       (``report_slews -scenes``).
+     - Review run; the choice lines print each corner's figure.
+   * - 57
+     - The balance was made on the placement's wire estimate and drifted
+       after routing, with nothing to measure it again.
+     - medium
+     - A second balance in the ECO stage on the extracted wires, and a
+       check of the lanes' mean difference on the final wires (at most
+       0.05 ns).
+     - ``6_final.log``; ``make hier-flat``.
+   * - 58
+     - The lanes' leaves share branches with the top's registers, so each
+       lane was fitted against a mean that its own sizing moved.
+     - low
+     - The top's mean is measured again before each round, the rounds go on
+       until no choice changes (at most three), and the lanes are reported
+       after the last.
+     - ``4_1_cts.log``, ``5_3_eco.log``.
+   * - 59
+     - The view reader could take another pin's arc or another arc's table
+       without an error, and a template over a load as one over a
+       transition.
+     - medium
+     - Each search is bound to its group, one arc of each type and one
+       one-dimensional table over ``input_net_transition`` are required.
+     - ``make rx-lane-clock-bad``: three edited views refused.
+   * - 60
+     - The midpoint of the view's least and greatest insertion as the lanes'
+       mean.
+     - low
+     - None needed: within 1.3 ps of the flat mean on both corners.
+     - Review run.
+   * - 61
+     - A balance buffer put in after a leaf: its removal, place and net type.
+     - low
+     - The buffers are gone: a buffer put in on estimated wires came out
+       100 ps late on extracted ones and could not be taken back, so the
+       balance uses sizes alone.
+     - ``runs/cdr_rx_2_0_hier.rst``.
+   * - 62
+     - The wire from a leaf to its balance buffer had no transition bound.
+     - low
+     - No buffers any more; the loads of a sized branch head are bound to
+       0.15 ns.
+     - ``4_1_cts.log``.
+   * - 63
+     - Could a later repair undo the sizes?
+     - low
+     - None needed: the repairs leave the clock cells alone, and the ECO
+       stage now sizes them itself.
+     - ``final.v`` against the ``clock:`` lines.
+   * - 64
+     - Hold on the other crossings and across the lanes' edges at the fast
+       corner.
+     - low
+     - None needed.
+     - ``make flat-timing hier-flat``.
+   * - 65
+     - The lanes' clock-pin transitions against the sign-off's bound.
+     - low
+     - None needed.
+     - Sign-off ``clocks``.
+   * - 66
+     - Does the hierarchical comparison pass for the right reason? Its
+       largest gap had moved to ``ring_clk``, which was not balanced.
+     - medium
+     - ``ring_clk`` is balanced the same way.
+     - ``make hier-flat``.
+   * - 67
+     - Effects of keeping none of the placer's repairs: repair moves to after
+       placement, hold cells, congestion, chains and setup.
+     - low
+     - None needed; recorded.
+     - ``runs/cdr_rx_2_0_hier.rst``.
+   * - 68
+     - The record and the documents that the code cites were not committed.
+     - medium
+     - Committed with the change's record.
+     - ``runs/cdr_rx_2_0_hier.rst``.
+   * - 69
+     - The balance script opened with a paragraph under its title.
+     - low
+     - The reason stands at the procedure it explains.
      - Text.

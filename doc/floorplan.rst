@@ -47,6 +47,22 @@ the figures of its runs. These points differ in release 2.0:
   reserve, against 0.2 and 0.15 before, because the 1.0 ns transition bound
   repeats the west strips' buses through lane 3's strip
   (``runs/cdr_rx_2_0_route.rst``).
+- After the tree is built, and again after detailed routing on the extracted
+  wires, each lane is balanced against the top's registers at both corners,
+  for both clocks (``flow/cdr_rx/lane_clock.tcl``): a lane that comes early
+  takes a smaller leaf on its clock pin, and where the lanes come late on the
+  whole, the heads of the top's own branches are sized. The tree builder
+  balances at one corner, and the top's registers, behind small delay buffers
+  and long wires, came 94 ps after the lanes' at the slow corner. That moved
+  the port budgets' reference by 72 ps between hierarchical and flat timing.
+  In shift mode the lane allows its ``core_clk`` pin to lag its ``ring_clk``
+  pin by up to 0.45 ns (``constraints/cdr_lane_shift.sdc``), and the top's
+  flow checks the lag. The tree's cells are named, since the builder once
+  kept to buffers alone and came 0.3 to 0.5 ns later
+  (``runs/cdr_rx_2_0_hier.rst``).
+- The top's placements keep none of the placer's own repairs. At an overflow
+  of 0.28, before the cells had spread, these had bought about 42,000 um2 of
+  buffers over the two placements (``runs/cdr_rx_2_0_hier.rst``).
 
 Lane partition
 --------------

@@ -861,7 +861,12 @@ Clock plan
 ``core_clk`` enters on the south edge between the sample buses and the link
 outputs. The top's tree reaches the four lane clock pins early by each lane's
 own insertion delay, taken from the lane's timing views, so that registers on
-both sides of the lane boundary see the clock at about the same time. The
+both sides of the lane boundary see the clock at about the same time. Since
+the builder balances at one corner, each lane is then balanced against the
+top's registers at both corners, by sizing the leaf of its pin or the heads
+of the top's own branches, once at the tree and once on the routed wires
+(``flow/cdr_rx/lane_clock.tcl``); in shift mode the lane allows its
+``core_clk`` pin to lag its ``ring_clk`` pin by up to 0.45 ns. The
 SRAM clock pins hang on the top's register tree, not on a separate macro
 tree. ``ring_clk`` has a small tree of its own at each level. Every tree, and
 every gated clock net, meets IHP's fanout limit of 8, either by a buffer tree

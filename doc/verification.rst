@@ -316,6 +316,15 @@ Project checks
        50 ps, written as a table (``runs/hier_flat.rst``); stops without the
        views and with a view of another cell, and refuses a shift view written
        from the router's nominal extraction
+   * - Balance of the lanes' clock pins
+     - the top's flow (``4_1_cts``, ``5_3_eco``, ``6_final``), ``make
+       rx-lane-clock-bad``
+     - the lanes' mean register arrival within 0.05 ns of the top's at both
+       corners for both clocks, and each lane's ``core_clk`` pin at most
+       0.45 ns after its ``ring_clk`` pin, on the final wires; the view reader
+       refuses a view without the least insertion arc, one without a rise
+       table and one whose templates run over a load, and the check fails
+       with both bounds at zero
 
 Flat timing
 -----------
