@@ -114,8 +114,8 @@ choice takes the least of the worst over the two corners.
      - ``make signoff`` on a clean clone passed every project check, both
        sign-offs OPEN on their listed rows; reviewed, below
    * - The lane's allowance raised to 0.45 ns: the tree builder then kept to
-       buffers alone (``CTS-0946``, 19% more latency), the lane pins came at
-       1.19 ns in place of 0.60 ns (slow)
+       buffers alone (19% more latency, ``tools/README.rst``), the lane pins
+       came at 1.19 ns in place of 0.60 ns (slow)
      - not run
      - 
      - the samples' hold chains took 5.793 ns of the lane's 5.7 ns budget;
@@ -173,11 +173,12 @@ The top's repeaters
 
 The top's final netlist of ``ccba085`` held 3,755 ``buf_1`` and 900
 ``buf_2`` cells named ``rebuffer``. None came from a repair that the flow
-logs: the placer's timing-driven passes put them in. ``3_1_place_global.log``
-shows ``repair_design delta area: 20698.676 um^2`` at an overflow of 0.28,
-before the cells had spread, and 4,124 um2 more at 0.18; the incremental
-placement of ``place_detail.tcl`` added another 21,477 and 3,478 um2. The
-repairs after detailed placement found 116 nets to mend.
+logs as inserted: the placer's timing-driven passes put them in. Its log
+gives 20,699 um2 of repairs at an overflow of 0.28, before the cells had
+spread, and 4,124 um2 more at 0.18; the incremental placement of
+``place_detail.tcl`` added another 21,477 and 3,478 um2 (the log lines are in
+``tools/README.rst``). The repairs after detailed placement found 116 nets to
+mend.
 
 Both placements now keep none of the placer's repairs
 (``-keep_resize_below_overflow 0``, commit ``d57630f``). The slews, loads and
