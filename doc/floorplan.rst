@@ -14,7 +14,8 @@ sections after this one derive the floorplan as release 1.0 built it, with
 the figures of its runs. These points differ in release 2.0:
 
 - The lane keeps its outline of 491.52 x 778.68 um. Its cell area comes to
-  52.74% of the core (``make check-targets``). The goal of 360,000 um2 is
+  52.99% of the core (``make check-targets`` in the whole sign-off run of
+  commit ``7cf6fc0``). The goal of 360,000 um2 is
   missed (``runs/cdr_2_0_area.rst``).
 - The top's south band is 20 um, five rows, which hold the samples' port
   buffers and hold cells at under a third of their area. The die is 2964.00

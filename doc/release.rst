@@ -39,6 +39,17 @@ What changed and why
   elastic buffer, which the locked bench refuses (``runs/cdr_2_0_area.rst``).
 - The top's shift mode is timed in the sign-off with the lanes' shift-mode
   views (``signoff/cdr_rx_shift.toml``).
+- Each lane's ``core_clk`` and ``ring_clk`` pins are balanced against the
+  top's registers at both corners, once at the tree and once on the
+  extracted wires, by sizing the pin's leaf and the heads of the top's own
+  branches (``flow/cdr_rx/lane_clock.tcl``). Without it the top's registers
+  came 94 ps after the lanes' at the slow corner and the hierarchical
+  comparison missed its 50 ps bound (``runs/cdr_rx_2_0_hier.rst``). In shift
+  mode the lane allows its ``core_clk`` pin 0.45 ns of lag behind its
+  ``ring_clk`` pin.
+- The top's global placements keep none of the placer's own repairs, which
+  had added about 4,600 repeaters for the slews of an overflowing placement:
+  the top's cells fell from 16,852 to 14,055 and from 244,919 to 222,366 um2.
 - Two faults found in review were fixed before sign-off: two deskew SRAMs were
   clocked through inferred gates, and the step that moves the gates' test
   enables could pass a netlist it had not parsed (:doc:`design_review`,

@@ -845,8 +845,8 @@ from the sign-off runs of the release tree). In short:
        reset tie and the logic
      - high synthesis effort (1,166 ``inv_1`` at synthesis, against 1,799)
 
-Measured on the release run (``runs/cdr_2_0_power.rst``), the top takes
-62.02 mW and each lane 8.95 mW. The largest single saving is the elastic
+Measured on the whole sign-off run of commit ``7cf6fc0``
+(``runs/cdr_2_0_power.rst``), the top takes 62.03 mW and each lane 8.94 mW. The largest single saving is the elastic
 buffer's: an entry that is not written now sees 0 at its data pins, which took
 1.5 mW from each lane. Every register of the library has a reset pin, so a
 register that the RTL resets synchronously, or not at all, holds its pin high

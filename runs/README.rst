@@ -274,6 +274,42 @@ file named in the last column.
      - 0
      - 227,890, 2964.00 x 1185.60
      - ``cdr_2_0_power.rst``
+   * - ``cdr_lane``, release 2.0, commit ``ccba085``
+     - GDS, whole sign-off
+     - +0.391 (sign-off)
+     - 0
+     - +0.144 (fast, sign-off)
+     - 0
+     - 0
+     - 195,988, 491.52 x 778.68
+     - ``make_signoff.rst``
+   * - ``cdr_rx``, release 2.0, commit ``ccba085``
+     - GDS, whole sign-off
+     - +0.906 (sign-off)
+     - 0
+     - +0.147 (fast, sign-off)
+     - 0
+     - 0
+     - 244,919, 2964.00 x 1185.60
+     - ``make_signoff.rst``, ``cdr_rx_2_0_hier.rst``
+   * - ``cdr_lane``, release 2.0, commit ``7cf6fc0``
+     - GDS, whole sign-off
+     - +0.390 (sign-off)
+     - 0
+     - +0.143 (fast, sign-off)
+     - 0
+     - 0
+     - 196,904, 491.52 x 778.68
+     - ``make_signoff.rst``
+   * - ``cdr_rx``, release 2.0, commit ``7cf6fc0``
+     - GDS, whole sign-off
+     - +0.665 (sign-off)
+     - 0
+     - +0.142 (fast, sign-off)
+     - 0
+     - 0
+     - 222,366, 2964.00 x 1185.60
+     - ``make_signoff.rst``, ``cdr_rx_2_0_hier.rst``
 
 Other records: ``rtl_freeze.rst`` (the freeze, its RTL change and the
 outlines), ``bus_plan.rst`` (the measured buses), ``lane_loop_vote.rst`` (the
@@ -285,5 +321,7 @@ from a clean clone), ``latency.rst`` (both latencies over three SSC periods),
 ``hier_flat.rst`` (the lane's budgets in its placements, hierarchical against
 flat timing), ``cdr_rx_overflow.rst`` and ``cdr_rx_eco.rst``. Release 2.0:
 ``merge_2_0.rst`` (the merge and its proof), ``cdr_2_0_area.rst`` (the
-outlines), ``cdr_2_0_power.rst`` (the power) and ``cdr_rx_2_0_route.rst``
-(the top's global route).
+outlines), ``cdr_2_0_power.rst`` (the power), ``cdr_rx_2_0_route.rst``
+(the top's global route) and ``cdr_rx_2_0_hier.rst`` (the hierarchical
+comparison's miss at ``ccba085``, the lane clock balance and the top's
+placement repairs).

@@ -58,7 +58,8 @@ The estimates scale the placed area of the first row by the synthesized area
 saved and the scan flops removed. None of the deeper buffers was laid out.
 
 The lane therefore keeps the release 1.3 outline. The 360,000 um2 goal stands
-in ``signoff/pending`` with the best figure, 382,738 um2 at 52.74%. What
+in ``signoff/pending`` with the best figure, 382,738 um2; its cells take
+52.99% of the core in the whole sign-off run of ``7cf6fc0`` (52.74% at ``159129b``). What
 would meet it is a smaller elastic buffer, which needs the locked bench's
 thresholds written relative to the depth, and the lead bound restated for a
 lane whose thresholds sit above the others'.

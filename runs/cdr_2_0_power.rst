@@ -36,6 +36,11 @@ Runs
      - 8.94
      - 26.11
      - 61.86
+   * - Lanes balanced against the top's registers, the top placed without
+       the placer's own repairs (commit ``7cf6fc0``)
+     - 8.94
+     - 26.26
+     - 62.03
 
 Each figure is the ``power_mw`` of a whole sign-off run of that layout; the
 top's own cells are its ``power/instances.tsv`` summed. The runs of
@@ -45,9 +50,11 @@ The two layouts of each level differ in more than the buffer change, since
 each was built again from synthesis on.
 
 At ``bb346f4`` the target of 64.5 mW was met with 2.64 mW to spare, 13.6% below
-release 1.3; the release run below gives 62.02 mW, 13.4% below.
+release 1.3; the whole sign-off run of ``7cf6fc0`` below gives 62.03 mW, 13.4%
+below.
 The tables of ``doc/generated/power_2_0_cdr_rx.rst`` and
-``doc/generated/power_2_0_cdr_lane.rst`` sort the release run's power by unit
+``doc/generated/power_2_0_cdr_lane.rst`` sort the power of the run of
+``7cf6fc0`` by unit
 and class as ``doc/generated/power_1_3_*.rst`` do for release 1.3.
 
 .. list-table:: The lane by class, release 1.3 against commit ``159129b``
@@ -80,38 +87,47 @@ clock. In the elastic buffer, whose 790 gated registers took 2.09 mW, the
 write buses reached the data pins of every entry, which the buffer change
 then removed.
 
-The release run of ``make signoff`` on a clean clone of ``ccba085``, after
-the budget and repair changes of ``9e45794`` and ``7a405d5``, gave 8.947 mW for
-the lane and 62.015 mW for the top (``runs/make_signoff.rst``).
+The first whole run of ``make signoff`` on a clean clone of ``ccba085``,
+after the budget and repair changes of ``9e45794`` and ``7a405d5``, gave
+8.947 mW for the lane and 62.015 mW for the top. The run of ``7cf6fc0``,
+after the lane clock balance and the top's placement without the placer's own
+repairs (``cdr_rx_2_0_hier.rst``), gave ``power_mw=8.94092`` for the lane and
+``power_mw=62.0279`` for the top (``runs/make_signoff.rst``).
 
-.. list-table:: Before and after, from the release runs
+.. list-table:: Before and after, from the whole sign-off runs
    :header-rows: 1
 
    * - Figure
      - Release 1.3
-     - Release 2.0 (``ccba085``)
+     - Release 2.0 (``7cf6fc0``)
    * - Top power, lanes included
      - 71.62 mW
-     - 62.02 mW
+     - 62.03 mW
    * - Lane power
      - 10.92 mW
-     - 8.95 mW
+     - 8.94 mW
    * - Top die
      - 3,628,838 um2
      - 3,514,118 um2
+   * - Top cells placed
+     - 222,425 um2 (``cdr_rx_seq`` in ``runs/signoff.csv``)
+     - 222,366 um2
    * - Lane die, cells placed
      - 382,738 um2, 198,444 um2 at 53.4%
-     - 382,738 um2, 195,988 um2 at 52.74%
+     - 382,738 um2, 196,904 um2 at 52.99%
    * - Placed cells, top and lane
      - 14,602 and 11,820
-     - 16,852 and 11,305
+     - 14,055 and 11,357, spare cells included (108 and 81)
    * - Worst data transition, slow corner
      - 1.85 ns (``after_marker[1]`` at the top)
-     - 0.909 ns at the top, 0.721 ns in the lane, bound 1.0 ns
+     - 0.808 ns at the top, 0.731 ns in the lane, bound 1.0 ns
 
-The top holds more cells than before: its repair adds about 4,600 repeaters
-for the 1.0 ns bound and for the lanes' sample inputs, where release 1.3 had
-about 2,100.
+At ``ccba085`` the top held 16,852 placed cells: the placer's own repairs
+during global placement added about 4,600 repeaters for slews that the
+spread cells of an overflowing placement showed. With those repairs left out
+(``-keep_resize_below_overflow 0``) the sign-off counts 14,055 cells of
+222,366 um2 at the top, against 16,852 of 244,919 um2 at ``ccba085``
+(``cdr_rx_2_0_hier.rst``).
 
 What each step did
 ------------------

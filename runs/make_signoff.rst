@@ -4,6 +4,53 @@ Whole sign-off from a clean clone
 Release 2.0
 -----------
 
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit
+``db10239``, with an empty home folder and nothing else running, built both
+levels from the RTL and ran every step in 56 minutes 14 seconds (19:44:34 to
+20:40:48 UTC, exit 2). Its layouts are those of ``7cf6fc0`` (top DEF md5
+``8f565926``, lane DEF md5 ``d63a633b``); the commits between change
+documents, records and one comment. With the release bars, the two rows of
+``signoff/pending`` fail, and nothing else did::
+
+  SIGNOFF FAIL cdr_lane (not signed off): 28 passed; failed: goals; not applicable: lock, frozen, macros, rebuilt, levels
+          fail die_area_um2: 3.8274e+05 (at most 3.6e+05) [open: best 382,738 um2 ...]
+  SIGNOFF FAIL cdr_rx (not signed off): 30 passed; failed: levels; not applicable: lock, frozen, rebuilt
+          fail cdr_lane: build/signoff/cdr_lane/report.json says FAIL [open: ...]
+  SIGNOFF PARTIAL cdr_rx_shift (not signed off): 4 passed; ...
+  signoff: failed:
+    signoff run --release signoff/cdr_lane.toml
+    signoff run --release signoff/cdr_rx.toml
+
+The figures equal those of the run of ``7cf6fc0`` below. Every project step
+passed with its bad cases, ``target-checks`` included: lane utilization
+52.99%, channels of 20.16 um, drop VDD 0.0441% + 0.5353% = 0.5793% and VSS
+0.5064% of the 3% budget, flat timing setup +0.585 ns and hold +0.142 ns in
+the functional mode (shift +12.986 and +0.142), and the hierarchical
+comparison within its bound in every group of both modes, the largest
+differences -0.028 ns (``scan_in[3:0]`` setup, slow, both modes) and
++0.031 ns (``scan_in[4]`` setup, fast, functional mode).
+
+In the same clone after it, ``make pin-table integration-timing bus-table``
+wrote ``doc/generated/pins.rst``, ``pin_timing.rst``, ``insertion_delay.rst``
+and ``bus_plan.rst`` (``core_clk`` 1.54 to 1.93 ns at the slow corner, mean
+1.719 ns slow and 0.790 ns fast; samples setup +2.821 ns slow and hold
++0.231 ns fast, links +1.029 ns and +0.942 ns), ``make handoff`` collected 65
+files (1.5 GB) in ``build/handoff`` with the lane's views of both modes, and
+``make handoff-bad`` refused all six of its cases. Each exited 0.
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+``7cf6fc0``, with an empty home folder, took 41 minutes 11 seconds and ended
+with "signoff: every level and project check passed" (exit 0): the lane's
+sign-off OPEN on its goals and the top's on its levels, the rows of
+``signoff/pending``. It recorded the figures of ``runs/signoff.csv`` (commit
+``db10239``): lane ``power_mw`` 8.94092, setup +0.389627 ns, hold
++0.142811 ns, cells 196,904 um2; top 62.0279 mW, +0.664776 ns, +0.141741 ns,
+222,366 um2; the top's shift mode with the lanes' shift views +12.957 ns and
++0.142 ns. Its log was not kept in the repository.
+
+Release 2.0, commit ``ccba085``
+-------------------------------
+
 ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
 ``ccba085``, with an empty home folder, built both levels from the RTL and ran
 every step in 51 minutes 45 seconds (exit 2). The sign-off ended OPEN at both
@@ -27,9 +74,10 @@ hierarchical comparison failed::
   hier: FAIL: func slow: sample_in hold differs by +0.067 ns, more than 0.050 ns
   hier: FAIL: func slow: scan_in[3:0] setup differs by -0.074 ns, more than 0.050 ns
 
-The same three in shift mode. The fast corner agreed within 0.012 ns. Both
-groups are the lane inputs behind the top's hold delay chains. Not yet
-diagnosed.
+The same three in shift mode. The fast corner agreed within 0.012 ns. The
+cause was the top's registers clocked 94 ps after the lanes' at the slow
+corner, which moved the budgets' reference by 72 ps; the lane clock balance
+of ``7cf6fc0`` removed it (``cdr_rx_2_0_hier.rst``).
 
 Release 1.3, commit ``2a93a15``
 -------------------------------
