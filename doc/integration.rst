@@ -323,12 +323,13 @@ What was not run
 - The corner SPEF files of the set are checked against the layout that they
   were extracted from, not compared again with the sign-off's extraction by
   ``make handoff``. ``make corner-spef-check`` makes that comparison.
-- The stricter variant of the kit's antenna deck was not run on either level.
-  The kit's own deck counts a driver that a net reaches only through a higher
-  metal, which can hide an antenna fault on a net that crosses a lane's edge,
-  and the stricter variant does not. The sign-off's antenna check passes at
-  both levels, but your chip-level check with the stricter variant can still
-  report nets inside the block. The abstract's pins carry the router's
+- The kit's own antenna deck counts a driver that a net reaches only through
+  a higher metal, which can hide an antenna fault on a net that crosses a
+  lane's edge. ``make antenna-strict`` runs a stricter variant, written at
+  run time from the installed deck, on the lane's GDS and the top's GDS of
+  release 2.0, and found no violation in either (``runs/antenna_strict.rst``).
+  Your chip-level check sees the block's pins with your own wiring, which
+  that run did not hold. The abstract's pins carry the router's
   antenna values, so your router can repair your own nets into the block.
 - The top's timing models cover the functional mode only. Scan shift has
   its constraints, budget files and flat reports, but no model. The lane has

@@ -325,6 +325,14 @@ Project checks
        refuses a view without the least insertion arc, one without a rise
        table and one whose templates run over a load, and the check fails
        with both bounds at zero
+   * - Antenna rules, stricter variant of the kit's deck
+     - ``make antenna-strict``, ``make antenna-strict-bad``
+     - no violation of the kit's antenna ratios in the lane's GDS and in the
+       top's, which holds the lanes and the SRAMs as cells, when a net counts
+       as protected only by a diode above the kit's minimum size
+       (``runs/antenna_strict.rst``); refuses a report with one violation,
+       one without the Metal2 ratio rule and a missing report. It runs
+       outside CI and ``make signoff``
 
 Flat timing
 -----------

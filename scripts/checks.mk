@@ -257,3 +257,50 @@ endef
 # They also show that the bound on the hierarchical comparison refuses the lane's nominal views.
 target-checks: check-targets check-targets-bad check-ir-share check-ir-share-bad flat-timing flat-timing-bad hier-flat hier-flat-bad \
   corner-hier-flat-bad latency latency-bad
+
+# Antenna rules with the stricter variant of the kit's deck
+# The kit's deck takes a net with any diode as protected and counts a driver that only a higher metal joins,
+# so it can pass a net across a lane's edge that breaks the ratio below (doc/integration.rst). The variant
+# counts a net as protected only by a diode above the kit's minimum size. The lane's GDS and the top's,
+# which holds the lane and the SRAMs as cells, are checked. It runs outside CI and the sign-off steps.
+ANTENNA_STRICT := $(CHECKS_BUILD)/antenna_strict
+ANTENNA_STRICT_THREADS ?= 4
+ANTENNA_STRICT_CHECK := python3 scripts/antenna_strict.py
+ANTENNA_STRICT_BAD := $(CHECKS_BUILD)/antenna_strict_bad
+
+.PHONY: antenna-strict antenna-strict-bad
+
+antenna-strict:
+	@mkdir -p $(ANTENNA_STRICT)
+	@status=0; \
+	  $(ANTENNA_STRICT_CHECK) --level lane --gds $(CHECKS_LANE_BUILD)/final.gds --top cdr_lane \
+	    --deck $(ANTENNA_STRICT)/antenna_strict.drc --report $(ANTENNA_STRICT)/cdr_lane.lyrdb \
+	    --threads $(ANTENNA_STRICT_THREADS) || status=1; \
+	  $(ANTENNA_STRICT_CHECK) --level top --gds $(CHECKS_RX_BUILD)/final.gds --top cdr_rx \
+	    --deck $(ANTENNA_STRICT)/antenna_strict.drc --report $(ANTENNA_STRICT)/cdr_rx.lyrdb \
+	    --threads $(ANTENNA_STRICT_THREADS) || status=1; \
+	  exit $$status
+
+# Show that the judgement refuses a report with one violation, one without a ratio rule, and none at all
+# The cases are copies of the lane's report from antenna-strict.
+define antenna_strict_refuse
+	@echo "antenna_strict: case $(1)"
+	@$(ANTENNA_STRICT_CHECK) --level $(1) --report $(ANTENNA_STRICT_BAD)/$(1).lyrdb > $(ANTENNA_STRICT_BAD)/$(1).log 2>&1; \
+	  status=$$?; grep FAIL $(ANTENNA_STRICT_BAD)/$(1).log; \
+	  if [ $$status -eq 0 ] || ! grep -q 'FAIL: $(2)' $(ANTENNA_STRICT_BAD)/$(1).log; then \
+	    echo "antenna_strict: the check passed the case $(1)"; exit 1; fi; \
+	  echo "antenna_strict: the check refused the case $(1), as it must"
+endef
+
+antenna-strict-bad:
+	@rm -rf $(ANTENNA_STRICT_BAD) && mkdir -p $(ANTENNA_STRICT_BAD)
+	@test -s $(ANTENNA_STRICT)/cdr_lane.lyrdb || { echo "antenna_strict: no lane report; run make antenna-strict"; exit 1; }
+	@sed "s|^ <items>\$$| <items>\n  <item>\n   <tags/>\n   <category>'Ant.b_Metal2'</category>\n   <cell>cdr_lane</cell>\n   <visited>false</visited>\n   <multiplicity>1</multiplicity>\n   <values>\n    <value>polygon: (0,0;0,480;480,480;480,0)</value>\n   </values>\n  </item>|" \
+	  $(ANTENNA_STRICT)/cdr_lane.lyrdb > $(ANTENNA_STRICT_BAD)/one_item.lyrdb
+	@if cmp -s $(ANTENNA_STRICT)/cdr_lane.lyrdb $(ANTENNA_STRICT_BAD)/one_item.lyrdb; then echo "antenna_strict: one_item changed nothing"; exit 1; fi
+	$(call antenna_strict_refuse,one_item,one_item: 1 antenna violations)
+	@sed 's|<name>Ant.b_Metal2</name>|<name>Ant.x</name>|' $(ANTENNA_STRICT)/cdr_lane.lyrdb > $(ANTENNA_STRICT_BAD)/no_rule.lyrdb
+	@if cmp -s $(ANTENNA_STRICT)/cdr_lane.lyrdb $(ANTENNA_STRICT_BAD)/no_rule.lyrdb; then echo "antenna_strict: no_rule changed nothing"; exit 1; fi
+	$(call antenna_strict_refuse,no_rule,no_rule: .* missing Ant.b_Metal2)
+	$(call antenna_strict_refuse,no_report,no_report: cannot read)
+	@echo "antenna_strict: the check refused all three cases, as it must"
