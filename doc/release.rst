@@ -9,6 +9,13 @@ Release 2.0 takes the changes of releases 1.1 to 1.3 into ``rtl/``,
 every stage, to recover power and area where the release 1.3 sign-off shows
 them spent. Its testbench is release 1.3's, locked. The top's ports and pin
 orders stay as they were, and every target of the requirements stands.
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit
+``db10239`` passed every project check, and both sign-offs failed on their
+rows of ``signoff/pending`` alone: the lane on its die area goal of
+360,000 um2 (382,738 um2 after three attempts, ``runs/cdr_2_0_area.rst``),
+the top on the lane's level. Release 2.0 is therefore not signed off
+(``runs/make_signoff.rst``). The stricter variant of the kit's antenna deck
+found no violation at either level (``runs/antenna_strict.rst``).
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~

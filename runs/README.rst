@@ -322,6 +322,7 @@ from a clean clone), ``latency.rst`` (both latencies over three SSC periods),
 flat timing), ``cdr_rx_overflow.rst`` and ``cdr_rx_eco.rst``. Release 2.0:
 ``merge_2_0.rst`` (the merge and its proof), ``cdr_2_0_area.rst`` (the
 outlines), ``cdr_2_0_power.rst`` (the power), ``cdr_rx_2_0_route.rst``
-(the top's global route) and ``cdr_rx_2_0_hier.rst`` (the hierarchical
+(the top's global route), ``cdr_rx_2_0_hier.rst`` (the hierarchical
 comparison's miss at ``ccba085``, the lane clock balance and the top's
-placement repairs).
+placement repairs) and ``antenna_strict.rst`` (the stricter antenna deck on
+both levels).
