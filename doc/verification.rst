@@ -331,8 +331,9 @@ Project checks
        top's, which holds the lanes and the SRAMs as cells, when a net counts
        as protected only by a diode above the kit's minimum size
        (``runs/antenna_strict.rst``); refuses a report with one violation,
-       one without the Metal2 ratio rule and a missing report. It runs
-       outside CI and ``make signoff``
+       one without the Metal2 ratio rule and a missing report, and ``make
+       antenna-strict-control`` fails a copy of the top without its antenna
+       diodes. It runs outside CI and ``make signoff``
 
 Flat timing
 -----------

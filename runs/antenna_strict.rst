@@ -53,10 +53,43 @@ Bad cases
 report with one Metal2 violation, one whose Metal2 ratio rule is renamed, and
 a missing report. All three were refused.
 
-Not shown
----------
+Control
+-------
 
-The deck itself was not run on a layout with a known violation, so the run
-shows that the variant found none, not that it would find every one. The
-check runs outside CI and ``make signoff``, since the top takes about seven
-minutes.
+``make antenna-strict-control`` writes a copy of the top's GDS without its
+402 ``sg13g2_antennanp`` instances and must fail with violations. On the same
+top layout (``8b29722b``) the stricter deck found 78, and the kit's own deck,
+run on the same copy with KLayout outside any make target, found 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Stricter deck
+     - Kit's deck
+   * - Ant.b_Metal2
+     - 6
+     - 0
+   * - Ant.b_Metal3
+     - 8
+     - 0
+   * - Ant.b_Metal4
+     - 16
+     - 2
+   * - Ant.b_Metal5
+     - 16
+     - 2
+   * - Ant.b_TopMetal1
+     - 16
+     - 2
+   * - Ant.b_TopMetal2
+     - 16
+     - 2
+
+The ratios are cumulative, so a net that breaks the rule on one metal counts
+again on each metal above it. The diodes are therefore needed: without
+them the kit's deck reports 8 of the stricter deck's 78 items. The
+control shows only these nets; the deck was not tried on other faults.
+
+The check runs outside CI and ``make signoff``, since the top takes about
+seven minutes.

@@ -304,3 +304,24 @@ antenna-strict-bad:
 	$(call antenna_strict_refuse,no_rule,no_rule: .* missing Ant.b_Metal2)
 	$(call antenna_strict_refuse,no_report,no_report: cannot read)
 	@echo "antenna_strict: the check refused all three cases, as it must"
+
+# Show that the stricter deck finds the antennas that the top's diodes mend
+# A copy of the top's GDS without its sg13g2_antennanp instances must fail with violations.
+ANTENNA_STRICT_CONTROL := $(CHECKS_BUILD)/antenna_strict_control
+ANTENNA_DIODES_OUT := import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.top_cell(); \
+  diode = layout.cell_by_name("sg13g2_antennanp"); diodes = [inst for inst in top.each_inst() if inst.cell_index == diode]; \
+  removed = sum(inst.size() for inst in diodes); [inst.delete() for inst in diodes]; \
+  layout.write(sys.argv[2]); print(f"antenna_strict: removed {removed} sg13g2_antennanp instances from {top.name} into {sys.argv[2]}"); \
+  sys.exit(0 if removed else 1)
+
+.PHONY: antenna-strict-control
+antenna-strict-control:
+	@rm -rf $(ANTENNA_STRICT_CONTROL) && mkdir -p $(ANTENNA_STRICT_CONTROL)
+	@$(or $(PYTHON_EXE),python3) -c '$(ANTENNA_DIODES_OUT)' $(CHECKS_RX_BUILD)/final.gds $(ANTENNA_STRICT_CONTROL)/cdr_rx_no_diodes.gds
+	@$(ANTENNA_STRICT_CHECK) --level top_without_diodes --gds $(ANTENNA_STRICT_CONTROL)/cdr_rx_no_diodes.gds --top cdr_rx \
+	  --deck $(ANTENNA_STRICT_CONTROL)/antenna_strict.drc --report $(ANTENNA_STRICT_CONTROL)/cdr_rx.lyrdb \
+	  --threads $(ANTENNA_STRICT_THREADS) > $(ANTENNA_STRICT_CONTROL)/check.log 2>&1; status=$$?; \
+	  grep -E ': [0-9]+ items$$|FAIL' $(ANTENNA_STRICT_CONTROL)/check.log; \
+	  if [ $$status -eq 0 ] || ! grep -qE 'FAIL: top_without_diodes: [1-9][0-9]* antenna violations' $(ANTENNA_STRICT_CONTROL)/check.log; then \
+	    echo "antenna_strict: the deck found no violation without the diodes"; exit 1; fi; \
+	  echo "antenna_strict: the deck found the violations without the diodes, as it must"
