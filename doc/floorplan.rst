@@ -65,6 +65,13 @@ the figures of its runs. These points differ in release 2.0:
   of 0.28, before the cells had spread, these had bought about 42,000 um2 of
   buffers over the two placements (``runs/cdr_rx_2_0_hier.rst``).
 
+.. image:: figures/cdr_lane_routed.png
+   :width: 240
+
+The picture shows the routed lane of release 2.0, the layout of commit
+``7cf6fc0`` (``make figures``): the sample pins on the south edge, and the
+ring, control, scan and symbol pins on the north edge.
+
 Lane partition
 --------------
 
