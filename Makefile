@@ -11,6 +11,7 @@ include tests/mo.mk
 include tests/seq.mk
 include tests/seq_model.mk
 include flow/release_1.3.mk
+include flow/release_2.0.mk
 include tests/formal/formal.mk
 
 # Release under check
