@@ -6,6 +6,7 @@
     "rtl/cdr_clock_gate.sv",
     "rtl/cdr_gated_register.sv",
     "rtl/cdr_ring_node.sv",
+    "rtl/cdr_loop_gain_pkg.sv",
     "rtl/cdr_transition_vote.sv",
     "rtl/cdr_loop_filter.sv",
     "rtl/cdr_pick_shifter.sv",
@@ -22,7 +23,7 @@
     {
       "port": "core_clk",
       "period_ns": 7.5,
-      "target_ns": 7.5
+      "target_ns": 6.667
     },
     {
       "port": "ring_clk",
@@ -50,6 +51,7 @@
       "rtl/cdr_align_ctrl.sv",
       "rtl/cdr_lane_order.sv",
       "rtl/cdr_ring_root.sv",
+      "rtl/cdr_sample_hold.sv",
       "rtl/cdr_rx.sv",
       "tb/cdr_tb_pkg.sv",
       "tb/cdr_tb_line.sv",

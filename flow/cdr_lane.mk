@@ -5,7 +5,7 @@ LANE_LOGS := $(LANE_BUILD)/logs
 LANE_SDC := constraints/cdr_lane_func.sdc
 LANE_SHIFT_SDC := constraints/cdr_lane_shift.sdc
 LANE_RTL := $(addprefix rtl/, \
-  cdr_lane.sv cdr_transition_vote.sv cdr_loop_filter.sv cdr_pick_shifter.sv cdr_gearbox.sv \
+  cdr_lane.sv cdr_transition_vote.sv cdr_loop_gain_pkg.sv cdr_loop_filter.sv cdr_pick_shifter.sv cdr_gearbox.sv \
   cdr_comma_align.sv cdr_decode_8b10b.sv cdr_marker_track.sv cdr_elastic_buffer.sv cdr_lane_ring.sv \
   cdr_ring_node.sv cdr_sync.sv cdr_clock_gate.sv cdr_gated_register.sv)
 LANE_COMMON := flow/common/flow.tcl flow/cdr_lane/config.tcl $(LAYOUT_HOOKS)/optimization.tcl

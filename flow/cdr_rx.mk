@@ -6,7 +6,7 @@ RX_SDC := constraints/cdr_rx_func.sdc
 RX_NETLIST := $(RX_BUILD)/synth/cdr_rx.v
 RX_RTL := $(addprefix rtl/, \
   cdr_sync.sv cdr_reset_sync.sv cdr_clock_gate.sv cdr_gated_register.sv cdr_ring_node.sv cdr_deskew_ram.sv \
-  cdr_deskew_lane.sv cdr_align_ctrl.sv cdr_lane_order.sv cdr_ring_root.sv cdr_lane.sv cdr_rx.sv)
+  cdr_deskew_lane.sv cdr_align_ctrl.sv cdr_lane_order.sv cdr_ring_root.sv cdr_lane.sv cdr_sample_hold.sv cdr_rx.sv)
 
 # Lane views
 # The views are read as they stand, never built from here, because the lane's own flow and make

@@ -4,7 +4,7 @@ module cdr_comma_align (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [29:0] window,
-  input  logic [1:0]  chunk_count,
+  input  logic [1:0]  chunk_valid,
   input  logic [1:0]  decoded_valid,
   input  logic [1:0]  decoded_code_error,
   output logic [19:0] codes,
@@ -54,7 +54,7 @@ module cdr_comma_align (
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       for (int o = 0; o < 10; o++) begin
-        hits[k][o] = chunk_count > 2'(k) && is_comma(window[10 * k + o +: 7]);
+        hits[k][o] = chunk_valid[k] && is_comma(window[10 * k + o +: 7]);
       end
     end
   end
@@ -88,7 +88,7 @@ module cdr_comma_align (
           candidate = first_hit;
         end
       end
-      slot_valid[k] = locked && chunk_count > 2'(k);
+      slot_valid[k] = locked && chunk_valid[k];
       for (int b = 0; b < 10; b++) begin
         slot_code[k][b] = |(offset & window[10 * k + b +: 10]);
       end

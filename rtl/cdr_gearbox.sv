@@ -6,7 +6,7 @@ module cdr_gearbox (
   input  logic [12:0] picked_bits,
   input  logic [3:0]  picked_count,
   output logic [29:0] window,
-  output logic [1:0]  chunk_count
+  output logic [1:0]  chunk_valid
 );
 
   // Bits above the held count are always 0, so new bits are joined by an OR.
@@ -41,10 +41,12 @@ module cdr_gearbox (
   end
 
   // Keep the newest chunk below the next ones
+  // The chunk count is held as a thermometer, bit k set when chunk k holds a code, because the comma
+  // aligner's slots read it at the start of their longest paths.
   always_comb begin
-    case (chunk_count)
-      2'd2: last_chunk = window[29:20];
-      2'd1: last_chunk = window[19:10];
+    case (chunk_valid)
+      2'b11: last_chunk = window[29:20];
+      2'b01: last_chunk = window[19:10];
       default: last_chunk = window[9:0];
     endcase
   end
@@ -55,12 +57,12 @@ module cdr_gearbox (
       hold_q <= '0;
       hold_count_q <= '0;
       window <= '0;
-      chunk_count <= '0;
+      chunk_valid <= '0;
     end else begin
       hold_q <= hold_next;
       hold_count_q <= hold_count_next;
       window <= {joined[19:0], last_chunk};
-      chunk_count <= chunks;
+      chunk_valid <= {chunks == 2'd2, chunks != 2'd0};
     end
   end
 

@@ -44,7 +44,7 @@ module cdr_lane #(
   logic               wrap_up;
   logic               wrap_down;
   logic [29:0]        gear_window;
-  logic [1:0]         chunk_count;
+  logic [1:0]         chunk_valid;
   logic [19:0]        codes;
   logic [1:0]         code_valid;
   logic [1:0]         code_resync;
@@ -69,9 +69,9 @@ module cdr_lane #(
   logic               buffer_lock_q;
 
   logic               loop_freeze;
-  logic [4:0]         prop_shift;
-  logic [4:0]         freq_shift;
-  logic [4:0]         ramp_shift;
+  logic [11:0]        prop_select;
+  logic [11:0]        freq_select;
+  logic [11:0]        ramp_select;
   logic [5:0]         eb_low;
   logic [5:0]         eb_high;
   logic               reload_done;
@@ -119,9 +119,9 @@ module cdr_lane #(
     .rst_n      (core_rst_q),
     .phase_error(phase_error),
     .transitions(transitions),
-    .prop_shift (prop_shift),
-    .freq_shift (freq_shift),
-    .ramp_shift (ramp_shift),
+    .prop_select(prop_select),
+    .freq_select(freq_select),
+    .ramp_select(ramp_select),
     .loop_freeze(loop_freeze),
     .phase      (phase),
     .frequency  (frequency),
@@ -150,14 +150,14 @@ module cdr_lane #(
     .picked_bits (picked_bits),
     .picked_count(picked_count),
     .window      (gear_window),
-    .chunk_count (chunk_count)
+    .chunk_valid (chunk_valid)
   );
 
   cdr_comma_align u_align (
     .clk               (core_clk),
     .rst_n             (core_rst_q),
     .window            (gear_window),
-    .chunk_count       (chunk_count),
+    .chunk_valid       (chunk_valid),
     .decoded_valid     (symbol_valid_q),
     .decoded_code_error(symbol_code_error_q),
     .codes             (codes),
@@ -277,9 +277,9 @@ module cdr_lane #(
     .ring_data_out   (ring_data_out),
     .ring_frame_out  (ring_frame_out),
     .loop_freeze     (loop_freeze),
-    .prop_shift      (prop_shift),
-    .freq_shift      (freq_shift),
-    .ramp_shift      (ramp_shift),
+    .prop_select     (prop_select),
+    .freq_select     (freq_select),
+    .ramp_select     (ramp_select),
     .eb_low          (eb_low),
     .eb_high         (eb_high),
     .reload_done     (reload_done),

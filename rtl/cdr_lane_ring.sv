@@ -1,6 +1,8 @@
 // Lane ring node and registers
 
-module cdr_lane_ring #(
+module cdr_lane_ring
+  import cdr_loop_gain_pkg::*;
+#(
   parameter int EB_DEPTH = 48
 ) (
   input  logic        ring_clk,
@@ -14,9 +16,9 @@ module cdr_lane_ring #(
   output logic [7:0]  ring_data_out,
   output logic        ring_frame_out,
   output logic        loop_freeze,
-  output logic [4:0]  prop_shift,
-  output logic [4:0]  freq_shift,
-  output logic [4:0]  ramp_shift,
+  output logic [11:0] prop_select,
+  output logic [11:0] freq_select,
+  output logic [11:0] ramp_select,
   output logic [5:0]  eb_low,
   output logic [5:0]  eb_high,
   output logic        reload_done,
@@ -69,6 +71,13 @@ module cdr_lane_ring #(
     5'd6,
     1'b0
   };
+
+  // Core copy with the three shifts as selects
+  localparam int CORE_WIDTH = CONFIG_WIDTH - 15 + 3 * 12;
+
+  function automatic logic [CORE_WIDTH-1:0] core_form(input logic [CONFIG_WIDTH-1:0] value);
+    return {value[27:16], shift_select(value[15:11]), shift_select(value[10:6]), shift_select(value[5:1]), value[0]};
+  endfunction
 
   // Status sent to the ring, events in the top three bits
   localparam int STATUS_WIDTH = 93;
@@ -320,7 +329,7 @@ module cdr_lane_ring #(
   logic                    config_land;
   logic                    config_discard;
   logic                    request_seen_low;
-  logic [CONFIG_WIDTH-1:0] core_config;
+  logic [CORE_WIDTH-1:0]   core_config;
 
   assign config_land = config_request_core & ~config_ack & request_seen_low;
   assign config_discard = config_request_core & ~config_ack & ~request_seen_low;
@@ -345,25 +354,28 @@ module cdr_lane_ring #(
     end
   end
 
+  // Land the gains as one-hot shift selects
+  // The loop filter's integrators take the shifts on their longest paths, so the core copy holds each
+  // shift decoded into selects for its low three and high two bits, loaded in the same cycle as the rest.
   cdr_gated_register #(
-    .WIDTH(CONFIG_WIDTH),
-    .RESET_VALUE(CONFIG_DEFAULT)
+    .WIDTH(CORE_WIDTH),
+    .RESET_VALUE(core_form(CONFIG_DEFAULT))
   ) u_core_config (
     .clk(core_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .enable(config_land),
-    .d(config_hold),
+    .d(core_form(config_hold)),
     .q(core_config)
   );
 
   // Hold the loop until the first copy after a core reset
   assign loop_freeze = core_config[0] | ~reload_done;
-  assign prop_shift = core_config[5:1];
-  assign freq_shift = core_config[10:6];
-  assign ramp_shift = core_config[15:11];
-  assign eb_low = core_config[21:16];
-  assign eb_high = core_config[27:22];
+  assign prop_select = core_config[12:1];
+  assign freq_select = core_config[24:13];
+  assign ramp_select = core_config[36:25];
+  assign eb_low = core_config[42:37];
+  assign eb_high = core_config[48:43];
 
   // Register the event inputs
   logic       event_overflow;

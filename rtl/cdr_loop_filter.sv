@@ -1,13 +1,15 @@
 // Loop filter
 
-module cdr_loop_filter (
+module cdr_loop_filter
+  import cdr_loop_gain_pkg::*;
+(
   input  logic              clk,
   input  logic              rst_n,
   input  logic signed [6:0] phase_error,
   input  logic              transitions,
-  input  logic [4:0]        prop_shift,
-  input  logic [4:0]        freq_shift,
-  input  logic [4:0]        ramp_shift,
+  input  logic [11:0]       prop_select,
+  input  logic [11:0]       freq_select,
+  input  logic [11:0]       ramp_select,
   input  logic              loop_freeze,
   output logic [17:0]       phase,
   output logic [23:0]       frequency,
@@ -32,9 +34,17 @@ module cdr_loop_filter (
   logic [18:0]        phase_sum;
 
   // Scale the error by the gains
-  assign prop_term = 18'($signed({phase_error, 16'b0}) >>> prop_shift);
-  assign freq_term = $signed({phase_error, 16'b0}) >>> freq_shift;
-  assign ramp_term = $signed({phase_error, 24'b0}) >>> ramp_shift;
+  // Each gain is a right shift held as two one-hot selects, bits 7:0 for the shift's three low bits and
+  // bits 11:8 for its two high bits, decoded when the configuration lands. The shift then takes two
+  // levels of AND-OR gates in place of five of multiplexers on the integrators' paths.
+  logic signed [30:0] prop_scaled;
+  logic signed [30:0] freq_scaled;
+
+  assign prop_scaled = scaled({phase_error, 24'b0}, prop_select);
+  assign freq_scaled = scaled({phase_error, 24'b0}, freq_select);
+  assign prop_term = 18'(prop_scaled >>> 8);
+  assign freq_term = 23'(freq_scaled >>> 8);
+  assign ramp_term = scaled({phase_error, 24'b0}, ramp_select);
 
   // Integrate the ramp
   assign ramp_sum = 32'(ramp_q) + 32'(ramp_term);

@@ -81,7 +81,30 @@ module cdr_rx (
   logic [4:0][7:0]  ring_data;
   logic [4:0]       ring_frame;
 
-  assign samples = {sample_l3, sample_l2, sample_l1, sample_l0};
+  // Hold the samples at the pins
+  cdr_sample_hold u_hold0 (
+    .clk(core_clk),
+    .d  (sample_l0),
+    .q  (samples[0])
+  );
+
+  cdr_sample_hold u_hold1 (
+    .clk(core_clk),
+    .d  (sample_l1),
+    .q  (samples[1])
+  );
+
+  cdr_sample_hold u_hold2 (
+    .clk(core_clk),
+    .d  (sample_l2),
+    .q  (samples[2])
+  );
+
+  cdr_sample_hold u_hold3 (
+    .clk(core_clk),
+    .d  (sample_l3),
+    .q  (samples[3])
+  );
 
   cdr_lane u_lane0 (
     .core_clk       (core_clk),

@@ -3,6 +3,7 @@ rtl/cdr_reset_sync.sv
 rtl/cdr_clock_gate.sv
 rtl/cdr_gated_register.sv
 rtl/cdr_ring_node.sv
+rtl/cdr_loop_gain_pkg.sv
 rtl/cdr_transition_vote.sv
 rtl/cdr_loop_filter.sv
 rtl/cdr_pick_shifter.sv
@@ -18,6 +19,7 @@ rtl/cdr_deskew_lane.sv
 rtl/cdr_align_ctrl.sv
 rtl/cdr_lane_order.sv
 rtl/cdr_ring_root.sv
+rtl/cdr_sample_hold.sv
 rtl/cdr_rx.sv
 tb/cdr_tb_pkg.sv
 tb/cdr_tb_line.sv

@@ -7,6 +7,7 @@ line_coder_pkg.sv
 ../../../rtl/cdr_ring_node.sv
 ../../../rtl/cdr_lane_ring.sv
 ../../../rtl/cdr_elastic_buffer.sv
+../../../rtl/cdr_loop_gain_pkg.sv
 ../../../rtl/cdr_transition_vote.sv
 ../../../rtl/cdr_loop_filter.sv
 ../../../rtl/cdr_pick_shifter.sv
