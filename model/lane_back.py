@@ -21,7 +21,7 @@ WRITE_LATENCY = 2
 
 
 class Symbol:
-    __slots__ = ("data", "k", "error", "marker", "skip", "tag")
+    __slots__ = ("data", "k", "error", "marker", "skip", "tag", "written")
 
     def __init__(self, data, k, error, tag):
         self.data = data
@@ -30,6 +30,7 @@ class Symbol:
         self.marker = False
         self.skip = False
         self.tag = tag
+        self.written = -1
 
 
 class Events:
@@ -290,6 +291,8 @@ class LaneBack:
 
             # write what the decoders gave WRITE_LATENCY cycles ago
             writes = self.pending.popleft() if len(self.pending) > WRITE_LATENCY else []
+            for symbol in writes:
+                symbol.written = cycle
             out = self.buffer.cycle(self.aligner.locked, writes)
             self.fill.append(len(self.buffer.entries) if self.buffer.reading else -1)
             outputs.append(out)

@@ -13,12 +13,14 @@ SSC_DEPTH = 0.005
 
 
 class LineConfig:
-    def __init__(self, ssc_khz=30.0, ppm=0.0, jitter_ui=0.30, ssc_depth=SSC_DEPTH, seed=1):
+    def __init__(self, ssc_khz=30.0, ppm=0.0, jitter_ui=0.30, ssc_depth=SSC_DEPTH, seed=1,
+                 period_ns=CORE_PERIOD_NS):
         self.ssc_khz = ssc_khz
         self.ppm = ppm
         self.jitter_ui = jitter_ui
         self.ssc_depth = ssc_depth
         self.seed = seed
+        self.period_ns = period_ns
 
 
 def symbol_stream(count, rng, first_sequence=0, control_rate=0.02):
@@ -49,7 +51,7 @@ def symbol_stream(count, rng, first_sequence=0, control_rate=0.02):
 
 def bit_boundaries(bit_count, config, ssc_phase):
     """Start time of every transmitted bit, in sample periods of the local clock."""
-    period_samples = 1e6 / config.ssc_khz / CORE_PERIOD_NS * SAMPLES_PER_CYCLE
+    period_samples = 1e6 / config.ssc_khz / config.period_ns * SAMPLES_PER_CYCLE
     scale = 1.0 + config.ppm * 1e-6
 
     def rate(time):
@@ -103,6 +105,7 @@ class Lane:
         # displace every edge on its own
         jitter = config.jitter_ui * SAMPLES_PER_BIT
         edges = self.times + (rng.random(len(self.times)) - 0.5) * jitter
+        self.edges = edges
 
         # sample at integer times, sample m holds the bit whose interval contains m
         sample_times = np.arange(cycles * SAMPLES_PER_CYCLE, dtype=np.float64)

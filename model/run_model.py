@@ -72,8 +72,9 @@ def frequency_ppm(word):
     return -np.asarray(word) / 65536.0 / 48.0 * 1e6
 
 
-def ssc_period_cycles(ssc_khz):
-    return int(round(1e6 / ssc_khz / line.CORE_PERIOD_NS))
+def ssc_period_cycles(ssc_khz, period_ns=line.CORE_PERIOD_NS, exact=False):
+    cycles = 1e6 / ssc_khz / period_ns
+    return cycles if exact else int(round(cycles))
 
 
 def last_acquisition(lane, result):
@@ -905,12 +906,217 @@ def study_sequence(report, quick):
                  f"bad interval", first_clean)
 
 
+# latency and symbol check over several spread periods at a given core clock
+
+LATENCY_LINES = [(300, 30), (300, 33), (-300, 30), (-300, 33)]
+LATENCY_SKEWS = [37, 250, 0, 131]
+LATENCY_SSC_PHASE = 0.3
+LATENCY_SEED = 2500
+LATENCY_PERIODS = 3.0
+LATENCY_MARGIN = 500
+LATENCY_SETTLE = 500
+LATENCY_KICKS = 3
+LATENCY_WATCH = 20
+LOOP_BOUND = 6
+FRAME_SKIPS = (1, 2, 3)
+KICK_EDGES = 12
+PERIOD_NS = line.CORE_PERIOD_NS
+LATENCY_RUN_PERIODS = LATENCY_PERIODS
+LATENCY_CORRUPT = None
+
+
+def late_word(select, level):
+    """48 samples with 12 edges in the late class of a select, as the RTL latency test sends them."""
+    late = (select + 1) & 3
+    word = np.zeros(line.SAMPLES_PER_CYCLE, dtype=np.int64)
+    for k in range(line.SAMPLES_PER_CYCLE):
+        if k % 4 == late:
+            level ^= 1
+        word[k] = level
+    return word
+
+
+def kick_latency(lane, result, start):
+    """Loop latency in cycles from one word of late edges on the live line, or None.
+
+    The word is placed where its step of the phase crosses a sample boundary, so that the new
+    select must differ. Word w enters the input register at edge w, one edge after the sample
+    pins, which is the cycle that the loop latency counts first.
+    """
+    fraction = result.phase[start:] & 0xFFFF
+    step = (KICK_EDGES + result.error[start:]) << (16 - DEFAULT_GAINS.prop_shift)
+    candidates = np.nonzero(fraction < step)[0]
+    if not len(candidates):
+        return None
+    word = start + int(candidates[0])
+    cycles = word + LATENCY_WATCH
+    if cycles > lane.cycles:
+        return None
+    samples = lane.samples[:cycles * line.SAMPLES_PER_CYCLE].copy()
+    first = word * line.SAMPLES_PER_CYCLE
+    samples[first:first + line.SAMPLES_PER_CYCLE] = late_word(int(result.select[word]), int(samples[first - 1]))
+    kicked = loop.run_loop(loop.class_counts(samples, cycles), DEFAULT_GAINS)
+    moved = np.nonzero(kicked.select[word:] != result.select[word:cycles])[0]
+    if not len(moved):
+        return None
+    return 1 + int(moved[0])
+
+
+def pin_word(lane, tag):
+    """Word that holds the centre of a symbol's last bit, jitter included, as the RTL test counts it."""
+    last = 10 * tag + 9
+    return int(np.floor((lane.edges[last] + lane.edges[last + 1]) / 2.0 / line.SAMPLES_PER_CYCLE))
+
+
+def invert_bit(lane, cycle):
+    """Invert the samples of the bit that holds the middle of a word, jitter included."""
+    middle = cycle * line.SAMPLES_PER_CYCLE + line.SAMPLES_PER_CYCLE // 2
+    bit = int(np.searchsorted(lane.edges, middle, side="right")) - 1
+    first = int(np.ceil(lane.edges[bit]))
+    last = int(np.ceil(lane.edges[bit + 1]))
+    lane.samples[first:last] ^= 1
+    return first, last
+
+
+def latency_run(report, ppm, ssc_khz, index):
+    """One line through four lanes and the deskew, with its figures."""
+    period = ssc_period_cycles(ssc_khz, PERIOD_NS, exact=True)
+    cycles = ACQUISITION_BOUND + int(np.ceil(LATENCY_RUN_PERIODS * period)) + LATENCY_MARGIN
+    config = line.LineConfig(ssc_khz, ppm, SPEC_JITTER, line.SSC_DEPTH, LATENCY_SEED + index, PERIOD_NS)
+
+    # build the lanes, one of them with a bit inverted when asked
+    rng = np.random.default_rng(LATENCY_SEED + index)
+    transmitter = line.Transmitter(config, cycles, len(LATENCY_SKEWS), LATENCY_SKEWS, rng, LATENCY_SSC_PHASE)
+    lanes = []
+    for number in range(len(LATENCY_SKEWS)):
+        samples = line.Lane(transmitter, number, cycles, rng)
+        if number == LATENCY_CORRUPT:
+            first, last = invert_bit(samples, cycles // 2)
+            report.say(f"  lane {number} samples {first} to {last - 1} (cycle {cycles // 2}) inverted, one bit of the line")
+        model = top.LaneModel(samples, DEFAULT_GAINS)
+        model.run()
+        lanes.append(model)
+
+    # cycle of each symbol's buffer read, which is its write into the deskew
+    read_cycle = [dict() for _ in lanes]
+    for number, lane in enumerate(lanes):
+        for cycle, symbols in enumerate(lane.outputs):
+            for symbol in symbols:
+                if not symbol.skip:
+                    read_cycle[number][id(symbol)] = cycle
+
+    # deskew, checking every valid output symbol against the line
+    deskew = top.Deskew(len(lanes), release=RELEASE)
+    wrong = 0
+    lost = 0
+    checked = 0
+    last_tag = [None] * len(lanes)
+    pipeline, lane_part, buffer_time, deskew_time = [], [], [], []
+    for cycle in range(cycles):
+        out = deskew.cycle(cycle, [lane.outputs[cycle] for lane in lanes], [lane.locks[cycle] for lane in lanes])
+        for number, (lane, slots) in enumerate(zip(lanes, out)):
+            for symbol in slots:
+                if symbol is None:
+                    continue
+                checked += 1
+                sent = lane.lane
+                if (symbol.error or symbol.tag < 0 or symbol.data != sent.data[symbol.tag]
+                        or symbol.k != sent.kflag[symbol.tag]):
+                    wrong += 1
+                    continue
+                if symbol.skip:
+                    continue
+
+                # symbols between two given ones may only be skip symbols that a buffer removed
+                if last_tag[number] is not None:
+                    gap = np.arange(last_tag[number] + 1, symbol.tag)
+                    lost += int(np.count_nonzero(~np.isin(gap % line.INTERVAL, FRAME_SKIPS)))
+                last_tag[number] = symbol.tag
+
+                if deskew.first_output is None or cycle < deskew.first_output + LATENCY_SETTLE:
+                    continue
+                pin = pin_word(sent, symbol.tag) - 1
+                read = read_cycle[number][id(symbol)]
+                pipeline.append((cycle - pin) - (read - symbol.written) - (cycle - read))
+                lane_part.append(symbol.written - pin)
+                buffer_time.append(read - symbol.written)
+                deskew_time.append(cycle - read)
+
+    # loop latency from words of late edges, one an SSC period apart on every lane
+    loops = []
+    start = deskew.first_output if deskew.first_output is not None else SETTLE_CYCLES
+    for lane in lanes:
+        for kick in range(LATENCY_KICKS):
+            loops.append(kick_latency(lane.lane, lane.loop, start + int(kick * period)))
+
+    buffers = [lane.back.buffer for lane in lanes]
+    aligned = cycles - deskew.first_output if deskew.first_output is not None else 0
+    return {"period": period, "cycles": cycles, "first": deskew.first_output, "aligned": aligned,
+            "periods": aligned / period, "checked": checked, "wrong": wrong + lost + deskew.wrong_symbols,
+            "lost": lost, "misaligned": deskew.misaligned,
+            "overflows": sum(buffer.overflows for buffer in buffers),
+            "underflows": sum(buffer.underflows for buffer in buffers),
+            "restarts": sum(buffer.starts for buffer in buffers) - len(buffers),
+            "drops": len(deskew.drops), "starts": deskew.align_starts,
+            "deskew_overflow": sum(deskew.deskew_overflow) + sum(deskew.fill_over),
+            "loops": loops, "pipeline": pipeline, "lane_part": lane_part,
+            "buffer_time": buffer_time, "deskew_time": deskew_time}
+
+
+def span(values):
+    return f"{min(values)}..{max(values)}" if values else "-"
+
+
+def study_latency(report, quick):
+    mhz = 1e3 / PERIOD_NS
+    report.say(f"== Latency and symbols over {LATENCY_PERIODS:.0f} SSC periods, core_clk {PERIOD_NS:.3f} ns "
+               f"({mhz:.2f} MHz), jitter {SPEC_JITTER:.2f} UI pp ==")
+    rows = []
+    clean = True
+    covered = True
+    loops_all, pipeline_all = [], []
+    for index, (ppm, ssc_khz) in enumerate(LATENCY_LINES):
+        run = latency_run(report, ppm, ssc_khz, index)
+        loops = run["loops"]
+        faults = (run["overflows"] + run["underflows"] + run["restarts"] + run["drops"]
+                  + run["deskew_overflow"] + run["misaligned"])
+        long_enough = run["periods"] >= LATENCY_PERIODS
+        sound = bool(run["first"] is not None and run["wrong"] == 0 and faults == 0 and run["starts"] == 1
+                     and run["pipeline"] and loops and None not in loops and max(loops) <= LOOP_BOUND
+                     and max(run["pipeline"]) <= PIPELINE_BOUND)
+        passed = long_enough and sound
+        clean = clean and sound
+        covered = covered and long_enough
+        loops_all += [value for value in loops if value is not None]
+        pipeline_all += run["pipeline"]
+        loop_text = "lost" if None in loops or not loops else span(loops)
+        rows.append([f"{ppm:+d}", ssc_khz, f"{run['period']:.1f}", run["cycles"],
+                     run["first"] if run["first"] is not None else "-", run["aligned"], f"{run['periods']:.2f}",
+                     run["checked"], run["wrong"], faults, loop_text, span(run["pipeline"]),
+                     span(run["lane_part"]), span(run["buffer_time"]), span(run["deskew_time"]),
+                     "pass" if passed else "FAIL"])
+        report.say(f"  {ppm:+d} ppm, {ssc_khz} kHz: {run['period']:.1f} cycles a period, {run['periods']:.2f} periods "
+                   f"aligned, {run['wrong']} wrong symbols, loop {loop_text}, pipeline {span(run['pipeline'])}")
+    report.table(["ppm", "SSC kHz", "period", "cycles", "aligned at", "aligned", "periods", "symbols", "wrong",
+                  "faults", "loop", "pipeline", "pin to EB", "EB res", "deskew res", "result"], rows)
+    report.say(f"Skew {' '.join(str(s) for s in LATENCY_SKEWS)} symbols, SSC phase {LATENCY_SSC_PHASE} at the start. "
+               f"'period' is the SSC period in cycles of {PERIOD_NS:.3f} ns. 'wrong' counts link symbols that differ "
+               f"from the line, carry an error, leave a symbol out or come from a wrong interval, from the first "
+               f"aligned output on. 'faults' adds buffer overflows, underflows and restarts, drops, deskew "
+               f"overflows and misaligned slots. The loop latency is {LATENCY_KICKS} words of late edges a lane, "
+               f"an SSC period apart. The pipeline latency is pin to link less the residence in the elastic buffer "
+               f"and the deskew, counted as the model places them, after the first {LATENCY_SETTLE} aligned cycles.")
+    report.check(f"at least {LATENCY_PERIODS:.0f} SSC periods aligned in every run", covered)
+    report.check("no wrong symbol or buffer fault, loop and pipeline latency within their bounds in every run",
+                 clean, f"(loop {span(loops_all)}, pipeline {span(pipeline_all)})")
+
+
 def main():
-    global SPEC_JITTER, RELEASE
+    global SPEC_JITTER, RELEASE, PERIOD_NS, LATENCY_RUN_PERIODS, LATENCY_CORRUPT
     parser = argparse.ArgumentParser(description="Receive core model studies")
     parser.add_argument("--study", default="all",
                         choices=["all", "gains", "tracking", "jitter", "acquisition", "buffer",
-                                 "deskew", "lead", "restart", "sequence"])
+                                 "deskew", "lead", "restart", "sequence", "latency"])
     parser.add_argument("--release", default=top.RELEASE, choices=top.RELEASES,
                         help="alignment rule of the deskew under check")
     parser.add_argument("--quick", action="store_true", help="fewer runs and cycles")
@@ -918,19 +1124,34 @@ def main():
                         help="edge jitter in UI pp for the tracking and gain runs (the buffer and deskew runs use 0.20)")
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser.add_argument("--out", default=os.path.join(root, "build", "model"))
+    parser.add_argument("--core-mhz", type=float,
+                        help="core_clk of the latency study, which sets the SSC period in cycles (default 7.5 ns)")
+    parser.add_argument("--periods", type=float, default=LATENCY_PERIODS,
+                        help="SSC periods that the latency study runs after the acquisition bound")
+    parser.add_argument("--corrupt-lane", type=int, choices=range(4),
+                        help="invert one bit of this lane's line in the middle of every latency run")
     args = parser.parse_args()
+    latency_options = args.core_mhz is not None or args.periods != LATENCY_PERIODS or args.corrupt_lane is not None
+    if latency_options and args.study != "latency":
+        parser.error("--core-mhz, --periods and --corrupt-lane apply to --study latency alone")
     SPEC_JITTER = args.jitter
     RELEASE = args.release
+    if args.core_mhz is not None:
+        PERIOD_NS = 1e3 / args.core_mhz
+    LATENCY_RUN_PERIODS = args.periods
+    LATENCY_CORRUPT = args.corrupt_lane
 
     os.makedirs(args.out, exist_ok=True)
     name = "results_quick.txt" if args.quick else f"results_{args.study}.txt"
     report = Report(os.path.join(args.out, name))
     studies = {"gains": study_gains, "tracking": study_tracking, "jitter": study_jitter,
                "acquisition": study_acquisition, "buffer": study_buffer, "deskew": study_deskew,
-               "lead": study_lead, "restart": study_restart, "sequence": study_sequence}
+               "lead": study_lead, "restart": study_restart, "sequence": study_sequence,
+               "latency": study_latency}
 
-    # keep the sequence study out of all, since it has a make target of its own
-    selected = [name for name in studies if name != "sequence"] if args.study == "all" else [args.study]
+    # keep the sequence and latency studies out of all, since they have make targets of their own
+    selected = ([name for name in studies if name not in ("sequence", "latency")] if args.study == "all"
+                else [args.study])
 
     start = time.time()
     report.say(f"Deskew alignment rule of release {RELEASE}")

@@ -6,7 +6,7 @@ module cdr_rx_latency_tb;
   localparam int LOOP_BOUND = 6;
   localparam int PIPELINE_BOUND = 16;
   localparam int RING_RESET_CYCLES = 8;
-  localparam real PERIOD_NS = 7.5;
+  localparam real LINE_CYCLE_NS = 7.5;
   localparam int MIN_CYCLES = 13500;
   localparam longint MIN_SYMBOLS = 64000;
   localparam int SETTLE_CYCLES = 500;
@@ -19,6 +19,17 @@ module cdr_rx_latency_tb;
   int run_cycles = 14000;
   int corrupt_lane = -1;
   int corrupt_at = 7000;
+  real min_ssc_periods = 0.0;
+
+  // The clock period is read before any process starts, so that the first half period has it too.
+  real period_ns = period_setting();
+
+  function automatic real period_setting();
+    real value;
+    value = 7.5;
+    void'($value$plusargs("period_ns=%f", value));
+    return value;
+  endfunction
 
   // Lead runs judge the alignment's answer to the lanes' leads
   localparam int ACCEPTED_LEAD = 464;
@@ -34,7 +45,7 @@ module cdr_rx_latency_tb;
   logic core_rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
 
-  always #(PERIOD_NS / 2.0) core_clk = ~core_clk;
+  always #(period_ns / 2.0) core_clk = ~core_clk;
 
   initial begin
     #11.1;
@@ -318,6 +329,15 @@ module cdr_rx_latency_tb;
     errors++;
     $display("ERROR edge %0d: %s", edge_count, text);
   endtask
+
+  // Time the clock as simulated, since half periods are rounded to the time precision
+  realtime edge_time = 0.0;
+  realtime period_seen = 0.0;
+
+  always @(posedge core_clk) begin
+    period_seen = $realtime - edge_time;
+    edge_time = $realtime;
+  end
 
   always @(posedge core_clk) begin
     edge_count++;
@@ -1373,6 +1393,7 @@ module cdr_rx_latency_tb;
     void'($value$plusargs("skew2=%d", skew[2]));
     void'($value$plusargs("skew3=%d", skew[3]));
     void'($value$plusargs("lead_cycles=%d", lead_cycles));
+    void'($value$plusargs("min_ssc_periods=%f", min_ssc_periods));
     lead_run = $test$plusargs("lead_run");
 
     // Each lane leads the latest one by the difference of their skews
@@ -1486,7 +1507,8 @@ module cdr_rx_latency_tb;
     watching = 1'b0;
 
     // Report and judge
-    periods = real'(aligned_cycles) * PERIOD_NS * 1.0e-9 * ssc_khz * 1.0e3;
+    // The line counts its spread in 7.5 ns cycles whatever the clock, so the periods are counted the same way.
+    periods = real'(aligned_cycles) * LINE_CYCLE_NS * 1.0e-9 * ssc_khz * 1.0e3;
     $display("LATENCY cycles %0d aligned of %0d run, %0.2f SSC periods at %0.1f kHz, %0.0f ppm", aligned_cycles, window_cycles, periods, ssc_khz, offset_ppm);
     $display("LATENCY symbols checked %0d, symbol errors %0d (%0d wrong, %0d right but flagged, %0d lane cycles with link_err)", checked, symbol_errors, wrong_symbols, flagged_only, flagged_cycles);
     $display("LATENCY elastic buffer overflows %0d, underflows %0d, deskew overflows %0d (lanes 0 to 3: %0d %0d %0d %0d, %0d %0d %0d %0d, %0d %0d %0d %0d)",
@@ -1508,7 +1530,14 @@ module cdr_rx_latency_tb;
       report_decisions();
     end
     $display("pin to pin %0d to %0d cycles, elastic buffer residence %0d to %0d, deskew residence %0d to %0d, sample pin to elastic buffer write %0d to %0d", pin_to_pin_min, pin_to_pin_max, eb_min, eb_max, ram_min, ram_max, lane_part_min, lane_part_max);
+    if (min_ssc_periods > 0.0) begin
+      $display("LATENCY core_clk %0.3f ns, SSC period %0.1f cycles (%0.2f kHz at this clock), %0.2f periods aligned, at least %0.2f required",
+        period_seen, 1.0e6 / (LINE_CYCLE_NS * ssc_khz), ssc_khz * LINE_CYCLE_NS / period_seen, periods, min_ssc_periods);
+    end
 
+    if (min_ssc_periods > 0.0 && periods < min_ssc_periods) begin
+      fail($sformatf("%0.2f SSC periods aligned, at least %0.2f required", periods, min_ssc_periods));
+    end
     if (aligned_cycles < MIN_CYCLES || checked < MIN_SYMBOLS) begin
       fail($sformatf("%0d aligned cycles and %0d symbols checked, at least %0d and %0d needed", aligned_cycles, checked, MIN_CYCLES, MIN_SYMBOLS));
     end
@@ -1552,7 +1581,7 @@ module cdr_rx_latency_tb;
 
   // Watchdog
   initial begin
-    #(PERIOD_NS * 40000.0);
+    #(period_ns * 40000.0);
     $display("ERROR watchdog: 40000 cycles");
     $display("LATENCY FAIL");
     $error("latency test did not finish");
