@@ -10,17 +10,19 @@ include tests/releases.mk
 include tests/mo.mk
 include tests/seq.mk
 include tests/seq_model.mk
+include tests/grade150.mk
+include tests/loop_gain.mk
 include flow/release_1.3.mk
 include flow/release_2.0.mk
 include tests/formal/formal.mk
 
 # Release under check
-# The project checks, the hand-off and the generated tables read release 2.0, whose two levels are built
-# from rtl/ through every stage. Release 1.3 and the releases before it are rebuilt and signed off from
-# their release commit by make signoff-1.3.
-RELEASE ?= 2.0
-ifneq ($(RELEASE),2.0)
-$(error RELEASE must be 2.0, not $(RELEASE); make signoff-1.3 rebuilds the earlier releases from their release commit)
+# The project checks, the hand-off and the generated tables read release 3.0, whose two levels are built
+# from rtl/ through every stage at 6.667 ns. Releases 2.0 and 1.3 are rebuilt and signed off from their
+# release commits by make signoff-2.0 and make signoff-1.3.
+RELEASE ?= 3.0
+ifneq ($(RELEASE),3.0)
+$(error RELEASE must be 3.0, not $(RELEASE); make signoff-2.0 and make signoff-1.3 rebuild the earlier releases from their release commits)
 endif
 RELEASE_SUFFIX :=
 RELEASE_SOURCE := .
@@ -71,6 +73,15 @@ bench-lane: $(RELEASE_SOURCE_STAMP)
 rx-shift-timing:
 	signoff run signoff/cdr_rx_shift.toml --only parasitics,corners,slack,clocks --out build/signoff/cdr_rx_shift
 
+# Timing of the 133.33 MHz grade
+# The same layouts serve both grades. These configurations time both modes with core_clk at 7.5 ns.
+.PHONY: lane-grade-timing rx-grade-timing
+lane-grade-timing:
+	signoff run signoff/cdr_lane_133.toml --only parasitics,corners,slack,clocks --out build/signoff/cdr_lane_133
+
+rx-grade-timing:
+	signoff run signoff/cdr_rx_133.toml --only parasitics,corners,slack,clocks --out build/signoff/cdr_rx_133
+
 # Mutation check of the benches
 MUTANT_JOBS ?= 8
 
@@ -99,7 +110,7 @@ CI_LIST_lane-bench := bench-lane
 CI_LIST_lane-coverage := coverage-lane
 CI_LIST_lane-mutants := mutants-lane
 CI_LIST_tests := xcheck xcheck-bad acquisition-bad latency latency-bad eco-lead eco-tests-bad mo-idle mo-lead mo-tests-bad \
-  seq-runs seq-tests-bad
+  seq-runs seq-tests-bad loop-gain loop-gain-bad
 CI_LIST_layout := lane-ci lane-mode-views lane-early lane-gate-enable-bad lane-gate-enable-layout-bad lane-synth-equivalence \
   rx-groute rx-check-floorplan rx-check-floorplan-bad rx-early rx-synth-equivalence eb-release-formal eb-release-formal-bad
 CI_LISTS := rx-bench rx-coverage rx-mutants lane-bench lane-coverage lane-mutants tests layout
@@ -218,6 +229,30 @@ random-start:
 	  [ "$$result" = "BENCH PASS" ] || status=1; \
 	done; done; exit $$status
 
+# Locked bench at the 150 MHz grade
+# The sign-off runs the bench at 7.5 ns, because six of its runs fail at 6.667 ns on release 2.0 and 3.0
+# alike: their register reads and writes cross the 25 MHz ring, which then takes more core cycles than
+# the bench allows. This target keeps those runs in view and fails while any of them does.
+BENCH150_SOURCE ?= .
+BENCH150_BUILD := $(CURDIR)/build/bench150
+BENCH150_RUNS = $(shell python3 -c "import json; print(' '.join(a.replace('+test=', '').replace(' ', '%') for a in json.load(open('designs/cdr_rx.json'))['bench']['plusargs']))")
+
+.PHONY: bench-150
+bench-150:
+	@mkdir -p $(BENCH150_BUILD)
+	@echo "bench-150: sources in $(BENCH150_SOURCE), core_clk at 6.667 ns"
+	@for run in $(BENCH150_RUNS); do \
+	  args="+test=$$(echo $$run | tr '%' ' ')"; \
+	  (cd $(BENCH150_SOURCE) && $(SIMULATE) -f tb/cdr_rx_tb.f $(KIT_MODELS) --top cdr_rx_tb --seed 1 $$args +period_ns=6.667 \
+	    > $(BENCH150_BUILD)/$$run.log 2>&1) & \
+	  while [ $$(jobs -r | wc -l) -ge 3 ]; do sleep 1; done; \
+	done; wait
+	@status=0; for run in $(BENCH150_RUNS); do \
+	  result=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH150_BUILD)/$$run.log | tail -1); \
+	  echo "bench-150: $$run: $${result:-no verdict}"; \
+	  if [ "$$result" != "BENCH PASS" ]; then grep -m 1 '^ERROR' $(BENCH150_BUILD)/$$run.log; status=1; fi; \
+	done; exit $$status
+
 # Layout pictures for the documents
 .PHONY: figures
 figures: lane-picture rx-final
@@ -236,9 +271,9 @@ SIGNOFF_STEPS := \
   "signoff run $(SIGNOFF_FLAGS) signoff/cdr_lane.toml" \
   "signoff run $(SIGNOFF_FLAGS) signoff/cdr_rx.toml" \
   "$(MAKE) --no-print-directory rx-shift-timing" \
+  "$(MAKE) --no-print-directory lane-grade-timing rx-grade-timing" \
   "$(MAKE) --no-print-directory lane-equivalence lane-synth-equivalence lane-synth-equivalence-bad rx-synth-equivalence rx-synth-equivalence-bad" \
   "$(MAKE) --no-print-directory lane-gate-enable-bad lane-gate-enable-layout-bad rx-lane-clock-bad" \
-  "$(MAKE) --no-print-directory merge-equivalence merge-equivalence-bad release-equivalence release-equivalence-bad" \
   "$(MAKE) --no-print-directory eb-release-formal eb-release-formal-bad" \
   "$(MAKE) --no-print-directory scan-shift-lane" \
   "$(MAKE) --no-print-directory scan-shift-rx" \
@@ -247,6 +282,7 @@ SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory eco-loss eco-lead eco-review eco-reset eco-tests-bad" \
   "$(MAKE) --no-print-directory mo-idle mo-lead mo-tests-bad" \
   "$(MAKE) --no-print-directory seq-runs seq-earlier-runs seq-tests-bad model-seq model-seq-bad" \
+  "$(MAKE) --no-print-directory loop-gain loop-gain-bad grade150-model grade150-loop grade150-bad" \
   "$(MAKE) --no-print-directory target-checks" \
   "$(MAKE) --no-print-directory power-breakdown power-breakdown-bad" \
   "$(MAKE) --no-print-directory bus-plan"

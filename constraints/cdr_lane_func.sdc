@@ -1,7 +1,11 @@
 # Lane partition, functional mode
 
 # Clocks
-create_clock -name core_clk -period 7.5 [get_ports core_clk]
+# The faster grade's 6.667 ns is the period that the flow and sign-off close. CORE_PERIOD times the same
+# layout at the other grade's 7.5 ns.
+set core_period 6.667
+if {[info exists ::env(CORE_PERIOD)]} { set core_period $::env(CORE_PERIOD) }
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -9,8 +13,8 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # Crossings between core_clk and ring_clk
 # The clocks are asynchronous. Every crossing is a two-flop synchronizer or a handshake whose data are held
 # until the far side has taken them, so each path is bounded to one core_clk period and hold is not checked.
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 7.5
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 7.5
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] $core_period
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
@@ -40,8 +44,10 @@ set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 
 # Samples
-set_input_delay {*}$core_outside -max 5.7 [get_ports {sample_in[*]}]
-set_input_delay {*}$core_outside -min 0.0 [get_ports {sample_in[*]}]
+# The top's hold latches pass each word half a cycle after the rising edge and keep it until half a cycle
+# after the next, so the samples arrive late in the cycle and never early.
+set_input_delay {*}$core_outside -max 4.0 [get_ports {sample_in[*]}]
+set_input_delay {*}$core_outside -min 2.0 [get_ports {sample_in[*]}]
 
 # Symbols
 set_output_delay {*}$core_outside -max 5.0 [get_ports {sym_*}]
@@ -68,7 +74,7 @@ set_input_delay {*}$ring_outside -min 0.0 [get_ports {lane_id[*]}]
 # Scan chains
 # In this mode the chains carry no data, but the scan data pins keep their setup arcs. The inputs take the
 # top's scan port budget and the hold delay behind it, the outputs the wire to the next lane.
-set_input_delay {*}$core_outside -max 5.8 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$core_outside -max 4.8 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_output_delay {*}$core_outside -max 4.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]

@@ -49,9 +49,10 @@ set_output_delay {*}$ring_outside -max 10.0 [get_ports {scan_out[4]}]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[4]}]
 
 # Functional ports
-# These keep their functional budgets, which the 40 ns shift period meets with room to spare.
-set_input_delay {*}$core_outside -max 5.7 [get_ports {sample_in[*]}]
-set_input_delay {*}$core_outside -min 0.0 [get_ports {sample_in[*]}]
+# These keep their functional budgets, which the 40 ns shift period meets with room to spare. The samples
+# come from the top's hold latches, which open at the falling edge, 20 ns after the rising one here.
+set_input_delay {*}$core_outside -max 24.0 [get_ports {sample_in[*]}]
+set_input_delay {*}$core_outside -min 2.0 [get_ports {sample_in[*]}]
 set_output_delay {*}$core_outside -max 5.0 [get_ports {sym_*}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {sym_*}]
 set_input_delay {*}$core_outside -max 4.8 [get_ports core_rst_n]

@@ -1,7 +1,11 @@
 # Receive core top, functional mode
 
 # Clocks
-create_clock -name core_clk -period 7.5 [get_ports core_clk]
+# The faster grade's 6.667 ns is the period that the flow and sign-off close. CORE_PERIOD times the same
+# layout at the other grade's 7.5 ns.
+set core_period 6.667
+if {[info exists ::env(CORE_PERIOD)]} { set core_period $::env(CORE_PERIOD) }
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -9,8 +13,8 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # Crossings between core_clk and ring_clk
 # The clocks are asynchronous. Every crossing is a two-flop synchronizer or a handshake whose data are held
 # until the far side has taken them, so each path is bounded to one core_clk period and hold is not checked.
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 7.5
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 7.5
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] $core_period
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
@@ -68,7 +72,7 @@ set_output_delay {*}$ring_outside -min 0.0 [get_ports {ring_data_out[*] ring_fra
 # delay only gives each port a clock, and the bound of one period of its own clock replaces that check.
 # Hold is not checked because the synchronizer resolves it.
 set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 7.5
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
 set_false_path -hold -from [get_ports core_rst_n]
 set_input_delay {*}$ring_outside 0.0 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 40.0
@@ -76,8 +80,9 @@ set_false_path -hold -from [get_ports ring_rst_n]
 
 # Scan chains
 # The chains carry no data in this mode, but the scan data pins keep their setup arcs. Chains 0 to 3 run
-# on core_clk and chain 4 on ring_clk.
-set_input_delay {*}$core_outside -max 3.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+# on core_clk and chain 4 on ring_clk. The scan inputs give 2.0 ns of the 6.667 ns period to the tester,
+# since their wires and hold delays to lane 0 take most of the rest.
+set_input_delay {*}$core_outside -max 2.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_output_delay {*}$core_outside -max 3.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]

@@ -256,7 +256,31 @@ endef
 # All project checks that the sign-off command does not make
 # They also show that the bound on the hierarchical comparison refuses the lane's nominal views.
 target-checks: check-targets check-targets-bad check-ir-share check-ir-share-bad flat-timing flat-timing-bad hier-flat hier-flat-bad \
-  corner-hier-flat-bad latency latency-bad
+  corner-hier-flat-bad latency latency-bad sample-delay-bad sample-delay
+
+# Delay cells on the sample inputs
+# Beyond each input's port buffer, the top may hold one delay cell a sample bit and the lane none. The bad
+# case puts a delay cell on one sample input of a copy of the lane's netlist.
+SAMPLE_DELAY_CHECK := python3 scripts/sample_delay.py
+SAMPLE_DELAY_BAD := $(CHECKS_BUILD)/sample_delay_bad
+
+.PHONY: sample-delay sample-delay-bad
+sample-delay:
+	@$(SAMPLE_DELAY_CHECK) --top $(CHECKS_RX_BUILD)/final.v --lane $(CHECKS_LANE_BUILD)/final.v
+
+sample-delay-bad:
+	@mkdir -p $(SAMPLE_DELAY_BAD)
+	@python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	  found = re.search(r'\.A\(sample_in\[0\]\)', text); \
+	  sys.exit('sample-delay-bad: no cell reads sample_in[0]') if not found else None; \
+	  text = text[:found.start()] + '.A(sample_delayed_0)' + text[found.end():]; \
+	  text = text.replace('endmodule', 'wire sample_delayed_0;\n sg13g2_dlygate4sd3_1 planted_delay (.A(sample_in[0]), .X(sample_delayed_0));\nendmodule', 1); \
+	  open(sys.argv[2], 'w').write(text)" $(CHECKS_LANE_BUILD)/final.v $(SAMPLE_DELAY_BAD)/lane.v
+	@if $(SAMPLE_DELAY_CHECK) --top $(CHECKS_RX_BUILD)/final.v --lane $(SAMPLE_DELAY_BAD)/lane.v --top-per-bit 9 \
+	  | grep 'lane,'; then :; fi
+	@if $(SAMPLE_DELAY_CHECK) --top $(CHECKS_RX_BUILD)/final.v --lane $(SAMPLE_DELAY_BAD)/lane.v --top-per-bit 9 > /dev/null; then \
+	  echo "sample-delay-bad: the check passed a lane with a delay cell on sample_in[0]"; exit 1; fi
+	@echo "sample-delay-bad: the check refused a lane with a delay cell on sample_in[0], as it must"
 
 # Antenna rules with the stricter variant of the kit's deck
 # The kit's deck takes a net with any diode as protected and counts a driver that only a higher metal joins,

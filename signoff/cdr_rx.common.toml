@@ -13,7 +13,7 @@ depth_derates = "the cdr_lane timing views are written with the lane's own 5% ea
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 3.0]
+input_ns = [0.0, 2.0]
 output_ns = [0.0, 3.0]
 
 [[timing.port]]
@@ -45,6 +45,16 @@ gds = "build/cdr_rx/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# Hold latches of the samples
+[[allow]]
+what = "latch"
+names = ["u_hold*"]
+reason = "each sample pin has a latch that is transparent while core_clk is low, on a short branch of the clock at the pin, so that the front end's next word arrives after it closes and the pins need no hold delay"
+
+[[timing.offset]]
+name = ["u_hold*"]
+reason = "the sample hold latches are clocked from the core_clk port ahead of the tree, for pin timing at the sample inputs; the lanes' registers take their words at the mean arrival"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -15,14 +15,24 @@ gds = "$lane_views/cdr_lane.gds"
 lib = { slow = "$lane_views/cdr_lane_slow.lib", typical = "$lane_views/cdr_lane_typ.lib", fast = "$lane_views/cdr_lane_fast.lib" }
 report = "build/signoff/cdr_lane/report.json"
 
-# Targets of release 2.0, beside the locked ones
+# Workload at the 150 MHz grade
+# The bench runs at 7.5 ns, where its ring transactions fit the cycles that it allows, and the workload
+# gives the activity at the 6.667 ns that the constraints sign off.
+[power]
+workload = "+test=workload +period_ns=6.667"
+
+# Targets of release 3.0, beside the locked ones
 [[goal]]
 figure = "die_area_um2"
 max = 3520000
 
 [[goal]]
 figure = "power_mw"
-max = 64.5
+max = 72.0
+
+[[goal]]
+figure = "period_ns"
+max = 6.667
 
 # Faults of the release 1.1 alignment changes
 
