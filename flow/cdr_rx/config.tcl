@@ -115,12 +115,46 @@ set lane_clock_bound 0.05
 set lane_clock_lag 0.45
 set eco_hold_margin 0.12
 
+# Hold latches of the samples, on a branch of their own from the core_clk port
+set sample_latch_master sg13g2_dllrq_1
+set sample_root_master sg13g2_buf_16
+set sample_clock_net sample_clock
+
 # Antennas
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 
 # Fill
 set filler_pattern sg13g2_fill_*
+
+# Return the lanes by the number of the sample bus that feeds each
+# The walk from a lane's first sample pin passes its hold latch and any buffers to the port.
+proc sample_lanes {} {
+  set lanes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::lane_master} continue
+    set net [[$inst findITerm "sample_in\[0\]"] getNet]
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        foreach pin {D A} {
+          set input [$driver findITerm $pin]
+          if {$input ne "NULL"} { set next [$input getNet] }
+        }
+      }
+      set net $next
+    }
+    set port [expr {$net eq "NULL" ? "" : [lindex [$net getBTerms] 0]}]
+    if {$port eq "" || ![regexp {^sample_l([0-3])\[0\]$} [$port getName] -> lane]} {
+      error "[$inst getName] is not fed by a sample bus"
+    }
+    dict set lanes $lane $inst
+  }
+  if {[dict size $lanes] != 4} { error "found [dict size $lanes] lanes, expected 4" }
+  return $lanes
+}
 
 # Return the mean of early and late rising clock arrival at a pin, for each corner
 proc clock_arrival {pin} {

@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/common/flow.tcl
 source $::env(FLOW_DIR)/common/late.tcl
 source $::env(FLOW_DIR)/cdr_rx/config.tcl
 source $::env(FLOW_DIR)/cdr_rx/lane_clock.tcl
+source $::env(FLOW_DIR)/cdr_rx/sample_clock.tcl
 
 load_stage_corners 3_3_place_detail
 read_constraints $sdc_file
@@ -43,6 +44,10 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [dict size $sram_clock_pins] SRAM clock pins taken off before the tree"
 
+# Take the hold latches off the clock
+# They get a branch of their own from the port once the main trees stand.
+set sample_latch_pins [take_sample_latches_off $sample_latch_master]
+
 # Build both trees
 # Leaf clusters are held to 60 um across. Wider ones left leaves with 0.39 ns edges and SRAM clocks up to
 # 1.2 ns late at the slow corner. No clock net gets a non-default rule. Because the lanes carry their own
@@ -53,6 +58,11 @@ puts "clock: [dict size $sram_clock_pins] SRAM clock pins taken off before the t
 clock_tree_synthesis -sink_clustering_size $clock_fanout -sink_clustering_max_diameter $cluster_diameter \
   -apply_ndr none -buf_list $clock_cells
 file mkdir $::build_dir/reports
+
+# Build the hold latches' branch
+build_sample_branch core_clk $sample_latch_pins $sample_root_master $sample_clock_net \
+  -sink_clustering_size $clock_fanout -sink_clustering_max_diameter $cluster_diameter -apply_ndr none \
+  -buf_list $clock_cells
 report_cts -out_file $::build_dir/reports/4_1_cts.cts.rpt
 
 # Find the clock port behind a net through buffers and clock gates
@@ -175,5 +185,6 @@ check_tree_fanout scan_en $clock_fanout
 estimate_parasitics -placement
 report_corners 4_1_cts
 report_clock_arrivals 4_1_cts
+report_sample_branch $sample_latch_master
 report_cell_usage
 save_stage 4_1_cts

@@ -36,17 +36,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # Find the lanes in front-end order
 # A lane's number is the sample bus that feeds it, so the order follows the netlist, not instance names.
-set lanes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $lane_master} continue
-  set net [[$inst findITerm "sample_in\[0\]"] getNet]
-  set port [lindex [$net getBTerms] 0]
-  if {$port eq "" || ![regexp {^sample_l([0-3])\[0\]$} [$port getName] -> lane]} {
-    error "floorplan: [$inst getName] is not fed by a sample bus"
-  }
-  dict set lanes $lane $inst
-}
-if {[dict size $lanes] != 4} { error "floorplan: found [dict size $lanes] lanes, expected 4" }
+set lanes [sample_lanes]
 
 # Find the SRAM pair behind each lane
 # Walk forward from the lane's outputs until SRAMs are reached. The symbol path reaches its own pair within

@@ -242,7 +242,8 @@ proc report_lane_balance {clocks view_dir within lag_budget} {
 # Return the clock tree cells that head branches of the top's own registers
 # The nets from each lane's clock pin up to the clock port form the lanes' paths. A buffer or inverter
 # that one of these nets drives, and whose output is on no lane's path, heads a branch that reaches the
-# top's registers alone. Sizing it moves those registers and no lane.
+# top's registers alone. Sizing it moves those registers and no lane. The hold latches' roots head no
+# register, so they are left as built.
 proc top_branches {clock} {
   set block [ord::get_db_block]
   set path_nets {}
@@ -265,6 +266,7 @@ proc top_branches {clock} {
       if {$iterm eq "NULL" || [$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "A"} continue
       set inst [$iterm getInst]
       if {![regexp {^sg13g2_(inv|buf)_\d+$} [[$inst getMaster] getName]]} continue
+      if {[string match "${::sample_clock_net}*_root" [$inst getName]]} continue
       set output [[$inst findITerm [expr {[string match *inv* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
       if {$output eq "NULL" || [dict exists $path_nets [$output getName]]} continue
       lappend branches $inst

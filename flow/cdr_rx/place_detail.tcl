@@ -45,15 +45,7 @@ proc next_scan_pin {net chain} {
 
 # Check that repair left every chain whole, through lanes 0 to 3 in front-end order and then the top's flops
 set block [ord::get_db_block]
-set lane_order {}
-for {set lane 0} {$lane < 4} {incr lane} {
-  set net [[$block findBTerm "sample_l$lane\[0\]"] getNet]
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      lappend lane_order [[$iterm getInst] getName]
-    }
-  }
-}
+set lane_order [lmap inst [dict values [lsort -stride 2 -index 0 [sample_lanes]]] { $inst getName }]
 dict for {chain root} $scan_chains {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set flops 0

@@ -94,16 +94,7 @@ proc safe_end {order} {
 }
 
 # Find the lanes in front-end order
-set lanes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $lane_master} continue
-  set port [lindex [[[$inst findITerm "sample_in\[0\]"] getNet] getBTerms] 0]
-  if {$port eq "" || ![regexp {^sample_l([0-3])\[0\]$} [$port getName] -> lane]} {
-    error "[$inst getName] is not fed by a sample bus"
-  }
-  dict set lanes $lane $inst
-}
-if {[dict size $lanes] != 4} { error "found [dict size $lanes] lanes, expected 4" }
+set lanes [sample_lanes]
 
 # Split each clock's flops into segments by x, east first
 # Each segment starts at lane 3's scan output of its chain, which the netlist already routes to scan_out.

@@ -32,11 +32,19 @@ foreach inst [$block getInsts] {
 }
 
 # Stop at flops and latches without a twin
+# The samples' hold latches stay as they are. Each passes its pin to a lane's scan flop in every mode.
 set plain 0
+set latches 0
 foreach inst [$block getInsts] {
-  if {[string match {sg13g2_d[fl]*} [[$inst getMaster] getName]]} { incr plain }
+  set master_name [[$inst getMaster] getName]
+  if {$master_name eq $sample_latch_master} {
+    incr latches
+  } elseif {[string match {sg13g2_d[fl]*} $master_name]} {
+    incr plain
+  }
 }
-puts "scan: swapped $swapped flops, $plain left plain"
+puts "scan: swapped $swapped flops, $plain left plain, $latches sample hold latches"
 if {$plain} { error "$plain flops or latches have no scan twin" }
+if {$latches != 192} { error "$latches sample hold latches, 192 expected" }
 
 save_stage 2_2_scan_swap
