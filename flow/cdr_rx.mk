@@ -165,6 +165,7 @@ rx-check-floorplan-bad: $(RX_BUILD)/3_place.def
 	$(call rx_refuse,lower_sram_r0,lane 0 SRAM pair over the lane. lower R0)
 	$(call rx_refuse,sample_out_of_order,192 sample pins on the south edge)
 	$(call rx_refuse,chain_lanes_swapped,chain 4: .*then u_lane0. u_lane2. u_lane3, then)
+	$(call rx_refuse,hold_latch_renamed,192 sample hold latches, 191 fed)
 
 # Constraint and tap checks before routing
 # Other lane views reach the sign-off through its lane_views variable.

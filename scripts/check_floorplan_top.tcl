@@ -74,12 +74,12 @@ for {set lane 0} {$lane < 4} {incr lane} {
   set inst [$block findInst u_lane$lane]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $lane_master} continue
   dict set lanes $lane $inst
-  set bterm [$block findBTerm "sample_l$lane\[0\]"]
-  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
-  if {$net eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm getInst] eq $inst && [[$iterm getMTerm] getName] eq "sample_in\[0\]"} { lappend fed $lane }
+}
+if {![catch {sample_lanes} found]} {
+  dict for {lane inst} $found {
+    if {[$inst getName] eq "u_lane$lane"} { lappend fed $lane }
   }
+  set fed [lsort -integer $fed]
 }
 result [expr {$lane_count == 4 && [dict size $lanes] == 4 && $fed eq {0 1 2 3}}] \
   "$lane_count lanes, u_lane0 to u_lane3 found as [dict keys $lanes], fed in order by [llength $fed] sample buses"
@@ -302,8 +302,32 @@ set high [lsort -unique $high]
 result [expr {![llength $high]}] \
   "signal pins and the wires of $wires routed nets at or below [lindex $top_signal_layers 1], [llength $high] above[listing $high]"
 
+# Sample hold latches
+# Each sample pin feeds its lane through one latch of the lane's hold group, which scan leaves as it is.
+set latches [lmap inst $cells { if {[[$inst getMaster] getName] eq $sample_latch_master} { set inst } else continue }]
+set latched 0
+foreach inst $latches {
+  if {![regexp {^u_hold([0-3])\.} [plain_name $inst] -> lane]} continue
+  set source [[$inst findITerm D] getNet]
+  while {$source ne "NULL" && ![llength [$source getBTerms]]} {
+    set next "NULL"
+    foreach iterm [$source getITerms] {
+      if {[$iterm isOutputSignal] && [string match {sg13g2_[bd][ul][fy]*} [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set source $next
+  }
+  if {$source ne "NULL" && [string match "sample_l$lane\\\[*" [[lindex [$source getBTerms] 0] getName]]} { incr latched }
+}
+result [expr {[llength $latches] == 192 && $latched == 192}] \
+  "[llength $latches] sample hold latches, $latched fed by a sample pin of their own lane (192 expected)"
+
 # Scan flops
-set plain [lmap inst $cells { if {[string match {sg13g2_d[fl]*} [[$inst getMaster] getName]]} { plain_name $inst } else continue }]
+set plain [lmap inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[string match {sg13g2_d[fl]*} $master] && $master ne $sample_latch_master} { plain_name $inst } else continue
+}]
 set scan_flops [lmap inst $cells { if {[$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} continue; set inst }]
 set spare_flops [lmap inst $cells { if {[$inst findITerm SCD] eq "NULL" || ![string match spare_* [$inst getName]]} continue; set inst }]
 result [expr {[llength $spare_flops] > 0}] "[llength $spare_flops] spare scan flops, out of the chains"

@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/common/flow.tcl
 source $::env(FLOW_DIR)/common/late.tcl
 source $::env(FLOW_DIR)/cdr_rx/config.tcl
 source $::env(FLOW_DIR)/cdr_rx/lane_clock.tcl
+source $::env(FLOW_DIR)/cdr_rx/sample_clock.tcl
 
 load_stage_corners 5_4_fill
 set block [ord::get_db_block]
@@ -21,6 +22,7 @@ write_spef $spef
 read_tree_constraints -spef $spef
 report_corners 6_final
 report_clock_arrivals 6_final
+report_sample_capture $sample_latch_master $report_dir/6_final.samples.rpt
 
 # Check the lanes' balance on the routed wires
 # Routing moves the arrivals that the tree stage balanced on estimated wires.

@@ -43,6 +43,27 @@ proc build_sample_branch {port pins root_master net_name args} {
   }
   detailed_placement
   clock_tree_synthesis -clk_nets $nets {*}$args
+
+  # Split a root net over the fanout limit
+  # The tree builder can hang a short lane's leaves on the root buffer itself, which the library's fanout
+  # limit of 8 does not allow. The leaves then go in groups, west to east, behind buffers of their own.
+  foreach name $nets {
+    set net [$block findNet $name]
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    if {[llength $loads] <= $::clock_fanout} continue
+    set loads [lsort -command {apply {{a b} { expr {[lindex [$a getAvgXY] 1] < [lindex [$b getAvgXY] 1] ? -1 : 1} }}} $loads]
+    set groups [expr {([llength $loads] + $::clock_fanout - 1) / $::clock_fanout}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set group_pins [lmap iterm $group {
+        get_pins "[string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+      }]
+      insert_buffer -buffer_cell $root_master -load_pins $group_pins -buffer_name ${name}_split -net_name ${name}_split
+    }
+    puts "clock: $name drove [llength $loads] pins, now $groups buffers"
+  }
+  detailed_placement
   puts "clock: [llength $pins] hold latch gates on [join $nets {, }] from $port"
 }
 
@@ -58,4 +79,67 @@ proc report_sample_branch {master} {
     puts [format "clock: hold latch gates at %s, %d pins, %.3f to %.3f ns" $corner [llength $times] \
       [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   }
+}
+
+# Return the worst of the required, actual and slack columns of an endpoint report
+proc worst_ends {pins scene delay} {
+  with_output_to_variable text {
+    report_checks -to $pins -scenes $scene -path_delay $delay -group_path_count [llength $pins] -endpoint_path_count 1 \
+      -format end
+  }
+  set rows {}
+  foreach {- required actual slack} [regexp -all -inline -line {^\S+ \(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $text] {
+    lappend rows [list $required $actual $slack]
+  }
+  if {[llength $rows] != [llength $pins]} { error "$scene: [llength $rows] of [llength $pins] endpoints reported" }
+  set worst [lindex [lsort -real -index 2 $rows] 0]
+  set actuals [lmap row $rows { lindex $row 1 }]
+  list [lindex $worst 2] [tcl::mathfunc::min {*}$actuals] [tcl::mathfunc::max {*}$actuals]
+}
+
+# Report the samples' capture at each lane, corner and view
+# The pin view counts the front end's launch from the core_clk port, the mean view from the mean
+# register arrival as the sign-off does. Times are in ns from the launching edge.
+proc report_sample_capture {master file} {
+  set channel [open $file w]
+  puts $channel [format "%-5s %-6s %-5s %13s %13s %13s %9s %13s %9s" lane corner view "gate rise" "data at D" \
+    "hold at D" "" "data at lane" "slack"]
+  foreach lane {0 1 2 3} {
+    set gates {}
+    set inputs {}
+    set outputs {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ne $master || ![string match "u_hold$lane.*" [$inst getName]]} continue
+      set name [string map {[ \\[ ] \\]} [$inst getName]]
+      lappend gates [get_pins $name/GATE_N]
+      lappend inputs [get_pins $name/D]
+      set nets [list [[$inst findITerm Q] getNet]]
+      while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+          set cell [[[$iterm getInst] getMaster] getName]
+          if {$cell eq $::lane_master} {
+            lappend outputs [get_pins [[$iterm getInst] getName]/[string map {[ \\[ ] \\]} [[$iterm getMTerm] getName]]]
+          } elseif {[regexp {^sg13g2_(buf|inv)_} $cell] && [[$iterm getMTerm] getName] eq "A"} {
+            lappend nets [[[$iterm getInst] findITerm [expr {[string match *inv* $cell] ? "Y" : "X"}]] getNet]
+          }
+        }
+      }
+    }
+    if {[llength $gates] != 48 || [llength $outputs] != 48} { error "lane $lane: [llength $gates] latches, [llength $outputs] lane pins" }
+    foreach corner {slow fast} {
+      set rises [lmap pin $gates { dict get [clock_arrival $pin] $corner }]
+      foreach view {pin func} {
+        set scene [expr {$view eq "pin" ? "pin_$corner" : $corner}]
+        set delay [expr {$corner eq "slow" ? "max" : "min"}]
+        lassign [worst_ends $inputs $scene $delay] input_slack input_low input_high
+        lassign [worst_ends $outputs $scene $delay] output_slack output_low output_high
+        puts $channel [format "%-5d %-6s %-5s %6.3f-%6.3f %6.3f-%6.3f %13s %9s %6.3f-%6.3f %+9.3f" $lane $corner $view \
+          [tcl::mathfunc::min {*}$rises] [tcl::mathfunc::max {*}$rises] $input_low $input_high \
+          [expr {$delay eq "min" ? [format %+.3f $input_slack] : "borrowing"}] "" $output_low $output_high $output_slack]
+      }
+    }
+  }
+  close $channel
+  puts "clock: sample capture in $file"
 }
