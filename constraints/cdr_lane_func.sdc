@@ -44,9 +44,10 @@ set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 
 # Samples
-# The top's hold latches pass each word half a cycle after the rising edge and keep it until half a cycle
-# after the next, so the samples arrive late in the cycle and never early.
-set_input_delay {*}$core_outside -max 4.0 [get_ports {sample_in[*]}]
+# The top's hold latches pass each word from the falling edge and keep it until the next, so the samples
+# never arrive early. At the slow corner the top's delay cells bring a word to the latch after it opens,
+# and the word reaches the pins up to 4.73 ns after the mean arrival.
+set_input_delay {*}$core_outside -max 5.0 [get_ports {sample_in[*]}]
 set_input_delay {*}$core_outside -min 2.0 [get_ports {sample_in[*]}]
 
 # Symbols

@@ -29,7 +29,7 @@ load_ff = 10.0
 
 [[timing.port]]
 name = ["sample_in"]
-input_ns = [2.0, 4.0]
+input_ns = [2.0, 5.0]
 
 [[timing.port]]
 name = ["sym_*"]
