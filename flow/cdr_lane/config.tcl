@@ -97,6 +97,8 @@ set cts_max_skew 0.15
 set max_fanout 8
 set setup_margin 0.05
 set hold_margin 0.15
+set area_recovery 100
+set recovery_margin 0.25
 
 # Routing
 set route_min_layer Metal2

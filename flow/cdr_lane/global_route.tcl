@@ -24,6 +24,12 @@ report_corners 5_1_global_route.before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# Give back the area that setup does not need
+# At 6.667 ns synthesis and the gain selects left the cells over the 54% that the outline allows, with
+# about 0.5 ns of setup in hand at the slow corner. Cells on paths with more than the recovery margin are
+# sized down, ahead of hold repair.
+repair_timing -recover_power $area_recovery -setup_margin $recovery_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
