@@ -10,9 +10,9 @@ module cdr_sample_hold #(
 
   // Pass the samples while the clock is low
   // Each latch stands beside its sample pin on a short branch of the clock and closes on the rising edge,
-  // before the front end's next word arrives, so the pins need no hold delay. It opens again half a cycle
-  // later, and the lane's registers at the end of the tree take the word at the next rising edge, as
-  // they would from the pins.
+  // far ahead of the lane's registers at the end of the tree, so the front end's next word needs only
+  // the hold delay of that short branch. The latch opens half a cycle later, and the lane's registers take
+  // the word at the next rising edge, as they would from the pins, with no hold delay of their own.
   for (genvar index = 0; index < WIDTH; index++) begin : g_bit
     sg13g2_dllrq_1 u_cell (
       .Q(q[index]),

@@ -50,7 +50,7 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 [[allow]]
 what = "latch"
 names = ["u_hold*"]
-reason = "each sample pin has a latch that is transparent while core_clk is low, on a short branch of the clock at the pin, so that the front end's next word arrives after it closes and the pins need no hold delay"
+reason = "each sample pin has a latch that is transparent while core_clk is low, on a short branch of the clock from the port, which closes far ahead of the lanes' registers and passes each word to them half a cycle after the rising edge, so the lanes' sample paths need no hold delay"
 
 [[timing.offset]]
 name = ["u_hold*"]

@@ -22,6 +22,7 @@ rtl/cdr_ring_root.sv
 rtl/cdr_sample_hold.sv
 rtl/cdr_rx.sv
 tests/unit/lane_back/sg13g2_slgcp_1.sv
+tests/long_fill/sg13g2_dllrq_1.sv
 tb/cdr_tb_pkg.sv
 tb/cdr_tb_line.sv
 tb/cdr_tb_scoreboard.sv
