@@ -118,6 +118,7 @@ endef
 # The lane's port budgets come from its sign-off configuration. The report of each lane's port groups
 # against them is $(CHECKS_BUILD)/flat/budgets.rpt, and the worst of each group is in budgets_worst.rpt.
 FLAT_BUDGETS ?= $(RELEASE_LANE_CONFIG)
+FLAT_BUDGET_ENTRIES ?= signoff/cdr_lane.common.toml
 
 flat-timing:
 	$(flat_estimate)
@@ -157,7 +158,7 @@ flat-timing-bad:
 	  if [ $$status -eq 0 ] || ! grep -q 'FAIL: func slow mean: 4 loaded drivers without parasitics' $(CHECKS_BUILD)/flat_bad/cut.log; then \
 	    echo "flat: the check passed a loaded net without parasitics"; exit 1; fi
 	@echo "flat: case with a 1 ns core_clk"
-	@sed 's/-name core_clk -period 7.5/-name core_clk -period 1.0/' constraints/cdr_rx_func.sdc > $(CHECKS_BUILD)/flat_bad/fast_clock.sdc
+	@sed 's/^set core_period 6.667$$/set core_period 1.0/' constraints/cdr_rx_func.sdc > $(CHECKS_BUILD)/flat_bad/fast_clock.sdc
 	@if cmp -s constraints/cdr_rx_func.sdc $(CHECKS_BUILD)/flat_bad/fast_clock.sdc; then echo "flat: the period edit changed nothing"; exit 1; fi
 	@$(FLAT_CHECK) run --lane-dir $(FLAT_LANE_DIR) --top-dir $(FLAT_TOP_DIR) --out $(CHECKS_BUILD)/flat_bad/fast_clock \
 	  --sdc func=$(CHECKS_BUILD)/flat_bad/fast_clock.sdc --modes func --corners slow --variants mean \
@@ -166,8 +167,8 @@ flat-timing-bad:
 	  if [ $$status -eq 0 ] || ! grep -q 'FAIL: func slow mean: setup WNS -' $(CHECKS_BUILD)/flat_bad/fast_clock.log; then \
 	    echo "flat: the check did not time the case with a 1 ns core_clk, or passed it"; exit 1; fi
 	@echo "flat: case with the sym_* budget cut to 0.5 ns"
-	@sed '/^name = \["sym_\*"\]/{n;s/^output_ns = \[0.0, 5.0\]/output_ns = [0.0, 0.5]/}' $(FLAT_BUDGETS) > $(CHECKS_BUILD)/flat_bad/sym_cut.toml
-	@if cmp -s $(FLAT_BUDGETS) $(CHECKS_BUILD)/flat_bad/sym_cut.toml; then echo "flat: the budget edit changed nothing"; exit 1; fi
+	@sed '/^name = \["sym_\*"\]/{n;s/^output_ns = \[0.0, 5.0\]/output_ns = [0.0, 0.5]/}' $(FLAT_BUDGET_ENTRIES) > $(CHECKS_BUILD)/flat_bad/sym_cut.toml
+	@if cmp -s $(FLAT_BUDGET_ENTRIES) $(CHECKS_BUILD)/flat_bad/sym_cut.toml; then echo "flat: the budget edit changed nothing"; exit 1; fi
 	$(call flat_refuse_budgets,sym_cut,FAIL: budget func slow: u_lane[0-3] sym_\*: top share [0-9.]* ns over the 0.500 ns budget)
 	@echo "flat: case with a budget on the unconnected test_mode"
 	@cp $(FLAT_BUDGETS) $(CHECKS_BUILD)/flat_bad/unconnected.toml
