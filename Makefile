@@ -15,6 +15,7 @@ include tests/loop_gain.mk
 include flow/release_1.3.mk
 include flow/release_2.0.mk
 include tests/formal/formal.mk
+include tests/formal/loop_filter.mk
 
 # Release under check
 # The project checks, the hand-off and the generated tables read release 3.0, whose two levels are built
@@ -23,6 +24,12 @@ include tests/formal/formal.mk
 RELEASE ?= 3.0
 ifneq ($(RELEASE),3.0)
 $(error RELEASE must be 3.0, not $(RELEASE); make signoff-2.0 and make signoff-1.3 rebuild the earlier releases from their release commits)
+endif
+
+# The constraints take core_clk's period from CORE_PERIOD, which the 7.5 ns sign-off configurations set in
+# their own timing sessions. Taken from the environment, it would build and check a 7.5 ns layout.
+ifneq ($(origin CORE_PERIOD),undefined)
+$(error CORE_PERIOD is set to $(CORE_PERIOD); the layouts are built and checked at 6.667 ns, and make lane-grade-timing rx-grade-timing time them at 7.5 ns)
 endif
 RELEASE_SUFFIX :=
 RELEASE_SOURCE := .
@@ -112,7 +119,8 @@ CI_LIST_lane-mutants := mutants-lane
 CI_LIST_tests := xcheck xcheck-bad acquisition-bad latency latency-bad eco-lead eco-tests-bad mo-idle mo-lead mo-tests-bad \
   seq-runs seq-tests-bad loop-gain loop-gain-bad
 CI_LIST_layout := lane-ci lane-mode-views lane-early lane-gate-enable-bad lane-gate-enable-layout-bad lane-synth-equivalence \
-  rx-groute rx-check-floorplan rx-check-floorplan-bad rx-early rx-synth-equivalence eb-release-formal eb-release-formal-bad
+  rx-groute rx-check-floorplan rx-check-floorplan-bad rx-early rx-synth-equivalence eb-release-formal eb-release-formal-bad \
+  filter-release-formal filter-release-formal-bad
 CI_LISTS := rx-bench rx-coverage rx-mutants lane-bench lane-coverage lane-mutants tests layout
 
 .PHONY: ci $(addprefix ci-,$(CI_LISTS))
@@ -273,8 +281,8 @@ SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory rx-shift-timing" \
   "$(MAKE) --no-print-directory lane-grade-timing rx-grade-timing" \
   "$(MAKE) --no-print-directory lane-equivalence lane-synth-equivalence lane-synth-equivalence-bad rx-synth-equivalence rx-synth-equivalence-bad" \
-  "$(MAKE) --no-print-directory lane-gate-enable-bad lane-gate-enable-layout-bad rx-lane-clock-bad" \
-  "$(MAKE) --no-print-directory eb-release-formal eb-release-formal-bad" \
+  "$(MAKE) --no-print-directory lane-gate-enable-bad lane-gate-enable-layout-bad rx-lane-clock-bad rx-sample-hold-bad" \
+  "$(MAKE) --no-print-directory eb-release-formal eb-release-formal-bad filter-release-formal filter-release-formal-bad" \
   "$(MAKE) --no-print-directory scan-shift-lane" \
   "$(MAKE) --no-print-directory scan-shift-rx" \
   "$(MAKE) --no-print-directory scan-shift-bad scan-shift-spare-bad" \
