@@ -120,6 +120,17 @@ rx-lane-clock-bad: $(RX_BUILD)/6_final.odb
 	  if [ $$status -ne 0 ] || [ "$$refused" -ne 4 ] || grep -q '^case: .* passed' $(RX_BUILD)/lane_clock_bad/run.log; then \
 	    echo "top: the lane clock balance took a bad view or bound ($$refused of 4 refused, exit $$status)"; exit 1; fi; \
 	  echo "top: the lane clock balance refused all 4 cases, as it must"
+
+# A copy of the final layout without the delay cells ahead of one sample latch must fail the latches' hold
+# check from the pin.
+.PHONY: rx-sample-hold-bad
+rx-sample-hold-bad: $(RX_BUILD)/6_final.odb
+	@rm -rf $(RX_BUILD)/sample_hold_bad && mkdir -p $(RX_BUILD)/sample_hold_bad
+	@$(RX_ENV) CASE_DIR=$(CURDIR)/$(RX_BUILD)/sample_hold_bad $(LAYOUT) tests/cases/sample_hold_bad.tcl \
+	  > $(RX_BUILD)/sample_hold_bad/run.log 2>&1; status=$$?; grep -E '^(case|Error)' $(RX_BUILD)/sample_hold_bad/run.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^case: delay_removed refused' $(RX_BUILD)/sample_hold_bad/run.log; then \
+	    echo "top: the sample hold check passed a latch without its delay cells (exit $$status)"; exit 1; fi; \
+	  echo "top: the sample hold check refused a latch without its delay cells, as it must"
 rx-gds: $(RX_BUILD)/final.gds
 
 # Equivalence of the synthesized netlist, clock gates included, with the lane as a black box

@@ -22,7 +22,7 @@ write_spef $spef
 read_tree_constraints -spef $spef
 report_corners 6_final
 report_clock_arrivals 6_final
-report_sample_capture $sample_latch_master $report_dir/6_final.samples.rpt
+check_sample_hold [report_sample_capture $sample_latch_master $report_dir/6_final.samples.rpt]
 
 # Check the lanes' balance on the routed wires
 # Routing moves the arrivals that the tree stage balanced on estimated wires.

@@ -97,10 +97,11 @@ proc worst_ends {pins scene delay} {
   list [lindex $worst 2] [tcl::mathfunc::min {*}$actuals] [tcl::mathfunc::max {*}$actuals]
 }
 
-# Report the samples' capture at each lane, corner and view
+# Report the samples' capture at each lane, corner and view, and return the latches' worst hold from the pin
 # The pin view counts the front end's launch from the core_clk port, the mean view from the mean
 # register arrival as the sign-off does. Times are in ns from the launching edge.
 proc report_sample_capture {master file} {
+  set pin_hold Inf
   set channel [open $file w]
   puts $channel [format "%-5s %-6s %-5s %13s %13s %13s %9s %13s %9s" lane corner view "gate rise" "data at D" \
     "hold at D" "" "data at lane" "slack"]
@@ -133,6 +134,7 @@ proc report_sample_capture {master file} {
         set scene [expr {$view eq "pin" ? "pin_$corner" : $corner}]
         set delay [expr {$corner eq "slow" ? "max" : "min"}]
         lassign [worst_ends $inputs $scene $delay] input_slack input_low input_high
+        if {$scene eq "pin_fast" && $input_slack < $pin_hold} { set pin_hold $input_slack }
         lassign [worst_ends $outputs $scene $delay] output_slack output_low output_high
         puts $channel [format "%-5d %-6s %-5s %6.3f-%6.3f %6.3f-%6.3f %13s %9s %6.3f-%6.3f %+9.3f" $lane $corner $view \
           [tcl::mathfunc::min {*}$rises] [tcl::mathfunc::max {*}$rises] $input_low $input_high \
@@ -141,5 +143,13 @@ proc report_sample_capture {master file} {
     }
   }
   close $channel
-  puts "clock: sample capture in $file"
+  puts "clock: sample capture in $file, hold at the latches from the pin [format %+.3f $pin_hold] ns"
+  return $pin_hold
+}
+
+# Stop where a sample latch misses hold from the pin
+# The sign-off times the samples from the mean register arrival only, where the latches hold with room to
+# spare. The front end launches from the clock pin, so this is the check of the latches' hold delay.
+proc check_sample_hold {hold} {
+  if {$hold < 0} { error [format "a sample latch misses hold from the core_clk pin by %.3f ns at the fast corner" [expr {-$hold}]] }
 }
