@@ -17,7 +17,7 @@ echo "lint: RTL files"
 for module in cdr_sync cdr_reset_sync cdr_clock_gate cdr_gated_register cdr_ring_node cdr_elastic_buffer cdr_lane_ring; do
   verilator --lint-only --quiet -Wall --top-module $module \
     rtl/cdr_sync.sv rtl/cdr_reset_sync.sv rtl/cdr_clock_gate.sv rtl/cdr_gated_register.sv \
-    rtl/cdr_ring_node.sv rtl/cdr_elastic_buffer.sv rtl/cdr_lane_ring.sv $model
+    rtl/cdr_ring_node.sv rtl/cdr_elastic_buffer.sv rtl/cdr_loop_gain_pkg.sv rtl/cdr_lane_ring.sv $model
   echo "lint: $module clean"
 done
 

@@ -16,6 +16,9 @@ module tb_lane_ring;
   logic [7:0]  ring_data_out;
   logic        ring_frame_out;
   logic        loop_freeze;
+  logic [11:0] prop_select;
+  logic [11:0] freq_select;
+  logic [11:0] ramp_select;
   logic [4:0]  prop_shift;
   logic [4:0]  freq_shift;
   logic [4:0]  ramp_shift;
@@ -50,9 +53,9 @@ module tb_lane_ring;
     .ring_data_out(ring_data_out),
     .ring_frame_out(ring_frame_out),
     .loop_freeze(loop_freeze),
-    .prop_shift(prop_shift),
-    .freq_shift(freq_shift),
-    .ramp_shift(ramp_shift),
+    .prop_select(prop_select),
+    .freq_select(freq_select),
+    .ramp_select(ramp_select),
     .eb_low(eb_low),
     .eb_high(eb_high),
     .reload_done(reload_done),
@@ -306,6 +309,22 @@ module tb_lane_ring;
   bit                      awaiting_reload;
   int                      set_changes;
 
+  // Read the gains back from their selects
+  // A select that is not one-hot in both of its groups reads as unknown.
+  function automatic logic [4:0] shift_of(input logic [11:0] select);
+    logic [4:0] shift;
+    shift = 'x;
+    for (int high = 0; high < 4; high++) begin
+      for (int low = 0; low < 8; low++) begin
+        if (select === {4'b0001 << high, 8'b0000_0001 << low}) shift = 5'(8 * high + low);
+      end
+    end
+    return shift;
+  endfunction
+
+  assign prop_shift = shift_of(prop_select);
+  assign freq_shift = shift_of(freq_select);
+  assign ramp_shift = shift_of(ramp_select);
   assign core_set = {eb_high, eb_low, ramp_shift, freq_shift, prop_shift, loop_freeze};
 
   initial forever begin

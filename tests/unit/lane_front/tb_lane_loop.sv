@@ -4,6 +4,17 @@
 
 module tb_lane_loop;
 
+  // Read a gain back from its selects
+  function automatic int shift_of(input logic [11:0] select);
+    for (int high = 0; high < 4; high++) begin
+      for (int low = 0; low < 8; low++) begin
+        if (select === {4'b0001 << high, 8'b0000_0001 << low}) return 8 * high + low;
+      end
+    end
+    $fatal(1, "gain selects %03h are not one-hot", select);
+    return 0;
+  endfunction
+
   import line_coder_pkg::*;
 
   localparam int SYMBOL_ROOM = 1 << 16;
@@ -299,9 +310,9 @@ module tb_lane_loop;
       expect_frequency = frequency;
       total = phase + frequency;
     end else begin
-      expect_ramp = limit(ramp + scale(error, 24 - int'(dut.ramp_shift)));
-      expect_frequency = limit(frequency + scale(error, 16 - int'(dut.freq_shift)) + (ramp >>> 8));
-      total = phase + frequency + scale(error, 16 - int'(dut.prop_shift));
+      expect_ramp = limit(ramp + scale(error, 24 - shift_of(dut.ramp_select)));
+      expect_frequency = limit(frequency + scale(error, 16 - shift_of(dut.freq_select)) + (ramp >>> 8));
+      total = phase + frequency + scale(error, 16 - shift_of(dut.prop_select));
     end
     expect_phase = total & 64'h3ffff;
     expect_wrap = int'(total >>> 18);
@@ -357,8 +368,8 @@ module tb_lane_loop;
     $display("markers %0d (about %0d expected), %0d misplaced, %0d comma lock losses", markers_seen,
              expected_markers, markers_misplaced, lock_losses);
     $display("phase error after settling: %0d to %0d, %0d loop update faults", error_min, error_max, loop_faults);
-    $display("gains at the end: PROP_SHIFT %0d FREQ_SHIFT %0d RAMP_SHIFT %0d", dut.prop_shift, dut.freq_shift,
-             dut.ramp_shift);
+    $display("gains at the end: PROP_SHIFT %0d FREQ_SHIFT %0d RAMP_SHIFT %0d", shift_of(dut.prop_select),
+             shift_of(dut.freq_select), shift_of(dut.ramp_select));
     if (first_lock_cycle < 0 || mismatches != 0 || flagged_errors != 0 || markers_misplaced != 0 || lock_losses != 0
         || markers_seen + 1 < expected_markers || loop_faults != 0) begin
       $error("loop test FAILED");
