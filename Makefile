@@ -117,7 +117,7 @@ CI_LIST_lane-bench := bench-lane
 CI_LIST_lane-coverage := coverage-lane
 CI_LIST_lane-mutants := mutants-lane
 CI_LIST_tests := xcheck xcheck-bad acquisition-bad latency latency-bad eco-lead eco-tests-bad mo-idle mo-lead mo-tests-bad \
-  seq-runs seq-tests-bad loop-gain loop-gain-bad
+  seq-runs seq-tests-bad loop-gain loop-gain-bad latency-exact
 CI_LIST_layout := lane-ci lane-mode-views lane-early lane-gate-enable-bad lane-gate-enable-layout-bad lane-synth-equivalence \
   rx-groute rx-check-floorplan rx-check-floorplan-bad rx-early rx-synth-equivalence eb-release-formal eb-release-formal-bad \
   filter-release-formal filter-release-formal-bad
@@ -217,6 +217,23 @@ latency-bad: $(RELEASE_SOURCE_STAMP)
 	    echo "latency-bad: $$run not refused, exit $$code"; status=1; \
 	  fi; \
 	done; exit $$status
+
+# Latencies as specified, not only within their bounds
+# The sample latches must hand each word to the lane in the cycle that the pins did, so the loop takes
+# exactly 5 cycles and the pipeline at least 11, as in release 2.0.
+LATENCY_LOOP := 5
+LATENCY_PIPELINE_MIN := 11
+
+.PHONY: latency-exact
+latency-exact: $(RELEASE_SOURCE_STAMP)
+	@mkdir -p $(LATENCY_BUILD)/exact
+	@($(LATENCY_RUN) +offset_ppm=-300 +ssc_khz=30) > $(LATENCY_LOGS)/exact/slow.log 2>&1; code=$$?; \
+	  loop=$$(sed -n 's/^LATENCY loop [0-9]* (min \([0-9]*\), max \([0-9]*\) .*/\1 \2/p' $(LATENCY_BUILD)/exact/slow.log); \
+	  pipeline=$$(sed -n 's/^LATENCY pipeline [0-9]* (min \([0-9]*\), .*/\1/p' $(LATENCY_BUILD)/exact/slow.log); \
+	  echo "latency-exact: loop $${loop:-not measured} (min, max), pipeline from $${pipeline:-not measured}"; \
+	  if [ $$code -ne 0 ] || [ "$$loop" != "$(LATENCY_LOOP) $(LATENCY_LOOP)" ] || [ "$$pipeline" != "$(LATENCY_PIPELINE_MIN)" ]; then \
+	    echo "latency-exact: loop latency $${loop:-none} and pipeline from $${pipeline:-none}, the specification's $(LATENCY_LOOP) and $(LATENCY_PIPELINE_MIN) expected"; exit 1; fi; \
+	  echo "latency-exact: PASS, loop $(LATENCY_LOOP) cycles and pipeline from $(LATENCY_PIPELINE_MIN), as specified"
 
 # Deskew fill bound over 2,000 marker intervals
 .PHONY: long-fill

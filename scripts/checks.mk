@@ -257,7 +257,7 @@ endef
 # All project checks that the sign-off command does not make
 # They also show that the bound on the hierarchical comparison refuses the lane's nominal views.
 target-checks: check-targets check-targets-bad check-ir-share check-ir-share-bad flat-timing flat-timing-bad hier-flat hier-flat-bad \
-  corner-hier-flat-bad latency latency-bad sample-delay-bad sample-delay
+  corner-hier-flat-bad latency latency-bad latency-exact sample-delay-bad sample-delay
 
 # Delay cells on the sample inputs
 # Beyond each input's port buffer, the top may hold one delay cell a sample bit and the lane none. The bad

@@ -34,6 +34,14 @@ max = 72.0
 figure = "period_ns"
 max = 6.667
 
+# Fault of the release 3.0 sample capture, which make latency-exact must refuse
+
+# The hold latches transparent while core_clk is high, a cycle late
+[[fault]]
+patch = "tests/faults/sample_latch_high.patch"
+command = "make latency-exact"
+says = "the specification's 5 and 11 expected"
+
 # Faults of the release 1.1 alignment changes
 
 # The lead limit lowered to 464
