@@ -12,6 +12,7 @@ LAYOUT_HOOKS = $(CURDIR)/tools/hooks
 PROVE_LANE = $(CURDIR)/tools/eqcheck_lane.sh
 PROVE_NETLISTS = $(CURDIR)/tools/eqcheck_netlists.sh
 PROVE_TOP = $(CURDIR)/tools/eqcheck_top.sh
+PROVE_FILTER = $(CURDIR)/tools/eqcheck_filter.sh
 
 # Simulation
 SIMULATE = poppy sim --threads 4 --build-threads 4
