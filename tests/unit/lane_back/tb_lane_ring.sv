@@ -69,6 +69,7 @@ module tb_lane_ring;
     .ev_skip_added(ev_skip_added),
     .ev_skip_removed(ev_skip_removed),
     .ev_marker_miss(ev_marker_miss),
+    .ev_idle_restart(1'b0),
     .eb_fill(eb_fill),
     .phase(phase),
     .frequency(frequency)
