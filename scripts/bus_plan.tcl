@@ -5,7 +5,9 @@ set report_file $::env(BUS_REPORT)
 set lane_master cdr_lane
 set sram_master RM_IHPSG13_2P_256x16_c2_bm_bist
 set repeater_cells {^sg13g2_(buf|inv|dlygate)}
-set register_cells {^sg13g2_(s?df|dl[hl])}
+# The samples' hold latches (sg13g2_dllrq_1) pass each word on within its cycle, so a bus runs through them
+# as through logic. Other latches count as registers.
+set register_cells {^sg13g2_(s?df|dlh|dll(?!rq_1))}
 set skipped_cells {^sg13g2_(tie|antenna|fill|decap|slgcp)}
 set max_stages 6
 set loose_limit 2000
@@ -700,7 +702,7 @@ proc row {first values {width 10}} {
   format "%-10s%s" $first [join [lmap value $values { format "%${width}s" $value }] ""]
 }
 
-set cycles [dict create samples "%s (lane input register)" symbols "%s (strip write register)" \
+set cycles [dict create samples "%s (lane input register, through the hold latch)" symbols "%s (strip write register)" \
   read_data "%s (band station, output register)" link "%s (output register at the pins)" \
   status "not in the symbol path" commands "not in the symbol path" ring "1 a node on ring_clk"]
 set layer_names {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
