@@ -75,7 +75,7 @@ set_input_delay {*}$ring_outside -min 0.0 [get_ports {lane_id[*]}]
 # Scan chains
 # In this mode the chains carry no data, but the scan data pins keep their setup arcs. The inputs take the
 # top's scan port budget and the hold delay behind it, the outputs the wire to the next lane.
-set_input_delay {*}$core_outside -max 4.8 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$core_outside -max 5.5 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_output_delay {*}$core_outside -max 4.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]

@@ -29,7 +29,14 @@ load_ff = 10.0
 
 [[timing.port]]
 name = ["sample_in"]
+modes = ["func"]
 input_ns = [2.0, 5.0]
+
+# The top's hold latches open at the falling edge, 20 ns into the shift clock's cycle
+[[timing.port]]
+name = ["sample_in"]
+modes = ["shift"]
+input_ns = [2.0, 24.0]
 
 [[timing.port]]
 name = ["sym_*"]
@@ -50,7 +57,7 @@ output_ns = [0.0, 20.0]
 [[timing.port]]
 name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]"]
 modes = ["func"]
-input_ns = [0.0, 4.8]
+input_ns = [0.0, 5.5]
 
 [[timing.port]]
 name = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
