@@ -309,12 +309,12 @@ of three compiler warnings.
 Not checked
 -----------
 
-- Timing at 6.667 ns. The constraints and the sign-off stay at 7.5 ns, and
-  the deskew SRAM's clock to output of 5.14 ns at the slow corner leaves
-  about 1.5 ns of the shorter period.
+- Timing at 6.667 ns, which this record does not judge. The constraints and
+  the sign-off moved to 6.667 ns after these runs (``runs/make_signoff.rst``).
 - The testbench's runs at 150 MHz. Its runs give the line 30 or 33 kHz in
   7.5 ns cycles, so ``+period_ns=6.667`` alone would give a spread of 33.75
-  or 37.1 kHz.
+  or 37.1 kHz, and six of them fail at 6.667 ns for the ring's sake
+  (``runs/cdr_3_0_bench.rst``).
 - Acquisition times in microseconds, jitter tolerance, the lead runs of the
   latency test and the loop latency on the RTL under traffic.
 - Other stimulus seeds and SSC start phases. Each line was run once.
