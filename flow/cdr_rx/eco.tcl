@@ -39,7 +39,13 @@ balance_lane_clocks {core_clk ring_clk} $::env(LANE_VIEWS) $lane_clock_slew $lan
 # RC than this extraction: five data pins that this repair left at 0.95 ns read 1.008 to 1.016 ns there.
 set count_before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
+
+# Lift the test ports' case for the transition repair
+# The functional constraints hold scan_en and test_mode by case analysis, which keeps repair off their
+# nets, and one routed layout left lane 3's test_mode pin at 1.138 ns at the sign-off's slow corner.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -hold -hold_margin $eco_hold_margin
 detailed_placement
 global_route -end_incremental
