@@ -102,10 +102,18 @@ proc pin_timing {pin corner} {
 }
 
 # Return the mean clock arrival at the top's own registers, for each corner
+# The sign-off's port budgets count from a mean that takes in the sample hold latches, so the lanes are
+# balanced against that mean too. Flat and hierarchical timing then count the ports from one reference;
+# against the flops alone, the latches' early gates put the two 73 ps apart at the slow corner.
 proc top_register_means {clock} {
   set sums {}
   set count 0
-  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+  set pins [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {$clock ne "core_clk" || [[$inst getMaster] getName] ne $::sample_latch_master} continue
+    lappend pins [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/GATE_N]
+  }
+  foreach pin $pins {
     set master [get_property [get_cells -of_objects $pin] ref_name]
     if {$master in [list $::sram_master $::lane_master] || [string match *gcp* $master]} continue
     incr count
