@@ -20,8 +20,14 @@ through with reset, power-up, unknown inputs, scan and both writes of a
 cycle, which gave findings 50 to 54. The balance of the lanes' clock pins
 against the top's registers, added to close the hierarchical comparison, was
 worked through on its layout, its sign-off extraction and edited copies of
-the lane's views, which gave findings 55 to 69. The last column names the
-test or run that covers each finding, and its result on the current design.
+the lane's views, which gave findings 55 to 69. The sample latches, their
+clock branches and the lane's new gain selects and chunk thermometer of
+release 3.0 were worked through in a review of their own, apart from their
+design, with every edge of the latch in simulation, power-up, scan, both grades and both views of the
+samples' timing, the decoded gains' reset, reload and readback, and the
+changed constraints and checks, which gave findings 70 to 82. The last column
+names the test or run that covers each finding, and its result on the current
+design.
 
 .. list-table::
    :header-rows: 1
@@ -535,8 +541,12 @@ test or run that covers each finding, and its result on the current design.
        lane clock pin, new RTL or a hold time from the front end, which
        :doc:`interface` does not ask for.
      - low
-     - Not done; the samples keep their delay cells, about 1 mW.
-     - ``make integration-timing`` (hold from the ``core_clk`` pin).
+     - Release 3.0 meets it by clocking: a latch at each sample pin, on a
+       branch of its own from the ``core_clk`` port, passes each word to the
+       lane half a cycle after the edge (:doc:`spec`, Sample capture). The
+       lanes need no delay cells, where each had 48. The top keeps two a bit
+       against the pin, 407 in all against 744 (rows 70 to 82, ``signoff/pending``).
+     - ``make sample-delay``, ``make rx-sample-hold-bad``.
    * - 45
      - The power target of 64.5 mW has no margin: the release 1.3 tables bound
        the savings of the planned measures at 5.5 to 6 mW of the 7.1 mW
@@ -582,7 +592,8 @@ test or run that covers each finding, and its result on the current design.
        reset, so no unknown reaches it in this design. A later change that
        adds an input without a reset must be checked on the netlist.
      - ``make xcheck``; a forced unknown on ``overflow[0]`` passes the 2.0
-       RTL and fails the 1.3 RTL (review run, not a project target).
+       RTL and fails the 1.3 RTL (review run, not a project target). Release
+       3.0 leaves the station as it was, so the finding stands as accepted.
    * - 51
      - A stuck-at-1 on the station's compare only makes it load every cycle,
        so those faults cannot be found by test patterns.
@@ -720,3 +731,99 @@ test or run that covers each finding, and its result on the current design.
      - low
      - The reason stands at the procedure it explains.
      - Text.
+   * - 70
+     - The long fill run builds its own simulation, which has no model of the
+       latch that the top's sample hold instantiates, so ``make long-fill``
+       and ``make seq-earlier-runs`` stop.
+     - high
+     - The run takes a model of the latch written for it.
+     - ``make long-fill``, ``make seq-earlier-runs``.
+   * - 71
+     - ``flat-timing-bad`` no longer changes what it edits: the period now
+       sits in the SDC's ``core_period`` line, and the lane's budgets in
+       ``signoff/cdr_lane.common.toml``, so the target stops at its own check.
+     - high
+     - Both edits point at the new places.
+     - ``make flat-timing-bad``.
+   * - 72
+     - The sign-off counts the port budgets from a mean clock arrival that
+       takes in the 192 latches, the flow from one without them: 1.636 against
+       1.775 ns at the slow corner, which moves port slacks by up to 0.11 ns.
+     - medium
+     - Accepted for the flow's own port budgets: no port misses under either
+       reference, and the sign-off's slack judges the release. The lanes'
+       clock balance takes the sign-off's mean (row 73).
+     - Sign-off ``slack``, ``make flat-timing hier-flat``.
+   * - 73
+     - The latches move the hierarchical run's reference more than the flat
+       run's, so ``sample_in`` and ``scan_in`` could differ by about 0.1 ns
+       against the 50 ps bound.
+     - medium
+     - It did: 73 ps on both groups at the slow corner. The lanes are now
+       balanced against the mean with the latches in it, which the sign-off
+       counts from; the largest difference is 29 ps.
+     - ``make hier-flat``.
+   * - 74
+     - No check fails when a latch's hold from the ``core_clk`` pin goes
+       negative; the sign-off sees only the mean view, where it holds by 0.85
+       ns.
+     - medium
+     - The final stage stops on a negative hold from the pin.
+     - ``make rx-sample-hold-bad``; ``reports/6_final.samples.rpt``.
+   * - 75
+     - The latch's comment, its listing and the specification said the pins
+       need no hold delay; the top still holds two delay cells a bit.
+     - low
+     - Corrected.
+     - ``make sample-delay``.
+   * - 76
+     - The lane's ring and loop unit tests still read the 5-bit shifts and
+       lack the gain package.
+     - low
+     - They read the gains from the selects and take the package.
+     - Lint of ``tests/unit/lane_back`` and ``lane_front``; no make target
+       runs them.
+   * - 77
+     - The top's timing model of the samples depends on the tool that writes
+       it: the flow's model asks for the word by about 5.4 ns, one written by
+       the timer's own ``write_timing_model`` by 2.08 ns at 6.667 ns, under
+       the interface's 2.7 ns.
+     - medium
+     - The hand-off's models are the flow's; :doc:`integration` says which
+       edge they constrain and that the samples are timed flat.
+     - Open: no check times the hand-off models against the interface.
+   * - 78
+     - The interface said 7.5 ns and did not mention that the sample path now
+       uses the falling edge of ``core_clk``.
+     - medium
+     - The interface gives both grades and the high phase that the layout
+       allows, 0.7 to 6.4 ns at 6.667 ns.
+     - Text; figures from the review's timing run.
+   * - 79
+     - The 150 MHz line's record said the constraints stay at 7.5 ns.
+     - low
+     - Corrected.
+     - Text.
+   * - 80
+     - ``CORE_PERIOD`` from the environment reaches synthesis, every layout
+       stage and the checks, which would then build a 7.5 ns layout without a
+       word.
+     - medium
+     - ``make`` stops when it is set.
+     - Any make target with ``CORE_PERIOD`` set.
+   * - 81
+     - Paths into a borrowing latch read 0 slack, so every stage's worst setup
+       reads -0.000 and hides the registers' margin; the sign-off's
+       ``setup_slack_ns`` reads 0 too.
+     - low
+     - Accepted; the register paths' margins are read from the sign-off's
+       timing facts.
+     - ``scripts/slack_classes.py`` on the sign-off's ``sta.tsv``.
+   * - 82
+     - Nothing in the project proved that release 3.0 behaves as 2.0: the
+       release proofs against 1.3 left ``make signoff``.
+     - medium
+     - The 3.0 loop filter is proved equal to 2.0's with the decoded gains.
+       The gearbox's thermometer rests on the bench and on a million random
+       cycles of the review, which are not a project target.
+     - ``make filter-release-formal filter-release-formal-bad``.

@@ -6,6 +6,24 @@ the south edge through the lanes and the deskew SRAMs to the link pins at
 the south-east corner. The lane partition is sized first, and the top's
 outline follows from the lane's and the SRAMs' sizes.
 
+Release 3.0
+-----------
+
+Release 3.0 keeps release 2.0's outlines, pin positions, macro places and
+spare groups, and builds both levels at 6.667 ns. These points differ:
+
+- The top's south band holds a latch for each sample pin under its lane,
+  with two delay cells ahead of most of them and four clock branches from
+  the ``core_clk`` port, one a lane, each with a root buffer beside the port
+  (:doc:`spec`, Sample capture). The band keeps room for them at its 20 um.
+- The lane's cells come to 53.86% of its core (``make check-targets``), up
+  from 52.99%: the gain selects and synthesis at 6.667 ns added about
+  4,000 um2, giving back setup slack above 0.25 ns after the global route
+  recovered about 1,100 um2 of it, and the 5.5 ns budget of ``scan_in[3:0]``
+  took about 400 um2 back.
+- The lane's sample budget is 2.0 to 5.0 ns from the mean arrival, and its
+  ``scan_in[3:0]`` budget 5.5 ns (``constraints/cdr_lane_func.sdc``).
+
 Release 2.0
 -----------
 

@@ -113,8 +113,11 @@ obstructions and the supply pins on TopMetal2 alone, and then checks the result
 Clocks
 ------
 
-``core_clk`` is the front end's divided sampling clock, 7.5 ns, and enters on
-the south edge at x = 2275.68 um. ``ring_clk`` is the register ring's clock,
+``core_clk`` is the front end's divided sampling clock, 6.667 ns on a 1.8 Gb/s
+line or 7.5 ns on a 1.6 Gb/s line, and enters on the south edge at
+x = 2251.68 um. The sample latches open on its falling edge, so its high phase
+must last between about 0.7 and 6.4 ns at 6.667 ns; a 50% duty cycle is
+assumed. ``ring_clk`` is the register ring's clock,
 40 ns, asynchronous to ``core_clk``, and enters on the north edge. In scan
 shift both clock pins carry the tester's 25 MHz shift clock.
 
@@ -143,8 +146,17 @@ Launch the samples from the ``core_clk`` edge as it arrives at the block's
 pin. The block has allowed for its insertion delay. The table gives the
 slacks timed from the pin, with the samples' input delay of 2.7 ns counted
 from that edge, the link outputs' budget of 3.4 ns and no hold time asked of
-the front end or the link layer (:doc:`interface`). The block adds hold delay
-on each sample input in the south band to meet hold.
+the front end or the link layer (:doc:`interface`). Each sample input passes
+a latch in the south band, clocked from the ``core_clk`` port ahead of the
+tree, with two delay cells ahead of it, and the latch passes the word to its
+lane half a cycle after the edge (:doc:`spec`, Sample capture).
+
+The top's timing models hold each sample input to the latch's closing edge,
+as the flow writes them (a setup arc on the rising edge of ``core_clk``). A
+model written by a timer that cannot express the latch's time borrowing holds
+the word to the latch's opening edge instead, and then asks for it by about
+2.1 ns after the edge at 6.667 ns, under the 2.7 ns budget. Use the hand-off's
+models, or time the samples flat with both levels' netlists and parasitics.
 
 .. include:: generated/pin_timing.rst
 

@@ -19,7 +19,7 @@ Top ports (``cdr_rx``)
      - in
      - 1
      -
-     - core clock, 7.5 ns
+     - core clock, 6.667 ns (1.8 Gb/s line) or 7.5 ns (1.6 Gb/s line)
    * - ``ring_clk``
      - in
      - 1
@@ -104,14 +104,15 @@ That insertion delay is not allowed for by the mean-arrival budget, so the
 sample and link ports are also timed against the ``core_clk`` pin with the
 propagated insertion delay at both corners (see :doc:`design_review`). The
 clock reference of the sample and link ports is the ``core_clk`` pin of
-``cdr_rx``. The mean insertion delay from that pin to the registers is 0.68 ns at the
-fast corner and 1.49 ns at the slow one on the routed design. Without more,
-the front end would have to hold its samples 0.50 ns after its clock edge at
-the fast corner. The top therefore adds hold delay on each sample input, in
-the south band, so that the samples meet hold from the pin with no hold time
-asked of the front end. Timed from the pin on the layout of commit
-``f0b928e`` (``make flat-timing``), the sample inputs meet setup by 3.09 ns
-and hold by 0.20 ns, and the link outputs meet setup by 1.41 ns.
+``cdr_rx``. From release 3.0, each sample pin has a latch in the south band,
+transparent while ``core_clk`` is low and clocked from the ``core_clk`` port
+ahead of the tree, which passes each word to the lane half a cycle after the
+edge (:doc:`spec`, Sample capture). The front end is asked for no hold time
+after its clock edge at either speed grade. The sample path then uses the
+falling edge of ``core_clk`` as well: at 6.667 ns the layout allows a high
+phase from about 0.7 to 6.4 ns, and a 50% duty cycle is assumed. The sample
+and link figures timed from the pin on the current layouts are in
+:doc:`integration`.
 
 Lane partition ports (``cdr_lane``)
 -----------------------------------

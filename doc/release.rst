@@ -1,6 +1,65 @@
 Releases
 ========
 
+Release 3.0
+-----------
+
+Release 3.0 is a faster grade of the same block: a 1.8 Gb/s line on a
+``core_clk`` of 150 MHz (6.667 ns), with the same 48 samples a lane per
+cycle, the same ports, pin orders and positions and the same outlines as
+release 2.0. One netlist and one layout serve both grades: the design is
+constrained and signed off at 6.667 ns, and the same layouts are timed at
+7.5 ns in both modes. Its testbench is release 2.0's, locked. Release 2.0 is
+rebuilt and signed off from the tree of its release commit by
+``make signoff-2.0``.
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit
+``da54426`` ended SIGNOFF PASS at both levels. Two project steps failed: the
+flat timing found three of the lanes' budgets passed by the top's share
+while every flat slack meets, and the proof of the top's synthesis gave no
+answer on its bad case with two gate enables swapped. With the sample delay
+target open as well, release 3.0 is not signed off (``runs/make_signoff.rst``).
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's layouts timed at 6.667 ns missed setup on six path classes
+(:doc:`spec`, Speed grades). Each was fixed at its cause, and no fix adds a
+register stage, so the loop latency stays 5 cycles and the pipeline latency
+11 to 13 (``make latency-exact``).
+
+- The samples: each sample pin has a latch in the top's south band,
+  transparent while ``core_clk`` is low, on a branch of its own from the
+  ``core_clk`` port, one branch a lane (``cdr_sample_hold``,
+  ``flow/cdr_rx/sample_clock.tcl``). The lanes take each word half a cycle
+  after the edge, so they need no hold delay cells, where each had 48, and
+  the lane's sample budget went from 5.7 ns to between 2.0 and 5.0 ns from
+  the mean arrival. The top keeps two delay cells on most sample bits against
+  the pin, 407 in all against 744, and the target of one a bit stays open
+  (``runs/cdr_3_0_samples.rst``).
+- The loop gains: the core side holds each of the three gains as one-hot
+  selects, decoded when a configuration copy lands, so the integrators shift
+  by two levels of AND-OR gates, where five levels of multiplexers on the
+  configured shifts were the longest paths into the frequency integrator
+  (``cdr_loop_gain_pkg``). The 3.0 filter is proved equal to 2.0's
+  (``make filter-release-formal``).
+- The gearbox hands the comma aligner its chunk count as a thermometer.
+- The functional scan inputs give the tester 2.0 ns at the top instead of
+  3.0 ns, and the lane's ``scan_in[3:0]`` 5.5 ns instead of 5.8 ns, which
+  the top's wires and hold delays to lane 0 take 3.4 ns of.
+- The lane's global-route repair gives back the setup slack above 0.25 ns as
+  area, which brought its cells from 54.06% to 53.76% of its core, inside the
+  52% band (53.86% after the scan budget below).
+- The sign-off's bench runs at 7.5 ns and its power workload at 6.667 ns: six
+  of the locked bench's runs fail at 6.667 ns on release 2.0 as on 3.0,
+  because their register transactions cross the 25 MHz ring and the bench
+  counts them in core cycles (``runs/cdr_3_0_bench.rst``, ``make
+  bench-150``). The loop at the 150 MHz line is checked by the project's own
+  runs (``make grade150-model grade150-loop``).
+- Review findings 70 to 82 (:doc:`design_review`) added a latch model to the
+  long fill run, the check of the latches' hold from the pin, the exact
+  latency check and the filter proof, and corrected the documents.
+
 Release 2.0
 -----------
 

@@ -1,9 +1,9 @@
 Malchin-CDR receive core specification
 ======================================
 
-The receive core recovers four 1.6 Gb/s 8b/10b lanes from the analog front
-end's 4x oversampled data, removes the skew between the lanes and hands eight
-symbols per core clock cycle to the link layer. It is built on IHP SG13G2 as
+The receive core recovers four 8b/10b lanes of 1.6 or 1.8 Gb/s from the
+analog front end's 4x oversampled data, removes the skew between the lanes and
+hands eight symbols per core clock cycle to the link layer. It is built on IHP SG13G2 as
 two levels. The lane partition ``cdr_lane`` is hardened once and placed four
 times. The top ``cdr_rx`` holds the eight deskew SRAMs, the alignment control,
 the lane-order mux, the output register and the root of the register ring.
@@ -22,11 +22,17 @@ Clocks and modes
      - Period
      - Source
    * - ``core_clk``
-     - 7.5 ns (133.33 MHz)
+     - 6.667 ns (150 MHz) on a 1.8 Gb/s line, 7.5 ns (133.33 MHz) on a
+       1.6 Gb/s line
      - the front end's divided sampling clock, enters on the south edge
    * - ``ring_clk``
      - 40 ns (25 MHz)
      - register ring, asynchronous to ``core_clk``
+
+Both speed grades take 48 samples a lane per cycle (4x oversampling of 12
+bit periods), so the design works in cycles and the grades differ only in the
+clock period. One netlist and one layout serve both: release 3.0 is signed off
+at 6.667 ns and timed at 7.5 ns as well (`Speed grades`_).
 
 The block has two modes. In ``func`` both clocks run at their own rates. In
 ``shift`` both clock ports carry the 25 MHz scan shift clock, ``scan_en`` is 1
@@ -179,6 +185,14 @@ are the sample offset ``s`` (0 to 3) of the bits that the shifter picks. A
 wrap of ``p`` upward (a slow line) makes the shifter emit 11 bits in that
 cycle and a wrap downward 13, else it emits 12.
 
+The core side holds each gain as two one-hot selects, eight for the shift's
+low three bits and four for its high two, decoded when a configuration copy
+lands. Each product is then two levels of AND-OR gates on the integrators'
+longest paths, where a 5-bit shift amount took five levels of multiplexers.
+The selects load in the same cycle as the rest of the copy, so no update
+moves (``make loop-gain`` compares them with the plain shifts for every error
+and shift).
+
 While the loop is frozen (``LOOP_CONTROL.freeze``, and always from a core
 reset until the register reload is done) ``r`` and ``f`` hold, the
 proportional path is off, and ``p`` advances by ``f`` alone. The restart
@@ -247,7 +261,9 @@ The pick shifter takes every fourth sample of the 96-sample window (previous
 and current word), starting at the sample offset ``s``, and emits 11, 12 or 13
 bits, oldest first, with their count. The gearbox appends them to its
 accumulator and hands the comma aligner a window wide enough for every 10-bit
-alignment of two codes.
+alignment of two codes, with the number of codes in it as a two-bit
+thermometer (bit k set when code slot k holds a code), which the aligner's
+slots read without decoding.
 
 The comma aligner searches every one of the 10 bit offsets for the comma
 patterns ``0011111`` and ``1100000`` (bits ``abcdeif``). It locks on the first
@@ -863,8 +879,9 @@ outputs. The top's tree reaches the four lane clock pins early by each lane's
 own insertion delay, taken from the lane's timing views, so that registers on
 both sides of the lane boundary see the clock at about the same time. Since
 the builder balances at one corner, each lane is then balanced against the
-top's registers at both corners, by sizing the leaf of its pin or the heads
-of the top's own branches, once at the tree and once on the routed wires
+top's registers at both corners, the sample latches counted as the
+sign-off's mean counts them, by sizing the leaf of its pin or the heads of
+the top's own branches, once at the tree and once on the routed wires
 (``flow/cdr_rx/lane_clock.tcl``); in shift mode the lane allows its
 ``core_clk`` pin to lag its ``ring_clk`` pin by up to 0.45 ns. The
 SRAM clock pins hang on the top's register tree, not on a separate macro
@@ -883,6 +900,150 @@ with the gates as cells (``make lane-synth-equivalence
 rx-synth-equivalence``), and the final layout stage stops at any gate whose
 test enable does not follow ``scan_en``. No SRAM clock hangs on a leaf behind
 a clock gate.
+
+Sample capture
+~~~~~~~~~~~~~~
+
+The front end launches each sample word at the rising edge of ``core_clk``
+at its pin. A word is valid at the sample pins from 2.7 ns after that edge at
+the latest until the next edge at the earliest (:doc:`interface`). The lanes'
+sample registers see the edge at the end of the tree, about 1.85 ns after the
+pin at the slow corner and 0.9 ns at the fast one, when the next word may
+already be on the pins. Each sample pin therefore has a latch in the top's
+south band (``cdr_sample_hold``, ``sg13g2_dllrq_1``), transparent while
+``core_clk`` is low, whose gate hangs on a branch of its own from the
+``core_clk`` port. Each lane's 48 latches have a root buffer at the port and a
+tree of their own (``flow/cdr_rx/sample_clock.tcl``). A latch closes on the
+rising edge shortly after the port, far ahead of the lanes' registers, so
+the next word needs only the hold delay of that short branch. It opens at
+the falling edge and passes the word on to the lane, whose registers take it
+at the next rising edge, as they would take it from the pins. The words reach
+the lane from half a cycle after the edge, so the lane's sample path needs
+no hold delay. In RTL simulation the latch is open while the bench
+drives a new word at the falling edge and closed at the rising edge, so every
+register takes each word in the same cycle as in release 2.0.
+
+The table gives the capture at each corner on the layout of release 3.0,
+from ``build/cdr_rx/reports/6_final.samples.rpt``, over the four lanes, in ns
+after the rising edge at the ``core_clk`` port at 6.667 ns. The pin view
+launches each word at the port's edge, as the front end does. The mean view
+launches it 2.7 ns after the mean register arrival, from which the
+sign-off's port budgets count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, view
+     - Latch gate edge
+     - Word at the latch
+     - Latch
+     - Word at the lane pins
+     - Slack at the lane
+   * - slow, pin
+     - 0.460 to 0.650
+     - 3.66 to 4.37
+     - open at 3.79 to 3.98, passes the word as it arrives
+     - 4.16 to 5.01
+     - +2.40
+   * - slow, mean
+     - 0.460 to 0.650
+     - 5.50 to 6.21
+     - open, passes the word as it arrives (time borrowing)
+     - 5.84 to 6.84
+     - +0.57
+   * - fast, pin
+     - 0.210 to 0.315
+     - from 0.37
+     - hold +0.12
+     - from 3.63
+     - hold +3.01
+   * - fast, mean
+     - 0.210 to 0.315
+     - from 1.10
+     - hold +0.86
+     - from 3.63
+     - hold +3.01
+
+In the pin view the latch's hold at the fast corner sets the delay ahead of
+it: the word changes 0.04 ns after the pin behind the port buffer, and the
+gate closes 0.21 to 0.32 ns after the port, so the top holds two delay cells
+on most sample bits (``make sample-delay``). At the slow corner these cells
+bring the word to the latch after it opens, and it passes straight on. The
+lane's sample budget counts from the mean view: at most 5.0 ns and at least
+2.0 ns after the mean register arrival (``constraints/cdr_lane_func.sdc``).
+At 7.5 ns the latch opens 0.42 ns later and every margin grows.
+
+The front end must give what :doc:`interface` states and nothing more: each
+word valid from 2.7 ns after the rising edge of ``core_clk`` at the block's
+pin until that edge of the next cycle, at the sample pins, at both speed
+grades. It need not hold a word past the next edge.
+
+Speed grades
+------------
+
+Release 2.0 was laid out for 7.5 ns. Its layouts, timed by the sign-off's
+timing checks with ``core_clk`` at 6.667 ns and the port budgets as released
+(``make measure-2.0-grade150``), miss setup at the slow corner in the
+functional mode on the classes below. The fast corner and shift mode meet.
+The top's own register paths all keep more than 0.833 ns at 7.5 ns, so they
+meet at 6.667 ns; the SRAM reads, registered at the macros, keep 0.38 ns in
+release 3.0.
+
+.. list-table:: Release 2.0 at 6.667 ns, slow corner, functional mode
+   :header-rows: 1
+
+   * - Level
+     - Paths
+     - Endpoints
+     - Slack (ns)
+     - Cause
+     - Fix in release 3.0
+   * - lane
+     - ``sample_in`` to ``sample_q``
+     - 48
+     - -0.443
+     - the budget gave the top 5.7 of 7.5 ns, most of it for the top's hold
+       delay cells, so the lane kept 0.97 ns
+     - the top's hold latches (`Sample capture`_), budget of 5.0 ns
+   * - lane
+     - ``scan_in[3:0]`` to the elastic buffer's first scan inputs
+     - 4
+     - -0.431
+     - the top's functional scan budget of 3.0 ns with its wires and hold
+       delay cells to lane 0 left the lane 0.65 ns
+     - the top gives the tester 2.0 ns and the lane 5.5 ns
+   * - lane
+     - configuration copy to the frequency integrator, the phase and its
+       wraps
+     - 26
+     - -0.248
+     - a 5-bit shift, five levels of multiplexers, ahead of a three-input
+       sum and its saturation
+     - one-hot gain selects (`Loop filter`_)
+   * - lane
+     - chunk count to the comma aligner's codes
+     - 6
+     - -0.090
+     - the binary count decoded at the head of the aligner's slot logic
+     - thermometer count
+   * - lane
+     - phase error to the ramp integrator
+     - 1
+     - -0.016
+     - the ramp's shift ahead of its 32-bit sum
+     - one-hot gain selects
+   * - top
+     - ``scan_in[3:0]`` to lane 0's scan inputs
+     - 4
+     - -0.168
+     - the functional scan budget of 3.0 ns
+     - a budget of 2.0 ns
+
+No fix adds a register stage: the loop latency stays 5 cycles and the
+pipeline latency 11 to 13 (``make latency grade150-loop``), and the bus
+plan's stations stand as before. The same layouts are timed at 7.5 ns in both
+modes by ``make lane-grade-timing rx-grade-timing``. The sign-off figures of
+each grade are in :doc:`release`.
 
 Bus plan
 --------

@@ -15,14 +15,20 @@ The testbench in ``tb/`` drives ``cdr_rx`` from its own 8b/10b transmitter
 and 4x sampler model, reads and writes the registers over the ring, and
 checks every valid output symbol against the sent stream. Its runs and what
 each checks are listed in ``tb/README.rst``. You run them through the
-sign-off command, which judges release 2.0 with the configurations
+sign-off command, which judges release 3.0 with the configurations
 ``signoff/cdr_rx.toml`` and ``signoff/cdr_lane.toml``::
 
   make bench-rx
   make bench-lane
 
 The bench entries of the two levels are listed in ``designs/cdr_rx.json``
-and ``designs/cdr_lane.json``.
+and ``designs/cdr_lane.json``. The bench runs at 7.5 ns, and the power
+check's workload at the constraints' 6.667 ns. Six of the locked bench's
+runs fail at 6.667 ns on release 2.0 and 3.0 alike, because their register
+transactions cross the 25 MHz ring and the bench counts them in core cycles;
+``make bench-150`` runs every entry at 6.667 ns and fails while they do
+(``runs/cdr_3_0_bench.rst``). The loop at the 150 MHz line is checked by
+``make grade150-model grade150-loop`` (``runs/grade150_line.rst``).
 
 Releases 1.1 to 1.3 added runs of their own, which ``tests/eco.mk``,
 ``tests/mo.mk`` and ``tests/seq.mk`` keep. Every one of them takes the
@@ -185,8 +191,15 @@ decides, and the lagging lane's lead reaches the deskew buffer below 468
 ``159129b``, ``loss_lagging`` passed and ``thresholds_lagging`` failed with
 ``TOP_STICKY 12 after the restart, deskew_overflow at a lead of 464``.
 
-Release 1.3 from its commit
----------------------------
+Releases 2.0 and 1.3 from their commits
+---------------------------------------
+
+``make signoff-2.0`` takes the tree of commit ``19515c6`` out of the
+repository's history into ``build/release_2.0/tree`` and runs that tree's
+``make signoff`` there, with the tree's git commands reading this clone's
+repository. ``make measure-2.0-grade150`` then times its layouts at
+6.667 ns.
+
 
 ``make signoff-1.3`` takes the tree of commit ``00bc7e7`` out of the
 repository's history into ``build/release_1.3/tree``, builds releases 1.0
@@ -220,6 +233,36 @@ Project checks
        3,600 cycles after a reset or 2,400 after a lane's loss (3,200 and
        2,000 up to release 1.2, 2,200 in release 1.0's bench); refuses a
        ``rate_slow`` line whose first 7 frames carry no marker
+   * - Loop gain selects
+     - ``make loop-gain``, ``make loop-gain-bad``
+     - the one-hot selects of every shift give the plain shift of every error
+       (4,096 cases); refuses selects whose shift loses the sign
+   * - Loop filter against release 2.0
+     - ``make filter-release-formal``, ``make filter-release-formal-bad``
+     - the 3.0 filter's synthesis, its gains decoded as the core copy does,
+       proved equal to release 2.0's filter RTL from the reset on by the
+       equivalence checker; refuses the sign-losing shift as not equivalent
+   * - The 150 MHz line
+     - ``make grade150-model``, ``make grade150-loop``, ``make grade150-bad``
+     - the model and the RTL at +300 and -300 ppm, 30 and 33 kHz, three SSC
+       periods each: no wrong symbol, both latencies; refuses a corrupted
+       lane, a short run, an unscaled spread and a 7.5 ns clock
+   * - Exact latencies
+     - ``make latency-exact``
+     - loop 5 cycles and pipeline from 11, as specified; refuses the hold
+       latches transparent while the clock is high (a sign-off fault)
+   * - Sample delay cells
+     - ``make sample-delay``, ``make sample-delay-bad``
+     - the delay cells on the sample inputs of both levels beyond the port
+       buffers, at most one a bit at the top and none in the lane; fails on
+       the current top (listed); refuses a lane with a delay cell planted
+   * - Sample latches' hold from the pin
+     - the top's final stage, ``make rx-sample-hold-bad``
+     - the latches hold from the ``core_clk`` pin at the fast corner; refuses
+       a copy without the delay cells of one latch
+   * - The 133.33 MHz grade
+     - ``make lane-grade-timing rx-grade-timing``
+     - the sign-off's timing checks of both levels and modes at 7.5 ns
    * - Four-state reset check
      - ``make xcheck``, ``make xcheck-bad``
      - no unknown control output or register readback after both resets at
@@ -240,13 +283,16 @@ Project checks
    * - Equivalence of the placed lane
      - ``make lane-equivalence``
      - the placed netlist against the RTL with scan held off
-   * - Merged RTL against release 1.3
+   * - Merged RTL against release 1.3 (release 2.0's proof, run by ``make
+       signoff-2.0`` in its tree)
      - ``make merge-equivalence``, ``make merge-equivalence-bad``
      - each level's synthesis of the merged RTL by the release 1.3 scripts,
        in a copy of the release tree, proved equal register by register to
        the release 1.3 synthesis; refuses each level's netlist with the
        inputs of two registers swapped
-   * - Release 2.0 synthesis against the release 1.3 RTL
+   * - Release 2.0 synthesis against the release 1.3 RTL (release 2.0's
+       proof, run by ``make signoff-2.0`` in its tree; the 3.0 top with its
+       latches is not equal to the 1.3 RTL register by register)
      - ``make release-equivalence``, ``make release-equivalence-bad``
      - the top's synthesized netlist, the lane a black box, proved equal to
        the release 1.3 RTL of the release tree; refuses a top whose status

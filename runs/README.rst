@@ -311,6 +311,26 @@ file named in the last column.
      - 222,366, 2964.00 x 1185.60
      - ``make_signoff.rst``, ``cdr_rx_2_0_hier.rst``
 
+   * - ``cdr_lane``, release 3.0, commit ``da54426``
+     - GDS, whole release run
+     - +0.109 (sign-off, 6.667 ns)
+     - 0
+     - +0.135 (fast, sign-off)
+     - 0
+     - 0
+     - 200,170, 491.52 x 778.68
+     - ``make_signoff.rst``, ``cdr_3_0_timing.rst``
+   * - ``cdr_rx``, release 3.0, commit ``da54426``
+     - GDS, whole release run
+     - 0 at the borrowing latches, +0.383 on register paths (sign-off,
+       6.667 ns)
+     - 0
+     - +0.102 (fast, sign-off)
+     - 0
+     - 0
+     - 222,231, 2964.00 x 1185.60
+     - ``make_signoff.rst``, ``cdr_3_0_samples.rst``
+
 Other records: ``rtl_freeze.rst`` (the freeze, its RTL change and the
 outlines), ``bus_plan.rst`` (the measured buses), ``lane_loop_vote.rst`` (the
 phase error vote and the jitter tolerance), ``reset_copy_request.rst`` (a
@@ -325,4 +345,7 @@ outlines), ``cdr_2_0_power.rst`` (the power), ``cdr_rx_2_0_route.rst``
 (the top's global route), ``cdr_rx_2_0_hier.rst`` (the hierarchical
 comparison's miss at ``ccba085``, the lane clock balance and the top's
 placement repairs) and ``antenna_strict.rst`` (the stricter antenna deck on
-both levels).
+both levels). Release 3.0: ``cdr_3_0_timing.rst`` (release 2.0 at 6.667 ns
+and the fixes), ``cdr_3_0_samples.rst`` (the sample capture and its delay
+cells), ``cdr_3_0_bench.rst`` (the locked bench at 6.667 ns) and
+``grade150_line.rst`` (the loop at the 150 MHz line).

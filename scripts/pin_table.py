@@ -74,7 +74,13 @@ def read_clocks(path):
         found[pattern] = f"asynchronous, synchronized to {found.get(pattern, '?')}"
     for value, pattern in re.findall(r"^set_case_analysis (\d) \[get_ports (\S+)\]", text, re.M):
         found[pattern] = f"static, {value} in use"
+    # A period given by a variable takes the value that the file sets it to
+    settings = dict(re.findall(r"^set (\w+) ([0-9.]+)\s*$", text, re.M))
     for name, period in clocks.items():
+        if period.startswith("$"):
+            if period[1:] not in settings:
+                fail(f"{path}: the period of {name} is {period}, which the file never sets")
+            period = settings[period[1:]]
         found[name] = f"clock, {float(period):g} ns"
     return found
 
