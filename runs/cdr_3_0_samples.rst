@@ -21,7 +21,7 @@ Attempts
 
 All runs are the top's flow from the clock tree on, with the flow's hold
 margin of 0.1 ns at the tree and 0.12 ns on extracted wires, on commits
-``86ec001``, ``2bbbfbc`` and ``472e4e5``. Counts are from ``make sample-delay`` on the
+``86ec001``, ``2bbbfbc`` and ``da54426``. Counts are from ``make sample-delay`` on the
 routed netlist, beyond each input's port buffer.
 
 .. list-table::
@@ -48,9 +48,9 @@ routed netlist, beyond each input's port buffer.
      - 0.245 to 0.315 extracted
      - 456 (2 on 120 bits, 3 on 72)
      - 0
-   * - The same on the release layout, after the lane's budgets moved
-       (``472e4e5``)
-     - 0.215 to 0.315 extracted
+   * - The same on the release layout, after the lane's budgets and clock
+       balance moved (``da54426``)
+     - 0.210 to 0.315 extracted
      - 407 (2 on 169 bits, 3 on 23)
      - 0
 
@@ -58,7 +58,7 @@ Cause
 -----
 
 At the fast corner the word changes 0.04 ns after the sample pin behind the
-port buffer, and the latch needs it held until its gate closes, 0.22 to
+port buffer, and the latch needs it held until its gate closes, 0.21 to
 0.32 ns after the port, plus 50 ps of uncertainty less the latch's hold time
 of -0.04 ns: about 0.26 to 0.33 ns of delay, and 0.1 ns more for the flow's
 margin. The longest delay cell of the library, ``sg13g2_dlygate4sd3_1``, gives
@@ -79,8 +79,8 @@ release layout's 407 cells. The lane needs none, where release 2.0 had 48 in
 each lane. The capture's margins are in
 ``build/cdr_rx/reports/6_final.samples.rpt``: hold at the latches +0.12 ns at
 the fast corner from the pin, and at the lane pins the word arrives with
-+2.62 ns of setup (slow, from the pin) and +0.86 ns (slow, from the mean),
-and no earlier than 3.64 ns after the port.
++2.40 ns of setup (slow, from the pin) and +0.57 ns (slow, from the mean),
+and no earlier than 3.63 ns after the port.
 
 Not tried: a clock branch on wider wires or a hand-built trunk along the
 south band, which might take lanes 2 and 3 to one cell a bit but not lanes 0
