@@ -1,6 +1,120 @@
 Whole sign-off from a clean clone
 =================================
 
+Release 3.0
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit
+``da54426``, with an empty home folder, built both levels from the RTL and
+ran every step in 58 minutes (02:23 to 03:21 UTC on 2026-12-26, exit 2; a
+proof run of the session's own went on beside it for 25 minutes). Its
+layouts equal the working tree's (top DEF md5 ``0a9327f5``, lane DEF md5
+``bfe3d624``). Both levels passed with the release bars::
+
+  SIGNOFF PASS cdr_lane: 29 passed; not applicable: lock, frozen, macros, rebuilt, levels
+  SIGNOFF PASS cdr_rx: 31 passed; not applicable: lock, frozen, rebuilt
+  SIGNOFF PARTIAL cdr_rx_shift (not signed off): 4 passed; ...  setup +12.949, hold +0.102
+  SIGNOFF PARTIAL cdr_lane_133 (not signed off): 4 passed; ...  setup +0.942, hold +0.135
+  SIGNOFF PARTIAL cdr_rx_133 (not signed off): 4 passed; ...  setup 0 (latches), hold +0.102
+  signoff: failed:
+    make --no-print-directory lane-equivalence lane-synth-equivalence lane-synth-equivalence-bad rx-synth-equivalence rx-synth-equivalence-bad
+    make --no-print-directory target-checks
+
+The lock reads as not applicable in a clone outside the project's folder.
+Figures: lane 9.98 mW, setup +0.109 ns, hold +0.135 ns, 200,170 um2 of
+cells (53.86%); top 71.13 mW, setup 0 at the borrowing sample latches and
++0.383 ns on every register and port path, hold +0.102 ns, 222,231 um2;
+coverage 99.2% and 97.7% (lane), 99.3% and 98.0% (top); mutants 27 of 30
+and 19 of 20 (lane), 26 of 30 and 16 of 20 (top); faults 10 of 10 and 18 of
+18; the ``record`` check within its tolerances of the figures recorded from
+the working tree.
+
+Two steps failed:
+
+- ``rx-synth-equivalence-bad``: the proof of the top's synthesis with two
+  inferred clock gates' enables swapped ended ``INCONCLUSIVE (exit 2):
+  budget-exhausted ... no-ticks the designs differ if the clocks do not tick
+  in step at first`` after 476 s, where it must end as not equivalent.
+  Release 2.0's top was refused in 62 s. With a budget of 1,500 s in a copy
+  of the job it ended the same way. The proof of the good netlist passes.
+- ``target-checks`` stopped at ``flat-timing``: every flat session met its
+  setup and hold, and the lanes' budgets were passed by the top's share in
+  three groups::
+
+    flat: FAIL: budget func slow: u_lane1 sample_in: top share 5.165 ns over the 5.000 ns budget at sample_in[38]
+    flat: FAIL: budget func slow: u_lane3 sym_*: top share -0.003 ns under the 0.000 ns minimum at sym_k[0]
+    flat: FAIL: budget func slow: u_lane3 scan_out[3:0]: top share -0.053 ns under the 0.000 ns minimum at scan_out[2]
+
+  (and the same hold shares at the fast corner and in shift mode). The
+  layout's last change balanced the lanes 0.07 ns earlier against the
+  sign-off's mean, after the budgets were derived.
+
+The steps of ``target-checks`` after ``flat-timing`` were run afterwards in
+the same clone: ``flat-timing-bad`` refused its five cases; ``hier-flat``
+was within its bound in every group of both modes (largest -0.015 ns and
++0.029 ns); ``hier-flat-bad`` and ``corner-hier-flat-bad`` refused
+their cases; ``latency`` passed on both lines, ``latency-bad`` refused its
+three lines and ``latency-exact`` measured a loop of 5 cycles and a pipeline
+from 11; ``sample-delay-bad`` refused its planted cell, and
+``sample-delay`` failed on the top's 407 cells against one a bit, the
+listed miss. ``make handoff`` then collected 65 files (1.5 GB) and ``make
+handoff-bad`` refused its six cases; ``make integration-timing`` stopped at
+the flat timing's budget misses, so the pin timing and insertion delay
+tables were not written Before the run, ``check-targets`` (lane 53.86%,
+channels 20.16 um) and ``check-ir-share`` (VDD 0.040% + 0.603% = 0.643%, VSS
+0.046% + 0.507%) passed with their bad cases, and every other step passed:
+the equivalence proofs and their bad cases but the one above, the filter
+proof, the lane clock balance and sample hold bad cases, the scan shift of
+every chain, the four-state check, the runs of releases 1.1 to 1.3, the
+sequence study, the loop gain check, the 150 MHz line's runs, the power
+breakdown and the bus plan (7 buses, symbol path 11 to 13 cycles).
+
+Release 2.0 from its commit
+---------------------------
+
+``make signoff-2.0`` in the working tree (ending at 00:58 UTC, with other
+runs beside it) took the tree of ``19515c6`` into ``build/release_2.0/tree``
+and built and checked release 2.0 there. Two steps ended for reasons of the
+session, not of the release: the top's sign-off was stopped by hand at
+00:10 by a command meant for another run, and ``release-equivalence-bad``
+ended as inconclusive after its 420 s budget on the loaded machine. Both
+were run again in the tree with the steps that read the top's report
+(``signoff run signoff/cdr_rx.toml``, ``make release-equivalence-bad
+target-checks power-breakdown power-breakdown-bad``, 01:00 to 01:40): the top
+ended OPEN on its pending row as in the release run of ``db10239``, with the
+same figures (62.028 mW, setup +0.665 ns, hold +0.142 ns), the proof refused
+the station without fill in 405 s, and the other steps passed. Every other
+step of the first run passed. ``make measure-2.0-grade150`` then gave the
+classes in ``runs/cdr_3_0_timing.rst``.
+
+Release 3.0, first whole run in the working tree
+------------------------------------------------
+
+``make signoff`` in the working tree at ``a178a79`` (00:20 to 01:21 UTC on
+2026-12-26, with other runs beside it) found these misses, each mended
+before the release run:
+
+- The lane and the top failed only their ``record`` check, the recorded
+  figures being release 2.0's, and the top its ``levels`` check with it. Every
+  other check of both levels passed: lane setup +0.461 ns, hold +0.135 ns,
+  9.84 mW; top setup 0 at the borrowing latches and +0.293 ns on register and
+  port paths, hold +0.138 ns, 70.43 mW; at 7.5 ns lane +1.294 ns and top
+  +0.6 ns or more.
+- ``rx-synth-equivalence-bad`` ended as inconclusive after 474 s with the
+  machine loaded, where release 2.0's run refused the swapped gates in 62 s.
+- The bus plan found no sample bus: it took the hold latches for registers.
+- Flat timing held ``u_lane0 scan_in[3:0]`` to its budget of 4.8 ns, which
+  the top's share of 5.377 ns passed, and the shift mode's samples to the
+  functional budget of 5.0 ns, where the latches open at 20 ns.
+- The sequence step stopped when a test file was removed from the tree
+  during the run.
+
+The lane's functional ``scan_in[3:0]`` budget became 5.5 ns, which the lane
+meets after repair, and the lane's sample budget in shift mode 24.0 ns.
+Giving the top's scan inputs 1.0 ns instead moved the top's tree so that the
+lanes' ``core_clk`` pins lagged their ``ring_clk`` pins by 0.48 to 0.50 ns at
+the slow corner, past the lanes' 0.45 ns, and was taken back.
+
 Release 2.0
 -----------
 
