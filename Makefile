@@ -12,18 +12,19 @@ include tests/seq.mk
 include tests/seq_model.mk
 include tests/grade150.mk
 include tests/loop_gain.mk
+include tests/lock_rules.mk
 include flow/release_1.3.mk
 include flow/release_2.0.mk
 include tests/formal/formal.mk
 include tests/formal/loop_filter.mk
 
 # Release under check
-# The project checks, the hand-off and the generated tables read release 3.0, whose two levels are built
+# The project checks, the hand-off and the generated tables read release 3.1, whose two levels are built
 # from rtl/ through every stage at 6.667 ns. Releases 2.0 and 1.3 are rebuilt and signed off from their
 # release commits by make signoff-2.0 and make signoff-1.3.
-RELEASE ?= 3.0
-ifneq ($(RELEASE),3.0)
-$(error RELEASE must be 3.0, not $(RELEASE); make signoff-2.0 and make signoff-1.3 rebuild the earlier releases from their release commits)
+RELEASE ?= 3.1
+ifneq ($(RELEASE),3.1)
+$(error RELEASE must be 3.1, not $(RELEASE); make signoff-2.0 and make signoff-1.3 rebuild the earlier releases from their release commits)
 endif
 
 # The constraints take core_clk's period from CORE_PERIOD, which the 7.5 ns sign-off configurations set in
@@ -117,7 +118,7 @@ CI_LIST_lane-bench := bench-lane
 CI_LIST_lane-coverage := coverage-lane
 CI_LIST_lane-mutants := mutants-lane
 CI_LIST_tests := xcheck xcheck-bad acquisition-bad latency latency-bad eco-lead eco-tests-bad mo-idle mo-lead mo-tests-bad \
-  seq-runs seq-tests-bad loop-gain loop-gain-bad latency-exact
+  seq-runs seq-tests-bad loop-gain loop-gain-bad latency-exact line-held error-run snapshot-stable lock-rules-bad
 CI_LIST_layout := lane-ci lane-mode-views lane-early lane-gate-enable-bad lane-gate-enable-layout-bad lane-synth-equivalence \
   rx-groute rx-check-floorplan rx-check-floorplan-bad rx-early rx-synth-equivalence eb-release-formal eb-release-formal-bad \
   filter-release-formal filter-release-formal-bad
@@ -308,6 +309,7 @@ SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory mo-idle mo-lead mo-tests-bad" \
   "$(MAKE) --no-print-directory seq-runs seq-earlier-runs seq-tests-bad model-seq model-seq-bad" \
   "$(MAKE) --no-print-directory loop-gain loop-gain-bad grade150-model grade150-loop grade150-bad" \
+  "$(MAKE) --no-print-directory line-held error-run snapshot-stable lock-rules-bad" \
   "$(MAKE) --no-print-directory target-checks" \
   "$(MAKE) --no-print-directory power-breakdown power-breakdown-bad" \
   "$(MAKE) --no-print-directory bus-plan"

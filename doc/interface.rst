@@ -413,8 +413,9 @@ Requests that meet
        and the distribution stages.
    * - Ring packet during ``core_rst_n`` alone
      - Served. Writes land in the ring registers and reach the core with the
-       reload. Core-side readbacks show their reset values once the snapshot
-       after the reset has arrived.
+       reload. Core-side readbacks show the last snapshot taken before the
+       reset, which the reset leaves whole, and their reset values once the
+       snapshot after the reset has arrived.
    * - Marker and hold release in one cycle
      - Per slot, as in :doc:`spec`: the lanes present the marker together in
        the first slot in which all are at their marker.

@@ -135,7 +135,11 @@ Transitions are counted between neighbouring samples of the current word and
 between the last sample of the previous word and the first of the current one.
 A transition between sample ``i-1`` and sample ``i`` is counted in class
 ``i mod 4`` (``i`` from 0 to 47, where sample ``-1`` is the previous word's
-sample 47). The four 6-bit class counts are registered in stage 2.
+sample 47). The four 6-bit class counts are registered in stage 2. The input
+register has no reset and loads the line during a reset too, so the first
+word after a core reset is compared with sample 47 of the word that the line
+gave in the cycle before, and the pick shifter's first window holds samples
+of the line only.
 
 In stage 3 the counts are taken relative to the sample offset ``s`` of the
 phase select that picked the word. The ideal edge lies half way between two
@@ -266,11 +270,14 @@ thermometer (bit k set when code slot k holds a code), which the aligner's
 slots read without decoding.
 
 The comma aligner searches every one of the 10 bit offsets for the comma
-patterns ``0011111`` and ``1100000`` (bits ``abcdeif``). It locks on the first
-comma. While locked, a comma at another offset is counted, and the aligner
-moves to that offset after two consecutive commas there with no comma at the
-locked offset between them. 16 consecutive code errors also drop the lock. In
-both cases the lane's ``lock_lost`` status is set. The aligner emits up to two
+patterns ``0011111`` and ``1100000`` (bits ``abcdeif``). It searches bits of
+the line only: code slot 0 also reads the chunk before it, so after a core
+reset that slot is searched from the second chunk on. The aligner locks on
+the first comma. While locked, a comma at another offset is counted, and the
+aligner moves to that offset after two consecutive commas there with no comma
+at the locked offset between them. 16 consecutive code errors also drop the
+lock, whichever slot holds the 16th. In both cases the lane's ``lock_lost``
+status is set. The aligner emits up to two
 codes a cycle, so the stream is decoded without gaps.
 
 8b/10b decoding
@@ -669,10 +676,21 @@ Resets
 Both resets enter the top asynchronously, pass ``cdr_reset_sync`` in their own
 domain, and reach every lane through the same number of register stages, so a
 lane's reset ports are synchronous and every lane leaves reset in the same
-cycle. Every register has a synchronous reset, except the deskew read-data
-registers, which must sit on the SRAM outputs with no logic between. Their
-valid flags are reset, so no unknown data is ever marked valid. In
-``test_mode`` the synchronizers are bypassed.
+cycle. Every register has a synchronous reset, except these:
+
+- the deskew read-data registers, which must sit on the SRAM outputs with no
+  logic between. Their valid flags are reset, so no unknown data is ever
+  marked valid.
+- the lane's input register, which loads the line during a reset too (see
+  `Transition vote`_).
+- the words that one clock domain holds for the other to load: the status
+  that the lanes and the root hold for the ring side, and the register sets
+  that the ring side holds for the core side. They change only when they are
+  loaded under their handshake, so a reset of the holding side never changes
+  words that the other side may be loading, and each loaded snapshot or set
+  is one that was held whole.
+
+In ``test_mode`` the synchronizers are bypassed.
 
 A ``core_rst_n`` alone clears the datapath, the buffers, the alignment and the
 core-side copies of the ring registers, which reset to the ring side's

@@ -5,6 +5,7 @@ module cdr_comma_align (
   input  logic        rst_n,
   input  logic [29:0] window,
   input  logic [1:0]  chunk_valid,
+  input  logic        last_valid,
   input  logic [1:0]  decoded_valid,
   input  logic [1:0]  decoded_code_error,
   output logic [19:0] codes,
@@ -36,8 +37,10 @@ module cdr_comma_align (
   logic [1:0] slot_start;
 
   // Count consecutive code errors
+  // The limit is checked after each slot, because a valid code in slot 1 clears the run that slot 0 ended.
   always_comb begin
     error_run = error_run_q;
+    dropped = 1'b0;
     for (int k = 0; k < 2; k++) begin
       if (decoded_valid[k]) begin
         if (decoded_code_error[k]) begin
@@ -46,15 +49,18 @@ module cdr_comma_align (
           error_run = '0;
         end
       end
+      if (comma_lock && error_run >= ERROR_LIMIT) begin
+        dropped = 1'b1;
+      end
     end
-    dropped = comma_lock && error_run >= ERROR_LIMIT;
   end
 
   // Search both code slots for commas
+  // Slot 0 reads the bits of the chunk before, so it is searched only once that chunk came from the line.
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       for (int o = 0; o < 10; o++) begin
-        hits[k][o] = chunk_valid[k] && is_comma(window[10 * k + o +: 7]);
+        hits[k][o] = chunk_valid[k] && (k == 1 || last_valid) && is_comma(window[10 * k + o +: 7]);
       end
     end
   end

@@ -3,7 +3,8 @@
 module cdr_gated_register #(
   parameter int                WIDTH = 8,
   parameter int                GROUP_WIDTH = 8,
-  parameter logic [WIDTH-1:0]  RESET_VALUE = '0
+  parameter logic [WIDTH-1:0]  RESET_VALUE = '0,
+  parameter bit                WITH_RESET = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -25,16 +26,23 @@ module cdr_gated_register #(
 
     cdr_clock_gate u_gate (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(rst_n | ~WITH_RESET),
       .enable(enable),
       .scan_en(scan_en),
       .gclk(gclk)
     );
 
-    always_ff @(posedge gclk) begin
-      if (!rst_n) begin
-        stored <= RESET_VALUE[HIGH:LOW];
-      end else begin
+    // Load only when enabled, also in reset, where the register has no reset
+    if (WITH_RESET) begin : g_reset
+      always_ff @(posedge gclk) begin
+        if (!rst_n) begin
+          stored <= RESET_VALUE[HIGH:LOW];
+        end else begin
+          stored <= d[HIGH:LOW];
+        end
+      end
+    end else begin : g_no_reset
+      always_ff @(posedge gclk) begin
         stored <= d[HIGH:LOW];
       end
     end

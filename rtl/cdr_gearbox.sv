@@ -6,7 +6,8 @@ module cdr_gearbox (
   input  logic [12:0] picked_bits,
   input  logic [3:0]  picked_count,
   output logic [29:0] window,
-  output logic [1:0]  chunk_valid
+  output logic [1:0]  chunk_valid,
+  output logic        last_valid
 );
 
   // Bits above the held count are always 0, so new bits are joined by an OR.
@@ -41,6 +42,8 @@ module cdr_gearbox (
   end
 
   // Keep the newest chunk below the next ones
+  // The bits below the first chunk after a reset are the reset value, not the line, and last_valid
+  // says when window[9:0] holds a chunk of the line.
   // The chunk count is held as a thermometer, bit k set when chunk k holds a code, because the comma
   // aligner's slots read it at the start of their longest paths.
   always_comb begin
@@ -58,11 +61,13 @@ module cdr_gearbox (
       hold_count_q <= '0;
       window <= '0;
       chunk_valid <= '0;
+      last_valid <= 1'b0;
     end else begin
       hold_q <= hold_next;
       hold_count_q <= hold_count_next;
       window <= {joined[19:0], last_chunk};
       chunk_valid <= {chunks == 2'd2, chunks != 2'd0};
+      last_valid <= last_valid | chunk_valid[0];
     end
   end
 

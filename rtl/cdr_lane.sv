@@ -45,6 +45,7 @@ module cdr_lane #(
   logic               wrap_down;
   logic [29:0]        gear_window;
   logic [1:0]         chunk_valid;
+  logic               last_valid;
   logic [19:0]        codes;
   logic [1:0]         code_valid;
   logic [1:0]         code_resync;
@@ -93,14 +94,11 @@ module cdr_lane #(
   end
 
   // Stage 1 input register
+  // It has no reset and loads the line in reset too, so that the first word after a core reset is voted
+  // and picked against samples of the line, never against a reset value.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_q) begin
-      sample_q <= '0;
-      previous_q <= '0;
-    end else begin
-      sample_q <= sample_in;
-      previous_q <= sample_q[47:20];
-    end
+    sample_q <= sample_in;
+    previous_q <= sample_q[47:20];
   end
 
   // Phase loop
@@ -150,7 +148,8 @@ module cdr_lane #(
     .picked_bits (picked_bits),
     .picked_count(picked_count),
     .window      (gear_window),
-    .chunk_valid (chunk_valid)
+    .chunk_valid (chunk_valid),
+    .last_valid  (last_valid)
   );
 
   cdr_comma_align u_align (
@@ -158,6 +157,7 @@ module cdr_lane #(
     .rst_n             (core_rst_q),
     .window            (gear_window),
     .chunk_valid       (chunk_valid),
+    .last_valid        (last_valid),
     .decoded_valid     (symbol_valid_q),
     .decoded_code_error(symbol_code_error_q),
     .codes             (codes),

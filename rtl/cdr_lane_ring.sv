@@ -165,15 +165,22 @@ module cdr_lane_ring
     if (!ring_rst_n) begin
       config_request <= 1'b0;
       config_pending <= 1'b1;
-      config_hold <= CONFIG_DEFAULT;
     end else begin
       if (config_start) begin
         config_request <= 1'b1;
-        config_hold <= ring_config;
       end else if (config_ack_ring) begin
         config_request <= 1'b0;
       end
       config_pending <= (config_pending & ~config_start) | config_written;
+    end
+  end
+
+  // Hold the set for the core side
+  // It has no reset and loads only at a start outside reset, so that a ring reset never changes a set that
+  // the core side may be loading.
+  always_ff @(posedge ring_clk) begin
+    if (config_start && ring_rst_n) begin
+      config_hold <= ring_config;
     end
   end
 
@@ -322,10 +329,10 @@ module cdr_lane_ring
   );
 
   // Land a copy of the register set
-  // A request already high when the core side leaves reset may come from a
-  // ring side whose own reset has not acted yet, so its set is not trusted.
-  // It is acknowledged without landing, reload_ask stays high, and the ring
-  // side sends a fresh set once the acknowledge has fallen.
+  // The request's synchronizer is reset with the core side, so request_seen_low is set in the first cycle
+  // after the release and the discard never acts. A request already high through the reset lands two
+  // cycles after the release. The power-up order has cleared the ring side by then, and after a core reset
+  // alone the set is the ring side's own.
   logic                    config_land;
   logic                    config_discard;
   logic                    request_seen_low;
@@ -494,7 +501,8 @@ module cdr_lane_ring
   end
 
   // Hold the status for the ring side
-  // It stays stable from the acknowledge until the next request.
+  // The held words have no reset and change only at a capture, so that they stay whole from the
+  // acknowledge until the next request, also through a core reset, while the ring side loads them.
   logic [HELD_WIDTH-1:0] status_now;
 
   assign status_now = {
@@ -513,7 +521,8 @@ module cdr_lane_ring
   };
 
   cdr_gated_register #(
-    .WIDTH(HELD_WIDTH)
+    .WIDTH(HELD_WIDTH),
+    .WITH_RESET(1'b0)
   ) u_held (
     .clk(core_clk),
     .rst_n(core_rst_n),
@@ -525,9 +534,7 @@ module cdr_lane_ring
 
   // Hold the idle restart beside the status, loaded at the same capture
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      held_idle_restart <= 1'b0;
-    end else if (status_capture) begin
+    if (status_capture) begin
       held_idle_restart <= events_collected[3] | events_now[3];
     end
   end

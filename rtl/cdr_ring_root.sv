@@ -162,11 +162,13 @@ module cdr_ring_root (
   assign copy_start = copy_dirty & ~copy_req & ~copy_ack_sync;
   assign copy_done  = copy_req & copy_ack_sync;
 
-  cdr_gated_register #(.WIDTH(23), .RESET_VALUE({1'b0, FILL_RESET, LANE_MAP_RESET, CONTROL_RESET})) u_copy_hold (
+  // Hold the set without a reset, loaded only at a start outside reset, so that a ring reset never
+  // changes a set that the core side may be loading
+  cdr_gated_register #(.WIDTH(23), .WITH_RESET(1'b0)) u_copy_hold (
     .clk     (ring_clk),
     .rst_n   (ring_rst_n),
     .scan_en (scan_en),
-    .enable  (copy_start),
+    .enable  (copy_start & ring_rst_n),
     .d       (copy_set),
     .q       (copy_hold)
   );
@@ -189,10 +191,12 @@ module cdr_ring_root (
 
   // Take the copy on the core side. The set has no synchronizer of its own,
   // because it is held from the request until the acknowledge comes back and
-  // is taken only on the synchronized request. A request already high when
-  // the core side leaves reset may come from a ring side whose reset has not
-  // acted yet, so it is acknowledged without capture, and the ring side sends
-  // the set again because nothing was loaded.
+  // is taken only on the synchronized request. The request's synchronizer is
+  // reset with the core side, so copy_req_seen_low is set in the first cycle
+  // after the release and the discard never acts. A request already high
+  // through the reset is taken two cycles after the release. The power-up
+  // order has cleared the ring side by then, and after a core reset alone the
+  // set is the ring side's own.
   logic        copy_capture;
   logic        copy_discard;
   logic        copy_req_seen_low;
@@ -297,7 +301,9 @@ module cdr_ring_root (
   assign events       = {ev_fill_over, ev_bad_interval, ev_hold_limit, ev_dropped, ev_deskew_overflow};
   assign core_status  = {start_count, bad_count, missing_count, skew, lanes_locked, align_state};
 
-  cdr_gated_register #(.WIDTH(90)) u_core_snapshot (
+  // Hold the snapshot without a reset, so that it stays whole from its capture until the next request,
+  // also through a core reset, while the ring side loads it
+  cdr_gated_register #(.WIDTH(90), .WITH_RESET(1'b0)) u_core_snapshot (
     .clk     (core_clk),
     .rst_n   (core_rst_n),
     .scan_en (scan_en),
@@ -306,7 +312,7 @@ module cdr_ring_root (
     .q       (core_snapshot)
   );
 
-  cdr_gated_register #(.WIDTH(11)) u_sticky_snapshot (
+  cdr_gated_register #(.WIDTH(11), .WITH_RESET(1'b0)) u_sticky_snapshot (
     .clk     (core_clk),
     .rst_n   (core_rst_n),
     .scan_en (scan_en),

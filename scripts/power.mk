@@ -1,9 +1,9 @@
 # Power and area breakdown of the signed-off layouts
 
 # Sign-off folders and layouts of the release
-# The defaults are those of release 3.0. power-breakdown-1.3 points them at the sign-off folders and
+# The defaults are those of release 3.1. power-breakdown-1.3 points them at the sign-off folders and
 # layouts that make signoff-1.3 leaves in the release tree.
-POWER_RELEASE ?= 3.0
+POWER_RELEASE ?= 3.1
 POWER_RX_SIGNOFF ?= build/signoff/cdr_rx
 POWER_RX_DEF ?= build/cdr_rx/final.def
 POWER_LANE_SIGNOFF ?= build/signoff/cdr_lane

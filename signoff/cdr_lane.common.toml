@@ -95,12 +95,12 @@ reason = "handshake flags between the ring and core sides, each through a two-fl
 scheme = "qualified"
 from = ["u_ring.config_hold"]
 to = ["u_ring.u_core_config.g_group[*].stored"]
-reason = "configuration held from request to acknowledge, loaded on the core side by the synchronized request"
+reason = "configuration held without a reset from its start to the acknowledge, so a ring reset leaves it whole, loaded on the core side by the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_held.g_group[*].stored", "u_ring.held_idle_restart"]
-reason = "status held from capture to the next request, loaded on the ring side by the synchronized acknowledge"
+reason = "status held without a reset from capture to the next request, so a core reset leaves it whole, loaded on the ring side by the synchronized acknowledge"
 
 # Transition bound of release 2.0 and later
 [timing]

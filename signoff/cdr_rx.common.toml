@@ -86,17 +86,17 @@ reason = "request, acknowledge and loaded flags of the register copy and snapsho
 scheme = "qualified"
 from = ["u_ring_root.u_copy_hold.g_group[*].stored"]
 to = ["u_ring_root.align_restart", "u_ring_root.u_core_settings.g_group[*].stored"]
-reason = "register set held on the ring side from request to acknowledge, loaded on the core side by the synchronized request"
+reason = "register set held on the ring side without a reset from its start to the acknowledge, so a ring reset leaves it whole, loaded on the core side by the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_root.u_core_snapshot.g_group[*].stored"]
 to = ["u_ring_root.u_ring_status.g_group[*].stored"]
-reason = "status snapshot held on the core side from capture to the next request, loaded on the ring side by the synchronized acknowledge"
+reason = "status snapshot held on the core side without a reset from capture to the next request, so a core reset leaves it whole, loaded on the ring side by the synchronized acknowledge"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_root.u_sticky_snapshot.g_group[*].stored"]
 to = ["u_ring_root.fill_over", "u_ring_root.reg_rdata", "u_ring_root.top_sticky"]
-reason = "sticky event snapshot held on the core side from capture to the next request, taken on the ring side by the synchronized acknowledge"
+reason = "sticky event snapshot held on the core side without a reset from capture to the next request, so a core reset leaves it whole, taken on the ring side by the synchronized acknowledge"
 

@@ -12,9 +12,11 @@ SOURCE_TREES := rtl tb tests
 
 # Earlier releases' RTL with the merged tests
 # The tests that must refuse an earlier release run on the merged sources with the later releases' RTL
-# changes taken back, in reverse order, by the patches that made them. Taking all eight back gives the
-# release 1.0 RTL exactly, the first two the release 2.0 RTL and the first four the release 1.3 RTL.
-EARLIER_PATCHES_2.0 := tests/releases/3.0_cdr_rx.patch tests/releases/3.0_cdr_lane.patch
+# changes taken back, in reverse order, by the patches that made them. Taking all ten back gives the
+# release 1.0 RTL exactly, the first two the release 3.0 RTL, the first four the release 2.0 RTL and the
+# first six the release 1.3 RTL.
+EARLIER_PATCHES_3.0 := tests/releases/3.1_cdr_rx.patch tests/releases/3.1_cdr_lane.patch
+EARLIER_PATCHES_2.0 := $(EARLIER_PATCHES_3.0) tests/releases/3.0_cdr_rx.patch tests/releases/3.0_cdr_lane.patch
 EARLIER_PATCHES_1.3 := $(EARLIER_PATCHES_2.0) tests/releases/2.0_cdr_rx.patch tests/releases/2.0_cdr_lane.patch
 EARLIER_PATCHES_1.2 := $(EARLIER_PATCHES_1.3) tests/releases/1.3_cdr_rx.patch
 EARLIER_PATCHES_1.1 := $(EARLIER_PATCHES_1.2) tests/releases/1.2_cdr_lane.patch

@@ -6,13 +6,14 @@ FILTER_FORMAL := build/formal/loop_filter
 
 # Synthesize the 3.0 filter behind the pair's ports, with a fault patch on its sources if one is given, and
 # write release 2.0's filter beside it
-# Release 2.0's filter comes from taking the 3.0 lane patch back on a copy of the sources, under a module
-# name of its own.
+# Release 2.0's filter comes from taking the 3.1 and 3.0 lane patches back on a copy of the sources, under
+# a module name of its own.
 define filter_pair
 	@rm -rf $(1) && mkdir -p $(1)/old
 	@cp -r rtl tests $(1)/old/
-	@patch -s -d $(1)/old -p1 -R --batch --no-backup-if-mismatch < tests/releases/3.0_cdr_lane.patch \
-	  || { echo "formal: tests/releases/3.0_cdr_lane.patch does not come off"; exit 1; }
+	@for patch in tests/releases/3.1_cdr_lane.patch tests/releases/3.0_cdr_lane.patch; do \
+	  patch -s -d $(1)/old -p1 -R --batch --no-backup-if-mismatch < $$patch || { echo "formal: $$patch does not come off"; exit 1; }; \
+	done
 	@sed 's/^module cdr_loop_filter\b/module old_loop_filter/' $(1)/old/rtl/cdr_loop_filter.sv > $(1)/old_loop_filter.sv
 	@grep -q '^module old_loop_filter' $(1)/old_loop_filter.sv || { echo "formal: the 2.0 filter was not renamed"; exit 1; }
 	@cp -r rtl $(1)/
