@@ -46,13 +46,15 @@ set ring_outside [at_mean_arrival ring_clk]
 # Samples
 # The top's hold latches pass each word from the falling edge and keep it until the next, so the samples
 # never arrive early. At the slow corner the top's delay cells bring a word to the latch after it opens,
-# and the word reaches the pins up to 4.73 ns after the mean arrival.
-set_input_delay {*}$core_outside -max 5.0 [get_ports {sample_in[*]}]
+# and in flat timing of release 3.0's layout the word reached the pins up to 5.17 ns after the mean arrival.
+set_input_delay {*}$core_outside -max 5.5 [get_ports {sample_in[*]}]
 set_input_delay {*}$core_outside -min 2.0 [get_ports {sample_in[*]}]
 
 # Symbols
+# The top's hold share of these paths and of the scan outputs fell to -0.05 ns in flat timing of release
+# 3.0's layout, so the lane keeps 0.1 ns of hold of its own at these pins.
 set_output_delay {*}$core_outside -max 5.0 [get_ports {sym_*}]
-set_output_delay {*}$core_outside -min 0.0 [get_ports {sym_*}]
+set_output_delay {*}$core_outside -min -0.1 [get_ports {sym_*}]
 
 # Resets
 set_input_delay {*}$core_outside -max 4.8 [get_ports core_rst_n]
@@ -78,7 +80,7 @@ set_input_delay {*}$ring_outside -min 0.0 [get_ports {lane_id[*]}]
 set_input_delay {*}$core_outside -max 5.5 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_output_delay {*}$core_outside -max 4.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$core_outside -min -0.1 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_input_delay {*}$ring_outside -max 24.0 [get_ports {scan_in[4]}]
 set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[4]}]
 set_output_delay {*}$ring_outside -max 20.0 [get_ports {scan_out[4]}]

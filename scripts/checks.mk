@@ -167,7 +167,7 @@ flat-timing-bad:
 	  if [ $$status -eq 0 ] || ! grep -q 'FAIL: func slow mean: setup WNS -' $(CHECKS_BUILD)/flat_bad/fast_clock.log; then \
 	    echo "flat: the check did not time the case with a 1 ns core_clk, or passed it"; exit 1; fi
 	@echo "flat: case with the sym_* budget cut to 0.5 ns"
-	@sed '/^name = \["sym_\*"\]/{n;s/^output_ns = \[0.0, 5.0\]/output_ns = [0.0, 0.5]/}' $(FLAT_BUDGET_ENTRIES) > $(CHECKS_BUILD)/flat_bad/sym_cut.toml
+	@sed '/^name = \["sym_\*"\]/{n;s/^output_ns = \[-0.1, 5.0\]/output_ns = [-0.1, 0.5]/}' $(FLAT_BUDGET_ENTRIES) > $(CHECKS_BUILD)/flat_bad/sym_cut.toml
 	@if cmp -s $(FLAT_BUDGET_ENTRIES) $(CHECKS_BUILD)/flat_bad/sym_cut.toml; then echo "flat: the budget edit changed nothing"; exit 1; fi
 	$(call flat_refuse_budgets,sym_cut,FAIL: budget func slow: u_lane[0-3] sym_\*: top share [0-9.]* ns over the 0.500 ns budget)
 	@echo "flat: case with a budget on the unconnected test_mode"

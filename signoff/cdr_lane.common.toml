@@ -30,7 +30,7 @@ load_ff = 10.0
 [[timing.port]]
 name = ["sample_in"]
 modes = ["func"]
-input_ns = [2.0, 5.0]
+input_ns = [2.0, 5.5]
 
 # The top's hold latches open at the falling edge, 20 ns into the shift clock's cycle
 [[timing.port]]
@@ -40,7 +40,7 @@ input_ns = [2.0, 24.0]
 
 [[timing.port]]
 name = ["sym_*"]
-output_ns = [0.0, 5.0]
+output_ns = [-0.1, 5.0]
 
 [[timing.port]]
 name = ["core_rst_n"]
@@ -62,7 +62,7 @@ input_ns = [0.0, 5.5]
 [[timing.port]]
 name = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
 modes = ["func"]
-output_ns = [0.0, 4.0]
+output_ns = [-0.1, 4.0]
 
 [[timing.port]]
 name = ["scan_in[4]"]
