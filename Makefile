@@ -118,7 +118,7 @@ CI_LIST_lane-bench := bench-lane
 CI_LIST_lane-coverage := coverage-lane
 CI_LIST_lane-mutants := mutants-lane
 CI_LIST_tests := xcheck xcheck-bad acquisition-bad latency latency-bad eco-lead eco-tests-bad mo-idle mo-lead mo-tests-bad \
-  seq-runs seq-tests-bad loop-gain loop-gain-bad latency-exact line-held error-run snapshot-stable lock-rules-bad
+  seq-runs seq-tests-bad loop-gain loop-gain-bad latency-exact line-held error-run snapshot-stable copy-stable lock-rules-bad
 CI_LIST_layout := lane-ci lane-mode-views lane-early lane-gate-enable-bad lane-gate-enable-layout-bad lane-synth-equivalence \
   rx-groute rx-check-floorplan rx-check-floorplan-bad rx-early rx-synth-equivalence eb-release-formal eb-release-formal-bad \
   filter-release-formal filter-release-formal-bad
@@ -309,7 +309,7 @@ SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory mo-idle mo-lead mo-tests-bad" \
   "$(MAKE) --no-print-directory seq-runs seq-earlier-runs seq-tests-bad model-seq model-seq-bad" \
   "$(MAKE) --no-print-directory loop-gain loop-gain-bad grade150-model grade150-loop grade150-bad" \
-  "$(MAKE) --no-print-directory line-held error-run snapshot-stable lock-rules-bad" \
+  "$(MAKE) --no-print-directory line-held error-run snapshot-stable copy-stable lock-rules-bad" \
   "$(MAKE) --no-print-directory target-checks" \
   "$(MAKE) --no-print-directory power-breakdown power-breakdown-bad" \
   "$(MAKE) --no-print-directory bus-plan"

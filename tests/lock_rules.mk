@@ -6,9 +6,9 @@ LOCK_RULES_BUILD ?= $(CURDIR)/build/lock_rules
 LOCK_RULES_RUN = SIMULATE="$(SIMULATE)" KIT_MODELS="$(KIT_MODELS)" $(CURDIR)/tests/lock_rules/run.sh
 
 # Each test with the fault that it must refuse
-LOCK_RULES_FAULTS := line_held:comma_search_reset_bits error_run:error_run_after_slots snapshot:held_status_reset
+LOCK_RULES_FAULTS := line_held:comma_search_reset_bits error_run:error_run_after_slots snapshot:held_status_reset copy:config_hold_reset
 
-.PHONY: line-held error-run snapshot-stable lock-rules-bad
+.PHONY: line-held error-run snapshot-stable copy-stable lock-rules-bad
 
 # A line held at one level from power-up, and through a core reset alone
 line-held:
@@ -22,9 +22,13 @@ error-run:
 snapshot-stable:
 	@$(LOCK_RULES_RUN) $(LOCK_RULES_SOURCE) $(LOCK_RULES_BUILD)/snapshot pass snapshot
 
+# Held register sets change only at their loads, through ring resets alone
+copy-stable:
+	@$(LOCK_RULES_RUN) $(LOCK_RULES_SOURCE) $(LOCK_RULES_BUILD)/copy pass copy
+
 # Each test on a copy of the sources with its fault planted, then the inputs that the tests' other checks
 # must refuse on the sources as they are: a live line where a held one is expected, runs of 15 sent 16
-# long, too few runs to reach slot 0 of a pair, and too few resets to reach the windows
+# long, too few runs to reach slot 0 of a pair, and too few resets to reach the windows of either side
 lock-rules-bad:
 	@status=0; for pair in $(LOCK_RULES_FAULTS); do \
 	  test=$${pair%%:*}; fault=$${pair#*:}; tree=$(LOCK_RULES_BUILD)/bad/$$fault; \
@@ -48,5 +52,8 @@ lock-rules-bad:
 	echo "lock-rules-bad: snapshot with 2 resets"; \
 	EXTRA_ARGS=+resets=2 REFUSED_BY='resets inside the acknowledge-to-load window, at least [0-9]+ needed' \
 	  $(LOCK_RULES_RUN) $(LOCK_RULES_SOURCE) $(LOCK_RULES_BUILD)/bad/few_resets refuse snapshot || status=1; \
+	echo "lock-rules-bad: copy with 2 resets"; \
+	EXTRA_ARGS=+resets=2 REFUSED_BY='resets inside the request-to-take window, at least [0-9]+ needed' \
+	  $(LOCK_RULES_RUN) $(LOCK_RULES_SOURCE) $(LOCK_RULES_BUILD)/bad/few_copy_resets refuse copy || status=1; \
 	if [ $$status -eq 0 ]; then echo "lock-rules-bad: PASS, every test refused its fault and its bad inputs"; else echo "lock-rules-bad: FAIL"; fi; \
 	exit $$status

@@ -28,3 +28,4 @@ tests/lock_rules/cdr_rx_line_held_tb.sv
 tests/lock_rules/cdr_lock_code_line.sv
 tests/lock_rules/cdr_rx_error_run_tb.sv
 tests/lock_rules/cdr_rx_snapshot_tb.sv
+tests/lock_rules/cdr_rx_copy_tb.sv

@@ -1,7 +1,7 @@
 #!/bin/sh
 # Lock and snapshot rule runs
 # Usage: tests/lock_rules/run.sh TREE LOG_DIR pass|refuse TEST...
-# TEST is line_held, error_run or snapshot. SIMULATE and KIT_MODELS come from the make environment.
+# TEST is line_held, error_run, snapshot or copy. SIMULATE and KIT_MODELS come from the make environment.
 # RUNS picks some of a test's runs, EXTRA_ARGS is added to every run, and REFUSED_BY replaces the
 # messages that a refused run must print, each of them, separated by semicolons.
 # A pass needs the PASS verdict of every run. A refusal needs a verdict from every run, and the FAIL
@@ -42,6 +42,9 @@ for test in "$@"; do
     snapshot)
       top=cdr_rx_snapshot_tb; verdict=SNAPSHOT; runs=all; refusing=all
       messages='held word changed from [0-9a-f]+ to [0-9a-f]+ without a capture;ring side loads [0-9a-f]+, which was held at none of the last captures';;
+    copy)
+      top=cdr_rx_copy_tb; verdict=COPY; runs=all; refusing=all
+      messages='lane [0-3] held set changed from [0-9a-f]+ to [0-9a-f]+ without a start outside reset;root held set changed from [0-9a-f]+ to [0-9a-f]+ without a start outside reset';;
     *) echo "lock rules: unknown test $test" >&2; exit 2;;
   esac
   if [ -n "${RUNS:-}" ]; then
