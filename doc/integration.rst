@@ -219,14 +219,16 @@ Bring-up
 --------
 
 After both resets, the block aligns by itself. ``ALIGN_CONTROL.enable`` is 1
-from reset and the lane map is the identity. Since release 1.3 the first aligned
-output follows within 3,600 cycles (27 us) of the resets, and within 2,400
-cycles (18 us) of a lane's return after a loss, because the alignment waits
-until every lane has recorded two markers one sequence number apart (see
+from reset and the lane map is the identity. The first aligned output follows
+within 4,200 cycles (31.5 us) of the resets at 7.5 ns and 4,500 cycles
+(30.0 us) at 6.667 ns, and within 2,500 cycles (18.8 us) or 2,400 cycles
+(16.0 us) of a lane's return after a loss, because the alignment waits until
+every lane has recorded two markers one sequence number apart (see
 :doc:`spec`, Acquisition time). If your line can corrupt a sequence number
-while the block searches, allow 4,900 cycles (36.8 us) from the resets and
-3,700 cycles (27.8 us) from a lane's return; no symbol of a wrong frame is
-given as valid in either case. Read ``ALIGN_STATUS`` to see the state, and
+while the block searches, allow 5,500 cycles (41.3 us) from the resets and
+3,800 cycles (28.5 us) from a lane's return at 7.5 ns, and 5,800 cycles
+(38.7 us) and 3,700 cycles (24.7 us) at 6.667 ns; no symbol of a wrong frame
+is given as valid in either case. Read ``ALIGN_STATUS`` to see the state, and
 ``SKEW_L0`` to ``SKEW_L3`` for the fill of each lane at the last marker, which
 is the lane's lead in symbols plus a few symbols of pipeline.
 Sticky status bits are cleared by writing 1.

@@ -208,10 +208,12 @@ delays it by one ``ring_clk`` cycle, so word 0 leaves ``ring_data_out`` 6
 cycles after it entered ``ring_data_in``. Packets may follow each other with
 no gap. A node replaces word 3 of a read with the register's value, and of a
 write with the register's value after the write. Unused addresses read 0 and
-ignore writes. A packet to a node number 5 to 7 comes back unchanged.
+ignore writes, and so do bits that a register's row does not list. A packet
+to a node number 5 to 7 comes back unchanged.
 
-A readback wider than 8 bits is captured whole when its lowest byte is read,
-and its higher bytes return that snapshot.
+A read-only readback wider than 8 bits is captured whole when its lowest byte
+is read, and its higher bytes return that snapshot. ``FILL_LIMIT`` reads as it
+stands.
 
 Lane registers (nodes 1 to 4)
 -----------------------------
@@ -269,9 +271,10 @@ Lane registers (nodes 1 to 4)
      - ``LANE_STICKY``
      - W1C
      - 0
-     - 0 ``eb_overflow``, 1 ``eb_underflow``, 2 ``lock_lost``, 3
-       ``idle_restart`` (the loop restarted after 256 words without
-       transitions, from release 1.2)
+     - 0 ``eb_overflow``, 1 ``eb_underflow``, 2 ``lock_lost`` (set by the
+       comma aligner alone, an unlock of the marker tracker shows in
+       ``MARKER_MISSES``), 3 ``idle_restart`` (the loop restarted after 256
+       words without transitions, from release 1.2)
    * - 0x09, 0x0A
      - ``SYMBOL_ERRORS``
      - RO
@@ -347,7 +350,8 @@ Top registers (node 0)
      - 3:0 ``deskew_overflow`` per lane (a fill of 500 while aligned, or a
        lead above 480 symbols as written that kept the alignment from
        starting), 4
-       alignment dropped, 5 hold limit reached, 6 bad interval
+       alignment dropped, 5 hold limit (a lane would have been held a 7th
+       slot), 6 bad interval
    * - 0x05
      - ``FILL_OVER``
      - W1C
@@ -408,7 +412,7 @@ Requests that meet
      - Takes effect in one core cycle for all the copied registers together,
        after the handshake.
    * - Ring packet during ``ring_rst_n``
-     - Dropped. ``ring_data_out`` and ``ring_frame_out`` are 0 from the 4th
+     - Dropped. ``ring_data_out`` and ``ring_frame_out`` are 0 from the 5th
        ``ring_clk`` cycle of the reset, once it has passed the synchronizer
        and the distribution stages.
    * - Ring packet during ``core_rst_n`` alone

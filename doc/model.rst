@@ -362,61 +362,67 @@ of 0.06 UI, and the ``gains``, ``tracking`` and ``jitter`` checks pass at
 Acquisition
 ~~~~~~~~~~~
 
-The loop starts from ``f = 0`` at 0.20 UI pp. A run counts as acquired at the
-last cycle in which a pick leaves its bit (for a static line, also the last
-cycle with the frequency more than 1,000 ppm off), within 5,000 cycles. Each
-SSC line starts at 32 points of its sweep, with two seeds at each.
+The loop starts from ``f = 0`` at the accepted 0.30 UI pp of edge jitter. A
+run counts as acquired at the last cycle in which a pick leaves its bit (for a
+static line, also the last cycle with the frequency more than 1,000 ppm off),
+within 5,000 cycles. Each SSC line starts at 32 points of its sweep, with 8
+seeds at each, so that every start phase covers the worst of four lanes. The
+SSC period is counted in cycles of the grade: ``--core-mhz 150`` runs the
+study at 6.667 ns, where a 30 kHz sweep lasts 5,000 cycles against 4,444 at
+7.5 ns.
 
-.. list-table:: Acquisition from reset (``python3 model/run_model.py --study acquisition``)
+.. list-table:: Acquisition from reset (``python3 model/run_model.py --study acquisition``, with and without ``--core-mhz 150``)
    :header-rows: 1
 
    * - Line
-     - Worst start phase
      - Runs acquired
-     - Worst cycle
+     - 7.5 ns: worst start phase, worst cycle
+     - 6.667 ns: worst start phase, worst cycle
    * - static +300 ppm
-     -
      - 8 of 8
-     - 40
+     - 43
+     - 43
    * - static -2,500 ppm
-     -
      - 8 of 8
-     - 83
+     - 82
+     - 82
    * - static -4,000 ppm
-     -
      - 8 of 8
-     - 377
+     - 746
+     - 746
    * - static -4,500 ppm
-     -
      - 7 of 8
-     - 630
+     - 805
+     - 805
    * - static -5,300 ppm
-     -
-     - 3 of 8
-     - 637
+     - 4 of 8
+     - 1,009
+     - 1,009
    * - 30 kHz SSC, +300 ppm
-     - 0.469
-     - 64 of 64
-     - 925
+     - 256 of 256
+     - 0.406, 1,289
+     - 0.469, 1,078
    * - 30 kHz SSC, -300 ppm
-     - 0.500
-     - 64 of 64
-     - 1,199
+     - 256 of 256
+     - 0.375, 1,726
+     - 0.344, 2,053
    * - 33 kHz SSC, +300 ppm
-     - 0.469
-     - 64 of 64
-     - 487
+     - 256 of 256
+     - 0.438, 1,172
+     - 0.406, 1,314
    * - 33 kHz SSC, -300 ppm
-     - 0.500
-     - 64 of 64
-     - 975
+     - 256 of 256
+     - 0.406, 1,497
+     - 0.375, 1,702
 
 The loop pulls in from reset up to about 0.40% slow. A slower static line
 can hold the loop in a false lock at a lower frequency. With SSC the line
 passes through the pull-in range in every period, so the loop acquires from
-any start phase. The worst case starts at or just before the deepest point of
-the sweep (phase 0.5) and takes about a quarter of the 4,444-cycle SSC period
-at 30 kHz.
+any start phase. The worst runs start a little before the deepest point of
+the sweep (phase 0.5), where a lane can hold a false lock far from the
+line's frequency and slip bits until the sweep takes the line back into its
+pull-in range. At 6.667 ns the sweep is slower in cycles, so that wait is
+longer.
 
 For a loss of transitions, one lane's samples stay at 0 for a number of
 cycles after the loop has settled, and the loss ends at 16 points of one SSC
@@ -426,7 +432,7 @@ centre of the accepted rates (``f`` = 7,884, -2,500 ppm) with no ramp. A run
 counts as reacquired when no pick leaves its bit in the last part of the
 4,000 cycles after the transitions return.
 
-.. list-table:: Reacquisition after a loss of transitions (same command)
+.. list-table:: Reacquisition after a loss of transitions at 7.5 ns (same command)
    :header-rows: 1
 
    * - Loss (cycles)
@@ -436,80 +442,96 @@ counts as reacquired when no pick leaves its bit in the last part of the
      - 33 kHz, -300 ppm
    * - 100
      - 16 of 16, 0
-     - 16 of 16, 34
-     - 16 of 16, 4
-     - 16 of 16, 2
+     - 16 of 16, 7
+     - 16 of 16, 0
+     - 16 of 16, 29
    * - 255
-     - 16 of 16, 4
      - 16 of 16, 0
-     - 16 of 16, 0
-     - 16 of 16, 4
-   * - 600
-     - 16 of 16, 33
-     - 16 of 16, 7
-     - 16 of 16, 12
-     - 16 of 16, 16
-   * - 1,000
-     - 16 of 16, 7
-     - 16 of 16, 0
-     - 16 of 16, 12
-     - 16 of 16, 37
-   * - 10,000
-     - 16 of 16, 3
-     - 16 of 16, 48
-     - 16 of 16, 42
-     - 16 of 16, 8
-   * - 100,000
+     - 16 of 16, 6
+     - 16 of 16, 6
      - 16 of 16, 2
-     - 16 of 16, 21
+   * - 600
      - 16 of 16, 17
+     - 16 of 16, 83
      - 16 of 16, 7
+     - 16 of 16, 0
+   * - 1,000
+     - 16 of 16, 102
+     - 16 of 16, 2
+     - 16 of 16, 71
+     - 16 of 16, 25
+   * - 10,000
+     - 16 of 16, 12
+     - 16 of 16, 36
+     - 16 of 16, 31
+     - 16 of 16, 21
+   * - 100,000
+     - 16 of 16, 28
+     - 16 of 16, 2
+     - 16 of 16, 32
+     - 16 of 16, 9
 
 Each cell gives the runs reacquired and the worst number of cycles after the
-return. Two more sets of runs look for the worst case. In the first, the loss
-runs from each of 8 SSC phases to each of 8 and lasts one SSC period more
-than the distance between them: all 64 runs of each line reacquire, within
-56 cycles at worst. In the second, the loss starts 300, 458 or 700 cycles
-after reset, while the loop is still pulling in, and lasts 2,222 or 5,000
-cycles: all 24 runs of each line reacquire, within 13 cycles. A hold alone,
-without the restart, left some of these runs slipping thousands of cycles
-after the return, because the held frequency and ramp could be far from the
-line's when the loss ended far along the sweep or inside the pull-in.
+return. At 6.667 ns all 384 runs reacquire as well, within 62 cycles. Two
+more sets of runs look for the worst case. In the first, the loss runs from
+each of 8 SSC phases to each of 8 and lasts one SSC period more than the
+distance between them: all 64 runs of each line reacquire, within 102 cycles
+at 7.5 ns and 72 at 6.667 ns. In the second, the loss starts 300, 458 or 700
+cycles after reset, while the loop is still pulling in, and lasts 2,222 or
+5,000 cycles: all 24 runs of each line reacquire, within 53 cycles at 7.5 ns
+and 51 at 6.667 ns. A hold alone, without the restart, left some of these
+runs slipping thousands of cycles after the return, because the held
+frequency and ramp could be far from the line's when the loss ended far along
+the sweep or inside the pull-in.
 
-The acquisition bound of the specification adds the steps after the loop to
-the worst loop figures (1,199 from reset and 56 after a loss), each rounded
-up to the next hundred plus 100. With release 1.3's pairing the markers on
-all lanes take two marker intervals and 480 symbols as written (1,268
-cycles), and the study
-prints the bounds as 3,600 cycles from reset and 2,400 after a loss. It
-checks them against the whole model of four lanes and the deskew. Those runs
-start at the worst start phase of each line, with skews of 464, 0, 233 and
-97 symbols, and stop lane 1 for 10,000 cycles from cycle 3,000.
+The acquisition bounds of the specification add the steps after the loop to
+the worst loop figures (1,726 from reset and 102 after a loss at 7.5 ns,
+2,053 and 72 at 6.667 ns), each rounded up to the next hundred plus 100.
+With release 1.3's pairing the markers on all lanes take two marker intervals
+and the lead of the most delayed lane. The study prints the bounds as 4,200
+cycles from reset and 2,500 after a loss at 7.5 ns, and 4,500 and 2,400 at
+6.667 ns. It counts the lead as 464 symbols where the specification counts
+480 symbols as written and the added skip symbols (1,247 against 1,268
+cycles), which gives the same bounds once rounded. It checks the bounds
+against the whole model of four lanes and the deskew. Those runs start at
+the worst start phase of each line, with skews of 464, 0, 233 and 97
+symbols, and stop lane 1 for 10,000 cycles from the bound from reset.
 
 .. list-table:: First aligned output in the whole model (same command)
    :header-rows: 1
 
    * - Line
-     - From reset, seeds 0 and 1
-     - After the loss, seeds 0 and 1
+     - 7.5 ns: from reset, seeds 0 and 1
+     - 7.5 ns: after the loss
+     - 6.667 ns: from reset
+     - 6.667 ns: after the loss
    * - 30 kHz SSC, +300 ppm
+     - 2,599 and 2,599
+     - 1,228 and 1,228
      - 2,172 and 2,172
-     - 1,145 and 1,145
+     - 927 and 927
    * - 30 kHz SSC, -300 ppm
-     - 2,172 and 2,172
-     - 1,582 and 1,582
+     - 3,456 and 2,601
+     - 1,665 and 1,237
+     - 2,602 and 3,457
+     - 937 and 937
    * - 33 kHz SSC, +300 ppm
-     - 2,171 and 2,171
-     - 1,571 and 1,144
+     - 2,598 and 2,172
+     - 1,653 and 1,226
+     - 2,172 and 2,599
+     - 928 and 1,356
    * - 33 kHz SSC, -300 ppm
-     - 2,601 and 2,172
-     - 1,152 and 1,152
+     - 2,601 and 3,030
+     - 1,662 and 1,662
+     - 3,457 and 3,456
+     - 937 and 937
 
-Every run aligns one frame (427 to 429 cycles) later than with release 1.2's
-rule, because the first marker that every lane records is passed over while
-no lane is paired yet. With ``--release 1.2`` the study prints release 1.2's
-bounds of 3,200 and 2,000 cycles and the figures of release 1.2 (1,743 to
-2,174 from reset, 717 to 1,153 after the loss).
+Release 1.3's pairing makes every run align one frame (427 to 429 cycles)
+later than release 1.2's rule, because the first marker that every lane
+records is passed over while no lane is paired yet. That comparison was made
+with the study at 0.20 UI pp, where ``--release 1.2`` printed release 1.2's
+bounds of 3,200 and 2,000 cycles. ``--release 1.2`` has not been run at
+0.30 UI pp.
 
 The hold and the restart change nothing while the line has transitions,
 because every 12-bit word of an 8b/10b line holds some. ``make model`` with
@@ -924,7 +946,8 @@ after the one aligned on, in the first aligned interval.
 Every release 1.3 case gives no symbol of a wrong interval, sets no
 ``deskew_overflow``, never drops, aligns at most two markers later than
 without the corruption, three for a number two above, and gives its first
-aligned output within the specification's 4,900 cycles. The delay is 0 in
+aligned output within 4,900 cycles, under the specification's 5,500 at
+7.5 ns. The delay is 0 in
 183 cases, one marker in 189, two markers in 192 and three markers in 12.
 Release 1.2 gives a wrong interval in 22 cases and ``deskew_overflow`` in
 2.

@@ -150,12 +150,11 @@ What changed and why
   Alignment). The reference model shows the fault on release 1.2 and its
   absence on 1.3 in the seven patterns of rows 25 and 26 and in 576 single
   corruptions (``make model-seq``).
-- The pairing costs one marker interval of acquisition. The first aligned
-  output follows within 3,600 cycles (27 us) of reset and 2,400 cycles
-  (18 us) of a lane's return, against 3,200 and 2,000 in release 1.2. A
-  corrupted number delays it by at most two intervals, or three for a number
-  two above on the lane that writes last: within 4,900 cycles of reset and
-  3,700 of a return (:doc:`spec`, Acquisition time; :doc:`integration`).
+- The pairing costs one marker interval of acquisition against release 1.2.
+  A corrupted number delays the first aligned output by at most two
+  intervals, or three for a number two above on the lane that writes last.
+  :doc:`spec` (Acquisition time) gives the bounds as release 3.1 restated
+  them.
 - The changed specification was worked through by a reviewer who had no part
   in it, which gave rows 33 to 37 of :doc:`design_review`, among them the
   third marker lost to a number two above; each is corrected and covered.

@@ -537,8 +537,8 @@ pipeline are discarded. The conditions are:
 
 - any lane's ``sym_lock`` falls,
 - any lane's fill reaches 500 slots,
-- a hold reaches its limit of 6 slots (the lanes that had not presented their
-  marker count a missing marker),
+- a lane would be held a 7th slot (a hold of 6 slots is served), and the
+  lanes that had not presented their marker count a missing marker,
 - the bad-interval count reaches ``ALIGN_CONTROL.miss_limit``,
 - ``ALIGN_CONTROL.restart`` is written, or ``enable`` is cleared.
 
@@ -593,32 +593,56 @@ Acquisition time
 
 The first aligned output (``link_valid`` with every lane at the same marker)
 follows the release of ``core_rst_n``, alone or together with
-``ring_rst_n``, within 3,600 cycles (27 us). After a lane has lost its lock,
-it follows within 2,400 cycles (18 us) of the first cycle in which the
-lane's transitions are back, however long they were gone. Where the
-transitions never stopped, as after a bit slip or two missed markers, this
-bound counts from the event that unlocked the lane.
+``ring_rst_n``, within the bound from reset below. After a lane has lost its
+lock, it follows within the bound after a loss, counted from the first cycle
+in which the lane's transitions are back, however long they were gone. Where
+the transitions never stopped, as after a bit slip or two missed markers,
+this bound counts from the event that unlocked the lane.
+
+.. list-table:: Acquisition bounds
+   :header-rows: 1
+
+   * - Grade
+     - From reset
+     - After a loss
+   * - 133 MHz (7.5 ns)
+     - 4,200 cycles (31.5 us)
+     - 2,500 cycles (18.8 us)
+   * - 150 MHz (6.667 ns)
+     - 4,500 cycles (30.0 us)
+     - 2,400 cycles (16.0 us)
 
 Each bound is the sum of the worst case of every step at the slowest accepted
-line, 0.53% slow, where a frame of 512 symbols takes 429 cycles:
+line, 0.53% slow, where a frame of 512 symbols takes 429 cycles at either
+grade. Only the loop's step differs between the grades, because a 30 kHz
+sweep lasts 4,444 cycles at 7.5 ns and 5,000 at 6.667 ns:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - From reset
-     - After a loss
+     - From reset, 7.5 ns
+     - After a loss, 7.5 ns
+     - From reset, 6.667 ns
+     - After a loss, 6.667 ns
      - Worst case
    * - reset synchronizers and register reload
      - 100
      - 0
+     - 100
+     - 0
      - the loop stays frozen until the reload is done
    * - loop acquisition
-     - 1,300
+     - 1,900
+     - 300
+     - 2,200
      - 200
-     - the reference model's worst run rounded up, plus 100 (1,199 cycles
-       from reset, 56 after a loss, see :doc:`model`)
+     - the reference model's worst run rounded up to a hundred, plus 100
+       (1,726 and 102 cycles at 7.5 ns, 2,053 and 72 at 6.667 ns, see
+       :doc:`model`)
    * - comma lock
+     - 858
+     - 858
      - 858
      - 858
      - two frames, because an offset taken while the loop still slipped
@@ -626,9 +650,13 @@ line, 0.53% slow, where a frame of 512 symbols takes 429 cycles:
    * - marker lock and elastic buffer start
      - 31
      - 31
+     - 31
+     - 31
      - the K28.3 follows the comma by 4 symbols, and reading starts 32
        symbols later
    * - markers on all lanes
+     - 1,268
+     - 1,268
      - 1,268
      - 1,268
      - every lane must be paired, and the records are cleared until the
@@ -640,11 +668,21 @@ line, 0.53% slow, where a frame of 512 symbols takes 429 cycles:
    * - pipeline
      - 16
      - 16
+     - 16
+     - 16
      - the pipeline latency bound
    * - sum
-     - 3,573
+     - 4,173
+     - 2,473
+     - 4,473
      - 2,373
      - rounded up to the bounds above
+
+The loop's step is the worst of 256 runs of the model for each line at each
+grade: 32 start phases of the sweep with 8 seeds at each, at the accepted
+0.30 UI pp of edge jitter, so that each start phase covers the worst of four
+lanes. A run can hold a false lock far from the line's frequency for a while
+and slip bits until it leaves it, which the step includes.
 
 If your line can corrupt a sequence number, allow for a later first aligned
 output. A single corrupted number (see `Alignment`_) stays in its lane's
@@ -657,9 +695,10 @@ last lane writes that marker, so it is paired when the marker is decided.
 The lanes therefore align at most three marker intervals later than without
 the corruption, and at most two for any other value or lane. The three
 intervals take at most 1,297 cycles at the slowest accepted line. You
-then get the first aligned output within 4,900 cycles (36.8 us) of the
-reset, or within 3,700 cycles (27.8 us) of a lane's return (the sums 3,573
-and 2,373 above plus 1,297, rounded up).
+then get the first aligned output within 5,500 cycles (41.3 us) of the
+reset, or within 3,800 cycles (28.5 us) of a lane's return at 7.5 ns, and
+within 5,800 cycles (38.7 us) or 3,700 cycles (24.7 us) at 6.667 ns (the
+sums above plus 1,297, rounded up).
 
 The bound after a loss holds for a loss of any length, including one during
 acquisition, because the loop holds its integrators while the lane has no
@@ -741,8 +780,9 @@ stay low until ``ring_rst_n`` has been low for its own minimum length (8
 the ring reset reaches them, about 5 ``ring_clk`` cycles after the pin, and a
 core side that left reset earlier could take a register set from a ring side
 that has not been cleared yet. A core side that leaves reset while a copy
-request is already high acknowledges it without taking it, and waits for a
-fresh copy.
+request is already high takes that copy. The power-up order has cleared the
+ring side by then, and after a core reset alone the set is the ring side's
+own.
 
 Test
 ----

@@ -232,7 +232,11 @@ Project checks
      - every bench run fails when its first aligned output comes later than
        3,600 cycles after a reset or 2,400 after a lane's loss (3,200 and
        2,000 up to release 1.2, 2,200 in release 1.0's bench); refuses a
-       ``rate_slow`` line whose first 7 frames carry no marker
+       ``rate_slow`` line whose first 7 frames carry no marker. The locked
+       bench keeps these figures, which lie at or below the specification's
+       bounds (4,200 and 2,500 cycles at 7.5 ns, where the bench runs). The
+       bounds rest on the model's acquisition study at 0.30 UI pp for each
+       grade (:doc:`model`), and no bench run checks them at 6.667 ns
    * - Loop gain selects
      - ``make loop-gain``, ``make loop-gain-bad``
      - the one-hot selects of every shift give the plain shift of every error

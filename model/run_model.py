@@ -55,8 +55,8 @@ class Report:
 
 
 def make_lane(ssc_khz, ppm, jitter, seed, cycles=LOOP_CYCLES, ssc_depth=line.SSC_DEPTH,
-              ssc_phase=None):
-    config = line.LineConfig(ssc_khz, ppm, jitter, ssc_depth, seed)
+              ssc_phase=None, period_ns=line.CORE_PERIOD_NS):
+    config = line.LineConfig(ssc_khz, ppm, jitter, ssc_depth, seed, period_ns)
     rng = np.random.default_rng(seed + 7919)
     transmitter = line.Transmitter(config, cycles, 1, [0], rng, ssc_phase)
     return line.Lane(transmitter, 0, cycles, rng)
@@ -238,6 +238,8 @@ PIPELINE_BOUND = 16
 SKEW_LIMIT = 464
 EB_START = 32
 MARKER_AFTER_COMMA = 5
+CORRUPTED_INTERVALS = 3
+SKIP_ADDED = 4
 
 
 def search_frames(release):
@@ -264,9 +266,11 @@ def reacquisition(lane, result, returned):
 
 
 def study_acquisition(report, quick):
-    report.say(f"== Acquisition from reset and after a loss of transitions with {DEFAULT_GAINS} ==")
+    report.say(f"== Acquisition from reset and after a loss of transitions with {DEFAULT_GAINS}, "
+               f"core_clk {PERIOD_NS:.3f} ns ==")
     cycles = 6000
     seeds = 4 if quick else 8
+    phase_seeds = 2 if quick else 8
     limit = cycles - 1000
     rows = []
 
@@ -274,7 +278,7 @@ def study_acquisition(report, quick):
     for ppm in (300, -2500, -4000, -4500, -5300):
         times = []
         for seed in range(seeds):
-            lane = make_lane(30, ppm, ACQUIRE_JITTER, 1500 + seed, cycles, 0.0)
+            lane = make_lane(30, ppm, SPEC_JITTER, 1500 + seed, cycles, 0.0, period_ns=PERIOD_NS)
             result = loop.run_loop(loop.class_counts(lane.samples, cycles), DEFAULT_GAINS)
             times.append(acquisition_cycle(lane, result, ppm))
         done = [value for value in times if value < limit]
@@ -287,11 +291,11 @@ def study_acquisition(report, quick):
     worst_phase = {}
     worst_reset = 0
     for ssc_khz, ppm in ACQUIRE_LINES:
-        period = ssc_period_cycles(ssc_khz)
+        period = ssc_period_cycles(ssc_khz, PERIOD_NS)
         times = []
         for phase in phases:
-            for seed in range(seeds // 4):
-                lane = make_lane(ssc_khz, ppm, ACQUIRE_JITTER, 1600 + seed, cycles, line.SSC_DEPTH, phase)
+            for seed in range(phase_seeds):
+                lane = make_lane(ssc_khz, ppm, SPEC_JITTER, 1600 + seed, cycles, line.SSC_DEPTH, phase, PERIOD_NS)
                 result = loop.run_loop(loop.class_counts(lane.samples, cycles), DEFAULT_GAINS)
                 times.append((acquisition_cycle(lane, result), phase))
         done = [value for value in times if value[0] < limit]
@@ -303,7 +307,8 @@ def study_acquisition(report, quick):
         ssc_clean = ssc_clean and len(done) == len(times) and worst[0] < period
         report.say(f"  {ssc_khz} kHz {ppm:+d} ppm from {len(phases)} start phases done")
     report.table(["line", "worst phase", "acquired", "worst cycle"], rows)
-    report.say(f"The loop starts from f = 0 at {ACQUIRE_JITTER:.2f} UI pp. A run counts as acquired "
+    report.say(f"The loop starts from f = 0 at {SPEC_JITTER:.2f} UI pp, with {phase_seeds} seeds at each SSC start "
+               f"phase. A run counts as acquired "
                f"when no pick leaves its bit (and a static line's frequency is within 1000 ppm) "
                f"after the given cycle, within {limit} cycles. SSC phase 0.5 is the deepest point.")
     report.check("acquired within one SSC period from every SSC start phase", ssc_clean)
@@ -314,15 +319,15 @@ def study_acquisition(report, quick):
     loss_clean = True
     end_phases = np.arange(0.0, 1.0, 1.0 / (4 if quick else 16))
     for ssc_khz, ppm in ACQUIRE_LINES:
-        period = ssc_period_cycles(ssc_khz)
+        period = ssc_period_cycles(ssc_khz, PERIOD_NS)
         for length in LOSS_CYCLES:
             times = []
             for step, phase in enumerate(end_phases):
                 first = SETTLE_CYCLES
                 returned = first + length
                 start_phase = (phase - returned / period) % 1.0
-                lane = make_lane(ssc_khz, ppm, ACQUIRE_JITTER, 1700 + step, returned + LOSS_WATCH,
-                                 line.SSC_DEPTH, start_phase)
+                lane = make_lane(ssc_khz, ppm, SPEC_JITTER, 1700 + step, returned + LOSS_WATCH,
+                                 line.SSC_DEPTH, start_phase, PERIOD_NS)
                 lane.samples[first * line.SAMPLES_PER_CYCLE:returned * line.SAMPLES_PER_CYCLE] = 0
                 result = loop.run_loop(loop.class_counts(lane.samples, lane.cycles), DEFAULT_GAINS)
                 times.append((reacquisition(lane, result, returned), phase))
@@ -345,15 +350,15 @@ def study_acquisition(report, quick):
     rows = []
     grid = np.arange(0.0, 1.0, 1.0 / (4 if quick else 8))
     for ssc_khz, ppm in ACQUIRE_LINES:
-        period = ssc_period_cycles(ssc_khz)
+        period = ssc_period_cycles(ssc_khz, PERIOD_NS)
         times = []
         for start_index, start in enumerate(grid):
             for end in grid:
                 length = int(round(((end - start) % 1.0) * period)) + period
                 first = SETTLE_CYCLES
                 returned = first + length
-                lane = make_lane(ssc_khz, ppm, ACQUIRE_JITTER, 2100 + start_index, returned + LOSS_WATCH,
-                                 line.SSC_DEPTH, (start - first / period) % 1.0)
+                lane = make_lane(ssc_khz, ppm, SPEC_JITTER, 2100 + start_index, returned + LOSS_WATCH,
+                                 line.SSC_DEPTH, (start - first / period) % 1.0, PERIOD_NS)
                 lane.samples[first * line.SAMPLES_PER_CYCLE:returned * line.SAMPLES_PER_CYCLE] = 0
                 result = loop.run_loop(loop.class_counts(lane.samples, lane.cycles), DEFAULT_GAINS)
                 times.append((reacquisition(lane, result, returned), start, end))
@@ -371,14 +376,14 @@ def study_acquisition(report, quick):
     # a loss during acquisition, soon after reset
     rows = []
     for ssc_khz, ppm in ACQUIRE_LINES:
-        period = ssc_period_cycles(ssc_khz)
+        period = ssc_period_cycles(ssc_khz, PERIOD_NS)
         times = []
         for first in (300, 458, 700):
             for length in (2222, 5000):
                 for step, phase in enumerate(np.arange(0.0, 1.0, 1.0 / (2 if quick else 4))):
                     returned = first + length
-                    lane = make_lane(ssc_khz, ppm, ACQUIRE_JITTER, 2200 + step, returned + LOSS_WATCH,
-                                     line.SSC_DEPTH, phase)
+                    lane = make_lane(ssc_khz, ppm, SPEC_JITTER, 2200 + step, returned + LOSS_WATCH,
+                                     line.SSC_DEPTH, phase, PERIOD_NS)
                     lane.samples[first * line.SAMPLES_PER_CYCLE:returned * line.SAMPLES_PER_CYCLE] = 0
                     result = loop.run_loop(loop.class_counts(lane.samples, lane.cycles), DEFAULT_GAINS)
                     times.append(reacquisition(lane, result, returned))
@@ -401,13 +406,20 @@ def study_acquisition(report, quick):
     rest = comma + start_up + deskew + PIPELINE_BOUND
     bound_reset = int(np.ceil((RESET_TO_LOOP + loop_reset + rest) / 100.0)) * 100
     bound_loss = int(np.ceil((loop_loss + rest) / 100.0)) * 100
+    corrupted = cycles_of(CORRUPTED_INTERVALS * (512 + SKIP_ADDED))
+    corrupted_reset = int(np.ceil((RESET_TO_LOOP + loop_reset + rest + corrupted) / 100.0)) * 100
+    corrupted_loss = int(np.ceil((loop_loss + rest + corrupted) / 100.0)) * 100
     rows = [["reset to the loop's start", RESET_TO_LOOP, "-"],
             ["loop acquisition", loop_reset, loop_loss],
             ["comma lock, with a move", comma, comma],
             ["marker lock and buffer start", start_up, start_up],
             ["markers on all lanes", deskew, deskew],
             ["pipeline", PIPELINE_BOUND, PIPELINE_BOUND],
-            ["bound", bound_reset, bound_loss]]
+            ["bound", bound_reset, bound_loss],
+            ["bound in us", f"{bound_reset * PERIOD_NS / 1e3:.1f}", f"{bound_loss * PERIOD_NS / 1e3:.1f}"],
+            [f"after a corrupted number (+{corrupted})", corrupted_reset, corrupted_loss],
+            ["after a corrupted number in us", f"{corrupted_reset * PERIOD_NS / 1e3:.1f}",
+             f"{corrupted_loss * PERIOD_NS / 1e3:.1f}"]]
     report.table(["term", "from reset", "after a loss"], rows)
     report.say(f"A frame is {frame} cycles at {SLOWEST_SYMBOLS_PER_CYCLE:.4f} symbols a cycle. The loop terms "
                f"are the worst runs above ({worst_reset} and {worst_loss}) rounded up, plus 100. The markers on all "
@@ -418,8 +430,8 @@ def study_acquisition(report, quick):
     top_clean = True
     for index, (ssc_khz, ppm) in enumerate(ACQUIRE_LINES):
         for seed in range(1 if quick else 2):
-            config = line.LineConfig(ssc_khz, ppm, ACQUIRE_JITTER, line.SSC_DEPTH, 1800 + seed)
-            first = 3000
+            config = line.LineConfig(ssc_khz, ppm, SPEC_JITTER, line.SSC_DEPTH, 1800 + seed, PERIOD_NS)
+            first = bound_reset
             lanes, deskew_model = top.run_top(config, DEFAULT_GAINS, first + TOP_LOSS + 4000, ACQUIRE_SKEWS,
                                               seed=1800 + 10 * index + seed, ssc_phase=worst_phase[(ssc_khz, ppm)],
                                               stall=(1, first, TOP_LOSS), release=RELEASE)
@@ -434,7 +446,7 @@ def study_acquisition(report, quick):
         report.say(f"  top on {ssc_khz} kHz {ppm:+d} ppm done")
     report.table(["line", "seed", "first output from reset", "after the loss"], rows)
     report.say(f"Skew {' '.join(str(s) for s in ACQUIRE_SKEWS)} symbols, the worst SSC start phase of each "
-               f"line, lane 1 without transitions for {TOP_LOSS} cycles from cycle 3000. The model has no reset "
+               f"line, lane 1 without transitions for {TOP_LOSS} cycles from the bound from reset. The model has no reset "
                f"synchronizers and no register reload.")
     report.check(f"first aligned output within {bound_reset} cycles of reset and {bound_loss} of a "
                  f"lane's return", top_clean)
@@ -1125,15 +1137,18 @@ def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser.add_argument("--out", default=os.path.join(root, "build", "model"))
     parser.add_argument("--core-mhz", type=float,
-                        help="core_clk of the latency study, which sets the SSC period in cycles (default 7.5 ns)")
+                        help="core_clk of the latency and acquisition studies, which sets the SSC period in cycles "
+                             "(default 7.5 ns)")
     parser.add_argument("--periods", type=float, default=LATENCY_PERIODS,
                         help="SSC periods that the latency study runs after the acquisition bound")
     parser.add_argument("--corrupt-lane", type=int, choices=range(4),
                         help="invert one bit of this lane's line in the middle of every latency run")
     args = parser.parse_args()
-    latency_options = args.core_mhz is not None or args.periods != LATENCY_PERIODS or args.corrupt_lane is not None
+    latency_options = args.periods != LATENCY_PERIODS or args.corrupt_lane is not None
     if latency_options and args.study != "latency":
-        parser.error("--core-mhz, --periods and --corrupt-lane apply to --study latency alone")
+        parser.error("--periods and --corrupt-lane apply to --study latency alone")
+    if args.core_mhz is not None and args.study not in ("latency", "acquisition"):
+        parser.error("--core-mhz applies to --study latency and --study acquisition alone")
     SPEC_JITTER = args.jitter
     RELEASE = args.release
     if args.core_mhz is not None:
@@ -1142,7 +1157,8 @@ def main():
     LATENCY_CORRUPT = args.corrupt_lane
 
     os.makedirs(args.out, exist_ok=True)
-    name = "results_quick.txt" if args.quick else f"results_{args.study}.txt"
+    grade = f"_{args.core_mhz:g}mhz" if args.core_mhz is not None and args.study == "acquisition" else ""
+    name = "results_quick.txt" if args.quick else f"results_{args.study}{grade}.txt"
     report = Report(os.path.join(args.out, name))
     studies = {"gains": study_gains, "tracking": study_tracking, "jitter": study_jitter,
                "acquisition": study_acquisition, "buffer": study_buffer, "deskew": study_deskew,

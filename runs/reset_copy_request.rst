@@ -50,3 +50,14 @@ Two changes, one in the RTL and one in the specification:
 
 The bench runs are being changed to follow the new order. Their result is
 recorded with the bench in ``tb/README.rst``.
+
+Note on the discard
+-------------------
+
+The discard of a request already high at the release never acts. The
+request's synchronizer is reset with the core side, so its output is 0 in the
+first cycle after the release, ``request_seen_low`` and ``copy_req_seen_low``
+are set then, and a request that was high through the reset lands two cycles
+after the release. The table above shows the same: the RTL change alone left
+seed 3 failing, and the power-up order is what mends the case. The
+specification says so from release 3.1 on, and the logic is unchanged.
