@@ -827,3 +827,33 @@ design.
        The gearbox's thermometer rests on the bench and on a million random
        cycles of the review, which are not a project target.
      - ``make filter-release-formal filter-release-formal-bad``.
+   * - 83
+     - After a core reset the comma search read the reset value of the input
+       register and the gearbox beside the line's first bits, so a line held
+       at 1 locked on a comma that was never sent and later set
+       ``lock_lost`` with 17 symbol errors.
+     - high
+     - The input register has no reset and loads the line in reset too, and
+       code slot 0 is searched only once the chunk before it came from the
+       line.
+     - ``make line-held``; ``make lock-rules-bad`` refuses the fault.
+   * - 84
+     - The run of code errors was compared with its limit only after both
+       slots of a cycle, so a run of 16 whose last error was in slot 0, with
+       a valid code in slot 1, kept the lock.
+     - medium
+     - The limit is compared after each slot.
+     - ``make error-run``; ``make lock-rules-bad`` refuses the fault.
+   * - 85
+     - A core reset alone cleared the status held for the ring side while
+       the ring side could be loading it, so a snapshot could be torn.
+       A ring reset alone did the same to the register set held for the
+       core side.
+     - medium
+     - The held words have no reset at either level and change only when
+       they are loaded under their handshake.
+     - ``make snapshot-stable copy-stable``; ``make lock-rules-bad`` refuses
+       both faults. With ``ring_clk`` five times slower than ``core_clk`` the
+       core side takes a set before the next ``ring_clk`` edge, so the second
+       hazard needs a faster ring clock than the specification's to tear a
+       set.

@@ -267,6 +267,27 @@ Project checks
    * - The 133.33 MHz grade
      - ``make lane-grade-timing rx-grade-timing``
      - the sign-off's timing checks of both levels and modes at 7.5 ns
+   * - Comma search on a line held at one level
+     - ``make line-held``, ``make lock-rules-bad``
+     - every lane's samples held at 1 and at 0 from power-up, and at 1
+       through a core reset alone: the comma aligner never locks, and
+       ``LANE_STICKY`` bits 2:0 and ``SYMBOL_ERRORS`` read 0; refuses an
+       input register with a reset and a search of the chunk before the
+       first, and a live line
+   * - Runs of code errors
+     - ``make error-run``, ``make lock-rules-bad``
+     - runs of 16 comma-free invalid codes, at least 6 of them ending in
+       slot 0 with a valid code in slot 1, each drop the lock and set
+       ``lock_lost``, and runs of 15 keep it; refuses the limit compared
+       after both slots, runs of 15 sent 16 long and too few runs
+   * - Held words through a reset of their own side
+     - ``make snapshot-stable``, ``make copy-stable``, ``make
+       lock-rules-bad``
+     - 30 core resets alone near the status handshakes and 32 ring resets
+       alone near the copy handshakes: every held word changes only when it
+       is loaded under its handshake, and every load on the other side takes
+       a whole held value; refuses held words with a reset and too few
+       resets inside the handshake windows
    * - Four-state reset check
      - ``make xcheck``, ``make xcheck-bad``
      - no unknown control output or register readback after both resets at
