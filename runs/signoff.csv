@@ -1,19 +1,19 @@
 name,figure,value
 cdr_lane,bench_cycles,15051
 cdr_lane,bench_symbols_per_cycle,4.801
-cdr_lane,cell_area_um2,200170
+cdr_lane,cell_area_um2,197004
 cdr_lane,core_area_um2,371618
 cdr_lane,die_area_um2,382737
 cdr_lane,excepted_endpoints,302
 cdr_lane,exceptions,8
-cdr_lane,hold_slack_ns,0.134898
+cdr_lane,hold_slack_ns,0.139836
 cdr_lane,max_delays_ns,6.667
 cdr_lane,period_ns,6.667
-cdr_lane,power_mw,9.98464
-cdr_lane,setup_slack_ns,0.108589
-cdr_lane,synth_cells,9556
-cdr_lane,timed_endpoints,7158
-cdr_lane,wire_length_um,544247
+cdr_lane,power_mw,9.69923
+cdr_lane,setup_slack_ns,0.063772
+cdr_lane,synth_cells,9370
+cdr_lane,timed_endpoints,7162
+cdr_lane,wire_length_um,532776
 cdr_lane_eco,bench_cycles,15054
 cdr_lane_eco,bench_symbols_per_cycle,4.801
 cdr_lane_eco,cell_area_um2,198435
@@ -46,19 +46,19 @@ cdr_lane_mo,timed_endpoints,6986
 cdr_lane_mo,wire_length_um,532775
 cdr_rx,bench_cycles,15051
 cdr_rx,bench_symbols_per_cycle,4.801
-cdr_rx,cell_area_um2,221921
+cdr_rx,cell_area_um2,223904
 cdr_rx,core_area_um2,3.4508e+06
 cdr_rx,die_area_um2,3.51412e+06
 cdr_rx,excepted_endpoints,280
 cdr_rx,exceptions,12
-cdr_rx,hold_slack_ns,0.106397
+cdr_rx,hold_slack_ns,0.124805
 cdr_rx,max_delays_ns,46.667
 cdr_rx,period_ns,6.667
-cdr_rx,power_mw,71.1167
+cdr_rx,power_mw,70.1672
 cdr_rx,setup_slack_ns,0
-cdr_rx,synth_cells,7751
+cdr_rx,synth_cells,7657
 cdr_rx,timed_endpoints,8362
-cdr_rx,wire_length_um,1.33641e+06
+cdr_rx,wire_length_um,1.31771e+06
 cdr_rx_eco,bench_cycles,15054
 cdr_rx_eco,bench_symbols_per_cycle,4.801
 cdr_rx_eco,cell_area_um2,219633
