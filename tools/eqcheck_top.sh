@@ -33,6 +33,9 @@ echo "eqcheck: reference written, findings: $(cut -d' ' -f1 "$work/in/findings.t
 # Write the job
 # scan_en is held low, because synthesis connects it to the test enable of the clock gates that it infers,
 # which the RTL's registers do not have. Clock gates are proved as the library's cells, as for the lane.
+# The reset is held for one tick of each clock (settle_on: two_clocks), because the checker counts several
+# reset ticks only in a design of one clock and otherwise counted none: the bad case with swapped gate
+# enables then ended without an answer after 480 s, and with this reset it is refused in seconds.
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -45,7 +48,8 @@ golden_x: free
 coarse_cells: true
 clock: ['core_clk', 'ring_clk']
 reset: {core_rst_n: 0, ring_rst_n: 0}
-reset_cycles: 8
+reset_cycles: 1
+settle_on: two_clocks
 constants: {scan_en: 0}
 control_rule: off
 clock_gates: as_cells
