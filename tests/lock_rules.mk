@@ -6,7 +6,11 @@ LOCK_RULES_BUILD ?= $(CURDIR)/build/lock_rules
 LOCK_RULES_RUN = SIMULATE="$(SIMULATE)" KIT_MODELS="$(KIT_MODELS)" $(CURDIR)/tests/lock_rules/run.sh
 
 # Each test with the fault that it must refuse
-LOCK_RULES_FAULTS := line_held:comma_search_reset_bits error_run:error_run_after_slots snapshot:held_status_reset copy:config_hold_reset
+LOCK_RULES_FAULTS := line_held:comma_search_reset_bits error_run:error_run_after_slots snapshot:held_status_reset \
+  snapshot:snapshot_load_always copy:config_hold_reset
+
+# Messages that a fault's refusal must print in place of its test's own
+SNAPSHOT_LOAD_ALWAYS_REFUSED_BY := lane [0-3] ring side registers changed from [0-9a-fxzXZ]+ to [0-9a-fxzXZ]+ without a load or a ring reset
 
 .PHONY: line-held error-run snapshot-stable copy-stable lock-rules-bad
 
@@ -26,9 +30,10 @@ snapshot-stable:
 copy-stable:
 	@$(LOCK_RULES_RUN) $(LOCK_RULES_SOURCE) $(LOCK_RULES_BUILD)/copy pass copy
 
-# Each test on a copy of the sources with its fault planted, then the inputs that the tests' other checks
+# Each test on a copy of the sources with its faults planted, then the inputs that the tests' other checks
 # must refuse on the sources as they are: a live line where a held one is expected, runs of 15 sent 16
-# long, too few runs to reach slot 0 of a pair, and too few resets to reach the windows of either side
+# long, too few runs to reach slot 0 of a pair, and too few resets to reach the windows of either side.
+# A fault of the ring side's loads must be named by the ring-side check's message alone.
 lock-rules-bad:
 	@status=0; for pair in $(LOCK_RULES_FAULTS); do \
 	  test=$${pair%%:*}; fault=$${pair#*:}; tree=$(LOCK_RULES_BUILD)/bad/$$fault; \
@@ -37,7 +42,11 @@ lock-rules-bad:
 	  if [ ! -f $(CURDIR)/tests/faults/$$fault.patch ] || ! patch -s -d $$tree -p1 --batch < $(CURDIR)/tests/faults/$$fault.patch; then \
 	    echo "lock-rules-bad: tests/faults/$$fault.patch missing or not applied"; status=1; continue; \
 	  fi; \
-	  $(LOCK_RULES_RUN) $$tree $$tree/logs refuse $$test || status=1; \
+	  case $$fault in \
+	    snapshot_load_always) refused_by='$(SNAPSHOT_LOAD_ALWAYS_REFUSED_BY)';; \
+	    *) refused_by=;; \
+	  esac; \
+	  REFUSED_BY="$$refused_by" $(LOCK_RULES_RUN) $$tree $$tree/logs refuse $$test || status=1; \
 	done; \
 	echo "lock-rules-bad: line_held with a live line"; \
 	RUNS=high EXTRA_ARGS=+send_line REFUSED_BY='sym_lock high in [0-9]+ cycles;LANE_STATUS [0-9a-f]+, 08 .reload done' \

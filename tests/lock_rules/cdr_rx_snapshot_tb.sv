@@ -252,6 +252,78 @@ module cdr_rx_snapshot_tb;
     end
   end
 
+  // Ring-side registers change only at a load or a ring reset
+  // The held status crosses without a synchronizer of its own, so the ring side may take it only on the
+  // synchronized acknowledge. The load enable and the ring reset are sampled at the falling edge of ring_clk
+  // before the rising edge that they act at, the registers at the falling edges on either side of it. The
+  // check starts at the ring reset of power-up, since the registers are unknown until then. The root's
+  // sticky bits may rise only at a load, a write or the ring reset clears them.
+  logic ring_reset_n [WORDS];
+  logic [10:0] root_sticky;
+
+  assign ring_reset_n[0] = dut.u_lane0.u_ring.ring_rst_n;
+  assign ring_reset_n[1] = dut.u_lane1.u_ring.ring_rst_n;
+  assign ring_reset_n[2] = dut.u_lane2.u_ring.ring_rst_n;
+  assign ring_reset_n[3] = dut.u_lane3.u_ring.ring_rst_n;
+  assign ring_reset_n[ROOT] = dut.u_ring_root.ring_rst_n;
+  assign root_sticky = {dut.u_ring_root.fill_over, dut.u_ring_root.top_sticky};
+
+  logic [127:0] loaded_before [WORDS];
+  logic [10:0] root_sticky_before;
+  logic load_before [WORDS] = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
+  logic ring_reset_before_n [WORDS] = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1};
+  bit ring_started [WORDS] = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
+  int ring_loads [WORDS] = '{0, 0, 0, 0, 0};
+  int ring_changes_at_load [WORDS] = '{0, 0, 0, 0, 0};
+  int ring_changes_in_reset [WORDS] = '{0, 0, 0, 0, 0};
+  int ring_changes_outside [WORDS] = '{0, 0, 0, 0, 0};
+  int sticky_rises_at_load = 0;
+  int sticky_rises_outside = 0;
+
+  always @(negedge ring_clk) begin
+    logic [10:0] rose;
+    for (int word = 0; word < WORDS; word++) begin
+      if (ring_started[word]) begin
+        ring_loads[word] += int'(load_before[word] === 1'b1);
+
+        // Judge a change by the enables of the edge that made it
+        if (loaded[word] !== loaded_before[word]) begin
+          if (load_before[word] === 1'b1) begin
+            ring_changes_at_load[word]++;
+          end else if (ring_reset_before_n[word] === 1'b0) begin
+            ring_changes_in_reset[word]++;
+          end else begin
+            ring_changes_outside[word]++;
+            fail($sformatf("%s ring side registers changed from %h to %h without a load or a ring reset", word_name[word],
+              loaded_before[word] & loaded_mask[word], loaded[word] & loaded_mask[word]));
+          end
+        end
+      end
+      if (ring_reset_before_n[word] === 1'b0) begin
+        ring_started[word] = 1'b1;
+      end
+    end
+
+    // Judge the sticky bits that rose
+    rose = root_sticky & ~root_sticky_before;
+    if (ring_started[ROOT] && rose !== 11'd0) begin
+      if (load_before[ROOT] === 1'b1) begin
+        sticky_rises_at_load++;
+      end else begin
+        sticky_rises_outside++;
+        fail($sformatf("root sticky bits %h rose to %h without a load", root_sticky_before, root_sticky));
+      end
+    end
+
+    // Sample for the next edge
+    for (int word = 0; word < WORDS; word++) begin
+      loaded_before[word] = loaded[word];
+      load_before[word] = load[word];
+      ring_reset_before_n[word] = ring_reset_n[word];
+    end
+    root_sticky_before = root_sticky;
+  end
+
   // Poll the status over the ring throughout, core resets included
   bit polling = 1'b0;
   bit poll_busy = 1'b0;
@@ -343,7 +415,8 @@ module cdr_rx_snapshot_tb;
     int gap;
 
     void'($value$plusargs("resets=%d", resets));
-    $display("snapshot: legal line, %0d core resets alone, held words watched at every edge", resets);
+    $display("snapshot: legal line, %0d core resets alone, held words watched at every edge, ring-side registers at every ring edge",
+      resets);
     u_line.skew = '{0, 40, 80, 120};
     u_line.offset_ppm = -200.0;
     u_line.jitter_on = 1'b1;
@@ -386,11 +459,18 @@ module cdr_rx_snapshot_tb;
       if (loads[word] < MIN_LOADS) begin
         fail($sformatf("%s: %0d loads, at least %0d expected", word_name[word], loads[word], MIN_LOADS));
       end
+      $display("SNAPSHOT %s ring side: %0d loads checked, %0d changes at a load, %0d at a ring reset, %0d without a load or a ring reset",
+        word_name[word], ring_loads[word], ring_changes_at_load[word], ring_changes_in_reset[word], ring_changes_outside[word]);
+      if (ring_loads[word] < MIN_LOADS || ring_changes_at_load[word] == 0) begin
+        fail($sformatf("%s ring side: %0d loads checked with %0d changes, at least %0d loads and one change expected",
+          word_name[word], ring_loads[word], ring_changes_at_load[word], MIN_LOADS));
+      end
       if (resets_in_window[word] < MIN_RESETS_IN_WINDOW) begin
         fail($sformatf("%s: %0d resets inside the acknowledge-to-load window, at least %0d needed", word_name[word],
           resets_in_window[word], MIN_RESETS_IN_WINDOW));
       end
     end
+    $display("SNAPSHOT root sticky bits: %0d rises at a load, %0d without a load", sticky_rises_at_load, sticky_rises_outside);
     $display("SNAPSHOT ring %0d reads, %0d of them during a core reset, %0d failed", polls, polls_in_reset, u_ring.failures);
     if (u_ring.failures != 0) begin
       fail($sformatf("%0d ring packets failed, reads during a core reset alone are served", u_ring.failures));
