@@ -6,6 +6,19 @@ the south edge through the lanes and the deskew SRAMs to the link pins at
 the south-east corner. The lane partition is sized first, and the top's
 outline follows from the lane's and the SRAMs' sizes.
 
+Release 3.1
+-----------
+
+Release 3.1 keeps release 3.0's outlines, pin positions, macro places, spare
+groups and scripts. Its lane's cells come to 53.01% of the core (``make
+check-targets``), down from 53.86%, with 186 fewer cells from synthesis
+(9,370). The lane's ``sample_in`` budget is 2.0 to
+5.5 ns from the mean arrival, and the symbol and scan outputs have a minimum
+output delay of -0.1 ns (``constraints/cdr_lane_func.sdc``), because flat
+timing of release 3.0's layout measured the top's share of the samples at
+5.165 ns and hold shares down to -0.053 ns. With them every budget holds in
+all four placements (``make flat-timing``).
+
 Release 3.0
 -----------
 

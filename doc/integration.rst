@@ -127,7 +127,7 @@ pins as their minimum and maximum clock tree paths, and your timer adds it
 when it times the block with them. The table gives these paths for an ideal
 edge at the pin, and a slower edge adds to them.
 
-The insertion delays below are release 2.0's, for the same reason.
+The insertion delays below are release 3.1's.
 
 .. include:: generated/insertion_delay.rst
 
@@ -160,10 +160,11 @@ the word to the latch's opening edge instead, and then asks for it by about
 2.1 ns after the edge at 6.667 ns, under the 2.7 ns budget. Use the hand-off's
 models, or time the samples flat with both levels' netlists and parasitics.
 
-The table below is release 2.0's, at 7.5 ns: for release 3.0 ``make
-integration-timing`` stops at the flat timing's budget misses
-(:doc:`release`), and the samples' timing from the pin is in :doc:`spec`
-(Sample capture).
+The table below is release 3.1's, at 6.667 ns. The sample inputs end at
+the latches, which pass a word that arrives while they are open and borrow
+the time, so their setup slack reads 0. The words reach the lanes with
++2.86 ns of setup slack from the pin at the slow corner (:doc:`spec`, Sample
+capture).
 
 .. include:: generated/pin_timing.rst
 

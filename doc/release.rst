@@ -1,6 +1,52 @@
 Releases
 ========
 
+Release 3.1
+-----------
+
+Release 3.1 mends three faults of release 3.0's RTL and lays out both levels
+again in the same outlines, with the same ports, pin orders and positions and
+the same constraints but for the lane's port budgets. Its testbench is
+release 3.0's, locked, and the project's own tests of the three rules run
+beside it.
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit
+``f970e46`` ended SIGNOFF PASS at both levels, and every project step passed
+but the count of delay cells on the top's sample inputs (499, against one a
+bit), which stays open. Release 3.1 is therefore not signed off
+(``runs/make_signoff.rst``).
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+
+- The comma search sees only bits of the line. The lane's input register has
+  no reset and loads the line during a reset, and code slot 0, which reads
+  the chunk before it, is searched only once that chunk came from the line.
+  A line held at 1 from power-up had locked on zeros of the reset value beside
+  its first ones and then set ``lock_lost`` with 17 symbol errors
+  (``make line-held``).
+- The run of code errors is compared with its limit after each slot. A run
+  of 16 whose last error sat in slot 0 with a valid code in slot 1 had kept
+  the lock (``make error-run``).
+- The status that the lanes and the root hold for the ring side, and the
+  register sets that the ring side holds for the core side, have no reset
+  and change only when loaded under their handshake. A core reset alone had
+  cleared the held status while the ring side could be loading it
+  (``make snapshot-stable copy-stable``).
+- The lane's budgets take the top's shares measured on release 3.0's layout:
+  ``sample_in`` up to 5.5 ns, and a minimum output delay of -0.1 ns on the
+  symbol and scan outputs, so the lane keeps 0.1 ns of hold there. The top's
+  share had passed three of them in release 3.0's flat timing.
+- The acquisition bounds are restated for each grade from the model's study
+  at the accepted 0.30 UI pp (:doc:`spec`, Acquisition time), since a legal
+  line took 3,835 cycles against the 3,600 stated before.
+- The top's synthesis proof holds its reset for one tick of each clock, which
+  lets the proof decide its bad case (``tools/README.rst``).
+- The design review table gains rows 83 to 85, and the specification and the
+  interface close six gaps that a reader had to guess (``runs/cdr_3_1_rtl.rst``,
+  ``runs/acquisition_3_1.rst``).
+
 Release 3.0
 -----------
 

@@ -981,7 +981,7 @@ no hold delay. In RTL simulation the latch is open while the bench
 drives a new word at the falling edge and closed at the rising edge, so every
 register takes each word in the same cycle as in release 2.0.
 
-The table gives the capture at each corner on the layout of release 3.0,
+The table gives the capture at each corner on the layout of release 3.1,
 from ``build/cdr_rx/reports/6_final.samples.rpt``, over the four lanes, in ns
 after the rising edge at the ``core_clk`` port at 6.667 ns. The pin view
 launches each word at the port's edge, as the front end does. The mean view
@@ -998,37 +998,38 @@ sign-off's port budgets count.
      - Word at the lane pins
      - Slack at the lane
    * - slow, pin
-     - 0.460 to 0.650
-     - 3.66 to 4.37
-     - open at 3.79 to 3.98, passes the word as it arrives
-     - 4.16 to 5.01
-     - +2.40
+     - 0.435 to 0.725
+     - 3.57 to 4.29
+     - open from 3.77 to 4.06, passes the word as it arrives
+     - 4.14 to 4.63
+     - +2.86
    * - slow, mean
-     - 0.460 to 0.650
-     - 5.50 to 6.21
+     - 0.435 to 0.725
+     - 5.31 to 6.03
      - open, passes the word as it arrives (time borrowing)
-     - 5.84 to 6.84
-     - +0.57
+     - 5.68 to 6.37
+     - +1.12
    * - fast, pin
-     - 0.210 to 0.315
-     - from 0.37
+     - 0.200 to 0.345
+     - from 0.34
      - hold +0.12
-     - from 3.63
-     - hold +3.01
+     - from 3.62
+     - hold +2.99
    * - fast, mean
-     - 0.210 to 0.315
-     - from 1.10
-     - hold +0.86
-     - from 3.63
-     - hold +3.01
+     - 0.200 to 0.345
+     - from 1.02
+     - hold +0.81
+     - from 3.62
+     - hold +2.99
 
 In the pin view the latch's hold at the fast corner sets the delay ahead of
 it: the word changes 0.04 ns after the pin behind the port buffer, and the
-gate closes 0.21 to 0.32 ns after the port, so the top holds two delay cells
-on most sample bits (``make sample-delay``). At the slow corner these cells
-bring the word to the latch after it opens, and it passes straight on. The
-lane's sample budget counts from the mean view: at most 5.0 ns and at least
-2.0 ns after the mean register arrival (``constraints/cdr_lane_func.sdc``).
+gate closes 0.20 to 0.35 ns after the port, so the top holds two to five
+delay cells on each sample bit, the most on lane 0, whose latches see the
+gate last (``make sample-delay``). At the slow corner these cells bring the
+word to the latch after it opens, and it passes straight on. The lane's
+sample budget counts from the mean view: at most 5.5 ns and at least 2.0 ns
+after the mean register arrival (``constraints/cdr_lane_func.sdc``).
 At 7.5 ns the latch opens 0.42 ns later and every margin grows.
 
 The front end must give what :doc:`interface` states and nothing more: each
@@ -1044,8 +1045,8 @@ timing checks with ``core_clk`` at 6.667 ns and the port budgets as released
 (``make measure-2.0-grade150``), miss setup at the slow corner in the
 functional mode on the classes below. The fast corner and shift mode meet.
 The top's own register paths all keep more than 0.833 ns at 7.5 ns, so they
-meet at 6.667 ns; the SRAM reads, registered at the macros, keep 0.38 ns in
-release 3.0.
+meet at 6.667 ns; the SRAM reads, registered at the macros, keep 0.62 ns in
+release 3.1 (0.38 ns in release 3.0).
 
 .. list-table:: Release 2.0 at 6.667 ns, slow corner, functional mode
    :header-rows: 1

@@ -24,14 +24,15 @@ sign-off command, which judges release 3.0 with the configurations
 The bench entries of the two levels are listed in ``designs/cdr_rx.json``
 and ``designs/cdr_lane.json``. The bench runs at 7.5 ns, and the power
 check's workload at the constraints' 6.667 ns. Six of the locked bench's
-runs fail at 6.667 ns on release 2.0 and 3.0 alike, because their register
+runs fail at 6.667 ns on releases 2.0 to 3.1 alike, because their register
 transactions cross the 25 MHz ring and the bench counts them in core cycles;
 ``make bench-150`` runs every entry at 6.667 ns and fails while they do
 (``runs/cdr_3_0_bench.rst``). The loop at the 150 MHz line is checked by
 ``make grade150-model grade150-loop`` (``runs/grade150_line.rst``).
 
 Releases 1.1 to 1.3 added runs of their own, which ``tests/eco.mk``,
-``tests/mo.mk`` and ``tests/seq.mk`` keep. Every one of them takes the
+``tests/mo.mk`` and ``tests/seq.mk`` keep, and release 3.1 the tests of
+``tests/lock_rules.mk``, which ``make ci`` and ``make signoff`` both run. Every one of them takes the
 sources of the checkout in place (``rtl/``, ``tb/`` and ``tests/``). A run
 that must refuse an earlier release needs that release's RTL with the
 current tests. ``tests/releases.mk`` builds it in a copy of the sources by

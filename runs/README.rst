@@ -330,6 +330,25 @@ file named in the last column.
      - 0
      - 222,231, 2964.00 x 1185.60
      - ``make_signoff.rst``, ``cdr_3_0_samples.rst``
+   * - ``cdr_lane``, release 3.1, commit ``f970e46``
+     - GDS, whole release run
+     - +0.064 (sign-off, 6.667 ns)
+     - 0
+     - +0.140 (fast, sign-off)
+     - 0
+     - 0
+     - 197,004, 491.52 x 778.68
+     - ``make_signoff.rst``, ``cdr_3_1_rtl.rst``
+   * - ``cdr_rx``, release 3.1, commit ``f970e46``
+     - GDS, whole release run
+     - 0 at the borrowing latches, +0.616 on register paths (sign-off,
+       6.667 ns)
+     - 0
+     - +0.125 (fast, sign-off)
+     - 0
+     - 0
+     - 223,904, 2964.00 x 1185.60
+     - ``make_signoff.rst``, ``cdr_3_1_rtl.rst``
 
 Other records: ``rtl_freeze.rst`` (the freeze, its RTL change and the
 outlines), ``bus_plan.rst`` (the measured buses), ``lane_loop_vote.rst`` (the
@@ -348,4 +367,7 @@ placement repairs) and ``antenna_strict.rst`` (the stricter antenna deck on
 both levels). Release 3.0: ``cdr_3_0_timing.rst`` (release 2.0 at 6.667 ns
 and the fixes), ``cdr_3_0_samples.rst`` (the sample capture and its delay
 cells), ``cdr_3_0_bench.rst`` (the locked bench at 6.667 ns) and
-``grade150_line.rst`` (the loop at the 150 MHz line).
+``grade150_line.rst`` (the loop at the 150 MHz line). Release 3.1:
+``cdr_3_1_rtl.rst`` (the three RTL faults, their tests and the lane's
+budgets) and ``acquisition_3_1.rst`` (the acquisition bounds at the accepted
+jitter).

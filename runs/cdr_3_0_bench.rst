@@ -34,6 +34,10 @@ Runs
      - 3.0
      - 6.667 ns
      - the same 6 fail, same first errors and cycles
+   * - ``make bench-150`` on the working tree of ``f970e46``
+     - 3.1
+     - 6.667 ns
+     - the same 6 fail, same first errors and cycles; the other 6 pass
 
 The first error of each failing entry, the same in every run at 6.667 ns:
 

@@ -1,6 +1,74 @@
 Whole sign-off from a clean clone
 =================================
 
+Release 3.1
+-----------
+
+The first release run, on a clean clone of commit ``afacd3a`` with an empty
+home folder, took 77 minutes (12:22 to 13:40 UTC on 2026-12-26, exit 2). Its
+layouts equal the working tree's (lane DEF md5 ``c1f58317``, top DEF md5
+``59708118``). Four steps failed:
+
+- The lane's sign-off, on two items. ``faults``: release 1.2's fault
+  ``mo_held_every_cycle`` no longer applied to ``rtl/cdr_lane_ring.sv``,
+  whose held idle restart lost its reset (``1 out of 1 hunk FAILED``). The
+  patch was rebased, and ``signoff run --only faults`` then passed 10 of 10.
+  ``record``: the figures recorded from release 3.0 no longer held
+  (``power_mw: 9.6992, recorded as 9.9846 (within 0.2)``, ``wire_length_um:
+  5.3278e+05, recorded as 5.4425e+05``). ``signoff run --record`` on both
+  levels in the working tree, on the same layouts, renewed
+  ``runs/signoff.csv``.
+- The top's sign-off, on ``levels`` alone, because the lane's report said
+  FAIL. Every other item passed: 70.17 mW, hold +0.125 ns.
+- ``rx-synth-equivalence-bad`` ended ``INCONCLUSIVE (exit 2):
+  budget-exhausted ... no-ticks`` after 474 s, as on release 3.0. The top's
+  proof now holds its reset for one tick of each clock, and in copies of the
+  run's jobs the bad case ended ``NOT-EQUIVALENT (exit 1)`` in seconds and
+  the good netlist ``EQUIVALENT`` (``tools/README.rst``).
+- ``target-checks`` on ``sample-delay`` alone, the listed miss (499 cells,
+  against 407 in release 3.0). ``flat-timing`` passed with every lane budget
+  held in all four placements, both modes and both corners, and
+  ``hier-flat`` was within its bound (largest -0.038 and +0.033 ns).
+
+Every other step passed, the four tests of the lock, status and copy rules
+and their planted faults among them.
+
+The release run of release 3.1 then ran on a clean clone of commit
+``f970e46``, with an empty home folder, in 66 minutes (13:40 to 14:46 UTC,
+exit 2). Its layouts are the same (lane DEF md5 ``c1f58317``, top DEF md5
+``59708118``)::
+
+  SIGNOFF PASS cdr_lane: 29 passed; not applicable: lock, frozen, macros, rebuilt, levels
+  SIGNOFF PASS cdr_rx: 31 passed; not applicable: lock, frozen, rebuilt
+  SIGNOFF PARTIAL cdr_rx_shift (not signed off): 4 passed; ...  setup +13.285, hold +0.125
+  SIGNOFF PARTIAL cdr_lane_133 (not signed off): 4 passed; ...  setup +0.897, hold +0.140
+  SIGNOFF PARTIAL cdr_rx_133 (not signed off): 4 passed; ...  setup 0 (latches), hold +0.125
+  lane: the proof refused the swapped gate enables, as it must
+  top: the proof refused the swapped gate enables, as it must
+  signoff: failed:
+    make --no-print-directory target-checks
+
+``target-checks`` failed on ``sample-delay`` alone::
+
+  sample-delay: FAIL: top, 499 delay cells on 192 sample inputs beyond each input's port buffer (2 on 125 bits, 3 on 41 bits, 4 on 4 bits, 5 on 22 bits; ...), at most 1 a bit allowed
+  sample-delay: pass: lane, 0 delay cells on 48 sample inputs beyond each input's port buffer (0 on 48 bits; none), at most 0 a bit allowed
+
+Figures: lane 9.70 mW, setup +0.064 ns, hold +0.140 ns, 197,004 um2 of
+cells (53.01%); top 70.17 mW, setup 0 at the borrowing sample latches and
++0.616 ns on every register and port path, hold +0.125 ns, 223,904 um2;
+coverage 99.2% and 97.7% (lane), 99.3% and 98.0% (top); mutants 26 of 30
+and 19 of 20 (lane), 27 of 30 and 16 of 20 (top); faults 10 of 10 and 18 of
+18; the ``record`` check within its tolerances. ``flat-timing`` held every
+lane budget, ``hier-flat`` stayed within 50 ps (largest -0.038 and
++0.033 ns), ``check-targets`` (lane 53.01%, channels 20.16 um) and
+``check-ir-share`` (VDD 0.051% + 0.631% = 0.682%) passed with their bad
+cases, and the lock, status and copy rules, the equivalence proofs with
+their bad cases, the release proofs, the scan shift of every chain, the
+four-state check, the runs of releases 1.1 to 1.3, the sequence study, the
+loop gain check, the 150 MHz line's runs, the latency tests, the power
+breakdown and the bus plan (7 buses, symbol path 11 to 13 cycles) passed.
+
+
 Release 3.0
 -----------
 

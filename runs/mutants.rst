@@ -227,3 +227,39 @@ below.
 The 13 mutants of the new logic (``tests/faults/eco_*.patch``) are each
 caught by the loss, lead or review runs (``make eco-mutants``) and are
 listed as faults of the ECO configurations.
+
+Release 3.1
+-----------
+
+The release run of ``f970e46`` drew its mutants from release 3.1's RTL. The
+lane caught 26 of 30 and 19 of 20, and the top 27 of 30 and 16 of 20, so both
+pass. Every survivor at the top is of a kind listed above: lane 2's vote
+counts not cleared by the core reset, an elastic buffer entry's gated clock
+inverted, the ``2'd0`` arm of ``next_at_marker_1``, two second-write enables
+of single entries, an entry's clock gate shut in reset and the saturation of
+``MARKER_MISSES``. At the lane, the two first-write and second-write survivors
+of single elastic buffer entries and the clock gate shut in reset are of those
+kinds too, and two are new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Mutation
+     - Why the bench does not catch it
+   * - 5
+     - bit 30 of the proportional term's shift select inverted
+       (``cdr_loop_gain_pkg.sv``), from release 3.0
+     - the proportional term takes bits 8 to 25 of the scaled error, so
+       bit 30 of the fine shift reaches it only through a coarse shift, with
+       a proportional shift of 8 or more; the bench runs smaller ones. ``make
+       loop-gain`` checks every shift of the package against the plain
+       shift, but was not run on this mutant
+   * - 17
+     - the lane ring's snapshot registers loaded in every ring cycle, not on
+       ``snapshot_load``
+     - the held status has no reset since release 3.1 and stays stable
+       between captures, so the ring side reads the same values a cycle or
+       two early. ``make snapshot-stable`` checks that the ring side loads
+       only on the synchronized acknowledge, and ``make lock-rules-bad``
+       shows it refusing this fault (``tests/faults/snapshot_load_always.patch``)
