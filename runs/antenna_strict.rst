@@ -93,3 +93,18 @@ control shows only these nets; the deck was not tried on other faults.
 
 The check runs outside CI and ``make signoff``, since the top takes about
 seven minutes.
+
+Release 3.1
+-----------
+
+``make antenna-strict antenna-strict-bad`` ran in the release clone of
+``f970e46`` on its layouts (lane ``final.gds`` md5 ``5794f85e``, top
+``ebc8376b``), 559 s for both targets at 15:11 to 15:21 UTC on 2026-12-26.
+Both levels gave 0 violations in all 31 rule categories, with no ERROR line
+in KLayout's logs, and the three bad cases were refused::
+
+  antenna_strict: pass: lane: 0 antenna violations under the stricter deck
+  antenna_strict: pass: top: 0 antenna violations under the stricter deck
+  antenna_strict: the check refused all three cases, as it must
+
+The control with the top's antenna cells taken out was not run on 3.1.
