@@ -299,19 +299,11 @@ proc lanes_mean_difference {clock view_dir} {
   dict map {corner sum} $sums { expr {$sum / $lanes} }
 }
 
-# Size the heads of the top's own branches where the lanes' mean stays off the top's
-# Each branch head is sized in turn, twice over, to the size that brings the lanes' mean difference
-# nearest zero at both corners, with the transition at its loads within max_slew. Nothing changes where
-# the lanes' mean is within already.
-proc balance_top_branches {clock view_dir max_slew within} {
-  set differences [lanes_mean_difference $clock $view_dir]
-  set worst [tcl::mathfunc::max {*}[lmap d [dict values $differences] { expr {abs($d)} }]]
-  puts [format "clock: the lanes' mean %s difference %s" $clock [join [dict values [dict map {c d} $differences { format {%s %+.3f} $c $d }]] {, }]]
-  if {$worst <= $within} return
-  set branches [top_branches $clock]
-  puts "clock: [llength $branches] heads of the top's own $clock branches: [join [lmap b $branches { $b getName }] {, }]"
+# Size some clock cells in turn, twice over, each to the size that brings the lanes' mean difference
+# nearest zero at both corners, with the transition at its loads within max_slew
+proc size_top_cells {clock view_dir max_slew insts} {
   foreach pass {1 2} {
-    foreach inst $branches {
+    foreach inst $insts {
       set master [[$inst getMaster] getName]
       regexp {^(sg13g2_(?:inv|buf))_\d+$} $master -> family
       set output [$inst findITerm [expr {$family eq "sg13g2_inv" ? "Y" : "X"}]]
@@ -337,6 +329,44 @@ proc balance_top_branches {clock view_dir max_slew within} {
       puts "clock: pass $pass, [$inst getName] takes $best ($master before)"
     }
   }
+}
+
+# Return the buffers and inverters that some clock cells drive
+proc clock_children {insts} {
+  set children {}
+  foreach inst $insts {
+    set master [[$inst getMaster] getName]
+    set output [$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]]
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "A"} continue
+      if {[regexp {^sg13g2_(inv|buf)_\d+$} [[[$iterm getInst] getMaster] getName]]} { lappend children [$iterm getInst] }
+    }
+  }
+  return $children
+}
+
+# Size the heads of the top's own branches where the lanes' mean stays off the top's
+# Each branch head is sized in turn, twice over, to the size that brings the lanes' mean difference
+# nearest zero at both corners, with the transition at its loads within max_slew. Nothing changes where
+# the lanes' mean is within already. A head moves many registers at once, and one size of the largest
+# moved the mean by 0.05 ns at the slow corner, so where the heads leave the mean off by more than within,
+# the cells that they drive are sized the same way, each of which moves fewer.
+proc balance_top_branches {clock view_dir max_slew within} {
+  set differences [lanes_mean_difference $clock $view_dir]
+  set worst [tcl::mathfunc::max {*}[lmap d [dict values $differences] { expr {abs($d)} }]]
+  puts [format "clock: the lanes' mean %s difference %s" $clock [join [dict values [dict map {c d} $differences { format {%s %+.3f} $c $d }]] {, }]]
+  if {$worst <= $within} return
+  set branches [top_branches $clock]
+  puts "clock: [llength $branches] heads of the top's own $clock branches: [join [lmap b $branches { $b getName }] {, }]"
+  size_top_cells $clock $view_dir $max_slew $branches
+  set differences [lanes_mean_difference $clock $view_dir]
+  set worst [tcl::mathfunc::max {*}[lmap d [dict values $differences] { expr {abs($d)} }]]
+  if {$worst <= $within} return
+  set children [clock_children $branches]
+  puts [format "clock: the heads leave the lanes' mean %s difference at %s; %d cells below them: %s" $clock \
+    [join [dict values [dict map {c d} $differences { format {%s %+.3f} $c $d }]] {, }] [llength $children] \
+    [join [lmap c $children { $c getName }] {, }]]
+  size_top_cells $clock $view_dir $max_slew $children
 }
 
 # Balance each lane so that its mean register arrival meets the top's at both corners, for each clock
