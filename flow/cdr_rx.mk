@@ -68,12 +68,12 @@ $(RX_BUILD)/3_place.def $(RX_BUILD)/3_place.v: $(RX_BUILD)/3_3_place_detail.odb
 # view and the shift constraints too.
 RX_CORNER_VIEWS := $(RX_VIEWS) $(RX_LANE_VIEWS)/cdr_lane_fast.lib
 RX_MODES := $(RX_SDC) $(RX_SHIFT_SDC)
-$(eval $(call rx_stage,4_1_cts,$(RX_BUILD)/3_3_place_detail.odb $(RX_MODES) flow/cdr_rx/lane_clock.tcl,cts,$(RX_CORNER_VIEWS)))
-$(eval $(call rx_stage,5_1_global_route,$(RX_BUILD)/4_1_cts.odb $(RX_MODES) flow/cdr_rx/outline.tcl,global_route,$(RX_CORNER_VIEWS)))
+$(eval $(call rx_stage,4_1_cts,$(RX_BUILD)/3_3_place_detail.odb $(RX_MODES) flow/cdr_rx/lane_clock.tcl flow/cdr_rx/sample_clock.tcl,cts,$(RX_CORNER_VIEWS)))
+$(eval $(call rx_stage,5_1_global_route,$(RX_BUILD)/4_1_cts.odb $(RX_MODES) flow/cdr_rx/outline.tcl flow/cdr_rx/sample_clock.tcl,global_route,$(RX_CORNER_VIEWS)))
 $(eval $(call rx_stage,5_2_detail_route,$(RX_BUILD)/5_1_global_route.odb $(RX_MODES),detail_route,$(RX_CORNER_VIEWS)))
 $(eval $(call rx_stage,5_3_eco,$(RX_BUILD)/5_2_detail_route.odb $(RX_MODES) flow/cdr_rx/lane_clock.tcl,eco,$(RX_CORNER_VIEWS)))
 $(eval $(call rx_stage,5_4_fill,$(RX_BUILD)/5_3_eco.odb,fill))
-$(eval $(call rx_stage,6_final,$(RX_BUILD)/5_4_fill.odb $(RX_MODES) flow/cdr_rx/lane_clock.tcl,final,$(RX_CORNER_VIEWS)))
+$(eval $(call rx_stage,6_final,$(RX_BUILD)/5_4_fill.odb $(RX_MODES) flow/cdr_rx/lane_clock.tcl flow/cdr_rx/sample_clock.tcl,final,$(RX_CORNER_VIEWS)))
 $(RX_BUILD)/final.def $(RX_BUILD)/final.v $(RX_BUILD)/final.spef: $(RX_BUILD)/6_final.odb
 
 # Picture of the routed top

@@ -116,8 +116,19 @@ set lane_clock_lag 0.45
 set eco_hold_margin 0.12
 
 # Hold latches of the samples, on a branch of their own from the core_clk port
+# The branch (sample_clock.tcl) has a root buffer at the port, a trunk of inverters with segments of at
+# most sample_segment um, which Metal5 carries in about 0.04 ns a stage at the fast corner, and a leaf
+# inverter for each eight latches. Each latch gets at most sample_delay_limit delay cells at the tree: two
+# give 0.46 ns at the fast corner, more than the farthest lane's latches need on extracted wires with the
+# ECO's margin (gate 0.315 ns, plus 0.005 ns of uncertainty less hold time, plus 0.12, less 0.04 ns of port
+# buffer), while the tree's wire estimate puts that lane's gates up to 0.09 ns late.
 set sample_latch_master sg13g2_dllrq_1
 set sample_root_master sg13g2_buf_16
+set sample_trunk_master sg13g2_inv_16
+set sample_leaf_master sg13g2_inv_4
+set sample_segment 700.0
+set sample_delay_cell sg13g2_dlygate4sd3_1
+set sample_delay_limit 2
 set sample_clock_net sample_clock
 
 # Antennas

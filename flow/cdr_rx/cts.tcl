@@ -60,9 +60,8 @@ clock_tree_synthesis -sink_clustering_size $clock_fanout -sink_clustering_max_di
 file mkdir $::build_dir/reports
 
 # Build the hold latches' branch
-build_sample_branch core_clk $sample_latch_pins $sample_root_master $sample_clock_net \
-  -sink_clustering_size $clock_fanout -sink_clustering_max_diameter $cluster_diameter -apply_ndr none \
-  -buf_list $clock_cells
+build_sample_branch core_clk $sample_latch_pins $sample_root_master $sample_trunk_master $sample_leaf_master \
+  $sample_clock_net $sample_segment $clock_fanout
 report_cts -out_file $::build_dir/reports/4_1_cts.cts.rpt
 
 # Find the clock port behind a net through buffers and clock gates
@@ -164,6 +163,10 @@ balance_lane_clocks {core_clk ring_clk} $::env(LANE_VIEWS) $lane_clock_slew $lan
 read_tree_constraints -placement
 report_corners 4_1_cts_unrepaired
 
+# Put the samples' hold delay in before the repair
+add_sample_delay $sample_latch_master $sample_delay_cell $hold_margin $sample_delay_limit
+hold_sample_paths $sample_latch_master 1
+
 # Repair setup and hold at both corners of both modes
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
@@ -173,6 +176,7 @@ optimize_mirroring
 # Repair moved the clock arrivals a little, and with them the registers that the port budgets count from.
 read_tree_constraints -placement
 repair_timing -hold -hold_margin $hold_margin
+hold_sample_paths $sample_latch_master 0
 detailed_placement
 global_connect
 check_placement -verbose

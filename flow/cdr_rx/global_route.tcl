@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/common/flow.tcl
 source $::env(FLOW_DIR)/common/late.tcl
 source $::env(FLOW_DIR)/cdr_rx/config.tcl
 source $::env(FLOW_DIR)/cdr_rx/outline.tcl
+source $::env(FLOW_DIR)/cdr_rx/sample_clock.tcl
 
 load_stage_corners 4_1_cts
 read_tree_constraints -placement
@@ -91,8 +92,10 @@ report_corners 5_1_global_route_unrepaired
 
 # Repair timing on the routed wires at both corners of both modes
 global_route -start_incremental
+hold_sample_paths $sample_latch_master 1
 repair_design
 repair_timing -setup -hold -hold_margin $hold_margin
+hold_sample_paths $sample_latch_master 0
 detailed_placement
 file delete $congestion_file
 utl::teeStringBegin
