@@ -257,7 +257,8 @@ endef
 # All project checks that the sign-off command does not make
 # They also show that the bound on the hierarchical comparison refuses the lane's nominal views.
 target-checks: check-targets check-targets-bad check-ir-share check-ir-share-bad flat-timing flat-timing-bad hier-flat hier-flat-bad \
-  corner-hier-flat-bad latency latency-bad latency-exact sample-delay-bad sample-delay
+  corner-hier-flat-bad latency latency-bad latency-exact sample-delay-bad sample-delay-listed-bad sample-delay-listed \
+  sample-delay
 
 # Delay cells on the sample inputs
 # Beyond each input's port buffer, the top may hold one delay cell a sample bit and the lane none. The bad
@@ -265,9 +266,30 @@ target-checks: check-targets check-targets-bad check-ir-share check-ir-share-bad
 SAMPLE_DELAY_CHECK := python3 scripts/sample_delay.py
 SAMPLE_DELAY_BAD := $(CHECKS_BUILD)/sample_delay_bad
 
-.PHONY: sample-delay sample-delay-bad
+.PHONY: sample-delay sample-delay-bad sample-delay-listed sample-delay-listed-bad
 sample-delay:
 	@$(SAMPLE_DELAY_CHECK) --top $(CHECKS_RX_BUILD)/final.v --lane $(CHECKS_LANE_BUILD)/final.v
+
+# The listed figure of the sample delay target
+# Until the target is met, the top may hold no more delay cells on its sample inputs than signoff/pending
+# lists, so that no layout makes the open item worse. The bad case puts one more delay cell on a top
+# sample input of a copy of the top's netlist.
+SAMPLE_DELAY_LISTED := 384
+SAMPLE_DELAY_LISTED_BAD := $(CHECKS_BUILD)/sample_delay_listed_bad
+
+sample-delay-listed:
+	@$(SAMPLE_DELAY_CHECK) --top $(CHECKS_RX_BUILD)/final.v --lane $(CHECKS_LANE_BUILD)/final.v \
+	  --top-most $(SAMPLE_DELAY_LISTED)
+
+sample-delay-listed-bad:
+	@mkdir -p $(SAMPLE_DELAY_LISTED_BAD)
+	@python3 scripts/plant_sample_delay.py $(CHECKS_RX_BUILD)/final.v 'sample_l0[0]' $(SAMPLE_DELAY_LISTED_BAD)/top.v
+	@if $(SAMPLE_DELAY_CHECK) --top $(SAMPLE_DELAY_LISTED_BAD)/top.v --lane $(CHECKS_LANE_BUILD)/final.v \
+	  --top-most $(SAMPLE_DELAY_LISTED) | grep 'top,'; then :; fi
+	@if $(SAMPLE_DELAY_CHECK) --top $(SAMPLE_DELAY_LISTED_BAD)/top.v --lane $(CHECKS_LANE_BUILD)/final.v \
+	  --top-most $(SAMPLE_DELAY_LISTED) > /dev/null; then \
+	  echo "sample-delay-listed-bad: the check passed a top with one more delay cell on sample_l0[0]"; exit 1; fi
+	@echo "sample-delay-listed-bad: the check refused a top with one more delay cell on sample_l0[0], as it must"
 
 sample-delay-bad:
 	@mkdir -p $(SAMPLE_DELAY_BAD)

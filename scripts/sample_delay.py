@@ -78,6 +78,8 @@ def main():
     parser.add_argument("--lane", required=True, help="the lane's routed netlist")
     parser.add_argument("--top-per-bit", type=int, default=1)
     parser.add_argument("--lane-per-bit", type=int, default=0)
+    parser.add_argument("--top-most", type=int,
+                        help="judge the top by its delay cells in all, at most this many, in place of per bit")
     arguments = parser.parse_args()
 
     failures = 0
@@ -87,9 +89,14 @@ def main():
     ]
     for level, path, pattern, bits, allowed in checks:
         total, worst, histogram, cells = count(path, pattern, bits, allowed)
-        ok = worst <= allowed
+        if level == "top" and arguments.top_most is not None:
+            ok = total <= arguments.top_most
+            limit = f"at most {arguments.top_most} in all allowed"
+        else:
+            ok = worst <= allowed
+            limit = f"at most {allowed} a bit allowed"
         print(f"sample-delay: {'pass' if ok else 'FAIL'}: {level}, {total} delay cells on {bits} sample inputs "
-              f"beyond each input's port buffer ({histogram}; {cells}), at most {allowed} a bit allowed", flush=True)
+              f"beyond each input's port buffer ({histogram}; {cells}), {limit}", flush=True)
         failures += not ok
     print("sample-delay: PASS" if not failures else "sample-delay: FAIL")
     sys.exit(1 if failures else 0)
