@@ -121,7 +121,7 @@ set eco_hold_margin 0.12
 # inverter for each eight latches. Each latch gets at most sample_delay_limit delay cells at the tree: two
 # give 0.46 ns at the fast corner, more than the farthest lane's latches need on extracted wires with the
 # ECO's margin (gate 0.315 ns, plus 0.005 ns of uncertainty less hold time, plus 0.12, less 0.04 ns of port
-# buffer), while the tree's wire estimate puts that lane's gates up to 0.09 ns late.
+# buffer), while the tree's wire estimate puts that lane's gates up to 0.1 ns late.
 set sample_latch_master sg13g2_dllrq_1
 set sample_root_master sg13g2_buf_16
 set sample_trunk_master sg13g2_inv_16

@@ -16,7 +16,10 @@ proc take_sample_latches_off {master} {
 }
 
 # Place a new cell of the latches' branch with its centre at x y, in database units
+# No net or cell may share a name: the netlist would give a wire and a cell one name, which a Verilog
+# reader refuses.
 proc branch_cell {block master name x y} {
+  if {[$block findNet $name] ne "NULL" || [$block findInst $name] ne "NULL"} { error "the name $name is taken" }
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set cell [$inst getMaster]
   $inst setLocation [expr {int($x - [$cell getWidth] / 2)}] [expr {int($y - [$cell getHeight] / 2)}]
@@ -25,6 +28,7 @@ proc branch_cell {block master name x y} {
 }
 # Create a net of the latches' branch
 proc branch_net {block name} {
+  if {[$block findNet $name] ne "NULL" || [$block findInst $name] ne "NULL"} { error "the name $name is taken" }
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   return $net
@@ -83,7 +87,7 @@ proc build_sample_branch {port pins root_master trunk_master leaf_master net_nam
       set x [expr {$x / [llength $group]}]
       set y [expr {$y / [llength $group]}]
       set leaf [branch_cell $block $leaf_master ${net_name}${lane}_leaf$index $x $y]
-      set net [branch_net $block ${net_name}${lane}_leaf$index]
+      set net [branch_net $block ${net_name}${lane}_leaf${index}_out]
       [$leaf findITerm Y] connect $net
       foreach iterm $group { $iterm connect $net }
       lappend leaf_cells $leaf
@@ -100,7 +104,7 @@ proc build_sample_branch {port pins root_master trunk_master leaf_master net_nam
     set drive_x [expr {$x / [llength $leaf_points]}]
     set drive_y [expr {$y / [llength $leaf_points]}]
     set driver [branch_cell $block $trunk_master ${net_name}${lane}_drive $drive_x $drive_y]
-    set net [branch_net $block ${net_name}${lane}_drive]
+    set net [branch_net $block ${net_name}${lane}_drive_out]
     [$driver findITerm Y] connect $net
     foreach leaf $leaf_cells { [$leaf findITerm A] connect $net }
 
@@ -118,7 +122,7 @@ proc build_sample_branch {port pins root_master trunk_master leaf_master net_nam
       set repeater [branch_cell $block $trunk_master ${net_name}${lane}_trunk$index \
         [expr {$root_x + ($drive_x - $root_x) * $share}] $drive_y]
       [$repeater findITerm A] connect $net
-      set net [branch_net $block ${net_name}${lane}_trunk$index]
+      set net [branch_net $block ${net_name}${lane}_trunk${index}_out]
       [$repeater findITerm Y] connect $net
     }
     [$driver findITerm A] connect $net
@@ -180,7 +184,7 @@ proc add_sample_delay {master cell margin limit} {
     foreach name $short {
       lassign [[$block findInst $name] getLocation] x y
       insert_buffer -buffer_cell $cell -load_pins [get_pins [string map {[ \\[ ] \\]} $name]/D] \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name sample_delay -net_name sample_delay
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name sample_delay -net_name sample_delay_net
     }
     detailed_placement
     estimate_parasitics -placement
