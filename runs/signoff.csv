@@ -46,19 +46,19 @@ cdr_lane_mo,timed_endpoints,6986
 cdr_lane_mo,wire_length_um,532775
 cdr_rx,bench_cycles,15051
 cdr_rx,bench_symbols_per_cycle,4.801
-cdr_rx,cell_area_um2,223904
+cdr_rx,cell_area_um2,222473
 cdr_rx,core_area_um2,3.4508e+06
 cdr_rx,die_area_um2,3.51412e+06
 cdr_rx,excepted_endpoints,280
 cdr_rx,exceptions,12
-cdr_rx,hold_slack_ns,0.124805
+cdr_rx,hold_slack_ns,0.115648
 cdr_rx,max_delays_ns,46.667
 cdr_rx,period_ns,6.667
-cdr_rx,power_mw,70.1672
+cdr_rx,power_mw,69.9002
 cdr_rx,setup_slack_ns,0
 cdr_rx,synth_cells,7657
 cdr_rx,timed_endpoints,8362
-cdr_rx,wire_length_um,1.31771e+06
+cdr_rx,wire_length_um,1.30936e+06
 cdr_rx_eco,bench_cycles,15054
 cdr_rx_eco,bench_symbols_per_cycle,4.801
 cdr_rx_eco,cell_area_um2,219633
