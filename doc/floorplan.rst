@@ -9,8 +9,8 @@ outline follows from the lane's and the SRAMs' sizes.
 Release 3.1
 -----------
 
-Release 3.1 keeps release 3.0's outlines, pin positions, macro places, spare
-groups and scripts. Its lane's cells come to 53.01% of the core (``make
+Release 3.1 keeps release 3.0's outlines, pin positions, macro places and
+spare groups, and its lane's scripts. Its lane's cells come to 53.01% of the core (``make
 check-targets``), down from 53.86%, with 186 fewer cells from synthesis
 (9,370). The lane's ``sample_in`` budget is 2.0 to
 5.5 ns from the mean arrival, and the symbol and scan outputs have a minimum
@@ -18,6 +18,26 @@ output delay of -0.1 ns (``constraints/cdr_lane_func.sdc``), because flat
 timing of release 3.0's layout measured the top's share of the samples at
 5.165 ns and hold shares down to -0.053 ns. With them every budget holds in
 all four placements (``make flat-timing``).
+
+The top's scripts differ from release 3.0's in three points:
+
+- Each lane's sample latches hang on a branch that the flow builds itself
+  (``flow/cdr_rx/sample_clock.tcl``): a ``sg13g2_buf_16`` root beside the
+  ``core_clk`` port, a trunk of ``sg13g2_inv_16`` along the south band with
+  segments of at most 700 um and an even number of repeaters (two to lanes
+  0, 1 and 2, none to lane 3), an ``sg13g2_inv_16`` driver at the centre of
+  the lane's leaves, and one ``sg13g2_inv_4`` leaf for each eight latches in
+  the order of their x. The trunks route on Metal5. The gates see the edge
+  0.200 to 0.305 ns after the port at the fast corner, lane 0 last.
+- Each sample bit gets two ``sg13g2_dlygate4sd3_1`` behind its port buffer
+  before the tree's repair, and the sample paths are held out of the repair
+  at the tree and at global routing; the ECO's repair on the extracted wires
+  reaches them (``runs/cdr_3_1_samples.rst``). The top holds 384 delay cells
+  on its sample inputs.
+- Where sizing the heads of the top's own branches leaves the lanes' mean
+  off the top's registers by more than 25 ps, the balance also sizes the
+  cells that the heads drive, each of which moves fewer registers
+  (``flow/cdr_rx/lane_clock.tcl``).
 
 Release 3.0
 -----------

@@ -41,6 +41,12 @@ What changed and why
 - The acquisition bounds are restated for each grade from the model's study
   at the accepted 0.30 UI pp (:doc:`spec`, Acquisition time), since a legal
   line took 3,835 cycles against the 3,600 stated before.
+- The top's flow builds each lane's sample latch branch itself and puts two
+  delay cells on each sample bit before the tree's repair, so the top holds
+  384 delay cells on its sample inputs, two on every bit, and every lane's
+  latches see their gate no later than in release 3.0
+  (``runs/cdr_3_1_samples.rst``). ``make sample-delay-listed`` holds the
+  count at the figure that ``signoff/pending`` lists.
 - The top's synthesis proof holds its reset for one tick of each clock, which
   lets the proof decide its bad case (``tools/README.rst``).
 - The design review table gains rows 83 to 85, and the specification and the

@@ -970,8 +970,10 @@ pin at the slow corner and 0.9 ns at the fast one, when the next word may
 already be on the pins. Each sample pin therefore has a latch in the top's
 south band (``cdr_sample_hold``, ``sg13g2_dllrq_1``), transparent while
 ``core_clk`` is low, whose gate hangs on a branch of its own from the
-``core_clk`` port. Each lane's 48 latches have a root buffer at the port and a
-tree of their own (``flow/cdr_rx/sample_clock.tcl``). A latch closes on the
+``core_clk`` port. Each lane's 48 latches have a branch of their own: a root
+buffer at the port, a trunk of inverters along the south band and a leaf
+inverter for each eight latches (``flow/cdr_rx/sample_clock.tcl``). A latch
+closes on the
 rising edge shortly after the port, far ahead of the lanes' registers, so
 the next word needs only the hold delay of that short branch. It opens at
 the falling edge and passes the word on to the lane, whose registers take it
@@ -998,35 +1000,35 @@ sign-off's port budgets count.
      - Word at the lane pins
      - Slack at the lane
    * - slow, pin
-     - 0.435 to 0.725
-     - 3.57 to 4.29
-     - open from 3.77 to 4.06, passes the word as it arrives
-     - 4.14 to 4.63
-     - +2.86
+     - 0.445 to 0.620
+     - 4.03 to 4.11
+     - open from 3.78 to 3.95, passes the word as it arrives
+     - 4.33 to 4.48
+     - +2.95
    * - slow, mean
-     - 0.435 to 0.725
-     - 5.31 to 6.03
+     - 0.445 to 0.620
+     - 5.83 to 5.91
      - open, passes the word as it arrives (time borrowing)
-     - 5.68 to 6.37
-     - +1.12
+     - 6.14 to 6.28
+     - +1.14
    * - fast, pin
-     - 0.200 to 0.345
-     - from 0.34
-     - hold +0.12
+     - 0.200 to 0.305
+     - from 0.50
+     - hold +0.17
      - from 3.62
      - hold +2.99
    * - fast, mean
-     - 0.200 to 0.345
-     - from 1.02
-     - hold +0.81
+     - 0.200 to 0.305
+     - from 1.20
+     - hold +0.87
      - from 3.62
      - hold +2.99
 
 In the pin view the latch's hold at the fast corner sets the delay ahead of
 it: the word changes 0.04 ns after the pin behind the port buffer, and the
-gate closes 0.20 to 0.35 ns after the port, so the top holds two to five
-delay cells on each sample bit, the most on lane 0, whose latches see the
-gate last (``make sample-delay``). At the slow corner these cells bring the
+gate closes 0.20 to 0.31 ns after the port, so each sample bit takes two
+delay cells, which the flow puts in before the tree's repair
+(``make sample-delay``). At the slow corner these cells bring the
 word to the latch after it opens, and it passes straight on. The lane's
 sample budget counts from the mean view: at most 5.5 ns and at least 2.0 ns
 after the mean register arrival (``constraints/cdr_lane_func.sdc``).

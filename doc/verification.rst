@@ -261,6 +261,11 @@ Project checks
      - the delay cells on the sample inputs of both levels beyond the port
        buffers, at most one a bit at the top and none in the lane; fails on
        the current top (listed); refuses a lane with a delay cell planted
+   * - Sample delay cells against the listed figure
+     - ``make sample-delay-listed``, ``make sample-delay-listed-bad``
+     - the top holds no more delay cells on its sample inputs than
+       ``signoff/pending`` lists (384); refuses a copy of the top's netlist
+       with one more delay cell behind a port buffer
    * - Sample latches' hold from the pin
      - the top's final stage, ``make rx-sample-hold-bad``
      - the latches hold from the ``core_clk`` pin at the fast corner; refuses
