@@ -349,6 +349,17 @@ file named in the last column.
      - 0
      - 223,904, 2964.00 x 1185.60
      - ``make_signoff.rst``, ``cdr_3_1_rtl.rst``
+   * - ``cdr_rx``, release 3.1 relaid with the built sample branch, commit
+       ``10acf1f``
+     - GDS, whole release run
+     - 0 at the borrowing latches, +0.257 on register paths (sign-off,
+       6.667 ns)
+     - 0
+     - +0.116 (fast, sign-off)
+     - 0
+     - 0
+     - 222,473, 2964.00 x 1185.60
+     - ``make_signoff.rst``, ``cdr_3_1_samples.rst``
 
 Other records: ``rtl_freeze.rst`` (the freeze, its RTL change and the
 outlines), ``bus_plan.rst`` (the measured buses), ``lane_loop_vote.rst`` (the
@@ -369,5 +380,6 @@ and the fixes), ``cdr_3_0_samples.rst`` (the sample capture and its delay
 cells), ``cdr_3_0_bench.rst`` (the locked bench at 6.667 ns) and
 ``grade150_line.rst`` (the loop at the 150 MHz line). Release 3.1:
 ``cdr_3_1_rtl.rst`` (the three RTL faults, their tests and the lane's
-budgets) and ``acquisition_3_1.rst`` (the acquisition bounds at the accepted
-jitter).
+budgets), ``acquisition_3_1.rst`` (the acquisition bounds at the accepted
+jitter) and ``cdr_3_1_samples.rst`` (the sample latches' branch and delay
+cells of the relaid top).

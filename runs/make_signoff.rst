@@ -4,6 +4,64 @@ Whole sign-off from a clean clone
 Release 3.1
 -----------
 
+The top was laid out again with the sample latches' branch built by the flow
+and two delay cells a bit (``cdr_3_1_samples.rst``); the lane is unchanged.
+A run of ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
+``0b785ed`` stopped the top's netlist steps (``rtl``, ``structure``,
+``equiv``, ``crossings``, ``power``, ``ir``, ``gatesim``) at a cell and a wire
+that shared the name ``sample_clock0_drive``, and its extraction left the 34
+nets of the built branches without parasitics; the run was stopped and the
+names mended (``ec0235a``). The record run on a clean clone of ``ec0235a``
+(17:16 to 18:38 UTC on 2026-12-26, 81 minutes, with the release run beside it
+from 17:56) ended SIGNOFF PASS at both levels, wrote the top's new figures
+into ``runs/signoff.csv`` (69.90 mW, hold +0.116 ns, 222,473 um2, 1.309 m of
+wire) and failed only ``target-checks`` on ``sample-delay``, the listed miss.
+
+The release run of the relaid top ran on a clean clone of commit ``10acf1f``,
+with an empty home folder, in 79 minutes (17:56 to 19:15 UTC, exit 2). Its
+layouts equal the record run's and the working tree's (lane DEF md5
+``c1f58317``, top DEF md5 ``cdc7de12``)::
+
+  SIGNOFF PASS cdr_lane: 29 passed; not applicable: lock, frozen, macros, rebuilt, levels
+  SIGNOFF PASS cdr_rx: 31 passed; not applicable: lock, frozen, rebuilt
+  SIGNOFF PARTIAL cdr_rx_shift (not signed off): 4 passed; ...  setup +13.690, hold +0.116
+  SIGNOFF PARTIAL cdr_lane_133 (not signed off): 4 passed; ...  setup +0.897, hold +0.140
+  SIGNOFF PARTIAL cdr_rx_133 (not signed off): 4 passed; ...  setup 0 (latches), hold +0.116
+  lane: the proof refused the swapped gate enables, as it must
+  top: the proof refused the swapped gate enables, as it must
+  signoff: failed:
+    make --no-print-directory target-checks
+
+``target-checks`` failed on ``sample-delay`` alone, after
+``sample-delay-listed`` and its bad case passed::
+
+  sample-delay: FAIL: top, 385 delay cells on 192 sample inputs beyond each input's port buffer (2 on 191 bits, 3 on 1 bits; 385 sg13g2_dlygate4sd3_1), at most 384 in all allowed
+  sample-delay-listed-bad: the check refused a top with one more delay cell on sample_l0[0], as it must
+  sample-delay: pass: top, 384 delay cells on 192 sample inputs beyond each input's port buffer (2 on 192 bits; 384 sg13g2_dlygate4sd3_1), at most 384 in all allowed
+  sample-delay: FAIL: top, 384 delay cells on 192 sample inputs beyond each input's port buffer (2 on 192 bits; 384 sg13g2_dlygate4sd3_1), at most 1 a bit allowed
+
+Figures: lane as in the run of ``f970e46`` below (9.70 mW, setup +0.064 ns,
+hold +0.140 ns); top 69.90 mW, setup 0 at the borrowing sample latches and
++0.257 ns on every register and port path, hold +0.116 ns (+0.127 ns in the
+functional mode), 222,473 um2, 13,802 cells placed, worst data transition
+0.801 ns; at 7.5 ns +1.090 ns on the top's register paths. The top's worst
+register paths are now the alignment control's clock gate enables from the
+deskew strips' fill counts (+0.257 ns at the sign-off, +0.863 ns in the
+run of ``f970e46``): the timing repair buffered the fill count's long net
+differently (an ``sg13g2_inv_1`` drives 0.11 pF there): on the flow's own
+extraction the path takes 5.0 ns from the launching clock pin to the enable,
+against 3.8 ns before. It meets and was left as it stands. Coverage, mutants and faults as below;
+the ``record`` check within its tolerances. ``flat-timing`` held every lane
+budget, ``hier-flat`` stayed within 50 ps (largest -0.040 and +0.023 ns),
+``check-targets`` and ``check-ir-share`` (VDD 0.051% + 0.630% = 0.681%)
+passed with their bad cases, and every other step passed as in the run of
+``f970e46``. ``make figures pin-table bus-table integration-timing
+integration-timing-bad handoff handoff-bad`` then ran in the release clone,
+each with exit 0.
+
+Release 3.1's first layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 The first release run, on a clean clone of commit ``afacd3a`` with an empty
 home folder, took 77 minutes (12:22 to 13:40 UTC on 2026-12-26, exit 2). Its
 layouts equal the working tree's (lane DEF md5 ``c1f58317``, top DEF md5
