@@ -11,9 +11,9 @@ release 3.0's, locked, and the project's own tests of the three rules run
 beside it.
 
 ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit
-``f970e46`` ended SIGNOFF PASS at both levels, and every project step passed
-but the count of delay cells on the top's sample inputs (499, against one a
-bit), which stays open. Release 3.1 is therefore not signed off
+``10acf1f`` ended SIGNOFF PASS at both levels, and every project step passed
+but the count of delay cells on the top's sample inputs (384, two a bit,
+against one a bit), which stays open. Release 3.1 is therefore not signed off
 (``runs/make_signoff.rst``).
 
 What changed and why
