@@ -135,5 +135,6 @@ The top's sample inputs hold 499 delay cells beyond their port buffers,
 against 407 in release 3.0: the latches of lane 0 see their gate 0.335 to
 0.345 ns after the ``core_clk`` port at the fast corner (0.315 ns at most in
 release 3.0), and 26 of its bits take four or five cells. The cause of that
-later branch was not traced. The target of one cell a bit stays open in
-``signoff/pending``.
+later branch was not traced in this run; ``cdr_3_1_samples.rst`` traces it
+and records the relaid top, with 384 cells. The target of one cell a bit
+stays open in ``signoff/pending``.

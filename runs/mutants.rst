@@ -233,7 +233,8 @@ Release 3.1
 
 The release run of ``f970e46`` drew its mutants from release 3.1's RTL. The
 lane caught 26 of 30 and 19 of 20, and the top 27 of 30 and 16 of 20, so both
-pass. Every survivor at the top is of a kind listed above: lane 2's vote
+pass. The release run of ``10acf1f``, on the same RTL with the top laid out
+again, gave the same counts and the same survivors at the top. Every survivor at the top is of a kind listed above: lane 2's vote
 counts not cleared by the core reset, an elastic buffer entry's gated clock
 inverted, the ``2'd0`` arm of ``next_at_marker_1``, two second-write enables
 of single entries, an entry's clock gate shut in reset and the saturation of
