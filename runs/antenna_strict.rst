@@ -108,3 +108,9 @@ in KLayout's logs, and the three bad cases were refused::
   antenna_strict: the check refused all three cases, as it must
 
 The control with the top's antenna cells taken out was not run on 3.1.
+
+The same targets ran in the release clone of ``10acf1f`` on the relaid top
+(lane ``final.gds`` md5 ``1fe31ff8``, top ``c6559456``), 616 s for both targets
+at 19:19 to 19:30 UTC on 2026-12-26: 0 violations at both levels in all 31
+rule categories, no ERROR line in KLayout's logs, and the three bad cases
+refused.
